@@ -1,0 +1,444 @@
+Interface specification
+=======================
+
+The image talks to five things on the board: the receiver board's video link, the antenna's ACP and ARP lines, two Ethernet PHYs, two SDR SDRAM buses and the boot flash. The host sees it only through UDP on either Ethernet port. This document gives what is seen at every pin, packet and register. The rules of the datapath are in ``doc/specification.rst``, pins and banks in ``doc/pin_plan.rst``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Function
+   * - ``clk25``
+     - in
+     - 1
+     - LVCMOS33
+     - 25 MHz board oscillator, on a PLL input pin
+   * - ``link_clk``
+     - in
+     - 1
+     - LVDS
+     - forwarded link clock, 240 MHz, DDR (the port is the true pin of the pair)
+   * - ``link_data``
+     - in
+     - 2
+     - LVDS
+     - link data lanes, 480 Mb/s each (true pins of their pairs)
+   * - ``acp``, ``arp``
+     - in
+     - 1 each
+     - LVCMOS25
+     - azimuth change and reference pulses, active high
+   * - ``eth_a_*``, ``eth_b_*``
+     - 
+     - 
+     - LVCMOS25
+     - RGMII of each PHY (below), plus ``mdc``, ``mdio``, ``phy_reset_n``, ``phy_int_n``
+   * - ``sdram_a_*``, ``sdram_b_*``
+     - 
+     - 
+     - LVCMOS33
+     - SDR SDRAM bus of each plane store (below)
+   * - ``flash_cs_n``, ``flash_dq[3:0]``
+     - inout
+     - 5
+     - LVCMOS33
+     - boot flash, clock through the configuration clock pin
+   * - ``programn_out``
+     - out
+     - 1
+     - LVCMOS33
+     - open-drain drive of the PROGRAMN pin, low to reconfigure
+
+RGMII ports of each PHY (``x`` is ``a`` or ``b``): ``eth_x_txc``, ``eth_x_tx_ctl``, ``eth_x_txd[3:0]`` out, ``eth_x_rxc``, ``eth_x_rx_ctl``, ``eth_x_rxd[3:0]`` in. The transmit clock leaves through an ODDRX1F with the data, and the PHY is set for its internal 2 ns transmit clock delay and receive clock delay, so both directions are edge-aligned at the FPGA pins. ``eth_x_mdc`` runs at 2.5 MHz. ``eth_x_phy_reset_n`` is held low for 10 ms after power-up.
+
+SDRAM ports of each bus (``x`` is ``a`` or ``b``): ``sdram_x_clk``, ``sdram_x_cke``, ``sdram_x_cs_n``, ``sdram_x_ras_n``, ``sdram_x_cas_n``, ``sdram_x_we_n``, ``sdram_x_ba[1:0]``, ``sdram_x_addr[12:0]``, ``sdram_x_dqm[3:0]`` out and ``sdram_x_dq[31:0]`` inout. Each bus is two x16 parts of 512 Mbit (4 banks, 8,192 rows, 1,024 columns), 128 MiB at 32 bits, run at 100 MHz with CAS latency 3 and burst length 1 (the controller streams column commands). The byte address ``A`` of the plane layout maps to column ``A[11:2]``, bank ``A[13:12]`` and row ``A[26:14]``.
+
+Video link
+----------
+
+The receiver board sends a 240 MHz clock and two data lanes, each at 480 Mb/s double data rate. Each lane carries 16-bit words, most significant bit first, one word per 16 bit times. Word ``k`` of the stream goes on lane ``k mod 2``, and the two words of a lane pair are sent in the same bit times. Between packets both lanes send the idle word 0x00FF, whose rotations are all distinct from it, so a lane finds its word boundary by looking for eight consecutive idle words.
+
+.. list-table:: Sweep packet
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0, 1
+     - start words 0xA55A on both lanes, which also deskew the lanes
+   * - 2
+     - sweep sequence number, incrementing by one and wrapping
+   * - 3
+     - sample count, ``2 * NR`` (2,048)
+   * - 4 to ``3 + 2 NR``
+     - samples, range order, unsigned
+   * - ``4 + 2 NR``, ``5 + 2 NR``
+     - CRC, high word first
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final inversion, over words 2 to ``3 + 2 NR``, most significant bit first. A sweep packet is 2,054 words, 34 us of the 250 us sweep period. The receiver declares link lock after both lanes are word-aligned, the lanes are deskewed on a start pair, and one packet has passed its CRC. Sweeps with a CRC error are discarded and counted. The link must be idle for at least 8 words between packets.
+
+Ethernet
+--------
+
+Each port answers ARP requests for its own IPv4 address and accepts IPv4 UDP frames addressed to its own MAC and IP on the command port. Everything else is dropped and counted. The frame check sequence is checked on receive and generated on transmit. Transmitted IPv4 headers have TTL 64, no options and a correct checksum, and the UDP checksum is sent as zero. Received UDP checksums are not checked.
+
+.. list-table:: UDP ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - 7000
+     - host to image, and its replies
+     - register commands
+   * - 7001
+     - image to ``HOST_PORT`` of that port
+     - plot and video packets
+
+Multi-byte fields in packets are big-endian.
+
+Register commands
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Command and reply
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Command
+     - Reply
+   * - 0
+     - 2
+     - magic 0x5443
+     - magic 0x5443
+   * - 2
+     - 2
+     - sequence number
+     - same
+   * - 4
+     - 1
+     - opcode: 1 read, 2 write
+     - opcode with bit 7 set
+   * - 5
+     - 1
+     - word count ``n``, 1 to 16
+     - same
+   * - 6
+     - 2
+     - flags: bit 0 resync
+     - status
+   * - 8
+     - 4
+     - first register address
+     - same
+   * - 12
+     - 4 n
+     - write data (writes only)
+     - register values after the command
+
+A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command is answered only when at least the first 8 bytes arrived.
+
+Every command from either port goes into one queue in the control domain and is executed whole before the next one. When both ports deliver a command in the same control cycle, port A's goes first. A reply goes out on the port that brought the command.
+
+The host may send one command on both ports. The register bus keeps the last executed sequence number ``L``. A command is new when ``L`` is not yet set (after a control reset), when its resync flag is set, or when ``(seq - L) mod 65536`` is from 1 to 32,767. A new command is executed and sets ``L``. Any other command is a duplicate. So the second copy of a command is answered but not executed, and a late copy of an older command is never executed again. Writes from the two ports to one register therefore take effect in the order of their sequence numbers, and a duplicate never undoes a later write.
+
+Plot and video packets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both packet types start with the same 12-byte header.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 2
+     - magic 0x5442
+   * - 2
+     - 1
+     - type: 1 plots, 2 video
+   * - 3
+     - 1
+     - version, 1
+   * - 4
+     - 2
+     - rotation (low 16 bits)
+   * - 6
+     - 2
+     - azimuth row
+   * - 8
+     - 2
+     - count: plots, or video bytes (``NR``)
+   * - 10
+     - 2
+     - flags: bit 0 row valid, bits 12:8 validity of the predecessor rows ``d = -2`` to ``+2`` used by the row (video packets only)
+
+A video packet follows with ``NR`` bytes of ``video(r)`` in range order. A plot packet follows with ``count`` records of 20 bytes, and is sent only for a row that has plots.
+
+.. list-table:: Plot record
+   :header-rows: 1
+
+   * - Offset
+     - Size
+     - Field
+   * - 0
+     - 2
+     - range cell
+   * - 2
+     - 1
+     - hypothesis ``H``
+   * - 3
+     - 1
+     - flags: bit 0 broken track
+   * - 4
+     - 2
+     - score ``Smax``
+   * - 6
+     - 2
+     - zero
+   * - 8
+     - 4
+     - row and range one scan earlier
+   * - 12
+     - 4
+     - row and range two scans earlier
+   * - 16
+     - 4
+     - row and range three scans earlier
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Writes to read-only registers and to unused bits are ignored. Addresses not listed give status 3. Configuration registers cross into the update domain and take effect at the next row boundary. Counters are 32 bits and wrap. Each is kept in the clock domain of its events, restarts from zero when that domain is reset, and is copied to the register bus about once a microsecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x54424401
+     - image identifier
+   * - 0x001
+     - ``BUILD``
+     - R
+     - 
+     - bit 31 golden image, bits 15:0 version
+   * - 0x002
+     - ``STATUS``
+     - R
+     - 
+     - bit 0 PLL locked, 1 link locked, 2 azimuth locked, 3 SDRAM A ready, 4 SDRAM B ready, 5 Ethernet A link, 6 Ethernet B link
+   * - 0x003
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 integrate enable. Writing 1 to bit 8, 9, 10, 11, 12 or 13 resets the update, SDRAM A, SDRAM B, link, Ethernet A or Ethernet B domain, and the bit reads back 0
+   * - 0x010
+     - ``ALPHA``
+     - RW
+     - 224
+     - forgetting factor, bits 7:0
+   * - 0x011
+     - ``ZBIAS``
+     - RW
+     - 384
+     - bits 15:0
+   * - 0x012
+     - ``ZCLIP``
+     - RW
+     - 2048
+     - bits 15:0
+   * - 0x013
+     - ``CLUTTER_SHIFT``
+     - RW
+     - 3
+     - bits 2:0
+   * - 0x014
+     - ``THRESHOLD``
+     - RW
+     - 12000
+     - bits 15:0
+   * - 0x015
+     - ``VIDEO_SHIFT``
+     - RW
+     - 6
+     - bits 3:0
+   * - 0x016
+     - ``LINK_WATCHDOG``
+     - RW
+     - 55000
+     - bits 23:0, update cycles
+   * - 0x020 to 0x02F
+     - counters
+     - R
+     - 0
+     - see below
+   * - 0x030 + 16 x
+     - port ``x`` (0 is A)
+     - 
+     - 
+     - see below
+   * - 0x050 to 0x057
+     - boot control
+     - 
+     - 
+     - see below
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address
+     - Name
+   * - 0x020
+     - ``SWEEPS_GOOD``
+   * - 0x021
+     - ``SWEEPS_CRC_ERROR``
+   * - 0x022
+     - ``SWEEPS_EXTRA``
+   * - 0x023
+     - ``ROWS_VALID``
+   * - 0x024
+     - ``ROWS_INVALID``
+   * - 0x025
+     - ``ROWS_OVERRUN``
+   * - 0x026
+     - ``DETECTIONS``
+   * - 0x027
+     - ``DROPPED_ROW``
+   * - 0x028
+     - ``DROPPED_QUEUE``
+   * - 0x029
+     - ``DROPPED_SCAN``
+   * - 0x02A
+     - ``LINK_RELOCKS``
+   * - 0x02B
+     - ``AZIMUTH_UNLOCKS``
+   * - 0x02C
+     - ``LANE_BUSY``, update cycles the lanes spent on the last row
+   * - 0x02D
+     - ``ROW_PERIOD``, update cycles between the last two row closes
+   * - 0x02E
+     - ``ROTATION``
+   * - 0x02F
+     - ``TAG_CLEARS``
+
+.. list-table:: Port registers (offset from 0x030 + 16 x)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+   * - 0
+     - ``MAC_HIGH``, bits 15:0
+     - RW
+     - 0x0200
+   * - 1
+     - ``MAC_LOW``
+     - RW
+     - 0x0000000A for A, 0x0000000B for B
+   * - 2
+     - ``IP``
+     - RW
+     - 192.168.1.10 for A, 192.168.2.10 for B
+   * - 3
+     - ``HOST_MAC_HIGH``
+     - RW
+     - 0xFFFF
+   * - 4
+     - ``HOST_MAC_LOW``
+     - RW
+     - 0xFFFFFFFF
+   * - 5
+     - ``HOST_IP``
+     - RW
+     - 255.255.255.255
+   * - 6
+     - ``HOST_PORT``
+     - RW
+     - 7001
+   * - 7
+     - ``TX_PACKETS``
+     - R
+     - 0
+   * - 8
+     - ``TX_DROPPED``
+     - R
+     - 0
+   * - 9
+     - ``RX_PACKETS``
+     - R
+     - 0
+   * - 10
+     - ``RX_DROPPED``
+     - R
+     - 0
+
+Boot control
+~~~~~~~~~~~~
+
+The boot flash is 16 MiB. The golden image occupies 0x000000 to 0x7EFFFF, the update image 0x800000 to 0xFEFFFF and the flag sector 0xFF0000 (the word at 0xFF0000 is 0x54524941, "TRIA", while the trial flag is set, and anything else clears it). Sectors are 64 KiB and pages 256 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x050
+     - ``BOOT_STATUS``
+     - R
+     - bit 0 golden image, 1 trial flag, 2 busy, 3 last command refused, 4 last verify failed
+   * - 0x051
+     - ``FLASH_ADDRESS``
+     - RW
+     - byte address of the next command
+   * - 0x052
+     - ``FLASH_DATA``
+     - RW
+     - writes append 4 bytes to the page buffer, reads return the next 4 bytes read
+   * - 0x053
+     - ``FLASH_COMMAND``
+     - W
+     - 1 erase sector, 2 program page from the buffer and verify, 3 read 256 bytes into the buffer, 4 set trial flag, 5 clear trial flag
+   * - 0x054
+     - ``REBOOT``
+     - W
+     - writing 0x52425430 reboots into the golden image
+
+Erase and program commands whose range touches 0x000000 to 0x7FFFFF are refused and set bit 3. The update image confirms itself, by setting the trial flag, when it has answered its first host command.
+
+Outcomes of resets at the ports
+-------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. A packet or sweep in flight when its domain is reset is lost. A command that arrives in the first cycle after a reset is handled normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Seen outside
+   * - Update domain
+     - the current and waiting rows are invalid, and rows closed during the reset are invalid. Plots and video of those rows are not sent. Integration continues from the stored planes.
+   * - SDRAM A or B
+     - rows in flight on that bus are invalid, and that bus's tags are cleared (clutter map relearned for B)
+   * - Link
+     - sweeps are lost until relock. Rows without a good sweep are invalid.
+   * - Ethernet port
+     - that port loses frames in flight and its counters restart from zero. The other port is not affected.
+   * - Control
+     - the whole image restarts, as at power-up, except that the SDRAM contents are not trusted

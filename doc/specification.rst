@@ -1,0 +1,298 @@
+Track-before-detect integrator specification
+============================================
+
+The integrator turns the detected video of a 60 rpm coastal radar into plots of small, fast craft that no single scan shows. Sweeps arrive over an LVDS link, are binned into a polar grid of 2,048 azimuth rows by 1,024 range cells and normalized against a sea-clutter map. Every cell then runs a recursion over 16 velocity hypotheses that keeps, for each hypothesis, the best score that a track ending in that cell can have. Cells whose best score crosses a threshold and is a local maximum are traced back three scans and sent to the host as plots, together with an integrated video picture, over two redundant gigabit Ethernet ports.
+
+This document gives every rule that the bit-exact model and the RTL implement. Port, packet and register formats are in the interface specification (``doc/interface.rst``), clocks and resets in ``doc/clocks_resets.rst``.
+
+Grid and visits
+---------------
+
+The grid has ``NAZ = 2**AZ_BITS`` azimuth rows and ``NR = 2**RANGE_BITS`` range cells, 2,048 by 1,024 in the product. These two sizes are the only build parameters. Every width, the hypothesis count and the lane count stay at full size in every build, so a reduced grid (the testbench uses 32 by 256) exercises the same logic. Range cell ``r`` covers 15 m, from ``15 r`` to ``15 (r + 1)`` metres. Two adjacent cells ``2p`` and ``2p + 1`` form range pair ``p``, and there are ``NP = NR / 2`` pairs.
+
+Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. The rotation count increments at north (azimuth row 0) and wraps at 2**16. A row version is always named by its visit, so arithmetic on ``t`` handles north with no special case. The predecessors of visit ``t`` come from visits ``t - NAZ + d`` with ``d`` from -2 to +2, which is the previous scan of rows ``row - 2`` to ``row + 2``.
+
+"32 million states" in the requirements is 32 x 2**20 = 33,554,432 states per scan (2,048 x 1,024 x 16). At 60 rpm that is 33.55 M state updates per second, which is the rate we design to. We also carry a 5% rotation margin, so the row budget is set at 63 rpm: 1 s / (1.05 x 2,048) = 465 us, or 51,150 cycles of the 110 MHz update clock.
+
+Antenna sync
+------------
+
+The antenna gives ``2 * NAZ`` azimuth change pulses (ACP) per revolution, 4,096 in the product, and one azimuth reference pulse (ARP) at north. Both are sampled in the control domain (50 MHz) through two-stage synchronizers, and only rising ACP edges count. ARP is sampled at each ACP rising edge. An ACP edge with ARP high is count 0, and every other edge increments the count. The azimuth row is ``count >> 1``, so the row changes on every even count. A row is closed by the ACP edge that moves the azimuth past it.
+
+The interval between ACP edges is measured in control cycles. The filtered period ``P`` starts at the first measured interval and then follows ``P <- P + (I - P) / 8`` (arithmetic shift, integer cycles) for every accepted interval ``I``.
+
+Lock rules:
+
+* Lock is declared at an ACP edge with ARP high after at least 8 consecutive intervals within ``[P/2, 3P/2]``. Rows numbered from that edge on carry azimuth lock.
+* Lock is lost at once when an interval ends below ``P/2``, when no edge has arrived ``3P/2`` after the last one (a stopped or missing pulse), when ARP is high at any edge other than the ``2 * NAZ``-th after the last north, or when that edge comes without ARP.
+* After a loss the interval history restarts, and lock needs the 8 intervals and a north again.
+
+Loss of azimuth lock closes the current row as invalid, makes every row invalid until relock, and clears every plane and backpointer-slot tag, because rows numbered during the fault may be misplaced. Clutter tags are kept (see `Clutter map and normalizer`_). ACP intervals from 100 us to 1 ms hold lock, that is 15 to 146 rpm in the product. The rates of this document are met from 15 to 63 rpm. Above 63 rpm rows can overrun the lanes (see `Row flow`_).
+
+Video link and sweeps
+---------------------
+
+The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC matches, its sample count equals ``2 * NR`` and the link is locked. Only good sweeps are binned.
+
+The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment.
+
+A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 55,000, two sweep periods at 4,000 sweeps/s). The relock sequence is in ``doc/clocks_resets.rst``.
+
+Binning and range decimation
+----------------------------
+
+For row ``a`` let ``n`` be the number of good sweeps tagged with that row, counting at most the first 8. Further sweeps of the row are dropped and counted (``SWEEPS_EXTRA``). For each range cell ``r``
+
+.. code-block:: text
+
+   acc(r) = sum over the n sweeps of (s[2r] + s[2r+1])        (up to 21 bits)
+   x(a, r) = min(65535, (acc(r) * RECIP[n]) >> 17)
+   RECIP[n] = floor(65536 / n),  n = 1..8
+
+so ``x`` is the mean of the two range samples and of the sweeps, rounded down. A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid.
+
+Clutter map and normalizer
+--------------------------
+
+The clutter map holds one 16-bit value ``c(a, r)`` per cell in SDRAM B, with one tag per row (`Row tags and memory`_). For each closed row the normalizer reads the clutter row, computes ``z`` and, for a valid row, writes the updated clutter row back.
+
+.. code-block:: text
+
+   c0   = c(a, r)              if the clutter row tag is valid
+        = max(x, CMIN)         otherwise (seeding)
+   q    = min(65535, floor(x * 256 / max(c0, CMIN)))
+   z    = min(ZCLIP, max(0, q - ZBIAS))
+   c1   = min(65535, max(CMIN, c0 + ((x - c0) >>> CLUTTER_SHIFT)))     valid rows only
+
+``CMIN`` is 16. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = 256`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
+
+An invalid row writes no clutter values and leaves the clutter tag as it was. The clutter tag is valid once the first clutter row write completes, and it is cleared only at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
+
+The land and blanking mask of the third release will be read with the clutter row and force ``z = 0`` in masked cells. It is not built yet.
+
+Hypotheses
+----------
+
+Hypothesis ``h = 4 i + j`` combines range-rate index ``i`` and cross-range index ``j``, each 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Range displacement ``dr_i`` (cells per scan)
+     - -3
+     - -1
+     - +1
+     - +3
+   * - Range rate (m/s)
+     - -45
+     - -15
+     - +15
+     - +45
+   * - Cross-range speed ``v_j`` (m/s)
+     - -12
+     - -4
+     - +4
+     - +12
+
+A positive range displacement moves away from the radar. The 3 by 3 window around each prediction makes the four range hypotheses tile range rates from -60 to +60 m/s without gaps.
+
+The azimuth displacement of a cross-range hypothesis depends on range because an azimuth cell grows with range. Cell width at the centre of pair ``p`` is ``W = 15 (2p + 1) * 2 pi / 2048`` metres, and the displacement is ``round(v_j / W)`` saturated to one cell. Worked in integers, it is
+
+.. code-block:: text
+
+   da_j(p) = sign(v_j)   if p < PAIR_LIMIT_j
+           = 0           otherwise
+   PAIR_LIMIT = {261, 87, 87, 261}   for j = 0..3
+
+since ``|v| / W >= 1/2`` holds for ``2p + 1 <= |v| * 2048 / (15 pi)``, which is 521.5 for 12 m/s and 173.8 for 4 m/s. The table is indexed by pair, so it changes value only between pairs and both cells of a pair always read the same three rows. The window then spans rows ``-2`` to ``+2``.
+
+Close in, the displacement is saturated at one cell, and the window follows a craft only while it moves at most two azimuth cells per scan. That holds beyond ``2048 v / (4 pi) = 163 v`` metres.
+
+.. list-table:: Short-range limit of each cross-range hypothesis
+   :header-rows: 1
+
+   * - Cross-range speed
+     - Displacement one cell inside
+     - Followed beyond
+   * - 4 m/s (7.8 kn)
+     - 2,610 m (pair 87)
+     - 652 m
+   * - 12 m/s (23 kn)
+     - 7,830 m (pair 261)
+     - 1,956 m
+
+A 30 kn (15.4 m/s) crossing is followed beyond 2.5 km. Closer in, it loses the integration gain, but a return strong enough to cross the threshold alone is still detected, because a score is never below its own ``z``. The model measures this loss against range.
+
+Recursion
+---------
+
+For the state of visit ``t``, row ``a``, range cell ``r`` (pair ``p = r >> 1``) and hypothesis ``h = (i, j)`` the candidates are indexed by
+
+.. code-block:: text
+
+   k = 27 (di + 1) + 9 (dj + 1) + 3 (e + 1) + (f + 1)      di, dj, e, f in {-1, 0, +1}
+
+Candidate ``k`` is the score of state (visit ``t - NAZ + d``, range ``r'``, hypothesis ``h'``) with
+
+.. code-block:: text
+
+   h' = 4 (i + di) + (j + dj)
+   d  = e - da_j(p)                                        (-2 to +2)
+   r' = r - dr_i + f
+
+It is a candidate only when ``0 <= i + di <= 3``, ``0 <= j + dj <= 3``, ``0 <= r' < NR`` and the version of row ``(t - NAZ + d) mod NAZ`` held for visit ``t - NAZ + d`` is valid (`Row tags and memory`_). Every one of the up to 81 candidates is compared for every state.
+
+.. code-block:: text
+
+   M = max over candidates of S_prev          (0 when there is none)
+   K = lowest k among candidates equal to M
+   S = min(65535, ((ALPHA * M) >> 8) + z(a, r))
+   B = 0x80 | K   when there is a candidate,  0x00 otherwise
+
+Scores are unsigned 16 bits. ``ALPHA`` is an 8-bit register (default 224, that is 7/8), so scores stay bounded and an upset score decays within a few scans. ``B`` is the backpointer byte. A state with no candidate still gets ``S = z``.
+
+The update also gives, per cell, the best hypothesis for the extractor:
+
+.. code-block:: text
+
+   Smax(t, r) = max over h of S(t, r, h)
+   H(t, r)    = lowest h with S = Smax
+   Bmax(t, r) = B(t, r, H)
+
+Throughput
+~~~~~~~~~~
+
+Eight lanes run in lock-step, lane ``n`` on hypotheses ``2n`` and ``2n + 1``. For each range pair a lane spends 36 cycles on hypothesis ``2n`` and then 36 on ``2n + 1``. The two cells of a pair share two of their four window columns in every neighbouring plane, so a pair needs 9 planes x 4 columns = 36 column reads of three rows, that is 54 reads per state instead of 81. Each lane makes three reads a cycle, 24 for the array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lane cycles per row
+     - 2 x 512 x 36 = 36,864
+   * - Capacity at 110 MHz
+     - 48.9 M states/s
+   * - Needed at 60 rpm, 63 rpm
+     - 33.55, 35.23 M states/s
+   * - Row period at 63 rpm
+     - 51,150 cycles, so the lanes are busy 72%
+
+The plain 81-read schedule would give 24 x 110 MHz / 81 = 32.6 M states/s, 3% short of the 60 rpm rate, which is why pairs are computed together.
+
+Row flow
+--------
+
+A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
+
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears the tags of the versions it would have written, and passes zeros with its invalid flag.
+
+Row tags and memory
+-------------------
+
+Every stored row version has a tag in an on-chip table: the low 8 bits of the rotation of its visit and a valid bit. The table has, per azimuth row, two score-plane tags, three backpointer-slot tags, one clutter tag (valid bit only) and the plane-select bit ``L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Bus
+     - Byte address
+     - Rule
+   * - Score plane ``P`` (0, 1)
+     - A
+     - ``P * NAZ*NR*32 + a * NR*32 + (p*16 + h) * 4 + (r & 1) * 2``
+     - row ``a`` is written to plane ``not L[a]``, and ``L[a]`` flips when the write completes
+   * - Backpointer slot ``s`` (0 to 2)
+     - B
+     - ``s * NAZ*NR*16 + a * NR*16 + (p*16 + h) * 2 + (r & 1)``
+     - visit ``t`` is written to slot ``(t / NAZ) mod 3``
+   * - Clutter map
+     - B
+     - ``3 * NAZ*NR*16 + a * NR*2 + r * 2``
+     - one 16-bit value per cell
+   * - Land and blanking mask
+     - B
+     - ``3 * NAZ*NR*16 + NAZ*NR*2 + a * NR/8 + r/8``
+     - one bit per cell, third release
+
+Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cells of one pair and hypothesis, and a 32-bit backpointer word holds both cells of hypotheses ``h`` and ``h + 1``. In the product, bus A holds two 64 MiB planes and is full, and bus B holds 96 MiB of backpointers, the 4 MiB clutter map and the mask.
+
+A tag is written only when the SDRAM domain reports that every word of that row version's write has reached the array. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
+
+Near north a backtrack can read the backpointer slot that is being written, for example row 2,046 of slot ``R mod 3`` from row 1 of rotation ``R``. That read is safe, because the current rotation rewrites row 2,046 about 2,000 rows later.
+
+Tags are cleared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Plane and slot tags
+     - Clutter tags
+   * - Power-up, PLL lock loss
+     - all
+     - all
+   * - Loss of azimuth lock
+     - all
+     - kept
+   * - SDRAM A refresh paused over 30 ms, or bus A controller reset
+     - plane tags
+     - kept
+   * - SDRAM B refresh paused over 30 ms, or bus B controller reset
+     - slot tags
+     - all
+   * - Invalid row
+     - the versions the row would have written
+     - kept
+   * - Update-domain reset
+     - kept, rows in flight abandoned
+     - kept
+
+The SDRAM controllers refresh every SDRAM row within 32 ms (one auto refresh every 3.9 us, 8,192 per 32 ms). A refresh pause of up to 30 ms therefore leaves every row within its 64 ms retention. A reset of a controller re-runs the SDRAM initialisation and counts as a possible loss, because the pause cannot be bounded from inside the domain being reset.
+
+Threshold and local maximum
+---------------------------
+
+The extractor runs two rows behind the lanes on ``Smax``. Cell ``(t, r)`` is a detection when its row is valid, ``Smax(t, r) >= THRESHOLD``, and it is the local maximum of the neighbourhood of visits ``t - 2`` to ``t + 2`` and cells ``r - 4`` to ``r + 4``: it must be strictly greater than every neighbour that comes before it in (visit, range) order and greater than or equal to every neighbour after it. Cells outside the range axis and invalid or missing rows count as 0. Ties thus give exactly one detection. When azimuth lock is lost, rows still waiting for their two successors are dropped without detections.
+
+Detections are taken in range order. At most 32 a row are queued. Further ones are dropped and counted (``DROPPED_ROW``), as are detections beyond 8,192 in one rotation (``DROPPED_SCAN``). The backtrack queue holds 64 entries, and a detection that finds it full is dropped and counted (``DROPPED_QUEUE``).
+
+Backtrack
+---------
+
+A detection at visit ``t``, range ``r`` starts a track at ``h0 = H(t, r)`` with backpointer ``b0 = Bmax(t, r)``. Each step decodes a valid backpointer ``b = 0x80 | k`` into ``(di, dj, e, f)``, and moves from state ``(t_n, r_n, h_n = (i, j))`` to
+
+.. code-block:: text
+
+   t_(n+1) = t_n - NAZ + e - da_j(r_n >> 1)
+   r_(n+1) = r_n - dr_i + f
+   h_(n+1) = h_n + 4 di + dj
+
+The first step uses ``b0``. The second and third steps read the backpointer byte of state ``(t_1, r_1, h_1)`` and then ``(t_2, r_2, h_2)`` from slot ``(t_n / NAZ) mod 3`` of SDRAM B. That is two SDRAM reads per detection, giving the positions of three earlier scans. A read is used only when that row's slot tag is valid and matches the rotation of ``t_n``. When a backpointer is invalid or its tag does not match, the track stops there, the remaining positions are reported as 0xFFFF and the plot's broken flag is set.
+
+Plots and video
+---------------
+
+A plot reports the detection's range cell, hypothesis, score and flags and the (row, range) of its three earlier positions. Plots of one row go out in one packet after all their backtracks are finished. Every closed row also gives one video packet with
+
+.. code-block:: text
+
+   video(r) = min(255, Smax(t, r) >> VIDEO_SHIFT)          (VIDEO_SHIFT default 6)
+
+which is all zeros for an invalid row. Both Ethernet ports send every plot and video packet. Each port drops its own copy when its link is down or its transmit buffer cannot take the whole packet, and never holds back the other port or the update domain.
+
+Boot and field update
+---------------------
+
+The boot flash holds the golden image at address 0 and one update image, with a flag sector. The layout and the register commands are in the interface specification. Power-on always loads the golden image.
+
+* The golden image jumps to the update only while the trial flag is set. It clears the flag, reads it back, and then drives PROGRAMN low with the update's address as the next boot address.
+* The update image sets the trial flag again once it has booted and answered a host command. A confirmed update is therefore started again after every power cycle, and a bad boot costs exactly one attempt.
+* The update image reboots to the golden image if it has not answered a host command within ``BOOT_TIMEOUT`` (default 120 s). The timeout and the PROGRAMN drive run from the internal oscillator with their own power-on reset, so they work when the update's PLL never locks.
+* Boot control programs and erases only the update region and the flag sector, refuses every command that touches the golden region, and reads back and checks every page it programs.

@@ -1,0 +1,120 @@
+// Shared constants of the integrator
+package tbd_pkg;
+
+  // Hypotheses
+  localparam int HYPOTHESES = 16;
+  localparam int LANES = 8;
+  localparam int CANDIDATES = 81;
+
+  function automatic int range_step(input int hypothesis);
+    case (hypothesis >> 2)
+      0: return -3;
+      1: return -1;
+      2: return 1;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic int pair_limit(input int hypothesis);
+    case (hypothesis & 3)
+      0, 3: return 261;
+      default: return 87;
+    endcase
+  endfunction
+
+  // Azimuth displacement of hypothesis at range pair, saturated to one cell
+  function automatic int azimuth_step(input int hypothesis, input int pair);
+    if (pair >= pair_limit(hypothesis)) return 0;
+    return ((hypothesis & 3) < 2) ? -1 : 1;
+  endfunction
+
+  // Datapath
+  localparam int SCORE_BITS = 16;
+  localparam int CLUTTER_MIN = 16;
+
+  // Ethernet
+  localparam logic [15:0] COMMAND_MAGIC = 16'h5443;
+  localparam logic [15:0] PACKET_MAGIC = 16'h5442;
+  localparam logic [15:0] COMMAND_PORT = 16'd7000;
+  localparam logic [15:0] DATA_PORT = 16'd7001;
+
+  // Link
+  localparam logic [15:0] LINK_IDLE = 16'h00FF;
+  localparam logic [15:0] LINK_START = 16'hA55A;
+
+  // Registers
+  localparam logic [31:0] IMAGE_ID = 32'h54424401;
+  localparam logic [15:0] IMAGE_VERSION = 16'h0001;
+
+  localparam int REG_ID = 'h000;
+  localparam int REG_BUILD = 'h001;
+  localparam int REG_STATUS = 'h002;
+  localparam int REG_CONTROL = 'h003;
+  localparam int REG_ALPHA = 'h010;
+  localparam int REG_ZBIAS = 'h011;
+  localparam int REG_ZCLIP = 'h012;
+  localparam int REG_CLUTTER_SHIFT = 'h013;
+  localparam int REG_THRESHOLD = 'h014;
+  localparam int REG_VIDEO_SHIFT = 'h015;
+  localparam int REG_LINK_WATCHDOG = 'h016;
+  localparam int REG_COUNTERS = 'h020;
+  localparam int REG_PORT_A = 'h030;
+  localparam int REG_PORT_B = 'h040;
+  localparam int REG_BOOT = 'h050;
+
+  // Counter indices, offset from REG_COUNTERS
+  localparam int COUNT_SWEEPS_GOOD = 0;
+  localparam int COUNT_SWEEPS_CRC_ERROR = 1;
+  localparam int COUNT_SWEEPS_EXTRA = 2;
+  localparam int COUNT_ROWS_VALID = 3;
+  localparam int COUNT_ROWS_INVALID = 4;
+  localparam int COUNT_ROWS_OVERRUN = 5;
+  localparam int COUNT_DETECTIONS = 6;
+  localparam int COUNT_DROPPED_ROW = 7;
+  localparam int COUNT_DROPPED_QUEUE = 8;
+  localparam int COUNT_DROPPED_SCAN = 9;
+  localparam int COUNT_LINK_RELOCKS = 10;
+  localparam int COUNT_AZIMUTH_UNLOCKS = 11;
+  localparam int COUNT_LANE_BUSY = 12;
+  localparam int COUNT_ROW_PERIOD = 13;
+  localparam int COUNT_ROTATION = 14;
+  localparam int COUNT_TAG_CLEARS = 15;
+
+  // Defaults
+  localparam logic [7:0] DEFAULT_ALPHA = 8'd224;
+  localparam logic [15:0] DEFAULT_ZBIAS = 16'd384;
+  localparam logic [15:0] DEFAULT_ZCLIP = 16'd2048;
+  localparam logic [2:0] DEFAULT_CLUTTER_SHIFT = 3'd3;
+  localparam logic [15:0] DEFAULT_THRESHOLD = 16'd12000;
+  localparam logic [3:0] DEFAULT_VIDEO_SHIFT = 4'd6;
+  localparam logic [23:0] DEFAULT_LINK_WATCHDOG = 24'd55000;
+
+  // Update-domain configuration, applied at row boundaries
+  typedef struct packed {
+    logic        integrate;
+    logic [7:0]  alpha;
+    logic [15:0] zbias;
+    logic [15:0] zclip;
+    logic [2:0]  clutter_shift;
+    logic [15:0] threshold;
+    logic [3:0]  video_shift;
+    logic [23:0] link_watchdog;
+  } update_config_t;
+
+  // Antenna state as seen by the update domain
+  typedef struct packed {
+    logic        locked;
+    logic [15:0] rotation;
+    logic [10:0] azimuth;
+  } antenna_state_t;
+
+  // Addresses of one Ethernet port
+  typedef struct packed {
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [47:0] host_mac;
+    logic [31:0] host_ip;
+    logic [15:0] host_port;
+  } port_config_t;
+
+endpackage

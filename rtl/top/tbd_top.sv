@@ -1,0 +1,633 @@
+// Track-before-detect integrator for the LFE5U-85F. The top level holds the
+// units of each clock domain and every crossing between domains, so every
+// unit below works on one clock. Each crossing FIFO side is closed by the
+// reset controller before the domain on its other side is reset.
+module tbd_top #(
+  parameter int AZ_BITS = 11,
+  parameter int RANGE_BITS = 10,
+  parameter bit GOLDEN = 1'b1,
+  parameter int CONTROL_HZ = 50_000_000
+) (
+  input  logic        clk25,
+
+  // Video link and antenna
+  input  logic        link_clk,
+  input  logic [1:0]  link_data,
+  input  logic        acp,
+  input  logic        arp,
+
+  // Ethernet port A
+  output logic        eth_a_txc,
+  output logic        eth_a_tx_ctl,
+  output logic [3:0]  eth_a_txd,
+  input  logic        eth_a_rxc,
+  input  logic        eth_a_rx_ctl,
+  input  logic [3:0]  eth_a_rxd,
+  output logic        eth_a_mdc,
+  inout  wire         eth_a_mdio,
+  output logic        eth_a_phy_reset_n,
+  input  logic        eth_a_phy_int_n,
+
+  // Ethernet port B
+  output logic        eth_b_txc,
+  output logic        eth_b_tx_ctl,
+  output logic [3:0]  eth_b_txd,
+  input  logic        eth_b_rxc,
+  input  logic        eth_b_rx_ctl,
+  input  logic [3:0]  eth_b_rxd,
+  output logic        eth_b_mdc,
+  inout  wire         eth_b_mdio,
+  output logic        eth_b_phy_reset_n,
+  input  logic        eth_b_phy_int_n,
+
+  // SDRAM A, score planes
+  output logic        sdram_a_clk,
+  output logic        sdram_a_cke,
+  output logic        sdram_a_cs_n,
+  output logic        sdram_a_ras_n,
+  output logic        sdram_a_cas_n,
+  output logic        sdram_a_we_n,
+  output logic [1:0]  sdram_a_ba,
+  output logic [12:0] sdram_a_addr,
+  output logic [3:0]  sdram_a_dqm,
+  inout  wire  [31:0] sdram_a_dq,
+
+  // SDRAM B, backpointers and clutter map
+  output logic        sdram_b_clk,
+  output logic        sdram_b_cke,
+  output logic        sdram_b_cs_n,
+  output logic        sdram_b_ras_n,
+  output logic        sdram_b_cas_n,
+  output logic        sdram_b_we_n,
+  output logic [1:0]  sdram_b_ba,
+  output logic [12:0] sdram_b_addr,
+  output logic [3:0]  sdram_b_dqm,
+  inout  wire  [31:0] sdram_b_dq,
+
+  // Boot flash and reconfiguration
+  output logic        flash_cs_n,
+  inout  wire  [3:0]  flash_dq,
+  output logic        programn_out
+);
+
+  import tbd_pkg::*;
+
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int ADDRESS_BITS = 27;
+  localparam int WORDS_BITS = 15;
+  localparam int CLIENTS_A = 2;
+  localparam int CLIENTS_B = 4;
+
+  // Clocks and resets
+  logic clk_update, clk_sdram, clk_tx, clk_control, clk_rx_a, clk_rx_b, link_sclk;
+  logic pll_locked;
+  logic reset_update, reset_sdram_a, reset_sdram_b, reset_link;
+  logic reset_tx_a, reset_tx_b, reset_rx_a, reset_rx_b, reset_control;
+  logic eclk_stop, divider_reset;
+
+  // Close levels, each in the clock of the side it closes
+  logic close_update_link, close_update_sdram_a, close_update_sdram_b;
+  logic close_update_eth_a, close_update_eth_b;
+  logic close_link_update, close_sdram_a_update, close_sdram_b_update;
+  logic close_tx_a_update, close_tx_b_update;
+  logic close_control_update, close_control_eth_a, close_control_eth_b;
+  logic close_rx_a_control, close_rx_b_control, close_tx_a_control, close_tx_b_control;
+
+  logic request_update, request_sdram_a, request_sdram_b, request_link, request_eth_a, request_eth_b;
+  logic watchdog_expired, link_locked;
+  logic refresh_tick_a, refresh_tick_b;
+  logic sdram_a_lost, sdram_b_lost;
+  logic link_relock_pulse;
+
+  clock_reset #(.CONTROL_HZ(CONTROL_HZ)) u_clock_reset (
+    .clk25,
+    .clk_update, .clk_sdram, .clk_tx, .clk_control, .pll_locked,
+    .link_sclk, .clk_rx_a, .clk_rx_b,
+    .request_update, .request_sdram_a, .request_sdram_b, .request_link, .request_eth_a, .request_eth_b,
+    .watchdog_expired, .link_locked, .refresh_tick_a, .refresh_tick_b,
+    .reset_update, .reset_sdram_a, .reset_sdram_b, .reset_link,
+    .reset_tx_a, .reset_tx_b, .reset_rx_a, .reset_rx_b, .reset_control,
+    .eclk_stop, .divider_reset,
+    .close_update_link, .close_update_sdram_a, .close_update_sdram_b, .close_update_eth_a, .close_update_eth_b,
+    .close_link_update, .close_sdram_a_update, .close_sdram_b_update, .close_tx_a_update, .close_tx_b_update,
+    .close_control_update, .close_control_eth_a, .close_control_eth_b,
+    .close_rx_a_control, .close_rx_b_control, .close_tx_a_control, .close_tx_b_control,
+    .sdram_a_lost, .sdram_b_lost, .link_relock_pulse);
+
+  // Video link
+  logic        link_sample_valid, link_sample_ready, link_sample_first, link_sample_last;
+  logic [15:0] link_sample_data;
+  logic        link_crc_error_pulse;
+
+  link_receiver u_link (
+    .link_clk, .link_data,
+    .eclk_stop, .divider_reset,
+    .sclk(link_sclk), .reset(reset_link),
+    .sample_valid(link_sample_valid), .sample_ready(link_sample_ready),
+    .sample_data(link_sample_data), .sample_first(link_sample_first), .sample_last(link_sample_last),
+    .locked(link_locked), .crc_error_pulse(link_crc_error_pulse));
+
+  logic        sweep_valid, sweep_ready, sweep_first, sweep_last;
+  logic [15:0] sweep_data;
+
+  tbd_async_fifo #(.WIDTH(18), .DEPTH_LOG2(9)) u_sweep_fifo (
+    .write_clk(link_sclk), .write_reset(reset_link), .write_close(close_link_update),
+    .write_valid(link_sample_valid), .write_ready(link_sample_ready),
+    .write_data({link_sample_first, link_sample_last, link_sample_data}), .write_free(),
+    .read_clk(clk_update), .read_reset(reset_update), .read_close(close_update_link),
+    .read_valid(sweep_valid), .read_ready(sweep_ready),
+    .read_data({sweep_first, sweep_last, sweep_data}), .read_count());
+
+  // Antenna
+  antenna_state_t antenna_control, antenna_update;
+  logic           antenna_changed, antenna_update_valid, azimuth_unlock_pulse;
+  logic           antenna_send_ready;
+  logic           antenna_update_seen;
+
+  antenna_sync #(.AZ_BITS(AZ_BITS)) u_antenna (
+    .clk(clk_control), .reset(reset_control),
+    .acp, .arp,
+    .state(antenna_control), .changed(antenna_changed), .unlock_pulse(azimuth_unlock_pulse));
+
+  tbd_bus_sync #(.WIDTH($bits(antenna_state_t))) u_antenna_sync (
+    .source_clk(clk_control), .source_reset(reset_control || close_control_update),
+    .source_valid(antenna_changed || !antenna_update_seen), .source_ready(antenna_send_ready),
+    .source_data(antenna_control),
+    .target_clk(clk_update), .target_reset(reset_update),
+    .target_valid(antenna_update_valid), .target_data(antenna_update));
+
+  // Resend the antenna state after the update domain returns from reset
+  always_ff @(posedge clk_control or posedge reset_control)
+    if (reset_control) antenna_update_seen <= 1'b0;
+    else if (close_control_update) antenna_update_seen <= 1'b0;
+    else if (antenna_send_ready && !antenna_changed) antenna_update_seen <= 1'b1;
+
+  // Configuration into the update domain
+  update_config_t config_control, config_update;
+  logic           config_send_ready, config_update_valid;
+
+  tbd_bus_sync #(.WIDTH($bits(update_config_t))) u_config_sync (
+    .source_clk(clk_control), .source_reset(reset_control || close_control_update),
+    .source_valid(1'b1), .source_ready(config_send_ready), .source_data(config_control),
+    .target_clk(clk_update), .target_reset(reset_update),
+    .target_valid(config_update_valid), .target_data(config_update));
+
+  update_config_t config_row;
+  always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) config_row <= '{integrate: 1'b1, alpha: DEFAULT_ALPHA, zbias: DEFAULT_ZBIAS,
+                                      zclip: DEFAULT_ZCLIP, clutter_shift: DEFAULT_CLUTTER_SHIFT,
+                                      threshold: DEFAULT_THRESHOLD, video_shift: DEFAULT_VIDEO_SHIFT,
+                                      link_watchdog: DEFAULT_LINK_WATCHDOG};
+    else if (config_update_valid) config_row <= config_update;
+
+  // SDRAM clients in the update domain
+  logic [CLIENTS_A-1:0]                   a_command_valid, a_command_ready, a_command_write;
+  logic [CLIENTS_A-1:0][ADDRESS_BITS-1:0] a_command_address;
+  logic [CLIENTS_A-1:0][WORDS_BITS-1:0]   a_command_words;
+  logic [CLIENTS_A-1:0]                   a_write_valid, a_write_ready, a_read_valid, a_read_ready, a_done;
+  logic [CLIENTS_A-1:0][31:0]             a_write_data, a_read_data;
+
+  logic [CLIENTS_B-1:0]                   b_command_valid, b_command_ready, b_command_write;
+  logic [CLIENTS_B-1:0][ADDRESS_BITS-1:0] b_command_address;
+  logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   b_command_words;
+  logic [CLIENTS_B-1:0]                   b_write_valid, b_write_ready, b_read_valid, b_read_ready, b_done;
+  logic [CLIENTS_B-1:0][31:0]             b_write_data, b_read_data;
+
+  // Binner
+  logic        row_closed, row_good;
+  logic [15:0] row_rotation;
+  logic [10:0] row_azimuth;
+  logic        x_valid, x_ready, x_last;
+  logic [15:0] x_data;
+  logic        sweeps_good_pulse, sweeps_extra_pulse;
+
+  sweep_binner #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_binner (
+    .clk(clk_update), .reset(reset_update),
+    .sweep_valid, .sweep_ready, .sweep_data, .sweep_first, .sweep_last,
+    .antenna_valid(antenna_update_valid), .antenna(antenna_update),
+    .link_watchdog(config_row.link_watchdog), .watchdog_expired,
+    .row_closed, .row_rotation, .row_azimuth, .row_good,
+    .x_valid, .x_ready, .x_data, .x_last,
+    .sweeps_good_pulse, .sweeps_extra_pulse);
+
+  // Row sequencer
+  logic                  normalize_start, normalize_seed, normalize_update, normalize_done;
+  logic [AZ_BITS-1:0]    normalize_azimuth;
+  logic                  lanes_start, lanes_shift, lanes_busy, lanes_done, lanes_error;
+  logic [4:0]            lanes_window_valid;
+  logic                  extract_row_start, extract_row_valid;
+  logic [15:0]           extract_row_rotation;
+  logic [AZ_BITS-1:0]    extract_row_azimuth;
+  logic [4:0]            extract_row_window;
+  logic                  tag_query_valid, tag_answer_valid, tag_answer_match;
+  logic [AZ_BITS-1:0]    tag_query_azimuth;
+  logic [1:0]            tag_query_slot;
+  logic [7:0]            tag_query_rotation;
+  logic                  rows_valid_pulse, rows_invalid_pulse, rows_overrun_pulse, tag_clears_pulse;
+  logic [31:0]           lane_busy_cycles, row_period_cycles;
+
+  row_sequencer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_sequencer (
+    .clk(clk_update), .reset(reset_update),
+    .integrate(config_row.integrate),
+    .row_closed, .row_rotation, .row_azimuth, .row_good,
+    .azimuth_unlock(antenna_update_valid && !antenna_update.locked),
+    .sdram_a_lost, .sdram_b_lost,
+    .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
+    .clutter_done(b_done[2]),
+    .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
+    .prefetch_command_valid(a_command_valid[0]), .prefetch_command_ready(a_command_ready[0]),
+    .prefetch_command_address(a_command_address[0]), .prefetch_command_words(a_command_words[0]),
+    .prefetch_read_count_valid(a_read_valid[0] && a_read_ready[0]),
+    .score_command_valid(a_command_valid[1]), .score_command_ready(a_command_ready[1]),
+    .score_command_address(a_command_address[1]), .score_command_words(a_command_words[1]),
+    .score_done(a_done[1]),
+    .pointer_command_valid(b_command_valid[0]), .pointer_command_ready(b_command_ready[0]),
+    .pointer_command_address(b_command_address[0]), .pointer_command_words(b_command_words[0]),
+    .pointer_done(b_done[0]),
+    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth,
+    .extract_row_window,
+    .tag_query_valid, .tag_query_azimuth, .tag_query_slot, .tag_query_rotation,
+    .tag_answer_valid, .tag_answer_match,
+    .rows_valid_pulse, .rows_invalid_pulse, .rows_overrun_pulse, .tag_clears_pulse,
+    .lane_busy_cycles, .row_period_cycles);
+
+  assign a_command_write[0] = 1'b0;
+  assign a_command_write[1] = 1'b1;
+  assign b_command_write[0] = 1'b1;
+  assign a_write_valid[0] = 1'b0;
+  assign a_write_data[0] = '0;
+  assign b_write_valid[1] = 1'b0;
+  assign b_write_data[1] = '0;
+  assign b_write_valid[3] = 1'b0;
+  assign b_write_data[3] = '0;
+  assign a_read_ready[1] = 1'b1;
+  assign b_read_ready[0] = 1'b1;
+  assign b_read_ready[2] = 1'b1;
+
+  // Normalizer
+  logic        z_valid, z_last;
+  logic [15:0] z_data;
+
+  clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_normalizer (
+    .clk(clk_update), .reset(reset_update),
+    .start(normalize_start), .azimuth(normalize_azimuth), .seed(normalize_seed),
+    .update(normalize_update), .done(normalize_done),
+    .zbias(config_row.zbias), .zclip(config_row.zclip), .clutter_shift(config_row.clutter_shift),
+    .x_valid, .x_ready, .x_data, .x_last,
+    .read_command_valid(b_command_valid[1]), .read_command_ready(b_command_ready[1]),
+    .read_command_address(b_command_address[1]), .read_command_words(b_command_words[1]),
+    .read_valid(b_read_valid[1]), .read_ready(b_read_ready[1]), .read_data(b_read_data[1]),
+    .write_command_valid(b_command_valid[2]), .write_command_ready(b_command_ready[2]),
+    .write_command_address(b_command_address[2]), .write_command_words(b_command_words[2]),
+    .write_valid(b_write_valid[2]), .write_ready(b_write_ready[2]), .write_data(b_write_data[2]),
+    .z_valid, .z_data, .z_last);
+
+  assign b_command_write[1] = 1'b0;
+  assign b_command_write[2] = 1'b1;
+
+  // Lanes
+  logic                  best_valid;
+  logic [RANGE_BITS-1:0] best_range;
+  logic [15:0]           best_score;
+  logic [3:0]            best_hypothesis;
+  logic [7:0]            best_pointer;
+
+  lane_array #(.RANGE_BITS(RANGE_BITS)) u_lanes (
+    .clk(clk_update), .reset(reset_update),
+    .alpha(config_row.alpha),
+    .row_start(lanes_start), .window_shift(lanes_shift), .window_valid(lanes_window_valid),
+    .row_busy(lanes_busy), .row_done(lanes_done), .row_error(lanes_error),
+    .z_valid, .z_data, .z_last,
+    .load_valid(a_read_valid[0]), .load_ready(a_read_ready[0]), .load_data(a_read_data[0]),
+    .score_valid(a_write_valid[1]), .score_ready(a_write_ready[1]), .score_data(a_write_data[1]),
+    .pointer_valid(b_write_valid[0]), .pointer_ready(b_write_ready[0]), .pointer_data(b_write_data[0]),
+    .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer);
+
+  // Extractor and packet copies for both ports
+  logic        packet_valid, packet_ready, packet_last;
+  logic [7:0]  packet_data;
+  logic [10:0] packet_length;
+  logic        detections_pulse, dropped_row_pulse, dropped_queue_pulse, dropped_scan_pulse;
+
+  plot_extractor #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_extractor (
+    .clk(clk_update), .reset(reset_update),
+    .threshold(config_row.threshold), .video_shift(config_row.video_shift),
+    .azimuth_unlock(antenna_update_valid && !antenna_update.locked),
+    .row_start(extract_row_start), .row_valid(extract_row_valid),
+    .row_rotation(extract_row_rotation), .row_azimuth(extract_row_azimuth),
+    .row_window(extract_row_window),
+    .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer,
+    .read_command_valid(b_command_valid[3]), .read_command_ready(b_command_ready[3]),
+    .read_command_address(b_command_address[3]), .read_command_words(b_command_words[3]),
+    .read_valid(b_read_valid[3]), .read_ready(b_read_ready[3]), .read_data(b_read_data[3]),
+    .tag_query_valid, .tag_query_azimuth, .tag_query_slot, .tag_query_rotation,
+    .tag_answer_valid, .tag_answer_match,
+    .packet_valid, .packet_ready, .packet_data, .packet_last, .packet_length,
+    .detections_pulse, .dropped_row_pulse, .dropped_queue_pulse, .dropped_scan_pulse);
+
+  assign b_command_write[3] = 1'b0;
+
+  logic [1:0]       copy_valid, copy_ready, copy_last, copy_dropped_pulse;
+  logic [1:0][7:0]  copy_data;
+  logic [1:0][12:0] copy_free;
+
+  packet_tee u_tee (
+    .clk(clk_update), .reset(reset_update),
+    .packet_valid, .packet_ready, .packet_data, .packet_last, .packet_length,
+    .copy_open({!close_update_eth_b, !close_update_eth_a}),
+    .copy_free, .copy_valid, .copy_ready, .copy_data, .copy_last,
+    .copy_dropped_pulse);
+
+  logic [1:0]      payload_valid, payload_ready, payload_last;
+  logic [1:0][7:0] payload_data;
+
+  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12)) u_payload_fifo_a (
+    .write_clk(clk_update), .write_reset(reset_update), .write_close(close_update_eth_a),
+    .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
+    .write_free(copy_free[0]),
+    .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_update),
+    .read_valid(payload_valid[0]), .read_ready(payload_ready[0]),
+    .read_data({payload_last[0], payload_data[0]}), .read_count());
+
+  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12)) u_payload_fifo_b (
+    .write_clk(clk_update), .write_reset(reset_update), .write_close(close_update_eth_b),
+    .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
+    .write_free(copy_free[1]),
+    .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_update),
+    .read_valid(payload_valid[1]), .read_ready(payload_ready[1]),
+    .read_data({payload_last[1], payload_data[1]}), .read_count());
+
+  // SDRAM crossings and controllers
+  logic [CLIENTS_A-1:0]                   sa_command_valid, sa_command_ready, sa_command_write;
+  logic [CLIENTS_A-1:0][ADDRESS_BITS-1:0] sa_command_address;
+  logic [CLIENTS_A-1:0][WORDS_BITS-1:0]   sa_command_words;
+  logic [CLIENTS_A-1:0]                   sa_write_valid, sa_write_ready, sa_read_valid, sa_read_ready, sa_done;
+  logic [CLIENTS_A-1:0][31:0]             sa_write_data, sa_read_data;
+  logic                                   sdram_a_ready;
+
+  sdram_crossing #(.CLIENTS(CLIENTS_A), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_a (
+    .update_clk(clk_update), .update_reset(reset_update), .update_close(close_update_sdram_a),
+    .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_a), .sdram_close(close_sdram_a_update),
+    .command_valid(a_command_valid), .command_ready(a_command_ready), .command_write(a_command_write),
+    .command_address(a_command_address), .command_words(a_command_words),
+    .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
+    .read_valid(a_read_valid), .read_ready(a_read_ready), .read_data(a_read_data),
+    .done(a_done),
+    .sdram_command_valid(sa_command_valid), .sdram_command_ready(sa_command_ready),
+    .sdram_command_write(sa_command_write), .sdram_command_address(sa_command_address),
+    .sdram_command_words(sa_command_words),
+    .sdram_write_valid(sa_write_valid), .sdram_write_ready(sa_write_ready), .sdram_write_data(sa_write_data),
+    .sdram_read_valid(sa_read_valid), .sdram_read_ready(sa_read_ready), .sdram_read_data(sa_read_data),
+    .sdram_done(sa_done));
+
+  sdram_controller #(.CLIENTS(CLIENTS_A), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_a (
+    .clk(clk_sdram), .reset(reset_sdram_a),
+    .command_valid(sa_command_valid), .command_ready(sa_command_ready), .command_write(sa_command_write),
+    .command_address(sa_command_address), .command_words(sa_command_words),
+    .write_valid(sa_write_valid), .write_ready(sa_write_ready), .write_data(sa_write_data),
+    .read_valid(sa_read_valid), .read_ready(sa_read_ready), .read_data(sa_read_data),
+    .done(sa_done), .ready(sdram_a_ready), .refresh_tick(refresh_tick_a),
+    .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+    .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+    .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq));
+
+  logic [CLIENTS_B-1:0]                   sb_command_valid, sb_command_ready, sb_command_write;
+  logic [CLIENTS_B-1:0][ADDRESS_BITS-1:0] sb_command_address;
+  logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   sb_command_words;
+  logic [CLIENTS_B-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
+  logic [CLIENTS_B-1:0][31:0]             sb_write_data, sb_read_data;
+  logic                                   sdram_b_ready;
+
+  sdram_crossing #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_b (
+    .update_clk(clk_update), .update_reset(reset_update), .update_close(close_update_sdram_b),
+    .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_b), .sdram_close(close_sdram_b_update),
+    .command_valid(b_command_valid), .command_ready(b_command_ready), .command_write(b_command_write),
+    .command_address(b_command_address), .command_words(b_command_words),
+    .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
+    .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
+    .done(b_done),
+    .sdram_command_valid(sb_command_valid), .sdram_command_ready(sb_command_ready),
+    .sdram_command_write(sb_command_write), .sdram_command_address(sb_command_address),
+    .sdram_command_words(sb_command_words),
+    .sdram_write_valid(sb_write_valid), .sdram_write_ready(sb_write_ready), .sdram_write_data(sb_write_data),
+    .sdram_read_valid(sb_read_valid), .sdram_read_ready(sb_read_ready), .sdram_read_data(sb_read_data),
+    .sdram_done(sb_done));
+
+  sdram_controller #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
+    .clk(clk_sdram), .reset(reset_sdram_b),
+    .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
+    .command_address(sb_command_address), .command_words(sb_command_words),
+    .write_valid(sb_write_valid), .write_ready(sb_write_ready), .write_data(sb_write_data),
+    .read_valid(sb_read_valid), .read_ready(sb_read_ready), .read_data(sb_read_data),
+    .done(sb_done), .ready(sdram_b_ready), .refresh_tick(refresh_tick_b),
+    .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+    .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+    .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq));
+
+  // Ethernet ports
+  port_config_t    port_config_control [2];
+  port_config_t    port_config_tx [2];
+  port_config_t    port_config_rx [2];
+  logic [1:0]      command_valid, command_ready, command_last;
+  logic [1:0][7:0] command_data;
+  logic [1:0]      reply_valid, reply_ready, reply_last;
+  logic [1:0][7:0] reply_data;
+  logic [1:0]      rx_command_valid, rx_command_ready, rx_command_last;
+  logic [1:0][7:0] rx_command_data;
+  logic [1:0]      tx_reply_valid, tx_reply_ready, tx_reply_last;
+  logic [1:0][7:0] tx_reply_data;
+  logic [1:0]      eth_link_up_rx, eth_link_up;
+  logic [1:0]      tx_packets_pulse, rx_packets_pulse, rx_dropped_pulse;
+
+  eth_port u_eth_a (
+    .tx_clk(clk_tx), .tx_reset(reset_tx_a), .rx_clk(clk_rx_a), .rx_reset(reset_rx_a),
+    .control_clk(clk_control), .control_reset(reset_control),
+    .txc(eth_a_txc), .tx_ctl(eth_a_tx_ctl), .txd(eth_a_txd),
+    .rxc(eth_a_rxc), .rx_ctl(eth_a_rx_ctl), .rxd(eth_a_rxd),
+    .mdc(eth_a_mdc), .mdio(eth_a_mdio), .phy_reset_n(eth_a_phy_reset_n), .phy_int_n(eth_a_phy_int_n),
+    .rx_clk_out(clk_rx_a),
+    .tx_config(port_config_tx[0]), .rx_config(port_config_rx[0]),
+    .payload_valid(payload_valid[0]), .payload_ready(payload_ready[0]),
+    .payload_data(payload_data[0]), .payload_last(payload_last[0]),
+    .reply_valid(tx_reply_valid[0]), .reply_ready(tx_reply_ready[0]),
+    .reply_data(tx_reply_data[0]), .reply_last(tx_reply_last[0]),
+    .command_valid(rx_command_valid[0]), .command_ready(rx_command_ready[0]),
+    .command_data(rx_command_data[0]), .command_last(rx_command_last[0]),
+    .link_up(eth_link_up_rx[0]),
+    .tx_packets_pulse(tx_packets_pulse[0]), .rx_packets_pulse(rx_packets_pulse[0]),
+    .rx_dropped_pulse(rx_dropped_pulse[0]));
+
+  eth_port u_eth_b (
+    .tx_clk(clk_tx), .tx_reset(reset_tx_b), .rx_clk(clk_rx_b), .rx_reset(reset_rx_b),
+    .control_clk(clk_control), .control_reset(reset_control),
+    .txc(eth_b_txc), .tx_ctl(eth_b_tx_ctl), .txd(eth_b_txd),
+    .rxc(eth_b_rxc), .rx_ctl(eth_b_rx_ctl), .rxd(eth_b_rxd),
+    .mdc(eth_b_mdc), .mdio(eth_b_mdio), .phy_reset_n(eth_b_phy_reset_n), .phy_int_n(eth_b_phy_int_n),
+    .rx_clk_out(clk_rx_b),
+    .tx_config(port_config_tx[1]), .rx_config(port_config_rx[1]),
+    .payload_valid(payload_valid[1]), .payload_ready(payload_ready[1]),
+    .payload_data(payload_data[1]), .payload_last(payload_last[1]),
+    .reply_valid(tx_reply_valid[1]), .reply_ready(tx_reply_ready[1]),
+    .reply_data(tx_reply_data[1]), .reply_last(tx_reply_last[1]),
+    .command_valid(rx_command_valid[1]), .command_ready(rx_command_ready[1]),
+    .command_data(rx_command_data[1]), .command_last(rx_command_last[1]),
+    .link_up(eth_link_up_rx[1]),
+    .tx_packets_pulse(tx_packets_pulse[1]), .rx_packets_pulse(rx_packets_pulse[1]),
+    .rx_dropped_pulse(rx_dropped_pulse[1]));
+
+  // Command and reply crossings, port configuration
+  logic [1:0] rx_reset_each, tx_reset_each, rx_clock_each, close_rx_control_each, close_tx_control_each;
+  logic [1:0] close_control_eth_each;
+  assign rx_reset_each = {reset_rx_b, reset_rx_a};
+  assign tx_reset_each = {reset_tx_b, reset_tx_a};
+  assign rx_clock_each = {clk_rx_b, clk_rx_a};
+  assign close_rx_control_each = {close_rx_b_control, close_rx_a_control};
+  assign close_tx_control_each = {close_tx_b_control, close_tx_a_control};
+  assign close_control_eth_each = {close_control_eth_b, close_control_eth_a};
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_command_fifo (
+      .write_clk(rx_clock_each[port]), .write_reset(rx_reset_each[port]), .write_close(close_rx_control_each[port]),
+      .write_valid(rx_command_valid[port]), .write_ready(rx_command_ready[port]),
+      .write_data({rx_command_last[port], rx_command_data[port]}), .write_free(),
+      .read_clk(clk_control), .read_reset(reset_control), .read_close(close_control_eth_each[port]),
+      .read_valid(command_valid[port]), .read_ready(command_ready[port]),
+      .read_data({command_last[port], command_data[port]}), .read_count());
+
+    tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_reply_fifo (
+      .write_clk(clk_control), .write_reset(reset_control), .write_close(close_control_eth_each[port]),
+      .write_valid(reply_valid[port]), .write_ready(reply_ready[port]),
+      .write_data({reply_last[port], reply_data[port]}), .write_free(),
+      .read_clk(clk_tx), .read_reset(tx_reset_each[port]), .read_close(close_tx_control_each[port]),
+      .read_valid(tx_reply_valid[port]), .read_ready(tx_reply_ready[port]),
+      .read_data({tx_reply_last[port], tx_reply_data[port]}), .read_count());
+
+    tbd_bus_sync #(.WIDTH($bits(port_config_t))) u_tx_config_sync (
+      .source_clk(clk_control), .source_reset(reset_control), .source_valid(1'b1), .source_ready(),
+      .source_data(port_config_control[port]),
+      .target_clk(clk_tx), .target_reset(tx_reset_each[port]),
+      .target_valid(), .target_data(port_config_tx[port]));
+
+    tbd_bus_sync #(.WIDTH($bits(port_config_t))) u_rx_config_sync (
+      .source_clk(clk_control), .source_reset(reset_control), .source_valid(1'b1), .source_ready(),
+      .source_data(port_config_control[port]),
+      .target_clk(rx_clock_each[port]), .target_reset(rx_reset_each[port]),
+      .target_valid(), .target_data(port_config_rx[port]));
+  end
+
+  tbd_bit_sync #(.WIDTH(2)) u_link_up_sync (
+    .clk(clk_control), .reset(reset_control), .d(eth_link_up_rx), .q(eth_link_up));
+
+  // Counters
+  logic [15:0][31:0] update_counts;
+  logic [1:0][31:0]  link_counts;
+  logic [1:0][31:0]  control_counts;
+  logic [2:0][31:0]  port_a_counts, port_b_counts;
+  logic [1:0][31:0]  rx_a_counts, rx_b_counts;
+  logic [31:0]       sweeps_crc_error_count;
+
+  tbd_counter_bank #(.COUNTERS(16)) u_update_counters (
+    .clk(clk_update), .reset(reset_update),
+    .event_pulse({1'b0, 1'b0, 1'b0, 1'b0, copy_dropped_pulse, dropped_scan_pulse, dropped_queue_pulse,
+                  dropped_row_pulse, detections_pulse, rows_overrun_pulse, rows_invalid_pulse,
+                  rows_valid_pulse, sweeps_extra_pulse, tag_clears_pulse, sweeps_good_pulse}),
+    .value_mode(16'b0011_0000_0000_0000),
+    .value({32'd0, 32'd0, row_period_cycles, lane_busy_cycles, {12{32'd0}}}),
+    .control_clk(clk_control), .control_reset(reset_control),
+    .snapshot(update_counts));
+
+  tbd_counter_bank #(.COUNTERS(1)) u_link_counters (
+    .clk(link_sclk), .reset(reset_link),
+    .event_pulse(link_crc_error_pulse), .value_mode(1'b0), .value('0),
+    .control_clk(clk_control), .control_reset(reset_control),
+    .snapshot(sweeps_crc_error_count));
+
+  tbd_counter_bank #(.COUNTERS(1)) u_tx_a_counters (
+    .clk(clk_tx), .reset(reset_tx_a), .event_pulse(tx_packets_pulse[0]), .value_mode(1'b0), .value('0),
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(port_a_counts[0]));
+
+  tbd_counter_bank #(.COUNTERS(1)) u_tx_b_counters (
+    .clk(clk_tx), .reset(reset_tx_b), .event_pulse(tx_packets_pulse[1]), .value_mode(1'b0), .value('0),
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(port_b_counts[0]));
+
+  tbd_counter_bank #(.COUNTERS(2)) u_rx_a_counters (
+    .clk(clk_rx_a), .reset(reset_rx_a), .event_pulse({rx_dropped_pulse[0], rx_packets_pulse[0]}),
+    .value_mode(2'b00), .value('0),
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(rx_a_counts));
+
+  tbd_counter_bank #(.COUNTERS(2)) u_rx_b_counters (
+    .clk(clk_rx_b), .reset(reset_rx_b), .event_pulse({rx_dropped_pulse[1], rx_packets_pulse[1]}),
+    .value_mode(2'b00), .value('0),
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(rx_b_counts));
+
+  // Control-domain counters
+  logic [31:0] link_relocks, azimuth_unlocks;
+  always_ff @(posedge clk_control or posedge reset_control)
+    if (reset_control) begin
+      link_relocks <= '0;
+      azimuth_unlocks <= '0;
+    end else begin
+      if (link_relock_pulse) link_relocks <= link_relocks + 1'b1;
+      if (azimuth_unlock_pulse) azimuth_unlocks <= azimuth_unlocks + 1'b1;
+    end
+
+  logic [15:0][31:0] counters;
+  always_comb begin
+    counters = '0;
+    counters[COUNT_SWEEPS_GOOD] = update_counts[0];
+    counters[COUNT_SWEEPS_CRC_ERROR] = sweeps_crc_error_count;
+    counters[COUNT_SWEEPS_EXTRA] = update_counts[2];
+    counters[COUNT_ROWS_VALID] = update_counts[3];
+    counters[COUNT_ROWS_INVALID] = update_counts[4];
+    counters[COUNT_ROWS_OVERRUN] = update_counts[5];
+    counters[COUNT_DETECTIONS] = update_counts[6];
+    counters[COUNT_DROPPED_ROW] = update_counts[7];
+    counters[COUNT_DROPPED_QUEUE] = update_counts[8];
+    counters[COUNT_DROPPED_SCAN] = update_counts[9];
+    counters[COUNT_LINK_RELOCKS] = link_relocks;
+    counters[COUNT_AZIMUTH_UNLOCKS] = azimuth_unlocks;
+    counters[COUNT_LANE_BUSY] = update_counts[12];
+    counters[COUNT_ROW_PERIOD] = update_counts[13];
+    counters[COUNT_ROTATION] = 32'(antenna_control.rotation);
+    counters[COUNT_TAG_CLEARS] = update_counts[1];
+  end
+
+  logic [1:0][3:0][31:0] port_counters;
+  assign port_counters[0] = {rx_a_counts[1], rx_a_counts[0], update_counts[10], port_a_counts[0]};
+  assign port_counters[1] = {rx_b_counts[1], rx_b_counts[0], update_counts[11], port_b_counts[0]};
+
+  // Register bus and boot control
+  logic        boot_write, boot_read;
+  logic [2:0]  boot_address;
+  logic [31:0] boot_write_data, boot_read_data;
+  logic        host_answered;
+  logic [6:0]  status;
+
+  logic link_locked_control;
+  logic sdram_a_ready_control, sdram_b_ready_control;
+  assign status = {eth_link_up, sdram_b_ready_control, sdram_a_ready_control, antenna_control.locked, link_locked_control, pll_locked};
+
+  tbd_bit_sync u_link_locked_sync (.clk(clk_control), .reset(reset_control), .d(link_locked), .q(link_locked_control));
+
+  tbd_bit_sync #(.WIDTH(2)) u_sdram_ready_sync (
+    .clk(clk_control), .reset(reset_control), .d({sdram_b_ready, sdram_a_ready}),
+    .q({sdram_b_ready_control, sdram_a_ready_control}));
+
+  register_bus #(.GOLDEN(GOLDEN)) u_registers (
+    .clk(clk_control), .reset(reset_control),
+    .command_valid, .command_ready, .command_data, .command_last,
+    .reply_valid, .reply_ready, .reply_data, .reply_last,
+    .status, .counters, .port_counters,
+    .update_config(config_control), .port_config(port_config_control),
+    .request_update, .request_sdram_a, .request_sdram_b, .request_link, .request_eth_a, .request_eth_b,
+    .boot_write, .boot_read, .boot_address, .boot_write_data, .boot_read_data,
+    .host_answered);
+
+  boot_control #(.GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ)) u_boot (
+    .clk(clk_control), .reset(reset_control),
+    .register_write(boot_write), .register_read(boot_read), .register_address(boot_address),
+    .register_write_data(boot_write_data), .register_read_data(boot_read_data),
+    .host_answered,
+    .flash_cs_n, .flash_dq, .programn_out);
+
+endmodule
