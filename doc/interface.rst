@@ -141,7 +141,7 @@ Register commands
      - write data (writes only)
      - register values after the command
 
-A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command is answered only when at least the first 8 bytes arrived.
+A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command of at least 12 bytes is answered with its first 12 bytes, opcode bit 7 set and status 2. A shorter one is dropped and counted. Commands that reach the two ports in the same control cycle execute in port order, which cannot be seen from the pins, so a host that needs an order between two writes must wait for the first reply.
 
 Every command from either port goes into one queue in the control domain and is executed whole before the next one. When both ports deliver a command in the same control cycle, port A's goes first. A reply goes out on the port that brought the command.
 
@@ -178,7 +178,7 @@ Both packet types start with the same 12-byte header.
      - count: plots, or video bytes (``NR``)
    * - 10
      - 2
-     - flags: bit 0 row valid, bits 12:8 validity of the predecessor rows ``d = -2`` to ``+2`` used by the row (video packets only)
+     - flags: bit 0 row valid, bit ``10 + d`` the validity of the predecessor row ``d`` (-2 to +2) used by the row, zero for an invalid row (video packets only)
 
 A video packet follows with ``NR`` bytes of ``video(r)`` in range order. A plot packet follows with ``count`` records of 20 bytes, and is sent only for a row that has plots.
 
@@ -269,7 +269,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
    * - 0x014
      - ``THRESHOLD``
      - RW
-     - 12000
+     - 4500
      - bits 15:0
    * - 0x015
      - ``VIDEO_SHIFT``
@@ -279,7 +279,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
    * - 0x016
      - ``LINK_WATCHDOG``
      - RW
-     - 55000
+     - 68750
      - bits 23:0, update cycles
    * - 0x020 to 0x02F
      - counters

@@ -10,14 +10,14 @@ Grid and visits
 
 The grid has ``NAZ = 2**AZ_BITS`` azimuth rows and ``NR = 2**RANGE_BITS`` range cells, 2,048 by 1,024 in the product. These two sizes are the only build parameters. Every width, the hypothesis count and the lane count stay at full size in every build, so a reduced grid (the testbench uses 32 by 256) exercises the same logic. Range cell ``r`` covers 15 m, from ``15 r`` to ``15 (r + 1)`` metres. Two adjacent cells ``2p`` and ``2p + 1`` form range pair ``p``, and there are ``NP = NR / 2`` pairs.
 
-Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. The rotation count increments at north (azimuth row 0) and wraps at 2**16. A row version is always named by its visit, so arithmetic on ``t`` handles north with no special case. The predecessors of visit ``t`` come from visits ``t - NAZ + d`` with ``d`` from -2 to +2, which is the previous scan of rows ``row - 2`` to ``row + 2``.
+Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. The rotation count increments at north (azimuth row 0) and wraps at 2**16. Rotations 65,535 and 0 both use backpointer slot 0, so tracks of rotation 0 that reach into rotation 65,535 are reported broken, once every 18 hours at 60 rpm. A row version is always named by its visit, so arithmetic on ``t`` handles north with no special case. The predecessors of visit ``t`` come from visits ``t - NAZ + d`` with ``d`` from -2 to +2, which is the previous scan of rows ``row - 2`` to ``row + 2``.
 
 "32 million states" in the requirements is 32 x 2**20 = 33,554,432 states per scan (2,048 x 1,024 x 16). At 60 rpm that is 33.55 M state updates per second, which is the rate we design to. We also carry a 5% rotation margin, so the row budget is set at 63 rpm: 1 s / (1.05 x 2,048) = 465 us, or 51,150 cycles of the 110 MHz update clock.
 
 Antenna sync
 ------------
 
-The antenna gives ``2 * NAZ`` azimuth change pulses (ACP) per revolution, 4,096 in the product, and one azimuth reference pulse (ARP) at north. Both are sampled in the control domain (50 MHz) through two-stage synchronizers, and only rising ACP edges count. ARP is sampled at each ACP rising edge. An ACP edge with ARP high is count 0, and every other edge increments the count. The azimuth row is ``count >> 1``, so the row changes on every even count. A row is closed by the ACP edge that moves the azimuth past it.
+The antenna gives ``2 * NAZ`` azimuth change pulses (ACP) per revolution, 4,096 in the product, and one azimuth reference pulse (ARP) at north. Both are sampled in the control domain (50 MHz) through two-stage synchronizers, and only rising ACP edges count. ARP is sampled at each ACP rising edge. An ACP edge with ARP high sets the count to 0 and increments the rotation. Every other edge increments the count, and a count that reaches ``2 * NAZ`` wraps to 0 and also increments the rotation. This holds whether or not the antenna is locked. The azimuth row is ``count >> 1``, so the row changes on every even count. A row is closed by the ACP edge that moves the azimuth to another row.
 
 The interval between ACP edges is measured in control cycles. The filtered period ``P`` starts at the first measured interval and then follows ``P <- P + (I - P) / 8`` (arithmetic shift, integer cycles) for every accepted interval ``I``.
 
@@ -32,11 +32,11 @@ Loss of azimuth lock closes the current row as invalid, makes every row invalid 
 Video link and sweeps
 ---------------------
 
-The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC matches, its sample count equals ``2 * NR`` and the link is locked. Only good sweeps are binned.
+The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. For row validity, link lock is held while the link watchdog has not expired.
 
 The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment.
 
-A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 55,000, two sweep periods at 4,000 sweeps/s). The relock sequence is in ``doc/clocks_resets.rst``.
+A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). The relock sequence is in ``doc/clocks_resets.rst``.
 
 Binning and range decimation
 ----------------------------
@@ -49,7 +49,7 @@ For row ``a`` let ``n`` be the number of good sweeps tagged with that row, count
    x(a, r) = min(65535, (acc(r) * RECIP[n]) >> 17)
    RECIP[n] = floor(65536 / n),  n = 1..8
 
-so ``x`` is the mean of the two range samples and of the sweeps, rounded down. A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid.
+so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid.
 
 Clutter map and normalizer
 --------------------------
@@ -126,7 +126,7 @@ Close in, the displacement is saturated at one cell, and the window follows a cr
      - 7,830 m (pair 261)
      - 1,956 m
 
-A 30 kn (15.4 m/s) crossing is followed beyond 2.5 km. Closer in, it loses the integration gain, but a return strong enough to cross the threshold alone is still detected, because a score is never below its own ``z``. The model measures this loss against range.
+A 30 kn (15.4 m/s) crossing is followed beyond 2.5 km. Closer in, it loses the integration gain. A score is never below its own ``z``, but ``z`` is clipped at ``ZCLIP``, below ``THRESHOLD``, so such a craft is detected only while the window follows it for about three scans. The default registers keep the clip for the false-alarm rate, and the model measures the loss against range.
 
 Recursion
 ---------
@@ -190,7 +190,7 @@ Row flow
 
 A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
 
-For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears the tags of the versions it would have written, and passes zeros with its invalid flag.
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet.
 
 Row tags and memory
 -------------------
@@ -248,7 +248,7 @@ Tags are cleared as follows:
      - slot tags
      - all
    * - Invalid row
-     - the versions the row would have written
+     - both plane tags of its row and the slot tag it would have written
      - kept
    * - Update-domain reset
      - kept, rows in flight abandoned

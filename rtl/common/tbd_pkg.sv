@@ -85,9 +85,9 @@ package tbd_pkg;
   localparam logic [15:0] DEFAULT_ZBIAS = 16'd384;
   localparam logic [15:0] DEFAULT_ZCLIP = 16'd2048;
   localparam logic [2:0] DEFAULT_CLUTTER_SHIFT = 3'd3;
-  localparam logic [15:0] DEFAULT_THRESHOLD = 16'd12000;
+  localparam logic [15:0] DEFAULT_THRESHOLD = 16'd4500;
   localparam logic [3:0] DEFAULT_VIDEO_SHIFT = 4'd6;
-  localparam logic [23:0] DEFAULT_LINK_WATCHDOG = 24'd55000;
+  localparam logic [23:0] DEFAULT_LINK_WATCHDOG = 24'd68750;
 
   // Update-domain configuration, applied at row boundaries
   typedef struct packed {

@@ -72,6 +72,9 @@ module tbd_top #(
 
   import tbd_pkg::*;
 
+  // Unused FIFO levels and handshake outputs are left open on purpose
+  /* verilator lint_off PINCONNECTEMPTY */
+
   localparam int NR = 1 << RANGE_BITS;
   localparam int ADDRESS_BITS = 27;
   localparam int WORDS_BITS = 15;
@@ -629,5 +632,7 @@ module tbd_top #(
     .register_write_data(boot_write_data), .register_read_data(boot_read_data),
     .host_answered,
     .flash_cs_n, .flash_dq, .programn_out);
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

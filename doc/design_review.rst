@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan found five more cases. Each row below gives the failing case as it stood in the plan, what the design does about it, and the test or run that covers it. The status of each test is kept in ``doc/verification.rst`` and the README's open list.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - 32 million states per scan is 32 x 2**20, so 33.55 M updates/s at 60 rpm. 81 reads per state at 24 reads a cycle and 110 MHz give 32.6 M/s, 3% short.
+     - serious
+     - Lanes compute range pairs, 54 reads per state, 36,864 cycles per row, 72% of the 63 rpm row. The external rate is kept.
+     - Full-size Verilator run at 60 and 63 rpm reporting ``LANE_BUSY`` against ``ROW_PERIOD`` with no overrun
+   * - R2
+     - A pair whose cells have different azimuth displacements needs four rows per column, so 18 candidates would be lost.
+     - serious
+     - The azimuth table is indexed by pair and changes only between pairs.
+     - Elaboration check in ``lane_array``, and the step at pair 87 in the lane vectors and the reduced-grid scenes (256 range cells)
+   * - R3
+     - A 30 kn crossing at 1.5 km moves 3.3 azimuth cells per scan and leaves its window.
+     - serious
+     - Five window rows kept. The displacement saturates at one cell and the specification states each hypothesis' limit (163 v metres).
+     - Model run of detection probability against range for crossing targets
+   * - R4
+     - A ship's halo puts about 7,400 cells over threshold each scan, flooding the backtrack queue and hiding a small craft nearby.
+     - serious
+     - Local-maximum gate over four range cells and two rows, ``z`` clipped, bounded queues with drop counters.
+     - Model run and scene with a saturating ship beside a small craft, checking the plot count and the craft's plot
+   * - R5
+     - A 100 ms ACP break misnumbers the following rows until the next ARP, and a stopped antenna never loses lock.
+     - serious
+     - Interval watchdog against a filtered period, ARP sampled on the ACP edge, all plane and slot tags cleared on unlock.
+     - ``disrupt`` scene (dropped and extra ACP pulses, stopped antenna) and the antenna_sync unit testbench
+   * - R6
+     - A slip-ring break stops the forwarded link clock, so the framer reports nothing and empty rows close as valid.
+     - serious
+     - Link watchdog in the update domain, rows without a good sweep invalid, relock sequencer on the control clock.
+     - ``disrupt`` scene with the link clock stopped and restarted with a phase step
+   * - R7
+     - A reset of SDRAM A in mid-row leaves a half-written row tagged valid and a FIFO written while its far side is in reset.
+     - serious
+     - Tags written only on completion, both sides of each crossing closed or reset together, tags of the bus cleared on its reset.
+     - Per-domain reset cases in mid-traffic with an access in the first cycle after each, and the streamer protocol model
+   * - R8
+     - Fallback on CRC failure only, so an update that configures but cannot reach the host is loaded at every power-up.
+     - serious
+     - Golden image boots first and jumps only under a trial flag, the update confirms itself, a timeout reboots to golden.
+     - Boot control testbench with a flash model (good, corrupt and silent updates, writes to the golden region)
+   * - R9
+     - PLL, DDR and multiplier primitives are black boxes in Yosys, so neither the pin-level testbench nor the netlist simulation elaborates.
+     - minor
+     - Behavioural models of every black-box primitive in ``sim/primitives``.
+     - The top-level testbench and the netlist smoke test
+   * - R10
+     - 110 MHz shares no VCO with 100 or 125 MHz, so these clocks timed as related show false failures or hide missing synchronizers.
+     - minor
+     - Every pair of clocks is asynchronous, and every crossing is listed in the clock plan.
+     - Crossing list in ``doc/clocks_resets.rst`` checked against the routed delays
+   * - R11
+     - Near north a backtrack reads the backpointer slot that is being written. The plan said this never happens.
+     - minor
+     - The read is safe because that row is rewritten about 2,000 rows later, and the specification says so.
+     - Streamer protocol model, and a detection traced across north in the ``north`` scene
+   * - R12
+     - The row tag table was missing from the EBR total, bus B's spare space was 26 MiB and not 28, and 63 rpm was quoted as a requirement.
+     - minor
+     - Figures corrected in the specification.
+     - Resource report of the full-size run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A FIFO's ready dropped asynchronously into a running domain can be seen as 1 by one flip-flop and 0 by another, and a streamer hangs with nothing in reset to repair it.
+     - serious
+     - Before a domain is reset, each neighbour closes its side of every crossing on its own clock and acknowledges. Only a neighbour whose clock is stopped is not waited for.
+     - tbd_async_fifo unit testbench with random closes and resets, and the per-domain reset cases
+   * - S2
+     - Clearing the clutter tags at every dropout makes the normalizer seed each row from its own data, so a craft is normalized away and a low cell gives a false ``z`` for many scans.
+     - serious
+     - Clutter tags survive invalid rows and azimuth loss, and are cleared only at power-up or when SDRAM B may have lost its contents.
+     - ``disrupt`` scene, where rows after relock are compared exactly with the model
+   * - S3
+     - The golden image clears the trial flag before jumping and nothing reads the confirmed flag, so a confirmed update is not started again after a power cycle.
+     - serious
+     - The update sets the trial flag again each time it has booted and answered the host. The golden image clears it before every jump.
+     - Boot control testbench with a power cycle after confirmation
+   * - S4
+     - Refresh at 64 ms plus a 60 ms pause below the 64 ms tag rule leaves rows 123 ms without refresh, and their decayed data is read as valid.
+     - serious
+     - Every row is refreshed within 32 ms, and a pause over 30 ms or any controller reset clears that bus's tags.
+     - SDRAM model that corrupts rows left over 64 ms without refresh, with a refresh pause case
+   * - S5
+     - The timeout that returns a hung update to the golden image runs on the update's own PLL, so an update whose PLL never locks stays dead.
+     - serious
+     - The confirmation timeout and the PROGRAMN drive run from the internal oscillator with their own power-on reset.
+     - Boot control testbench with the PLL held unlocked

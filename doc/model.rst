@@ -1,0 +1,305 @@
+Bit-exact model, scene generator and checker
+============================================
+
+The model in ``model/`` computes, from the sweeps that reach the image, exactly the bytes that the image sends: every video and plot packet and every register reply whose value is predictable. It follows the specification and the interface specification rule by rule at any grid size (``AZ_BITS``, ``RANGE_BITS``), so the same code checks the 32 by 256 testbench grid and produces the full-size detection figures. One program, ``tbd_model``, holds the model, the scene generator, the checker and the lane vector dump.
+
+Design
+------
+
+The datapath is in ``core.cpp``. A closed row enters ``Integrator::process`` with its binned ``x`` row and its validity. The normalizer reads and updates the clutter map, the window rows ``d = -2`` to ``+2`` are looked up in the two score planes, the 16 hypotheses are computed with all 81 candidates, and a valid row is stored in its plane and backpointer slot with its tag. The stores are kept as the SDRAM holds them (two planes with the select bit ``L``, three slots, one clutter row per azimuth) and tags compare the low 8 bits of the rotation, as the RTL does.
+
+One detail of the stores matters for bit-exactness. The window bank loads row ``a + d`` before the current rotation rewrites it, so for ``d < 0`` the model reads the plane that ``L`` pointed to before that rewrite. A row rewritten since is therefore read from the other plane.
+
+The extractor keeps rows until two successors have closed, applies the threshold and the local-maximum rule by visit number (a missing or invalid neighbour counts as 0), limits detections to 32 a row and 8,192 a rotation, and runs the backtrack against the slot tags as they stand two rows later. Packets are built byte for byte as the interface specification gives them.
+
+The recursion loops over range innermost, visiting the candidates in index order with a strict compare, so the lowest index wins a tie and the compiler vectorizes the loop. Hypotheses and range blocks are handed out to a fixed pool of ``std::thread`` workers. A plain one-state-at-a-time version of the recursion in the unit tests checks it on random windows. At full size one scan (2,048 x 1,024 x 16 states, 81 candidates) takes the time given in the figures run record.
+
+``scene.cpp`` turns a scene file into a timeline and simulates the parts of the image that decide which rows exist and which are valid: antenna sync in 20 ns control cycles, link lock and the watchdog, sweep tagging, the register bus with its sequence rule, and domain resets. ``generate.cpp`` synthesizes the sweep samples and runs the rows through the integrator. ``check.cpp`` reruns the same rows with the image's own flags where the scene allows it and compares.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``tbd_model generate <scene> <outdir>``
+     - writes ``config.txt``, ``timeline.txt``, ``sweeps.hex`` and ``expected.txt``
+   * - ``tbd_model check <outdir>``
+     - compares ``received.txt`` with the model, ends with ``N passed, N failed``, exits non-zero on any failure
+   * - ``tbd_model predict <outdir>``
+     - writes ``predicted.txt``, the frames that the model expects, in the format of ``received.txt``
+   * - ``tbd_model lanes <scene> <outdir>``
+     - writes one lane vector file per valid row
+   * - ``tbd_model figures <outdir> [threads]``
+     - full-size detection figures on synthetic clutter
+
+``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
+
+Scene files
+-----------
+
+A scene is a text file of ``key = value`` lines, with ``#`` comments. Positions are in grid units: range cells and azimuth rows, with speeds in cells and rows per scan. Scan 0 is the first scan after the first north, and scan -1 holds the six rows before it.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``az_bits``, ``range_bits``
+     - 5, 8
+     - grid size
+   * - ``seed``
+     - 1
+     - seed of the synthetic clutter
+   * - ``scans``
+     - 2
+     - scans after the first north, followed by 8 rows of tail
+   * - ``acp_interval_us``
+     - 60
+     - ACP period, a row is two of them
+   * - ``sweeps_per_row``, ``sweep_offset_us``
+     - 2, 10
+     - evenly spaced sweeps, the first this long after the start, up to 12 a row
+   * - ``clutter``
+     - ``rayleigh``
+     - ``rayleigh`` or ``k``
+   * - ``clutter_shape``, ``clutter_mean``
+     - 2, 1000
+     - K-distribution shape and mean amplitude in counts
+   * - ``clutter_range_db``, ``clutter_azimuth_db``
+     - 6, 3
+     - slow variation of the mean across range (linear) and azimuth (one sine per scan)
+   * - ``link_watchdog``
+     - 2.5 sweep periods
+     - ``LINK_WATCHDOG`` written at start-up, in update cycles
+   * - ``register``
+     - 
+     - ``NAME VALUE``, a register written at start-up (port A, 200 us after the start, 3 us apart, after ``LINK_WATCHDOG``)
+   * - ``target``
+     - 
+     - ``range row range_rate row_rate snr_db [cells] [first_scan] [last_scan]``
+
+SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at that cell. Returns clip at 65,535.
+
+.. list-table:: Events, each ``key = scan row args``
+   :header-rows: 1
+
+   * - Key
+     - Arguments
+     - Effect
+   * - ``crc_error``
+     - sweep in row
+     - that sweep is sent with a bad CRC
+   * - ``link_stop``
+     - rows, phase step in ps
+     - forwarded clock and data stop 40 us into the row and restart that many rows later
+   * - ``acp_drop``
+     - 
+     - the odd ACP edge of the row is not sent
+   * - ``acp_extra``
+     - 
+     - an extra ACP edge 25 us after the row's first edge
+   * - ``antenna_stop``
+     - ACP intervals
+     - every later ACP edge is late by that many intervals
+   * - ``reset``
+     - domain, port
+     - ``CONTROL`` write of bit 8 to 13 (``update``, ``sdram_a``, ``sdram_b``, ``link``, ``eth_a``, ``eth_b``), then a read of ``ID`` and the next three registers 8 us later on the reset port, or on the sending port for the other domains
+   * - ``read``, ``write``
+     - port, register, count or values
+     - one command
+   * - ``duplicate_read``, ``duplicate_write``
+     - delay in ns, register, count or values
+     - one command sent on port A and, after the delay, on port B with the same sequence number
+   * - ``collide``
+     - register, value A, value B
+     - writes of both ports at the same time with consecutive sequence numbers
+   * - ``late_copy``
+     - how many commands back
+     - an earlier command sent again on the other port
+   * - ``malformed``
+     - port
+     - a command with opcode 3
+   * - ``link_ppm``, ``rx_ppm``
+     - ppm, or port and ppm
+     - clock drift for the testbench
+
+Commands placed in one row go out 35 us into the row and 4 us apart. The generator refuses a scene in which a sweep starts or ends within 5 us of an ACP edge. Datapath registers may only be written before azimuth lock, and the generator refuses a scene that writes them later, changes a port address or clears integrate enable.
+
+The committed scenes run on the 32 by 256 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Locked scans
+     - Content
+   * - ``smoke``
+     - 2
+     - clean, four moving craft, plots from the second scan
+   * - ``north``
+     - 5
+     - craft crossing north both ways and traced back across it, a close-in crossing at 3 rows a scan, craft either side of pair 87, a saturating ship with a craft 11 cells beyond
+   * - ``commands``
+     - 2
+     - duplicated commands on both ports, colliding writes, late copies, malformed and out-of-map commands, reads of every predictable register
+   * - ``disrupt``
+     - 12
+     - one and three CRC errors, the link stopped for 10 rows and restarted with a 1.3 ns phase step, a dropped and an extra ACP pulse, the antenna stopped for 20 intervals, drifting clocks
+   * - ``resets``
+     - 6
+     - a reset of each of the six domains by ``CONTROL`` in mid-traffic, each followed by a read
+   * - ``lanes``
+     - 4
+     - vectors for the lane array testbench
+
+Image timing that the generator assumes
+---------------------------------------
+
+The generator predicts rows to the exact row wherever the specification fixes the outcome. Where it relies on a figure of the RTL, the figure is listed here and the rows near it are placed in a checker window (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ACP edges before the first north
+     - 12, so lock comes at the first north and the first valid row is visit ``NAZ``
+   * - Sweep duration on the link
+     - ``(NR + 3) x 16`` bit times at 480 Mb/s (8.63 us for 518 words)
+   * - Sweep tag time
+     - end of the sweep on the link, when the framer has checked its CRC and the first sample reaches the binner
+   * - Relock after the watchdog, a link reset or a restart
+     - sweeps that start 10 us or more later are received, the first one included
+   * - Relock after a stopped clock
+     - within 4.5 ms of the restart (one timeout of the relock sequencer)
+   * - Watchdog reference
+     - the last sample of the last good sweep reaching the binner, ``2 NR`` update cycles after the sweep ends
+   * - Command arrival
+     - frame time at 1 Gb/s plus 0.5 us, domain reset 1 us after arrival
+   * - Row close to last packet
+     - under 400 us
+   * - Loss of frames by an Ethernet reset
+     - within 20 us of the command
+
+At the testbench grid a row is 120 us (ACP every 60 us). Sweeps start 10 and 70 us into a row and are tagged 8.6 us later, so every tag falls 18 us or more from a row-changing edge. A watchdog expiry falls 150 us after the last good sweep has drained into the binner, 53 or 113 us into a row, which keeps it 6.7 us or more from an edge. The lanes need 128 pairs x 72 cycles = 9,216 cycles (84 us at 110 MHz) per row.
+
+Run files
+---------
+
+``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b`` and ``end_ns``.
+
+``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex.
+
+``received.txt`` is written by the testbench, one UDP frame a line: ``<time_ns> <a|b> <udp_dst_port> <hex payload>``. Frames to UDP port 7001 are plot and video packets, and any other frame must be a register reply (magic 0x5443). The time is only used to excuse frames lost while a port is reset.
+
+``expected.txt`` is read only by the checker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - ``az_bits``, ``range_bits``, ``settings``, ``end_ns``
+     - grid, datapath registers (``ALPHA ZBIAS ZCLIP CLUTTER_SHIFT THRESHOLD VIDEO_SHIFT``), end time
+   * - ``port_down <a|b> <begin> <end>``
+     - times in which that port may lose frames
+   * - ``row <n> <visit> <valid> <abandoned> <marks> <open_ns> <close_ns> <sweeps> <sweep>...``
+     - a closed row in close order, with its window marks
+   * - ``unlock``, ``abandon``, ``clear_planes``, ``clear_slots``, ``clear_clutter``
+     - azimuth unlock, update reset, tag clears, at their place among the rows
+   * - ``video <visit> <hex>``, ``plots <visit> <hex>``
+     - the model's packets (for reading, the checker computes its own)
+   * - ``reply <group> <alternative> <port> <sequence> <hex> <mask>...``
+     - register replies, with a mask per value word
+   * - ``end``
+     - last line
+
+Checking
+--------
+
+The checker compares video and plot packets of each port against the model, row by row in order, and every reply by port and sequence number. Each expected packet on each port is one check. A missing packet, an extra packet, a differing byte, a line that does not parse, an empty or missing ``received.txt`` and a cut-short ``expected.txt`` are failures. A port may lose a packet only when the other port sent it inside a ``port_down`` time of that port.
+
+Rows near a disruption cannot be predicted to the row, so the generator marks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mark
+     - Rows
+     - Rule
+   * - full (1)
+     - start-up, from 2 rows before an azimuth loss to 1 row after relock, from 1 row before a watchdog expiry or link reset to 2 rows after the next good sweep, from 1 row before a link stop to 4.5 ms after its restart, and about 8 rows around each update and SDRAM reset
+     - the row-valid flag and predecessor bits come from the image's video packet and the rows are rerun with them. Video and plots are optional but compared when present. Invalid packets of rows the image numbered itself are accepted if their video is zero. No video at all means the row was abandoned, and its stores are taken as unknown.
+   * - bits (2)
+     - the next-scan readers of a full row (visit + ``NAZ`` - 2 to + 2)
+     - predecessor bits come from the image, everything else is compared
+   * - loose (4)
+     - rows whose backtrack can reach a row of an update or SDRAM reset window
+     - plot tracks and broken flags are not compared
+   * - exact (8)
+     - rows of update and SDRAM reset windows and their next-scan visit
+     - the generator fills their sweeps with the clutter map value, so a lost clutter write cannot change the map
+   * - tail (16)
+     - rows closed in the last 640 us
+     - packets optional, compared when present
+
+Commands that arrive within 2 us of each other on the two ports may be executed in either order, so their replies are given for both orders and either set passes. The generator refuses a scene in which the two orders leave different register values. Reply words are compared under a mask, which is zero for ``STATUS``, counters and boot control and leaves only bits 15:0 of ``BUILD``.
+
+Lane vectors
+------------
+
+``tbd_model lanes`` writes ``row_NNNNN.txt`` for every valid row and ``index.txt`` (file name and visit). Hex words are written 16 to a line after a ``<section> <count>`` header. Word orders follow the ports of ``lane_array``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Content
+   * - ``az_bits``, ``range_bits``, ``visit``, ``rotation``, ``azimuth``, ``alpha``
+     - one value each
+   * - ``window_valid``
+     - bit ``d + 2`` set when window row ``d`` is valid
+   * - ``z NR``
+     - the normalized row, 4 digits each
+   * - ``window <d> <valid> 16*NP``
+     - for ``d = -2`` to ``+2`` the loaded row as ``load_data`` carries it, word ``16 p + h`` = ``{S(2p+1, h), S(2p, h)}``. An invalid row holds whatever the plane held
+   * - ``score 16*NP``
+     - output words in (pair, hypothesis) order, word = ``{S(2p+1, h), S(2p, h)}``
+   * - ``pointer 8*NP``
+     - word ``8 p + h/2`` = ``{B(2p+1, h+1), B(2p, h+1), B(2p+1, h), B(2p, h)}`` for even ``h``
+   * - ``best NR``
+     - one line per cell in range order: ``range``, ``Smax`` (hex), ``H``, ``Bmax`` (hex)
+   * - ``end``
+     - last line
+
+The ``lanes`` scene gives rows with saturated scores (``ALPHA`` 255, ``ZCLIP`` 65,535), ties and both sides of the pair 87 table step.
+
+Points the specification leaves open
+------------------------------------
+
+The model decides these as follows, and the checker holds the image to the same decisions.
+
+* The rotation count is 0 after a control reset, so the first north gives rotation 1.
+* No row is open after a reset or a loss of lock. A row opens at the next edge that changes the azimuth row, so a north that follows a wrap (count 0 twice) opens no row.
+* After a loss the edge that caused it starts the new interval history, and after a timeout the next edge does. The first interval sets ``P`` and counts as the first of the 8. The interval that ends at the north edge counts.
+* For row validity the link counts as locked while the watchdog has not expired. Every sweep with a good CRC and ``2 NR`` samples that arrives while the lanes are aligned is good, so the sweep that completes a relock is binned.
+* An invalid row's video has flags 0, and bit ``8 + d + 2`` of a valid row's flags is window row ``d``.
+* A broken track reports row and range 0xFFFF for each missing position.
+* A malformed command of 12 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2.
+* Rows waiting in the extractor when azimuth lock is lost still send their video.
+* The backpointer slot is the 16-bit rotation modulo 3. Rotations 65,535 and 0 therefore both use slot 0, and tracks of rotation 0 that reach back into rotation 65,535 stop there.
+
+Limits
+------
+
+* The backtrack queue is modelled as empty at the start of every row, so ``DROPPED_QUEUE`` is never predicted.
+* Counters, ``STATUS`` and boot control are not predicted, and scenes write no boot register.
+* ``CONTROL`` bit 0 at 0 is not modelled, and scenes keep it at 1.
+* Datapath register writes are only allowed before azimuth lock, because the row at which they take effect depends on RTL latency.
+* A reset of the control domain is not in any scene.
+* The framer drops lock after four bad sweeps in a row. Scenes send at most three.
+* Tracks of loose rows are not compared, because the order of a slot-tag clear against the row writes around it is not visible from the ports.

@@ -1,0 +1,51 @@
+# Bit-exact model, scene generator and checker
+BUILD ?= ../build/model
+CXX ?= g++
+# The dynamic cost model lets -O2 vectorize the candidate loop (about 2x)
+CXXFLAGS ?= -std=c++17 -O2 -fvect-cost-model=dynamic -Wall -Wextra -pthread
+THREADS ?= 6
+
+SOURCES := core.cpp registers.cpp scene.cpp generate.cpp check.cpp figures.cpp
+OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
+HEADERS := tbd.h registers.h scene.h
+CASES := $(wildcard ../tests/cases/*.scene)
+
+.PHONY: all test cases figures mutants clean
+
+all: $(BUILD)/tbd_model
+
+$(BUILD)/%.o: %.cpp $(HEADERS) | $(BUILD)
+	$(CXX) $(CXXFLAGS) -c $< -o $@
+
+$(BUILD)/tbd_model: $(OBJECTS) $(BUILD)/main.o
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
+$(BUILD)/unit_tests: $(OBJECTS) $(BUILD)/unit_tests.o
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
+$(BUILD)/unit_tests.o: tests/unit_tests.cpp $(HEADERS) | $(BUILD)
+	$(CXX) $(CXXFLAGS) -I. -DSCENE_FOLDER=\"$(abspath ../tests/cases)\" -c $< -o $@
+
+$(BUILD):
+	mkdir -p $@
+
+test: $(BUILD)/unit_tests $(BUILD)/tbd_model
+	$(BUILD)/unit_tests
+	./tests/check_self.sh $(BUILD)
+
+# Run files of every committed scene
+cases: $(BUILD)/tbd_model
+	for scene in $(CASES); do \
+	  name=$$(basename $$scene .scene); \
+	  $(BUILD)/tbd_model generate $$scene $(BUILD)/cases/$$name || exit 1; \
+	done
+
+figures: $(BUILD)/tbd_model
+	$(BUILD)/tbd_model figures $(BUILD)/figures $(THREADS)
+
+clean:
+	rm -rf $(BUILD)
+
+# Planted faults that the unit tests must catch, outside CI
+mutants:
+	./tests/mutants.sh $(BUILD)

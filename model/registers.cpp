@@ -1,0 +1,130 @@
+// Register map, sequence rule and replies
+#include "registers.h"
+
+#include "tbd.h"
+
+namespace tbd {
+
+namespace {
+
+struct Field {
+  uint32_t reset;
+  uint32_t write_mask;  // zero for read-only
+  uint32_t read_mask;   // bits with a predictable value
+};
+
+std::map<uint32_t, Field> make_map() {
+  std::map<uint32_t, Field> map;
+  map[0x000] = {0x54424401, 0, 0xFFFFFFFF};
+  map[0x001] = {0x00000001, 0, 0x0000FFFF};
+  map[0x002] = {0, 0, 0};
+  map[0x003] = {0x1, 0x1, 0xFFFFFFFF};
+  map[0x010] = {224, 0xFF, 0xFFFFFFFF};
+  map[0x011] = {384, 0xFFFF, 0xFFFFFFFF};
+  map[0x012] = {2048, 0xFFFF, 0xFFFFFFFF};
+  map[0x013] = {3, 0x7, 0xFFFFFFFF};
+  map[0x014] = {12000, 0xFFFF, 0xFFFFFFFF};
+  map[0x015] = {6, 0xF, 0xFFFFFFFF};
+  map[0x016] = {55000, 0xFFFFFF, 0xFFFFFFFF};
+  for (uint32_t a = 0x020; a <= 0x02F; a++) map[a] = {0, 0, 0};
+  for (uint32_t port = 0; port < 2; port++) {
+    uint32_t base = 0x030 + 16 * port;
+    map[base + 0] = {0x0200, 0xFFFF, 0xFFFFFFFF};
+    map[base + 1] = {port ? 0x0000000Bu : 0x0000000Au, 0xFFFFFFFF, 0xFFFFFFFF};
+    map[base + 2] = {port ? 0xC0A8020Au : 0xC0A8010Au, 0xFFFFFFFF, 0xFFFFFFFF};
+    map[base + 3] = {0xFFFF, 0xFFFF, 0xFFFFFFFF};
+    map[base + 4] = {0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF};
+    map[base + 5] = {0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF};
+    map[base + 6] = {7001, 0xFFFF, 0xFFFFFFFF};
+    for (uint32_t a = 7; a <= 10; a++) map[base + a] = {0, 0, 0};
+  }
+  // Boot control is driven by the flash, so its values are not predicted
+  for (uint32_t a = 0x050; a <= 0x057; a++) map[a] = {0, 0, 0};
+  return map;
+}
+
+const std::map<uint32_t, Field> &register_map() {
+  static const std::map<uint32_t, Field> map = make_map();
+  return map;
+}
+
+}  // namespace
+
+RegisterFile::RegisterFile() {
+  for (const auto &entry : register_map()) values_[entry.first] = entry.second.reset;
+}
+
+bool RegisterFile::in_map(uint32_t address) { return register_map().count(address) != 0; }
+
+bool RegisterFile::is_processing(uint32_t address) { return address >= 0x010 && address <= 0x015; }
+
+uint32_t RegisterFile::value(uint32_t address) const {
+  auto it = values_.find(address);
+  return it == values_.end() ? 0 : it->second;
+}
+
+Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Domain> &resets) {
+  Reply reply;
+  if (command.size() < 8) return reply;
+  reply.sent = true;
+
+  auto get16 = [&](size_t at) { return unsigned(command[at]) << 8 | command[at + 1]; };
+  auto get32 = [&](size_t at) { return uint32_t(get16(at)) << 16 | get16(at + 2); };
+  unsigned magic = get16(0);
+  uint16_t sequence = uint16_t(get16(2));
+  int opcode = command[4];
+  int count = command[5];
+  unsigned flags = get16(6);
+  uint32_t address = command.size() >= 12 ? get32(8) : 0;
+
+  size_t length = opcode == 2 ? 12 + 4 * size_t(count) : 12;
+  bool malformed = magic != COMMAND_MAGIC || (opcode != 1 && opcode != 2) || count < 1 || count > 16 ||
+                   command.size() != length;
+
+  auto answer = [&](unsigned status) {
+    put16(reply.payload, COMMAND_MAGIC);
+    put16(reply.payload, sequence);
+    reply.payload.push_back(uint8_t(opcode | 0x80));
+    reply.payload.push_back(uint8_t(count));
+    put16(reply.payload, status);
+    put32(reply.payload, address);
+  };
+
+  if (malformed) {
+    answer(2);
+    return reply;
+  }
+  for (int n = 0; n < count; n++)
+    if (!in_map(address + uint32_t(n))) {
+      answer(3);
+      return reply;
+    }
+
+  bool fresh = !has_last_ || (flags & 1) || (((unsigned(sequence) - last_) & 0xFFFF) >= 1 &&
+                                             ((unsigned(sequence) - last_) & 0xFFFF) <= 32767);
+  if (fresh) {
+    has_last_ = true;
+    last_ = sequence;
+    if (opcode == 2) {
+      for (int n = 0; n < count; n++) {
+        uint32_t target = address + uint32_t(n);
+        uint32_t data = get32(12 + 4 * size_t(n));
+        const Field &field = register_map().at(target);
+        if (target == 0x003)
+          for (int bit = 8; bit <= 13; bit++)
+            if (data >> bit & 1) resets.push_back(Domain(bit - 8));
+        if (field.write_mask) values_[target] = (values_[target] & ~field.write_mask) | (data & field.write_mask);
+      }
+    }
+  }
+
+  answer(fresh ? 0 : 1);
+  for (int n = 0; n < count; n++) {
+    uint32_t target = address + uint32_t(n);
+    put32(reply.payload, values_[target]);
+    reply.mask.push_back(register_map().at(target).read_mask);
+  }
+  return reply;
+}
+
+}  // namespace tbd

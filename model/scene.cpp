@@ -1,0 +1,738 @@
+// Scene files and the timing of the image around them
+#include "scene.h"
+
+#include <algorithm>
+#include <cmath>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace tbd {
+
+namespace {
+
+std::string trim(const std::string &text) {
+  size_t first = text.find_first_not_of(" \t\r");
+  if (first == std::string::npos) return "";
+  size_t last = text.find_last_not_of(" \t\r");
+  return text.substr(first, last - first + 1);
+}
+
+std::vector<std::string> words(const std::string &text) {
+  std::istringstream stream(text);
+  std::vector<std::string> out;
+  std::string word;
+  while (stream >> word) out.push_back(word);
+  return out;
+}
+
+long long to_int(const std::string &text, int line) {
+  try {
+    size_t used = 0;
+    long long value = std::stoll(text, &used, 0);
+    if (used != text.size()) throw std::invalid_argument(text);
+    return value;
+  } catch (const std::exception &) {
+    throw std::runtime_error("line " + std::to_string(line) + ": not an integer: " + text);
+  }
+}
+
+double to_double(const std::string &text, int line) {
+  try {
+    size_t used = 0;
+    double value = std::stod(text, &used);
+    if (used != text.size()) throw std::invalid_argument(text);
+    return value;
+  } catch (const std::exception &) {
+    throw std::runtime_error("line " + std::to_string(line) + ": not a number: " + text);
+  }
+}
+
+const std::map<std::string, uint32_t> &register_names() {
+  static const std::map<std::string, uint32_t> names = {
+      {"ID", 0x000},        {"BUILD", 0x001},         {"STATUS", 0x002},    {"CONTROL", 0x003},
+      {"ALPHA", 0x010},     {"ZBIAS", 0x011},         {"ZCLIP", 0x012},     {"CLUTTER_SHIFT", 0x013},
+      {"THRESHOLD", 0x014}, {"VIDEO_SHIFT", 0x015},   {"LINK_WATCHDOG", 0x016}};
+  return names;
+}
+
+uint32_t register_address(const std::string &text, int line) {
+  auto it = register_names().find(text);
+  if (it != register_names().end()) return it->second;
+  return uint32_t(to_int(text, line));
+}
+
+const std::vector<std::string> &event_kinds() {
+  static const std::vector<std::string> kinds = {
+      "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
+      "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm"};
+  return kinds;
+}
+
+}  // namespace
+
+Scene Scene::load(const std::string &path) {
+  std::ifstream file(path);
+  if (!file) throw std::runtime_error("cannot open scene " + path);
+  Scene scene;
+  size_t slash = path.find_last_of('/');
+  scene.name = path.substr(slash == std::string::npos ? 0 : slash + 1);
+  if (scene.name.size() > 6 && scene.name.substr(scene.name.size() - 6) == ".scene")
+    scene.name.resize(scene.name.size() - 6);
+
+  std::string text;
+  int line = 0;
+  while (std::getline(file, text)) {
+    line++;
+    size_t hash = text.find('#');
+    if (hash != std::string::npos) text.resize(hash);
+    text = trim(text);
+    if (text.empty()) continue;
+    size_t equals = text.find('=');
+    if (equals == std::string::npos) throw std::runtime_error(path + " line " + std::to_string(line) + ": no '='");
+    std::string key = trim(text.substr(0, equals));
+    std::vector<std::string> value = words(text.substr(equals + 1));
+    if (value.empty()) throw std::runtime_error(path + " line " + std::to_string(line) + ": empty value");
+    auto need = [&](size_t count) {
+      if (value.size() < count)
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": " + key + " needs " +
+                                 std::to_string(count) + " values");
+    };
+
+    if (key == "az_bits") scene.grid.az_bits = int(to_int(value[0], line));
+    else if (key == "range_bits") scene.grid.range_bits = int(to_int(value[0], line));
+    else if (key == "seed") scene.seed = uint64_t(to_int(value[0], line));
+    else if (key == "scans") scene.scans = int(to_int(value[0], line));
+    else if (key == "acp_interval_us") scene.acp_interval_ns = int64_t(to_int(value[0], line)) * 1000;
+    else if (key == "sweeps_per_row") scene.sweeps_per_row = int(to_int(value[0], line));
+    else if (key == "sweep_offset_us") scene.sweep_offset_ns = int64_t(to_double(value[0], line) * 1000);
+    else if (key == "clutter") scene.clutter = value[0];
+    else if (key == "clutter_shape") scene.clutter_shape = to_double(value[0], line);
+    else if (key == "clutter_mean") scene.clutter_mean = to_double(value[0], line);
+    else if (key == "clutter_range_db") scene.clutter_range_db = to_double(value[0], line);
+    else if (key == "clutter_azimuth_db") scene.clutter_azimuth_db = to_double(value[0], line);
+    else if (key == "link_watchdog") scene.link_watchdog = int(to_int(value[0], line));
+    else if (key == "register") {
+      need(2);
+      scene.registers.emplace_back(value[0], uint32_t(to_int(value[1], line)));
+    } else if (key == "target") {
+      need(5);
+      TargetSpec target;
+      target.range = to_double(value[0], line);
+      target.row = to_double(value[1], line);
+      target.range_rate = to_double(value[2], line);
+      target.row_rate = to_double(value[3], line);
+      target.snr_db = to_double(value[4], line);
+      if (value.size() > 5) target.extent = int(to_int(value[5], line));
+      if (value.size() > 6) target.first_scan = int(to_int(value[6], line));
+      if (value.size() > 7) target.last_scan = int(to_int(value[7], line));
+      scene.targets.push_back(target);
+    } else if (std::find(event_kinds().begin(), event_kinds().end(), key) != event_kinds().end()) {
+      need(2);
+      SceneEvent event;
+      event.kind = key;
+      event.scan = int(to_int(value[0], line));
+      event.row = int(to_int(value[1], line));
+      event.args.assign(value.begin() + 2, value.end());
+      event.line = line;
+      scene.events.push_back(event);
+    } else {
+      throw std::runtime_error(path + " line " + std::to_string(line) + ": unknown key " + key);
+    }
+  }
+  if (scene.grid.az_bits < 3 || scene.grid.az_bits > 11 || scene.grid.range_bits < 4 || scene.grid.range_bits > 10)
+    throw std::runtime_error(path + ": grid size outside 3..11 by 4..10 bits");
+  if (scene.sweeps_per_row < 1 || scene.sweeps_per_row > 12)
+    throw std::runtime_error(path + ": sweeps_per_row outside 1..12");
+  return scene;
+}
+
+// Image timing
+
+namespace {
+
+constexpr int64_t CONTROL_NS = 20;
+constexpr double UPDATE_MHZ = 110.0;
+constexpr int64_t RELOCK_NS = 10000;          // relock sequence after the watchdog or a link reset
+constexpr int64_t RELOCK_BOUND_NS = 4500000;  // relock after a stopped clock, within one sequencer timeout
+constexpr int64_t RESET_LATENCY_NS = 1000;    // command execution to domain reset
+constexpr int64_t PIPELINE_NS = 400000;       // row close to its last packet, CI grid
+constexpr int STARTUP_EDGES = 12;             // ACP edges before the first north
+constexpr int TAIL_ROWS = 8;
+
+enum Kind { EVENT_ACP, EVENT_SWEEP, EVENT_LINK_STOP, EVENT_LINK_START, EVENT_COMMAND };
+
+struct Event {
+  int64_t time;
+  Kind kind;
+  int index;  // sweep, command
+  int value;  // ARP level
+};
+
+struct Command {
+  int64_t time;
+  int port;
+  std::vector<uint8_t> payload;
+  int64_t arrival = 0;
+};
+
+struct Window {
+  int64_t begin, end;
+  int marks;
+  bool clutter;  // the disruption can leave a clutter row write unknown
+};
+
+std::vector<uint8_t> make_command(uint16_t sequence, int opcode, uint32_t address, const std::vector<uint32_t> &data,
+                                  int count = 0) {
+  std::vector<uint8_t> bytes;
+  put16(bytes, COMMAND_MAGIC);
+  put16(bytes, sequence);
+  bytes.push_back(uint8_t(opcode));
+  bytes.push_back(uint8_t(count ? count : (opcode == 2 ? int(data.size()) : 1)));
+  put16(bytes, 0);
+  put32(bytes, address);
+  if (opcode == 2)
+    for (uint32_t word : data) put32(bytes, word);
+  return bytes;
+}
+
+int64_t frame_ns(size_t payload) {
+  size_t frame = std::max<size_t>(64, 14 + 20 + 8 + payload + 4);
+  return int64_t(8 + frame + 12) * 8;
+}
+
+}  // namespace
+
+Run simulate(const Scene &scene) {
+  Run run;
+  run.grid = scene.grid;
+  const int naz = scene.grid.naz();
+  const int nr = scene.grid.nr();
+  const int64_t acp = scene.acp_interval_ns;
+  const int64_t row_ns = 2 * acp;
+  const int64_t sweep_period = row_ns / scene.sweeps_per_row;
+  const int sweep_words = 2 * nr + 6;
+  const int64_t sweep_ns = int64_t(std::ceil((sweep_words / 2) * 16 * 1000.0 / 480.0));
+  const int64_t drain_ns = int64_t(std::ceil(2 * nr * 1000.0 / UPDATE_MHZ));  // buffer to binner
+  const int watchdog = scene.link_watchdog ? scene.link_watchdog
+                                           : int(std::llround(2.5 * double(sweep_period) * UPDATE_MHZ / 1000.0));
+  if (acp % CONTROL_NS) throw std::runtime_error("acp_interval_us must be a multiple of 20 ns");
+
+  // Physical antenna
+  const int64_t first_edge = acp;
+  std::map<int64_t, int64_t> stops;  // edge index after which edges are late
+  std::vector<int64_t> dropped, extra;
+  auto edge_index = [&](int scan, int row) { return int64_t(STARTUP_EDGES) + int64_t(scan) * 2 * naz + 2 * row; };
+  auto delay_before = [&](int64_t m) {
+    int64_t delay = 0;
+    for (const auto &stop : stops)
+      if (stop.first < m) delay += stop.second;
+    return delay;
+  };
+  for (const SceneEvent &event : scene.events)
+    if (event.kind == "antenna_stop") {
+      if (event.args.empty()) throw std::runtime_error("antenna_stop needs a count of ACP intervals");
+      stops[edge_index(event.scan, event.row)] += to_int(event.args[0], event.line) * acp;
+    }
+  auto edge_time = [&](int64_t m) { return first_edge + m * acp + delay_before(m); };
+  auto row_time = [&](int scan, int row) { return edge_time(edge_index(scan, row)); };
+  for (const SceneEvent &event : scene.events) {
+    if (event.kind == "acp_drop") dropped.push_back(edge_index(event.scan, event.row) + 1);
+    if (event.kind == "acp_extra") extra.push_back(row_time(event.scan, event.row) + 25000);
+  }
+
+  const int64_t last_edge = edge_index(scene.scans, TAIL_ROWS);
+  run.end_time = edge_time(last_edge) + 1000;
+
+  std::vector<Event> events;
+  for (int64_t m = 0; m <= last_edge; m++) {
+    if (std::find(dropped.begin(), dropped.end(), m) != dropped.end()) continue;
+    int count = int((2 * naz - STARTUP_EDGES + m) % (2 * naz));
+    events.push_back(Event{edge_time(m), EVENT_ACP, 0, count == 0});
+  }
+  for (int64_t time : extra) events.push_back(Event{time, EVENT_ACP, 0, 0});
+
+  // Link outages
+  std::vector<std::pair<int64_t, int64_t>> outages;
+  for (const SceneEvent &event : scene.events)
+    if (event.kind == "link_stop") {
+      if (event.args.size() < 2) throw std::runtime_error("link_stop needs rows and a phase step");
+      int64_t begin = row_time(event.scan, event.row) + 40000;
+      int64_t end = begin + to_int(event.args[0], event.line) * row_ns;
+      outages.emplace_back(begin, end);
+      events.push_back(Event{begin, EVENT_LINK_STOP, 0, 0});
+      events.push_back(Event{end, EVENT_LINK_START, 0, int(to_int(event.args[1], event.line))});
+      run.timeline.push_back(std::to_string(begin) + " link_stop");
+      run.timeline.push_back(std::to_string(end) + " link_start " + event.args[1]);
+    }
+
+  // Sweeps
+  for (int64_t time = scene.sweep_offset_ns; time + sweep_ns < run.end_time; time += sweep_period) {
+    bool stopped = false;
+    for (const auto &outage : outages)
+      if (time + sweep_ns > outage.first && time < outage.second) stopped = true;
+    if (stopped) continue;
+    SweepRecord sweep;
+    sweep.time = time;
+    run.sweeps.push_back(sweep);
+  }
+  for (const SceneEvent &event : scene.events)
+    if (event.kind == "crc_error") {
+      int which = event.args.empty() ? 0 : int(to_int(event.args[0], event.line));
+      int64_t begin = row_time(event.scan, event.row);
+      int found = 0;
+      for (auto &sweep : run.sweeps)
+        if (sweep.time > begin && sweep.time < begin + row_ns && found++ == which) sweep.crc_ok = false;
+      if (found <= which) throw std::runtime_error("crc_error names a sweep that is not sent");
+    }
+  // Sweep starts and tags stay clear of ACP edges, so the row of every sweep is certain
+  {
+    std::vector<int64_t> edges;
+    for (const Event &event : events)
+      if (event.kind == EVENT_ACP) edges.push_back(event.time);
+    std::sort(edges.begin(), edges.end());
+    for (const auto &sweep : run.sweeps)
+      for (int64_t time : {sweep.time, sweep.time + sweep_ns}) {
+        auto it = std::lower_bound(edges.begin(), edges.end(), time);
+        int64_t gap = int64_t(1) << 62;
+        if (it != edges.end()) gap = std::min(gap, *it - time);
+        if (it != edges.begin()) gap = std::min(gap, time - *std::prev(it));
+        if (gap < 5000)
+          throw std::runtime_error("sweep at " + std::to_string(sweep.time) + " ns comes within 5 us of an ACP edge");
+      }
+  }
+  for (size_t n = 0; n < run.sweeps.size(); n++) {
+    events.push_back(Event{run.sweeps[n].time + sweep_ns, EVENT_SWEEP, int(n), 0});
+    run.timeline.push_back(std::to_string(run.sweeps[n].time) + " sweep " + std::to_string(n) + " " +
+                           (run.sweeps[n].crc_ok ? "1" : "0"));
+  }
+
+  // Physical position of each sweep, for the synthetic scene
+  {
+    std::vector<std::pair<int64_t, int64_t>> edges;  // time, physical edge number
+    for (int64_t m = 0; m <= last_edge; m++) edges.emplace_back(edge_time(m), m);
+    for (auto &sweep : run.sweeps) {
+      auto it = std::upper_bound(edges.begin(), edges.end(), std::make_pair(sweep.time, int64_t(1) << 62));
+      int64_t m = it == edges.begin() ? -1 : std::prev(it)->second;
+      int64_t position = (m < 0 ? 0 : m) - STARTUP_EDGES;  // edges since the first north
+      int64_t scan = position >= 0 ? position / (2 * naz) : -1;
+      int64_t within = position - scan * 2 * naz;
+      sweep.physical_scan = int(scan);
+      sweep.physical_row = int(within / 2);
+      int64_t row_edge = STARTUP_EDGES + scan * 2 * naz + 2 * sweep.physical_row;
+      sweep.scan_time = double(edge_time(std::max<int64_t>(0, row_edge)) - edge_time(STARTUP_EDGES)) /
+                        double(2 * naz * acp);
+    }
+  }
+
+  // Commands
+  std::vector<Command> commands;
+  uint16_t sequence = 0;
+  auto add = [&](int64_t time, int port, const std::vector<uint8_t> &payload) {
+    commands.push_back(Command{time, port, payload});
+  };
+  int setup = 0;
+  auto setup_write = [&](uint32_t address, uint32_t value) {
+    add(200000 + 3000 * setup++, 0, make_command(++sequence, 2, address, {value}));
+  };
+  setup_write(0x016, uint32_t(watchdog));
+  for (const auto &entry : scene.registers) setup_write(register_address(entry.first, 0), entry.second);
+
+  std::map<std::pair<int, int>, int> per_row;  // commands already placed in a row
+  std::vector<std::pair<int64_t, int>> eth_resets;
+  for (const SceneEvent &event : scene.events) {
+    const std::string &kind = event.kind;
+    if (kind == "crc_error" || kind == "link_stop" || kind == "acp_drop" || kind == "acp_extra" ||
+        kind == "antenna_stop")
+      continue;
+    int64_t time = row_time(event.scan, event.row) + 35000 + 4000 * per_row[{event.scan, event.row}]++;
+    auto port_of = [&](const std::string &text) {
+      if (text == "a") return 0;
+      if (text == "b") return 1;
+      throw std::runtime_error("line " + std::to_string(event.line) + ": port must be a or b");
+    };
+    const auto &args = event.args;
+    auto arg = [&](size_t n) {
+      if (n >= args.size()) throw std::runtime_error("line " + std::to_string(event.line) + ": missing value");
+      return args[n];
+    };
+    if (kind == "link_ppm") {
+      run.timeline.push_back(std::to_string(time) + " link_ppm " + arg(0));
+    } else if (kind == "rx_ppm") {
+      port_of(arg(0));
+      run.timeline.push_back(std::to_string(time) + " rx_ppm " + arg(0) + " " + arg(1));
+    } else if (kind == "reset") {
+      static const std::vector<std::string> names = {"update", "sdram_a", "sdram_b", "link", "eth_a", "eth_b"};
+      auto it = std::find(names.begin(), names.end(), arg(0));
+      if (it == names.end()) throw std::runtime_error("line " + std::to_string(event.line) + ": unknown domain");
+      int bit = 8 + int(it - names.begin());
+      int port = port_of(arg(1));
+      add(time, port, make_command(++sequence, 2, 0x003, {uint32_t(1) | (1u << bit)}));
+      // A read soon after the reset ends (about 5 us after the command), on the port it reset if any
+      int follow = bit == 12 ? 0 : bit == 13 ? 1 : port;
+      add(time + 8000, follow, make_command(++sequence, 1, 0x000, {}, 4));
+      if (bit >= 12) eth_resets.emplace_back(time, bit - 12);
+    } else if (kind == "read" || kind == "duplicate_read") {
+      uint32_t address = register_address(arg(1), event.line);
+      int count = args.size() > 2 ? int(to_int(args[2], event.line)) : 1;
+      auto payload = make_command(++sequence, 1, address, {}, count);
+      if (kind == "read") {
+        add(time, port_of(arg(0)), payload);
+      } else {
+        add(time, 0, payload);
+        add(time + to_int(arg(0), event.line), 1, payload);
+      }
+    } else if (kind == "write" || kind == "duplicate_write") {
+      uint32_t address = register_address(arg(1), event.line);
+      std::vector<uint32_t> data;
+      for (size_t n = 2; n < args.size(); n++) data.push_back(uint32_t(to_int(args[n], event.line)));
+      if (data.empty()) throw std::runtime_error("line " + std::to_string(event.line) + ": write needs data");
+      auto payload = make_command(++sequence, 2, address, data);
+      if (kind == "write") {
+        add(time, port_of(arg(0)), payload);
+      } else {
+        add(time, 0, payload);
+        add(time + to_int(arg(0), event.line), 1, payload);
+      }
+    } else if (kind == "collide") {
+      uint32_t address = register_address(arg(0), event.line);
+      uint16_t first = ++sequence, second = ++sequence;
+      add(time, 0, make_command(first, 2, address, {uint32_t(to_int(arg(1), event.line))}));
+      add(time, 1, make_command(second, 2, address, {uint32_t(to_int(arg(2), event.line))}));
+    } else if (kind == "late_copy") {
+      // Sends again, on the other port, a command that went out earlier
+      size_t back = args.empty() ? 1 : size_t(to_int(args[0], event.line));
+      if (back < 1 || back > commands.size()) throw std::runtime_error("late_copy names no earlier command");
+      Command copy = commands[commands.size() - back];
+      add(time, copy.port ^ 1, copy.payload);
+    } else if (kind == "malformed") {
+      auto payload = make_command(++sequence, 3, 0x000, {});
+      add(time, port_of(arg(0)), payload);
+    }
+  }
+
+  for (size_t n = 0; n < commands.size(); n++) {
+    Command &command = commands[n];
+    command.arrival = command.time + frame_ns(command.payload.size()) + 500;
+    events.push_back(Event{command.time, EVENT_COMMAND, int(n), 0});
+    run.timeline.push_back(std::to_string(command.time) + " command " + (command.port ? "b " : "a ") +
+                           to_hex(command.payload));
+  }
+  for (const auto &reset : eth_resets)
+    run.port_down.push_back(PortDown{reset.second, reset.first, reset.first + 20000});
+
+  // ACP lines
+  for (const Event &event : events)
+    if (event.kind == EVENT_ACP) run.timeline.push_back(std::to_string(event.time) + " acp " + std::to_string(event.value));
+  run.timeline.push_back(std::to_string(run.end_time) + " end");
+  std::stable_sort(run.timeline.begin(), run.timeline.end(), [](const std::string &a, const std::string &b) {
+    return std::stoll(a) < std::stoll(b);
+  });
+
+  // Commands execute in order of arrival, port A first on a tie
+  std::vector<int> order(commands.size());
+  for (size_t n = 0; n < order.size(); n++) order[n] = int(n);
+  std::stable_sort(order.begin(), order.end(), [&](int a, int b) {
+    if (commands[a].arrival != commands[b].arrival) return commands[a].arrival < commands[b].arrival;
+    return commands[a].port < commands[b].port;
+  });
+  for (int n : order) events.push_back(Event{commands[n].arrival, EVENT_COMMAND, n, 1});
+  events.erase(std::remove_if(events.begin(), events.end(),
+                              [](const Event &e) { return e.kind == EVENT_COMMAND && e.value == 0; }),
+               events.end());
+  std::stable_sort(events.begin(), events.end(), [](const Event &a, const Event &b) { return a.time < b.time; });
+
+  // Image state
+  RegisterFile registers;
+  std::vector<Window> windows;
+
+  int count = 0;
+  int current_row = 0;
+  int64_t rotation = 0;
+  bool az_locked = false, ever_locked = false;
+  int64_t first_lock_time = -1;
+  bool have_last = false;
+  int64_t last_cycle = 0, period = 0;
+  int run_length = 0;
+
+  // The framer commits every sweep with a good CRC once its lanes are aligned,
+  // and rows judge the link only by the watchdog
+  bool expired = false;
+  int64_t link_ready = 0;
+  int64_t last_good = 0;
+  int64_t watchdog_ns = int64_t(55000 * 1000.0 / UPDATE_MHZ);
+
+  int open = -1;  // index into run.rows
+  bool open_az = false, open_link = false;
+
+  auto close_row = [&](int64_t time, bool az_ok) {
+    if (open < 0) return;
+    ClosedRow &row = run.rows[open];
+    row.close_time = time;
+    int n = int(row.sweeps.size());
+    row.valid = n >= 1 && az_ok && open_az && open_link && !expired && !row.abandoned;
+    run.stream.push_back(StreamItem{STREAM_ROW, open});
+    open = -1;
+  };
+  auto open_row = [&](int64_t time) {
+    ClosedRow row;
+    row.visit = rotation * naz + current_row;
+    row.open_time = time;
+    run.rows.push_back(row);
+    open = int(run.rows.size()) - 1;
+    open_az = az_locked;
+    open_link = !expired;
+  };
+  auto lose_azimuth = [&](int64_t time) {
+    if (az_locked) {
+      az_locked = false;
+      close_row(time, false);
+      run.stream.push_back(StreamItem{STREAM_UNLOCK, -1});
+      windows.push_back(Window{time - 2 * row_ns - 1000, -1, MARK_FULL, false});
+    }
+    period = 0;
+    run_length = 0;
+  };
+  auto relock = [&](int64_t time) {
+    link_ready = std::max(link_ready, time + RELOCK_NS);
+    windows.push_back(Window{time - row_ns, -2, MARK_FULL, false});
+  };
+
+  auto settle = [&](int64_t time) {
+    // Antenna timeout
+    if (have_last && period > 0) {
+      int64_t limit = last_cycle + ((3 * period) >> 1);
+      if (time / CONTROL_NS > limit) {
+        lose_azimuth(limit * CONTROL_NS);
+        have_last = false;
+      }
+    }
+    // Link watchdog
+    if (!expired && time > last_good + watchdog_ns) {
+      expired = true;
+      open_link = false;
+      relock(last_good + watchdog_ns);
+    }
+  };
+
+  for (const Event &event : events) {
+    settle(event.time);
+    switch (event.kind) {
+      case EVENT_ACP: {
+        int64_t cycle = event.time / CONTROL_NS;
+        bool restart = false;
+        if (have_last) {
+          int64_t interval = cycle - last_cycle;
+          if (period == 0) {
+            period = interval;
+            run_length = 1;
+          } else if (interval < (period >> 1)) {
+            lose_azimuth(event.time);
+            restart = true;
+          } else {
+            run_length++;
+            int64_t difference = interval - period;
+            period += difference >> 3;
+          }
+        }
+        have_last = true;
+        last_cycle = cycle;
+        int old_count = count;
+        bool arp = event.value != 0;
+        count = arp ? 0 : (count + 1) % (2 * naz);
+        if (az_locked && arp != (old_count == 2 * naz - 1)) {
+          lose_azimuth(event.time);
+          restart = true;
+        }
+        if (count == 0) rotation++;  // north, or a wrap without ARP
+        if (!az_locked && !restart && arp && run_length >= 8) {
+          az_locked = true;
+          if (!ever_locked) {
+            // Datapath registers are frozen from here on
+            first_lock_time = event.time;
+            run.settings.alpha = int(registers.value(0x010));
+            run.settings.zbias = int(registers.value(0x011));
+            run.settings.zclip = int(registers.value(0x012));
+            run.settings.clutter_shift = int(registers.value(0x013));
+            run.settings.threshold = int(registers.value(0x014));
+            run.settings.video_shift = int(registers.value(0x015));
+          }
+          ever_locked = true;
+          for (auto &window : windows)
+            if (window.end == -1) window.end = event.time + row_ns;
+        }
+        int row = count >> 1;
+        if (row != current_row || open < 0) {
+          bool change = row != current_row;
+          current_row = row;
+          if (change || (open < 0 && (count & 1) == 0)) {
+            close_row(event.time, az_locked);
+            open_row(event.time);
+          }
+        }
+        break;
+      }
+      case EVENT_SWEEP: {
+        // Tagged when its first sample reaches the binner, after the CRC
+        SweepRecord &sweep = run.sweeps[event.index];
+        if (!sweep.crc_ok || sweep.time < link_ready) break;
+        last_good = event.time + drain_ns;
+        expired = false;
+        for (auto &window : windows)
+          if (window.end == -2) window.end = event.time + 2 * row_ns;
+        if (open >= 0) {
+          ClosedRow &row = run.rows[open];
+          if (row.sweeps.size() < size_t(SWEEPS_PER_ROW_MAX)) row.sweeps.push_back(event.index);
+          sweep.row = open;
+        }
+        break;
+      }
+      case EVENT_LINK_STOP:
+        windows.push_back(Window{event.time - row_ns, -3, MARK_FULL, false});
+        break;
+      case EVENT_LINK_START:
+        link_ready = std::max(link_ready, event.time + RELOCK_NS);
+        for (auto &window : windows)
+          if (window.end == -3) window.end = event.time + RELOCK_BOUND_NS;
+        break;
+      case EVENT_COMMAND: {
+        Command &command = commands[event.index];
+        if (command.arrival < 0) break;  // already taken with the other port's command
+        bool lost = false;
+        for (const PortDown &down : run.port_down)
+          if (down.port == command.port && command.arrival >= down.begin && command.arrival < down.begin + 2000)
+            lost = true;
+        if (lost) break;
+
+        // Commands of the other port that arrive within 2 us may be taken first
+        ReplyGroup group;
+        std::vector<Domain> resets;
+        RegisterFile before = registers;
+        Reply reply = registers.execute(command.payload, resets);
+        uint16_t sequence_number = uint16_t(command.payload[2] << 8 | command.payload[3]);
+        group.alternatives.push_back({ExpectedReply{command.port, sequence_number, reply}});
+        int partner = -1;
+        for (size_t n = 0; n < commands.size(); n++)
+          if (int(n) != event.index && commands[n].port != command.port &&
+              std::llabs(commands[n].arrival - command.arrival) < 2000 &&
+              (commands[n].arrival > command.arrival ||
+               (commands[n].arrival == command.arrival && commands[n].port > command.port)))
+            partner = int(n);
+        if (partner >= 0) {
+          Command &other = commands[partner];
+          std::vector<Domain> ignore;
+          uint16_t other_sequence = uint16_t(other.payload[2] << 8 | other.payload[3]);
+          RegisterFile forward = registers;
+          Reply second = forward.execute(other.payload, ignore);
+          group.alternatives[0].push_back(ExpectedReply{other.port, other_sequence, second});
+          RegisterFile backward = before;
+          std::vector<Domain> ignore2;
+          Reply first_b = backward.execute(other.payload, ignore2);
+          Reply second_b = backward.execute(command.payload, ignore2);
+          if (!(backward == forward))
+            throw std::runtime_error("commands that meet leave the registers in an order-dependent state");
+          group.alternatives.push_back({ExpectedReply{other.port, other_sequence, first_b},
+                                        ExpectedReply{command.port, sequence_number, second_b}});
+          registers = forward;
+          resets.insert(resets.end(), ignore.begin(), ignore.end());
+          other.arrival = -1;  // taken with this one
+        }
+        run.replies.push_back(group);
+
+        // Register effects
+        for (uint32_t address = 0x010; address <= 0x015; address++)
+          if (registers.value(address) != before.value(address) && ever_locked)
+            throw std::runtime_error("a datapath register is written after azimuth lock");
+        if ((registers.value(0x003) & 1) == 0) throw std::runtime_error("scenes keep integrate enabled");
+        for (uint32_t address = 0x030; address <= 0x046; address++)
+          if (RegisterFile::in_map(address) && (address & 15) <= 6 && registers.value(address) != before.value(address))
+            throw std::runtime_error("scenes keep the port addresses");
+        watchdog_ns = int64_t(double(registers.value(0x016)) * 1000.0 / UPDATE_MHZ);
+
+        int64_t reset_time = event.time + RESET_LATENCY_NS;
+        for (Domain domain : resets) {
+          switch (domain) {
+            case DOMAIN_UPDATE: {
+              if (open >= 0) {
+                run.rows[open].abandoned = true;
+                close_row(reset_time, false);
+              }
+              for (auto &row : run.rows)
+                if (row.close_time >= reset_time - PIPELINE_NS && row.close_time <= reset_time) row.abandoned = true;
+              run.stream.push_back(StreamItem{STREAM_ABANDON, -1});
+              windows.push_back(Window{reset_time - PIPELINE_NS - 3 * row_ns, reset_time + 2 * row_ns, MARK_FULL, true});
+              break;
+            }
+            case DOMAIN_SDRAM_A:
+              run.stream.push_back(StreamItem{STREAM_CLEAR_PLANES, -1});
+              windows.push_back(Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL, true});
+              break;
+            case DOMAIN_SDRAM_B:
+              run.stream.push_back(StreamItem{STREAM_CLEAR_SLOTS, -1});
+              run.stream.push_back(StreamItem{STREAM_CLEAR_CLUTTER, -1});
+              windows.push_back(
+                  Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL | MARK_LOOSE, true});
+              break;
+            case DOMAIN_LINK:
+              relock(reset_time);
+              break;
+            default:
+              break;
+          }
+        }
+        break;
+      }
+    }
+  }
+  settle(run.end_time);
+  if (open >= 0) run.rows.pop_back();  // still open at the end
+
+  // Start-up and open windows
+  if (first_lock_time < 0) throw std::runtime_error("the scene never reaches azimuth lock");
+  windows.push_back(Window{0, first_lock_time, MARK_FULL, false});
+  for (auto &window : windows)
+    if (window.end < 0) window.end = run.end_time;
+
+  // Marks
+  const int64_t tail = run.end_time - 2 * row_ns - PIPELINE_NS;
+  std::map<int64_t, int> follow;  // visit, marks from a window one scan earlier
+  for (auto &row : run.rows) {
+    for (const Window &window : windows)
+      if (row.close_time >= window.begin && row.close_time <= window.end) {
+        row.marks |= window.marks;
+        if (window.clutter) row.marks |= MARK_EXACT;
+      }
+    if (row.close_time > tail) row.marks |= MARK_TAIL;
+    if (row.marks & MARK_FULL) {
+      for (int d = -2; d <= 2; d++) follow[row.visit + naz + d] |= MARK_BITS;
+      if (row.marks & MARK_EXACT) follow[row.visit + naz] |= MARK_EXACT;
+      if (row.marks & (MARK_LOOSE | MARK_EXACT))
+        for (int64_t v = row.visit + naz - 4; v <= row.visit + 2 * naz + 4; v++) follow[v] |= MARK_LOOSE;
+    }
+  }
+  for (auto &row : run.rows) {
+    auto it = follow.find(row.visit);
+    if (it != follow.end() && !(row.marks & MARK_FULL)) row.marks |= it->second;
+    if (it != follow.end() && (row.marks & MARK_FULL)) row.marks |= it->second & (MARK_EXACT | MARK_LOOSE);
+  }
+
+  // Parameters for the testbench
+  run.params = {
+      "param acp_interval_ns " + std::to_string(acp),
+      "param acp_high_ns 1000",
+      "param row_period_ns " + std::to_string(row_ns),
+      "param sweep_period_ns " + std::to_string(sweep_period),
+      "param sweep_words " + std::to_string(sweep_words),
+      "param link_watchdog " + std::to_string(watchdog),
+      "param command_port 7000",
+      "param host_port 7001",
+      "param ip_a 192.168.1.10",
+      "param ip_b 192.168.2.10",
+      "param mac_a 02000000000a",
+      "param mac_b 02000000000b",
+      "param end_ns " + std::to_string(run.end_time),
+  };
+  return run;
+}
+
+}  // namespace tbd

@@ -1,0 +1,128 @@
+// Scene description, image timing simulation and run files
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "registers.h"
+#include "tbd.h"
+
+namespace tbd {
+
+struct TargetSpec {
+  double range = 0, row = 0;             // cell and azimuth row at the first locked scan
+  double range_rate = 0, row_rate = 0;   // cells and rows per scan
+  double snr_db = 10;
+  int extent = 1;                        // range cells
+  int first_scan = -1, last_scan = 1 << 30;
+};
+
+struct SceneEvent {
+  std::string kind;
+  int scan = 0, row = 0;
+  std::vector<std::string> args;
+  int line = 0;
+};
+
+struct Scene {
+  std::string name;
+  Grid grid{5, 8};
+  uint64_t seed = 1;
+  int scans = 2;
+  int64_t acp_interval_ns = 60000;
+  int sweeps_per_row = 2;
+  int64_t sweep_offset_ns = 10000;
+  std::string clutter = "rayleigh";
+  double clutter_shape = 2.0;
+  double clutter_mean = 1000;
+  double clutter_range_db = 6;
+  double clutter_azimuth_db = 3;
+  int link_watchdog = 0;  // update cycles, 0 for 2.5 sweep periods
+  std::vector<std::pair<std::string, uint32_t>> registers;
+  std::vector<TargetSpec> targets;
+  std::vector<SceneEvent> events;
+
+  static Scene load(const std::string &path);
+};
+
+// Window marks of a closed row
+enum RowMark {
+  MARK_FULL = 1,   // validity and predecessor flags come from the image
+  MARK_BITS = 2,   // predecessor flags come from the image
+  MARK_LOOSE = 4,  // plot tracks and broken flags not compared
+  MARK_EXACT = 8,  // sweeps carry the clutter map value
+  MARK_TAIL = 16,  // closed too late to be sure of its packets
+};
+
+struct SweepRecord {
+  int64_t time = 0;
+  bool crc_ok = true;
+  int row = -1;       // closed row that binned it
+  int physical_scan = -1, physical_row = 0;
+  double scan_time = 0;  // start of its row since the first north, in scans
+  std::vector<uint16_t> samples;
+};
+
+struct ClosedRow {
+  int64_t visit = 0;
+  int64_t open_time = 0, close_time = 0;
+  std::vector<int> sweeps;
+  bool valid = false;
+  bool abandoned = false;
+  int marks = 0;
+};
+
+enum StreamKind { STREAM_ROW, STREAM_CLEAR_PLANES, STREAM_CLEAR_SLOTS, STREAM_CLEAR_CLUTTER, STREAM_UNLOCK,
+                  STREAM_ABANDON };
+
+struct StreamItem {
+  StreamKind kind;
+  int row;
+};
+
+struct ExpectedReply {
+  int port;
+  uint16_t sequence;
+  Reply reply;
+};
+
+// Replies of one command or of two that met in the same microsecond
+struct ReplyGroup {
+  std::vector<std::vector<ExpectedReply>> alternatives;
+};
+
+struct PortDown {
+  int port;
+  int64_t begin, end;
+};
+
+struct Run {
+  Grid grid;
+  Settings settings;
+  int64_t end_time = 0;
+  std::vector<SweepRecord> sweeps;
+  std::vector<ClosedRow> rows;
+  std::vector<StreamItem> stream;
+  std::vector<ReplyGroup> replies;
+  std::vector<PortDown> port_down;
+  std::vector<std::string> timeline;
+  std::vector<std::string> params;
+};
+
+// Builds the timeline of a scene and the image's rows and replies
+Run simulate(const Scene &scene);
+
+// Sweep samples and the row processing of a run, in stream order. Calls
+// back with every stream item, and with the output and packets of each row.
+using RowVisitor = std::function<void(const StreamItem &, const ClosedRow *, const RowOutput &,
+                                      const std::vector<RowPackets> &)>;
+void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep_window, const RowVisitor &visit);
+
+int generate_main(int argc, char **argv);
+int lanes_main(int argc, char **argv);
+int check_main(int argc, char **argv);
+int predict_main(int argc, char **argv);
+int figures_main(int argc, char **argv);
+
+}  // namespace tbd

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Builds copies of the model with one planted fault each and requires the
+# unit tests to fail on every copy
+set -u
+build=$(cd "${1:-../build/model}" && pwd)/mutants
+source=$(cd "$(dirname "$0")/.." && pwd)
+caught=0
+missed=0
+
+plant() {
+  name=$1 file=$2 from=$3 to=$4
+  copy=$build/$name
+  rm -rf "$copy"
+  mkdir -p "$copy/tests"
+  cp -r "$source/../tests/cases" "$copy/tests/"
+  cp -r "$source" "$copy/model"
+  python3 - "$copy/model/$file" "$from" "$to" <<'PY' || { echo "MISSED $name: line not found"; missed=$((missed + 1)); return; }
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if old not in text:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new, 1))
+PY
+  if ! make -s -C "$copy/model" BUILD="$copy/build" "$copy/build/unit_tests" > "$copy/build.log" 2>&1; then
+    echo "MISSED $name: does not build"
+    missed=$((missed + 1))
+    return
+  fi
+  if "$copy/build/unit_tests" > "$copy/test.log" 2>&1; then
+    echo "MISSED $name"
+    missed=$((missed + 1))
+  else
+    echo "caught $name: $(tail -n 1 "$copy/test.log")"
+    caught=$((caught + 1))
+  fi
+}
+
+plant tie core.cpp "bool larger = value > best_at[r];" "bool larger = value >= best_at[r];"
+plant recip core.cpp "return 65536u / uint32_t(sweeps);" "return (65535u + uint32_t(sweeps)) / uint32_t(sweeps);"
+plant table_step core.cpp "{261, 87, 87, 261}" "{261, 88, 88, 261}"
+plant sequence registers.cpp "<= 32767" "<= 32768"
+plant local_maximum core.cpp "bool before = d < 0 || (d == 0 && f < 0);" "bool before = d < 0;"
+plant slot core.cpp "      int slot = slot_of(t);" "      int slot = (slot_of(t) + 1) % 3;"
+plant clutter_shift core.cpp "(difference >> settings.clutter_shift)" "int32_t(uint32_t(difference) >> settings.clutter_shift)"
+plant window_plane core.cpp "if (last_write_[azimuth] >= visit + naz_) plane ^= 1;" "(void)visit;"
+plant rotation_wrap core.cpp "return int(((visit / naz_) & 0xFFFF) % 3);" "return int((visit / naz_) % 3);"
+plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
+
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]

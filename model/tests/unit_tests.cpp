@@ -1,0 +1,580 @@
+// Hand-worked cases of the model
+#include <algorithm>
+#include <cstdio>
+#include <string>
+
+#include "registers.h"
+#include "scene.h"
+#include "tbd.h"
+
+using namespace tbd;
+
+static int passed = 0, failed = 0;
+
+static void expect(bool condition, const std::string &name) {
+  if (condition) {
+    passed++;
+  } else {
+    failed++;
+    std::printf("FAIL %s\n", name.c_str());
+  }
+}
+
+static void expect_equal(long long got, long long want, const std::string &name) {
+  if (got != want) {
+    failed++;
+    std::printf("FAIL %s: got %lld, want %lld\n", name.c_str(), got, want);
+  } else {
+    passed++;
+  }
+}
+
+static std::vector<uint16_t> sweep_of(int nr, uint16_t even, uint16_t odd) {
+  std::vector<uint16_t> samples(2 * size_t(nr));
+  for (int r = 0; r < nr; r++) {
+    samples[2 * r] = even;
+    samples[2 * r + 1] = odd;
+  }
+  return samples;
+}
+
+static void binning() {
+  // 3 sweeps of 100 and 101: acc 603, 603 * 21845 >> 17 = 100
+  auto a = sweep_of(4, 100, 101);
+  expect_equal(bin_row({&a, &a, &a}, 4)[0], 100, "binning mean of 3 sweeps");
+
+  // 2 sweeps: exact halving, (100 + 101 + 300 + 301) / 4 = 200.5 rounds down
+  auto b = sweep_of(4, 300, 301);
+  expect_equal(bin_row({&a, &b}, 4)[2], 200, "binning mean of 2 sweeps rounds down");
+
+  // Only the first 8 sweeps count: 8 of 100/101 and a ninth of 300/301
+  std::vector<const std::vector<uint16_t> *> nine(8, &a);
+  nine.push_back(&b);
+  expect_equal(bin_row(nine, 4)[1], 100, "ninth sweep of a row is ignored");
+
+  expect_equal(bin_row({}, 4)[0], 0, "row with no sweep bins to zero");
+
+  // Full scale stays in range
+  auto top = sweep_of(4, 65535, 65535);
+  expect_equal(bin_row({&top}, 4)[0], 65535, "full-scale sample, one sweep");
+  expect_equal(bin_row(std::vector<const std::vector<uint16_t> *>(8, &top), 4)[3], 65535, "full-scale, 8 sweeps");
+}
+
+static void reciprocal() {
+  expect_equal(recip(1), 65536, "RECIP[1]");
+  expect_equal(recip(3), 21845, "RECIP[3]");
+  expect_equal(recip(7), 9362, "RECIP[7]");
+  expect_equal(recip(8), 8192, "RECIP[8]");
+
+  // RECIP truncates, so three sweeps of exactly 1 give 6 * 21845 >> 17 = 0
+  auto one = sweep_of(2, 1, 1);
+  expect_equal(bin_row({&one, &one, &one}, 2)[0], 0, "RECIP truncation below an exact mean of 1");
+  auto thousand = sweep_of(2, 1000, 1000);
+  expect_equal(bin_row({&thousand, &thousand, &thousand}, 2)[0], 999, "RECIP truncation at mean 1000, n = 3");
+  expect_equal(bin_row({&thousand, &thousand, &thousand, &thousand}, 2)[0], 1000, "exact mean, n = 4");
+}
+
+static void normalizer() {
+  Settings s;
+  // q = 65535 * 256 / 16 saturates at 65535, z clips at ZCLIP
+  expect_equal(normalize(65535, 16, s), 2048, "z clipped at ZCLIP");
+  Settings open = s;
+  open.zclip = 65535;
+  expect_equal(normalize(65535, 16, open), 65535 - 384, "q saturates at 65535");
+  // c0 below CMIN divides by 16: 100 * 256 / 16 = 1600, minus 384
+  expect_equal(normalize(100, 3, s), 1216, "divisor floored at CMIN");
+  expect_equal(normalize(500, 1000, s), 0, "z floored at zero");
+  // 1000 * 256 / 600 = 426, minus 384
+  expect_equal(normalize(1000, 600, s), 42, "ordinary ratio");
+
+  // Clutter update: the shift of a negative difference rounds down
+  expect_equal(clutter_next(0, 100, s), 87, "clutter update -100 >>> 3 = -13");
+  expect_equal(clutter_next(10, 17, s), 16, "clutter update -7 >>> 3 = -1");
+  expect_equal(clutter_next(0, 16, s), 16, "clutter floored at CMIN");
+  expect_equal(clutter_next(65535, 16, s), 16 + 8189, "clutter step up");
+  expect_equal(clutter_next(1007, 1000, s), 1000, "difference under 8 leaves the map");
+}
+
+static void seeding() {
+  Grid grid{3, 4};
+  Integrator integrator(grid, Settings{}, 1);
+  RowInput row;
+  row.visit = 8;
+  row.valid = true;
+  row.x.assign(16, 1000);
+  row.x[3] = 5;
+  RowOutput out = integrator.process(row);
+  expect_equal(out.z[0], 0, "seeded row gives z = 0");
+  expect_equal(integrator.clutter(0, 0), 1000, "seeded clutter value");
+  expect_equal(integrator.clutter(0, 3), 16, "seeded clutter floored at CMIN");
+  expect(integrator.clutter_valid(0), "clutter tag set after the first write");
+
+  // Next scan: 3000 / 1000 gives q = 768, z = 384
+  row.visit = 16;
+  row.x.assign(16, 3000);
+  out = integrator.process(row);
+  expect_equal(out.z[5], 384, "z against the learned map");
+  expect_equal(integrator.clutter(0, 5), 1250, "clutter moves by one eighth");
+
+  // Invalid rows write nothing
+  row.visit = 24;
+  row.valid = false;
+  row.x.assign(16, 60000);
+  integrator.process(row);
+  expect_equal(integrator.clutter(0, 5), 1250, "invalid row keeps the map");
+
+  integrator.clear_clutter_tags();
+  row.visit = 32;
+  row.valid = true;
+  row.x.assign(16, 7000);
+  out = integrator.process(row);
+  expect_equal(out.z[5], 0, "cleared map seeds again");
+  expect_equal(integrator.clutter(0, 5), 7000, "cleared map takes x");
+}
+
+static void candidates() {
+  Candidate c = decode_candidate(0);
+  expect(c.di == -1 && c.dj == -1 && c.e == -1 && c.f == -1, "candidate 0 is (-1, -1, -1, -1)");
+  c = decode_candidate(40);
+  expect(c.di == 0 && c.dj == 0 && c.e == 0 && c.f == 0, "candidate 40 is the centre");
+  c = decode_candidate(80);
+  expect(c.di == 1 && c.dj == 1 && c.e == 1 && c.f == 1, "candidate 80 is (1, 1, 1, 1)");
+  // k = 27 (di + 1) + 9 (dj + 1) + 3 (e + 1) + (f + 1)
+  c = decode_candidate(27 * 2 + 9 * 0 + 3 * 1 + 2);
+  expect(c.di == 1 && c.dj == -1 && c.e == 0 && c.f == 1, "candidate 59 is (1, -1, 0, 1)");
+  expect_equal(range_step(0), -3, "range step of hypothesis 0");
+  expect_equal(range_step(15), 3, "range step of hypothesis 15");
+}
+
+// One row through the lanes with hand-made window rows
+struct LaneCase {
+  Grid grid{5, 8};
+  std::vector<std::vector<uint16_t>> rows;
+  bool valid[5] = {true, true, true, true, true};
+  std::vector<uint16_t> z;
+  LaneResult out;
+  LaneCase(uint16_t fill) {
+    rows.assign(5, std::vector<uint16_t>(size_t(HYPOTHESES) * grid.nr(), fill));
+    z.assign(grid.nr(), 0);
+  }
+  void run(int alpha = 224) {
+    const uint16_t *window[5];
+    for (int d = 0; d < 5; d++) window[d] = rows[d].data();
+    run_lanes(grid, alpha, z, window, valid, out, nullptr);
+  }
+  int pointer(int h, int r) const { return out.pointer[size_t(h) * grid.nr() + r]; }
+  int score(int h, int r) const { return out.score[size_t(h) * grid.nr() + r]; }
+  uint16_t &at(int d, int h, int r) { return rows[d + 2][size_t(h) * grid.nr() + r]; }
+};
+
+// The recursion written as the specification states it, one state at a time
+static void reference_lanes(const Grid &grid, int alpha, const std::vector<uint16_t> &z,
+                            const std::vector<std::vector<uint16_t>> &window, const bool valid[5],
+                            std::vector<uint16_t> &score, std::vector<uint8_t> &pointer) {
+  const int nr = grid.nr();
+  score.assign(size_t(HYPOTHESES) * nr, 0);
+  pointer.assign(size_t(HYPOTHESES) * nr, 0);
+  for (int r = 0; r < nr; r++)
+    for (int h = 0; h < HYPOTHESES; h++) {
+      int i = h / 4, j = h % 4, p = r / 2;
+      bool any = false;
+      int m = 0, best_k = 0;
+      for (int di = -1; di <= 1; di++)
+        for (int dj = -1; dj <= 1; dj++)
+          for (int e = -1; e <= 1; e++)
+            for (int f = -1; f <= 1; f++) {
+              int k = 27 * (di + 1) + 9 * (dj + 1) + 3 * (e + 1) + (f + 1);
+              int hp = 4 * (i + di) + (j + dj);
+              int d = e - azimuth_step(h, p);
+              int rp = r - range_step(h) + f;
+              if (i + di < 0 || i + di > 3 || j + dj < 0 || j + dj > 3 || rp < 0 || rp >= nr || !valid[d + 2])
+                continue;
+              int value = window[d + 2][size_t(hp) * nr + rp];
+              if (!any || value > m || (value == m && k < best_k)) {
+                m = value;
+                best_k = k;
+              }
+              any = true;
+            }
+      score[size_t(h) * nr + r] = uint16_t(std::min(65535, ((alpha * m) >> 8) + z[r]));
+      pointer[size_t(h) * nr + r] = any ? uint8_t(0x80 | best_k) : 0;
+    }
+}
+
+static void reference() {
+  // Random windows with many repeated values, so ties are common
+  uint64_t state = 12345;
+  auto next = [&]() {
+    state = state * 6364136223846793005ull + 1442695040888963407ull;
+    return unsigned(state >> 33);
+  };
+  for (int trial = 0; trial < 6; trial++) {
+    LaneCase lane(0);
+    for (auto &row : lane.rows)
+      for (auto &value : row) value = uint16_t(trial < 3 ? next() % 8 * 1000 : next() % 65536);
+    for (int d = 0; d < 5; d++) lane.valid[d] = (next() % 4) != 0 || trial == 0;
+    for (auto &value : lane.z) value = uint16_t(next() % 3000);
+    int alpha = trial == 5 ? 255 : 224;
+    lane.run(alpha);
+    std::vector<uint16_t> score;
+    std::vector<uint8_t> pointer;
+    reference_lanes(lane.grid, alpha, lane.z, lane.rows, lane.valid, score, pointer);
+    expect(score == lane.out.score, "lanes match the plain recursion: scores, trial " + std::to_string(trial));
+    expect(pointer == lane.out.pointer, "lanes match the plain recursion: pointers, trial " + std::to_string(trial));
+  }
+}
+
+static void ties() {
+  // Equal scores everywhere: the lowest candidate index wins
+  LaneCase flat(1000);
+  flat.run();
+  // h = 5 (i = 1, j = 1) at pair 100: da = 0, candidate 0 is in the grid
+  expect_equal(flat.pointer(5, 200), 0x80, "tie picks candidate 0");
+  // h = 1 (i = 0): di = -1 is off the grid, so the first is 27
+  expect_equal(flat.pointer(1, 200), 0x80 | 27, "tie skips off-grid hypotheses");
+  // h = 0 (i = 0, j = 0): di and dj of -1 both off, first is 27 + 9 = 36
+  expect_equal(flat.pointer(0, 200), 0x80 | 36, "tie skips both off-grid axes");
+  // (224 * 1000) >> 8 = 875
+  expect_equal(flat.score(5, 200), 875, "ALPHA scaling");
+
+  // Two equal maxima: lower k wins. For h = 5 at cell 200 (dr = -1, da = 0),
+  // d = e and r' = r + 1 + f. Candidate 40 is (h 5, d 0, r' 201), candidate 41 is r' 202.
+  LaneCase two(10);
+  two.at(0, 5, 201) = 500;
+  two.at(0, 5, 202) = 500;
+  two.run();
+  expect_equal(two.pointer(5, 200), 0x80 | 40, "equal maxima take the lower index");
+  two.at(0, 5, 202) = 501;
+  two.run();
+  expect_equal(two.pointer(5, 200), 0x80 | 41, "larger value wins over index");
+}
+
+static void grid_edges() {
+  // i = 3 (dr = +3) at r = 0 reads r' = -4..-2: no candidate, S = z, B = 0
+  LaneCase edge(1000);
+  edge.z[0] = 77;
+  edge.run();
+  expect_equal(edge.pointer(12, 0), 0, "no candidate below range 0");
+  expect_equal(edge.score(12, 0), 77, "score without candidates is z");
+  // i = 0 (dr = -3) at r = NR - 1 reads beyond the range axis
+  expect_equal(edge.pointer(0, 255), 0, "no candidate beyond the last cell");
+  // i = 0 at r = NR - 3: r' = NR - 3 + 3 + f, only f = -1 is in the grid
+  Candidate c = decode_candidate(edge.pointer(0, 253) & 0x7F);
+  expect(edge.pointer(0, 253) && c.f == -1, "only f = -1 in range at NR - 3");
+
+  // Invalid window rows are never candidates
+  LaneCase dark(1000);
+  for (int d = 0; d < 5; d++) dark.valid[d] = false;
+  dark.z[9] = 5;
+  dark.run();
+  expect_equal(dark.pointer(5, 9), 0, "no valid window row, no pointer");
+  expect_equal(dark.score(5, 9), 5, "no valid window row, S = z");
+
+  // Saturation at 65535
+  LaneCase full(65535);
+  full.z.assign(256, 2048);
+  full.run(255);
+  expect_equal(full.score(5, 100), 65535, "score saturates");
+}
+
+static void table_step() {
+  expect_equal(azimuth_step(1, 86), -1, "j = 1 displaced at pair 86");
+  expect_equal(azimuth_step(1, 87), 0, "j = 1 not displaced from pair 87");
+  expect_equal(azimuth_step(2, 86), 1, "j = 2 displaced at pair 86");
+  expect_equal(azimuth_step(2, 87), 0, "j = 2 not displaced from pair 87");
+  expect_equal(azimuth_step(0, 260), -1, "j = 0 displaced at pair 260");
+  expect_equal(azimuth_step(3, 261), 0, "j = 3 not displaced from pair 261");
+
+  // Only window row d = +2 is valid. For h = 1 (j = 1) d = e + 1 below pair 87,
+  // so cells 172 and 173 reach it with e = +1. From pair 87 on d = e and it is out of reach.
+  LaneCase step(0);
+  for (int d = 0; d < 5; d++) step.valid[d] = d == 4;
+  for (int r = 0; r < 256; r++) step.at(2, 1, r) = 900;
+  step.run();
+  expect(step.pointer(1, 172) != 0, "pair 86 reads row +2");
+  expect(step.pointer(1, 173) != 0, "both cells of pair 86 read row +2");
+  expect_equal(step.pointer(1, 174), 0, "pair 87 cannot read row +2");
+  expect_equal(step.pointer(1, 175), 0, "both cells of pair 87 lose row +2");
+}
+
+static void north() {
+  // A craft moves one row and one cell a scan and crosses north: rotation 1
+  // row 6, rotation 2 row 7, rotation 4 row 0, rotation 5 row 1. One scan
+  // after row 7 of rotation 2 the antenna reaches row 0 in rotation 4.
+  Grid grid{3, 4};
+  Settings settings;
+  settings.threshold = 4000;
+  Integrator integrator(grid, settings, 1);
+  const int64_t track[4][2] = {{1 * 8 + 6, 5}, {2 * 8 + 7, 6}, {4 * 8 + 0, 7}, {5 * 8 + 1, 8}};
+  std::vector<Plot> plots;
+  for (int64_t visit = 0; visit < 5 * 8 + 4; visit++) {
+    RowInput row;
+    row.visit = visit;
+    row.valid = true;
+    row.x.assign(16, 256);
+    for (const auto &point : track)
+      if (point[0] == visit) row.x[point[1]] = 2048;
+    RowOutput out = integrator.process(row);
+    for (const RowPackets &packets : integrator.extract(out))
+      if (packets.visit == track[3][0]) plots = packets.plot_list;
+  }
+  expect_equal(int(plots.size()), 1, "one plot after four scans");
+  if (plots.size() == 1) {
+    const Plot &plot = plots[0];
+    expect_equal(plot.range, 8, "plot range");
+    expect(!plot.broken, "track across north is whole");
+    expect(plot.row[0] == 0 && plot.cell[0] == 7, "one scan earlier: row 0, cell 7");
+    expect(plot.row[1] == 7 && plot.cell[1] == 6, "two scans earlier: row 7, cell 6 across north");
+    expect(plot.row[2] == 6 && plot.cell[2] == 5, "three scans earlier: row 6, cell 5");
+  }
+
+  // The same track after an unlock cleared the tags stops at once
+  Integrator cleared(grid, settings, 1);
+  plots.clear();
+  for (int64_t visit = 0; visit < 5 * 8 + 4; visit++) {
+    if (visit == 4 * 8 + 1) {
+      cleared.clear_slot_tags();
+    }
+    RowInput row;
+    row.visit = visit;
+    row.valid = true;
+    row.x.assign(16, 256);
+    for (const auto &point : track)
+      if (point[0] == visit) row.x[point[1]] = 2048;
+    RowOutput out = cleared.process(row);
+    for (const RowPackets &packets : cleared.extract(out))
+      if (packets.visit == track[3][0]) plots = packets.plot_list;
+  }
+  expect(plots.size() == 1 && plots[0].broken && plots[0].row[1] == 0xFFFF && plots[0].row[0] == 0,
+         "cleared slot tag breaks the track after its first step");
+}
+
+static void rotation_wrap() {
+  // Rotations 65535 and 0 both use slot 0, so a track whose second step lands
+  // in rotation 65535 finds that slot rewritten and stops there
+  Grid grid{3, 4};
+  Settings settings;
+  settings.threshold = 4000;
+  Integrator integrator(grid, settings, 1);
+  const int64_t base = 65534;
+  const int64_t track[4][2] = {{base * 8 + 6, 5}, {(base + 1) * 8 + 7, 6}, {(base + 3) * 8 + 0, 7},
+                               {(base + 4) * 8 + 1, 8}};
+  std::vector<Plot> plots;
+  for (int64_t visit = base * 8; visit < (base + 4) * 8 + 4; visit++) {
+    RowInput row;
+    row.visit = visit;
+    row.valid = true;
+    row.x.assign(16, 256);
+    for (const auto &point : track)
+      if (point[0] == visit) row.x[point[1]] = 2048;
+    RowOutput out = integrator.process(row);
+    for (const RowPackets &packets : integrator.extract(out))
+      if (packets.visit == track[3][0]) plots = packets.plot_list;
+  }
+  expect(plots.size() == 1 && plots[0].broken && plots[0].row[1] == 7 && plots[0].row[2] == 0xFFFF,
+         "slot reused across the 16-bit rotation wrap breaks the track");
+}
+
+static void local_maximum() {
+  // Two equal cells side by side give exactly one detection, the first
+  Grid grid{3, 4};
+  Settings settings;
+  settings.threshold = 100;
+  Integrator integrator(grid, settings, 1);
+  std::vector<Plot> found;
+  for (int64_t visit = 8; visit < 13; visit++) {
+    RowOutput row;
+    row.visit = visit;
+    row.valid = true;
+    row.lanes.smax.assign(16, 0);
+    row.lanes.best_hypothesis.assign(16, 0);
+    row.lanes.best_pointer.assign(16, 0);
+    if (visit == 10) row.lanes.smax[6] = row.lanes.smax[7] = 500;
+    for (const RowPackets &packets : integrator.extract(row))
+      if (packets.visit == 10) found = packets.plot_list;
+  }
+  expect(found.size() == 1 && found[0].range == 6, "tie between neighbours gives the earlier cell");
+  expect(found.size() == 1 && found[0].broken, "zero pointer gives a broken track");
+}
+
+static void sequence_rule() {
+  RegisterFile registers;
+  std::vector<Domain> resets;
+  auto command = [](uint16_t sequence, int opcode, uint32_t address, std::vector<uint32_t> data, unsigned flags = 0,
+                    int count = 1) {
+    std::vector<uint8_t> bytes;
+    put16(bytes, COMMAND_MAGIC);
+    put16(bytes, sequence);
+    bytes.push_back(uint8_t(opcode));
+    bytes.push_back(uint8_t(opcode == 2 ? int(data.size()) : count));
+    put16(bytes, flags);
+    put32(bytes, address);
+    for (uint32_t word : data) put32(bytes, word);
+    return bytes;
+  };
+  auto status = [](const Reply &reply) { return int(reply.payload[6]) << 8 | reply.payload[7]; };
+  auto word = [](const Reply &reply, int n) {
+    size_t at = 12 + 4 * size_t(n);
+    return uint32_t(reply.payload[at]) << 24 | uint32_t(reply.payload[at + 1]) << 16 |
+           uint32_t(reply.payload[at + 2]) << 8 | reply.payload[at + 3];
+  };
+
+  Reply first = registers.execute(command(500, 2, 0x010, {100}), resets);
+  expect_equal(status(first), 0, "first command after reset is new");
+  Reply copy = registers.execute(command(500, 2, 0x010, {100}), resets);
+  expect_equal(status(copy), 1, "same sequence number is a duplicate");
+  Reply later = registers.execute(command(501, 2, 0x010, {50}), resets);
+  expect_equal(status(later), 0, "next sequence number is new");
+  Reply stale = registers.execute(command(500, 2, 0x010, {100}), resets);
+  expect_equal(status(stale), 1, "late copy is a duplicate");
+  expect_equal(word(stale, 0), 50, "late copy reads the later write");
+  expect_equal(registers.value(0x010), 50, "late copy never undoes the later write");
+  Reply far = registers.execute(command(uint16_t(501 + 32767), 1, 0x010, {}), resets);
+  expect_equal(status(far), 0, "distance 32767 is new");
+  Reply half = registers.execute(command(uint16_t(501 + 32767 + 32768), 1, 0x010, {}), resets);
+  expect_equal(status(half), 1, "distance 32768 is a duplicate");
+  Reply wrap = registers.execute(command(uint16_t(501 + 32767 + 1), 1, 0x010, {}), resets);
+  expect_equal(status(wrap), 0, "sequence numbers wrap");
+  Reply resync = registers.execute(command(3, 2, 0x010, {7}, 1), resets);
+  expect_equal(status(resync), 0, "resync flag forces a new command");
+  expect_equal(registers.value(0x010), 7, "resync command executes");
+
+  // Unused bits read back zero, read-only registers ignore writes
+  registers.execute(command(4, 2, 0x010, {0xFFFFFF12}), resets);
+  expect_equal(registers.value(0x010), 0x12, "ALPHA keeps bits 7:0");
+  Reply id = registers.execute(command(5, 2, 0x000, {0}), resets);
+  expect_equal(word(id, 0), 0x54424401, "ID ignores writes");
+
+  // Errors
+  Reply outside = registers.execute(command(6, 1, 0x016, {}, 0, 2), resets);
+  expect_equal(status(outside), 3, "read across the end of the map");
+  expect_equal(int(outside.payload.size()), 12, "status 3 returns no values");
+  auto bad = command(7, 1, 0x000, {});
+  bad[0] = 0;
+  expect_equal(status(registers.execute(bad, resets)), 2, "bad magic is malformed");
+  Reply short_reply = registers.execute(std::vector<uint8_t>(bad.begin(), bad.begin() + 7), resets);
+  expect(!short_reply.sent, "under 8 bytes is not answered");
+  Reply next = registers.execute(command(7, 1, 0x000, {}), resets);
+  expect_equal(status(next), 0, "malformed command leaves the sequence number");
+
+  // Domain resets
+  resets.clear();
+  Reply control = registers.execute(command(8, 2, 0x003, {0x1 | 1u << 8 | 1u << 13}), resets);
+  expect(resets.size() == 2 && resets[0] == DOMAIN_UPDATE && resets[1] == DOMAIN_ETH_B, "CONTROL reset bits");
+  expect_equal(word(control, 0), 1, "CONTROL reset bits read back 0");
+}
+
+static void packets() {
+  Grid grid{5, 8};
+  Integrator integrator(grid, Settings{}, 1);
+  RowOutput row;
+  row.visit = 3 * 32 + 17;
+  row.valid = true;
+  row.bits = 0x15;
+  row.lanes.smax.assign(256, 0);
+  row.lanes.smax[4] = 20000;
+  row.lanes.smax[5] = 200;
+  auto video = integrator.video_packet(row);
+  expect_equal(int(video.size()), 12 + 256, "video length");
+  expect(video[0] == 0x54 && video[1] == 0x42 && video[2] == 2 && video[3] == 1, "video magic, type, version");
+  expect(video[4] == 0 && video[5] == 3 && video[6] == 0 && video[7] == 17, "video rotation and row");
+  expect(video[8] == 1 && video[9] == 0, "video count");
+  expect(video[10] == 0x15 && video[11] == 1, "video flags");
+  expect(video[12 + 4] == 255 && video[12 + 5] == 3, "video bytes: clipped and shifted");
+  row.valid = false;
+  video = integrator.video_packet(row);
+  expect(video[10] == 0 && video[11] == 0 && video[12 + 4] == 0, "invalid row sends zeros");
+}
+
+// Antenna faults on a 32-row grid, checked by which rows are valid
+static std::vector<int64_t> valid_visits(const Scene &scene) {
+  Run run = simulate(scene);
+  std::vector<int64_t> visits;
+  for (const auto &row : run.rows)
+    if (row.valid) visits.push_back(row.visit);
+  return visits;
+}
+
+static bool has(const std::vector<int64_t> &visits, int64_t visit) {
+  return std::find(visits.begin(), visits.end(), visit) != visits.end();
+}
+
+static void antenna() {
+  Scene base;
+  base.scans = 4;
+  SceneEvent event;
+  event.line = 1;
+
+  // A dropped pulse in row 20 leaves 22 intervals before north: relock there
+  Scene early = base;
+  event.kind = "acp_drop";
+  event.scan = 0;
+  event.row = 20;
+  early.events = {event};
+  auto visits = valid_visits(early);
+  expect(has(visits, 32 + 19) && !has(visits, 32 + 20), "dropped pulse invalidates its row");
+  expect(!has(visits, 32 + 31), "rows after a dropped pulse stay invalid");
+  expect(has(visits, 64), "relock at the next north after 8 intervals");
+
+  // In row 28 only 6 intervals come before north, so relock waits a rotation
+  Scene late = early;
+  late.events[0].row = 28;
+  visits = valid_visits(late);
+  expect(!has(visits, 64) && !has(visits, 95), "no relock with 6 intervals before north");
+  expect(has(visits, 96), "relock one rotation later");
+
+  // An extra pulse is a short interval
+  Scene extra = early;
+  extra.events[0].kind = "acp_extra";
+  visits = valid_visits(extra);
+  expect(has(visits, 32 + 19) && !has(visits, 32 + 20) && !has(visits, 32 + 25), "extra pulse drops lock");
+
+  // A stopped antenna loses lock after 3P/2 and relocks at a north after it turns again
+  Scene stopped = early;
+  stopped.events[0].kind = "antenna_stop";
+  stopped.events[0].args = {"10"};
+  visits = valid_visits(stopped);
+  expect(has(visits, 32 + 19) && !has(visits, 32 + 20) && !has(visits, 32 + 30), "stopped antenna drops lock");
+  expect(has(visits, 64), "stopped antenna relocks at the next north");
+}
+
+static void lock() {
+  // The smoke scene locks at its first north, 12 ACP intervals in
+  Scene scene = Scene::load(SCENE_FOLDER "/smoke.scene");
+  Run run = simulate(scene);
+  int64_t first_valid = -1;
+  for (const auto &row : run.rows)
+    if (row.valid) {
+      first_valid = row.visit;
+      break;
+    }
+  expect_equal(first_valid, 32, "first valid row is north of rotation 1");
+  int valid = 0;
+  for (const auto &row : run.rows) valid += row.valid;
+  expect_equal(valid, 2 * 32 + 8, "two locked scans and the tail rows are valid");
+}
+
+int main() {
+  binning();
+  reciprocal();
+  normalizer();
+  seeding();
+  candidates();
+  reference();
+  ties();
+  grid_edges();
+  table_step();
+  north();
+  rotation_wrap();
+  local_maximum();
+  sequence_rule();
+  packets();
+  try {
+    antenna();
+    lock();
+  } catch (const std::exception &error) {
+    expect(false, std::string("lock rules: ") + error.what());
+  }
+  std::printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}

@@ -1,0 +1,57 @@
+# Model figures at full size, default registers
+
+Command: `make -C model figures` (`tbd_model figures build/model/figures 6`), 2,048 x 1,024 grid, 16 hypotheses, all registers at their reset values except the threshold, which the extractor rule is applied at several values to the same scores. Sweeps are not simulated. Each cell's `x` is the exact binner result of two sweeps of two samples, with K-distributed clutter of shape 2 (texture drawn per cell and scan, speckle per sample), a mean that varies by 6 dB across range and 3 dB across azimuth, and targets of constant amplitude added to the in-phase part of every sample of their cell. SNR is target amplitude over clutter RMS. The first scan seeds the clutter map and gives `z = 0` everywhere, so detections are scored from scan 3. A craft counts as detected in a scan when a plot lies within 2 cells and 1 row of its true cell, and a plot farther than 6 cells and 3 rows from every target is a false plot.
+
+A craft is painted in the row where the antenna meets it, at the time of that row, so a craft that moves with the antenna is met one scan and one row later, also across north.
+
+The recursion took 0.925 s per full scan on 6 threads in this run, with other jobs on the machine.
+
+## A. Small fast craft (seed 1001)
+
+128 craft between 3 and 14 km, range rates up to 45 m/s and cross-range speeds up to 12 m/s in either sense, 32 at each SNR, 10 scans.
+
+| THRESHOLD | Pd 6 dB | Pd 9 dB | Pd 12 dB | Pd 15 dB | False plots per scan | Pfa per cell |
+|---|---|---|---|---|---|---|
+| 3,500 | 0.000 | 0.196 | 0.661 | 0.888 | 654.7 | 3.1e-4 |
+| 4,000 | 0.000 | 0.098 | 0.545 | 0.804 | 92.3 | 4.4e-5 |
+| 4,500 | 0.000 | 0.022 | 0.388 | 0.737 | 19.3 | 9.2e-6 |
+| 5,000 | 0.000 | 0.000 | 0.228 | 0.661 | 6.0 | 2.9e-6 |
+| 6,000 | 0.000 | 0.000 | 0.040 | 0.509 | 1.1 | 5.5e-7 |
+| 12,000 | 0.000 | 0.000 | 0.000 | 0.000 | 0.0 | 0 |
+
+The default threshold of 12,000 detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. We propose 4,500 as the reset value of `THRESHOLD`. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five.
+
+## B. 30 kn crossing craft against range (seed 2002, finding R3)
+
+16 crossing craft (15.4 m/s cross-range, 0.5 m/s range rate) and 16 radial craft (15.4 m/s range rate) at each range, 12 dB, 10 scans, scored on scans 3 to 9.
+
+| Range (m) | Crossing, 3,500 | Radial, 3,500 | Crossing, 4,500 | Radial, 4,500 |
+|---|---|---|---|---|
+| 400 | 0.268 | 0.821 | 0.027 | 0.554 |
+| 700 | 0.277 | 0.768 | 0.054 | 0.464 |
+| 1,000 | 0.205 | 0.812 | 0.009 | 0.536 |
+| 1,500 | 0.188 | 0.750 | 0.000 | 0.438 |
+| 2,000 | 0.366 | 0.759 | 0.054 | 0.455 |
+| 2,500 | 0.804 | 0.768 | 0.545 | 0.455 |
+| 3,000 | 0.661 | 0.714 | 0.321 | 0.446 |
+| 4,000 | 0.714 | 0.696 | 0.464 | 0.438 |
+| 6,000 | 0.732 | 0.768 | 0.402 | 0.500 |
+| 9,000 | 0.473 | 0.705 | 0.143 | 0.393 |
+
+Inside 2.5 km the crossing craft moves more than two rows a scan, the window does not follow it, and at 4,500 it is practically never detected. This matches the 2.5 km limit in the specification. Beyond 2.5 km crossing and radial craft do about equally well until 9 km, where the crossing craft moves only 0.56 rows a scan and sits in one cell for two scans at a time. The clutter map then takes in an eighth of its return each scan, which costs it integration gain.
+
+## C. Saturating ship beside a small craft (seed 3003, finding R4)
+
+16 ships of 60 dB covering 4 cells by 2 rows, moving 5 m/s out and 3 m/s across, each with a 12 dB craft that starts 150 m beyond it and closes at 15 m/s.
+
+| THRESHOLD | Plots within 30 cells and 6 rows of a ship, per ship and scan | Craft Pd, scans 3 to 9 |
+|---|---|---|
+| 3,500 | 1.46 | 0.205 |
+| 4,500 | 1.15 | 0.161 |
+| 12,000 | 0.00 | 0.000 |
+
+The local-maximum gate keeps the ship to about one plot a scan, so its halo does not flood the backtrack queue. The craft loses more than half its detections (0.161 against 0.388 for a lone 12 dB craft at 4,500), because the ship's halo reaches it and the gate suppresses any cell within four cells and two rows of a larger score.
+
+## Not covered
+
+Swerling fluctuation, more than two sweeps a row, land and the antenna pattern are not modelled. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans.
