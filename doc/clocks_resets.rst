@@ -1,0 +1,520 @@
+Clocks and resets
+=================
+
+The image runs on ten clock domains. Four clocks come from two PLLs fed by the 25 MHz board oscillator, one from the internal oscillator for boot control, and three from outside the device: the forwarded video link clock and the receive clock of each Ethernet PHY. We treat every pair of clocks as unrelated, even the PLL outputs, because 110 MHz shares no VCO with 100 or 125 MHz and their nearest edges can be 0.36 ns apart. Every signal that goes from one domain to another must therefore pass through one of the crossing cells of ``rtl/common`` and appears in the crossing list at the end of this document.
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Net in ``tbd_top``
+     - Frequency
+     - Source
+     - Domains
+   * - Update
+     - ``clk_update``
+     - 110 MHz
+     - update PLL, CLKOP
+     - update
+   * - SDRAM
+     - ``clk_sdram``
+     - 100 MHz
+     - system PLL, CLKOP
+     - SDRAM A, SDRAM B
+   * - RGMII transmit
+     - ``clk_tx``
+     - 125 MHz
+     - system PLL, CLKOS
+     - transmit A, transmit B
+   * - Control
+     - ``clk_control``
+     - 50 MHz
+     - system PLL, CLKOS2
+     - control
+   * - Link edge clock
+     - inside ``u_link``
+     - 240 MHz
+     - ``link_clk`` pin through ECLKSYNCB
+     - IDDRX2F capture only
+   * - Link SCLK
+     - ``link_sclk``
+     - 120 MHz
+     - edge clock through CLKDIVF
+     - link
+   * - Receive A, receive B
+     - ``clk_rx_a``, ``clk_rx_b``
+     - 125 MHz (25 or 2.5 MHz at lower link speeds)
+     - each PHY's RXC pin
+     - receive A, receive B
+   * - Boot oscillator
+     - inside ``u_boot``
+     - 2.42 MHz nominal
+     - OSCG, DIV 128
+     - boot timeout and PROGRAMN
+
+Both PLLs use CLKOP as feedback. The divider values below keep the VCO inside its 400 to 800 MHz range and give every output exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Phase detector
+     - VCO
+     - Output dividers
+   * - update (``u_update_pll``)
+     - 5
+     - 22
+     - 5 MHz
+     - 550 MHz
+     - CLKOP 5
+   * - system (``u_system_pll``)
+     - 1
+     - 4
+     - 25 MHz
+     - 500 MHz
+     - CLKOP 5, CLKOS 4, CLKOS2 10
+
+The update PLL is the one that ``ecppll -i 25 -o 110`` gives. For the system PLL, ``ecppll -i 25 -o 100 --clkout1 125 --clkout2 50`` picks a 600 MHz VCO for the 100 MHz output and then offers 150 MHz for the 125 MHz one, because it searches the secondary dividers only at the VCO chosen for the primary. 500 MHz is the one VCO in range that divides to 100, 125 and 50 MHz, so we set the dividers by hand and keep the loop filter attributes and the phase values (CPHASE 2, FPHASE 0 on every output) that ``ecppll`` writes. All outputs of one PLL then rise together.
+
+The link clock is forwarded by the receiver board at 240 MHz with both edges centred on the data bits. It enters on the PCLK pin of bank 7, drives the bank's edge clock through ECLKSYNCB and is divided by two in CLKDIVF. Each data lane goes through a DELAYF with a fixed delay (``DATA_DELAY``, 0 taps by default) into an IDDRX2F, which hands four bits a SCLK cycle to the fabric. The edge clock reaches no fabric register, so nextpnr reports no frequency for it, and its only timing is the capture window at the IDDRX2F.
+
+Reset plan
+----------
+
+Every domain has its own active-high reset. It is asserted asynchronously and released through ``tbd_reset_sync`` (three stages) on the domain's own clock, so no flip-flop leaves reset close to a clock edge. Each port of a crossing cell takes the reset of its own side, and the close levels described below take the other side's reset into account.
+
+A reset comes from one of four places:
+
+* PLL lock loss, including power-up, resets every domain at once. The two LOCK outputs are combined without a register, because clk25 may be the clock that has gone.
+* The register bus writes bit 8 to 13 of ``CONTROL``, which arrives at ``clock_reset`` as a one-cycle ``request_*`` pulse in the control domain. It resets the update, SDRAM A, SDRAM B, link, Ethernet A or Ethernet B domain. An Ethernet port's reset covers its transmit and receive domains together.
+* The link relock sequencer resets the link domain (see `Link relock`_).
+* A neighbour whose clock has stopped is reset together with the domain that is being reset (see `Stopped clocks`_).
+
+The control domain is reset only by PLL lock loss, and its reset resets everything else too. That is what an outside observer sees as a restart of the whole image.
+
+.. list-table:: What each domain's reset does
+   :header-rows: 1
+
+   * - Domain
+     - Logic held in reset
+     - Sides closed first
+   * - update
+     - binner, row sequencer, normalizer, lanes, extractor, packet tee, update sides of every FIFO
+     - link, SDRAM A, SDRAM B, transmit A and B sides towards update, control side of the antenna and configuration handshakes
+   * - SDRAM A, SDRAM B
+     - that controller and the SDRAM side of its crossing
+     - update side of that crossing
+   * - link
+     - link receiver fabric logic and the write side of the sweep FIFO
+     - update side of the sweep FIFO
+   * - Ethernet A, Ethernet B
+     - that port's transmit and receive logic and its FIFO sides
+     - update side of its payload FIFO, control side of its command and reply FIFOs
+   * - control
+     - everything
+     - none, every domain is reset at once
+
+Close handshake
+~~~~~~~~~~~~~~~
+
+Before a domain D is reset on its own, every neighbour side of each crossing with D is closed on the neighbour's own clock. A closed FIFO side drops its handshake and clears its pointer synchronously, so a neighbour never sees ready fall in the middle of a transfer, and both sides later restart from pointer zero. ``reset_sequencer`` runs the handshake in the control clock, one domain at a time, taking pending requests lowest domain first in the order update, SDRAM A, SDRAM B, link, Ethernet A, Ethernet B. A request that arrives while another domain is in hand waits for it.
+
+.. list-table:: Sequence for one domain reset
+   :header-rows: 1
+
+   * - Step
+     - State
+     - Action
+     - Ends when
+   * - 1
+     - CLOSING
+     - raise the close request of every neighbour side of D
+     - every such side is seen closed in the control clock, or its clock is seen stopped
+   * - 2
+     - ASSERTING
+     - raise D's reset request, and that of the owner of any stopped side
+     - D's reset is seen asserted in the control clock
+   * - 3
+     - HOLDING
+     - keep the reset asserted
+     - 128 control cycles (2.56 us) have passed and the relock sequencer does not hold the link
+   * - 4
+     - RELEASING
+     - drop the reset request
+     - 32 control cycles have passed and D's reset is seen released, or D's clock is seen stopped
+   * - 5
+     - REOPENING
+     - wait
+     - 8 control cycles (160 ns) have passed
+   * - 6
+     - SETTLING
+     - drop the close requests of D's neighbours
+     - every such side is seen open again, or its clock is seen stopped
+
+Each close level leaves ``clock_reset`` through a two-stage synchronizer in the clock of the side it closes, which resets to closed with that side's own reset. The closed state comes back through a second synchronizer into the control clock, so step 1 ends only once the close has taken effect on the far clock. The sides in the control domain are driven straight from the request register.
+
+Both sides must be closed or in reset together for at least four cycles of the slower clock. The slowest clock that can be on either side is a 2.5 MHz RXC, whose four cycles take 1.6 us. The hold of step 3 alone is 2.56 us, and D's reset lasts at least that long while every neighbour side is already closed.
+
+At power-up every close request starts raised. Once every domain is out of reset or has a stopped clock, the sequencer waits 8 control cycles and opens them all.
+
+Stopped clocks
+~~~~~~~~~~~~~~
+
+``clock_activity`` watches the link SCLK and both receive clocks from the control clock. It samples bit 3 of a free-running counter in the watched clock and reports the clock stopped when that bit has not changed for 256 control cycles (5.12 us). Bit 3 moves every 3.2 us at 2.5 MHz, so a slow RXC still counts as running, and a watched clock that is a multiple of 50 MHz cannot alias to a constant level. The PLL clocks are not watched, because they run whenever the PLLs are locked.
+
+A neighbour side whose clock has stopped cannot close, so the sequencer does not wait for it. Left alone, that side would keep a stale pointer and hand it to D when its clock returned, so the domain that owns the side is reset together with D instead. Its reset asserts without a clock and releases once the clock runs again. In the product this happens to the link when the update domain is reset during a link outage.
+
+When D's own clock has stopped, its reset stays asserted after step 4, and its neighbours reopen while D is still in reset. That is safe, because D's side of every crossing is held in reset with its pointer at zero.
+
+Link relock
+~~~~~~~~~~~
+
+``link_relock`` brings the video link up after power-up and again whenever ``watchdog_expired`` rises in the update domain, ``link_locked`` falls, or the host resets the link domain. It asks the sequencer for a link reset and, while the sequencer holds that reset, restarts the edge clock and the divider in the order below. Releasing the divider while the edge clock is stopped makes the first edge after the restart set the SCLK phase, and it resets the IDDRX2F gearing with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``divider_reset``
+     - ``eclk_stop``
+     - Length
+   * - link domain in reset, update side closed
+     - 1
+     - unchanged
+     - 8 control cycles
+   * - stop the edge clock
+     - 1
+     - 1
+     - 8 control cycles
+   * - release the divider and the deserializers
+     - 0
+     - 1
+     - 8 control cycles
+   * - restart the edge clock, then let the sequencer release the link domain
+     - 0
+     - 0
+     - 8 control cycles
+   * - wait for ``link_locked``
+     - 0
+     - 0
+     - up to ``CONTROL_HZ / 250`` cycles (4 ms), at least 16,384 cycles
+
+If lock does not come within the timeout, the sequence starts again. ``link_relock_pulse`` marks every start except the first one after a control reset, and feeds the ``LINK_RELOCKS`` counter. A link that stays down therefore counts one relock every timeout, about 250 a second in the product.
+
+SDRAM contents
+~~~~~~~~~~~~~~
+
+``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. The gap is timed only from the first tick after a reset, because the controller's initialisation sends no refresh and the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses.
+
+``CONTROL_HZ`` scales the 30 ms refresh limit and the relock timeout, so a testbench can shorten them. The hold, reopen and activity times stay in control cycles, because they depend on the clock ratios and not on time.
+
+Clock crossings
+---------------
+
+Every crossing below has its launch and capture registers named by hierarchical prefix in ``tbd_top``. The bound is the largest routed delay, from the launch register's clock pin to the capture register's data pin, that keeps the crossing correct, and a timing script must check each one against the routed design. The rules behind the bounds are these:
+
+* A Gray-coded pointer may change by one bit only if all its bits arrive within one period of the faster of its two clocks, so its bound is that period.
+* FIFO data is written at least two read-clock cycles before the read side sees the pointer, and a bus synchronizer's data is held from its request to its acknowledge. Their bound is one capture-clock period.
+* A level or toggle synchronizer tolerates any delay, and its bound of one capture-clock period only keeps its latency known.
+* Asynchronous reset assertion and the primitive controls ``eclk_stop`` and ``divider_reset`` are not timed. Their release is synchronous, or sequenced in steps of 8 control cycles.
+
+The receive clocks are bounded at their 125 MHz period, which also covers the slower link speeds.
+
+.. list-table:: Crossings in ``tbd_top``
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Launch
+     - Capture
+     - Mechanism
+     - Bound (ns)
+   * - sweep FIFO write pointer
+     - link
+     - update
+     - ``u_sweep_fifo.write_gray``
+     - ``u_sweep_fifo.write_gray_sync.stage``
+     - Gray pointer
+     - 8.33
+   * - sweep FIFO read pointer
+     - update
+     - link
+     - ``u_sweep_fifo.read_gray``
+     - ``u_sweep_fifo.read_gray_sync.stage``
+     - Gray pointer
+     - 8.33
+   * - sweep FIFO data
+     - link
+     - update
+     - ``u_sweep_fifo.memory``
+     - ``u_sweep_fifo.read_data``
+     - FIFO data
+     - 9.09
+   * - payload FIFO A, B write pointer
+     - update
+     - transmit
+     - ``u_payload_fifo_?.write_gray``
+     - ``u_payload_fifo_?.write_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - payload FIFO A, B read pointer
+     - transmit
+     - update
+     - ``u_payload_fifo_?.read_gray``
+     - ``u_payload_fifo_?.read_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - payload FIFO A, B data
+     - update
+     - transmit
+     - ``u_payload_fifo_?.memory``
+     - ``u_payload_fifo_?.read_data``
+     - FIFO data
+     - 8.00
+   * - command FIFO A, B write pointer
+     - receive
+     - control
+     - ``g_port[?].u_command_fifo.write_gray``
+     - ``g_port[?].u_command_fifo.write_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - command FIFO A, B read pointer
+     - control
+     - receive
+     - ``g_port[?].u_command_fifo.read_gray``
+     - ``g_port[?].u_command_fifo.read_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - command FIFO A, B data
+     - receive
+     - control
+     - ``g_port[?].u_command_fifo.memory``
+     - ``g_port[?].u_command_fifo.read_data``
+     - FIFO data
+     - 20.0
+   * - reply FIFO A, B write pointer
+     - control
+     - transmit
+     - ``g_port[?].u_reply_fifo.write_gray``
+     - ``g_port[?].u_reply_fifo.write_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - reply FIFO A, B read pointer
+     - transmit
+     - control
+     - ``g_port[?].u_reply_fifo.read_gray``
+     - ``g_port[?].u_reply_fifo.read_gray_sync.stage``
+     - Gray pointer
+     - 8.00
+   * - reply FIFO A, B data
+     - control
+     - transmit
+     - ``g_port[?].u_reply_fifo.memory``
+     - ``g_port[?].u_reply_fifo.read_data``
+     - FIFO data
+     - 8.00
+   * - antenna state and configuration, request
+     - control
+     - update
+     - ``u_antenna_sync.request``, ``u_config_sync.request``
+     - ``*.request_sync.stage``
+     - bus handshake
+     - 9.09
+   * - antenna state and configuration, acknowledge
+     - update
+     - control
+     - ``u_antenna_sync.acknowledge``, ``u_config_sync.acknowledge``
+     - ``*.acknowledge_sync.stage``
+     - bus handshake
+     - 20.0
+   * - antenna state and configuration, data
+     - control
+     - update
+     - ``u_antenna_sync.held``, ``u_config_sync.held``
+     - ``*.target_data``
+     - held data
+     - 9.09
+   * - port configuration, request and data
+     - control
+     - transmit, receive
+     - ``g_port[?].u_tx_config_sync.request``, ``.held``, and the same in ``u_rx_config_sync``
+     - ``*.request_sync.stage``, ``*.target_data``
+     - bus handshake
+     - 8.00
+   * - port configuration, acknowledge
+     - transmit, receive
+     - control
+     - ``g_port[?].u_?x_config_sync.acknowledge``
+     - ``*.acknowledge_sync.stage``
+     - bus handshake
+     - 20.0
+   * - counter copies, request and data
+     - update, link, transmit, receive
+     - control
+     - ``u_*_counters.copy.request``, ``.held``
+     - ``u_*_counters.copy.request_sync.stage``, ``.target_data``
+     - bus handshake
+     - 20.0
+   * - counter copies, acknowledge
+     - control
+     - update, link, transmit, receive
+     - ``u_*_counters.copy.acknowledge``
+     - ``u_*_counters.copy.acknowledge_sync.stage``
+     - bus handshake
+     - 8.00
+   * - Ethernet link up
+     - receive
+     - control
+     - inside ``u_eth_a``, ``u_eth_b``
+     - ``u_link_up_sync.stage``
+     - level
+     - 20.0
+   * - link lock for ``STATUS``
+     - link
+     - control
+     - ``u_link.u_core.u_framer.locked``
+     - ``u_link_locked_sync.stage``
+     - level
+     - 20.0
+   * - SDRAM ready for ``STATUS``
+     - SDRAM
+     - control
+     - inside ``u_sdram_a``, ``u_sdram_b``
+     - ``u_registers``
+     - none, see below
+     - not met
+
+.. list-table:: Crossings inside ``u_clock_reset``
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Launch
+     - Capture
+     - Mechanism
+     - Bound (ns)
+   * - PLL lock loss
+     - PLL LOCK pins
+     - every domain
+     - ``u_pll``
+     - every ``u_*_reset.chain``, ``u_lock_sync.stage``
+     - asynchronous assert, synchronous release
+     - not timed
+   * - domain reset requests
+     - control
+     - each domain
+     - ``u_sequencer.reset_request``
+     - ``u_*_reset.chain``
+     - asynchronous assert, synchronous release
+     - not timed
+   * - domain resets seen
+     - each domain
+     - control
+     - ``u_*_reset.chain``
+     - ``u_reset_seen.stage``
+     - level
+     - 20.0
+   * - close levels
+     - control
+     - update, link, SDRAM, transmit, receive
+     - ``u_sequencer.close_request``
+     - ``u_close_*.stage``
+     - level
+     - 8.00
+   * - closed state seen
+     - update, link, SDRAM, transmit, receive
+     - control
+     - ``u_close_*.stage``
+     - ``u_close_seen.stage``
+     - level
+     - 20.0
+   * - clock activity
+     - link, receive
+     - control
+     - ``u_*_activity.divider``
+     - ``u_*_activity.u_level_sync.stage``
+     - level
+     - 20.0
+   * - watchdog and link lock
+     - update, link
+     - control
+     - ``u_binner`` (``watchdog_expired``), ``u_link.u_core.u_framer.locked``
+     - ``u_link_status_sync.stage``
+     - level
+     - 20.0
+   * - refresh ticks
+     - SDRAM
+     - control
+     - ``u_sdram_?_monitor.u_tick_sync.source_toggle``
+     - ``u_sdram_?_monitor.u_tick_sync.sync.stage``
+     - toggle
+     - 20.0
+   * - lost request
+     - control
+     - update
+     - ``u_sdram_?_monitor.request``
+     - ``u_sdram_?_monitor.u_request_sync.stage``
+     - level with acknowledge
+     - 9.09
+   * - lost acknowledge
+     - update
+     - control
+     - ``u_sdram_?_monitor.taken``
+     - ``u_sdram_?_monitor.u_acknowledge_sync.stage``
+     - level
+     - 20.0
+   * - edge clock stop, divider reset
+     - control
+     - link primitives
+     - ``u_relock.eclk_stop``, ``u_relock.divider_reset``
+     - ECLKSYNCB STOP, CLKDIVF RST, IDDRX2F RST
+     - sequenced in 8-cycle steps
+     - not timed
+
+.. list-table:: Crossings inside other units
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Launch
+     - Capture
+     - Mechanism
+     - Bound (ns)
+   * - ACP and ARP
+     - antenna pins
+     - control
+     - ``acp``, ``arp``
+     - ``u_antenna.u_input_sync.stage``
+     - level, sampled on the ACP edge
+     - not timed
+   * - link data
+     - link pins, edge clock
+     - link SCLK
+     - ``link_data``
+     - ``u_link.g_lane[?].u_deserializer``
+     - IDDRX2F gearing
+     - capture window at the pin
+   * - host answered, reboot jump
+     - control
+     - boot oscillator (2.42 MHz)
+     - ``u_boot.answered``, ``u_boot.jump``
+     - ``u_boot.u_oscillator_sync.stage``
+     - level
+     - 413
+
+``sdram_a_ready`` and ``sdram_b_ready`` reach the ``STATUS`` register in the control domain straight from the SDRAM controllers, with no synchronizer in ``tbd_top``. They are single bits that change rarely, so the read value can only be one read late, but the crossing is not synchronized and is listed as open until a ``tbd_bit_sync`` is added.
+
+Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The Ethernet ports and the SDRAM crossings are not written yet, and their internal crossings must be added to this list when they land.
+
+What was checked
+----------------
+
+``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock and PLL lock loss. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.

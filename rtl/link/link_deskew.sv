@@ -1,0 +1,149 @@
+// Lane deskew. Each aligned lane fills a four-word queue. Between packets
+// idle words are dropped lane by lane, and a lane whose head is a start word
+// waits for the other, so the start pair lines the lanes up. In a packet the
+// queues are popped in pairs and passed on one word per cycle, lane 0 first.
+module link_deskew (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [1:0]  lane_aligned,
+  input  logic [1:0]  lane_valid,
+  input  logic [1:0][15:0] lane_word,
+  input  logic [1:0]  lane_idle,
+  input  logic [1:0]  lane_start,
+  output logic [1:0]  lane_drop,
+
+  input  logic        packet_end,
+  output logic        packet_start,
+  output logic        word_valid,
+  output logic [15:0] word
+);
+
+  // Lane queues in LUT RAM. The aligner marks idle and start words, so no
+  // word compare sits behind the RAM read.
+  logic [1:0][15:0] head;
+  logic [1:0]       head_idle;
+  logic [1:0]       head_start;
+  logic [1:0]       head_valid;
+  logic [1:0]       overflow;
+  logic [1:0][2:0]  queued;
+  logic [1:0]       pop;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_queue
+    logic [17:0] memory [4];
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic        push;
+    logic        clear;
+
+    assign push = lane_valid[lane] && lane_aligned[lane];
+    assign overflow[lane] = push && !pop[lane] && (queued[lane] == 3'd4);
+    assign clear = !lane_aligned[lane] || lane_drop[lane] || overflow[lane];
+    assign {head_start[lane], head_idle[lane], head[lane]} = memory[read_pointer];
+    assign head_valid[lane] = (queued[lane] != 0);
+
+    always_ff @(posedge clk)
+      if (push) memory[write_pointer] <= {lane_start[lane], lane_idle[lane], lane_word[lane]};
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queued[lane] <= '0;
+      end else if (clear) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queued[lane] <= '0;
+      end else begin
+        if (push) write_pointer <= write_pointer + 1'b1;
+        if (pop[lane]) read_pointer <= read_pointer + 1'b1;
+        queued[lane] <= queued[lane] + {2'b00, push} - {2'b00, pop[lane]};
+      end
+  end
+
+  // Hunt between packets, pairs inside them. Four unexpected words in a row
+  // on a lane drop its alignment.
+  logic       in_packet;
+  logic       second_pending;
+  logic [15:0] second_word;
+  logic [1:0] waiting;
+  logic [1:0] unexpected;
+  logic [1:0][1:0] bad_run;
+
+  always_comb begin
+    pop = '0;
+    unexpected = '0;
+    for (int lane = 0; lane < 2; lane++)
+      waiting[lane] = head_valid[lane] && head_start[lane];
+
+    if (!in_packet) begin
+      if (&waiting) begin
+        pop = 2'b11;
+      end else begin
+        for (int lane = 0; lane < 2; lane++)
+          if (head_valid[lane]) begin
+            if (head_idle[lane]) begin
+              pop[lane] = 1'b1;
+            end else if (!waiting[lane] || queued[lane] == 3'd4) begin
+              // A start word that the other lane has not matched within the
+              // queue depth is skew we cannot take out, so it counts as bad
+              pop[lane] = 1'b1;
+              unexpected[lane] = 1'b1;
+            end
+          end
+      end
+    end else if (&head_valid && !second_pending) begin
+      // A pair popped in the cycle that ends the packet is dropped. It can
+      // only hold idle words, and keeping packet_end out of this term keeps
+      // the framer's count compare off the queue pointer paths.
+      pop = 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      in_packet <= 1'b0;
+      second_pending <= 1'b0;
+      second_word <= '0;
+      packet_start <= 1'b0;
+      word_valid <= 1'b0;
+      word <= '0;
+      bad_run <= '0;
+      lane_drop <= '0;
+    end else begin
+      packet_start <= 1'b0;
+      word_valid <= 1'b0;
+      lane_drop <= '0;
+
+      if (!in_packet) begin
+        second_pending <= 1'b0;
+        if (&waiting) begin
+          in_packet <= 1'b1;
+          packet_start <= 1'b1;
+        end
+      end else if (packet_end || !(&lane_aligned) || (|overflow)) begin
+        in_packet <= 1'b0;
+        second_pending <= 1'b0;
+      end else if (second_pending) begin
+        word_valid <= 1'b1;
+        word <= second_word;
+        second_pending <= 1'b0;
+      end else if (&pop) begin
+        word_valid <= 1'b1;
+        word <= head[0];
+        second_word <= head[1];
+        second_pending <= 1'b1;
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        if (unexpected[lane]) begin
+          bad_run[lane] <= bad_run[lane] + 1'b1;
+          if (bad_run[lane] == 2'd3) lane_drop[lane] <= 1'b1;
+        end else if (pop[lane] && !in_packet) begin
+          bad_run[lane] <= '0;
+        end
+        if (overflow[lane]) lane_drop[lane] <= 1'b1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,105 @@
+// Two-sweep buffer. The framer fills one half while the other is read out
+// as samples, first and last marked. Halves are read in the order they were
+// committed.
+module link_sweep_buffer #(
+  parameter int MAX_SAMPLES = 2048
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        write_enable,
+  input  logic        write_buffer,
+  input  logic [$clog2(MAX_SAMPLES)-1:0] write_index,
+  input  logic [15:0] write_data,
+  input  logic        commit,
+  input  logic [$clog2(MAX_SAMPLES):0] commit_count,
+  output logic [1:0]  buffer_full,
+
+  output logic        sample_valid,
+  input  logic        sample_ready,
+  output logic [15:0] sample_data,
+  output logic        sample_first,
+  output logic        sample_last
+);
+
+  localparam int INDEX_BITS = $clog2(MAX_SAMPLES);
+
+  // Block RAM, one half per sweep
+  logic [15:0] memory [2 * MAX_SAMPLES];
+  logic [15:0] read_word;
+  logic        read_enable;
+  logic [INDEX_BITS:0] read_address;
+
+  always_ff @(posedge clk)
+    if (write_enable) memory[{write_buffer, write_index}] <= write_data;
+
+  always_ff @(posedge clk)
+    if (read_enable) read_word <= memory[read_address];
+
+  // Sweep bookkeeping
+  logic [1:0][INDEX_BITS:0] sweep_final;
+  logic                     read_select;
+  logic [INDEX_BITS:0]      read_index;
+  logic                     read_done;
+  logic                     read_first;
+  logic                     read_final;
+
+  assign read_final = (read_index == sweep_final[read_select]);
+  assign read_done = read_enable && read_final;
+  assign read_address = {read_select, read_index[INDEX_BITS-1:0]};
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      buffer_full <= '0;
+      sweep_final <= '0;
+      read_select <= 1'b0;
+      read_index <= '0;
+    end else begin
+      if (commit) begin
+        buffer_full[write_buffer] <= 1'b1;
+        sweep_final[write_buffer] <= commit_count - 1'b1;
+      end
+      if (read_enable) read_index <= read_final ? '0 : read_index + 1'b1;
+      if (read_done) begin
+        buffer_full[read_select] <= 1'b0;
+        read_select <= !read_select;
+      end
+    end
+
+  // Output queue with credit for the two words in the RAM pipeline. The
+  // extra register after the RAM takes its slow clock-to-output off the
+  // queue write path. The credit keeps the queue from filling, so its
+  // write_ready is not needed.
+  logic [1:0]  in_flight;
+  logic [1:0]  flight_first;
+  logic [1:0]  flight_last;
+  logic [15:0] stage_word;
+  logic [3:0]  queued;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        queue_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_first = (read_index == '0);
+  assign read_enable = buffer_full[read_select] && (queued + 4'(in_flight[0]) + 4'(in_flight[1]) < 4'd6);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      in_flight <= '0;
+      flight_first <= '0;
+      flight_last <= '0;
+      stage_word <= '0;
+    end else begin
+      in_flight <= {in_flight[0], read_enable};
+      flight_first <= {flight_first[0], read_first};
+      flight_last <= {flight_last[0], read_final};
+      stage_word <= read_word;
+    end
+
+  tbd_sync_fifo #(.WIDTH(18), .DEPTH_LOG2(3)) u_output (
+    .clk, .reset, .clear(1'b0),
+    .write_valid(in_flight[1]), .write_ready(queue_ready),
+    .write_data({flight_first[1], flight_last[1], stage_word}),
+    .read_valid(sample_valid), .read_ready(sample_ready), .read_data({sample_first, sample_last, sample_data}),
+    .count(queued));
+
+endmodule

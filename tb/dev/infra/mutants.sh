@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Each developer testbench must fail on a copy of its unit with one planted
+# fault. A mutant that passes, a sed that changes nothing, or a run that
+# stops before the simulation reports a failed check fails the run.
+set -uo pipefail
+cd "$(dirname "$0")"
+root=$(cd ../../.. && pwd)
+work=$root/build/infra/mutants
+status=0
+
+# name # file # sed expression # make target
+mutants=(
+  "pll_phase#sim/primitives/EHXPLLL.v#s/phase_eighths\[index\] \/ 8.0/phase_eighths[index] \/ 4.0/#primitives"
+  "iddr_order#sim/primitives/IDDRX2F.v#s/assign Q0 = word\[3\];/assign Q0 = word[0];/#primitives"
+  "hold_short#rtl/control/clock_reset.sv#s/localparam int HOLD_CYCLES = 128;/localparam int HOLD_CYCLES = 0;/#clock_reset"
+  "no_close_eth#rtl/control/clock_reset.sv#s/17'b0_0000_1000_0000_1000/17'b0_0000_0000_0000_1000/#clock_reset"
+  "crc_tap#rtl/link/link_framer.sv#s/32'h04C1_1DB7/32'h04C1_1DB6/#link"
+  "keep_full#rtl/link/link_framer.sv#s/storing <= !buffer_full\[select\];/storing <= 1'b1;/#link"
+  "late_limit#rtl/control/antenna_sync.sv#s/assign late_limit = /assign late_limit = 2 * /#antenna"
+  "north_check#rtl/control/antenna_sync.sv#s/(arp_seen != last_edge_of_turn)/(arp_seen \&\& !last_edge_of_turn)/#antenna"
+  "gap_unarmed#rtl/control/reset_sdram_monitor.sv#s/ || !armed) gap/) gap/;s/(armed \&\& !tick/(!tick/#clock_reset"
+)
+
+for entry in "${mutants[@]}"; do
+  IFS='#' read -r name file expression target <<< "$entry"
+  copy=$work/$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$root/rtl" "$root/sim" "$root/tb" "$copy/"
+  sed -i "$expression" "$copy/$file"
+  if cmp -s "$root/$file" "$copy/$file"; then
+    echo "FAIL $name: the fault was not planted"
+    status=1
+    continue
+  fi
+  if make -C "$copy/tb/dev/infra" ROOT="$copy" BUILD="$copy/build" "$target" > "$copy/run.log" 2>&1; then
+    echo "FAIL $name: $target passed with the fault"
+    status=1
+  elif ! grep -qE '^(FAIL [0-9]|FATAL: )' "$copy/run.log"; then
+    echo "FAIL $name: $target stopped without a failed check, see $copy/run.log"
+    status=1
+  else
+    echo "PASS $name: $target failed as it should ($(grep -m1 -E 'FAIL|FATAL|rror' "$copy/run.log" | cut -c1-100))"
+  fi
+done
+exit $status

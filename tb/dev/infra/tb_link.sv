@@ -1,0 +1,349 @@
+// Developer testbench of link_receiver, driven at the pins
+`timescale 1ps/1ps
+module tb_link;
+
+  localparam logic [15:0] IDLE = 16'h00FF;
+  localparam logic [15:0] START = 16'hA55A;
+
+  int errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      errors++;
+      $display("FAIL %0t: %s", $time, message);
+    end
+  endtask
+
+  // CRC-32 of the link, bit by bit
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [15:0] word);
+    for (int i = 15; i >= 0; i--)
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ word[i]) ? 32'h04C1_1DB7 : 32'h0);
+    return crc;
+  endfunction
+
+  // Transmitter: word pairs, MSB first, clock edges centred on the bits
+  logic        link_clk = 1'b0;
+  logic [1:0]  link_data = 2'b00;
+  bit          clock_run = 1'b1;
+  int          skew_bits = 0;
+  realtime     half_period = 2083.333;
+  logic [31:0] pairs [$];
+  logic [63:0] lane1_history = '0;
+  logic [15:0] fill_word = IDLE;
+
+  // Pair word 0 in bits 31:16 goes on lane 0. The time the last CRC pair of a
+  // sweep leaves is kept to measure the receiver's latency.
+  int      pairs_queued = 0, pairs_sent = 0;
+  int      crc_pair [$];
+  realtime crc_sent [$];
+
+  initial begin
+    logic [31:0] pair;
+    forever begin
+      if (pairs.size() != 0) begin
+        pair = pairs.pop_front();
+        pairs_sent++;
+      end else begin
+        pair = {fill_word, fill_word};
+      end
+      for (int i = 15; i >= 0; i--) begin
+        #(half_period / 2);
+        lane1_history = {lane1_history[62:0], pair[i]};
+        link_data[0] = pair[16 + i];
+        link_data[1] = lane1_history[skew_bits];
+        #(half_period / 2);
+        if (clock_run) link_clk = ~link_clk;
+      end
+      if (crc_pair.size() != 0 && pairs_sent == crc_pair[0]) begin
+        void'(crc_pair.pop_front());
+        crc_sent.push_back($realtime);
+      end
+    end
+  end
+
+  task automatic send_idle(input int words);
+    repeat (words) pairs.push_back({IDLE, IDLE});
+    pairs_queued += words;
+  endtask
+
+  // Sweep packet, with optional faults. Kept sweeps go to the expected queue.
+  logic [15:0] expected_words [$];
+  int          expected_lengths [$];
+  int          sequence_number = 0;
+
+  logic [15:0] packet [$];
+
+  task automatic send_sweep(input int count, input bit keep, input bit corrupt_crc, input int count_word);
+    logic [31:0] crc;
+    packet.delete();
+    packet.push_back(START);
+    packet.push_back(START);
+    packet.push_back(16'(sequence_number));
+    sequence_number = sequence_number + 1;
+    packet.push_back(count_word < 0 ? 16'(count) : 16'(count_word));
+    for (int i = 0; i < count; i++) packet.push_back(16'($urandom));
+    crc = 32'hFFFF_FFFF;
+    for (int i = 2; i < packet.size(); i++) crc = crc_word(crc, packet[i]);
+    if (corrupt_crc) crc = crc ^ 32'h0000_0100;
+    packet.push_back(crc[31:16]);
+    packet.push_back(crc[15:0]);
+    if (packet.size() % 2) packet.push_back(IDLE);
+    for (int i = 0; i < packet.size(); i += 2) pairs.push_back({packet[i], packet[i + 1]});
+    pairs_queued += packet.size() / 2;
+    if (keep) crc_pair.push_back(pairs_queued);
+    send_idle(8);
+    if (keep) begin
+      for (int i = 0; i < count; i++) expected_words.push_back(packet[4 + i]);
+      expected_lengths.push_back(count);
+    end
+  endtask
+
+  task automatic send_good(input int count);
+    send_sweep(count, 1'b1, 1'b0, -1);
+  endtask
+
+  task automatic wait_sent;
+    while (pairs.size() != 0) #10_000;
+    #(32 * 2083.333 * 2);
+  endtask
+
+  // Receiver and its reset sequence
+  logic eclk_stop = 1'b1, divider_reset = 1'b1, reset_request = 1'b1;
+  logic sclk, reset;
+  logic sample_valid, sample_ready, sample_first, sample_last, locked, crc_error_pulse;
+  logic [15:0] sample_data;
+
+  link_receiver dut (.*);
+  tbd_reset_sync u_reset (.clk(sclk), .reset_in(reset_request), .reset_out(reset));
+
+  task automatic restart_link;
+    reset_request = 1'b1;
+    #200_000;
+    divider_reset = 1'b1;
+    #160_000;
+    eclk_stop = 1'b1;
+    #160_000;
+    divider_reset = 1'b0;
+    #160_000;
+    eclk_stop = 1'b0;
+    #160_000;
+    reset_request = 1'b0;
+  endtask
+
+  // Sink with random stalls, checks every sample against the expected queue
+  int   stall_percent = 30;
+  bit   hold_off = 1'b0;
+  int   received_sweeps = 0, crc_errors = 0, sample_index = 0, current_length = 0;
+  bit   latency_done = 1'b0;
+
+  always @(posedge sclk) sample_ready <= !hold_off && ($urandom_range(99) >= stall_percent);
+
+  always @(posedge sclk) begin
+    if (crc_error_pulse) crc_errors++;
+    if (sample_valid && sample_first && sample_index == 0 && !latency_done && crc_sent.size() != 0) begin
+      latency_done = 1'b1;
+      $display("link latency: first sample %0.1f ns after the last CRC bit left the transmitter",
+               ($realtime - crc_sent[0]) / 1000.0);
+    end
+    if (sample_valid && sample_ready) begin
+      if (sample_first && crc_sent.size() != 0) void'(crc_sent.pop_front());
+      if (sample_first) begin
+        check(sample_index == 0, "sample_first inside a sweep");
+        if (expected_lengths.size() == 0) begin
+          check(0, "sweep forwarded that should have been dropped");
+          current_length = 0;
+        end else begin
+          current_length = expected_lengths.pop_front();
+        end
+        sample_index = 0;
+      end
+      if (sample_index < current_length) begin
+        check(sample_data == expected_words[0],
+              $sformatf("sweep %0d sample %0d is %h, expected %h", received_sweeps, sample_index,
+                        sample_data, expected_words[0]));
+        void'(expected_words.pop_front());
+      end
+      check(sample_last == (sample_index == current_length - 1),
+            $sformatf("sample_last wrong at sample %0d of %0d", sample_index, current_length));
+      sample_index++;
+      if (sample_last) begin
+        received_sweeps++;
+        sample_index = 0;
+      end
+    end
+  end
+
+  // Candidate positions given up before alignment. The netlist has no
+  // hierarchy, so internal checks are left out there.
+  int false_candidates = 0;
+`ifndef NETLIST
+  always @(negedge dut.u_core.g_align[0].u_align.candidate)
+    if (!dut.u_core.g_align[0].u_align.aligned) false_candidates++;
+`endif
+
+  // Lock never rises before a good CRC
+  int good_sent = 0;
+  always @(posedge locked) check(good_sent > 0, "locked before any good sweep was sent");
+
+  task automatic expect_counts(input string what, input int sweeps, input int bad);
+    check(received_sweeps == sweeps, $sformatf("%s: %0d sweeps received, expected %0d", what, received_sweeps, sweeps));
+    check(crc_errors == bad, $sformatf("%s: %0d CRC errors, expected %0d", what, crc_errors, bad));
+    check(expected_lengths.size() == 0,
+          $sformatf("%s: %0d expected sweeps never arrived", what, expected_lengths.size()));
+  endtask
+
+  task automatic drain;
+    realtime start;
+    start = $realtime;
+    while ((expected_lengths.size() != 0 || sample_index != 0 || sample_valid) &&
+           $realtime - start < 400_000_000) @(posedge sclk);
+    repeat (20) @(posedge sclk);
+  endtask
+
+  initial begin
+    // "12345678" as four words, value from an independent CRC-32/MPEG-2 model
+    check(crc_word(crc_word(crc_word(crc_word(32'hFFFF_FFFF, 16'h3132), 16'h3334), 16'h3536), 16'h3738)
+          == 32'h49E3_C2FB, "testbench CRC differs from the CRC-32/MPEG-2 reference");
+
+    // Bring-up: lock needs alignment, a start pair and one good sweep. Before
+    // the idles, a word pair with the idle pattern across its boundary makes
+    // the aligner take a false position and drop it again.
+    fill_word = 16'h5555;
+    restart_link();
+    #1_000_000;
+    pairs.push_back({16'h000F, 16'h000F});
+    pairs.push_back({16'hF000, 16'hF000});
+    pairs_queued += 2;
+    wait_sent();
+`ifndef NETLIST
+    check(false_candidates > 0, "the idle pattern across a word boundary was not taken as a candidate");
+    check(!dut.u_core.lane_aligned[0], "lane 0 aligned without idle words");
+`endif
+    fill_word = IDLE;
+    send_idle(40);
+    repeat (2) @(posedge sclk);
+    // Data and its first and last marks are only defined while sample_valid is high
+    // The XOR reduction is x when any bit is unknown. Icarus 13 returns 1 from
+    // $isunknown on a concatenation of known bits, so it is not used here.
+    check(!((^{sample_valid, locked, crc_error_pulse}) === 1'bx), "unknown control output after reset");
+    wait_sent();
+    check(!locked, "locked on idle alone");
+    good_sent++;
+    send_good(512);
+    wait_sent();
+    check(locked, "not locked after a good sweep");
+    drain();
+    expect_counts("bring-up", 1, 0);
+
+    // Normal traffic with stalls, odd and full-size counts
+    for (int i = 0; i < 4; i++) send_good(512);
+    send_good(511);
+    send_good(2048);
+    wait_sent();
+    drain();
+    expect_counts("traffic", 7, 0);
+
+    // Bad CRC and bad counts are dropped and counted, lock is kept
+    send_sweep(512, 1'b0, 1'b1, -1);
+    send_good(512);
+    send_sweep(4, 1'b0, 1'b0, 0);
+    send_good(512);
+    send_sweep(4, 1'b0, 1'b0, 3000);
+    send_idle(8);
+    send_good(512);
+    wait_sent();
+    drain();
+    check(locked, "lock lost on isolated bad sweeps");
+    expect_counts("bad sweeps", 10, 3);
+
+    // Four bad sweeps in a row drop the lock
+    repeat (4) send_sweep(256, 1'b0, 1'b1, -1);
+    wait_sent();
+    check(!locked, "lock kept after four bad sweeps");
+    crc_errors = 0;
+    received_sweeps = 0;
+
+    // Lane skew of 5 bits and of 2.5 words, each after a restart
+    for (int n = 0; n < 2; n++) begin
+      skew_bits = (n == 0) ? 5 : 40;
+      send_idle(40);
+      restart_link();
+      wait_sent();
+      send_good(512);
+      send_good(512);
+      wait_sent();
+      drain();
+      check(locked, $sformatf("no lock with %0d bits of lane skew", skew_bits));
+      expect_counts("skew", 2, 0);
+      received_sweeps = 0;
+    end
+    skew_bits = 0;
+
+    // Unexpected words between packets drop the alignment and the lock
+    send_idle(8);
+    fill_word = 16'h5555;
+    #2_000_000;
+    check(!locked, "unexpected words between packets kept the lock");
+`ifndef NETLIST
+    check(!dut.u_core.lane_aligned[0] && !dut.u_core.lane_aligned[1],
+          "unexpected words between packets kept the alignment");
+`endif
+    fill_word = IDLE;
+
+    // Both halves full: the third sweep is checked but not kept
+    send_idle(40);
+    restart_link();
+    wait_sent();
+    send_good(512);
+    wait_sent();
+    drain();
+    received_sweeps = 0;
+    hold_off = 1'b1;
+    send_good(256);
+    send_good(256);
+    send_sweep(256, 1'b0, 1'b0, -1);
+    wait_sent();
+    hold_off = 1'b0;
+    drain();
+    send_good(256);
+    wait_sent();
+    drain();
+    expect_counts("full buffer", 3, 0);
+    received_sweeps = 0;
+
+    // Clock stopped in the middle of a sweep, then restarted with a phase step
+    send_sweep(2048, 1'b0, 1'b0, -1);
+    #10_000_000;
+    clock_run = 1'b0;
+    #5_000_000;
+    reset_request = 1'b1;
+    pairs.delete();
+    pairs_queued = pairs_sent;
+    crc_pair.delete();
+    crc_sent.delete();
+    expected_words.delete();
+    expected_lengths.delete();
+    #1_000_000;
+    #(1234);
+    clock_run = 1'b1;
+    send_idle(40);
+    restart_link();
+    wait_sent();
+    check(!locked, "locked after restart before any sweep");
+    send_good(512);
+    wait_sent();
+    drain();
+    check(locked, "no lock after the clock restart");
+    expect_counts("clock restart", 1, 0);
+
+    if (errors == 0) $display("PASS tb_link");
+    else $fatal(1, "tb_link: %0d checks failed", errors);
+    $finish;
+  end
+
+  initial begin
+    #2_000_000_000;
+    $fatal(1, "tb_link: time-out");
+  end
+
+endmodule
