@@ -1,0 +1,394 @@
+// Clutter map and normalizer. On start we fetch the row's clutter values from
+// SDRAM B into a local buffer, then take one x a cycle from the binner, divide
+// it by the clutter value in a 16-stage pipelined divider, and send z to the
+// lanes. The updated clutter values are packed two to a word into a row-sized
+// FIFO, and the write-back command is issued once the whole row is in it.
+module clutter_normalizer #(
+  parameter int AZ_BITS = 11,
+  parameter int RANGE_BITS = 10
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic                     start,
+  input  logic [AZ_BITS-1:0]       azimuth,
+  input  logic                     seed,
+  input  logic                     update,
+  output logic                     done,
+
+  input  logic [15:0]              zbias,
+  input  logic [15:0]              zclip,
+  input  logic [2:0]               clutter_shift,
+
+  input  logic                     x_valid,
+  output logic                     x_ready,
+  input  logic [15:0]              x_data,
+  input  logic                     x_last,
+
+  output logic                     read_command_valid,
+  input  logic                     read_command_ready,
+  output logic [26:0]              read_command_address,
+  output logic [14:0]              read_command_words,
+  input  logic                     read_valid,
+  output logic                     read_ready,
+  input  logic [31:0]              read_data,
+
+  output logic                     write_command_valid,
+  input  logic                     write_command_ready,
+  output logic [26:0]              write_command_address,
+  output logic [14:0]              write_command_words,
+  output logic                     write_valid,
+  input  logic                     write_ready,
+  output logic [31:0]              write_data,
+
+  output logic                     z_valid,
+  output logic [15:0]              z_data,
+  output logic                     z_last
+);
+
+  import tbd_pkg::CLUTTER_MIN;
+
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int NP = NR / 2;
+  localparam int PAIR_BITS = RANGE_BITS - 1;
+  localparam logic [26:0] CLUTTER_BASE = 27'(3 * (1 << (AZ_BITS + RANGE_BITS + 4)));
+  localparam int STAGES = 16;
+
+  // SDRAM that stops answering, for example while bus B is reset, must not
+  // hang the row pipeline. After this many cycles without progress we finish
+  // the row without the missing transfer and leave the clutter row unwritten.
+  localparam int STALL_LIMIT = 1 << 17;
+
+  // Row control
+  logic                busy;
+  logic                row_seed, row_update;
+  logic [AZ_BITS-1:0]  row_azimuth;
+  logic [15:0]         row_zbias, row_zclip;
+  logic [2:0]          row_shift;
+  logic                read_issued, write_issued;
+  logic [PAIR_BITS:0]  words_received, words_packed, words_written;
+  logic [RANGE_BITS:0] cells_fed, cells_sent;
+  logic                read_lost, write_lost;
+  logic [17:0]         stall_cycles;
+  logic                progress, waiting_read, waiting_write, stalled;
+  logic                finish;
+
+  assign read_command_address = CLUTTER_BASE + (27'(row_azimuth) << (RANGE_BITS + 1));
+  assign write_command_address = read_command_address;
+  assign read_command_words = 15'(NP);
+  assign write_command_words = 15'(NP);
+
+  assign read_command_valid = busy && !row_seed && !read_issued && !read_lost;
+  assign write_command_valid = busy && row_update && !write_issued && !write_lost && !read_lost
+                               && (words_packed == (PAIR_BITS + 1)'(NP));
+  assign read_ready = busy && !row_seed && read_issued && !read_lost
+                      && (words_received != (PAIR_BITS + 1)'(NP));
+
+  assign waiting_read = busy && !row_seed && !read_lost && (words_received != (PAIR_BITS + 1)'(NP));
+  assign waiting_write = busy && row_update && !write_lost && !read_lost && (words_packed == (PAIR_BITS + 1)'(NP))
+                         && (words_written != (PAIR_BITS + 1)'(NP));
+  assign progress = (read_command_valid && read_command_ready) || (read_valid && read_ready)
+                    || (write_command_valid && write_command_ready) || (write_valid && write_ready);
+  assign stalled = stall_cycles == 18'(STALL_LIMIT);
+
+  assign finish = busy && (cells_sent == (RANGE_BITS + 1)'(NR))
+                  && (row_seed || read_lost || words_received == (PAIR_BITS + 1)'(NP))
+                  && (!row_update || read_lost || write_lost || words_written == (PAIR_BITS + 1)'(NP));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      row_seed <= 1'b0;
+      row_update <= 1'b0;
+      row_azimuth <= '0;
+      row_zbias <= '0;
+      row_zclip <= '0;
+      row_shift <= '0;
+      read_issued <= 1'b0;
+      write_issued <= 1'b0;
+      read_lost <= 1'b0;
+      write_lost <= 1'b0;
+      stall_cycles <= '0;
+    end else begin
+      done <= 1'b0;
+      if (!busy) begin
+        if (start) begin
+          busy <= 1'b1;
+          row_seed <= seed;
+          row_update <= update;
+          row_azimuth <= azimuth;
+          row_zbias <= zbias;
+          row_zclip <= zclip;
+          row_shift <= clutter_shift;
+          read_issued <= 1'b0;
+          write_issued <= 1'b0;
+          read_lost <= 1'b0;
+          write_lost <= 1'b0;
+          stall_cycles <= '0;
+        end
+      end else begin
+        if (read_command_valid && read_command_ready) read_issued <= 1'b1;
+        if (write_command_valid && write_command_ready) write_issued <= 1'b1;
+
+        if (progress || !(waiting_read || waiting_write)) stall_cycles <= '0;
+        else if (!stalled) stall_cycles <= stall_cycles + 1'b1;
+
+        if (stalled && waiting_read) read_lost <= 1'b1;
+        if (stalled && waiting_write) write_lost <= 1'b1;
+
+        if (finish) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+
+  // Clutter row buffer
+  logic [31:0] clutter_row [NP];
+  logic [31:0] clutter_word;
+
+  always_ff @(posedge clk)
+    if (read_valid && read_ready) clutter_row[words_received[PAIR_BITS-1:0]] <= read_data;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) words_received <= '0;
+    else if (start && !busy) words_received <= '0;
+    else if (read_valid && read_ready) words_received <= words_received + 1'b1;
+
+  // Feed, one cell a cycle once its clutter word is here
+  logic        feed;
+  logic        feed_valid;
+  logic [15:0] feed_x;
+  logic        feed_odd, feed_last, feed_stored;
+
+  assign x_ready = busy && !cells_fed[RANGE_BITS]
+                   && (row_seed || read_lost || words_received > cells_fed[RANGE_BITS:1]);
+  assign feed = x_valid && x_ready;
+
+  always_ff @(posedge clk)
+    if (feed) clutter_word <= clutter_row[cells_fed[RANGE_BITS-1:1]];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      cells_fed <= '0;
+      feed_valid <= 1'b0;
+      feed_x <= '0;
+      feed_odd <= 1'b0;
+      feed_last <= 1'b0;
+      feed_stored <= 1'b0;
+    end else begin
+      if (start && !busy) cells_fed <= '0;
+      else if (feed) cells_fed <= cells_fed + 1'b1;
+      feed_valid <= feed;
+      if (feed) begin
+        feed_x <= x_data;
+        feed_odd <= cells_fed[0];
+        feed_last <= cells_fed[RANGE_BITS-1:0] == RANGE_BITS'(NR - 1);
+        feed_stored <= !row_seed && words_received > cells_fed[RANGE_BITS:1];
+      end
+    end
+
+  // Clutter value in use
+  logic        cell_valid, cell_odd, cell_last;
+  logic [15:0] cell_x, cell_c0;
+  logic [15:0] stored_value;
+
+  assign stored_value = feed_odd ? clutter_word[31:16] : clutter_word[15:0];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      cell_valid <= 1'b0;
+      cell_odd <= 1'b0;
+      cell_last <= 1'b0;
+      cell_x <= '0;
+      cell_c0 <= '0;
+    end else begin
+      cell_valid <= feed_valid;
+      cell_odd <= feed_odd;
+      cell_last <= feed_last;
+      cell_x <= feed_x;
+      if (feed_stored) cell_c0 <= stored_value;
+      else cell_c0 <= (feed_x < 16'(CLUTTER_MIN)) ? 16'(CLUTTER_MIN) : feed_x;
+    end
+
+  // Clutter update, c1 = clamp(c0 + ((x - c0) >>> shift)), over three stages
+  logic signed [16:0] difference, step;
+  logic [15:0]        update_c0 [2];
+  logic [2:0]         update_valid, update_odd;
+  logic signed [17:0] updated;
+  logic [15:0]        clutter_new, clutter_even;
+  logic               pack_ready;
+
+  assign updated = $signed({2'b00, update_c0[1]}) + 18'(step);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      difference <= '0;
+      step <= '0;
+      update_c0[0] <= '0;
+      update_c0[1] <= '0;
+      update_valid <= '0;
+      update_odd <= '0;
+      clutter_new <= '0;
+    end else begin
+      difference <= $signed({1'b0, cell_x}) - $signed({1'b0, cell_c0});
+      update_c0[0] <= cell_c0;
+      step <= difference >>> row_shift;
+      update_c0[1] <= update_c0[0];
+      clutter_new <= (updated < 18'sd16) ? 16'd16 : (updated > 18'sd65535) ? 16'hFFFF : updated[15:0];
+      update_valid <= {update_valid[1:0], cell_valid};
+      update_odd <= {update_odd[1:0], cell_odd};
+    end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) clutter_even <= '0;
+    else if (update_valid[2] && !update_odd[2]) clutter_even <= clutter_new;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) words_packed <= '0;
+    else if (start && !busy) words_packed <= '0;
+    else if (update_valid[2] && update_odd[2] && row_update) words_packed <= words_packed + 1'b1;
+
+  // A whole row fits, so packing never waits for the SDRAM
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PAIR_BITS:0]   write_fifo_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 write_fifo_valid;
+
+  tbd_sync_fifo #(.WIDTH(32), .DEPTH_LOG2(PAIR_BITS)) u_write_fifo (
+    .clk, .reset, .clear(start && !busy),
+    .write_valid(update_valid[2] && update_odd[2] && row_update), .write_ready(pack_ready),
+    .write_data({clutter_new, clutter_even}),
+    .read_valid(write_fifo_valid), .read_ready(write_ready && write_issued && !write_lost),
+    .read_data(write_data), .count(write_fifo_count));
+
+  assign write_valid = write_fifo_valid && write_issued && !write_lost;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) words_written <= '0;
+    else if (start && !busy) words_written <= '0;
+    else if (write_valid && write_ready) words_written <= words_written + 1'b1;
+
+  // Divider entry
+  logic [15:0] divisor, entry_divisor, entry_x;
+  logic        saturated, entry_saturated, entry_valid, entry_last;
+
+  assign divisor = (cell_c0 < 16'(CLUTTER_MIN)) ? 16'(CLUTTER_MIN) : cell_c0;
+  assign saturated = (divisor[15:8] == 8'd0) && (cell_x[15:8] >= divisor[7:0]);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      entry_valid <= 1'b0;
+      entry_last <= 1'b0;
+      entry_x <= '0;
+      entry_divisor <= '0;
+      entry_saturated <= 1'b0;
+    end else begin
+      entry_valid <= cell_valid;
+      entry_last <= cell_last;
+      entry_x <= cell_x;
+      entry_divisor <= divisor;
+      entry_saturated <= saturated;
+    end
+
+  // Restoring division of x * 256 by the divisor, one quotient bit a stage.
+  // The saturated case is flagged up front, so the first partial remainder
+  // x[15:8] is always below the divisor.
+  logic [STAGES:1]        stage_valid, stage_last, stage_saturated;
+  logic [STAGES:1][15:0]  stage_quotient;
+  // The last stage's remainder and operands are left for synthesis to trim
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STAGES:1][15:0]  stage_remainder, stage_divisor;
+  logic [STAGES:1][7:0]   stage_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar i = 0; i < STAGES; i++) begin : g_divide
+    logic        in_valid, in_last, in_saturated;
+    logic [15:0] in_remainder, in_divisor;
+    logic [7:0]  in_low;
+    // The top quotient bit falls off as the next one is shifted in
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] in_quotient;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [16:0] trial;
+    logic        fits;
+
+    if (i == 0) begin : g_first
+      assign in_valid = entry_valid;
+      assign in_last = entry_last;
+      assign in_saturated = entry_saturated;
+      assign in_remainder = {8'd0, entry_x[15:8]};
+      assign in_divisor = entry_divisor;
+      assign in_quotient = '0;
+      assign in_low = entry_x[7:0];
+    end else begin : g_next
+      assign in_valid = stage_valid[i];
+      assign in_last = stage_last[i];
+      assign in_saturated = stage_saturated[i];
+      assign in_remainder = stage_remainder[i];
+      assign in_divisor = stage_divisor[i];
+      assign in_quotient = stage_quotient[i];
+      assign in_low = stage_low[i];
+    end
+
+    assign trial = {in_remainder, (i < 8) ? in_low[7 - (i % 8)] : 1'b0};
+    assign fits = trial >= {1'b0, in_divisor};
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        stage_valid[i+1] <= 1'b0;
+        stage_last[i+1] <= 1'b0;
+        stage_saturated[i+1] <= 1'b0;
+        stage_remainder[i+1] <= '0;
+        stage_divisor[i+1] <= '0;
+        stage_quotient[i+1] <= '0;
+        stage_low[i+1] <= '0;
+      end else begin
+        stage_valid[i+1] <= in_valid;
+        stage_last[i+1] <= in_last;
+        stage_saturated[i+1] <= in_saturated;
+        stage_remainder[i+1] <= fits ? 16'(trial - {1'b0, in_divisor}) : trial[15:0];
+        stage_divisor[i+1] <= in_divisor;
+        stage_quotient[i+1] <= {in_quotient[14:0], fits};
+        stage_low[i+1] <= in_low;
+      end
+  end
+
+  // z out, bias then clip
+  logic [15:0]        quotient;
+  logic signed [16:0] biased;
+  logic               biased_valid, biased_last;
+
+  assign quotient = stage_saturated[STAGES] ? 16'hFFFF : stage_quotient[STAGES];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      biased <= '0;
+      biased_valid <= 1'b0;
+      biased_last <= 1'b0;
+      z_valid <= 1'b0;
+      z_data <= '0;
+      z_last <= 1'b0;
+      cells_sent <= '0;
+    end else begin
+      biased <= $signed({1'b0, quotient}) - $signed({1'b0, row_zbias});
+      biased_valid <= stage_valid[STAGES];
+      biased_last <= stage_last[STAGES];
+      z_valid <= biased_valid;
+      z_last <= biased_last;
+      if (biased < 0) z_data <= '0;
+      else if (biased[15:0] > row_zclip) z_data <= row_zclip;
+      else z_data <= biased[15:0];
+      if (start && !busy) cells_sent <= '0;
+      else if (z_valid) cells_sent <= cells_sent + 1'b1;
+    end
+
+  // The binner marks its own last cell, and we count cells instead, so x_last
+  // is only checked by the testbench.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = x_last ^ pack_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,379 @@
+// Sweep binning and range decimation. Each good sweep is added pairwise into
+// the accumulator of the azimuth row that was current at its first sample. We
+// read one bank and write the sum to a second, and swap the two only when the
+// sweep turns out to have exactly 2*NR samples, so a short or long sweep costs
+// nothing. When the row closes its committed bank becomes the output bank,
+// which is scaled by 1/n on its way out while the next row accumulates.
+module sweep_binner #(
+  parameter int AZ_BITS = 11,
+  parameter int RANGE_BITS = 10
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  input  logic                   sweep_valid,
+  output logic                   sweep_ready,
+  input  logic [15:0]            sweep_data,
+  input  logic                   sweep_first,
+  input  logic                   sweep_last,
+
+  input  logic                   antenna_valid,
+  input  tbd_pkg::antenna_state_t antenna,
+
+  input  logic [23:0]            link_watchdog,
+  output logic                   watchdog_expired,
+
+  output logic                   row_closed,
+  output logic [15:0]            row_rotation,
+  output logic [10:0]            row_azimuth,
+  output logic                   row_good,
+
+  output logic                   x_valid,
+  input  logic                   x_ready,
+  output logic [15:0]            x_data,
+  output logic                   x_last,
+
+  output logic                   sweeps_good_pulse,
+  output logic                   sweeps_extra_pulse
+);
+
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int COUNT_BITS = RANGE_BITS + 2;
+  localparam int SWEEPS_MAX = 8;
+
+  // A close waits for the sweep in flight, but never longer than this, so a
+  // link that stops in the middle of a sweep cannot hold the row open.
+  localparam int CLOSE_WAIT = 8 * NR;
+
+  function automatic logic [16:0] reciprocal(input logic [3:0] sweeps);
+    case (sweeps)
+      4'd1: return 17'd65536;
+      4'd2: return 17'd32768;
+      4'd3: return 17'd21845;
+      4'd4: return 17'd16384;
+      4'd5: return 17'd13107;
+      4'd6: return 17'd10922;
+      4'd7: return 17'd9362;
+      4'd8: return 17'd8192;
+      default: return 17'd0;
+    endcase
+  endfunction
+
+  logic accept;
+  logic execute;
+  logic ready_after_reset;
+
+  assign sweep_ready = ready_after_reset && !execute;
+  assign accept = sweep_valid && sweep_ready;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) ready_after_reset <= 1'b0;
+    else ready_after_reset <= 1'b1;
+
+  // Bank roles
+  logic [1:0] bank_commit, bank_trial, bank_output;
+  logic       output_busy;
+  logic       commit_request, commit;
+  logic       load_output;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      bank_commit <= 2'd0;
+      bank_trial <= 2'd1;
+      bank_output <= 2'd2;
+    end else if (load_output) begin
+      bank_output <= bank_commit;
+      bank_commit <= bank_output;
+    end else if (commit) begin
+      bank_commit <= bank_trial;
+      bank_trial <= bank_commit;
+    end
+
+  // Sweep state
+  logic                  in_sweep, sweep_binning, sweep_extra;
+  logic [COUNT_BITS-1:0] sample_count;
+  logic [COUNT_BITS-1:0] sample_index;
+  logic [15:0]           even_sample;
+  logic                  sweep_end, sweep_complete;
+  logic                  row_open;
+  logic [3:0]            row_sweeps;
+  logic                  abort;
+
+  assign sample_index = sweep_first ? '0 : sample_count;
+  assign sweep_end = accept && sweep_last && (in_sweep || sweep_first);
+  assign sweep_complete = sweep_end && (sample_index == COUNT_BITS'(2 * NR - 1));
+  assign commit_request = sweep_complete && sweep_binning && !abort;
+
+  // The last pair is written a cycle after the last sample, so the banks
+  // swap a cycle later too
+  always_ff @(posedge clk or posedge reset)
+    if (reset) commit <= 1'b0;
+    else commit <= commit_request;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      in_sweep <= 1'b0;
+      sweep_binning <= 1'b0;
+      sweep_extra <= 1'b0;
+      sample_count <= '0;
+      even_sample <= '0;
+    end else begin
+      if (accept && (in_sweep || sweep_first)) begin
+        if (sample_index != COUNT_BITS'(2 * NR)) sample_count <= sample_index + 1'b1;
+        if (!sample_index[0]) even_sample <= sweep_data;
+      end
+      if (accept && sweep_first) begin
+        in_sweep <= !sweep_last;
+        sweep_binning <= !sweep_last && row_open && (row_sweeps < 4'(SWEEPS_MAX));
+        sweep_extra <= row_open && (row_sweeps == 4'(SWEEPS_MAX));
+      end else if (sweep_end) begin
+        in_sweep <= 1'b0;
+        sweep_binning <= 1'b0;
+      end else if (abort) begin
+        sweep_binning <= 1'b0;
+      end
+    end
+
+  assign sweeps_good_pulse = sweep_complete;
+  assign sweeps_extra_pulse = sweep_complete && sweep_extra;
+
+  // Accumulator banks. The block output is registered before the add,
+  // because its clock-to-output time alone is most of the cycle, so each
+  // pair is written one cycle after its odd sample.
+  logic [RANGE_BITS-1:0] range_cell;
+  logic                  accumulate_read, accumulate_write;
+  logic [2:0][20:0]      bank_data;
+  logic [20:0]           committed;
+  logic [16:0]           pair_sum;
+  logic [RANGE_BITS-1:0] write_cell;
+  logic [20:0]           accumulate_sum;
+  logic [RANGE_BITS-1:0] output_address;
+  logic                  output_read;
+
+  assign range_cell = sample_index[RANGE_BITS:1];
+  assign accumulate_read = accept && !sample_index[0] && (in_sweep || sweep_first);
+  assign accumulate_sum = ((row_sweeps == 4'd0) ? 21'd0 : committed) + 21'(pair_sum);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      committed <= '0;
+      accumulate_write <= 1'b0;
+      pair_sum <= '0;
+      write_cell <= '0;
+    end else begin
+      committed <= bank_data[bank_commit];
+      accumulate_write <= accept && sample_index[0] && sweep_binning && (sample_index < COUNT_BITS'(2 * NR));
+      pair_sum <= 17'(even_sample) + 17'(sweep_data);
+      write_cell <= range_cell;
+    end
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    logic [20:0]           memory [NR];
+    logic [RANGE_BITS-1:0] read_address;
+    logic                  read_enable;
+
+    assign read_address = (bank_output == 2'(b)) ? output_address : range_cell;
+    assign read_enable = (bank_output == 2'(b)) ? output_read : accumulate_read;
+
+    always_ff @(posedge clk)
+      if (accumulate_write && bank_trial == 2'(b)) memory[write_cell] <= accumulate_sum;
+
+    always_ff @(posedge clk)
+      if (read_enable) bank_data[b] <= memory[read_address];
+  end
+
+  // Link watchdog
+  logic [23:0] idle_cycles;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      idle_cycles <= '0;
+      watchdog_expired <= 1'b0;
+    end else if (sweep_complete) begin
+      idle_cycles <= '0;
+      watchdog_expired <= 1'b0;
+    end else if (idle_cycles >= link_watchdog) begin
+      watchdog_expired <= 1'b1;
+    end else begin
+      idle_cycles <= idle_cycles + 1'b1;
+    end
+
+  // Row identity and the pending switch to the next row
+  logic                 started;
+  logic [15:0]          current_rotation, next_rotation;
+  logic [AZ_BITS-1:0]   current_azimuth, next_azimuth, new_azimuth;
+  logic                 row_lock, row_link, row_clean;
+  logic                 switch_pending, next_open, next_lock, close_lock;
+  logic                 target_open, moved;
+  logic [COUNT_BITS+1:0] close_wait;
+
+  assign new_azimuth = antenna.azimuth[AZ_BITS-1:0];
+  assign target_open = switch_pending ? next_open : row_open;
+  assign moved = switch_pending ? (antenna.rotation != next_rotation || new_azimuth != next_azimuth)
+                                : (antenna.rotation != current_rotation || new_azimuth != current_azimuth);
+  assign abort = switch_pending && sweep_binning && (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT));
+  assign execute = switch_pending && !sweep_binning && !commit;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) close_wait <= '0;
+    else if (!switch_pending || !sweep_binning) close_wait <= '0;
+    else if (!abort) close_wait <= close_wait + 1'b1;
+
+  // Row close
+  logic good_now;
+
+  assign good_now = row_clean && row_lock && close_lock && row_link && !watchdog_expired
+                    && (row_sweeps != 4'd0) && !output_busy;
+  assign load_output = execute && row_open && good_now;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      started <= 1'b0;
+      row_open <= 1'b0;
+      current_rotation <= '0;
+      current_azimuth <= '0;
+      row_lock <= 1'b0;
+      row_link <= 1'b0;
+      row_clean <= 1'b0;
+      row_sweeps <= '0;
+      switch_pending <= 1'b0;
+      next_open <= 1'b0;
+      next_lock <= 1'b0;
+      next_rotation <= '0;
+      next_azimuth <= '0;
+      close_lock <= 1'b0;
+      row_closed <= 1'b0;
+      row_rotation <= '0;
+      row_azimuth <= '0;
+      row_good <= 1'b0;
+    end else begin
+      row_closed <= 1'b0;
+
+      if (commit) row_sweeps <= row_sweeps + 1'b1;
+      if (watchdog_expired) row_link <= 1'b0;
+
+      if (execute) begin
+        if (row_open) begin
+          row_closed <= 1'b1;
+          row_rotation <= current_rotation;
+          row_azimuth <= 11'(current_azimuth);
+          row_good <= good_now;
+        end
+        row_open <= next_open;
+        current_rotation <= next_rotation;
+        current_azimuth <= next_azimuth;
+        row_lock <= next_lock;
+        row_link <= !watchdog_expired;
+        row_clean <= 1'b1;
+        row_sweeps <= '0;
+        switch_pending <= 1'b0;
+      end
+
+      // The first state after reset opens a row that cannot be good, because
+      // the edge that opened it was not seen.
+      if (antenna_valid) begin
+        if (!started) begin
+          started <= 1'b1;
+          row_open <= 1'b1;
+          current_rotation <= antenna.rotation;
+          current_azimuth <= new_azimuth;
+          row_lock <= antenna.locked;
+          row_link <= !watchdog_expired;
+          row_clean <= 1'b0;
+          row_sweeps <= '0;
+        end else if (moved || (!antenna.locked && target_open)) begin
+          if (!switch_pending || execute) close_lock <= antenna.locked;
+          switch_pending <= 1'b1;
+          next_open <= moved;
+          next_lock <= antenna.locked;
+          if (moved) begin
+            next_rotation <= antenna.rotation;
+            next_azimuth <= new_azimuth;
+          end
+        end
+      end
+    end
+
+  // Output, scaled by the reciprocal of the sweep count. The 21 by 17-bit
+  // product is split at bit 10 so each half fits one multiplier, and every
+  // step has its own register to keep the multipliers off the clock limit.
+  localparam int CREDITS = 8;
+
+  logic [RANGE_BITS:0] output_issued;
+  logic [3:0]          output_sweeps;
+  logic [4:0]          stage_valid;
+  logic [4:0]          stage_last;
+  logic [10:0]         operand_high;
+  logic [9:0]          operand_low;
+  logic [16:0]         operand_reciprocal;
+  logic [27:0]         product_high;
+  logic [26:0]         product_low;
+  logic [20:0]         scaled;
+  logic [15:0]         result;
+  logic [3:0]          fifo_count;
+  logic [2:0]          in_flight;
+
+  // The low product bits are shifted out, and the FIFO never fills because
+  // reads are issued only against free credits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [37:0]         product;
+  logic                fifo_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3])
+                     + 3'(stage_valid[4]);
+  assign output_read = output_busy && !output_issued[RANGE_BITS]
+                       && (4'(in_flight) + fifo_count < 4'(CREDITS));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      output_busy <= 1'b0;
+      output_issued <= '0;
+      output_address <= '0;
+      output_sweeps <= '0;
+    end else begin
+      if (load_output) begin
+        output_busy <= 1'b1;
+        output_issued <= '0;
+        output_address <= '0;
+        output_sweeps <= row_sweeps;
+      end else if (x_valid && x_ready && x_last) begin
+        output_busy <= 1'b0;
+      end
+      if (output_read) begin
+        output_issued <= output_issued + 1'b1;
+        output_address <= output_address + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      stage_valid <= '0;
+      stage_last <= '0;
+      operand_high <= '0;
+      operand_low <= '0;
+      operand_reciprocal <= '0;
+      product_high <= '0;
+      product_low <= '0;
+      product <= '0;
+      result <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], output_read};
+      stage_last <= {stage_last[3:0], output_read && (output_address == RANGE_BITS'(NR - 1))};
+      {operand_high, operand_low} <= bank_data[bank_output];
+      operand_reciprocal <= reciprocal(output_sweeps);
+      product_high <= operand_high * operand_reciprocal;
+      product_low <= operand_low * operand_reciprocal;
+      product <= {product_high, 10'd0} + 38'(product_low);
+      result <= (scaled[20:16] != 5'd0) ? 16'hFFFF : scaled[15:0];
+    end
+
+  assign scaled = product[37:17];
+
+  tbd_sync_fifo #(.WIDTH(17), .DEPTH_LOG2(3)) u_output_fifo (
+    .clk, .reset, .clear(1'b0),
+    .write_valid(stage_valid[4]), .write_ready(fifo_ready), .write_data({stage_last[4], result}),
+    .read_valid(x_valid), .read_ready(x_ready), .read_data({x_last, x_data}),
+    .count(fifo_count));
+
+endmodule

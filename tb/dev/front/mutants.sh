@@ -1,0 +1,88 @@
+#!/bin/bash
+# Plants one fault at a time in a copy of a unit and requires its testbench to fail
+set -u
+
+out=${1:?usage: mutants.sh BUILD_DIRECTORY}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+mkdir -p "$out"
+
+# unit|testbench|defines|original text|planted text|occurrence. Without an
+# occurrence the text must be unique in the file, so a rewritten line stops
+# the run instead of passing silently.
+faults=(
+  "sweep_binner|tb_sweep_binner||(row_sweeps < 4'(SWEEPS_MAX))|(row_sweeps <= 4'(SWEEPS_MAX))"
+  "sweep_binner|tb_sweep_binner||&& (row_sweeps != 4'd0) && !output_busy;|&& (row_sweeps != 4'd0);"
+  "sweep_binner|tb_sweep_binner||4'd7: return 17'd9362;|4'd7: return 17'd9363;"
+  "sweep_binner|tb_sweep_binner||assign execute = switch_pending && !sweep_binning && !commit;|assign execute = switch_pending && !commit;"
+  "clutter_normalizer|tb_clutter_normalizer||step <= difference >>> row_shift;|step <= difference >> row_shift;"
+  # Weakening >= to > in the saturation test is equivalent, because the divider
+  # itself returns 0xFFFF when x[15:8] equals the divisor, so the test's other
+  # term is planted instead
+  "clutter_normalizer|tb_clutter_normalizer||(divisor[15:8] == 8'd0) && (cell_x[15:8] >= divisor[7:0])|(cell_x[15:8] >= divisor[7:0])"
+  "clutter_normalizer|tb_clutter_normalizer||else if (biased[15:0] > row_zclip) z_data <= row_zclip;|else if (biased[15:0] > row_zclip) z_data <= biased[15:0];"
+  "plot_extractor|tb_plot_extractor||below_earlier[i] <= below(earlier_window[i], centre_window[4]);|below_earlier[i] <= !below(centre_window[4], earlier_window[i]);"
+  "plot_extractor|tb_plot_extractor||localparam int ROW_LIMIT = 32;|localparam int ROW_LIMIT = 31;"
+  "plot_extractor|tb_plot_extractor||- 3'(azimuth_step(|+ 3'(azimuth_step("
+  "plot_extractor|tb_plot_extractor||read_data[8 * {trace_hypothesis[0], trace_range[0]} +: 8]|read_data[8 * {trace_range[0], trace_hypothesis[0]} +: 8]"
+  "plot_extractor|tb_plot_extractor||return add_modulo3(add_modulo3(residue[0], residue[1]), add_modulo3(residue[2], residue[3]));|return add_modulo3(residue[0], residue[1]);"
+  "plot_extractor|tb_plot_extractor||> 16'd255) ? 8'hFF|> 16'd256) ? 8'hFF"
+  "plot_extractor|tb_plot_extractor|-DSCAN_LIMIT_CASE|localparam int SCAN_LIMIT = 8192;|localparam int SCAN_LIMIT = 8193;"
+  "packet_tee|tb_packet_tee||(copy_free[port] >= 13'(packet_length))|(copy_free[port] > 13'(packet_length))"
+  "packet_tee|tb_packet_tee||assign lost = copy_valid & ~copy_ready;|assign lost = 2'b00;"
+  "clutter_normalizer|tb_clutter_normalizer||!write_issued && !write_lost && !read_lost|!write_issued && !write_lost"
+  "clutter_normalizer|tb_clutter_normalizer||if (stalled && waiting_read) read_lost <= 1'b1;|if (1'b0) read_lost <= 1'b1;"
+  # Reset values that only matter after a reset in mid-traffic, since the
+  # simulator starts every register at zero
+  "plot_extractor|tb_plot_extractor||incoming <= 1'b0;|incoming <= incoming;|1"
+  "clutter_normalizer|tb_clutter_normalizer||busy <= 1'b0;|busy <= busy;|1"
+  "sweep_binner|tb_sweep_binner||started <= 1'b0;|started <= started;|1"
+)
+
+failures=0
+index=0
+for fault in "${faults[@]}"; do
+  index=$((index + 1))
+  IFS='|' read -r unit bench defines original planted occurrence <<< "$fault"
+  directory="$out/$index"
+  mkdir -p "$directory"
+  source_file="$root/rtl/update/$unit.sv"
+  count=$(grep -cF -- "$original" "$source_file")
+  if { [ -z "$occurrence" ] && [ "$count" != 1 ]; } || [ "$count" -lt "${occurrence:-1}" ]; then
+    echo "FAIL fault $index: '$original' found $count times in $unit.sv"
+    failures=$((failures + 1))
+    continue
+  fi
+  ORIGINAL="$original" PLANTED="$planted" OCCURRENCE="${occurrence:-1}" python3 -c '
+import os, sys
+text = open(sys.argv[1]).read()
+original, planted = os.environ["ORIGINAL"], os.environ["PLANTED"]
+at = -1
+for _ in range(int(os.environ["OCCURRENCE"])):
+    at = text.index(original, at + 1)
+open(sys.argv[2], "w").write(text[:at] + planted + text[at + len(original):])
+' "$source_file" "$directory/$unit.sv"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $defines --top-module "$bench" \
+       -Mdir "$directory/obj" -o sim "$root/rtl/common/tbd_pkg.sv" "$root/rtl/common/tbd_sync_fifo.sv" \
+       "$directory/$unit.sv" "$root/tb/dev/front/$bench.sv" > "$directory/build.log" 2>&1; then
+    echo "FAIL fault $index: planted copy of $unit does not build"
+    failures=$((failures + 1))
+    continue
+  fi
+  caught=0
+  for seed in 1 2; do
+    timeout 900 "$directory/obj/sim" +seed=$seed > "$directory/run.$seed.log" 2>&1
+    if ! grep -q "^PASS $bench\$" "$directory/run.$seed.log"; then caught=1; break; fi
+  done
+  if [ $caught = 1 ]; then
+    echo "PASS fault $index in $unit caught by $bench"
+  else
+    echo "FAIL fault $index in $unit ($planted) not caught by $bench"
+    failures=$((failures + 1))
+  fi
+done
+
+if [ $failures != 0 ]; then
+  echo "FAIL mutants: $failures of $index"
+  exit 1
+fi
+echo "PASS mutants: $index of $index caught"

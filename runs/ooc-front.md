@@ -1,0 +1,96 @@
+# Binner, normalizer, extractor and packet tee out of context at 146 MHz
+
+The four update-domain units of the front end (`sweep_binner`,
+`clutter_normalizer`, `plot_extractor` and `packet_tee`) were placed and
+routed one at a time with `flow/ooc/front.sh`. For each unit the script runs
+`synth_ecp5 -nowidelut` on the unit and the shared package, then
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer
+static --freq 146`, and prints one line from the routed report through
+`flow/ooc/front.py`. The update clock is 110 MHz, and 146 MHz leaves a
+third for the routing that the whole image adds. The units were built at the
+product grid (`AZ_BITS` 11, `RANGE_BITS` 10). Tools were Yosys 0.69 and
+nextpnr-0.11.1, and every closure figure below is from seed 1 at speed 8.
+
+Out of context the clock is routed in fabric and the unit's ports are not
+timed, so these figures are a guide and not a sign-off. LUT below means the
+`TRELLIS_COMB` cells, which include carry-chain halves and distributed-RAM
+LUTs.
+
+## First runs
+
+The first binner reached 72.57 MHz. Its path ran from a block RAM output
+(4.26 ns clock-to-output) through the bank multiplexer and the 21 by 17-bit
+scaling product, built from two MULT18X18D and an adder, into the saturation
+register. We now split the product at bit 10 so that each half fits one
+multiplier, and register the operands, both halves, their sum and the
+result. The next limit, at 110.99 MHz, was the read-add-write of the
+accumulator itself. The block output is now registered before the add, each
+pair is written a cycle after its odd sample, and the bank swap at the end
+of a sweep waits for that last write.
+
+The first normalizer reached 103.32 MHz. The clutter update (difference,
+variable arithmetic shift, add and clamp) sat in one cycle in front of the
+write FIFO's block RAM. It now takes three stages, the divider entry is
+registered, and the bias and clip of z take one stage each.
+
+The first extractor reached 44.67 MHz with 5,139 LUTs and 3 multipliers. The
+base-3 decode of a backpointer used constant multiplies, which Yosys mapped to
+MULT18X18D, chained with three compare-and-subtract steps. Each fix exposed
+the next limit, as the table shows. The area came down at the same time: the
+local-maximum test compares the centre with each of its 26 neighbours as the
+borrow of a subtraction instead of building two maximum trees, the window
+registers fill from eight leading zero columns instead of a synchronous
+clear, neighbours are found from the visit gap stored with each row instead
+of 27-bit visit compares, and the backtrack queue moved to block RAM.
+
+| Extractor, seed 1, speed 8 | Fmax (MHz) | LUT | EBR | Limiting path |
+|---|---|---|---|---|
+| first version | 44.67 | 5,139 | 10 | backpointer decode by multiplies and division |
+| decode by table, step split in two, queue in block RAM | 83.85 | 3,532 | 12 | queue block output to trace enables |
+| queue head registered | 101.63 | 3,539 | 12 | slot table to centre pointer enable |
+| centre choice registered | 118.23 | 3,565 | 12 | detection to queue and counter enables |
+| detection registered, slot arithmetic by table | 123.84 | 3,499 | 12 | score block output through the slot multiplexer |
+| score and pointer block outputs registered | 165.0 | 3,519 | 12 | backtrack address to trace register enables |
+| backpointer slot registered | 73.86 | 3,521 | 12 | rotation modulo 3 as a chain of adders |
+| rotation modulo 3 from nibble tables (final) | 168.44 | 3,463 | 12 | pointer block output to its register |
+
+## Final figures
+
+```
+sweep_binner: fmax 152.5 MHz (PASS at 146), 786 LUT, 500 FF, 6 EBR, 2 MULT18X18D, estimate 2500/8/4, within
+clutter_normalizer: fmax 151.9 MHz (PASS at 146), 1268 LUT, 1140 FF, 2 EBR, 0 MULT18X18D, estimate 4000/12/8, within
+plot_extractor: fmax 168.4 MHz (PASS at 146), 3463 LUT, 1916 FF, 12 EBR, 0 MULT18X18D, estimate 3500/10/4, over on EBR
+packet_tee: fmax 401.8 MHz (PASS at 146), 50 LUT, 17 FF, 0 EBR, 0 MULT18X18D
+```
+
+The lines above are seed 1. Seeds 2 and 3 and one run at speed grade 7 were
+made with the same script (`SEED=2`, `SEED=3`, `SPEED=7`).
+
+| Unit | Speed 8, seed 1 | Speed 8, seed 2 | Speed 8, seed 3 | Speed 7, seed 1 |
+|---|---|---|---|---|
+| `sweep_binner` | 152.5 | 156.2 | 157.5 | 133.16, fail |
+| `clutter_normalizer` | 151.9 | 157.8 | 153.4 | 121.82, fail |
+| `plot_extractor` | 168.4 | 153.3 | 167.2 | 142.63, fail |
+| `packet_tee` | 401.8 | 368.2 | 460.8 | 356.8 |
+
+Figures are routed Fmax in MHz. Every speed 8 run meets 146 MHz. At speed 7
+three units miss 146 MHz but stay 11% to 30% above the 110 MHz update clock.
+The second release restructures for grade 7, and 146 MHz is not its target,
+so the grade 7 column is recorded and not acted on here.
+
+The extractor uses two block RAMs more than its estimate of 10. Six hold
+`Smax` for the five rows of a neighbourhood and the row being received, four
+hold `H` and `Bmax` for the rows still to be tested and the row being
+received, and two hold the 64-entry backtrack queue. With the queue in
+distributed RAM, Yosys reports 125 more LUT4 and 68 more distributed-RAM
+cells, which would put the unit over its LUT estimate instead. The plan
+leaves 51 of 208 block RAMs free and runs the fabric at 59%, so we spend the
+block RAMs. The normalizer needs no multiplier, because its 16-stage divider
+is made of carry chains.
+
+## Not checked here
+
+Only seed 1 was used for the closure steps above. The ports are untimed out
+of context, so the paths into neighbouring units, for example the
+extractor's packet bytes into the tee's register and the tee's copy enables
+into the port FIFOs, are first timed in the full image.
