@@ -52,8 +52,18 @@ module tbd_async_fifo #(
   tbd_bit_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_gray_sync (
     .clk(write_clk), .reset(write_reset), .d(read_gray), .q(read_gray_seen));
 
-  assign read_pointer_seen = from_gray(read_gray_seen);
-  assign write_open = !write_close;
+  // The decoded pointer is registered to keep the Gray decode out of the
+  // handshake path. It only makes the free count more pessimistic.
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) read_pointer_seen <= '0;
+    else read_pointer_seen <= from_gray(read_gray_seen);
+  // Ready stays low through reset and for the first cycle after it
+  logic write_live;
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) write_live <= 1'b0;
+    else write_live <= 1'b1;
+
+  assign write_open = write_live && !write_close;
   assign write_free = write_open ? (DEPTH_LOG2 + 1)'(DEPTH) - (write_pointer - read_pointer_seen) : '0;
   assign write_ready = write_open && (write_free != 0);
   assign write_accept = write_valid && write_ready;
@@ -83,7 +93,9 @@ module tbd_async_fifo #(
   tbd_bit_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
     .clk(read_clk), .reset(read_reset), .d(write_gray), .q(write_gray_seen));
 
-  assign write_pointer_seen = from_gray(write_gray_seen);
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) write_pointer_seen <= '0;
+    else write_pointer_seen <= from_gray(write_gray_seen);
   assign available = !read_close && (write_pointer_seen != read_pointer);
   assign fetch = available && (!read_valid || read_ready);
   assign read_count = read_close ? '0 : (write_pointer_seen - read_pointer) + (DEPTH_LOG2 + 1)'(read_valid);

@@ -22,19 +22,22 @@ module tbd_bus_sync #(
   logic             request_seen;
   logic             acknowledge;
 
-  // Source side
+  // Source side. The held word has no reset, because the target can still
+  // be sampling it in the cycles after a source reset drops the request.
   always_ff @(posedge source_clk or posedge source_reset)
-    if (source_reset) begin
-      request <= 1'b0;
-      held <= '0;
-    end else if (!request && !acknowledge_seen && source_valid) begin
-      request <= 1'b1;
-      held <= source_data;
-    end else if (request && acknowledge_seen) begin
-      request <= 1'b0;
-    end
+    if (source_reset) request <= 1'b0;
+    else if (source_ready && source_valid) request <= 1'b1;
+    else if (request && acknowledge_seen) request <= 1'b0;
 
-  assign source_ready = !request && !acknowledge_seen;
+  always_ff @(posedge source_clk)
+    if (source_ready && source_valid) held <= source_data;
+
+  logic source_live;
+  always_ff @(posedge source_clk or posedge source_reset)
+    if (source_reset) source_live <= 1'b0;
+    else source_live <= 1'b1;
+
+  assign source_ready = source_live && !request && !acknowledge_seen;
 
   tbd_bit_sync acknowledge_sync (.clk(source_clk), .reset(source_reset), .d(acknowledge), .q(acknowledge_seen));
 

@@ -1,6 +1,9 @@
 // Shared constants of the integrator
 package tbd_pkg;
 
+  // Not every unit uses every constant
+  /* verilator lint_off UNUSEDPARAM */
+
   // Hypotheses
   localparam int HYPOTHESES = 16;
   localparam int LANES = 8;
@@ -116,5 +119,7 @@ package tbd_pkg;
     logic [31:0] host_ip;
     logic [15:0] host_port;
   } port_config_t;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

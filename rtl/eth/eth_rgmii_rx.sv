@@ -1,0 +1,35 @@
+// RGMII receive pins into one byte per rx_clk cycle. The PHY delays RXC by
+// 2 ns, so the data is centred on both clock edges at the pins and the input
+// DDR registers sample it directly.
+module eth_rgmii_rx (
+  input  logic       rx_clk,
+  input  logic       reset,
+  input  logic       rx_ctl,
+  input  logic [3:0] rxd,
+  output logic       valid,
+  output logic       error,
+  output logic [7:0] data
+);
+
+  logic [3:0] rise_nibble, fall_nibble;
+  logic       rise_control, fall_control;
+
+  for (genvar i = 0; i < 4; i++) begin : g_data
+    IDDRX1F data_ddr (.D(rxd[i]), .SCLK(rx_clk), .RST(reset), .Q0(rise_nibble[i]), .Q1(fall_nibble[i]));
+  end
+
+  IDDRX1F control_ddr (.D(rx_ctl), .SCLK(rx_clk), .RST(reset), .Q0(rise_control), .Q1(fall_control));
+
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
+  always_ff @(posedge rx_clk or posedge reset)
+    if (reset) begin
+      valid <= 1'b0;
+      error <= 1'b0;
+      data <= '0;
+    end else begin
+      valid <= rise_control;
+      error <= rise_control ^ fall_control;
+      data <= {fall_nibble, rise_nibble};
+    end
+
+endmodule

@@ -1,0 +1,51 @@
+# Developer testbenches of the Ethernet ports, register bus and boot control
+#
+#   make            every testbench, each run even when an earlier one fails
+#   make <name>     one of: register_bus eth_port boot_control host
+#   ./mutants.sh    plants faults in copies and requires each to be caught
+
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/host/tb
+PRIMITIVES := $(wildcard $(ROOT)/sim/primitives/*.v)
+COMMON := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_bus_sync.sv \
+          $(ROOT)/rtl/common/tbd_async_fifo.sv
+ETH := $(ROOT)/rtl/eth/eth_pkg.sv $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/eth/*.sv))
+FLASH := $(ROOT)/tb/top/spi_flash.sv
+
+# Testbench code trips the lint and style groups, so only errors stop a build
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
+
+TESTS := register_bus eth_port boot_control host
+
+register_bus_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv
+eth_port_SOURCES := $(COMMON) $(ETH) $(PRIMITIVES)
+boot_control_SOURCES := $(COMMON) $(ROOT)/rtl/control/boot_control.sv $(PRIMITIVES) $(FLASH)
+host_SOURCES := $(COMMON) $(ETH) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/control/boot_control.sv host_phy.sv \
+                $(PRIMITIVES) $(FLASH)
+
+.PHONY: all $(TESTS)
+.DELETE_ON_ERROR:
+
+all:
+	@failed=0; for test in $(TESTS); do \
+	  $(MAKE) --no-print-directory $$test || failed=$$((failed + 1)); \
+	done; \
+	echo "host testbenches: $$(( $(words $(TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SUBSTITUTE=original=copy builds with a planted copy of one file (mutants.sh)
+SUBSTITUTE ?=
+substitute = $(if $(SUBSTITUTE),$(patsubst $(word 1,$(subst =, ,$(SUBSTITUTE))),$(word 2,$(subst =, ,$(SUBSTITUTE))),$(1)),$(1))
+
+$(BUILD)/%/run: tb_%.sv
+	@mkdir -p $(BUILD)
+	@test -n "$(strip $(PRIMITIVES))" || { echo "no primitive models in sim/primitives"; exit 1; }
+	$(VERILATOR) $($*_FLAGS) --top-module tb_$* -Mdir $(BUILD)/$* $(call substitute,$($*_SOURCES)) $< -o run \
+	  > $(BUILD)/$*.build.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*.build.log; exit 1; }
+
+# A test passes only on its own PASS line
+$(TESTS): %: $(BUILD)/%/run
+	@$(BUILD)/$*/run > $(BUILD)/$*.log 2>&1; status=$$?; \
+	grep -E "ERROR|PASS|FAIL" $(BUILD)/$*.log | head -20; \
+	test $$status -eq 0 && grep -q "^tb_$*: PASS" $(BUILD)/$*.log
