@@ -55,7 +55,7 @@ Top-level ports
      - LVCMOS33
      - open-drain drive of the PROGRAMN pin, low to reconfigure
 
-RGMII ports of each PHY (``x`` is ``a`` or ``b``): ``eth_x_txc``, ``eth_x_tx_ctl``, ``eth_x_txd[3:0]`` out, ``eth_x_rxc``, ``eth_x_rx_ctl``, ``eth_x_rxd[3:0]`` in. The transmit clock leaves through an ODDRX1F with the data, and the PHY is set for its internal 2 ns transmit clock delay and receive clock delay, so both directions are edge-aligned at the FPGA pins. ``eth_x_mdc`` runs at 2.5 MHz. ``eth_x_phy_reset_n`` is held low for 10 ms after power-up.
+RGMII ports of each PHY (``x`` is ``a`` or ``b``): ``eth_x_txc``, ``eth_x_tx_ctl``, ``eth_x_txd[3:0]`` out, ``eth_x_rxc``, ``eth_x_rx_ctl``, ``eth_x_rxd[3:0]`` in. The transmit clock leaves through an ODDRX1F edge-aligned with the data, and the PHY adds its internal 2 ns transmit clock delay. On receive the PHY's internal delay makes RXC arrive 2 ns after the data. ``eth_x_mdc`` runs at 2.5 MHz. ``eth_x_phy_reset_n`` is held low for 10 ms after power-up.
 
 SDRAM ports of each bus (``x`` is ``a`` or ``b``): ``sdram_x_clk``, ``sdram_x_cke``, ``sdram_x_cs_n``, ``sdram_x_ras_n``, ``sdram_x_cas_n``, ``sdram_x_we_n``, ``sdram_x_ba[1:0]``, ``sdram_x_addr[12:0]``, ``sdram_x_dqm[3:0]`` out and ``sdram_x_dq[31:0]`` inout. Each bus is two x16 parts of 512 Mbit (4 banks, 8,192 rows, 1,024 columns), 128 MiB at 32 bits, run at 100 MHz with CAS latency 3 and burst length 1 (the controller streams column commands). The byte address ``A`` of the plane layout maps to column ``A[11:2]``, bank ``A[13:12]`` and row ``A[26:14]``.
 
@@ -85,7 +85,7 @@ The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no refle
 Ethernet
 --------
 
-Each port answers ARP requests for its own IPv4 address and accepts IPv4 UDP frames addressed to its own MAC and IP on the command port. Everything else is dropped and counted. The frame check sequence is checked on receive and generated on transmit. Transmitted IPv4 headers have TTL 64, no options and a correct checksum, and the UDP checksum is sent as zero. Received UDP checksums are not checked.
+Each port answers ARP requests for its own IPv4 address and accepts IPv4 UDP frames addressed to its own MAC and IP on the command port, with command payloads of 8 to 256 bytes. IPv4 options and fragments are dropped, and the IPv4 header checksum is checked. ``RX_PACKETS`` counts forwarded commands and answered ARP requests, and ``RX_DROPPED`` counts every other frame. A reply or packet whose length disagrees with its own fields is not sent. The frame check sequence is checked on receive and generated on transmit. Transmitted IPv4 headers have TTL 64, no options and a correct checksum, and the UDP checksum is sent as zero. Received UDP checksums are not checked.
 
 .. list-table:: UDP ports
    :header-rows: 1
@@ -145,7 +145,9 @@ A command reads or writes ``n`` consecutive registers. Status 0 means executed, 
 
 Every command from either port goes into one queue in the control domain and is executed whole before the next one. When both ports deliver a command in the same control cycle, port A's goes first. A reply goes out on the port that brought the command.
 
-The host may send one command on both ports. The register bus keeps the last executed sequence number ``L``. A command is new when ``L`` is not yet set (after a control reset), when its resync flag is set, or when ``(seq - L) mod 65536`` is from 1 to 32,767. A new command is executed and sets ``L``. Any other command is a duplicate. So the second copy of a command is answered but not executed, and a late copy of an older command is never executed again. Writes from the two ports to one register therefore take effect in the order of their sequence numbers, and a duplicate never undoes a later write.
+The host may send one command on both ports. The register bus keeps the last executed sequence number ``L``. A command is new when ``L`` is not yet set (after a control reset), when its resync flag is set, or when ``(seq - L) mod 65536`` is from 1 to 32,767. A new command is executed and sets ``L``. Any other command is a duplicate. So the second copy of a command is answered but not executed, and a late copy of an older, superseded command is answered with status 1 and never executed. Commands with status 2 or 3 execute nothing and leave ``L`` unchanged. The checks run in the order: malformed (2), outside the map (3), sequence (0 or 1). Fields that did not arrive are returned as zero. Writes from the two ports to one register therefore take effect in the order of their sequence numbers, and a duplicate never undoes a later write. Two rules on the host side keep this true, and the register-command model needs both: a resync command is sent on one port only, is never retransmitted under the same sequence number, and should be a read, and the host never sends a command 32,768 or more sequence numbers after a command of which a copy may still be in flight.
+
+A command whose bytes stop for 16 control cycles is dropped without a reply, and a reply blocked for 65,536 control cycles is abandoned. A command whose first address is ``FLASH_DATA`` accesses that register ``n`` times.
 
 Plot and video packets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +325,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
    * - 0x029
      - ``DROPPED_SCAN``
    * - 0x02A
-     - ``LINK_RELOCKS``
+     - ``LINK_RELOCKS``, every relock start including retries and host link resets, but not the start after power-up
    * - 0x02B
      - ``AZIMUTH_UNLOCKS``
    * - 0x02C
@@ -420,7 +422,7 @@ The boot flash is 16 MiB. The golden image occupies 0x000000 to 0x7EFFFF, the up
      - W
      - writing 0x52425430 reboots into the golden image
 
-Erase and program commands whose range touches 0x000000 to 0x7FFFFF are refused and set bit 3. The update image confirms itself, by setting the trial flag, when it has answered its first host command.
+Erase and program commands whose range touches 0x000000 to 0x7FFFFF are refused and set bit 3, and flash commands are refused while busy. Program writes the words appended since the last program or read, within one page. Clearing the trial flag programs zeros, and setting it erases the flag sector first. The update image confirms itself, by setting the trial flag, after its first reply with status 0 or 1. In the golden image, ``REBOOT`` with the trial flag set clears it and jumps to the update, and without the flag it is refused.
 
 Outcomes of resets at the ports
 -------------------------------

@@ -32,7 +32,7 @@ Loss of azimuth lock closes the current row as invalid, makes every row invalid 
 Video link and sweeps
 ---------------------
 
-The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. For row validity, link lock is held while the link watchdog has not expired.
+The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. The receiver takes the count word as the packet length. A count of 0 or above 2,048 ends the packet and counts as a CRC error, and the binner drops a sweep whose count is not ``2 * NR``. Four bad sweeps in a row drop link lock, and four unexpected words in a row between packets drop that lane's alignment. A sweep that arrives while both halves of the receiver's sweep buffer are full is checked but not kept, and it is not counted. For row validity, link lock is held while the link watchdog has not expired.
 
 The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment.
 
@@ -49,7 +49,7 @@ For row ``a`` let ``n`` be the number of good sweeps tagged with that row, count
    x(a, r) = min(65535, (acc(r) * RECIP[n]) >> 17)
    RECIP[n] = floor(65536 / n),  n = 1..8
 
-so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid.
+so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid. The first row after an update-domain reset is invalid, and after a loss of azimuth lock no row opens until the azimuth changes. A row's close waits for a sweep still arriving that is tagged to it, for at most ``8 * NR`` update cycles, after which that sweep is abandoned. One closed row is held for the normalizer. A row that closes while the previous one has not been read out closes as invalid. ``SWEEPS_GOOD`` counts every good sweep, binned or not.
 
 Clutter map and normalizer
 --------------------------
@@ -64,9 +64,9 @@ The clutter map holds one 16-bit value ``c(a, r)`` per cell in SDRAM B, with one
    z    = min(ZCLIP, max(0, q - ZBIAS))
    c1   = min(65535, max(CMIN, c0 + ((x - c0) >>> CLUTTER_SHIFT)))     valid rows only
 
-``CMIN`` is 16. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = 256`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
+``CMIN`` is 16. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = min(256, 16 x)`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
 
-An invalid row writes no clutter values and leaves the clutter tag as it was. The clutter tag is valid once the first clutter row write completes, and it is cleared only at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
+``ZBIAS``, ``ZCLIP`` and ``CLUTTER_SHIFT`` are taken when the row starts. If SDRAM B makes no progress for 2**17 update cycles, the normalizer finishes the row, seeds the cells whose clutter value is missing and skips the write-back. An invalid row writes no clutter values and leaves the clutter tag as it was. The clutter tag is valid once the first clutter row write completes, and it is cleared only at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
 
 The land and blanking mask of the third release will be read with the clutter row and force ``z = 0`` in masked cells. It is not built yet.
 
@@ -261,7 +261,7 @@ Threshold and local maximum
 
 The extractor runs two rows behind the lanes on ``Smax``. Cell ``(t, r)`` is a detection when its row is valid, ``Smax(t, r) >= THRESHOLD``, and it is the local maximum of the neighbourhood of visits ``t - 2`` to ``t + 2`` and cells ``r - 4`` to ``r + 4``: it must be strictly greater than every neighbour that comes before it in (visit, range) order and greater than or equal to every neighbour after it. Cells outside the range axis and invalid or missing rows count as 0. Ties thus give exactly one detection. When azimuth lock is lost, rows still waiting for their two successors are dropped without detections.
 
-Detections are taken in range order. At most 32 a row are queued. Further ones are dropped and counted (``DROPPED_ROW``), as are detections beyond 8,192 in one rotation (``DROPPED_SCAN``). The backtrack queue holds 64 entries, and a detection that finds it full is dropped and counted (``DROPPED_QUEUE``).
+Detections are taken in range order. At most 32 a row are queued. Further ones are dropped and counted (``DROPPED_ROW``), as are detections beyond 8,192 in one rotation (``DROPPED_SCAN``). The backtrack queue holds 64 entries besides the one being traced, and a detection that finds it full is dropped and counted (``DROPPED_QUEUE``). ``DETECTIONS`` counts every detection. The limits are checked in the order row, rotation (counting the queued detections of the detection's rotation), queue.
 
 Backtrack
 ---------
@@ -274,7 +274,7 @@ A detection at visit ``t``, range ``r`` starts a track at ``h0 = H(t, r)`` with 
    r_(n+1) = r_n - dr_i + f
    h_(n+1) = h_n + 4 di + dj
 
-The first step uses ``b0``. The second and third steps read the backpointer byte of state ``(t_1, r_1, h_1)`` and then ``(t_2, r_2, h_2)`` from slot ``(t_n / NAZ) mod 3`` of SDRAM B. That is two SDRAM reads per detection, giving the positions of three earlier scans. A read is used only when that row's slot tag is valid and matches the rotation of ``t_n``. When a backpointer is invalid or its tag does not match, the track stops there, the remaining positions are reported as 0xFFFF and the plot's broken flag is set.
+The first step uses ``b0``. The second and third steps read the backpointer byte of state ``(t_1, r_1, h_1)`` and then ``(t_2, r_2, h_2)`` from slot ``(t_n / NAZ) mod 3`` of SDRAM B. That is two SDRAM reads per detection, giving the positions of three earlier scans. A read is used only when that row's slot tag is valid and matches the rotation of ``t_n``. A backpointer is invalid when its valid bit is clear, when ``k > 80``, or when it leads outside the hypothesis grid or the range axis. When a backpointer is invalid or its tag does not match, the track stops there, the remaining positions are reported as 0xFFFF and the plot's broken flag is set.
 
 Plots and video
 ---------------

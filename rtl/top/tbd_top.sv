@@ -6,7 +6,8 @@ module tbd_top #(
   parameter int AZ_BITS = 11,
   parameter int RANGE_BITS = 10,
   parameter bit GOLDEN = 1'b1,
-  parameter int CONTROL_HZ = 50_000_000
+  parameter int CONTROL_HZ = 50_000_000,
+  parameter int PHY_RESET_CYCLES = CONTROL_HZ / 100
 ) (
   input  logic        clk25,
 
@@ -75,7 +76,6 @@ module tbd_top #(
   // Unused FIFO levels and handshake outputs are left open on purpose
   /* verilator lint_off PINCONNECTEMPTY */
 
-  localparam int NR = 1 << RANGE_BITS;
   localparam int ADDRESS_BITS = 27;
   localparam int WORDS_BITS = 15;
   localparam int CLIENTS_A = 2;
@@ -167,11 +167,11 @@ module tbd_top #(
 
   // Configuration into the update domain
   update_config_t config_control, config_update;
-  logic           config_send_ready, config_update_valid;
+  logic           config_update_valid;
 
   tbd_bus_sync #(.WIDTH($bits(update_config_t))) u_config_sync (
     .source_clk(clk_control), .source_reset(reset_control || close_control_update),
-    .source_valid(1'b1), .source_ready(config_send_ready), .source_data(config_control),
+    .source_valid(1'b1), .source_ready(), .source_data(config_control),
     .target_clk(clk_update), .target_reset(reset_update),
     .target_valid(config_update_valid), .target_data(config_update));
 
@@ -183,7 +183,9 @@ module tbd_top #(
                                       link_watchdog: DEFAULT_LINK_WATCHDOG};
     else if (config_update_valid) config_row <= config_update;
 
-  // SDRAM clients in the update domain
+  // SDRAM clients in the update domain. Each client uses only one
+  // direction, so the other direction's handshake is left unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CLIENTS_A-1:0]                   a_command_valid, a_command_ready, a_command_write;
   logic [CLIENTS_A-1:0][ADDRESS_BITS-1:0] a_command_address;
   logic [CLIENTS_A-1:0][WORDS_BITS-1:0]   a_command_words;
@@ -195,6 +197,7 @@ module tbd_top #(
   logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   b_command_words;
   logic [CLIENTS_B-1:0]                   b_write_valid, b_write_ready, b_read_valid, b_read_ready, b_done;
   logic [CLIENTS_B-1:0][31:0]             b_write_data, b_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Binner
   logic        row_closed, row_good;
@@ -442,7 +445,7 @@ module tbd_top #(
   logic [1:0]      eth_link_up_rx, eth_link_up;
   logic [1:0]      tx_packets_pulse, rx_packets_pulse, rx_dropped_pulse;
 
-  eth_port u_eth_a (
+  eth_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth_a (
     .tx_clk(clk_tx), .tx_reset(reset_tx_a), .rx_clk(clk_rx_a), .rx_reset(reset_rx_a),
     .control_clk(clk_control), .control_reset(reset_control),
     .txc(eth_a_txc), .tx_ctl(eth_a_tx_ctl), .txd(eth_a_txd),
@@ -460,7 +463,7 @@ module tbd_top #(
     .tx_packets_pulse(tx_packets_pulse[0]), .rx_packets_pulse(rx_packets_pulse[0]),
     .rx_dropped_pulse(rx_dropped_pulse[0]));
 
-  eth_port u_eth_b (
+  eth_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_eth_b (
     .tx_clk(clk_tx), .tx_reset(reset_tx_b), .rx_clk(clk_rx_b), .rx_reset(reset_rx_b),
     .control_clk(clk_control), .control_reset(reset_control),
     .txc(eth_b_txc), .tx_ctl(eth_b_tx_ctl), .txd(eth_b_txd),
@@ -522,10 +525,10 @@ module tbd_top #(
     .clk(clk_control), .reset(reset_control), .d(eth_link_up_rx), .q(eth_link_up));
 
   // Counters
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][31:0] update_counts;
-  logic [1:0][31:0]  link_counts;
-  logic [1:0][31:0]  control_counts;
-  logic [2:0][31:0]  port_a_counts, port_b_counts;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]       tx_a_packets, tx_b_packets;
   logic [1:0][31:0]  rx_a_counts, rx_b_counts;
   logic [31:0]       sweeps_crc_error_count;
 
@@ -547,11 +550,11 @@ module tbd_top #(
 
   tbd_counter_bank #(.COUNTERS(1)) u_tx_a_counters (
     .clk(clk_tx), .reset(reset_tx_a), .event_pulse(tx_packets_pulse[0]), .value_mode(1'b0), .value('0),
-    .control_clk(clk_control), .control_reset(reset_control), .snapshot(port_a_counts[0]));
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(tx_a_packets));
 
   tbd_counter_bank #(.COUNTERS(1)) u_tx_b_counters (
     .clk(clk_tx), .reset(reset_tx_b), .event_pulse(tx_packets_pulse[1]), .value_mode(1'b0), .value('0),
-    .control_clk(clk_control), .control_reset(reset_control), .snapshot(port_b_counts[0]));
+    .control_clk(clk_control), .control_reset(reset_control), .snapshot(tx_b_packets));
 
   tbd_counter_bank #(.COUNTERS(2)) u_rx_a_counters (
     .clk(clk_rx_a), .reset(reset_rx_a), .event_pulse({rx_dropped_pulse[0], rx_packets_pulse[0]}),
@@ -596,8 +599,8 @@ module tbd_top #(
   end
 
   logic [1:0][3:0][31:0] port_counters;
-  assign port_counters[0] = {rx_a_counts[1], rx_a_counts[0], update_counts[10], port_a_counts[0]};
-  assign port_counters[1] = {rx_b_counts[1], rx_b_counts[0], update_counts[11], port_b_counts[0]};
+  assign port_counters[0] = {rx_a_counts[1], rx_a_counts[0], update_counts[10], tx_a_packets};
+  assign port_counters[1] = {rx_b_counts[1], rx_b_counts[0], update_counts[11], tx_b_packets};
 
   // Register bus and boot control
   logic        boot_write, boot_read;

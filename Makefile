@@ -1,0 +1,109 @@
+# Track-before-detect integrator, LFE5U-85F in CABGA756
+
+SEED ?= 1
+SPEED ?= 8
+RELEASE_SEEDS := 1 2 3 4
+
+RTL := $(shell flow/sources.sh)
+SYNTH_DIR := build/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tbd_top.json
+NETLIST ?= $(SYNTH_NETLIST)
+PNR_DIR := build/flow/pnr/speed$(SPEED)-seed$(SEED)
+PACK_DIR := build/flow/pack
+
+.DELETE_ON_ERROR:
+.PHONY: all lint pin-check synth pnr pack timing-report release release-seeds model test \
+        unit model-test model-build smoke faults faults-quick faults-timing FORCE
+
+all: lint pin-check synth
+
+# Checks
+lint:
+	flow/lint.sh
+
+pin-check:
+	python3 scripts/pin_plan.py
+
+# Stages are redone when the content of their inputs changes, never on dates
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL) flow/synth.sh flow/sources.sh "yosys=$$(yosys -V)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	flow/synth.sh
+
+synth: $(SYNTH_NETLIST)
+
+$(PNR_DIR)/inputs.sha: FORCE | $(NETLIST)
+	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf flow/pnr.sh seed=$(SEED) speed=$(SPEED) \
+	  "nextpnr=$$(nextpnr-ecp5 --version 2>&1)"
+
+$(PNR_DIR)/routed: $(PNR_DIR)/inputs.sha
+	SEED=$(SEED) SPEED=$(SPEED) NETLIST=$(NETLIST) OUT=$(PNR_DIR) flow/pnr.sh
+
+pnr: $(PNR_DIR)/routed
+
+$(PACK_DIR)/inputs.sha: FORCE | $(PNR_DIR)/routed
+	@scripts/stamp.sh $@ $(PNR_DIR)/tbd_top.config flow/pack.sh
+
+$(PACK_DIR)/tbd_top.bit: $(PACK_DIR)/inputs.sha
+	ROUTED=$(PNR_DIR) OUT=$(PACK_DIR) flow/pack.sh
+
+pack: $(PACK_DIR)/tbd_top.bit
+
+timing-report: $(PNR_DIR)/routed
+	python3 scripts/timing_report.py $(PNR_DIR) --speed $(SPEED) --output $(PNR_DIR)/timing.txt
+
+# Release runs, outside CI
+release-seeds: $(addprefix release-seed-,$(RELEASE_SEEDS))
+
+release-seed-%:
+	$(MAKE) pnr SEED=$* SPEED=$(SPEED)
+
+release: synth
+	$(MAKE) -j2 release-seeds SPEED=$(SPEED)
+	python3 scripts/timing_report.py --release --speed $(SPEED) \
+	  $(foreach seed,$(RELEASE_SEEDS),build/flow/pnr/speed$(SPEED)-seed$(seed)) \
+	  --output build/flow/pnr/release-speed$(SPEED).txt
+	$(MAKE) pack SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
+	@test -f tb/Makefile || { echo "release: tb/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C tb release
+	@test -f model/Makefile || { echo "release: model/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C model figures
+	$(MAKE) model
+
+model:
+	@test -f formal/streamer/Makefile || { echo "model: formal/streamer/Makefile does not exist yet"; exit 1; }
+	@test -f formal/registers/Makefile || { echo "model: formal/registers/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C formal/streamer
+	$(MAKE) -C formal/registers
+
+# Tests run by CI
+unit:
+	@test -f tb/Makefile || { echo "unit: tb/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C tb unit
+
+model-test:
+	@test -f model/Makefile || { echo "model-test: model/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C model test
+
+model-build:
+	@test -f model/Makefile || { echo "model-build: model/Makefile does not exist yet"; exit 1; }
+	$(MAKE) -C model
+
+smoke:
+	@test -x tests/run_case.sh || { echo "smoke: tests/run_case.sh does not exist yet"; exit 1; }
+	tests/run_case.sh smoke
+
+faults:
+	python3 scripts/plant_faults.py check --netlist $(NETLIST)
+
+faults-quick:
+	python3 scripts/plant_faults.py check --checks lint,smoke,pin-plan --jobs 1
+
+faults-timing:
+	python3 scripts/plant_faults.py check --checks timing --netlist $(NETLIST)
+
+test:
+	python3 scripts/ci_stages.py
+
+FORCE:

@@ -1,0 +1,245 @@
+Plane streamer and row sequencer
+================================
+
+Every closed row moves three streams between the update domain and the SDRAM buses: the prefetch of the previous version of row ``a + 3`` from a score plane on bus A, the write of the row's 16 score planes to the other plane, and the write of its backpointers to one of three slots on bus B. The row sequencer (``rtl/update/row_sequencer.sv``) decides which version goes where and keeps the row tag table that says which versions may be read. ``sdram_crossing`` carries each client's commands, data and completions between the 110 MHz update clock and the 100 MHz SDRAM clock, and ``sdram_controller`` runs one SDR bus. The rules come from the specification (Row flow, Row tags and memory, Backtrack) and the interface specification (SDRAM ports, Outcomes of resets at the ports). This document describes how we built them, what the two Murphi models checked and what we had to decide on the way.
+
+Row flow
+--------
+
+A closed row waits in a single slot. A valid row is normalized first, because the lanes read the normalized amplitudes of a row from a buffer that the normalizer fills before the row starts. It then enters the lane stage, which reads the tags it needs, clears the tags of the versions it will overwrite and issues the row:
+
+.. list-table:: Commands of row ``a`` at visit ``t``
+   :header-rows: 1
+
+   * - Client
+     - Bus
+     - Words
+     - Address
+     - Tag written on completion
+   * - prefetch (read)
+     - A, client 0
+     - ``8 NR``
+     - plane ``L[a+3]``, row ``a + 3``
+     - none
+   * - scores (write)
+     - A, client 1
+     - ``8 NR``
+     - plane ``not L[a]``, row ``a``
+     - plane tag and ``L[a]``
+   * - backpointers (write)
+     - B, client 0
+     - ``4 NR``
+     - slot ``(t / NAZ) mod 3``, row ``a``
+     - slot tag
+
+The row leaves the lane stage when its commands have been taken, the lanes report ``lanes_done`` and the last prefetch word has arrived. Completions come later and are matched to the writes in order. The next row may start while the previous row's writes are still in flight.
+
+An invalid row (``row_good`` low) has no amplitudes, because the binner sends none for it, so it runs neither the normalizer nor the lanes. It still gives one window shift and one prefetch, so that the window banks stay in step with the visits, clears both plane tags and its slot tag, and tells the extractor that it is invalid. A row that closes while another waits is dropped and counted in ``ROWS_OVERRUN``. Its tags are cleared in the same way. If the dropped row was good, its amplitudes are still drained through the normalizer with the update bit low, because the binner holds them and marks every later row invalid until they are taken.
+
+The lanes receive ``lanes_window_valid`` per window row. Bit ``d + 2`` is set when the block that holds row ``a + d`` was loaded at visit ``t - 3 + d`` from a version whose tag matched. The sequencer keeps the visit and tag result of its last five prefetches for this, so a dropped row costs only the rows it would have loaded. When ``integrate`` is low every bit is cleared, and the row is written from ``z`` alone.
+
+Row tag table
+-------------
+
+The table holds, per azimuth row, two plane tags and three slot tags of 9 bits (valid and rotation bits 7:0), the plane select bit ``L`` and the clutter valid bit. It takes seven block RAMs, one per tag and one for the two bits, because each is written on its own. All of them share one address, and one op is served per cycle. The op is registered, so its read data is seen two cycles later.
+
+.. list-table:: Tag port ops, highest priority first
+   :header-rows: 1
+
+   * - Op
+     - Access
+     - Source
+   * - sweep
+     - write every row in turn, one a cycle
+     - azimuth unlock, ``sdram_a_lost``, ``sdram_b_lost``
+   * - completion A, B, clutter
+     - write the tag, and ``L`` for a score write
+     - ``score_done``, ``pointer_done``, ``clutter_done``
+   * - lane stage
+     - read row ``a + 3``, read row ``a``, clear the overwritten tags of row ``a``
+     - row start
+   * - normalizer
+     - read and clear the clutter bit of row ``a``
+     - normalize start
+   * - drop
+     - clear both plane tags and the slot tag
+     - overrun
+   * - query
+     - read a slot tag
+     - ``tag_query_valid``
+
+Four rules keep a tag from ever naming data that is not in the SDRAM:
+
+* A tag is invalidated when its version's write is issued and set only by the completion of that write. The completion queue has two entries per bus, and a command is taken only while its queue has room.
+* A row does not start while a write of the same row is still pending on either bus. Otherwise two writes of one row and plane could be in flight, and the first completion would validate a plane that the second write is overwriting.
+* A clear marks every pending entry dead (azimuth unlock) or drops the queue (loss of the bus), so a completion that arrives later sets nothing. The lane stage restarts its reads if a clear arrives during them, and no op is granted into the first cycle of a sweep, so no op is lost under it.
+* During a slot sweep every query is answered with no match.
+
+Handshakes with the neighbouring units
+--------------------------------------
+
+The ports are fixed by ``tbd_top``. Their timing is not given elsewhere, so we record what the sequencer assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning as used here
+   * - ``normalize_start``
+     - one-cycle pulse with ``normalize_azimuth``, ``normalize_seed`` (clutter tag invalid) and ``normalize_update`` (write the clutter row back). It is given only after the lanes have taken the row before, because both share the lanes' fill buffer.
+   * - ``normalize_done``
+     - one-cycle pulse when the normalizer has sent every ``z`` of the row
+   * - ``clutter_done``
+     - completion of the clutter row write, one per start with the update bit high
+   * - ``lanes_shift``
+     - one pulse per row, valid or invalid, ahead of the row's prefetch
+   * - ``lanes_start``
+     - one pulse per valid row, with ``lanes_window_valid``
+   * - ``lanes_done``, ``lanes_error``
+     - end of the row's lane run, and its error flag sampled at that pulse. A row with an error writes no tags.
+   * - ``extract_row_start``
+     - one pulse per row that passes the lane stage, with its visit, validity and window flags. Dropped rows give none.
+   * - ``tag_query_valid``
+     - one-cycle pulse. ``tag_answer_valid`` follows five cycles later, or later while higher ops or a plane sweep are served (at most about ``NAZ`` cycles more).
+   * - ``sdram_a_lost``, ``sdram_b_lost``
+     - one-cycle pulses in the update clock. A pulse that arrives while the lane stage waits for prefetch words ends the wait.
+
+Crossings and resets
+--------------------
+
+Each client of ``sdram_crossing`` has a command FIFO of 4 entries, write and read FIFOs of 512 words and a completion FIFO of 4 entries, all ``tbd_async_fifo``. Write words are offered to the controller once 64 words or the rest of the command have arrived, and reads are allowed while the read FIFO has room for 128 words (down to 24). This keeps a slow producer from costing a row change per word.
+
+A reset of one side is always preceded by a close of the other side (Clocks and resets, Close handshake). Each side of the crossing counts the words it still owes for the commands it has accepted, which is what lets it finish them when the other side goes away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Update side
+     - SDRAM side
+   * - SDRAM reset (update side closed)
+     - write words still owed are taken and dropped. Owed read words and completions never come, and the sequencer gives up the prefetch on ``sdram_a_lost``.
+     - in reset, controller initialises again
+   * - update reset (SDRAM side closed)
+     - in reset
+     - the controller finishes the commands it holds. It is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
+
+We chose not to deliver owed read words as zeros, because a prefetch that completes with zeros before the loss pulse arrives would become a valid window row. Every client that waits for read words gives up on the loss pulse or on a time-out.
+
+SDRAM controller
+----------------
+
+The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, with CAS latency 3 and burst length 1. Each client has a context with its word address and remaining count. The scheduler picks the next context round-robin among those that can move (write data waiting, or read room), copies it into its own registers, opens the row and streams one READ or WRITE per cycle. A turn ends at the end of the command, when the data runs dry, or for a refresh, and the context keeps its place. ``done`` pulses with the last WRITE of a command.
+
+.. list-table:: Timing used by the controller (assumed part figures, at 10 ns)
+   :header-rows: 1
+
+   * - Parameter
+     - Cycles
+     - Part figure assumed
+   * - tRP, tRCD, tRRD, tWR
+     - 2
+     - 15, 15, 14, 15 ns
+   * - tRAS
+     - 5
+     - 37 ns
+   * - tRC, tRFC
+     - 7
+     - 60, 66 ns
+   * - tMRD
+     - 2
+     - 2 cycles
+   * - READ to WRITE
+     - 5
+     - last read word off the bus (CAS 3 plus tOH 2.7 ns)
+   * - refresh interval
+     - 390
+     - 8,192 refreshes in 32 ms
+   * - initial wait
+     - 20,000
+     - 200 us, then precharge all, two refreshes, mode register 0x030
+
+The refresh timer runs freely from the end of initialisation, so a refresh that waits for a turn to end does not delay the next one. ``refresh_tick`` pulses with every AUTO REFRESH, the two of initialisation included.
+
+The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Read data is taken on our falling edge 3.5 cycles after the READ leaves the output flop, which is the parts' own sampling edge for CAS 3. The word is valid there from ``tAC`` after the previous edge (5.4 ns assumed) until ``tOH`` after it (2.7 ns), so the capture holds for a clock and data round trip from 0 to about 4 ns. The word moves to the rising edge half a cycle later. Commands, address, DQM and DQ with its output enable leave from flops marked for the I/O cells.
+
+Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips of 0 and 3.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - read and write streams of 4,096 and 8,192 words at once, 40,000 cycles
+     - 96.2 % of cycles carry a word
+   * - one row of bus A, 32 KiB read and 32 KiB write issued together
+     - 17,032 cycles, 170.3 us, 36.6 % of the 465 us row at 63 rpm
+   * - refresh
+     - mean interval 3,900.0 ns, longest gap 4,030 ns
+
+Model checking
+--------------
+
+Two Murphi models are checked with rumur by ``make -C formal/streamer``, which also runs one planted variant per fix and fails unless each is caught.
+
+``streamer.m`` models the messages: the sequencer with its lanes, the command, data and completion FIFOs of both buses, the controllers, an extractor that reads backpointers of visits two to three scans back, SDRAM resets with the close of the update side, update resets with the close of the SDRAM side, azimuth unlocks and dropped rows. Any message that a state does not expect is an error. It checks that a valid tag names the data in its location, that a window load never returns a version its visit does not expect, that score words never belong to another row's command, that completions arrive in order and match the pending write, and that once faults stop every row completes and every queue drains (rumur liveness).
+
+``sequencer.m`` models the lane stage and the tag port cycle by cycle, with the registered op, the read latency, the sweeps, the restart and the pending queue of the RTL, against an SDRAM that finishes writes in order. It checks the same tag property, the window load, that no op is lost under a sweep, and that every tag port request is served within 12 cycles.
+
+.. list-table:: Results of ``make -C formal/streamer THREADS=4`` (8 min 17 s with the planted variants)
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - bus A
+     - 3 rows, window +-1, rotations modulo 2, two words per plane row, two faults per trace, valid rows only
+     - 1,767,842
+     - 79 s
+   * - bus B
+     - 3 rows, window +-1, rotations modulo 6, one word per row, one fault per trace, valid rows only
+     - 4,780,018
+     - 173 s
+   * - sequencer
+     - 3 rows, rotations modulo 2, two faults per trace
+     - 7,894,693
+     - 116 s
+
+Planted variants, each caught by the run named: tags not invalidated at issue (bus A and bus B, tag property), no stall on a pending write of the same row (bus A and sequencer), pending entry made at row start instead of at command acceptance (bus A, completion with no pending write), loss not seen by the sequencer (bus A, deadlock), no tag query after the backtrack read (bus B, backtrack property), no restart of the lane stage on a clear (sequencer, window load), the op in service granted again (sequencer, tag property) and a grant into the first cycle of a sweep (sequencer, lost op).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs were cut down until each finished within five minutes, and this cost the following. Invalid rows are not generated in the two message runs, though their clears are reached through drops and unlocks. Bus B allows one fault per trace. The clutter client, the normalizer and the drain of a dropped row are not modelled, and neither are refresh, the controller's row and bank state or the reset of the control domain. With rotations modulo 2 and 3 rows a stale tag two rotations old aliases, so bus A cannot show the alias that the clear of a dropped row's plane tags prevents, and no variant is planted for it. The tag query before the backtrack read is needed only when a read is issued for a version whose write has not completed, which at these sizes needs several drops in one trace, so it has no variant either. The extractor is assumed to get its read answered within one rotation of the model. In the product the round-robin controller answers a one-word read within one other command.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The traces below were found by bus B runs of ``streamer.m`` before the fix each names, the first two at 4 rows with rotations modulo 6 and the third at 3 rows. They are written as cases for the top-level testbench.
+
+1. **Backtrack read before the write completes.** The pointer write of visit 0 (row 0, slot 0) waits in its FIFO. Seven rows are dropped. The extractor reads row 0 of slot 0 for visit 0 and gets the old contents, then the write completes and sets the tag, and a query after the read matches. Fix: the extractor queries before the read and again after the data, and uses the backpointer only when both match. Test: stall SDRAM B while a detection's backtrack reads a row whose pointer write is still queued.
+
+2. **Two writes of one row in flight.** The pointer write of visit 0 is still queued when eleven drops bring the sequencer to visit 12, which writes the same row and slot. The completion of visit 0 sets the tag while visit 12's write is overwriting the data. Fix: a row waits while any write of the same row is pending. Test: a 32-row grid with SDRAM B stalled for more than one rotation while rows keep closing.
+
+3. **Backtrack across an aliased rotation.** With unbounded starvation of the extractor's read, the sequencer ran through six rotations, the tag field wrapped, and both queries matched data that had been rewritten. In the product the 8-bit field wraps after 256 rotations and the extractor times out long before, so we bounded the read's wait in the model instead of changing the design. Test: none needed beyond the extractor's time-out case.
+
+The sequencer model found one more case in our first version of its invariant: a completion in service in the cycle of an ``sdram_a_lost`` pulse writes its tag just before the sweep, so for up to one sweep a tag names lost data. No op reads the table during a sweep, so we kept the RTL and stated the invariant outside sweeps.
+
+Decisions
+---------
+
+* ``L[a]`` is set to the plane that was written when the write completes. The specification says it flips, which is the same only while one write per row is in flight, and the stall rule above makes that so.
+* A row with ``row_good`` low runs no lanes and writes nothing, but still shifts the window and prefetches. A dropped good row is drained through the normalizer.
+* Invalid and dropped rows clear both plane tags of their row, not only the one they would have written. The version in plane ``L`` was already loaded three visits earlier, and a row that is dropped in every rotation would otherwise alias after 256 rotations.
+* The backpointer slot is ``rotation mod 3`` of the 16-bit rotation, which is not a multiple of 3, so at the wrap two rotations in a row use slot 0. Backtracks across the wrap see a tag mismatch and stop, once every 18 hours at 60 rpm.
+* ``integrate`` low clears the window flags, so rows are still written and integration resumes from the next scan when it is set again.
+* A row whose tag reads are under way when azimuth lock is lost is treated as invalid, like the row waiting in the slot.
+
+Known weaknesses
+----------------
+
+* The lane array drops a score word when its output FIFO is full. A dropped word leaves the write command short, and the controller then waits for it forever, which stalls bus A's write client. The crossing always takes words while the bus is open, so this happens only if the lanes outrun a command that the crossing has not yet taken.
+* A row whose lanes report an error also marks the previous row's pending writes dead.
+* The tag table takes 7 block RAMs, not the 5 of the plan.
+* The top-level testbench has not been run with these modules. The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic and a command in the first cycle after each, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

@@ -1,0 +1,239 @@
+Verification
+============
+
+The image is tested at its pins. The pin-level testbench ``tb/top/tb_top.sv`` holds ``tbd_top`` at the reduced grid (``AZ_BITS`` 5, ``RANGE_BITS`` 8, every width at full size) together with behavioural models of everything on the board: the receiver board's link transmitter, the antenna's ACP and ARP lines, two gigabit PHYs with the host behind them, both SDRAM buses and the boot flash. A scene file is turned by the bit-exact model into a timeline of pin events, the testbench plays it, and every UDP frame the image sends is written to a file that the model then compares byte for byte. The board models check their own side of every interface as they go, so a timing violation or a malformed frame fails the run even when the model would not notice it.
+
+Unit testbenches in ``tb/unit/`` check the blocks whose rules can be tested more thoroughly in isolation: the crossing library, antenna sync, the register bus and the lane array.
+
+How a case runs
+---------------
+
+``tests/run_case.sh <scene>...`` does the following for each scene and ends with ``N passed, N failed``:
+
+#. ``tbd_model generate`` writes ``config.txt``, ``timeline.txt``, ``sweeps.hex`` and ``expected.txt`` into ``build/tb/cases/<scene>``.
+#. ``make -C tb top`` builds the testbench for the grid named in ``config.txt``. Builds are kept per simulator and grid and redone only when a source changes.
+#. The simulator runs with ``+case=<folder>`` under a time-out (``CASE_TIMEOUT``, 1,800 s by default).
+#. The case passes only when the simulator exits normally, ``tb_result.txt`` reads ``errors 0``, and ``tbd_model check`` passes.
+
+A missing file, an unparsed line in any of the three input files, an unknown timeline event, a crash or a time-out fails the case. ``SIM=icarus`` selects Icarus, ``STOP_NS`` ends the run early and leaves out the model comparison, and ``BUILD_TB`` points at another build folder.
+
+The testbench plays the timeline as the model's documentation gives it. An ``acp`` event raises ACP for 1,000 ns and holds ARP at the given level from 500 ns before the edge to 500 ns after it. A ``sweep`` event queues one packet, which starts at the next word boundary of the link. A ``command`` event sends the payload in a UDP frame from the host's port 7000 to port 7000 of the image's address on that port. ``link_stop``, ``link_start``, ``link_ppm`` and ``rx_ppm`` act on the link transmitter and the PHY models.
+
+Each frame from the image that passes the checks below becomes one line of ``received.txt``, ``<time_ns> <a|b> <udp_dst_port> <hex payload>``, where the time is the end of the frame.
+
+Board models
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Behaviour
+     - Checks
+   * - ``link_transmitter``
+     - 240 MHz forwarded clock centred in the eye of two 480 Mb/s lanes, idle ``0x00FF``, start words, sequence number, sample count, samples and CRC-32 as the interface specification gives them, at least 8 idle words between packets. A bad CRC has its lowest bit inverted. ``stop`` holds clock and data low and drops queued packets, ``start`` resumes after the phase step. Drift in ppm.
+     - none (its output is checked by the board-model self-test)
+   * - ``antenna_driver``
+     - ACP pulses of 1,000 ns, ARP around the edge
+     - none
+   * - ``rgmii_phy``
+     - RXC at 125 MHz with drift in ppm, 2 ns after the data (the PHY's receive clock delay), in-band status of a 1000 Mb/s full-duplex link between frames. No clock while the image holds ``phy_reset_n`` low, link up 2 us after release. Host frames with preamble, FCS, IPv4 header checksum, padding to 60 bytes. An ARP request for the image's address and one for another address 10 us after link up. A clause 22 MDIO slave.
+     - Samples TXD 2 ns after each TXC edge (the PHY's transmit clock delay). Preamble and SFD, FCS, length 64 to 1,518, inter-frame gap of 12 bytes, TX_ER, unknown values, IPv4 version, header length, total length, fragmentation, TTL 64, protocol, header checksum, source MAC and IP, UDP length, UDP checksum zero. ARP replies field by field, exactly one reply per request for our address and none for the other, within 100 us. TX_CTL idle while the transmit domain is in reset. A frame cut by a transmit reset is counted, not failed.
+   * - ``sdram_bus``
+     - One 32-bit bus of two x16 512 Mbit parts, 4 banks by 8,192 rows by 1,024 columns, CAS 3, burst 1, DQM read latency 2, storage allocated per row on first write
+     - Initialisation order and the 100 us wait, mode register, bank state, tRCD, tRP, tRAS and its maximum, tRC, tRRD, tWR, tRFC, tMRD, unknown command, address and write data, contention, no command while the controller is in reset. Every row holding data must be refreshed within 64 ms, and with ``+sdram_corrupt`` a row that was not has its contents inverted instead of failing the run.
+   * - ``spi_flash``
+     - 16 MiB, SPI mode 0, read, page program, 64 KiB and 4 KiB erase, status, write enable, clock from the ``USRMCLK`` model's net. Program and erase times are shortened to 20 us and 200 us.
+     - Program or erase inside the golden image (0x000000 to 0x7FFFFF), program or erase without write enable, any command other than a status read while busy
+   * - ``tb_top``
+     - Reads the scene files, plays the timeline, writes ``received.txt`` and ``tb_result.txt``
+     - Unknown value on any output or inout pin once every domain has left reset (four-state simulators only). Parameters in ``config.txt`` that it does not know. Host frames still queued at the end.
+
+The SDRAM figures are those of a 100 MHz, CAS 3 grade of a 512 Mbit x16 part and are assumed: tRCD 15 ns, tRP 15 ns, tRAS 37 ns to 120 us, tRC 60 ns, tRRD 14 ns, tWR 15 ns, tRFC 66 ns, tMRD 2 cycles, tAC 5.4 ns, tOH 2.7 ns.
+
+The testbench builds ``tbd_top`` with ``CONTROL_HZ`` at 50,000, so every time the control domain derives from it runs 1,000 times faster. The model's scenes send their first commands 20 us after power-up, which needs the 10 ms PHY reset to shrink to 10 us in the same way.
+
+Resets and the first cycle after them
+-------------------------------------
+
+The interface specification's outcomes of resets at the ports are tested by the ``resets`` scene, which resets each domain alone through ``CONTROL`` bits 8 to 13 in mid-traffic and reads four registers 8 us later. The testbench adds an access in the first cycle after each reset ends, where the pins allow one:
+
+* When ``reset_rx_a`` or ``reset_rx_b`` falls, that PHY sends a probe command so that its first nibble is on the first RXC edge after the release. When ``reset_control`` falls after power-up, both PHYs send one. The probe carries opcode ``0x7E``, so the image must answer it with status 2 and change nothing, and its reply is kept out of ``received.txt``. A probe left unanswered at the end fails the run.
+* The link transmitter sends on every bit, so the first link clock after a link reset already carries traffic.
+* The SDRAM models check every command, including the first after a controller reset, and fail any command issued while the controller is in reset.
+* A transmit reset must leave ``TX_CTL`` idle, and the frame it cuts is counted.
+
+The update domain has no pins, so its first cycle is seen only through the model comparison of the rows around it. The control domain can only be reset by PLL lock loss, which no scene causes.
+
+Cases
+-----
+
+Results are from ``tests/run_case.sh <scene>`` on the current tree, or from the coverage run where noted. The local ``tbd_top`` copy named below passes ``PHY_RESET_CYCLES`` of 500 (``CONTROL_HZ / 100``) to both Ethernet ports and is not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 18 32
+
+   * - Scene
+     - Content and what it checks
+     - Finding or rule
+     - Status
+   * - ``smoke``
+     - Two clean scans, four craft, two register writes. CI case, about 90 s of simulation and 70 s of build.
+     - R9, both ARP replies, first rows after lock
+     - Fails: the PHYs are held in reset for 10 ms, because ``tbd_top`` does not scale ``PHY_RESET_CYCLES`` of ``eth_port`` with ``CONTROL_HZ``. The testbench reports host frames never sent, the register writes are lost and the second scan's plots are missing (154 passed, 12 failed in the model check). With the local ``tbd_top`` copy, 166 passed, 0 failed, no testbench error.
+   * - ``north``
+     - Five scans, craft crossing north both ways and traced back across it, a crossing too fast for the window, craft either side of the pair 87 step, a saturating ship beside a small craft
+     - R2, R3, R4, R11
+     - Passes with the committed build (374 passed, 0 failed, in the coverage run below). Its start-up register writes reach the image only when the PHY reset ends at 10 ms, and the comparison still holds.
+   * - ``commands``
+     - Duplicated commands on both ports, writes of both ports in one microsecond, late copies, malformed and out-of-map commands, reads of every predictable register
+     - sequence rule, duplicates on both ports
+     - Local ``tbd_top`` copy: 191 passed, 0 failed. Committed build fails as ``smoke`` (154 passed, 37 failed).
+   * - ``disrupt``
+     - Twelve scans: single and repeated CRC errors, link clock stopped for ten rows and restarted 1.3 ns late, a dropped and an extra ACP pulse, the antenna stopped for 20 intervals, link and receive clocks drifting by up to 150 ppm
+     - R5, R6, drifting clocks
+     - Fails with the committed build (coverage run) and the local ``tbd_top`` copy alike: 750 passed, 72 failed, no testbench error. Video differs from rotation 2 row 23 on, and rows of rotation 10 mark predecessors valid that were never stored.
+   * - ``resets``
+     - Each domain reset alone in mid-traffic, then reads on the reset port, and the first-cycle probes above
+     - R7, reset outcomes, first cycle after reset
+     - Fails: 247 passed, 185 failed with the committed build (coverage run), 246 passed, 184 failed with the local ``tbd_top`` copy. Video differs from rotation 2 row 8 on, after the SDRAM B reset. With the local copy the SDRAM B model also reports a bank left open longer than tRAS max (120 us) at 9.81 ms. Both probes were answered.
+   * - ``full_grid_60rpm``, ``full_grid_63rpm``
+     - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
+     - R1
+     - Not run (release target, about 1 s of simulated time each)
+
+The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
+
+Unit testbenches
+----------------
+
+``make -C tb unit`` builds and runs every unit testbench under Verilator and prints ``N passed, N failed`` for each and a closing count. Each testbench exits non-zero on any failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Testbench
+     - Checks
+     - Finding or rule
+     - Status (``make -C tb unit``)
+   * - ``board_models``
+     - The link transmitter into a reference deserializer (alignment from idles, CRC, samples, sequence, a bad CRC, 200 ppm drift, a stop and a restart with a phase step). Two PHY models back to back, four UDP frames checked by the receiving model, one after a drift change. SDRAM initialisation, write and read-back at CAS 3, a row left unrefreshed past a shortened retention, corrupted and read back. Flash program and read-back, a program without write enable.
+     - the board models themselves
+     - 14 passed, 0 failed (also under Icarus)
+   * - ``async_fifo``
+     - 40 close events of four kinds (both closed, one side reset and the other closed, both reset) under clock periods and stall rates changed at every event, held for at least four cycles of the slower clock. Words carry an epoch, so loss, duplication, reordering and stale words show. Handshakes while closed or in reset.
+     - close rule, crossings
+     - 5 passed, 1 failed: ``write_ready`` stays high while the write side is in reset and not closed (about 240 cycles a run), although the module's own description says that a reset side drops its handshake.
+   * - ``bus_sync``
+     - 4,000 words under changing clock ratios, exactly once, in order and within eight cycles of the slower clock. 100 resets of either side in mid-handshake, after which only sent words may appear.
+     - crossings
+     - 3 passed, 1 failed: a source reset during an unanswered request makes the target deliver the reset value of the held word (0), which was never sent. In ``tbd_top`` the antenna state crosses this way with ``close_control_update`` as part of its source reset, so such a word would read as azimuth unlock and clear the tags.
+   * - ``antenna_sync``
+     - Lock at the first north after eight intervals, azimuth and rotation after every edge, a dropped pulse, an extra pulse, ARP at a wrong count, a north without ARP, a stopped antenna, 1 ms intervals, a ramp the filter follows, a reset with an edge in the first cycle after it. Unlock pulses counted against the reference, ``changed`` with every state change.
+     - R5, lock rules
+     - 6 passed, 0 failed (1,435 edges compared)
+   * - ``register_bus``
+     - A command in the first cycle after reset, every default of the map, counters, unused bits and read-only registers, duplicates across ports, late copies, the 32,767 and 32,768 boundaries, resync, wrap from 65,535 to 0, five malformed forms, out-of-map reads and writes, a command shorter than 8 bytes, both ports in one cycle, a duplicated reset request executed once, the sequence number forgotten after reset
+     - sequence rule, collision order
+     - 33 passed, 0 failed
+   * - ``lane_array``
+     - Every row of the model's lane vectors from the ``lanes`` scene (136 rows, with saturation, ties, invalid window rows and the pair 87 step): score words, backpointer words and best cells, ``row_error``, under random output stalls. The vectors themselves are checked against a recursion written here from the specification.
+     - R1 cycle count, R2
+     - 817 passed, 0 failed, 9,251 to 9,254 cycles a row against 9,216 of schedule
+
+Showing that the checks fail
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Planted fault
+     - Result
+   * - link CRC in the self-test
+     - ``+break=crc``, one sweep sent with a bad CRC
+     - 13 passed, 1 failed
+   * - frame checks of ``rgmii_phy``
+     - ``+break=fcs``, one byte of a frame flipped on the wire
+     - bad FCS reported, 12 passed, 2 failed
+   * - SDRAM timing
+     - ``+break=trcd``, write one cycle after activate
+     - tRCD violation reported, 13 passed, 1 failed
+   * - SDRAM retention
+     - ``+break=retention``, corruption off
+     - retention error reported, 12 passed, 2 failed
+   * - golden region
+     - ``+break=golden``, page program at 0x000100
+     - reported, 12 passed, 2 failed
+   * - ``async_fifo``
+     - copy of ``tbd_async_fifo`` whose read side keeps its pointer when closed
+     - 681 mismatches, a word lost, 3 passed, 3 failed
+   * - ``antenna_sync``
+     - copy of ``antenna_sync`` with the short-interval limit at P/4
+     - 115 of 1,435 edges differ
+   * - ``lane_array``
+     - ``+break=z``, one z value changed in the testbench's copy
+     - both the recursion check and the RTL comparison fail
+   * - ``bus_sync``
+     - none needed, it fails against the RTL as it stands
+     - 3 passed, 1 failed
+   * - ARP reply time-out of ``rgmii_phy``
+     - an image whose Ethernet ports were stubs that never transmit
+     - no ARP reply reported on both ports
+   * - coverage report
+     - a unit run at 85.5% line coverage
+     - reported below target, exit 1
+   * - lane busy report
+     - a hand-written file with one row busy for 1.23 of its period, and one with an unparsed line
+     - both fail
+   * - ``register_bus``
+     - copy of ``register_bus`` that takes any nonzero sequence difference as new
+     - late copy and the 32,768 boundary fail, 31 passed, 2 failed
+
+The fault copies live in the build folder only. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
+
+Release runs
+------------
+
+These are make targets in ``tb/Makefile``, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Run
+     - Status
+   * - ``make -C tb full-grid``
+     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison.
+     - not run
+   * - ``make -C tb coverage``
+     - the five committed scenes with ``--coverage-line``, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A file without coverage data counts as uncovered.
+     - Fails at 83.6% (1,926 of 2,303 lines), with only ``north`` passing as a case. Lowest: ``boot_control`` 39%, ``register_bus`` 65%, ``lane_core`` 77%. Eight files have no data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``, and ``lane_fifo``, which appeared after the build).
+   * - ``make -C tb netlist-smoke``
+     - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
+     - Fails at time 0: the DP16KD model stops on ``DATA_WIDTH_A`` 36, which ``synth_ecp5`` uses for 14 RAMs (binner banks, SDRAM crossing FIFOs, extractor queue, lane z buffer, normalizer). Synthesis took 6 min and the Verilator build 10 min.
+   * - ``make -C tb four-state``
+     - the first 200 us of ``smoke`` under Icarus, checking that no output or inout pin is unknown once the image has left reset. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist as well.
+     - Fails at time 0 for the same DP16KD reason, after an 8 min Icarus build. The testbench itself was run under Icarus on a port-only stand-in for ``tbd_top``.
+
+Open items and weaknesses
+-------------------------
+
+* ``smoke``, ``commands``, ``disrupt`` and ``resets`` fail with the committed ``tbd_top``, because the PHY reset is not scaled with ``CONTROL_HZ``.
+* Line coverage is 83.6%, below the 90% target. Boot control has no testbench yet, and the register bus misses most of its boot and error paths in the scenes.
+* ``resets`` fails after the SDRAM B reset. The SDRAM B controller also leaves a bank open across its reset, through the 20,000-cycle (200 us) wait of its initialisation, which breaks the assumed tRAS maximum of 120 us.
+* ``disrupt`` fails after the link stop and around the antenna stop.
+* ``async_fifo`` and ``bus_sync`` each fail one check, as listed above.
+* The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
+* The boot flash model is in place, but no testbench drives the boot control registers yet (R8), and the flash model covers single-bit SPI only.
+* The update-domain reset has no pin-level first-cycle access, and the control-domain reset (PLL lock loss) is not exercised.
+* The X check runs only under a four-state simulator, and Icarus runs only on the netlist.
+* The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
+* ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
+* The netlist smoke test and the four-state run stop at time 0 on the DP16KD model.
+* The full-grid runs have not been made, so R1 has no measured busy fraction from the full design yet. The lane unit testbench measures 9,251 to 9,254 cycles a row at 256 range cells, against 9,216 of schedule.

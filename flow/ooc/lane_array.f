@@ -1,0 +1,7 @@
+rtl/common/tbd_pkg.sv
+rtl/update/lane_fifo.sv
+rtl/update/lane_window.sv
+rtl/update/lane_multiplier.sv
+rtl/update/lane_core.sv
+rtl/update/lane_array.sv
+--top lane_array

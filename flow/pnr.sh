@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Place and route on the LFE5U-85F in CABGA756. The run counts as routed when
+# nextpnr finishes and its only errors are missed timing, which the timing
+# report judges afterwards.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+seed=${SEED:-1}
+speed=${SPEED:-8}
+netlist=${NETLIST:-build/flow/synth/tbd_top.json}
+out=${OUT:-build/flow/pnr/speed$speed-seed$seed}
+mkdir -p "$out"
+rm -f "$out/tbd_top.config" "$out/report.json" "$out/routed"
+
+command=(nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --placer static --seed "$seed"
+  --lpf constraints/tbd.lpf --json "$netlist"
+  --textcfg "$out/tbd_top.config" --report "$out/report.json" --log "$out/nextpnr.log")
+printf '%s\n' "${command[@]}" > "$out/command.txt"
+nextpnr-ecp5 --version > "$out/version.txt" 2>&1
+
+"${command[@]}" > /dev/null 2>&1
+status=$?
+
+# Separate missed timing from a failed run
+other_errors=$(grep -E '^ERROR:' "$out/nextpnr.log" | grep -v -E "^ERROR: (Max frequency for |Hold/min time violation for )" || true)
+if ! grep -q '^Info: Routing complete' "$out/nextpnr.log" || [[ -n $other_errors ]] || [[ ! -s $out/tbd_top.config ]]; then
+  echo "pnr: FAIL, nextpnr exit $status, not routed (see $out/nextpnr.log)" >&2
+  [[ -n $other_errors ]] && echo "$other_errors" >&2
+  exit 1
+fi
+touch "$out/routed"
+if [[ $status -ne 0 ]]; then
+  echo "pnr: routed, timing missed (exit $status), see the timing report"
+else
+  echo "pnr: routed, timing met"
+fi

@@ -1,0 +1,90 @@
+# Model checks of the plane streamer. Every model must finish with no error
+# within LIMIT seconds, and every planted variant must end in an error.
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/stream/formal
+THREADS ?= 4
+LIMIT ?= 300
+
+CC := gcc -O2 -mcx16
+SOURCE := $(CURDIR)
+
+# Run sizes of streamer.m. Bus A: 3 rows, rotations modulo 2, two-word
+# transfers, two faults per trace. Bus B: 3 rows, rotations modulo 6, one
+# fault per trace. Both with valid rows only.
+BUS_A := -e 's/^  WITH_B: true;/  WITH_B: false;/' -e 's/^  NAZ: 4;/  NAZ: 3;/' \
+         -e 's/^  ROTS: 6;/  ROTS: 2;/' -e 's/^  VISITS: 24;/  VISITS: 6;/' -e 's/^  RESETS: 3; /  RESETS: 2; /' \
+         -e 's/^  INVALID_ROWS: true;/  INVALID_ROWS: false;/'
+BUS_B := -e 's/^  WITH_A: true;/  WITH_A: false;/' -e 's/^  NAZ: 4;/  NAZ: 3;/' \
+         -e 's/^  VISITS: 24;/  VISITS: 18;/' -e 's/^  RESETS: 3; /  RESETS: 1; /' -e 's/^  WORDS: 2;/  WORDS: 1;/' \
+         -e 's/^  INVALID_ROWS: true;/  INVALID_ROWS: false;/'
+
+.PHONY: all model planted clean
+.DELETE_ON_ERROR:
+
+all: model planted
+
+model: $(BUILD)/bus_a.pass $(BUILD)/bus_b.pass $(BUILD)/sequencer.pass
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/bus_a.m: streamer.m | $(BUILD)
+	sed $(BUS_A) $< > $@
+	grep -q "^  RESETS: 2;" $@ && grep -q "^  WITH_B: false;" $@
+
+$(BUILD)/bus_b.m: streamer.m | $(BUILD)
+	sed $(BUS_B) $< > $@
+	grep -q "^  RESETS: 1;" $@ && grep -q "^  WITH_A: false;" $@
+
+$(BUILD)/sequencer.m: sequencer.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%: $(BUILD)/%.m
+	rumur --threads $(THREADS) --output $@.c $<
+	$(CC) -o $@ $@.c -lpthread
+
+# A pass needs the verifier's own verdict, so a time-out, a crash or a
+# missing line is a failure
+$(BUILD)/%.pass: $(BUILD)/%
+	@echo "== $*"
+	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	  grep -E "states, .* rules fired" $(BUILD)/$*.log | tail -1; \
+	  if [ $$status -eq 124 ]; then echo "FAIL $*: over $(LIMIT) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
+	    grep -E -m1 "failed|error" $(BUILD)/$*.log; echo "FAIL $*"; exit 1; fi
+	@echo "PASS $*"
+	@touch $@
+
+# Planted variants: each turns one fix off and must be caught. Two fixes have
+# no variant because these sizes cannot reach their failure: clearing the
+# plane tags of a dropped row (the alias needs a drop in every rotation) and
+# the tag query before a backtrack read (it needs several drops in a trace).
+PLANTED_A := INVALIDATE_AT_ISSUE STALL_SAME_ROW ENTRY_AT_ACCEPT LOST_WITH_CLOSE
+PLANTED_B := QUERY_AFTER_READ INVALIDATE_AT_ISSUE
+PLANTED_S := RESTART_ON_CLEAR EXCLUDE_IN_SERVICE HOLD_GRANT_AT_CLEAR STALL_SAME_ROW
+
+planted: $(addprefix $(BUILD)/planted_a_,$(addsuffix .caught,$(PLANTED_A))) \
+         $(addprefix $(BUILD)/planted_b_,$(addsuffix .caught,$(PLANTED_B))) \
+         $(addprefix $(BUILD)/planted_s_,$(addsuffix .caught,$(PLANTED_S)))
+
+$(BUILD)/planted_a_%.m: $(BUILD)/bus_a.m
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q "^  $*: false;" $@
+
+$(BUILD)/planted_b_%.m: $(BUILD)/bus_b.m
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q "^  $*: false;" $@
+
+$(BUILD)/planted_s_%.m: $(BUILD)/sequencer.m
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q "^  $*: false;" $@
+
+$(BUILD)/planted_%.caught: $(BUILD)/planted_%
+	@timeout $(LIMIT) $< > $(BUILD)/planted_$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^The following is the error trace" $(BUILD)/planted_$*.log; then \
+	    echo "caught $*: $$(sed -n '/^The following is the error trace/{n;n;p;q}' $(BUILD)/planted_$*.log | sed 's/^[[:space:]]*//')"; \
+	  else echo "FAIL planted $* was not caught (exit $$status)"; exit 1; fi
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)

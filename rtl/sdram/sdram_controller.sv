@@ -1,0 +1,494 @@
+// SDR SDRAM controller for one 32-bit bus of two x16 parts. Each client has a
+// command context that holds its address and word count, and the scheduler
+// streams one READ or WRITE per cycle for the selected context, opening rows
+// as the address crosses them. Contexts are served round-robin. A context
+// gives up the bus when its command ends, when its data runs dry or when a
+// refresh is due, and resumes later where it stopped.
+module sdram_controller #(
+  parameter int CLIENTS = 2,
+  parameter int ADDRESS_BITS = 27,
+  parameter int WORDS_BITS = 15,
+  parameter int INIT_CYCLES = 20_000,
+  parameter int REFRESH_INTERVAL = 390,
+  parameter int T_RP = 2,
+  parameter int T_RCD = 2,
+  parameter int T_RAS = 5,
+  parameter int T_RC = 7,
+  parameter int T_RFC = 7,
+  parameter int T_RRD = 2,
+  parameter int T_WR = 2,
+  parameter int T_MRD = 2,
+  parameter int READ_TO_WRITE = 5,
+  parameter int READ_CAPTURE = 3
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+
+  input  logic [CLIENTS-1:0]                  command_valid,
+  output logic [CLIENTS-1:0]                  command_ready,
+  input  logic [CLIENTS-1:0]                  command_write,
+  input  logic [CLIENTS-1:0][ADDRESS_BITS-1:0] command_address,
+  input  logic [CLIENTS-1:0][WORDS_BITS-1:0]  command_words,
+  input  logic [CLIENTS-1:0]                  write_valid,
+  output logic [CLIENTS-1:0]                  write_ready,
+  input  logic [CLIENTS-1:0][31:0]            write_data,
+  output logic [CLIENTS-1:0]                  read_valid,
+  input  logic [CLIENTS-1:0]                  read_ready,
+  output logic [CLIENTS-1:0][31:0]            read_data,
+  output logic [CLIENTS-1:0]                  done,
+  output logic                                ready,
+  output logic                                refresh_tick,
+
+  output logic                                sdram_clk,
+  output logic                                sdram_cke,
+  output logic                                sdram_cs_n,
+  output logic                                sdram_ras_n,
+  output logic                                sdram_cas_n,
+  output logic                                sdram_we_n,
+  output logic [1:0]                          sdram_ba,
+  output logic [12:0]                         sdram_addr,
+  output logic [3:0]                          sdram_dqm,
+  inout  wire  [31:0]                         sdram_dq
+);
+
+  localparam int CLIENT_BITS = (CLIENTS > 1) ? $clog2(CLIENTS) : 1;
+  localparam int WORD_ADDRESS_BITS = ADDRESS_BITS - 2;
+  localparam logic [12:0] MODE_REGISTER = 13'h030;   // CL 3, burst length 1, sequential
+
+  // Command encodings {ras_n, cas_n, we_n}
+  localparam logic [2:0] CMD_NOP = 3'b111;
+  localparam logic [2:0] CMD_ACTIVE = 3'b011;
+  localparam logic [2:0] CMD_READ = 3'b101;
+  localparam logic [2:0] CMD_WRITE = 3'b100;
+  localparam logic [2:0] CMD_PRECHARGE = 3'b010;
+  localparam logic [2:0] CMD_REFRESH = 3'b001;
+  localparam logic [2:0] CMD_MODE = 3'b000;
+
+  // SDRAM clock, inverted so the parts sample in the middle of our data eye
+  ODDRX1F u_clock_out (.D0(1'b0), .D1(1'b1), .SCLK(clk), .RST(1'b0), .Q(sdram_clk));
+
+  // Client contexts
+  logic [CLIENTS-1:0]                        context_active;
+  logic [CLIENTS-1:0]                        context_write;
+  logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] context_address;
+  logic [CLIENTS-1:0][WORDS_BITS-1:0]        context_left;
+
+  // Scheduler
+  typedef enum logic [3:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, INIT_SETTLE,
+    PICK, LOAD, CHECK, OPEN, STREAM, REFRESH_CLOSE, REFRESH_RUN
+  } state_t;
+
+  state_t                   state;
+  logic [14:0]              wait_count;
+  logic [1:0]               init_refreshes;
+  logic [CLIENT_BITS-1:0]   selected;
+  logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_count;
+  logic                     refresh_due;
+
+  logic [3:0]               bank_open;
+  logic [3:0][12:0]         bank_row;
+  logic [3:0][3:0]          precharge_wait;
+  logic [3:0][3:0]          activate_wait;
+  logic [3:0][3:0]          column_wait;
+  logic [3:0]               activate_spacing;
+  logic [3:0]               write_recent;
+  logic [3:0]               read_gap;
+
+  // The selected context is copied here for the length of its turn, so the
+  // command decision does not pass through the client multiplexers
+  logic [WORD_ADDRESS_BITS-1:0] address;
+  logic [WORDS_BITS-1:0]    left;
+  logic                     writing;
+  logic                     last_word;
+  logic                     row_end;
+  logic                     row_hit;
+  logic                     row_conflict;
+  logic [1:0]               bank;
+  logic [12:0]              row;
+  logic [9:0]               column;
+  logic                     data_ok;
+
+  assign column = address[9:0];
+  assign bank = address[11:10];
+  assign row = address[WORD_ADDRESS_BITS-1:12];
+  assign data_ok = writing ? write_valid[selected] : read_ready[selected];
+
+  logic [9:0]                                selected_column;
+  logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] command_word_address;
+  logic [WORD_ADDRESS_BITS-1:0]              selected_address;
+
+  // Picked out in two steps, because Icarus takes no part select after a
+  // variable index
+  assign selected_address = context_address[selected];
+  assign selected_column = selected_address[9:0];
+
+  // Byte addresses of the commands, whose two low bits are always zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CLIENTS-1:0][ADDRESS_BITS-1:0] command_byte_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign command_byte_address = command_address;
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_word_address
+    assign command_word_address[c] = command_byte_address[c][ADDRESS_BITS-1:2];
+  end
+
+  // Round-robin choice of the next context that can move
+  logic [CLIENTS-1:0]     eligible;
+  logic                   any_eligible;
+  logic [CLIENT_BITS-1:0] next_client;
+
+  always_comb
+    for (int c = 0; c < CLIENTS; c++)
+      eligible[c] = context_active[c] && (context_write[c] ? write_valid[c] : read_ready[c]);
+
+  always_comb begin
+    any_eligible = 1'b0;
+    next_client = selected;
+    for (int step = CLIENTS; step >= 1; step--)
+      if (eligible[(int'(selected) + step) % CLIENTS]) begin
+        any_eligible = 1'b1;
+        next_client = CLIENT_BITS'((int'(selected) + step) % CLIENTS);
+      end
+  end
+
+  // Command of this cycle
+  logic [2:0]  command;
+  logic [1:0]  command_bank;
+  logic [12:0] command_address_bits;
+  logic        issue_column;
+  logic        issue_write;
+  logic        all_activate_ready;
+  logic        all_precharge_ready;
+
+  // Write recovery is tracked for the bus, not per bank. That costs at most
+  // T_WR cycles at a row change after writes and keeps the timers small.
+  always_comb begin
+    all_activate_ready = 1'b1;
+    all_precharge_ready = (write_recent == 0);
+    for (int b = 0; b < 4; b++) begin
+      if (activate_wait[b] != 0) all_activate_ready = 1'b0;
+      if (bank_open[b] && precharge_wait[b] != 0) all_precharge_ready = 1'b0;
+    end
+  end
+
+  always_comb begin
+    command = CMD_NOP;
+    command_bank = bank;
+    command_address_bits = '0;
+    issue_column = 1'b0;
+    issue_write = 1'b0;
+
+    case (state)
+      INIT_PRECHARGE: begin
+        command = CMD_PRECHARGE;
+        command_address_bits[10] = 1'b1;
+      end
+      INIT_REFRESH:
+        if (wait_count == 0) command = CMD_REFRESH;
+      INIT_MODE:
+        if (wait_count == 0) begin
+          command = CMD_MODE;
+          command_bank = 2'b00;
+          command_address_bits = MODE_REGISTER;
+        end
+      REFRESH_CLOSE:
+        if (bank_open != 0 && all_precharge_ready) begin
+          command = CMD_PRECHARGE;
+          command_address_bits[10] = 1'b1;
+        end
+      REFRESH_RUN:
+        if (all_activate_ready) command = CMD_REFRESH;
+      OPEN:
+        if (row_conflict) begin
+          if (precharge_wait[bank] == 0 && write_recent == 0) command = CMD_PRECHARGE;
+        end else if (!row_hit) begin
+          if (activate_wait[bank] == 0 && activate_spacing == 0) begin
+            command = CMD_ACTIVE;
+            command_address_bits = row;
+          end
+        end
+
+      // A WRITE waits READ_TO_WRITE cycles after a READ, so our DQ drivers
+      // never meet the last read word on the bus
+      STREAM:
+        if (!refresh_due && data_ok && column_wait[bank] == 0 && (!writing || read_gap == 0)) begin
+          command = writing ? CMD_WRITE : CMD_READ;
+          command_address_bits = {3'b000, column};
+          issue_column = 1'b1;
+          issue_write = writing;
+        end
+      default: ;
+    endcase
+  end
+
+  // Sequencing
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      state <= INIT_WAIT;
+      wait_count <= 15'(INIT_CYCLES);
+      init_refreshes <= '0;
+      ready <= 1'b0;
+      selected <= '0;
+      address <= '0;
+      left <= '0;
+      writing <= 1'b0;
+      last_word <= 1'b0;
+      row_end <= 1'b0;
+      row_hit <= 1'b0;
+      row_conflict <= 1'b0;
+    end else begin
+      if (wait_count != 0) wait_count <= wait_count - 1'b1;
+
+      case (state)
+        INIT_WAIT:
+          if (wait_count == 0) state <= INIT_PRECHARGE;
+        INIT_PRECHARGE: begin
+          state <= INIT_REFRESH;
+          wait_count <= 15'(T_RP - 1);
+          init_refreshes <= 2'd2;
+        end
+        INIT_REFRESH:
+          if (wait_count == 0) begin
+            wait_count <= 15'(T_RFC - 1);
+            init_refreshes <= init_refreshes - 1'b1;
+            if (init_refreshes == 2'd1) state <= INIT_MODE;
+          end
+        INIT_MODE:
+          if (wait_count == 0) begin
+            state <= INIT_SETTLE;
+            wait_count <= 15'(T_MRD - 1);
+          end
+        INIT_SETTLE:
+          if (wait_count == 0) begin
+            state <= PICK;
+            ready <= 1'b1;
+          end
+        PICK:
+          if (refresh_due) state <= REFRESH_CLOSE;
+          else if (any_eligible) begin
+            selected <= next_client;
+            state <= LOAD;
+          end
+        LOAD: begin
+          address <= selected_address;
+          left <= context_left[selected];
+          writing <= context_write[selected];
+          last_word <= (context_left[selected] == WORDS_BITS'(1));
+          row_end <= (selected_column == 10'h3FF);
+          state <= CHECK;
+        end
+
+        // Bank state of the address, registered before OPEN acts on it
+        CHECK: begin
+          row_hit <= bank_open[bank] && bank_row[bank] == row;
+          row_conflict <= bank_open[bank] && bank_row[bank] != row;
+          state <= OPEN;
+        end
+        OPEN:
+          if (refresh_due) state <= REFRESH_CLOSE;
+          else if (row_hit) state <= STREAM;
+          else if (command != CMD_NOP) state <= CHECK;
+        STREAM:
+          if (issue_column) begin
+            address <= address + 1'b1;
+            left <= left - 1'b1;
+            last_word <= (left == WORDS_BITS'(2));
+            row_end <= (address[9:0] == 10'h3FE);
+            if (last_word) state <= PICK;
+            else if (row_end) state <= CHECK;
+          end else if (refresh_due || !data_ok) begin
+            if (refresh_due) state <= REFRESH_CLOSE;
+            else state <= PICK;
+          end
+        REFRESH_CLOSE:
+          if (bank_open == 0 || command == CMD_PRECHARGE) state <= REFRESH_RUN;
+        REFRESH_RUN:
+          if (command == CMD_REFRESH) state <= PICK;
+        default: state <= PICK;
+      endcase
+    end
+
+  // Refresh timer runs from the end of initialisation
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      refresh_count <= $bits(refresh_count)'(REFRESH_INTERVAL - 1);
+      refresh_due <= 1'b0;
+    end else if (ready) begin
+      if (refresh_count == 0) begin
+        refresh_count <= $bits(refresh_count)'(REFRESH_INTERVAL - 1);
+        refresh_due <= 1'b1;
+      end else begin
+        refresh_count <= refresh_count - 1'b1;
+      end
+      if (command == CMD_REFRESH) refresh_due <= 1'b0;
+    end
+
+  assign refresh_tick = (command == CMD_REFRESH);
+
+  // Bank state and timers
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      bank_open <= '0;
+      bank_row <= '0;
+      precharge_wait <= '0;
+      activate_wait <= '0;
+      column_wait <= '0;
+      activate_spacing <= '0;
+      write_recent <= '0;
+      read_gap <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (precharge_wait[b] != 0) precharge_wait[b] <= precharge_wait[b] - 1'b1;
+        if (activate_wait[b] != 0) activate_wait[b] <= activate_wait[b] - 1'b1;
+        if (column_wait[b] != 0) column_wait[b] <= column_wait[b] - 1'b1;
+      end
+      if (activate_spacing != 0) activate_spacing <= activate_spacing - 1'b1;
+      if (write_recent != 0) write_recent <= write_recent - 1'b1;
+      if (read_gap != 0) read_gap <= read_gap - 1'b1;
+
+      case (command)
+        CMD_ACTIVE: begin
+          bank_open[command_bank] <= 1'b1;
+          bank_row[command_bank] <= command_address_bits;
+          precharge_wait[command_bank] <= 4'(T_RAS - 1);
+          activate_wait[command_bank] <= 4'(T_RC - 1);
+          column_wait[command_bank] <= 4'(T_RCD - 1);
+          activate_spacing <= 4'(T_RRD - 1);
+        end
+        CMD_PRECHARGE:
+          for (int b = 0; b < 4; b++)
+            if (command_address_bits[10] || command_bank == 2'(b)) begin
+              bank_open[b] <= 1'b0;
+              if (activate_wait[b] < 4'(T_RP)) activate_wait[b] <= 4'(T_RP - 1);
+            end
+        CMD_REFRESH:
+          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
+        CMD_WRITE:
+          write_recent <= 4'(T_WR - 1);
+        CMD_READ:
+          read_gap <= 4'(READ_TO_WRITE - 1);
+        default: ;
+      endcase
+    end
+
+  // Contexts. The selected context is written back when its turn ends.
+  logic turn_ends;
+  assign turn_ends = (state == STREAM) && ((issue_column && (last_word || row_end)) ||
+                                           (!issue_column && (refresh_due || !data_ok)));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      context_active <= '0;
+      context_write <= '0;
+      context_address <= '0;
+      context_left <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++)
+        if (command_valid[c] && command_ready[c]) begin
+          context_active[c] <= (command_words[c] != 0);
+          context_write[c] <= command_write[c];
+          context_address[c] <= command_word_address[c];
+          context_left[c] <= command_words[c];
+        end
+      if (turn_ends) begin
+        context_address[selected] <= issue_column ? address + 1'b1 : address;
+        context_left[selected] <= issue_column ? left - 1'b1 : left;
+        if (issue_column && last_word) context_active[selected] <= 1'b0;
+      end
+    end
+
+  assign command_ready = ready ? ~context_active : '0;
+
+  // Client data
+  always_comb begin
+    write_ready = '0;
+    done = '0;
+    if (issue_write) begin
+      write_ready[selected] = 1'b1;
+      done[selected] = last_word;
+    end
+  end
+
+  // Address and command flops sit in the I/O cells. The data, mask and
+  // enable flops stay in the fabric: the packer cannot share one I/O cell
+  // between an output flop with a reset or enable and a falling-edge input
+  // flop, and Yosys merges the 32 identical enable flops into one.
+  (* syn_useioff = 1 *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
+  (* syn_useioff = 1 *) logic [1:0]  ba_q;
+  (* syn_useioff = 1 *) logic [12:0] addr_q;
+  logic [3:0]  dqm_q;
+  logic [31:0] dq_out_q;
+  logic [31:0] dq_oe_q;
+  logic [31:0] dq_in_q;
+  logic [31:0] dq_in_rise;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      cke_q <= 1'b0;
+      cs_n_q <= 1'b1;
+      {ras_n_q, cas_n_q, we_n_q} <= CMD_NOP;
+      ba_q <= '0;
+      addr_q <= '0;
+      dqm_q <= 4'hF;
+      dq_oe_q <= '0;
+    end else begin
+      cke_q <= 1'b1;
+      cs_n_q <= 1'b0;
+      {ras_n_q, cas_n_q, we_n_q} <= command;
+      ba_q <= command_bank;
+      addr_q <= command_address_bits;
+      dqm_q <= ready ? 4'h0 : 4'hF;
+      dq_oe_q <= {32{issue_write}};
+    end
+
+  always_ff @(posedge clk)
+    if (issue_write) dq_out_q <= write_data[selected];
+
+  // Read words are taken on the falling edge, which is the rising edge of
+  // the SDRAM clock at our pins. The word is valid there for any round trip
+  // of the clock and data up to about 4 ns, and is moved to the rising edge
+  // half a cycle later.
+  always_ff @(negedge clk)
+    dq_in_q <= sdram_dq;
+
+  always_ff @(posedge clk)
+    dq_in_rise <= dq_in_q;
+
+  assign sdram_cke = cke_q;
+  assign sdram_cs_n = cs_n_q;
+  assign sdram_ras_n = ras_n_q;
+  assign sdram_cas_n = cas_n_q;
+  assign sdram_we_n = we_n_q;
+  assign sdram_ba = ba_q;
+  assign sdram_addr = addr_q;
+  assign sdram_dqm = dqm_q;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    assign sdram_dq[i] = dq_oe_q[i] ? dq_out_q[i] : 1'bz;
+  end
+
+  // Read return. A READ leaves the output flops one cycle after it is chosen,
+  // its word is taken READ_CAPTURE and a half cycles later and reaches
+  // dq_in_rise half a cycle after that, so the client tag travels
+  // READ_CAPTURE + 2 stages.
+  localparam int RETURN_STAGES = READ_CAPTURE + 2;
+
+  logic [RETURN_STAGES-1:0]                  return_valid;
+  logic [RETURN_STAGES-1:0][CLIENT_BITS-1:0] return_client;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      return_valid <= '0;
+      return_client <= '0;
+    end else begin
+      return_valid <= {return_valid[RETURN_STAGES-2:0], issue_column && !issue_write};
+      return_client <= {return_client[RETURN_STAGES-2:0], selected};
+    end
+
+  always_comb
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_valid[c] = return_valid[RETURN_STAGES-1] && (return_client[RETURN_STAGES-1] == CLIENT_BITS'(c));
+      read_data[c] = dq_in_rise;
+    end
+
+endmodule

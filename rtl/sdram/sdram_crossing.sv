@@ -1,0 +1,226 @@
+// Client traffic between the update clock and one SDRAM controller. Every
+// client has its own command, write, read and completion FIFOs. When the
+// update side is closed ahead of an SDRAM reset, write words still owed for
+// accepted commands are taken and dropped, and owed read words and
+// completions never come. When the SDRAM side is closed ahead of an update
+// reset, the controller still finishes what it holds: it is fed zeros for
+// the rest of a write, and its read words and completions are dropped.
+module sdram_crossing #(
+  parameter int CLIENTS = 2,
+  parameter int ADDRESS_BITS = 27,
+  parameter int WORDS_BITS = 15
+) (
+  input  logic                                 update_clk,
+  input  logic                                 update_reset,
+  input  logic                                 update_close,
+  input  logic                                 sdram_clk,
+  input  logic                                 sdram_reset,
+  input  logic                                 sdram_close,
+
+  // Update side
+  input  logic [CLIENTS-1:0]                   command_valid,
+  output logic [CLIENTS-1:0]                   command_ready,
+  input  logic [CLIENTS-1:0]                   command_write,
+  input  logic [CLIENTS-1:0][ADDRESS_BITS-1:0] command_address,
+  input  logic [CLIENTS-1:0][WORDS_BITS-1:0]   command_words,
+  input  logic [CLIENTS-1:0]                   write_valid,
+  output logic [CLIENTS-1:0]                   write_ready,
+  input  logic [CLIENTS-1:0][31:0]             write_data,
+  output logic [CLIENTS-1:0]                   read_valid,
+  input  logic [CLIENTS-1:0]                   read_ready,
+  output logic [CLIENTS-1:0][31:0]             read_data,
+  output logic [CLIENTS-1:0]                   done,
+
+  // SDRAM side
+  output logic [CLIENTS-1:0]                   sdram_command_valid,
+  input  logic [CLIENTS-1:0]                   sdram_command_ready,
+  output logic [CLIENTS-1:0]                   sdram_command_write,
+  output logic [CLIENTS-1:0][ADDRESS_BITS-1:0] sdram_command_address,
+  output logic [CLIENTS-1:0][WORDS_BITS-1:0]   sdram_command_words,
+  output logic [CLIENTS-1:0]                   sdram_write_valid,
+  input  logic [CLIENTS-1:0]                   sdram_write_ready,
+  output logic [CLIENTS-1:0][31:0]             sdram_write_data,
+  input  logic [CLIENTS-1:0]                   sdram_read_valid,
+  output logic [CLIENTS-1:0]                   sdram_read_ready,
+  input  logic [CLIENTS-1:0][31:0]             sdram_read_data,
+  input  logic [CLIENTS-1:0]                   sdram_done
+);
+
+  localparam int COMMAND_WIDTH = 1 + ADDRESS_BITS + WORDS_BITS;
+  localparam int DATA_DEPTH_LOG2 = 9;
+  localparam int OWED_BITS = WORDS_BITS + 3;
+
+  // A write is offered to the controller once this many words wait, or the
+  // rest of its command, so that a slow producer does not cost a row change
+  // for every word.
+  localparam int WRITE_START = 64;
+
+  // Reads are allowed while the read FIFO has room for every word that can be
+  // in flight in the controller, with hysteresis for the same reason.
+  localparam int READ_STOP = 24;
+  localparam int READ_START = 128;
+
+  // FIFO levels that no client needs are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_client
+
+    // Commands
+    logic                     update_command_ready;
+    logic                     update_command_accept;
+    logic                     sdram_command_take;
+    logic [COMMAND_WIDTH-1:0] sdram_command;
+
+    tbd_async_fifo #(.WIDTH(COMMAND_WIDTH), .DEPTH_LOG2(2)) u_command_fifo (
+      .write_clk(update_clk), .write_reset(update_reset), .write_close(update_close),
+      .write_valid(command_valid[c]), .write_ready(update_command_ready),
+      .write_data({command_write[c], command_address[c], command_words[c]}), .write_free(),
+      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(sdram_close),
+      .read_valid(sdram_command_valid[c]), .read_ready(sdram_command_ready[c]),
+      .read_data(sdram_command), .read_count());
+
+    assign command_ready[c] = update_command_ready;
+    assign update_command_accept = command_valid[c] && update_command_ready;
+    assign {sdram_command_write[c], sdram_command_address[c], sdram_command_words[c]} = sdram_command;
+    assign sdram_command_take = sdram_command_valid[c] && sdram_command_ready[c];
+
+    // Update side: write words owed for accepted commands
+    logic [OWED_BITS-1:0] owed_write;
+    logic [OWED_BITS-1:0] orphan_write;
+    logic                 fifo_read_valid;
+    logic [31:0]          fifo_read_data;
+    logic                 fifo_write_ready;
+    logic                 local_write;
+    logic                 write_take;
+
+    assign local_write = (orphan_write != 0);
+
+    assign read_valid[c] = !update_close && fifo_read_valid;
+    assign read_data[c] = fifo_read_data;
+
+    assign write_ready[c] = local_write || (!update_close && fifo_write_ready);
+    assign write_take = write_valid[c] && write_ready[c];
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) begin
+        owed_write <= '0;
+        orphan_write <= '0;
+      end else if (update_close) begin
+        orphan_write <= orphan_write + owed_write - OWED_BITS'(write_take && local_write);
+        owed_write <= '0;
+      end else begin
+        if (update_command_accept && command_write[c])
+          owed_write <= owed_write + OWED_BITS'(command_words[c]) - OWED_BITS'(write_take && !local_write);
+        else
+          owed_write <= owed_write - OWED_BITS'(write_take && !local_write);
+        orphan_write <= orphan_write - OWED_BITS'(write_take && local_write);
+      end
+
+    // SDRAM side: words and completions the controller still owes
+    logic [OWED_BITS-1:0] sdram_owed_read, sdram_owed_write;
+    logic [3:0]           sdram_owed_done;
+    logic [OWED_BITS-1:0] sdram_orphan_read, sdram_orphan_write;
+    logic [3:0]           sdram_orphan_done;
+    logic                 sdram_local_read, sdram_local_write, sdram_local_done;
+    logic                 write_fifo_valid;
+    logic [31:0]          write_fifo_data;
+    logic [DATA_DEPTH_LOG2:0] write_fifo_count;
+    logic                 write_fifo_take;
+    logic                 write_gate;
+    logic [DATA_DEPTH_LOG2:0] read_fifo_free;
+    logic                 read_gate;
+
+    // The read gate keeps room for every word in flight, and at most two
+    // writes per client wait for completion, so these FIFOs never refuse
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                 read_fifo_ready;
+    logic                 done_fifo_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sdram_local_read = (sdram_orphan_read != 0);
+    assign sdram_local_write = (sdram_orphan_write != 0);
+    assign sdram_local_done = (sdram_orphan_done != 0);
+
+    assign sdram_write_valid[c] = sdram_local_write || (!sdram_close && write_gate && write_fifo_valid);
+    assign sdram_write_data[c] = sdram_local_write ? 32'd0 : write_fifo_data;
+    assign write_fifo_take = !sdram_local_write && sdram_write_ready[c];
+    assign sdram_read_ready[c] = sdram_local_read || (!sdram_close && read_gate);
+
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) begin
+        sdram_owed_read <= '0;
+        sdram_owed_write <= '0;
+        sdram_owed_done <= '0;
+        sdram_orphan_read <= '0;
+        sdram_orphan_write <= '0;
+        sdram_orphan_done <= '0;
+      end else if (sdram_close) begin
+        sdram_orphan_read <= sdram_orphan_read + sdram_owed_read - OWED_BITS'(sdram_read_valid[c]);
+        sdram_orphan_write <= sdram_orphan_write + sdram_owed_write - OWED_BITS'(sdram_write_ready[c]);
+        sdram_orphan_done <= sdram_orphan_done + sdram_owed_done - 4'(sdram_done[c]);
+        sdram_owed_read <= '0;
+        sdram_owed_write <= '0;
+        sdram_owed_done <= '0;
+      end else begin
+        if (sdram_local_read)
+          sdram_orphan_read <= sdram_orphan_read - OWED_BITS'(sdram_read_valid[c]);
+        if (sdram_local_write)
+          sdram_orphan_write <= sdram_orphan_write - OWED_BITS'(sdram_write_ready[c]);
+        if (sdram_local_done)
+          sdram_orphan_done <= sdram_orphan_done - 4'(sdram_done[c]);
+        sdram_owed_read <= sdram_owed_read
+                           + ((sdram_command_take && !sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0)
+                           - OWED_BITS'(sdram_read_valid[c] && !sdram_local_read);
+        sdram_owed_write <= sdram_owed_write
+                            + ((sdram_command_take && sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0)
+                            - OWED_BITS'(sdram_write_ready[c] && !sdram_local_write);
+        sdram_owed_done <= sdram_owed_done
+                           + 4'(sdram_command_take && sdram_command_write[c] && sdram_command_words[c] != 0)
+                           - 4'(sdram_done[c] && !sdram_local_done);
+      end
+
+    // Write data
+    tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_write_fifo (
+      .write_clk(update_clk), .write_reset(update_reset), .write_close(update_close),
+      .write_valid(write_valid[c] && !local_write), .write_ready(fifo_write_ready),
+      .write_data(write_data[c]), .write_free(),
+      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(sdram_close),
+      .read_valid(write_fifo_valid), .read_ready(write_fifo_take),
+      .read_data(write_fifo_data), .read_count(write_fifo_count));
+
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) write_gate <= 1'b0;
+      else if (sdram_close || !write_fifo_valid) write_gate <= 1'b0;
+      else if (write_fifo_count >= (DATA_DEPTH_LOG2 + 1)'(WRITE_START)
+               || OWED_BITS'(write_fifo_count) >= sdram_owed_write) write_gate <= 1'b1;
+
+    // Read data
+    tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_read_fifo (
+      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(sdram_close),
+      .write_valid(sdram_read_valid[c] && !sdram_local_read), .write_ready(read_fifo_ready),
+      .write_data(sdram_read_data[c]), .write_free(read_fifo_free),
+      .read_clk(update_clk), .read_reset(update_reset), .read_close(update_close),
+      .read_valid(fifo_read_valid), .read_ready(read_ready[c]),
+      .read_data(fifo_read_data), .read_count());
+
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) read_gate <= 1'b0;
+      else if (sdram_close || read_fifo_free < (DATA_DEPTH_LOG2 + 1)'(READ_STOP)) read_gate <= 1'b0;
+      else if (read_fifo_free >= (DATA_DEPTH_LOG2 + 1)'(READ_START)) read_gate <= 1'b1;
+
+    // Completions
+    logic done_fifo_valid;
+
+    tbd_async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_done_fifo (
+      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(sdram_close),
+      .write_valid(sdram_done[c] && !sdram_local_done), .write_ready(done_fifo_ready),
+      .write_data(1'b1), .write_free(),
+      .read_clk(update_clk), .read_reset(update_reset), .read_close(update_close),
+      .read_valid(done_fifo_valid), .read_ready(1'b1),
+      .read_data(), .read_count());
+
+    assign done[c] = done_fifo_valid;
+
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

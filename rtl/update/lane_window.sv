@@ -1,0 +1,148 @@
+// Window banks of the update lanes. Each of the 16 planes has six blocks, one
+// per window row, read on port A by the crossbar and written on port B by the
+// row load. The rows rotate on every shift, so the freshly loaded block becomes
+// row d = +2 and the oldest block becomes the next load target.
+module lane_window #(
+  parameter int RANGE_BITS = 10
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // Row load, 32-bit words in (pair, hypothesis) order
+  input  logic                              load_valid,
+  output logic                              load_ready,
+  input  logic [31:0]                       load_data,
+  input  logic                              load_hold,
+
+  // Rotation
+  input  logic                              shift,
+  output logic [5:0][2:0]                   row_position,
+  output logic [5:0]                        row_loaded,
+
+  // Reads. Channel q of a plane carries block q or block q + 3.
+  input  logic [15:0][RANGE_BITS-1:0]       read_address,
+  input  logic [15:0][2:0]                  read_high,
+  output logic [15:0][2:0][15:0]            read_data
+);
+
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int LOAD_BITS = RANGE_BITS + 3;
+  localparam int LOAD_WORDS = 8 * NR;
+
+  logic [2:0]            top;
+  logic [2:0]            target;
+  logic [LOAD_BITS:0]    load_count;
+  logic                  second_half;
+  logic [15:0]           high_half;
+  logic                  write_enable;
+  logic [3:0]            write_plane;
+  logic [5:0]            write_row;
+  logic [RANGE_BITS-1:0] write_address;
+  logic [15:0]           write_data;
+  logic                  load_accept;
+
+  // Rotation state
+  assign target = (top == 3'd0) ? 3'd5 : top - 3'd1;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) top <= 3'd0;
+    else if (shift) top <= (top == 3'd5) ? 3'd0 : top + 3'd1;
+
+  always_comb
+    for (int x = 0; x < 6; x++)
+      row_position[x] = (x >= int'(top)) ? 3'(x - int'(top)) : 3'(x + 6 - int'(top));
+
+  // Row load
+  assign load_ready = !second_half && !load_hold && (load_count != (LOAD_BITS + 1)'(LOAD_WORDS));
+  assign load_accept = load_valid && load_ready;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      load_count <= '0;
+      row_loaded <= '0;
+    end else if (shift) begin
+      load_count <= '0;
+      row_loaded[top] <= 1'b0;
+    end else if (load_accept) begin
+      load_count <= load_count + 1'b1;
+      if (load_count == (LOAD_BITS + 1)'(LOAD_WORDS - 1)) row_loaded[target] <= 1'b1;
+    end
+
+  // Each word holds both cells of one pair, so it is written in two cycles
+  // through port B, low cell first.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      second_half <= 1'b0;
+      high_half <= '0;
+      write_enable <= 1'b0;
+      write_plane <= '0;
+      write_row <= '0;
+      write_address <= '0;
+      write_data <= '0;
+    end else if (load_accept) begin
+      second_half <= 1'b1;
+      high_half <= load_data[31:16];
+      write_enable <= 1'b1;
+      write_plane <= load_count[3:0];
+      write_row <= 6'(1) << target;
+      write_address <= {load_count[LOAD_BITS-1:4], 1'b0};
+      write_data <= load_data[15:0];
+    end else if (second_half) begin
+      second_half <= 1'b0;
+      write_address[0] <= 1'b1;
+      write_data <= high_half;
+    end else begin
+      write_enable <= 1'b0;
+    end
+
+  // Blocks
+  for (genvar plane = 0; plane < 16; plane++) begin : g_plane
+    // Every plane keeps its own copy of the write port, loaded only for its
+    // own words, so the copies sit near their blocks and are not merged.
+    logic                  plane_write;
+    logic [5:0]            plane_row;
+    logic [RANGE_BITS-1:0] plane_address;
+    logic [15:0]           plane_data;
+    logic [5:0][15:0]      block_out;
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        plane_write <= 1'b0;
+        plane_row <= '0;
+        plane_address <= '0;
+        plane_data <= '0;
+      end else begin
+        plane_write <= write_enable && (write_plane == 4'(plane));
+        if (write_enable && write_plane == 4'(plane)) begin
+          plane_row <= write_row;
+          plane_address <= write_address;
+          plane_data <= write_data;
+        end
+      end
+
+    for (genvar row = 0; row < 6; row++) begin : g_row
+      // The load target is never read by the lanes, so a read and a write
+      // of one address in the same cycle cannot matter.
+      (* no_rw_check *) logic [15:0] bank [NR];
+      logic [15:0] bank_out;
+
+      always_ff @(posedge clk)
+        if (plane_write && plane_row[row]) bank[plane_address] <= plane_data;
+
+      always_ff @(posedge clk)
+        bank_out <= bank[read_address[plane]];
+
+      always_ff @(posedge clk or posedge reset)
+        if (reset) block_out[row] <= '0;
+        else block_out[row] <= bank_out;
+    end
+
+    // Block pick for the lane that reads this plane
+    for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+      always_ff @(posedge clk or posedge reset)
+        if (reset) read_data[plane][channel] <= '0;
+        else read_data[plane][channel] <= read_high[plane][channel] ? block_out[channel + 3] : block_out[channel];
+    end
+  end
+
+endmodule

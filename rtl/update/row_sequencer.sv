@@ -1,0 +1,838 @@
+// Row sequencer. Closed rows wait in one slot, are normalized, and then pass
+// the lane stage in visit order: one window shift and one prefetch of row a+3
+// for every row, and for a valid row the lane run with its score and
+// backpointer writes. The row tag table lives here in block RAM behind a
+// single port that takes one read or write a cycle, and a tag is written only
+// on the completion pulse of the write that made its version.
+module row_sequencer #(
+  parameter int AZ_BITS = 11,
+  parameter int RANGE_BITS = 10
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  integrate,
+
+  // Closed rows from the binner
+  input  logic                  row_closed,
+  input  logic [15:0]           row_rotation,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0]           row_azimuth,     // upper bits unused on a reduced grid
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  row_good,
+
+  // Tag clear events
+  input  logic                  azimuth_unlock,
+  input  logic                  sdram_a_lost,
+  input  logic                  sdram_b_lost,
+
+  // Normalizer
+  output logic                  normalize_start,
+  output logic [AZ_BITS-1:0]    normalize_azimuth,
+  output logic                  normalize_seed,
+  output logic                  normalize_update,
+  input  logic                  normalize_done,
+  input  logic                  clutter_done,
+
+  // Lanes
+  output logic                  lanes_start,
+  output logic                  lanes_shift,
+  output logic [4:0]            lanes_window_valid,
+  input  logic                  lanes_busy,
+  input  logic                  lanes_done,
+  input  logic                  lanes_error,
+
+  // SDRAM A, prefetch and score clients
+  output logic                  prefetch_command_valid,
+  input  logic                  prefetch_command_ready,
+  output logic [26:0]           prefetch_command_address,
+  output logic [14:0]           prefetch_command_words,
+  input  logic                  prefetch_read_count_valid,
+  output logic                  score_command_valid,
+  input  logic                  score_command_ready,
+  output logic [26:0]           score_command_address,
+  output logic [14:0]           score_command_words,
+  input  logic                  score_done,
+
+  // SDRAM B, backpointer client
+  output logic                  pointer_command_valid,
+  input  logic                  pointer_command_ready,
+  output logic [26:0]           pointer_command_address,
+  output logic [14:0]           pointer_command_words,
+  input  logic                  pointer_done,
+
+  // Extractor
+  output logic                  extract_row_start,
+  output logic                  extract_row_valid,
+  output logic [15:0]           extract_row_rotation,
+  output logic [AZ_BITS-1:0]    extract_row_azimuth,
+  output logic [4:0]            extract_row_window,
+  input  logic                  tag_query_valid,
+  input  logic [AZ_BITS-1:0]    tag_query_azimuth,
+  input  logic [1:0]            tag_query_slot,
+  input  logic [7:0]            tag_query_rotation,
+  output logic                  tag_answer_valid,
+  output logic                  tag_answer_match,
+
+  // Counters
+  output logic                  rows_valid_pulse,
+  output logic                  rows_invalid_pulse,
+  output logic                  rows_overrun_pulse,
+  output logic                  tag_clears_pulse,
+  output logic [31:0]           lane_busy_cycles,
+  output logic [31:0]           row_period_cycles
+);
+
+  localparam int NAZ = 1 << AZ_BITS;
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int VISIT_BITS = 16 + AZ_BITS;
+  localparam int PLANE_WORDS = 8 * NR;
+  localparam int POINTER_WORDS = 4 * NR;
+  localparam int LOAD_BITS = RANGE_BITS + 4;
+
+  typedef logic [VISIT_BITS-1:0] visit_t;
+  typedef logic [AZ_BITS-1:0]    row_t;
+
+  // Each function takes the part of a visit that it needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic row_t row_of(input visit_t visit);
+    return visit[AZ_BITS-1:0];
+  endfunction
+
+  function automatic logic [7:0] rotation_tag(input visit_t visit);
+    return visit[AZ_BITS +: 8];
+  endfunction
+
+  // Backpointer slot (t / NAZ) mod 3. Since 4 is 1 modulo 3, the rotation
+  // is reduced by adding its base-4 digits, which is far shallower than a
+  // divider.
+  function automatic logic [1:0] slot_of(input visit_t visit);
+    logic [3:0][3:0] quarter;
+    logic [5:0]      total;
+    for (int q = 0; q < 4; q++)
+      quarter[q] = 4'(visit[AZ_BITS + 4*q +: 2]) + 4'(visit[AZ_BITS + 4*q + 2 +: 2]);
+    total = (6'(quarter[0]) + 6'(quarter[1])) + (6'(quarter[2]) + 6'(quarter[3]));
+    return 2'(total % 6'd3);
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [26:0] plane_address(input logic plane, input row_t row);
+    return 27'((32'(plane) << (AZ_BITS + RANGE_BITS + 5)) | (32'(row) << (RANGE_BITS + 5)));
+  endfunction
+
+  function automatic logic [26:0] slot_address(input logic [1:0] slot, input row_t row);
+    return 27'((32'(slot) << (AZ_BITS + RANGE_BITS + 4)) | (32'(row) << (RANGE_BITS + 4)));
+  endfunction
+
+  // Waiting slot
+  logic   waiting_valid, waiting_good, waiting_normalized, waiting_normalizing;
+  visit_t waiting_visit;
+  logic [1:0] waiting_slot;
+  logic   take_waiting;
+
+  // Lane stage row
+  typedef enum logic [3:0] {
+    S_IDLE, S_READ_LOAD, S_WAIT_LOAD, S_LATCH_LOAD, S_READ_ROW, S_WAIT_ROW, S_LATCH_ROW, S_CLEAR,
+    S_ISSUE, S_RUN
+  } stage_state_t;
+
+  stage_state_t stage_state;
+  logic   stage_taken;
+  row_t   load_row;
+  logic   mark_dead;
+  visit_t current_visit;
+
+  // Tag table, one read or write a cycle. Tags hold {valid, rotation[7:0]}.
+  // Block RAM powers up as zero, which is every tag invalid.
+  row_t       tag_address;
+  logic [1:0] plane_write;
+  logic [2:0] slot_write;
+  logic       select_write;
+  logic       clutter_write;
+  logic [8:0] tag_data;
+  logic       select_data;
+  logic       clutter_data;
+
+  logic [1:0][8:0] plane_tag_read, plane_tag_memory_out;
+  logic [2:0][8:0] slot_tag_read, slot_tag_memory_out;
+  logic            select_read, select_memory_out;
+  logic            clutter_read, clutter_memory_out;
+
+  for (genvar p = 0; p < 2; p++) begin : g_plane_tags
+    logic [8:0] memory [NAZ];
+    initial for (int a = 0; a < NAZ; a++) memory[a] = '0;
+    always_ff @(posedge clk) begin
+      if (plane_write[p]) memory[tag_address] <= tag_data;
+      plane_tag_memory_out[p] <= memory[tag_address];
+    end
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_slot_tags
+    logic [8:0] memory [NAZ];
+    initial for (int a = 0; a < NAZ; a++) memory[a] = '0;
+    always_ff @(posedge clk) begin
+      if (slot_write[s]) memory[tag_address] <= tag_data;
+      slot_tag_memory_out[s] <= memory[tag_address];
+    end
+  end
+
+  // Plane select and clutter valid bits share one block
+  logic [1:0] flag_memory [NAZ];
+  initial for (int a = 0; a < NAZ; a++) flag_memory[a] = '0;
+  always_ff @(posedge clk) begin
+    if (select_write) flag_memory[tag_address][0] <= select_data;
+    if (clutter_write) flag_memory[tag_address][1] <= clutter_data;
+    {clutter_memory_out, select_memory_out} <= flag_memory[tag_address];
+  end
+
+  // Block RAM output register, because the array's own clock-to-out leaves
+  // too little of a 146 MHz cycle for the tag compare behind it. Every read
+  // is therefore seen two cycles after its op.
+  always_ff @(posedge clk) begin
+    plane_tag_read <= plane_tag_memory_out;
+    slot_tag_read <= slot_tag_memory_out;
+    select_read <= select_memory_out;
+    clutter_read <= clutter_memory_out;
+  end
+
+  function automatic logic tag_matches(input logic [8:0] tag, input logic [7:0] rotation);
+    return tag[8] && (tag[7:0] == rotation);
+  endfunction
+
+  // Clear events. A whole-table clear runs as a sweep of one row a cycle.
+  logic       sweep_active;
+  logic       sweep_planes, sweep_slots, sweep_clutter;
+  row_t       sweep_row;
+  logic       clear_event;
+
+  assign clear_event = azimuth_unlock || sdram_a_lost || sdram_b_lost;
+  assign tag_clears_pulse = clear_event;
+
+  // Pending writes, completed in order
+  typedef struct packed {
+    row_t       row;
+    logic [1:0] where;
+    logic [7:0] rotation;
+    logic       live;
+  } pending_t;
+
+  pending_t [1:0] pending_a, pending_b;
+  logic [1:0]     pending_a_count, pending_b_count;
+  row_t [1:0]     pending_c;
+  logic [1:0]     pending_c_count;
+  logic [1:0]     done_a_count, done_b_count, done_c_count;
+
+  // Tag port requests
+  typedef enum logic [2:0] {
+    OP_NONE, OP_DONE_A, OP_DONE_B, OP_DONE_C, OP_STAGE, OP_NORMALIZE, OP_DROP, OP_QUERY
+  } op_t;
+
+  op_t        op, op_next, op_last, op_seen;
+  logic       stage_request, stage_write;
+  row_t       stage_address;
+  logic [1:0] stage_plane_clear;
+  logic [2:0] stage_slot_clear;
+  logic       normalize_request, normalize_write;
+  logic       drop_pending;
+  visit_t     drop_visit;
+  logic [1:0] drop_slot;
+  logic       query_pending;
+  row_t       query_row;
+  logic [1:0] query_slot;
+  logic [7:0] query_rotation;
+
+  // One grant a cycle. The op in service is not granted again next cycle,
+  // because its request only falls when the service ends, and nothing is
+  // granted into the first cycle of a sweep.
+  always_comb begin
+    op_next = OP_NONE;
+    if (sweep_active || clear_event) op_next = OP_NONE;
+    else if (done_a_count != 0 && op != OP_DONE_A) op_next = OP_DONE_A;
+    else if (done_b_count != 0 && op != OP_DONE_B) op_next = OP_DONE_B;
+    else if (done_c_count != 0 && op != OP_DONE_C) op_next = OP_DONE_C;
+    else if (stage_request && op != OP_STAGE) op_next = OP_STAGE;
+    else if (normalize_request && op != OP_NORMALIZE) op_next = OP_NORMALIZE;
+    else if (drop_pending && op != OP_DROP) op_next = OP_DROP;
+    else if (query_pending && op != OP_QUERY) op_next = OP_QUERY;
+  end
+
+  // The op is registered, so its port signals come from flops and the array
+  // address has a short path. An op's read data is seen two cycles after it.
+  row_t       port_address;
+  logic [1:0] port_plane_write;
+  logic [2:0] port_slot_write;
+  logic       port_select_write;
+  logic       port_clutter_write;
+  logic [8:0] port_tag_data;
+  logic       port_select_data;
+  logic       port_clutter_data;
+
+  assign tag_address = port_address;
+  assign plane_write = port_plane_write;
+  assign slot_write = port_slot_write;
+  assign select_write = port_select_write;
+  assign clutter_write = port_clutter_write;
+  assign tag_data = port_tag_data;
+  assign select_data = port_select_data;
+  assign clutter_data = port_clutter_data;
+
+  always_comb begin
+    port_address = '0;
+    port_plane_write = '0;
+    port_slot_write = '0;
+    port_select_write = 1'b0;
+    port_clutter_write = 1'b0;
+    port_tag_data = '0;
+    port_select_data = 1'b0;
+    port_clutter_data = 1'b0;
+
+    if (sweep_active) begin
+      port_address = sweep_row;
+      port_plane_write = {2{sweep_planes}};
+      port_slot_write = {3{sweep_slots}};
+      port_clutter_write = sweep_clutter;
+    end else
+      case (op)
+        OP_DONE_A: begin
+          port_address = pending_a[0].row;
+          if (pending_a[0].live) begin
+            port_plane_write[pending_a[0].where[0]] = 1'b1;
+            port_select_write = 1'b1;
+          end
+          port_tag_data = {1'b1, pending_a[0].rotation};
+          port_select_data = pending_a[0].where[0];
+        end
+        OP_DONE_B: begin
+          port_address = pending_b[0].row;
+          if (pending_b[0].live) port_slot_write[pending_b[0].where] = 1'b1;
+          port_tag_data = {1'b1, pending_b[0].rotation};
+        end
+        OP_DONE_C: begin
+          port_address = pending_c[0];
+          port_clutter_write = 1'b1;
+          port_clutter_data = 1'b1;
+        end
+        OP_STAGE: begin
+          port_address = stage_address;
+          if (stage_write) begin
+            port_plane_write = stage_plane_clear;
+            port_slot_write = stage_slot_clear;
+          end
+        end
+        OP_NORMALIZE: begin
+          port_address = row_of(waiting_visit);
+          port_clutter_write = normalize_write;
+        end
+        OP_DROP: begin
+          port_address = row_of(drop_visit);
+          port_plane_write = 2'b11;
+          port_slot_write = 3'(1) << drop_slot;
+        end
+        OP_QUERY:
+          port_address = query_row;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      op <= OP_NONE;
+      op_last <= OP_NONE;
+      op_seen <= OP_NONE;
+    end else begin
+      op <= op_next;
+      op_last <= op;
+      op_seen <= op_last;
+    end
+
+  // Sweeps
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      sweep_active <= 1'b0;
+      sweep_planes <= 1'b0;
+      sweep_slots <= 1'b0;
+      sweep_clutter <= 1'b0;
+      sweep_row <= '0;
+    end else if (clear_event) begin
+      sweep_active <= 1'b1;
+      sweep_planes <= sweep_planes || azimuth_unlock || sdram_a_lost;
+      sweep_slots <= sweep_slots || azimuth_unlock || sdram_b_lost;
+      sweep_clutter <= sweep_clutter || sdram_b_lost;
+      sweep_row <= '0;
+    end else if (sweep_active) begin
+      sweep_row <= sweep_row + 1'b1;
+      if (sweep_row == row_t'(NAZ - 1)) begin
+        sweep_active <= 1'b0;
+        sweep_planes <= 1'b0;
+        sweep_slots <= 1'b0;
+        sweep_clutter <= 1'b0;
+      end
+    end
+
+  // Completions. A pulse is counted and served when the tag port is free.
+  logic clear_a, clear_b, clear_live;
+  assign clear_a = sdram_a_lost;
+  assign clear_b = sdram_b_lost;
+  assign clear_live = azimuth_unlock;
+
+  logic accept_score, accept_pointer, accept_clutter;
+  pending_t score_entry, pointer_entry;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pending_a <= '0;
+      pending_a_count <= '0;
+      done_a_count <= '0;
+    end else if (clear_a) begin
+      pending_a <= '0;
+      pending_a_count <= '0;
+      done_a_count <= '0;
+    end else begin
+      if (op == OP_DONE_A) begin
+        pending_a[0] <= pending_a[1];
+        pending_a[1] <= '0;
+      end
+      if (accept_score) pending_a[pending_a_count - 2'(op == OP_DONE_A)] <= score_entry;
+      if (clear_live || mark_dead) begin
+        pending_a[0].live <= 1'b0;
+        pending_a[1].live <= 1'b0;
+      end
+      pending_a_count <= pending_a_count + 2'(accept_score) - 2'(op == OP_DONE_A);
+      done_a_count <= done_a_count + 2'(score_done) - 2'(op == OP_DONE_A);
+    end
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pending_b <= '0;
+      pending_b_count <= '0;
+      done_b_count <= '0;
+      pending_c <= '0;
+      pending_c_count <= '0;
+      done_c_count <= '0;
+    end else if (clear_b) begin
+      pending_b <= '0;
+      pending_b_count <= '0;
+      done_b_count <= '0;
+      pending_c <= '0;
+      pending_c_count <= '0;
+      done_c_count <= '0;
+    end else begin
+      if (op == OP_DONE_B) begin
+        pending_b[0] <= pending_b[1];
+        pending_b[1] <= '0;
+      end
+      if (accept_pointer) pending_b[pending_b_count - 2'(op == OP_DONE_B)] <= pointer_entry;
+      if (clear_live || mark_dead) begin
+        pending_b[0].live <= 1'b0;
+        pending_b[1].live <= 1'b0;
+      end
+      pending_b_count <= pending_b_count + 2'(accept_pointer) - 2'(op == OP_DONE_B);
+      done_b_count <= done_b_count + 2'(pointer_done) - 2'(op == OP_DONE_B);
+
+      if (op == OP_DONE_C) pending_c[0] <= pending_c[1];
+      if (accept_clutter) pending_c[pending_c_count - 2'(op == OP_DONE_C)] <= row_of(waiting_visit);
+      pending_c_count <= pending_c_count + 2'(accept_clutter) - 2'(op == OP_DONE_C);
+      done_c_count <= done_c_count + 2'(clutter_done && pending_c_count != 0) - 2'(op == OP_DONE_C);
+    end
+
+  // Waiting slot and overrun
+  logic   drain_pending, drain_running;
+  visit_t closed_visit;
+
+  assign closed_visit = {row_rotation, row_azimuth[AZ_BITS-1:0]};
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      waiting_valid <= 1'b0;
+      waiting_good <= 1'b0;
+      waiting_visit <= '0;
+      waiting_slot <= '0;
+      drop_pending <= 1'b0;
+      drop_visit <= '0;
+      drop_slot <= '0;
+      drain_pending <= 1'b0;
+      rows_overrun_pulse <= 1'b0;
+    end else begin
+      rows_overrun_pulse <= 1'b0;
+      if (take_waiting) waiting_valid <= 1'b0;
+      if (azimuth_unlock) waiting_good <= 1'b0;
+      if (op == OP_DROP) drop_pending <= 1'b0;
+
+      // A good row that is dropped still has its x row in the binner, which
+      // must be drained through the normalizer or every later row is lost.
+      if (row_closed) begin
+        if (!waiting_valid || take_waiting) begin
+          waiting_valid <= 1'b1;
+          waiting_good <= row_good;
+          waiting_visit <= closed_visit;
+          waiting_slot <= slot_of(closed_visit);
+        end else begin
+          rows_overrun_pulse <= 1'b1;
+          drop_pending <= 1'b1;
+          drop_visit <= closed_visit;
+          drop_slot <= slot_of(closed_visit);
+          if (row_good) drain_pending <= 1'b1;
+        end
+      end
+      if (drain_running && normalize_done) drain_pending <= 1'b0;
+    end
+
+  // Normalize stage
+  typedef enum logic [2:0] { N_IDLE, N_READ, N_WAIT, N_LATCH, N_CLEAR, N_RUN, N_DRAIN } normalize_state_t;
+  normalize_state_t normalize_state;
+  logic             clutter_valid_seen;
+  logic             normalize_restart;
+  logic             fill_free;
+
+  // z of the next row may only start after the lanes have taken the row
+  // before it, because both share the lanes' fill buffer
+  assign fill_free = (stage_state == S_IDLE) || (stage_state == S_RUN);
+  assign drain_running = (normalize_state == N_DRAIN);
+  assign normalize_request = (normalize_state == N_READ) || (normalize_state == N_CLEAR);
+  assign normalize_write = (normalize_state == N_CLEAR);
+  assign accept_clutter = (normalize_state == N_CLEAR) && (op == OP_NORMALIZE);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      normalize_state <= N_IDLE;
+      waiting_normalized <= 1'b0;
+      waiting_normalizing <= 1'b0;
+      normalize_start <= 1'b0;
+      normalize_azimuth <= '0;
+      normalize_seed <= 1'b0;
+      normalize_update <= 1'b0;
+      clutter_valid_seen <= 1'b0;
+      normalize_restart <= 1'b0;
+    end else begin
+      normalize_start <= 1'b0;
+      if (take_waiting) begin
+        waiting_normalized <= 1'b0;
+        waiting_normalizing <= 1'b0;
+      end
+      if (clear_event && (normalize_state == N_READ || normalize_state == N_WAIT || normalize_state == N_LATCH
+                          || normalize_state == N_CLEAR))
+        normalize_restart <= 1'b1;
+
+      case (normalize_state)
+        N_IDLE:
+          if (waiting_valid && waiting_good && !waiting_normalizing && !take_waiting && !sweep_active && fill_free) begin
+            normalize_state <= N_READ;
+            waiting_normalizing <= 1'b1;
+            normalize_restart <= 1'b0;
+          end else if (drain_pending && fill_free && !(waiting_valid && waiting_normalizing)) begin
+            normalize_state <= N_DRAIN;
+            normalize_start <= 1'b1;
+            normalize_azimuth <= row_of(drop_visit);
+            normalize_seed <= 1'b1;
+            normalize_update <= 1'b0;
+          end
+        N_READ:
+          if (op == OP_NORMALIZE) normalize_state <= N_WAIT;
+        N_WAIT:
+          if (op_last == OP_NORMALIZE) normalize_state <= N_LATCH;
+        N_LATCH: begin
+          clutter_valid_seen <= clutter_read;
+          normalize_state <= N_CLEAR;
+        end
+        N_CLEAR:
+          if (normalize_restart || clear_event) begin
+            normalize_state <= N_READ;
+            normalize_restart <= 1'b0;
+          end else if (op == OP_NORMALIZE) begin
+            normalize_state <= N_RUN;
+            normalize_start <= 1'b1;
+            normalize_azimuth <= row_of(waiting_visit);
+            normalize_seed <= !clutter_valid_seen;
+            normalize_update <= 1'b1;
+          end
+        N_RUN:
+          if (normalize_done) begin
+            normalize_state <= N_IDLE;
+            if (waiting_normalizing && !take_waiting) waiting_normalized <= 1'b1;
+          end
+        N_DRAIN:
+          if (normalize_done) normalize_state <= N_IDLE;
+        default: normalize_state <= N_IDLE;
+      endcase
+    end
+
+  // Window ring, one entry per prefetch, newest first
+  visit_t [4:0] load_visit;
+  logic   [4:0] load_valid;
+  logic   [4:0] window_now;
+
+  logic   [4:0] window_match;
+
+  always_comb
+    for (int k = 0; k < 5; k++)
+      window_now[4 - k] = load_valid[k] && window_match[4 - k];
+
+  // Lane stage
+  logic         current_good;
+  logic         load_plane;
+  logic         load_match;
+  logic         write_plane;
+  logic [1:0]   write_slot;
+  logic         stage_restart;
+  logic         need_prefetch, need_score, need_pointer;
+  logic [LOAD_BITS:0] load_count;
+  logic         load_finished;       // last word in, or given up on a loss
+  logic         lanes_finished;
+  logic         live_a, live_b;
+
+  function automatic logic row_pending(input row_t row);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (2'(i) < pending_a_count && pending_a[i].row == row) found = 1'b1;
+      if (2'(i) < pending_b_count && pending_b[i].row == row) found = 1'b1;
+    end
+    return found;
+  endfunction
+
+  // A row waits while an earlier write of the same row is pending, so two
+  // writes of one row are never in flight together. The check is registered,
+  // which only delays a start, because entries are added for the row in the
+  // lane stage and never for the waiting one.
+  logic ready_to_take;
+  logic waiting_row_pending;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) waiting_row_pending <= 1'b1;
+    else waiting_row_pending <= row_pending(row_of(waiting_visit));
+
+  assign ready_to_take = (stage_state == S_IDLE) && waiting_valid && !sweep_active
+                         && (!waiting_good || waiting_normalized) && !waiting_row_pending;
+  assign take_waiting = (stage_state == S_READ_LOAD) && (op == OP_STAGE) && !stage_taken;
+
+  assign stage_request = (stage_state == S_READ_LOAD) || (stage_state == S_READ_ROW) || (stage_state == S_CLEAR);
+  assign stage_write = (stage_state == S_CLEAR);
+  assign stage_address = (stage_state == S_READ_LOAD) ? load_row : row_of(current_visit);
+  assign stage_plane_clear = current_good ? (2'b01 << write_plane) : 2'b11;
+  assign stage_slot_clear = 3'(1) << write_slot;
+
+  visit_t load_source;
+  assign load_source = current_visit + visit_t'(3) - visit_t'(NAZ);
+
+  assign score_entry = {row_of(current_visit), {1'b0, write_plane}, rotation_tag(current_visit), live_a};
+  assign pointer_entry = {row_of(current_visit), write_slot, rotation_tag(current_visit), live_b};
+
+  assign prefetch_command_valid = (stage_state == S_RUN) && need_prefetch;
+  assign prefetch_command_address = plane_address(load_plane, load_row);
+  assign prefetch_command_words = 15'(PLANE_WORDS);
+  assign score_command_valid = (stage_state == S_RUN) && need_score && (pending_a_count != 2'd2);
+  assign score_command_address = plane_address(write_plane, row_of(current_visit));
+  assign score_command_words = 15'(PLANE_WORDS);
+  assign pointer_command_valid = (stage_state == S_RUN) && need_pointer && (pending_b_count != 2'd2);
+  assign pointer_command_address = slot_address(write_slot, row_of(current_visit));
+  assign pointer_command_words = 15'(POINTER_WORDS);
+
+  assign accept_score = score_command_valid && score_command_ready && !clear_a;
+  assign accept_pointer = pointer_command_valid && pointer_command_ready && !clear_b;
+  assign mark_dead = (stage_state == S_RUN) && lanes_done && lanes_error;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      stage_state <= S_IDLE;
+      stage_taken <= 1'b0;
+      current_visit <= '0;
+      load_row <= '0;
+      current_good <= 1'b0;
+      live_a <= 1'b0;
+      live_b <= 1'b0;
+      load_plane <= 1'b0;
+      load_match <= 1'b0;
+      write_plane <= 1'b0;
+      write_slot <= '0;
+      stage_restart <= 1'b0;
+      need_prefetch <= 1'b0;
+      need_score <= 1'b0;
+      need_pointer <= 1'b0;
+      load_count <= '0;
+      load_finished <= 1'b0;
+      lanes_finished <= 1'b0;
+      load_visit <= '0;
+      load_valid <= '0;
+      window_match <= '0;
+      lanes_start <= 1'b0;
+      lanes_shift <= 1'b0;
+      lanes_window_valid <= '0;
+      extract_row_start <= 1'b0;
+      extract_row_valid <= 1'b0;
+      extract_row_rotation <= '0;
+      extract_row_azimuth <= '0;
+      extract_row_window <= '0;
+      rows_valid_pulse <= 1'b0;
+      rows_invalid_pulse <= 1'b0;
+    end else begin
+      lanes_start <= 1'b0;
+      lanes_shift <= 1'b0;
+      extract_row_start <= 1'b0;
+      rows_valid_pulse <= 1'b0;
+      rows_invalid_pulse <= 1'b0;
+
+      // Every window row may hold data from a bus that was lost or a row
+      // numbered before an unlock
+      if (clear_a || azimuth_unlock) load_valid <= '0;
+      if (clear_event && stage_state != S_IDLE && stage_state != S_ISSUE && stage_state != S_RUN)
+        stage_restart <= 1'b1;
+      if (azimuth_unlock && stage_state != S_IDLE && stage_state != S_ISSUE && stage_state != S_RUN)
+        current_good <= 1'b0;
+      if (azimuth_unlock || clear_a || mark_dead) live_a <= 1'b0;
+      if (azimuth_unlock || clear_b || mark_dead) live_b <= 1'b0;
+
+      case (stage_state)
+        S_IDLE:
+          if (ready_to_take) begin
+            stage_state <= S_READ_LOAD;
+            stage_taken <= 1'b0;
+            stage_restart <= 1'b0;
+            current_visit <= waiting_visit;
+            load_row <= row_of(waiting_visit) + row_t'(3);
+            current_good <= waiting_good;
+            write_slot <= waiting_slot;
+          end
+
+        // Tags of row a+3, whose latest version belongs to visit t - NAZ + 3
+        S_READ_LOAD:
+          if (op == OP_STAGE) begin
+            stage_state <= S_WAIT_LOAD;
+            stage_taken <= 1'b1;
+          end
+        S_WAIT_LOAD:
+          if (op_last == OP_STAGE) stage_state <= S_LATCH_LOAD;
+        S_LATCH_LOAD: begin
+          for (int k = 0; k < 5; k++)
+            window_match[4 - k] <= (load_visit[k] == current_visit - visit_t'(k + 1));
+          load_plane <= select_read;
+          load_match <= tag_matches(plane_tag_read[select_read], rotation_tag(load_source));
+          stage_state <= S_READ_ROW;
+        end
+
+        // Plane select of row a picks the plane to write
+        S_READ_ROW:
+          if (op == OP_STAGE) stage_state <= S_WAIT_ROW;
+        S_WAIT_ROW:
+          if (op_last == OP_STAGE) stage_state <= S_LATCH_ROW;
+        S_LATCH_ROW: begin
+          write_plane <= !select_read;
+          stage_state <= S_CLEAR;
+        end
+
+        // The versions this row will overwrite lose their tags first
+        S_CLEAR:
+          if (stage_restart) begin
+            stage_state <= S_READ_LOAD;
+            stage_restart <= 1'b0;
+          end else if (op == OP_STAGE) begin
+            stage_state <= S_ISSUE;
+          end
+
+        S_ISSUE: begin
+          lanes_shift <= 1'b1;
+          lanes_start <= current_good;
+          lanes_window_valid <= integrate ? window_now : 5'b00000;
+          extract_row_start <= 1'b1;
+          extract_row_valid <= current_good;
+          extract_row_rotation <= current_visit[VISIT_BITS-1:AZ_BITS];
+          extract_row_azimuth <= row_of(current_visit);
+          extract_row_window <= current_good ? (integrate ? window_now : 5'b00000) : 5'b00000;
+          rows_valid_pulse <= current_good;
+          rows_invalid_pulse <= !current_good;
+          live_a <= current_good && !stage_restart && !clear_a && !azimuth_unlock;
+          live_b <= current_good && !stage_restart && !clear_b && !azimuth_unlock;
+          need_prefetch <= 1'b1;
+          need_score <= current_good;
+          need_pointer <= current_good;
+          load_count <= '0;
+          load_finished <= 1'b0;
+          lanes_finished <= !current_good;
+          load_visit <= {load_visit[3:0], current_visit};
+          load_valid <= {load_valid[3:0], load_match && !stage_restart && !clear_a && !azimuth_unlock};
+          stage_state <= S_RUN;
+        end
+
+        // The row leaves the stage once its commands are out, the lanes are
+        // done and the window row is loaded or its bus was lost
+        S_RUN: begin
+          if (prefetch_command_valid && prefetch_command_ready) need_prefetch <= 1'b0;
+          if (accept_score) need_score <= 1'b0;
+          if (accept_pointer) need_pointer <= 1'b0;
+          if (prefetch_read_count_valid) begin
+            load_count <= load_count + 1'b1;
+            if (load_count == (LOAD_BITS + 1)'(PLANE_WORDS - 1)) load_finished <= 1'b1;
+          end
+          if (clear_a) begin
+            load_finished <= 1'b1;
+            load_valid[0] <= 1'b0;
+          end
+          if (lanes_done) lanes_finished <= 1'b1;
+          if (!need_prefetch && !need_score && !need_pointer && lanes_finished && load_finished)
+            stage_state <= S_IDLE;
+        end
+
+        default: stage_state <= S_IDLE;
+      endcase
+    end
+
+  // Backpointer slot queries. During a slot sweep every answer is no match.
+  logic [8:0] query_tag;
+  always_comb
+    case (query_slot)
+      2'd0: query_tag = slot_tag_read[0];
+      2'd1: query_tag = slot_tag_read[1];
+      2'd2: query_tag = slot_tag_read[2];
+      default: query_tag = '0;
+    endcase
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      query_pending <= 1'b0;
+      query_row <= '0;
+      query_slot <= '0;
+      query_rotation <= '0;
+      tag_answer_valid <= 1'b0;
+      tag_answer_match <= 1'b0;
+    end else begin
+      tag_answer_valid <= 1'b0;
+      if (tag_query_valid) begin
+        query_pending <= 1'b1;
+        query_row <= tag_query_azimuth;
+        query_slot <= tag_query_slot;
+        query_rotation <= tag_query_rotation;
+      end else if (op == OP_QUERY) begin
+        query_pending <= 1'b0;
+      end
+      if (query_pending && sweep_active && sweep_slots) begin
+        query_pending <= 1'b0;
+        tag_answer_valid <= 1'b1;
+        tag_answer_match <= 1'b0;
+      end
+      if (op_seen == OP_QUERY) begin
+        tag_answer_valid <= 1'b1;
+        tag_answer_match <= tag_matches(query_tag, query_rotation) && !(sweep_active && sweep_slots);
+      end
+    end
+
+  // Counters
+  logic [31:0] busy_count, period_count;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      busy_count <= '0;
+      period_count <= '0;
+      lane_busy_cycles <= '0;
+      row_period_cycles <= '0;
+    end else begin
+      if (lanes_start) busy_count <= '0;
+      else if (lanes_busy) busy_count <= busy_count + 1'b1;
+      if (lanes_done) lane_busy_cycles <= busy_count;
+      if (row_closed) begin
+        row_period_cycles <= period_count;
+        period_count <= 32'd1;
+      end else if (period_count != '1) begin
+        period_count <= period_count + 1'b1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,146 @@
+# Testbenches of the integrator
+
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/tb
+SIM ?= verilator
+AZ_BITS ?= 5
+RANGE_BITS ?= 8
+CONTROL_HZ ?= 50000
+
+RTL_SOURCES := $(addprefix $(ROOT)/,$(shell $(ROOT)/flow/sources.sh))
+
+# The netlist run puts the synthesized netlist in place of the RTL
+NETLIST_SOURCES ?=
+ifeq ($(NETLIST_SOURCES),)
+RTL := $(RTL_SOURCES)
+else
+RTL := $(NETLIST_SOURCES)
+endif
+PACKAGE := $(ROOT)/rtl/common/tbd_pkg.sv
+PRIMITIVES := $(wildcard $(ROOT)/sim/primitives/*.v)
+BOARD := $(addprefix $(ROOT)/tb/top/,link_transmitter.sv antenna_driver.sv rgmii_phy.sv sdram_bus.sv spi_flash.sv)
+MODEL := $(BUILD)/model/tbd_model
+
+# Behavioural testbench code trips the lint and style groups by design, so
+# only errors stop a testbench build. The RTL is linted on its own.
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
+ICARUS := iverilog -g2012
+
+UNITS := board_models async_fifo bus_sync antenna_sync register_bus lane_array
+
+.PHONY: all unit top model lanes release full-grid coverage netlist netlist-smoke four-state $(addprefix unit-,$(UNITS))
+.DELETE_ON_ERROR:
+
+all: unit
+
+$(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model
+
+model: $(MODEL)
+
+# Unit testbenches, each run even when an earlier one fails
+unit:
+	@failed=0; for unit in $(UNITS); do \
+	  $(MAKE) --no-print-directory unit-$$unit || failed=$$((failed + 1)); \
+	done; \
+	echo "unit testbenches: $$(( $(words $(UNITS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Unit testbenches find the modules they need by file name in the RTL
+# folders, so a unit in progress elsewhere does not stop them
+PACKAGES := $(filter %_pkg.sv,$(RTL))
+LIBRARIES := $(addprefix -y ,$(sort $(dir $(RTL))) $(ROOT)/sim/primitives) +libext+.sv+.v
+SOURCES_board_models := $(BOARD)
+
+$(BUILD)/unit/%/run: $(ROOT)/tb/unit/%_tb.sv $(RTL) $(PRIMITIVES) $(BOARD) | $(BUILD)/unit
+	$(VERILATOR) --top-module $*_tb -Mdir $(BUILD)/unit/$* $(LIBRARIES) $(PACKAGES) $(SOURCES_$*) $< -o run \
+	  > $(BUILD)/unit/$*.build.log 2>&1 || { tail -20 $(BUILD)/unit/$*.build.log; exit 1; }
+
+$(BUILD)/unit:
+	mkdir -p $@
+
+unit-board_models unit-async_fifo unit-bus_sync unit-antenna_sync unit-register_bus: unit-%: | $(BUILD)/unit
+	@$(MAKE) --no-print-directory $(BUILD)/unit/$*/run
+	@echo "== $*"
+	@cd $(BUILD)/unit && ./$*/run > $*.log 2>&1; status=$$?; grep -E "FAIL|passed|ERROR|Error" $*.log; exit $$status
+
+# Lane vectors come from the model's lanes scene
+LANE_ROWS ?= 1000
+LANE_DIR := $(BUILD)/lanes
+
+$(LANE_DIR)/index.txt: $(MODEL) $(ROOT)/tests/cases/lanes.scene
+	rm -rf $(LANE_DIR)
+	$(MODEL) lanes $(ROOT)/tests/cases/lanes.scene $(LANE_DIR)
+
+lanes: $(LANE_DIR)/index.txt
+
+unit-lane_array: $(LANE_DIR)/index.txt | $(BUILD)/unit
+	@$(MAKE) --no-print-directory $(BUILD)/unit/lane_array/run
+	@echo "== lane_array"
+	@cd $(BUILD)/unit && ./lane_array/run +vectors=$(LANE_DIR) +rows=$(LANE_ROWS) > lane_array.log 2>&1; \
+	  status=$$?; grep -E "FAIL|passed|ERROR|Error" lane_array.log; exit $$status
+
+# Pin-level testbench, one build per simulator and grid
+TOP_DIR := $(BUILD)/top_$(SIM)_$(AZ_BITS)_$(RANGE_BITS)
+TOP_SOURCES := $(RTL) $(PRIMITIVES) $(BOARD) $(ROOT)/tb/top/tb_top.sv
+TOP_PARAMETERS := -GAZ_BITS=$(AZ_BITS) -GRANGE_BITS=$(RANGE_BITS) -GCONTROL_HZ=$(CONTROL_HZ)
+VERILATOR_TOP_FLAGS ?=
+
+top: $(TOP_DIR)/tb_top
+
+$(TOP_DIR)/tb_top: $(TOP_SOURCES)
+	mkdir -p $(TOP_DIR)
+ifeq ($(SIM),icarus)
+	$(ICARUS) -s tb_top -DUSRMCLK_NET=tb_top.flash_clock $(filter -D% -I%,$(VERILATOR_TOP_FLAGS)) -Ptb_top.AZ_BITS=$(AZ_BITS) -Ptb_top.RANGE_BITS=$(RANGE_BITS) \
+	  -Ptb_top.CONTROL_HZ=$(CONTROL_HZ) -o $@ $(TOP_SOURCES) > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
+else
+	$(VERILATOR) $(VERILATOR_TOP_FLAGS) --top-module tb_top +define+USRMCLK_NET=tb_top.flash_clock $(TOP_PARAMETERS) \
+	  -Mdir $(TOP_DIR)/obj $(TOP_SOURCES) -o ../tb_top > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
+endif
+
+# Release runs, outside CI
+CASES := smoke north commands disrupt resets
+
+release: full-grid coverage netlist-smoke four-state
+
+full-grid: $(MODEL)
+	$(ROOT)/tb/top/full_grid.sh
+
+COVERAGE_DIR := $(BUILD)/coverage
+
+# Coverage is merged over every case, and a failing case still counts here
+coverage:
+	rm -rf $(COVERAGE_DIR)/cases $(COVERAGE_DIR)/annotated
+	-VERILATOR_TOP_FLAGS=--coverage-line BUILD_TB=$(COVERAGE_DIR) $(ROOT)/tests/run_case.sh $(CASES)
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(patsubst %,$(COVERAGE_DIR)/cases/%/coverage.dat,$(CASES))
+	verilator_coverage --annotate-all --annotate-min 1 --annotate $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/merged.dat
+	python3 $(ROOT)/tb/top/coverage_report.py $(COVERAGE_DIR)/annotated $(ROOT)/rtl 90
+
+# The netlist is synthesized at the testbench grid. Icarus cannot parse the
+# RTL (inside, named structure literals), so the four-state run uses the
+# netlist too.
+NETLIST_DIR := $(BUILD)/netlist
+NETLIST := $(NETLIST_DIR)/tbd_top_netlist.v
+# Tristate buffers on the inout pins stay generic cells, modelled by simcells.v
+CELLS := $(ROOT)/sim/primitives/netlist/yosys_cells.v $(shell yosys-config --datdir)/simcells.v
+NETLIST_RUN := NETLIST_SOURCES="$(PACKAGE) $(NETLIST) $(CELLS)" \
+  VERILATOR_TOP_FLAGS="-DNETLIST -I$(shell yosys-config --datdir)/lattice"
+
+# Only the outer make synthesizes, the runs inside take the netlist as it is
+ifeq ($(NETLIST_SOURCES),)
+$(NETLIST): $(RTL_SOURCES)
+	mkdir -p $(NETLIST_DIR)
+	yosys -q -l $(NETLIST_DIR)/synth.log -p "read_slang -D SYNTHESIS -v $(shell yosys-config --datdir)/ecp5/cells_bb.v \
+	  $(RTL_SOURCES) --top tbd_top -G AZ_BITS=$(AZ_BITS) -G RANGE_BITS=$(RANGE_BITS) -G CONTROL_HZ=$(CONTROL_HZ); \
+	  synth_ecp5 -nowidelut -top tbd_top; write_verilog -noattr $@"
+endif
+
+netlist: $(NETLIST)
+
+netlist-smoke: $(NETLIST)
+	$(NETLIST_RUN) BUILD_TB=$(NETLIST_DIR) $(ROOT)/tests/run_case.sh smoke
+
+FOUR_STATE_NS ?= 200000
+
+four-state: $(NETLIST)
+	$(NETLIST_RUN) SIM=icarus BUILD_TB=$(BUILD)/four_state STOP_NS=$(FOUR_STATE_NS) $(ROOT)/tests/run_case.sh smoke

@@ -1,0 +1,257 @@
+// Developer testbench of row_sequencer on an 8-row grid, with behavioural
+// normalizer, lanes, extractor queries and SDRAM completions
+`timescale 1ns/1ps
+module row_sequencer_tb;
+
+  localparam int AZ_BITS = 3;
+  localparam int RANGE_BITS = 4;
+  localparam int NAZ = 1 << AZ_BITS;
+  localparam int NR = 1 << RANGE_BITS;
+  localparam int ROW_CYCLES = 3000;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  always #4.545 clk = !clk;
+
+  logic        row_closed = 1'b0, row_good = 1'b1;
+  logic [15:0] row_rotation = '0;
+  logic [10:0] row_azimuth = '0;
+  logic        azimuth_unlock = 1'b0, sdram_a_lost = 1'b0, sdram_b_lost = 1'b0;
+  logic        normalize_start, normalize_seed, normalize_update, normalize_done = 1'b0;
+  logic [AZ_BITS-1:0] normalize_azimuth;
+  logic        clutter_done = 1'b0;
+  logic        lanes_start, lanes_shift, lanes_busy = 1'b0, lanes_done = 1'b0, lanes_error = 1'b0;
+  logic [4:0]  lanes_window_valid;
+  logic        prefetch_command_valid, score_command_valid, pointer_command_valid;
+  logic [26:0] prefetch_command_address, score_command_address, pointer_command_address;
+  logic [14:0] prefetch_command_words, score_command_words, pointer_command_words;
+  logic        prefetch_read_count_valid = 1'b0, score_done = 1'b0, pointer_done = 1'b0;
+  logic        extract_row_start, extract_row_valid;
+  logic [15:0] extract_row_rotation;
+  logic [AZ_BITS-1:0] extract_row_azimuth;
+  logic [4:0]  extract_row_window;
+  logic        tag_query_valid = 1'b0, tag_answer_valid, tag_answer_match;
+  logic [AZ_BITS-1:0] tag_query_azimuth = '0;
+  logic [1:0]  tag_query_slot = '0;
+  logic [7:0]  tag_query_rotation = '0;
+  logic        rows_valid_pulse, rows_invalid_pulse, rows_overrun_pulse, tag_clears_pulse;
+  logic [31:0] lane_busy_cycles, row_period_cycles;
+
+  row_sequencer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) dut (
+    .clk, .reset, .integrate(1'b1),
+    .row_closed, .row_rotation, .row_azimuth, .row_good,
+    .azimuth_unlock, .sdram_a_lost, .sdram_b_lost,
+    .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
+    .clutter_done,
+    .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
+    .prefetch_command_valid, .prefetch_command_ready(1'b1),
+    .prefetch_command_address, .prefetch_command_words, .prefetch_read_count_valid,
+    .score_command_valid, .score_command_ready(1'b1),
+    .score_command_address, .score_command_words, .score_done,
+    .pointer_command_valid, .pointer_command_ready(1'b1),
+    .pointer_command_address, .pointer_command_words, .pointer_done,
+    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth, .extract_row_window,
+    .tag_query_valid, .tag_query_azimuth, .tag_query_slot, .tag_query_rotation,
+    .tag_answer_valid, .tag_answer_match,
+    .rows_valid_pulse, .rows_invalid_pulse, .rows_overrun_pulse, .tag_clears_pulse,
+    .lane_busy_cycles, .row_period_cycles);
+
+  int errors = 0;
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("%0t tb: ERROR %s", $time, message);
+  endtask
+
+  // Behavioural neighbours, all driven on the falling edge
+  int normalize_wait = -1, lanes_wait = -1, prefetch_left = 0;
+  int score_waits [$];
+  int pointer_waits [$];
+  int clutter_waits [$];
+
+  always @(negedge clk) begin
+    normalize_done = 1'b0;
+    lanes_done = 1'b0;
+    prefetch_read_count_valid = 1'b0;
+    score_done = 1'b0;
+    pointer_done = 1'b0;
+    clutter_done = 1'b0;
+
+    if (normalize_start) begin
+      normalize_wait = 100;
+      if (normalize_update) clutter_waits.push_back(300);
+    end
+    if (normalize_wait == 0) normalize_done = 1'b1;
+    if (normalize_wait >= 0) normalize_wait--;
+
+    if (lanes_start) begin
+      lanes_wait = 800;
+      lanes_busy = 1'b1;
+    end
+    if (lanes_wait == 0) begin
+      lanes_done = 1'b1;
+      lanes_busy = 1'b0;
+    end
+    if (lanes_wait >= 0) lanes_wait--;
+
+    if (prefetch_command_valid) prefetch_left = 8 * NR;
+    else if (prefetch_left != 0 && $urandom_range(0, 3) == 0) begin
+      prefetch_read_count_valid = 1'b1;
+      prefetch_left--;
+    end
+
+    if (score_command_valid) score_waits.push_back(1200);
+    if (pointer_command_valid) pointer_waits.push_back(1100);
+    if (score_waits.size() != 0) begin
+      if (score_waits[0] == 0) begin score_done = 1'b1; void'(score_waits.pop_front()); end
+      else score_waits[0]--;
+    end
+    if (pointer_waits.size() != 0) begin
+      if (pointer_waits[0] == 0) begin pointer_done = 1'b1; void'(pointer_waits.pop_front()); end
+      else pointer_waits[0]--;
+    end
+    if (clutter_waits.size() != 0) begin
+      if (clutter_waits[0] == 0) begin clutter_done = 1'b1; void'(clutter_waits.pop_front()); end
+      else clutter_waits[0]--;
+    end
+  end
+
+  // Planes written per row and rotation, to check selection and prefetch
+  logic written_plane [NAZ][int];
+
+  always @(posedge clk) begin
+    if (score_command_valid) begin
+      automatic int a = int'(score_command_address[RANGE_BITS + 5 +: AZ_BITS]);
+      automatic logic plane = score_command_address[AZ_BITS + RANGE_BITS + 5];
+      if (a != int'(dut.current_visit[AZ_BITS-1:0])) fail("score write to another row");
+      written_plane[a][int'(dut.current_visit[AZ_BITS +: 16])] = plane;
+      if (written_plane[a].exists(int'(dut.current_visit[AZ_BITS +: 16]) - 1)
+          && written_plane[a][int'(dut.current_visit[AZ_BITS +: 16]) - 1] == plane)
+        fail($sformatf("row %0d written to plane %0d in two rotations running", a, plane));
+      if (score_command_words != 15'(8 * NR)) fail("score command length");
+    end
+    if (prefetch_command_valid) begin
+      automatic int a = int'(prefetch_command_address[RANGE_BITS + 5 +: AZ_BITS]);
+      automatic logic plane = prefetch_command_address[AZ_BITS + RANGE_BITS + 5];
+      automatic int source = int'(dut.current_visit) + 3 - NAZ;
+      if (a != (int'(dut.current_visit[AZ_BITS-1:0]) + 3) % NAZ) fail("prefetch of another row");
+      if (written_plane[a].exists(source >> AZ_BITS) && written_plane[a][source >> AZ_BITS] != plane)
+        fail($sformatf("prefetch of row %0d from plane %0d, its version is in the other", a, plane));
+    end
+    if (pointer_command_valid && pointer_command_address[AZ_BITS + RANGE_BITS + 4 +: 2]
+                                 != 2'((int'(dut.current_visit[AZ_BITS +: 16])) % 3))
+      fail("backpointer slot");
+  end
+
+  // Rows
+  int visit = 0;
+  task automatic close_row(input bit good);
+    @(negedge clk);
+    row_closed = 1'b1;
+    row_good = good;
+    row_rotation = 16'(visit >> AZ_BITS);
+    row_azimuth = 11'(visit % NAZ);
+    @(negedge clk);
+    row_closed = 1'b0;
+    visit++;
+  endtask
+
+  logic [4:0] last_window;
+  logic       last_valid;
+  int         started = 0;
+  always @(posedge clk)
+    if (extract_row_start) begin
+      last_window <= extract_row_window;
+      last_valid <= extract_row_valid;
+      started++;
+    end
+
+  task automatic rows(input int count, input bit good);
+    repeat (count) begin
+      close_row(good);
+      repeat (ROW_CYCLES) @(posedge clk);
+    end
+  endtask
+
+  task automatic query(input int row, input int rotation, output bit match);
+    @(negedge clk);
+    tag_query_valid = 1'b1;
+    tag_query_azimuth = AZ_BITS'(row);
+    tag_query_slot = 2'(rotation % 3);
+    tag_query_rotation = 8'(rotation);
+    @(negedge clk);
+    tag_query_valid = 1'b0;
+    while (!tag_answer_valid) @(negedge clk);
+    match = tag_answer_match;
+  endtask
+
+  task automatic pulse(ref logic signal);
+    @(negedge clk);
+    signal = 1'b1;
+    @(negedge clk);
+    signal = 1'b0;
+  endtask
+
+  bit match;
+
+  initial begin
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+
+    // Three rotations of valid rows fill every window row
+    rows(3 * NAZ, 1'b1);
+    if (last_window != 5'b11111 || !last_valid) fail($sformatf("window %05b after three rotations", last_window));
+    $display("RESULT window after three rotations: %05b", last_window);
+
+    // Slot tags of the last rotation
+    query((visit - 2) % NAZ, (visit - 2) >> AZ_BITS, match);
+    if (!match) fail("slot tag of a completed write does not match");
+    query((visit - 2) % NAZ, ((visit - 2) >> AZ_BITS) + 3, match);
+    if (match) fail("slot tag matches another rotation");
+
+    // An invalid row runs no lanes and is passed on as invalid
+    close_row(1'b0);
+    repeat (ROW_CYCLES) @(posedge clk);
+    if (last_valid) fail("invalid row passed on as valid");
+    rows(NAZ, 1'b1);
+    if (last_window == 5'b11111) fail("window after an invalid row a rotation ago still all valid");
+
+    // A loss of bus A clears the plane tags. One rotation later the rows
+    // written before the loss (d = -2) are still invalid, and two rotations
+    // bring the whole window back.
+    pulse(sdram_a_lost);
+    rows(NAZ, 1'b1);
+    if (last_window[0] || last_window == 5'b11111)
+      fail($sformatf("window %05b one rotation after a loss of bus A", last_window));
+    rows(2 * NAZ, 1'b1);
+    if (last_window != 5'b11111) fail($sformatf("window %05b two rotations after a loss of bus A", last_window));
+
+    // Overrun: two rows close while the lanes are busy
+    close_row(1'b1);
+    repeat (50) @(posedge clk);
+    close_row(1'b1);
+    repeat (50) @(posedge clk);
+    fork
+      begin
+        close_row(1'b1);
+      end
+      begin
+        @(posedge rows_overrun_pulse);
+        $display("RESULT overrun counted");
+      end
+    join_any
+    repeat (5 * ROW_CYCLES) @(posedge clk);
+    if (dut.pending_a_count != 0 || dut.pending_b_count != 0) fail("writes still pending at the end");
+
+    $display("RESULT %0d rows started", started);
+    if (errors == 0) $display("PASS row_sequencer_tb");
+    else $display("FAIL row_sequencer_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #10ms;
+    $display("FAIL row_sequencer_tb: time-out");
+    $finish;
+  end
+
+endmodule

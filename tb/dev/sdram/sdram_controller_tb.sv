@@ -1,0 +1,280 @@
+// Developer testbench of sdram_controller against dev_sdram_model
+`timescale 1ns/1ps
+module sdram_controller_tb #(
+  parameter real T_OUT = 0.0,
+  parameter real T_IN = 0.0
+);
+
+  localparam int CLIENTS = 2;
+  localparam int ADDRESS_BITS = 27;
+  localparam int WORDS_BITS = 15;
+  localparam int ROW_WORDS = 8192;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  always #5 clk = !clk;
+
+  logic [CLIENTS-1:0]                   command_valid, command_ready, command_write;
+  logic [CLIENTS-1:0][ADDRESS_BITS-1:0] command_address;
+  logic [CLIENTS-1:0][WORDS_BITS-1:0]   command_words;
+  logic [CLIENTS-1:0]                   write_valid, write_ready, read_valid, read_ready, done;
+  logic [CLIENTS-1:0][31:0]             write_data, read_data;
+  logic                                 ready, refresh_tick;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_addr;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  sdram_controller #(.CLIENTS(CLIENTS), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) dut (
+    .clk, .reset,
+    .command_valid, .command_ready, .command_write, .command_address, .command_words,
+    .write_valid, .write_ready, .write_data, .read_valid, .read_ready, .read_data,
+    .done, .ready, .refresh_tick,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq);
+
+  dev_sdram_model #(.T_OUT(T_OUT), .T_IN(T_IN)) parts (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq));
+
+  int errors = 0;
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("%0t tb: ERROR %s", $time, message);
+  endtask
+
+  function automatic logic [31:0] pattern(input logic [24:0] word, input int pass);
+    return {7'(pass), word} ^ 32'h5A5A_0000;
+  endfunction
+
+  // Client state: words still to move for the commands already accepted
+  logic [24:0] write_queue [$];
+  logic [24:0] read_queue [$];
+  logic [31:0] shadow [bit [24:0]];
+  int          pass = 0;
+  int          write_gaps = 0;
+  int          read_gaps = 0;
+  int          done_count = 0;
+  int          read_count = 0;
+  int          write_count = 0;
+  int          ticks = 0;
+
+  // Client 1 writes, client 0 reads. The client outputs change on the
+  // falling edge, because the queues are not seen by an always_comb.
+  always @(negedge clk) begin
+    write_valid = '0;
+    write_data = '0;
+    if (write_queue.size() != 0 && !write_hold) begin
+      write_valid[1] = 1'b1;
+      write_data[1] = pattern(write_queue[0], pass);
+    end
+    read_ready = '0;
+    read_ready[0] = !read_hold;
+  end
+
+  logic write_hold = 1'b0;
+  logic read_hold = 1'b0;
+
+  always @(posedge clk) begin
+    if (write_gaps != 0) write_hold <= ($urandom_range(0, 99) < write_gaps);
+    else write_hold <= 1'b0;
+    if (read_gaps != 0) read_hold <= ($urandom_range(0, 99) < read_gaps);
+    else read_hold <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (write_valid[1] && write_ready[1]) begin
+      shadow[write_queue[0]] = pattern(write_queue[0], pass);
+      void'(write_queue.pop_front());
+      write_count++;
+    end
+    if (read_valid[0]) begin
+      if (read_queue.size() == 0) fail("read word with no read outstanding");
+      else begin
+        if (!shadow.exists(read_queue[0])) fail($sformatf("read of unwritten word %07h", read_queue[0]));
+        else if (read_data[0] !== shadow[read_queue[0]])
+          fail($sformatf("word %07h read %08h, %08h expected", read_queue[0], read_data[0], shadow[read_queue[0]]));
+        void'(read_queue.pop_front());
+      end
+      read_count++;
+    end
+    if (read_valid[1]) fail("read word on the write client");
+    if (done[0]) fail("completion on the read client");
+    if (done[1]) done_count++;
+    if (write_ready[0]) fail("write word pulled from the read client");
+    if (refresh_tick) ticks++;
+  end
+
+  // Commands are driven on the falling edge and taken on the rising edge
+  logic [CLIENTS-1:0] accepted = '0;
+
+  always @(posedge clk)
+    for (int c = 0; c < CLIENTS; c++) begin
+      accepted[c] <= command_valid[c] && command_ready[c];
+      if (command_valid[c] && command_ready[c])
+        for (int i = 0; i < int'(command_words[c]); i++)
+          if (command_write[c]) write_queue.push_back(command_address[c][26:2] + 25'(i));
+          else read_queue.push_back(command_address[c][26:2] + 25'(i));
+    end
+
+  task automatic command(input int client, input bit write, input logic [24:0] word, input int words);
+    @(negedge clk);
+    command_valid[client] = 1'b1;
+    command_write[client] = write;
+    command_address[client] = {word, 2'b00};
+    command_words[client] = WORDS_BITS'(words);
+    do @(negedge clk); while (!accepted[client]);
+    command_valid[client] = 1'b0;
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    while ((write_queue.size() != 0 || read_queue.size() != 0 || dut.context_active != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (12) @(posedge clk);
+    if (waited >= limit) fail("transfers did not finish");
+  endtask
+
+  // Efficiency over a window: data words on the bus per cycle
+  task automatic measure(input string name, input int cycles, output real efficiency);
+    int words_before, words_after;
+    words_before = parts.reads + parts.writes;
+    repeat (cycles) @(posedge clk);
+    words_after = parts.reads + parts.writes;
+    efficiency = real'(words_after - words_before) / real'(cycles);
+    $display("RESULT %s: %0d words in %0d cycles, efficiency %0.1f %%", name, words_after - words_before,
+             cycles, 100.0 * efficiency);
+  endtask
+
+  real efficiency;
+  int  start_cycle;
+
+  initial begin
+    command_valid = '0;
+    command_write = '0;
+    command_address = '0;
+    command_words = '0;
+    repeat (5) @(posedge clk);
+    reset <= 1'b0;
+
+    // Initialisation
+    wait (ready);
+    $display("ready after %0t", $time);
+    if ($time < 200_000) fail("ready before the 200 us wait");
+
+    // Writes that cross rows and banks, then read back
+    command(1, 1'b1, 25'h000_3F0, 40);
+    command(1, 1'b1, 25'h123_456, 3000);
+    command(1, 1'b1, 25'h1FF_FFE, 4);
+    drain(100_000);
+    command(0, 1'b0, 25'h000_3F0, 40);
+    command(0, 1'b0, 25'h123_456, 3000);
+    command(0, 1'b0, 25'h1FF_FFE, 4);
+    drain(100_000);
+    if (done_count != 3) fail($sformatf("%0d completions for 3 writes", done_count));
+
+    // Reads and writes at once, with gaps on both clients
+    write_gaps = 60;
+    read_gaps = 30;
+    fork
+      command(1, 1'b1, 25'h040_000, 5000);
+      command(0, 1'b0, 25'h123_456, 3000);
+    join
+    drain(400_000);
+    write_gaps = 0;
+    read_gaps = 0;
+    command(0, 1'b0, 25'h040_000, 5000);
+    drain(100_000);
+
+    // Streaming efficiency, one row of work of bus A at a time
+    pass = 1;
+    fork
+      begin
+        for (int row = 0; row < 6; row++) command(0, 1'b0, 25'h040_000, ROW_WORDS / 2);
+      end
+      begin
+        for (int row = 0; row < 6; row++) command(1, 1'b1, 25'h100_000 + 25'(row * ROW_WORDS), ROW_WORDS);
+      end
+      begin
+        repeat (200) @(posedge clk);
+        measure("mixed read and write streams", 40_000, efficiency);
+      end
+    join
+    drain(400_000);
+
+    start_cycle = 0;
+    fork
+      command(0, 1'b0, 25'h100_000, ROW_WORDS);
+      command(1, 1'b1, 25'h180_000, ROW_WORDS);
+      begin
+        while (dut.context_active == 0) @(posedge clk);
+        while (dut.context_active != 0 || read_queue.size() != 0) begin
+          @(posedge clk);
+          start_cycle++;
+        end
+      end
+    join
+    $display("RESULT one row of bus A (32 KiB read and 32 KiB write): %0d cycles, %0.1f us, %0.1f %% of the 465 us row",
+             start_cycle, start_cycle * 0.01, 100.0 * start_cycle * 0.01 / 465.0);
+    drain(100_000);
+
+    // The refresh timer runs freely, so a refresh held back by a transfer
+    // does not delay the next one, and 8,192 refreshes take at most 8,192
+    // intervals plus the longest hold-back.
+    $display("RESULT refresh: %0d ticks, %0d refreshes seen by the parts, longest gap %0.1f ns, mean interval %0.1f ns",
+             ticks, parts.refreshes, parts.longest_refresh_gap, parts.mean_refresh_interval());
+    if (parts.mean_refresh_interval() > 3900.5) fail("mean refresh interval over 3.9 us");
+    if (8191.0 * parts.mean_refresh_interval() + parts.longest_refresh_gap > 32.0e6)
+      fail("8,192 refreshes could take over 32 ms");
+    if (ticks != parts.refreshes) fail("refresh_tick count differs from the refreshes on the bus");
+
+
+    // Reset in mid-traffic, then a command in the first cycle of ready
+    fork
+      command(1, 1'b1, 25'h180_000, ROW_WORDS);
+    join_none
+    repeat (3000) @(posedge clk);
+    disable fork;
+    @(negedge clk);
+    reset = 1'b1;
+    command_valid = '0;
+    write_queue.delete();
+    read_queue.delete();
+    repeat (4) @(posedge clk);
+    parts.power_up();
+    @(negedge clk);
+    reset = 1'b0;
+    @(negedge clk);
+    if (ready) fail("ready right after reset");
+    // The command is already waiting when ready rises
+    @(negedge clk);
+    command_valid[1] = 1'b1;
+    command_write[1] = 1'b1;
+    command_address[1] = {25'h0AA_AA0, 2'b00};
+    command_words[1] = 15'd16;
+    wait (ready);
+    repeat (2) @(negedge clk);
+    if (!accepted[1]) fail("command not taken in the first cycle of ready");
+    command_valid[1] = 1'b0;
+    drain(10_000);
+    command(0, 1'b0, 25'h0AA_AA0, 16);
+    drain(10_000);
+
+    // Refresh rate over the run
+    $display("RESULT %0d reads, %0d writes checked", read_count, write_count);
+    if (errors == 0 && parts.errors == 0) $display("PASS sdram_controller_tb T_OUT=%0.1f T_IN=%0.1f", T_OUT, T_IN);
+    else $display("FAIL sdram_controller_tb: %0d testbench and %0d model errors", errors, parts.errors);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL sdram_controller_tb: time-out");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+// One 32-bit SDR SDRAM bus: two x16 512 Mbit parts sharing address and command
+//
+// The timing figures are those of a 100 MHz, CAS 3 speed grade of a
+// 512 Mbit x16 part and are assumed, not taken from a chosen vendor. Storage
+// is allocated per SDRAM row on first write, so full-grid runs only pay for
+// the rows the design touches.
+`timescale 1ns/1ps
+module sdram_bus #(
+  parameter string NAME = "a",
+  parameter real   T_RCD = 15.0,
+  parameter real   T_RP = 15.0,
+  parameter real   T_RAS = 37.0,
+  parameter real   T_RAS_MAX = 120000.0,
+  parameter real   T_RC = 60.0,
+  parameter real   T_RRD = 14.0,
+  parameter real   T_WR = 15.0,
+  parameter real   T_RFC = 66.0,
+  parameter int    T_MRD_CYCLES = 2,
+  parameter real   T_AC = 5.4,
+  parameter real   T_OH = 2.7,
+  parameter real   T_INIT = 100000.0,
+  parameter real   RETENTION_NS = 64.0e6
+) (
+  input  logic        clk,
+  input  logic        cke,
+  input  logic        cs_n,
+  input  logic        ras_n,
+  input  logic        cas_n,
+  input  logic        we_n,
+  input  logic [1:0]  ba,
+  input  logic [12:0] addr,
+  input  logic [3:0]  dqm,
+  inout  wire  [31:0] dq,
+  input  logic        controller_reset
+);
+
+  localparam int BANKS = 4;
+  localparam int ROWS = 8192;
+  localparam int COLUMNS = 1024;
+
+  int  errors = 0;
+  int  retention_violations = 0;
+  int  reads = 0;
+  int  writes = 0;
+  int  refreshes = 0;
+  bit  corrupt_on_retention = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) $display("%0d ns sdram %s: ERROR %s", $time, NAME, message);
+  endfunction
+
+  initial begin
+    if ($test$plusargs("sdram_corrupt")) corrupt_on_retention = 1'b1;
+  end
+
+  // Sparse storage
+  int          page_of [BANKS * ROWS];
+  logic [31:0] pool [];
+  int          pages_used = 0;
+  real         refreshed_at [BANKS * ROWS];
+  bit          holds_data [BANKS * ROWS];
+  bit          stale [BANKS * ROWS];
+
+  initial begin
+    foreach (page_of[i]) begin
+      page_of[i] = -1;
+      refreshed_at[i] = 0.0;
+      holds_data[i] = 1'b0;
+      stale[i] = 1'b0;
+    end
+  end
+
+  function automatic int page(input int bank, input int row);
+    int index;
+    index = bank * ROWS + row;
+    if (page_of[index] < 0) begin
+      if ((pages_used + 1) * COLUMNS > pool.size()) pool = new[pool.size() + 64 * COLUMNS](pool);
+      page_of[index] = pages_used;
+      for (int i = 0; i < COLUMNS; i++) pool[pages_used * COLUMNS + i] = unwritten(index, i);
+      pages_used++;
+    end
+    return page_of[index] * COLUMNS;
+  endfunction
+
+  // Contents of a never written cell, repeatable and address dependent
+  function automatic logic [31:0] unwritten(input int row_index, input int column);
+    logic [31:0] value;
+    value = 32'(row_index) * 32'h9E37_79B9 ^ 32'(column) * 32'h85EB_CA6B;
+    return value ^ (value >> 15);
+  endfunction
+
+  // Retention
+  task automatic refresh_row(input int index, input string cause);
+    if (holds_data[index] && $realtime - refreshed_at[index] > RETENTION_NS && !stale[index])
+      retention_lost(index, cause);
+    refreshed_at[index] = $realtime;
+    stale[index] = 1'b0;
+  endtask
+
+  task automatic retention_lost(input int index, input string cause);
+    int base;
+    retention_violations++;
+    stale[index] = 1'b1;
+    if (corrupt_on_retention) begin
+      $display("%0d ns sdram %s: bank %0d row %0d unrefreshed for %0.3f ms (%s), contents corrupted",
+               $time, NAME, index / ROWS, index % ROWS, ($realtime - refreshed_at[index]) / 1.0e6, cause);
+      base = page(index / ROWS, index % ROWS);
+      for (int i = 0; i < COLUMNS; i++) pool[base + i] = ~pool[base + i];
+    end else begin
+      fail($sformatf("bank %0d row %0d unrefreshed for %0.3f ms (%s)",
+                     index / ROWS, index % ROWS, ($realtime - refreshed_at[index]) / 1.0e6, cause));
+    end
+  endtask
+
+  initial forever begin
+    #1.0e6;
+    for (int i = 0; i < BANKS * ROWS; i++)
+      if (holds_data[i] && !stale[i] && $realtime - refreshed_at[i] > RETENTION_NS) retention_lost(i, "scan");
+  end
+
+  // Bank state
+  bit          bank_open [BANKS];
+  int          open_row [BANKS];
+  real         activated_at [BANKS];
+  real         precharged_at [BANKS];
+  real         written_at [BANKS];
+  real         last_activate = -1.0e9;
+  real         last_refresh = -1.0e9;
+  real         first_edge = -1.0;
+  longint      cycle = 0;
+  longint      mode_cycle = -100;
+  int          refresh_counter = 0;
+
+  bit          precharged_all = 1'b0;
+  int          init_refreshes = 0;
+  bit          mode_set = 1'b0;
+  int          cas_latency = 3;
+
+  initial
+    for (int b = 0; b < BANKS; b++) begin
+      bank_open[b] = 1'b0;
+      open_row[b] = 0;
+      activated_at[b] = -1.0e9;
+      precharged_at[b] = -1.0e9;
+      written_at[b] = -1.0e9;
+    end
+
+  function automatic bit initialised();
+    return precharged_all && init_refreshes >= 2 && mode_set;
+  endfunction
+
+  task automatic check_since(input string what, input real since, input real minimum);
+    if ($realtime - since < minimum - 0.01)
+      fail($sformatf("%s violated, %0.2f ns after the previous command, %0.2f ns needed", what,
+                     $realtime - since, minimum));
+  endtask
+
+  task automatic precharge(input int bank, input real at);
+    if (bank_open[bank]) begin
+      if (at - activated_at[bank] < T_RAS - 0.01) fail($sformatf("tRAS violated on bank %0d", bank));
+      if (at - written_at[bank] < T_WR - 0.01) fail($sformatf("tWR violated on bank %0d", bank));
+    end
+    bank_open[bank] = 1'b0;
+    precharged_at[bank] = at;
+  endtask
+
+  // Read data path
+  logic [31:0] out_data;
+  logic [3:0]  out_enable = 4'b0000;
+  logic [31:0] read_pipe [8];
+  bit          read_pipe_valid [8];
+  logic [3:0]  dqm_last = 4'b1111;
+  int          out_token = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign dq[8*lane +: 8] = out_enable[lane] ? out_data[8*lane +: 8] : 8'bz;
+  end
+
+  initial
+    for (int i = 0; i < 8; i++) read_pipe_valid[i] = 1'b0;
+
+  task automatic drive_later(input logic [31:0] data, input logic [3:0] enable);
+    fork
+      begin
+        #(T_AC);
+        out_data = data;
+        out_enable = enable;
+        out_token++;
+      end
+    join_none
+  endtask
+
+  task automatic release_later(input int token);
+    fork
+      begin
+        #(T_OH);
+        if (out_token == token) out_enable = 4'b0000;
+      end
+    join_none
+  endtask
+
+  // XOR reduction, because Icarus misreports $isunknown on some concatenations
+  function automatic bit unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  // Command decoding
+  logic [3:0] command;
+  int         bank;
+  int         column;
+  int         base;
+  logic [31:0] stored;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (first_edge < 0.0) first_edge = $realtime;
+    command = {cs_n, ras_n, cas_n, we_n};
+
+    // Read data for the next edge, DQM latency 2
+    if (read_pipe_valid[cas_latency - 2]) drive_later(read_pipe[cas_latency - 2], ~dqm_last);
+    else if (out_enable != 4'b0000) release_later(out_token);
+    for (int i = 7; i > 0; i--) begin
+      read_pipe[i] = read_pipe[i - 1];
+      read_pipe_valid[i] = read_pipe_valid[i - 1];
+    end
+    read_pipe_valid[0] = 1'b0;
+    dqm_last = dqm;
+
+    if (cke !== 1'b1) begin
+      if (cke !== 1'b0 && first_edge >= 0.0 && $realtime - first_edge > T_INIT) fail("CKE unknown");
+    end else if (unknown(cs_n)) begin
+      fail("CS_n unknown");
+    end else if (cs_n == 1'b0 && command != 4'b0111) begin
+      if (unknown({ras_n, cas_n, we_n, ba, addr})) fail("unknown command, bank or address");
+      if (controller_reset === 1'b1) fail($sformatf("command %04b while the controller is in reset", command));
+      if ($realtime - first_edge < T_INIT) fail("command before the 100 us power-up wait");
+      if (cycle - mode_cycle < T_MRD_CYCLES) fail("tMRD violated");
+      bank = int'(ba);
+      column = int'(addr[9:0]);
+
+      case (command)
+        // Activate
+        4'b0011: begin
+          if (!initialised()) fail("ACTIVE before initialisation");
+          if (bank_open[bank]) fail($sformatf("ACTIVE to open bank %0d", bank));
+          check_since("tRP", precharged_at[bank], T_RP);
+          check_since("tRC", activated_at[bank], T_RC);
+          check_since("tRRD", last_activate, T_RRD);
+          check_since("tRFC", last_refresh, T_RFC);
+          refresh_row(bank * ROWS + int'(addr), "activate");
+          bank_open[bank] = 1'b1;
+          open_row[bank] = int'(addr);
+          activated_at[bank] = $realtime;
+          last_activate = $realtime;
+        end
+
+        // Read and write, A10 is auto precharge
+        4'b0101, 4'b0100: begin
+          if (!bank_open[bank]) begin
+            fail($sformatf("%s to closed bank %0d", command[0] ? "READ" : "WRITE", bank));
+          end else begin
+            check_since("tRCD", activated_at[bank], T_RCD);
+            base = page(bank, open_row[bank]);
+            if (command[0]) begin
+              reads++;
+              read_pipe[0] = pool[base + column];
+              read_pipe_valid[0] = 1'b1;
+            end else begin
+              writes++;
+              holds_data[bank * ROWS + open_row[bank]] = 1'b1;
+              stored = pool[base + column];
+              for (int lane = 0; lane < 4; lane++)
+                if (dqm[lane] == 1'b0) begin
+                  if (unknown(dq[8*lane +: 8])) fail("unknown write data");
+                  if (out_enable[lane]) fail("write data while the SDRAM drives DQ");
+                  stored[8*lane +: 8] = dq[8*lane +: 8];
+                end
+              pool[base + column] = stored;
+              written_at[bank] = $realtime;
+            end
+            if (addr[10]) begin
+              if (command[0]) precharge(bank, ($realtime > activated_at[bank] + T_RAS) ? $realtime : activated_at[bank] + T_RAS);
+              else precharge(bank, $realtime + T_WR);
+            end
+          end
+        end
+
+        // Precharge, A10 for all banks
+        4'b0010: begin
+          if (addr[10]) begin
+            for (int b = 0; b < BANKS; b++) precharge(b, $realtime);
+            precharged_all = 1'b1;
+          end else begin
+            precharge(bank, $realtime);
+          end
+        end
+
+        // Auto refresh
+        4'b0001: begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (bank_open[b]) fail("AUTO REFRESH with a bank open");
+            check_since("tRP before refresh", precharged_at[b], T_RP);
+          end
+          check_since("tRFC", last_refresh, T_RFC);
+          for (int b = 0; b < BANKS; b++) refresh_row(b * ROWS + refresh_counter, "refresh");
+          refresh_counter = (refresh_counter + 1) % ROWS;
+          last_refresh = $realtime;
+          refreshes++;
+          if (precharged_all) init_refreshes++;
+        end
+
+        // Load mode register
+        4'b0000: begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (bank_open[b]) fail("LOAD MODE with a bank open");
+            check_since("tRP before load mode", precharged_at[b], T_RP);
+          end
+          check_since("tRFC", last_refresh, T_RFC);
+          if (ba != 2'b00 || addr[12:10] != 3'b000 || addr[8:7] != 2'b00 || addr[6:4] != 3'd3 || addr[2:0] != 3'b000)
+            fail($sformatf("mode register %04h, burst length 1 and CAS latency 3 expected", addr));
+          mode_set = 1'b1;
+          mode_cycle = cycle;
+        end
+
+        // Burst terminate does nothing at burst length 1
+        4'b0110: ;
+
+        default: fail($sformatf("command %04b", command));
+      endcase
+    end
+
+    // Contention with a driving controller shows as an unknown value
+    for (int lane = 0; lane < 4; lane++)
+      if (out_enable[lane] && unknown(dq[8*lane +: 8])) fail("DQ contention");
+
+    for (int b = 0; b < BANKS; b++)
+      if (bank_open[b] && $realtime - activated_at[b] > T_RAS_MAX) begin
+        fail($sformatf("bank %0d open longer than tRAS max", b));
+        activated_at[b] = $realtime;
+      end
+  end
+
+endmodule

@@ -1,0 +1,503 @@
+// Pin-level testbench of the integrator, driven by the model's scene files
+`timescale 1ns/1ps
+
+// A synthesized netlist keeps only the pins, so internal resets read as idle
+`ifdef NETLIST
+`define DUT(name) 1'b0
+`else
+`define DUT(name) dut.name
+`endif
+
+module tb_top #(
+  parameter int AZ_BITS = 5,
+  parameter int RANGE_BITS = 8,
+  parameter int CONTROL_HZ = 50_000_000,
+  parameter bit GOLDEN = 1'b1
+);
+
+  // Board wiring
+  logic        clk25;
+  logic        link_clk;
+  logic [1:0]  link_data;
+  logic        acp, arp;
+
+  logic        eth_a_txc, eth_a_tx_ctl, eth_a_rxc, eth_a_rx_ctl, eth_a_mdc, eth_a_phy_reset_n, eth_a_phy_int_n;
+  logic [3:0]  eth_a_txd, eth_a_rxd;
+  wire         eth_a_mdio;
+  logic        eth_b_txc, eth_b_tx_ctl, eth_b_rxc, eth_b_rx_ctl, eth_b_mdc, eth_b_phy_reset_n, eth_b_phy_int_n;
+  logic [3:0]  eth_b_txd, eth_b_rxd;
+  wire         eth_b_mdio;
+
+  logic        sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n;
+  logic [1:0]  sdram_a_ba;
+  logic [12:0] sdram_a_addr;
+  logic [3:0]  sdram_a_dqm;
+  wire  [31:0] sdram_a_dq;
+  logic        sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n;
+  logic [1:0]  sdram_b_ba;
+  logic [12:0] sdram_b_addr;
+  logic [3:0]  sdram_b_dqm;
+  wire  [31:0] sdram_b_dq;
+
+  logic        flash_cs_n, programn_out;
+  wire  [3:0]  flash_dq;
+  wire         flash_clock;
+
+  pullup (eth_a_mdio);
+  pullup (eth_b_mdio);
+  pullup (flash_dq[0]);
+  pullup (flash_dq[1]);
+  pullup (flash_dq[2]);
+  pullup (flash_dq[3]);
+
+  // The netlist was synthesized with the grid and CONTROL_HZ fixed
+`ifdef NETLIST
+  tbd_top dut (.*);
+`else
+  tbd_top #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS), .GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ)) dut (.*);
+`endif
+
+  initial begin
+    clk25 = 1'b0;
+    forever #20.0 clk25 = ~clk25;
+  end
+
+  // Board models
+  int received_fd;
+
+  link_transmitter u_link (.link_clk, .link_data);
+
+  antenna_driver u_antenna (.acp, .arp);
+
+  rgmii_phy #(
+    .NAME("a"), .HOST_MAC(48'h02_00_00_00_01_0A), .HOST_IP({8'd192, 8'd168, 8'd1, 8'd100}),
+    .IMAGE_MAC(48'h02_00_00_00_00_0A), .IMAGE_IP({8'd192, 8'd168, 8'd1, 8'd10})
+  ) u_phy_a (
+    .rxc(eth_a_rxc), .rx_ctl(eth_a_rx_ctl), .rxd(eth_a_rxd),
+    .txc(eth_a_txc), .tx_ctl(eth_a_tx_ctl), .txd(eth_a_txd),
+    .mdc(eth_a_mdc), .mdio(eth_a_mdio), .phy_reset_n(eth_a_phy_reset_n), .phy_int_n(eth_a_phy_int_n),
+    .received_fd, .image_tx_reset(`DUT(reset_tx_a)));
+
+  rgmii_phy #(
+    .NAME("b"), .HOST_MAC(48'h02_00_00_00_01_0B), .HOST_IP({8'd192, 8'd168, 8'd2, 8'd100}),
+    .IMAGE_MAC(48'h02_00_00_00_00_0B), .IMAGE_IP({8'd192, 8'd168, 8'd2, 8'd10})
+  ) u_phy_b (
+    .rxc(eth_b_rxc), .rx_ctl(eth_b_rx_ctl), .rxd(eth_b_rxd),
+    .txc(eth_b_txc), .tx_ctl(eth_b_tx_ctl), .txd(eth_b_txd),
+    .mdc(eth_b_mdc), .mdio(eth_b_mdio), .phy_reset_n(eth_b_phy_reset_n), .phy_int_n(eth_b_phy_int_n),
+    .received_fd, .image_tx_reset(`DUT(reset_tx_b)));
+
+  sdram_bus #(.NAME("a")) u_sdram_a (
+    .clk(sdram_a_clk), .cke(sdram_a_cke), .cs_n(sdram_a_cs_n), .ras_n(sdram_a_ras_n), .cas_n(sdram_a_cas_n),
+    .we_n(sdram_a_we_n), .ba(sdram_a_ba), .addr(sdram_a_addr), .dqm(sdram_a_dqm), .dq(sdram_a_dq),
+    .controller_reset(`DUT(reset_sdram_a)));
+
+  sdram_bus #(.NAME("b")) u_sdram_b (
+    .clk(sdram_b_clk), .cke(sdram_b_cke), .cs_n(sdram_b_cs_n), .ras_n(sdram_b_ras_n), .cas_n(sdram_b_cas_n),
+    .we_n(sdram_b_we_n), .ba(sdram_b_ba), .addr(sdram_b_addr), .dqm(sdram_b_dqm), .dq(sdram_b_dq),
+    .controller_reset(`DUT(reset_sdram_b)));
+
+  // Program and erase times are shortened so boot cases fit in a run
+  spi_flash #(.PROGRAM_NS(20000.0), .ERASE_NS(200000.0)) u_flash (.sck(flash_clock), .cs_n(flash_cs_n), .dq(flash_dq));
+
+  // Errors of the testbench itself
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 50) $display("%0d ns tb: ERROR %s", $time, message);
+  endfunction
+
+  // Port address registers seen in replies
+  logic [15:0] mac_high [2] = '{16'h0200, 16'h0200};
+  logic [31:0] mac_low [2] = '{32'h0000_000A, 32'h0000_000B};
+
+  function automatic void note_register(input logic [63:0] note);
+    int          address;
+    logic [31:0] value;
+    int          port;
+    address = int'(note[63:32]);
+    value = note[31:0];
+    port = (address - 'h030) / 16;
+    if (address < 'h030 || port > 1) return;
+    case ((address - 'h030) % 16)
+      0: mac_high[port] = value[15:0];
+      1: mac_low[port] = value;
+      2: if (port == 0) u_phy_a.set_image_ip(value); else u_phy_b.set_image_ip(value);
+      default: return;
+    endcase
+    if (port == 0) u_phy_a.set_image_mac({mac_high[0], mac_low[0]});
+    else u_phy_b.set_image_mac({mac_high[1], mac_low[1]});
+  endfunction
+
+  // Replies are drained often enough that a frame sent after an address
+  // change is checked against the new address
+  always begin
+    #100;
+    while (u_phy_a.register_notes.size() > 0) note_register(u_phy_a.register_notes.pop_front());
+    while (u_phy_b.register_notes.size() > 0) note_register(u_phy_b.register_notes.pop_front());
+  end
+
+  // Scene files
+  string       case_dir;
+  string       timeline [$];
+  logic [15:0] samples [];
+  int          sweep_start [$];
+  int          sweep_length [$];
+  longint      end_time = -1;
+
+  function automatic int hex_digit(input byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Image addresses and ports come from the model, other parameters only
+  // need to be known
+  function automatic logic [47:0] parse_mac(input string text);
+    logic [47:0] value;
+    int          d;
+    value = '0;
+    if (text.len() != 12) fail({"bad MAC in config: ", text});
+    for (int i = 0; i < text.len(); i++) begin
+      d = hex_digit(text[i]);
+      if (d < 0) fail({"bad MAC in config: ", text});
+      value = {value[43:0], 4'(d)};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] parse_ip(input string text);
+    int a, b, c, d;
+    if ($sscanf(text, "%d.%d.%d.%d", a, b, c, d) != 4) fail({"bad IP in config: ", text});
+    return {8'(a), 8'(b), 8'(c), 8'(d)};
+  endfunction
+
+  task automatic read_config();
+    int    fd;
+    string line, key, name, text;
+    int    value;
+    fd = $fopen({case_dir, "/config.txt"}, "r");
+    if (fd == 0) begin
+      fail("cannot open config.txt");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      key = "";
+      if ($sscanf(line, "%s", key) < 1 || key.len() == 0 || key[0] == "#") continue;
+      if (key == "az_bits" || key == "range_bits") begin
+        if ($sscanf(line, "%s %d", key, value) != 2) fail({"unparsed config line: ", line});
+        else if (key == "az_bits" && value != AZ_BITS) fail($sformatf("config az_bits %0d, build %0d", value, AZ_BITS));
+        else if (key == "range_bits" && value != RANGE_BITS)
+          fail($sformatf("config range_bits %0d, build %0d", value, RANGE_BITS));
+      end else if (key == "param" && $sscanf(line, "%s %s %s", key, name, text) == 3) begin
+        // Icarus cannot compare strings in a case statement
+        if (name == "mac_a") u_phy_a.set_image_mac(parse_mac(text));
+        else if (name == "mac_b") u_phy_b.set_image_mac(parse_mac(text));
+        else if (name == "ip_a") u_phy_a.set_image_ip(parse_ip(text));
+        else if (name == "ip_b") u_phy_b.set_image_ip(parse_ip(text));
+        else if (name == "command_port") begin
+          if (text != "7000") fail({"command port ", text, " is not modelled"});
+        end else if (name == "acp_high_ns") begin
+          if (text != "1000") fail({"ACP high time ", text, " is not modelled"});
+        end else if (name != "acp_interval_ns" && name != "row_period_ns" && name != "sweep_period_ns"
+                 && name != "sweep_words" && name != "link_watchdog" && name != "host_port" && name != "end_ns")
+          fail({"unknown config parameter: ", line});
+      end else begin
+        fail({"unparsed config line: ", line});
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_sweeps();
+    int    fd;
+    string line;
+    int    digits, value, count, total, d;
+    fd = $fopen({case_dir, "/sweeps.hex"}, "r");
+    if (fd == 0) begin
+      fail("cannot open sweeps.hex");
+      return;
+    end
+    total = 0;
+    samples = new[65536];
+    while ($fgets(line, fd) > 0) begin
+      count = 0;
+      digits = 0;
+      value = 0;
+      sweep_start.push_back(total);
+      for (int i = 0; i <= line.len(); i++) begin
+        d = (i < line.len()) ? hex_digit(line[i]) : -1;
+        if (d >= 0) begin
+          value = value * 16 + d;
+          digits++;
+        end else begin
+          if (digits > 0) begin
+            if (digits != 4) fail($sformatf("sweep %0d sample %0d has %0d digits", sweep_start.size() - 1, count, digits));
+            if (total == samples.size()) samples = new[2 * samples.size()](samples);
+            samples[total] = 16'(value);
+            total++;
+            count++;
+          end
+          if (i < line.len() && line[i] != " " && line[i] != "\n" && line[i] != "\r")
+            fail($sformatf("sweep %0d has a stray character", sweep_start.size() - 1));
+          digits = 0;
+          value = 0;
+        end
+      end
+      sweep_length.push_back(count);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_timeline();
+    int     fd;
+    string  line, event_name;
+    longint time_ns, last_ns;
+    fd = $fopen({case_dir, "/timeline.txt"}, "r");
+    if (fd == 0) begin
+      fail("cannot open timeline.txt");
+      return;
+    end
+    last_ns = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%d %s", time_ns, event_name) != 2) begin
+        if (line != "\n") fail({"unparsed timeline line: ", line});
+        continue;
+      end
+      if (time_ns < last_ns) fail({"timeline not sorted at: ", line});
+      last_ns = time_ns;
+      if (event_name == "end") end_time = time_ns;
+      timeline.push_back(line);
+    end
+    $fclose(fd);
+    if (end_time < 0) fail("timeline has no end event");
+  endtask
+
+  // Timeline playback
+  task automatic wait_until_ns(input longint time_ns);
+    if (real'(time_ns) > $realtime) #(real'(time_ns) - $realtime);
+  endtask
+
+  task automatic send_command(input string port, input string payload);
+    int d0, d1;
+    if (payload.len() % 2 != 0) fail({"odd command length: ", payload});
+    if (port == "a") u_phy_a.stage_clear(); else u_phy_b.stage_clear();
+    for (int i = 0; i + 1 < payload.len(); i += 2) begin
+      d0 = hex_digit(payload[i]);
+      d1 = hex_digit(payload[i + 1]);
+      if (d0 < 0 || d1 < 0) fail({"bad command payload: ", payload});
+      if (port == "a") u_phy_a.stage_byte(8'(d0 * 16 + d1));
+      else u_phy_b.stage_byte(8'(d0 * 16 + d1));
+    end
+    if (port == "a") u_phy_a.send_udp(16'd7000, 16'd7000);
+    else u_phy_b.send_udp(16'd7000, 16'd7000);
+  endtask
+
+  task automatic play_event(input string line);
+    longint time_ns;
+    string  event_name, text, port;
+    int     number, flag;
+    real    value;
+    void'($sscanf(line, "%d %s", time_ns, event_name));
+    if (event_name == "sweep") begin
+      if ($sscanf(line, "%d %s %d %d", time_ns, event_name, number, flag) != 4 || number >= sweep_start.size()) begin
+        fail({"bad sweep event: ", line});
+      end else begin
+        u_link.begin_sweep(sweep_length[number]);
+        for (int i = 0; i < sweep_length[number]; i++) u_link.push_sample(samples[sweep_start[number] + i]);
+        u_link.end_sweep(flag != 0);
+      end
+    end else if (event_name == "link_stop") begin
+      u_link.stop();
+    end else if (event_name == "link_start") begin
+      if ($sscanf(line, "%d %s %f", time_ns, event_name, value) != 3) fail({"bad link_start event: ", line});
+      u_link.start(value / 1000.0);
+    end else if (event_name == "link_ppm") begin
+      if ($sscanf(line, "%d %s %f", time_ns, event_name, value) != 3) fail({"bad link_ppm event: ", line});
+      u_link.set_ppm(value);
+    end else if (event_name == "rx_ppm") begin
+      if ($sscanf(line, "%d %s %s %f", time_ns, event_name, port, value) != 4) fail({"bad rx_ppm event: ", line});
+      else if (port == "a") u_phy_a.set_rx_ppm(value);
+      else if (port == "b") u_phy_b.set_rx_ppm(value);
+      else fail({"bad rx_ppm port: ", line});
+    end else if (event_name == "command") begin
+      if ($sscanf(line, "%d %s %s %s", time_ns, event_name, port, text) != 4 || (port != "a" && port != "b"))
+        fail({"bad command event: ", line});
+      else send_command(port, text);
+    end else if (event_name != "acp" && event_name != "end") begin
+      fail({"unknown timeline event: ", line});
+    end
+  endtask
+
+  // ARP is raised ARP_GUARD_NS ahead of its ACP edge, so ACP runs apart
+  task automatic play_antenna();
+    longint time_ns;
+    string  event_name;
+    int     level;
+    foreach (timeline[i]) begin
+      void'($sscanf(timeline[i], "%d %s", time_ns, event_name));
+      if (event_name == "acp") begin
+        if ($sscanf(timeline[i], "%d %s %d", time_ns, event_name, level) != 3) fail({"bad acp event: ", timeline[i]});
+        wait_until_ns(time_ns - 500);
+        fork
+          automatic int arp_level = level;
+          u_antenna.pulse(arp_level != 0);
+        join_none
+      end
+    end
+  endtask
+
+  // XOR reduction, because Icarus misreports $isunknown on some concatenations
+  function automatic bit unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  // Unknown values on outputs once every domain has left reset
+  bit     outputs_checked = 1'b0;
+  longint check_from_ns = 20000;
+
+  initial begin
+    void'($value$plusargs("check_from_ns=%d", check_from_ns));
+`ifdef NETLIST
+    #(real'(check_from_ns));
+`else
+    wait (dut.pll_locked === 1'b1 && dut.reset_control === 1'b0 && dut.reset_update === 1'b0
+          && dut.reset_sdram_a === 1'b0 && dut.reset_sdram_b === 1'b0
+          && dut.reset_tx_a === 1'b0 && dut.reset_tx_b === 1'b0);
+`endif
+    outputs_checked = 1'b1;
+  end
+
+  function automatic bit has_x(input logic [31:0] value);
+    for (int i = 0; i < 32; i++) if (value[i] === 1'bx) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(clk25) begin
+    #1;
+    if (outputs_checked) begin
+      if (unknown({eth_a_txc, eth_a_tx_ctl, eth_a_txd, eth_a_mdc, eth_a_phy_reset_n,
+                      eth_b_txc, eth_b_tx_ctl, eth_b_txd, eth_b_mdc, eth_b_phy_reset_n,
+                      sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n,
+                      sdram_a_ba, sdram_a_addr, sdram_a_dqm,
+                      sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n,
+                      sdram_b_ba, sdram_b_addr, sdram_b_dqm, flash_cs_n, programn_out}))
+        fail("unknown value on an output pin");
+      if (has_x(sdram_a_dq) || has_x(sdram_b_dq) || has_x({28'b0, flash_dq})
+          || has_x({30'b0, eth_a_mdio, eth_b_mdio}))
+        fail("unknown value on an inout pin");
+    end
+  end
+
+`ifndef NETLIST
+  // Probe in the first cycle after each reset of a command path
+  bit released_once [3] = '{1'b0, 1'b0, 1'b0};
+
+  always @(negedge dut.reset_rx_a) begin
+    if (released_once[0]) u_phy_a.queue_probe();
+    released_once[0] = 1'b1;
+  end
+
+  always @(negedge dut.reset_rx_b) begin
+    if (released_once[1]) u_phy_b.queue_probe();
+    released_once[1] = 1'b1;
+  end
+
+  always @(negedge dut.reset_control) begin
+    if (released_once[2]) begin
+      u_phy_a.queue_probe();
+      u_phy_b.queue_probe();
+    end
+    released_once[2] = 1'b1;
+  end
+
+  // Lane busy time and row period in update cycles, for the rate runs
+  int     lane_busy_fd = 0;
+  string  lane_busy_file;
+  longint busy_cycles = 0;
+  longint period_cycles = 0;
+  logic   busy_last = 1'b0;
+
+  initial
+    if ($value$plusargs("lane_busy=%s", lane_busy_file)) begin
+      lane_busy_fd = $fopen(lane_busy_file, "w");
+      if (lane_busy_fd == 0) fail({"cannot write ", lane_busy_file});
+    end
+
+  always @(posedge dut.clk_update)
+    if (lane_busy_fd != 0) begin
+      period_cycles++;
+      if (dut.lanes_busy) busy_cycles++;
+      if (busy_last && !dut.lanes_busy) begin
+        $fdisplay(lane_busy_fd, "%0d busy %0d", $time, busy_cycles);
+        $fflush(lane_busy_fd);
+        busy_cycles = 0;
+      end
+      if (dut.row_closed) begin
+        $fdisplay(lane_busy_fd, "%0d row %0d", $time, period_cycles);
+        period_cycles = 0;
+      end
+      busy_last = dut.lanes_busy;
+    end
+`endif
+
+  // Main sequence
+  int     result_fd;
+  int     total_errors;
+  longint stop_time;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("tb: ERROR no +case=<directory>");
+      $fatal(1);
+    end
+    received_fd = $fopen({case_dir, "/received.txt"}, "w");
+    if (received_fd == 0) fail("cannot write received.txt");
+    read_config();
+    read_sweeps();
+    read_timeline();
+    $display("tb: %0d timeline events, %0d sweeps, end at %0d ns", timeline.size(), sweep_start.size(), end_time);
+    if ($test$plusargs("trial_flag")) u_flash.set_trial_flag(1'b1);
+
+    fork
+      play_antenna();
+    join_none
+
+    // A stop time cuts the run short, for the four-state run
+    if ($value$plusargs("stop_ns=%d", stop_time) && stop_time < end_time) end_time = stop_time;
+    foreach (timeline[i]) begin
+      longint time_ns;
+      void'($sscanf(timeline[i], "%d", time_ns));
+      if (time_ns > end_time) break;
+      wait_until_ns(time_ns);
+      play_event(timeline[i]);
+    end
+    wait_until_ns(end_time);
+
+    // Summary
+    if (u_phy_a.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port a", u_phy_a.probes_outstanding));
+    if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
+    if (!outputs_checked) fail("the image never left reset");
+    if (u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
+    if (u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
+    total_errors = errors + u_phy_a.errors + u_phy_b.errors + u_sdram_a.errors + u_sdram_b.errors + u_flash.errors;
+    $display("tb: link sweeps %0d, acp %0d", u_link.sweeps_sent, u_antenna.pulses);
+    $display("tb: port a sent %0d received %0d aborted %0d arp %0d probes %0d",
+             u_phy_a.frames_sent, u_phy_a.frames_received, u_phy_a.frames_aborted, u_phy_a.arp_replies, u_phy_a.probe_replies);
+    $display("tb: port b sent %0d received %0d aborted %0d arp %0d probes %0d",
+             u_phy_b.frames_sent, u_phy_b.frames_received, u_phy_b.frames_aborted, u_phy_b.arp_replies, u_phy_b.probe_replies);
+    $display("tb: sdram a reads %0d writes %0d refreshes %0d retention %0d",
+             u_sdram_a.reads, u_sdram_a.writes, u_sdram_a.refreshes, u_sdram_a.retention_violations);
+    $display("tb: sdram b reads %0d writes %0d refreshes %0d retention %0d",
+             u_sdram_b.reads, u_sdram_b.writes, u_sdram_b.refreshes, u_sdram_b.retention_violations);
+    $display("tb: %0d errors", total_errors);
+    $fclose(received_fd);
+    result_fd = $fopen({case_dir, "/tb_result.txt"}, "w");
+    $fdisplay(result_fd, "errors %0d", total_errors);
+    $fclose(result_fd);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+# Lane array out of context
+
+Command: `flow/ooc/lane_array.sh 8`, then `RESYNTH=0 flow/ooc/lane_array.sh 7` on the same netlist. The script runs `synth_ecp5 -nowidelut` on the lane array at `RANGE_BITS` 10 and then `nextpnr-ecp5 --85k --package CABGA756 --speed <grade> --out-of-context --placer static --freq 146 --seed 1`. The target is the 110 MHz update clock plus a third. Out of context the clock is routed in fabric and there are no I/O buffers, so the figures are a guide for the unit and not a sign-off of the image. Only seed 1 was run. Times are wall clock on the shared machine, which was heavily loaded during runs 7 and 8.
+
+## Result
+
+RESULT_SECTION
+
+## Runs
+
+| Run | Change | Grade 8 | Grade 7 | LUT4 | FF | Critical path |
+|---|---|---|---|---|---|---|
+| 1 | first RTL | 96.94 MHz | not run | 10,309 | 6,250 | slot / 3 and slot mod 3 in the lane select stage, built as 32-bit carry chains |
+| 2 | rate and cross counters for the slot, small-width select logic, address and write registers per plane, block pick moved into the planes | 146.39 MHz | not run | 9,085 | 7,590 | lane best key through the MULT18X18D array (3.07 ns) into the product register |
+| 3 | multiplier with its input and output registers | 151.84 MHz | 132.63 MHz | 9,084 | 7,384 | multiplier output to the score adder, 3.55 ns of routing from the DSP column |
+| 4 | product registered next to the multiplier | 150.76 MHz | not run | 9,090 | 7,658 | output FIFO count through the drained test into `row_busy` |
+| 5 | drained test registered | 159.77 MHz | 125.98 MHz | 9,088 | 7,659 | output FIFO pointers through the full test and the drop flag into `row_error` |
+| 6 | drop flag registered | 155.79 MHz | 129.42 MHz | 9,082 | 7,660 | pair counter through the azimuth step compare into the lane row offset |
+| 7 | azimuth step flags registered once in the array | 144.01 MHz | stopped | 9,089 | 7,662 | z buffer block output (4.26 ns) and 2.68 ns of routing to its register |
+| 8 | z pair through two plain registers | RUN8_G8 | RUN8_G7 | RUN8_LUT | RUN8_FF | RUN8_PATH |
+
+Every run used 98 DP16KD and 16 MULT18X18D. LUT4 is the total that nextpnr reports after packing, carry and distributed-RAM LUTs included. The grade 7 run of run 7 was stopped, because run 7 had already missed at grade 8.
+
+## Cause and fix
+
+Run 1 missed by a third. Its critical path started at the slot counter and went through the carry chains of a division by three and a remainder, which Yosys kept 32 bits wide because the lane computed `int'(slot) / 3 - 1` and compared signed integers. We now count the rate and cross offsets of the slot in their own 2-bit counters and build the plane index from 3-bit sums. In the same step each plane got its own read address and write port registers, each loaded only in the cycles that concern its plane, which keeps Yosys from merging the sixteen copies back into one. The choice between block `q` and block `q + 3` moved from the lanes into the planes, which halves the sources of a lane channel. Routing time fell from 386 s to 142 s, because the crossbar no longer sends all 96 block outputs across the die.
+
+```
+run 1  Info: 4.01 ns logic, 6.30 ns routing
+run 1  ERROR: Max frequency for clock 'clk': 96.94 MHz (FAIL at 146.00 MHz)
+run 2  Info: 3.64 ns logic, 3.19 ns routing
+run 2  Info: Max frequency for clock 'clk': 146.39 MHz (PASS at 146.00 MHz)
+```
+
+Run 2 met the target with no margin, on a path through the multiplier array (`logic 3.07` at `product_MULT18X18D_P9.P9`). The score changes once in 36 cycles, so latency costs nothing, and run 3 instantiates MULT18X18D with its input and output registers (`lane_multiplier`), because Yosys does not pack fabric registers into the block. Run 3 then showed the long route from the DSP column to the lane (`routing 3.55` from (49,58) to (28,90)), and run 4 takes the product into a fabric register at once.
+
+Runs 4 and 5 removed two control paths in which the pointer arithmetic of the common FIFO fed `row_busy` and `row_error` in the same cycle. Both flags now follow one cycle later, still before `row_busy` falls. Run 6 moved to the lane select stage, where the pair counter went through a comparison with the step pair of the hypothesis, the step, the row window test and the row offset (eight LUT levels at grade 7). Run 7 compares the pair once per cross index in the array, one stage early, and hands the lanes registered flags.
+
+```
+run 6  Info: 2.21 ns logic, 4.20 ns routing    (grade 8, pair to row_offset)
+run 7  Info:   clk-to-q  4.26  4.26 Source z_buffer.0.0.DOB6
+run 7  Info:    routing  2.68  6.94 Net z_read[6] (69,46) -> (13,47)
+```
+
+Run 7 missed because the placer put the register behind the z buffer block next to the lanes, 56 columns away. A DP16KD without its output register takes 4.26 ns from clock to data at grade 8, which leaves about 2.5 ns for the route. Run 8 passes the z pair through two more plain registers, so the first can stay next to the block. The window blocks have the same output delay, but each feeds one register of its own plane and none of them has been critical.
+
+## What limits timing now
+
+LIMITS_SECTION
+
+## Not checked
+
+Seeds 2 to 4 were not run. Hold is reported as met by nextpnr in every run, but with the clock in fabric that says little about the image. The unit has not been placed with the rest of the design, where the 98 blocks share the EBR rows with the other units and the LUT fill of the plan will lengthen the crossbar routes. The run-to-run spread seen here (runs 4 to 7 differ by up to 16 MHz for small changes) means a single seed is a weak figure.
