@@ -190,7 +190,7 @@ Row flow
 
 A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
 
-For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet.
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
 
 Row tags and memory
 -------------------
@@ -223,7 +223,7 @@ Every stored row version has a tag in an on-chip table: the low 8 bits of the ro
 
 Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cells of one pair and hypothesis, and a 32-bit backpointer word holds both cells of hypotheses ``h`` and ``h + 1``. In the product, bus A holds two 64 MiB planes and is full, and bus B holds 96 MiB of backpointers, the 4 MiB clutter map and the mask.
 
-A tag is written only when the SDRAM domain reports that every word of that row version's write has reached the array. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
+A tag is invalidated when its version's write is issued, and written only when the SDRAM domain reports that every word of that write has reached the array. ``L[a]`` is set to the plane that was written when that write completes, and a row does not start while a write of the same row is still pending on either bus. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
 
 Near north a backtrack can read the backpointer slot that is being written, for example row 2,046 of slot ``R mod 3`` from row 1 of rotation ``R``. That read is safe, because the current rotation rewrites row 2,046 about 2,000 rows later.
 

@@ -409,13 +409,13 @@ module sdram_controller #(
     end
   end
 
-  // Address and command flops sit in the I/O cells. The data, mask and
-  // enable flops stay in the fabric: the packer cannot share one I/O cell
+  // Output and input flops stay in the fabric. The packer cannot put a flop
+  // with this reset into the I/O cells of bank 4, cannot share one I/O cell
   // between an output flop with a reset or enable and a falling-edge input
   // flop, and Yosys merges the 32 identical enable flops into one.
-  (* syn_useioff = 1 *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
-  (* syn_useioff = 1 *) logic [1:0]  ba_q;
-  (* syn_useioff = 1 *) logic [12:0] addr_q;
+  logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
+  logic [1:0]  ba_q;
+  logic [12:0] addr_q;
   logic [3:0]  dqm_q;
   logic [31:0] dq_out_q;
   logic [31:0] dq_oe_q;
