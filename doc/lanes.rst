@@ -15,8 +15,7 @@ The RTL is in ``rtl/update``. ``lane_array.sv`` holds the schedule counters,
 the read addresses, the z buffer and the output stage, ``lane_window.sv`` the
 window blocks and the row load, ``lane_core.sv`` one lane,
 ``lane_multiplier.sv`` its registered multiplier and ``lane_fifo.sv`` the
-output FIFOs. Simulation needs the
-MULT18X18D model in ``sim/primitives``.
+output FIFOs. Simulation needs the MULT18X18D model in ``sim/primitives``.
 
 Ports
 -----
@@ -314,8 +313,9 @@ wanted by more than one lane or when the address on that plane's port A is
 not the wanted column. A check at elaboration in every lane confirms that the
 azimuth table of ``tbd_pkg`` is a single step per hypothesis that falls
 between two pairs, because the lane reads one set of three rows for both
-cells of a pair (design review finding R2). Elaboration stops with an error
-otherwise.
+cells of a pair (design review finding R2), and that the step depends on the
+cross index alone, because the array compares the pair with the step once per
+cross index. Elaboration stops with an error otherwise.
 
 Crossbar
 --------
@@ -331,7 +331,7 @@ six blocks. The write port of the row load is copied per plane in the same
 way.
 
 On the data side a lane needs three consecutive window rows, which sit in
-blocks ``q``, ``q + 1`` and ``q + 2`` modulo 6. Their block indices are
+blocks ``b``, ``b + 1`` and ``b + 2`` modulo 6. Their block indices are
 distinct modulo 3, so channel ``q`` (0 to 2) of a lane always takes its row
 from block ``q`` or block ``q + 3``, never from any other. Which of the two
 depends only on ``top`` and the azimuth step of the lane that reads the plane,
@@ -445,10 +445,11 @@ are empty, so a consumer that never takes its words also holds the row open.
 Resources and timing
 --------------------
 
-The figures below come from the out-of-context run at full size recorded in
-the lane array run record (``flow/ooc/lane_array.sh``). The requirements'
-budget is 3,500 LUTs and 12 blocks per lane, 28,000 LUTs and 96 blocks for
-the array with its crossbar.
+The figures below come from run 9 of the lane array out-of-context run
+record, made with ``flow/ooc/lane_array.sh`` at full size and seed 1. The
+requirements' budget is 3,500 LUTs and 12 blocks per lane, 28,000 LUTs and 96
+blocks for the array with its crossbar. The target is the 110 MHz update
+clock plus a third.
 
 .. list-table::
    :header-rows: 1
@@ -457,10 +458,10 @@ the array with its crossbar.
      - Lane array
      - Budget
    * - LUT4 after packing
-     - FINAL_LUT
+     - 9,087
      - 28,000
    * - Flip-flops
-     - FINAL_FF
+     - 7,706
      -
    * - DP16KD
      - 98 (96 window, 2 z buffer)
@@ -469,16 +470,17 @@ the array with its crossbar.
      - 16
      - 16
    * - Maximum frequency, grade 8
-     - FINAL8
+     - 167.56 MHz
      - 146 MHz
    * - Maximum frequency, grade 7
-     - FINAL7
+     - 152.51 MHz
      - 146 MHz
 
 The two z buffer blocks are over the budget of 12 blocks per lane, which the
-window alone uses up. The LUT count is about a third of the budget, mostly
-the 48 comparators of the maximum trees, the 24 lane multiplexers and the
-per-plane registers.
+window alone uses up. The LUT count is about a third of the budget. At both
+grades the worst path is a block read, the 4.3 ns (grade 8) or 5.1 ns
+(grade 7) from clock to data of a DP16KD without its output register plus
+the route to its capture register.
 
 Verification
 ------------
@@ -509,7 +511,42 @@ one is caught.
      - Grid
      - Rows
      - Result
-RESULTS_ROWS
+   * - ``lint``
+     - 
+     - 
+     - Verilator ``-Wall``, no warning
+   * - ``small``
+     - 32 cells
+     - 8
+     - pass
+   * - ``stall``
+     - 32 cells
+     - 6
+     - pass, row 2 drops words and flags ``row_error``, row 3 reads a partly loaded row as invalid
+   * - ``medium``
+     - 64 cells
+     - 5
+     - pass
+   * - ``step87``
+     - 256 cells
+     - 2
+     - pass
+   * - ``netlist``
+     - 32 cells
+     - 2
+     - pass on the ECP5 netlist
+   * - ``step261``
+     - 1,024 cells
+     - 2
+     - pass
+   * - ``model``
+     - 256 cells
+     - 8
+     - pass, every word equal to ``tbd_model lanes``
+   * - ``plant.sh``
+     - 32 cells
+     - 
+     - nine faults, each caught
 
 Not covered: a reset in the middle of a row, the full-size case with output
 back-pressure, the rows of the other model scenes, and coverage measurement.

@@ -141,14 +141,23 @@ module sdram_controller #(
     for (int c = 0; c < CLIENTS; c++)
       eligible[c] = context_active[c] && (context_write[c] ? write_valid[c] : read_ready[c]);
 
+  // The client index wraps in its own width, so CLIENTS must be a power of
+  // two. A signed % here became a 32-bit divider on the SDRAM clock.
+  if ((1 << CLIENT_BITS) != CLIENTS) begin : g_clients_check
+    $fatal(1, "CLIENTS must be a power of two");
+  end
+
   always_comb begin
+    logic [CLIENT_BITS-1:0] candidate;
     any_eligible = 1'b0;
     next_client = selected;
-    for (int step = CLIENTS; step >= 1; step--)
-      if (eligible[(int'(selected) + step) % CLIENTS]) begin
+    for (int step = CLIENTS; step >= 1; step--) begin
+      candidate = selected + CLIENT_BITS'(step);
+      if (eligible[candidate]) begin
         any_eligible = 1'b1;
-        next_client = CLIENT_BITS'((int'(selected) + step) % CLIENTS);
+        next_client = candidate;
       end
+    end
   end
 
   // Command of this cycle

@@ -1,9 +1,8 @@
 // One update lane, working on hypothesis 2 LANE and then 2 LANE + 1 for every
 // range pair. Each cycle it takes one window column of three rows of one plane
 // from the crossbar and folds it into the best candidate of both cells of the
-// pair.
-// After the 36th column it applies alpha and z and holds the result for the
-// output stage until the same hypothesis of the next pair is finished.
+// pair. After the 36th column it applies alpha and z and holds the result for
+// the output stage until the same hypothesis of the next pair is finished.
 module lane_core #(
   parameter int LANE = 0,
   parameter int RANGE_BITS = 10
@@ -144,8 +143,7 @@ module lane_core #(
   end
 
   // Plane select, one stage behind the window so that it meets the block
-  // pick of the plane
-  // Planes out of the lane's reach keep constant selects
+  // pick of the plane. Planes out of the lane's reach keep constant selects.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] source_4, source_5;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -161,7 +159,7 @@ module lane_core #(
 
   // Crossbar output and candidate keys. Channel q carries the one needed
   // row whose block index is q modulo 3, because three consecutive window
-  // rows always sit in blocks q, q + 1 and q + 2 modulo 3.
+  // rows sit in blocks whose indices differ modulo 3.
   logic [2:0][15:0]     data_6;
   logic [2:0][1:0]      cell_valid_6;
   logic [2:0][1:0][6:0] cell_index_6;

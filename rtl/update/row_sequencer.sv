@@ -102,16 +102,26 @@ module row_sequencer #(
     return visit[AZ_BITS +: 8];
   endfunction
 
+  // Remainders modulo 3 of 0 to 31, as a table, because Yosys builds the
+  // % operator as a divider chain that limited the update clock
+  function automatic logic [63:0] remainder_table();
+    logic [63:0] table_bits;
+    for (int i = 0; i < 32; i++) table_bits[2*i +: 2] = 2'(i % 3);
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] REMAINDER_3 = remainder_table();
+
   // Backpointer slot (t / NAZ) mod 3. Since 4 is 1 modulo 3, the rotation
   // is reduced by adding its base-4 digits, which is far shallower than a
   // divider.
   function automatic logic [1:0] slot_of(input visit_t visit);
     logic [3:0][3:0] quarter;
-    logic [5:0]      total;
+    logic [4:0]      total;
     for (int q = 0; q < 4; q++)
       quarter[q] = 4'(visit[AZ_BITS + 4*q +: 2]) + 4'(visit[AZ_BITS + 4*q + 2 +: 2]);
-    total = (6'(quarter[0]) + 6'(quarter[1])) + (6'(quarter[2]) + 6'(quarter[3]));
-    return 2'(total % 6'd3);
+    total = (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
+    return REMAINDER_3[2*total +: 2];
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */

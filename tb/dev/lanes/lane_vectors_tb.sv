@@ -235,7 +235,7 @@ module lane_vectors_tb #(
         read_vector({directory, "/", name}, ok);
         if (!ok) break;
         run_vector();
-        $display("%s (visit %0d, window valid %b): %0d errors so far", name, visit, 5'(vector_valid), errors);
+        $display("%s (visit %0d, window valid %b) done, %0d mismatches so far", name, visit, 5'(vector_valid), errors);
         ran++;
       end
       listed++;
@@ -243,7 +243,7 @@ module lane_vectors_tb #(
     $fclose(index_file);
 
     if (ran == count && errors == 0) $display("PASS: %0d model vectors", ran);
-    else $display("FAIL: %0d of %0d vectors run, %0d errors", ran, count, errors);
+    else $display("FAIL: %0d of %0d vectors run, %0d mismatches", ran, count, errors);
     $finish;
   end
 

@@ -4,7 +4,28 @@ Command: `flow/ooc/lane_array.sh 8`, then `RESYNTH=0 flow/ooc/lane_array.sh 7` o
 
 ## Result
 
-RESULT_SECTION
+The final RTL (run 9) meets the 146 MHz target at both grades.
+
+| | Grade 8 | Grade 7 | Budget |
+|---|---|---|---|
+| Maximum frequency | 167.56 MHz | 152.51 MHz | 146 MHz |
+| LUT4 after packing | 9,087 | same netlist | 28,000 |
+| TRELLIS_FF | 7,706 | same netlist | |
+| DP16KD | 98 | same netlist | 96 |
+| MULT18X18D | 16 | same netlist | 16 |
+| Synthesis | 43.9 s | reused | |
+| Place and route | 247.4 s | 237.5 s | |
+
+```
+Info:     Total LUT4s:      9087/83640    10%
+Info:      Total DFFs:      7706/83640     9%
+Info: 	              DP16KD:      98/    208    47%
+Info: 	          MULT18X18D:      16/    156    10%
+grade 8  Info: Max frequency for clock 'clk': 167.56 MHz (PASS at 146.00 MHz)
+grade 7  Info: Max frequency for clock 'clk': 152.51 MHz (PASS at 146.00 MHz)
+```
+
+The LUT count is a third of the budget. The block count is two over it, because the z row buffer (1,024 x 32) takes two blocks beyond the 96 of the window.
 
 ## Runs
 
@@ -17,9 +38,10 @@ RESULT_SECTION
 | 5 | drained test registered | 159.77 MHz | 125.98 MHz | 9,088 | 7,659 | output FIFO pointers through the full test and the drop flag into `row_error` |
 | 6 | drop flag registered | 155.79 MHz | 129.42 MHz | 9,082 | 7,660 | pair counter through the azimuth step compare into the lane row offset |
 | 7 | azimuth step flags registered once in the array | 144.01 MHz | stopped | 9,089 | 7,662 | z buffer block output (4.26 ns) and 2.68 ns of routing to its register |
-| 8 | z pair through two plain registers | RUN8_G8 | RUN8_G7 | RUN8_LUT | RUN8_FF | RUN8_PATH |
+| 8 | z pair through two plain registers | 148.96 MHz | 142.63 MHz | 9,083 | 7,694 | pointers of the common FIFO through its full test into the LUT RAM write enable (both grades) |
+| 9 | own output FIFO with registered space and data flags | 167.56 MHz | 152.51 MHz | 9,087 | 7,706 | window block output (4.26 ns at grade 8, 5.05 ns at grade 7) and 1.5 to 1.7 ns of routing to its register |
 
-Every run used 98 DP16KD and 16 MULT18X18D. LUT4 is the total that nextpnr reports after packing, carry and distributed-RAM LUTs included. The grade 7 run of run 7 was stopped, because run 7 had already missed at grade 8.
+Runs 1 and 2 used an earlier form of the script with the same tool options. Every run used 98 DP16KD and 16 MULT18X18D. LUT4 is the total that nextpnr reports after packing, carry and distributed-RAM LUTs included. The grade 7 run of run 7 was stopped, because run 7 had already missed at grade 8.
 
 ## Cause and fix
 
@@ -42,12 +64,14 @@ run 7  Info:   clk-to-q  4.26  4.26 Source z_buffer.0.0.DOB6
 run 7  Info:    routing  2.68  6.94 Net z_read[6] (69,46) -> (13,47)
 ```
 
-Run 7 missed because the placer put the register behind the z buffer block next to the lanes, 56 columns away. A DP16KD without its output register takes 4.26 ns from clock to data at grade 8, which leaves about 2.5 ns for the route. Run 8 passes the z pair through two more plain registers, so the first can stay next to the block. The window blocks have the same output delay, but each feeds one register of its own plane and none of them has been critical.
+Run 7 missed because the placer put the register behind the z buffer block next to the lanes, 56 columns away. A DP16KD without its output register takes 4.26 ns from clock to data at grade 8, which leaves about 2.5 ns for the route. Run 8 passes the z pair through two more plain registers, so the first can stay next to the block.
+
+Run 8 met grade 8 but missed grade 7 by 2.3% inside the common FIFO, where the difference of the two pointers decides the full flag and gates the LUT RAM write in the same cycle. Run 9 uses its own output FIFO (`lane_fifo`), which keeps a fill count and registers the space and data flags from the next count. After it, the worst path at both grades is a block read. The grade 7 slack histogram of run 9 starts at +292 ps.
 
 ## What limits timing now
 
-LIMITS_SECTION
+The clock-to-data delay of the DP16KD read port. Every block feeds one capture register, and the critical path of run 9 is that delay plus the route to the register, at both grades. The blocks are inferred, and the Yosys memory library for DP16KD has no output register option, so the delay can only come down by instantiating the blocks with `OUTREG`. That moves one pipeline stage into the block and needs a DP16KD simulation model, which the project does not have yet. nextpnr reports only the worst path. At grade 7 run 9 has between 23 and 45 endpoints with less than 0.58 ns of slack (the worst has 0.29 ns), and which paths those are was not examined.
 
 ## Not checked
 
-Seeds 2 to 4 were not run. Hold is reported as met by nextpnr in every run, but with the clock in fabric that says little about the image. The unit has not been placed with the rest of the design, where the 98 blocks share the EBR rows with the other units and the LUT fill of the plan will lengthen the crossbar routes. The run-to-run spread seen here (runs 4 to 7 differ by up to 16 MHz for small changes) means a single seed is a weak figure.
+Seeds 2 to 4 were not run. Hold was not checked. The unit has not been placed with the rest of the design, where the 98 blocks share the EBR rows with the other units and the 59% LUT fill that the requirements expect will lengthen the crossbar routes. The run-to-run spread seen here (runs 4 to 7 differ by up to 16 MHz for small changes) means a single seed is a weak figure. The times include the effect of other jobs on the machine, which is why place and route took from 204 s to 1,463 s for designs of the same size.
