@@ -99,10 +99,10 @@ Results are from ``tests/run_case.sh <scene>`` on the current tree, or from the 
      - Each domain reset alone in mid-traffic, then reads on the reset port, and the first-cycle probes above
      - R7, reset outcomes, first cycle after reset
      - Fails: 247 passed, 185 failed with the committed build (coverage run), 246 passed, 184 failed with the local ``tbd_top`` copy. Video differs from rotation 2 row 8 on, after the SDRAM B reset. With the local copy the SDRAM B model also reports a bank left open longer than tRAS max (120 us) at 9.81 ms. Both probes were answered.
-   * - ``full_grid_60rpm``, ``full_grid_63rpm``
+   * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1
-     - Not run (release target, about 1 s of simulated time each)
+     - Cut short by a 1,500 s time-out (``LANE_BUSY=1 CASE_TIMEOUT=1500 tests/run_case.sh`` on each scene) at about 176 ms of the 1 s run, so north was not reached. Every row sent by then matched the model on both ports (361 and 378 video packets a port, 722 and 756 passed). Lanes busy 36,902 update cycles a row against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, over 344 and 358 rows.
 
 The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
 
@@ -209,8 +209,8 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Run
      - Status
    * - ``make -C tb full-grid``
-     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison.
-     - not run
+     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. Each scene needs about 2 h of simulation at 150 us/s.
+     - Not run to the end. The partial runs are in the cases table.
    * - ``make -C tb coverage``
      - the five committed scenes with ``--coverage-line``, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A file without coverage data counts as uncovered.
      - Fails at 83.6% (1,926 of 2,303 lines), with only ``north`` passing as a case. Lowest: ``boot_control`` 39%, ``register_bus`` 65%, ``lane_core`` 77%. Eight files have no data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``, and ``lane_fifo``, which appeared after the build).
@@ -236,4 +236,4 @@ Open items and weaknesses
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
 * The netlist smoke test and the four-state run stop at time 0 on the DP16KD model.
-* The full-grid runs have not been made, so R1 has no measured busy fraction from the full design yet. The lane unit testbench measures 9,251 to 9,254 cycles a row at 256 range cells, against 9,216 of schedule.
+* The full-grid runs were cut at about 176 ms, before north, so the backtrack across north has been run only at the reduced grid. The busy fractions measured so far (0.687 at 60 rpm, 0.723 at 63 rpm) come from the first 344 and 358 rows.

@@ -23,9 +23,9 @@ std::map<uint32_t, Field> make_map() {
   map[0x011] = {384, 0xFFFF, 0xFFFFFFFF};
   map[0x012] = {2048, 0xFFFF, 0xFFFFFFFF};
   map[0x013] = {3, 0x7, 0xFFFFFFFF};
-  map[0x014] = {12000, 0xFFFF, 0xFFFFFFFF};
+  map[0x014] = {4500, 0xFFFF, 0xFFFFFFFF};
   map[0x015] = {6, 0xF, 0xFFFFFFFF};
-  map[0x016] = {55000, 0xFFFFFF, 0xFFFFFFFF};
+  map[0x016] = {68750, 0xFFFFFF, 0xFFFFFFFF};
   for (uint32_t a = 0x020; a <= 0x02F; a++) map[a] = {0, 0, 0};
   for (uint32_t port = 0; port < 2; port++) {
     uint32_t base = 0x030 + 16 * port;

@@ -460,7 +460,7 @@ Run simulate(const Scene &scene) {
   bool expired = false;
   int64_t link_ready = 0;
   int64_t last_good = 0;
-  int64_t watchdog_ns = int64_t(55000 * 1000.0 / UPDATE_MHZ);
+  int64_t watchdog_ns = int64_t(68750 * 1000.0 / UPDATE_MHZ);
 
   int open = -1;  // index into run.rows
   bool open_az = false, open_link = false;

@@ -36,7 +36,7 @@ struct Settings {
   int zbias = 384;
   int zclip = 2048;
   int clutter_shift = 3;
-  int threshold = 12000;
+  int threshold = 4500;
   int video_shift = 6;
 };
 
