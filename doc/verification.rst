@@ -69,7 +69,7 @@ The update domain has no pins, so its first cycle is seen only through the model
 Cases
 -----
 
-Results are from ``tests/run_case.sh <scene>`` on the current tree, or from the coverage run where noted. The local ``tbd_top`` copy named below passes ``PHY_RESET_CYCLES`` of 500 (``CONTROL_HZ / 100``) to both Ethernet ports and is not committed.
+Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figures, or from the coverage run where noted. ``tbd_top`` passes ``PHY_RESET_CYCLES`` of ``CONTROL_HZ / 100`` to both Ethernet ports, so the PHY reset lasts 10 us in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -82,15 +82,15 @@ Results are from ``tests/run_case.sh <scene>`` on the current tree, or from the 
    * - ``smoke``
      - Two clean scans, four craft, two register writes. CI case, about 90 s of simulation and 70 s of build.
      - R9, both ARP replies, first rows after lock
-     - Fails: the PHYs are held in reset for 10 ms, because ``tbd_top`` does not scale ``PHY_RESET_CYCLES`` of ``eth_port`` with ``CONTROL_HZ``. The testbench reports host frames never sent, the register writes are lost and the second scan's plots are missing (154 passed, 12 failed in the model check). With the local ``tbd_top`` copy, 166 passed, 0 failed, no testbench error.
+     - Passes, 166 passed, 0 failed, no testbench error. It first failed (154 passed, 12 failed) while ``tbd_top`` held the PHYs in reset for 10 ms, which lost the register writes and with them the second scan's plots. The testbench also fails the run when the link relocks in a scene with no link fault, seen failing once with ``LINK_WATCHDOG`` reset to 2,000 cycles (three relocks) while the model comparison still passed.
    * - ``north``
      - Five scans, craft crossing north both ways and traced back across it, a crossing too fast for the window, craft either side of the pair 87 step, a saturating ship beside a small craft
      - R2, R3, R4, R11
-     - Passes with the committed build (374 passed, 0 failed, in the coverage run below). Its start-up register writes reach the image only when the PHY reset ends at 10 ms, and the comparison still holds.
+     - Passes, 374 passed, 0 failed.
    * - ``commands``
      - Duplicated commands on both ports, writes of both ports in one microsecond, late copies, malformed and out-of-map commands, reads of every predictable register
      - sequence rule, duplicates on both ports
-     - Local ``tbd_top`` copy: 191 passed, 0 failed. Committed build fails as ``smoke`` (154 passed, 37 failed).
+     - Passes, 191 passed, 0 failed.
    * - ``disrupt``
      - Twelve scans: single and repeated CRC errors, link clock stopped for ten rows and restarted 1.3 ns late, a dropped and an extra ACP pulse, the antenna stopped for 20 intervals, link and receive clocks drifting by up to 150 ppm
      - R5, R6, drifting clocks
@@ -126,11 +126,15 @@ Unit testbenches
    * - ``async_fifo``
      - 40 close events of four kinds (both closed, one side reset and the other closed, both reset) under clock periods and stall rates changed at every event, held for at least four cycles of the slower clock. Words carry an epoch, so loss, duplication, reordering and stale words show. Handshakes while closed or in reset.
      - close rule, crossings
-     - 5 passed, 1 failed: ``write_ready`` stays high while the write side is in reset and not closed (about 240 cycles a run), although the module's own description says that a reset side drops its handshake.
+     - 6 passed, 0 failed. It first failed because ``write_ready`` stayed high while the write side was in reset and not closed, which the module now prevents.
    * - ``bus_sync``
      - 4,000 words under changing clock ratios, exactly once, in order and within eight cycles of the slower clock. 100 resets of either side in mid-handshake, after which only sent words may appear.
      - crossings
-     - 3 passed, 1 failed: a source reset during an unanswered request makes the target deliver the reset value of the held word (0), which was never sent. In ``tbd_top`` the antenna state crosses this way with ``close_control_update`` as part of its source reset, so such a word would read as azimuth unlock and clear the tags.
+     - 4 passed, 0 failed. It first failed because a source reset during an unanswered request made the target deliver the reset value of the held word, which in ``tbd_top`` would have read as an azimuth unlock. The held word now has no reset.
+   * - ``counter_bank``
+     - Random events on four counters and a changing value on a fifth, on a clock unrelated to the control clock, compared once the events stop, in three rounds and after a reset of the counting side
+     - counters
+     - 20 passed, 0 failed. Seen failing (0 passed, 20 failed) with the snapshot reset inverted.
    * - ``antenna_sync``
      - Lock at the first north after eight intervals, azimuth and rotation after every edge, a dropped pulse, an extra pulse, ARP at a wrong count, a north without ARP, a stopped antenna, 1 ms intervals, a ramp the filter follows, a reset with an edge in the first cycle after it. Unlock pulses counted against the reference, ``changed`` with every state change.
      - R5, lock rules

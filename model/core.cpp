@@ -197,7 +197,6 @@ Integrator::Integrator(const Grid &grid, const Settings &settings_in, int thread
     slot_tag_[s].assign(naz_, StoredRow{});
   }
   select_.assign(naz_, 0);
-  last_write_.assign(naz_, -1);
   clutter_.assign(size_t(naz_) * nr_, 0);
   clutter_tag_.assign(naz_, 0);
   if (threads > 1) pool_.reset(new WorkerPool(threads));
@@ -212,18 +211,15 @@ bool Integrator::tag_match(const StoredRow &tag, int64_t visit) const {
   return ((tag.visit / naz_) & 0xFF) == ((visit / naz_) & 0xFF);
 }
 
-// Plane that the window bank loaded for predecessor visit of reader. The load
-// ran before the reader's rotation rewrote that row, so a row rewritten since
-// is read from the other plane.
-int Integrator::window_plane(int azimuth, int64_t visit) const {
-  int plane = select_[azimuth];
-  if (last_write_[azimuth] >= visit + naz_) plane ^= 1;
-  return plane;
+void Integrator::clear_window() {
+  for (auto &load : loads_) load = WindowLoad{};
 }
 
+// Window rows may hold data of the lost bus or of misnumbered rows
 void Integrator::clear_plane_tags() {
   for (int p = 0; p < 2; p++)
     for (auto &tag : plane_tag_[p]) tag.valid = false;
+  clear_window();
 }
 
 void Integrator::clear_slot_tags() {
@@ -261,15 +257,19 @@ RowOutput Integrator::process(const RowInput &row) {
     clutter_tag_[azimuth] = 1;
   }
 
-  // Window rows
+  // Window rows, as the prefetches of the five rows before this one left
+  // them. A tag cleared after its prefetch, by an invalid row a - 1 or a - 2
+  // for example, does not change the row already on chip.
   const uint16_t *window[5];
   bool window_valid[5];
   for (int d = -2; d <= 2; d++) {
     int64_t visit = row.visit - naz_ + d;
     int b = int(((visit % naz_) + naz_) % naz_);
-    int plane = window_plane(b, visit);
+    const WindowLoad &load = loads_[2 - d];
+    bool loaded = load.loader == row.visit - 3 + d;
+    int plane = loaded ? load.plane : select_[b];
     window[d + 2] = &plane_[plane][size_t(b) * HYPOTHESES * nr_];
-    bool valid = tag_match(plane_tag_[plane][b], visit);
+    bool valid = loaded && load.valid;
     if (row.bits_given) {
       bool given = (row.bits >> (d + 2)) & 1;
       if (given) {
@@ -314,12 +314,17 @@ RowOutput Integrator::process(const RowInput &row) {
     plane_tag_[write_plane][azimuth] = StoredRow{row.visit, row.valid};
     slot_tag_[slot][azimuth] = StoredRow{row.visit, row.valid};
     select_[azimuth] = uint8_t(write_plane);
-    last_write_[azimuth] = row.visit;
   } else {
     plane_tag_[0][azimuth].valid = false;
     plane_tag_[1][azimuth].valid = false;
     slot_tag_[slot][azimuth].valid = false;
   }
+
+  // Prefetch of row a + 3, the latest version of that row
+  int ahead = int((row.visit + 3) % naz_);
+  for (int k = 4; k > 0; k--) loads_[k] = loads_[k - 1];
+  int latest = select_[ahead];
+  loads_[0] = WindowLoad{row.visit, latest, tag_match(plane_tag_[latest][ahead], row.visit + 3 - naz_)};
   if (row.valid)
     counters.rows_valid++;
   else
@@ -438,9 +443,11 @@ std::vector<RowPackets> Integrator::drop_pending() {
   return out;
 }
 
+// The update reset also empties the window banks
 void Integrator::abandon_pending() {
   recent_.clear();
   next_ = 0;
+  clear_window();
 }
 
 std::vector<Plot> Integrator::detect(size_t index) {

@@ -561,9 +561,13 @@ Run simulate(const Scene &scene) {
           for (auto &window : windows)
             if (window.end == -1) window.end = event.time + row_ns;
         }
+        // A north that finds the count already at row 0, after a wrap
+        // without ARP, keeps the row but starts another visit, so it closes
+        // the row too
         int row = count >> 1;
-        if (row != current_row || open < 0) {
-          bool change = row != current_row;
+        bool new_visit = open >= 0 && rotation * naz + row != run.rows[open].visit;
+        if (row != current_row || new_visit || open < 0) {
+          bool change = row != current_row || new_visit;
           current_row = row;
           if (change || (open < 0 && (count & 1) == 0)) {
             close_row(event.time, az_locked);
@@ -661,6 +665,10 @@ Run simulate(const Scene &scene) {
                 if (row.close_time >= reset_time - PIPELINE_NS && row.close_time <= reset_time) row.abandoned = true;
               run.stream.push_back(StreamItem{STREAM_ABANDON, -1});
               windows.push_back(Window{reset_time - PIPELINE_NS - 3 * row_ns, reset_time + 2 * row_ns, MARK_FULL, true});
+              // The reset empties the window banks, and the binner opens the
+              // current row again, invalid, and prefetches for it. Rows up to
+              // five after that one take their predecessor bits from the image.
+              windows.push_back(Window{reset_time, reset_time + 6 * row_ns, MARK_BITS, false});
               break;
             }
             case DOMAIN_SDRAM_A:

@@ -149,7 +149,7 @@ class Integrator {
   // Extractor: rows enter after the lanes and leave two rows later
   std::vector<RowPackets> extract(const RowOutput &row);
   std::vector<RowPackets> drop_pending();  // azimuth unlock: video only
-  void abandon_pending();                  // update reset: nothing sent
+  void abandon_pending();                  // update reset: nothing sent, window emptied
 
   void clear_plane_tags();
   void clear_slot_tags();
@@ -174,9 +174,16 @@ class Integrator {
     std::vector<uint8_t> video;
   };
 
+  // A window row keeps the plane and tag verdict of its prefetch
+  struct WindowLoad {
+    int64_t loader = -1;  // visit whose prefetch brought it
+    int plane = 0;
+    bool valid = false;
+  };
+
   bool tag_match(const StoredRow &tag, int64_t visit) const;
   int slot_of(int64_t visit) const;
-  int window_plane(int azimuth, int64_t visit) const;
+  void clear_window();
   RowPackets finish(const Pending &row);
   std::vector<Plot> detect(size_t index);
   void backtrack(Plot &plot, int64_t visit, int range, int hypothesis, int pointer);
@@ -186,7 +193,7 @@ class Integrator {
   std::vector<uint16_t> plane_[2];
   std::vector<StoredRow> plane_tag_[2];
   std::vector<uint8_t> select_;
-  std::vector<int64_t> last_write_;
+  WindowLoad loads_[5];  // newest first
   std::vector<uint8_t> slot_[3];
   std::vector<StoredRow> slot_tag_[3];
   std::vector<uint16_t> clutter_;

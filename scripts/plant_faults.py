@@ -19,7 +19,11 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 TABLE = os.environ.get("TBD_FAULT_TABLE", os.path.join(ROOT, "tests", "faults", "faults.csv"))
 WORK = os.path.join(ROOT, "build", "ci", "faults")
 FIELDS = ["id", "file", "line", "fingerprint", "text", "operator", "argument", "check", "status", "note"]
-TIMEOUT = {"lint": 600, "smoke": 3600, "pin-plan": 120, "timing": 7200}
+TIMEOUT = {"lint": 600, "unit": 1800, "smoke": 3600, "pin-plan": 120, "timing": 7200}
+
+# CI fails when any of its checks fails, so an RTL fault also counts as caught
+# when the cheaper lint and unit checks fail on it. They run first, in order.
+RTL_CHECKS_FIRST = ["lint", "unit"]
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 # Options of the place-and-route command whose loss or change still builds
@@ -365,6 +369,8 @@ def run_check(check, tree, netlist, log_path):
     env = dict(os.environ)
     if check == "lint":
         commands = [["flow/lint.sh"]]
+    elif check == "unit":
+        commands = [["make", "-C", "tb", "unit"]]
     elif check == "smoke":
         commands = [["tests/run_case.sh", "smoke"]]
     elif check == "pin-plan":
@@ -378,7 +384,7 @@ def run_check(check, tree, netlist, log_path):
         raise ValueError(f"unknown check {check}")
     with open(log_path, "w") as log:
         for command in commands:
-            if not os.path.exists(os.path.join(tree, command[0])) and command[0] != "python3":
+            if not os.path.exists(os.path.join(tree, command[0])) and command[0] not in ("python3", "make"):
                 log.write(f"missing {command[0]}\n")
                 return None
             try:
@@ -421,7 +427,10 @@ def check(args):
     # Baselines, each check must run and, except timing, pass on the clean tree
     baselines = {}
     problems = []
-    for name in sorted({r["check"] for r in active}):
+    needed = {r["check"] for r in active}
+    if any(kind_of(r["file"]) == "rtl" for r in active):
+        needed |= set(RTL_CHECKS_FIRST)
+    for name in sorted(needed):
         tree = os.path.join(WORK, f"baseline-{name}")
         copy_tree(tree)
         if name == "smoke":
@@ -461,18 +470,21 @@ def check(args):
         with open(os.path.join(tree, path), "w") as handle:
             handle.write("\n".join(lines))
         start = time.time()
-        log_path = os.path.join(WORK, f"{row['id']}.log")
-        try:
-            status = run_check(row["check"], tree, args.netlist, log_path)
-        except (FileNotFoundError, ValueError) as error:
-            return row, "not checked", str(error)
-        where = f"{path}:{index + 1}, {time.time() - start:.0f} s"
-        if status == NOT_ROUTED:
-            return row, "does not build", f"not routed ({where}), remove the row with a note"
-        if status is None:
-            return row, "not checked", f"check did not finish ({where})"
-        verdict = "caught" if caught(row["check"], baselines[row["check"]], status) else "MISSED"
-        return row, verdict, where
+        sequence = [c for c in RTL_CHECKS_FIRST if c != row["check"]] + [row["check"]] if kind == "rtl" else [row["check"]]
+        for name in sequence:
+            log_path = os.path.join(WORK, f"{row['id']}-{name}.log")
+            try:
+                status = run_check(name, tree, args.netlist, log_path)
+            except (FileNotFoundError, ValueError) as error:
+                return row, "not checked", str(error)
+            where = f"{path}:{index + 1}, {time.time() - start:.0f} s"
+            if status == NOT_ROUTED:
+                return row, "does not build", f"not routed ({where}), remove the row with a note"
+            if status is None:
+                return row, "not checked", f"{name} did not finish ({where})"
+            if caught(name, baselines[name], status):
+                return row, "caught", f"by {name}, {where}"
+        return row, "MISSED", where
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(one, active))

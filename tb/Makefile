@@ -26,7 +26,7 @@ MODEL := $(BUILD)/model/tbd_model
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
 ICARUS := iverilog -g2012
 
-UNITS := board_models async_fifo bus_sync antenna_sync register_bus lane_array
+UNITS := board_models async_fifo bus_sync counter_bank antenna_sync register_bus lane_array
 
 .PHONY: all unit top model lanes release full-grid coverage netlist netlist-smoke four-state $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
@@ -59,7 +59,7 @@ $(BUILD)/unit/%/run: $(ROOT)/tb/unit/%_tb.sv $(RTL) $(PRIMITIVES) $(BOARD) | $(B
 $(BUILD)/unit:
 	mkdir -p $@
 
-unit-board_models unit-async_fifo unit-bus_sync unit-antenna_sync unit-register_bus: unit-%: | $(BUILD)/unit
+unit-board_models unit-async_fifo unit-bus_sync unit-counter_bank unit-antenna_sync unit-register_bus: unit-%: | $(BUILD)/unit
 	@$(MAKE) --no-print-directory $(BUILD)/unit/$*/run
 	@echo "== $*"
 	@cd $(BUILD)/unit && ./$*/run > $*.log 2>&1; status=$$?; grep -E "FAIL|passed|ERROR|Error" $*.log; exit $$status
@@ -135,12 +135,32 @@ $(NETLIST): $(RTL_SOURCES)
 	  synth_ecp5 -nowidelut -top tbd_top; write_verilog -noattr $@"
 endif
 
-netlist: $(NETLIST)
+# The 36-bit pseudo-dual-port mode of the DP16KD model is checked before any
+# netlist run, once against the documented port layout and once against a
+# probe memory that synth_ecp5 maps onto that mode
+PRIMITIVE_TEST := $(ROOT)/sim/primitives/test
+PROBE := $(NETLIST_DIR)/pdp_probe_netlist.v
 
-netlist-smoke: $(NETLIST)
+$(PROBE): $(PRIMITIVE_TEST)/pdp_probe.sv
+	mkdir -p $(NETLIST_DIR)
+	yosys -q -l $(NETLIST_DIR)/pdp_probe.log -p "read_slang $< --top pdp_probe; synth_ecp5 -nowidelut -top pdp_probe; \
+	  rename pdp_probe pdp_probe_netlist; write_verilog -noattr $@"
+
+netlist: $(NETLIST) $(PROBE)
+	$(ICARUS) -s dp16kd_pdp_tb -o $(NETLIST_DIR)/dp16kd_pdp_tb.vvp $(ROOT)/sim/primitives/DP16KD.v \
+	  $(PRIMITIVE_TEST)/dp16kd_pdp_tb.sv
+	vvp -n $(NETLIST_DIR)/dp16kd_pdp_tb.vvp | tee $(NETLIST_DIR)/dp16kd_pdp_tb.log
+	grep -q "dp16kd_pdp_tb: [0-9]* passed, 0 failed" $(NETLIST_DIR)/dp16kd_pdp_tb.log
+	$(ICARUS) -s pdp_probe_tb -o $(NETLIST_DIR)/pdp_probe_tb.vvp $(ROOT)/sim/primitives/DP16KD.v $(PROBE) \
+	  $(PRIMITIVE_TEST)/pdp_probe.sv $(PRIMITIVE_TEST)/pdp_probe_tb.sv
+	vvp -n $(NETLIST_DIR)/pdp_probe_tb.vvp | tee $(NETLIST_DIR)/pdp_probe_tb.log
+	grep -q "pdp_probe_tb: [0-9]* passed, 0 failed" $(NETLIST_DIR)/pdp_probe_tb.log
+
+netlist-smoke: netlist
 	$(NETLIST_RUN) BUILD_TB=$(NETLIST_DIR) $(ROOT)/tests/run_case.sh smoke
 
-FOUR_STATE_NS ?= 200000
+# From power-up to a few microseconds after the last reset release
+FOUR_STATE_NS ?= 60000
 
-four-state: $(NETLIST)
-	$(NETLIST_RUN) SIM=icarus BUILD_TB=$(BUILD)/four_state STOP_NS=$(FOUR_STATE_NS) $(ROOT)/tests/run_case.sh smoke
+four-state: netlist
+	$(ROOT)/tb/top/four_state.sh $(NETLIST) $(BUILD)/four_state $(FOUR_STATE_NS)

@@ -9,6 +9,7 @@ module sdram_controller #(
   parameter int ADDRESS_BITS = 27,
   parameter int WORDS_BITS = 15,
   parameter int INIT_CYCLES = 20_000,
+  parameter int RESTART_CYCLES = 10_240,
   parameter int REFRESH_INTERVAL = 390,
   parameter int T_RP = 2,
   parameter int T_RCD = 2,
@@ -81,6 +82,7 @@ module sdram_controller #(
 
   state_t                   state;
   logic [14:0]              wait_count;
+  logic                     started;
   logic [1:0]               init_refreshes;
   logic [CLIENT_BITS-1:0]   selected;
   logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_count;
@@ -230,11 +232,23 @@ module sdram_controller #(
     endcase
   end
 
+  // A reset after the first initialisation can leave a bank open in the
+  // parts, and the full power-up wait would then break tRAS max (120 us). We
+  // therefore wait only just past the part's 100 us power-up minimum before
+  // the precharge-all. The flag has no reset, so only configuration clears it.
+  /* verilator lint_off PROCASSINIT */
+  logic initialised = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (state == INIT_SETTLE) initialised <= 1'b1;
+
   // Sequencing
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state <= INIT_WAIT;
-      wait_count <= 15'(INIT_CYCLES);
+      wait_count <= '0;
+      started <= 1'b0;
       init_refreshes <= '0;
       ready <= 1'b0;
       selected <= '0;
@@ -250,7 +264,12 @@ module sdram_controller #(
 
       case (state)
         INIT_WAIT:
-          if (wait_count == 0) state <= INIT_PRECHARGE;
+          if (!started) begin
+            started <= 1'b1;
+            wait_count <= initialised ? 15'(RESTART_CYCLES - 1) : 15'(INIT_CYCLES - 1);
+          end else if (wait_count == 0) begin
+            state <= INIT_PRECHARGE;
+          end
         INIT_PRECHARGE: begin
           state <= INIT_REFRESH;
           wait_count <= 15'(T_RP - 1);

@@ -205,6 +205,8 @@ module tbd_top #(
   logic [10:0] row_azimuth;
   logic        x_valid, x_ready, x_last;
   logic [15:0] x_data;
+  logic        binned_valid, binned_ready, binned_last;
+  logic [15:0] binned_data;
   logic        sweeps_good_pulse, sweeps_extra_pulse;
 
   sweep_binner #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_binner (
@@ -213,8 +215,15 @@ module tbd_top #(
     .antenna_valid(antenna_update_valid), .antenna(antenna_update),
     .link_watchdog(config_row.link_watchdog), .watchdog_expired,
     .row_closed, .row_rotation, .row_azimuth, .row_good,
-    .x_valid, .x_ready, .x_data, .x_last,
+    .x_valid(binned_valid), .x_ready(binned_ready), .x_data(binned_data), .x_last(binned_last),
     .sweeps_good_pulse, .sweeps_extra_pulse);
+
+  // The binner sits by the link on the left and the normalizer by SDRAM B,
+  // so the streams between units are registered on the way
+  tbd_register_slice #(.WIDTH(17)) u_x_slice (
+    .clk(clk_update), .reset(reset_update),
+    .in_valid(binned_valid), .in_ready(binned_ready), .in_data({binned_last, binned_data}),
+    .out_valid(x_valid), .out_ready(x_ready), .out_data({x_last, x_data}));
 
   // Row sequencer
   logic                  normalize_start, normalize_seed, normalize_update, normalize_done;
@@ -271,13 +280,13 @@ module tbd_top #(
   assign b_read_ready[2] = 1'b1;
 
   // Normalizer
-  logic        z_valid, z_last;
-  logic [15:0] z_data;
+  logic        z_valid, z_last, normalized_valid, normalized_last, normalized_done;
+  logic [15:0] z_data, normalized_data;
 
   clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_normalizer (
     .clk(clk_update), .reset(reset_update),
     .start(normalize_start), .azimuth(normalize_azimuth), .seed(normalize_seed),
-    .update(normalize_update), .done(normalize_done),
+    .update(normalize_update), .done(normalized_done),
     .zbias(config_row.zbias), .zclip(config_row.zclip), .clutter_shift(config_row.clutter_shift),
     .x_valid, .x_ready, .x_data, .x_last,
     .read_command_valid(b_command_valid[1]), .read_command_ready(b_command_ready[1]),
@@ -286,17 +295,32 @@ module tbd_top #(
     .write_command_valid(b_command_valid[2]), .write_command_ready(b_command_ready[2]),
     .write_command_address(b_command_address[2]), .write_command_words(b_command_words[2]),
     .write_valid(b_write_valid[2]), .write_ready(b_write_ready[2]), .write_data(b_write_data[2]),
-    .z_valid, .z_data, .z_last);
+    .z_valid(normalized_valid), .z_data(normalized_data), .z_last(normalized_last));
+
+  // Done is delayed with the z stream, so the lanes never start a row
+  // before its last z value is in their buffer
+  always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) begin
+      z_valid <= 1'b0;
+      z_last <= 1'b0;
+      z_data <= '0;
+      normalize_done <= 1'b0;
+    end else begin
+      z_valid <= normalized_valid;
+      z_last <= normalized_last;
+      z_data <= normalized_data;
+      normalize_done <= normalized_done;
+    end
 
   assign b_command_write[1] = 1'b0;
   assign b_command_write[2] = 1'b1;
 
   // Lanes
-  logic                  best_valid;
-  logic [RANGE_BITS-1:0] best_range;
-  logic [15:0]           best_score;
-  logic [3:0]            best_hypothesis;
-  logic [7:0]            best_pointer;
+  logic                  best_valid, lane_best_valid;
+  logic [RANGE_BITS-1:0] best_range, lane_best_range;
+  logic [15:0]           best_score, lane_best_score;
+  logic [3:0]            best_hypothesis, lane_best_hypothesis;
+  logic [7:0]            best_pointer, lane_best_pointer;
 
   lane_array #(.RANGE_BITS(RANGE_BITS)) u_lanes (
     .clk(clk_update), .reset(reset_update),
@@ -307,7 +331,18 @@ module tbd_top #(
     .load_valid(a_read_valid[0]), .load_ready(a_read_ready[0]), .load_data(a_read_data[0]),
     .score_valid(a_write_valid[1]), .score_ready(a_write_ready[1]), .score_data(a_write_data[1]),
     .pointer_valid(b_write_valid[0]), .pointer_ready(b_write_ready[0]), .pointer_data(b_write_data[0]),
-    .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer);
+    .best_valid(lane_best_valid), .best_range(lane_best_range), .best_score(lane_best_score),
+    .best_hypothesis(lane_best_hypothesis), .best_pointer(lane_best_pointer));
+
+  always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) begin
+      best_valid <= 1'b0;
+      {best_range, best_score, best_hypothesis, best_pointer} <= '0;
+    end else begin
+      best_valid <= lane_best_valid;
+      {best_range, best_score, best_hypothesis, best_pointer} <=
+        {lane_best_range, lane_best_score, lane_best_hypothesis, lane_best_pointer};
+    end
 
   // Extractor and packet copies for both ports
   logic        packet_valid, packet_ready, packet_last;

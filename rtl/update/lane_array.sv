@@ -364,23 +364,47 @@ module lane_array #(
       word_cell_pointer <= emit_hypothesis[0] ? pointer_odd[emit_lane] : pointer_even[emit_lane];
     end
 
-  // Output FIFOs. A word that finds its FIFO full is dropped.
+  // Output FIFOs. A word that finds its FIFO full is dropped, counted and
+  // made up by a zero word in a later gap, before the row can finish. The
+  // write commands downstream count words, so a short row would otherwise
+  // take the first words of the next row and shift every later row in
+  // SDRAM. The row reports an error and its tags are never written.
   logic score_space, pointer_space;
   logic score_empty, pointer_empty;
+  logic pointer_word;
+  logic [RANGE_BITS+3:0] score_owed;
+  logic [RANGE_BITS+2:0] pointer_owed;
+  logic score_fill, pointer_fill;
+
+  assign pointer_word = word_valid && word_hypothesis[0];
+  assign score_fill = !word_valid && (score_owed != 0);
+  assign pointer_fill = !pointer_word && (pointer_owed != 0);
 
   lane_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) u_score_fifo (
     .clk, .reset,
-    .write_valid(word_valid), .write_ready(score_space), .write_data(word_score),
+    .write_valid(word_valid || score_fill), .write_ready(score_space), .write_data(word_valid ? word_score : '0),
     .read_valid(score_valid), .read_ready(score_ready), .read_data(score_data),
     .empty(score_empty));
 
   lane_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) u_pointer_fifo (
     .clk, .reset,
-    .write_valid(word_valid && word_hypothesis[0]), .write_ready(pointer_space), .write_data(word_pointer),
+    .write_valid(pointer_word || pointer_fill), .write_ready(pointer_space),
+    .write_data(pointer_word ? word_pointer : '0),
     .read_valid(pointer_valid), .read_ready(pointer_ready), .read_data(pointer_data),
     .empty(pointer_empty));
 
   assign drop = word_valid && (!score_space || (word_hypothesis[0] && !pointer_space));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      score_owed <= '0;
+      pointer_owed <= '0;
+    end else begin
+      score_owed <= score_owed + (RANGE_BITS + 4)'(word_valid && !score_space)
+                    - (RANGE_BITS + 4)'(score_fill && score_space);
+      pointer_owed <= pointer_owed + (RANGE_BITS + 3)'(pointer_word && !pointer_space)
+                      - (RANGE_BITS + 3)'(pointer_fill && pointer_space);
+    end
 
   // Best hypothesis of both cells, lowest hypothesis on a tie
   logic [1:0][15:0] top_score;
@@ -434,7 +458,8 @@ module lane_array #(
   // the drained flag is registered to keep it off the row_busy path.
   logic drained, drained_seen, drop_seen;
   assign drained = !start_waiting && !running && !(|stage_valid) && !emit_active && !word_valid &&
-                   (best_pending == 2'b00) && !best_valid && score_empty && pointer_empty;
+                   (best_pending == 2'b00) && !best_valid && score_empty && pointer_empty &&
+                   (score_owed == 0) && (pointer_owed == 0);
 
   // A drop reaches row_error one cycle later, still before row_busy falls
   always_ff @(posedge clk or posedge reset)

@@ -6,6 +6,24 @@
 // leaving bits 8 and 17 out. Each port has its own write mode, output
 // register and reset, and the chip selects must match CSDECODE. A signal
 // mux other than the clock inversion stops the simulation.
+//
+// DATA_WIDTH_A of 36 is the 512 x 36 pseudo-dual-port mode of the sysMEM
+// block (ECP5 family data sheet, sysMEM memory section), in which port A only
+// writes and port B only reads. The pin roles follow the installed Yosys map
+// for $__PDPW16KD_: DIA carries bits 17:0 and DIB bits 35:18, the word
+// address is on AD[13:5], ADA0 to ADA3 enable the four 9-bit groups from the
+// lowest up, and a 36-bit read returns bits 17:0 on DOA and bits 35:18 on
+// DOB, while a narrower port B reads on DOB. Word a holds the 18-bit words
+// 2a and 2a + 1, which is how that map lays out INITVAL. The memory usage
+// guide was not at hand, so this order of the halves is the one the map
+// assumes and has not been confirmed on a device. The read side uses RSTB,
+// CEB, OCEB and REGMODE_B for both halves. WEA low or WEB high on an enabled
+// edge in this mode is not described and stops the simulation.
+//
+// A read and a write of the same word on one edge are undefined in the
+// device. This model returns old or new data depending on event order, so
+// a design must not rely on it. Yosys adds bypass logic where the RTL needs
+// a defined result.
 `timescale 1ps/1ps
 // Initial values, unused device parameters and string widths are intended
 // in a simulation model
@@ -329,9 +347,13 @@ module DP16KD #(
 );
 
   initial begin
-    if ((DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 && DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18) ||
-        (DATA_WIDTH_B != 1 && DATA_WIDTH_B != 2 && DATA_WIDTH_B != 4 && DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18))
-      $fatal(1, "DP16KD %m: data width must be 1, 2, 4, 9 or 18");
+    if ((DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 && DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18
+         && DATA_WIDTH_A != 36) ||
+        (DATA_WIDTH_B != 1 && DATA_WIDTH_B != 2 && DATA_WIDTH_B != 4 && DATA_WIDTH_B != 9 && DATA_WIDTH_B != 18
+         && DATA_WIDTH_B != 36))
+      $fatal(1, "DP16KD %m: data width must be 1, 2, 4, 9, 18 or 36");
+    if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36)
+      $fatal(1, "DP16KD %m: a 36-bit read needs the 36-bit write of the pseudo-dual-port mode on port A");
     if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
       $fatal(1, "DP16KD %m: REGMODE must be NOREG or OUTREG");
     if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
@@ -538,43 +560,55 @@ module DP16KD #(
   endfunction
 
   // Bits of the array seen by a port of a given width at a given address
-  function [17:0] read_port(input integer width, input [13:0] address);
+  function [35:0] read_port(input integer width, input [13:0] address);
     reg [17:0] word;
     reg [15:0] data;
     begin
       word = memory[address[13:4]];
       data = {word[16:9], word[7:0]};
       case (width)
-        18: read_port = word;
-        9: read_port = {9'b0, address[3] ? word[17:9] : word[8:0]};
-        4: read_port = {14'b0, data[address[3:2] * 4 +: 4]};
-        2: read_port = {16'b0, data[address[3:1] * 2 +: 2]};
-        default: read_port = {17'b0, data[address[3:0]]};
+        36: read_port = {memory[{address[13:5], 1'b1}], memory[{address[13:5], 1'b0}]};
+        18: read_port = {18'b0, word};
+        9: read_port = {27'b0, address[3] ? word[17:9] : word[8:0]};
+        4: read_port = {32'b0, data[address[3:2] * 4 +: 4]};
+        2: read_port = {34'b0, data[address[3:1] * 2 +: 2]};
+        default: read_port = {35'b0, data[address[3:0]]};
       endcase
     end
   endfunction
 
-  task automatic write_port(input integer width, input [13:0] address, input [17:0] value);
+  task automatic write_port(input integer width, input [13:0] address, input [35:0] value);
     reg [17:0] word;
     reg [15:0] data;
     begin
-      word = memory[address[13:4]];
-      data = {word[16:9], word[7:0]};
-      case (width)
-        18: begin
-          if (address[0]) word[8:0] = value[8:0];
-          if (address[1]) word[17:9] = value[17:9];
+      if (width == 36) begin
+        word = memory[{address[13:5], 1'b0}];
+        if (address[0]) word[8:0] = value[8:0];
+        if (address[1]) word[17:9] = value[17:9];
+        memory[{address[13:5], 1'b0}] = word;
+        word = memory[{address[13:5], 1'b1}];
+        if (address[2]) word[8:0] = value[26:18];
+        if (address[3]) word[17:9] = value[35:27];
+        memory[{address[13:5], 1'b1}] = word;
+      end else begin
+        word = memory[address[13:4]];
+        data = {word[16:9], word[7:0]};
+        case (width)
+          18: begin
+            if (address[0]) word[8:0] = value[8:0];
+            if (address[1]) word[17:9] = value[17:9];
+          end
+          9: if (address[3]) word[17:9] = value[8:0]; else word[8:0] = value[8:0];
+          4: data[address[3:2] * 4 +: 4] = value[3:0];
+          2: data[address[3:1] * 2 +: 2] = value[1:0];
+          default: data[address[3:0]] = value[0];
+        endcase
+        if (width < 9) begin
+          word[16:9] = data[15:8];
+          word[7:0] = data[7:0];
         end
-        9: if (address[3]) word[17:9] = value[8:0]; else word[8:0] = value[8:0];
-        4: data[address[3:2] * 4 +: 4] = value[3:0];
-        2: data[address[3:1] * 2 +: 2] = value[1:0];
-        default: data[address[3:0]] = value[0];
-      endcase
-      if (width < 9) begin
-        word[16:9] = data[15:8];
-        word[7:0] = data[7:0];
+        memory[address[13:4]] = word;
       end
-      memory[address[13:4]] = word;
     end
   endtask
 
@@ -589,12 +623,20 @@ module DP16KD #(
   wire        async_reset_a = (RESETMODE == "ASYNC") && (RSTA === 1'b1);
   wire        async_reset_b = (RESETMODE == "ASYNC") && (RSTB === 1'b1);
 
-  // Port A
+  // Port A, write only in the pseudo-dual-port mode
+  localparam bit PSEUDO_DUAL = (DATA_WIDTH_A == 36);
+  localparam bit WIDE_READ = (DATA_WIDTH_B == 36);
+
   reg [17:0] latch_a = 18'b0;
   reg [17:0] output_a = 18'b0;
 
   always @(posedge clock_a or posedge async_reset_a)
-    if (async_reset_a) begin
+    if (PSEUDO_DUAL) begin
+      if (!async_reset_a && CEA === 1'b1 && select_a) begin
+        if (WEA !== 1'b1) $fatal(1, "DP16KD %m: WEA low in the pseudo-dual-port mode is not modelled");
+        write_port(36, address_a, {data_b, data_a});
+      end
+    end else if (async_reset_a) begin
       latch_a <= 18'b0;
     end else if (RESETMODE == "SYNC" && RSTA === 1'b1) begin
       latch_a <= 18'b0;
@@ -613,21 +655,20 @@ module DP16KD #(
     else if (RESETMODE == "SYNC" && RSTA === 1'b1) output_a <= 18'b0;
     else if (OCEA !== 1'b0) output_a <= latch_a;
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? output_a : latch_a;
-
-  // Port B
-  reg [17:0] latch_b = 18'b0;
-  reg [17:0] output_b = 18'b0;
+  // Port B, which also drives DOA on a 36-bit read
+  reg [35:0] latch_b = 36'b0;
+  reg [35:0] output_b = 36'b0;
 
   always @(posedge clock_b or posedge async_reset_b)
     if (async_reset_b) begin
-      latch_b <= 18'b0;
+      latch_b <= 36'b0;
     end else if (RESETMODE == "SYNC" && RSTB === 1'b1) begin
-      latch_b <= 18'b0;
+      latch_b <= 36'b0;
     end else if (CEB === 1'b1 && select_b) begin
       if (WEB === 1'b1) begin
+        if (PSEUDO_DUAL) $fatal(1, "DP16KD %m: WEB high in the pseudo-dual-port mode is not modelled");
         if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_port(DATA_WIDTH_B, address_b);
-        write_port(DATA_WIDTH_B, address_b, data_b);
+        write_port(DATA_WIDTH_B, address_b, {18'b0, data_b});
         if (WRITEMODE_B == "WRITETHROUGH") latch_b <= read_port(DATA_WIDTH_B, address_b);
       end else begin
         latch_b <= read_port(DATA_WIDTH_B, address_b);
@@ -635,10 +676,14 @@ module DP16KD #(
     end
 
   always @(posedge clock_b or posedge async_reset_b)
-    if (async_reset_b) output_b <= 18'b0;
-    else if (RESETMODE == "SYNC" && RSTB === 1'b1) output_b <= 18'b0;
+    if (async_reset_b) output_b <= 36'b0;
+    else if (RESETMODE == "SYNC" && RSTB === 1'b1) output_b <= 36'b0;
     else if (OCEB !== 1'b0) output_b <= latch_b;
 
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? output_b : latch_b;
+  wire [35:0] read_b = (REGMODE_B == "OUTREG") ? output_b : latch_b;
+  wire [17:0] read_a = WIDE_READ ? read_b[17:0] : (REGMODE_A == "OUTREG") ? output_a : latch_a;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE_READ ? read_b[35:18] : read_b[17:0];
 
 endmodule

@@ -280,8 +280,19 @@ module tb_top #(
     if (real'(time_ns) > $realtime) #(real'(time_ns) - $realtime);
   endtask
 
+  // A clean link never relocks
+  int  relocks = 0;
+  bit  link_disturbed = 1'b0;
+  bit  commands_reset = 1'b0;
+`ifndef NETLIST
+  always @(posedge dut.clk_control)
+    if (dut.link_relock_pulse) relocks++;
+`endif
+
   task automatic send_command(input string port, input string payload);
     int d0, d1;
+    if (payload.len() >= 20 && payload.substr(8, 9) == "02" && payload.substr(12, 19) == "00000003")
+      commands_reset = 1'b1;
     if (payload.len() % 2 != 0) fail({"odd command length: ", payload});
     if (port == "a") u_phy_a.stage_clear(); else u_phy_b.stage_clear();
     for (int i = 0; i + 1 < payload.len(); i += 2) begin
@@ -307,9 +318,11 @@ module tb_top #(
       end else begin
         u_link.begin_sweep(sweep_length[number]);
         for (int i = 0; i < sweep_length[number]; i++) u_link.push_sample(samples[sweep_start[number] + i]);
+        if (flag == 0) link_disturbed = 1'b1;
         u_link.end_sweep(flag != 0);
       end
     end else if (event_name == "link_stop") begin
+      link_disturbed = 1'b1;
       u_link.stop();
     end else if (event_name == "link_start") begin
       if ($sscanf(line, "%d %s %f", time_ns, event_name, value) != 3) fail({"bad link_start event: ", line});
@@ -330,6 +343,7 @@ module tb_top #(
       fail({"unknown timeline event: ", line});
     end
   endtask
+
 
   // ARP is raised ARP_GUARD_NS ahead of its ACP edge, so ACP runs apart
   task automatic play_antenna();
@@ -480,6 +494,9 @@ module tb_top #(
     if (u_phy_a.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port a", u_phy_a.probes_outstanding));
     if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
     if (!outputs_checked) fail("the image never left reset");
+    // Host commands can reset the link or the whole image, which relocks too
+    if (!link_disturbed && !commands_reset && relocks != 0)
+      fail($sformatf("the link relocked %0d times with no link fault in the scene", relocks));
     if (u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
     if (u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
     total_errors = errors + u_phy_a.errors + u_phy_b.errors + u_sdram_a.errors + u_sdram_b.errors + u_flash.errors;

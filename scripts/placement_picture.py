@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Draw the placement of a routed nextpnr JSON as a small PNG, one colour per top-level unit."""
+
+import argparse
+import json
+import re
+import struct
+import sys
+import zlib
+
+UNITS = [
+    ("u_lanes", (230, 60, 50)),
+    ("u_sequencer", (250, 160, 40)),
+    ("u_binner", (90, 170, 60)),
+    ("u_normalizer", (40, 140, 90)),
+    ("u_extractor", (150, 80, 190)),
+    ("u_tee", (150, 80, 190)),
+    ("u_sdram_a", (40, 110, 220)),
+    ("u_crossing_a", (40, 110, 220)),
+    ("u_sdram_b", (60, 190, 220)),
+    ("u_crossing_b", (60, 190, 220)),
+    ("u_eth_a", (220, 90, 170)),
+    ("u_eth_b", (220, 90, 170)),
+    ("u_link", (130, 100, 60)),
+    ("u_registers", (120, 120, 120)),
+    ("u_boot", (120, 120, 120)),
+    ("u_clock_reset", (120, 120, 120)),
+    ("u_antenna", (120, 120, 120)),
+]
+OTHER = (200, 200, 200)
+SCALE = 4
+
+
+def colour_of(name):
+    for prefix, colour in UNITS:
+        if name.startswith(prefix + ".") or name.startswith(prefix + "_") or name == prefix:
+            return colour
+    return OTHER
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="JSON written by nextpnr --write")
+    parser.add_argument("output", help="PNG to write")
+    args = parser.parse_args()
+
+    design = json.load(open(args.routed))
+    top = next((m for m in design["modules"].values() if m.get("attributes", {}).get("top")), None)
+    if top is None:
+        top = next(iter(design["modules"].values()))
+    location = re.compile(r"X(\d+)/Y(\d+)/")
+    placed = []
+    for name, cell in top.get("cells", {}).items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not bel:
+            continue
+        match = location.match(bel)
+        if not match:
+            sys.exit(f"placement_picture: unparsed bel {bel} of {name}")
+        placed.append((int(match.group(1)), int(match.group(2)), colour_of(name)))
+    if not placed:
+        sys.exit("placement_picture: no placed cells in the netlist")
+
+    columns = max(x for x, _, _ in placed) + 1
+    rows = max(y for _, y, _ in placed) + 1
+    width, height = columns * SCALE, rows * SCALE
+    pixels = [[255] * (3 * width) for _ in range(height)]
+    for x, y, colour in placed:
+        for dy in range(SCALE - 1):
+            row = pixels[y * SCALE + dy]
+            for dx in range(SCALE - 1):
+                column = 3 * (x * SCALE + dx)
+                row[column:column + 3] = colour
+    write_png(args.output, width, height, pixels)
+    print(f"placement_picture: {len(placed)} cells on {columns} x {rows} tiles, {args.output}")
+
+
+if __name__ == "__main__":
+    main()

@@ -19,7 +19,7 @@ The recursion took 0.925 s per full scan on 6 threads in this run, with other jo
 | 6,000 | 0.000 | 0.000 | 0.040 | 0.509 | 1.1 | 5.5e-7 |
 | 12,000 | 0.000 | 0.000 | 0.000 | 0.000 | 0.0 | 0 |
 
-The default threshold of 12,000 detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. We propose 4,500 as the reset value of `THRESHOLD`. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five.
+The first reset value of `THRESHOLD`, 12,000, detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. This run set the reset value to 4,500. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five.
 
 ## B. 30 kn crossing craft against range (seed 2002, finding R3)
 

@@ -18,7 +18,7 @@ Compile every `*.v` file here. The models carry `timescale 1ps/1ps`.
 | DELAYF | 25 ps taps from 0 to 127, LOADN, MOVE, DIRECTION and CFLAG. Clock-compensated modes start at 0 taps. | DEL_VALUE outside 0 to 127 |
 | USRMCLK | USRMCLKI on the internal net `cclk`, high impedance while USRMCLKTS is high | |
 | OSCG | 310 MHz / DIV | DIV outside 2 to 128 |
-| DP16KD | 1,024 words of 18 bits, port widths 18 and 9 by word and half word with byte enables at 18, widths 4, 2 and 1 over the 16 data bits, write modes, output register, synchronous or asynchronous reset, chip select decode, INITVAL | any signal mux other than clock inversion |
+| DP16KD | 1,024 words of 18 bits, port widths 18 and 9 by word and half word with byte enables at 18, widths 4, 2 and 1 over the 16 data bits, write modes, output register, synchronous or asynchronous reset, chip select decode, INITVAL. The 512 x 36 pseudo-dual-port mode (`DATA_WIDTH_A` 36), with port B reading 36 bits on DOA and DOB or a narrower width on DOB. | any signal mux other than clock inversion, a 36-bit port B without the 36-bit port A, WEA low or WEB high in the 36-bit mode |
 | MULT18X18D | Signed or unsigned operands, input, pipeline and output registers on any of CLK0 to CLK3 with CE, RST and RESETMODE | C register, shift inputs, bypass, cascade match, high-speed clock |
 
 The IDDRX2F output order and the CLKDIVF and IDDRX2F ALIGNWD slips are read
@@ -41,6 +41,23 @@ A flash model reaches the configuration clock in the RTL and in the
 flattened netlist alike when the testbench defines `USRMCLK_NET` as a
 hierarchical net, for example `-DUSRMCLK_NET=tb_top.flash_clk`. The model
 then drives that net as well.
+
+In the 36-bit mode, port A writes DIA as bits 17:0 and DIB as bits 35:18 of
+word ADA[13:5], with ADA0 to ADA3 enabling the four 9-bit groups from the
+lowest up. A 36-bit read returns bits 17:0 on DOA and bits 35:18 on DOB, under
+RSTB, CEB, OCEB and `REGMODE_B`. Word a covers the 18-bit words 2a and 2a + 1
+of the array, so a 9-bit read of the same block sees group g of word a at
+address 4a + g. The pin roles are those of the installed Yosys map for
+`$__PDPW16KD_`, and the order of the two halves has not been confirmed from
+the memory usage guide or on a device. A read and a write of
+the same word on one clock edge are undefined in the device, and the model
+then returns old or new data depending on the simulator's event order.
+
+`test/dp16kd_pdp_tb.sv` checks the 36-bit mode against a reference array
+(initial contents, writes with random group enables, 36-bit and 9-bit reads,
+CEB, OCEB and both reset modes), and `test/pdp_probe_tb.sv` compares a
+512 x 36 RTL memory with its `synth_ecp5` netlist on this model.
+`make -C tb netlist` runs both after synthesis.
 
 `tb/dev/infra/tb_primitives.sv` checks each model against the behaviour in
 the table, and `tb_primitive_reject.sv` checks that every unsupported
