@@ -8,7 +8,7 @@ Design
 
 The datapath is in ``core.cpp``. A closed row enters ``Integrator::process`` with its binned ``x`` row and its validity. The normalizer reads and updates the clutter map, the window rows ``d = -2`` to ``+2`` are looked up in the two score planes, the 16 hypotheses are computed with all 81 candidates, and a valid row is stored in its plane and backpointer slot with its tag. The stores are kept as the SDRAM holds them (two planes with the select bit ``L``, three slots, one clutter row per azimuth) and tags compare the low 8 bits of the rotation, as the RTL does.
 
-One detail of the stores matters for bit-exactness. The window bank loads row ``a + d`` before the current rotation rewrites it, so for ``d < 0`` the model reads the plane that ``L`` pointed to before that rewrite. A row rewritten since is therefore read from the other plane.
+One detail of the stores matters for bit-exactness. The window bank loads row ``a + d`` before the current rotation rewrites it, so the model keeps the last five window prefetches, each with the tag result from the moment it was made, and empties them on azimuth unlock, a loss of bus A and an update reset. A row whose tags are cleared after its prefetch is therefore still a source, as in the image.
 
 The extractor keeps rows until two successors have closed, applies the threshold and the local-maximum rule by visit number (a missing or invalid neighbour counts as 0), limits detections to 32 a row and 8,192 a rotation, and runs the backtrack against the slot tags as they stand two rows later. Packets are built byte for byte as the interface specification gives them.
 

@@ -17,7 +17,7 @@ Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. Th
 Antenna sync
 ------------
 
-The antenna gives ``2 * NAZ`` azimuth change pulses (ACP) per revolution, 4,096 in the product, and one azimuth reference pulse (ARP) at north. Both are sampled in the control domain (50 MHz) through two-stage synchronizers, and only rising ACP edges count. ARP is sampled at each ACP rising edge. An ACP edge with ARP high sets the count to 0 and increments the rotation. Every other edge increments the count, and a count that reaches ``2 * NAZ`` wraps to 0 and also increments the rotation. This holds whether or not the antenna is locked. The azimuth row is ``count >> 1``, so the row changes on every even count. A row is closed by the ACP edge that moves the azimuth to another row.
+The antenna gives ``2 * NAZ`` azimuth change pulses (ACP) per revolution, 4,096 in the product, and one azimuth reference pulse (ARP) at north. Both are sampled in the control domain (50 MHz) through two-stage synchronizers, and only rising ACP edges count. ARP is sampled at each ACP rising edge. An ACP edge with ARP high sets the count to 0 and increments the rotation. Every other edge increments the count, and a count that reaches ``2 * NAZ`` wraps to 0 and also increments the rotation. This holds whether or not the antenna is locked. The azimuth row is ``count >> 1``, so the row changes on every even count. A row is closed by the ACP edge that changes its visit, either by moving the azimuth to another row or by incrementing the rotation while the azimuth stays in row 0.
 
 The interval between ACP edges is measured in control cycles. The filtered period ``P`` starts at the first measured interval and then follows ``P <- P + (I - P) / 8`` (arithmetic shift, integer cycles) for every accepted interval ``I``.
 
@@ -190,7 +190,7 @@ Row flow
 
 A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
 
-For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. An update-domain reset clears every window flag, so the five rows after the reopened (invalid) row use only window rows loaded after the reset. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
 
 Row tags and memory
 -------------------

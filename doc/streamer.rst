@@ -157,7 +157,7 @@ The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, 
      - 8,192 refreshes in 32 ms
    * - initial wait
      - 20,000
-     - 200 us, then precharge all, two refreshes, mode register 0x030
+     - 200 us after configuration and 102.4 us (10,240 cycles) after a later reset, then precharge all, two refreshes, mode register 0x030
 
 The refresh timer runs freely from the end of initialisation, so a refresh that waits for a turn to end does not delay the next one. ``refresh_tick`` pulses with every AUTO REFRESH, the two of initialisation included.
 
@@ -239,7 +239,8 @@ Decisions
 Known weaknesses
 ----------------
 
-* The lane array drops a score word when its output FIFO is full. A dropped word leaves the write command short, and the controller then waits for it forever, which stalls bus A's write client. The crossing always takes words while the bus is open, so this happens only if the lanes outrun a command that the crossing has not yet taken.
+* The lane array once dropped a score word when its output FIFO was full, which left the write command short, so the command took the next rows' words and every later plane row was stored shifted (seen in the ``resets`` scene while bus A initialised again). The lanes now count dropped words and send zero words in their place before the row can finish, and the row still reports an error and writes no tag.
+* The controller's restart wait is 102.4 us after any reset but the first, to keep a bank opened before the reset within tRAS max. A reset held longer than about 17 us, such as PLL lock loss, can still exceed tRAS max, and after reconfiguration the full 200 us wait runs with a bank possibly open.
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
 * The top-level testbench has not been run with these modules. The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic and a command in the first cycle after each, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

@@ -94,11 +94,11 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
    * - ``disrupt``
      - Twelve scans: single and repeated CRC errors, link clock stopped for ten rows and restarted 1.3 ns late, a dropped and an extra ACP pulse, the antenna stopped for 20 intervals, link and receive clocks drifting by up to 150 ppm
      - R5, R6, drifting clocks
-     - Fails with the committed build (coverage run) and the local ``tbd_top`` copy alike: 750 passed, 72 failed, no testbench error. Video differs from rotation 2 row 23 on, and rows of rotation 10 mark predecessors valid that were never stored.
+     - Passes, 820 passed, 0 failed. It first failed (750 passed, 72 failed) because the model judged window rows when they were used rather than when they were loaded, and did not close a row when the rotation changed while the azimuth stayed in row 0.
    * - ``resets``
      - Each domain reset alone in mid-traffic, then reads on the reset port, and the first-cycle probes above
      - R7, reset outcomes, first cycle after reset
-     - Fails: 247 passed, 185 failed with the committed build (coverage run), 246 passed, 184 failed with the local ``tbd_top`` copy. Video differs from rotation 2 row 8 on, after the SDRAM B reset. With the local copy the SDRAM B model also reports a bank left open longer than tRAS max (120 us) at 9.81 ms. Both probes were answered.
+     - Passes, 430 passed, 0 failed. It first failed (247 passed, 185 failed) because the lanes dropped score words while bus A initialised again, which shifted every later plane row, and the SDRAM model reported a bank open past tRAS max after a controller reset. The lanes now send zero words in place of dropped ones, and a controller reset after the first waits 102.4 us.
    * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1

@@ -370,7 +370,7 @@ def run_check(check, tree, netlist, log_path):
     if check == "lint":
         commands = [["flow/lint.sh"]]
     elif check == "unit":
-        commands = [["make", "-C", "tb", "unit"]]
+        commands = [["make", "-C", "tb", "unit-until-fail"]]
     elif check == "smoke":
         commands = [["tests/run_case.sh", "smoke"]]
     elif check == "pin-plan":

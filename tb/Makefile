@@ -28,7 +28,7 @@ ICARUS := iverilog -g2012
 
 UNITS := board_models async_fifo bus_sync counter_bank antenna_sync register_bus lane_array
 
-.PHONY: all unit top model lanes release full-grid coverage netlist netlist-smoke four-state $(addprefix unit-,$(UNITS))
+.PHONY: all unit unit-until-fail top model lanes release full-grid coverage netlist netlist-smoke four-state $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
 
 all: unit
@@ -45,6 +45,12 @@ unit:
 	done; \
 	echo "unit testbenches: $$(( $(words $(UNITS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The planted-fault check stops at the first unit that fails
+unit-until-fail:
+	@for unit in $(UNITS); do \
+	  $(MAKE) --no-print-directory unit-$$unit || exit 1; \
+	done
 
 # Unit testbenches find the modules they need by file name in the RTL
 # folders, so a unit in progress elsewhere does not stop them

@@ -291,7 +291,7 @@ module tb_top #(
 
   task automatic send_command(input string port, input string payload);
     int d0, d1;
-    if (payload.len() >= 20 && payload.substr(8, 9) == "02" && payload.substr(12, 19) == "00000003")
+    if (payload.len() >= 20 && payload.substr(8, 9) == "02" && payload.substr(16, 23) == "00000003")
       commands_reset = 1'b1;
     if (payload.len() % 2 != 0) fail({"odd command length: ", payload});
     if (port == "a") u_phy_a.stage_clear(); else u_phy_b.stage_clear();

@@ -30,24 +30,24 @@ Figures below come from the runs recorded in `runs/`, made on commit e1ec86e for
 
 ### Met
 
-* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), and `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes).
+* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
 * Full-grid Verilator run (2,048 x 1,024 x 16): every row sent matched the model on both ports, and the lanes were busy 36,902 cycles a row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 344 and 358 rows (`doc/verification.rst`). The external rate of 33.55 M states/s is kept (finding R1).
 * Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,787 LUT cells (40%), 24,076 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (`runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
 * Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 141 MHz, row sequencer 156 MHz (`runs/ooc-*.md`).
 * The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
 * Model figures at full size with THRESHOLD 4,500: Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), 1.15 plots per saturating ship (`runs/model-figures.md`).
-* CI plants faults from a fixed table and fails unless each is caught; a clean clone with an empty HOME ran every stage in 2,614 s on a loaded machine.
+* CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught. A clean clone of commit 1def7f0 with an empty HOME passed every other stage in 2,614 s on a loaded machine, while that check missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
 
 ### Open
 
 * Timing at full size on grade 8 is not met: the update clock reaches 81.24 MHz against 110 MHz and the SDRAM clock 71.54 MHz against 100 MHz (run B of `runs/pnr-full-grade8.md`, seed 1 only). The other clocks pass. Both remaining paths are long wires between units, and the fixes in progress are listed in that record. Seeds 2 to 4 have not been run.
 * Grade 7 at full size: see `runs/pnr-full-grade7.md`. The second release's restructuring has not started.
 * The land and blanking mask (third release) is not built.
-* The `disrupt` and `resets` scenes fail against the model (last full results 750 passed, 72 failed and 247 passed, 185 failed). Findings R5, R6, R7, S2 and S4 therefore have their design fix but no passing top-level test yet.
+* Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.
 * Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, before the last fixes).
 * The netlist smoke test and the four-state Icarus run do not run yet (see `doc/verification.rst`).
 * The full-grid run did not reach north (it stopped at 176 ms of the 1 s scan after 1,500 s).
 * CI took 44 minutes on a loaded machine against the aim of twenty, most of it place and route.
 * The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.
-* Known weaknesses, each written up where it belongs: the lanes drop score words when their output FIFO is full, which leaves that SDRAM write short and can hang the bus A write client (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); backtracks across the 16-bit rotation wrap are reported broken once every 18 hours; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5.
+* Known weaknesses, each written up where it belongs: an SDRAM controller reset held longer than about 17 us, such as PLL lock loss, can leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); backtracks across the 16-bit rotation wrap are reported broken once every 18 hours; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5.
