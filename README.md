@@ -26,13 +26,13 @@ Full-size runs are outside CI and must be made from a clean checkout. `make rele
 
 ## Status
 
-Figures below come from the runs recorded in `runs/`, made on commit e1ec86e for place and route and on the tree of this README's commit for the tests, unless a line says otherwise. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/timing_budget.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+Figures below come from the runs recorded in `runs/`, each naming the commit it was made on. The tests were run on the tree of this README's commit. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/timing_budget.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
 * Full-grid Verilator run (2,048 x 1,024 x 16): every row sent matched the model on both ports, and the lanes were busy 36,902 cycles a row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 344 and 358 rows (`doc/verification.rst`). The external rate of 33.55 M states/s is kept (finding R1).
-* Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,787 LUT cells (40%), 24,076 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (`runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
+* Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,959 LUT cells (40%), 24,199 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (run C of `runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
 * Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 141 MHz, row sequencer 156 MHz (`runs/ooc-*.md`).
 * The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
@@ -41,7 +41,7 @@ Figures below come from the runs recorded in `runs/`, made on commit e1ec86e for
 
 ### Open
 
-* Timing at full size on grade 8 is not met: the update clock reaches 81.24 MHz against 110 MHz and the SDRAM clock 71.54 MHz against 100 MHz (run B of `runs/pnr-full-grade8.md`, seed 1 only). The other clocks pass. Both remaining paths are long wires between units, and the fixes in progress are listed in that record. Seeds 2 to 4 have not been run.
+* Timing at full size on grade 8 is not met: the update clock reaches 85.76 MHz against 110 MHz and the SDRAM clock 72.13 MHz against 100 MHz (run C of `runs/pnr-full-grade8.md`, commit bc831a8, seed 1 only). The other clocks pass. Two attempts have been run (removing two divider chains, then registering the streams between units) and a third was abandoned before place and route. What limits each clock and the next fixes are in that record. Seeds 2 to 4 have not been run.
 * Grade 7 at full size: see `runs/pnr-full-grade7.md`. The second release's restructuring has not started.
 * The land and blanking mask (third release) is not built.
 * Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.

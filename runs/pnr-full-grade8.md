@@ -23,6 +23,7 @@ Synthesis counts 30,342 LUT4 with a CCU2C as two. The image is smaller than the 
 |---|---|---|---|---|---|---|---|---|
 | A | commit 1def7f0 | 77.74 | 62.20 | 144.80 | 181.79 / 177.30 | 139.33 | 71.26 | 282 s / 1,854 s |
 | B | commit e1ec86e | 81.24 | 71.54 | 135.48 | 172.68 / 186.36 | 135.01 | 86.21 | 212 s / 747 s |
+| C | commit bc831a8 | 85.76 | 72.13 | 144.32 | 179.86 / 173.40 | 137.23 | 82.97 | 197 s / 1,042 s |
 
 Figures are MHz from `timing.txt`. nextpnr lists no hold violation in either run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs).
 
@@ -43,7 +44,16 @@ run B  Info: 2.69 ns logic, 11.29 ns routing       (close_sdram_b_update -> u_cr
 
 Both paths of run B are now mostly wire. The binner's output FIFO was pulled 60 columns away from its bank RAMs toward the normalizer (columns 24 and 82), and its read enable loops back across that distance. Bus B's crossing and controller span the die, because the board puts its data on bank 1 at the top and its address and command on bank 4 at the bottom. Its critical path starts at a close level of the reset controller and runs through the fetch logic of three client FIFOs.
 
-The next attempt registers the streams between units (a register slice on the binner's output, one stage on `z` and on the lanes' best outputs, with the normalizer's done delayed to match). Still open for bus B: the controller's combinational choice across four client FIFOs, which must get a registered request stage, and the placement of the crossing next to the controller.
+Run C registers the streams between units (a register slice on the binner's output, one stage on `z` and on the lanes' best outputs, with the normalizer's done delayed to match), which moved the update clock from 81.24 to 85.76 MHz.
+
+```
+run C  ERROR: Max frequency for clock '$glbnet$clk_update': 85.76 MHz (FAIL at 110.01 MHz)
+run C  Info:   clk-to-q  4.26  4.26 Source u_sweep_fifo.memory.0.0.DOB17   (into the binner's sample logic)
+run C  ERROR: Max frequency for clock '$glbnet$clk_sdram': 72.13 MHz (FAIL at 100.00 MHz)
+run C  routing 2.62 10.21 u_sdram_b.command_LUT4_Z_C_LUT4_D_Z[3] (113,68) -> (105,27)
+```
+
+Run C's update path starts at the link FIFO's block RAM, whose 4.26 ns clock-to-data leaves half the cycle for the binner. We tried a register slice behind every crossing FIFO's block RAM, but the SDRAM crossing counts the words owed across a reset from the FIFO's own occupancy, and its developer testbench failed with the extra stage (42 errors), so that change was not run through place and route and is not in the tree. Still open: the FIFO output register with the crossing's accounting moved to match it, and for bus B a registered request stage in the controller's choice across four client FIFOs with the crossing placed next to the controller.
 
 ## Picture
 
