@@ -220,24 +220,21 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Fails at 83.6% (1,926 of 2,303 lines), with only ``north`` passing as a case. Lowest: ``boot_control`` 39%, ``register_bus`` 65%, ``lane_core`` 77%. Eight files have no data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``, and ``lane_fifo``, which appeared after the build).
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
-     - Fails at time 0: the DP16KD model stops on ``DATA_WIDTH_A`` 36, which ``synth_ecp5`` uses for 14 RAMs (binner banks, SDRAM crossing FIFOs, extractor queue, lane z buffer, normalizer). Synthesis took 6 min and the Verilator build 10 min.
+     - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
    * - ``make -C tb four-state``
-     - the first 200 us of ``smoke`` under Icarus, checking that no output or inout pin is unknown once the image has left reset. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist as well.
-     - Fails at time 0 for the same DP16KD reason, after an 8 min Icarus build. The testbench itself was run under Icarus on a port-only stand-in for ``tbd_top``.
+     - ``tb/top/four_state.sh``: the netlist under Icarus from power-up to 60 us, checking every 1 ns that all 30 output pins and all 67 tristate enables are 0 or 1 wherever driven, and that the run goes at least 5 us past the last reset release. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist.
+     - Passes on both netlists (every reset released at 12,759 ns). Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
 
 Open items and weaknesses
 -------------------------
 
-* ``smoke``, ``commands``, ``disrupt`` and ``resets`` fail with the committed ``tbd_top``, because the PHY reset is not scaled with ``CONTROL_HZ``.
 * Line coverage is 83.6%, below the 90% target. Boot control has no testbench yet, and the register bus misses most of its boot and error paths in the scenes.
-* ``resets`` fails after the SDRAM B reset. The SDRAM B controller also leaves a bank open across its reset, through the 20,000-cycle (200 us) wait of its initialisation, which breaks the assumed tRAS maximum of 120 us.
-* ``disrupt`` fails after the link stop and around the antenna stop.
-* ``async_fifo`` and ``bus_sync`` each fail one check, as listed above.
+* An SDRAM controller reset held longer than about 17 us (such as PLL lock loss) can still leave a bank open past the assumed tRAS maximum of 120 us.
 * The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
 * The boot flash model is in place, but no testbench drives the boot control registers yet (R8), and the flash model covers single-bit SPI only.
 * The update-domain reset has no pin-level first-cycle access, and the control-domain reset (PLL lock loss) is not exercised.
 * The X check runs only under a four-state simulator, and Icarus runs only on the netlist.
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
-* The netlist smoke test and the four-state run stop at time 0 on the DP16KD model.
+* ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
 * The full-grid runs were cut at about 176 ms, before north, so the backtrack across north has been run only at the reduced grid. The busy fractions measured so far (0.687 at 60 rpm, 0.723 at 63 rpm) come from the first 344 and 358 rows.

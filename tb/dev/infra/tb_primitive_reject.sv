@@ -17,7 +17,7 @@ module tb_primitive_reject;
 `elsif REJECT_OSCG
   OSCG #(.DIV(1)) u_osc ();
 `elsif REJECT_DP16KD_WIDTH
-  DP16KD #(.DATA_WIDTH_A(36)) u_ram ();
+  DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(36)) u_ram ();
 `elsif REJECT_DP16KD_MUX
   DP16KD #(.WEAMUX("1")) u_ram ();
 `endif

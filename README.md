@@ -34,6 +34,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * Full-grid Verilator run (2,048 x 1,024 x 16): every row sent matched the model on both ports, and the lanes were busy 36,902 cycles a row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 344 and 358 rows (`doc/verification.rst`). The external rate of 33.55 M states/s is kept (finding R1).
 * Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,959 LUT cells (40%), 24,199 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (run C of `runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
 * Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 141 MHz, row sequencer 156 MHz (`runs/ooc-*.md`).
+* The smoke scene passes on the synthesized netlist (166 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (`runs/netlist-sim.md`).
 * The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
 * Model figures at full size with THRESHOLD 4,500: Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), 1.15 plots per saturating ship (`runs/model-figures.md`).
@@ -46,7 +47,6 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * The land and blanking mask (third release) is not built.
 * Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.
 * Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, before the last fixes).
-* The netlist smoke test and the four-state Icarus run do not run yet (see `doc/verification.rst`).
 * The full-grid run did not reach north (it stopped at 176 ms of the 1 s scan after 1,500 s).
 * CI took 44 minutes on a loaded machine against the aim of twenty, most of it place and route.
 * The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.

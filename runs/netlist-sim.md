@@ -13,12 +13,12 @@ The four-state run also needed its own flow, because the check has to look insid
 
 ## Results
 
-Netlist from `make -C tb netlist BUILD=build/netsim` at `AZ_BITS` 5, `RANGE_BITS` 8, `CONTROL_HZ` 50,000 (`PHY_RESET_CYCLES` 500). Synthesis took 4 min 38 s with no warnings: 22,355 LUT4, 23,607 TRELLIS_FF, 137 DP16KD, 18 MULT18X18D, 67 `$_TBUF_`.
+Netlists from `make -C tb netlist BUILD=build/netsim` at `AZ_BITS` 5, `RANGE_BITS` 8, `CONTROL_HZ` 50,000 (`PHY_RESET_CYCLES` 500). We synthesized twice, once from the tree as it stood before the register slices between far units went in and once after. Synthesis took 4 to 5 min with no warnings. The second netlist has 22,546 LUT4, 23,724 TRELLIS_FF, 137 DP16KD (14 of them at width 36), 18 MULT18X18D and 67 `$_TBUF_`.
 
-| Run | Before | After |
-|---|---|---|
-| `make -C tb netlist-smoke` (Verilator) | fatal at time 0, 0 passed, 1 failed | `PASS smoke (545 s)`, model check 166 passed, 0 failed, 21 min in all with the build |
-| `make -C tb four-state` (Icarus, 60 us) | fatal at time 0 on 14 DP16KD instances | `PASS four-state`, 60 us in 474 s, 18 min in all with the 10 min build |
+| Run | Before | First netlist | Second netlist |
+|---|---|---|---|
+| `make -C tb netlist-smoke` (Verilator) | fatal at time 0, 0 passed, 1 failed | `PASS smoke (545 s)`, model check 166 passed, 0 failed, 21 min with the build | `PASS smoke (546 s)`, 166 passed, 0 failed, 23 min with synthesis and build |
+| `make -C tb four-state` (Icarus, 60 us) | fatal at time 0 on 14 DP16KD instances | `PASS four-state`, 60 us in 474 s, 18 min with the 10 min build | `PASS four-state`, reset released at 12,759 ns, 60 us in 510 s, 23 min with the build |
 
 ```
 tb: port a sent 4 received 86 aborted 0 arp 1 probes 0
