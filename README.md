@@ -31,7 +31,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 ### Met
 
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
-* Full-grid Verilator run (2,048 x 1,024 x 16): every row sent matched the model on both ports, and the lanes were busy 36,902 cycles a row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 344 and 358 rows (`doc/verification.rst`). The external rate of 33.55 M states/s is kept (finding R1).
+* Full-grid Verilator run (2,048 x 1,024 x 16): every row sent matched the model on both ports, and the lanes were busy 36,902 cycles a row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 344 and 358 rows (`doc/verification.rst`, run on a tree before commit bc831a8). The external rate of 33.55 M states/s is kept (finding R1).
 * Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,959 LUT cells (40%), 24,199 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (run C of `runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
 * Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 141 MHz, row sequencer 156 MHz (`runs/ooc-*.md`).
 * The smoke scene passes on the synthesized netlist (166 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (`runs/netlist-sim.md`).
@@ -46,7 +46,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * Grade 7 at full size: see `runs/pnr-full-grade7.md`. The second release's restructuring has not started.
 * The land and blanking mask (third release) is not built.
 * Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.
-* Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, before the last fixes).
+* Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, run on a tree before commit bc831a8, when only `north` passed).
 * The full-grid run did not reach north (it stopped at 176 ms of the 1 s scan after 1,500 s).
 * CI took 44 minutes on a loaded machine against the aim of twenty, most of it place and route.
 * The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.
