@@ -209,7 +209,7 @@ If lock does not come within the timeout, the sequence starts again. ``link_relo
 SDRAM contents
 ~~~~~~~~~~~~~~
 
-``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. The gap is timed only from the first tick after a reset, because the controller's initialisation sends no refresh and the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses.
+``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. The gap is timed only from the first tick after a reset, which is one of the two refreshes of the controller's initialisation, because the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses.
 
 ``CONTROL_HZ`` scales the 30 ms refresh limit and the relock timeout, so a testbench can shorten them. The hold, reopen and activity times stay in control cycles, because they depend on the clock ratios and not on time.
 
