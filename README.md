@@ -38,7 +38,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
 * Model figures at full size with THRESHOLD 4,500: Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), 1.15 plots per saturating ship (`runs/model-figures.md`).
-* CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught. A clean clone of commit 1def7f0 with an empty HOME passed every other stage in 2,614 s on a loaded machine, while that check missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
+* CI passes: a clean clone of commit 834beee run with an empty HOME gave 11 passed, 0 failed in 1,775 s on a loaded machine, and its place and route reproduced run C's figures. CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught, 11 of 11 in that run. An earlier clean-clone run, of commit 1def7f0, had missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
 
 ### Open
 
@@ -48,6 +48,6 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.
 * Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, run on a tree before commit bc831a8, when only `north` passed).
 * The full-grid run did not reach north (it stopped at 176 ms of the 1 s scan after 1,500 s).
-* CI took 44 minutes on a loaded machine against the aim of twenty, most of it place and route.
+* CI took 30 minutes on a loaded machine against the aim of twenty, 25 of them place and route.
 * The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.
 * Known weaknesses, each written up where it belongs: an SDRAM controller reset held longer than about 17 us, such as PLL lock loss, can leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); backtracks across the 16-bit rotation wrap are reported broken once every 18 hours; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5.
