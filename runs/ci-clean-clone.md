@@ -1,0 +1,28 @@
+# CI from a clean clone
+
+Each run cloned the repository into a folder of its own and ran `env -i HOME= PATH=/usr/bin:/bin CI=true bash .ci/run`, with other jobs on the machine.
+
+| Commit | Result | Wall time | Place and route |
+|---|---|---|---|
+| 1def7f0 | 10 passed, 1 failed (planted faults, 6 of 10 caught) | 2,614 s | 2,340 s |
+| 834beee | 11 passed, 0 failed (planted faults, 11 of 11 caught) | 1,775 s | 1,503 s |
+
+The first run missed four planted faults, all with the smoke scene as their check:
+
+```
+faults: F004 invert-condition   smoke     MISSED (rtl/top/tbd_top.sv:184, 105 s)
+faults: F005 invert-condition   smoke     MISSED (rtl/common/tbd_counter_bank.sv:46, 106 s)
+faults: F006 off-by-one         smoke     MISSED (rtl/common/tbd_counter_bank.sv:47, 110 s)
+faults: F010 off-by-one         smoke     MISSED (rtl/control/clock_reset.sv:113, 123 s)
+```
+
+No scene reads a counter, so F005 (the counter snapshot cleared while not in reset) went unseen, and a counter-bank unit testbench now catches it. F006 and F010 index a vector out of its range, which Verilator's lint reports, so the fault check now gives every RTL fault to lint and the unit testbenches before its named check, as CI itself fails on any stage. F004 applies each configuration word one update cycle late and zeroes it before the first word after a reset, when no row can close. The specification bounds neither, so it is marked equivalent. Of the three rows drawn as replacements, F013 and F015 are caught and F014, which shortens one relock step by a cycle, is equivalent too. The unit check stops at the first failing testbench, because a broken synchronizer can hang a later one.
+
+```
+faults: F005 invert-condition   smoke     caught (by unit, rtl/common/tbd_counter_bank.sv:46, 52 s)
+faults: F006 off-by-one         smoke     caught (by lint, rtl/common/tbd_counter_bank.sv:47, 4 s)
+faults: F015 off-by-one         smoke     caught (by unit, rtl/common/tbd_bit_sync.sv:20, 35 s)
+faults: PASS, 11 of 11 caught
+```
+
+The second run's place and route gave run C's figures of `runs/pnr-full-grade8.md` to the hundredth of a MHz. CI still takes half again its aim of twenty minutes, and place and route is most of it.
