@@ -217,7 +217,7 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Not run to the end. The partial runs are in the cases table.
    * - ``make -C tb coverage``
      - the five committed scenes with ``--coverage-line``, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A file without coverage data counts as uncovered.
-     - Fails at 83.6% (1,926 of 2,303 lines), with only ``north`` passing as a case. Lowest: ``boot_control`` 39%, ``register_bus`` 65%, ``lane_core`` 77%. Eight files have no data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``, and ``lane_fifo``, which appeared after the build).
+     - Fails at 85.7% (1,973 of 2,301 lines) on the RTL of commit 834beee, with all five scenes passing under coverage. Lowest: ``boot_control`` 39.6%, ``register_bus`` 78.6%, ``row_sequencer`` 87.1%. Files that hold only primitive instances or wiring (``clock_pll``, ``clock_reset``, ``eth_port`` among them) have no data and count as uncovered. An earlier run, with only ``north`` passing, gave 83.6%.
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
      - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
@@ -228,7 +228,7 @@ These are make targets in ``tb/Makefile``, outside CI.
 Open items and weaknesses
 -------------------------
 
-* Line coverage is 83.6%, below the 90% target. Boot control has no testbench yet, and the register bus misses most of its boot and error paths in the scenes.
+* Line coverage is 85.7%, below the 90% target. Boot control has no testbench yet, and the register bus misses most of its boot and error paths in the scenes.
 * An SDRAM controller reset held longer than about 17 us (such as PLL lock loss) can still leave a bank open past the assumed tRAS maximum of 120 us.
 * The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
 * The boot flash model is in place, but no testbench drives the boot control registers yet (R8), and the flash model covers single-bit SPI only.

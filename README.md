@@ -46,7 +46,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * Grade 7 at full size: see `runs/pnr-full-grade7.md`. The second release's restructuring has not started.
 * The land and blanking mask (third release) is not built.
 * Boot control (findings R8, S3 and S5) is tested only by its developer testbench with a flash model (`tb/dev/host`), not through the pins. The control-domain reset (PLL lock loss) is exercised by no scene.
-* Line coverage of the RTL is 83.6% against the 90% target (`make -C tb coverage`, run on a tree before commit bc831a8, when only `north` passed).
+* Line coverage of the RTL is 85.7% (1,973 of 2,301 lines) against the 90% target (`make -C tb coverage` on the RTL of commit 834beee, all five scenes passing). Boot control (39.6%) and the register bus (78.6%) are the largest gaps, and five files that hold only primitive instances or wiring have no coverage data and count as uncovered.
 * The full-grid run did not reach north (it stopped at 176 ms of the 1 s scan after 1,500 s).
 * CI took 30 minutes on a loaded machine against the aim of twenty, 25 of them place and route.
 * The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.
