@@ -37,4 +37,9 @@ nextpnr-ecp5 --85k --package CABGA756 --speed "${SPEED:-8}" --placer static --se
 grep -q '^Info: Routing complete' "$out/nextpnr.log" || { echo "link: did not route, see $out/nextpnr.log" >&2; exit 1; }
 
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|IDDRX2F|ECLKSYNCB|CLKDIVF|DELAYF)$' "$out/utilization.txt" || true
-awk '/^Info: Routing complete/ { routed = 1 } routed && /Max frequency for clock/' "$out/nextpnr.log"
+awk '/^Info: Routing complete/ { routed = 1 } routed && /Max frequency for clock/' "$out/nextpnr.log" | tee "$out/fmax.txt"
+grep -q 'sclk.*PASS at' "$out/fmax.txt" || { echo "link: no passing SCLK figure, see $out/nextpnr.log" >&2; exit 1; }
+if grep -q 'FAIL at' "$out/fmax.txt"; then
+  echo "link: a clock misses its target" >&2
+  exit 1
+fi

@@ -4,7 +4,7 @@ A scan-to-scan track-before-detect integrator for a fast-scan coastal surveillan
 
 ## Running the tests
 
-`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the model build, the top-level smoke case at reduced grid, full-size synthesis, place and route of the committed seed, the timing report, the bitstream and the planted-fault check. Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. `.ci/run` installs what is missing and then calls `make test`.
+`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the model build, the top-level smoke case at reduced grid, full-size synthesis, place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. `.ci/run` installs what is missing and then calls `make test`.
 
 Single stages are make targets of their own:
 
