@@ -158,6 +158,8 @@ Before a domain D is reset on its own, every neighbour side of each crossing wit
 
 Each close level leaves ``clock_reset`` through a two-stage synchronizer in the clock of the side it closes, which resets to closed with that side's own reset. The closed state comes back through a second synchronizer into the control clock, so step 1 ends only once the close has taken effect on the far clock. The sides in the control domain are driven straight from the request register.
 
+The SDRAM crossings copy each of their two close levels into one flop per client, which also resets to closed, so that no single flop drives the FIFOs and counters of every client. A client's side therefore closes one cycle of its own clock (10 ns at most) after the level. The sequencer sees the level closed only after two control-clock stages, at least 40 ns later, and asserts the reset a cycle after that, so the copies are closed well before the far side goes into reset. On reopening they follow a cycle late, which only lengthens the overlap below.
+
 Both sides must be closed or in reset together for at least four cycles of the slower clock. The slowest clock that can be on either side is a 2.5 MHz RXC, whose four cycles take 1.6 us. The hold of step 3 alone is 2.56 us, and D's reset lasts at least that long while every neighbour side is already closed.
 
 At power-up every close request starts raised. Once every domain is out of reset or has a stopped clock, the sequencer waits 8 control cycles and opens them all.
@@ -382,13 +384,55 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``u_link_locked_sync.stage``
      - level
      - 20.0
+   * - SDRAM command and write FIFOs, write pointer
+     - update
+     - SDRAM
+     - ``u_crossing_?.g_client[?].u_command_fifo.write_gray``, and the same in ``u_write_fifo``
+     - ``*.write_gray_sync.stage``
+     - Gray pointer
+     - 9.09
+   * - SDRAM command and write FIFOs, read pointer
+     - SDRAM
+     - update
+     - ``u_crossing_?.g_client[?].u_command_fifo.read_gray``, and the same in ``u_write_fifo``
+     - ``*.read_gray_sync.stage``
+     - Gray pointer
+     - 9.09
+   * - SDRAM command and write FIFOs, data
+     - update
+     - SDRAM
+     - ``u_crossing_?.g_client[?].u_command_fifo.memory``, ``u_write_fifo.memory``
+     - ``*.read_data``
+     - FIFO data
+     - 10.0
+   * - SDRAM read and completion FIFOs, write pointer
+     - SDRAM
+     - update
+     - ``u_crossing_?.g_client[?].u_read_fifo.write_gray``, and the same in ``u_done_fifo``
+     - ``*.write_gray_sync.stage``
+     - Gray pointer
+     - 9.09
+   * - SDRAM read and completion FIFOs, read pointer
+     - update
+     - SDRAM
+     - ``u_crossing_?.g_client[?].u_read_fifo.read_gray``, and the same in ``u_done_fifo``
+     - ``*.read_gray_sync.stage``
+     - Gray pointer
+     - 9.09
+   * - SDRAM read FIFO data
+     - SDRAM
+     - update
+     - ``u_crossing_?.g_client[?].u_read_fifo.memory``
+     - ``*.read_data``
+     - FIFO data
+     - 9.09
    * - SDRAM ready for ``STATUS``
      - SDRAM
      - control
      - inside ``u_sdram_a``, ``u_sdram_b``
-     - ``u_registers``
-     - none, see below
-     - not met
+     - ``u_sdram_ready_sync.stage``
+     - level
+     - 20.0
 
 .. list-table:: Crossings inside ``u_clock_reset``
    :header-rows: 1
@@ -510,9 +554,7 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - level
      - 413
 
-``sdram_a_ready`` and ``sdram_b_ready`` reach the ``STATUS`` register in the control domain straight from the SDRAM controllers, with no synchronizer in ``tbd_top``. They are single bits that change rarely, so the read value can only be one read late, but the crossing is not synchronized and is listed as open until a ``tbd_bit_sync`` is added.
-
-Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The Ethernet ports and the SDRAM crossings are not written yet, and their internal crossings must be added to this list when they land.
+Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The completion FIFOs carry no data, only their pointers. The crossings inside the Ethernet ports (``u_arp_sync`` in ``eth_port`` and the level synchronizer of ``eth_management``) are not yet in this list.
 
 What was checked
 ----------------

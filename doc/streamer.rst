@@ -107,7 +107,9 @@ The ports are fixed by ``tbd_top``. Their timing is not given elsewhere, so we r
 Crossings and resets
 --------------------
 
-Each client of ``sdram_crossing`` has a command FIFO of 4 entries, write and read FIFOs of 512 words and a completion FIFO of 4 entries, all ``tbd_async_fifo``. Write words are offered to the controller once 64 words or the rest of the command have arrived, and reads are allowed while the read FIFO has room for 128 words (down to 24). This keeps a slow producer from costing a row change per word.
+Each client of ``sdram_crossing`` has a command FIFO of 4 entries, write and read FIFOs of 512 words and a completion FIFO of 4 entries, all ``tbd_async_fifo``. Write words are offered to the controller once 64 words or the rest of the command have arrived, and reads are allowed while the read FIFO has room for 128 words (down to 24). This keeps a slow producer from costing a row change per word. Once the gate has fallen, at most eight more read words can arrive: the READs still in the controller's 6-cycle return and one more chosen in the cycle before the scheduler sees ``read_ready`` fall.
+
+The controller takes write words into a buffer of two words per client before it issues their WRITEs. A write word is therefore offered only while a command that the controller has already taken still owes one. A client may push words before its command has crossed, and without that rule the buffer could hold words of a command that a close then drops, and the next command would write them. Words in the buffer count as taken by the crossing. Each side copies its close level into one flop per client (Clocks and resets, Close handshake).
 
 A reset of one side is always preceded by a close of the other side (Clocks and resets, Close handshake). Each side of the crossing counts the words it still owes for the commands it has accepted, which is what lets it finish them when the other side goes away:
 
@@ -119,17 +121,19 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - SDRAM side
    * - SDRAM reset (update side closed)
      - write words still owed are taken and dropped. Owed read words and completions never come, and the sequencer gives up the prefetch on ``sdram_a_lost``.
-     - in reset, controller initialises again
+     - in reset with its write buffers, controller initialises again
    * - update reset (SDRAM side closed)
      - in reset
-     - the controller finishes the commands it holds. It is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
+     - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
 We chose not to deliver owed read words as zeros, because a prefetch that completes with zeros before the loss pulse arrives would become a valid window row. Every client that waits for read words gives up on the loss pulse or on a time-out.
 
 SDRAM controller
 ----------------
 
-The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, with CAS latency 3 and burst length 1. Each client has a context with its word address and remaining count. The scheduler picks the next context round-robin among those that can move (write data waiting, or read room), copies it into its own registers, opens the row and streams one READ or WRITE per cycle. A turn ends at the end of the command, when the data runs dry, or for a refresh, and the context keeps its place. ``done`` pulses with the last WRITE of a command.
+The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, with CAS latency 3 and burst length 1. Each client has a context with its word address and remaining count. The scheduler picks the next context round-robin among those that can move (a word in the client's write buffer, or read room), copies it into its own registers, opens the row and streams one READ or WRITE per cycle. A turn ends at the end of the command, when the data runs dry, or for a refresh, and the context keeps its place. ``done`` pulses two cycles after the last WRITE of a command is chosen, when that WRITE is on the pins.
+
+Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage and copied unchanged into the pin flops a cycle later. Bus B has its command pins at the bottom of the die and its data pins at the top, and the launch stage gives each of those wires a whole cycle. A READ returns its word 6 cycles after it is chosen (Timing budget, SDRAM).
 
 .. list-table:: Timing used by the controller (assumed part figures, at 10 ns)
    :header-rows: 1
@@ -161,9 +165,9 @@ The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, 
 
 The refresh timer runs freely from the end of initialisation, so a refresh that waits for a turn to end does not delay the next one. ``refresh_tick`` pulses with every AUTO REFRESH, the two of initialisation included.
 
-The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Read data is taken on our falling edge 3.5 cycles after the READ leaves the output flop, which is the parts' own sampling edge for CAS 3. The word is valid there from ``tAC`` after the previous edge (5.4 ns assumed) until ``tOH`` after it (2.7 ns), so the capture holds for a clock and data round trip from 0 to about 4 ns. The word moves to the rising edge half a cycle later. Commands, address, DQM and DQ with its output enable leave from flops marked for the I/O cells.
+The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Read data is taken on our falling edge 3.5 cycles after the READ leaves the pin flop, which is the parts' own sampling edge for CAS 3. The word is valid there from ``tAC`` after the previous edge (5.4 ns assumed) until ``tOH`` after it (2.7 ns), so the capture holds for a clock and data round trip from 0 to about 4 ns. The word moves to the rising edge half a cycle later. The pin flops and the capture flops are in the fabric, because the packer cannot put them in the I/O cells.
 
-Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips of 0 and 3.5 ns:
+Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips of 0 and 3.5 ns. The figures below are from the run with the write buffers and the launch stage, and are the same as before them:
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +215,7 @@ Planted variants, each caught by the run named: tags not invalidated at issue (b
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs were cut down until each finished within five minutes, and this cost the following. Invalid rows are not generated in the two message runs, though their clears are reached through drops and unlocks. Bus B allows one fault per trace. The clutter client, the normalizer and the drain of a dropped row are not modelled, and neither are refresh, the controller's row and bank state or the reset of the control domain. With rotations modulo 2 and 3 rows a stale tag two rotations old aliases, so bus A cannot show the alias that the clear of a dropped row's plane tags prevents, and no variant is planted for it. The tag query before the backtrack read is needed only when a read is issued for a version whose write has not completed, which at these sizes needs several drops in one trace, so it has no variant either. The extractor is assumed to get its read answered within one rotation of the model. In the product the round-robin controller answers a one-word read within one other command.
+The runs were cut down until each finished within five minutes, and this cost the following. The controller's write buffers and launch stage are not modelled. At this level they only lengthen the write FIFO by two words, which hold words of commands the controller already has, and delay completions, whose latency the models leave unbounded, so they did not need a new run. Invalid rows are not generated in the two message runs, though their clears are reached through drops and unlocks. Bus B allows one fault per trace. The clutter client, the normalizer and the drain of a dropped row are not modelled, and neither are refresh, the controller's row and bank state or the reset of the control domain. With rotations modulo 2 and 3 rows a stale tag two rotations old aliases, so bus A cannot show the alias that the clear of a dropped row's plane tags prevents, and no variant is planted for it. The tag query before the backtrack read is needed only when a read is issued for a version whose write has not completed, which at these sizes needs several drops in one trace, so it has no variant either. The extractor is assumed to get its read answered within one rotation of the model. In the product the round-robin controller answers a one-word read within one other command.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -242,5 +246,6 @@ Known weaknesses
 * The lane array once dropped a score word when its output FIFO was full, which left the write command short, so the command took the next rows' words and every later plane row was stored shifted (seen in the ``resets`` scene while bus A initialised again). The lanes now count dropped words and send zero words in their place before the row can finish, and the row still reports an error and writes no tag.
 * The controller's restart wait is 102.4 us after any reset but the first, to keep a bank opened before the reset within tRAS max. A reset held longer than about 17 us, such as PLL lock loss, can still exceed tRAS max, and after reconfiguration the full 200 us wait runs with a bank possibly open.
 * A row whose lanes report an error also marks the previous row's pending writes dead.
+* The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The top-level testbench has not been run with these modules. The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic and a command in the first cycle after each, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each and words pushed ahead of their command across an update reset, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

@@ -139,7 +139,29 @@ nextpnr does not take input or output delay constraints for the ECP5, so the int
 SDRAM
 ~~~~~
 
-Both buses run at 100 MHz (10 ns) with CAS latency 3. The controller launches command, address and write data from the SDRAM clock, and the clock pin is driven by an ``ODDRX1F`` with inverted data, so the SDRAM sees its rising edge at the internal falling edge. In the frame below the command leaves on the internal rising edge at 0 ns.
+Both buses run at 100 MHz (10 ns) with CAS latency 3. The controller launches command, address and write data from the SDRAM clock, and the clock pin is driven by an ``ODDRX1F`` with inverted data, so the SDRAM sees its rising edge at the internal falling edge.
+
+Every output bound for the pins passes two flops in the controller. The launch stage is loaded by the scheduler, and the pin flop copies it a cycle later with no logic in between. Bus B has its address and command pins on bank 4 at the bottom of the die and its data and mask pins on bank 1 at the top, so the scheduler cannot sit next to both, and the launch stage gives each of these wires a whole cycle. The WRITE command and its data are launched in the same cycle and so reach the pins together. The pin flops and the falling-edge capture are unchanged, so the budget below starts at the pin flop as before. The cycles below count from the clock edge that ends the scheduler's decision.
+
+.. list-table:: Controller pipeline, in SDRAM cycles
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - command, address, DQM, write data and DQ enable in the launch stage
+     - 1
+   * - the same in the pin flops, and on the pins
+     - 2
+   * - the parts sample the command (our falling edge)
+     - 2.5
+   * - read word taken on our falling edge, CAS 3
+     - 5.5
+   * - read word moved to the rising edge, with ``read_valid`` to its client
+     - 6
+   * - ``done`` of a command's last WRITE
+     - 2
+
+A READ therefore returns its word 6 cycles after it is chosen, one more than before the launch stage, and the tag that names the word's client travels 6 stages. In the frame below the command leaves the pin flop on the internal rising edge at 0 ns.
 
 .. list-table:: SDRAM budget
    :header-rows: 1
@@ -172,7 +194,9 @@ Both buses run at 100 MHz (10 ns) with CAS latency 3. The controller launches co
      - setup 37.5 - 35.8 = 1.7 ns, hold 41.3 - 39.5 = 1.8 ns
      - 1.7 ns
 
-The read window ends 1.3 ns after the fourth rising edge, so a plain capture on that edge misses hold by 0.2 ns with the assumed input window. Two fixes keep CAS 3 and the inverted clock. The read data can be captured by a 100 MHz copy from the same PLL shifted to 38.0 ns and handed to the SDRAM clock on its falling edge (7 ns of setup and 3 ns of hold for that transfer). Or each DQ input can be delayed by about 1 ns with a static input delay, which moves the window to 36.8 to 42.3 ns and gives 2.7 ns of setup and 0.8 ns of hold on the fourth edge. The choice belongs to the SDRAM controller, and until it is made this budget is not met. The whole budget also assumes that every SDRAM output and input register sits in the I/O cell of its pin. A register left in the fabric adds its route to the pin, which can be a few nanoseconds, to the figures above.
+The read window ends 1.3 ns after the fourth rising edge, so a plain capture on that edge misses hold by 0.2 ns with the assumed input window. Two fixes keep CAS 3 and the inverted clock. The read data can be captured by a 100 MHz copy from the same PLL shifted to 38.0 ns and handed to the SDRAM clock on its falling edge (7 ns of setup and 3 ns of hold for that transfer). Or each DQ input can be delayed by about 1 ns with a static input delay, which moves the window to 36.8 to 42.3 ns and gives 2.7 ns of setup and 0.8 ns of hold on the fourth edge. The choice belongs to the SDRAM controller, and until it is made this budget is not met. The whole budget also assumes that every SDRAM output and input register sits in the I/O cell of its pin. A register left in the fabric adds its route to the pin, which can be a few nanoseconds, to the figures above. The SDRAM pin flops are such registers (the packer cannot put them in the I/O cells, see ``rtl/sdram/sdram_controller.sv``). The launch stage makes the wire into a pin flop a timed path, but the wire out of it to the pad is not timed, so nothing yet keeps the placer from pulling a pin flop away from its pad. This is open.
+
+Note that the controller as built takes the read word on the internal falling edge 3.5 cycles after the READ leaves the pin flop, which is 35.0 ns in this frame, and not on the fourth rising edge that the table assumes. With the assumed figures the word is valid only from 35.4 ns, so that capture misses setup by 0.9 ns (35.4 + 0.5 - 35.0). The developer testbench passes it at a round trip of 3.5 ns and fails it at 7 ns. The launch stage leaves this as it was, and it is open.
 
 RGMII
 ~~~~~
@@ -203,4 +227,4 @@ The flash clock is driven through ``USRMCLK`` from the control domain. At a cloc
 What was run
 ------------
 
-The figures above are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. No full-size routed run of the image exists yet, so no achieved frequency or crossing delay is reported here.
+The interface figures above are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. The SDRAM controller's launch stage and pin flops were placed and routed on the bus B pins by ``flow/ooc/sdram_bus_b.sh`` (``runs/ooc-sdram.md``), which times the wire from the launch stage to each pin flop but, like every nextpnr run, not the path from a pin flop to its pad.

@@ -3,7 +3,10 @@
 // streams one READ or WRITE per cycle for the selected context, opening rows
 // as the address crosses them. Contexts are served round-robin. A context
 // gives up the bus when its command ends, when its data runs dry or when a
-// refresh is due, and resumes later where it stopped.
+// refresh is due, and resumes later where it stopped. Write words wait in a
+// two-word buffer per client, and every pin output leaves through two
+// registers, so the scheduler sees only registers on its inputs and the wires
+// to the pins get a whole cycle.
 module sdram_controller #(
   parameter int CLIENTS = 2,
   parameter int ADDRESS_BITS = 27,
@@ -85,6 +88,7 @@ module sdram_controller #(
   logic                     started;
   logic [1:0]               init_refreshes;
   logic [CLIENT_BITS-1:0]   selected;
+  logic [CLIENTS-1:0]       selected_one;
   logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_count;
   logic                     refresh_due;
 
@@ -96,6 +100,9 @@ module sdram_controller #(
   logic [3:0]               activate_spacing;
   logic [3:0]               write_recent;
   logic [3:0]               read_gap;
+  logic [3:0]               column_busy;
+  logic                     read_busy;
+  logic                     stream_ready;
 
   // The selected context is copied here for the length of its turn, so the
   // command decision does not pass through the client multiplexers
@@ -111,10 +118,56 @@ module sdram_controller #(
   logic [9:0]               column;
   logic                     data_ok;
 
+  // Write buffers and read room, registered ahead of the scheduler. A client
+  // with a buffer slot free takes a word even when it has no WRITE to issue,
+  // so the crossing offers words only for commands that we hold.
+  logic [CLIENTS-1:0]       staged_valid;
+  logic [CLIENTS-1:0][31:0] staged_data;
+  logic [CLIENTS-1:0]       staged_take;
+  logic [CLIENTS-1:0]       read_room;
+
+  // Each buffer is a two-word ring. A take moves only the read slot, the
+  // count and the two flags, so the end of the scheduler's decision reaches
+  // five flops per client and not the enables of the data flops.
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_write_buffer
+    logic [1:0][31:0] word;
+    logic             write_slot, read_slot;
+    logic [1:0]       count, count_next;
+    logic             accept;
+
+    assign accept = write_valid[c] && write_ready[c];
+    assign count_next = count + 2'(accept) - 2'(staged_take[c]);
+    assign staged_data[c] = word[read_slot];
+
+    always_ff @(posedge clk)
+      if (accept) word[write_slot] <= write_data[c];
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+        count <= '0;
+        staged_valid[c] <= 1'b0;
+        write_ready[c] <= 1'b0;
+      end else begin
+        if (accept) write_slot <= !write_slot;
+        if (staged_take[c]) read_slot <= !read_slot;
+        count <= count_next;
+        staged_valid[c] <= (count_next != 0);
+        write_ready[c] <= (count_next != 2'd2);
+      end
+  end
+
+  // One READ more than the room allows can follow a fall of read_ready,
+  // which the crossing's stop level leaves room for
+  always_ff @(posedge clk or posedge reset)
+    if (reset) read_room <= '0;
+    else read_room <= read_ready;
+
   assign column = address[9:0];
   assign bank = address[11:10];
   assign row = address[WORD_ADDRESS_BITS-1:12];
-  assign data_ok = writing ? write_valid[selected] : read_ready[selected];
+  assign data_ok = |(selected_one & (writing ? staged_valid : read_room));
 
   logic [9:0]                                selected_column;
   logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] command_word_address;
@@ -141,7 +194,7 @@ module sdram_controller #(
 
   always_comb
     for (int c = 0; c < CLIENTS; c++)
-      eligible[c] = context_active[c] && (context_write[c] ? write_valid[c] : read_ready[c]);
+      eligible[c] = context_active[c] && (context_write[c] ? staged_valid[c] : read_room[c]);
 
   // The client index wraps in its own width, so CLIENTS must be a power of
   // two. A signed % here became a 32-bit divider on the SDRAM clock.
@@ -162,12 +215,19 @@ module sdram_controller #(
     end
   end
 
-  // Command of this cycle
+  // Command of this cycle, one strobe per kind. The bank state and the
+  // sequencing act on the strobes, so a column decision in STREAM does not
+  // reach the flops that only ACTIVE, PRECHARGE or REFRESH change.
+  logic        activate;
+  logic        precharge;
+  logic        precharge_all;
+  logic        refresh;
+  logic        mode;
+  logic        issue_column;
+  logic        issue_write;
   logic [2:0]  command;
   logic [1:0]  command_bank;
   logic [12:0] command_address_bits;
-  logic        issue_column;
-  logic        issue_write;
   logic        all_activate_ready;
   logic        all_precharge_ready;
 
@@ -183,53 +243,63 @@ module sdram_controller #(
   end
 
   always_comb begin
-    command = CMD_NOP;
-    command_bank = bank;
-    command_address_bits = '0;
-    issue_column = 1'b0;
-    issue_write = 1'b0;
+    activate = 1'b0;
+    precharge = 1'b0;
+    precharge_all = 1'b0;
+    refresh = 1'b0;
+    mode = 1'b0;
 
     case (state)
       INIT_PRECHARGE: begin
-        command = CMD_PRECHARGE;
-        command_address_bits[10] = 1'b1;
+        precharge = 1'b1;
+        precharge_all = 1'b1;
       end
       INIT_REFRESH:
-        if (wait_count == 0) command = CMD_REFRESH;
+        refresh = (wait_count == 0);
       INIT_MODE:
-        if (wait_count == 0) begin
-          command = CMD_MODE;
-          command_bank = 2'b00;
-          command_address_bits = MODE_REGISTER;
-        end
-      REFRESH_CLOSE:
-        if (bank_open != 0 && all_precharge_ready) begin
-          command = CMD_PRECHARGE;
-          command_address_bits[10] = 1'b1;
-        end
+        mode = (wait_count == 0);
+      REFRESH_CLOSE: begin
+        precharge = (bank_open != 0) && all_precharge_ready;
+        precharge_all = 1'b1;
+      end
       REFRESH_RUN:
-        if (all_activate_ready) command = CMD_REFRESH;
+        refresh = all_activate_ready;
       OPEN:
-        if (row_conflict) begin
-          if (precharge_wait[bank] == 0 && write_recent == 0) command = CMD_PRECHARGE;
-        end else if (!row_hit) begin
-          if (activate_wait[bank] == 0 && activate_spacing == 0) begin
-            command = CMD_ACTIVE;
-            command_address_bits = row;
-          end
-        end
-
-      // A WRITE waits READ_TO_WRITE cycles after a READ, so our DQ drivers
-      // never meet the last read word on the bus
-      STREAM:
-        if (!refresh_due && data_ok && column_wait[bank] == 0 && (!writing || read_gap == 0)) begin
-          command = writing ? CMD_WRITE : CMD_READ;
-          command_address_bits = {3'b000, column};
-          issue_column = 1'b1;
-          issue_write = writing;
-        end
+        if (row_conflict) precharge = (precharge_wait[bank] == 0) && (write_recent == 0);
+        else if (!row_hit) activate = (activate_wait[bank] == 0) && (activate_spacing == 0);
       default: ;
     endcase
+  end
+
+  // A WRITE waits READ_TO_WRITE cycles after a READ, so our DQ drivers
+  // never meet the last read word on the bus. This part of the column
+  // decision comes from registers alone.
+  assign stream_ready = (state == STREAM) && !refresh_due && !column_busy[bank] && !(writing && read_busy);
+  assign issue_column = stream_ready && data_ok;
+  assign issue_write = issue_column && writing;
+
+  always_comb begin
+    command = CMD_NOP;
+    command_bank = bank;
+    command_address_bits = '0;
+    if (precharge) begin
+      command = CMD_PRECHARGE;
+      command_address_bits[10] = precharge_all;
+    end
+    if (activate) begin
+      command = CMD_ACTIVE;
+      command_address_bits = row;
+    end
+    if (refresh) command = CMD_REFRESH;
+    if (mode) begin
+      command = CMD_MODE;
+      command_bank = 2'b00;
+      command_address_bits = MODE_REGISTER;
+    end
+    if (issue_column) begin
+      command = writing ? CMD_WRITE : CMD_READ;
+      command_address_bits = {3'b000, column};
+    end
   end
 
   // A reset after the first initialisation can leave a bank open in the
@@ -252,6 +322,7 @@ module sdram_controller #(
       init_refreshes <= '0;
       ready <= 1'b0;
       selected <= '0;
+      selected_one <= CLIENTS'(1);
       address <= '0;
       left <= '0;
       writing <= 1'b0;
@@ -295,6 +366,7 @@ module sdram_controller #(
           if (refresh_due) state <= REFRESH_CLOSE;
           else if (any_eligible) begin
             selected <= next_client;
+            selected_one <= CLIENTS'(1) << next_client;
             state <= LOAD;
           end
         LOAD: begin
@@ -315,7 +387,7 @@ module sdram_controller #(
         OPEN:
           if (refresh_due) state <= REFRESH_CLOSE;
           else if (row_hit) state <= STREAM;
-          else if (command != CMD_NOP) state <= CHECK;
+          else if (activate || precharge) state <= CHECK;
         STREAM:
           if (issue_column) begin
             address <= address + 1'b1;
@@ -329,9 +401,9 @@ module sdram_controller #(
             else state <= PICK;
           end
         REFRESH_CLOSE:
-          if (bank_open == 0 || command == CMD_PRECHARGE) state <= REFRESH_RUN;
+          if (bank_open == 0 || precharge) state <= REFRESH_RUN;
         REFRESH_RUN:
-          if (command == CMD_REFRESH) state <= PICK;
+          if (refresh) state <= PICK;
         default: state <= PICK;
       endcase
     end
@@ -348,10 +420,8 @@ module sdram_controller #(
       end else begin
         refresh_count <= refresh_count - 1'b1;
       end
-      if (command == CMD_REFRESH) refresh_due <= 1'b0;
+      if (refresh) refresh_due <= 1'b0;
     end
-
-  assign refresh_tick = (command == CMD_REFRESH);
 
   // Bank state and timers
   always_ff @(posedge clk or posedge reset)
@@ -364,40 +434,51 @@ module sdram_controller #(
       activate_spacing <= '0;
       write_recent <= '0;
       read_gap <= '0;
+      column_busy <= '0;
+      read_busy <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (precharge_wait[b] != 0) precharge_wait[b] <= precharge_wait[b] - 1'b1;
         if (activate_wait[b] != 0) activate_wait[b] <= activate_wait[b] - 1'b1;
         if (column_wait[b] != 0) column_wait[b] <= column_wait[b] - 1'b1;
+        column_busy[b] <= (column_wait[b] > 4'd1);
       end
       if (activate_spacing != 0) activate_spacing <= activate_spacing - 1'b1;
       if (write_recent != 0) write_recent <= write_recent - 1'b1;
       if (read_gap != 0) read_gap <= read_gap - 1'b1;
+      read_busy <= (read_gap > 4'd1);
 
-      case (command)
-        CMD_ACTIVE: begin
-          bank_open[command_bank] <= 1'b1;
-          bank_row[command_bank] <= command_address_bits;
-          precharge_wait[command_bank] <= 4'(T_RAS - 1);
-          activate_wait[command_bank] <= 4'(T_RC - 1);
-          column_wait[command_bank] <= 4'(T_RCD - 1);
-          activate_spacing <= 4'(T_RRD - 1);
-        end
-        CMD_PRECHARGE:
-          for (int b = 0; b < 4; b++)
-            if (command_address_bits[10] || command_bank == 2'(b)) begin
-              bank_open[b] <= 1'b0;
-              if (activate_wait[b] < 4'(T_RP)) activate_wait[b] <= 4'(T_RP - 1);
-            end
-        CMD_REFRESH:
-          for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
-        CMD_WRITE:
-          write_recent <= 4'(T_WR - 1);
-        CMD_READ:
-          read_gap <= 4'(READ_TO_WRITE - 1);
-        default: ;
-      endcase
+      if (activate) begin
+        bank_open[bank] <= 1'b1;
+        bank_row[bank] <= row;
+        precharge_wait[bank] <= 4'(T_RAS - 1);
+        activate_wait[bank] <= 4'(T_RC - 1);
+        column_wait[bank] <= 4'(T_RCD - 1);
+        column_busy[bank] <= (T_RCD > 1);
+        activate_spacing <= 4'(T_RRD - 1);
+      end
+      if (precharge)
+        for (int b = 0; b < 4; b++)
+          if (precharge_all || bank == 2'(b)) begin
+            bank_open[b] <= 1'b0;
+            if (activate_wait[b] < 4'(T_RP)) activate_wait[b] <= 4'(T_RP - 1);
+          end
+      if (refresh)
+        for (int b = 0; b < 4; b++) activate_wait[b] <= 4'(T_RFC - 1);
+      if (issue_write)
+        write_recent <= 4'(T_WR - 1);
+      if (issue_column && !writing) begin
+        read_gap <= 4'(READ_TO_WRITE - 1);
+        read_busy <= (READ_TO_WRITE > 1);
+      end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      assert (column_busy[b] == (column_wait[b] != 0) && read_busy == (read_gap != 0))
+        else $error("bank %0d: busy flags differ from their timers", b);
+`endif
 
   // Contexts. The selected context is written back when its turn ends.
   logic turn_ends;
@@ -428,14 +509,61 @@ module sdram_controller #(
   assign command_ready = ready ? ~context_active : '0;
 
   // Client data
-  always_comb begin
-    write_ready = '0;
-    done = '0;
-    if (issue_write) begin
-      write_ready[selected] = 1'b1;
-      done[selected] = last_word;
+  always_comb
+    for (int c = 0; c < CLIENTS; c++)
+      staged_take[c] = stream_ready && writing && selected_one[c] && staged_valid[c];
+
+  // A completion follows its last WRITE through the launch stage, so it is
+  // never reported before that WRITE has left the pin flops
+  logic [CLIENTS-1:0] done_launch;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      done_launch <= '0;
+      done <= '0;
+      refresh_tick <= 1'b0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++)
+        done_launch[c] <= staged_take[c] && last_word;
+      done <= done_launch;
+      refresh_tick <= refresh;
     end
-  end
+
+  // Launch stage. Everything bound for the pins is registered here and
+  // copied unchanged into the pin flops a cycle later, so the wire from the
+  // scheduler to each pin flop has a whole cycle. Bus B has its command pins
+  // at the bottom of the die and its data pins at the top.
+  logic        launch_cke, launch_cs_n;
+  logic [2:0]  launch_command;
+  logic [1:0]  launch_bank;
+  logic [12:0] launch_address;
+  logic [3:0]  launch_dqm;
+  logic        launch_drive;
+  logic [31:0] launch_data;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      launch_cke <= 1'b0;
+      launch_cs_n <= 1'b1;
+      launch_command <= CMD_NOP;
+      launch_bank <= '0;
+      launch_address <= '0;
+      launch_dqm <= 4'hF;
+      launch_drive <= 1'b0;
+    end else begin
+      launch_cke <= 1'b1;
+      launch_cs_n <= 1'b0;
+      launch_command <= command;
+      launch_bank <= command_bank;
+      launch_address <= command_address_bits;
+      launch_dqm <= ready ? 4'h0 : 4'hF;
+      launch_drive <= issue_write;
+    end
+
+  // The data flops load every cycle, because the bus is driven only with a
+  // WRITE, and an enable here would hang on the end of the decision
+  always_ff @(posedge clk)
+    launch_data <= staged_data[selected];
 
   // Output and input flops stay in the fabric. The packer cannot put a flop
   // with this reset into the I/O cells of bank 4, cannot share one I/O cell
@@ -460,17 +588,17 @@ module sdram_controller #(
       dqm_q <= 4'hF;
       dq_oe_q <= '0;
     end else begin
-      cke_q <= 1'b1;
-      cs_n_q <= 1'b0;
-      {ras_n_q, cas_n_q, we_n_q} <= command;
-      ba_q <= command_bank;
-      addr_q <= command_address_bits;
-      dqm_q <= ready ? 4'h0 : 4'hF;
-      dq_oe_q <= {32{issue_write}};
+      cke_q <= launch_cke;
+      cs_n_q <= launch_cs_n;
+      {ras_n_q, cas_n_q, we_n_q} <= launch_command;
+      ba_q <= launch_bank;
+      addr_q <= launch_address;
+      dqm_q <= launch_dqm;
+      dq_oe_q <= {32{launch_drive}};
     end
 
   always_ff @(posedge clk)
-    if (issue_write) dq_out_q <= write_data[selected];
+    dq_out_q <= launch_data;
 
   // Read words are taken on the falling edge, which is the rising edge of
   // the SDRAM clock at our pins. The word is valid there for any round trip
@@ -495,28 +623,29 @@ module sdram_controller #(
     assign sdram_dq[i] = dq_oe_q[i] ? dq_out_q[i] : 1'bz;
   end
 
-  // Read return. A READ leaves the output flops one cycle after it is chosen,
+  // Read return. A READ leaves the pin flops two cycles after it is chosen,
   // its word is taken READ_CAPTURE and a half cycles later and reaches
   // dq_in_rise half a cycle after that, so the client tag travels
-  // READ_CAPTURE + 2 stages.
-  localparam int RETURN_STAGES = READ_CAPTURE + 2;
+  // READ_CAPTURE + 3 stages.
+  localparam int RETURN_STAGES = READ_CAPTURE + 3;
 
-  logic [RETURN_STAGES-1:0]                  return_valid;
-  logic [RETURN_STAGES-1:0][CLIENT_BITS-1:0] return_client;
+  logic [RETURN_STAGES-2:0]                  return_valid;
+  logic [RETURN_STAGES-2:0][CLIENT_BITS-1:0] return_client;
 
+  // The last stage holds the tag decoded, so read_valid leaves from a flop
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       return_valid <= '0;
       return_client <= '0;
+      read_valid <= '0;
     end else begin
-      return_valid <= {return_valid[RETURN_STAGES-2:0], issue_column && !issue_write};
-      return_client <= {return_client[RETURN_STAGES-2:0], selected};
+      return_valid <= {return_valid[RETURN_STAGES-3:0], issue_column && !issue_write};
+      return_client <= {return_client[RETURN_STAGES-3:0], selected};
+      for (int c = 0; c < CLIENTS; c++)
+        read_valid[c] <= return_valid[RETURN_STAGES-2] && (return_client[RETURN_STAGES-2] == CLIENT_BITS'(c));
     end
 
   always_comb
-    for (int c = 0; c < CLIENTS; c++) begin
-      read_valid[c] = return_valid[RETURN_STAGES-1] && (return_client[RETURN_STAGES-1] == CLIENT_BITS'(c));
-      read_data[c] = dq_in_rise;
-    end
+    for (int c = 0; c < CLIENTS; c++) read_data[c] = dq_in_rise;
 
 endmodule

@@ -3,8 +3,9 @@
 // update side is closed ahead of an SDRAM reset, write words still owed for
 // accepted commands are taken and dropped, and owed read words and
 // completions never come. When the SDRAM side is closed ahead of an update
-// reset, the controller still finishes what it holds: it is fed zeros for
-// the rest of a write, and its read words and completions are dropped.
+// reset, the controller still finishes what it holds: it writes the words
+// already in its buffer and is fed zeros for the rest of a write, and its
+// read words and completions are dropped.
 module sdram_crossing #(
   parameter int CLIENTS = 2,
   parameter int ADDRESS_BITS = 27,
@@ -64,6 +65,19 @@ module sdram_crossing #(
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
 
+    // Close levels, one copy per client, so that no single flop fans out to
+    // the FIFOs and counters of every client. A copy closes a cycle after
+    // its level, and the reset controller waits far longer than that.
+    logic client_update_close, client_sdram_close;
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) client_update_close <= 1'b1;
+      else client_update_close <= update_close;
+
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) client_sdram_close <= 1'b1;
+      else client_sdram_close <= sdram_close;
+
     // Commands
     logic                     update_command_ready;
     logic                     update_command_accept;
@@ -71,10 +85,10 @@ module sdram_crossing #(
     logic [COMMAND_WIDTH-1:0] sdram_command;
 
     tbd_async_fifo #(.WIDTH(COMMAND_WIDTH), .DEPTH_LOG2(2)) u_command_fifo (
-      .write_clk(update_clk), .write_reset(update_reset), .write_close(update_close),
+      .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
       .write_valid(command_valid[c]), .write_ready(update_command_ready),
       .write_data({command_write[c], command_address[c], command_words[c]}), .write_free(),
-      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(sdram_close),
+      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(sdram_command_valid[c]), .read_ready(sdram_command_ready[c]),
       .read_data(sdram_command), .read_count());
 
@@ -84,48 +98,61 @@ module sdram_crossing #(
     assign sdram_command_take = sdram_command_valid[c] && sdram_command_ready[c];
 
     // Update side: write words owed for accepted commands
-    logic [OWED_BITS-1:0] owed_write;
-    logic [OWED_BITS-1:0] orphan_write;
+    logic [OWED_BITS-1:0] owed_write, owed_write_sum;
+    logic [OWED_BITS-1:0] orphan_write, orphan_write_sum;
     logic                 fifo_read_valid;
     logic [31:0]          fifo_read_data;
     logic                 fifo_write_ready;
     logic                 local_write;
     logic                 write_take;
 
-    assign local_write = (orphan_write != 0);
-
-    assign read_valid[c] = !update_close && fifo_read_valid;
+    assign read_valid[c] = !client_update_close && fifo_read_valid;
     assign read_data[c] = fifo_read_data;
 
-    assign write_ready[c] = local_write || (!update_close && fifo_write_ready);
+    assign write_ready[c] = local_write || (!client_update_close && fifo_write_ready);
     assign write_take = write_valid[c] && write_ready[c];
+
+    // Counters and flags are worked out without the word taken in the cycle,
+    // which then picks the outcome. A take comes late, through the FIFO's
+    // free count here and through the controller's buffer on the SDRAM
+    // side. local_write is orphan_write != 0, kept as a flop.
+    assign owed_write_sum = owed_write + ((update_command_accept && command_write[c]) ? OWED_BITS'(command_words[c]) : '0);
+    assign orphan_write_sum = orphan_write + (client_update_close ? owed_write : '0);
 
     always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) begin
         owed_write <= '0;
         orphan_write <= '0;
-      end else if (update_close) begin
-        orphan_write <= orphan_write + owed_write - OWED_BITS'(write_take && local_write);
-        owed_write <= '0;
+        local_write <= 1'b0;
       end else begin
-        if (update_command_accept && command_write[c])
-          owed_write <= owed_write + OWED_BITS'(command_words[c]) - OWED_BITS'(write_take && !local_write);
-        else
-          owed_write <= owed_write - OWED_BITS'(write_take && !local_write);
-        orphan_write <= orphan_write - OWED_BITS'(write_take && local_write);
+        if (client_update_close) owed_write <= '0;
+        else if (write_take && !local_write) owed_write <= owed_write_sum - 1'b1;
+        else owed_write <= owed_write_sum;
+
+        if (write_take && local_write) begin
+          orphan_write <= orphan_write_sum - 1'b1;
+          local_write <= (orphan_write_sum > OWED_BITS'(1));
+        end else begin
+          orphan_write <= orphan_write_sum;
+          local_write <= (orphan_write_sum != 0);
+        end
       end
 
     // SDRAM side: words and completions the controller still owes
-    logic [OWED_BITS-1:0] sdram_owed_read, sdram_owed_write;
+    logic [OWED_BITS-1:0] sdram_owed_read, sdram_owed_write, sdram_owed_write_sum;
     logic [3:0]           sdram_owed_done;
-    logic [OWED_BITS-1:0] sdram_orphan_read, sdram_orphan_write;
+    logic [OWED_BITS-1:0] sdram_orphan_read, sdram_orphan_read_sum;
+    logic [OWED_BITS-1:0] sdram_orphan_write, sdram_orphan_write_sum;
     logic [3:0]           sdram_orphan_done;
     logic                 sdram_local_read, sdram_local_write, sdram_local_done;
+    logic                 sdram_write_owed;
     logic                 write_fifo_valid;
     logic [31:0]          write_fifo_data;
     logic [DATA_DEPTH_LOG2:0] write_fifo_count;
     logic                 write_fifo_take;
     logic                 write_gate;
+    logic                 write_offer;
+    logic                 sdram_write_take;
     logic [DATA_DEPTH_LOG2:0] read_fifo_free;
     logic                 read_gate;
 
@@ -136,14 +163,25 @@ module sdram_crossing #(
     logic                 done_fifo_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign sdram_local_read = (sdram_orphan_read != 0);
-    assign sdram_local_write = (sdram_orphan_write != 0);
     assign sdram_local_done = (sdram_orphan_done != 0);
 
-    assign sdram_write_valid[c] = sdram_local_write || (!sdram_close && write_gate && write_fifo_valid);
+    // The controller buffers words ahead of its WRITEs, so a word is offered
+    // only while a command that it has taken still owes one. A word of the
+    // next command must not be taken before that command.
+    assign write_offer = !client_sdram_close && write_gate && write_fifo_valid && sdram_write_owed;
+    assign sdram_write_valid[c] = sdram_local_write || write_offer;
     assign sdram_write_data[c] = sdram_local_write ? 32'd0 : write_fifo_data;
-    assign write_fifo_take = !sdram_local_write && sdram_write_ready[c];
-    assign sdram_read_ready[c] = sdram_local_read || (!sdram_close && read_gate);
+    assign sdram_write_take = sdram_write_valid[c] && sdram_write_ready[c];
+    assign write_fifo_take = !sdram_local_write && sdram_write_take;
+    assign sdram_read_ready[c] = sdram_local_read || (!client_sdram_close && read_gate);
+
+    // sdram_write_owed, sdram_local_write and sdram_local_read are their
+    // counters' != 0, kept as flops in the same way as local_write. No word
+    // is offered on a close, so a take there is always a local one.
+    assign sdram_owed_write_sum = sdram_owed_write
+                                  + ((sdram_command_take && sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0);
+    assign sdram_orphan_write_sum = sdram_orphan_write + (client_sdram_close ? sdram_owed_write : '0);
+    assign sdram_orphan_read_sum = sdram_orphan_read + (client_sdram_close ? sdram_owed_read : '0);
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) begin
@@ -153,68 +191,100 @@ module sdram_crossing #(
         sdram_orphan_read <= '0;
         sdram_orphan_write <= '0;
         sdram_orphan_done <= '0;
-      end else if (sdram_close) begin
-        sdram_orphan_read <= sdram_orphan_read + sdram_owed_read - OWED_BITS'(sdram_read_valid[c]);
-        sdram_orphan_write <= sdram_orphan_write + sdram_owed_write - OWED_BITS'(sdram_write_ready[c]);
-        sdram_orphan_done <= sdram_orphan_done + sdram_owed_done - 4'(sdram_done[c]);
-        sdram_owed_read <= '0;
-        sdram_owed_write <= '0;
-        sdram_owed_done <= '0;
+        sdram_write_owed <= 1'b0;
+        sdram_local_write <= 1'b0;
+        sdram_local_read <= 1'b0;
       end else begin
-        if (sdram_local_read)
-          sdram_orphan_read <= sdram_orphan_read - OWED_BITS'(sdram_read_valid[c]);
-        if (sdram_local_write)
-          sdram_orphan_write <= sdram_orphan_write - OWED_BITS'(sdram_write_ready[c]);
-        if (sdram_local_done)
-          sdram_orphan_done <= sdram_orphan_done - 4'(sdram_done[c]);
-        sdram_owed_read <= sdram_owed_read
-                           + ((sdram_command_take && !sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0)
-                           - OWED_BITS'(sdram_read_valid[c] && !sdram_local_read);
-        sdram_owed_write <= sdram_owed_write
-                            + ((sdram_command_take && sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0)
-                            - OWED_BITS'(sdram_write_ready[c] && !sdram_local_write);
-        sdram_owed_done <= sdram_owed_done
-                           + 4'(sdram_command_take && sdram_command_write[c] && sdram_command_words[c] != 0)
-                           - 4'(sdram_done[c] && !sdram_local_done);
+        if (client_sdram_close) begin
+          sdram_owed_write <= '0;
+          sdram_write_owed <= 1'b0;
+        end else if (write_fifo_take) begin
+          sdram_owed_write <= sdram_owed_write_sum - 1'b1;
+          sdram_write_owed <= (sdram_owed_write_sum > OWED_BITS'(1));
+        end else begin
+          sdram_owed_write <= sdram_owed_write_sum;
+          sdram_write_owed <= (sdram_owed_write_sum != 0);
+        end
+
+        if (sdram_write_take && sdram_local_write) begin
+          sdram_orphan_write <= sdram_orphan_write_sum - 1'b1;
+          sdram_local_write <= (sdram_orphan_write_sum > OWED_BITS'(1));
+        end else begin
+          sdram_orphan_write <= sdram_orphan_write_sum;
+          sdram_local_write <= (sdram_orphan_write_sum != 0);
+        end
+
+        // A read word at a close is counted as an orphan
+        if (sdram_read_valid[c] && (sdram_local_read || client_sdram_close)) begin
+          sdram_orphan_read <= sdram_orphan_read_sum - 1'b1;
+          sdram_local_read <= (sdram_orphan_read_sum > OWED_BITS'(1));
+        end else begin
+          sdram_orphan_read <= sdram_orphan_read_sum;
+          sdram_local_read <= (sdram_orphan_read_sum != 0);
+        end
+
+        if (client_sdram_close) begin
+          sdram_owed_read <= '0;
+          sdram_orphan_done <= sdram_orphan_done + sdram_owed_done - 4'(sdram_done[c]);
+          sdram_owed_done <= '0;
+        end else begin
+          sdram_owed_read <= sdram_owed_read
+                             + ((sdram_command_take && !sdram_command_write[c]) ? OWED_BITS'(sdram_command_words[c]) : '0)
+                             - OWED_BITS'(sdram_read_valid[c] && !sdram_local_read);
+          if (sdram_local_done)
+            sdram_orphan_done <= sdram_orphan_done - 4'(sdram_done[c]);
+          sdram_owed_done <= sdram_owed_done
+                             + 4'(sdram_command_take && sdram_command_write[c] && sdram_command_words[c] != 0)
+                             - 4'(sdram_done[c] && !sdram_local_done);
+        end
       end
+
+`ifndef SYNTHESIS
+    always @(posedge update_clk)
+      assert (local_write == (orphan_write != 0)) else $error("client %0d: local_write differs from its counter", c);
+    always @(posedge sdram_clk)
+      assert (sdram_write_owed == (sdram_owed_write != 0) && sdram_local_write == (sdram_orphan_write != 0)
+              && sdram_local_read == (sdram_orphan_read != 0))
+        else $error("client %0d: owed and orphan flags differ from their counters", c);
+`endif
 
     // Write data
     tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_write_fifo (
-      .write_clk(update_clk), .write_reset(update_reset), .write_close(update_close),
+      .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
       .write_valid(write_valid[c] && !local_write), .write_ready(fifo_write_ready),
       .write_data(write_data[c]), .write_free(),
-      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(sdram_close),
+      .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(write_fifo_valid), .read_ready(write_fifo_take),
       .read_data(write_fifo_data), .read_count(write_fifo_count));
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) write_gate <= 1'b0;
-      else if (sdram_close || !write_fifo_valid) write_gate <= 1'b0;
+      else if (client_sdram_close || !write_fifo_valid) write_gate <= 1'b0;
       else if (write_fifo_count >= (DATA_DEPTH_LOG2 + 1)'(WRITE_START)
                || OWED_BITS'(write_fifo_count) >= sdram_owed_write) write_gate <= 1'b1;
 
     // Read data
     tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_read_fifo (
-      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(sdram_close),
+      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(client_sdram_close),
       .write_valid(sdram_read_valid[c] && !sdram_local_read), .write_ready(read_fifo_ready),
       .write_data(sdram_read_data[c]), .write_free(read_fifo_free),
-      .read_clk(update_clk), .read_reset(update_reset), .read_close(update_close),
+      .read_clk(update_clk), .read_reset(update_reset), .read_close(client_update_close),
       .read_valid(fifo_read_valid), .read_ready(read_ready[c]),
       .read_data(fifo_read_data), .read_count());
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) read_gate <= 1'b0;
-      else if (sdram_close || read_fifo_free < (DATA_DEPTH_LOG2 + 1)'(READ_STOP)) read_gate <= 1'b0;
+      else if (client_sdram_close || read_fifo_free < (DATA_DEPTH_LOG2 + 1)'(READ_STOP)) read_gate <= 1'b0;
       else if (read_fifo_free >= (DATA_DEPTH_LOG2 + 1)'(READ_START)) read_gate <= 1'b1;
 
     // Completions
     logic done_fifo_valid;
 
     tbd_async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_done_fifo (
-      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(sdram_close),
+      .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(client_sdram_close),
       .write_valid(sdram_done[c] && !sdram_local_done), .write_ready(done_fifo_ready),
       .write_data(1'b1), .write_free(),
-      .read_clk(update_clk), .read_reset(update_reset), .read_close(update_close),
+      .read_clk(update_clk), .read_reset(update_reset), .read_close(client_update_close),
       .read_valid(done_fifo_valid), .read_ready(1'b1),
       .read_data(), .read_count());
 

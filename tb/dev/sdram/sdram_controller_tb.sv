@@ -103,7 +103,7 @@ module sdram_controller_tb #(
     if (read_valid[1]) fail("read word on the write client");
     if (done[0]) fail("completion on the read client");
     if (done[1]) done_count++;
-    if (write_ready[0]) fail("write word pulled from the read client");
+    if (dut.staged_valid[0]) fail("write word staged for the read client");
     if (refresh_tick) ticks++;
   end
 

@@ -224,6 +224,28 @@ module sdram_crossing_tb;
     command(0, 1'b0, 64);
     wait_for("read back after the update reset", received, 64, 100_000);
 
+    // Words pushed ahead of their command wait in the crossing, because the
+    // controller must not buffer them before it holds the command. A close
+    // in between then drops them without shifting the next command's data.
+    pass = 6;
+    pushed = 0;
+    to_push = 16;
+    wait_for("words ahead of their command", pushed, 16, 10_000);
+    repeat (500) @(posedge update_clk);
+    if (controller.g_write_buffer[1].count != 0) fail("controller took words ahead of their command");
+    reset_update_side();
+    pass = 7;
+    pushed = 0;
+    to_push = 64;
+    dones = 0;
+    command(1, 1'b1, 64);
+    wait_for("completion after words ahead of a command", dones, 1, 100_000);
+    received = 0;
+    read_pass = 7;
+    command(0, 1'b0, 64);
+    wait_for("read back after words ahead of a command", received, 64, 100_000);
+    $display("RESULT words ahead of their command: %0d read back after an update reset", received);
+
     repeat (100) @(posedge update_clk);
     if (errors == 0 && parts.errors == 0) $display("PASS sdram_crossing_tb");
     else $display("FAIL sdram_crossing_tb: %0d testbench and %0d model errors", errors, parts.errors);

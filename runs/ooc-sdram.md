@@ -4,21 +4,23 @@ Command: `flow/ooc/sdram_controller.sh 8 1` and `flow/ooc/sdram_controller.sh 7 
 
 Out of context the controller's ODDRX1F has no pad to drive and its I/O flops have no I/O cell, and nextpnr refuses both (`ODDRX1F 'u_clock_out' Q output must be connected only to a top level output`, `Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`, then `cell type '$_TBUF_' is unsupported`). The script therefore deletes the ODDRX1F, clears the attribute and maps the DQ tristates to plain drivers (`flow/ooc/sdram_controller.v`) after synthesis. The pin paths, the read capture on the falling edge and the I/O flop packing are not timed by these runs.
 
+Bus B with its crossing is also placed on its own pins by `flow/ooc/sdram_bus_b.sh`, described below.
+
 ## Result
 
 | Unit | Grade 8 | Grade 7 | LUT4 | FF | DP16KD |
 |---|---|---|---|---|---|
-| sdram_controller, 4 clients | 141.08 MHz (target 133) | 131.63 MHz, missed | 1,046 | 503 | 0 |
+| sdram_controller, 4 clients | 169.29 MHz (target 133) | 142.63 MHz (target 133) | 1,113 | 864 | 0 |
 | row_sequencer | 155.71 MHz (target 146) | 124.24 MHz, missed | 821 | 647 | 7 |
 
 ```
-sdram_controller speed 8  Info: Max frequency for clock 'clk': 141.08 MHz (PASS at 133.00 MHz)
+sdram_controller speed 8  Info: Max frequency for clock 'clk': 169.29 MHz (PASS at 133.00 MHz)
+sdram_controller speed 7  Info: Max frequency for clock 'clk': 142.63 MHz (PASS at 133.00 MHz)
 row_sequencer    speed 8  Info: Max frequency for clock 'clk': 155.71 MHz (PASS at 146.00 MHz)
-sdram_controller speed 7  ERROR: Max frequency for clock 'clk': 131.63 MHz (FAIL at 133.00 MHz)
 row_sequencer    speed 7  ERROR: Max frequency for clock 'clk': 124.24 MHz (FAIL at 146.00 MHz)
 ```
 
-Both units meet the third of margin at grade 8. At grade 7 both clear their real clocks (100 and 110 MHz) but miss the margin, which is listed as open for the second release. The grade 7 figures move a lot between netlists that differ by a few LUTs (the sequencer gave 140.81, 145.67 and 124.24 MHz at runs 8, 9 and 10), so one seed says little there.
+The controller figures are from run 8 below, on the tree that adds the launch stage and write buffers. The sequencer figures are from its run 10 and its RTL has not changed since. Rerun with the same script on the later tree, the unchanged sequencer netlist gave 156.35 MHz at grade 8 and 138.56 MHz at grade 7 (810 LUT4), and the controller of commit a75c795 gave 140.45 MHz at grade 8 (1,052 LUT4, 505 FF) against the 141.08 MHz recorded for its run 3. The grade 7 figures move a lot between runs that differ by a few LUTs, so one seed says little there.
 
 ## Runs
 
@@ -27,6 +29,11 @@ Both units meet the third of margin at grade 8. At grade 7 both clear their real
 | 1 | controller | first RTL | 117.97 MHz | client context multiplexed by `selected`, bank row compare and command decode into the bank state enables, 9 LUT levels |
 | 2 | controller | selected context copied into turn registers, row hit registered in a CHECK state, contexts written back when a turn ends | 141.84 MHz | |
 | 3 | controller | selects rewritten so that Icarus compiles the file, no change of logic | 141.08 MHz | |
+| 4 | controller | launch stage ahead of the pin flops and one more read return stage, a `tbd_register_slice` on each client's write input, `read_ready`, `done` and `refresh_tick` registered | 136.48 MHz | |
+| 5 | controller | two-word ring per client in place of the slice, launch data loaded every cycle | 150.56 MHz | |
+| 6 | controller | one-hot copy of `selected`, registered busy flags for the column and read-to-write timers | 158.15 MHz | |
+| 7 | controller | command split into strobes, so that the bank state and sequencing no longer decode the column decision | 177.27 MHz | |
+| 8 | controller | `read_valid` leaves decoded from a flop, `done` waits for its WRITE to reach the pins | 169.29 MHz | |
 | 1 | sequencer | first RTL | 31.94 MHz | `(t / NAZ) mod 3` of the 16-bit rotation built as a divider chain into the slot write enable |
 | 2 | sequencer | slot from the sum of base-4 digits, registered with the drop | 77.40 MHz | the same sum, still serial, in the lane stage |
 | 3 | sequencer | balanced sum, slot registered when the row closes | 120.24 MHz | tag RAM clock-to-out (4.10 ns) into the query compare |
@@ -37,6 +44,8 @@ Both units meet the third of margin at grade 8. At grade 7 both clear their real
 | 8 | sequencer | window visit compare registered during the tag reads | 164.61 MHz | |
 | 9 | sequencer | `inside` and named struct patterns rewritten for Icarus, no change of logic | 153.40 MHz | |
 | 10 | sequencer | an azimuth unlock during the tag reads makes the row invalid | 155.71 MHz | |
+
+Controller runs 4 to 8 were made on a tree after commit a75c795. Their changes were driven by the bus B runs below, where the limits show, and the controller alone only confirms that each step kept the unit's own paths short.
 
 ## Cause and fix
 
@@ -52,6 +61,77 @@ A registered op changes the arbitration: the op in service is not granted again,
 
 The first controller chose its command from the selected client's context through the client multiplexer, compared the row with the bank's open row and decoded the command in the same cycle, and the decoded command then enabled the bank state flops. The turn registers take the multiplexer out of that path and cost two cycles per turn, which the efficiency figure of the developer testbench (96.2 % with reads and writes mixed, `make -C tb/dev/sdram`) absorbs.
 
+## Bus B on its pins
+
+`flow/ooc/sdram_bus_b.sh <grade> <seed>` places `sdram_crossing` and `sdram_controller` with the four clients of bus B, connected as in `tbd_top`, on the bus B pins and the oscillator pin of `constraints/tbd.lpf`, with real I/O and clock routing. The clocks come from the project's `clock_pll` with the oscillator constrained at 33.333 MHz, so the SDRAM clock is timed at 133.33 MHz and the update clock at 146.67 MHz, a third over each. The clients are replaced by pseudo-random traffic in the update clock (clients 0 and 2 write, 1 and 3 read, as in the image), each through a register slice. Resets and close levels come from spare bank 6 pins through the same synchronizers as in `clock_reset`, and read data and completions fold into four output pins so that nothing is trimmed. The script fails when either clock misses its target or when the LPF does not give all 57 bus B ports a pin. Its utilization includes the traffic logic.
+
+Bus B has its address, command and clock on bank 4 at the bottom of the die and its data and masks on bank 1 at the top, so this run reproduces the split that limits the image (run C of `runs/pnr-full-grade8.md`, 72.13 MHz). Before the change its worst path was a loop between the crossing and the controller, from a crossing counter through the read gate, the scheduler's choice and the write FIFO's pop back into the counters:
+
+```
+before seed 1  ERROR: Max frequency for clock  '$glbnet$clk_sdram': 88.90 MHz (FAIL at 133.33 MHz)
+before seed 1  Info: 3.11 ns logic, 8.14 ns routing   (u_crossing_b counters -> u_sdram_b choice -> u_write_fifo pop)
+after  seed 1  Info: Max frequency for clock  '$glbnet$clk_sdram': 136.07 MHz (PASS at 133.33 MHz)
+after  seed 1  Info: 1.65 ns logic, 5.69 ns routing   (g_write_buffer[2] flags -> scheduler -> g_write_buffer[2] flags)
+```
+
+The steps, each on seed 1 unless more seeds are given. Runs A to C had the clients drive the crossing directly, and from run D on they pass a register slice, which is the harness as committed.
+
+| Run | Change | SDRAM (MHz) | Update (MHz) | Limiting path on the SDRAM clock |
+|---|---|---|---|---|
+| A | tree of commit a75c795 | 91.26 | 123.30 | one client's read gate, the scheduler, another client's write FIFO pop, 8.58 ns of routing |
+| B | controller run 4, the crossing offers a word only while one is owed | 96.30 | 120.45 | scheduler to the slice's flags beside the write FIFO, 2.27 ns on one wire |
+| C | controller run 5 | 102.30 | 122.01 | client select through the decision into a buffer count |
+| D | controller run 6 | 109.60 | 105.30 | buffer flag through the command decode into a bank row enable. Update: update-side orphan compare into `write_ready` and the owed adder |
+| E | controller run 7 | 113.99 | 113.29 | crossing's owed compare, offer, take and owed adder, all in the crossing |
+| F | owed and orphan compares of the SDRAM-side write counters kept as flops | 131.68 | 108.33 | buffer flag to the launch stage. Update: the same compare on the update side |
+| G | update-side orphan flag kept as a flop | 129.30 | 132.52 | read orphan compare to the read FIFO's write side, 2.98 ns on one wire |
+| H | read orphan flag kept as a flop, `read_valid` decoded from a flop (controller run 8 without the completion delay) | 121.42, seeds 2 to 4: 127.05, 126.79, 125.20 | 129.13 | scheduler to contexts. Seeds 2 and 3 start at `u_close_sdram.stage` and run through every client's offer and owed adder |
+| I | close levels copied once per client on both sides, counter sums worked out ahead of the take | 136.76, 126.60, 136.89, 138.43 | 137.65, 149.86, 144.38, 141.82 | buffer flags and the scheduler |
+| J | three-word ring whose ready does not wait for the take (dropped) | 126.77, 128.70, 139.63, 129.33 | 147.45, 148.59, 146.20, 144.86 | buffer flags and the scheduler, close copies |
+| K | run I with controller run 8 (final) | see below | see below | buffer flags and the scheduler |
+
+Final tree, grade 8, `OUT=... flow/ooc/sdram_bus_b.sh 8 <seed>`, against the tree of commit a75c795 with the same harness:
+
+| Seed | SDRAM before | SDRAM after | Update before | Update after |
+|---|---|---|---|---|
+| 1 | 88.90 | 136.07 | 120.12 | 143.66 |
+| 2 | 88.04 | 129.79 | 122.13 | 147.82 |
+| 3 | 85.27 | 128.37 | 119.02 | 145.31 |
+| 4 | 90.52 | 134.46 | 113.84 | 148.39 |
+
+| Harness utilization | LUT4 | CCU2C | FF | DP16KD |
+|---|---|---|---|---|
+| before | 3,369 | 580 | 2,730 | 6 |
+| after | 3,506 | 600 | 3,106 | 6 |
+
+```
+seed 2  ERROR: Max frequency for clock  '$glbnet$clk_sdram': 129.79 MHz (FAIL at 133.33 MHz)
+seed 2  Info: 1.65 ns logic, 6.05 ns routing   (controller sequencing -> g_write_buffer[2] flags, (88,66) -> (86,49))
+seed 3  ERROR: Max frequency for clock  '$glbnet$clk_sdram': 128.37 MHz (FAIL at 133.33 MHz)
+seed 4  Info: Max frequency for clock  '$glbnet$clk_sdram': 134.46 MHz (PASS at 133.33 MHz)
+seed 1  ERROR: Max frequency for clock '$glbnet$clk_update': 143.66 MHz (FAIL at 146.67 MHz)
+```
+
+The SDRAM clock reaches its third of margin on seeds 1 and 4 and 128 to 130 MHz on seeds 2 and 3, so the script fails on those two, and the update clock reaches it on seeds 2 and 4. Both clocks clear their real targets (100 and 110 MHz) by 28 % or more on every seed. What is left on the SDRAM clock is the loop between a client's write buffer flags and the scheduler: 1.65 ns of logic, but the placer stretches it between the write FIFO's block RAM and the scheduler (rows 49 to 83 on seed 2). On the update clock it is the command FIFO's free count through the command accept into the owed adder of the crossing's update side.
+
+### Cause and fix on bus B
+
+The scheduler's choice used each client's `write_valid` and `read_ready` straight from the crossing, and its WRITE popped the crossing's write FIFO in the same cycle, so one cycle held crossing logic, the scheduler and the FIFO's pointer logic with the wires between them. Everything bound for the pins also left the scheduler's logic straight into pin flops at the bottom and top of the die.
+
+The controller now has a launch stage, so every pin flop copies a flop with no logic between, and the WRITE and its data still reach the pins in the same cycle. Write words wait in a two-word ring per client, `read_ready` is registered, `read_valid` and `done` leave from flops, and `done` follows its WRITE to the pins. The ring was first a `tbd_register_slice` (run B), but that slice loads its output and spare words on the take, so 64 data flop enables per client hung on the end of the scheduler's decision. In the ring a take moves only the read slot, the count and the two flags. The command is split into strobes, so that a column decision no longer reaches the bank state flops.
+
+Because the controller now buffers words before their WRITEs, the crossing offers a word only while a command that the controller holds still owes one, and words in the buffer count as taken. The crossing's four `!= 0` compares on its write and read counters became flops worked out a cycle ahead, with the word taken in the cycle picking the outcome, and simulation assertions check each flop against its counter. Run H showed the SDRAM-side close level of the reset controller fanning out to every client, so each client now has its own copy on each side, which closes a cycle after the level. The update-side copy has no path report of its own behind it, and it was added so that both sides of a client close alike. The controller's reset was not duplicated, because no run showed a path from it.
+
+Run J tried a three-word ring whose `write_ready` does not wait for the take, so that the FIFO pop no longer hangs on the decision at all. It was no better on four seeds, and the two-word ring was kept.
+
+### Checked in simulation
+
+`make -C tb/dev/sdram` passes on the final tree: the controller at round trips of 0 and 3.5 ns (efficiency 96.2 %, 38,499 words in 40,000 cycles with reads and writes mixed, against 38,497 before), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each and a new case of words pushed ahead of their command across an update reset, the sequencer, and the expected failure at a 7 ns round trip. In a copy of the controller testbench that prints the time at the end of each phase, the reads and writes with gaps on both clients took 302.6 us against 641.6 us before, because a turn no longer ends every time the writer pauses for a cycle. That is why the refresh count printed mid-run fell from 436 to 349. The five scenes of the top-level testbench pass at the reduced grid (smoke 166, north 374, commands 191, disrupt 820 and resets 430 passed, 0 failed), as do `make unit` (7 of 7) and `make lint`.
+
+Each new check was seen to fail on a planted fault in a copy of the tree: with the offer rule removed the crossing testbench stops on the counter assertion, and with the assertion also removed it reports `controller took words ahead of their command` and read-back errors; a wrong orphan flag update stops on the counter assertion; a column busy flag that stays clear after ACTIVE stops on the timer assertion; one return stage too few, and write data taken from the buffer instead of the launch stage, give read-back errors in the controller testbench; a close copy that never closes fails the update reset case.
+
+The Murphi models in `formal/` do not model the controller's latency. The message model takes write words straight from the FIFO into the array and leaves completion delays unbounded, and the sequencer model reduces the SDRAM side to writes that finish in order some cycles after they are accepted, so `make model` was not rerun.
+
 ## Not run
 
-Grade 7 was run at the last two controller netlists and the last three sequencer netlists only. Seeds other than 1, the full image with pins and the timing of the SDRAM pins were not run.
+Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Seeds other than 1 for the controller alone, the full image with pins, and the timing of the SDRAM pins were not run. The full-size place and route with these changes has not been run.
