@@ -1,11 +1,13 @@
 // Full-rate register slice for a valid/ready stream. Both the forward path
 // and ready are registered, so a stream can cross the die between units
-// placed far apart. Two entries keep one word per cycle.
+// placed far apart. Two entries keep one word per cycle. A clear drops the
+// words held, and the output is invalid from the first cycle of the clear.
 module tbd_register_slice #(
   parameter int WIDTH = 16
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             clear,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -14,18 +16,23 @@ module tbd_register_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic             held_valid;
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
 
   assign in_ready = !spare_valid;
+  assign out_valid = held_valid && !clear;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      out_valid <= 1'b0;
+      held_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (clear) begin
+      held_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (out_ready || !out_valid) begin
-        out_valid <= spare_valid || in_valid;
+      if (out_ready || !held_valid) begin
+        held_valid <= spare_valid || in_valid;
         spare_valid <= 1'b0;
       end else if (in_valid && in_ready) begin
         spare_valid <= 1'b1;
@@ -33,7 +40,7 @@ module tbd_register_slice #(
     end
 
   always_ff @(posedge clk)
-    if (out_ready || !out_valid) out_data <= spare_valid ? spare_data : in_data;
+    if (out_ready || !held_valid) out_data <= spare_valid ? spare_data : in_data;
     else if (in_valid && in_ready) spare_data <= in_data;
 
 endmodule

@@ -84,14 +84,29 @@ module sdram_crossing #(
     logic                     sdram_command_take;
     logic [COMMAND_WIDTH-1:0] sdram_command;
 
+    logic                     slice_ready;
+    logic                     queued_valid;
+    logic                     queued_ready;
+    logic [COMMAND_WIDTH-1:0] queued_command;
+
+    // The client sits across the die, so its command is registered before
+    // the FIFO. A command held here is counted as accepted and is dropped
+    // at a close, as one in the FIFO would be.
+    tbd_register_slice #(.WIDTH(COMMAND_WIDTH)) u_command_slice (
+      .clk(update_clk), .reset(update_reset), .clear(client_update_close),
+      .in_valid(command_valid[c] && !client_update_close), .in_ready(slice_ready),
+      .in_data({command_write[c], command_address[c], command_words[c]}),
+      .out_valid(queued_valid), .out_ready(queued_ready), .out_data(queued_command));
+
     tbd_async_fifo #(.WIDTH(COMMAND_WIDTH), .DEPTH_LOG2(2)) u_command_fifo (
       .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
-      .write_valid(command_valid[c]), .write_ready(update_command_ready),
-      .write_data({command_write[c], command_address[c], command_words[c]}), .write_free(),
+      .write_valid(queued_valid), .write_ready(queued_ready),
+      .write_data(queued_command), .write_free(),
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(sdram_command_valid[c]), .read_ready(sdram_command_ready[c]),
       .read_data(sdram_command), .read_count());
 
+    assign update_command_ready = slice_ready && !client_update_close;
     assign command_ready[c] = update_command_ready;
     assign update_command_accept = command_valid[c] && update_command_ready;
     assign {sdram_command_write[c], sdram_command_address[c], sdram_command_words[c]} = sdram_command;

@@ -132,14 +132,24 @@ module tbd_top #(
 
   logic        sweep_valid, sweep_ready, sweep_first, sweep_last;
   logic [15:0] sweep_data;
+  logic        sweep_fifo_valid, sweep_fifo_ready;
+  logic [17:0] sweep_fifo_data;
 
   tbd_async_fifo #(.WIDTH(18), .DEPTH_LOG2(9)) u_sweep_fifo (
     .write_clk(link_sclk), .write_reset(reset_link), .write_close(close_link_update),
     .write_valid(link_sample_valid), .write_ready(link_sample_ready),
     .write_data({link_sample_first, link_sample_last, link_sample_data}), .write_free(),
     .read_clk(clk_update), .read_reset(reset_update), .read_close(close_update_link),
-    .read_valid(sweep_valid), .read_ready(sweep_ready),
-    .read_data({sweep_first, sweep_last, sweep_data}), .read_count());
+    .read_valid(sweep_fifo_valid), .read_ready(sweep_fifo_ready),
+    .read_data(sweep_fifo_data), .read_count());
+
+  // The block RAM's clock-to-out leaves too little of the cycle for the
+  // binner, so its words are registered once more. Words held here are
+  // dropped with the FIFO's own when the link side closes.
+  tbd_register_slice #(.WIDTH(18)) u_sweep_slice (
+    .clk(clk_update), .reset(reset_update), .clear(close_update_link),
+    .in_valid(sweep_fifo_valid), .in_ready(sweep_fifo_ready), .in_data(sweep_fifo_data),
+    .out_valid(sweep_valid), .out_ready(sweep_ready), .out_data({sweep_first, sweep_last, sweep_data}));
 
   // Antenna
   antenna_state_t antenna_control, antenna_update;
@@ -197,7 +207,70 @@ module tbd_top #(
   logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   b_command_words;
   logic [CLIENTS_B-1:0]                   b_write_valid, b_write_ready, b_read_valid, b_read_ready, b_done;
   logic [CLIENTS_B-1:0][31:0]             b_write_data, b_read_data;
+
+  // The same streams at the crossings
+  logic [CLIENTS_A-1:0]                   ax_write_valid, ax_write_ready, ax_read_valid, ax_read_ready;
+  logic [CLIENTS_A-1:0][31:0]             ax_write_data, ax_read_data;
+  logic [CLIENTS_B-1:0]                   bx_write_valid, bx_write_ready, bx_read_valid, bx_read_ready;
+  logic [CLIENTS_B-1:0][31:0]             bx_write_data, bx_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Data slices between the crossings and their clients, which sit far apart
+  // on the die. A read slice drops its words when its crossing closes, as
+  // the crossing's own read FIFO does. A write slice keeps them, because the
+  // crossing has already counted them as owed.
+  localparam logic [CLIENTS_A-1:0] READS_A = 2'b01;
+  localparam logic [CLIENTS_A-1:0] WRITES_A = 2'b10;
+  localparam logic [CLIENTS_B-1:0] READS_B = 4'b1010;
+  localparam logic [CLIENTS_B-1:0] WRITES_B = 4'b0101;
+
+  for (genvar c = 0; c < CLIENTS_A; c++) begin : g_slices_a
+    if (READS_A[c]) begin : g_read
+      tbd_register_slice #(.WIDTH(32)) u_read_slice (
+        .clk(clk_update), .reset(reset_update), .clear(close_update_sdram_a),
+        .in_valid(ax_read_valid[c]), .in_ready(ax_read_ready[c]), .in_data(ax_read_data[c]),
+        .out_valid(a_read_valid[c]), .out_ready(a_read_ready[c]), .out_data(a_read_data[c]));
+    end else begin : g_read_direct
+      assign a_read_valid[c] = ax_read_valid[c];
+      assign ax_read_ready[c] = a_read_ready[c];
+      assign a_read_data[c] = ax_read_data[c];
+    end
+
+    if (WRITES_A[c]) begin : g_write
+      tbd_register_slice #(.WIDTH(32)) u_write_slice (
+        .clk(clk_update), .reset(reset_update), .clear(1'b0),
+        .in_valid(a_write_valid[c]), .in_ready(a_write_ready[c]), .in_data(a_write_data[c]),
+        .out_valid(ax_write_valid[c]), .out_ready(ax_write_ready[c]), .out_data(ax_write_data[c]));
+    end else begin : g_write_direct
+      assign ax_write_valid[c] = a_write_valid[c];
+      assign a_write_ready[c] = ax_write_ready[c];
+      assign ax_write_data[c] = a_write_data[c];
+    end
+  end
+
+  for (genvar c = 0; c < CLIENTS_B; c++) begin : g_slices_b
+    if (READS_B[c]) begin : g_read
+      tbd_register_slice #(.WIDTH(32)) u_read_slice (
+        .clk(clk_update), .reset(reset_update), .clear(close_update_sdram_b),
+        .in_valid(bx_read_valid[c]), .in_ready(bx_read_ready[c]), .in_data(bx_read_data[c]),
+        .out_valid(b_read_valid[c]), .out_ready(b_read_ready[c]), .out_data(b_read_data[c]));
+    end else begin : g_read_direct
+      assign b_read_valid[c] = bx_read_valid[c];
+      assign bx_read_ready[c] = b_read_ready[c];
+      assign b_read_data[c] = bx_read_data[c];
+    end
+
+    if (WRITES_B[c]) begin : g_write
+      tbd_register_slice #(.WIDTH(32)) u_write_slice (
+        .clk(clk_update), .reset(reset_update), .clear(1'b0),
+        .in_valid(b_write_valid[c]), .in_ready(b_write_ready[c]), .in_data(b_write_data[c]),
+        .out_valid(bx_write_valid[c]), .out_ready(bx_write_ready[c]), .out_data(bx_write_data[c]));
+    end else begin : g_write_direct
+      assign bx_write_valid[c] = b_write_valid[c];
+      assign b_write_ready[c] = bx_write_ready[c];
+      assign bx_write_data[c] = b_write_data[c];
+    end
+  end
 
   // Binner
   logic        row_closed, row_good;
@@ -221,7 +294,7 @@ module tbd_top #(
   // The binner sits by the link on the left and the normalizer by SDRAM B,
   // so the streams between units are registered on the way
   tbd_register_slice #(.WIDTH(17)) u_x_slice (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_update), .clear(1'b0),
     .in_valid(binned_valid), .in_ready(binned_ready), .in_data({binned_last, binned_data}),
     .out_valid(x_valid), .out_ready(x_ready), .out_data({x_last, x_data}));
 
@@ -411,8 +484,8 @@ module tbd_top #(
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_a), .sdram_close(close_sdram_a_update),
     .command_valid(a_command_valid), .command_ready(a_command_ready), .command_write(a_command_write),
     .command_address(a_command_address), .command_words(a_command_words),
-    .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
-    .read_valid(a_read_valid), .read_ready(a_read_ready), .read_data(a_read_data),
+    .write_valid(ax_write_valid), .write_ready(ax_write_ready), .write_data(ax_write_data),
+    .read_valid(ax_read_valid), .read_ready(ax_read_ready), .read_data(ax_read_data),
     .done(a_done),
     .sdram_command_valid(sa_command_valid), .sdram_command_ready(sa_command_ready),
     .sdram_command_write(sa_command_write), .sdram_command_address(sa_command_address),
@@ -444,8 +517,8 @@ module tbd_top #(
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_b), .sdram_close(close_sdram_b_update),
     .command_valid(b_command_valid), .command_ready(b_command_ready), .command_write(b_command_write),
     .command_address(b_command_address), .command_words(b_command_words),
-    .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
-    .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
+    .write_valid(bx_write_valid), .write_ready(bx_write_ready), .write_data(bx_write_data),
+    .read_valid(bx_read_valid), .read_ready(bx_read_ready), .read_data(bx_read_data),
     .done(b_done),
     .sdram_command_valid(sb_command_valid), .sdram_command_ready(sb_command_ready),
     .sdram_command_write(sb_command_write), .sdram_command_address(sb_command_address),

@@ -3,7 +3,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/stream/tb
 RTL := $(ROOT)/rtl/sdram/sdram_controller.sv $(ROOT)/sim/primitives/ODDRX1F.v
 TB := dev_sdram_model.sv sdram_controller_tb.sv
-CROSSING := $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_async_fifo.sv $(ROOT)/rtl/sdram/sdram_crossing.sv
+CROSSING := $(ROOT)/rtl/common/tbd_register_slice.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_async_fifo.sv $(ROOT)/rtl/sdram/sdram_crossing.sv
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
 
 .PHONY: all zero board crossing sequencer late
