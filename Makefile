@@ -13,7 +13,7 @@ PACK_DIR := build/flow/pack
 
 .DELETE_ON_ERROR:
 .PHONY: all lint pin-check synth pnr pack timing-report release release-seeds model test \
-        unit model-test model-build smoke faults faults-quick faults-timing FORCE
+        unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE
 
 all: lint pin-check synth
 
@@ -93,6 +93,9 @@ model-build:
 smoke:
 	@test -x tests/run_case.sh || { echo "smoke: tests/run_case.sh does not exist yet"; exit 1; }
 	tests/run_case.sh smoke
+
+boot-cases:
+	$(MAKE) -C tb boot-cases
 
 faults:
 	python3 scripts/plant_faults.py check --netlist $(NETLIST)

@@ -559,4 +559,4 @@ Boot control runs its boot timeout and the PROGRAMN drive on the internal oscill
 What was checked
 ----------------
 
-``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock and PLL lock loss. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.
+``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock and PLL lock loss. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.

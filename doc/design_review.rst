@@ -54,7 +54,7 @@ Plan review
      - Fallback on CRC failure only, so an update that configures but cannot reach the host is loaded at every power-up.
      - serious
      - Golden image boots first and jumps only under a trial flag, the update confirms itself, a timeout reboots to golden.
-     - Boot control testbench with a flash model (good, corrupt and silent updates, writes to the golden region)
+     - ``boot`` and ``flash`` scenes at the pins (good, corrupt and silent updates, writes to the golden region)
    * - R9
      - PLL, DDR and multiplier primitives are black boxes in Yosys, so neither the pin-level testbench nor the netlist simulation elaborates.
      - minor
@@ -102,7 +102,7 @@ Second reading
      - The golden image clears the trial flag before jumping and nothing reads the confirmed flag, so a confirmed update is not started again after a power cycle.
      - serious
      - The update sets the trial flag again each time it has booted and answered the host. The golden image clears it before every jump.
-     - Boot control testbench with a power cycle after confirmation
+     - ``boot`` scene, with a power cycle after confirmation and a second confirmation
    * - S4
      - Refresh at 64 ms plus a 60 ms pause below the 64 ms tag rule leaves rows 123 ms without refresh, and their decayed data is read as valid.
      - serious
@@ -112,4 +112,4 @@ Second reading
      - The timeout that returns a hung update to the golden image runs on the update's own PLL, so an update whose PLL never locks stays dead.
      - serious
      - The confirmation timeout and the PROGRAMN drive run from the internal oscillator with their own power-on reset.
-     - Boot control testbench with the PLL held unlocked
+     - ``pll_loss`` scene, with the board oscillator stopped from configuration and PLL lock lost in mid-run

@@ -60,7 +60,7 @@ Transmit
 
 ``eth_tx`` keeps a 128-byte reply store in LUT RAM and a 2 KiB packet store (one DP16KD). Each is filled whole before its frame starts, because the IPv4 and UDP lengths go out ahead of the payload. When a store is full its ``ready`` stays low until the frame has been sent.
 
-Both streams arrive from an asynchronous FIFO, and a reset of either side can close that FIFO in the middle of a reply or packet. The rest then arrives later behind the next one and would go out under a garbage header. To avoid that, a reply is checked before it is sent: magic 0x5443, bit 7 of the opcode, a count of 1 to 16, a zero high status byte and a length of exactly 24 bytes plus four per word when the status is 0 or 1. A plot or video packet must have magic 0x5442, type 1 or 2, a length that matches its count field (20 bytes per plot, one per video byte) and at most 1,472 bytes. Anything else is dropped without a count.
+Both streams arrive from an asynchronous FIFO, and a reset of either side can close that FIFO in the middle of a reply or packet. The rest then arrives later behind the next one and would go out under a garbage header. To avoid that, a reply is checked before it is sent: magic 0x5443, bit 7 of the opcode, a zero high status byte, and either status 2 or 3 and a length of 24 bytes, or a count of 1 to 16 and a length of exactly 24 bytes plus four per word. A malformed command's reply carries the count that arrived, which may be 0 or above 16. A plot or video packet must have magic 0x5442, type 1 or 2, a length that matches its count field (20 bytes per plot, one per video byte) and at most 1,472 bytes. Anything else is dropped without a count.
 
 At a frame boundary a complete reply goes first, then a waiting ARP reply, then a complete packet. A reply goes to the MAC, IPv4 address and port of its 12-byte header from source port 7000. A packet goes to ``HOST_MAC``, ``HOST_IP`` and ``HOST_PORT`` of its port from source port 7001. Frames carry TTL 64, the don't-fragment flag, an identification that counts frames, a correct header checksum and a zero UDP checksum, and are padded to 60 bytes before the FCS. The header checksum is summed one word a cycle while the frame is prepared, and the frame bytes pass three registers on their way out so that the block RAM output and the CRC are never in one cycle. Preparing a frame takes fourteen cycles, so two frames are always at least fourteen idle bytes apart, two more than the minimum gap. TX_ER is never asserted.
 

@@ -141,7 +141,7 @@ Register commands
      - write data (writes only)
      - register values after the command
 
-A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command of at least 12 bytes is answered with its first 12 bytes, opcode bit 7 set and status 2. A shorter one is dropped and counted. Commands that reach the two ports in the same control cycle execute in port order, which cannot be seen from the pins, so a host that needs an order between two writes must wait for the first reply.
+A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command is answered with its first 12 bytes, opcode bit 7 set and status 2, and the count it carried, even one outside 1 to 16. A command of 8 to 11 bytes is answered the same way, and a UDP payload shorter than 8 bytes is dropped by the port and counted in ``RX_DROPPED``. Commands that reach the two ports in the same control cycle execute in port order, which cannot be seen from the pins, so a host that needs an order between two writes must wait for the first reply.
 
 Every command from either port goes into one queue in the control domain and is executed whole before the next one. When both ports deliver a command in the same control cycle, port A's goes first. A reply goes out on the port that brought the command.
 
@@ -293,7 +293,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
      - 
      - 
      - see below
-   * - 0x050 to 0x057
+   * - 0x050 to 0x054
      - boot control
      - 
      - 
@@ -424,6 +424,44 @@ The boot flash is 16 MiB. The golden image occupies 0x000000 to 0x7EFFFF, the up
 
 Erase and program commands whose range touches 0x000000 to 0x7FFFFF are refused and set bit 3, and flash commands are refused while busy. Program writes the words appended since the last program or read, within one page. Clearing the trial flag programs zeros, and setting it erases the flag sector first. The update image confirms itself, by setting the trial flag, after its first reply with status 0 or 1. In the golden image, ``REBOOT`` with the trial flag set clears it and jumps to the update, and without the flag it is refused.
 
+The table below settles the cases that the rules above leave open. Every refusal sets bit 3. Bit 1 of ``BOOT_STATUS`` shows the flag as it was read at configuration and after each set or clear.
+
+.. list-table:: Host access to boot control
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - ``FLASH_COMMAND`` while idle
+     - clears bits 3 and 4, then runs. Only bits 2:0 count, and codes 0, 6 and 7 are refused
+   * - erase, program or read with ``FLASH_ADDRESS`` at 0x1000000 or above
+     - refused
+   * - erase
+     - erases the 64 KiB sector that holds ``FLASH_ADDRESS``
+   * - program with no word appended, or with more than fit between ``FLASH_ADDRESS`` and the end of its page
+     - refused, and the appended words are kept
+   * - read
+     - 256 bytes from ``FLASH_ADDRESS`` into the page buffer. Reads then start at its first word, and so do appended words, which overwrite it
+   * - 65th ``FLASH_DATA`` write since the last program or read
+     - refused
+   * - ``FLASH_COMMAND``, ``FLASH_DATA`` write or ``REBOOT`` while busy
+     - refused
+   * - ``FLASH_DATA`` read while busy
+     - returns zero and leaves the read position
+   * - ``FLASH_DATA`` read after the 64th word
+     - starts again at the first word
+   * - ``REBOOT`` with any other value
+     - ignored
+   * - ``FLASH_COMMAND`` and ``REBOOT`` read
+     - zero
+   * - ``FLASH_DATA`` in the reply to a write command
+     - not defined, and the read position does not move
+   * - duplicate of a ``FLASH_DATA`` read
+     - returns the next word in every position and takes none
+
+The update image reboots to the golden image when no reply with status 0 or 1 has gone out within ``BOOT_TIMEOUT`` of its configuration. Its first such reply sets the trial flag as soon as any host flash command has finished, and host flash commands are refused while the flag is being set. ``REBOOT`` in the update pulls PROGRAMN about a microsecond after it executes, so its reply may be lost. The golden image has no timeout.
+
+PLL lock loss resets boot control with the rest of the control domain, and it starts again as at configuration. The golden image reads the flag and jumps if it is set, and the update sets the flag again after its next reply. The timeout and the confirmation run on the internal oscillator and carry on through the reset, so an update that had confirmed itself stays, and one that had not reboots at its first deadline.
+
 Outcomes of resets at the ports
 -------------------------------
 
@@ -443,4 +481,4 @@ No port accepts a transfer while the logic behind it is in reset. A packet or sw
    * - Ethernet port
      - that port loses frames in flight and its counters restart from zero. The other port is not affected.
    * - Control
-     - the whole image restarts, as at power-up, except that the SDRAM contents are not trusted
+     - the whole image restarts, as at power-up, except that the SDRAM contents are not trusted and the boot timeout and confirmation carry on (see `Boot control`_)

@@ -14,7 +14,7 @@ The extractor keeps rows until two successors have closed, applies the threshold
 
 The recursion loops over range innermost, visiting the candidates in index order with a strict compare, so the lowest index wins a tie and the compiler vectorizes the loop. Hypotheses and range blocks are handed out to a fixed pool of ``std::thread`` workers. A plain one-state-at-a-time version of the recursion in the unit tests checks it on random windows. At full size one scan (2,048 x 1,024 x 16 states, 81 candidates) takes the time given in the figures run record.
 
-``scene.cpp`` turns a scene file into a timeline and simulates the parts of the image that decide which rows exist and which are valid: antenna sync in 20 ns control cycles, link lock and the watchdog, sweep tagging, the register bus with its sequence rule, and domain resets. ``generate.cpp`` synthesizes the sweep samples and runs the rows through the integrator. ``check.cpp`` reruns the same rows with the image's own flags where the scene allows it and compares.
+``scene.cpp`` turns a scene file into a timeline and simulates the parts of the image that decide which rows exist and which are valid: antenna sync in 20 ns control cycles, link lock and the watchdog, sweep tagging, the register bus with its sequence rule, and domain resets. ``boot.cpp`` holds the boot flash and boot control behind the boot registers, and ``boot_scene.cpp`` runs boot scenes through them. ``generate.cpp`` synthesizes the sweep samples and runs the rows through the integrator. ``check.cpp`` reruns the same rows with the image's own flags where the scene allows it and compares.
 
 Running
 -------
@@ -35,7 +35,7 @@ Running
    * - ``tbd_model figures <outdir> [threads]``
      - full-size detection figures on synthetic clutter
 
-``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
+``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
 
 Scene files
 -----------
@@ -129,6 +129,54 @@ SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at tha
 
 Commands placed in one row go out 35 us into the row and 4 us apart. The generator refuses a scene in which a sweep starts or ends within 5 us of an ACP edge. Datapath registers may only be written before azimuth lock, and the generator refuses a scene that writes them later, changes a port address or clears integrate enable.
 
+Boot scenes
+~~~~~~~~~~~
+
+A scene with a ``boots`` line describes configurations of the device one after another, with no antenna, link traffic or targets. Its events read ``key = boot time_us args``, the time counted from that configuration. Power-up always loads the golden image, and the model works out which image each later configuration loads: after the golden image pulls PROGRAMN the update loads if its stand-in passes the CRC check and the golden image otherwise, after the update pulls it the golden image loads, and a power cycle loads the golden image. The model follows the boot registers, the flash and PROGRAMN as the interface specification gives them, and predicts every boot register value, the PROGRAMN window and the flash contents at the end of each configuration.
+
+.. list-table:: Keys of boot scenes
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``boots``
+     - 0
+     - number of configurations, which the model's chain must match
+   * - ``flash_trial``, ``flash_update``
+     - 0, ``none``
+     - trial flag and update page (``none``, ``good`` or ``corrupt``) in the flash at the first power-up
+   * - ``boot_timeout_s``
+     - 2
+     - ``BOOT_TIMEOUT_S`` of the testbench build
+
+.. list-table:: Events of boot scenes, each ``key = boot time_us args``
+   :header-rows: 1
+
+   * - Key
+     - Arguments
+     - Effect
+   * - ``read``, ``write``, ``duplicate_read``, ``duplicate_write``, ``late_copy``, ``malformed``
+     - as above
+     - as above, boot registers included
+   * - ``raw``
+     - port, hex bytes
+     - a command payload as given
+   * - ``write_page``
+     - port, ``good`` or ``corrupt``
+     - the stand-in update page, 252 bytes drawn from ``seed`` and their CRC, as four ``FLASH_DATA`` writes of 16 words 4 us apart. ``corrupt`` flips one bit after the CRC is taken
+   * - ``clock_stop``, ``clock_start``
+     - 
+     - the 25 MHz board oscillator stops (at time 0 it never starts) or starts again
+   * - ``power_cycle``
+     - 
+     - the configuration ends and the next is a power-up
+   * - ``end``
+     - 
+     - the last configuration ends
+
+Events given the same time go out 4 us apart. The generator refuses a boot scene in which an event falls after the expected PROGRAMN or the update's timeout, a configuration ends while the flash is busy, the board oscillator stops during a flash operation, a command comes while the oscillator is stopped or within 40 us of its start, commands of the two ports come closer than 2 us, or a boot register access may fall either side of the end of a flash operation.
+
 The committed scenes run on the 32 by 256 grid.
 
 .. list-table::
@@ -155,6 +203,15 @@ The committed scenes run on the 32 by 256 grid.
    * - ``lanes``
      - 4
      - vectors for the lane array testbench
+   * - ``boot``
+     - none
+     - seven configurations: an update written, checked and started, its confirmation after every boot, a power cycle, a reboot on request and a timeout
+   * - ``flash``
+     - none
+     - refused flash accesses, a failed verify, a corrupt update and the fallback, malformed and out-of-map commands, a good update
+   * - ``pll_loss``
+     - none
+     - eight configurations: an update with no board clock, and PLL lock loss in the golden image and in two updates
 
 Image timing that the generator assumes
 ---------------------------------------
@@ -185,14 +242,36 @@ The generator predicts rows to the exact row wherever the specification fixes th
    * - Loss of frames by an Ethernet reset
      - within 20 us of the command
 
+Boot scenes rely on these figures, with the testbench's flash (20 us program, 200 us erase).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Control domain leaves reset
+     - 8 to 20 us after configuration, 0.5 to 10 us after the board oscillator starts again
+   * - Boot register access
+     - from 0.5 us before to 5 us after the command's arrival
+   * - Flag read after reset
+     - up to 10 us
+   * - Erase, program, read, set flag, clear flag
+     - 200 to 320 us, 20 to 320 us, 20 to 160 us, 220 to 380 us, 20 to 80 us from the command
+   * - PROGRAMN after a jump
+     - up to 2.5 us after the flag is cleared or ``REBOOT`` executes
+   * - Update timeout
+     - ``boot_timeout_s`` ms from configuration, within 2%
+
 At the testbench grid a row is 120 us (ACP every 60 us). Sweeps start 10 and 70 us into a row and are tagged 8.6 us later, so every tag falls 18 us or more from a row-changing edge. A watchdog expiry falls 150 us after the last good sweep has drained into the binner, 53 or 113 us into a row, which keeps it 6.7 us or more from an edge. The lanes need 128 pairs x 72 cycles = 9,216 cycles (84 us at 110 MHz) per row.
 
 Run files
 ---------
 
-``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b`` and ``end_ns``.
+``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b``, ``end_ns``, ``image`` (``golden`` or ``update``) and ``boot_timeout_ns``. A boot folder has only the last nine.
 
-``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex.
+``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
+
+A boot scene's folder holds ``boots.txt`` (``<n> <image> <folder>`` a line), ``flash.txt`` and one folder of run files per configuration. ``flash.txt`` and the testbench's ``flash_out.txt`` have one ``<address> <hex>`` line for each 256-byte page that is not erased. The testbench writes ``boot_result.txt`` with ``programn <time_ns>`` or ``programn none``, and ``next <image>``.
 
 ``received.txt`` is written by the testbench, one UDP frame a line: ``<time_ns> <a|b> <udp_dst_port> <hex payload>``. Frames to UDP port 7001 are plot and video packets, and any other frame must be a register reply (magic 0x5443). The time is only used to excuse frames lost while a port is reset.
 
@@ -215,6 +294,12 @@ Run files
      - the model's packets (for reading, the checker computes its own)
    * - ``reply <group> <alternative> <port> <sequence> <hex> <mask>...``
      - register replies, with a mask per value word
+   * - ``optional <group>``
+     - a reply that a reconfiguration may cut off (the update's ``REBOOT``)
+   * - ``boot_programn <lo> <hi>`` or ``boot_programn none``, ``boot_next <image>``
+     - window in which PROGRAMN must fall, or that it must not, and the image loaded next
+   * - ``boot_flash <address> <hex>``, ``boot_flash_end``
+     - every page that is not erased at the end of the configuration
    * - ``end``
      - last line
 
@@ -247,7 +332,9 @@ Rows near a disruption cannot be predicted to the row, so the generator marks th
      - rows closed in the last 640 us
      - packets optional, compared when present
 
-Commands that arrive within 2 us of each other on the two ports may be executed in either order, so their replies are given for both orders and either set passes. The generator refuses a scene in which the two orders leave different register values. Reply words are compared under a mask, which is zero for ``STATUS``, counters and boot control and leaves only bits 15:0 of ``BUILD``.
+Commands that arrive within 2 us of each other on the two ports may be executed in either order, so their replies are given for both orders and either set passes. The generator refuses a scene in which the two orders leave different register values. Reply words are compared under a mask, which is zero for ``STATUS`` and the counters, leaves bits 31 and 15:0 of ``BUILD``, and is zero for ``FLASH_DATA`` in the reply to a write and for page buffer words that no read has filled.
+
+In a boot folder the checker also requires PROGRAMN inside its window or not at all, the next image as predicted, and every flash page equal to the model's with no page left over. An ``optional`` reply group may be missing, but not wrong. ``received.txt`` may be empty only when no reply is expected, as in a configuration whose board oscillator never starts.
 
 Lane vectors
 ------------
@@ -289,7 +376,7 @@ The model decides these as follows, and the checker holds the image to the same 
 * For row validity the link counts as locked while the watchdog has not expired. Every sweep with a good CRC and ``2 NR`` samples that arrives while the lanes are aligned is good, so the sweep that completes a relock is binned.
 * An invalid row's video has flags 0, and bit ``8 + d + 2`` of a valid row's flags is window row ``d``.
 * A broken track reports row and range 0xFFFF for each missing position.
-* A malformed command of 12 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2.
+* A malformed command of 8 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2, with the bytes that did not arrive as zero.
 * Rows waiting in the extractor when azimuth lock is lost still send their video.
 * The backpointer slot is the 16-bit rotation modulo 3. Rotations 65,535 and 0 therefore both use slot 0, and tracks of rotation 0 that reach back into rotation 65,535 stop there.
 
@@ -297,9 +384,10 @@ Limits
 ------
 
 * The backtrack queue is modelled as empty at the start of every row, so ``DROPPED_QUEUE`` is never predicted.
-* Counters, ``STATUS`` and boot control are not predicted, and scenes write no boot register.
+* Counters and ``STATUS`` are not predicted. Boot control is predicted only in boot scenes, and the datapath scenes write no boot register.
 * ``CONTROL`` bit 0 at 0 is not modelled, and scenes keep it at 1.
 * Datapath register writes are only allowed before azimuth lock, because the row at which they take effect depends on RTL latency.
-* A reset of the control domain is not in any scene.
+* A reset of the control domain (PLL lock loss) is only in boot scenes, which have no radar traffic.
+* Boot scenes stand the update bitstream in with one page and a CRC, and run the update timeout at 2 ms.
 * The framer drops lock after four bad sweeps in a row. Scenes send at most three.
 * Tracks of loose rows are not compared, because the order of a slot-tag clear against the row writes around it is not visible from the ports.

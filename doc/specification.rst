@@ -294,5 +294,5 @@ The boot flash holds the golden image at address 0 and one update image, with a 
 
 * The golden image jumps to the update only while the trial flag is set. It clears the flag, reads it back, and then drives PROGRAMN low with the update's address as the next boot address.
 * The update image sets the trial flag again once it has booted and answered a host command. A confirmed update is therefore started again after every power cycle, and a bad boot costs exactly one attempt.
-* The update image reboots to the golden image if it has not answered a host command within ``BOOT_TIMEOUT`` (default 120 s). The timeout and the PROGRAMN drive run from the internal oscillator with their own power-on reset, so they work when the update's PLL never locks.
+* The update image reboots to the golden image if it has not answered a host command within ``BOOT_TIMEOUT`` (default 120 s, the top-level parameter ``BOOT_TIMEOUT_S``). The timeout and the PROGRAMN drive run from the internal oscillator with their own power-on reset, so they work when the update's PLL never locks.
 * Boot control programs and erases only the update region and the flag sector, refuses every command that touches the golden region, and reads back and checks every page it programs.

@@ -17,6 +17,8 @@ How a case runs
 
 A missing file, an unparsed line in any of the three input files, an unknown timeline event, a crash or a time-out fails the case. ``SIM=icarus`` selects Icarus, ``STOP_NS`` ends the run early and leaves out the model comparison, and ``BUILD_TB`` points at another build folder.
 
+A boot scene describes several configurations of the device in a row, and the model writes a folder of run files for each (``boot0``, ``boot1`` and so on) with ``boots.txt`` listing them and the image each one loads, and ``flash.txt`` holding the flash at the first power-up. Each configuration is one simulator run of its own, because a reconfiguration starts every register from its bitstream value, just as a new process does. The runs use the build of that configuration's image (``IMAGE=golden`` or ``IMAGE=update``, so ``GOLDEN`` 1 or 0), and each starts from the flash that the one before it left (``+flash_in`` and ``+flash_out``). A run ends when PROGRAMN falls, at a power cycle or at the end of the scene. The testbench then writes ``boot_result.txt`` with the time PROGRAMN fell and the image that the device loads next, and the checker compares both and every page of the flash with the model. The scene fails if any configuration fails.
+
 The testbench plays the timeline as the model's documentation gives it. An ``acp`` event raises ACP for 1,000 ns and holds ARP at the given level from 500 ns before the edge to 500 ns after it. A ``sweep`` event queues one packet, which starts at the next word boundary of the link. A ``command`` event sends the payload in a UDP frame from the host's port 7000 to port 7000 of the image's address on that port. ``link_stop``, ``link_start``, ``link_ppm`` and ``rx_ppm`` act on the link transmitter and the PHY models.
 
 Each frame from the image that passes the checks below becomes one line of ``received.txt``, ``<time_ns> <a|b> <udp_dst_port> <hex payload>``, where the time is the end of the frame.
@@ -44,15 +46,15 @@ Board models
      - One 32-bit bus of two x16 512 Mbit parts, 4 banks by 8,192 rows by 1,024 columns, CAS 3, burst 1, DQM read latency 2, storage allocated per row on first write
      - Initialisation order and the 100 us wait, mode register, bank state, tRCD, tRP, tRAS and its maximum, tRC, tRRD, tWR, tRFC, tMRD, unknown command, address and write data, contention, no command while the controller is in reset. Every row holding data must be refreshed within 64 ms, and with ``+sdram_corrupt`` a row that was not has its contents inverted instead of failing the run.
    * - ``spi_flash``
-     - 16 MiB, SPI mode 0, read, page program, 64 KiB and 4 KiB erase, status, write enable, clock from the ``USRMCLK`` model's net. Program and erase times are shortened to 20 us and 200 us.
+     - 16 MiB, SPI mode 0, read, page program, 64 KiB and 4 KiB erase, status, write enable, clock from the ``USRMCLK`` model's net. Program and erase times are shortened to 20 us and 200 us. The contents are read from and written to a file of the pages that are not erased, so they carry over from one configuration to the next.
      - Program or erase inside the golden image (0x000000 to 0x7FFFFF), program or erase without write enable, any command other than a status read while busy
    * - ``tb_top``
-     - Reads the scene files, plays the timeline, writes ``received.txt`` and ``tb_result.txt``
-     - Unknown value on any output or inout pin once every domain has left reset (four-state simulators only). Parameters in ``config.txt`` that it does not know. Host frames still queued at the end.
+     - Reads the scene files, plays the timeline, writes ``received.txt`` and ``tb_result.txt``. Can stop and restart the 25 MHz board oscillator, which holds both PLLs unlocked. Stands in for the device's configuration logic: PROGRAMN low ends the configuration, and the next one loads the update when the golden image pulled it and the update passes its check, and the golden image otherwise. The update bitstream is stood in for by one page at 0x800000 whose last four bytes are the video link's CRC-32 of the other 252, and a page that fails it makes the device fall back to the golden image.
+     - Unknown value on any output or inout pin once every domain has left reset (four-state simulators only). Parameters in ``config.txt`` that it does not know, and an image or boot timeout other than its build's. Host frames still queued at the end. The image never leaving reset while the board oscillator ran.
 
 The SDRAM figures are those of a 100 MHz, CAS 3 grade of a 512 Mbit x16 part and are assumed: tRCD 15 ns, tRP 15 ns, tRAS 37 ns to 120 us, tRC 60 ns, tRRD 14 ns, tWR 15 ns, tRFC 66 ns, tMRD 2 cycles, tAC 5.4 ns, tOH 2.7 ns.
 
-The testbench builds ``tbd_top`` with ``CONTROL_HZ`` at 50,000, so every time the control domain derives from it runs 1,000 times faster. The model's scenes send their first commands 20 us after power-up, which needs the 10 ms PHY reset to shrink to 10 us in the same way.
+The testbench builds ``tbd_top`` with ``CONTROL_HZ`` at 50,000, so every time the control domain derives from it runs 1,000 times faster. The model's scenes send their first commands 20 us after power-up, which needs the 10 ms PHY reset to shrink to 10 us in the same way. The boot timeout scales too, and the testbench also sets ``BOOT_TIMEOUT_S`` to 2 in place of 120, so an update times out 2 ms after its configuration and a boot scene stays short. The default of 120 s is therefore not run at the pins.
 
 Resets and the first cycle after them
 -------------------------------------
@@ -64,7 +66,7 @@ The interface specification's outcomes of resets at the ports are tested by the 
 * The SDRAM models check every command, including the first after a controller reset, and fail any command issued while the controller is in reset.
 * A transmit reset must leave ``TX_CTL`` idle, and the frame it cuts is counted.
 
-The update domain has no pins, so its first cycle is seen only through the model comparison of the rows around it. The control domain can only be reset by PLL lock loss, which no scene causes.
+The update domain has no pins, so its first cycle is seen only through the model comparison of the rows around it. The control domain can only be reset by PLL lock loss, which the ``pll_loss`` scene causes by stopping the board oscillator for 20 us in three configurations. Both PHYs then send a probe at the first receive clock edge after the reset, as above, but the scene has no radar traffic, so the datapath's restart after lock loss is not compared with the model.
 
 Cases
 -----
@@ -99,6 +101,18 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
      - Each domain reset alone in mid-traffic, then reads on the reset port, and the first-cycle probes above
      - R7, reset outcomes, first cycle after reset
      - Passes, 430 passed, 0 failed. It first failed (247 passed, 185 failed) because the lanes dropped score words while bus A initialised again, which shifted every later plane row, and the SDRAM model reported a bank open past tRAS max after a controller reset. The lanes now send zero words in place of dropped ones, and a controller reset after the first waits 102.4 us.
+   * - ``boot``
+     - Seven configurations without radar traffic. The golden image refuses ``REBOOT`` without the flag, erases, programs, reads back and verifies the update page, sets the flag and jumps. The update sets the flag after its first reply and outlives its timeout. After a power cycle the golden image jumps again, the update confirms itself again with a command sent on both ports and reboots on request, the golden image jumps a third time, and an update that never hears from the host times out, after which the golden image stays.
+     - R8, S3
+     - Passes, 59 passed, 0 failed over the seven configurations, 6.9 ms of simulated time in 62 s.
+   * - ``flash``
+     - Two configurations of the golden image. Refused are program and erase in the golden region (0x000100, 0x7FFFFF), commands above 16 MiB, codes 0, 6 and 7, a program with no data and one across a page end, every command, data write and ``REBOOT`` while busy, and a 65th data word. A data read while busy returns zero without moving on, a verify fails, reads run past the 64th word, and a corrupt update makes the device fall back to the golden image. There it answers bad magic, opcode, count 0 and 17, both length errors, commands of 10 and 6 bytes, five out-of-map reads and writes, writes to read-only registers, a resync, a duplicated and a late ``FLASH_DATA`` read, and installs a good update whose flag it sets, clears and sets again.
+     - R8, register errors, boot register rules
+     - Passes, 118 passed, 0 failed, 5.3 ms in 43 s. It first failed (98 passed, 5 failed) on three faults of the RTL: a ``FLASH_DATA`` read while busy moved the read position on, ``REBOOT`` while busy was dropped without setting bit 3, and the transmitter refused to send the status 2 reply of a command whose count was 0 or 17. All three are fixed.
+   * - ``pll_loss``
+     - Eight configurations. An update with the board oscillator stopped from configuration, so that no PLL locks, still times out and pulls PROGRAMN. The golden image restarts after a 20 us lock loss as at power-up, reads the flag that the host has just set and jumps. An update that loses lock before any reply times out on schedule, and one that loses lock after confirming itself confirms itself again and stays past its timeout.
+     - S5, control reset
+     - Passes, 43 passed, 0 failed, 8.3 ms in 61 s, 2 ms of it with the board oscillator stopped.
    * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1
@@ -189,8 +203,17 @@ Showing that the checks fail
      - an image whose Ethernet ports were stubs that never transmit
      - no ARP reply reported on both ports
    * - coverage report
-     - a unit run at 85.5% line coverage
-     - reported below target, exit 1
+     - a unit run at 85.5% line coverage, the five scenes' annotation with the target at 92%, and the same annotation with one ``%`` marker changed to ``#``
+     - reported below target, exit 1 each time, and the changed line named as not understood
+   * - boot register replies
+     - the ``flash`` scene against the RTL before its three fixes
+     - 98 passed, 5 failed
+   * - PROGRAMN window and next image
+     - copy of ``boot_control`` whose timeout is half as long, under ``pll_loss``. Copy whose golden image jumps on ``REBOOT`` without the flag, under ``boot``
+     - PROGRAMN at 1,001,497 ns against 1,960,000 to 2,040,000 ns in two configurations. PROGRAMN at 79,484 ns against 1,430,672 to 1,498,672 ns, and the later replies missing
+   * - boot checks of the checker
+     - ``model/tests/check_self.sh``: PROGRAMN late, missing and unexpected, the wrong next image, no result file, a changed, an extra and a missing flash page, a lost reply
+     - each fails, and a lost reply to the update's ``REBOOT`` passes
    * - lane busy report
      - a hand-written file with one row busy for 1.23 of its period, and one with an unparsed line
      - both fail
@@ -198,7 +221,7 @@ Showing that the checks fail
      - copy of ``register_bus`` that takes any nonzero sequence difference as new
      - late copy and the 32,768 boundary fail, 31 passed, 2 failed
 
-The fault copies live in the build folder only. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
+The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 
 Release runs
 ------------
@@ -216,8 +239,8 @@ These are make targets in ``tb/Makefile``, outside CI.
      - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. Each scene needs about 2 h of simulation at 150 us/s.
      - Not run to the end. The partial runs are in the cases table.
    * - ``make -C tb coverage``
-     - the five committed scenes with ``--coverage-line``, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A file without coverage data counts as uncovered.
-     - Fails at 85.7% (1,973 of 2,301 lines) on the RTL of commit 834beee, with all five scenes passing under coverage. Lowest: ``boot_control`` 39.6%, ``register_bus`` 78.6%, ``row_sequencer`` 87.1%. Files that hold only primitive instances or wiring (``clock_pll``, ``clock_reset``, ``eth_port`` among them) have no data and count as uncovered. An earlier run, with only ``north`` passing, gave 83.6%.
+     - the eight committed scenes with ``--coverage-line``, each configuration of a boot scene a run of its own, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A line counts as covered when the simulation reached it, and the report also gives how many covered lines have a branch point that never was hit and the share of lines with every point hit. A file without coverage data counts as its statements, all uncovered, and an annotation line that the report does not understand fails it.
+     - Passes at 95.2% (3,595 of 3,776 lines) on the tree that adds the boot scenes (parent commit a75c795), all eight scenes passing under coverage, 23.6 min. 236 of the covered lines have a branch point that was never hit, and 89.0% of lines have every point hit. ``boot_control`` is at 99.3% and ``register_bus`` at 92.0%. The seven files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``), which hold only primitive instances and continuous assignments, and count for 50 lines. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
      - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
@@ -228,11 +251,14 @@ These are make targets in ``tb/Makefile``, outside CI.
 Open items and weaknesses
 -------------------------
 
-* Line coverage is 85.7%, below the 90% target. Boot control has no testbench yet, and the register bus misses most of its boot and error paths in the scenes.
+* Of the 181 lines that the coverage run misses, 50 are in the files without coverage data. Most of the others cannot be reached from the pins or never run in simulation: the default arms of state machines, functions that are only evaluated at elaboration (the hypothesis table checks of ``lane_core``, the remainder table of ``row_sequencer``), the case arms of the register bus's address check, which Verilator does not count because the function is called from a continuous assignment, and the register bus paths listed below. The row overrun and drop path of ``row_sequencer`` and the restarts around it (about 20 lines) run only when a row closes before the lanes have finished the one before, which no scene does, and neither does a scene send a frame with a broken preamble or misalign the link lanes after lock.
 * An SDRAM controller reset held longer than about 17 us (such as PLL lock loss) can still leave a bank open past the assumed tRAS maximum of 120 us.
 * The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
-* The boot flash model is in place, but no testbench drives the boot control registers yet (R8), and the flash model covers single-bit SPI only.
-* The update-domain reset has no pin-level first-cycle access, and the control-domain reset (PLL lock loss) is not exercised.
+* The flash model covers single-bit SPI only.
+* The update-domain reset has no pin-level first-cycle access. The control-domain reset (PLL lock loss) is exercised only in boot scenes, which carry no radar traffic, so the datapath's restart after it is not compared with the model.
+* The boot scenes run the update timeout at 2 ms (``BOOT_TIMEOUT_S`` of 2 with ``CONTROL_HZ`` of 50,000), so the 120 s default is checked only as a parameter value. The device's configuration logic is the testbench's: the next boot address of each image, the fallback to the golden image and a one-page stand-in for the update bitstream with a CRC of its own, none of which is the device's real multiple boot.
+* Some register bus paths cannot be reached from the pins and are covered only by the ``register_bus`` unit testbench: a command whose bytes stop (the receiver hands over only whole, checked frames), a reply held up for 65,536 cycles (the transmitter always drains the reply FIFO), and a command under 8 bytes (the port drops it).
+* The developer testbench ``tb/dev/host/tb_boot_control`` failed at commit a75c795 because it loaded the trial flag into the flash model at time 0, before the model's own initial block cleared its sector table. The model no longer has that initial block. Its Makefile does not rebuild a testbench when only its sources change.
 * The X check runs only under a four-state simulator, and Icarus runs only on the netlist.
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.

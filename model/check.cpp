@@ -90,6 +90,10 @@ int check_main(int argc, char **argv) {
   std::vector<Item> items;
   std::vector<ReplyLine> replies;
   std::vector<PortDown> port_down;
+  std::set<int> optional_groups;
+  bool boot = false, boot_programn = false, boot_next_golden = true, boot_flash_end = false;
+  int64_t programn_lo = 0, programn_hi = 0;
+  std::map<std::string, std::string> boot_pages;
   bool ended = false;
   {
     std::string text;
@@ -147,6 +151,29 @@ int check_main(int argc, char **argv) {
         reply.sequence = uint16_t(sequence);
         while (ok && in >> mask) reply.mask.push_back(uint32_t(std::stoul(mask, nullptr, 16)));
         replies.push_back(reply);
+      } else if (word == "optional") {
+        int group = 0;
+        ok = bool(in >> group);
+        optional_groups.insert(group);
+      } else if (word == "boot_programn") {
+        std::string first;
+        boot = true;
+        ok = bool(in >> first);
+        if (ok && first != "none") {
+          boot_programn = true;
+          programn_lo = std::stoll(first);
+          ok = bool(in >> programn_hi);
+        }
+      } else if (word == "boot_next") {
+        std::string image;
+        ok = bool(in >> image) && (image == "golden" || image == "update");
+        boot_next_golden = image == "golden";
+      } else if (word == "boot_flash") {
+        std::string address, hex;
+        ok = bool(in >> address >> hex) && hex.size() == 512;
+        boot_pages[address] = hex;
+      } else if (word == "boot_flash_end") {
+        boot_flash_end = true;
       } else if (word == "end") {
         ended = true;
       } else {
@@ -213,7 +240,8 @@ int check_main(int argc, char **argv) {
       }
       frames.push_back(frame);
     }
-    if (line == 0) tally.fail("received.txt is empty");
+    // A configuration that never reaches the host sends nothing
+    if (line == 0 && (!replies.empty() || !items.empty())) tally.fail("received.txt is empty");
   }
 
   // Video packets of each port in order
@@ -509,8 +537,77 @@ int check_main(int argc, char **argv) {
     for (Frame *frame : best_frames)
       if (frame) frame->used = true;
     int total = int(alternatives.begin()->second.size());
+    if (optional_groups.count(group.first) &&
+        std::all_of(best_frames.begin(), best_frames.end(), [](Frame *frame) { return frame == nullptr; })) {
+      tally.note("reply group " + std::to_string(group.first) + " cut off by the reconfiguration");
+      continue;
+    }
     for (int n = 0; n < total - best_failures; n++) tally.pass();
     for (int n = 0; n < best_failures; n++) tally.fail(best_text);
+  }
+
+  // Reconfiguration and flash of a boot scene, from the testbench's own files
+  if (boot) {
+    std::ifstream result(folder + "/boot_result.txt");
+    if (!result) tally.fail("no boot_result.txt");
+    std::string text, word;
+    bool have_programn = false, have_next = false, programn = false, next_golden = true;
+    int64_t programn_time = 0;
+    while (std::getline(result, text)) {
+      std::istringstream in(text);
+      in >> word;
+      std::string value;
+      if (word == "programn" && in >> value) {
+        have_programn = true;
+        programn = value != "none";
+        if (programn) programn_time = std::stoll(value);
+      } else if (word == "next" && in >> value && (value == "golden" || value == "update")) {
+        have_next = true;
+        next_golden = value == "golden";
+      } else {
+        tally.fail("boot_result.txt line not understood: " + text);
+      }
+    }
+    if (!have_programn || !have_next) {
+      tally.fail("boot_result.txt is incomplete");
+    } else {
+      std::string seen = programn ? "PROGRAMN pulled at " + std::to_string(programn_time) + " ns" : "PROGRAMN never pulled";
+      std::string wanted = boot_programn ? ", expected between " + std::to_string(programn_lo) + " and " +
+                                               std::to_string(programn_hi) + " ns"
+                                         : ", expected to stay high";
+      if (programn != boot_programn || (programn && (programn_time < programn_lo || programn_time > programn_hi)))
+        tally.fail(seen + wanted);
+      else
+        tally.pass();
+      auto image_name = [](bool golden) { return std::string(golden ? "golden" : "update"); };
+      if (next_golden != boot_next_golden)
+        tally.fail("the device loads the " + image_name(next_golden) + " image next, expected the " +
+                   image_name(boot_next_golden));
+      else
+        tally.pass();
+    }
+
+    if (!boot_flash_end) tally.fail("expected.txt has no flash contents");
+    std::ifstream flash(folder + "/flash_out.txt");
+    if (!flash) tally.fail("no flash_out.txt");
+    std::map<std::string, std::string> pages;
+    while (std::getline(flash, text)) {
+      std::istringstream in(text);
+      std::string address, hex;
+      if (!(in >> address >> hex) || hex.size() != 512) tally.fail("flash_out.txt line not understood: " + text);
+      else pages[address] = hex;
+    }
+    for (const auto &page : boot_pages) {
+      auto it = pages.find(page.first);
+      if (it == pages.end())
+        tally.fail("flash page " + page.first + " is erased, expected " + page.second.substr(0, 16) + "...");
+      else if (it->second != page.second)
+        tally.fail("flash page " + page.first + " differs: " + it->second.substr(0, 16) + "...");
+      else
+        tally.pass();
+    }
+    for (const auto &page : pages)
+      if (!boot_pages.count(page.first)) tally.fail("flash page " + page.first + " should be erased");
   }
 
   // Anything left over is an extra frame
@@ -543,6 +640,8 @@ int predict_main(int argc, char **argv) {
   std::map<int64_t, int64_t> close_time;
   std::string text;
   int64_t last = 0;
+  std::string boot_result, flash_pages;
+  bool boot = false;
   while (std::getline(file, text)) {
     std::istringstream in(text);
     std::string word;
@@ -565,7 +664,28 @@ int predict_main(int argc, char **argv) {
       unsigned sequence;
       in >> group >> alternative >> port >> sequence >> hex;
       if (alternative == 0) out << 0 << " " << port << " 7000 " << hex << "\n";
+    } else if (word == "boot_programn") {
+      // A boot folder also gets the testbench's files, PROGRAMN at the earliest time
+      std::string first;
+      in >> first;
+      boot = true;
+      boot_result += "programn " + first + "\n";
+    } else if (word == "boot_next") {
+      std::string image;
+      in >> image;
+      boot_result += "next " + image + "\n";
+    } else if (word == "boot_flash") {
+      std::string address, hex;
+      in >> address >> hex;
+      flash_pages += address + " " + hex + "\n";
     }
+  }
+  if (boot) {
+    std::ofstream result(folder + "/boot_result.txt");
+    std::ofstream flash(folder + "/flash_out.txt");
+    if (!result || !flash) throw std::runtime_error("cannot write the boot files");
+    result << boot_result;
+    flash << flash_pages;
   }
   return 0;
 }

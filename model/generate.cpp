@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <sstream>
 #include <stdexcept>
 
 #include "scene.h"
@@ -190,6 +191,73 @@ static const char *stream_name(StreamKind kind) {
   }
 }
 
+static void write_replies(std::ostream &expected, const Run &run) {
+  for (size_t g = 0; g < run.replies.size(); g++) {
+    for (size_t a = 0; a < run.replies[g].alternatives.size(); a++)
+      for (const ExpectedReply &reply : run.replies[g].alternatives[a]) {
+        if (!reply.reply.sent) continue;
+        expected << "reply " << g << " " << a << " " << (reply.port ? "b " : "a ") << reply.sequence << " "
+                 << to_hex(reply.reply.payload);
+        for (uint32_t mask : reply.reply.mask) {
+          char text[12];
+          snprintf(text, sizeof text, " %08x", mask);
+          expected << text;
+        }
+        expected << "\n";
+      }
+    if (run.replies[g].optional) expected << "optional " << g << "\n";
+  }
+}
+
+// Each configuration of a boot scene gets its own folder of run files
+static int generate_boots(const Scene &scene, const std::string &folder) {
+  BootChain chain = simulate_boots(scene);
+  std::ofstream list = open_output(folder + "/boots.txt");
+  open_output(folder + "/flash.txt") << chain.flash.dump();
+  int commands = 0;
+  int64_t total = 0;
+  for (size_t k = 0; k < chain.boots.size(); k++) {
+    const BootRun &boot = chain.boots[k];
+    std::string name = "boot" + std::to_string(k);
+    std::string image = boot.golden ? "golden" : "update";
+    list << k << " " << image << " " << name << "\n";
+    make_folder(folder + "/" + name);
+    {
+      std::ofstream config = open_output(folder + "/" + name + "/config.txt");
+      config << "az_bits " << scene.grid.az_bits << "\nrange_bits " << scene.grid.range_bits << "\n";
+      for (const auto &param : boot.run.params) config << param << "\n";
+    }
+    {
+      std::ofstream timeline = open_output(folder + "/" + name + "/timeline.txt");
+      for (const auto &line : boot.run.timeline) timeline << line << "\n";
+    }
+    open_output(folder + "/" + name + "/sweeps.hex");
+    std::ofstream expected = open_output(folder + "/" + name + "/expected.txt");
+    const Settings s;
+    expected << "tbd_expected 1\nscene " << scene.name << " " << name << "\naz_bits " << scene.grid.az_bits
+             << "\nrange_bits " << scene.grid.range_bits << "\nsettings " << s.alpha << " " << s.zbias << " "
+             << s.zclip << " " << s.clutter_shift << " " << s.threshold << " " << s.video_shift << "\nend_ns "
+             << boot.run.end_time << "\n";
+    write_replies(expected, boot.run);
+    if (boot.programn)
+      expected << "boot_programn " << boot.programn_window.lo << " " << boot.programn_window.hi << "\n";
+    else
+      expected << "boot_programn none\n";
+    expected << "boot_next " << (boot.next_golden ? "golden" : "update") << "\n";
+    std::istringstream pages(boot.flash.dump());
+    std::string page;
+    while (std::getline(pages, page)) expected << "boot_flash " << page << "\n";
+    expected << "boot_flash_end\nend\n";
+    commands += int(boot.run.replies.size());
+    total += boot.run.end_time;
+    std::cout << scene.name << " " << name << ": " << image << ", " << boot.run.replies.size() << " commands, "
+              << (boot.programn ? "PROGRAMN" : "no PROGRAMN") << ", " << boot.run.end_time / 1000 << " us\n";
+  }
+  std::cout << scene.name << ": " << chain.boots.size() << " configurations, " << commands << " commands, "
+            << total / 1000 << " us in all\n";
+  return 0;
+}
+
 int generate_main(int argc, char **argv) {
   if (argc != 2) {
     std::cerr << "usage: tbd_model generate <scene> <outdir>\n";
@@ -198,6 +266,7 @@ int generate_main(int argc, char **argv) {
   Scene scene = Scene::load(argv[0]);
   std::string folder = argv[1];
   make_folder(folder);
+  if (scene.boots) return generate_boots(scene, folder);
   Run run = simulate(scene);
 
   std::vector<std::string> lines;
@@ -258,19 +327,7 @@ int generate_main(int argc, char **argv) {
     for (const PortDown &down : run.port_down)
       expected << "port_down " << (down.port ? "b " : "a ") << down.begin << " " << down.end << "\n";
     for (const auto &line : lines) expected << line << "\n";
-    for (size_t g = 0; g < run.replies.size(); g++)
-      for (size_t a = 0; a < run.replies[g].alternatives.size(); a++)
-        for (const ExpectedReply &reply : run.replies[g].alternatives[a]) {
-          if (!reply.reply.sent) continue;
-          expected << "reply " << g << " " << a << " " << (reply.port ? "b " : "a ") << reply.sequence << " "
-                   << to_hex(reply.reply.payload);
-          for (uint32_t mask : reply.reply.mask) {
-            char text[12];
-            snprintf(text, sizeof text, " %08x", mask);
-            expected << text;
-          }
-          expected << "\n";
-        }
+    write_replies(expected, run);
     expected << "end\n";
   }
 

@@ -16,7 +16,7 @@ struct Field {
 std::map<uint32_t, Field> make_map() {
   std::map<uint32_t, Field> map;
   map[0x000] = {0x54424401, 0, 0xFFFFFFFF};
-  map[0x001] = {0x00000001, 0, 0x0000FFFF};
+  map[0x001] = {0x00000001, 0, 0x8000FFFF};
   map[0x002] = {0, 0, 0};
   map[0x003] = {0x1, 0x1, 0xFFFFFFFF};
   map[0x010] = {224, 0xFF, 0xFFFFFFFF};
@@ -38,8 +38,8 @@ std::map<uint32_t, Field> make_map() {
     map[base + 6] = {7001, 0xFFFF, 0xFFFFFFFF};
     for (uint32_t a = 7; a <= 10; a++) map[base + a] = {0, 0, 0};
   }
-  // Boot control is driven by the flash, so its values are not predicted
-  for (uint32_t a = 0x050; a <= 0x057; a++) map[a] = {0, 0, 0};
+  // Boot registers are read and written through BootControl
+  for (uint32_t a = 0x050; a <= 0x054; a++) map[a] = {0, 0, 0xFFFFFFFF};
   return map;
 }
 
@@ -48,10 +48,27 @@ const std::map<uint32_t, Field> &register_map() {
   return map;
 }
 
+constexpr uint32_t BOOT_FIRST = 0x050, BOOT_LAST = 0x054, FLASH_DATA = 0x052;
+
+// A command executes from shortly before its arrival time (the frame end plus
+// 0.5 us) until a command of the other port ahead of it has been answered
+constexpr int64_t EXECUTE_EARLY_NS = 500, EXECUTE_LATE_NS = 5000;
+
+bool is_boot(uint32_t address) { return address >= BOOT_FIRST && address <= BOOT_LAST; }
+
 }  // namespace
 
-RegisterFile::RegisterFile() {
+RegisterFile::RegisterFile(const BootControl &boot) : boot_(boot) {
   for (const auto &entry : register_map()) values_[entry.first] = entry.second.reset;
+  values_[0x001] = uint32_t(boot_.golden()) << 31 | 0x00000001;
+}
+
+void RegisterFile::restart(Span release) {
+  for (const auto &entry : register_map()) values_[entry.first] = entry.second.reset;
+  values_[0x001] = uint32_t(boot_.golden()) << 31 | 0x00000001;
+  has_last_ = false;
+  last_ = 0;
+  boot_.restart(release);
 }
 
 bool RegisterFile::in_map(uint32_t address) { return register_map().count(address) != 0; }
@@ -63,7 +80,8 @@ uint32_t RegisterFile::value(uint32_t address) const {
   return it == values_.end() ? 0 : it->second;
 }
 
-Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Domain> &resets) {
+Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Domain> &resets, int64_t arrival) {
+  const Span when{arrival - EXECUTE_EARLY_NS, arrival + EXECUTE_LATE_NS};
   Reply reply;
   if (command.size() < 8) return reply;
   reply.sent = true;
@@ -94,8 +112,10 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
     answer(2);
     return reply;
   }
+  // FLASH_DATA as the first address is accessed count times
+  auto target_of = [&](int n) { return address == FLASH_DATA ? address : address + uint32_t(n); };
   for (int n = 0; n < count; n++)
-    if (!in_map(address + uint32_t(n))) {
+    if (!in_map(target_of(n))) {
       answer(3);
       return reply;
     }
@@ -107,9 +127,13 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
     last_ = sequence;
     if (opcode == 2) {
       for (int n = 0; n < count; n++) {
-        uint32_t target = address + uint32_t(n);
+        uint32_t target = target_of(n);
         uint32_t data = get32(12 + 4 * size_t(n));
         const Field &field = register_map().at(target);
+        if (is_boot(target)) {
+          boot_.write(target - BOOT_FIRST, data, when);
+          continue;
+        }
         if (target == 0x003)
           for (int bit = 8; bit <= 13; bit++)
             if (data >> bit & 1) resets.push_back(Domain(bit - 8));
@@ -120,10 +144,19 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
 
   answer(fresh ? 0 : 1);
   for (int n = 0; n < count; n++) {
-    uint32_t target = address + uint32_t(n);
+    uint32_t target = target_of(n);
+    if (is_boot(target)) {
+      // Only an executed read moves the FLASH_DATA read position on, and the
+      // value in a write's reply is not defined
+      uint32_t mask = 0;
+      put32(reply.payload, boot_.read(target - BOOT_FIRST, when, fresh && opcode == 1, mask));
+      reply.mask.push_back(opcode == 2 && target == FLASH_DATA ? 0 : mask);
+      continue;
+    }
     put32(reply.payload, values_[target]);
     reply.mask.push_back(register_map().at(target).read_mask);
   }
+  boot_.answered(when);
   return reply;
 }
 

@@ -5,6 +5,8 @@
 #include <map>
 #include <vector>
 
+#include "boot.h"
+
 namespace tbd {
 
 enum Domain { DOMAIN_UPDATE, DOMAIN_SDRAM_A, DOMAIN_SDRAM_B, DOMAIN_LINK, DOMAIN_ETH_A, DOMAIN_ETH_B, DOMAINS };
@@ -17,14 +19,19 @@ struct Reply {
 
 class RegisterFile {
  public:
-  RegisterFile();
+  explicit RegisterFile(const BootControl &boot = BootControl());
 
-  // Executes one command, returns its reply and the domains it resets
-  Reply execute(const std::vector<uint8_t> &command, std::vector<Domain> &resets);
+  // Executes one command, returns its reply and the domains it resets. The
+  // command arrives at the given time, which places its boot accesses.
+  Reply execute(const std::vector<uint8_t> &command, std::vector<Domain> &resets, int64_t arrival = 0);
+
+  // Control reset, as after PLL lock loss, leaving reset inside the window
+  void restart(Span release);
 
   uint32_t value(uint32_t address) const;
+  BootControl &boot() { return boot_; }
   bool operator==(const RegisterFile &other) const {
-    return values_ == other.values_ && has_last_ == other.has_last_ && last_ == other.last_;
+    return values_ == other.values_ && has_last_ == other.has_last_ && last_ == other.last_ && boot_ == other.boot_;
   }
 
   static bool in_map(uint32_t address);
@@ -32,6 +39,7 @@ class RegisterFile {
 
  private:
   std::map<uint32_t, uint32_t> values_;
+  BootControl boot_;
   bool has_last_ = false;
   uint16_t last_ = 0;
 };

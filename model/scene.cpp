@@ -26,17 +26,6 @@ std::vector<std::string> words(const std::string &text) {
   return out;
 }
 
-long long to_int(const std::string &text, int line) {
-  try {
-    size_t used = 0;
-    long long value = std::stoll(text, &used, 0);
-    if (used != text.size()) throw std::invalid_argument(text);
-    return value;
-  } catch (const std::exception &) {
-    throw std::runtime_error("line " + std::to_string(line) + ": not an integer: " + text);
-  }
-}
-
 double to_double(const std::string &text, int line) {
   try {
     size_t used = 0;
@@ -48,11 +37,33 @@ double to_double(const std::string &text, int line) {
   }
 }
 
-const std::map<std::string, uint32_t> &register_names() {
+const std::vector<std::string> &event_kinds() {
+  static const std::vector<std::string> kinds = {
+      "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
+      "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm",
+      "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end"};
+  return kinds;
+}
+
+}  // namespace
+
+long long to_int(const std::string &text, int line) {
+  try {
+    size_t used = 0;
+    long long value = std::stoll(text, &used, 0);
+    if (used != text.size()) throw std::invalid_argument(text);
+    return value;
+  } catch (const std::exception &) {
+    throw std::runtime_error("line " + std::to_string(line) + ": not an integer: " + text);
+  }
+}
+
+static const std::map<std::string, uint32_t> &register_names() {
   static const std::map<std::string, uint32_t> names = {
       {"ID", 0x000},        {"BUILD", 0x001},         {"STATUS", 0x002},    {"CONTROL", 0x003},
       {"ALPHA", 0x010},     {"ZBIAS", 0x011},         {"ZCLIP", 0x012},     {"CLUTTER_SHIFT", 0x013},
-      {"THRESHOLD", 0x014}, {"VIDEO_SHIFT", 0x015},   {"LINK_WATCHDOG", 0x016}};
+      {"THRESHOLD", 0x014}, {"VIDEO_SHIFT", 0x015},   {"LINK_WATCHDOG", 0x016}, {"BOOT_STATUS", 0x050},
+      {"FLASH_ADDRESS", 0x051}, {"FLASH_DATA", 0x052}, {"FLASH_COMMAND", 0x053}, {"REBOOT", 0x054}};
   return names;
 }
 
@@ -61,15 +72,6 @@ uint32_t register_address(const std::string &text, int line) {
   if (it != register_names().end()) return it->second;
   return uint32_t(to_int(text, line));
 }
-
-const std::vector<std::string> &event_kinds() {
-  static const std::vector<std::string> kinds = {
-      "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
-      "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm"};
-  return kinds;
-}
-
-}  // namespace
 
 Scene Scene::load(const std::string &path) {
   std::ifstream file(path);
@@ -112,6 +114,14 @@ Scene Scene::load(const std::string &path) {
     else if (key == "clutter_range_db") scene.clutter_range_db = to_double(value[0], line);
     else if (key == "clutter_azimuth_db") scene.clutter_azimuth_db = to_double(value[0], line);
     else if (key == "link_watchdog") scene.link_watchdog = int(to_int(value[0], line));
+    else if (key == "boots") scene.boots = int(to_int(value[0], line));
+    else if (key == "boot_timeout_s") scene.boot_timeout_s = int(to_int(value[0], line));
+    else if (key == "flash_trial") scene.flash_trial = to_int(value[0], line) != 0;
+    else if (key == "flash_update") {
+      if (value[0] != "none" && value[0] != "good" && value[0] != "corrupt")
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": flash_update is none, good or corrupt");
+      scene.flash_update = value[0];
+    }
     else if (key == "register") {
       need(2);
       scene.registers.emplace_back(value[0], uint32_t(to_int(value[1], line)));
@@ -144,6 +154,20 @@ Scene Scene::load(const std::string &path) {
     throw std::runtime_error(path + ": grid size outside 3..11 by 4..10 bits");
   if (scene.sweeps_per_row < 1 || scene.sweeps_per_row > 12)
     throw std::runtime_error(path + ": sweeps_per_row outside 1..12");
+  if (scene.boot_timeout_s < 1) throw std::runtime_error(path + ": boot_timeout_s below 1");
+
+  // Boot scenes have no antenna or link, and the datapath scenes no reconfiguration
+  static const std::vector<std::string> boot_only = {"raw", "write_page", "clock_stop", "clock_start",
+                                                     "power_cycle", "end"};
+  static const std::vector<std::string> datapath_only = {"crc_error", "link_stop", "acp_drop", "acp_extra",
+                                                         "antenna_stop", "reset", "collide", "link_ppm", "rx_ppm"};
+  for (const SceneEvent &event : scene.events) {
+    const auto &refused = scene.boots ? datapath_only : boot_only;
+    if (std::find(refused.begin(), refused.end(), event.kind) != refused.end())
+      throw std::runtime_error(path + " line " + std::to_string(event.line) + ": " + event.kind + " is not for " +
+                               (scene.boots ? "a boot scene" : "a scene without boots"));
+  }
+  if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
   return scene;
 }
 
@@ -182,8 +206,10 @@ struct Window {
   bool clutter;  // the disruption can leave a clutter row write unknown
 };
 
+}  // namespace
+
 std::vector<uint8_t> make_command(uint16_t sequence, int opcode, uint32_t address, const std::vector<uint32_t> &data,
-                                  int count = 0) {
+                                  int count) {
   std::vector<uint8_t> bytes;
   put16(bytes, COMMAND_MAGIC);
   put16(bytes, sequence);
@@ -201,9 +227,8 @@ int64_t frame_ns(size_t payload) {
   return int64_t(8 + frame + 12) * 8;
 }
 
-}  // namespace
-
 Run simulate(const Scene &scene) {
+  if (scene.boots) throw std::runtime_error("a boot scene has no datapath run");
   Run run;
   run.grid = scene.grid;
   const int naz = scene.grid.naz();
@@ -612,7 +637,7 @@ Run simulate(const Scene &scene) {
         ReplyGroup group;
         std::vector<Domain> resets;
         RegisterFile before = registers;
-        Reply reply = registers.execute(command.payload, resets);
+        Reply reply = registers.execute(command.payload, resets, command.arrival);
         uint16_t sequence_number = uint16_t(command.payload[2] << 8 | command.payload[3]);
         group.alternatives.push_back({ExpectedReply{command.port, sequence_number, reply}});
         int partner = -1;
@@ -627,12 +652,12 @@ Run simulate(const Scene &scene) {
           std::vector<Domain> ignore;
           uint16_t other_sequence = uint16_t(other.payload[2] << 8 | other.payload[3]);
           RegisterFile forward = registers;
-          Reply second = forward.execute(other.payload, ignore);
+          Reply second = forward.execute(other.payload, ignore, other.arrival);
           group.alternatives[0].push_back(ExpectedReply{other.port, other_sequence, second});
           RegisterFile backward = before;
           std::vector<Domain> ignore2;
-          Reply first_b = backward.execute(other.payload, ignore2);
-          Reply second_b = backward.execute(command.payload, ignore2);
+          Reply first_b = backward.execute(other.payload, ignore2, other.arrival);
+          Reply second_b = backward.execute(command.payload, ignore2, command.arrival);
           if (!(backward == forward))
             throw std::runtime_error("commands that meet leave the registers in an order-dependent state");
           group.alternatives.push_back({ExpectedReply{other.port, other_sequence, first_b},
@@ -739,6 +764,8 @@ Run simulate(const Scene &scene) {
       "param mac_a 02000000000a",
       "param mac_b 02000000000b",
       "param end_ns " + std::to_string(run.end_time),
+      "param image golden",
+      "param boot_timeout_ns " + std::to_string(boot_timeout_ns(scene)),
   };
   return run;
 }

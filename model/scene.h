@@ -39,6 +39,11 @@ struct Scene {
   double clutter_range_db = 6;
   double clutter_azimuth_db = 3;
   int link_watchdog = 0;  // update cycles, 0 for 2.5 sweep periods
+  // Boot scenes: configurations of the device, with the flash at power-up
+  int boots = 0;
+  int boot_timeout_s = 2;
+  bool flash_trial = false;
+  std::string flash_update = "none";
   std::vector<std::pair<std::string, uint32_t>> registers;
   std::vector<TargetSpec> targets;
   std::vector<SceneEvent> events;
@@ -90,6 +95,7 @@ struct ExpectedReply {
 // Replies of one command or of two that met in the same microsecond
 struct ReplyGroup {
   std::vector<std::vector<ExpectedReply>> alternatives;
+  bool optional = false;  // may be cut off by a reconfiguration
 };
 
 struct PortDown {
@@ -112,6 +118,33 @@ struct Run {
 
 // Builds the timeline of a scene and the image's rows and replies
 Run simulate(const Scene &scene);
+
+// One configuration of the device in a boot scene
+struct BootRun {
+  bool golden = true;
+  Run run;  // timeline, replies, parameters and end time
+  bool programn = false;
+  Span programn_window;
+  bool next_golden = true;
+  Flash flash;  // at the end of the configuration
+};
+
+struct BootChain {
+  Flash flash;  // at the first power-up
+  std::vector<BootRun> boots;
+};
+
+BootChain simulate_boots(const Scene &scene);
+
+// Boot timeout in testbench time, where the control domain's times are 1,000 times shorter
+int64_t boot_timeout_ns(const Scene &scene);
+
+// Shared by the scene simulations
+long long to_int(const std::string &text, int line);
+uint32_t register_address(const std::string &text, int line);
+std::vector<uint8_t> make_command(uint16_t sequence, int opcode, uint32_t address, const std::vector<uint32_t> &data,
+                                  int count = 0);
+int64_t frame_ns(size_t payload);
 
 // Sweep samples and the row processing of a run, in stream order. Calls
 // back with every stream item, and with the output and packets of each row.

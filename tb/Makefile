@@ -6,6 +6,11 @@ SIM ?= verilator
 AZ_BITS ?= 5
 RANGE_BITS ?= 8
 CONTROL_HZ ?= 50000
+# The boot timeout in seconds, scaled by CONTROL_HZ like every control time,
+# so 2 gives 2 ms of simulation
+BOOT_TIMEOUT_S ?= 2
+# golden or update, the image that the boot flash holds at each address
+IMAGE ?= golden
 
 RTL_SOURCES := $(addprefix $(ROOT)/,$(shell $(ROOT)/flow/sources.sh))
 
@@ -28,7 +33,8 @@ ICARUS := iverilog -g2012
 
 UNITS := board_models async_fifo bus_sync counter_bank antenna_sync register_bus lane_array
 
-.PHONY: all unit unit-until-fail top model lanes release full-grid coverage netlist netlist-smoke four-state $(addprefix unit-,$(UNITS))
+.PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid coverage netlist netlist-smoke four-state \
+        $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
 
 all: unit
@@ -86,10 +92,12 @@ unit-lane_array: $(LANE_DIR)/index.txt | $(BUILD)/unit
 	@cd $(BUILD)/unit && ./lane_array/run +vectors=$(LANE_DIR) +rows=$(LANE_ROWS) > lane_array.log 2>&1; \
 	  status=$$?; grep -E "FAIL|passed|ERROR|Error" lane_array.log; exit $$status
 
-# Pin-level testbench, one build per simulator and grid
-TOP_DIR := $(BUILD)/top_$(SIM)_$(AZ_BITS)_$(RANGE_BITS)
+# Pin-level testbench, one build per simulator, grid and image
+GOLDEN := $(if $(filter golden,$(IMAGE)),1,$(if $(filter update,$(IMAGE)),0,$(error IMAGE is golden or update)))
+TOP_DIR := $(BUILD)/top_$(SIM)_$(AZ_BITS)_$(RANGE_BITS)$(if $(filter update,$(IMAGE)),_update)
 TOP_SOURCES := $(RTL) $(PRIMITIVES) $(BOARD) $(ROOT)/tb/top/tb_top.sv
-TOP_PARAMETERS := -GAZ_BITS=$(AZ_BITS) -GRANGE_BITS=$(RANGE_BITS) -GCONTROL_HZ=$(CONTROL_HZ)
+TOP_PARAMETERS := -GAZ_BITS=$(AZ_BITS) -GRANGE_BITS=$(RANGE_BITS) -GCONTROL_HZ=$(CONTROL_HZ) -GGOLDEN=$(GOLDEN) \
+  -GBOOT_TIMEOUT_S=$(BOOT_TIMEOUT_S)
 VERILATOR_TOP_FLAGS ?=
 
 top: $(TOP_DIR)/tb_top
@@ -98,14 +106,21 @@ $(TOP_DIR)/tb_top: $(TOP_SOURCES)
 	mkdir -p $(TOP_DIR)
 ifeq ($(SIM),icarus)
 	$(ICARUS) -s tb_top -DUSRMCLK_NET=tb_top.flash_clock $(filter -D% -I%,$(VERILATOR_TOP_FLAGS)) -Ptb_top.AZ_BITS=$(AZ_BITS) -Ptb_top.RANGE_BITS=$(RANGE_BITS) \
-	  -Ptb_top.CONTROL_HZ=$(CONTROL_HZ) -o $@ $(TOP_SOURCES) > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
+	  -Ptb_top.CONTROL_HZ=$(CONTROL_HZ) -Ptb_top.GOLDEN=$(GOLDEN) -Ptb_top.BOOT_TIMEOUT_S=$(BOOT_TIMEOUT_S) \
+	  -o $@ $(TOP_SOURCES) > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
 else
 	$(VERILATOR) $(VERILATOR_TOP_FLAGS) --top-module tb_top +define+USRMCLK_NET=tb_top.flash_clock $(TOP_PARAMETERS) \
 	  -Mdir $(TOP_DIR)/obj $(TOP_SOURCES) -o ../tb_top > $(TOP_DIR)/build.log 2>&1 || { tail -30 $(TOP_DIR)/build.log; exit 1; }
 endif
 
+# Scenes of the coverage run. The boot scenes also run in CI.
+BOOT_CASES := boot flash pll_loss
+CASES := smoke north commands disrupt resets $(BOOT_CASES)
+
+boot-cases: $(MODEL)
+	$(ROOT)/tests/run_case.sh $(BOOT_CASES)
+
 # Release runs, outside CI
-CASES := smoke north commands disrupt resets
 
 release: full-grid coverage netlist-smoke four-state
 
@@ -114,11 +129,21 @@ full-grid: $(MODEL)
 
 COVERAGE_DIR := $(BUILD)/coverage
 
-# Coverage is merged over every case, and a failing case still counts here
+# Coverage is merged over every case, and a failing case still counts here.
+# A boot scene leaves one file for each configuration.
 coverage:
-	rm -rf $(COVERAGE_DIR)/cases $(COVERAGE_DIR)/annotated
+	rm -rf $(COVERAGE_DIR)/cases $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/inputs.txt
 	-VERILATOR_TOP_FLAGS=--coverage-line BUILD_TB=$(COVERAGE_DIR) $(ROOT)/tests/run_case.sh $(CASES)
-	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $(patsubst %,$(COVERAGE_DIR)/cases/%/coverage.dat,$(CASES))
+	@for case in $(CASES); do \
+	  dir=$(COVERAGE_DIR)/cases/$$case; \
+	  folders=$$dir; \
+	  [ -f $$dir/boots.txt ] && folders=$$(awk -v dir=$$dir '{ print dir "/" $$3 }' $$dir/boots.txt); \
+	  for folder in $$folders; do \
+	    [ -f $$folder/coverage.dat ] || { echo "FAIL no coverage data in $$folder"; exit 1; }; \
+	    echo $$folder/coverage.dat >> $(COVERAGE_DIR)/inputs.txt; \
+	  done; \
+	done
+	verilator_coverage --write $(COVERAGE_DIR)/merged.dat $$(cat $(COVERAGE_DIR)/inputs.txt)
 	verilator_coverage --annotate-all --annotate-min 1 --annotate $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/merged.dat
 	python3 $(ROOT)/tb/top/coverage_report.py $(COVERAGE_DIR)/annotated $(ROOT)/rtl 90
 

@@ -63,18 +63,86 @@ expect_check fail "empty received.txt"
 rm -f "$case_dir/received.txt"
 expect_check fail "missing received.txt"
 
-# Every committed scene generates and passes against its own prediction
+# Boot scene: reconfiguration, next image and flash contents
+boot_dir=$build/self/boot
+rm -rf "$boot_dir"
+mkdir -p "$boot_dir"
+"$model" generate "$(dirname "$0")/../../tests/cases/boot.scene" "$boot_dir" > /dev/null || result bad "generate boot"
+for folder in boot0 boot1 boot3; do
+  "$model" predict "$boot_dir/$folder" || result bad "predict boot $folder"
+  cp "$boot_dir/$folder/predicted.txt" "$boot_dir/$folder/received.txt"
+  cp "$boot_dir/$folder/boot_result.txt" "$boot_dir/$folder/boot_result.good"
+  cp "$boot_dir/$folder/flash_out.txt" "$boot_dir/$folder/flash_out.good"
+done
+restore() {
+  cp "$case_dir/predicted.txt" "$case_dir/received.txt"
+  cp "$case_dir/boot_result.good" "$case_dir/boot_result.txt"
+  cp "$case_dir/flash_out.good" "$case_dir/flash_out.txt"
+}
+
+case_dir=$boot_dir/boot0
+expect_check pass "boot: model files"
+high=$(awk '$1 == "boot_programn" { print $3 }' "$case_dir/expected.txt")
+echo "programn $((high + 1))" > "$case_dir/boot_result.txt"
+echo "next update" >> "$case_dir/boot_result.txt"
+expect_check fail "boot: PROGRAMN after its window"
+printf 'programn none\nnext update\n' > "$case_dir/boot_result.txt"
+expect_check fail "boot: PROGRAMN never pulled"
+restore
+sed -i 's/^next update/next golden/' "$case_dir/boot_result.txt"
+expect_check fail "boot: wrong image next"
+restore
+rm "$case_dir/boot_result.txt"
+expect_check fail "boot: no boot_result.txt"
+restore
+awk 'NR == 1 { $2 = substr($2, 1, 9) (substr($2, 10, 1) == "0" ? "1" : "0") substr($2, 11) } { print }' \
+  "$case_dir/flash_out.good" > "$case_dir/flash_out.txt"
+expect_check fail "boot: one flash byte changed"
+restore
+{ cat "$case_dir/flash_out.good"; awk 'NR == 1 { $1 = "900000"; print }' "$case_dir/flash_out.good"; } \
+  > "$case_dir/flash_out.txt"
+expect_check fail "boot: one flash page too many"
+restore
+sed -i '1d' "$case_dir/flash_out.txt"
+expect_check fail "boot: one flash page missing"
+restore
+
+case_dir=$boot_dir/boot1
+printf 'programn 1000000\nnext golden\n' > "$case_dir/boot_result.txt"
+expect_check fail "boot: PROGRAMN where none is expected"
+restore
+
+# The update's reply to REBOOT may be cut off, and no other reply may
+case_dir=$boot_dir/boot3
+awk '$4 !~ /^5443....8201000000000054/' "$case_dir/predicted.txt" > "$case_dir/received.txt"
+[ "$(wc -l < "$case_dir/received.txt")" -eq "$(( $(wc -l < "$case_dir/predicted.txt") - 1 ))" ] \
+  || result bad "boot: no reply to REBOOT in the prediction"
+expect_check pass "boot: reply to REBOOT cut off"
+sed '1d' "$case_dir/predicted.txt" > "$case_dir/received.txt"
+expect_check fail "boot: another reply missing"
+restore
+
+# Every committed scene generates and passes against its own prediction, a
+# boot scene in each of its configurations
 for scene in "$(dirname "$0")"/../../tests/cases/*.scene; do
   name=$(basename "$scene" .scene)
-  case_dir=$build/self/$name
-  rm -rf "$case_dir"
-  mkdir -p "$case_dir"
-  if "$model" generate "$scene" "$case_dir" > "$case_dir/generate.log" 2>&1 && "$model" predict "$case_dir"; then
-    cp "$case_dir/predicted.txt" "$case_dir/received.txt"
-    expect_check pass "scene $name against its own prediction"
-  else
-    result bad "scene $name does not generate: $(tail -n 1 "$case_dir/generate.log")"
+  scene_dir=$build/self/$name
+  rm -rf "$scene_dir"
+  mkdir -p "$scene_dir"
+  if ! "$model" generate "$scene" "$scene_dir" > "$scene_dir/generate.log" 2>&1; then
+    result bad "scene $name does not generate: $(tail -n 1 "$scene_dir/generate.log")"
+    continue
   fi
+  folders=$scene_dir
+  [ -f "$scene_dir/boots.txt" ] && folders=$(awk -v dir="$scene_dir" '{ print dir "/" $3 }' "$scene_dir/boots.txt")
+  for case_dir in $folders; do
+    if "$model" predict "$case_dir"; then
+      cp "$case_dir/predicted.txt" "$case_dir/received.txt"
+      expect_check pass "scene $name $(basename "$case_dir") against its own prediction"
+    else
+      result bad "scene $name $(basename "$case_dir") has no prediction"
+    fi
+  done
 done
 
 echo "$passed passed, $failed failed"

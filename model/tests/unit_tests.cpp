@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <string>
 
+#include "boot.h"
 #include "registers.h"
 #include "scene.h"
 #include "tbd.h"
@@ -554,6 +555,71 @@ static void lock() {
   expect_equal(valid, 2 * 32 + 8, "two locked scans and the tail rows are valid");
 }
 
+static void boot_control() {
+  // Stand-in bitstream and the flash's own rules
+  Flash flash;
+  expect(!standin_loads(flash), "blank update region does not load");
+  flash.program(UPDATE_START, standin_page(3, true));
+  expect(standin_loads(flash), "good stand-in loads");
+  flash.program(UPDATE_START + 4, {0xFF, 0x00});
+  expect_equal(flash.read(UPDATE_START + 5), 0, "program clears bits");
+  flash.erase_sector(UPDATE_START + 0x1234);
+  expect_equal(flash.read(UPDATE_START + 5), 0xFF, "erase of any address in the sector");
+  expect(flash.pages().empty(), "erased pages are not kept");
+  flash.program(UPDATE_START, standin_page(3, false));
+  expect(!standin_loads(flash), "corrupt stand-in does not load");
+
+  auto at = [](int64_t us) { return Span{us * 1000, us * 1000 + 5000}; };
+  uint32_t mask = 0;
+
+  // Golden image: REBOOT without the flag, golden region, busy erase
+  BootControl golden;
+  golden.write(4, REBOOT_KEY, at(10));
+  expect_equal(golden.read(0, at(11), true, mask), 0x9, "REBOOT without the flag is refused");
+  golden.write(4, 0x1234, at(12));
+  expect_equal(golden.read(0, at(13), true, mask), 0x9, "REBOOT with another value changes nothing");
+  golden.write(1, 0x7FFF00, at(20));
+  golden.write(2, 0xA5A5A5A5, at(21));
+  golden.write(3, 2, at(22));
+  expect_equal(golden.read(0, at(23), true, mask), 0x9, "program of the last golden page is refused");
+  golden.write(1, 0x800000, at(30));
+  golden.write(3, 1, at(31));
+  expect_equal(golden.read(0, at(40), true, mask), 0x5, "erase is busy");
+  golden.write(4, REBOOT_KEY, at(50));
+  expect_equal(golden.read(0, at(60), true, mask), 0xD, "REBOOT while busy is refused");
+  bool threw = false;
+  try {
+    golden.read(0, at(250), true, mask);
+  } catch (const std::exception &) {
+    threw = true;
+  }
+  expect(threw, "an access that may meet the end of an erase is refused by the model");
+  expect_equal(golden.read(0, at(400), true, mask), 0x9, "erase ends by 352 us");
+  expect(!golden.jumps(), "golden image without the flag does not jump");
+
+  // Update image: the first reply sets the flag, and only the first
+  Flash blank;
+  BootControl update(false, blank, 2000000);
+  update.restart(Span{8000, 20000});
+  update.answered(at(40));
+  expect_equal(update.read(0, at(100), true, mask), 0x4, "update sets the flag after its first reply");
+  expect(!update.timeout_pending(), "a reply before the timeout confirms the update");
+  expect_equal(update.read(0, at(500), true, mask), 0x2, "flag set");
+  expect_equal(update.flash().word(FLAG_ADDRESS), TRIAL_WORD, "flag word in the flash");
+  update.answered(at(600));
+  expect_equal(update.read(0, at(610), true, mask), 0x2, "a later reply sets nothing");
+
+  // Golden image at power-up with the flag set clears it and jumps
+  Flash flagged;
+  flagged.program(FLAG_ADDRESS, {0x54, 0x52, 0x49, 0x41});
+  BootControl jump(true, flagged);
+  jump.restart(Span{8000, 20000});
+  jump.complete();
+  expect(jump.jumps(), "golden image jumps with the flag set");
+  expect_equal(jump.flash().word(FLAG_ADDRESS), 0, "flag cleared before the jump");
+  expect(jump.programn().lo >= 28000 && jump.programn().hi <= 112500, "jump within the clear's window");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -569,6 +635,11 @@ int main() {
   local_maximum();
   sequence_rule();
   packets();
+  try {
+    boot_control();
+  } catch (const std::exception &error) {
+    expect(false, std::string("boot control: ") + error.what());
+  }
   try {
     antenna();
     lock();

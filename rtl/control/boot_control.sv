@@ -247,11 +247,12 @@ module boot_control #(
     else if (received_valid && state == S_POLL) poll_busy <= received[0];
 
   // Host command checks
-  logic       command_write;
+  logic       command_write, reboot_write;
   logic [2:0] command_code;
   logic       outside, golden_range, crosses_page;
 
   assign command_write = register_write && register_address == 3'd3;
+  assign reboot_write = register_write && register_address == 3'd4 && register_write_data == REBOOT_KEY;
   assign command_code = register_write_data[2:0];
   assign outside = flash_address[31:24] != 8'd0;
   assign golden_range = flash_address[23:0] < UPDATE_START;
@@ -351,8 +352,8 @@ module boot_control #(
           write_words <= write_words + 7'd1;
         end
       end
-      if (register_read && register_address == 3'd2) read_word <= read_word + 6'd1;
-      if (command_write && busy) refused <= 1'b1;
+      if (register_read && register_address == 3'd2 && !busy) read_word <= read_word + 6'd1;
+      if ((command_write || reboot_write) && busy) refused <= 1'b1;
 
       // Bytes read from the flash
       if (received_valid && state != S_POLL) begin
@@ -429,7 +430,7 @@ module boot_control #(
               end
               default: refused <= 1'b1;
             endcase
-          end else if (register_write && register_address == 3'd4 && register_write_data == REBOOT_KEY) begin
+          end else if (reboot_write) begin
             // PROGRAMN in the golden image would load the update whatever the
             // flag says, so there the boot decision is taken again instead
             refused <= 1'b0;

@@ -110,8 +110,8 @@ module eth_tx
         8'd19: reply_status <= reply_in_data;
         8'd20: begin
           reply_final <= (reply_status <= 8'd1) ? 8'd23 + {reply_words[5:0], 2'b00} : 8'd23;
-          reply_header_ok <= reply_magic == COMMAND_MAGIC && reply_flag && reply_words >= 8'd1 && reply_words <= 8'd16
-                             && reply_status_high == 8'd0;
+          reply_header_ok <= reply_magic == COMMAND_MAGIC && reply_flag && reply_status_high == 8'd0
+                             && (reply_status > 8'd1 || (reply_words >= 8'd1 && reply_words <= 8'd16));
         end
         default: ;
       endcase

@@ -7,7 +7,8 @@ module tbd_top #(
   parameter int RANGE_BITS = 10,
   parameter bit GOLDEN = 1'b1,
   parameter int CONTROL_HZ = 50_000_000,
-  parameter int PHY_RESET_CYCLES = CONTROL_HZ / 100
+  parameter int PHY_RESET_CYCLES = CONTROL_HZ / 100,
+  parameter int BOOT_TIMEOUT_S = 120
 ) (
   input  logic        clk25,
 
@@ -737,7 +738,7 @@ module tbd_top #(
     .boot_write, .boot_read, .boot_address, .boot_write_data, .boot_read_data,
     .host_answered);
 
-  boot_control #(.GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ)) u_boot (
+  boot_control #(.GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ), .BOOT_TIMEOUT_S(BOOT_TIMEOUT_S)) u_boot (
     .clk(clk_control), .reset(reset_control),
     .register_write(boot_write), .register_read(boot_read), .register_address(boot_address),
     .register_write_data(boot_write_data), .register_read_data(boot_read_data),

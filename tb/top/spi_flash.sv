@@ -21,32 +21,90 @@ module spi_flash #(
     $display("%0d ns flash: ERROR %s", $time, message);
   endfunction
 
-  // Sparse storage per 64 KiB sector
+  // Sparse storage per 64 KiB sector. A sector's entry is its place in the
+  // pool plus one, so that the entries need no initial block, which a
+  // testbench loading the flash at time 0 could race.
   int         sector_of [256];
   logic [7:0] pool [];
   int         sectors_used = 0;
 
-  initial foreach (sector_of[i]) sector_of[i] = -1;
-
   function automatic int location(input logic [23:0] address);
     int sector;
     sector = int'(address[23:16]);
-    if (sector_of[sector] < 0) begin
+    if (sector_of[sector] == 0) begin
       pool = new[pool.size() + SECTOR](pool);
       for (int i = 0; i < SECTOR; i++) pool[sectors_used * SECTOR + i] = 8'hFF;
-      sector_of[sector] = sectors_used;
       sectors_used++;
+      sector_of[sector] = sectors_used;
     end
-    return sector_of[sector] * SECTOR + int'(address[15:0]);
+    return (sector_of[sector] - 1) * SECTOR + int'(address[15:0]);
   endfunction
 
   function automatic logic [7:0] peek(input logic [23:0] address);
-    return (sector_of[address[23:16]] < 0) ? 8'hFF : pool[location(address)];
+    return (sector_of[address[23:16]] == 0) ? 8'hFF : pool[location(address)];
   endfunction
 
   function automatic void poke(input logic [23:0] address, input logic [7:0] value);
     pool[location(address)] = value;
   endfunction
+
+  function automatic int hex_value(input byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Contents between configurations, one "<address> <hex>" line per page that
+  // is not erased
+  task automatic load(input string file);
+    int    fd;
+    string line, text;
+    int    address;
+    int    high, low;
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", file});
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%h %s", address, text) != 2 || text.len() != 512 || address[7:0] != 8'h00
+          || address >= 32'h0100_0000) begin
+        fail({"bad flash line: ", line});
+      end else begin
+        for (int i = 0; i < 256; i++) begin
+          high = hex_value(text[2 * i]);
+          low = hex_value(text[2 * i + 1]);
+          if (high < 0 || low < 0) fail({"bad flash line: ", line});
+          poke(24'(address + i), 8'(16 * high + low));
+        end
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic dump(input string file);
+    int    fd;
+    string text;
+    bit    blank;
+    fd = $fopen(file, "w");
+    if (fd == 0) begin
+      fail({"cannot write ", file});
+      return;
+    end
+    for (int sector = 0; sector < 256; sector++)
+      if (sector_of[sector] != 0)
+        for (int page = 0; page < 256; page++) begin
+          blank = 1'b1;
+          text = "";
+          for (int i = 0; i < 256; i++) begin
+            if (peek({8'(sector), 8'(page), 8'(i)}) != 8'hFF) blank = 1'b0;
+            text = {text, $sformatf("%02x", peek({8'(sector), 8'(page), 8'(i)}))};
+          end
+          if (!blank) $fdisplay(fd, "%06x %s", {8'(sector), 8'(page), 8'h00}, text);
+        end
+    $fclose(fd);
+  endtask
 
   // Trial flag word at the flag sector, big-endian
   function automatic void set_trial_flag(input bit trial);

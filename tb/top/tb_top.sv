@@ -12,7 +12,8 @@ module tb_top #(
   parameter int AZ_BITS = 5,
   parameter int RANGE_BITS = 8,
   parameter int CONTROL_HZ = 50_000_000,
-  parameter bit GOLDEN = 1'b1
+  parameter bit GOLDEN = 1'b1,
+  parameter int BOOT_TIMEOUT_S = 120
 );
 
   // Board wiring
@@ -54,12 +55,21 @@ module tb_top #(
 `ifdef NETLIST
   tbd_top dut (.*);
 `else
-  tbd_top #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS), .GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ)) dut (.*);
+  tbd_top #(
+    .AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS), .GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ), .BOOT_TIMEOUT_S(BOOT_TIMEOUT_S)
+  ) dut (.*);
 `endif
+
+  // Board oscillator, which a boot scene can stop to hold the PLLs unlocked
+  bit board_clock = 1'b1;
+  bit clock_stopped = 1'b0;
 
   initial begin
     clk25 = 1'b0;
-    forever #20.0 clk25 = ~clk25;
+    forever begin
+      #20.0;
+      if (board_clock) clk25 = ~clk25;
+    end
   end
 
   // Board models
@@ -201,6 +211,14 @@ module tb_top #(
           if (text != "7000") fail({"command port ", text, " is not modelled"});
         end else if (name == "acp_high_ns") begin
           if (text != "1000") fail({"ACP high time ", text, " is not modelled"});
+        end else if (name == "image") begin
+          if (text != (GOLDEN ? "golden" : "update")) fail({"config image ", text, ", build ", GOLDEN ? "golden" : "update"});
+        end else if (name == "boot_timeout_ns") begin
+`ifndef NETLIST
+          // The control domain's times scale with CONTROL_HZ
+          if (text.atoi() != longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ)
+            fail($sformatf("config boot timeout %s ns, build %0d ns", text, longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ));
+`endif
         end else if (name != "acp_interval_ns" && name != "row_period_ns" && name != "sweep_period_ns"
                  && name != "sweep_words" && name != "link_watchdog" && name != "host_port" && name != "end_ns")
           fail({"unknown config parameter: ", line});
@@ -339,6 +357,11 @@ module tb_top #(
       if ($sscanf(line, "%d %s %s %s", time_ns, event_name, port, text) != 4 || (port != "a" && port != "b"))
         fail({"bad command event: ", line});
       else send_command(port, text);
+    end else if (event_name == "clock_stop") begin
+      board_clock = 1'b0;
+      clock_stopped = 1'b1;
+    end else if (event_name == "clock_start") begin
+      board_clock = 1'b1;
     end else if (event_name != "acp" && event_name != "end") begin
       fail({"unknown timeline event: ", line});
     end
@@ -457,6 +480,46 @@ module tb_top #(
     end
 `endif
 
+  // Reconfiguration. PROGRAMN low loads the image at the next boot address,
+  // which the golden bitstream sets to the update, and the update's to the
+  // golden image. The update is stood in for by one page whose last four
+  // bytes hold the video link's CRC-32 of the rest, and a page that fails it
+  // makes the device fall back to the golden image.
+  localparam real RECONFIGURE_NS = 1000.0;
+  longint programn_time = -1;
+  bit     programn_released = 1'b0;
+  string  flash_file;
+
+  always @(programn_out)
+    if (programn_out === 1'b1) programn_released = 1'b1;
+    else if (programn_out === 1'b0 && programn_released && programn_time < 0) programn_time = $time;
+
+  function automatic bit update_loads();
+    logic [31:0] crc;
+    logic [31:0] stored;
+    logic [7:0]  value;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 252; i++) begin
+      value = u_flash.peek(24'h800000 + 24'(i));
+      for (int b = 7; b >= 0; b--) crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ value[b]) ? 32'h04C1_1DB7 : 32'h0);
+    end
+    for (int i = 0; i < 4; i++) stored = {stored[23:0], u_flash.peek(24'h8000FC + 24'(i))};
+    return crc == stored;
+  endfunction
+
+  task automatic finish_configuration();
+    int    fd;
+    string next;
+    if ($value$plusargs("flash_out=%s", flash_file)) u_flash.dump(flash_file);
+    next = (programn_time >= 0 && GOLDEN && update_loads()) ? "update" : "golden";
+    fd = $fopen({case_dir, "/boot_result.txt"}, "w");
+    if (programn_time >= 0) $fdisplay(fd, "programn %0d", programn_time);
+    else $fdisplay(fd, "programn none");
+    $fdisplay(fd, "next %s", next);
+    $fclose(fd);
+    if (programn_time >= 0) $display("tb: PROGRAMN pulled at %0d ns, the %s image loads next", programn_time, next);
+  endtask
+
   // Main sequence
   int     result_fd;
   int     total_errors;
@@ -479,23 +542,38 @@ module tb_top #(
       play_antenna();
     join_none
 
-    // A stop time cuts the run short, for the four-state run
+    if ($value$plusargs("flash_in=%s", flash_file)) u_flash.load(flash_file);
+
+    // A stop time cuts the run short, for the four-state run. PROGRAMN ends
+    // the configuration, and nothing more is played into it.
     if ($value$plusargs("stop_ns=%d", stop_time) && stop_time < end_time) end_time = stop_time;
-    foreach (timeline[i]) begin
-      longint time_ns;
-      void'($sscanf(timeline[i], "%d", time_ns));
-      if (time_ns > end_time) break;
-      wait_until_ns(time_ns);
-      play_event(timeline[i]);
-    end
-    wait_until_ns(end_time);
+    fork
+      begin
+        foreach (timeline[i]) begin
+          longint time_ns;
+          void'($sscanf(timeline[i], "%d", time_ns));
+          if (time_ns > end_time) break;
+          wait_until_ns(time_ns);
+          play_event(timeline[i]);
+        end
+        wait_until_ns(end_time);
+      end
+      begin
+        wait (programn_time >= 0);
+        #(RECONFIGURE_NS);
+      end
+    join_any
+    disable fork;
+    finish_configuration();
 
     // Summary
     if (u_phy_a.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port a", u_phy_a.probes_outstanding));
     if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
-    if (!outputs_checked) fail("the image never left reset");
-    // Host commands can reset the link or the whole image, which relocks too
-    if (!link_disturbed && !commands_reset && relocks != 0)
+    if (!outputs_checked && !clock_stopped) fail("the image never left reset");
+    if (!outputs_checked && clock_stopped) $display("tb: the board clock was stopped and the image never left reset");
+    // Host commands can reset the link or the whole image, which relocks too.
+    // Without sweeps the link never locks and keeps trying.
+    if (sweep_start.size() > 0 && !link_disturbed && !commands_reset && relocks != 0)
       fail($sformatf("the link relocked %0d times with no link fault in the scene", relocks));
     if (u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
     if (u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
