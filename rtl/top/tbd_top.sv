@@ -216,62 +216,23 @@ module tbd_top #(
   logic [CLIENTS_B-1:0][31:0]             bx_write_data, bx_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Data slices between the crossings and their clients, which sit far apart
-  // on the die. A read slice drops its words when its crossing closes, as
-  // the crossing's own read FIFO does. A write slice keeps them, because the
-  // crossing has already counted them as owed.
-  localparam logic [CLIENTS_A-1:0] READS_A = 2'b01;
-  localparam logic [CLIENTS_A-1:0] WRITES_A = 2'b10;
-  localparam logic [CLIENTS_B-1:0] READS_B = 4'b1010;
-  localparam logic [CLIENTS_B-1:0] WRITES_B = 4'b0101;
+  // Data slices between the crossings and their clients, which sit far
+  // apart on the die
+  sdram_client_slices #(.CLIENTS(CLIENTS_A), .READS(2'b01), .WRITES(2'b10)) u_slices_a (
+    .clk(clk_update), .reset(reset_update), .close(close_update_sdram_a),
+    .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
+    .read_valid(a_read_valid), .read_ready(a_read_ready), .read_data(a_read_data),
+    .crossing_write_valid(ax_write_valid), .crossing_write_ready(ax_write_ready),
+    .crossing_write_data(ax_write_data), .crossing_read_valid(ax_read_valid),
+    .crossing_read_ready(ax_read_ready), .crossing_read_data(ax_read_data));
 
-  for (genvar c = 0; c < CLIENTS_A; c++) begin : g_slices_a
-    if (READS_A[c]) begin : g_read
-      tbd_register_slice #(.WIDTH(32)) u_read_slice (
-        .clk(clk_update), .reset(reset_update), .clear(close_update_sdram_a),
-        .in_valid(ax_read_valid[c]), .in_ready(ax_read_ready[c]), .in_data(ax_read_data[c]),
-        .out_valid(a_read_valid[c]), .out_ready(a_read_ready[c]), .out_data(a_read_data[c]));
-    end else begin : g_read_direct
-      assign a_read_valid[c] = ax_read_valid[c];
-      assign ax_read_ready[c] = a_read_ready[c];
-      assign a_read_data[c] = ax_read_data[c];
-    end
-
-    if (WRITES_A[c]) begin : g_write
-      tbd_register_slice #(.WIDTH(32)) u_write_slice (
-        .clk(clk_update), .reset(reset_update), .clear(1'b0),
-        .in_valid(a_write_valid[c]), .in_ready(a_write_ready[c]), .in_data(a_write_data[c]),
-        .out_valid(ax_write_valid[c]), .out_ready(ax_write_ready[c]), .out_data(ax_write_data[c]));
-    end else begin : g_write_direct
-      assign ax_write_valid[c] = a_write_valid[c];
-      assign a_write_ready[c] = ax_write_ready[c];
-      assign ax_write_data[c] = a_write_data[c];
-    end
-  end
-
-  for (genvar c = 0; c < CLIENTS_B; c++) begin : g_slices_b
-    if (READS_B[c]) begin : g_read
-      tbd_register_slice #(.WIDTH(32)) u_read_slice (
-        .clk(clk_update), .reset(reset_update), .clear(close_update_sdram_b),
-        .in_valid(bx_read_valid[c]), .in_ready(bx_read_ready[c]), .in_data(bx_read_data[c]),
-        .out_valid(b_read_valid[c]), .out_ready(b_read_ready[c]), .out_data(b_read_data[c]));
-    end else begin : g_read_direct
-      assign b_read_valid[c] = bx_read_valid[c];
-      assign bx_read_ready[c] = b_read_ready[c];
-      assign b_read_data[c] = bx_read_data[c];
-    end
-
-    if (WRITES_B[c]) begin : g_write
-      tbd_register_slice #(.WIDTH(32)) u_write_slice (
-        .clk(clk_update), .reset(reset_update), .clear(1'b0),
-        .in_valid(b_write_valid[c]), .in_ready(b_write_ready[c]), .in_data(b_write_data[c]),
-        .out_valid(bx_write_valid[c]), .out_ready(bx_write_ready[c]), .out_data(bx_write_data[c]));
-    end else begin : g_write_direct
-      assign bx_write_valid[c] = b_write_valid[c];
-      assign b_write_ready[c] = bx_write_ready[c];
-      assign bx_write_data[c] = b_write_data[c];
-    end
-  end
+  sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(4'b1010), .WRITES(4'b0101)) u_slices_b (
+    .clk(clk_update), .reset(reset_update), .close(close_update_sdram_b),
+    .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
+    .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
+    .crossing_write_valid(bx_write_valid), .crossing_write_ready(bx_write_ready),
+    .crossing_write_data(bx_write_data), .crossing_read_valid(bx_read_valid),
+    .crossing_read_ready(bx_read_ready), .crossing_read_data(bx_read_data));
 
   // Binner
   logic        row_closed, row_good;
