@@ -116,7 +116,7 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
    * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1
-     - Cut short by a 1,500 s time-out (``LANE_BUSY=1 CASE_TIMEOUT=1500 tests/run_case.sh`` on each scene) at about 176 ms of the 1 s run, so north was not reached. Every row sent by then matched the model on both ports (361 and 378 video packets a port, 722 and 756 passed). Lanes busy 36,902 update cycles a row against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, over 344 and 358 rows.
+     - Passes on the RTL of commit a75c795 (``runs/full-grid.md``): 4,124 passed, 0 failed in each scene, the video of all 2,060 rows on both ports and the register replies, with the last 16 rows running from azimuth 2,038 of scan 1 to azimuth 5 of scan 2. Lanes busy 36,902 update cycles on every one of 2,053 timed rows, against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, no overrun. 1,006.5 ms of device time in 10,221 s and 957.0 ms in 9,756 s.
 
 The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
 
@@ -236,8 +236,8 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Run
      - Status
    * - ``make -C tb full-grid``
-     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. Each scene needs about 2 h of simulation at 150 us/s.
-     - Not run to the end. The partial runs are in the cases table.
+     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. Each scene needs about 2.8 h at the 100 us/s of device time that the machine gave with both running.
+     - Passes on the RTL of commit a75c795, see the cases table.
    * - ``make -C tb coverage``
      - the eight committed scenes with ``--coverage-line``, each configuration of a boot scene a run of its own, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A line counts as covered when the simulation reached it, and the report also gives how many covered lines have a branch point that never was hit and the share of lines with every point hit. A file without coverage data counts as its statements, all uncovered, and an annotation line that the report does not understand fails it.
      - Passes at 95.2% (3,595 of 3,776 lines) on the tree that adds the boot scenes (parent commit a75c795), all eight scenes passing under coverage, 23.6 min. 236 of the covered lines have a branch point that was never hit, and 89.0% of lines have every point hit. ``boot_control`` is at 99.3% and ``register_bus`` at 92.0%. The seven files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``), which hold only primitive instances and continuous assignments, and count for 50 lines. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
@@ -263,4 +263,4 @@ Open items and weaknesses
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
-* The full-grid runs were cut at about 176 ms, before north, so the backtrack across north has been run only at the reduced grid. The busy fractions measured so far (0.687 at 60 rpm, 0.723 at 63 rpm) come from the first 344 and 358 rows.
+* The full-grid runs cover one scan after north, so they produce no plot, and backtracks at the full grid are not run. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.

@@ -1,0 +1,40 @@
+# Full-grid runs at 60 and 63 rpm
+
+The two release scenes `tests/cases/release/full_grid_60rpm.scene` and `full_grid_63rpm.scene` ran through the pin-level testbench at the full grid (2,048 azimuths x 1,024 range cells x 16 hypotheses, `AZ_BITS` 11, `RANGE_BITS` 10), each with `LANE_BUSY=1 tests/run_case.sh <scene>`, which is what `make -C tb full-grid` runs. The RTL was that of commit a75c795, and the two scenes ran side by side, one core each. Each scene gives one scan after the first north and the 8-row tail, so its last 16 rows cross north with a full scan of predecessors.
+
+## Result
+
+| Scene | Simulated | Wall clock | Model comparison | Rows timed | Lane busy per row | Row period | Busy fraction |
+|---|---|---|---|---|---|---|---|
+| 60 rpm | 1,006.5 ms | 10,221 s | 4,124 passed, 0 failed | 2,053 | 36,902 cycles | 53,680 cycles | 0.687 |
+| 63 rpm | 957.0 ms | 9,756 s | 4,124 passed, 0 failed | 2,053 | 36,902 cycles | 51,040 cycles | 0.723 |
+
+The model comparison covers the video packet of every row on both ports (2,060 rows each) and the four register replies. No plot is expected, because a track needs three scans. The lanes took the same 36,902 update cycles on every row, so the busy fraction is the same on every row of a scene, and no row overran. At 63 rpm there is 28% of the row left. The last 16 rows at 60 rpm, as `tb/top/lane_busy_report.py` prints them, are azimuths 2,038 to 2,047 of scan 1 and 0 to 5 of scan 2:
+
+```
+60 rpm, last 16 rows
+     time_ns     busy   period  fraction
+   999041844    36902    53680     0.687
+   ...
+  1005874053    36902    53680     0.687
+  1006362053    36902    53680     0.687
+2053 rows, busy fraction at most 0.687
+PASS full_grid_60rpm (10221 s)
+```
+
+The testbench's summary of the 60 rpm run:
+
+```
+tb: link sweeps 4125, acp 4125
+tb: port a sent 4 received 2065 aborted 0 arp 1 probes 0
+tb: port b sent 2 received 2063 aborted 0 arp 1 probes 0
+tb: sdram a reads 16891904 writes 16834560 refreshes 258027 retention 0
+tb: sdram b reads 3652 writes 9469440 refreshes 258027 retention 0
+tb: 0 errors
+```
+
+## Notes
+
+The simulation ran at about 100 us of device time a second with two runs and other jobs on the machine. A Verilator build with `--threads 4` was tried for 90 s on the same scene and ran at 66 us/s against 105 us/s for the single-threaded build, so it was not used.
+
+Not covered by these runs: plots and backtracks at the full grid (they need three scans, about 8 h of simulation each), the clutter map read back over a whole scan (bus B saw 3,652 read words in the run), link faults, resets and drifting clocks, which the reduced-grid scenes cover.
