@@ -131,8 +131,17 @@ module sdram_crossing #(
     // which then picks the outcome. A take comes late, through the FIFO's
     // free count here and through the controller's buffer on the SDRAM
     // side. local_write is orphan_write != 0, kept as a flop.
-    assign owed_write_sum = owed_write + ((update_command_accept && command_write[c]) ? OWED_BITS'(command_words[c]) : '0);
-    assign orphan_write_sum = orphan_write + (client_update_close ? owed_write : '0);
+    // The client's command comes from across the die, so its words are
+    // counted a cycle after it is accepted. A command accepted just before a
+    // close has its words added to the orphans with the rest.
+    logic [OWED_BITS-1:0] accepted_words;
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) accepted_words <= '0;
+      else accepted_words <= (update_command_accept && command_write[c]) ? OWED_BITS'(command_words[c]) : '0;
+
+    assign owed_write_sum = owed_write + accepted_words;
+    assign orphan_write_sum = orphan_write + (client_update_close ? owed_write_sum : '0);
 
     always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) begin

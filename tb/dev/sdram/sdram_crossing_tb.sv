@@ -73,6 +73,7 @@ module sdram_crossing_tb;
   int   received = 0, to_receive = 0;
   int   dones = 0;
   int   read_pass = 0;
+  int   dropped = 0;
   bit   check_reads = 1'b1;
 
   always @(negedge update_clk) begin
@@ -245,6 +246,44 @@ module sdram_crossing_tb;
     command(0, 1'b0, 64);
     wait_for("read back after words ahead of a command", received, 64, 100_000);
     $display("RESULT words ahead of their command: %0d read back after an update reset", received);
+
+    // A write accepted in the last cycle before the update side closes for an
+    // SDRAM reset. Its words must still be taken and dropped, and the next
+    // write must line up with its own data.
+    pass = 8;
+    pushed = 0;
+    to_push = 0;
+    @(negedge update_clk);
+    command_valid[1] = 1'b1;
+    command_write[1] = 1'b1;
+    command_words[1] = 15'd64;
+    update_close = 1'b1;
+    @(posedge update_clk);
+    if (!command_ready[1]) fail("write not accepted in the cycle before the close");
+    @(negedge update_clk);
+    command_valid[1] = 1'b0;
+    to_push = 64;
+    wait_for("words of a write accepted at the close", pushed, 64, 10_000);
+    dropped = pushed;
+    @(negedge sdram_clk) sdram_reset = 1'b1;
+    repeat (2) @(negedge sdram_clk);
+    parts.power_up();
+    repeat (6) @(negedge sdram_clk);
+    sdram_reset = 1'b0;
+    repeat (4) @(negedge sdram_clk);
+    @(negedge update_clk) update_close = 1'b0;
+    wait (ready);
+    pass = 9;
+    pushed = 0;
+    to_push = 64;
+    dones = 0;
+    command(1, 1'b1, 64);
+    wait_for("completion after a write accepted at the close", dones, 1, 100_000);
+    received = 0;
+    read_pass = 9;
+    command(0, 1'b0, 64);
+    wait_for("read back after a write accepted at the close", received, 64, 100_000);
+    $display("RESULT write accepted at the close: %0d words dropped, %0d read back", dropped, received);
 
     repeat (100) @(posedge update_clk);
     if (errors == 0 && parts.errors == 0) $display("PASS sdram_crossing_tb");
