@@ -224,8 +224,8 @@ module eth_tx
   kind_t       kind;
   logic [10:0] index;
   logic [10:0] data_length;
-  logic [10:0] store_end;
-  logic [10:0] frame_last;
+  logic [10:0] store_limit;
+  logic [10:0] frame_end;
   logic [10:0] read_address;
   logic [47:0] destination_mac;
   logic [31:0] destination_ip;
@@ -284,8 +284,8 @@ module eth_tx
       kind <= SEND_REPLY;
       index <= '0;
       data_length <= '0;
-      store_end <= '0;
-      frame_last <= '0;
+      store_limit <= '0;
+      frame_end <= '0;
       read_address <= '0;
       destination_mac <= '0;
       destination_ip <= '0;
@@ -340,8 +340,10 @@ module eth_tx
             index <= '0;
             state <= LOAD;
           end
-          store_end <= data_length + 11'd42;
-          frame_last <= (data_length < 11'd18) ? 11'd59 : data_length + 11'd41;
+          // Both bounds are kept one lower, so that DATA compares the index
+          // itself and not index + 1, which made a long ripple compare
+          store_limit <= data_length + 11'd41;
+          frame_end <= (data_length < 11'd18) ? 11'd58 : data_length + 11'd40;
         end
 
         LOAD: begin
@@ -361,8 +363,8 @@ module eth_tx
         DATA: begin
           index <= index + 11'd1;
           if (index >= 11'd42) read_address <= read_address + 11'd1;
-          data_last <= index + 11'd1 == frame_last;
-          in_store <= kind != SEND_ARP && index >= 11'd41 && index + 11'd1 < store_end;
+          data_last <= index == frame_end;
+          in_store <= kind != SEND_ARP && index >= 11'd41 && index < store_limit;
           if (data_last) begin
             index <= '0;
             state <= FCS;
