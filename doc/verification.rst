@@ -240,7 +240,7 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Passes on the RTL of commit a75c795, see the cases table.
    * - ``make -C tb coverage``
      - the eight committed scenes with ``--coverage-line``, each configuration of a boot scene a run of its own, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A line counts as covered when the simulation reached it, and the report also gives how many covered lines have a branch point that never was hit and the share of lines with every point hit. A file without coverage data counts as its statements, all uncovered, and an annotation line that the report does not understand fails it.
-     - Passes at 95.2% (3,595 of 3,776 lines) on the tree that adds the boot scenes (parent commit a75c795), all eight scenes passing under coverage, 23.6 min. 236 of the covered lines have a branch point that was never hit, and 89.0% of lines have every point hit. ``boot_control`` is at 99.3% and ``register_bus`` at 92.0%. The seven files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``lane_multiplier``), which hold only primitive instances and continuous assignments, and count for 50 lines. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
+     - Passes at 95.0% (3,681 of 3,875 lines) on the RTL of commit b13b2fa, all eight scenes passing under coverage. 241 of the covered lines have a branch point that was never hit, and 88.8% of lines have every point hit. The eight files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``sdram_client_slices``, ``lane_multiplier``), which hold only instances and continuous assignments. The first run of the corrected report, on the tree that adds the boot scenes (parent commit a75c795), gave 95.2% (3,595 of 3,776 lines) in 23.6 min, with ``boot_control`` at 99.3% and ``register_bus`` at 92.0%. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
      - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.

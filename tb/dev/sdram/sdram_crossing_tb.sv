@@ -126,6 +126,10 @@ module sdram_crossing_tb;
   task automatic reset_sdram_side();
     @(negedge update_clk) update_close = 1'b1;
     repeat (2) @(negedge update_clk);
+    reset_closed_sdram_side();
+  endtask
+
+  task automatic reset_closed_sdram_side();
     @(negedge sdram_clk) sdram_reset = 1'b1;
     repeat (2) @(negedge sdram_clk);
     parts.power_up();
@@ -143,6 +147,22 @@ module sdram_crossing_tb;
     update_reset = 1'b0;
     repeat (4) @(negedge update_clk);
     @(negedge sdram_clk) sdram_close = 1'b0;
+  endtask
+
+  // A 64-word write followed by its read back, checked word by word
+  task automatic write_and_read_back(input int number, input string after);
+    pass = number;
+    pushed = 0;
+    to_push = 64;
+    dones = 0;
+    command(1, 1'b1, 64);
+    wait_for({"completion after ", after}, dones, 1, 100_000);
+    if (dones != 1) fail($sformatf("%0d completions for one write", dones));
+    received = 0;
+    read_pass = number;
+    check_reads = 1'b1;
+    command(0, 1'b0, 64);
+    wait_for({"read back after ", after}, received, 64, 100_000);
   endtask
 
   initial begin
@@ -212,18 +232,7 @@ module sdram_crossing_tb;
     if (controller.context_active != 0) fail("controller still holds the abandoned write");
 
     // A command in the first cycle after the update reset, then a read back
-    pass = 5;
-    pushed = 0;
-    to_push = 64;
-    dones = 0;
-    command(1, 1'b1, 64);
-    wait_for("completion after the update reset", dones, 1, 100_000);
-    if (dones != 1) fail($sformatf("%0d completions for one write", dones));
-    received = 0;
-    read_pass = 5;
-    check_reads = 1'b1;
-    command(0, 1'b0, 64);
-    wait_for("read back after the update reset", received, 64, 100_000);
+    write_and_read_back(5, "the update reset");
 
     // Words pushed ahead of their command wait in the crossing, because the
     // controller must not buffer them before it holds the command. A close
@@ -235,16 +244,7 @@ module sdram_crossing_tb;
     repeat (500) @(posedge update_clk);
     if (controller.g_write_buffer[1].count != 0) fail("controller took words ahead of their command");
     reset_update_side();
-    pass = 7;
-    pushed = 0;
-    to_push = 64;
-    dones = 0;
-    command(1, 1'b1, 64);
-    wait_for("completion after words ahead of a command", dones, 1, 100_000);
-    received = 0;
-    read_pass = 7;
-    command(0, 1'b0, 64);
-    wait_for("read back after words ahead of a command", received, 64, 100_000);
+    write_and_read_back(7, "words ahead of a command");
     $display("RESULT words ahead of their command: %0d read back after an update reset", received);
 
     // A write accepted in the last cycle before the update side closes for an
@@ -265,24 +265,9 @@ module sdram_crossing_tb;
     to_push = 64;
     wait_for("words of a write accepted at the close", pushed, 64, 10_000);
     dropped = pushed;
-    @(negedge sdram_clk) sdram_reset = 1'b1;
-    repeat (2) @(negedge sdram_clk);
-    parts.power_up();
-    repeat (6) @(negedge sdram_clk);
-    sdram_reset = 1'b0;
-    repeat (4) @(negedge sdram_clk);
-    @(negedge update_clk) update_close = 1'b0;
+    reset_closed_sdram_side();
     wait (ready);
-    pass = 9;
-    pushed = 0;
-    to_push = 64;
-    dones = 0;
-    command(1, 1'b1, 64);
-    wait_for("completion after a write accepted at the close", dones, 1, 100_000);
-    received = 0;
-    read_pass = 9;
-    command(0, 1'b0, 64);
-    wait_for("read back after a write accepted at the close", received, 64, 100_000);
+    write_and_read_back(9, "a write accepted at the close");
     $display("RESULT write accepted at the close: %0d words dropped, %0d read back", dropped, received);
 
     repeat (100) @(posedge update_clk);

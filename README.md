@@ -33,22 +33,21 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
 * Boot control works at the pins (findings R8, S3 and S5). The `boot`, `flash` and `pll_loss` scenes take the device through 17 configurations of the golden and the update image, with the flash carried from one to the next, and pass with 59, 118 and 43 checks and none failed. The golden image installs and checks an update and starts it only under the trial flag, the update sets the flag again after every boot, a silent update and one whose PLLs never lock time out to the golden image, a corrupt update falls back at once, and every flash access that the interface specification refuses is refused. The `flash` scene found three faults in the RTL, which are fixed (`doc/verification.rst`).
-* Line coverage of the RTL is 95.2% (3,595 of 3,776 lines) against the 90% target, over the eight committed scenes (`make -C tb coverage` on the tree that adds the boot scenes, parent commit a75c795). The seven files below 90% are those of primitive instances and wiring, which have no coverage data and count as uncovered. The earlier figure of 85.7% came from a report that left out every line hit a million times or more and every partly covered line. Read that way, this run gives 91.7%.
+* Line coverage of the RTL is 95.0% (3,681 of 3,875 lines) against the 90% target, over the eight committed scenes (`make -C tb coverage` on the RTL of commit b13b2fa), and 88.8% of lines have every branch point hit. The eight files below 90% hold only instances and wiring, have no coverage data and count as uncovered. The earlier figure of 85.7% came from a report that left out every line hit a million times or more and every partly covered line.
 * Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm, one scan after north with the last 16 rows crossing it: the video of all 2,060 rows on both ports and the register replies matched the model (4,124 passed, 0 failed in each scene), and the lanes were busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 2,053 rows (`runs/full-grid.md`, RTL of commit a75c795). The external rate of 33.55 M states/s is kept (finding R1).
-* Full-size synthesis and place and route on grade 8 route, and the bitstream packs: 33,959 LUT cells (40%), 24,199 FF, 148 DP16KD, 18 MULT18X18D, 158 I/O (run C of `runs/pnr-full-grade8.md`). Every crossing between clocks routes within 2.4 ns against bounds of 8 ns or more.
-* Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 141 MHz, row sequencer 156 MHz (`runs/ooc-*.md`).
+* Timing at full size on grade 8 is met on seeds 1 and 4 of commit b13b2fa, every clock at once: update 117.03 and 113.26 MHz against 110, SDRAM 106.26 and 104.98 MHz against 100, RGMII transmit 149.59 and 138.79 MHz against 125, link SCLK 144.82 and 138.81 MHz against 120 (run H of `runs/pnr-full-grade8.md`). The SDRAM clock passes on all four seeds, and the release rule of `scripts/timing_report.py` (the committed seed and one other of four) passes. Seeds 2 and 3 miss the update clock at 97.82 and 106.34 MHz, see Open. The image uses 34,560 LUT cells (41%), 25,404 FF, 148 DP16KD, 18 MULT18X18D and 158 I/O, every crossing between clocks routes within 2.9 ns against bounds of 8 ns or more, and seed 4 packs into a bitstream.
+* Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 169 MHz, row sequencer 156 MHz (`runs/ooc-*.md`). Bus B's crossing and controller on their own pins reach 128 to 136 MHz over four seeds against a target of 133.
 * The smoke scene passes on the synthesized netlist (166 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (`runs/netlist-sim.md`).
 * The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
 * Model figures at full size with THRESHOLD 4,500: Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), 1.15 plots per saturating ship (`runs/model-figures.md`).
-* CI passes: a clean clone of commit 834beee run with an empty HOME gave 11 passed, 0 failed in 1,775 s on a loaded machine, and its place and route reproduced run C's figures. CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught, 11 of 11 in that run. An earlier clean-clone run, of commit 1def7f0, had missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
+* CI passes: a clean clone of commit 86cc6c5 run with an empty HOME gave 10 passed, 0 failed in 531 s (8 min 51 s with the checks of `.ci/run`), beside full-size place and route runs on the same machine. CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught, 11 of 11 in that run and in a run of `make faults-quick` on commit b13b2fa. An earlier clean-clone run, of commit 1def7f0, had missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
 
 ### Open
 
-* Timing at full size on grade 8 is not met: the update clock reaches 85.76 MHz against 110 MHz and the SDRAM clock 72.13 MHz against 100 MHz (run C of `runs/pnr-full-grade8.md`, commit bc831a8, seed 1 only). The other clocks pass. Two attempts have been run (removing two divider chains, then registering the streams between units) and a third was abandoned before place and route. What limits each clock and the next fixes are in that record. Seeds 2 to 4 have not been run.
-* Grade 7 at full size: see `runs/pnr-full-grade7.md`. The second release's restructuring has not started.
+* Grade 8 timing depends on the seed. Seed 2 of commit b13b2fa misses the update clock at 97.82 MHz, on a path from the close level of the link FIFO through the sweep slice, whose output is gated by its clear in the same cycle, across the die into the binner and the counter bank. Seed 3 misses it at 106.34 MHz inside the binner, whose link watchdog and row decision are spread apart. Letting the clear act at the next edge, as the FIFO behind it does, is the next change, not made here because the passing seeds would then need new runs.
+* Grade 7 at full size is not met. On commit b13b2fa the update clock reaches 98.47 and 89.13 MHz against 110 (seeds 1 and 2), SDRAM 93.30 and 97.65 against 100 and RGMII transmit 124.63 and 119.90 against 125, and the other clocks pass (`runs/pnr-full-grade7.md`, from 68.04, 67.39 and 121.71 MHz on commit e1ec86e). The limits are now inside the lane array (score accounting into a lane FIFO) and across the write side of a bus B crossing FIFO. The second release's own restructuring has not started.
 * The land and blanking mask (third release) is not built.
 * The full-grid runs produce no plot (a track needs three scans, about 8 h of simulation), so backtracks have been run only at the reduced grid.
-* CI took 30 minutes on a loaded machine against the aim of twenty, 25 of them place and route. The boot scenes have since been added as a twelfth stage (about four minutes with the update image's build, in a heavy slot beside place and route), and no clean-clone CI run has been made with it.
-* The I/O timing budgets of `doc/timing_budget.rst` show the SDRAM read capture short of hold by 0.2 ns and the RGMII receive capture short as planned. Both rest on assumed board figures.
+* The I/O timing budgets of `doc/timing_budget.rst` are not met. The SDRAM controller takes read words on the falling edge at 35 ns, which misses setup by 0.9 ns with the assumed part and board figures, the SDRAM pin flops sit in the fabric with an untimed wire to their pads, and the RGMII receive capture is short as planned. All three rest on assumed board figures, and nextpnr does not time I/O paths.
 * Known weaknesses, each written up where it belongs: an SDRAM controller reset held longer than about 17 us, such as PLL lock loss, can leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); backtracks across the 16-bit rotation wrap are reported broken once every 18 hours; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated.

@@ -1,17 +1,17 @@
 # Full image, place and route on grade 7
 
-The netlist of run B in `runs/pnr-full-grade8.md` (commit e1ec86e) placed and routed with `--speed 7`, seed 1, the same flow and constraints. It gives the starting point of the second release, which keeps the board, the pinout and every rate. The pipeline restructuring that the second release needs has not started.
+The netlists of runs B and H in `runs/pnr-full-grade8.md` (commits e1ec86e and b13b2fa) placed and routed with `--speed 7`, the same flow and constraints. The second release keeps the board, the pinout and every rate. Commit b13b2fa carries the grade 8 closure work (slices between units, the SDRAM launch stage and write buffers) but nothing aimed at grade 7 alone.
 
-| Clock | Target (MHz) | Grade 8, run B | Grade 7 |
-|---|---|---|---|
-| update | 110 | 81.24 | 68.04 |
-| SDRAM | 100 | 71.54 | 67.39 |
-| RGMII TX | 125 | 135.48 | 121.71 |
-| RGMII RX A / B | 125 | 172.68 / 186.36 | 155.11 / 144.84 |
-| link SCLK | 120 | 135.01 | 114.38 |
-| control | 50 | 86.21 | 70.44 |
+| Clock | Target (MHz) | Grade 8, run B | Grade 7, e1ec86e | Grade 7, b13b2fa seed 1 | Grade 7, b13b2fa seed 2 |
+|---|---|---|---|---|---|
+| update | 110 | 81.24 | 68.04 | 98.47 | 89.13 |
+| SDRAM | 100 | 71.54 | 67.39 | 93.30 | 97.65 |
+| RGMII TX | 125 | 135.48 | 121.71 | 124.63 | 119.90 |
+| RGMII RX A / B | 125 | 172.68 / 186.36 | 155.11 / 144.84 | 149.48 / 154.94 | 158.83 / 143.55 |
+| link SCLK | 120 | 135.01 | 114.38 | 120.89 | 125.83 |
+| control | 50 | 86.21 | 70.44 | 75.25 | 74.02 |
 
-Placement took 258 s and routing 2,235 s. nextpnr listed no hold violation.
+For e1ec86e, placement took 258 s and routing 2,235 s. For b13b2fa, 275 s and 1,284 s on seed 1, 253 s and 3,075 s on seed 2. nextpnr listed no hold violation.
 
 ```
 Info:   clk-to-q  5.05  5.05 Source u_sweep_fifo.memory.0.0.DOB17
@@ -22,4 +22,16 @@ Info: 3.11 ns logic, 11.73 ns routing       (SDRAM, round-robin choice into the 
 
 On grade 7 a block RAM takes 5.05 ns from clock to data without its output register, so every path that starts at a FIFO or window block read loses half the cycle before any logic. The crossing FIFOs read their block RAM straight into the consumer's logic. The lane array already registers its window reads next to the blocks, and its out-of-context figure on grade 7 (152.5 MHz) holds. The link SCLK and RGMII transmit clocks, which pass on grade 8, fail here by 5% and 3%.
 
-Next steps for the second release, in order: use the block RAM output registers in `tbd_async_fifo` and `tbd_sync_fifo` with a prefetch stage, give bus B's controller a registered request stage and place its crossing next to it, and register the remaining unit-to-unit streams. Seeds 2 to 4 were not run.
+On b13b2fa the update clock went from 68.04 to 98.47 MHz and the SDRAM clock from 67.39 to 93.30 MHz, and the link SCLK now passes. The limits moved into units and their FIFOs. The update path runs inside the lane array, from its score accounting (`lane_array.sv`, the drop decision) into the write side of a lane FIFO. The SDRAM path runs between the two ends of a crossing FIFO's write-side logic on bus B, 57 rows apart. The transmit clock misses by 0.3%, on a local path from a pointer synchronizer into the read side of an async FIFO. Seed 2 is slower on the update and transmit clocks (89.13 and 119.90 MHz, its update path inside the binner) and faster on the SDRAM clock (97.65 MHz), so the spread between seeds is about 10% here.
+
+```
+b13b2fa seed 1  ERROR: Max frequency for clock '$glbnet$clk_update': 98.47 MHz (FAIL at 110.01 MHz)
+b13b2fa seed 1  Info: 3.08 ns logic, 7.07 ns routing   (lane_array score accounting -> lane_fifo write)
+b13b2fa seed 1  ERROR: Max frequency for clock '$glbnet$clk_sdram': 93.30 MHz (FAIL at 100.00 MHz)
+b13b2fa seed 1  Info: 1.71 ns logic, 9.01 ns routing   (tbd_async_fifo write side, (113,78) -> (87,21))
+b13b2fa seed 1  ERROR: Max frequency for clock '$glbnet$clk_tx': 124.63 MHz (FAIL at 125.00 MHz)
+```
+
+The next steps below were written after the first grade 7 run. The first two are done for grade 8 in another form (slices outside the FIFOs rather than output registers inside them, and write buffers in the controller rather than a request stage).
+
+Next steps for the second release, in order: use the block RAM output registers in `tbd_async_fifo` and `tbd_sync_fifo` with a prefetch stage, give bus B's controller a registered request stage and place its crossing next to it, and register the remaining unit-to-unit streams. Seeds 3 and 4 were not run on grade 7.

@@ -1,19 +1,19 @@
 # Full image, place and route on grade 8
 
-Full-size synthesis (`flow/synth.sh`, `synth_ecp5 -nowidelut`, AZ_BITS 11, RANGE_BITS 10) followed by `flow/pnr.sh` with `--speed 8 --placer static --seed 1` and the committed constraints, judged by `scripts/timing_report.py`. Only seed 1 was run. These runs decide the first closure steps and are not a release sign-off.
+Full-size synthesis (`flow/synth.sh`, `synth_ecp5 -nowidelut`, AZ_BITS 11, RANGE_BITS 10) followed by `flow/pnr.sh` with `--speed 8 --placer static --seed <n>` and the committed constraints, judged by `scripts/timing_report.py`. Runs A to F used seed 1 only. These runs decide the closure steps and are not a release sign-off, which `make release` makes from a clean checkout.
 
 ## Utilization
 
-From the nextpnr log of run B.
+From the nextpnr log of run B, and of run H seed 4 in the last column.
 
-| Resource | Used | Of | Plan |
-|---|---|---|---|
-| TRELLIS_COMB (LUT4, carry and LUT-RAM cells) | 33,787 | 83,640 (40%) | about 49,000 LUTs |
-| TRELLIS_FF | 24,076 | 83,640 (28%) | |
-| DP16KD | 148 | 208 (71%) | 157 |
-| MULT18X18D | 18 | 156 (11%) | 32 |
-| TRELLIS_IO | 158 | 365 | |
-| EHXPLLL | 2 | 4 | |
+| Resource | Used | Of | Plan | Run H |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry and LUT-RAM cells) | 33,787 | 83,640 (40%) | about 49,000 LUTs | 34,560 |
+| TRELLIS_FF | 24,076 | 83,640 (28%) | | 25,404 |
+| DP16KD | 148 | 208 (71%) | 157 | 148 |
+| MULT18X18D | 18 | 156 (11%) | 32 | 18 |
+| TRELLIS_IO | 158 | 365 | | 158 |
+| EHXPLLL | 2 | 4 | | 2 |
 
 Synthesis counts 30,342 LUT4 with a CCU2C as two. The image is smaller than the plan's estimate, mostly because the lane array needs 9,100 LUTs against 28,000.
 
@@ -24,8 +24,16 @@ Synthesis counts 30,342 LUT4 with a CCU2C as two. The image is smaller than the 
 | A | commit 1def7f0 | 77.74 | 62.20 | 144.80 | 181.79 / 177.30 | 139.33 | 71.26 | 282 s / 1,854 s |
 | B | commit e1ec86e | 81.24 | 71.54 | 135.48 | 172.68 / 186.36 | 135.01 | 86.21 | 212 s / 747 s |
 | C | commit bc831a8 | 85.76 | 72.13 | 144.32 | 179.86 / 173.40 | 137.23 | 82.97 | 197 s / 1,042 s |
+| D | b5a7369 with the sweep slice of c1c6600 | 93.25 | 63.22 | 148.68 | 183.49 / 185.84 | 133.32 | 76.06 | 278 s / 639 s |
+| E | D with the data slices of c1c6600 | 101.95 | 67.93 | | | | | |
+| F | b5a7369 with all of c1c6600 | 106.26 | 68.53 | 122.53 | 169.78 / 163.27 | 124.36 | 78.43 | 357 s / 1,588 s |
+| G | commit a8d0ed1 | 85.75 | 104.81 | 147.45 | 167.95 / 158.20 | 132.00 | 86.74 | 298 s / 1,537 s |
+| H seed 1 | commit b13b2fa | **117.03** | **106.26** | 149.59 | 155.62 / 181.92 | 144.82 | 76.10 | 353 s / 2,655 s |
+| H seed 2 | commit b13b2fa | 97.82 | 110.24 | 139.00 | 184.95 / 170.07 | 134.81 | 87.41 | 264 s / 2,253 s |
+| H seed 3 | commit b13b2fa | 106.34 | 110.95 | 142.73 | 186.95 / 172.27 | 133.94 | 88.80 | 269 s / 3,372 s |
+| H seed 4 | commit b13b2fa | **113.26** | **104.98** | 138.79 | 181.55 / 172.65 | 138.81 | 85.54 | 318 s / 741 s |
 
-Figures are MHz from `timing.txt`. nextpnr lists no hold violation in either run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs).
+Figures are MHz from `timing.txt`, and bold marks a clock that meets its target in a run where every clock does. Run E's other clocks were not kept. nextpnr lists no hold violation in any run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs), and within 2.9 ns in run H seed 4.
 
 Before run A the packer stopped on the SDRAM I/O flops (`Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`): Yosys merges the 32 identical data-enable flops into one, an output flop with a reset or enable cannot share an I/O cell with the falling-edge capture flop, and the bank 4 flops of bus B would not pack at all. All SDRAM flops now stay in the fabric, which costs pin timing that `doc/timing_budget.rst` has to cover.
 
@@ -55,10 +63,41 @@ run C  routing 2.62 10.21 u_sdram_b.command_LUT4_Z_C_LUT4_D_Z[3] (113,68) -> (10
 
 Run C's update path starts at the link FIFO's block RAM, whose 4.26 ns clock-to-data leaves half the cycle for the binner. We tried a register slice behind every crossing FIFO's block RAM, but the SDRAM crossing counts the words owed across a reset from the FIFO's own occupancy, and its developer testbench failed with the extra stage (42 errors), so that change was not run through place and route and is not in the tree. Still open: the FIFO output register with the crossing's accounting moved to match it, and for bus B a registered request stage in the controller's choice across four client FIFOs with the crossing placed next to the controller.
 
+Runs D to H take the rest of that list and every stream between distant units. Run D puts a register slice behind the sweep FIFO in the update clock (`u_sweep_slice`), which removed the block RAM's clock-to-out from the binner's path, 85.76 to 93.25 MHz. Its next path, and run E's after a slice on every data stream between a crossing and its clients (`sdram_client_slices`), was the command handshake: the row sequencer at the bottom of the die offered a command, the crossing's command FIFO at the top answered with its free count, and the sequencer's state used the answer in the same cycle. Run F registers each command in the crossing before its FIFO (101.95 to 106.26 MHz). The slices were tried one at a time on the tree before the SDRAM changes, so runs D to F do not belong to a commit of their own. Each read or command slice drops what it holds at a close, as the FIFO behind it does, and each write slice keeps its words, because the crossing has already counted them (`doc/streamer.rst`).
+
+```
+run D  ERROR: Max frequency for clock '$glbnet$clk_update': 93.25 MHz (FAIL at 110.01 MHz)
+run D  routing 2.86 5.38 ... u_crossing_a.g_client[1].u_command_fifo.write_accept (43,80) -> (43,25)
+run F  ERROR: Max frequency for clock '$glbnet$clk_update': 106.26 MHz (FAIL at 110.01 MHz)
+run F  ERROR: Max frequency for clock '$glbnet$clk_tx': 122.53 MHz (FAIL at 125.00 MHz)
+```
+
+The SDRAM clock moved from 72 to 105 MHz with commit 8294192 (launch stage ahead of the pin flops, two-word write buffers inside the controller, per-client close copies and registered owed flags in the crossing, `runs/ooc-sdram.md`). Run G's update path then ran from a close copy through the command accept at the sequencer and back across the die into the owed-word adder beside the write FIFO, 9.16 ns of routing. Commit 34b18c9 counts a write command's words one cycle after the accept. Run F's transmit path was a 13-level ripple compare of `index + 1` with the frame bounds in `eth_tx`, and commit b13b2fa compares the index itself against bounds kept one lower.
+
+```
+run G  Info: 2.50 ns logic, 9.16 ns routing     (client_update_close -> sequencer command accept -> owed_write)
+run H  Info: Max frequency for clock '$glbnet$clk_update': 113.26 MHz (PASS at 110.01 MHz)   seed 4
+run H  Info: Max frequency for clock '$glbnet$clk_sdram': 104.98 MHz (PASS at 100.00 MHz)   seed 4
+run H  Info: 2.57 ns logic, 6.26 ns routing     (update: async FIFO write-side free count, read_pointer_seen)
+run H  Info: 2.38 ns logic, 7.15 ns routing     (SDRAM: crossing close copy into the SDRAM-side counters)
+```
+
+Run H's netlist is that of commit b13b2fa. Its synthesis started a minute before the Ethernet change was committed but read the changed file, and its JSON is identical to the one synthesized from a checkout of b13b2fa. Seed 4 meets every clock and packs into a 2,270,789-byte bitstream. Seeds 1 and 4 meet every clock, and the SDRAM clock passes on all four seeds, so the release rule of `scripts/timing_report.py --release` (the committed seed 1 and one other of four) passes. Seed 3 misses the update clock at 106.34 MHz inside the binner, from the link watchdog's idle counter into the row's good decision (1.29 ns of logic, 8.11 ns of routing, the binner spread over 10 rows and columns). Seed 2 misses the update clock at 97.82 MHz on a path from the registered close level `close_update_link` through the sweep slice, whose output valid is gated by its clear in the same cycle, into the binner and on to the counter bank (1.12 ns of logic, 9.11 ns of routing). The FIFO behind that slice drops its output only at the next edge, so the slice can do the same, and that is the next change for this clock. It was not made here, because the passing seeds would then have to be run again on a new netlist.
+
+```
+run H  seed 1  Info: Max frequency for clock '$glbnet$clk_update': 117.03 MHz (PASS at 110.01 MHz)
+run H  seed 2  ERROR: Max frequency for clock '$glbnet$clk_update': 97.82 MHz (FAIL at 110.01 MHz)
+run H  seed 2  Info:   clk-to-q  0.40  0.40 Source close_update_link_TRELLIS_FF_Q.Q
+run H  seed 2  Info: 1.12 ns logic, 9.11 ns routing
+
+update       clk_update                     110.00    117.03   ok     97.82 FAIL    106.34 FAIL    113.26   ok
+Release: PASS (the first run and one of the others must pass)
+```
+
 ## Picture
 
-`runs/placement-grade8-seed1.png`, drawn from run B's routed netlist by `scripts/placement_picture.py` (one square a tile, y downward). Red is the lane array, blue SDRAM A and its crossing, cyan SDRAM B and its crossing, green the binner and normalizer, purple the extractor, orange the row sequencer, pink the Ethernet ports, brown the link receiver, grey the control domain.
+`runs/placement-grade8-seed4.png`, drawn from the routed netlist of run H seed 4 by `scripts/placement_picture.py` (one square a tile, y downward). Red is the lane array, blue SDRAM A with its crossing and slices, cyan SDRAM B with its crossing and slices, green the binner, its slices and the normalizer, purple the extractor, orange the row sequencer, pink the Ethernet ports, brown the link receiver, grey the control domain.
 
 ## Not checked
 
-Seeds 2 to 4, hold slack as a figure, the I/O timing at the pins (nextpnr takes no I/O delay constraints, see `doc/timing_budget.rst`), and any run on grade 7 other than the one in `runs/pnr-full-grade7.md`.
+Seeds other than those in the table, hold slack as a figure, the I/O timing at the pins (nextpnr takes no I/O delay constraints, see `doc/timing_budget.rst`), and any run on grade 7 other than those in `runs/pnr-full-grade7.md`. Run G's seeds 2 and 3 were stopped unrouted after 78 minutes of routing, with 18,698 and 66,038 arcs left, to free the machine for run H.
