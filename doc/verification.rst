@@ -243,10 +243,10 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Passes at 95.0% (3,681 of 3,875 lines) on the RTL of commit b13b2fa, all eight scenes passing under coverage. 241 of the covered lines have a branch point that was never hit, and 88.8% of lines have every point hit. The eight files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``sdram_client_slices``, ``lane_multiplier``), which hold only instances and continuous assignments. The first run of the corrected report, on the tree that adds the boot scenes (parent commit a75c795), gave 95.2% (3,595 of 3,776 lines) in 23.6 min, with ``boot_control`` at 99.3% and ``register_bus`` at 92.0%. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
-     - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
+     - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``), and on a netlist of commit b13b2fa (715 s of simulation). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
    * - ``make -C tb four-state``
      - ``tb/top/four_state.sh``: the netlist under Icarus from power-up to 60 us, checking every 1 ns that all 30 output pins and all 67 tristate enables are 0 or 1 wherever driven, and that the run goes at least 5 us past the last reset release. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist.
-     - Passes on both netlists (every reset released at 12,759 ns). Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
+     - Passes on both netlists of the time of commit bc831a8 (every reset released at 12,759 ns), not run on later netlists. Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
 
 Open items and weaknesses
 -------------------------

@@ -7,6 +7,7 @@ Each run cloned the repository into a folder of its own and ran `env -i HOME= PA
 | 1def7f0 | 10 passed, 1 failed (planted faults, 6 of 10 caught) | 2,614 s | 2,340 s |
 | 834beee | 11 passed, 0 failed (planted faults, 11 of 11 caught) | 1,775 s | 1,503 s |
 | 86cc6c5 | 10 passed, 0 failed (planted faults, 11 of 11 caught) | 531 s | not in CI |
+| ae9282b | 10 passed, 0 failed (planted faults, 11 of 11 caught) | 757 s | not in CI |
 
 The first run missed four planted faults, all with the smoke scene as their check:
 
@@ -28,5 +29,4 @@ faults: PASS, 11 of 11 caught
 
 The second run's place and route gave run C's figures of `runs/pnr-full-grade8.md` to the hundredth of a MHz. CI still takes half again its aim of twenty minutes, and place and route is most of it.
 
-From commit b5a7369 on, CI no longer places and routes the full image, which had taken 25 of its 30 minutes. It places the link receiver alone on its real pins instead (`flow/ooc/link.sh`, 27 s), and full-size place and route, the timing report and the bitstream are make targets outside CI. The run of commit 86cc6c5, which also has the three boot scenes as a stage of their own, took 8 min 51 s on a machine running several full-size place-and-route jobs and two full-grid simulations beside it. It was started as `env -i PATH=/usr/bin:/bin HOME= bash -c '.ci/run'`, without `CI=true`. Its longest chain was smoke (174 s) followed by the planted-fault check (351 s).
-
+From commit b5a7369 on, CI no longer places and routes the full image, which had taken 25 of its 30 minutes. It places the link receiver alone on its real pins instead (`flow/ooc/link.sh`, 27 s), and full-size place and route, the timing report and the bitstream are make targets outside CI. The run of commit 86cc6c5, which also has the three boot scenes as a stage of their own, took 8 min 51 s on a machine running several full-size place-and-route jobs and two full-grid simulations beside it. It was started as `env -i PATH=/usr/bin:/bin HOME= bash -c '.ci/run'`, without `CI=true`. Its longest chain was smoke (174 s) followed by the planted-fault check (351 s). The run of commit ae9282b was started as `env -i PATH=/usr/bin:/bin HOME= CI=true bash -c '.ci/run'` beside two full-grid simulations and took 12 min 38 s, its longest chain smoke (198 s) and the planted-fault check (383 s).
