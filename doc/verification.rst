@@ -246,7 +246,7 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``), and on a netlist of commit b13b2fa (715 s of simulation). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
    * - ``make -C tb four-state``
      - ``tb/top/four_state.sh``: the netlist under Icarus from power-up to 60 us, checking every 1 ns that all 30 output pins and all 67 tristate enables are 0 or 1 wherever driven, and that the run goes at least 5 us past the last reset release. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist.
-     - Passes on both netlists of the time of commit bc831a8 (every reset released at 12,759 ns), not run on later netlists. Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
+     - Passes on both netlists of the time of commit bc831a8 and on a netlist of commit b13b2fa (every reset released at 12,759 ns). Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
 
 Open items and weaknesses
 -------------------------

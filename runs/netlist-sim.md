@@ -20,7 +20,7 @@ Netlists from `make -C tb netlist BUILD=build/netsim` at `AZ_BITS` 5, `RANGE_BIT
 | `make -C tb netlist-smoke` (Verilator) | fatal at time 0, 0 passed, 1 failed | `PASS smoke (545 s)`, model check 166 passed, 0 failed, 21 min with the build | `PASS smoke (546 s)`, 166 passed, 0 failed, 23 min with synthesis and build |
 | `make -C tb four-state` (Icarus, 60 us) | fatal at time 0 on 14 DP16KD instances | `PASS four-state`, 60 us in 474 s, 18 min with the 10 min build | `PASS four-state`, reset released at 12,759 ns, 60 us in 510 s, 23 min with the build |
 
-The smoke scene was run once more on a netlist of commit b13b2fa, which adds the register slices between the SDRAM crossings and their clients, the SDRAM launch stage and write buffers, and the boot control fixes: `PASS smoke (715 s)`, 166 passed, 0 failed, with other jobs on the machine. The four-state run was not repeated on that netlist.
+The smoke scene was run once more on a netlist of commit b13b2fa, which adds the register slices between the SDRAM crossings and their clients, the SDRAM launch stage and write buffers, and the boot control fixes: `PASS smoke (715 s)`, 166 passed, 0 failed, with other jobs on the machine. The four-state run on the same netlist passes too, every reset released at 12,759 ns and checked to 60,000 ns (`four_state: PASS`).
 
 ```
 tb: port a sent 4 received 86 aborted 0 arp 1 probes 0
