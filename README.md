@@ -34,7 +34,7 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
 * Boot control works at the pins (findings R8, S3 and S5). The `boot`, `flash` and `pll_loss` scenes take the device through 17 configurations of the golden and the update image, with the flash carried from one to the next, and pass with 59, 118 and 43 checks and none failed. The golden image installs and checks an update and starts it only under the trial flag, the update sets the flag again after every boot, a silent update and one whose PLLs never lock time out to the golden image, a corrupt update falls back at once, and every flash access that the interface specification refuses is refused. The `flash` scene found three faults in the RTL, which are fixed (`doc/verification.rst`).
 * Line coverage of the RTL is 95.0% (3,681 of 3,875 lines) against the 90% target, over the eight committed scenes (`make -C tb coverage` on the RTL of commit b13b2fa), and 88.8% of lines have every branch point hit. The eight files below 90% hold only instances and wiring, have no coverage data and count as uncovered. The earlier figure of 85.7% came from a report that left out every line hit a million times or more and every partly covered line.
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm, one scan after north with the last 16 rows crossing it: the video of all 2,060 rows on both ports and the register replies matched the model (4,124 passed, 0 failed in each scene), and the lanes were busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 2,053 rows (`runs/full-grid.md`, RTL of commit a75c795). The external rate of 33.55 M states/s is kept (finding R1).
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm, one scan after north with the last 16 rows crossing it: the video of all 2,060 rows on both ports and the register replies matched the model (4,124 passed, 0 failed in each scene), and the lanes were busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 2,053 rows (`runs/full-grid.md`, RTL of commit a75c795). The 63 rpm scene passes again on the RTL of commit a8d0ed1, after the SDRAM and slice changes. The external rate of 33.55 M states/s is kept (finding R1).
 * Timing at full size on grade 8 is met on seeds 1 and 4 of commit b13b2fa, every clock at once: update 117.03 and 113.26 MHz against 110, SDRAM 106.26 and 104.98 MHz against 100, RGMII transmit 149.59 and 138.79 MHz against 125, link SCLK 144.82 and 138.81 MHz against 120 (run H of `runs/pnr-full-grade8.md`). The SDRAM clock passes on all four seeds, and the release rule of `scripts/timing_report.py` (the committed seed and one other of four) passes. Seeds 2 and 3 miss the update clock at 97.82 and 106.34 MHz, see Open. The image uses 34,560 LUT cells (41%), 25,404 FF, 148 DP16KD, 18 MULT18X18D and 158 I/O, every crossing between clocks routes within 2.9 ns against bounds of 8 ns or more, and seed 4 packs into a bitstream.
 * Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 169 MHz, row sequencer 156 MHz (`runs/ooc-*.md`). Bus B's crossing and controller on their own pins reach 128 to 136 MHz over four seeds against a target of 133.
 * The smoke scene passes on the synthesized netlist of commit b13b2fa (166 passed, 0 failed), and a four-state Icarus run of the same netlist shows no unknown output or driver enable after reset (`runs/netlist-sim.md`).

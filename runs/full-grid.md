@@ -33,6 +33,10 @@ tb: sdram b reads 3652 writes 9469440 refreshes 258027 retention 0
 tb: 0 errors
 ```
 
+## Second run on commit a8d0ed1
+
+The 63 rpm scene was run again on the RTL of commit a8d0ed1, which adds the SDRAM launch stage and write buffers, the slices between the crossings and their clients and the boot control fixes. It passes as before: `PASS full_grid_63rpm (10270 s)`, 4,124 passed, 0 failed, lanes busy 36,902 cycles on every one of 2,053 rows (0.723). The 60 rpm scene on that tree had reached 964 ms of its 1,006.5 ms when this record was written, so it has no result here. The later changes to commit b13b2fa (the late count of write command words in the crossing and the transmitter's index compare) have been run at the reduced grid only.
+
 ## Notes
 
 The simulation ran at about 100 us of device time a second with two runs and other jobs on the machine. A Verilator build with `--threads 4` was tried for 90 s on the same scene and ran at 66 us/s against 105 us/s for the single-threaded build, so it was not used.
