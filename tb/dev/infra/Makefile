@@ -5,7 +5,7 @@ BUILD ?= $(ROOT)/build/infra
 PRIMITIVES := $(wildcard $(ROOT)/sim/primitives/*.v)
 COMMON := $(ROOT)/rtl/common/tbd_pkg.sv $(filter-out $(ROOT)/rtl/common/tbd_pkg.sv,$(wildcard $(ROOT)/rtl/common/*.sv))
 IVERILOG := iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions
-REJECTS := MULT_C_REGISTER MULT_SHIFT PLL_VCO CLKDIVF DELAYF OSCG DP16KD_WIDTH DP16KD_MUX
+REJECTS := MULT_C_REGISTER MULT_SHIFT PLL_VCO CLKDIVF DELAYF DELAYG OSCG DP16KD_WIDTH DP16KD_MUX
 
 .PHONY: all primitives primitives_verilator reject clock_reset link link_netlist antenna mutants
 all: primitives reject clock_reset link antenna

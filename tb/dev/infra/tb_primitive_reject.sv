@@ -14,6 +14,8 @@ module tb_primitive_reject;
   CLKDIVF #(.DIV("3.5")) u_divider ();
 `elsif REJECT_DELAYF
   DELAYF #(.DEL_VALUE(200)) u_delay ();
+`elsif REJECT_DELAYG
+  DELAYG #(.DEL_VALUE(128)) u_delay ();
 `elsif REJECT_OSCG
   OSCG #(.DIV(1)) u_osc ();
 `elsif REJECT_DP16KD_WIDTH

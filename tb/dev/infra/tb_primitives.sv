@@ -260,6 +260,20 @@ module tb_primitives;
     check(delay == 127 * 25, $sformatf("DELAYF did not stop at 127 taps, %0t ps", delay));
   endtask
 
+  // Static delay
+  logic static_input = 1'b0, static_output;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) u_static_delay (.A(static_input), .Z(static_output));
+
+  task automatic test_static_delay;
+    realtime start;
+    #10_000;
+    static_input = 1'b1;
+    start = $realtime;
+    @(static_output);
+    check($realtime - start == 1000, $sformatf("DELAYG DEL_VALUE 40 gave %0t ps", $realtime - start));
+  endtask
+
   // 2:1 DDR input and output
   logic sdr_clk = 1'b0;
   logic ddr_in = 1'b0;
@@ -461,6 +475,7 @@ module tb_primitives;
       test_pll();
       test_deserializer();
       test_delay();
+      test_static_delay();
       test_ddr();
       test_usrmclk();
       test_oscillator();

@@ -16,6 +16,7 @@ Compile every `*.v` file here. The models carry `timescale 1ps/1ps`.
 | IDDRX1F | Q0 from the rising edge and Q1 from the falling edge after it, both presented on the next rising edge | |
 | ODDRX1F | D0 and D1 taken on the rising edge, D0 driven while SCLK is high and D1 while it is low | |
 | DELAYF | 25 ps taps from 0 to 127, LOADN, MOVE, DIRECTION and CFLAG. Clock-compensated modes start at 0 taps. | DEL_VALUE outside 0 to 127 |
+| DELAYG | DEL_VALUE taps of 25 ps in USER_DEFINED mode, no delay in the clock-compensated modes | DEL_VALUE outside 0 to 127 |
 | USRMCLK | USRMCLKI on the internal net `cclk`, high impedance while USRMCLKTS is high | |
 | OSCG | 310 MHz / DIV | DIV outside 2 to 128 |
 | DP16KD | 1,024 words of 18 bits, port widths 18 and 9 by word and half word with byte enables at 18, widths 4, 2 and 1 over the 16 data bits, write modes, output register, synchronous or asynchronous reset, chip select decode, INITVAL. The 512 x 36 pseudo-dual-port mode (`DATA_WIDTH_A` 36), with port B reading 36 bits on DOA and DOB or a narrower width on DOB. | any signal mux other than clock inversion, a 36-bit port B without the 36-bit port A, WEA low or WEB high in the 36-bit mode |
