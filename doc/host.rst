@@ -159,11 +159,15 @@ The watchdog and the PROGRAMN drive run on the internal oscillator (OSCG, DIV 12
 Release settings
 ~~~~~~~~~~~~~~~~
 
-The golden and update bitstreams are built from the same sources with ``GOLDEN`` 1 and 0. The flash image is assembled with the multiple-boot tool of the installed Trellis tools, the golden bitstream at address 0 and the update at 0x800000, for a 128 Mbit flash::
+The golden and update bitstreams are built from the same sources with ``GOLDEN`` 1 and 0. ``flow/flash_image.sh`` assembles the flash image with the multiple-boot tool of the installed Trellis tools, the golden bitstream at address 0 and the update at 0x800000, for a 128 Mbit flash::
 
    ecpmulti --flashsize 128 --input golden.bit --input update.bit --address 0x800000 --output flash.bin
 
-This puts the update's address into the golden bitstream as its next boot address, so PROGRAMN in the golden image loads the update. The flag sector must be erased or left at 0xFF when the image is first written. None of this has been run on a flash or a board. Whether PROGRAMN in the update image loads address 0 again (and not the update itself) depends on the next boot address that ``ecpmulti`` writes into the last bitstream, and must be checked at the first bring-up. The multiple-boot mechanism is described in the Lattice technical note "Dual Boot and Multiple Boot Feature".
+This writes 0x800000 into the golden bitstream as its next boot address, so PROGRAMN in the golden image loads the update, and 0 into the update, so PROGRAMN in the update loads the golden image. The script then pads the image with 0xFF to 16 MiB, which leaves the flag sector erased.
+
+``scripts/flash_layout.py`` checks the result. It rebuilds each bitstream from its routed configuration with ``ecppack --bootaddr`` (0x800000 for the golden image, 0 for the update) and requires the bytes from each preamble on to match, the golden image to start at 0 and end below 0x7F0000, the update to start at 0x800000 and end below 0xFF0000, every other byte to be 0xFF, including the whole flag sector, and the image to be exactly 16 MiB. It fails on an image assembled with the update at 0x400000, on one with the two configurations swapped, and on one with "TRIA" written into the flag word.
+
+None of this has been run on a flash or a board. The boot addresses above are read from the bitstreams, and how the device acts on them must still be checked at the first bring-up. The multiple-boot mechanism is described in the Lattice technical note "Dual Boot and Multiple Boot Feature".
 
 Register-command model
 ----------------------
