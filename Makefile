@@ -3,16 +3,29 @@
 SEED ?= 1
 SPEED ?= 8
 RELEASE_SEEDS := 1 2 3 4
+# golden or update
+IMAGE ?= golden
+
+ifeq ($(IMAGE),update)
+GOLDEN := 0
+IMAGE_SUFFIX := -update
+else ifeq ($(IMAGE),golden)
+GOLDEN := 1
+IMAGE_SUFFIX :=
+else
+$(error IMAGE must be golden or update)
+endif
 
 RTL := $(shell flow/sources.sh)
-SYNTH_DIR := build/flow/synth
+SYNTH_DIR := build/flow/synth$(IMAGE_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/tbd_top.json
 NETLIST ?= $(SYNTH_NETLIST)
-PNR_DIR := build/flow/pnr/speed$(SPEED)-seed$(SEED)
+PNR_DIR := build/flow/pnr$(IMAGE_SUFFIX)/speed$(SPEED)-seed$(SEED)
+FLASH_DIR := build/flow/flash
 PACK_DIR := build/flow/pack
 
 .DELETE_ON_ERROR:
-.PHONY: all lint pin-check synth pnr pack timing-report release release-seeds model test \
+.PHONY: all lint pin-check synth pnr pack flash-image timing-report release release-seeds model test \
         unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE
 
 all: lint pin-check synth
@@ -26,10 +39,10 @@ pin-check:
 
 # Stages are redone when the content of their inputs changes, never on dates
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(RTL) flow/synth.sh flow/sources.sh "yosys=$$(yosys -V)"
+	@scripts/stamp.sh $@ $(RTL) flow/synth.sh flow/sources.sh golden=$(GOLDEN) "yosys=$$(yosys -V)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	flow/synth.sh
+	GOLDEN=$(GOLDEN) OUT=$(SYNTH_DIR) flow/synth.sh
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,6 +63,15 @@ $(PACK_DIR)/tbd_top.bit: $(PACK_DIR)/inputs.sha
 
 pack: $(PACK_DIR)/tbd_top.bit
 
+# Boot flash image of the golden and the update image, each on the first
+# release seed
+flash-image:
+	$(MAKE) pnr SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
+	$(MAKE) pnr IMAGE=update SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
+	GOLDEN=build/flow/pnr/speed$(SPEED)-seed$(word 1,$(RELEASE_SEEDS))/tbd_top.config \
+	UPDATE=build/flow/pnr-update/speed$(SPEED)-seed$(word 1,$(RELEASE_SEEDS))/tbd_top.config \
+	OUT=$(FLASH_DIR) flow/flash_image.sh
+
 timing-report: $(PNR_DIR)/routed
 	python3 scripts/timing_report.py $(PNR_DIR) --speed $(SPEED) --output $(PNR_DIR)/timing.txt
 
@@ -65,6 +87,8 @@ release: synth
 	  $(foreach seed,$(RELEASE_SEEDS),build/flow/pnr/speed$(SPEED)-seed$(seed)) \
 	  --output build/flow/pnr/release-speed$(SPEED).txt
 	$(MAKE) pack SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
+	$(MAKE) synth IMAGE=update
+	$(MAKE) flash-image SPEED=$(SPEED)
 	@test -f tb/Makefile || { echo "release: tb/Makefile does not exist yet"; exit 1; }
 	$(MAKE) -C tb release
 	@test -f model/Makefile || { echo "release: model/Makefile does not exist yet"; exit 1; }

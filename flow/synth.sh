@@ -4,16 +4,18 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${OUT:-build/flow/synth}
+golden=${GOLDEN:-1}
 mkdir -p "$out"
 flow/sources.sh > "$out/sources.f"
 
 # Read the ECP5 cell declarations as a library, so that read_slang elaborates
 # primitive parameters and leaves the cells as black boxes for nextpnr.
-# SYNTHESIS leaves out the simulation-only checks of the units.
+# SYNTHESIS leaves out the simulation-only checks of the units. GOLDEN 0
+# builds the update image.
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -D SYNTHESIS -v $cells -f $out/sources.f --top tbd_top
+  read_slang -D SYNTHESIS -v $cells -f $out/sources.f --top tbd_top -G GOLDEN=$golden
   synth_ecp5 -nowidelut -top tbd_top -json $out/tbd_top.tmp.json
   tee -q -o $out/utilization.txt stat
 "
