@@ -81,6 +81,9 @@ A scene is a text file of ``key = value`` lines, with ``#`` comments. Positions 
    * - ``target``
      - 
      - ``range row range_rate row_rate snr_db [cells] [first_scan] [last_scan]``
+   * - ``preload``
+     - 
+     - ``scan row rows``, start from the stores left by the scans before that row (scan 2 or later) and run ``rows`` rows, with no events
 
 SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at that cell. Returns clip at 65,535.
 
@@ -203,6 +206,9 @@ The committed scenes run on the 32 by 256 grid.
    * - ``lanes``
      - 4
      - vectors for the lane array testbench
+   * - ``preload``
+     - 3 before the start, then 12 rows
+     - started from the stores after three scans, 12 rows across north, a fast craft, a saturating ship with a small craft beside it, a craft crossing north
    * - ``boot``
      - none
      - seven configurations: an update written, checked and started, its confirmation after every boot, a power cycle, a reboot on request and a timeout
@@ -272,6 +278,8 @@ Run files
 ``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
 
 A boot scene's folder holds ``boots.txt`` (``<n> <image> <folder>`` a line), ``flash.txt`` and one folder of run files per configuration. ``flash.txt`` and the testbench's ``flash_out.txt`` have one ``<address> <hex>`` line for each 256-byte page that is not erased. The testbench writes ``boot_result.txt`` with ``programn <time_ns>`` or ``programn none``, and ``next <image>``.
+
+A preloaded scene starts at the even ACP edge of its first row, moved by whole rows to between 400 us and one row after power-up, and its timeline opens with ``<time_ns> preload <rotation> <count> <period>``, the antenna state that the testbench sets (count in ACP edges, period in 20 ns control cycles). Before writing the run files the model runs the same scene from the first north to the row before the start and writes its stores for the rows from 8 before the start to 8 after the end. ``preload_tags.txt`` has ``next_visit`` and then one line per row, ``tag <row> <plane 0> <plane 1> <slot 0> <slot 1> <slot 2> <select> <clutter>``, each tag as three hex digits of valid bit and rotation bits 7:0. ``preload_a.hex`` and ``preload_b.hex`` hold ``<word address> <word>`` lines in 7 and 8 hex digits, the word address being the byte address of the specification's layout divided by 4. ``expected.txt`` then has a ``preload`` line, and the checker continues from these files. One full-grid start takes about 16 s.
 
 ``received.txt`` is written by the testbench, one UDP frame a line: ``<time_ns> <a|b> <udp_dst_port> <hex payload>``. Frames to UDP port 7001 are plot and video packets, and any other frame must be a register reply (magic 0x5443). The time is only used to excuse frames lost while a port is reset.
 

@@ -68,6 +68,34 @@ The interface specification's outcomes of resets at the ports are tested by the 
 
 The update domain has no pins, so its first cycle is seen only through the model comparison of the rows around it. The control domain can only be reset by PLL lock loss, which the ``pll_loss`` scene causes by stopping the board oscillator for 20 us in three configurations. Both PHYs then send a probe at the first receive clock edge after the reset, as above, but the scene has no radar traffic, so the datapath's restart after lock loss is not compared with the model.
 
+Starting from a preloaded state
+-------------------------------
+
+A plot is traced back three scans, and at the full grid one scan takes close to three hours of simulation, so a scene can instead start from the model's stores. For a scene with a ``preload`` line the model runs the scans from the first north up to the row before the start, then writes the two score planes, the three backpointer slots and the clutter map in the SDRAM layout of the specification (``preload_a.hex``, ``preload_b.hex``, one word address and word a line) and the row tag table with its plane select and clutter bits (``preload_tags.txt``). Only a band of rows is written, from 8 rows before the start to 8 rows after the end, which is more than any window, prefetch or three-step backtrack of the run can reach. Every tag outside the band is written invalid. The model's expectations and the checker both continue from exactly these files, not from the model's own memory.
+
+The testbench loads the state by backdoor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - State
+     - Loaded into
+     - When
+   * - planes, slots and clutter map
+     - the storage of both ``sdram_bus`` models, each loaded row counted as refreshed then
+     - 1 ns after time 0
+   * - antenna count, rotation, filtered period, run length of 8, locked, no interval history
+     - the registers of ``antenna_sync``
+     - at the ``preload`` timeline event, the even ACP edge of the first row, at least 400 us in so that the register writes come first
+   * - plane and slot tags, plane select and clutter valid bits
+     - the seven tag memories of ``row_sequencer``
+     - once the row open since reset has passed the lane stage
+
+The tags cannot go in before reset ends, because the power-up loss of both buses and the unlocked antenna state each sweep the whole table, and the row that the binner opens at reset closes at the start, invalid, and clears the tags of its own row. The testbench therefore waits for that row, fails the run if any tag clear comes after the load or a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
+
+This leaves some things untested. The loaded rows never passed the SDRAM write path or the completion that sets their tags, and the antenna never locked through its interval filter, so those are covered only by the scenes that start from power-up. The window banks start empty, so the first five rows of a run have partial windows, as after any lock. Rows written during the run go through the RTL as usual, and backtracks read both kinds, for example row 2,047 of the run's first rotation and row 2,046 of the loaded one.
+
 Cases
 -----
 
@@ -117,6 +145,15 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1
      - Passes on the RTL of commit a75c795 (``runs/full-grid.md``): 4,124 passed, 0 failed in each scene, the video of all 2,060 rows on both ports and the register replies, with the last 16 rows running from azimuth 2,038 of scan 1 to azimuth 5 of scan 2. Lanes busy 36,902 update cycles on every one of 2,053 timed rows, against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, no overrun. 1,006.5 ms of device time in 10,221 s and 957.0 ms in 9,756 s.
+
+   * - ``preload``
+     - Reduced grid from the stores after three scans, rows 28 to 31 and 0 to 7, a fast small craft, a saturating ship with a small craft beside it and a craft crossing north against the antenna. CI case, 23 s of simulation.
+     - preloaded start, backtracks across north
+     - Passes, 32 passed, 0 failed, six plots with unbroken tracks. It first failed (24 passed, 8 failed) with every track broken after one step, because the testbench read the slot tags into an array that Verilator's ``$sscanf`` left at zero.
+   * - ``release/full_grid_preload``
+     - Full grid from the stores after three scans, the last 32 rows of scan 3 and the first 40 of scan 4 at 60 rpm, with the same kinds of craft and a craft crossing north each way
+     - plots and backtracks at full size, R2, R3
+     - Passes on the RTL of commit 1a73c3c (``runs/full-grid-plots.md``): 160 passed, 0 failed, the video of 71 rows and 12 plots in 8 packets on each port, three of them traced across north, in 385 s for 35.9 ms of device time.
 
 The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
 
@@ -263,4 +300,4 @@ Open items and weaknesses
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
-* The full-grid runs cover one scan after north, so they produce no plot, and backtracks at the full grid are not run. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.
+* The full-grid runs from power-up cover one scan after north and produce no plot. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.

@@ -95,6 +95,7 @@ int check_main(int argc, char **argv) {
   int64_t programn_lo = 0, programn_hi = 0;
   std::map<std::string, std::string> boot_pages;
   bool ended = false;
+  bool preload = false;
   {
     std::string text;
     int line = 0;
@@ -174,6 +175,8 @@ int check_main(int argc, char **argv) {
         boot_pages[address] = hex;
       } else if (word == "boot_flash_end") {
         boot_flash_end = true;
+      } else if (word == "preload") {
+        preload = true;
       } else if (word == "end") {
         ended = true;
       } else {
@@ -307,6 +310,13 @@ int check_main(int argc, char **argv) {
 
   // Pass 2: rerun with the image's flags where the scene allows them
   Integrator integrator(grid, settings, 1);
+  if (preload) {
+    try {
+      integrator.load_state(folder);
+    } catch (const std::exception &error) {
+      tally.fail(error.what());
+    }
+  }
   std::map<int, std::vector<uint8_t>> video_of;  // by stream item, visits can repeat while unlocked
   std::map<int64_t, std::vector<uint8_t>> plots_of;
   std::map<int64_t, int> marks_of;

@@ -57,6 +57,8 @@ double clutter_mean(const Scene &scene, int row, int cell) {
   return scene.clutter_mean * std::pow(10.0, db / 20.0);
 }
 
+}  // namespace
+
 void make_sweep(const Scene &scene, SweepRecord &sweep, int index) {
   const int nr = scene.grid.nr();
   const int naz = scene.grid.naz();
@@ -97,6 +99,8 @@ void make_sweep(const Scene &scene, SweepRecord &sweep, int index) {
   }
 }
 
+namespace {
+
 void make_folder(const std::string &path) {
   for (size_t slash = path.find('/', 1); slash != std::string::npos; slash = path.find('/', slash + 1))
     mkdir(path.substr(0, slash).c_str(), 0755);
@@ -112,9 +116,10 @@ std::ofstream open_output(const std::string &path) {
 }  // namespace
 
 void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep_window,
-                            const RowVisitor &visit) {
+                            const RowVisitor &visit, const std::string &preload_folder) {
   Integrator integrator(run.grid, run.settings, threads);
   integrator.keep_window = keep_window;
+  if (!preload_folder.empty()) integrator.load_state(preload_folder);
   const int naz = run.grid.naz(), nr = run.grid.nr();
 
   for (size_t n = 0; n < run.sweeps.size(); n++) make_sweep(scene, run.sweeps[n], int(n));
@@ -268,6 +273,8 @@ int generate_main(int argc, char **argv) {
   make_folder(folder);
   if (scene.boots) return generate_boots(scene, folder);
   Run run = simulate(scene);
+  bool preload = scene.preload_scan >= 0;
+  if (preload) write_preload(scene, folder, 3);
 
   std::vector<std::string> lines;
   int videos = 0, plots = 0;
@@ -293,7 +300,8 @@ int generate_main(int argc, char **argv) {
                                plots++;
                              }
                            }
-                         });
+                         },
+                         preload ? folder : "");
 
   // Run files
   {
@@ -324,6 +332,7 @@ int generate_main(int argc, char **argv) {
     expected << "tbd_expected 1\nscene " << scene.name << "\naz_bits " << scene.grid.az_bits << "\nrange_bits "
              << scene.grid.range_bits << "\nsettings " << s.alpha << " " << s.zbias << " " << s.zclip << " "
              << s.clutter_shift << " " << s.threshold << " " << s.video_shift << "\nend_ns " << run.end_time << "\n";
+    if (preload) expected << "preload\n";
     for (const PortDown &down : run.port_down)
       expected << "port_down " << (down.port ? "b " : "a ") << down.begin << " " << down.end << "\n";
     for (const auto &line : lines) expected << line << "\n";
@@ -347,6 +356,7 @@ int lanes_main(int argc, char **argv) {
     return 2;
   }
   Scene scene = Scene::load(argv[0]);
+  if (scene.preload_scan >= 0) throw std::runtime_error("lane vectors come from scenes that start at power-up");
   std::string folder = argv[1];
   make_folder(folder);
   Run run = simulate(scene);

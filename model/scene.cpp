@@ -114,6 +114,12 @@ Scene Scene::load(const std::string &path) {
     else if (key == "clutter_range_db") scene.clutter_range_db = to_double(value[0], line);
     else if (key == "clutter_azimuth_db") scene.clutter_azimuth_db = to_double(value[0], line);
     else if (key == "link_watchdog") scene.link_watchdog = int(to_int(value[0], line));
+    else if (key == "preload") {
+      need(3);
+      scene.preload_scan = int(to_int(value[0], line));
+      scene.preload_row = int(to_int(value[1], line));
+      scene.preload_rows = int(to_int(value[2], line));
+    }
     else if (key == "boots") scene.boots = int(to_int(value[0], line));
     else if (key == "boot_timeout_s") scene.boot_timeout_s = int(to_int(value[0], line));
     else if (key == "flash_trial") scene.flash_trial = to_int(value[0], line) != 0;
@@ -168,6 +174,13 @@ Scene Scene::load(const std::string &path) {
                                (scene.boots ? "a boot scene" : "a scene without boots"));
   }
   if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
+  if (scene.preload_scan >= 0) {
+    if (scene.boots || !scene.events.empty())
+      throw std::runtime_error(path + ": a preloaded scene has no events and no boots");
+    if (scene.preload_scan < 2 || scene.preload_row < 0 || scene.preload_row >= scene.grid.naz() ||
+        scene.preload_rows < 8 || scene.preload_rows > scene.grid.naz() - 16)
+      throw std::runtime_error(path + ": preload needs a scan of 2 or more, a row of the grid and 8 to NAZ - 16 rows");
+  }
   return scene;
 }
 
@@ -183,8 +196,9 @@ constexpr int64_t RESET_LATENCY_NS = 1000;    // command execution to domain res
 constexpr int64_t PIPELINE_NS = 400000;       // row close to its last packet, CI grid
 constexpr int STARTUP_EDGES = 12;             // ACP edges before the first north
 constexpr int TAIL_ROWS = 8;
+constexpr int64_t PRELOAD_NS = 400000;        // earliest start of a preloaded run, after the register writes
 
-enum Kind { EVENT_ACP, EVENT_SWEEP, EVENT_LINK_STOP, EVENT_LINK_START, EVENT_COMMAND };
+enum Kind { EVENT_ACP, EVENT_SWEEP, EVENT_LINK_STOP, EVENT_LINK_START, EVENT_COMMAND, EVENT_PRELOAD };
 
 struct Event {
   int64_t time;
@@ -243,8 +257,13 @@ Run simulate(const Scene &scene) {
                                            : int(std::llround(2.5 * double(sweep_period) * UPDATE_MHZ / 1000.0));
   if (acp % CONTROL_NS) throw std::runtime_error("acp_interval_us must be a multiple of 20 ns");
 
-  // Physical antenna
-  const int64_t first_edge = acp;
+  // Physical antenna. A preloaded run starts at the even edge of its first
+  // row, moved by whole rows to just after the register writes, so the
+  // sweeps keep their place in the rows.
+  const bool preload = scene.preload_scan >= 0;
+  const int64_t preload_edge = int64_t(STARTUP_EDGES) + int64_t(scene.preload_scan) * 2 * naz + 2 * scene.preload_row;
+  int64_t first_edge = acp;
+  if (preload) first_edge -= (acp + preload_edge * acp - PRELOAD_NS) / row_ns * row_ns;
   std::map<int64_t, int64_t> stops;  // edge index after which edges are late
   std::vector<int64_t> dropped, extra;
   auto edge_index = [&](int scan, int row) { return int64_t(STARTUP_EDGES) + int64_t(scan) * 2 * naz + 2 * row; };
@@ -266,11 +285,17 @@ Run simulate(const Scene &scene) {
     if (event.kind == "acp_extra") extra.push_back(row_time(event.scan, event.row) + 25000);
   }
 
-  const int64_t last_edge = edge_index(scene.scans, TAIL_ROWS);
+  const int64_t last_edge = preload ? preload_edge + 2 * scene.preload_rows : edge_index(scene.scans, TAIL_ROWS);
   run.end_time = edge_time(last_edge) + 1000;
 
   std::vector<Event> events;
-  for (int64_t m = 0; m <= last_edge; m++) {
+  if (preload) {
+    int64_t time = edge_time(preload_edge);
+    events.push_back(Event{time, EVENT_PRELOAD, 0, 0});
+    run.timeline.push_back(std::to_string(time) + " preload " + std::to_string(scene.preload_scan + 1) + " " +
+                           std::to_string(2 * scene.preload_row) + " " + std::to_string(acp / CONTROL_NS));
+  }
+  for (int64_t m = preload ? preload_edge + 1 : 0; m <= last_edge; m++) {
     if (std::find(dropped.begin(), dropped.end(), m) != dropped.end()) continue;
     int count = int((2 * naz - STARTUP_EDGES + m) % (2 * naz));
     events.push_back(Event{edge_time(m), EVENT_ACP, 0, count == 0});
@@ -314,7 +339,7 @@ Run simulate(const Scene &scene) {
   {
     std::vector<int64_t> edges;
     for (const Event &event : events)
-      if (event.kind == EVENT_ACP) edges.push_back(event.time);
+      if (event.kind == EVENT_ACP || event.kind == EVENT_PRELOAD) edges.push_back(event.time);
     std::sort(edges.begin(), edges.end());
     for (const auto &sweep : run.sweeps)
       for (int64_t time : {sweep.time, sweep.time + sweep_ns}) {
@@ -523,6 +548,17 @@ Run simulate(const Scene &scene) {
     windows.push_back(Window{time - row_ns, -2, MARK_FULL, false});
   };
 
+  // Datapath registers are frozen from the first lock on
+  auto freeze = [&](int64_t time) {
+    first_lock_time = time;
+    run.settings.alpha = int(registers.value(0x010));
+    run.settings.zbias = int(registers.value(0x011));
+    run.settings.zclip = int(registers.value(0x012));
+    run.settings.clutter_shift = int(registers.value(0x013));
+    run.settings.threshold = int(registers.value(0x014));
+    run.settings.video_shift = int(registers.value(0x015));
+  };
+
   auto settle = [&](int64_t time) {
     // Antenna timeout
     if (have_last && period > 0) {
@@ -572,16 +608,7 @@ Run simulate(const Scene &scene) {
         if (count == 0) rotation++;  // north, or a wrap without ARP
         if (!az_locked && !restart && arp && run_length >= 8) {
           az_locked = true;
-          if (!ever_locked) {
-            // Datapath registers are frozen from here on
-            first_lock_time = event.time;
-            run.settings.alpha = int(registers.value(0x010));
-            run.settings.zbias = int(registers.value(0x011));
-            run.settings.zclip = int(registers.value(0x012));
-            run.settings.clutter_shift = int(registers.value(0x013));
-            run.settings.threshold = int(registers.value(0x014));
-            run.settings.video_shift = int(registers.value(0x015));
-          }
+          if (!ever_locked) freeze(event.time);
           ever_locked = true;
           for (auto &window : windows)
             if (window.end == -1) window.end = event.time + row_ns;
@@ -614,6 +641,21 @@ Run simulate(const Scene &scene) {
           if (row.sweeps.size() < size_t(SWEEPS_PER_ROW_MAX)) row.sweeps.push_back(event.index);
           sweep.row = open;
         }
+        break;
+      }
+      case EVENT_PRELOAD: {
+        // The testbench sets antenna sync to this edge, locked, with no
+        // interval behind it yet
+        count = 2 * scene.preload_row;
+        current_row = scene.preload_row;
+        rotation = scene.preload_scan + 1;
+        have_last = false;
+        period = acp / CONTROL_NS;
+        run_length = 8;
+        az_locked = true;
+        ever_locked = true;
+        freeze(event.time);
+        open_row(event.time);
         break;
       }
       case EVENT_LINK_STOP:

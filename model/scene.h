@@ -39,6 +39,8 @@ struct Scene {
   double clutter_range_db = 6;
   double clutter_azimuth_db = 3;
   int link_watchdog = 0;  // update cycles, 0 for 2.5 sweep periods
+  // Start from the model's state at this scan and row, and run this many rows
+  int preload_scan = -1, preload_row = 0, preload_rows = 0;
   // Boot scenes: configurations of the device, with the flash at power-up
   int boots = 0;
   int boot_timeout_s = 2;
@@ -150,7 +152,15 @@ int64_t frame_ns(size_t payload);
 // back with every stream item, and with the output and packets of each row.
 using RowVisitor = std::function<void(const StreamItem &, const ClosedRow *, const RowOutput &,
                                       const std::vector<RowPackets> &)>;
-void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep_window, const RowVisitor &visit);
+void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep_window, const RowVisitor &visit,
+                            const std::string &preload_folder = "");
+
+// Samples of one sweep, drawn from the scene
+void make_sweep(const Scene &scene, SweepRecord &sweep, int index);
+
+// Preloaded start: the model runs the scans before the start and writes
+// its stores in the image's layout into the run folder
+void write_preload(const Scene &scene, const std::string &folder, int threads);
 
 int generate_main(int argc, char **argv);
 int lanes_main(int argc, char **argv);

@@ -158,6 +158,11 @@ class Integrator {
   // Validity of a version referenced from outside (checker)
   void force_slot(int64_t visit, bool valid);
 
+  // Stores and tags in the image's SDRAM and tag table layout. Rows outside
+  // the band are written with invalid tags and no data.
+  void save_state(const std::string &folder, int64_t next_visit, int first_row, int rows) const;
+  void load_state(const std::string &folder);
+
   const Grid &grid() const { return grid_; }
   uint16_t clutter(int azimuth, int range) const { return clutter_[size_t(azimuth) * nr_ + range]; }
   bool clutter_valid(int azimuth) const { return clutter_tag_[azimuth]; }

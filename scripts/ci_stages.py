@@ -22,6 +22,7 @@ STAGES = [
     ("smoke", ["make", "smoke"], [], True, 60, {0}),
     # After smoke, which builds the golden testbench that these reuse
     ("boot-cases", ["make", "boot-cases"], ["~smoke"], True, 30, {0}),
+    ("preload", ["tests/run_case.sh", "preload"], ["~smoke"], True, 30, {0}),
     ("synth", ["make", "synth"], [], True, 60, {0}),
     # Full-size place and route is a release target. CI places the link
     # receiver on its own pins, which runs the same tools on the same device.

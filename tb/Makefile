@@ -33,7 +33,8 @@ ICARUS := iverilog -g2012
 
 UNITS := board_models async_fifo bus_sync counter_bank antenna_sync register_bus lane_array
 
-.PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid coverage netlist netlist-smoke four-state \
+.PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid full-grid-preload coverage netlist \
+        netlist-smoke four-state \
         $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
 
@@ -122,10 +123,14 @@ boot-cases: $(MODEL)
 
 # Release runs, outside CI
 
-release: full-grid coverage netlist-smoke four-state
+release: full-grid full-grid-preload coverage netlist-smoke four-state
 
 full-grid: $(MODEL)
 	$(ROOT)/tb/top/full_grid.sh
+
+# Full grid from the model's stores after three scans, with plots
+full-grid-preload: $(MODEL)
+	CASE_TIMEOUT=$${CASE_TIMEOUT:-7200} $(ROOT)/tests/run_case.sh $(ROOT)/tests/cases/release/full_grid_preload.scene
 
 COVERAGE_DIR := $(BUILD)/coverage
 

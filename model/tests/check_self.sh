@@ -145,5 +145,25 @@ for scene in "$(dirname "$0")"/../../tests/cases/*.scene; do
   done
 done
 
+# A preloaded scene is checked from its state files, so damaged ones must fail
+case_dir=$build/self/preload
+if [ -f "$case_dir/preload_b.hex" ]; then
+  cp "$case_dir/preload_b.hex" "$case_dir/preload_b.good"
+  cp "$case_dir/preload_tags.txt" "$case_dir/preload_tags.good"
+  # Word addresses are seven hex digits, so they compare as text
+  slots=$(awk '$1 == "az_bits" { a = $2 } $1 == "range_bits" { r = $2 }
+               END { printf "%07x", 3 * 4 * 2 ^ (a + r) }' "$case_dir/preload_tags.txt")
+  awk -v slots="$slots" '{ if (($1 "") < (slots "")) $2 = "00000000"; print }' \
+    "$case_dir/preload_b.good" > "$case_dir/preload_b.hex"
+  expect_check fail "preload: backpointers cleared"
+  cp "$case_dir/preload_b.good" "$case_dir/preload_b.hex"
+  head -n 20 "$case_dir/preload_tags.good" > "$case_dir/preload_tags.txt"
+  expect_check fail "preload: tag file cut short"
+  cp "$case_dir/preload_tags.good" "$case_dir/preload_tags.txt"
+  expect_check pass "preload: state restored"
+else
+  result bad "preload: no state files"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,6 +1,11 @@
 // Hand-worked cases of the model
+#include <sys/stat.h>
+#include <unistd.h>
+
 #include <algorithm>
 #include <cstdio>
+#include <fstream>
+#include <sstream>
 #include <string>
 
 #include "boot.h"
@@ -350,6 +355,45 @@ static void north() {
          "cleared slot tag breaks the track after its first step");
 }
 
+// Stores written and read back give the same files, and rows outside the
+// band come back with invalid tags
+static void preload_files() {
+  Grid grid{3, 4};
+  Settings settings;
+  Integrator first(grid, settings, 1);
+  for (int64_t visit = 8; visit < 4 * 8 + 3; visit++) {
+    RowInput row;
+    row.visit = visit;
+    row.valid = true;
+    row.x.assign(16, 0);
+    for (int r = 0; r < 16; r++) row.x[r] = uint16_t(200 + (visit * 37 + r * 11) % 900);
+    first.process(row);
+  }
+  std::string folder = "/tmp/tbd_unit_preload_" + std::to_string(getpid());
+  std::string again = folder + "_again";
+  mkdir(folder.c_str(), 0755);
+  mkdir(again.c_str(), 0755);
+  first.save_state(folder, 4 * 8 + 3, 6, 4);
+  Integrator second(grid, settings, 1);
+  second.load_state(folder);
+  second.save_state(again, 4 * 8 + 3, 6, 4);
+  auto text = [](const std::string &path) {
+    std::ifstream file(path);
+    std::stringstream content;
+    content << file.rdbuf();
+    return content.str();
+  };
+  for (const char *name : {"/preload_tags.txt", "/preload_a.hex", "/preload_b.hex"})
+    expect(!text(folder + name).empty() && text(folder + name) == text(again + name),
+           std::string("preload round trip of ") + (name + 1));
+  expect(second.clutter_valid(7) && second.clutter_valid(1) && !second.clutter_valid(2) && !second.clutter_valid(5),
+         "preload band is rows 6 to 1");
+  for (const std::string &path : {folder, again}) {
+    for (const char *name : {"/preload_tags.txt", "/preload_a.hex", "/preload_b.hex"}) unlink((path + name).c_str());
+    rmdir(path.c_str());
+  }
+}
+
 static void rotation_wrap() {
   // Rotations 65535 and 0 both use slot 0, so a track whose second step lands
   // in rotation 65535 finds that slot rewritten and stops there
@@ -631,6 +675,11 @@ int main() {
   grid_edges();
   table_step();
   north();
+  try {
+    preload_files();
+  } catch (const std::exception &error) {
+    expect(false, std::string("preload files: ") + error.what());
+  }
   rotation_wrap();
   local_maximum();
   sequence_rule();

@@ -90,6 +90,69 @@ module sdram_bus #(
     return value ^ (value >> 15);
   endfunction
 
+  // Backdoor load for a run that starts from the model's stores, one
+  // "<word address> <word>" line each in 7 and 8 hex digits, the word
+  // address being the byte address of the plane layout divided by 4. Loaded
+  // rows count as refreshed at the time of the load. Every character is
+  // checked, because %h would take x and z digits as zero here.
+  task automatic parse_preload_line(input string line, output bit ok, output logic [31:0] index,
+                                   output logic [31:0] value);
+    byte   character;
+    string digits;
+    ok = line.len() >= 16 && line.len() <= 17 && line[7] == " " && (line.len() == 16 || line[16] == "\n");
+    for (int i = 0; i < 16 && ok; i++) begin
+      character = line[i];
+      if (i != 7 && !((character >= "0" && character <= "9") || (character >= "a" && character <= "f"))) ok = 1'b0;
+    end
+    digits = line.substr(0, 6);
+    index = digits.atohex();
+    digits = line.substr(8, 15);
+    value = digits.atohex();
+  endtask
+
+  task automatic preload(input string path);
+    int          fd, words, bank, row, start;
+    string       line;
+    bit          ok;
+    logic [31:0] index, value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    words = 0;
+    while ($fgets(line, fd) > 0) begin
+      parse_preload_line(line, ok, index, value);
+      if (!ok) begin
+        fail({"unparsed line in ", path, ": ", line});
+        break;
+      end
+      if (index >= 32'(BANKS * ROWS * COLUMNS)) begin
+        fail($sformatf("preload address %h beyond the bus", index));
+        break;
+      end
+      bank = int'(index[11:10]);
+      row = int'(index[24:12]);
+
+      // page() written out, because Verilator 5.046 stops with an internal
+      // error on a call to it from this task
+      if (page_of[bank * ROWS + row] < 0) begin
+        if ((pages_used + 1) * COLUMNS > pool.size()) pool = new[pool.size() + 64 * COLUMNS](pool);
+        page_of[bank * ROWS + row] = pages_used;
+        for (int i = 0; i < COLUMNS; i++) pool[pages_used * COLUMNS + i] = unwritten(bank * ROWS + row, i);
+        pages_used++;
+      end
+      start = page_of[bank * ROWS + row] * COLUMNS + int'(index[9:0]);
+      pool[start] = value;
+      holds_data[bank * ROWS + row] = 1'b1;
+      refreshed_at[bank * ROWS + row] = $realtime;
+      words++;
+    end
+    $fclose(fd);
+    if (words == 0) fail({"no words in ", path});
+    $display("%0d ns sdram %s: %0d words preloaded from %s", $time, NAME, words, path);
+  endtask
+
   // Retention
   task automatic refresh_row(input int index, input string cause);
     if (holds_data[index] && $realtime - refreshed_at[index] > RETENTION_NS && !stale[index])

@@ -293,6 +293,98 @@ module tb_top #(
     if (end_time < 0) fail("timeline has no end event");
   endtask
 
+  // Preloaded start. The model writes its stores after some scans, and we
+  // load them by backdoor: both SDRAM buses at time 0, antenna sync set to
+  // the first edge of the run, locked, and the row tag table once the row
+  // that the start closes has passed the lane stage, because the clears of
+  // power-up and of the unlocked antenna would wipe it before then. The
+  // loaded rows never went through the SDRAM write path or the tag writes.
+  bit         preload_wanted = 1'b0;
+  int         preload_rotation, preload_count, preload_period;
+  logic [8:0] preload_tags [5][1 << AZ_BITS];  // planes 0 and 1, slots 0 to 2
+  logic [1:0] preload_flags [1 << AZ_BITS];     // clutter valid, plane select
+  bit         preload_tags_loaded = 1'b0;
+
+  task automatic read_preload_tags();
+    int         fd, row, select, clutter, rows;
+    string      line, word;
+    logic [8:0] plane_0, plane_1, slot_0, slot_1, slot_2;
+    fd = $fopen({case_dir, "/preload_tags.txt"}, "r");
+    if (fd == 0) begin
+      fail("cannot open preload_tags.txt");
+      return;
+    end
+    rows = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s", word) != 1 || word != "tag") continue;
+      if ($sscanf(line, "%s %d %h %h %h %h %h %d %d", word, row, plane_0, plane_1, slot_0, slot_1, slot_2,
+                  select, clutter) != 9 || row < 0 || row >= (1 << AZ_BITS)) begin
+        fail({"unparsed line in preload_tags.txt: ", line});
+        continue;
+      end
+      preload_tags[0][row] = plane_0;
+      preload_tags[1][row] = plane_1;
+      preload_tags[2][row] = slot_0;
+      preload_tags[3][row] = slot_1;
+      preload_tags[4][row] = slot_2;
+      preload_flags[row] = {1'(clutter), 1'(select)};
+      rows++;
+    end
+    $fclose(fd);
+    if (rows != (1 << AZ_BITS)) fail($sformatf("preload_tags.txt has %0d rows, %0d expected", rows, 1 << AZ_BITS));
+  endtask
+
+`ifdef NETLIST
+  task automatic preload_start();
+    fail("a preloaded start needs the RTL");
+  endtask
+`else
+  localparam real PRELOAD_WAIT_NS = 400000.0;
+
+  task automatic preload_start();
+    wait (dut.reset_control === 1'b0);
+    @(negedge dut.clk_control);
+    dut.u_antenna.count <= preload_count;
+    dut.u_antenna.rotation <= 16'(preload_rotation);
+    dut.u_antenna.period <= preload_period;
+    dut.u_antenna.run_length <= 4'd8;
+    dut.u_antenna.have_last <= 1'b0;
+    dut.u_antenna.locked <= 1'b1;
+    $display("%0d ns tb: antenna sync set to rotation %0d count %0d, locked", $time, preload_rotation, preload_count);
+
+    // The row open since reset closes now, invalid, and clears its own tags
+    fork
+      begin
+        do @(negedge dut.clk_update);
+        while (!(dut.u_sequencer.extract_row_start && dut.u_sequencer.extract_row_rotation != 16'(preload_rotation)));
+        while (dut.u_sequencer.sweep_active) @(negedge dut.clk_update);
+        for (int a = 0; a < (1 << AZ_BITS); a++) begin
+          dut.u_sequencer.g_plane_tags[0].memory[a] <= preload_tags[0][a];
+          dut.u_sequencer.g_plane_tags[1].memory[a] <= preload_tags[1][a];
+          dut.u_sequencer.g_slot_tags[0].memory[a] <= preload_tags[2][a];
+          dut.u_sequencer.g_slot_tags[1].memory[a] <= preload_tags[3][a];
+          dut.u_sequencer.g_slot_tags[2].memory[a] <= preload_tags[4][a];
+          dut.u_sequencer.flag_memory[a] <= preload_flags[a];
+        end
+        preload_tags_loaded = 1'b1;
+        $display("%0d ns tb: row tags preloaded", $time);
+      end
+      begin
+        #(PRELOAD_WAIT_NS);
+        if (!preload_tags_loaded) fail("the row open at the preloaded start never passed the lane stage");
+      end
+    join_any
+  endtask
+
+  // The loaded tags must not be cleared, and the run's first row must not
+  // read the table before they are in
+  always @(negedge dut.clk_update) begin
+    if (preload_tags_loaded && dut.u_sequencer.clear_event) fail("a tag clear after the preload");
+    if (preload_wanted && !preload_tags_loaded && dut.row_closed && dut.u_binner.row_rotation == 16'(preload_rotation))
+      fail("a row of the preloaded run closed before the row tags were loaded");
+  end
+`endif
+
   // Timeline playback
   task automatic wait_until_ns(input longint time_ns);
     if (real'(time_ns) > $realtime) #(real'(time_ns) - $realtime);
@@ -357,6 +449,10 @@ module tb_top #(
       if ($sscanf(line, "%d %s %s %s", time_ns, event_name, port, text) != 4 || (port != "a" && port != "b"))
         fail({"bad command event: ", line});
       else send_command(port, text);
+    end else if (event_name == "preload") begin
+      if ($sscanf(line, "%d %s %d %d %d", time_ns, event_name, preload_rotation, preload_count, preload_period) != 5)
+        fail({"bad preload event: ", line});
+      else fork preload_start(); join_none
     end else if (event_name == "clock_stop") begin
       board_clock = 1'b0;
       clock_stopped = 1'b1;
@@ -524,6 +620,8 @@ module tb_top #(
   int     result_fd;
   int     total_errors;
   longint stop_time;
+  longint event_ns;
+  string  text;
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -543,6 +641,16 @@ module tb_top #(
     join_none
 
     if ($value$plusargs("flash_in=%s", flash_file)) u_flash.load(flash_file);
+
+    // The SDRAM models clear their storage at time 0, so the load follows it
+    foreach (timeline[i])
+      if ($sscanf(timeline[i], "%d %s", event_ns, text) == 2 && text == "preload") preload_wanted = 1'b1;
+    if (preload_wanted) begin
+      #1;
+      u_sdram_a.preload({case_dir, "/preload_a.hex"});
+      u_sdram_b.preload({case_dir, "/preload_b.hex"});
+      read_preload_tags();
+    end
 
     // A stop time cuts the run short, for the four-state run. PROGRAMN ends
     // the configuration, and nothing more is played into it.
