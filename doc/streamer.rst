@@ -126,7 +126,23 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing passes its commands through a ``tbd_register_slice`` before the command FIFO and counts an accepted write command's words one cycle later, with a command accepted just before a close added to the orphans with the rest. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's read and write data, and the sweep FIFO of the link has one too. A read slice or a command slice drops what it holds at a close, as the FIFO behind it does. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing passes its commands through a ``tbd_register_slice`` before the command FIFO and counts an accepted write command's words one cycle later, with a command accepted just before a close added to the orphans with the rest. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's read and write data, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+
+A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Word taken in the cycle the close rises
+   * - read data (prefetch, clutter row, backtrack)
+     - a word that the controller read before the far side's reset, taken by a client that cannot see the close. It is as good as the word before it, and the client still gives up on the loss pulse or its time-out for the words that never come.
+   * - command
+     - none, because the command FIFO behind the slice closes on the same per-client level and refuses it. Its words are already counted and go to the orphans.
+   * - sweep samples
+     - one more sample of the sweep in flight. Unless it is the last sample of a complete sweep, that sweep still ends short and is not binned.
+
+The far domain is not yet in reset in that cycle (Clocks and resets, Close handshake), so no port accepts a transfer while the logic behind it is in reset. A word offered to a slice while it is cleared is dropped at the next edge with the others. The crossing drops the client's ``command_ready`` while its side is closed, so a client never sees a command taken there, and the command slice needs no gate on its input.
 
 We chose not to deliver owed read words as zeros, because a prefetch that completes with zeros before the loss pulse arrives would become a valid window row. Every client that waits for read words gives up on the loss pulse or on a time-out.
 
@@ -250,4 +266,4 @@ Known weaknesses
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

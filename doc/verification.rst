@@ -178,6 +178,10 @@ Unit testbenches
      - 40 close events of four kinds (both closed, one side reset and the other closed, both reset) under clock periods and stall rates changed at every event, held for at least four cycles of the slower clock. Words carry an epoch, so loss, duplication, reordering and stale words show. Handshakes while closed or in reset.
      - close rule, crossings
      - 6 passed, 0 failed. It first failed because ``write_ready`` stayed high while the write side was in reset and not closed, which the module now prevents.
+   * - ``register_slice``
+     - 400 phases of random stall rates, each ended by a clear of one to four cycles or an asynchronous reset in mid-traffic, then 200 cycles at full rate. A scoreboard checks order, loss and duplication, ``out_valid`` and ``in_ready`` against the words held in every cycle, ``out_valid`` unchanged when a clear rises between edges, a word taken in the cycle a clear rises, nothing offered from the second cycle of a clear or in reset, and one word a cycle at full rate.
+     - close rule
+     - 8 passed, 0 failed (4,116 words, 363 clears, 37 resets)
    * - ``bus_sync``
      - 4,000 words under changing clock ratios, exactly once, in order and within eight cycles of the slower clock. 100 resets of either side in mid-handshake, after which only sent words may appear.
      - crossings
@@ -227,6 +231,9 @@ Showing that the checks fail
    * - ``async_fifo``
      - copy of ``tbd_async_fifo`` whose read side keeps its pointer when closed
      - 681 mismatches, a word lost, 3 passed, 3 failed
+   * - ``register_slice``
+     - copy of ``tbd_register_slice`` with ``out_valid`` gated by ``clear``, as before the slice followed the FIFO, and a copy that ignores ``clear``
+     - 5 passed, 3 failed for each
    * - ``antenna_sync``
      - copy of ``antenna_sync`` with the short-interval limit at P/4
      - 115 of 1,435 edges differ

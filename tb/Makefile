@@ -31,7 +31,7 @@ MODEL := $(BUILD)/model/tbd_model
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
 ICARUS := iverilog -g2012
 
-UNITS := board_models async_fifo bus_sync counter_bank antenna_sync register_bus lane_array
+UNITS := board_models async_fifo register_slice bus_sync counter_bank antenna_sync register_bus lane_array
 
 .PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid full-grid-preload coverage netlist \
         netlist-smoke four-state \
@@ -72,7 +72,7 @@ $(BUILD)/unit/%/run: $(ROOT)/tb/unit/%_tb.sv $(RTL) $(PRIMITIVES) $(BOARD) | $(B
 $(BUILD)/unit:
 	mkdir -p $@
 
-unit-board_models unit-async_fifo unit-bus_sync unit-counter_bank unit-antenna_sync unit-register_bus: unit-%: | $(BUILD)/unit
+unit-board_models unit-async_fifo unit-register_slice unit-bus_sync unit-counter_bank unit-antenna_sync unit-register_bus: unit-%: | $(BUILD)/unit
 	@$(MAKE) --no-print-directory $(BUILD)/unit/$*/run
 	@echo "== $*"
 	@cd $(BUILD)/unit && ./$*/run > $*.log 2>&1; status=$$?; grep -E "FAIL|passed|ERROR|Error" $*.log; exit $$status

@@ -65,12 +65,12 @@ module sdram_bus_b_ooc #(
     assign source_valid = WRITER && left != 0;
 
     tbd_register_slice #(.WIDTH(32)) u_write_slice (
-      .clk(clk_update), .reset(reset_update),
+      .clk(clk_update), .reset(reset_update), .clear(1'b0),
       .in_valid(source_valid), .in_ready(source_ready), .in_data(random),
       .out_valid(write_valid[c]), .out_ready(write_ready[c]), .out_data(write_data[c]));
 
     tbd_register_slice #(.WIDTH(32)) u_read_slice (
-      .clk(clk_update), .reset(reset_update),
+      .clk(clk_update), .reset(reset_update), .clear(1'b0),
       .in_valid(read_valid[c]), .in_ready(read_ready[c]), .in_data(read_data[c]),
       .out_valid(sink_valid), .out_ready(random[5]), .out_data(sink_data));
 

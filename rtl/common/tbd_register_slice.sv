@@ -1,7 +1,9 @@
 // Full-rate register slice for a valid/ready stream. Both the forward path
 // and ready are registered, so a stream can cross the die between units
 // placed far apart. Two entries keep one word per cycle. A clear drops the
-// words held, and the output is invalid from the first cycle of the clear.
+// words held at the next edge, as a closed FIFO side does, so out_valid comes
+// straight from a flop and a word can still be taken in the cycle the clear
+// rises.
 module tbd_register_slice #(
   parameter int WIDTH = 16
 ) (
@@ -21,7 +23,7 @@ module tbd_register_slice #(
   logic [WIDTH-1:0] spare_data;
 
   assign in_ready = !spare_valid;
-  assign out_valid = held_valid && !clear;
+  assign out_valid = held_valid;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

@@ -94,7 +94,7 @@ module sdram_crossing #(
     // at a close, as one in the FIFO would be.
     tbd_register_slice #(.WIDTH(COMMAND_WIDTH)) u_command_slice (
       .clk(update_clk), .reset(update_reset), .clear(client_update_close),
-      .in_valid(command_valid[c] && !client_update_close), .in_ready(slice_ready),
+      .in_valid(command_valid[c]), .in_ready(slice_ready),
       .in_data({command_write[c], command_address[c], command_words[c]}),
       .out_valid(queued_valid), .out_ready(queued_ready), .out_data(queued_command));
 
@@ -127,10 +127,6 @@ module sdram_crossing #(
     assign write_ready[c] = local_write || (!client_update_close && fifo_write_ready);
     assign write_take = write_valid[c] && write_ready[c];
 
-    // Counters and flags are worked out without the word taken in the cycle,
-    // which then picks the outcome. A take comes late, through the FIFO's
-    // free count here and through the controller's buffer on the SDRAM
-    // side. local_write is orphan_write != 0, kept as a flop.
     // The client's command comes from across the die, so its words are
     // counted a cycle after it is accepted. A command accepted just before a
     // close has its words added to the orphans with the rest.
@@ -140,6 +136,10 @@ module sdram_crossing #(
       if (update_reset) accepted_words <= '0;
       else accepted_words <= (update_command_accept && command_write[c]) ? OWED_BITS'(command_words[c]) : '0;
 
+    // Counters and flags are worked out without the word taken in the cycle,
+    // which then picks the outcome. A take comes late, through the FIFO's
+    // free count here and through the controller's buffer on the SDRAM
+    // side. local_write is orphan_write != 0, kept as a flop.
     assign owed_write_sum = owed_write + accepted_words;
     assign orphan_write_sum = orphan_write + (client_update_close ? owed_write_sum : '0);
 

@@ -184,6 +184,9 @@ module sweep_binner #(
 
   // Link watchdog
   logic [23:0] idle_cycles;
+  logic        idle_limit;
+
+  assign idle_limit = (idle_cycles >= link_watchdog);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -192,7 +195,7 @@ module sweep_binner #(
     end else if (sweep_complete) begin
       idle_cycles <= '0;
       watchdog_expired <= 1'b0;
-    end else if (idle_cycles >= link_watchdog) begin
+    end else if (idle_limit) begin
       watchdog_expired <= 1'b1;
     end else begin
       idle_cycles <= idle_cycles + 1'b1;
@@ -204,7 +207,7 @@ module sweep_binner #(
   logic [AZ_BITS-1:0]   current_azimuth, next_azimuth, new_azimuth;
   logic                 row_lock, row_link, row_clean;
   logic                 switch_pending, next_open, next_lock, close_lock;
-  logic                 target_open, moved;
+  logic                 target_open, moved, start, switch_event, lock_sample;
   logic [COUNT_BITS+1:0] close_wait;
 
   assign new_azimuth = antenna.azimuth[AZ_BITS-1:0];
@@ -213,6 +216,9 @@ module sweep_binner #(
                                 : (antenna.rotation != current_rotation || new_azimuth != current_azimuth);
   assign abort = switch_pending && sweep_binning && (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT));
   assign execute = switch_pending && !sweep_binning && !commit;
+  assign start = antenna_valid && !started;
+  assign switch_event = antenna_valid && started && (moved || (!antenna.locked && target_open));
+  assign lock_sample = switch_event && (!switch_pending || execute);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) close_wait <= '0;
@@ -221,10 +227,30 @@ module sweep_binner #(
 
   // Row close
   logic good_now;
+  logic row_qualified;
 
-  assign good_now = row_clean && row_lock && close_lock && row_link && !watchdog_expired
-                    && (row_sweeps != 4'd0) && !output_busy;
+  assign good_now = row_qualified && !output_busy;
   assign load_output = execute && row_open && good_now;
+
+  // row_qualified is row_clean && row_lock && close_lock && row_link &&
+  // !watchdog_expired && row_sweeps != 0, worked out a cycle ahead from the
+  // next value of each term. The close fans out to the output counters and
+  // bank roles, and with the terms spread over the unit, the watchdog among
+  // them, that cycle did not route in the image. A start or a close clears
+  // the sweep count, so either gives zero.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) row_qualified <= 1'b0;
+    else row_qualified <= !start && !execute && row_clean && row_lock && row_link && !watchdog_expired
+                          && (sweep_complete || !idle_limit)
+                          && (lock_sample ? antenna.locked : close_lock)
+                          && (commit || row_sweeps != 4'd0);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (row_qualified == (row_clean && row_lock && close_lock && row_link && !watchdog_expired
+                              && row_sweeps != 4'd0))
+      else $error("sweep_binner: row_qualified differs from the row flags");
+`endif
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -272,7 +298,7 @@ module sweep_binner #(
       // The first state after reset opens a row that cannot be good, because
       // the edge that opened it was not seen.
       if (antenna_valid) begin
-        if (!started) begin
+        if (start) begin
           started <= 1'b1;
           row_open <= 1'b1;
           current_rotation <= antenna.rotation;
@@ -281,8 +307,8 @@ module sweep_binner #(
           row_link <= !watchdog_expired;
           row_clean <= 1'b0;
           row_sweeps <= '0;
-        end else if (moved || (!antenna.locked && target_open)) begin
-          if (!switch_pending || execute) close_lock <= antenna.locked;
+        end else if (switch_event) begin
+          if (lock_sample) close_lock <= antenna.locked;
           switch_pending <= 1'b1;
           next_open <= moved;
           next_lock <= antenna.locked;
@@ -311,7 +337,7 @@ module sweep_binner #(
   logic [20:0]         scaled;
   logic [15:0]         result;
   logic [3:0]          fifo_count;
-  logic [2:0]          in_flight;
+  logic [3:0]          credits_used;
 
   // The low product bits are shifted out, and the FIFO never fills because
   // reads are issued only against free credits.
@@ -320,10 +346,20 @@ module sweep_binner #(
   logic                fifo_ready;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]) + 3'(stage_valid[3])
-                     + 3'(stage_valid[4]);
-  assign output_read = output_busy && !output_issued[RANGE_BITS]
-                       && (4'(in_flight) + fifo_count < 4'(CREDITS));
+  // Credits in use are the words in the stages and in the FIFO. They are
+  // counted here rather than summed from both, so that the bank read enable
+  // does not wait for the FIFO's pointers.
+  assign output_read = output_busy && !output_issued[RANGE_BITS] && (credits_used < 4'(CREDITS));
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) credits_used <= '0;
+    else credits_used <= credits_used + 4'(output_read) - 4'(x_valid && x_ready);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (credits_used == 4'($countones(stage_valid)) + fifo_count)
+      else $error("sweep_binner: credits_used differs from the stages and the FIFO");
+`endif
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

@@ -101,6 +101,11 @@ module sdram_crossing_tb;
   logic [CLIENTS-1:0] accepted = '0;
   always @(posedge update_clk) accepted <= command_valid & command_ready;
 
+  bit watch_closed = 1'b0;
+  always @(posedge update_clk)
+    if (watch_closed && dut.g_client[1].client_update_close && command_valid[1] && command_ready[1])
+      fail("command accepted while the client's update side is closed");
+
   task automatic command(input int client, input bit write, input int words);
     @(negedge update_clk);
     command_valid[client] = 1'b1;
@@ -269,6 +274,37 @@ module sdram_crossing_tb;
     wait (ready);
     write_and_read_back(9, "a write accepted at the close");
     $display("RESULT write accepted at the close: %0d words dropped, %0d read back", dropped, received);
+
+    // A write offered all through a close is refused while the client's
+    // side is closed and taken once after it reopens. A command that the
+    // slice took in during the close would come out as a second write.
+    pass = 10;
+    pushed = 0;
+    to_push = 0;
+    dones = 0;
+    @(negedge update_clk);
+    update_close = 1'b1;
+    repeat (2) @(negedge update_clk);
+    command_valid[1] = 1'b1;
+    command_write[1] = 1'b1;
+    command_words[1] = 15'd64;
+    watch_closed = 1'b1;
+    reset_closed_sdram_side();
+    do @(negedge update_clk); while (!accepted[1]);
+    command_valid[1] = 1'b0;
+    watch_closed = 1'b0;
+    to_push = 64;
+    wait_for("completion of a write offered through a close", dones, 1, 100_000);
+    repeat (2000) @(posedge update_clk);
+    if (dones != 1) fail($sformatf("%0d completions for a write offered through a close", dones));
+    if (dut.g_client[1].owed_write != 0 || controller.context_active != 0)
+      fail($sformatf("a second write came out of the close (owed %0d, active %b)", dut.g_client[1].owed_write, controller.context_active));
+    received = 0;
+    read_pass = 10;
+    check_reads = 1'b1;
+    command(0, 1'b0, 64);
+    wait_for("read back of a write offered through a close", received, 64, 100_000);
+    $display("RESULT write offered through a close: %0d completion, %0d read back", dones, received);
 
     repeat (100) @(posedge update_clk);
     if (errors == 0 && parts.errors == 0) $display("PASS sdram_crossing_tb");

@@ -54,21 +54,75 @@ of 27-bit visit compares, and the backtrack queue moved to block RAM.
 | backpointer slot registered | 73.86 | 3,521 | 12 | rotation modulo 3 as a chain of adders |
 | rotation modulo 3 from nibble tables (final) | 168.44 | 3,463 | 12 | pointer block output to its register |
 
+## Row decision and output credits
+
+In the full image on grade 8 (run H of `runs/pnr-full-grade8.md`, seed 3)
+the update clock reached 106.34 MHz on a path inside the binner, from the
+link watchdog into the row's good decision and on to the output counters
+and bank roles, with 1.29 ns of logic and 8.11 ns of routing. The watchdog
+flop sits with its 24-bit idle counter and compare, while the close decision
+enables about 30 flops around the bank RAMs, so the placer stretched that
+one cycle across the unit.
+
+The binner now keeps the slow part of the decision in one flop,
+`row_qualified`, equal to `row_clean && row_lock && close_lock && row_link &&
+!watchdog_expired && row_sweeps != 0` and worked out a cycle ahead from the
+next value of each term. The close then needs only `row_qualified`,
+`output_busy`, `row_open` and the three flops of `execute`, and the watchdog
+feeds `row_qualified` alone. In the generic netlist the watchdog no longer
+reaches `row_good`, the output counters or the bank roles, where it was 3 to
+5 gate levels before. A simulation assertion checks the flop against its
+terms in every cycle. The ports do not change, and the developer testbench
+gives the same row, sweep and output counts on all five seeds as before.
+
+The first run of that change passed seeds 1 and 2 but gave 142.63 MHz on
+seed 3, where the placer now stretched an older path: the output FIFO's
+pointers through its count, the credit compare and `output_read` into the
+bank read enables (1.91 ns of logic, 5.10 ns of routing, as in run B of the
+full image). The credits in use are now counted in their own register,
+raised by each bank read and lowered by each word taken at `x`, so a read is
+issued from flops. A second assertion checks the count against the product
+stages and the FIFO.
+
+```
+before seed 3  Info: Max frequency for clock 'clk': 157.48 MHz (PASS at 146.00 MHz)
+first  seed 3  ERROR: Max frequency for clock 'clk': 142.63 MHz (FAIL at 146.00 MHz)
+first  seed 3  Info: 1.91 ns logic, 5.10 ns routing   (u_output_fifo.write_pointer -> output_read -> g_bank[0] CEB)
+after  seed 3  Info: Max frequency for clock 'clk': 153.73 MHz (PASS at 146.00 MHz)
+```
+
+| `sweep_binner`, speed 8 | Seed 1 | Seed 2 | Seed 3 | LUT | FF |
+|---|---|---|---|---|---|
+| before, commit 1a73c3c | 152.5 | 156.2 | 157.5 | 786 | 500 |
+| `row_qualified` only | 154.1 | 151.8 | 142.63, fail | 795 | 501 |
+| `row_qualified` and credit count (final) | 155.1 | 150.3 | 153.7 | 789 | 505 |
+
+Every figure is routed Fmax in MHz from `SEED=<n> UNITS=sweep_binner
+flow/ooc/front.sh` on the tree of commit 1a73c3c, with the change of each
+row on top. All three final seeds are limited by paths that were there
+before, the bank RAM output through the bank multiplexer into `committed`
+(seeds 1 and 3) and the scaling product (seed 2). Out of context the new
+path from the watchdog into `row_qualified` is not the limit on any seed.
+At speed grade 7, seed 1, the binner gives 131.23 MHz against 133.16 MHz
+before. The full image has not been placed and routed with this change.
+
 ## Final figures
 
 ```
-sweep_binner: fmax 152.5 MHz (PASS at 146), 786 LUT, 500 FF, 6 EBR, 2 MULT18X18D, estimate 2500/8/4, within
+sweep_binner: fmax 155.1 MHz (PASS at 146), 789 LUT, 505 FF, 6 EBR, 2 MULT18X18D, estimate 2500/8/4, within
 clutter_normalizer: fmax 151.9 MHz (PASS at 146), 1268 LUT, 1140 FF, 2 EBR, 0 MULT18X18D, estimate 4000/12/8, within
 plot_extractor: fmax 168.4 MHz (PASS at 146), 3463 LUT, 1916 FF, 12 EBR, 0 MULT18X18D, estimate 3500/10/4, over on EBR
 packet_tee: fmax 401.8 MHz (PASS at 146), 50 LUT, 17 FF, 0 EBR, 0 MULT18X18D
 ```
 
 The lines above are seed 1. Seeds 2 and 3 and one run at speed grade 7 were
-made with the same script (`SEED=2`, `SEED=3`, `SPEED=7`).
+made with the same script (`SEED=2`, `SEED=3`, `SPEED=7`). The binner's
+figures are those of the row decision change above, and the other units'
+come from the earlier tree.
 
 | Unit | Speed 8, seed 1 | Speed 8, seed 2 | Speed 8, seed 3 | Speed 7, seed 1 |
 |---|---|---|---|---|
-| `sweep_binner` | 152.5 | 156.2 | 157.5 | 133.16, fail |
+| `sweep_binner` | 155.1 | 150.3 | 153.7 | 131.23, fail |
 | `clutter_normalizer` | 151.9 | 157.8 | 153.4 | 121.82, fail |
 | `plot_extractor` | 168.4 | 153.3 | 167.2 | 142.63, fail |
 | `packet_tee` | 401.8 | 368.2 | 460.8 | 356.8 |

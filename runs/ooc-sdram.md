@@ -135,3 +135,23 @@ The Murphi models in `formal/` do not model the controller's latency. The messag
 ## Not run
 
 Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Seeds other than 1 for the controller alone, the full image with pins, and the timing of the SDRAM pins were not run. The full-size place and route with these changes has not been run.
+
+## Bus B harness after the slice clear
+
+The harness in `flow/ooc/sdram_bus_b.sv` left the `clear` input of its client slices unconnected. The port was added to `tbd_register_slice` (commit c1c6600) after the runs above, and from then on Yosys reported `Wire ... u_write_slice.clear is used but has no driver` and folded `held_valid && !clear` to zero. On the tree of commit 1a73c3c the synthesized harness has `write_valid` tied to `0` on every client, so no write word reached the crossing and its write side was not timed. With that harness the update clock reached 150.63 to 158.91 MHz on seeds 1 to 4. Once the slice's `out_valid` came straight from its flop, the same harness carried writes again and the update clock fell to 132.57 to 137.29 MHz, which first looked like a loss from the slice change.
+
+The harness now ties both slices' `clear` low. Runs of `OUT=... flow/ooc/sdram_bus_b.sh 8 <seed>` with that harness, on the tree of commit 1a73c3c (before) and on the same tree with the slice and crossing changes described in `doc/streamer.rst` (after):
+
+| Seed | Update before | Update after | SDRAM before | SDRAM after |
+|---|---|---|---|---|
+| 1 | 135.87 | 137.67 | 122.64 | 126.12 |
+| 2 | 132.08 | 135.78 | 121.91 | 127.34 |
+| 3 | 135.87 | 133.33 | 118.89 | 126.68 |
+
+```
+after seed 1  ERROR: Max frequency for clock '$glbnet$clk_update': 137.67 MHz (FAIL at 146.67 MHz)
+after seed 1  ERROR: Max frequency for clock  '$glbnet$clk_sdram': 126.12 MHz (FAIL at 133.33 MHz)
+after seed 1  Info: 3.07 ns logic, 4.19 ns routing   (u_crossing_b.g_client[0].u_write_fifo free count -> write_accept -> write pointer)
+```
+
+Neither clock moves by more than a change of seed moves it, but with live writes neither meets its third of margin on any of these seeds, so the script fails. The update limit is the write side of a crossing FIFO (`tbd_async_fifo`), whose free count, accept and pointer increment form one cycle of two carry chains, in the write FIFO after the change and in the command FIFO before it. The SDRAM limit runs from the harness's SDRAM-side close register and from the controller's choice into the client logic. Both clocks still clear 100 and 110 MHz by more than 18 %. Seed 4 with the corrected harness and grade 7 were not run.
