@@ -23,10 +23,14 @@ NETLIST ?= $(SYNTH_NETLIST)
 PNR_DIR := build/flow/pnr$(IMAGE_SUFFIX)/speed$(SPEED)-seed$(SEED)
 FLASH_DIR := build/flow/flash
 PACK_DIR := build/flow/pack
+PACKED_DIR := build/flow/packed
+IO_NETLIST ?= $(PACKED_DIR)/tbd_top.json
+IO_GROUP ?= all
 
 .DELETE_ON_ERROR:
 .PHONY: all lint pin-check synth pnr pack flash-image timing-report release release-seeds model test \
-        unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE
+        unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE \
+        packed io-registers io-registers-planted
 
 all: lint pin-check synth
 
@@ -45,6 +49,24 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	GOLDEN=$(GOLDEN) OUT=$(SYNTH_DIR) flow/synth.sh
 
 synth: $(SYNTH_NETLIST)
+
+# Packer only, for CI and the I/O-cell register check
+$(PACKED_DIR)/inputs.sha: FORCE | $(NETLIST)
+	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf flow/pack_only.sh speed=$(SPEED) \
+	  "nextpnr=$$(nextpnr-ecp5 --version 2>&1)"
+
+$(PACKED_DIR)/tbd_top.json: $(PACKED_DIR)/inputs.sha
+	SPEED=$(SPEED) NETLIST=$(NETLIST) OUT=$(PACKED_DIR) flow/pack_only.sh
+
+packed: $(PACKED_DIR)/tbd_top.json
+
+# Also reads a routed run, with IO_NETLIST=$(PNR_DIR)/routed.json
+io-registers: $(IO_NETLIST)
+	python3 scripts/io_registers.py $(IO_NETLIST) --log $(dir $(IO_NETLIST))nextpnr.log --group $(IO_GROUP) \
+	  --output $(dir $(IO_NETLIST))io_registers-$(IO_GROUP).txt
+
+io-registers-planted: $(PACKED_DIR)/tbd_top.json
+	python3 tests/io_registers/planted.py $<
 
 $(PNR_DIR)/inputs.sha: FORCE | $(NETLIST)
 	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf flow/pnr.sh seed=$(SEED) speed=$(SPEED) \

@@ -40,7 +40,7 @@ Clock targets
      - its own constraint
      - derived from the ``OSCG`` divider (2.4 MHz at the default divide by 128)
 
-``scripts/timing_report.py`` (``make timing-report``) reads the nextpnr log and JSON report of a run and writes one row per clock with its target, the constraint nextpnr used and the achieved frequency. It fails when a clock misses its target, when a constraint is below its target (a lowered ``FREQUENCY`` shows up here), when nextpnr lists a hold violation, when a clock it expects has no entry, or when a line it looks for cannot be parsed. It also rejects a run made without ``--placer static`` and the LPF, at another speed grade than asked for, or with an option that loosens the checks (``--timing-allow-fail``, ``--lpf-allow-unconstrained``, ``--ignore-loops``, ``--ignore-rel-clk``, ``--freq``, ``--sdc``). Note that nextpnr 0.11 prints hold paths only when their slack is negative, so a clean run reports no hold figure, and the table then says that no violation was listed.
+``scripts/timing_report.py`` (``make timing-report``) reads the nextpnr log and JSON report of a run and writes one row per clock with its target, the constraint nextpnr used and the achieved frequency. It fails when a clock misses its target, when a constraint is below its target (a lowered ``FREQUENCY`` shows up here), when nextpnr lists a hold violation, when a clock it expects has no entry, or when a line it looks for cannot be parsed. It also rejects a run made without ``--placer static`` and the LPF, at another speed grade than asked for, or with an option that loosens the checks (``--timing-allow-fail``, ``--lpf-allow-unconstrained``, ``--ignore-loops``, ``--ignore-rel-clk``, ``--freq``, ``--sdc``). Note that nextpnr 0.11 prints hold paths only when their slack is negative, and neither its JSON report nor its Python API gives the cell timing. The report therefore takes the worst hold slack of every clock from the SDF file that ``flow/pnr.sh`` writes (``--sdf``), walking the earliest arrival from each register through the routed delays to every hold check of the same clock. The SDF gives every global clock pin zero delay, so the figure has no clock skew, as in nextpnr's own check, and a path between opposite clock edges is judged as if both were the same edge, which can only understate its slack. The report fails when a clock misses a hold figure, when the SDF or the routed netlist is missing or has a line it cannot parse, and when nextpnr lists a hold path with less slack than the SDF gives. On seed 1 of commit 1a73c3c at grade 8 the worst hold slack is 0.359 ns on every clock but link SCLK (0.361 ns), in each case a flop that feeds the next with no logic between (``runs/ci-pack.md``).
 
 Clock crossings
 ---------------

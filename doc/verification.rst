@@ -264,6 +264,12 @@ Showing that the checks fail
    * - ``register_bus``
      - copy of ``register_bus`` that takes any nonzero sequence difference as new
      - late copy and the 32,768 boundary fail, 31 passed, 2 failed
+   * - I/O-cell register check (``scripts/io_registers.py``)
+     - ``tests/io_registers/planted.py`` (``make io-registers-planted``, a CI stage) on copies of the packed image: port A's TX_CTL output register moved into a fabric flop, port B's RXD[2] input register moved out, ``eth_a_txd[3]`` taken away, and the netlist cut in half
+     - each copy fails (exit 1, 1, 1 and 2) and the unedited netlist passes, 5 passed, 0 failed
+   * - hold figures of the timing report
+     - copies of the seed 1 image run of commit 1a73c3c, one with the hold time of the update clock's worst endpoint raised from 0.231 to 0.900 ns in the SDF and one without the SDF, and the SDF of a routed link receiver with a line added that is not SDF
+     - a hold slack of -0.310 ns and ``Timing: FAIL``, an error for the missing file, and the added line named as not understood
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

@@ -10,11 +10,12 @@ speed=${SPEED:-8}
 netlist=${NETLIST:-build/flow/synth/tbd_top.json}
 out=${OUT:-build/flow/pnr/speed$speed-seed$seed}
 mkdir -p "$out"
-rm -f "$out/tbd_top.config" "$out/report.json" "$out/routed.json" "$out/routed"
+rm -f "$out/tbd_top.config" "$out/report.json" "$out/routed.json" "$out/routed.sdf" "$out/routed"
 
 command=(nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --placer static --seed "$seed"
   --lpf constraints/tbd.lpf --json "$netlist"
   --textcfg "$out/tbd_top.config" --report "$out/report.json" --write "$out/routed.json"
+  --sdf "$out/routed.sdf"
   --log "$out/nextpnr.log")
 printf '%s\n' "${command[@]}" > "$out/command.txt"
 nextpnr-ecp5 --version > "$out/version.txt" 2>&1

@@ -27,6 +27,13 @@ STAGES = [
     # Full-size place and route is a release target. CI places the link
     # receiver on its own pins, which runs the same tools on the same device.
     ("link-pins", ["flow/ooc/link.sh"], [], False, 15, {0}),
+    # The whole image through the packer, and the registers of the SDRAM and
+    # RGMII pins checked in their I/O cells, one stage per interface so that
+    # a known miss on one cannot hide a new one on the other
+    ("pack", ["make", "packed"], ["synth"], False, 15, {0}),
+    ("io-rgmii", ["make", "io-registers", "IO_GROUP=rgmii"], ["pack"], False, 5, {0}),
+    ("io-sdram", ["make", "io-registers", "IO_GROUP=sdram"], ["pack"], False, 5, {0}),
+    ("io-planted", ["make", "io-registers-planted"], ["pack"], False, 10, {0}),
     # After smoke, so that its testbench build can be reused
     ("faults-quick", ["make", "faults-quick"], ["~smoke"], True, 120, {0}),
 ]

@@ -57,11 +57,192 @@ def target_of(name):
     return hits[0]
 
 
+SDF_KEYWORDS = {"DELAYFILE", "SDFVERSION", "DESIGN", "VENDOR", "PROGRAM", "DIVIDER", "TIMESCALE", "CELL",
+                "CELLTYPE", "INSTANCE", "DELAY", "ABSOLUTE", "TIMINGCHECK", "INTERCONNECT", "IOPATH", "SETUPHOLD"}
+SDF_PIN = r"(?:\((?:posedge|negedge) (\S+?)\)|(\S+))"
+SDF_VALUE = r"\(([^()]*)\)"
+SDF_INTERCONNECT = re.compile(rf"\(INTERCONNECT (\S+) (\S+) {SDF_VALUE} {SDF_VALUE}\)")
+SDF_IOPATH = re.compile(rf"\(IOPATH {SDF_PIN} (\S+) {SDF_VALUE} {SDF_VALUE}\)")
+SDF_SETUPHOLD = re.compile(rf"\(SETUPHOLD {SDF_PIN} \((posedge|negedge) (\S+?)\) {SDF_VALUE} {SDF_VALUE}\)")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def split_pin(path):
+    """Instance and pin of an SDF port path, whose divider is '/' unless escaped."""
+    for index in range(len(path) - 1, -1, -1):
+        if path[index] == "/" and (index == 0 or path[index - 1] != "\\"):
+            return unescape(path[:index]), unescape(path[index + 1:])
+    raise ReportError(f"SDF port path without a pin: {path}")
+
+
+def triple(text, scale):
+    values = [float(v) for v in text.split(":") if v != ""]
+    if not values:
+        raise ReportError(f"SDF value without a figure: ({text})")
+    return min(values) * scale, max(values) * scale
+
+
+def read_sdf(path):
+    """Delays of the routed design as nextpnr writes them with --sdf, in ns."""
+    scale = None
+    instance = None
+    wires, arcs, checks = {}, {}, []
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or set(text) == {")"}:
+            continue
+        m = re.match(r"\((\w+)", text)
+        if not m or m.group(1) not in SDF_KEYWORDS:
+            raise ReportError(f"{path}:{number}: unparsed SDF line: {text}")
+        keyword = m.group(1)
+        if keyword == "TIMESCALE":
+            units = {"1ps": 0.001, "1ns": 1.0, "10ps": 0.01, "100ps": 0.1}
+            value = re.fullmatch(r"\(TIMESCALE (\S+)\)", text)
+            if not value or value.group(1) not in units:
+                raise ReportError(f"{path}:{number}: unknown time scale: {text}")
+            scale = units[value.group(1)]
+        elif keyword == "INSTANCE":
+            value = re.fullmatch(r"\(INSTANCE ?(.*)\)", text)
+            instance = unescape(value.group(1)) if value else None
+        elif keyword in ("INTERCONNECT", "IOPATH", "SETUPHOLD"):
+            if scale is None:
+                raise ReportError(f"{path}: delays before the time scale")
+            pattern = {"INTERCONNECT": SDF_INTERCONNECT, "IOPATH": SDF_IOPATH, "SETUPHOLD": SDF_SETUPHOLD}[keyword]
+            value = pattern.fullmatch(text)
+            if not value:
+                raise ReportError(f"{path}:{number}: unparsed SDF line: {text}")
+            if keyword == "INTERCONNECT":
+                source, sink = split_pin(value.group(1)), split_pin(value.group(2))
+                rise, fall = triple(value.group(3), scale), triple(value.group(4), scale)
+                wires[sink] = (source, min(rise[0], fall[0]), max(rise[1], fall[1]))
+            elif keyword == "IOPATH":
+                start = unescape(value.group(1) or value.group(2))
+                rise, fall = triple(value.group(4), scale), triple(value.group(5), scale)
+                arcs.setdefault(instance, []).append((start, unescape(value.group(3)), min(rise[0], fall[0])))
+            else:
+                data = unescape(value.group(1) or value.group(2))
+                hold = triple(value.group(6), scale)[1]
+                checks.append((instance, data, unescape(value.group(4)), hold))
+    if scale is None:
+        raise ReportError(f"{path}: no time scale")
+    return wires, arcs, checks
+
+
+def clock_nets(routed_path, pins):
+    """Net name on each clock pin, from the routed netlist. A pin left open,
+    such as the unused port clock of a block RAM, gets None."""
+    module = next(iter(json.load(open(routed_path))["modules"].values()))
+    names = {}
+    for name, entry in module["netnames"].items():
+        for bit in entry["bits"]:
+            if isinstance(bit, int):
+                if bit not in names or name.startswith("$glbnet$"):
+                    names[bit] = name
+    nets = {}
+    for cell, pin in pins:
+        if cell not in module["cells"]:
+            raise ReportError(f"{routed_path}: no cell {cell}, which the SDF times")
+        bits = module["cells"][cell]["connections"].get(pin)
+        nets[(cell, pin)] = names.get(bits[0], str(bits[0])) if bits and isinstance(bits[0], int) else None
+    return nets
+
+
+def hold_slack(sdf_path, routed_path):
+    """Worst hold slack of every clock, from the routed delays and the cell
+    timing that nextpnr writes to SDF. nextpnr gives the global clock network
+    no delay, so, as in its own hold check, the figures carry no clock skew."""
+    wires, arcs, checks = read_sdf(sdf_path)
+    clock_pins = {(cell, clock) for cell, _, clock, _ in checks}
+    clock_pins |= {(cell, start) for cell, cell_arcs in arcs.items() for start, _, _ in cell_arcs
+                   if (cell, start) in clock_pins or start in ("CLK", "CLKA", "CLKB", "WCK")}
+    nets = clock_nets(routed_path, clock_pins)
+
+    # Arcs into each output pin, launches from a clock and paths through logic
+    launch, through = {}, {}
+    for cell, cell_arcs in arcs.items():
+        for start, end, delay in cell_arcs:
+            if (cell, start) in clock_pins:
+                launch.setdefault((cell, end), []).append((start, delay))
+            else:
+                through.setdefault((cell, end), []).append((start, delay))
+
+    def clock_edge(cell, pin, latest):
+        wire = wires.get((cell, pin))
+        return 0.0 if wire is None else wire[2 if latest else 1]
+
+    # Earliest arrival of each clock at each output pin, walked without recursion
+    arrival = {}
+
+    def sources(node):
+        for start, _ in through.get(node, []):
+            wire = wires.get((node[0], start))
+            if wire is not None:
+                yield wire[0]
+
+    def settle(node):
+        times = {}
+        for start, delay in launch.get(node, []):
+            clock = nets[(node[0], start)]
+            if clock is None:
+                continue
+            value = clock_edge(node[0], start, False) + delay
+            times[clock] = min(times.get(clock, value), value)
+        for start, delay in through.get(node, []):
+            wire = wires.get((node[0], start))
+            if wire is None:
+                continue
+            for clock, value in arrival[wire[0]].items():
+                value += wire[1] + delay
+                times[clock] = min(times.get(clock, value), value)
+        arrival[node] = times
+
+    def earliest(pin):
+        if pin in arrival:
+            return arrival[pin]
+        path, frames = {pin}, [(pin, sources(pin))]
+        while frames:
+            node, pending = frames[-1]
+            for source in pending:
+                if source in arrival:
+                    continue
+                if source in path:
+                    raise ReportError(f"combinational loop through {source[0]}/{source[1]}")
+                path.add(source)
+                frames.append((source, sources(source)))
+                break
+            else:
+                settle(node)
+                path.discard(node)
+                frames.pop()
+        return arrival[pin]
+
+    worst = {}
+    for cell, data, clock_pin, hold in checks:
+        wire = wires.get((cell, data))
+        if wire is None:
+            continue
+        clock = nets[(cell, clock_pin)]
+        if clock is None:
+            continue
+        launched = earliest(wire[0]).get(clock)
+        if launched is None:
+            continue
+        slack = launched + wire[1] - (clock_edge(cell, clock_pin, True) + hold)
+        if clock not in worst or slack < worst[clock][0]:
+            worst[clock] = (slack, f"{cell}/{data}")
+    return worst
+
+
 def parse_run(directory, speed):
     log_path = os.path.join(directory, "nextpnr.log")
     report_path = os.path.join(directory, "report.json")
     command_path = os.path.join(directory, "command.txt")
-    for path in (log_path, report_path, command_path):
+    sdf_path = os.path.join(directory, "routed.sdf")
+    routed_path = os.path.join(directory, "routed.json")
+    for path in (log_path, report_path, command_path, sdf_path, routed_path):
         if not os.path.isfile(path):
             raise ReportError(f"missing {path}")
 
@@ -145,8 +326,17 @@ def parse_run(directory, speed):
         if name not in fmax:
             raise ReportError(f"clock {name} is in the final log table but not in the report")
 
+    # nextpnr lists a hold path only when it fails, so the figures come from
+    # the SDF, and they must agree with any path that nextpnr does list
+    hold_slacks = hold_slack(sdf_path, routed_path)
+    if hold and hold_slacks and min(hold) < min(value for value, _ in hold_slacks.values()) - 0.005:
+        raise ReportError(f"nextpnr lists a hold slack of {min(hold):.3f} ns, below every figure from the SDF")
+    if hold and not hold_slacks:
+        raise ReportError("nextpnr lists hold violations, but the SDF gives no hold figure")
+
     return {"seed": seed, "fmax": fmax, "constraints": constraints, "crossings": crossings,
-            "hold": [value for value in hold if value is not None], "hold_count": len(hold)}
+            "hold": [value for value in hold if value is not None], "hold_count": len(hold),
+            "hold_slack": hold_slacks}
 
 
 def judge(run):
@@ -204,21 +394,31 @@ def judge(run):
             failures.append(f"crossing {launch} -> {capture}: {value:.2f} ns over its {bound:.2f} ns bound")
 
     for value in run["hold"]:
-        failures.append(f"hold slack {value:.2f} ns")
-    return rows, bounds, failures
+        failures.append(f"hold slack {value:.2f} ns listed by nextpnr")
+    holds = []
+    for name, (slack, endpoint) in sorted(run["hold_slack"].items()):
+        label = target_of(name)[0]
+        holds.append((label, clean_name(name), slack, endpoint))
+        if slack < 0:
+            failures.append(f"{label} ({clean_name(name)}): hold slack {slack:.3f} ns at {endpoint}")
+    for label in REGISTER_CLOCKS:
+        if not any(row[0] == label for row in holds):
+            raise ReportError(f"no hold figure for the {label} clock")
+    return rows, bounds, holds, failures
 
 
-def render(directory, run, rows, bounds, failures):
+def render(directory, run, rows, bounds, holds, failures):
     out = [f"Run {directory} (seed {run['seed']})", ""]
     out.append(f"{'Clock':<12} {'Net':<28} {'Target':>8} {'Constraint':>11} {'Achieved':>9}  Result")
     for label, net, target, constraint, achieved, result in rows:
         achieved_text = f"{achieved:9.2f}" if achieved is not None else f"{'-':>9}"
         out.append(f"{label:<12} {net:<28} {target:8.2f} {constraint:11.2f} {achieved_text}  {result}")
     out.append("")
+    out.append(f"{'Clock':<12} {'Net':<28} {'Hold slack':>10}  Result  Endpoint")
+    for label, net, slack, endpoint in holds:
+        out.append(f"{label:<12} {net:<28} {slack:10.3f}  {'PASS' if slack >= 0 else 'FAIL':<6}  {endpoint}")
     if run["hold_count"]:
-        out.append(f"Hold: {run['hold_count']} violations, worst slack {min(run['hold']):.2f} ns")
-    else:
-        out.append("Hold: no violation listed by nextpnr (it prints hold paths only for negative slack)")
+        out.append(f"nextpnr lists {run['hold_count']} hold violations, worst slack {min(run['hold']):.2f} ns")
     out.append("")
     out.append(f"{'Crossing from':<28} {'To':<28} {'Max delay':>9} {'Bound':>7}")
     for launch, capture, value, bound, ok in bounds:
@@ -241,8 +441,8 @@ def main():
     try:
         for directory in args.runs:
             run = parse_run(directory, args.speed)
-            rows, bounds, failures = judge(run)
-            texts.append(render(directory, run, rows, bounds, failures))
+            rows, bounds, holds, failures = judge(run)
+            texts.append(render(directory, run, rows, bounds, holds, failures))
             passed.append(not failures)
             tables.append((run["seed"], {(row[0], row[1]): row for row in rows}))
     except (ReportError, OSError, ValueError, KeyError) as error:

@@ -4,7 +4,7 @@ A scan-to-scan track-before-detect integrator for a fast-scan coastal surveillan
 
 ## Running the tests
 
-`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. `.ci/run` installs what is missing and then calls `make test`.
+`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, the whole image through nextpnr's packer with the committed constraints (`flow/pack_only.sh`), the check that every SDRAM and RGMII pin register sits in the I/O cell of its pin (`scripts/io_registers.py`, one stage per interface, and its planted copies in `tests/io_registers/`), place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. The full bitstream packs only in the release run, because place and route of the image takes about 18 minutes even without timing-driven placement, which with synthesis ahead of it is past the twenty-minute aim for CI on its own (`runs/ci-pack.md`). Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. A stage listed in `tests/known_misses.txt` with its reason is reported as a known miss when it fails, and fails CI when it passes. `.ci/run` installs what is missing and then calls `make test`.
 
 Single stages are make targets of their own:
 
@@ -14,7 +14,9 @@ Single stages are make targets of their own:
 | `make pin-check` | checks `constraints/tbd.lpf` against the board rules and the device database |
 | `make synth` | full-size synthesis, netlist and utilization in `build/flow/synth/` |
 | `make pnr SEED=n SPEED=8` | place and route with the static placer, in `build/flow/pnr/` |
-| `make timing-report` | clock table of the routed run against the clock targets |
+| `make packed` | the full image through the packer only, in `build/flow/packed/` |
+| `make io-registers IO_GROUP=rgmii` | I/O-cell register check of the packed image (`sdram`, `rgmii` or `all`, and `IO_NETLIST` for a routed run) |
+| `make timing-report` | clock and hold table of the routed run against the clock targets |
 | `make pack` | bitstream of the golden image |
 | `make faults` | plants every fault of `tests/faults/faults.csv` in a copy and runs its check |
 | `make boot-cases` | the boot scenes `boot`, `flash` and `pll_loss` at the pins, with the golden and the update image |
