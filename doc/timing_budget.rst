@@ -113,28 +113,6 @@ nextpnr does not take input or output delay constraints for the ECP5, so the int
      - 0.3 to 0.9 ns
    * - SDRAM tIS, tIH, tAC at CAS 3, tOH (assumed, 133 MHz grade part)
      - 1.5, 0.8, 5.4 and 2.7 ns
-   * - PHY internal clock delay (assumed)
-     - 1.5 to 2.5 ns
-   * - PHY internal setup and hold after its delay (assumed)
-     - 0.5 ns each
-   * - PHY output window around RXC at its pins, RGMII with internal delay (assumed)
-     - 1.2 ns before and after
-   * - RGMII trace mismatch (assumed)
-     - 0.1 ns
-   * - RX clock insertion delay less data input delay in the FPGA (assumed)
-     - 2.0 ns
-   * - FPGA input register setup and hold after that difference (assumed)
-     - 0.2 ns each
-   * - PHY output skew with its receive delay turned off (assumed)
-     - 0.5 ns
-   * - Link transmitter clock-to-data skew (assumed)
-     - 0.2 ns
-   * - Link channel skew, slip ring and cable between pairs (assumed)
-     - 0.3 ns
-   * - Link receiver sampling window, setup plus hold (assumed)
-     - 0.3 ns
-   * - DELAYF step (assumed)
-     - 25 ps, 128 steps
 
 SDRAM
 ~~~~~
@@ -201,18 +179,187 @@ Note that the controller as built takes the read word on the internal falling ed
 RGMII
 ~~~~~
 
-Both PHYs are set for their internal transmit and receive clock delays, so clock and data are edge-aligned at the FPGA pins in both directions. At 125 MHz each data half lasts 4.0 ns.
+Both PHYs are set for their internal transmit clock delay and have their receive clock delay turned off. TXC and RXC are therefore each edge-aligned with their data at the FPGA pins, and the PHY's delay on transmit and our clock network on receive put each sampling edge inside the data. At 125 MHz each data half lasts 4.0 ns.
 
-On transmit, TXC and the data leave through ``ODDRX1F`` cells of one bank on the same clock edge. The data is stable at the PHY pins from 0.3 + 0.1 = 0.4 ns to 3.6 ns after each edge, and the PHY's delayed clock samples it at 1.5 to 2.5 ns. That leaves 1.5 - 0.4 - 0.5 = 0.6 ns of setup and 3.6 - 2.5 - 0.5 = 0.6 ns of hold.
+The figures below come from three places. The routes between each pad and its I/O register are nextpnr's, read from the routed design by ``scripts/io_delays.py``. nextpnr has no delay for the pad buffers or the I/O registers, so the script takes those from the Trellis timing database of the speed grade. Neither has a figure for the global clock network, which nextpnr times as zero delay, so that part stays assumed. The runs named here are those of ``runs/io-delays.md``, all with seed 1 on the tree of commit 1a73c3c: A is the Ethernet port on the PHY A pins and B the link receiver on its pins, both on grade 8, C the whole image on grade 8, D run A with a ``DELAYG`` in front of each ``IDDRX1F``, and E and F runs A and B on grade 7. The Trellis figures are given as smallest to largest over both edges and all corners.
 
-On receive, the PHY's delayed RXC puts each edge in the middle of the data, which is stable from 1.2 - 0.1 = 1.1 ns before to 1.1 ns after the edge at the FPGA pins. RXC reaches the ``IDDRX1F`` through a primary clock network, while the data goes straight from its pin. With the assumed 2.0 ns more delay on the clock, the capture point lands 2.0 ns after the pin edge and needs the data from 1.8 to 2.2 ns, but the data changes at 1.1 ns and settles again only at 2.9 ns. This budget is therefore not met as planned. A static input delay of 2.0 ns on RXD and RX_CTL moves the data to 0.9 to 3.1 ns and leaves 0.9 ns on each side. Turning off the PHY's receive delay also works, because the clock network then provides the shift, and data stable from 0.5 to 3.5 ns leaves 1.3 ns on each side. Note that the interface specification asks for the PHY's receive delay, so the second fix changes it. The insertion delay must be measured on the routed design before either is chosen, because nextpnr does not report it for an I/O path.
+.. list-table:: RGMII figures
+   :header-rows: 1
+
+   * - Figure
+     - Grade 8
+     - Grade 7
+     - From
+   * - LVCMOS25 input buffer, pad to I/O logic
+     - 0.826 to 0.876 ns
+     - 0.857 to 0.940 ns
+     - Trellis
+   * - LVCMOS25 output buffer, I/O logic to pad
+     - 1.736 to 1.766 ns
+     - 1.841 to 1.844 ns
+     - Trellis
+   * - ``ODDRX1F`` clock to output
+     - 0.739 to 0.743 ns
+     - 0.861 to 0.865 ns
+     - Trellis
+   * - ``IDDRX1F`` setup and hold
+     - 0.305 and 0.197 ns
+     - 0.353 and 0.215 ns
+     - Trellis
+   * - Route from RXD or RX_CTL pad to its ``IDDRX1F``
+     - 0.05 ns
+     - 0.05 ns
+     - nextpnr, runs A, C and E
+   * - Route from RXC pad to its DCC
+     - 0.25 ns
+     - 0.25 ns
+     - nextpnr, runs A, C and E
+   * - Route from ``ODDRX1F`` to its pad
+     - 0.10 ns
+     - 0.10 ns
+     - nextpnr, runs A, C and E
+   * - Primary clock network from the DCC to the I/O registers (assumed)
+     - 1.8 ns
+     - 1.8 ns
+     -
+   * - Clock skew between the I/O registers of one bank (assumed)
+     - 0.3 ns
+     - 0.3 ns
+     -
+   * - PHY receive output skew with its delay turned off (assumed)
+     - 0.5 ns
+     -
+     -
+   * - PHY internal transmit clock delay (assumed)
+     - 1.5 to 2.5 ns
+     -
+     -
+   * - PHY setup and hold after its delay (assumed)
+     - 0.5 ns each
+     -
+     -
+   * - RGMII trace mismatch (assumed)
+     - 0.1 ns
+     -
+     -
+
+nextpnr charges a fixed 50 ps for each pip of these I/O routes, so its 0.05, 0.25 and 0.10 ns are one, five and two pips rather than figures of their own. The primary network figure is what remains of the 2.0 ns that was assumed before for the whole difference between the clock and data paths. The Trellis output buffer figure is one per I/O type and does not change with slew rate or drive.
+
+On receive, RXC enters on its PCLK pin and reaches the five ``IDDRX1F`` through a DCC and the primary clock network, while RXD and RX_CTL go from their pads straight into the I/O logic. The capture edge therefore comes after the data edge at the pins by the clock path less the data path. On grade 8 that is (0.826 to 0.876 + 0.25 + 1.8) - (0.826 to 0.876 + 0.05), or 1.95 to 2.05 ns. The data at the pins changes within 0.5 + 0.1 = 0.6 ns of each RXC edge, so it is stable from 0.6 to 3.4 ns after it. The ``IDDRX1F`` needs the capture edge from 0.6 + 0.305 = 0.905 ns to 3.4 - 0.197 = 3.203 ns.
+
+.. list-table:: RGMII receive budget, PHY receive delay off
+   :header-rows: 1
+
+   * - Grade
+     - Capture edge after the data edge
+     - Allowed
+     - Setup margin
+     - Hold margin
+     - Primary network allowed
+   * - 8
+     - 1.95 to 2.05 ns
+     - 0.905 to 3.203 ns
+     - 1.045 ns
+     - 1.153 ns
+     - 0.755 to 2.953 ns
+   * - 7
+     - 1.92 to 2.08 ns
+     - 0.953 to 3.185 ns
+     - 0.964 ns
+     - 1.102 ns
+     - 0.836 to 2.902 ns
+
+The last column is the range of the assumed primary network delay over which the capture still holds. ``tb/dev/eth`` checks the arithmetic on the RTL: it drives ``eth_rgmii_rx`` with data that is unknown over the PHY's window widened by the setup and hold above, and on both grades the frame is received when RXC reaches the registers 5 ps inside either end of the allowed range and lost 5 ps outside. It also loses the frame with the PHY delay on and no input delay, which was the arrangement before.
+
+We turned the PHY's receive delay off rather than add a static input delay. With the delay on, the data is stable only 1.1 ns either side of RXC at the pins, and a ``DELAYG`` in front of each ``IDDRX1F`` would have to match the clock path within that window. With 80 taps (2.0 ns at an assumed 25 ps a tap) and the 0.15 ns route that the delay brings, the capture holds for a primary network delay from 1.155 to 2.753 ns on grade 8, a range 0.6 ns narrower than above, before any spread of the taps themselves. The clock-compensated modes of ``DELAYG``, in which the device matches the delay to its clock path, cannot be set with the open tools, because the Trellis database has configuration bits only for ``DEL_VALUE``. A ``DELAYG`` does pack in front of an ``IDDRX1F`` on these pins (run D): nextpnr puts both in the I/O logic of the pad, sets ``DEL_VALUE`` there and routes the delayed data out of ``INDD`` and back into ``DI``, which adds 0.10 ns to the data route.
+
+On transmit, TXC and the five data outputs each leave through an ``ODDRX1F`` on the transmit clock. From the clock pin of each register to its pad takes 0.739 to 0.743 + 0.10 + 1.736 to 1.766 = 2.575 to 2.609 ns on grade 8 (2.802 to 2.809 ns on grade 7), the same for all six, so these parts differ by at most 0.034 ns. The six registers get their clock through the primary network, whose skew nextpnr does not model, so we keep 0.3 ns for it. The data at the PHY pins is stable from 0.334 + 0.1 = 0.434 ns to 3.566 ns after each TXC edge, and the PHY's delayed clock samples it 1.5 to 2.5 ns after that edge.
+
+.. list-table:: RGMII transmit budget
+   :header-rows: 1
+
+   * - Grade
+     - Data stable after the TXC edge
+     - Setup margin
+     - Hold margin
+   * - 8
+     - 0.434 to 3.566 ns
+     - 1.5 - 0.434 - 0.5 = 0.566 ns
+     - 3.566 - 2.5 - 0.5 = 0.566 ns
+   * - 7
+     - 0.407 to 3.593 ns
+     - 0.593 ns
+     - 0.593 ns
+
+Both budgets are met with the figures above. What keeps them from being signed off is the primary network, whose insertion delay and skew no open tool models. The whole image (run C) puts every RGMII register in the same I/O cell as the port on its own pins, and its routed figures are the same for PHY A and PHY B.
 
 Video link
 ~~~~~~~~~~
 
-The link runs at 480 Mb/s per lane, a unit interval of 2.083 ns, with a 240 MHz forwarded clock. Each lane is captured by an ``IDDRX2F`` on the edge clock of bank 7, behind a ``DELAYF``. We assume the transmitter sends clock and data edge-aligned. The eye left at the receiver is 2.083 - 2 x 0.2 - 2 x 0.3 - 0.3 = 0.78 ns, and the ideal sampling point is half a unit interval (1.04 ns) after the data edge, plus whatever fixed skew the board and slip ring add.
+The link runs at 480 Mb/s per lane, a unit interval of 2.083 ns, with a 240 MHz forwarded clock. The transmitter sends the clock centred in the eye, as the clock and reset plan describes. Each lane is captured by an ``IDDRX2F`` on the edge clock of bank 7, behind a ``DELAYF`` that loads the fixed ``DATA_DELAY`` (0 taps as built) and never moves. The clock goes from its PCLK pin through ``ECLKSYNCB`` and the bank's edge clock buffer to the ``ECLK`` pins.
 
-The receiver as built loads a fixed ``DEL_VALUE`` into each ``DELAYF`` and never moves it. That value places the sampling point once for every board, so the fixed skew of board, connector and slip ring must be known to within half the eye (0.39 ns) and must not drift by more than that over temperature and rotation. If it cannot be bounded that tightly, the delay has to be moved at lock time to the centre of the eye. With 25 ps steps a placement within 2 steps of the centre keeps 0.34 ns on each side, and the 128 steps (3.2 ns) span more than one unit interval, so a centre can always be found. The ECLK-to-SCLK gearing of the ``IDDRX2F`` is timed by nextpnr as part of the 120 MHz domain.
+.. list-table:: Video link figures
+   :header-rows: 1
+
+   * - Figure
+     - Grade 8
+     - Grade 7
+     - From
+   * - LVDS input buffer, pad to I/O logic
+     - 0.437 ns
+     - 0.465 to 0.467 ns
+     - Trellis
+   * - ``IDDRX2F`` setup and hold on ``ECLK``
+     - 0.284 and 0.098 ns
+     - 0.365 and 0.055 ns
+     - Trellis
+   * - Route from a data pad through its ``DELAYF`` to the ``IDDRX2F``
+     - 0.15 ns
+     - 0.15 ns
+     - nextpnr, runs B, C and F
+   * - Route from the clock pad to ``ECLKSYNCB``, and on to the edge clock buffer
+     - 0.25 and 0.10 ns
+     - 0.25 and 0.10 ns
+     - nextpnr, runs B, C and F
+   * - ``ECLKSYNCB`` and the edge clock tree to the ``IDDRX2F`` (E)
+     - not modelled
+     -
+     -
+   * - Transmitter clock-to-data skew (assumed)
+     - 0.2 ns
+     -
+     -
+   * - Channel skew, slip ring and cable between pairs (assumed)
+     - 0.3 ns
+     -
+     -
+   * - ``DELAYF`` step (assumed)
+     - 25 ps, 128 steps
+     -
+     -
+
+At the receiver pins each data edge lies within 0.2 + 0.3 = 0.5 ns of its place half a unit interval from the clock edge, so the data is stable from 0.541 ns before to 0.541 ns after each clock edge. The ``IDDRX2F`` needs the capture edge, counted from the clock edge at the pins, from -0.541 + 0.284 = -0.257 ns to 0.541 - 0.098 = 0.443 ns on grade 8. That is an eye of 0.700 ns (0.662 ns on grade 7, from -0.176 to 0.486 ns). The capture edge lands at 0.35 - 0.15 + E - 0.025 ``DATA_DELAY`` = 0.20 ns + E - 0.025 ``DATA_DELAY`` after the clock edge at the pins, since the two input buffers are equal.
+
+.. list-table:: Video link budget, ``DATA_DELAY`` 0
+   :header-rows: 1
+
+   * - Grade
+     - Capture edge
+     - Allowed
+     - Setup margin
+     - Hold margin
+   * - 8
+     - 0.20 ns + E
+     - -0.257 to 0.443 ns
+     - 0.457 ns + E
+     - 0.243 ns - E
+   * - 7
+     - 0.198 to 0.202 ns + E
+     - -0.176 to 0.486 ns
+     - 0.374 ns + E
+     - 0.284 ns - E
+
+As built, the budget holds only while E stays below 0.243 ns on grade 8 (0.284 ns on grade 7), and nothing bounds E. It is therefore not met. One fix keeps the fixed delay and sets ``DATA_DELAY`` from a measurement of E on a board, to (0.20 + E - 0.093) / 0.025 taps, which puts the capture edge in the centre of the eye. A placement within two steps of the centre keeps 0.30 ns on each side (0.28 ns on grade 7), and the skew of board, connector and slip ring must then not drift by more than that over temperature and rotation. The other fix moves the delay at lock time to the centre of the eye. The 128 steps (3.2 ns) span more than one unit interval, so a centre can always be found. The ECLK-to-SCLK gearing of the ``IDDRX2F`` is timed by nextpnr as part of the 120 MHz domain.
 
 Antenna pulses
 ~~~~~~~~~~~~~~
@@ -227,4 +374,4 @@ The flash clock is driven through ``USRMCLK`` from the control domain. At a cloc
 What was run
 ------------
 
-The interface figures above are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. The SDRAM controller's launch stage and pin flops were placed and routed on the bus B pins by ``flow/ooc/sdram_bus_b.sh`` (``runs/ooc-sdram.md``), which times the wire from the launch stage to each pin flop but, like every nextpnr run, not the path from a pin flop to its pad.
+The RGMII and link figures come from nextpnr routes and Trellis cell figures of the runs in ``runs/io-delays.md`` (``scripts/io_delays.py``), together with the assumed values marked above, and ``make -C tb/dev/eth`` checks the RGMII receive capture on the RTL. The other interface figures are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. The SDRAM controller's launch stage and pin flops were placed and routed on the bus B pins by ``flow/ooc/sdram_bus_b.sh`` (``runs/ooc-sdram.md``), which times the wire from the launch stage to each pin flop but, like every nextpnr run, not the path from a pin flop to its pad.

@@ -49,7 +49,8 @@ PINS
 
   nextpnr-ecp5 --85k --package CABGA756 --speed "${SPEED:-8}" --placer static --seed "${SEED:-1}" \
     --lpf flow/ooc/eth.lpf --lpf "$out/spare_$mode.lpf" --json "$out/eth_ooc_$mode.json" \
-    --report "$out/report_$mode.json" --log "$out/nextpnr_$mode.log" > /dev/null 2>&1 || true
+    --report "$out/report_$mode.json" --write "$out/routed_$mode.json" --log "$out/nextpnr_$mode.log" \
+    > /dev/null 2>&1 || true
   grep -q '^Info: Routing complete' "$out/nextpnr_$mode.log" \
     || { echo "eth: $mode run did not route, see $out/nextpnr_$mode.log" >&2; exit 1; }
 done
@@ -68,4 +69,7 @@ for mode in loop pins; do
     status=1
   fi
 done
+
+# Pad-to-register delays of the PHY A pins
+scripts/io_delays.py "$out/routed_pins.json" --speed "${SPEED:-8}" --interfaces rgmii-a || status=1
 exit $status

@@ -1,6 +1,7 @@
-// RGMII receive pins into one byte per rx_clk cycle. The PHY delays RXC by
-// 2 ns, so the data is centred on both clock edges at the pins and the input
-// DDR registers sample it directly.
+// RGMII receive pins into one byte per rx_clk cycle. The PHY's receive delay
+// is off, so RXC and the data change together at the pins, and the delay of
+// the RXC clock network puts each capture edge inside the data. The input DDR
+// registers sample the pins with no input delay.
 module eth_rgmii_rx (
   input  logic       rx_clk,
   input  logic       reset,

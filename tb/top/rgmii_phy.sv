@@ -6,7 +6,7 @@ module rgmii_phy #(
   parameter logic [31:0] HOST_IP = {8'd192, 8'd168, 8'd1, 8'd100},
   parameter logic [47:0] IMAGE_MAC = 48'h02_00_00_00_00_0A,
   parameter logic [31:0] IMAGE_IP = {8'd192, 8'd168, 8'd1, 8'd10},
-  parameter real         RX_SKEW_NS = 2.0,
+  parameter real         RX_CLOCK_LAG_NS = 2.0,
   parameter real         TX_SAMPLE_NS = 2.0,
   parameter real         LINK_UP_NS = 2000.0,
   parameter real         ARP_DELAY_NS = 10000.0,
@@ -172,9 +172,10 @@ module rgmii_phy #(
   endfunction
 
   // Receive direction towards the image
-  // RXC lags the data by RX_SKEW_NS, which is the PHY's internal receive
-  // clock delay. Idle cycles carry the in-band status of a 1000 Mb/s full
-  // duplex link.
+  // The PHY's receive delay is off, so RXC and the data change together at
+  // its pins. RXC is driven RX_CLOCK_LAG_NS late to stand in for the clock
+  // network of the FPGA, which the zero-delay RTL does not have. Idle cycles
+  // carry the in-band status of a 1000 Mb/s full duplex link.
   real        next_time;
   logic [7:0] rx_byte;
   logic [8:0] next_byte;
@@ -220,12 +221,12 @@ module rgmii_phy #(
         idle_bytes = 0;
         rxd = rx_byte[3:0];
         rx_ctl = 1'b1;
-        wait_until(next_time + RX_SKEW_NS);
+        wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b1;
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
         wait_until(next_time);
         rxd = rx_byte[7:4];
-        wait_until(next_time + RX_SKEW_NS);
+        wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b0;
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
         wait_until(next_time);
@@ -234,11 +235,11 @@ module rgmii_phy #(
         if (idle_bytes < 12) idle_bytes++;
         rxd = 4'b1101;
         rx_ctl = 1'b0;
-        wait_until(next_time + RX_SKEW_NS);
+        wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b1;
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
         wait_until(next_time);
-        wait_until(next_time + RX_SKEW_NS);
+        wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b0;
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
         wait_until(next_time);
