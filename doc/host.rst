@@ -38,7 +38,7 @@ RXC comes straight from its pin to ``rx_clk_out``, and nextpnr promotes it to a 
 Receive
 ~~~~~~~
 
-The PHY is set for its internal receive clock delay, so at the pins RXC rises 2 ns after the data changes and the data is centred on both edges. The IDDRX1F registers therefore sample the data directly. The rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the PHY sends its in-band status, and bit 0 of it is taken as the link state.
+The PHY's receive clock delay is turned off, so RXC and the data change together at the pins, and the clock network of the FPGA delays RXC towards the middle of each data half. The IDDRX1F registers therefore sample the data directly. The rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the PHY sends its in-band status, and bit 0 of it is taken as the link state.
 
 ``eth_rx`` checks a frame while it arrives. A one-hot position register covers the first 43 bytes, so every field check is one flip-flop and one byte compare. A frame is a register command when all of the following hold:
 

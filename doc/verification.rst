@@ -40,7 +40,7 @@ Board models
      - ACP pulses of 1,000 ns, ARP around the edge
      - none
    * - ``rgmii_phy``
-     - RXC at 125 MHz with drift in ppm, 2 ns after the data (the PHY's receive clock delay), in-band status of a 1000 Mb/s full-duplex link between frames. No clock while the image holds ``phy_reset_n`` low, link up 2 us after release. Host frames with preamble, FCS, IPv4 header checksum, padding to 60 bytes. An ARP request for the image's address and one for another address 10 us after link up. A clause 22 MDIO slave.
+     - RXC at 125 MHz with drift in ppm, changing with the data at the PHY and driven 2 ns late to stand in for the FPGA's clock network (``RX_CLOCK_LAG_NS``), in-band status of a 1000 Mb/s full-duplex link between frames. No clock while the image holds ``phy_reset_n`` low, link up 2 us after release. Host frames with preamble, FCS, IPv4 header checksum, padding to 60 bytes. An ARP request for the image's address and one for another address 10 us after link up. A clause 22 MDIO slave.
      - Samples TXD 2 ns after each TXC edge (the PHY's transmit clock delay). Preamble and SFD, FCS, length 64 to 1,518, inter-frame gap of 12 bytes, TX_ER, unknown values, IPv4 version, header length, total length, fragmentation, TTL 64, protocol, header checksum, source MAC and IP, UDP length, UDP checksum zero. ARP replies field by field, exactly one reply per request for our address and none for the other, within 100 us. TX_CTL idle while the transmit domain is in reset. A frame cut by a transmit reset is counted, not failed.
    * - ``sdram_bus``
      - One 32-bit bus of two x16 512 Mbit parts, 4 banks by 8,192 rows by 1,024 columns, CAS 3, burst 1, DQM read latency 2, storage allocated per row on first write
