@@ -57,7 +57,7 @@ Top-level ports
 
 RGMII ports of each PHY (``x`` is ``a`` or ``b``): ``eth_x_txc``, ``eth_x_tx_ctl``, ``eth_x_txd[3:0]`` out, ``eth_x_rxc``, ``eth_x_rx_ctl``, ``eth_x_rxd[3:0]`` in. The transmit clock leaves through an ODDRX1F edge-aligned with the data, and the PHY adds its internal 2 ns transmit clock delay. The PHY's receive clock delay must be turned off, so RXC and its data also change together at the pins, within 0.5 ns of each other. The clock network of the FPGA then delays RXC by about 2 ns towards the middle of the data. ``eth_x_mdc`` runs at 2.5 MHz. ``eth_x_phy_reset_n`` is held low for 10 ms after power-up.
 
-SDRAM ports of each bus (``x`` is ``a`` or ``b``): ``sdram_x_clk``, ``sdram_x_cke``, ``sdram_x_cs_n``, ``sdram_x_ras_n``, ``sdram_x_cas_n``, ``sdram_x_we_n``, ``sdram_x_ba[1:0]``, ``sdram_x_addr[12:0]``, ``sdram_x_dqm[3:0]`` out and ``sdram_x_dq[31:0]`` inout. Each bus is two x16 parts of 512 Mbit (4 banks, 8,192 rows, 1,024 columns), 128 MiB at 32 bits, run at 100 MHz with CAS latency 3 and burst length 1 (the controller streams column commands). Read data is captured on the falling edge 3.5 cycles after the READ leaves its flop, which holds for a clock-and-data round trip of 0 to about 4 ns. The refresh counter also counts the two refreshes of initialisation. The byte address ``A`` of the plane layout maps to column ``A[11:2]``, bank ``A[13:12]`` and row ``A[26:14]``.
+SDRAM ports of each bus (``x`` is ``a`` or ``b``): ``sdram_x_clk``, ``sdram_x_cke``, ``sdram_x_cs_n``, ``sdram_x_ras_n``, ``sdram_x_cas_n``, ``sdram_x_we_n``, ``sdram_x_ba[1:0]``, ``sdram_x_addr[12:0]``, ``sdram_x_dqm[3:0]`` out and ``sdram_x_dq[31:0]`` inout. Each bus is two x16 parts of 512 Mbit (4 banks, 8,192 rows, 1,024 columns), 128 MiB at 32 bits, run at 100 MHz with CAS latency 3 and burst length 1 (the controller streams column commands). Every SDRAM pin register sits in the I/O cell of its pin and runs on the rising edge. Read data passes a static input delay of 1.95 ns and is captured on the fourth rising edge after the READ leaves its register, which holds for a clock-and-data round trip of 1.85 to 7.15 ns. The refresh counter also counts the two refreshes of initialisation. The byte address ``A`` of the plane layout maps to column ``A[11:2]``, bank ``A[13:12]`` and row ``A[26:14]``.
 
 Video link
 ----------

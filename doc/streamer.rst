@@ -151,7 +151,7 @@ SDRAM controller
 
 The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, with CAS latency 3 and burst length 1. Each client has a context with its word address and remaining count. The scheduler picks the next context round-robin among those that can move (a word in the client's write buffer, or read room), copies it into its own registers, opens the row and streams one READ or WRITE per cycle. A turn ends at the end of the command, when the data runs dry, or for a refresh, and the context keeps its place. ``done`` pulses two cycles after the last WRITE of a command is chosen, when that WRITE is on the pins.
 
-Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage and copied unchanged into the pin flops a cycle later. Bus B has its command pins at the bottom of the die and its data pins at the top, and the launch stage gives each of those wires a whole cycle. A READ returns its word 6 cycles after it is chosen (Timing budget, SDRAM).
+Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage and copied unchanged into the I/O registers of the pins a cycle later. Bus B has its command pins at the bottom of the die and its data pins at the top, and the launch stage gives each of those wires a whole cycle. A READ returns its word 6 cycles after it is chosen (Timing budget, SDRAM).
 
 .. list-table:: Timing used by the controller (assumed part figures, at 10 ns)
    :header-rows: 1
@@ -183,9 +183,9 @@ Everything the scheduler sees from outside comes from flops. Each client's write
 
 The refresh timer runs freely from the end of initialisation, so a refresh that waits for a turn to end does not delay the next one. ``refresh_tick`` pulses with every AUTO REFRESH, the two of initialisation included.
 
-The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Read data is taken on our falling edge 3.5 cycles after the READ leaves the pin flop, which is the parts' own sampling edge for CAS 3. The word is valid there from ``tAC`` after the previous edge (5.4 ns assumed) until ``tOH`` after it (2.7 ns), so the capture holds for a clock and data round trip from 0 to about 4 ns. The word moves to the rising edge half a cycle later. The pin flops and the capture flops are in the fabric, because the packer cannot put them in the I/O cells.
+The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Every pin register sits in the I/O cell of its pin and runs on the rising edge. Read data passes a static input delay of 78 steps (1.95 ns) and is taken by the input register on the fourth rising edge after the READ leaves its register, so the capture holds for a clock and data round trip from 1.85 to 7.15 ns (Timing budget, SDRAM).
 
-Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips of 0 and 3.5 ns. The figures below are from the run with the write buffers and the launch stage, and are the same as before them:
+Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips from 1.9 to 7.1 ns. The figures below are from the run with the write buffers and the launch stage, and are the same as before them:
 
 .. list-table::
    :header-rows: 1
@@ -266,4 +266,4 @@ Known weaknesses
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 0 and 3.5 ns (and show a failure at 7 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

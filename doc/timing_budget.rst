@@ -113,13 +113,17 @@ nextpnr does not take input or output delay constraints for the ECP5, so the int
      - 0.3 to 0.9 ns
    * - SDRAM tIS, tIH, tAC at CAS 3, tOH (assumed, 133 MHz grade part)
      - 1.5, 0.8, 5.4 and 2.7 ns
+   * - DELAYG step in ``USER_DEFINED`` mode, with no delay beyond the steps and the input register window above behind it (assumed)
+     - 25 ps, 0 to 127 steps
 
 SDRAM
 ~~~~~
 
 Both buses run at 100 MHz (10 ns) with CAS latency 3. The controller launches command, address and write data from the SDRAM clock, and the clock pin is driven by an ``ODDRX1F`` with inverted data, so the SDRAM sees its rising edge at the internal falling edge.
 
-Every output bound for the pins passes two flops in the controller. The launch stage is loaded by the scheduler, and the pin flop copies it a cycle later with no logic in between. Bus B has its address and command pins on bank 4 at the bottom of the die and its data and mask pins on bank 1 at the top, so the scheduler cannot sit next to both, and the launch stage gives each of these wires a whole cycle. The WRITE command and its data are launched in the same cycle and so reach the pins together. The pin flops and the falling-edge capture are unchanged, so the budget below starts at the pin flop as before. The cycles below count from the clock edge that ends the scheduler's decision.
+Every register at the SDRAM pins sits in the I/O cell of its pin, on both buses. These are the output registers of command, CKE, address, bank, DQM and DQ, the DQ tristate register and the DQ input register, so the budget below starts and ends at the I/O cell. An I/O cell has one clock, one set or reset net and one clock enable for its input, output and tristate registers. All pin registers therefore run on the rising edge of the SDRAM clock, take the controller's asynchronous reset (cleared or preset to the idle level of the pin) and have no enable. The controller instantiates them one per pin (``OFS1P3DX``, ``OFS1P3BX``, ``IFS1P3DX``, ``BB`` and the ``DELAYG`` below), because Yosys merges identical inferred flops, such as the 32 DQ enables or the four DQM bits, and an inferred tristate puts an inverter between the enable flop and the pad. The primitives carry ``syn_useioff``, and nextpnr stops with an error when it cannot put such a register into its I/O cell, so a routed run is also the check that all 240 registers are in place.
+
+Every output bound for the pins passes two flops. The launch stage is loaded by the scheduler, and the I/O register copies it a cycle later with no logic in between. Bus B has its address and command pins on bank 4 at the bottom of the die and its data and mask pins on bank 1 at the top, so the scheduler cannot sit next to both, and the launch stage gives each of these wires a whole cycle. The wire from the launch stage into each I/O cell is timed by nextpnr, and from the I/O register to the pad the path is fixed inside the cell. The WRITE command and its data are launched in the same cycle and so reach the pins together. The cycles below count from the clock edge that ends the scheduler's decision.
 
 .. list-table:: Controller pipeline, in SDRAM cycles
    :header-rows: 1
@@ -128,18 +132,20 @@ Every output bound for the pins passes two flops in the controller. The launch s
      - Cycle
    * - command, address, DQM, write data and DQ enable in the launch stage
      - 1
-   * - the same in the pin flops, and on the pins
+   * - the same in the I/O registers, and on the pins
      - 2
    * - the parts sample the command (our falling edge)
      - 2.5
-   * - read word taken on our falling edge, CAS 3
-     - 5.5
-   * - read word moved to the rising edge, with ``read_valid`` to its client
+   * - read word taken by the I/O input register on the rising edge, CAS 3
+     - 6
+   * - ``read_valid`` and the word at the client
      - 6
    * - ``done`` of a command's last WRITE
      - 2
 
-A READ therefore returns its word 6 cycles after it is chosen, one more than before the launch stage, and the tag that names the word's client travels 6 stages. In the frame below the command leaves the pin flop on the internal rising edge at 0 ns.
+A READ therefore returns its word 6 cycles after it is chosen, and the tag that names the word's client travels 6 stages. In the frame below the command leaves its I/O register on the internal rising edge at 0 ns, and the read word is taken on the fourth rising edge after that, at 40 ns.
+
+Each DQ input passes a ``DELAYG`` in ``USER_DEFINED`` mode between the pad and the input register. Without it the read window would end 1.3 ns after the capture edge, and the assumed 1.5 ns of hold would not be met. With a delay of d ns, bus B keeps 3.7 - d ns of setup and d - 0.2 ns of hold. Both are positive from 9 to 127 steps of 25 ps, and they are equal at 1.95 ns, so ``READ_DELAY_TAPS`` is 78 on both buses. Bus A has 0.4 ns more setup and uses the same value.
 
 .. list-table:: SDRAM budget
    :header-rows: 1
@@ -165,16 +171,21 @@ A READ therefore returns its word 6 cycles after it is chosen, one more than bef
    * - Read data valid at the FPGA pins, bus B
      - from 9.5 + 20 + 5.4 + 0.9 = 35.8 ns to 41.3 ns
      -
+   * - Read data at the input register, 78 steps (1.95 ns)
+     - bus A 37.35 to 43.25 ns, bus B 37.75 to 43.25 ns
+     -
+   * - Read capture on the fourth rising edge (40 ns), bus A
+     - setup 39.5 - 37.35 = 2.15 ns, hold 43.25 - 41.5 = 1.75 ns
+     - 1.75 ns
    * - Read capture on the fourth rising edge (40 ns), bus B
-     - setup 39.5 - 35.8 = 3.7 ns, hold 41.3 - 41.5 = -0.2 ns
-     - -0.2 ns
-   * - Read capture on a shifted copy at 38.0 ns (-72 degrees), bus B
-     - setup 37.5 - 35.8 = 1.7 ns, hold 41.3 - 39.5 = 1.8 ns
-     - 1.7 ns
+     - setup 39.5 - 37.75 = 1.75 ns, hold 43.25 - 41.5 = 1.75 ns
+     - 1.75 ns
 
-The read window ends 1.3 ns after the fourth rising edge, so a plain capture on that edge misses hold by 0.2 ns with the assumed input window. Two fixes keep CAS 3 and the inverted clock. The read data can be captured by a 100 MHz copy from the same PLL shifted to 38.0 ns and handed to the SDRAM clock on its falling edge (7 ns of setup and 3 ns of hold for that transfer). Or each DQ input can be delayed by about 1 ns with a static input delay, which moves the window to 36.8 to 42.3 ns and gives 2.7 ns of setup and 0.8 ns of hold on the fourth edge. The choice belongs to the SDRAM controller, and until it is made this budget is not met. The whole budget also assumes that every SDRAM output and input register sits in the I/O cell of its pin. A register left in the fabric adds its route to the pin, which can be a few nanoseconds, to the figures above. The SDRAM pin flops are such registers (the packer cannot put them in the I/O cells, see ``rtl/sdram/sdram_controller.sv``). The launch stage makes the wire into a pin flop a timed path, but the wire out of it to the pad is not timed, so nothing yet keeps the placer from pulling a pin flop away from its pad. This is open.
+The same capture can be read as one round trip R, which is the FPGA output delay and the clock trace out to the parts plus the data trace back. The word reaches the input register from 32.35 + R to 39.65 + R ns, so the capture holds for R from 1.85 to 7.15 ns. The assumed figures give R from 3.6 to 5.0 ns on bus A and 3.6 to 5.4 ns on bus B, which leaves 1.75 ns at both ends. A tap of anything from 3 to 47 ps would still meet the window, because 78 taps move it by 0.23 to 3.67 ns.
 
-Note that the controller as built takes the read word on the internal falling edge 3.5 cycles after the READ leaves the pin flop, which is 35.0 ns in this frame, and not on the fourth rising edge that the table assumes. With the assumed figures the word is valid only from 35.4 ns, so that capture misses setup by 0.9 ns (35.4 + 0.5 - 35.0). The developer testbench passes it at a round trip of 3.5 ns and fails it at 7 ns. The launch stage leaves this as it was, and it is open.
+A capture on a shifted copy of the SDRAM clock would also have met the window. It was not chosen because it puts the input register on a second clock, which the I/O cell that holds the pin's output and tristate registers cannot have, and that register would then sit in the fabric.
+
+The developer testbench (``make -C tb/dev/sdram``) makes the window real in a zero-delay simulation. Its board model delays the clock, command and write data to the parts by ``T_OUT`` and the read data back by ``T_IN``, the ``DELAYG`` model adds the 78 steps, and the testbench checks that every word handed to a client was stable at the input registers from 0.5 ns before to 1.5 ns after the edge that took it. On the tree based on commit 1a73c3c (``runs/ooc-sdram.md``) the controller passes from R = 1.9 to 7.1 ns (cases at 1.9, 3.6, 5.4 and 7.1 ns) and fails at 1.8 and 7.2 ns, each 0.05 ns outside the window above. At 7.2 ns every word still has the right value and only the window check fails. The top-level testbench runs both buses at R = 4.4 ns (``T_OUT`` 3.9 ns, ``T_IN`` 0.5 ns).
 
 RGMII
 ~~~~~
@@ -374,4 +385,4 @@ The flash clock is driven through ``USRMCLK`` from the control domain. At a cloc
 What was run
 ------------
 
-The RGMII and link figures come from nextpnr routes and Trellis cell figures of the runs in ``runs/io-delays.md`` (``scripts/io_delays.py``), together with the assumed values marked above, and ``make -C tb/dev/eth`` checks the RGMII receive capture on the RTL. The other interface figures are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. The SDRAM controller's launch stage and pin flops were placed and routed on the bus B pins by ``flow/ooc/sdram_bus_b.sh`` (``runs/ooc-sdram.md``), which times the wire from the launch stage to each pin flop but, like every nextpnr run, not the path from a pin flop to its pad.
+The RGMII and link figures come from nextpnr routes and Trellis cell figures of the runs in ``runs/io-delays.md`` (``scripts/io_delays.py``), together with the assumed values marked above, and ``make -C tb/dev/eth`` checks the RGMII receive capture on the RTL. The other interface figures are worked by hand from the assumed values and have not been measured. The crossing bounds and the clock table are checked by ``make timing-report`` on every routed run. The SDRAM controller with its I/O registers was placed and routed on the bus B pins by ``flow/ooc/sdram_bus_b.sh`` (``runs/ooc-sdram.md``), which times the wire from the launch stage into each I/O cell, and the full image was packed to show that all 240 SDRAM pin registers sit in their I/O cells. The read window in the developer testbench rests on the same assumed figures as the table.

@@ -12,7 +12,7 @@ mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources=(rtl/common/tbd_bit_sync.sv rtl/common/tbd_reset_sync.sv rtl/common/tbd_async_fifo.sv
   rtl/common/tbd_register_slice.sv rtl/control/clock_pll.sv rtl/sdram/sdram_crossing.sv
-  rtl/sdram/sdram_controller.sv flow/ooc/sdram_bus_b.sv)
+  rtl/sdram/sdram_io_cells.sv rtl/sdram/sdram_controller.sv flow/ooc/sdram_bus_b.sv)
 
 yosys -q -l "$out/sdram_bus_b_synth.log" -p "
   read_slang -D SYNTHESIS -v $cells ${sources[*]} --top sdram_bus_b_ooc
@@ -52,7 +52,7 @@ pins=$(grep -c '^LOCATE COMP "sdram_b_' "$out/sdram_bus_b.lpf" || true)
 log=$out/sdram_bus_b_speed${speed}_seed${seed}.log
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --placer static --seed "$seed" \
   --lpf "$out/sdram_bus_b.lpf" --lpf "$out/sdram_bus_b_spare.lpf" --json "$out/sdram_bus_b.json" \
-  --report "$out/sdram_bus_b_speed${speed}_seed${seed}.json" --log "$log" > /dev/null 2>&1 || true
+  --report "$out/sdram_bus_b_speed${speed}_seed${seed}.json" --detailed-timing-report --log "$log" > /dev/null 2>&1 || true
 grep -q '^Info: Routing complete' "$log" || { echo "sdram_bus_b: did not route, see $log" >&2; exit 1; }
 
 echo "== sdram_bus_b, speed $speed, seed $seed"

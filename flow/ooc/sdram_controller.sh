@@ -11,16 +11,18 @@ out=build/stream/ooc
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-# Out of context the clock ODDRX1F has no pad to drive and the I/O flops have
-# no I/O cell, so the ODDRX1F is removed, the I/O flop attribute is cleared
-# and the DQ tristates become plain drivers. The pins are timed in the full
-# design.
+# Out of context there are no pads, so the DQ pad buffers and input delays
+# become wires, the clock ODDRX1F is removed and the I/O flop attribute is
+# cleared, which leaves the pin flops in the fabric. The pins are timed by
+# sdram_bus_b.sh and in the full design.
 yosys -q -l "$out/sdram_controller_synth.log" -p "
-  read_slang -D SYNTHESIS -v $cells rtl/sdram/sdram_controller.sv --top sdram_controller -G CLIENTS=4
+  read_slang -D SYNTHESIS -v $cells rtl/sdram/sdram_io_cells.sv rtl/sdram/sdram_controller.sv \
+    --top sdram_controller -G CLIENTS=4
+  techmap -map flow/ooc/sdram_controller.v t:BB t:DELAYG
   synth_ecp5 -nowidelut -top sdram_controller
-  techmap -map flow/ooc/sdram_controller.v t:\$_TBUF_
   delete t:ODDRX1F
   setattr -unset syn_useioff
+  setattr -unset ioff_dir
   opt_clean
   write_json $out/sdram_controller.json
   tee -q -o $out/sdram_controller_utilization.txt stat

@@ -5,8 +5,8 @@
 // gives up the bus when its command ends, when its data runs dry or when a
 // refresh is due, and resumes later where it stopped. Write words wait in a
 // two-word buffer per client, and every pin output leaves through two
-// registers, so the scheduler sees only registers on its inputs and the wires
-// to the pins get a whole cycle.
+// registers, the second in the I/O cell of its pin, so the scheduler sees
+// only registers on its inputs and the wires to the pins get a whole cycle.
 module sdram_controller #(
   parameter int CLIENTS = 2,
   parameter int ADDRESS_BITS = 27,
@@ -23,7 +23,8 @@ module sdram_controller #(
   parameter int T_WR = 2,
   parameter int T_MRD = 2,
   parameter int READ_TO_WRITE = 5,
-  parameter int READ_CAPTURE = 3
+  parameter int READ_CAPTURE = 3,
+  parameter int READ_DELAY_TAPS = 78
 ) (
   input  logic                                clk,
   input  logic                                reset,
@@ -538,7 +539,7 @@ module sdram_controller #(
   logic [1:0]  launch_bank;
   logic [12:0] launch_address;
   logic [3:0]  launch_dqm;
-  logic        launch_drive;
+  logic        launch_release;
   logic [31:0] launch_data;
 
   always_ff @(posedge clk or posedge reset)
@@ -549,7 +550,7 @@ module sdram_controller #(
       launch_bank <= '0;
       launch_address <= '0;
       launch_dqm <= 4'hF;
-      launch_drive <= 1'b0;
+      launch_release <= 1'b1;
     end else begin
       launch_cke <= 1'b1;
       launch_cs_n <= 1'b0;
@@ -557,7 +558,7 @@ module sdram_controller #(
       launch_bank <= command_bank;
       launch_address <= command_address_bits;
       launch_dqm <= ready ? 4'h0 : 4'hF;
-      launch_drive <= issue_write;
+      launch_release <= !issue_write;
     end
 
   // The data flops load every cycle, because the bus is driven only with a
@@ -565,68 +566,63 @@ module sdram_controller #(
   always_ff @(posedge clk)
     launch_data <= staged_data[selected];
 
-  // Output and input flops stay in the fabric. The packer cannot put a flop
-  // with this reset into the I/O cells of bank 4, cannot share one I/O cell
-  // between an output flop with a reset or enable and a falling-edge input
-  // flop, and Yosys merges the 32 identical enable flops into one.
-  logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
-  logic [1:0]  ba_q;
-  logic [12:0] addr_q;
-  logic [3:0]  dqm_q;
-  logic [31:0] dq_out_q;
-  logic [31:0] dq_oe_q;
-  logic [31:0] dq_in_q;
-  logic [31:0] dq_in_rise;
+  // Pin flops, all in the I/O cells. A cell has one clock, one set or reset
+  // net and one clock enable for its input, output and tristate flops, so
+  // every pin flop runs on the rising edge, takes the controller reset and
+  // has no enable. They are instantiated one per pin, because Yosys would
+  // merge identical inferred flops, and an inferred tristate puts an
+  // inverter between the enable flop and the pad.
+  logic [12:0] address_pins;
+  logic [1:0]  bank_pins;
+  logic [3:0]  mask_pins;
+  logic [2:0]  command_pins;
+  logic        cke_pin, cs_n_pin;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      cke_q <= 1'b0;
-      cs_n_q <= 1'b1;
-      {ras_n_q, cas_n_q, we_n_q} <= CMD_NOP;
-      ba_q <= '0;
-      addr_q <= '0;
-      dqm_q <= 4'hF;
-      dq_oe_q <= '0;
-    end else begin
-      cke_q <= launch_cke;
-      cs_n_q <= launch_cs_n;
-      {ras_n_q, cas_n_q, we_n_q} <= launch_command;
-      ba_q <= launch_bank;
-      addr_q <= launch_address;
-      dqm_q <= launch_dqm;
-      dq_oe_q <= {32{launch_drive}};
-    end
+  (* keep *) OFS1P3DX u_cke_flop (.SCLK(clk), .SP(1'b1), .CD(reset), .D(launch_cke), .Q(cke_pin));
+  (* keep *) OFS1P3BX u_cs_n_flop (.SCLK(clk), .SP(1'b1), .PD(reset), .D(launch_cs_n), .Q(cs_n_pin));
 
-  always_ff @(posedge clk)
-    dq_out_q <= launch_data;
-
-  // Read words are taken on the falling edge, which is the rising edge of
-  // the SDRAM clock at our pins. The word is valid there for any round trip
-  // of the clock and data up to about 4 ns, and is moved to the rising edge
-  // half a cycle later.
-  always_ff @(negedge clk)
-    dq_in_q <= sdram_dq;
-
-  always_ff @(posedge clk)
-    dq_in_rise <= dq_in_q;
-
-  assign sdram_cke = cke_q;
-  assign sdram_cs_n = cs_n_q;
-  assign sdram_ras_n = ras_n_q;
-  assign sdram_cas_n = cas_n_q;
-  assign sdram_we_n = we_n_q;
-  assign sdram_ba = ba_q;
-  assign sdram_addr = addr_q;
-  assign sdram_dqm = dqm_q;
-
-  for (genvar i = 0; i < 32; i++) begin : g_dq
-    assign sdram_dq[i] = dq_oe_q[i] ? dq_out_q[i] : 1'bz;
+  for (genvar i = 0; i < 3; i++) begin : g_command
+    (* keep *) OFS1P3BX u_flop (.SCLK(clk), .SP(1'b1), .PD(reset), .D(launch_command[i]), .Q(command_pins[i]));
   end
 
-  // Read return. A READ leaves the pin flops two cycles after it is chosen,
-  // its word is taken READ_CAPTURE and a half cycles later and reaches
-  // dq_in_rise half a cycle after that, so the client tag travels
-  // READ_CAPTURE + 3 stages.
+  for (genvar i = 0; i < 2; i++) begin : g_bank
+    (* keep *) OFS1P3DX u_flop (.SCLK(clk), .SP(1'b1), .CD(reset), .D(launch_bank[i]), .Q(bank_pins[i]));
+  end
+
+  for (genvar i = 0; i < 13; i++) begin : g_address
+    (* keep *) OFS1P3DX u_flop (.SCLK(clk), .SP(1'b1), .CD(reset), .D(launch_address[i]), .Q(address_pins[i]));
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_mask
+    (* keep *) OFS1P3BX u_flop (.SCLK(clk), .SP(1'b1), .PD(reset), .D(launch_dqm[i]), .Q(mask_pins[i]));
+  end
+
+  assign sdram_cke = cke_pin;
+  assign sdram_cs_n = cs_n_pin;
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n} = command_pins;
+  assign sdram_ba = bank_pins;
+  assign sdram_addr = address_pins;
+  assign sdram_dqm = mask_pins;
+
+  // Read words pass a static input delay of READ_DELAY_TAPS and are taken on
+  // the rising edge READ_CAPTURE + 1 cycles after the READ leaves its pin
+  // flop. Without the delay the word would change too soon after that edge
+  // for the input flop's hold time, and 78 taps (1.95 ns) centre the window
+  // on it for the assumed part and board figures.
+  logic [31:0] dq_out_pin, dq_release_pin, dq_from_pad, dq_delayed, dq_in_pin;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    (* keep *) OFS1P3DX u_out_flop (.SCLK(clk), .SP(1'b1), .CD(reset), .D(launch_data[i]), .Q(dq_out_pin[i]));
+    (* keep *) OFS1P3BX u_release_flop (.SCLK(clk), .SP(1'b1), .PD(reset), .D(launch_release),
+                                        .Q(dq_release_pin[i]));
+    BB u_pad (.I(dq_out_pin[i]), .T(dq_release_pin[i]), .O(dq_from_pad[i]), .B(sdram_dq[i]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(READ_DELAY_TAPS)) u_delay (.A(dq_from_pad[i]), .Z(dq_delayed[i]));
+    (* keep *) IFS1P3DX u_in_flop (.SCLK(clk), .SP(1'b1), .CD(reset), .D(dq_delayed[i]), .Q(dq_in_pin[i]));
+  end
+
+  // Read return. A READ leaves the pin flops two cycles after it is chosen
+  // and its word is in the input flops READ_CAPTURE + 1 cycles after that,
+  // so the client tag travels READ_CAPTURE + 3 stages.
   localparam int RETURN_STAGES = READ_CAPTURE + 3;
 
   logic [RETURN_STAGES-2:0]                  return_valid;
@@ -646,6 +642,6 @@ module sdram_controller #(
     end
 
   always_comb
-    for (int c = 0; c < CLIENTS; c++) read_data[c] = dq_in_rise;
+    for (int c = 0; c < CLIENTS; c++) read_data[c] = dq_in_pin;
 
 endmodule

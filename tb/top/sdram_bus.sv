@@ -3,7 +3,9 @@
 // The timing figures are those of a 100 MHz, CAS 3 speed grade of a
 // 512 Mbit x16 part and are assumed, not taken from a chosen vendor. Storage
 // is allocated per SDRAM row on first write, so full-grid runs only pay for
-// the rows the design touches.
+// the rows the design touches. Clock, command and write data reach the parts
+// T_OUT after they leave the FPGA flops, and read data reaches the FPGA pins
+// T_IN after the parts drive it, both in the middle of the assumed ranges.
 `timescale 1ns/1ps
 module sdram_bus #(
   parameter string NAME = "a",
@@ -18,6 +20,8 @@ module sdram_bus #(
   parameter int    T_MRD_CYCLES = 2,
   parameter real   T_AC = 5.4,
   parameter real   T_OH = 2.7,
+  parameter real   T_OUT = 3.9,
+  parameter real   T_IN = 0.5,
   parameter real   T_INIT = 100000.0,
   parameter real   RETENTION_NS = 64.0e6
 ) (
@@ -228,6 +232,23 @@ module sdram_bus #(
     precharged_at[bank] = at;
   endtask
 
+  // Pins as the parts see them. Both delays stay below the shortest pulse on
+  // these pins (half a clock period), so plain delayed assignments do.
+  logic        part_clk, part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n;
+  logic [1:0]  part_ba;
+  logic [12:0] part_addr;
+  logic [3:0]  part_dqm;
+  wire  [31:0] part_dq;
+  logic        part_reset;
+
+  // The reset is delayed with the pins, so that a command sent just before
+  // it is not taken as one sent during it
+  assign #(T_OUT) part_reset = controller_reset;
+  assign #(T_OUT) part_clk = clk;
+  assign #(T_OUT) {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_ba, part_addr, part_dqm} =
+                  {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
+  assign #(T_OUT) part_dq = dq;
+
   // Read data path
   logic [31:0] out_data;
   logic [3:0]  out_enable = 4'b0000;
@@ -246,7 +267,7 @@ module sdram_bus #(
   task automatic drive_later(input logic [31:0] data, input logic [3:0] enable);
     fork
       begin
-        #(T_AC);
+        #(T_AC + T_IN);
         out_data = data;
         out_enable = enable;
         out_token++;
@@ -257,7 +278,7 @@ module sdram_bus #(
   task automatic release_later(input int token);
     fork
       begin
-        #(T_OH);
+        #(T_OH + T_IN);
         if (out_token == token) out_enable = 4'b0000;
       end
     join_none
@@ -275,10 +296,10 @@ module sdram_bus #(
   int         base;
   logic [31:0] stored;
 
-  always @(posedge clk) begin
+  always @(posedge part_clk) begin
     cycle++;
     if (first_edge < 0.0) first_edge = $realtime;
-    command = {cs_n, ras_n, cas_n, we_n};
+    command = {part_cs_n, part_ras_n, part_cas_n, part_we_n};
 
     // Read data for the next edge, DQM latency 2
     if (read_pipe_valid[cas_latency - 2]) drive_later(read_pipe[cas_latency - 2], ~dqm_last);
@@ -288,19 +309,19 @@ module sdram_bus #(
       read_pipe_valid[i] = read_pipe_valid[i - 1];
     end
     read_pipe_valid[0] = 1'b0;
-    dqm_last = dqm;
+    dqm_last = part_dqm;
 
-    if (cke !== 1'b1) begin
-      if (cke !== 1'b0 && first_edge >= 0.0 && $realtime - first_edge > T_INIT) fail("CKE unknown");
-    end else if (unknown(cs_n)) begin
+    if (part_cke !== 1'b1) begin
+      if (part_cke !== 1'b0 && first_edge >= 0.0 && $realtime - first_edge > T_INIT) fail("CKE unknown");
+    end else if (unknown(part_cs_n)) begin
       fail("CS_n unknown");
-    end else if (cs_n == 1'b0 && command != 4'b0111) begin
-      if (unknown({ras_n, cas_n, we_n, ba, addr})) fail("unknown command, bank or address");
-      if (controller_reset === 1'b1) fail($sformatf("command %04b while the controller is in reset", command));
+    end else if (part_cs_n == 1'b0 && command != 4'b0111) begin
+      if (unknown({part_ras_n, part_cas_n, part_we_n, part_ba, part_addr})) fail("unknown command, bank or address");
+      if (part_reset === 1'b1) fail($sformatf("command %04b while the controller is in reset", command));
       if ($realtime - first_edge < T_INIT) fail("command before the 100 us power-up wait");
       if (cycle - mode_cycle < T_MRD_CYCLES) fail("tMRD violated");
-      bank = int'(ba);
-      column = int'(addr[9:0]);
+      bank = int'(part_ba);
+      column = int'(part_addr[9:0]);
 
       case (command)
         // Activate
@@ -311,9 +332,9 @@ module sdram_bus #(
           check_since("tRC", activated_at[bank], T_RC);
           check_since("tRRD", last_activate, T_RRD);
           check_since("tRFC", last_refresh, T_RFC);
-          refresh_row(bank * ROWS + int'(addr), "activate");
+          refresh_row(bank * ROWS + int'(part_addr), "activate");
           bank_open[bank] = 1'b1;
-          open_row[bank] = int'(addr);
+          open_row[bank] = int'(part_addr);
           activated_at[bank] = $realtime;
           last_activate = $realtime;
         end
@@ -334,15 +355,15 @@ module sdram_bus #(
               holds_data[bank * ROWS + open_row[bank]] = 1'b1;
               stored = pool[base + column];
               for (int lane = 0; lane < 4; lane++)
-                if (dqm[lane] == 1'b0) begin
-                  if (unknown(dq[8*lane +: 8])) fail("unknown write data");
+                if (part_dqm[lane] == 1'b0) begin
+                  if (unknown(part_dq[8*lane +: 8])) fail("unknown write data");
                   if (out_enable[lane]) fail("write data while the SDRAM drives DQ");
-                  stored[8*lane +: 8] = dq[8*lane +: 8];
+                  stored[8*lane +: 8] = part_dq[8*lane +: 8];
                 end
               pool[base + column] = stored;
               written_at[bank] = $realtime;
             end
-            if (addr[10]) begin
+            if (part_addr[10]) begin
               if (command[0]) precharge(bank, ($realtime > activated_at[bank] + T_RAS) ? $realtime : activated_at[bank] + T_RAS);
               else precharge(bank, $realtime + T_WR);
             end
@@ -351,7 +372,7 @@ module sdram_bus #(
 
         // Precharge, A10 for all banks
         4'b0010: begin
-          if (addr[10]) begin
+          if (part_addr[10]) begin
             for (int b = 0; b < BANKS; b++) precharge(b, $realtime);
             precharged_all = 1'b1;
           end else begin
@@ -380,8 +401,8 @@ module sdram_bus #(
             check_since("tRP before load mode", precharged_at[b], T_RP);
           end
           check_since("tRFC", last_refresh, T_RFC);
-          if (ba != 2'b00 || addr[12:10] != 3'b000 || addr[8:7] != 2'b00 || addr[6:4] != 3'd3 || addr[2:0] != 3'b000)
-            fail($sformatf("mode register %04h, burst length 1 and CAS latency 3 expected", addr));
+          if (part_ba != 2'b00 || part_addr[12:10] != 3'b000 || part_addr[8:7] != 2'b00 || part_addr[6:4] != 3'd3 || part_addr[2:0] != 3'b000)
+            fail($sformatf("mode register %04h, burst length 1 and CAS latency 3 expected", part_addr));
           mode_set = 1'b1;
           mode_cycle = cycle;
         end

@@ -274,6 +274,68 @@ module tb_primitives;
     check($realtime - start == 1000, $sformatf("DELAYG DEL_VALUE 40 gave %0t ps", $realtime - start));
   endtask
 
+  // I/O cell registers and bidirectional pad
+  logic io_clk = 1'b0, io_reset = 1'b0, io_enable = 1'b1;
+  logic out_d = 1'b0, release_d = 1'b1;
+  logic out_q, release_q, in_q, pad_in;
+  wire  pad;
+  logic pad_drive = 1'b0, pad_value = 1'b0;
+
+  assign pad = pad_drive ? pad_value : 1'bz;
+
+  OFS1P3DX u_out_flop (.SCLK(io_clk), .SP(io_enable), .CD(io_reset), .D(out_d), .Q(out_q));
+  OFS1P3BX u_release_flop (.SCLK(io_clk), .SP(io_enable), .PD(io_reset), .D(release_d), .Q(release_q));
+  BB u_pad (.I(out_q), .T(release_q), .O(pad_in), .B(pad));
+  IFS1P3DX u_in_flop (.SCLK(io_clk), .SP(io_enable), .CD(io_reset), .D(pad_in), .Q(in_q));
+
+  task automatic io_edge;
+    #5000 io_clk = 1'b1;
+    #5000 io_clk = 1'b0;
+  endtask
+
+  task automatic test_io_cells;
+    check(out_q === 1'b0 && in_q === 1'b0 && release_q === 1'b1, "I/O registers do not start at their reset values");
+`ifndef VERILATOR
+    check(pad === 1'bz, "pad driven while T is high");
+`endif
+
+    // Drive the pad, then take a driven value back through the input flop
+    out_d = 1'b1;
+    release_d = 1'b0;
+    io_edge();
+    check(out_q === 1'b1 && release_q === 1'b0, "output and tristate flops did not take D on the rising edge");
+    check(pad === 1'b1 && pad_in === 1'b1, "pad does not follow I while T is low");
+    io_edge();
+    check(in_q === 1'b1, "input flop did not take the pad on the rising edge");
+    release_d = 1'b1;
+    io_edge();
+    pad_drive = 1'b1;
+    pad_value = 1'b0;
+    #1 check(pad_in === 1'b0, "O does not follow the pad while T is high");
+    io_edge();
+    check(in_q === 1'b0, "input flop did not take the driven pad");
+
+    // Clock enable low holds every register
+    io_enable = 1'b0;
+    out_d = 1'b0;
+    release_d = 1'b0;
+    pad_value = 1'b1;
+    io_edge();
+    check(out_q === 1'b1 && release_q === 1'b1 && in_q === 1'b0, "I/O registers moved with SP low");
+    io_enable = 1'b1;
+    io_edge();
+    check(out_q === 1'b0 && release_q === 1'b0 && in_q === 1'b1, "I/O registers did not move with SP high");
+
+    // Asynchronous clear and preset, with no clock edge
+    #1000 io_reset = 1'b1;
+    #1 check(out_q === 1'b0 && release_q === 1'b1 && in_q === 1'b0, "CD and PD did not act at once");
+    out_d = 1'b1;
+    io_edge();
+    check(out_q === 1'b0 && release_q === 1'b1 && in_q === 1'b0, "I/O registers moved during reset");
+    io_reset = 1'b0;
+    pad_drive = 1'b0;
+  endtask
+
   // 2:1 DDR input and output
   logic sdr_clk = 1'b0;
   logic ddr_in = 1'b0;
@@ -476,6 +538,7 @@ module tb_primitives;
       test_deserializer();
       test_delay();
       test_static_delay();
+      test_io_cells();
       test_ddr();
       test_usrmclk();
       test_oscillator();

@@ -1,22 +1,40 @@
-# Developer testbench of the SDRAM controller, run at two board delays
+# Developer testbench of the SDRAM controller, run at several board round trips
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/stream/tb
-RTL := $(ROOT)/rtl/sdram/sdram_controller.sv $(ROOT)/sim/primitives/ODDRX1F.v
+PRIMITIVES := $(addprefix $(ROOT)/sim/primitives/,ODDRX1F.v OFS1P3DX.v OFS1P3BX.v IFS1P3DX.v BB.v DELAYG.v)
+RTL := $(ROOT)/rtl/sdram/sdram_controller.sv $(PRIMITIVES)
 TB := dev_sdram_model.sv sdram_controller_tb.sv
 CROSSING := $(ROOT)/rtl/common/tbd_register_slice.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_async_fifo.sv $(ROOT)/rtl/sdram/sdram_crossing.sv
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
 
-.PHONY: all zero board crossing sequencer late
-all: zero board crossing sequencer late
+# Round trip of clock and read data, T_OUT to the parts plus T_IN back. The
+# assumed range is 3.6 to 5.4 ns, and the capture window holds from 1.85 to
+# 7.15 ns, so the edge cases sit 0.05 ns inside and outside it.
+ROUND_TRIP_shortest := -GT_OUT=3.3 -GT_IN=0.3
+ROUND_TRIP_longest := -GT_OUT=4.5 -GT_IN=0.9
+ROUND_TRIP_first := -GT_OUT=1.6 -GT_IN=0.3
+ROUND_TRIP_last := -GT_OUT=6.2 -GT_IN=0.9
+ROUND_TRIP_early := -GT_OUT=1.5 -GT_IN=0.3
+ROUND_TRIP_late := -GT_OUT=6.3 -GT_IN=0.9
+PASSING := shortest longest first last
+FAILING := early late
+
+.PHONY: all $(PASSING) $(FAILING) crossing sequencer
+all: $(PASSING) $(FAILING) crossing sequencer
 
 $(BUILD)/%/run: $(RTL) $(TB)
 	mkdir -p $(BUILD)/$*
-	$(VERILATOR) --top-module sdram_controller_tb $(if $(filter board,$*),-GT_OUT=2.5 -GT_IN=1.0) \
+	$(VERILATOR) --top-module sdram_controller_tb $(ROUND_TRIP_$*) \
 	  -Mdir $(BUILD)/$* $(RTL) $(TB) -o run > $(BUILD)/$*.build.log 2>&1 || { tail -20 $(BUILD)/$*.build.log; exit 1; }
 
-zero board: %: $(BUILD)/%/run
+$(PASSING): %: $(BUILD)/%/run
 	$(BUILD)/$*/run | tee $(BUILD)/$*.log
 	grep -q "^PASS" $(BUILD)/$*.log
+
+# A round trip just outside the capture window must be caught
+$(FAILING): %: $(BUILD)/%/run
+	$(BUILD)/$*/run > $(BUILD)/$*.log
+	grep -q "^FAIL" $(BUILD)/$*.log && grep -m3 "ERROR" $(BUILD)/$*.log
 
 $(BUILD)/crossing/run: $(RTL) $(CROSSING) dev_sdram_model.sv sdram_crossing_tb.sv
 	mkdir -p $(BUILD)/crossing
@@ -36,13 +54,3 @@ $(BUILD)/sequencer/run: $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
 sequencer: $(BUILD)/sequencer/run
 	$(BUILD)/sequencer/run | tee $(BUILD)/sequencer.log
 	grep -q "^PASS" $(BUILD)/sequencer.log
-
-# A round trip beyond the read capture window must be caught by the data check
-$(BUILD)/late/run: $(RTL) $(TB)
-	mkdir -p $(BUILD)/late
-	$(VERILATOR) --top-module sdram_controller_tb -GT_OUT=5.0 -GT_IN=2.0 \
-	  -Mdir $(BUILD)/late $(RTL) $(TB) -o run > $(BUILD)/late.build.log 2>&1 || { tail -20 $(BUILD)/late.build.log; exit 1; }
-
-late: $(BUILD)/late/run
-	$(BUILD)/late/run > $(BUILD)/late.log
-	grep -q "^FAIL" $(BUILD)/late.log && grep -m3 "ERROR" $(BUILD)/late.log

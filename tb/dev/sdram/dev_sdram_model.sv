@@ -1,11 +1,13 @@
 // Behavioural 32-bit SDR SDRAM bus (two x16 512 Mbit parts) for the
 // controller's developer testbench. Timing figures are assumed for a 100 MHz,
-// CAS 3 part. The clock and command pins see T_OUT of board and pad delay,
-// and the data returned to the FPGA sees T_IN.
+// CAS 3 part. The clock, command and write data reach the parts T_OUT after
+// they leave the FPGA flops (output buffer and trace), and the read data
+// reaches the FPGA pins T_IN after the parts drive it (trace). The defaults
+// lie in the middle of the assumed ranges, 3.3 to 4.5 ns and 0.3 to 0.9 ns.
 `timescale 1ns/1ps
 module dev_sdram_model #(
-  parameter real T_OUT = 0.0,
-  parameter real T_IN = 0.0,
+  parameter real T_OUT = 3.9,
+  parameter real T_IN = 0.6,
   parameter real T_AC = 5.4,
   parameter real T_OH = 2.7,
   parameter int  T_RCD = 2,
@@ -56,22 +58,40 @@ module dev_sdram_model #(
   logic [1:0]  part_ba;
   logic [12:0] part_addr;
   logic [3:0]  part_dqm;
-  wire  [31:0] part_dq_in;
+  logic [31:0] part_dq_in;
 
-  assign #(T_OUT) part_clk = clk;
-  assign #(T_OUT) {part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_ba, part_addr, part_dqm} =
-                  {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
-  assign #(T_OUT) part_dq_in = dq;
+  // Transport delays of any length. A continuous assignment would swallow
+  // the clock once T_OUT reaches half a period, and Verilator takes the
+  // right-hand side of a delayed nonblocking assignment when the delay ends.
+  task automatic to_parts(input logic [56:0] value);
+    fork
+      begin
+        #(T_OUT);
+        {part_clk, part_cke, part_cs_n, part_ras_n, part_cas_n, part_we_n, part_ba, part_addr, part_dqm,
+         part_dq_in} = value;
+      end
+    join_none
+  endtask
+
+  always @(clk, cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm, dq)
+    to_parts({clk, cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm, dq});
 
   logic [31:0] drive_data;
   logic        drive_on = 1'b0;
   logic [31:0] pin_data;
   logic        pin_on = 1'b0;
 
-  always @(drive_on or drive_data) begin
-    pin_on <= #(T_IN) drive_on;
-    pin_data <= #(T_IN) drive_data;
-  end
+  task automatic to_pins(input logic on, input logic [31:0] data);
+    fork
+      begin
+        #(T_IN);
+        pin_on = on;
+        pin_data = data;
+      end
+    join_none
+  endtask
+
+  always @(drive_on or drive_data) to_pins(drive_on, drive_data);
 
   assign dq = pin_on ? pin_data : 'z;
 

@@ -1,8 +1,10 @@
 // Developer testbench of sdram_controller against dev_sdram_model
 `timescale 1ns/1ps
 module sdram_controller_tb #(
-  parameter real T_OUT = 0.0,
-  parameter real T_IN = 0.0
+  parameter real T_OUT = 3.9,
+  parameter real T_IN = 0.6,
+  parameter real T_SETUP = 0.5,
+  parameter real T_HOLD = 1.5
 );
 
   localparam int CLIENTS = 2;
@@ -106,6 +108,41 @@ module sdram_controller_tb #(
     if (dut.staged_valid[0]) fail("write word staged for the read client");
     if (refresh_tick) ticks++;
   end
+
+  // Input flop window. A read word must be stable at the input flops from
+  // T_SETUP before to T_HOLD after the edge that takes it. The word that a
+  // client sees with read_valid was taken one edge earlier.
+  realtime dq_changed = 0.0;
+  bit      window_met = 1'b0;
+  int      windows = 0;
+
+  wire [31:0] dq_delayed = dut.dq_delayed;
+
+  // Counted as well, because Verilator runs a lone assignment of
+  // $realtime here as combinational logic and never updates it
+  int dq_changes = 0;
+
+  always @(dq_delayed) begin
+    dq_changes++;
+    dq_changed = $realtime;
+  end
+
+  always @(posedge clk) begin
+    automatic realtime taken = $realtime;
+    automatic bit setup_met = (taken - dq_changed >= T_SETUP);
+    fork
+      begin
+        #(T_HOLD);
+        window_met = setup_met && (dq_changed <= taken);
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    if (read_valid[0]) begin
+      windows++;
+      if (!window_met) fail("read word taken outside the setup and hold window of the input flops");
+    end
 
   // Commands are driven on the falling edge and taken on the rising edge
   logic [CLIENTS-1:0] accepted = '0;
@@ -265,8 +302,9 @@ module sdram_controller_tb #(
     drain(10_000);
 
     // Refresh rate over the run
-    $display("RESULT %0d reads, %0d writes checked", read_count, write_count);
-    if (errors == 0 && parts.errors == 0) $display("PASS sdram_controller_tb T_OUT=%0.1f T_IN=%0.1f", T_OUT, T_IN);
+    $display("RESULT %0d reads, %0d writes checked, %0d capture windows over %0d changes of the delayed word",
+             read_count, write_count, windows, dq_changes);
+    if (errors == 0 && parts.errors == 0) $display("PASS sdram_controller_tb T_OUT=%0.2f T_IN=%0.2f", T_OUT, T_IN);
     else $display("FAIL sdram_controller_tb: %0d testbench and %0d model errors", errors, parts.errors);
     $finish;
   end

@@ -2,7 +2,7 @@
 
 Command: `flow/ooc/sdram_controller.sh 8 1` and `flow/ooc/sdram_controller.sh 7 1`. The script synthesizes `sdram_controller` with four clients (bus B, the larger of the two) and `row_sequencer` at the full grid, and places and routes each with `nextpnr-ecp5 --85k --package CABGA756 --speed <grade> --out-of-context --placer static --seed 1`, at 133 MHz for the controller (100 MHz plus a third) and 146 MHz for the sequencer (110 MHz plus a third). Out of context the clock is routed in fabric, so the figures are a guide for the units and not a sign-off of the image. Only seed 1 was run.
 
-Out of context the controller's ODDRX1F has no pad to drive and its I/O flops have no I/O cell, and nextpnr refuses both (`ODDRX1F 'u_clock_out' Q output must be connected only to a top level output`, `Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`, then `cell type '$_TBUF_' is unsupported`). The script therefore deletes the ODDRX1F, clears the attribute and maps the DQ tristates to plain drivers (`flow/ooc/sdram_controller.v`) after synthesis. The pin paths, the read capture on the falling edge and the I/O flop packing are not timed by these runs.
+Out of context the controller's ODDRX1F has no pad to drive and its I/O flops have no I/O cell, and nextpnr refuses both (`ODDRX1F 'u_clock_out' Q output must be connected only to a top level output`, `Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`, then `cell type '$_TBUF_' is unsupported`). The script therefore turns the DQ pad buffers and input delays into wires before synthesis (`flow/ooc/sdram_controller.v`), and deletes the ODDRX1F and clears the I/O flop attributes after it, so the pin flops are placed in the fabric. The pin paths and the I/O flop packing are not timed by these runs.
 
 Bus B with its crossing is also placed on its own pins by `flow/ooc/sdram_bus_b.sh`, described below.
 
@@ -132,9 +132,67 @@ Each new check was seen to fail on a planted fault in a copy of the tree: with t
 
 The Murphi models in `formal/` do not model the controller's latency. The message model takes write words straight from the FIFO into the array and leaves completion delays unbounded, and the sequencer model reduces the SDRAM side to writes that finish in order some cycles after they are accepted, so `make model` was not rerun.
 
-## Not run
+## Pin flops in the I/O cells
 
-Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Seeds other than 1 for the controller alone, the full image with pins, and the timing of the SDRAM pins were not run. The full-size place and route with these changes has not been run.
+Every SDRAM pin flop of both buses now sits in the I/O cell of its pin, and the read word is taken there on the rising edge behind a static input delay of 78 steps (`doc/timing_budget.rst`, SDRAM). The figures below are from the working tree based on commit 1a73c3c with these changes, against commit 1a73c3c itself.
+
+Before, the pin flops were inferred in the fabric, and nothing timed the wire from a flop to its pad. An I/O cell has one clock, one set or reset net and one clock enable for its three registers, so the falling-edge capture could not share a cell with the output and tristate flops of its pin. Yosys also merged identical inferred flops: the 32 DQ enables into one, and the four DQM flops into one. An inferred tristate puts an inverter LUT between the enable flop and the pad, so the enable cannot pack either. The controller now instantiates `OFS1P3DX`, `OFS1P3BX`, `IFS1P3DX`, `BB` and `DELAYG` per pin. All run on the rising edge with the controller reset and no enable, and the tristate flop drives T directly, high for released. `read_slang` takes `-v cells_bb.v`, which does not declare these cells, so `rtl/sdram/sdram_io_cells.sv` declares them for synthesis only. `synth_ecp5` then replaces the declarations with its own cells and maps them onto `TRELLIS_FF` and `TRELLIS_IO`, keeping `syn_useioff` on the flops.
+
+The earlier record of the full image (`runs/pnr-full-grade8.md`, before run A) said that the bank 4 flops of bus B would not pack at all. That was not reproduced. With `syn_useioff` added to the old inferred command, address and bank flops of commit 1a73c3c, all 20 of them packed into the bank 4 cells of the bus B harness with their reset and preset. Only DQM failed, because its four flops had been merged into one flop driving four pads:
+
+```
+ERROR: Failed to pack flipflop 'sdram_b_dqm_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+Info: IOLOGIC component sdram_b_cs_n_TRELLIS_FF_Q connected to PIO Bel X114/Y95/PIOA      (DQM left out)
+```
+
+### Packing of the full image
+
+`make synth` and then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/tbd.lpf --json build/flow/synth/tbd_top.json --pack-only` finish without an error. nextpnr would stop on any flop with `syn_useioff` that it cannot put into an I/O cell. The netlist has 240 such flops, 120 per bus: 32 DQ output, 32 DQ tristate and 32 DQ input flops, 13 address, 2 bank, 4 DQM, CKE, CS_n, RAS_n, CAS_n and WE_n. After packing (`--write`), none of the 240 is left as a cell of its own. Each DQ cell holds the input, output and tristate registers and the delay, and every other SDRAM pin holds its output register:
+
+```
+before packing  Info:      Total DFFs:     25408/83640    30%
+after packing   Info:           TRELLIS_FF:   25168/  83640    30%
+                Info:             SIOLOGIC:     114/    141    80%     (2 before, the two clock ODDRX1F)
+u_sdram_b.g_dq[0].u_pad$IOL  SIOLOGIC  MODE IREG_OREG  FF.INREGMODE FF  OUTREG.REGSET RESET  TSREG.REGSET SET
+                             SRMODE ASYNC  DELAY.DEL_VALUE 78
+sdram_b_cs_n$tr_io$IOL       SIOLOGIC  OUTREG.REGSET SET  SRMODE ASYNC
+```
+
+Synthesis gives 31,114 LUT4 and 25,408 flops against 31,099 and 25,404 before.
+
+### Bus B on its pins and the controller alone
+
+The bus B harness left the `clear` inputs of its eight register slices unconnected, and Yosys warned about them. They are now tied low, and the commit 1a73c3c tree was run again with the same harness, so both columns below use it. The figures recorded above for runs A to K were made with the inputs unconnected.
+
+| Run | SDRAM clock before | SDRAM clock after | Update clock before | Update clock after |
+|---|---|---|---|---|
+| `flow/ooc/sdram_bus_b.sh 8 1` | 122.64 | 125.60 | 135.87 | 140.39 |
+| `flow/ooc/sdram_bus_b.sh 8 2` | 121.91 | 128.57 | 132.08 | 140.49 |
+| `flow/ooc/sdram_controller.sh 8 1`, controller | 169.29 | 160.21 | | |
+| `flow/ooc/sdram_controller.sh 8 2`, controller | 172.06 | 155.91 | | |
+| `flow/ooc/sdram_controller.sh 7 1`, controller, grade 7 | 142.63 | 137.91 | | |
+
+The harness grew from 3,652 to 3,660 LUT4 and the controller alone went from 1,113 to 1,108 LUT4 and from 864 to 868 flops. Bus B still misses its third of margin (133.33 and 146.67 MHz) on both seeds, as it did before on the same harness, and clears 100 and 110 MHz by 25 % or more. Its limiting paths are in the crossing and the close level, not at the pins:
+
+```
+seed 1 SDRAM   close_sdram_update (81,59) -> (91,32), read_ready count, 2.00 ns logic, 5.96 ns routing
+seed 2 SDRAM   close_sdram_update (90,59) -> (91,21) -> read FIFO write accept, 1.48 ns logic, 6.30 ns routing
+seed 1 update  u_crossing_b.g_client[2].u_command_fifo read pointer compare, 2.70 ns logic, 4.42 ns routing
+```
+
+The wire from the launch stage into each I/O cell is now timed. `flow/ooc/sdram_bus_b.sh` asks nextpnr for the detailed net report, from which the longest routed net into an SDRAM I/O cell was taken. The longest is `launch_release`, which drives the 32 DQ tristate registers along bank 1, at 5.21 ns on seed 1 and 4.86 ns on seed 2, against the 7.5 ns period of the run. The controller reset into the I/O cells reaches 5.48 ns (a DQM cell) and 4.50 ns. CKE is the longest launch wire to bank 4, at 4.77 and 4.59 ns. None of these is on a critical path. If one becomes critical, the release flop can be copied per byte lane.
+
+The controller alone lost 9 to 16 MHz on both seeds of grade 8 and 5 MHz on grade 7. Its critical path is the same one as before, the scheduler through the column address increment into the launch stage, with the same 1.48 ns of logic and 0.4 to 0.6 ns more routing. Out of context the 120 pin flops are fabric flops with nowhere to go, and the 32 release flops, once merged into one, now stay as 32. The figures are still 17 % (grade 8) and 4 % (grade 7) over the target.
+
+### Checked in simulation
+
+`make -C tb/dev/sdram` passes all its cases: the controller at round trips of 3.6 ns (`shortest`) and 5.4 ns (`longest`), the assumed extremes, and at 1.9 and 7.1 ns (`first`, `last`), the crossing and the sequencer. The cases `early` (1.8 ns) and `late` (7.2 ns) fail as they must. At 1.8 ns the word changes 1.45 ns after the capture edge, and at 7.2 ns it settles 0.45 ns before it, so the new window check reports `read word taken outside the setup and hold window of the input flops` on every read, while every word still has the right value at 7.2 ns. The efficiency figures did not change (96.2 %, 17,032 cycles for a row of bus A, refresh every 3,900.0 ns). The window check was first seen to pass everything, which showed two simulator traps that are now worked around in the testbench. Verilator runs `always @(x) t = $realtime` as combinational logic, so the change time was never recorded, and it evaluates the right-hand side of `y <= #d x` when the delay ends, so a board delay over half a clock period inverted the clock seen by the parts model.
+
+`make -C tb/dev/infra primitives` and `primitives_verilator` pass with the new I/O cell models. Copies of the models with the pad enable inverted, the preset clearing instead, and the input flop on the falling edge each fail it (4, 2 and 2 checks). `tests/run_case.sh smoke` passes with both top-level buses at a round trip of 4.4 ns (166 passed, 0 failed), as does `resets` (430 passed, 0 failed), which resets each domain in mid-traffic. `flow/lint.sh` passes.
+
+The netlist smoke test (`make -C tb netlist-smoke`) first did not build. The netlist now holds a `TRELLIS_IO` for every DQ pin, and Verilator refuses the installed model of that cell (`Unsupported: tristate in top-level IO: 'T'`, from its compare of T with z). `sim/primitives/netlist/yosys_cells.v` now declares a plain model of it for Verilator ahead of the installed one. The Icarus four-state build then stopped on `Module BB was already declared`, because the headers that `yosys_cells.v` includes also bring Yosys's own models of `BB` and the I/O cell flops. The new models in `sim/primitives` are therefore left out when NETLIST is defined, which every netlist flow does. After both fixes the smoke scene passes on the netlist (`PASS smoke (673 s)`, 166 passed, 0 failed), and `make -C tb/dev/infra link_netlist` still passes.
+
+The four-state checker (`tb/top/four_state_check.py`) looked only at generic tristate cells, so it would have lost the 64 SDRAM DQ enables. It now also checks T and I of every bidirectional `TRELLIS_IO`, 67 driver enables in all. `tb/top/four_state.sh` on the same netlist passes (reset released at 12,759 ns, checked to 60,000 ns, `four_state: PASS`). On a copy of the netlist with the T input of the `sdram_a_dq[0]` pad tied to x, a 3 us run reports `driver enable of sdram_a_dq[0] is unknown` from 1 ns on.
 
 ## Bus B harness after the slice clear
 
@@ -155,3 +213,7 @@ after seed 1  Info: 3.07 ns logic, 4.19 ns routing   (u_crossing_b.g_client[0].u
 ```
 
 Neither clock moves by more than a change of seed moves it, but with live writes neither meets its third of margin on any of these seeds, so the script fails. The update limit is the write side of a crossing FIFO (`tbd_async_fifo`), whose free count, accept and pointer increment form one cycle of two carry chains, in the write FIFO after the change and in the command FIFO before it. The SDRAM limit runs from the harness's SDRAM-side close register and from the controller's choice into the client logic. Both clocks still clear 100 and 110 MHz by more than 18 %. Seed 4 with the corrected harness and grade 7 were not run.
+
+## Not run
+
+Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Full-size place and route with the pin flops in the I/O cells has not been run, only packing. nextpnr does not give the delay from an I/O register to its pad or from a pad to the input register, so the FPGA figures of the SDRAM budget stay assumed.

@@ -3,7 +3,9 @@
 Yosys declares these ECP5 primitives as black boxes only, so the testbenches
 and the netlist smoke test compile the models in this folder with the design.
 DP16KD is among them, because the installed `cells_sim.v` marks it as a black
-box too.
+box too. The I/O cell registers and BB do have Yosys models, but only
+behind the headers that a netlist simulation includes (see below), so their
+models here are left out when NETLIST is defined.
 Each model has exactly the ports and parameters of the Yosys declaration.
 Compile every `*.v` file here. The models carry `timescale 1ps/1ps`.
 
@@ -17,6 +19,9 @@ Compile every `*.v` file here. The models carry `timescale 1ps/1ps`.
 | ODDRX1F | D0 and D1 taken on the rising edge, D0 driven while SCLK is high and D1 while it is low | |
 | DELAYF | 25 ps taps from 0 to 127, LOADN, MOVE, DIRECTION and CFLAG. Clock-compensated modes start at 0 taps. | DEL_VALUE outside 0 to 127 |
 | DELAYG | DEL_VALUE taps of 25 ps in USER_DEFINED mode, no delay in the clock-compensated modes | DEL_VALUE outside 0 to 127 |
+| OFS1P3DX, OFS1P3BX | I/O cell output register, D taken on the rising SCLK edge while SP is high, CD clears to 0 and PD presets to 1 at once, starting at that value as after configuration | |
+| IFS1P3DX | I/O cell input register, as OFS1P3DX | |
+| BB | Bidirectional pad, B driven from I while T is low and released while T is high, O follows B | |
 | USRMCLK | USRMCLKI on the internal net `cclk`, high impedance while USRMCLKTS is high | |
 | OSCG | 310 MHz / DIV | DIV outside 2 to 128 |
 | DP16KD | 1,024 words of 18 bits, port widths 18 and 9 by word and half word with byte enables at 18, widths 4, 2 and 1 over the 16 data bits, write modes, output register, synchronous or asynchronous reset, chip select decode, INITVAL. The 512 x 36 pseudo-dual-port mode (`DATA_WIDTH_A` 36), with port B reading 36 bits on DOA and DOB or a narrower width on DOB. | any signal mux other than clock inversion, a 36-bit port B without the 36-bit port A, WEA low or WEB high in the 36-bit mode |
@@ -32,11 +37,14 @@ be clocked by a CLKDIVF on the same edge clock. A testbench that makes its
 own SCLK must delay it in the same way to avoid a race.
 
 For a netlist simulation, compile `netlist/yosys_cells.v` with
-`-I $(yosys-config --datdir)/lattice` to get Yosys's own models of the fabric
-cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and the rest). The installed
+`-I $(yosys-config --datdir)/lattice` and define NETLIST to get Yosys's own
+models of the fabric cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and the
+rest) and of the I/O cell registers and BB. The installed
 `cells_sim.v` cannot be compiled directly, because it includes `cells_ff.vh`
 twice. `make -C tb/dev/infra link_netlist` runs the link testbench on the
-synthesized link receiver in this way.
+synthesized link receiver in this way. Under Verilator the file declares its
+own TRELLIS_IO ahead of Yosys's, whose compare of T with z Verilator does not
+support, so Verilator warns once about the duplicate (MODDUP).
 
 A flash model reaches the configuration clock in the RTL and in the
 flattened netlist alike when the testbench defines `USRMCLK_NET` as a
