@@ -6,7 +6,7 @@ The model in ``model/`` computes, from the sweeps that reach the image, exactly 
 Design
 ------
 
-The datapath is in ``core.cpp``. A closed row enters ``Integrator::process`` with its binned ``x`` row and its validity. The normalizer reads and updates the clutter map, the window rows ``d = -2`` to ``+2`` are looked up in the two score planes, the 16 hypotheses are computed with all 81 candidates, and a valid row is stored in its plane and backpointer slot with its tag. The stores are kept as the SDRAM holds them (two planes with the select bit ``L``, three slots, one clutter row per azimuth) and tags compare the low 8 bits of the rotation, as the RTL does.
+The datapath is in ``core.cpp``. A closed row enters ``Integrator::process`` with its binned ``x`` row and its validity. The normalizer reads and updates the clutter map, the window rows ``d = -2`` to ``+2`` are looked up in the two score planes, the 16 hypotheses are computed with all 81 candidates, and a valid row is stored in its plane and backpointer slot with its tag. The stores are kept as the SDRAM holds them (two planes with the select bit ``L``, three slots, one clutter row per azimuth) and tags compare the low 8 bits of the rotation, as the RTL does. Visits are counted without the 16-bit wrap, and only packets and tags take the low bits, so the backpointer slot is simply the rotation modulo 3, which the image reaches with its wrap count.
 
 One detail of the stores matters for bit-exactness. The window bank loads row ``a + d`` before the current rotation rewrites it, so the model keeps the last five window prefetches, each with the tag result from the moment it was made, and empties them on azimuth unlock, a loss of bus A and an update reset. A row whose tags are cleared after its prefetch is therefore still a source, as in the image.
 
@@ -75,6 +75,9 @@ A scene is a text file of ``key = value`` lines, with ``#`` comments. Positions 
    * - ``link_watchdog``
      - 2.5 sweep periods
      - ``LINK_WATCHDOG`` written at start-up, in update cycles
+   * - ``rotation_start``
+     - 0
+     - rotation count after the control reset, which the testbench loads into the antenna sync (``param rotation_start``), so only RTL runs can use it
    * - ``register``
      - 
      - ``NAME VALUE``, a register written at start-up (port A, 200 us after the start, 3 us apart, after ``LINK_WATCHDOG``)
@@ -378,7 +381,7 @@ Points the specification leaves open
 
 The model decides these as follows, and the checker holds the image to the same decisions.
 
-* The rotation count is 0 after a control reset, so the first north gives rotation 1.
+* The rotation count is 0 after a control reset (``rotation_start`` in a scene that sets it), so the first north gives rotation 1.
 * No row is open after a reset or a loss of lock. A row opens at the next edge that changes the azimuth row, so a north that follows a wrap (count 0 twice) opens no row.
 * After a loss the edge that caused it starts the new interval history, and after a timeout the next edge does. The first interval sets ``P`` and counts as the first of the 8. The interval that ends at the north edge counts.
 * For row validity the link counts as locked while the watchdog has not expired. Every sweep with a good CRC and ``2 NR`` samples that arrives while the lanes are aligned is good, so the sweep that completes a relock is binned.
@@ -386,7 +389,6 @@ The model decides these as follows, and the checker holds the image to the same 
 * A broken track reports row and range 0xFFFF for each missing position.
 * A malformed command of 8 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2, with the bytes that did not arrive as zero.
 * Rows waiting in the extractor when azimuth lock is lost still send their video.
-* The backpointer slot is the 16-bit rotation modulo 3. Rotations 65,535 and 0 therefore both use slot 0, and tracks of rotation 0 that reach back into rotation 65,535 stop there.
 
 Limits
 ------

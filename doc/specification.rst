@@ -10,7 +10,7 @@ Grid and visits
 
 The grid has ``NAZ = 2**AZ_BITS`` azimuth rows and ``NR = 2**RANGE_BITS`` range cells, 2,048 by 1,024 in the product. These two sizes are the only build parameters. Every width, the hypothesis count and the lane count stay at full size in every build, so a reduced grid (the testbench uses 32 by 256) exercises the same logic. Range cell ``r`` covers 15 m, from ``15 r`` to ``15 (r + 1)`` metres. Two adjacent cells ``2p`` and ``2p + 1`` form range pair ``p``, and there are ``NP = NR / 2`` pairs.
 
-Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. The rotation count increments at north (azimuth row 0) and wraps at 2**16. Rotations 65,535 and 0 both use backpointer slot 0, so tracks of rotation 0 that reach into rotation 65,535 are reported broken, once every 18 hours at 60 rpm. A row version is always named by its visit, so arithmetic on ``t`` handles north with no special case. The predecessors of visit ``t`` come from visits ``t - NAZ + d`` with ``d`` from -2 to +2, which is the previous scan of rows ``row - 2`` to ``row + 2``.
+Rows are numbered by a continuous visit counter ``t = rotation * NAZ + row``. The rotation count increments at north (azimuth row 0) and wraps at 2**16, and visit arithmetic is modulo 2**16 rotations. A row version is always named by its visit, so arithmetic on ``t`` handles north and the wrap with no special case. The one rule that needs the rotation past the wrap is the backpointer slot (`Row tags and memory`_). The predecessors of visit ``t`` come from visits ``t - NAZ + d`` with ``d`` from -2 to +2, which is the previous scan of rows ``row - 2`` to ``row + 2``.
 
 "32 million states" in the requirements is 32 x 2**20 = 33,554,432 states per scan (2,048 x 1,024 x 16). At 60 rpm that is 33.55 M state updates per second, which is the rate we design to. We also carry a 5% rotation margin, so the row budget is set at 63 rpm: 1 s / (1.05 x 2,048) = 465 us, or 51,150 cycles of the 110 MHz update clock.
 
@@ -211,7 +211,7 @@ Every stored row version has a tag in an on-chip table: the low 8 bits of the ro
    * - Backpointer slot ``s`` (0 to 2)
      - B
      - ``s * NAZ*NR*16 + a * NR*16 + (p*16 + h) * 2 + (r & 1)``
-     - visit ``t`` is written to slot ``(t / NAZ) mod 3``
+     - visit ``t`` is written to slot ``(t / NAZ) mod 3``, with the rotation counted past the 16-bit wrap
    * - Clutter map
      - B
      - ``3 * NAZ*NR*16 + a * NR*2 + r * 2``
@@ -226,6 +226,12 @@ Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cel
 A tag is invalidated when its version's write is issued, and written only when the SDRAM domain reports that every word of that write has reached the array. ``L[a]`` is set to the plane that was written when that write completes, and a row does not start while a write of the same row is still pending on either bus. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
 
 Near north a backtrack can read the backpointer slot that is being written, for example row 2,046 of slot ``R mod 3`` from row 1 of rotation ``R``. That read is safe, because the current rotation rewrites row 2,046 about 2,000 rows later.
+
+The slot rule needs the rotation counted past the 16-bit wrap, because 65,536 is not a multiple of 3. Taken modulo 2**16, rotations 65,535 and 0 would both give slot 0, and rotation 0 would overwrite the backpointers that its own backtracks read. The row sequencer therefore keeps the number of wraps modulo 3, ``W``. Since 65,536 is 1 modulo 3, a row of 16-bit rotation ``R`` uses slot ``(R + W) mod 3``. A wrap is counted when the top bit of the rotation is set in one closed row and clear in the next. ``W`` and that last top bit start at 0 at power-up, when every tag is invalid, and they are kept through an update-domain reset, like the tag table, so that versions stored before the reset stay in the slots that their tags name.
+
+Every row passes its slot to the extractor, and the extractor never derives a slot from a rotation. A backtrack step from ``t_n`` to ``t_(n+1)`` goes back ``k = (rotation(t_n) - rotation(t_(n+1))) mod 2**16`` rotations, which is 0, 1 or 2, and moves back ``k`` slots. For example, with ``W = 0`` before the wrap, rotation 65,535 uses slot 0, rotation 0 (``W = 1``) uses slot 1 and rotation 1 uses slot 2, and a track from rotation 1 reads its second step from slot 1 and its third from slot 0.
+
+This is right for any number of wraps, provided that fewer than 32,768 rotations (9 hours at 60 rpm) pass between two closed rows. Rows close whether or not the antenna is locked, so only an update domain held in reset for that long could miss a wrap, and tracks could then break for up to two scans. A control-domain reset restarts the rotation at 0, which can count as a wrap, but it also clears every plane and slot tag.
 
 Tags are cleared as follows:
 
@@ -274,7 +280,7 @@ A detection at visit ``t``, range ``r`` starts a track at ``h0 = H(t, r)`` with 
    r_(n+1) = r_n - dr_i + f
    h_(n+1) = h_n + 4 di + dj
 
-The first step uses ``b0``. The second and third steps read the backpointer byte of state ``(t_1, r_1, h_1)`` and then ``(t_2, r_2, h_2)`` from slot ``(t_n / NAZ) mod 3`` of SDRAM B. That is two SDRAM reads per detection, giving the positions of three earlier scans. A read is used only when that row's slot tag is valid and matches the rotation of ``t_n``. A backpointer is invalid when its valid bit is clear, when ``k > 80``, or when it leads outside the hypothesis grid or the range axis. When a backpointer is invalid or its tag does not match, the track stops there, the remaining positions are reported as 0xFFFF and the plot's broken flag is set.
+The first step uses ``b0``. The second and third steps read the backpointer byte of state ``(t_1, r_1, h_1)`` and then ``(t_2, r_2, h_2)`` from the slot of ``t_n`` (`Row tags and memory`_) in SDRAM B. That is two SDRAM reads per detection, giving the positions of three earlier scans. A read is used only when that row's slot tag is valid and matches the rotation of ``t_n``. A backpointer is invalid when its valid bit is clear, when ``k > 80``, or when it leads outside the hypothesis grid or the range axis. When a backpointer is invalid or its tag does not match, the track stops there, the remaining positions are reported as 0xFFFF and the plot's broken flag is set.
 
 Plots and video
 ---------------

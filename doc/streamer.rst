@@ -254,7 +254,7 @@ Decisions
 * ``L[a]`` is set to the plane that was written when the write completes. The specification says it flips, which is the same only while one write per row is in flight, and the stall rule above makes that so.
 * A row with ``row_good`` low runs no lanes and writes nothing, but still shifts the window and prefetches. A dropped good row is drained through the normalizer.
 * Invalid and dropped rows clear both plane tags of their row, not only the one they would have written. The version in plane ``L`` was already loaded three visits earlier, and a row that is dropped in every rotation would otherwise alias after 256 rotations.
-* The backpointer slot is ``rotation mod 3`` of the 16-bit rotation, which is not a multiple of 3, so at the wrap two rotations in a row use slot 0. Backtracks across the wrap see a tag mismatch and stop, once every 18 hours at 60 rpm.
+* The backpointer slot is the rotation modulo 3 counted past the 16-bit wrap, with the wrap count modulo 3 kept beside the tag table (a wrap is the top rotation bit falling between two closed rows) and the slot passed to the extractor with each row. Before that, rotations 65,535 and 0 both used slot 0, and backtracks across the wrap stopped once every 18 hours at 60 rpm.
 * ``integrate`` low clears the window flags, so rows are still written and integration resumes from the next scan when it is set again.
 * A row whose tag reads are under way when azimuth lock is lost is treated as invalid, like the row waiting in the slot.
 
@@ -266,4 +266,4 @@ Known weaknesses
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A and an overrun. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

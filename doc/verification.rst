@@ -117,6 +117,10 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
      - Five scans, craft crossing north both ways and traced back across it, a crossing too fast for the window, craft either side of the pair 87 step, a saturating ship beside a small craft
      - R2, R3, R4, R11
      - Passes, 374 passed, 0 failed.
+   * - ``wrap``
+     - The craft of ``north`` with the rotation count loaded at 65,532, so that scans 3 and 4 are rotations 0 and 1 and their tracks reach back across the 16-bit wrap, some crossing north in the same step
+     - backpointer slot across the wrap
+     - Passes, 374 passed, 0 failed, on the tree of this change (parent commit 1a73c3c). On the RTL of commit 1a73c3c it fails with 354 passed, 20 failed: the plots of ten rows on both ports, row 31 of rotation 65,535 and nine rows of rotations 0 and 1, come out broken at the wrap.
    * - ``commands``
      - Duplicated commands on both ports, writes of both ports in one microsecond, late copies, malformed and out-of-map commands, reads of every predictable register
      - sequence rule, duplicates on both ports
@@ -156,6 +160,8 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
      - Passes on the RTL of commit 1a73c3c (``runs/full-grid-plots.md``): 160 passed, 0 failed, the video of 71 rows and 12 plots in 8 packets on each port, three of them traced across north, in 385 s for 35.9 ms of device time.
 
 The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
+
+A scene can start its rotation count near the 16-bit wrap with ``rotation_start``. The model starts its count there, and the testbench loads the same value into ``rotation`` of the antenna sync (``dut.u_antenna``) by a hierarchical assignment 100 ns after ``reset_control`` falls, long before the first ACP edge. This backdoor load needs the RTL, so the netlist build of the testbench fails a scene that asks for it.
 
 Unit testbenches
 ----------------
@@ -242,6 +248,12 @@ Showing that the checks fail
      - both the recursion check and the RTL comparison fail
    * - ``bus_sync``
      - none needed, it fails against the RTL as it stands
+   * - ``wrap`` scene
+     - the RTL of commit 1a73c3c, whose slot is the 16-bit rotation modulo 3
+     - 354 passed, 20 failed
+   * - row sequencer developer testbench
+     - copies of ``row_sequencer`` without the wrap count, and with the wrap count reset by the update-domain reset
+     - both fail on the backpointer slot of the rows after the wrap
      - 3 passed, 1 failed
    * - ARP reply time-out of ``rgmii_phy``
      - an image whose Ethernet ports were stubs that never transmit

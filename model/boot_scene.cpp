@@ -58,42 +58,15 @@ BootChain simulate_boots(const Scene &scene) {
     for (const SceneEvent &event : scene.events) {
       if (event.scan != boot) continue;
       int64_t time = int64_t(event.row) * 1000 + 4000 * per_time[event.row]++;
-      const auto &args = event.args;
-      auto arg = [&](size_t n) {
-        if (n >= args.size()) throw std::runtime_error(text_of("missing value", event.line));
-        return args[n];
-      };
-      auto port_of = [&](const std::string &text) {
-        if (text == "a") return 0;
-        if (text == "b") return 1;
-        throw std::runtime_error(text_of("port must be a or b", event.line));
-      };
+      auto arg = [&](size_t n) { return event_arg(event, n); };
+      auto port_of = [&](const std::string &text) { return event_port(event, text); };
       auto add = [&](int64_t at, int port, const std::vector<uint8_t> &payload) {
         events.push_back(BootEvent{at, "command", port, payload, event.line});
       };
       const std::string &kind = event.kind;
-      if (kind == "read" || kind == "duplicate_read") {
-        uint32_t address = register_address(arg(1), event.line);
-        int count = args.size() > 2 ? int(to_int(args[2], event.line)) : 1;
-        auto payload = make_command(++sequence, 1, address, {}, count);
-        if (kind == "read") {
-          add(time, port_of(arg(0)), payload);
-        } else {
-          add(time, 0, payload);
-          add(time + to_int(arg(0), event.line), 1, payload);
-        }
-      } else if (kind == "write" || kind == "duplicate_write") {
-        uint32_t address = register_address(arg(1), event.line);
-        std::vector<uint32_t> data;
-        for (size_t n = 2; n < args.size(); n++) data.push_back(uint32_t(to_int(args[n], event.line)));
-        if (data.empty()) throw std::runtime_error(text_of("write needs data", event.line));
-        auto payload = make_command(++sequence, 2, address, data);
-        if (kind == "write") {
-          add(time, port_of(arg(0)), payload);
-        } else {
-          add(time, 0, payload);
-          add(time + to_int(arg(0), event.line), 1, payload);
-        }
+      std::vector<CommandSend> sends;
+      if (event_commands(event, sequence, sends)) {
+        for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
       } else if (kind == "write_page") {
         // The stand-in bitstream as four FLASH_DATA writes of 16 words
         std::string which = arg(1);
@@ -115,10 +88,8 @@ BootChain simulate_boots(const Scene &scene) {
         if (!from_hex(arg(1), payload) || payload.empty())
           throw std::runtime_error(text_of("raw needs hex bytes", event.line));
         add(time, port_of(arg(0)), payload);
-      } else if (kind == "malformed") {
-        add(time, port_of(arg(0)), make_command(++sequence, 3, 0x000, {}));
       } else if (kind == "late_copy") {
-        size_t back = args.empty() ? 1 : size_t(to_int(args[0], event.line));
+        size_t back = event.args.empty() ? 1 : size_t(to_int(event.args[0], event.line));
         std::vector<const BootEvent *> sent;
         for (const BootEvent &earlier : events)
           if (earlier.kind == "command") sent.push_back(&earlier);

@@ -202,8 +202,13 @@ Integrator::Integrator(const Grid &grid, const Settings &settings_in, int thread
   if (threads > 1) pool_.reset(new WorkerPool(threads));
 }
 
-// The slot follows the 16-bit rotation, so rotations 65535 and 0 both use slot 0
-int Integrator::slot_of(int64_t visit) const { return int(((visit / naz_) & 0xFFFF) % 3); }
+// The rotation of a visit is counted here without the 16-bit wrap, as the
+// image's wrap count extends it. Visits before the first rotation only ever
+// meet invalid tags, and floor division keeps their slot in range.
+int Integrator::slot_of(int64_t visit) const {
+  int64_t rotation = visit >= 0 ? visit / naz_ : -((naz_ - 1 - visit) / naz_);
+  return int(((rotation % 3) + 3) % 3);
+}
 
 bool Integrator::tag_match(const StoredRow &tag, int64_t visit) const {
   if (!tag.valid || tag.visit < 0 || visit < 0) return false;

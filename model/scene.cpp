@@ -120,6 +120,7 @@ Scene Scene::load(const std::string &path) {
       scene.preload_row = int(to_int(value[1], line));
       scene.preload_rows = int(to_int(value[2], line));
     }
+    else if (key == "rotation_start") scene.rotation_start = to_int(value[0], line);
     else if (key == "boots") scene.boots = int(to_int(value[0], line));
     else if (key == "boot_timeout_s") scene.boot_timeout_s = int(to_int(value[0], line));
     else if (key == "flash_trial") scene.flash_trial = to_int(value[0], line) != 0;
@@ -161,6 +162,10 @@ Scene Scene::load(const std::string &path) {
   if (scene.sweeps_per_row < 1 || scene.sweeps_per_row > 12)
     throw std::runtime_error(path + ": sweeps_per_row outside 1..12");
   if (scene.boot_timeout_s < 1) throw std::runtime_error(path + ": boot_timeout_s below 1");
+  if (scene.rotation_start < 0 || scene.rotation_start > 0xFFFF)
+    throw std::runtime_error(path + ": rotation_start outside 0..65535");
+  if (scene.boots && scene.rotation_start)
+    throw std::runtime_error(path + ": a boot scene starts its rotation count at 0");
 
   // Boot scenes have no antenna or link, and the datapath scenes no reconfiguration
   static const std::vector<std::string> boot_only = {"raw", "write_page", "clock_stop", "clock_start",
@@ -239,6 +244,47 @@ std::vector<uint8_t> make_command(uint16_t sequence, int opcode, uint32_t addres
 int64_t frame_ns(size_t payload) {
   size_t frame = std::max<size_t>(64, 14 + 20 + 8 + payload + 4);
   return int64_t(8 + frame + 12) * 8;
+}
+
+const std::string &event_arg(const SceneEvent &event, size_t n) {
+  if (n >= event.args.size()) throw std::runtime_error("line " + std::to_string(event.line) + ": missing value");
+  return event.args[n];
+}
+
+int event_port(const SceneEvent &event, const std::string &text) {
+  if (text == "a") return 0;
+  if (text == "b") return 1;
+  throw std::runtime_error("line " + std::to_string(event.line) + ": port must be a or b");
+}
+
+bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends) {
+  const std::string &kind = event.kind;
+  auto arg = [&](size_t n) { return event_arg(event, n); };
+  std::vector<uint8_t> payload;
+  if (kind == "read" || kind == "duplicate_read") {
+    uint32_t address = register_address(arg(1), event.line);
+    int count = event.args.size() > 2 ? int(to_int(event.args[2], event.line)) : 1;
+    payload = make_command(++sequence, 1, address, {}, count);
+  } else if (kind == "write" || kind == "duplicate_write") {
+    uint32_t address = register_address(arg(1), event.line);
+    std::vector<uint32_t> data;
+    for (size_t n = 2; n < event.args.size(); n++) data.push_back(uint32_t(to_int(event.args[n], event.line)));
+    if (data.empty()) throw std::runtime_error("line " + std::to_string(event.line) + ": write needs data");
+    payload = make_command(++sequence, 2, address, data);
+  } else if (kind == "malformed") {
+    payload = make_command(++sequence, 3, 0x000, {});
+  } else {
+    return false;
+  }
+
+  // A duplicate goes to port A at once and to port B after the given delay
+  if (kind == "duplicate_read" || kind == "duplicate_write") {
+    sends.push_back(CommandSend{0, 0, payload});
+    sends.push_back(CommandSend{to_int(arg(0), event.line), 1, payload});
+  } else {
+    sends.push_back(CommandSend{0, event_port(event, arg(0)), payload});
+  }
+  return true;
 }
 
 Run simulate(const Scene &scene) {
@@ -396,17 +442,13 @@ Run simulate(const Scene &scene) {
         kind == "antenna_stop")
       continue;
     int64_t time = row_time(event.scan, event.row) + 35000 + 4000 * per_row[{event.scan, event.row}]++;
-    auto port_of = [&](const std::string &text) {
-      if (text == "a") return 0;
-      if (text == "b") return 1;
-      throw std::runtime_error("line " + std::to_string(event.line) + ": port must be a or b");
-    };
     const auto &args = event.args;
-    auto arg = [&](size_t n) {
-      if (n >= args.size()) throw std::runtime_error("line " + std::to_string(event.line) + ": missing value");
-      return args[n];
-    };
-    if (kind == "link_ppm") {
+    auto arg = [&](size_t n) { return event_arg(event, n); };
+    auto port_of = [&](const std::string &text) { return event_port(event, text); };
+    std::vector<CommandSend> sends;
+    if (event_commands(event, sequence, sends)) {
+      for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
+    } else if (kind == "link_ppm") {
       run.timeline.push_back(std::to_string(time) + " link_ppm " + arg(0));
     } else if (kind == "rx_ppm") {
       port_of(arg(0));
@@ -422,28 +464,6 @@ Run simulate(const Scene &scene) {
       int follow = bit == 12 ? 0 : bit == 13 ? 1 : port;
       add(time + 8000, follow, make_command(++sequence, 1, 0x000, {}, 4));
       if (bit >= 12) eth_resets.emplace_back(time, bit - 12);
-    } else if (kind == "read" || kind == "duplicate_read") {
-      uint32_t address = register_address(arg(1), event.line);
-      int count = args.size() > 2 ? int(to_int(args[2], event.line)) : 1;
-      auto payload = make_command(++sequence, 1, address, {}, count);
-      if (kind == "read") {
-        add(time, port_of(arg(0)), payload);
-      } else {
-        add(time, 0, payload);
-        add(time + to_int(arg(0), event.line), 1, payload);
-      }
-    } else if (kind == "write" || kind == "duplicate_write") {
-      uint32_t address = register_address(arg(1), event.line);
-      std::vector<uint32_t> data;
-      for (size_t n = 2; n < args.size(); n++) data.push_back(uint32_t(to_int(args[n], event.line)));
-      if (data.empty()) throw std::runtime_error("line " + std::to_string(event.line) + ": write needs data");
-      auto payload = make_command(++sequence, 2, address, data);
-      if (kind == "write") {
-        add(time, port_of(arg(0)), payload);
-      } else {
-        add(time, 0, payload);
-        add(time + to_int(arg(0), event.line), 1, payload);
-      }
     } else if (kind == "collide") {
       uint32_t address = register_address(arg(0), event.line);
       uint16_t first = ++sequence, second = ++sequence;
@@ -455,9 +475,6 @@ Run simulate(const Scene &scene) {
       if (back < 1 || back > commands.size()) throw std::runtime_error("late_copy names no earlier command");
       Command copy = commands[commands.size() - back];
       add(time, copy.port ^ 1, copy.payload);
-    } else if (kind == "malformed") {
-      auto payload = make_command(++sequence, 3, 0x000, {});
-      add(time, port_of(arg(0)), payload);
     }
   }
 
@@ -498,7 +515,7 @@ Run simulate(const Scene &scene) {
 
   int count = 0;
   int current_row = 0;
-  int64_t rotation = 0;
+  int64_t rotation = scene.rotation_start;
   bool az_locked = false, ever_locked = false;
   int64_t first_lock_time = -1;
   bool have_last = false;
@@ -809,6 +826,7 @@ Run simulate(const Scene &scene) {
       "param image golden",
       "param boot_timeout_ns " + std::to_string(boot_timeout_ns(scene)),
   };
+  if (scene.rotation_start) run.params.push_back("param rotation_start " + std::to_string(scene.rotation_start));
   return run;
 }
 

@@ -41,6 +41,7 @@ struct Scene {
   int link_watchdog = 0;  // update cycles, 0 for 2.5 sweep periods
   // Start from the model's state at this scan and row, and run this many rows
   int preload_scan = -1, preload_row = 0, preload_rows = 0;
+  int64_t rotation_start = 0;  // rotation count after the control reset, loaded by the testbench
   // Boot scenes: configurations of the device, with the flash at power-up
   int boots = 0;
   int boot_timeout_s = 2;
@@ -147,6 +148,19 @@ uint32_t register_address(const std::string &text, int line);
 std::vector<uint8_t> make_command(uint16_t sequence, int opcode, uint32_t address, const std::vector<uint32_t> &data,
                                   int count = 0);
 int64_t frame_ns(size_t payload);
+const std::string &event_arg(const SceneEvent &event, size_t n);
+int event_port(const SceneEvent &event, const std::string &text);
+
+// A host command of a scene event, sent on a port some time after the event
+struct CommandSend {
+  int64_t delay;
+  int port;
+  std::vector<uint8_t> payload;
+};
+
+// Commands of a read, write, duplicate or malformed event, numbered on from
+// sequence. Other kinds give none and return false.
+bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends);
 
 // Sweep samples and the row processing of a run, in stream order. Calls
 // back with every stream item, and with the output and packets of each row.

@@ -10,7 +10,7 @@ out=${OUT:-build/host/ooc}
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 eth=$(ls rtl/eth/*.sv | grep -v '_pkg.sv$' | tr '\n' ' ')
-common="rtl/common/tbd_pkg.sv rtl/eth/eth_pkg.sv rtl/common/tbd_bit_sync.sv rtl/common/tbd_bus_sync.sv"
+common="rtl/common/tbd_pkg.sv rtl/eth/eth_pkg.sv rtl/common/tbd_bit_sync.sv rtl/common/tbd_reset_live.sv rtl/common/tbd_bus_sync.sv"
 
 yosys -q -l "$out/eth_port.log" -p "
   read_slang -v $cells $common $eth --top eth_port

@@ -44,7 +44,7 @@ plant local_maximum core.cpp "bool before = d < 0 || (d == 0 && f < 0);" "bool b
 plant slot core.cpp "      int slot = slot_of(t);" "      int slot = (slot_of(t) + 1) % 3;"
 plant clutter_shift core.cpp "(difference >> settings.clutter_shift)" "int32_t(uint32_t(difference) >> settings.clutter_shift)"
 plant window_plane core.cpp "if (last_write_[azimuth] >= visit + naz_) plane ^= 1;" "(void)visit;"
-plant rotation_wrap core.cpp "return int(((visit / naz_) & 0xFFFF) % 3);" "return int((visit / naz_) % 3);"
+plant rotation_wrap core.cpp "return int(((rotation % 3) + 3) % 3);" "return int(((rotation & 0xFFFF) + 3) % 3);"
 plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
 
 echo "$caught passed, $missed failed"

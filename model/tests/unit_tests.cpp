@@ -395,8 +395,9 @@ static void preload_files() {
 }
 
 static void rotation_wrap() {
-  // Rotations 65535 and 0 both use slot 0, so a track whose second step lands
-  // in rotation 65535 finds that slot rewritten and stops there
+  // The north track again, crossing north at the 16-bit wrap. Rotation 0
+  // writes the slot after rotation 65535's, so the second step still finds
+  // its backpointer.
   Grid grid{3, 4};
   Settings settings;
   settings.threshold = 4000;
@@ -405,7 +406,7 @@ static void rotation_wrap() {
   const int64_t track[4][2] = {{base * 8 + 6, 5}, {(base + 1) * 8 + 7, 6}, {(base + 3) * 8 + 0, 7},
                                {(base + 4) * 8 + 1, 8}};
   std::vector<Plot> plots;
-  for (int64_t visit = base * 8; visit < (base + 4) * 8 + 4; visit++) {
+  for (int64_t visit = (base - 1) * 8; visit < (base + 4) * 8 + 4; visit++) {
     RowInput row;
     row.visit = visit;
     row.valid = true;
@@ -416,8 +417,9 @@ static void rotation_wrap() {
     for (const RowPackets &packets : integrator.extract(out))
       if (packets.visit == track[3][0]) plots = packets.plot_list;
   }
-  expect(plots.size() == 1 && plots[0].broken && plots[0].row[1] == 7 && plots[0].row[2] == 0xFFFF,
-         "slot reused across the 16-bit rotation wrap breaks the track");
+  expect(plots.size() == 1 && !plots[0].broken && plots[0].row[1] == 7 && plots[0].cell[1] == 6 &&
+             plots[0].row[2] == 6 && plots[0].cell[2] == 5,
+         "track across the 16-bit rotation wrap is whole");
 }
 
 static void local_maximum() {

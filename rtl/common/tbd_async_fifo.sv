@@ -57,11 +57,10 @@ module tbd_async_fifo #(
   always_ff @(posedge write_clk or posedge write_reset)
     if (write_reset) read_pointer_seen <= '0;
     else read_pointer_seen <= from_gray(read_gray_seen);
+
   // Ready stays low through reset and for the first cycle after it
   logic write_live;
-  always_ff @(posedge write_clk or posedge write_reset)
-    if (write_reset) write_live <= 1'b0;
-    else write_live <= 1'b1;
+  tbd_reset_live u_write_live (.clk(write_clk), .reset(write_reset), .live(write_live));
 
   assign write_open = write_live && !write_close;
   assign write_free = write_open ? (DEPTH_LOG2 + 1)'(DEPTH) - (write_pointer - read_pointer_seen) : '0;

@@ -33,9 +33,7 @@ module tbd_bus_sync #(
     if (source_ready && source_valid) held <= source_data;
 
   logic source_live;
-  always_ff @(posedge source_clk or posedge source_reset)
-    if (source_reset) source_live <= 1'b0;
-    else source_live <= 1'b1;
+  tbd_reset_live u_source_live (.clk(source_clk), .reset(source_reset), .live(source_live));
 
   assign source_ready = source_live && !request && !acknowledge_seen;
 

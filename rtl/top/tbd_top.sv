@@ -268,6 +268,7 @@ module tbd_top #(
   logic                  extract_row_start, extract_row_valid;
   logic [15:0]           extract_row_rotation;
   logic [AZ_BITS-1:0]    extract_row_azimuth;
+  logic [1:0]            extract_row_pointer_slot;
   logic [4:0]            extract_row_window;
   logic                  tag_query_valid, tag_answer_valid, tag_answer_match;
   logic [AZ_BITS-1:0]    tag_query_azimuth;
@@ -294,7 +295,7 @@ module tbd_top #(
     .pointer_command_valid(b_command_valid[0]), .pointer_command_ready(b_command_ready[0]),
     .pointer_command_address(b_command_address[0]), .pointer_command_words(b_command_words[0]),
     .pointer_done(b_done[0]),
-    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth,
+    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth, .extract_row_pointer_slot,
     .extract_row_window,
     .tag_query_valid, .tag_query_azimuth, .tag_query_slot, .tag_query_rotation,
     .tag_answer_valid, .tag_answer_match,
@@ -391,7 +392,7 @@ module tbd_top #(
     .azimuth_unlock(antenna_update_valid && !antenna_update.locked),
     .row_start(extract_row_start), .row_valid(extract_row_valid),
     .row_rotation(extract_row_rotation), .row_azimuth(extract_row_azimuth),
-    .row_window(extract_row_window),
+    .row_pointer_slot(extract_row_pointer_slot), .row_window(extract_row_window),
     .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer,
     .read_command_valid(b_command_valid[3]), .read_command_ready(b_command_ready[3]),
     .read_command_address(b_command_address[3]), .read_command_words(b_command_words[3]),

@@ -19,6 +19,7 @@ module plot_extractor #(
   input  logic                  row_valid,
   input  logic [15:0]           row_rotation,
   input  logic [AZ_BITS-1:0]    row_azimuth,
+  input  logic [1:0]            row_pointer_slot,
   input  logic [4:0]            row_window,
 
   input  logic                  best_valid,
@@ -76,23 +77,13 @@ module plot_extractor #(
   typedef logic [VISIT_BITS-1:0] visit_t;
   typedef logic [SEQ_BITS-1:0]   seq_t;
 
-  // Rotation modulo 3 from the residues of its nibbles, since 16 is 1 modulo
-  // 3. Tables and 2-bit sums keep it to a few LUT levels.
-  function automatic logic [1:0] add_modulo3(input logic [1:0] a, input logic [1:0] b);
+  // Backpointer slot of a visit that lies `back` rotations before one stored
+  // in `slot`. The slot is never derived from the 16-bit rotation itself,
+  // because 65,536 is not a multiple of 3.
+  function automatic logic [1:0] pointer_slot_back(input logic [1:0] slot, input logic [1:0] back);
     logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
+    sum = 3'(slot) + 3'd3 - 3'(back);
     return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
-
-  function automatic logic [1:0] modulo3(input logic [15:0] value);
-    logic [3:0][1:0] residue;
-    for (int i = 0; i < 4; i++)
-      case (value[4*i +: 4])
-        4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: residue[i] = 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10, 4'd13: residue[i] = 2'd1;
-        default: residue[i] = 2'd2;
-      endcase
-    return add_modulo3(add_modulo3(residue[0], residue[1]), add_modulo3(residue[2], residue[3]));
   endfunction
 
   // Base-3 digits of a candidate index, most significant first. The loop
@@ -139,7 +130,7 @@ module plot_extractor #(
   seq_t [SLOTS-1:0]       slot_seq;
   logic [SLOTS-1:0]       slot_complete, slot_good;
   logic [SLOTS-1:0][1:0]  slot_gap;
-  logic [VISIT_BITS+4:0]  row_info [8];
+  logic [VISIT_BITS+6:0]  row_info [8];
 
   assign row_write = incoming && incoming_valid && best_valid && !incoming_cells[RANGE_BITS];
   assign complete_good = incoming_valid
@@ -149,7 +140,7 @@ module plot_extractor #(
   assign visit_step = {row_rotation, row_azimuth} - last_visit;
 
   always_ff @(posedge clk)
-    if (row_start) row_info[next_slot(last_slot)] <= {row_rotation, row_azimuth, row_window};
+    if (row_start) row_info[next_slot(last_slot)] <= {row_rotation, row_azimuth, row_pointer_slot, row_window};
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -266,11 +257,13 @@ module plot_extractor #(
   logic                have_after, have_after2, have_before, have_before2;
   logic [3:0][2:0]     found_slot;
   logic [3:0]          found;
-  logic [VISIT_BITS+4:0] job_info;
-  visit_t              centre_visit_now;
+  visit_t              job_visit_now, centre_visit_now;
+  logic [4:0]          job_window_now;
+  logic [1:0]          centre_pointer_slot_now, center_pointer_slot;
 
-  assign job_info = row_info[job_word[2:0]];
-  assign centre_visit_now = row_info[center_slot][VISIT_BITS+4:5];
+  assign job_visit_now = row_info[job_word[2:0]][VISIT_BITS+6:7];
+  assign job_window_now = row_info[job_word[2:0]][4:0];
+  assign {centre_visit_now, centre_pointer_slot_now} = row_info[center_slot][VISIT_BITS+6:5];
 
   assign job_take = (scan_state == SCAN_IDLE) && job_valid;
   assign center_ahead = job_seq - center_seq;
@@ -327,6 +320,7 @@ module plot_extractor #(
       center_seq <= '0;
       center_slot <= '0;
       center_visit <= '0;
+      center_pointer_slot <= '0;
       active_seq <= '0;
       active_slot <= '0;
       video_active <= 1'b0;
@@ -345,8 +339,8 @@ module plot_extractor #(
           if (job_valid) begin
             job_seq <= job_word[SEQ_BITS+2:3];
             job_slot <= job_word[2:0];
-            job_visit <= job_info[VISIT_BITS+4:5];
-            job_window <= job_info[4:0];
+            job_visit <= job_visit_now;
+            job_window <= job_window_now;
             job_good <= slot_good[job_word[2:0]];
             video_active <= 1'b1;
             scan_state <= SCAN_SELECT;
@@ -360,6 +354,7 @@ module plot_extractor #(
                                                        || (center_eligible && !slot_good[center_slot]));
           decide_take <= center_eligible;
           center_visit <= centre_visit_now;
+          center_pointer_slot <= centre_pointer_slot_now;
           neighbour_slot <= found_slot;
           neighbour_present <= found;
           scan_state <= SCAN_DECIDE;
@@ -594,7 +589,7 @@ module plot_extractor #(
   logic [RESULT_ENTRY-1:0] result_memory [1 << RESULT_BITS];
 
   // Admission to the backtrack queue
-  localparam int ENTRY_BITS = VISIT_BITS + RANGE_BITS + 4 + 16 + 8;
+  localparam int ENTRY_BITS = VISIT_BITS + RANGE_BITS + 4 + 16 + 8 + 2;
 
   logic [5:0]            row_queued;
   logic [13:0]           scan_queued;
@@ -650,7 +645,7 @@ module plot_extractor #(
   always_ff @(posedge clk)
     if (queue_push)
       queue_memory[queue_write[QUEUE_BITS-1:0]] <= {center_visit, detected_range, detected_pointer[11:8],
-                                                    detected_value, detected_pointer[7:0]};
+                                                    detected_value, detected_pointer[7:0], center_pointer_slot};
 
   // The queue sits in one block, read every cycle, and its output is
   // registered once more in the fabric because the block's own output delay
@@ -690,9 +685,8 @@ module plot_extractor #(
     end
 
   // Backtrack
-  typedef enum logic [3:0] {
-    TRACE_IDLE, TRACE_DECODE, TRACE_OFFSET, TRACE_STEP, TRACE_SLOT, TRACE_TAG, TRACE_COMMAND, TRACE_DATA,
-    TRACE_STORE
+  typedef enum logic [2:0] {
+    TRACE_IDLE, TRACE_DECODE, TRACE_OFFSET, TRACE_STEP, TRACE_TAG, TRACE_COMMAND, TRACE_DATA, TRACE_STORE
   } trace_state_t;
 
   trace_state_t          trace_state;
@@ -749,13 +743,11 @@ module plot_extractor #(
   assign next_visit = trace_visit - visit_t'(NAZ) + visit_t'(move_azimuth);
   assign next_inside = inside_grid && (next_range[RANGE_BITS+1:RANGE_BITS] == 2'b00);
 
-  // Backpointer word of the current state. The slot is registered, so the
-  // query and the address leave the extractor straight from flops.
+  // Backpointer word of the current state
   logic [1:0] trace_slot;
+  logic [1:0] step_back;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) trace_slot <= '0;
-    else trace_slot <= modulo3(trace_visit[VISIT_BITS-1:AZ_BITS]);
+  assign step_back = trace_visit[AZ_BITS +: 2] - next_visit[AZ_BITS +: 2];
   assign read_command_address = 27'({trace_slot, trace_visit[AZ_BITS-1:0], trace_range[RANGE_BITS-1:1],
                                      trace_hypothesis[3:1], 2'b00});
   assign read_command_words = 15'd1;
@@ -775,6 +767,7 @@ module plot_extractor #(
     if (reset) begin
       trace_state <= TRACE_IDLE;
       trace_visit <= '0;
+      trace_slot <= '0;
       trace_range <= '0;
       trace_hypothesis <= '0;
       trace_pointer <= '0;
@@ -802,7 +795,7 @@ module plot_extractor #(
       case (trace_state)
         TRACE_IDLE:
           if (queue_pop) begin
-            {trace_visit, trace_range, trace_hypothesis, plot_score, trace_pointer} <= queue_head;
+            {trace_visit, trace_range, trace_hypothesis, plot_score, trace_pointer, trace_slot} <= queue_head;
             plot_range <= queue_head[ENTRY_BITS-VISIT_BITS-1 -: RANGE_BITS];
             plot_hypothesis <= queue_head[ENTRY_BITS-VISIT_BITS-RANGE_BITS-1 -: 4];
             trace_steps <= '0;
@@ -833,15 +826,13 @@ module plot_extractor #(
             trace_position[trace_steps] <= {next_visit[AZ_BITS-1:0], RANGE_BITS'(next_range)};
             trace_steps <= trace_steps + 1'b1;
             trace_visit <= next_visit;
+            trace_slot <= pointer_slot_back(trace_slot, step_back);
             trace_range <= RANGE_BITS'(next_range);
             trace_hypothesis <= {step_i, step_j};
             query_sent <= 1'b0;
             if (trace_steps == 2'd2) trace_state <= TRACE_STORE;
-            else trace_state <= TRACE_SLOT;
+            else trace_state <= TRACE_TAG;
           end
-
-        TRACE_SLOT:
-          trace_state <= TRACE_TAG;
 
         TRACE_TAG: begin
           query_sent <= 1'b1;

@@ -65,6 +65,7 @@ module row_sequencer #(
   output logic                  extract_row_valid,
   output logic [15:0]           extract_row_rotation,
   output logic [AZ_BITS-1:0]    extract_row_azimuth,
+  output logic [1:0]            extract_row_pointer_slot,
   output logic [4:0]            extract_row_window,
   input  logic                  tag_query_valid,
   input  logic [AZ_BITS-1:0]    tag_query_azimuth,
@@ -112,15 +113,18 @@ module row_sequencer #(
 
   localparam logic [63:0] REMAINDER_3 = remainder_table();
 
-  // Backpointer slot (t / NAZ) mod 3. Since 4 is 1 modulo 3, the rotation
-  // is reduced by adding its base-4 digits, which is far shallower than a
-  // divider.
-  function automatic logic [1:0] slot_of(input visit_t visit);
+  // Backpointer slot (t / NAZ) mod 3, with the rotation counted past the
+  // 16-bit wrap. Every wrap adds 65,536, which is 1 modulo 3, so the wrap
+  // count is added to the rotation's own remainder, last, because it comes
+  // later than the rotation. Since 4 is 1 modulo 3, the rotation is reduced
+  // by adding its base-4 digits, which is far shallower than a divider.
+  function automatic logic [1:0] slot_of(input visit_t visit, input logic [1:0] wraps);
     logic [3:0][3:0] quarter;
     logic [4:0]      total;
     for (int q = 0; q < 4; q++)
       quarter[q] = 4'(visit[AZ_BITS + 4*q +: 2]) + 4'(visit[AZ_BITS + 4*q + 2 +: 2]);
     total = (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
+    total = 5'(REMAINDER_3[2*total +: 2]) + 5'(wraps);
     return REMAINDER_3[2*total +: 2];
   endfunction
 
@@ -228,7 +232,9 @@ module row_sequencer #(
 
   pending_t [1:0] pending_a, pending_b;
   logic [1:0]     pending_a_count, pending_b_count;
-  row_t [1:0]     pending_c;
+  /* verilator lint_off UNUSEDSIGNAL */
+  row_t [1:0]     pending_c;         // only the head is served from here
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]     pending_c_count;
   logic [1:0]     done_a_count, done_b_count, done_c_count;
 
@@ -388,61 +394,45 @@ module row_sequencer #(
   logic accept_score, accept_pointer, accept_clutter;
   pending_t score_entry, pointer_entry;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      pending_a <= '0;
-      pending_a_count <= '0;
-      done_a_count <= '0;
-    end else if (clear_a) begin
-      pending_a <= '0;
-      pending_a_count <= '0;
-      done_a_count <= '0;
-    end else begin
-      if (op == OP_DONE_A) begin
-        pending_a[0] <= pending_a[1];
-        pending_a[1] <= '0;
-      end
-      if (accept_score) pending_a[pending_a_count - 2'(op == OP_DONE_A)] <= score_entry;
-      if (clear_live || mark_dead) begin
-        pending_a[0].live <= 1'b0;
-        pending_a[1].live <= 1'b0;
-      end
-      pending_a_count <= pending_a_count + 2'(accept_score) - 2'(op == OP_DONE_A);
-      done_a_count <= done_a_count + 2'(score_done) - 2'(op == OP_DONE_A);
-    end
+  pending_queue #(.WIDTH($bits(pending_t))) u_pending_a (
+    .clk, .reset, .clear(clear_a), .push(accept_score), .push_entry(score_entry), .kill(clear_live || mark_dead),
+    .done(score_done), .serve(op == OP_DONE_A), .entries(pending_a), .count(pending_a_count),
+    .done_count(done_a_count));
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      pending_b <= '0;
-      pending_b_count <= '0;
-      done_b_count <= '0;
-      pending_c <= '0;
-      pending_c_count <= '0;
-      done_c_count <= '0;
-    end else if (clear_b) begin
-      pending_b <= '0;
-      pending_b_count <= '0;
-      done_b_count <= '0;
-      pending_c <= '0;
-      pending_c_count <= '0;
-      done_c_count <= '0;
-    end else begin
-      if (op == OP_DONE_B) begin
-        pending_b[0] <= pending_b[1];
-        pending_b[1] <= '0;
-      end
-      if (accept_pointer) pending_b[pending_b_count - 2'(op == OP_DONE_B)] <= pointer_entry;
-      if (clear_live || mark_dead) begin
-        pending_b[0].live <= 1'b0;
-        pending_b[1].live <= 1'b0;
-      end
-      pending_b_count <= pending_b_count + 2'(accept_pointer) - 2'(op == OP_DONE_B);
-      done_b_count <= done_b_count + 2'(pointer_done) - 2'(op == OP_DONE_B);
+  pending_queue #(.WIDTH($bits(pending_t))) u_pending_b (
+    .clk, .reset, .clear(clear_b), .push(accept_pointer), .push_entry(pointer_entry), .kill(clear_live || mark_dead),
+    .done(pointer_done), .serve(op == OP_DONE_B), .entries(pending_b), .count(pending_b_count),
+    .done_count(done_b_count));
 
-      if (op == OP_DONE_C) pending_c[0] <= pending_c[1];
-      if (accept_clutter) pending_c[pending_c_count - 2'(op == OP_DONE_C)] <= row_of(waiting_visit);
-      pending_c_count <= pending_c_count + 2'(accept_clutter) - 2'(op == OP_DONE_C);
-      done_c_count <= done_c_count + 2'(clutter_done && pending_c_count != 0) - 2'(op == OP_DONE_C);
+  // Clutter rows have no live flag, and a completion only counts while one
+  // is pending
+  pending_queue #(.WIDTH($bits(row_t))) u_pending_c (
+    .clk, .reset, .clear(clear_b), .push(accept_clutter), .push_entry(row_of(waiting_visit)), .kill(1'b0),
+    .done(clutter_done && pending_c_count != 0), .serve(op == OP_DONE_C), .entries(pending_c),
+    .count(pending_c_count), .done_count(done_c_count));
+
+  // Rotation wraps modulo 3, seen as the top bit of the rotation falling
+  // from one closed row to the next. These registers have no reset and keep
+  // their values through an update-domain reset, as the tag table does, so
+  // that the versions stored before the reset stay in the slots that their
+  // tags name.
+  logic       last_rotation_top;
+  logic       wrap_now;
+  logic [1:0] rotation_wraps;
+  logic [1:0] closed_wraps;
+
+  initial begin
+    last_rotation_top = 1'b0;
+    rotation_wraps = '0;
+  end
+
+  assign wrap_now = last_rotation_top && !row_rotation[15];
+  assign closed_wraps = !wrap_now ? rotation_wraps : (rotation_wraps == 2'd2) ? 2'd0 : rotation_wraps + 2'd1;
+
+  always_ff @(posedge clk)
+    if (row_closed) begin
+      last_rotation_top <= row_rotation[15];
+      rotation_wraps <= closed_wraps;
     end
 
   // Waiting slot and overrun
@@ -475,12 +465,12 @@ module row_sequencer #(
           waiting_valid <= 1'b1;
           waiting_good <= row_good;
           waiting_visit <= closed_visit;
-          waiting_slot <= slot_of(closed_visit);
+          waiting_slot <= slot_of(closed_visit, closed_wraps);
         end else begin
           rows_overrun_pulse <= 1'b1;
           drop_pending <= 1'b1;
           drop_visit <= closed_visit;
-          drop_slot <= slot_of(closed_visit);
+          drop_slot <= slot_of(closed_visit, closed_wraps);
           if (row_good) drain_pending <= 1'b1;
         end
       end
@@ -671,6 +661,7 @@ module row_sequencer #(
       extract_row_valid <= 1'b0;
       extract_row_rotation <= '0;
       extract_row_azimuth <= '0;
+      extract_row_pointer_slot <= '0;
       extract_row_window <= '0;
       rows_valid_pulse <= 1'b0;
       rows_invalid_pulse <= 1'b0;
@@ -746,6 +737,7 @@ module row_sequencer #(
           extract_row_valid <= current_good;
           extract_row_rotation <= current_visit[VISIT_BITS-1:AZ_BITS];
           extract_row_azimuth <= row_of(current_visit);
+          extract_row_pointer_slot <= write_slot;
           extract_row_window <= current_good ? (integrate ? window_now : 5'b00000) : 5'b00000;
           rows_valid_pulse <= current_good;
           rows_invalid_pulse <= !current_good;

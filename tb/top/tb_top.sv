@@ -150,6 +150,7 @@ module tb_top #(
 
   // Scene files
   string       case_dir;
+  int          rotation_start = 0;
   string       timeline [$];
   logic [15:0] samples [];
   int          sweep_start [$];
@@ -218,6 +219,11 @@ module tb_top #(
           // The control domain's times scale with CONTROL_HZ
           if (text.atoi() != longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ)
             fail($sformatf("config boot timeout %s ns, build %0d ns", text, longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ));
+`endif
+        end else if (name == "rotation_start") begin
+          rotation_start = text.atoi();
+`ifdef NETLIST
+          fail("a preset rotation count needs the RTL, the netlist has no path to load it");
 `endif
         end else if (name != "acp_interval_ns" && name != "row_period_ns" && name != "sweep_period_ns"
                  && name != "sweep_words" && name != "link_watchdog" && name != "host_port" && name != "end_ns")
@@ -537,6 +543,16 @@ module tb_top #(
     if (released_once[1]) u_phy_b.queue_probe();
     released_once[1] = 1'b1;
   end
+
+  // Backdoor load of the antenna's rotation count, so a scene can start just
+  // short of the 16-bit wrap. It waits 100 ns after the control domain
+  // leaves reset, clear of the reset's own write, and the first ACP edge
+  // comes tens of microseconds later.
+  always @(negedge dut.reset_control)
+    if (rotation_start != 0) begin
+      #100;
+      dut.u_antenna.rotation = 16'(rotation_start);
+    end
 
   always @(negedge dut.reset_control) begin
     if (released_once[2]) begin

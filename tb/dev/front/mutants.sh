@@ -24,7 +24,7 @@ faults=(
   "plot_extractor|tb_plot_extractor||localparam int ROW_LIMIT = 32;|localparam int ROW_LIMIT = 31;"
   "plot_extractor|tb_plot_extractor||- 3'(azimuth_step(|+ 3'(azimuth_step("
   "plot_extractor|tb_plot_extractor||read_data[8 * {trace_hypothesis[0], trace_range[0]} +: 8]|read_data[8 * {trace_range[0], trace_hypothesis[0]} +: 8]"
-  "plot_extractor|tb_plot_extractor||return add_modulo3(add_modulo3(residue[0], residue[1]), add_modulo3(residue[2], residue[3]));|return add_modulo3(residue[0], residue[1]);"
+  "plot_extractor|tb_plot_extractor||sum = 3'(slot) + 3'd3 - 3'(back);|sum = 3'(slot) + 3'(back);"
   "plot_extractor|tb_plot_extractor||> 16'd255) ? 8'hFF|> 16'd256) ? 8'hFF"
   "plot_extractor|tb_plot_extractor|-DSCAN_LIMIT_CASE|localparam int SCAN_LIMIT = 8192;|localparam int SCAN_LIMIT = 8193;"
   "packet_tee|tb_packet_tee||(copy_free[port] >= 13'(packet_length))|(copy_free[port] > 13'(packet_length))"

@@ -24,6 +24,7 @@ module tb_plot_extractor;
   logic                  row_start = 1'b0, row_valid = 1'b0;
   logic [15:0]           row_rotation = '0;
   logic [AZ_BITS-1:0]    row_azimuth = '0;
+  logic [1:0]            row_pointer_slot = '0;
   logic [4:0]            row_window = '0;
   logic                  best_valid = 1'b0;
   logic [RANGE_BITS-1:0] best_range = '0;
@@ -144,6 +145,7 @@ module tb_plot_extractor;
   // Reference rows
   typedef struct {
     longint visit;
+    longint visit_count;  // without the 16-bit rotation wrap, for the backpointer slot
     bit     valid;
     bit     evaluated;
     bit     dropped;
@@ -200,7 +202,9 @@ module tb_plot_extractor;
     return rows[row].score[range_cell];
   endfunction
 
-  // Backtrack of one detection, 20-byte plot record
+  // Backtrack of one detection, 20-byte plot record. Visits are counted past
+  // the 16-bit rotation wrap here, and the slot is that count's rotation
+  // modulo 3.
   function automatic void trace(ref byte packet [$], input longint visit, input int range_cell, input int hypothesis,
                                 input int pointer, input int score);
     int positions [3][2];
@@ -214,7 +218,7 @@ module tb_plot_extractor;
       if (n > 0) begin
         int slot;
         longint byte_address;
-        slot = rotation_of(t) % 3;
+        slot = int'((t >> AZ_BITS) % 3);
         if (!tag_matches(azimuth_of(t), slot, rotation_of(t) % 256)) begin
           stop = 1;
           break;
@@ -235,7 +239,7 @@ module tb_plot_extractor;
       i2 = h / 4 + di;
       j2 = h % 4 + dj;
       r2 = r - range_step(h) + f;
-      t2 = (t - NAZ + e - azimuth_step(h, r / 2)) & VISIT_MASK;
+      t2 = t - NAZ + e - azimuth_step(h, r / 2);
       if (i2 < 0 || i2 > 3 || j2 < 0 || j2 > 3 || r2 < 0 || r2 >= NR) begin
         stop = 1;
         break;
@@ -309,7 +313,7 @@ module tb_plot_extractor;
           if (hold && blocked) queue_room--;
           else if (hold && first_step_ok(rows[index].visit, r, rows[index].hypothesis[r], rows[index].pointer[r]))
             blocked = 1;
-          trace(records, rows[index].visit, r, rows[index].hypothesis[r], rows[index].pointer[r], centre);
+          trace(records, rows[index].visit_count, r, rows[index].hypothesis[r], rows[index].pointer[r], centre);
         end
       end
     end
@@ -354,6 +358,7 @@ module tb_plot_extractor;
                           input bit send_zeros, input int reset_at = -1, input bit at_once = 0);
     row_t row;
     row.visit = visit & VISIT_MASK;
+    row.visit_count = visit;
     row.valid = valid && cells == NR;
     row.evaluated = 0;
     row.dropped = 0;
@@ -396,6 +401,7 @@ module tb_plot_extractor;
     row_valid = valid;
     row_rotation = 16'(rotation_of(row.visit));
     row_azimuth = AZ_BITS'(azimuth_of(row.visit));
+    row_pointer_slot = 2'((visit >> AZ_BITS) % 3);
     row_window = 5'(row.window);
     rows.push_back(row);
     @(negedge clk);

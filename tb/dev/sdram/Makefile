@@ -4,7 +4,8 @@ BUILD ?= $(ROOT)/build/stream/tb
 PRIMITIVES := $(addprefix $(ROOT)/sim/primitives/,ODDRX1F.v OFS1P3DX.v OFS1P3BX.v IFS1P3DX.v BB.v DELAYG.v)
 RTL := $(ROOT)/rtl/sdram/sdram_controller.sv $(PRIMITIVES)
 TB := dev_sdram_model.sv sdram_controller_tb.sv
-CROSSING := $(ROOT)/rtl/common/tbd_register_slice.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_async_fifo.sv $(ROOT)/rtl/sdram/sdram_crossing.sv
+CROSSING := $(ROOT)/rtl/common/tbd_register_slice.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_reset_live.sv \
+            $(ROOT)/rtl/common/tbd_async_fifo.sv $(ROOT)/rtl/sdram/sdram_crossing.sv
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
 
 # Round trip of clock and read data, T_OUT to the parts plus T_IN back. The
@@ -46,7 +47,7 @@ crossing: $(BUILD)/crossing/run
 	$(BUILD)/crossing/run | tee $(BUILD)/crossing.log
 	grep -q "^PASS" $(BUILD)/crossing.log
 
-$(BUILD)/sequencer/run: $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
+$(BUILD)/sequencer/run: $(ROOT)/rtl/update/pending_queue.sv $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
 	mkdir -p $(BUILD)/sequencer
 	$(VERILATOR) --top-module row_sequencer_tb -Mdir $(BUILD)/sequencer $^ -o run > $(BUILD)/sequencer.build.log 2>&1 \
 	  || { tail -20 $(BUILD)/sequencer.build.log; exit 1; }

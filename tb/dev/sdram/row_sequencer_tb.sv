@@ -29,6 +29,7 @@ module row_sequencer_tb;
   logic        extract_row_start, extract_row_valid;
   logic [15:0] extract_row_rotation;
   logic [AZ_BITS-1:0] extract_row_azimuth;
+  logic [1:0]  extract_row_pointer_slot;
   logic [4:0]  extract_row_window;
   logic        tag_query_valid = 1'b0, tag_answer_valid, tag_answer_match;
   logic [AZ_BITS-1:0] tag_query_azimuth = '0;
@@ -50,7 +51,8 @@ module row_sequencer_tb;
     .score_command_address, .score_command_words, .score_done,
     .pointer_command_valid, .pointer_command_ready(1'b1),
     .pointer_command_address, .pointer_command_words, .pointer_done,
-    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth, .extract_row_window,
+    .extract_row_start, .extract_row_valid, .extract_row_rotation, .extract_row_azimuth, .extract_row_pointer_slot,
+    .extract_row_window,
     .tag_query_valid, .tag_query_azimuth, .tag_query_slot, .tag_query_rotation,
     .tag_answer_valid, .tag_answer_match,
     .rows_valid_pulse, .rows_invalid_pulse, .rows_overrun_pulse, .tag_clears_pulse,
@@ -138,13 +140,23 @@ module row_sequencer_tb;
         fail($sformatf("prefetch of row %0d from plane %0d, its version is in the other", a, plane));
     end
     if (pointer_command_valid && pointer_command_address[AZ_BITS + RANGE_BITS + 4 +: 2]
-                                 != 2'((int'(dut.current_visit[AZ_BITS +: 16])) % 3))
+                                 != slot_of(int'(dut.current_visit)))
       fail("backpointer slot");
+    if (extract_row_start && extract_row_pointer_slot != slot_of(int'(dut.current_visit)))
+      fail("backpointer slot passed to the extractor");
   end
 
-  // Rows
+  // Rows. Visits are counted here past the 16-bit rotation wrap, and the
+  // backpointer slot is the rotation of that count modulo 3.
   int visit = 0;
+  int visit_count_of [int];
+
+  function automatic logic [1:0] slot_of(input int visit_in_image);
+    return 2'((visit_count_of[visit_in_image] >> AZ_BITS) % 3);
+  endfunction
+
   task automatic close_row(input bit good);
+    visit_count_of[visit % (1 << (AZ_BITS + 16))] = visit;
     @(negedge clk);
     row_closed = 1'b1;
     row_good = good;
@@ -172,6 +184,7 @@ module row_sequencer_tb;
     end
   endtask
 
+  // Rotations are given past the 16-bit wrap, as the slot needs
   task automatic query(input int row, input int rotation, output bit match);
     @(negedge clk);
     tag_query_valid = 1'b1;
@@ -239,6 +252,28 @@ module row_sequencer_tb;
         $display("RESULT overrun counted");
       end
     join_any
+    repeat (5 * ROW_CYCLES) @(posedge clk);
+
+    // Two rotations before the 16-bit wrap, then an update-domain reset in
+    // rotation 0. Rotation 0 follows 65,535 in the next slot, and the wrap
+    // count must survive the reset, or later rows would be written to and
+    // looked up in the wrong slots.
+    visit = 65534 << AZ_BITS;
+    rows(2 * NAZ + NAZ / 2, 1'b1);
+    repeat (2 * ROW_CYCLES) @(posedge clk);
+    pulse(reset);
+    rows(NAZ / 2 + NAZ, 1'b1);
+    if (last_window != 5'b11111) fail($sformatf("window %05b a rotation after the wrap and the reset", last_window));
+    query(NAZ - 1, 65535, match);
+    if (!match) fail("slot tag of rotation 65535 lost over the wrap");
+    query(2, 65536, match);
+    if (!match) fail("slot tag of rotation 0 written before the reset lost");
+    query(NAZ - 1, 65537, match);
+    if (!match) fail("slot tag of rotation 1 after the reset does not match");
+    query(NAZ - 1, 65538, match);
+    if (match) fail("slot tag after the wrap matches another rotation");
+    $display("RESULT wrap from rotation 65535 to 0 and a reset after it");
+
     repeat (5 * ROW_CYCLES) @(posedge clk);
     if (dut.pending_a_count != 0 || dut.pending_b_count != 0) fail("writes still pending at the end");
 
