@@ -28,7 +28,8 @@ IO_NETLIST ?= $(PACKED_DIR)/tbd_top.json
 IO_GROUP ?= all
 
 .DELETE_ON_ERROR:
-.PHONY: all lint pin-check synth pnr pack flash-image timing-report release release-seeds model test \
+.PHONY: all lint pin-check synth pnr pack flash-image timing-report release release-seeds release-update-seed \
+        release-implementation release-simulation model test \
         unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE \
         packed io-registers io-registers-planted
 
@@ -97,24 +98,34 @@ flash-image:
 timing-report: $(PNR_DIR)/routed
 	python3 scripts/timing_report.py $(PNR_DIR) --speed $(SPEED) --output $(PNR_DIR)/timing.txt
 
-# Release runs, outside CI
+# Release runs, outside CI. Place and route and the long simulations run
+# side by side, because the full-grid scenes take about three hours each.
 release-seeds: $(addprefix release-seed-,$(RELEASE_SEEDS))
 
 release-seed-%:
 	$(MAKE) pnr SEED=$* SPEED=$(SPEED)
 
-release: synth
-	$(MAKE) -j2 release-seeds SPEED=$(SPEED)
+release-update-seed:
+	$(MAKE) pnr IMAGE=update SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
+
+release-implementation:
+	$(MAKE) synth
+	$(MAKE) synth IMAGE=update
+	$(MAKE) -j5 release-seeds release-update-seed SPEED=$(SPEED)
 	python3 scripts/timing_report.py --release --speed $(SPEED) \
 	  $(foreach seed,$(RELEASE_SEEDS),build/flow/pnr/speed$(SPEED)-seed$(seed)) \
 	  --output build/flow/pnr/release-speed$(SPEED).txt
 	$(MAKE) pack SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
-	$(MAKE) synth IMAGE=update
 	$(MAKE) flash-image SPEED=$(SPEED)
+
+release-simulation:
 	@test -f tb/Makefile || { echo "release: tb/Makefile does not exist yet"; exit 1; }
-	$(MAKE) -C tb release
+	$(MAKE) -C tb -j5 release
 	@test -f model/Makefile || { echo "release: model/Makefile does not exist yet"; exit 1; }
 	$(MAKE) -C model figures
+
+release:
+	$(MAKE) -j2 release-implementation release-simulation SPEED=$(SPEED)
 	$(MAKE) model
 
 model:

@@ -40,8 +40,10 @@ UNITS := board_models async_fifo register_slice bus_sync counter_bank antenna_sy
 
 all: unit
 
+# Same lock as tests/run_case.sh, for runs side by side
 $(MODEL): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
-	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model
+	mkdir -p $(ROOT)/build/tb
+	flock $(ROOT)/build/tb/build.lock $(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model
 
 model: $(MODEL)
 
@@ -121,7 +123,7 @@ CASES := smoke north commands disrupt resets $(BOOT_CASES)
 boot-cases: $(MODEL)
 	$(ROOT)/tests/run_case.sh $(BOOT_CASES)
 
-# Release runs, outside CI
+# Release runs, outside CI, meant for make -j
 
 release: full-grid full-grid-preload coverage netlist-smoke four-state
 

@@ -24,8 +24,11 @@ if [ $# -eq 0 ]; then
   finish
 fi
 
+# Runs started side by side share the model and testbench builds, so every
+# build holds one lock
 mkdir -p "$ROOT/build/tb"
-if ! make -s -C model BUILD="$ROOT/build/tb/model" > "$ROOT/build/tb/model.log" 2>&1; then
+LOCK=$ROOT/build/tb/build.lock
+if ! flock "$LOCK" make -s -C model BUILD="$ROOT/build/tb/model" > "$ROOT/build/tb/model.log" 2>&1; then
   tail -20 "$ROOT/build/tb/model.log"
   echo "FAIL model build"
   failed=$#
@@ -43,7 +46,7 @@ run_folder() {
   range_bits=$(awk '$1 == "range_bits" { print $2 }' "$folder/config.txt")
 
   # Testbench build for that grid and image, kept between runs
-  if ! make -s -C tb top SIM="$SIM" BUILD="$BUILD_TB" AZ_BITS="$az_bits" RANGE_BITS="$range_bits" IMAGE="$image" \
+  if ! flock "$LOCK" make -s -C tb top SIM="$SIM" BUILD="$BUILD_TB" AZ_BITS="$az_bits" RANGE_BITS="$range_bits" IMAGE="$image" \
        > "$folder/build.log" 2>&1; then
     tail -30 "$folder/build.log"
     echo "$name: testbench build failed"
