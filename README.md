@@ -25,7 +25,38 @@ A stage runs again only when the content of its inputs changes.
 
 ## Release runs
 
-Full-size runs are outside CI and must be made from a clean checkout. `make release SPEED=8` places and routes four seeds side by side and reports all four, packs the bitstream, runs the release targets of the testbench (full-grid runs, coverage, netlist smoke test, four-state run), writes the model figures and runs `make model`, which checks the two Murphi models. `make release SPEED=7` does the same for the second release.
+Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, packs the bitstream and builds the flash image. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models. `make release SPEED=7` does the same for the second release.
+
+## Integration guide
+
+### Build
+
+The flow needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database, ecppack and ecpmulti, Verilator, Icarus Verilog, Python 3 and g++. `.ci/run` installs what a Debian machine is missing and shows the packages. Make `build/` a link to a local disk if the checkout is on a slow one. Every stage is a make target and runs again only when the content of its inputs changes.
+
+| Step | Command | Result |
+|---|---|---|
+| Golden image | `make synth` then `make pnr SEED=1 SPEED=8` and `make pack` | `build/flow/pack/tbd_top.bit` |
+| Update image | `make synth IMAGE=update` then `make pnr IMAGE=update SEED=1 SPEED=8` | routed configuration in `build/flow/pnr-update/` |
+| Flash image | `make flash-image` | `build/flow/flash/flash.bin`, 16 MiB, checked by `scripts/flash_layout.py` |
+| Timing table | `make timing-report SEED=1` | `build/flow/pnr/speed8-seed1/timing.txt` |
+
+The golden image goes to flash address 0 and the update to 0x800000. A board is programmed with the whole flash image once, and after that only the update region changes.
+
+### Tests and the release run
+
+`make test` (or `.ci/run` on a fresh machine) runs the CI stages and ends with `N passed, N failed`. `make release SPEED=8` is the release run. It must start from a clean checkout with an empty `build/`. Its length is set by the two full-grid scenes, about three hours each side by side, and it leaves the four timing tables, the bitstream, the flash image, the full-grid, plot-scene, coverage, netlist and four-state results and the model figures under `build/`. A release is recorded in `runs/` with its commit and wall time.
+
+### What the host must do
+
+At power-up the golden image loads from address 0. If the trial flag is set, it clears it and loads the update at once. The host then:
+
+1. sends its first command as a resync read of `ID` on one port only, and checks `ID` (0x54424401) and `BUILD` (bit 31 set for the golden image),
+2. writes `HOST_MAC`, `HOST_IP` and `HOST_PORT` of both ports so that plots and video are sent to it rather than broadcast, and any configuration register it does not leave at its reset value,
+3. polls `STATUS` until the PLL, both SDRAM buses, the link and the azimuth are locked. Integration starts by itself, and because a track needs three scans, the first plots come about three scans after azimuth lock.
+
+An update is loaded through `FLASH_ADDRESS`, `FLASH_DATA` and `FLASH_COMMAND` into 0x800000 to 0xFEFFFF, one 64 KiB erase and 256-byte programs with read-back, and then read back in full and compared. The host then sets the trial flag (command 4) and writes `REBOOT`. The golden image clears the flag and loads the update, which must hear from the host within 120 s. The host confirms the update simply by sending any command that is answered with status 0 or 1, and the update then sets the flag again so that it stays after the next power-up. A host that does not answer in time gets the golden image back, which it can tell from bit 31 of `BUILD`. The golden region below 0x800000 can never be erased or programmed over the network.
+
+A slip-ring dropout needs nothing from the host. The link watchdog drops link lock when no good sweep arrives for two sweep periods, the missing ACP pulses drop azimuth lock, and the image relocks on its own. Rows without a good sweep are marked invalid and send no plots or video, and integration is back within two scans of relock. The host sees it in `STATUS` and in `LINK_RELOCKS`, `AZIMUTH_UNLOCKS`, `ROWS_INVALID` and `TAG_CLEARS`, and should not reset anything. A domain reset through `CONTROL` is for a fault that does not clear itself, and `doc/interface.rst` lists what each one loses.
 
 ## Status
 
