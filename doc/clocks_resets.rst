@@ -136,42 +136,48 @@ Before a domain D is reset on its own, every neighbour side of each crossing wit
      - raise the close request of every neighbour side of D
      - every such side is seen closed in the control clock, or its clock is seen stopped
    * - 2
+     - DRAINING (SDRAM A and B only)
+     - raise D's drain request
+     - D's controller is seen drained in the control clock, or 256 control cycles (5.12 us) have passed
+   * - 3
      - ASSERTING
      - raise D's reset request, and that of the owner of any stopped side
-     - D's reset is seen asserted in the control clock
-   * - 3
+     - D's reset is seen asserted in the control clock, and then the drain request drops
+   * - 4
      - HOLDING
      - keep the reset asserted
      - 128 control cycles (2.56 us) have passed and the relock sequencer does not hold the link
-   * - 4
+   * - 5
      - RELEASING
      - drop the reset request
      - 32 control cycles have passed and D's reset is seen released, or D's clock is seen stopped
-   * - 5
+   * - 6
      - REOPENING
      - wait
      - 8 control cycles (160 ns) have passed
-   * - 6
+   * - 7
      - SETTLING
      - drop the close requests of D's neighbours
      - every such side is seen open again, or its clock is seen stopped
 
 Each close level leaves ``clock_reset`` through a two-stage synchronizer in the clock of the side it closes, which resets to closed with that side's own reset. The closed state comes back through a second synchronizer into the control clock, so step 1 ends only once the close has taken effect on the far clock. The sides in the control domain are driven straight from the request register.
 
+An SDRAM controller must not go into reset with a bank open, because the parts keep the row open through the reset and the restart, and tRAS max (120 us) could pass before the next precharge. Step 2 therefore asks the controller to drain. The drain level reaches the SDRAM clock through a two-stage synchronizer, the controller ends its turn, precharges every bank and raises ``drained``, which comes back through another synchronizer. In the drain testbench the reset asserted 0.23 us after the request. The wait is bounded, because a stopped SDRAM clock never answers, and the reset then goes ahead with a bank possibly open. That reset counts as a loss of the bus (`SDRAM contents`_), so its tags are cleared.
+
 The SDRAM crossings copy each of their two close levels into one flop per client, which also resets to closed, so that no single flop drives the FIFOs and counters of every client. A client's side therefore closes one cycle of its own clock (10 ns at most) after the level. The sequencer sees the level closed only after two control-clock stages, at least 40 ns later, and asserts the reset a cycle after that, so the copies are closed well before the far side goes into reset. On reopening they follow a cycle late, which only lengthens the overlap below.
 
-Both sides must be closed or in reset together for at least four cycles of the slower clock. The slowest clock that can be on either side is a 2.5 MHz RXC, whose four cycles take 1.6 us. The hold of step 3 alone is 2.56 us, and D's reset lasts at least that long while every neighbour side is already closed.
+Both sides must be closed or in reset together for at least four cycles of the slower clock. The slowest clock that can be on either side is a 2.5 MHz RXC, whose four cycles take 1.6 us. The hold of step 4 alone is 2.56 us, and D's reset lasts at least that long while every neighbour side is already closed.
 
 At power-up every close request starts raised. Once every domain is out of reset or has a stopped clock, the sequencer waits 8 control cycles and opens them all.
 
 Stopped clocks
 ~~~~~~~~~~~~~~
 
-``clock_activity`` watches the link SCLK and both receive clocks from the control clock. It samples bit 3 of a free-running counter in the watched clock and reports the clock stopped when that bit has not changed for 256 control cycles (5.12 us). Bit 3 moves every 3.2 us at 2.5 MHz, so a slow RXC still counts as running, and a watched clock that is a multiple of 50 MHz cannot alias to a constant level. The PLL clocks are not watched, because they run whenever the PLLs are locked.
+``clock_activity`` watches the link SCLK, both receive clocks and the SDRAM clock from the control clock. It samples bit 3 of a free-running counter in the watched clock and reports the clock stopped when that bit has not changed for 256 control cycles (5.12 us). Bit 3 moves every 3.2 us at 2.5 MHz, so a slow RXC still counts as running, and a watched clock that is a multiple of 50 MHz cannot alias to a constant level. The other PLL clocks are not watched, because they run whenever the PLLs are locked. The SDRAM clock should as well, but we watch it so that neither the drain of step 2 nor the release of step 5 can wait for ever on a stopped one.
 
 A neighbour side whose clock has stopped cannot close, so the sequencer does not wait for it. Left alone, that side would keep a stale pointer and hand it to D when its clock returned, so the domain that owns the side is reset together with D instead. Its reset asserts without a clock and releases once the clock runs again. In the product this happens to the link when the update domain is reset during a link outage.
 
-When D's own clock has stopped, its reset stays asserted after step 4, and its neighbours reopen while D is still in reset. That is safe, because D's side of every crossing is held in reset with its pointer at zero.
+When D's own clock has stopped, its reset stays asserted after step 5, and its neighbours reopen while D is still in reset. That is safe, because D's side of every crossing is held in reset with its pointer at zero.
 
 Link relock
 ~~~~~~~~~~~
@@ -211,7 +217,7 @@ If lock does not come within the timeout, the sequence starts again. ``link_relo
 SDRAM contents
 ~~~~~~~~~~~~~~
 
-``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. The gap is timed only from the first tick after a reset, which is one of the two refreshes of the controller's initialisation, because the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses.
+``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. Every SDRAM domain reset counts, drained or not. The gap is timed only from the first tick after a reset, which is one of the two refreshes of the controller's initialisation, because the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses, because the monitor's request flop resets to raised. PLL lock loss resets every domain at once with no drain, so this is what clears the tags of both buses after it.
 
 ``CONTROL_HZ`` scales the 30 ms refresh limit and the relock timeout, so a testbench can shorten them. The hold, reopen and activity times stay in control cycles, because they depend on the clock ratios and not on time.
 
@@ -479,8 +485,22 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``u_close_seen.stage``
      - level
      - 20.0
+   * - drain levels
+     - control
+     - SDRAM
+     - ``u_sequencer.drain_request``
+     - ``u_drain_a.stage``, ``u_drain_b.stage``
+     - level
+     - 10.0
+   * - drained state seen
+     - SDRAM
+     - control
+     - ``u_sdram_a.drained``, ``u_sdram_b.drained``
+     - ``u_drained_seen.stage``
+     - level
+     - 20.0
    * - clock activity
-     - link, receive
+     - link, receive, SDRAM
      - control
      - ``u_*_activity.divider``
      - ``u_*_activity.u_level_sync.stage``
@@ -559,4 +579,4 @@ Boot control runs its boot timeout and the PROGRAMN drive on the internal oscill
 What was checked
 ----------------
 
-``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock and PLL lock loss. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.
+``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock, a stopped SDRAM clock and PLL lock loss. A stand-in controller on bus A drains 12 SDRAM cycles after the request, and its reset must not rise before that. With the SDRAM clock stopped, the reset must rise between 5.12 and 7 us after the request (5.22 us in the run), the sequencer must finish with bus A still in reset, and bus A must get exactly one lost pulse and bus B none. Lock loss must give one lost pulse per bus. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. Two of them remove the drain (reported as a reset before the drain) and its bound (reported as a reset that never came with the SDRAM clock stopped). ``make -C tb/dev/sdram drain`` runs the same sequence against the real controller and its part model (Plane streamer and row sequencer, SDRAM controller). At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.

@@ -183,6 +183,10 @@ Everything the scheduler sees from outside comes from flops. Each client's write
 
 The refresh timer runs freely from the end of initialisation, so a refresh that waits for a turn to end does not delay the next one. ``refresh_tick`` pulses with every AUTO REFRESH, the two of initialisation included.
 
+Before the reset sequencer resets an SDRAM domain, it raises the controller's ``drain`` input (Clocks and resets, Close handshake). A drain breaks the turn in hand just as a due refresh does, and the two are ORed into one registered ``turn_break``, so the column decision sees no more logic than before. The controller then precharges every open bank and waits in HALTED with ``drained`` raised, issuing nothing, until the reset comes. ``command_ready`` is not gated by the drain, because the turn break keeps every context from streaming after it, and a command taken in the meantime is dropped by the reset. A drain during the power-up or restart wait cuts the wait short. The controller halts at once if it has never been initialised, because no bank can then be open, and otherwise after one precharge-all, without the refreshes and the mode register. A refresh already under way, or the last 20 cycles or so of initialisation, finish first and the controller halts after them. That keeps the drain out of the state decode of those steps, which the scheduler's own decision passes through. In the developer testbench the controller drained 3 to 4 cycles after the request.
+
+The parts keep their power through a controller reset, and a bank opened before it stays open. The restart wait is therefore 102.4 us after any reset but the first, just over the part's 100 us power-up minimum. A drained reset leaves no bank open, so its length no longer matters. Without a drain, the 102.4 us keep a bank opened before a reset within tRAS max (120 us) only if the reset is shorter than about 17 us. A reset comes without a drain only at PLL lock loss, with the SDRAM clock stopped and at reconfiguration. In the first two cases every reset of the bus counts as a loss and its tags are cleared (Clocks and resets, SDRAM contents), and after reconfiguration the whole table starts empty.
+
 The SDRAM clock leaves through an ODDRX1F with D0 = 0 and D1 = 1, so the parts see our falling edge as their rising edge, in the middle of the command and write data eye. Every pin register sits in the I/O cell of its pin and runs on the rising edge. Read data passes a static input delay of 78 steps (1.95 ns) and is taken by the input register on the fourth rising edge after the READ leaves its register, so the capture holds for a clock and data round trip from 1.85 to 7.15 ns (Timing budget, SDRAM).
 
 Bus efficiency was measured with ``make -C tb/dev/sdram``, whose testbench drives the controller against its own part model (``dev_sdram_model``) at round trips from 1.9 to 7.1 ns. The figures below are from the run with the write buffers and the launch stage, and are the same as before them:
@@ -262,8 +266,8 @@ Known weaknesses
 ----------------
 
 * The lane array once dropped a score word when its output FIFO was full, which left the write command short, so the command took the next rows' words and every later plane row was stored shifted (seen in the ``resets`` scene while bus A initialised again). The lanes now count dropped words and send zero words in their place before the row can finish, and the row still reports an error and writes no tag.
-* The controller's restart wait is 102.4 us after any reset but the first, to keep a bank opened before the reset within tRAS max. A reset held longer than about 17 us, such as PLL lock loss, can still exceed tRAS max, and after reconfiguration the full 200 us wait runs with a bank possibly open.
+* A reset of an SDRAM bus without a drain can leave a bank open past tRAS max: after PLL lock loss or a stopped SDRAM clock if the reset lasts longer than about 17 us, and after reconfiguration during the full 200 us wait. The bus then counts as lost, so no tag names its data, but the parts still see the violation.
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.

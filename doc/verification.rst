@@ -66,6 +66,8 @@ The interface specification's outcomes of resets at the ports are tested by the 
 * The SDRAM models check every command, including the first after a controller reset, and fail any command issued while the controller is in reset.
 * A transmit reset must leave ``TX_CTL`` idle, and the frame it cuts is counted.
 
+An SDRAM domain reset is preceded by a drain of its controller, which precharges every bank. In the ``resets`` scene both SDRAM resets go through the drain with the SDRAM models checking every command around them, but those resets last only 2.56 us, so tRAS max would hold there without the drain too. A long reset and the failure without the drain are shown by the developer testbench of the controller. The stopped SDRAM clock, where the drain cannot answer, is checked only below the pins, because no scene can stop one PLL output: ``make -C tb/dev/sdram drain`` runs ``clock_reset`` with the real controller and its part model through one reset with the clock running and one with it stopped, and ``make -C tb/dev/infra clock_reset`` checks the bound on the wait and the lost pulse (Clocks and resets, What was checked).
+
 The update domain has no pins, so its first cycle is seen only through the model comparison of the rows around it. The control domain can only be reset by PLL lock loss, which the ``pll_loss`` scene causes by stopping the board oscillator for 20 us in three configurations. Both PHYs then send a probe at the first receive clock edge after the reset, as above, but the scene has no radar traffic, so the datapath's restart after lock loss is not compared with the model.
 
 Starting from a preloaded state
@@ -132,7 +134,7 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
    * - ``resets``
      - Each domain reset alone in mid-traffic, then reads on the reset port, and the first-cycle probes above
      - R7, reset outcomes, first cycle after reset
-     - Passes, 430 passed, 0 failed. It first failed (247 passed, 185 failed) because the lanes dropped score words while bus A initialised again, which shifted every later plane row, and the SDRAM model reported a bank open past tRAS max after a controller reset. The lanes now send zero words in place of dropped ones, and a controller reset after the first waits 102.4 us.
+     - Passes, 430 passed, 0 failed. It first failed (247 passed, 185 failed) because the lanes dropped score words while bus A initialised again, which shifted every later plane row, and the SDRAM model reported a bank open past tRAS max after a controller reset. The lanes now send zero words in place of dropped ones, and a controller reset after the first waits 102.4 us. With the drain before each SDRAM reset it passes again, 430 passed, 0 failed, on the tree of that change (parent commit 5a7fe5b), as do ``smoke`` (166), ``disrupt`` (820) and ``pll_loss`` (43 over eight configurations).
    * - ``boot``
      - Seven configurations without radar traffic. The golden image refuses ``REBOOT`` without the flag, erases, programs, reads back and verifies the update page, sets the flag and jumps. The update sets the flag after its first reply and outlives its timeout. After a power cycle the golden image jumps again, the update confirms itself again with a command sent on both ports and reboots on request, the golden image jumps a third time, and an update that never hears from the host times out, after which the golden image stays.
      - R8, S3
@@ -255,6 +257,12 @@ Showing that the checks fail
      - copies of ``row_sequencer`` without the wrap count, and with the wrap count reset by the update-domain reset
      - both fail on the backpointer slot of the rows after the wrap
      - 3 passed, 1 failed
+   * - tRAS max in the developer SDRAM model
+     - ``make -C tb/dev/sdram undrained``, the controller testbench with ``DRAIN`` 0, so that the reset in mid-write comes without a drain and is held for 30 us
+     - ``bank 2 open longer than tRAS max`` reported and the testbench fails, which the target requires
+   * - drain before an SDRAM domain reset
+     - ``make -C tb/dev/infra mutants``: a copy of ``clock_reset`` with no domain in the drain mask, and a copy of ``reset_sequencer`` whose drain wait has no bound
+     - ``SDRAM A reset rose before bus A was drained``, and ``SDRAM A reset did not go ahead with the SDRAM clock stopped``
    * - ARP reply time-out of ``rgmii_phy``
      - an image whose Ethernet ports were stubs that never transmit
      - no ARP reply reported on both ports
@@ -314,7 +322,6 @@ Open items and weaknesses
 -------------------------
 
 * Of the 181 lines that the coverage run misses, 50 are in the files without coverage data. Most of the others cannot be reached from the pins or never run in simulation: the default arms of state machines, functions that are only evaluated at elaboration (the hypothesis table checks of ``lane_core``, the remainder table of ``row_sequencer``), the case arms of the register bus's address check, which Verilator does not count because the function is called from a continuous assignment, and the register bus paths listed below. The row overrun and drop path of ``row_sequencer`` and the restarts around it (about 20 lines) run only when a row closes before the lanes have finished the one before, which no scene does, and neither does a scene send a frame with a broken preamble or misalign the link lanes after lock.
-* An SDRAM controller reset held longer than about 17 us (such as PLL lock loss) can still leave a bank open past the assumed tRAS maximum of 120 us.
 * The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
 * The flash model covers single-bit SPI only.
 * The update-domain reset has no pin-level first-cycle access. The control-domain reset (PLL lock loss) is exercised only in boot scenes, which carry no radar traffic, so the datapath's restart after it is not compared with the model.

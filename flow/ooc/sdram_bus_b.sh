@@ -37,7 +37,7 @@ banks = {(m["col"], m["row"], m["pio"]): m["bank"] for m in database["pio_metada
 package = database["packages"]["CABGA756"]
 spare = sorted(p for p, i in package.items() if banks.get((i["col"], i["row"], i["pio"])) == 6)
 ports = ["update_reset_pin", "sdram_reset_pin", "update_close_pin", "sdram_close_pin", "ready_pin"]
-ports += [f"check_pin[{i}]" for i in range(4)]
+ports += [f"check_pin[{i}]" for i in range(4)] + ["drain_pin"]
 if len(spare) < len(ports):
     sys.exit(f"sdram_bus_b: {len(spare)} spare pins for {len(ports)} ports")
 with open(sys.argv[1], "w") as lpf:

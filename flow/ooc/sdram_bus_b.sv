@@ -10,6 +10,7 @@ module sdram_bus_b_ooc #(
   input  logic               sdram_reset_pin,
   input  logic               update_close_pin,
   input  logic               sdram_close_pin,
+  input  logic               drain_pin,
   output logic               ready_pin,
   output logic [CLIENTS-1:0] check_pin,
 
@@ -25,7 +26,7 @@ module sdram_bus_b_ooc #(
   inout  wire  [31:0]        sdram_b_dq
 );
 
-  // Clocks, resets and close levels, synchronized as in clock_reset
+  // Clocks, resets, close and drain levels, synchronized as in clock_reset
   logic clk_update, clk_sdram, update_locked, system_locked;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -42,6 +43,10 @@ module sdram_bus_b_ooc #(
     .clk(clk_update), .reset(reset_update), .d(update_close_pin), .q(close_update_sdram));
   tbd_bit_sync #(.RESET_VALUE(1'b1)) u_close_sdram (
     .clk(clk_sdram), .reset(reset_sdram), .d(sdram_close_pin), .q(close_sdram_update));
+
+  logic drain, drained;
+
+  tbd_bit_sync u_drain (.clk(clk_sdram), .reset(reset_sdram), .d(drain_pin), .q(drain));
 
   // Update-side clients
   logic [CLIENTS-1:0]                   command_valid, command_ready, command_write;
@@ -124,7 +129,7 @@ module sdram_bus_b_ooc #(
     .sdram_done(sb_done));
 
   sdram_controller #(.CLIENTS(CLIENTS), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
-    .clk(clk_sdram), .reset(reset_sdram),
+    .clk(clk_sdram), .reset(reset_sdram), .drain, .drained,
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),
     .write_valid(sb_write_valid), .write_ready(sb_write_ready), .write_data(sb_write_data),
@@ -141,6 +146,6 @@ module sdram_bus_b_ooc #(
     if (reset_sdram) refresh_toggle <= 1'b0;
     else if (refresh_tick) refresh_toggle <= !refresh_toggle;
 
-  assign ready_pin = sdram_ready ^ refresh_toggle;
+  assign ready_pin = sdram_ready ^ refresh_toggle ^ drained;
 
 endmodule

@@ -2,7 +2,9 @@
 // PLLs make the fabric clocks from the board oscillator, and PLL lock loss
 // resets every domain at once. Any other reset goes through reset_sequencer,
 // which closes the neighbour sides of the domain's crossings first, and
-// through link_relock when the video link has to be brought up again.
+// through link_relock when the video link has to be brought up again. An
+// SDRAM domain's controller is drained before its reset, so that no bank
+// stays open through it.
 module clock_reset #(
   parameter int CONTROL_HZ = 50_000_000
 ) (
@@ -28,6 +30,8 @@ module clock_reset #(
   input  logic link_locked,
   input  logic refresh_tick_a,
   input  logic refresh_tick_b,
+  input  logic drained_a,
+  input  logic drained_b,
 
   output logic reset_update,
   output logic reset_sdram_a,
@@ -38,6 +42,9 @@ module clock_reset #(
   output logic reset_rx_a,
   output logic reset_rx_b,
   output logic reset_control,
+
+  output logic drain_sdram_a,
+  output logic drain_sdram_b,
 
   output logic eclk_stop,
   output logic divider_reset,
@@ -94,6 +101,7 @@ module clock_reset #(
   };
 
   localparam int HOLD_CYCLES = 128;
+  localparam int DRAIN_CYCLES = 256;
   localparam longint GAP_CYCLES = longint'(CONTROL_HZ) * 3 / 100;
   localparam longint LOCK_TIMEOUT = (longint'(CONTROL_HZ) / 250 > 16_384) ? longint'(CONTROL_HZ) / 250 : 16_384;
 
@@ -129,10 +137,11 @@ module clock_reset #(
     .d({reset_update, reset_sdram_a, reset_sdram_b, reset_link, reset_tx_a, reset_rx_a, reset_tx_b, reset_rx_b}),
     .q({seen_update, seen_sdram_a, seen_sdram_b, seen_link, seen_tx_a, seen_rx_a, seen_tx_b, seen_rx_b}));
 
-  // Activity of the clocks that come from outside. The PLL clocks run
-  // whenever the PLLs are locked, so they are not watched.
-  logic link_monitor_reset, rx_a_monitor_reset, rx_b_monitor_reset;
-  logic link_stopped, rx_a_stopped, rx_b_stopped;
+  // Activity of the clocks that come from outside, and of the SDRAM clock.
+  // The SDRAM clock runs whenever the PLLs are locked, but a drain or a
+  // release that waited on a stopped one would never end.
+  logic link_monitor_reset, rx_a_monitor_reset, rx_b_monitor_reset, sdram_monitor_reset;
+  logic link_stopped, rx_a_stopped, rx_b_stopped, sdram_stopped;
 
   tbd_reset_sync u_link_monitor_reset (.clk(link_sclk), .reset_in(global_reset), .reset_out(link_monitor_reset));
   tbd_reset_sync u_rx_a_monitor_reset (.clk(clk_rx_a), .reset_in(global_reset), .reset_out(rx_a_monitor_reset));
@@ -148,6 +157,12 @@ module clock_reset #(
     .watched_clk(clk_rx_b), .watched_reset(rx_b_monitor_reset),
     .clk(clk_control), .reset(reset_control), .stopped(rx_b_stopped));
 
+  tbd_reset_sync u_sdram_monitor_reset (.clk(clk_sdram), .reset_in(global_reset), .reset_out(sdram_monitor_reset));
+
+  clock_activity u_sdram_activity (
+    .watched_clk(clk_sdram), .watched_reset(sdram_monitor_reset),
+    .clk(clk_control), .reset(reset_control), .stopped(sdram_stopped));
+
   // Handshake state per domain
   logic [DOMAINS-1:0] domain_asserted, domain_released;
   assign domain_asserted = {seen_tx_b && seen_rx_b, seen_tx_a && seen_rx_a,
@@ -155,10 +170,10 @@ module clock_reset #(
   assign domain_released = {!seen_tx_b && (!seen_rx_b || rx_b_stopped),
                             !seen_tx_a && (!seen_rx_a || rx_a_stopped),
                             !seen_link || link_stopped,
-                            !seen_sdram_b, !seen_sdram_a, !seen_update};
+                            !seen_sdram_b || sdram_stopped, !seen_sdram_a || sdram_stopped, !seen_update};
 
   logic [SIDES-1:0] close_request, side_closed, side_stopped;
-  assign side_stopped = {1'b0, 1'b0, rx_b_stopped, rx_a_stopped, 3'b000, 4'b0000, link_stopped, 5'b00000};
+  assign side_stopped = {1'b0, 1'b0, rx_b_stopped, rx_a_stopped, 3'b000, 2'b00, {2{sdram_stopped}}, link_stopped, 5'b00000};
 
   // Link relock
   logic watchdog_seen, link_locked_seen;
@@ -175,15 +190,27 @@ module clock_reset #(
     .reset_request(relock_reset_request), .hold(relock_hold), .holding(holding[LINK]),
     .eclk_stop, .divider_reset, .relock_pulse(link_relock_pulse));
 
+  // Drain handshake of the SDRAM controllers
+  localparam logic [DOMAINS-1:0] DRAIN_MASK = (DOMAINS'(1) << SDRAM_A) | (DOMAINS'(1) << SDRAM_B);
+
+  logic [DOMAINS-1:0] drain_request;
+  logic               drained_a_seen, drained_b_seen;
+
+  tbd_bit_sync u_drain_a (.clk(clk_sdram), .reset(reset_sdram_a), .d(drain_request[SDRAM_A]), .q(drain_sdram_a));
+  tbd_bit_sync u_drain_b (.clk(clk_sdram), .reset(reset_sdram_b), .d(drain_request[SDRAM_B]), .q(drain_sdram_b));
+  tbd_bit_sync #(.WIDTH(2)) u_drained_seen (
+    .clk(clk_control), .reset(reset_control), .d({drained_b, drained_a}), .q({drained_b_seen, drained_a_seen}));
+
   reset_sequencer #(
     .DOMAINS(DOMAINS), .SIDES(SIDES), .CLOSE_MASK(CLOSE_MASK), .SIDE_OWNER(SIDE_OWNER),
-    .HOLD_CYCLES(HOLD_CYCLES)
+    .DRAIN_MASK(DRAIN_MASK), .DRAIN_CYCLES(DRAIN_CYCLES), .HOLD_CYCLES(HOLD_CYCLES)
   ) u_sequencer (
     .clk(clk_control), .reset(reset_control),
     .request({request_eth_b, request_eth_a, relock_reset_request, request_sdram_b, request_sdram_a, request_update}),
     .hold({2'b00, relock_hold, 3'b000}), .holding,
     .side_closed, .side_stopped, .domain_asserted, .domain_released,
-    .close_request, .reset_request);
+    .drained({3'b000, drained_b_seen, drained_a_seen, 1'b0}),
+    .close_request, .drain_request, .reset_request);
 
   // Close levels into the clock of each side, closed while that side is in reset
   tbd_bit_sync #(.WIDTH(5), .RESET_VALUE(5'h1F)) u_close_update (

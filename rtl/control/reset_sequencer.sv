@@ -1,14 +1,17 @@
 // Per-domain reset with the close handshake, one domain at a time. Before a
 // domain is reset, every neighbour side of its crossings is closed and the
-// closed state is seen back here. The reset is then held for HOLD_CYCLES and
-// released, and the neighbours reopen REOPEN_CYCLES after the release is
-// seen. A side whose clock has stopped is not waited for, and its owner is
-// reset along with the domain.
+// closed state is seen back here. A domain in DRAIN_MASK is then asked to
+// drain, and its reset waits for drained or for DRAIN_CYCLES, whichever comes
+// first. The reset is held for HOLD_CYCLES and released, and the neighbours
+// reopen REOPEN_CYCLES after the release is seen. A side whose clock has
+// stopped is not waited for, and its owner is reset along with the domain.
 module reset_sequencer #(
   parameter int DOMAINS = 6,
   parameter int SIDES = 17,
   parameter logic [DOMAINS*SIDES-1:0] CLOSE_MASK = '0,
   parameter logic [SIDES*DOMAINS-1:0] SIDE_OWNER = '0,
+  parameter logic [DOMAINS-1:0] DRAIN_MASK = '0,
+  parameter int DRAIN_CYCLES = 256,
   parameter int HOLD_CYCLES = 128,
   parameter int REOPEN_CYCLES = 8,
   parameter int SETTLE_CYCLES = 32
@@ -24,16 +27,18 @@ module reset_sequencer #(
   input  logic [SIDES-1:0]   side_stopped,
   input  logic [DOMAINS-1:0] domain_asserted,
   input  logic [DOMAINS-1:0] domain_released,
+  input  logic [DOMAINS-1:0] drained,
 
   output logic [SIDES-1:0]   close_request,
+  output logic [DOMAINS-1:0] drain_request,
   output logic [DOMAINS-1:0] reset_request
 );
 
   localparam int INDEX_BITS = $clog2(DOMAINS);
-  localparam int COUNT_BITS = $clog2(HOLD_CYCLES + REOPEN_CYCLES + SETTLE_CYCLES + 1);
+  localparam int COUNT_BITS = $clog2(HOLD_CYCLES + REOPEN_CYCLES + SETTLE_CYCLES + DRAIN_CYCLES + 1);
 
-  typedef enum logic [2:0] {
-    STARTUP, IDLE, CLOSING, ASSERTING, HOLDING, RELEASING, REOPENING, SETTLING
+  typedef enum logic [3:0] {
+    STARTUP, IDLE, CLOSING, DRAINING, ASSERTING, HOLDING, RELEASING, REOPENING, SETTLING
   } state_t;
 
   state_t                 state;
@@ -75,6 +80,7 @@ module reset_sequencer #(
       sides <= '1;
       count <= '0;
       close_request <= '1;
+      drain_request <= '0;
       reset_request <= '0;
     end else begin
       pending <= pending | request;
@@ -98,12 +104,28 @@ module reset_sequencer #(
 
         CLOSING:
           if (all_closed) begin
+            if (DRAIN_MASK[target]) begin
+              drain_request[target] <= 1'b1;
+              count <= COUNT_BITS'(DRAIN_CYCLES);
+              state <= DRAINING;
+            end else begin
+              reset_request <= stopped_owners | (DOMAINS'(1) << target);
+              state <= ASSERTING;
+            end
+          end
+
+        // A domain whose clock has stopped cannot drain, so the wait is
+        // bounded and the reset goes ahead without it
+        DRAINING:
+          if (count != 0 && !drained[target]) count <= count - 1'b1;
+          else begin
             reset_request <= stopped_owners | (DOMAINS'(1) << target);
             state <= ASSERTING;
           end
 
         ASSERTING:
           if (domain_asserted[target]) begin
+            drain_request <= '0;
             count <= COUNT_BITS'(HOLD_CYCLES);
             state <= HOLDING;
           end

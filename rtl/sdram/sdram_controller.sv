@@ -7,6 +7,9 @@
 // two-word buffer per client, and every pin output leaves through two
 // registers, the second in the I/O cell of its pin, so the scheduler sees
 // only registers on its inputs and the wires to the pins get a whole cycle.
+// Before a reset of its domain the controller is asked to drain. It ends the
+// turn in hand, precharges every bank and waits in HALTED with drained
+// asserted, so no row stays open through the reset.
 module sdram_controller #(
   parameter int CLIENTS = 2,
   parameter int ADDRESS_BITS = 27,
@@ -28,6 +31,8 @@ module sdram_controller #(
 ) (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                drain,
+  output logic                                drained,
 
   input  logic [CLIENTS-1:0]                  command_valid,
   output logic [CLIENTS-1:0]                  command_ready,
@@ -81,7 +86,7 @@ module sdram_controller #(
   // Scheduler
   typedef enum logic [3:0] {
     INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, INIT_SETTLE,
-    PICK, LOAD, CHECK, OPEN, STREAM, REFRESH_CLOSE, REFRESH_RUN
+    PICK, LOAD, CHECK, OPEN, STREAM, REFRESH_CLOSE, REFRESH_RUN, HALTED
   } state_t;
 
   state_t                   state;
@@ -92,6 +97,7 @@ module sdram_controller #(
   logic [CLIENTS-1:0]       selected_one;
   logic [$clog2(REFRESH_INTERVAL)-1:0] refresh_count;
   logic                     refresh_due;
+  logic                     turn_break;
 
   logic [3:0]               bank_open;
   logic [3:0][12:0]         bank_row;
@@ -275,7 +281,7 @@ module sdram_controller #(
   // A WRITE waits READ_TO_WRITE cycles after a READ, so our DQ drivers
   // never meet the last read word on the bus. This part of the column
   // decision comes from registers alone.
-  assign stream_ready = (state == STREAM) && !refresh_due && !column_busy[bank] && !(writing && read_busy);
+  assign stream_ready = (state == STREAM) && !turn_break && !column_busy[bank] && !(writing && read_busy);
   assign issue_column = stream_ready && data_ok;
   assign issue_write = issue_column && writing;
 
@@ -339,11 +345,13 @@ module sdram_controller #(
           if (!started) begin
             started <= 1'b1;
             wait_count <= initialised ? 15'(RESTART_CYCLES - 1) : 15'(INIT_CYCLES - 1);
+          end else if (drain) begin
+            state <= initialised ? INIT_PRECHARGE : HALTED;
           end else if (wait_count == 0) begin
             state <= INIT_PRECHARGE;
           end
         INIT_PRECHARGE: begin
-          state <= INIT_REFRESH;
+          state <= drain ? HALTED : INIT_REFRESH;
           wait_count <= 15'(T_RP - 1);
           init_refreshes <= 2'd2;
         end
@@ -364,7 +372,7 @@ module sdram_controller #(
             ready <= 1'b1;
           end
         PICK:
-          if (refresh_due) state <= REFRESH_CLOSE;
+          if (turn_break) state <= REFRESH_CLOSE;
           else if (any_eligible) begin
             selected <= next_client;
             selected_one <= CLIENTS'(1) << next_client;
@@ -386,7 +394,7 @@ module sdram_controller #(
           state <= OPEN;
         end
         OPEN:
-          if (refresh_due) state <= REFRESH_CLOSE;
+          if (turn_break) state <= REFRESH_CLOSE;
           else if (row_hit) state <= STREAM;
           else if (activate || precharge) state <= CHECK;
         STREAM:
@@ -397,31 +405,46 @@ module sdram_controller #(
             row_end <= (address[9:0] == 10'h3FE);
             if (last_word) state <= PICK;
             else if (row_end) state <= CHECK;
-          end else if (refresh_due || !data_ok) begin
-            if (refresh_due) state <= REFRESH_CLOSE;
+          end else if (turn_break || !data_ok) begin
+            if (turn_break) state <= REFRESH_CLOSE;
             else state <= PICK;
           end
         REFRESH_CLOSE:
-          if (bank_open == 0 || precharge) state <= REFRESH_RUN;
+          if (bank_open == 0 || precharge) state <= drain ? HALTED : REFRESH_RUN;
         REFRESH_RUN:
           if (refresh) state <= PICK;
+
+        // Left only through the reset, which the drain always ends in
+        HALTED: ;
         default: state <= PICK;
       endcase
     end
 
-  // Refresh timer runs from the end of initialisation
+  // Refresh timer runs from the end of initialisation. A turn breaks for a
+  // due refresh or a drain, and turn_break is that OR kept in its own flop,
+  // so the column decision sees no more logic than before.
+  logic refresh_due_next;
+
+  always_comb begin
+    refresh_due_next = refresh_due;
+    if (ready && refresh_count == 0) refresh_due_next = 1'b1;
+    if (ready && refresh) refresh_due_next = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       refresh_count <= $bits(refresh_count)'(REFRESH_INTERVAL - 1);
       refresh_due <= 1'b0;
-    end else if (ready) begin
-      if (refresh_count == 0) begin
-        refresh_count <= $bits(refresh_count)'(REFRESH_INTERVAL - 1);
-        refresh_due <= 1'b1;
-      end else begin
-        refresh_count <= refresh_count - 1'b1;
+      turn_break <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      if (ready) begin
+        if (refresh_count == 0) refresh_count <= $bits(refresh_count)'(REFRESH_INTERVAL - 1);
+        else refresh_count <= refresh_count - 1'b1;
       end
-      if (refresh) refresh_due <= 1'b0;
+      refresh_due <= refresh_due_next;
+      turn_break <= refresh_due_next || drain;
+      drained <= (state == HALTED);
     end
 
   // Bank state and timers
@@ -484,7 +507,7 @@ module sdram_controller #(
   // Contexts. The selected context is written back when its turn ends.
   logic turn_ends;
   assign turn_ends = (state == STREAM) && ((issue_column && (last_word || row_end)) ||
-                                           (!issue_column && (refresh_due || !data_ok)));
+                                           (!issue_column && (turn_break || !data_ok)));
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

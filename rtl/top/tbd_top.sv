@@ -100,6 +100,7 @@ module tbd_top #(
   logic request_update, request_sdram_a, request_sdram_b, request_link, request_eth_a, request_eth_b;
   logic watchdog_expired, link_locked;
   logic refresh_tick_a, refresh_tick_b;
+  logic drain_sdram_a, drain_sdram_b, drained_a, drained_b;
   logic sdram_a_lost, sdram_b_lost;
   logic link_relock_pulse;
 
@@ -108,9 +109,10 @@ module tbd_top #(
     .clk_update, .clk_sdram, .clk_tx, .clk_control, .pll_locked,
     .link_sclk, .clk_rx_a, .clk_rx_b,
     .request_update, .request_sdram_a, .request_sdram_b, .request_link, .request_eth_a, .request_eth_b,
-    .watchdog_expired, .link_locked, .refresh_tick_a, .refresh_tick_b,
+    .watchdog_expired, .link_locked, .refresh_tick_a, .refresh_tick_b, .drained_a, .drained_b,
     .reset_update, .reset_sdram_a, .reset_sdram_b, .reset_link,
     .reset_tx_a, .reset_tx_b, .reset_rx_a, .reset_rx_b, .reset_control,
+    .drain_sdram_a, .drain_sdram_b,
     .eclk_stop, .divider_reset,
     .close_update_link, .close_update_sdram_a, .close_update_sdram_b, .close_update_eth_a, .close_update_eth_b,
     .close_link_update, .close_sdram_a_update, .close_sdram_b_update, .close_tx_a_update, .close_tx_b_update,
@@ -458,7 +460,7 @@ module tbd_top #(
     .sdram_done(sa_done));
 
   sdram_controller #(.CLIENTS(CLIENTS_A), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_a (
-    .clk(clk_sdram), .reset(reset_sdram_a),
+    .clk(clk_sdram), .reset(reset_sdram_a), .drain(drain_sdram_a), .drained(drained_a),
     .command_valid(sa_command_valid), .command_ready(sa_command_ready), .command_write(sa_command_write),
     .command_address(sa_command_address), .command_words(sa_command_words),
     .write_valid(sa_write_valid), .write_ready(sa_write_ready), .write_data(sa_write_data),
@@ -491,7 +493,7 @@ module tbd_top #(
     .sdram_done(sb_done));
 
   sdram_controller #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
-    .clk(clk_sdram), .reset(reset_sdram_b),
+    .clk(clk_sdram), .reset(reset_sdram_b), .drain(drain_sdram_b), .drained(drained_b),
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),
     .write_valid(sb_write_valid), .write_ready(sb_write_ready), .write_data(sb_write_data),

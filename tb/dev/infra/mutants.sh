@@ -18,6 +18,8 @@ mutants=(
   "keep_full#rtl/link/link_framer.sv#s/storing <= !buffer_full\[select\];/storing <= 1'b1;/#link"
   "late_limit#rtl/control/antenna_sync.sv#s/assign late_limit = /assign late_limit = 2 * /#antenna"
   "north_check#rtl/control/antenna_sync.sv#s/(arp_seen != last_edge_of_turn)/(arp_seen \&\& !last_edge_of_turn)/#antenna"
+  "no_drain#rtl/control/clock_reset.sv#s/DRAIN_MASK = (DOMAINS'(1) << SDRAM_A) | (DOMAINS'(1) << SDRAM_B);/DRAIN_MASK = '0;/#clock_reset"
+  "drain_unbounded#rtl/control/reset_sequencer.sv#s/if (count != 0 \&\& !drained\[target\])/if (!drained[target])/#clock_reset"
   "gap_unarmed#rtl/control/reset_sdram_monitor.sv#s/ || !armed) gap/) gap/;s/(armed \&\& !tick/(!tick/#clock_reset"
 )
 

@@ -50,6 +50,21 @@ module tb_clock_reset;
   logic close_rx_a_control, close_rx_b_control, close_tx_a_control, close_tx_b_control;
   logic sdram_a_lost, sdram_b_lost, link_relock_pulse;
 
+  // Controller stand-ins. Bus A drains 12 SDRAM cycles after the request,
+  // bus B at once.
+  logic drain_sdram_a, drain_sdram_b, drained_a;
+  wire  drained_b = drain_sdram_b;
+  int   drain_a_count;
+
+  always_ff @(posedge clk_sdram or posedge reset_sdram_a)
+    if (reset_sdram_a) begin
+      drain_a_count <= 0;
+      drained_a <= 1'b0;
+    end else if (drain_sdram_a) begin
+      if (drain_a_count < 12) drain_a_count <= drain_a_count + 1;
+      else drained_a <= 1'b1;
+    end
+
   ECLKSYNCB u_eclksync (.ECLKI(eclk_in), .STOP(eclk_stop), .ECLKO(eclk));
   CLKDIVF #(.DIV("2.0")) u_clkdiv (.CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(link_sclk));
 
@@ -105,6 +120,14 @@ module tb_clock_reset;
   always @(posedge reset_rx_b) if (!lock_loss) rises[7]++;
   always @(posedge reset_control) if (!lock_loss) rises[8]++;
 
+  // Drain state of bus A when its reset rises
+  logic    drained_at_reset_a;
+  realtime reset_a_rise;
+  always @(posedge reset_sdram_a) begin
+    drained_at_reset_a = drained_a;
+    reset_a_rise = $realtime;
+  end
+
   // Close order against every domain reset. A domain whose clock is stopped
   // stays in reset while its neighbours reopen, so those cases are exempt.
   bit link_exempt = 1'b0;
@@ -116,9 +139,11 @@ module tb_clock_reset;
     .close(close_update_link), .side_reset(reset_update), .domain_reset(reset_link),
     .exempt(lock_loss || link_exempt || dut.link_stopped));
   close_checker #(.NAME("update side of SDRAM A"), .SLOW_PERIOD(10000.0), .SIDE_PERIOD(9091.0)) u_check_1 (
-    .close(close_update_sdram_a), .side_reset(reset_update), .domain_reset(reset_sdram_a), .exempt(lock_loss));
+    .close(close_update_sdram_a), .side_reset(reset_update), .domain_reset(reset_sdram_a),
+    .exempt(lock_loss || dut.sdram_stopped));
   close_checker #(.NAME("update side of SDRAM B"), .SLOW_PERIOD(10000.0), .SIDE_PERIOD(9091.0)) u_check_2 (
-    .close(close_update_sdram_b), .side_reset(reset_update), .domain_reset(reset_sdram_b), .exempt(lock_loss));
+    .close(close_update_sdram_b), .side_reset(reset_update), .domain_reset(reset_sdram_b),
+    .exempt(lock_loss || dut.sdram_stopped));
   close_checker #(.NAME("update side of Ethernet A"), .SLOW_PERIOD(9091.0), .SIDE_PERIOD(9091.0)) u_check_3 (
     .close(close_update_eth_a), .side_reset(reset_update), .domain_reset(eth_a_reset), .exempt(lock_loss || dut.rx_a_stopped));
   // The same two sides while receive A runs at 2.5 MHz, as at 10 Mb/s
@@ -227,6 +252,7 @@ module tb_clock_reset;
     pulse(6'b1 << SDRAM_A);
     settle("SDRAM A reset", 100_000_000);
     expect_rises("SDRAM A reset", 9'b010000000);
+    check(drained_at_reset_a === 1'b1, "SDRAM A reset rose before bus A was drained");
     check(lost_a == lost_a_before + 1, "SDRAM A reset did not give exactly one lost pulse");
     check(lost_b == 1, "SDRAM A reset gave a lost pulse on bus B");
 
@@ -358,6 +384,39 @@ module tb_clock_reset;
     rx_a_run = 1'b1;
     settle("receive clock restart", 100_000_000);
     clear_rises();
+
+    // SDRAM A reset with the SDRAM clock stopped. The drain cannot answer, so
+    // the reset goes ahead after the 256-cycle wait and bus A counts as lost.
+    // The stop stays short of the refresh gap limit, so bus B keeps its data.
+    lost_a_before = lost_a;
+    lost_b_before = lost_b;
+    @(negedge clk_sdram);
+    force dut.clk_sdram = 1'b0;
+    #1_000_000;
+    pulse(6'b1 << SDRAM_A);
+    begin
+      realtime start;
+      start = $realtime;
+      while (!reset_sdram_a && $realtime - start < 10_000_000) @(posedge clk_control);
+      check(reset_sdram_a, "SDRAM A reset did not go ahead with the SDRAM clock stopped");
+      check(reset_sdram_a && reset_a_rise - start > 256 * 20_000.0 && reset_a_rise - start < 7_000_000,
+            $sformatf("SDRAM A reset rose %0.0f ps after the request with the SDRAM clock stopped",
+                      reset_a_rise - start));
+      check(drained_at_reset_a === 1'b0, "bus A drained with its clock stopped");
+      $display("SDRAM clock stopped: reset %0.2f us after the request, drained %0b, stopped seen %0b",
+               (reset_a_rise - start) / 1.0e6, drained_at_reset_a, dut.sdram_stopped);
+      while (!(dut.u_sequencer.state == dut.u_sequencer.IDLE && dut.u_sequencer.pending == '0) &&
+             $realtime - start < 20_000_000) @(posedge clk_control);
+      check(dut.u_sequencer.state == dut.u_sequencer.IDLE, "SDRAM A reset held up by the stopped SDRAM clock");
+      check(reset_sdram_a, "SDRAM A released with its clock stopped");
+      repeat (20) @(posedge clk_control);
+      check(lost_a == lost_a_before + 1,
+            $sformatf("SDRAM A reset with the SDRAM clock stopped gave %0d lost pulses", lost_a - lost_a_before));
+    end
+    release dut.clk_sdram;
+    settle("SDRAM clock restart", 100_000_000);
+    check(lost_a == lost_a_before + 1 && lost_b == lost_b_before, "SDRAM clock restart gave another lost pulse");
+    expect_rises("SDRAM A reset with the SDRAM clock stopped", 9'b010000000);
 
     // PLL lock loss resets everything
     lost_a_before = lost_a;

@@ -19,9 +19,12 @@ ROUND_TRIP_early := -GT_OUT=1.5 -GT_IN=0.3
 ROUND_TRIP_late := -GT_OUT=6.3 -GT_IN=0.9
 PASSING := shortest longest first last
 FAILING := early late
+CONTROL := $(addprefix $(ROOT)/rtl/common/,tbd_bit_sync.sv tbd_reset_sync.sv tbd_pulse_sync.sv) \
+  $(addprefix $(ROOT)/rtl/control/,clock_reset.sv clock_pll.sv clock_activity.sv link_relock.sv reset_sequencer.sv \
+  reset_sdram_monitor.sv) $(ROOT)/sim/primitives/EHXPLLL.v
 
-.PHONY: all $(PASSING) $(FAILING) crossing sequencer
-all: $(PASSING) $(FAILING) crossing sequencer
+.PHONY: all $(PASSING) $(FAILING) undrained drain crossing sequencer
+all: $(PASSING) $(FAILING) undrained drain crossing sequencer
 
 $(BUILD)/%/run: $(RTL) $(TB)
 	mkdir -p $(BUILD)/$*
@@ -36,6 +39,24 @@ $(PASSING): %: $(BUILD)/%/run
 $(FAILING): %: $(BUILD)/%/run
 	$(BUILD)/$*/run > $(BUILD)/$*.log
 	grep -q "^FAIL" $(BUILD)/$*.log && grep -m3 "ERROR" $(BUILD)/$*.log
+
+# The controller reset without a drain, as before the drain existed, must
+# leave a bank open past tRAS max
+ROUND_TRIP_undrained := -GDRAIN=0
+
+undrained: %: $(BUILD)/%/run
+	$(BUILD)/$*/run > $(BUILD)/$*.log
+	grep -q "^FAIL" $(BUILD)/$*.log && grep -m3 "tRAS max" $(BUILD)/$*.log
+
+$(BUILD)/drain/run: $(RTL) $(CONTROL) dev_sdram_model.sv sdram_drain_tb.sv
+	mkdir -p $(BUILD)/drain
+	$(VERILATOR) --top-module sdram_drain_tb -Mdir $(BUILD)/drain $(RTL) $(CONTROL) \
+	  dev_sdram_model.sv sdram_drain_tb.sv -o run > $(BUILD)/drain.build.log 2>&1 \
+	  || { tail -20 $(BUILD)/drain.build.log; exit 1; }
+
+drain: $(BUILD)/drain/run
+	$(BUILD)/drain/run | tee $(BUILD)/drain.log
+	grep -q "^PASS" $(BUILD)/drain.log
 
 $(BUILD)/crossing/run: $(RTL) $(CROSSING) dev_sdram_model.sv sdram_crossing_tb.sv
 	mkdir -p $(BUILD)/crossing

@@ -18,6 +18,7 @@ module dev_sdram_model #(
   parameter int  T_WR = 2,
   parameter int  T_RFC = 7,
   parameter int  T_MRD = 2,
+  parameter real T_RAS_MAX_NS = 120_000.0,
   parameter real T_INIT_NS = 100_000.0,
   parameter real T_REFRESH_NS = 3_906.25
 ) (
@@ -34,6 +35,7 @@ module dev_sdram_model #(
 );
 
   int errors = 0;
+  int ras_max_violations = 0;
   int refreshes = 0;
   int reads = 0;
   int writes = 0;
@@ -103,6 +105,8 @@ module dev_sdram_model #(
   bit     bank_open [4];
   int     bank_row [4];
   longint activated [4];
+  real    activated_at [4];
+  int     activations [4];
   longint precharged [4];
   longint written [4];
   longint last_activate = -100;
@@ -122,6 +126,8 @@ module dev_sdram_model #(
     for (int b = 0; b < 4; b++) begin
       bank_open[b] = 1'b0;
       activated[b] = -100;
+      activated_at[b] = 0.0;
+      activations[b] = 0;
       precharged[b] = -100;
       written[b] = -100;
     end
@@ -136,6 +142,21 @@ module dev_sdram_model #(
   task automatic need(input string what, input longint since, input int cycles);
     if (cycle - since < cycles)
       fail($sformatf("%s violated, %0d cycles after the previous command, %0d needed", what, cycle - since, cycles));
+  endtask
+
+  // tRAS max is timed from the ACTIVE in simulated time, so a bank left open
+  // while the clock is stopped is caught as well
+  task automatic watch_open(input int bank);
+    automatic int activation = activations[bank];
+    fork
+      begin
+        #(T_RAS_MAX_NS);
+        if (bank_open[bank] && activations[bank] == activation) begin
+          ras_max_violations++;
+          fail($sformatf("bank %0d open longer than tRAS max (%0.1f us)", bank, T_RAS_MAX_NS / 1000.0));
+        end
+      end
+    join_none
   endtask
 
   task automatic close_bank(input int bank);
@@ -198,6 +219,9 @@ module dev_sdram_model #(
           bank_open[bank] = 1'b1;
           bank_row[bank] = int'(part_addr);
           activated[bank] = cycle;
+          activated_at[bank] = $realtime;
+          activations[bank]++;
+          watch_open(bank);
           last_activate = cycle;
         end
         4'b0101, 4'b0100: begin                       // READ, WRITE
@@ -257,15 +281,20 @@ module dev_sdram_model #(
       fail("refresh overdue");
   end
 
-  // A reset of the controller starts the parts again from power-up
-  task automatic power_up();
+  // A reset of the controller makes it initialise the parts again. The parts
+  // keep their power, so an open bank stays open and its tRAS max runs on.
+  task automatic controller_reset();
     precharged_all = 1'b0;
     init_refreshes = 0;
     mode_set = 1'b0;
-    first_edge = -1.0;
     last_refresh_time = -1.0;
     counted_refreshes = 0;
-    for (int b = 0; b < 4; b++) bank_open[b] = 1'b0;
   endtask
+
+  function automatic int open_banks();
+    int count = 0;
+    for (int b = 0; b < 4; b++) count += int'(bank_open[b]);
+    return count;
+  endfunction
 
 endmodule

@@ -4,7 +4,8 @@ module sdram_controller_tb #(
   parameter real T_OUT = 3.9,
   parameter real T_IN = 0.6,
   parameter real T_SETUP = 0.5,
-  parameter real T_HOLD = 1.5
+  parameter real T_HOLD = 1.5,
+  parameter bit  DRAIN = 1'b1
 );
 
   localparam int CLIENTS = 2;
@@ -14,6 +15,8 @@ module sdram_controller_tb #(
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic drain_request = 1'b0;
+  logic drained;
   always #5 clk = !clk;
 
   logic [CLIENTS-1:0]                   command_valid, command_ready, command_write;
@@ -30,7 +33,7 @@ module sdram_controller_tb #(
   wire  [31:0] sdram_dq;
 
   sdram_controller #(.CLIENTS(CLIENTS), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) dut (
-    .clk, .reset,
+    .clk, .reset, .drain(drain_request), .drained,
     .command_valid, .command_ready, .command_write, .command_address, .command_words,
     .write_valid, .write_ready, .write_data, .read_valid, .read_ready, .read_data,
     .done, .ready, .refresh_tick,
@@ -190,6 +193,22 @@ module sdram_controller_tb #(
   real efficiency;
   int  start_cycle;
 
+  // Drain as the reset sequencer asks for it. The reset follows two cycles
+  // after drained, as it would behind the synchronizers at the earliest.
+  task automatic drain_and_check(input int limit);
+    int waited = 0;
+    @(negedge clk);
+    drain_request = 1'b1;
+    while (!drained && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!drained) fail($sformatf("not drained within %0d cycles", limit));
+    else $display("RESULT drained %0d cycles after the request", waited);
+    repeat (2) @(negedge clk);
+    if (parts.open_banks() != 0) fail($sformatf("%0d banks open at the reset after a drain", parts.open_banks()));
+  endtask
+
   initial begin
     command_valid = '0;
     command_write = '0;
@@ -270,21 +289,43 @@ module sdram_controller_tb #(
     if (ticks != parts.refreshes) fail("refresh_tick count differs from the refreshes on the bus");
 
 
-    // Reset in mid-traffic, then a command in the first cycle of ready
+    // Reset in mid-traffic, held 30 us, which is longer than the restart
+    // wait leaves of tRAS max. With DRAIN the controller is drained first, as
+    // the reset sequencer does, and the parts must see every bank closed
+    // before the reset. Without it the model must report tRAS max.
     fork
       command(1, 1'b1, 25'h180_000, ROW_WORDS);
     join_none
     repeat (3000) @(posedge clk);
     disable fork;
+    if (parts.open_banks() == 0) fail("no bank open ahead of the reset");
+    if (DRAIN) drain_and_check(40);
     @(negedge clk);
     reset = 1'b1;
+    parts.controller_reset();
     command_valid = '0;
     write_queue.delete();
     read_queue.delete();
-    repeat (4) @(posedge clk);
-    parts.power_up();
+    #30us;
     @(negedge clk);
     reset = 1'b0;
+    drain_request = 1'b0;
+
+    // A drain during the restart wait cuts it short with a precharge-all
+    // and halts without the refreshes and mode register of initialisation
+    if (DRAIN) begin
+      #10us;
+      drain_and_check(60);
+      if (!parts.precharged_all || parts.init_refreshes != 0 || parts.mode_set)
+        fail("drain in the restart wait did not halt after the precharge-all");
+      @(negedge clk);
+      reset = 1'b1;
+      parts.controller_reset();
+      repeat (4) @(posedge clk);
+      @(negedge clk);
+      reset = 1'b0;
+      drain_request = 1'b0;
+    end
     @(negedge clk);
     if (ready) fail("ready right after reset");
     // The command is already waiting when ready rises
@@ -304,6 +345,7 @@ module sdram_controller_tb #(
     // Refresh rate over the run
     $display("RESULT %0d reads, %0d writes checked, %0d capture windows over %0d changes of the delayed word",
              read_count, write_count, windows, dq_changes);
+    if (parts.ras_max_violations != 0) $display("RESULT %0d tRAS max violations", parts.ras_max_violations);
     if (errors == 0 && parts.errors == 0) $display("PASS sdram_controller_tb T_OUT=%0.2f T_IN=%0.2f", T_OUT, T_IN);
     else $display("FAIL sdram_controller_tb: %0d testbench and %0d model errors", errors, parts.errors);
     $finish;

@@ -45,7 +45,7 @@ module sdram_crossing_tb;
     .sdram_done(s_done));
 
   sdram_controller #(.CLIENTS(CLIENTS), .INIT_CYCLES(2000)) controller (
-    .clk(sdram_clk), .reset(sdram_reset),
+    .clk(sdram_clk), .reset(sdram_reset), .drain(1'b0), .drained(),
     .command_valid(s_command_valid), .command_ready(s_command_ready), .command_write(s_command_write),
     .command_address(s_command_address), .command_words(s_command_words),
     .write_valid(s_write_valid), .write_ready(s_write_ready), .write_data(s_write_data),
@@ -137,7 +137,7 @@ module sdram_crossing_tb;
   task automatic reset_closed_sdram_side();
     @(negedge sdram_clk) sdram_reset = 1'b1;
     repeat (2) @(negedge sdram_clk);
-    parts.power_up();
+    parts.controller_reset();
     repeat (6) @(negedge sdram_clk);
     sdram_reset = 1'b0;
     repeat (4) @(negedge sdram_clk);

@@ -83,4 +83,4 @@ Figures below come from the runs recorded in `runs/`, each naming the commit it 
 * The land and blanking mask (third release) is not built.
 * The full-grid runs produce no plot (a track needs three scans, about 8 h of simulation), so backtracks have been run only at the reduced grid.
 * The I/O timing budgets of `doc/timing_budget.rst` are not met. The SDRAM controller takes read words on the falling edge at 35 ns, which misses setup by 0.9 ns with the assumed part and board figures, the SDRAM pin flops sit in the fabric with an untimed wire to their pads, and the RGMII receive capture is short as planned. All three rest on assumed board figures, and nextpnr does not time I/O paths.
-* Known weaknesses, each written up where it belongs: an SDRAM controller reset held longer than about 17 us, such as PLL lock loss, can leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the backpointer slots follow the 16-bit rotation wrap only while fewer than 32,768 rotations pass between two closed rows, so an update domain held in reset for 9 hours can break tracks for two scans; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated.
+* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the backpointer slots follow the 16-bit rotation wrap only while fewer than 32,768 rotations pass between two closed rows, so an update domain held in reset for 9 hours can break tracks for two scans; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated.

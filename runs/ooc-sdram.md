@@ -214,6 +214,38 @@ after seed 1  Info: 3.07 ns logic, 4.19 ns routing   (u_crossing_b.g_client[0].u
 
 Neither clock moves by more than a change of seed moves it, but with live writes neither meets its third of margin on any of these seeds, so the script fails. The update limit is the write side of a crossing FIFO (`tbd_async_fifo`), whose free count, accept and pointer increment form one cycle of two carry chains, in the write FIFO after the change and in the command FIFO before it. The SDRAM limit runs from the harness's SDRAM-side close register and from the controller's choice into the client logic. Both clocks still clear 100 and 110 MHz by more than 18 %. Seed 4 with the corrected harness and grade 7 were not run.
 
+## Drain before an SDRAM reset
+
+The controller now drains before a reset of its domain (Plane streamer and row sequencer, SDRAM controller). The drain and a due refresh are ORed into one registered turn break, which takes the place of the refresh flag in the column decision, and the drain enters the state decode only in the power-up or restart wait, the precharge-all after it and the close before a refresh. `command_ready` is unchanged. The bus B harness now drives `drain` from a tenth spare bank 6 pin through the same synchronizer as in `clock_reset` and folds `drained` into `ready_pin`, so that the drain logic is kept.
+
+Runs of `OUT=... flow/ooc/sdram_bus_b.sh 8 <seed>` and `flow/ooc/sdram_controller.sh 8 <seed>`: before is the tree of commit 5a7fe5b, after is the same tree with the change, and the middle column is commit 5a7fe5b with only the harness's drain pin, synchronizer and a flop in place of the controller's `drained`.
+
+| Seed | SDRAM before | SDRAM, harness only | SDRAM after | Update before | Update, harness only | Update after |
+|---|---|---|---|---|---|---|
+| 1 | 136.11 | 131.96 | 133.89 | 136.44 | 140.69 | 139.76 |
+| 2 | 136.61 | 134.05 | 132.70 | 140.37 | 137.46 | 136.56 |
+| 3 | 131.63 | 131.77 | 124.19 | 136.15 | 136.93 | 139.39 |
+| 4 | 130.72 | 132.86 | 128.93 | 133.23 | 132.05 | 131.94 |
+| mean | 133.77 | 132.66 | 129.93 | 136.55 | 136.78 | 136.91 |
+
+| Controller alone, grade 8 | Before | After |
+|---|---|---|
+| seed 1 | 160.21 | 172.12 |
+| seed 2 | 155.91 | 186.36 |
+| LUT4, FF | 1,108, 868 | 1,127, 871 |
+
+The update clock did not move. The SDRAM clock of the harness is 3.8 MHz lower on the mean of four seeds, 1.1 MHz of which the harness change alone gives, and seed 3 accounts for most of the rest. The controller alone is faster than before on both seeds, with the same critical path, the scheduler through the column address increment into the launch stage (1.48 and 1.29 ns of logic). No net named after the drain or the turn break is on a limiting path of the harness. Before, seeds 1 to 3 were limited by the harness's SDRAM-side close level into the crossing's counters, and seed 4 by `ready` through `command_ready` into the write FIFO of the crossing. After, seeds 1 to 3 run from the scheduler state into a write buffer count or the column address, and seed 4 has the same `ready` path as before, whose logic the change left as it was:
+
+```
+after seed 3  ERROR: Max frequency for clock  '$glbnet$clk_sdram': 124.19 MHz (FAIL at 133.33 MHz)
+after seed 3  Info: 1.65 ns logic, 6.40 ns routing   (bank select -> column busy -> staged_take -> g_write_buffer[1] count)
+after seed 1  Info: Max frequency for clock  '$glbnet$clk_sdram': 133.89 MHz (PASS at 133.33 MHz)
+```
+
+A first version also went to HALTED from the refresh run and from every step of initialisation, and it gave 132.33, 124.81, 127.86 and 123.37 MHz on seeds 1 to 4, with seed 4 limited by a path through the state decode. Taking the drain out of those steps gave the figures above. The controller alone of the first version reached 167.45 and 163.80 MHz on seeds 1 and 2.
+
+Grade 7 and seeds beyond 4 were not run. The full image was not placed and routed with the change.
+
 ## Not run
 
 Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Full-size place and route with the pin flops in the I/O cells has not been run, only packing. nextpnr does not give the delay from an I/O register to its pad or from a pad to the input register, so the FPGA figures of the SDRAM budget stay assumed.
