@@ -67,8 +67,25 @@ module tbd_async_fifo #(
   assign write_ready = write_open && (write_free != 0);
   assign write_accept = write_valid && write_ready;
 
+  // Memory write a cycle after the accept, from registers, because the
+  // blocks of a deep FIFO can be placed far from the logic that feeds it.
+  // The Gray pointer follows the binary one a cycle late, so the read side
+  // never sees a word before it is written.
+  logic                  stage_write;
+  logic [DEPTH_LOG2-1:0] stage_address;
+  logic [WIDTH-1:0]      stage_data;
+
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) stage_write <= 1'b0;
+    else stage_write <= write_accept;
+
+  always_ff @(posedge write_clk) begin
+    stage_address <= write_pointer[DEPTH_LOG2-1:0];
+    stage_data <= write_data;
+  end
+
   always_ff @(posedge write_clk)
-    if (write_accept) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    if (stage_write) memory[stage_address] <= stage_data;
 
   always_ff @(posedge write_clk or posedge write_reset)
     if (write_reset) begin
@@ -77,9 +94,9 @@ module tbd_async_fifo #(
     end else if (write_close) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_accept) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray <= to_gray(write_pointer + 1'b1);
+    end else begin
+      if (write_accept) write_pointer <= write_pointer + 1'b1;
+      write_gray <= to_gray(write_pointer);
     end
 
   // Read side

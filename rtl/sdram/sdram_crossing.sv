@@ -67,14 +67,15 @@ module sdram_crossing #(
 
     // Close levels, one copy per client, so that no single flop fans out to
     // the FIFOs and counters of every client. A copy closes a cycle after
-    // its level, and the reset controller waits far longer than that.
+    // its level, and the reset controller waits far longer than that. Yosys
+    // merges flops with the same input unless they are kept.
     logic client_update_close, client_sdram_close;
 
-    always_ff @(posedge update_clk or posedge update_reset)
+    (* keep *) always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) client_update_close <= 1'b1;
       else client_update_close <= update_close;
 
-    always_ff @(posedge sdram_clk or posedge sdram_reset)
+    (* keep *) always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) client_sdram_close <= 1'b1;
       else client_sdram_close <= sdram_close;
 

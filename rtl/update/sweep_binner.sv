@@ -99,9 +99,15 @@ module sweep_binner #(
   logic [3:0]            row_sweeps;
   logic                  abort;
 
+  // A sweep completes on its last sample at index 2*NR-1, which a first
+  // sample never is. count_last holds sample_count == 2*NR-1 in a flop of
+  // its own, because the compare sat in the path from the input handshake
+  // through the watchdog into the row decision.
+  logic count_last;
+
   assign sample_index = sweep_first ? '0 : sample_count;
   assign sweep_end = accept && sweep_last && (in_sweep || sweep_first);
-  assign sweep_complete = sweep_end && (sample_index == COUNT_BITS'(2 * NR - 1));
+  assign sweep_complete = accept && sweep_last && in_sweep && !sweep_first && count_last;
   assign commit_request = sweep_complete && sweep_binning && !abort;
 
   // The last pair is written a cycle after the last sample, so the banks
@@ -116,10 +122,14 @@ module sweep_binner #(
       sweep_binning <= 1'b0;
       sweep_extra <= 1'b0;
       sample_count <= '0;
+      count_last <= 1'b0;
       even_sample <= '0;
     end else begin
       if (accept && (in_sweep || sweep_first)) begin
-        if (sample_index != COUNT_BITS'(2 * NR)) sample_count <= sample_index + 1'b1;
+        if (sample_index != COUNT_BITS'(2 * NR)) begin
+          sample_count <= sample_index + 1'b1;
+          count_last <= (sample_index == COUNT_BITS'(2 * NR - 2));
+        end
         if (!sample_index[0]) even_sample <= sweep_data;
       end
       if (accept && sweep_first) begin
@@ -133,6 +143,12 @@ module sweep_binner #(
         sweep_binning <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (count_last == (sample_count == COUNT_BITS'(2 * NR - 1)))
+      else $error("sweep_binner: count_last differs from the sample count");
+`endif
 
   assign sweeps_good_pulse = sweep_complete;
   assign sweeps_extra_pulse = sweep_complete && sweep_extra;
