@@ -2,6 +2,7 @@
 
 SEED ?= 1
 SPEED ?= 8
+PRE_PLACE ?=
 RELEASE_SEEDS := 1 2 3 4
 # golden or update
 IMAGE ?= golden
@@ -70,11 +71,11 @@ io-registers-planted: $(PACKED_DIR)/tbd_top.json
 	python3 tests/io_registers/planted.py $<
 
 $(PNR_DIR)/inputs.sha: FORCE | $(NETLIST)
-	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf flow/pnr.sh seed=$(SEED) speed=$(SPEED) \
-	  "nextpnr=$$(nextpnr-ecp5 --version 2>&1)"
+	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf $(PRE_PLACE) flow/pnr.sh seed=$(SEED) speed=$(SPEED) \
+	  pre_place=$(PRE_PLACE) "nextpnr=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(PNR_DIR)/routed: $(PNR_DIR)/inputs.sha
-	SEED=$(SEED) SPEED=$(SPEED) NETLIST=$(NETLIST) OUT=$(PNR_DIR) flow/pnr.sh
+	SEED=$(SEED) SPEED=$(SPEED) NETLIST=$(NETLIST) PRE_PLACE=$(PRE_PLACE) OUT=$(PNR_DIR) flow/pnr.sh
 
 pnr: $(PNR_DIR)/routed
 

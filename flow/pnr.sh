@@ -17,11 +17,19 @@ command=(nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --placer static 
   --textcfg "$out/tbd_top.config" --report "$out/report.json" --write "$out/routed.json"
   --sdf "$out/routed.sdf"
   --log "$out/nextpnr.log")
+
+# Region constraints, only when a region script is given
+pre_place=${PRE_PLACE:-}
+if [[ -n $pre_place ]]; then
+  command+=(--pre-place "$pre_place")
+fi
 printf '%s\n' "${command[@]}" > "$out/command.txt"
 nextpnr-ecp5 --version > "$out/version.txt" 2>&1
 
-"${command[@]}" > /dev/null 2>&1
+# The region script prints to the console, which nextpnr does not log
+"${command[@]}" > "$out/console.txt" 2>&1
 status=$?
+grep -E '^(RuntimeError: )?regions:' "$out/console.txt"
 
 # Separate missed timing from a failed run
 other_errors=$(grep -E '^ERROR:' "$out/nextpnr.log" | grep -v -E "^ERROR: (Max frequency for |Hold/min time violation for )" || true)

@@ -2,6 +2,7 @@
 """Draw the placement of a routed nextpnr JSON as a small PNG, one colour per top-level unit."""
 
 import argparse
+import ast
 import json
 import re
 import struct
@@ -11,9 +12,9 @@ import zlib
 UNITS = [
     ("u_lanes", (230, 60, 50)),
     ("u_sequencer", (250, 160, 40)),
-    ("u_binner", (90, 170, 60)),
-    ("u_sweep_slice", (90, 170, 60)),
-    ("u_x_slice", (90, 170, 60)),
+    ("u_binner", (200, 190, 30)),
+    ("u_sweep_slice", (200, 190, 30)),
+    ("u_x_slice", (200, 190, 30)),
     ("u_normalizer", (40, 140, 90)),
     ("u_extractor", (150, 80, 190)),
     ("u_tee", (150, 80, 190)),
@@ -32,6 +33,7 @@ UNITS = [
     ("u_antenna", (120, 120, 120)),
 ]
 OTHER = (200, 200, 200)
+OUTLINE = (0, 0, 0)
 SCALE = 4
 
 
@@ -40,6 +42,15 @@ def colour_of(name):
         if name.startswith(prefix + ".") or name.startswith(prefix + "_") or name == prefix:
             return colour
     return OTHER
+
+
+def region_boxes(path):
+    """The REGIONS table of a region script, read without running it."""
+    tree = ast.parse(open(path).read(), path)
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and any(getattr(target, "id", None) == "REGIONS" for target in node.targets):
+            return {name: region["box"] for name, region in ast.literal_eval(node.value).items()}
+    sys.exit(f"placement_picture: no REGIONS table in {path}")
 
 
 def write_png(path, width, height, pixels):
@@ -60,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="JSON written by nextpnr --write")
     parser.add_argument("output", help="PNG to write")
+    parser.add_argument("--regions", help="region script whose boxes are outlined")
     args = parser.parse_args()
 
     design = json.load(open(args.routed))
@@ -89,6 +101,18 @@ def main():
             for dx in range(SCALE - 1):
                 column = 3 * (x * SCALE + dx)
                 row[column:column + 3] = colour
+
+    # Region outlines, drawn in the gaps between tiles
+    for x0, y0, x1, y1 in (region_boxes(args.regions).values() if args.regions else []):
+        left, top = max(x0 * SCALE - 1, 0), max(y0 * SCALE - 1, 0)
+        right, bottom = min((x1 + 1) * SCALE - 1, width - 1), min((y1 + 1) * SCALE - 1, height - 1)
+        for x in range(left, right + 1):
+            pixels[top][3 * x:3 * x + 3] = OUTLINE
+            pixels[bottom][3 * x:3 * x + 3] = OUTLINE
+        for y in range(top, bottom + 1):
+            pixels[y][3 * left:3 * left + 3] = OUTLINE
+            pixels[y][3 * right:3 * right + 3] = OUTLINE
+
     write_png(args.output, width, height, pixels)
     print(f"placement_picture: {len(placed)} cells on {columns} x {rows} tiles, {args.output}")
 
