@@ -32,6 +32,10 @@ Synthesis counts 30,342 LUT4 with a CCU2C as two. The image is smaller than the 
 | H seed 2 | commit b13b2fa | 97.82 | 110.24 | 139.00 | 184.95 / 170.07 | 134.81 | 87.41 | 264 s / 2,253 s |
 | H seed 3 | commit b13b2fa | 106.34 | 110.95 | 142.73 | 186.95 / 172.27 | 133.94 | 88.80 | 269 s / 3,372 s |
 | H seed 4 | commit b13b2fa | **113.26** | **104.98** | 138.79 | 181.55 / 172.65 | 138.81 | 85.54 | 318 s / 741 s |
+| I seed 1 | commit 5a7fe5b | 104.41 | 101.14 | 151.56 | 173.67 / 176.80 | 130.34 | 83.44 | 165 s / 3,817 s |
+| I seed 2 | commit 5a7fe5b | 108.40 | 109.08 | 134.70 | 163.24 / 169.87 | 131.60 | 84.56 | 134 s / 758 s |
+| I seed 3 | commit 5a7fe5b | 102.89 | 90.49 | 128.55 | 172.59 / 172.09 | 135.80 | 86.96 | 154 s / 1,701 s |
+| I seed 4 | commit 5a7fe5b | not routed | | | | | | 4,076 s, stopped |
 
 Figures are MHz from `timing.txt`, and bold marks a clock that meets its target in a run where every clock does. Run E's other clocks were not kept. nextpnr lists no hold violation in any run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs), and within 2.9 ns in run H seed 4.
 
@@ -94,10 +98,34 @@ update       clk_update                     110.00    117.03   ok     97.82 FAIL
 Release: PASS (the first run and one of the others must pass)
 ```
 
+## Run I, commit 5a7fe5b
+
+Run I is the first of the tree with the SDRAM pin registers in the I/O cells, the sweep slice clear at the next edge, the binner's row decision registered a cycle ahead and the rotation wrap fix. Its place and route times are from runs side by side with up to seven other jobs on the machine, and the place time here is the annealing step alone. No seed meets the update clock. `make io-registers` on the routed netlist of seed 2 lists all 264 SDRAM and RGMII pin registers in their I/O cells. Hold slack is 0.359 ns or more on every clock of seed 1 (from `routed.sdf`, without clock skew). Seed 4 still had 111,395 overused arcs after 4,076 s of routing and was stopped to free the machine for the release run.
+
+Each seed shows a different cause, and each is mostly wire:
+
+```
+I seed 1  ERROR: Max frequency for clock '$glbnet$clk_update': 104.41 MHz (FAIL at 110.01 MHz)
+I seed 1  routing 2.10 4.37 Net u_crossing_a.g_client[1].update_command_accept_LUT4_Z_D_... (48,66) -> (49,23)
+I seed 1  routing 3.01 8.41 Net u_crossing_a.g_client[1].update_command_accept_LUT4_D_Z[1] (49,23) -> (53,72)
+I seed 1  Info: 1.84 ns logic, 7.74 ns routing    (sequencer state -> crossing A command accept -> sequencer tag data)
+I seed 2  ERROR: Max frequency for clock '$glbnet$clk_update': 108.40 MHz (FAIL at 110.01 MHz)
+I seed 2  routing 2.71 5.20 Net sweep_last_LUT4_B_Z[3] (77,19) -> (63,57)
+I seed 2  Info: 1.65 ns logic, 7.57 ns routing    (binner commit -> input handshake -> sweep_complete -> watchdog -> row_qualified)
+I seed 3  ERROR: Max frequency for clock '$glbnet$clk_update': 102.89 MHz (FAIL at 110.01 MHz)
+I seed 3  routing 3.40 9.59 Net u_payload_fifo_a.memory.0.1_WEA[0] (89,45) -> (37,22)
+I seed 3  Info: 2.61 ns logic, 7.11 ns routing    (payload FIFO write pointer -> tee free check -> write enable of a block 52 columns away)
+I seed 3  ERROR: Max frequency for clock '$glbnet$clk_sdram': 90.49 MHz (FAIL at 100.00 MHz)
+I seed 3  routing 2.89 3.28 Net close_sdram_b_update_TRELLIS_FF_DI_Q[2] (78,50) -> (112,28)
+I seed 3  Info: 2.38 ns logic, 8.68 ns routing    (close copy -> bus B write buffer count -> crossing write take -> count)
+```
+
+The SDRAM path of seed 3 starts at a flop named after the close level itself. The crossing was written with one close copy per client (commit 8294192), but Yosys merges flops whose inputs are the same, so the netlist of 5a7fe5b holds one copy per direction and bus, placed at X78/Y50 between the two ends of bus B. A `keep` attribute on the process keeps the copies, and the netlist then has five flops on each close level of bus B. The payload FIFOs now write their block RAM from registers a cycle after the accept, with the Gray pointer a cycle behind so the read side never sees a word early. The binner holds the last-sample compare of its sample count in a flop of its own, which takes two LUT levels out of seed 2's path. These three changes are in commit b476925. Seed 1's path is the command handshake between the row sequencer and crossing A: the sequencer's own accept reuses the crossing's AND of valid and ready, so the cycle crosses the die twice. It is not changed in this tree.
+
 ## Picture
 
 `runs/placement-grade8-seed4.png`, drawn from the routed netlist of run H seed 4 by `scripts/placement_picture.py` (one square a tile, y downward). Red is the lane array, blue SDRAM A with its crossing and slices, cyan SDRAM B with its crossing and slices, green the binner, its slices and the normalizer, purple the extractor, orange the row sequencer, pink the Ethernet ports, brown the link receiver, grey the control domain.
 
 ## Not checked
 
-Seeds other than those in the table, hold slack as a figure, the I/O timing at the pins (nextpnr takes no I/O delay constraints, see `doc/timing_budget.rst`), and any run on grade 7 other than those in `runs/pnr-full-grade7.md`. Run G's seeds 2 and 3 were stopped unrouted after 78 minutes of routing, with 18,698 and 66,038 arcs left, to free the machine for run H.
+Seeds other than those in the table, hold slack as a figure before run I, the I/O timing at the pins (nextpnr takes no I/O delay constraints, see `doc/timing_budget.rst`), and any run on grade 7 other than those in `runs/pnr-full-grade7.md`. Run G's seeds 2 and 3 were stopped unrouted after 78 minutes of routing, with 18,698 and 66,038 arcs left, to free the machine for run H.
