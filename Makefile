@@ -2,6 +2,7 @@
 
 SEED ?= 1
 SPEED ?= 8
+# Region script for placement trials, none in the committed flow
 PRE_PLACE ?=
 RELEASE_SEEDS := 1 2 3 4
 # golden or update
