@@ -322,7 +322,7 @@ Open items and weaknesses
 -------------------------
 
 * Of the 181 lines that the coverage run misses, 50 are in the files without coverage data. Most of the others cannot be reached from the pins or never run in simulation: the default arms of state machines, functions that are only evaluated at elaboration (the hypothesis table checks of ``lane_core``, the remainder table of ``row_sequencer``), the case arms of the register bus's address check, which Verilator does not count because the function is called from a continuous assignment, and the register bus paths listed below. The row overrun and drop path of ``row_sequencer`` and the restarts around it (about 20 lines) run only when a row closes before the lanes have finished the one before, which no scene does, and neither does a scene send a frame with a broken preamble or misalign the link lanes after lock.
-* The receive data of the PHY model is centred on RXC, following the PHY's internal receive clock delay. The interface specification says both directions are edge-aligned at the FPGA pins, which holds only for the transmit direction.
+* The PHY model sends RXC and its data together, as the interface specification now asks, and drives RXC a fixed lag late to stand in for the clock network of the FPGA, which the zero-delay RTL does not have. The capture margin therefore comes from the timing budget and the capture testbench of ``tb/dev/eth``, not from the pin-level scenes.
 * The flash model covers single-bit SPI only.
 * The update-domain reset has no pin-level first-cycle access. The control-domain reset (PLL lock loss) is exercised only in boot scenes, which carry no radar traffic, so the datapath's restart after it is not compared with the model.
 * The boot scenes run the update timeout at 2 ms (``BOOT_TIMEOUT_S`` of 2 with ``CONTROL_HZ`` of 50,000), so the 120 s default is checked only as a parameter value. The device's configuration logic is the testbench's: the next boot address of each image, the fallback to the golden image and a one-page stand-in for the update bitstream with a CRC of its own, none of which is the device's real multiple boot.

@@ -30,3 +30,15 @@ faults: PASS, 11 of 11 caught
 The second run's place and route gave run C's figures of `runs/pnr-full-grade8.md` to the hundredth of a MHz. CI still takes half again its aim of twenty minutes, and place and route is most of it.
 
 From commit b5a7369 on, CI no longer places and routes the full image, which had taken 25 of its 30 minutes. It places the link receiver alone on its real pins instead (`flow/ooc/link.sh`, 27 s), and full-size place and route, the timing report and the bitstream are make targets outside CI. The run of commit 86cc6c5, which also has the three boot scenes as a stage of their own, took 8 min 51 s on a machine running several full-size place-and-route jobs and two full-grid simulations beside it. It was started as `env -i PATH=/usr/bin:/bin HOME= bash -c '.ci/run'`, without `CI=true`. Its longest chain was smoke (174 s) followed by the planted-fault check (351 s). The run of commit ae9282b was started as `env -i PATH=/usr/bin:/bin HOME= CI=true bash -c '.ci/run'` beside two full-grid simulations and took 12 min 38 s, its longest chain smoke (198 s) and the planted-fault check (383 s).
+
+The run of commit d0a8bee, the release tree with its run records, was started the same way (`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= CI=true bash -c '.ci/run'`) in a clean clone with an empty `build/`, beside the release run's place and route and its full-grid simulations. It gave 15 passed, 0 failed and no known miss in 608 s. The longest stages were the planted-fault check (318 s), the boot scenes (270 s), synthesis (233 s) and smoke (206 s). The stage log gives no chain times.
+
+```
+ci: synth          PASS (exit 0, 233 s)
+ci: pack           PASS (exit 0, 13 s)
+ci: io-rgmii       PASS (exit 0, 3 s)
+ci: io-sdram       PASS (exit 0, 3 s)
+ci: preload        PASS (exit 0, 27 s)
+ci: faults-quick   PASS (exit 0, 318 s)
+15 passed, 0 failed
+```
