@@ -26,11 +26,12 @@ module sdram_client_slices #(
   input  logic [CLIENTS-1:0][31:0] crossing_read_data
 );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     if (READS[c]) begin : g_read
       tbd_register_slice #(.WIDTH(32)) u_read_slice (
         .clk, .reset, .clear(close),
-        .in_valid(crossing_read_valid[c]), .in_ready(crossing_read_ready[c]), .in_data(crossing_read_data[c]),
+        .in_valid(crossing_read_valid[c]), .in_ready(crossing_read_ready[c]), .in_ready_copy(), .in_data(crossing_read_data[c]),
         .out_valid(read_valid[c]), .out_ready(read_ready[c]), .out_data(read_data[c]));
     end else begin : g_read_direct
       assign read_valid[c] = crossing_read_valid[c];
@@ -41,7 +42,7 @@ module sdram_client_slices #(
     if (WRITES[c]) begin : g_write
       tbd_register_slice #(.WIDTH(32)) u_write_slice (
         .clk, .reset, .clear(1'b0),
-        .in_valid(write_valid[c]), .in_ready(write_ready[c]), .in_data(write_data[c]),
+        .in_valid(write_valid[c]), .in_ready(write_ready[c]), .in_ready_copy(), .in_data(write_data[c]),
         .out_valid(crossing_write_valid[c]), .out_ready(crossing_write_ready[c]), .out_data(crossing_write_data[c]));
     end else begin : g_write_direct
       assign crossing_write_valid[c] = write_valid[c];
@@ -49,5 +50,6 @@ module sdram_client_slices #(
       assign crossing_write_data[c] = write_data[c];
     end
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

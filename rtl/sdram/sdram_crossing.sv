@@ -75,6 +75,13 @@ module sdram_crossing #(
       if (update_reset) client_update_close <= 1'b1;
       else client_update_close <= update_close;
 
+    // The client's command ready comes from copies of its own
+    logic ready_close;
+
+    (* keep *) always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) ready_close <= 1'b1;
+      else ready_close <= update_close;
+
     (* keep *) always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) client_sdram_close <= 1'b1;
       else client_sdram_close <= sdram_close;
@@ -85,7 +92,7 @@ module sdram_crossing #(
     logic                     sdram_command_take;
     logic [COMMAND_WIDTH-1:0] sdram_command;
 
-    logic                     slice_ready;
+    logic                     slice_ready, slice_ready_copy;
     logic                     queued_valid;
     logic                     queued_ready;
     logic [COMMAND_WIDTH-1:0] queued_command;
@@ -93,9 +100,9 @@ module sdram_crossing #(
     // The client sits across the die, so its command is registered before
     // the FIFO. A command held here is counted as accepted and is dropped
     // at a close, as one in the FIFO would be.
-    tbd_register_slice #(.WIDTH(COMMAND_WIDTH)) u_command_slice (
+    tbd_register_slice #(.WIDTH(COMMAND_WIDTH), .READY_COPY(1'b1)) u_command_slice (
       .clk(update_clk), .reset(update_reset), .clear(client_update_close),
-      .in_valid(command_valid[c]), .in_ready(slice_ready),
+      .in_valid(command_valid[c]), .in_ready(slice_ready), .in_ready_copy(slice_ready_copy),
       .in_data({command_write[c], command_address[c], command_words[c]}),
       .out_valid(queued_valid), .out_ready(queued_ready), .out_data(queued_command));
 
@@ -108,7 +115,7 @@ module sdram_crossing #(
       .read_data(sdram_command), .read_count());
 
     assign update_command_ready = slice_ready && !client_update_close;
-    assign command_ready[c] = update_command_ready;
+    assign command_ready[c] = slice_ready_copy && !ready_close;
     assign update_command_accept = command_valid[c] && update_command_ready;
     assign {sdram_command_write[c], sdram_command_address[c], sdram_command_words[c]} = sdram_command;
     assign sdram_command_take = sdram_command_valid[c] && sdram_command_ready[c];

@@ -151,7 +151,7 @@ module tbd_top #(
   // dropped with the FIFO's own when the link side closes.
   tbd_register_slice #(.WIDTH(18)) u_sweep_slice (
     .clk(clk_update), .reset(reset_update), .clear(close_update_link),
-    .in_valid(sweep_fifo_valid), .in_ready(sweep_fifo_ready), .in_data(sweep_fifo_data),
+    .in_valid(sweep_fifo_valid), .in_ready(sweep_fifo_ready), .in_ready_copy(), .in_data(sweep_fifo_data),
     .out_valid(sweep_valid), .out_ready(sweep_ready), .out_data({sweep_first, sweep_last, sweep_data}));
 
   // Antenna
@@ -259,7 +259,7 @@ module tbd_top #(
   // so the streams between units are registered on the way
   tbd_register_slice #(.WIDTH(17)) u_x_slice (
     .clk(clk_update), .reset(reset_update), .clear(1'b0),
-    .in_valid(binned_valid), .in_ready(binned_ready), .in_data({binned_last, binned_data}),
+    .in_valid(binned_valid), .in_ready(binned_ready), .in_ready_copy(), .in_data({binned_last, binned_data}),
     .out_valid(x_valid), .out_ready(x_ready), .out_data({x_last, x_data}));
 
   // Row sequencer

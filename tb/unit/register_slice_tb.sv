@@ -16,12 +16,18 @@ module register_slice_tb;
   logic        clk = 1'b0;
   logic        reset = 1'b1, clear = 1'b0;
   logic        in_valid = 1'b0, out_ready = 1'b0;
-  logic        in_ready, out_valid;
+  logic        in_ready, in_ready_copy, out_valid;
   logic [15:0] in_data = '0, out_data;
 
   always #5 clk = ~clk;
 
-  tbd_register_slice #(.WIDTH(16)) dut (.*);
+  tbd_register_slice #(.WIDTH(16), .READY_COPY(1'b1)) dut (.*);
+
+  // The copy of ready for a distant sender
+  int copy_errors = 0;
+
+  always @(negedge clk)
+    if (in_ready_copy !== in_ready) copy_errors++;
 
   // Scoreboard. A take in the cycle a clear rises is a real transfer, and
   // everything still held at that edge is dropped.
@@ -142,6 +148,7 @@ module register_slice_tb;
                                               taken_as_clear_rises));
     check(valid_in_clear == 0, $sformatf("out_valid low from the second cycle of a clear (%0d cycles)",
                                          valid_in_clear));
+    check(copy_errors == 0, $sformatf("ready copy equals ready (%0d cycles differ)", copy_errors));
     check(valid_in_reset == 0, $sformatf("out_valid low in reset (%0d cycles)", valid_in_reset));
     check(full_rate_words == 200, $sformatf("one word a cycle at full rate (%0d in 200 cycles)", full_rate_words));
     check(taken > 3000 && resets > 10, $sformatf("traffic (%0d words, %0d clears, %0d resets)", taken, clears, resets));
