@@ -126,7 +126,7 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing passes its commands through a ``tbd_register_slice`` before the command FIFO and counts an accepted write command's words one cycle later, with a command accepted just before a close added to the orphans with the rest. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's read and write data, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing passes its commands through a ``tbd_register_slice`` before the command FIFO and counts an accepted write command's words one cycle later, with a command accepted just before a close added to the orphans with the rest. The client's ``command_ready`` comes from copies of the slice's spare flop and of the per-client close copy, kept apart from the originals in synthesis, so that the client's accept shares no logic with the crossing's own and the handshake crosses the die once each way. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's read and write data, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
 
 A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
 

@@ -122,6 +122,28 @@ I seed 3  Info: 2.38 ns logic, 8.68 ns routing    (close copy -> bus B write buf
 
 The SDRAM path of seed 3 starts at a flop named after the close level itself. The crossing was written with one close copy per client (commit 8294192), but Yosys merges flops whose inputs are the same, so the netlist of 5a7fe5b holds one copy per direction and bus, placed at X78/Y50 between the two ends of bus B. A `keep` attribute on the process keeps the copies, and the netlist then has five flops on each close level of bus B. The payload FIFOs now write their block RAM from registers a cycle after the accept, with the Gray pointer a cycle behind so the read side never sees a word early. The binner holds the last-sample compare of its sample count in a flop of its own, which takes two LUT levels out of seed 2's path. These three changes are in commit b476925. Seed 1's path is the command handshake between the row sequencer and crossing A: the sequencer's own accept reuses the crossing's AND of valid and ready, so the cycle crosses the die twice. It is not changed in this tree.
 
+## Trials after the release tree
+
+Two changes were placed and routed on top of the release tree (commit dcd6fbb) while its own run went on, each on seeds 1 and 3, with the figures of the release run's seeds as the comparison. Run K adds kept copies of the command slice's spare flop and of the close copy for each client's `command_ready` (commit a578c45). The command handshake between the row sequencer and a crossing was the worst update path of run I seed 1, of release seed 2 (client 2 of crossing B, 8.41 ns of routing) and of the release's update image (client 0 of crossing B, 8.77 ns). In each, the sequencer's accept used the crossing's own AND of valid and ready, placed at the crossing, so the cycle crossed the die twice. Run L adds to run K a binner whose `row_qualified` leaves out `close_lock`, the watchdog term and the sweep end, which are taken from their flops where the close is decided, and whose sweep pulses to the counter bank leave from flops.
+
+| Run | Seed | update (110) | SDRAM (100) | RGMII TX (125) | RX A / RX B (125) | link SCLK (120) | control (50) | Place / route |
+|---|---|---|---|---|---|---|---|---|
+| release | 1 | 105.62 | 102.32 | 146.46 | 181.03 / 178.25 | 142.35 | 81.83 | 211 s / 1,009 s |
+| K | 1 | 108.98 | 106.26 | 143.31 | 168.27 / 157.48 | 136.54 | 83.58 | 219 s / 3,099 s |
+| L | 1 | 101.44 | 105.24 | 133.33 | 168.18 / 152.11 | **119.36** | 83.61 | 167 s / 1,085 s |
+| K | 3 | 101.52 | 117.26 | 129.70 | 175.41 / 167.76 | 135.17 | 87.09 | 207 s / 1,314 s |
+| L | 3 | 105.39 | 111.50 | 132.63 | 174.52 / 146.84 | 124.30 | 82.71 | 184 s / 1,897 s |
+
+Run K takes the handshake out of the reports of both seeds and gains 3.4 MHz on seed 1, which is not enough to call it a gain over seed noise on two seeds. Its worst update paths are now the write side of crossing B's write FIFO against the lane array's pointer FIFO (seed 1, 6.48 ns of routing) and the binner (seed 3). Run L misses the link SCLK on seed 1 and moves the update clock by -7.5 and +3.9 MHz, so its binner change is not kept and is not in the repository. Seed 3 of run L still shows the binner's sweep end placed 35 to 47 columns from the binner's other cells:
+
+```
+K seed 1  Info: Max frequency for clock '$glbnet$clk_update': 108.98 MHz (FAIL at 110.01 MHz)
+K seed 1  Info: 2.70 ns logic, 6.48 ns routing   (crossing B write FIFO accept -> lane array pointer FIFO -> write FIFO)
+K seed 3  routing 2.05 4.65 Net sweeps_extra_pulse_LUT4_Z_C_... (38,29) -> (44,57)
+L seed 1  routing 3.50 6.53 Net sweep_last_LUT4_B_D[1] (29,27) -> (76,52)
+L seed 1  routing 2.85 9.56 Net u_binner.sweep_complete (76,52) -> (41,33)
+```
+
 ## Picture
 
 `runs/placement-grade8-seed4.png`, drawn from the routed netlist of run H seed 4 by `scripts/placement_picture.py` (one square a tile, y downward). Red is the lane array, blue SDRAM A with its crossing and slices, cyan SDRAM B with its crossing and slices, green the binner, its slices and the normalizer, purple the extractor, orange the row sequencer, pink the Ethernet ports, brown the link receiver, grey the control domain.
