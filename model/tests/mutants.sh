@@ -43,7 +43,7 @@ plant sequence registers.cpp "<= 32767" "<= 32768"
 plant local_maximum core.cpp "bool before = d < 0 || (d == 0 && f < 0);" "bool before = d < 0;"
 plant slot core.cpp "      int slot = slot_of(t);" "      int slot = (slot_of(t) + 1) % 3;"
 plant clutter_shift core.cpp "(difference >> settings.clutter_shift)" "int32_t(uint32_t(difference) >> settings.clutter_shift)"
-plant window_plane core.cpp "if (last_write_[azimuth] >= visit + naz_) plane ^= 1;" "(void)visit;"
+plant window_plane core.cpp "int plane = loaded ? load.plane : select_[b];" "int plane = loaded ? 1 - load.plane : select_[b];"
 plant rotation_wrap core.cpp "return int(((rotation % 3) + 3) % 3);" "return int(((rotation & 0xFFFF) + 3) % 3);"
 plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
 
