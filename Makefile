@@ -113,8 +113,9 @@ release-update-seed:
 release-implementation:
 	$(MAKE) synth
 	$(MAKE) synth IMAGE=update
-	$(MAKE) -j5 release-seeds release-update-seed SPEED=$(SPEED)
-	python3 scripts/timing_report.py --release --speed $(SPEED) \
+	-$(MAKE) -j5 release-seeds release-update-seed SPEED=$(SPEED)
+	rm -f build/flow/pnr/release-speed$(SPEED).txt
+	-python3 scripts/timing_report.py --release --speed $(SPEED) \
 	  $(foreach seed,$(RELEASE_SEEDS),build/flow/pnr/speed$(SPEED)-seed$(seed)) \
 	  --output build/flow/pnr/release-speed$(SPEED).txt
 	$(MAKE) pack SEED=$(word 1,$(RELEASE_SEEDS)) SPEED=$(SPEED)
@@ -122,13 +123,17 @@ release-implementation:
 
 release-simulation:
 	@test -f tb/Makefile || { echo "release: tb/Makefile does not exist yet"; exit 1; }
-	$(MAKE) -C tb -j5 release
 	@test -f model/Makefile || { echo "release: model/Makefile does not exist yet"; exit 1; }
-	$(MAKE) -C model figures
+	status=0; $(MAKE) -C tb -k -j5 release || status=1; $(MAKE) -C model figures || status=1; exit $$status
 
+# A missed target is reported at the end, after every other result is made
 release:
-	$(MAKE) -j2 release-implementation release-simulation SPEED=$(SPEED)
-	$(MAKE) model
+	status=0; \
+	$(MAKE) -k -j2 release-implementation release-simulation SPEED=$(SPEED) || status=1; \
+	$(MAKE) model || status=1; \
+	grep -q '^Release: PASS' build/flow/pnr/release-speed$(SPEED).txt || \
+	  { echo "release: timing rule not met or not reported, see build/flow/pnr/release-speed$(SPEED).txt"; status=1; }; \
+	exit $$status
 
 model:
 	@test -f formal/streamer/Makefile || { echo "model: formal/streamer/Makefile does not exist yet"; exit 1; }
