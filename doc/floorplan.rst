@@ -160,6 +160,64 @@ The table gives where nextpnr put each unit in seed 1 of commit 5a7fe5b (grade 8
      - 73 to 87
      -
 
+The release run (commit dcd6fbb, ``runs/release-1.0.md``) placed the units of its seed 1 as below, by the same script. The link receiver, SDRAM A, bus B and the Ethernet ports stay by their pins, while the binner, the extractor and the row sequencer move from run to run, and the binner again spans some 50 columns.
+
+.. list-table:: Release run, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - X
+     - Y
+   * - Link receiver
+     - 1,193
+     - 9 to 24
+     - 20 to 39
+   * - Binner
+     - 1,321
+     - 29 to 80
+     - 20 to 35
+   * - Normalizer
+     - 2,200
+     - 41 to 97
+     - 25 to 88
+   * - Lane array
+     - 17,048
+     - 28 to 62
+     - 41 to 77
+   * - Extractor and packet tee
+     - 5,404
+     - 29 to 88
+     - 25 to 44
+   * - Payload FIFOs
+     - 418
+     - 92 to 104
+     - 38 to 45
+   * - Row sequencer
+     - 1,962
+     - 71 to 86
+     - 20 to 74
+   * - SDRAM A
+     - 3,761
+     - 24 to 59
+     - 3 to 16
+   * - SDRAM B
+     - 6,846
+     - 93 to 116
+     - 16 to 89
+   * - Ethernet A
+     - 4,518
+     - 104 to 122
+     - 40 to 59
+   * - Ethernet B
+     - 4,464
+     - 87 to 120
+     - 66 to 83
+   * - Register bus and boot control
+     - 3,766
+     - 73 to 97
+     - 51 to 66
+
 .. figure:: floorplan-grade8-seed1.png
 
    Placement of commit 5a7fe5b, grade 8, seed 1, without a region, one square a tile. Red is the lane array, yellow the binner and its slices, green the normalizer, purple the extractor and packet tee, orange the row sequencer, blue SDRAM A, cyan SDRAM B, pink the Ethernet ports, brown the link receiver and grey the control domain and everything else.

@@ -150,7 +150,7 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
    * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
      - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
      - R1
-     - Passes on the RTL of commit a75c795 (``runs/full-grid.md``): 4,124 passed, 0 failed in each scene, the video of all 2,060 rows on both ports and the register replies, with the last 16 rows running from azimuth 2,038 of scan 1 to azimuth 5 of scan 2. Lanes busy 36,902 update cycles on every one of 2,053 timed rows, against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, no overrun. 1,006.5 ms of device time in 10,221 s and 957.0 ms in 9,756 s.
+     - Passes in the release run on commit dcd6fbb, with the same figures, and first on the RTL of commit a75c795 (``runs/full-grid.md``): 4,124 passed, 0 failed in each scene, the video of all 2,060 rows on both ports and the register replies, with the last 16 rows running from azimuth 2,038 of scan 1 to azimuth 5 of scan 2. Lanes busy 36,902 update cycles on every one of 2,053 timed rows, against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, no overrun. 1,006.5 ms of device time in 10,221 s and 957.0 ms in 9,756 s.
 
    * - ``preload``
      - Reduced grid from the stores after three scans, rows 28 to 31 and 0 to 7, a fast small craft, a saturating ship with a small craft beside it and a craft crossing north against the antenna. CI case, 23 s of simulation.
@@ -159,7 +159,7 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
    * - ``release/full_grid_preload``
      - Full grid from the stores after three scans, the last 32 rows of scan 3 and the first 40 of scan 4 at 60 rpm, with the same kinds of craft and a craft crossing north each way
      - plots and backtracks at full size, R2, R3
-     - Passes on the RTL of commit 1a73c3c (``runs/full-grid-plots.md``): 160 passed, 0 failed, the video of 71 rows and 12 plots in 8 packets on each port, three of them traced across north, in 385 s for 35.9 ms of device time.
+     - Passes in the release run on commit dcd6fbb, 160 passed, 0 failed in 496 s (``runs/release-1.0.md``). It first passed on the RTL of commit 1a73c3c (``runs/full-grid-plots.md``): 160 passed, 0 failed, the video of 71 rows and 12 plots in 8 packets on each port, three of them traced across north, in 385 s for 35.9 ms of device time.
 
 The scenes are written with the model, and their rules (sweeps clear of ACP edges, datapath registers written only before lock) are in the model's documentation.
 
@@ -306,17 +306,17 @@ These are make targets in ``tb/Makefile``, outside CI.
      - Run
      - Status
    * - ``make -C tb full-grid``
-     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. Each scene needs about 2.8 h at the 100 us/s of device time that the machine gave with both running.
-     - Passes on the RTL of commit a75c795, see the cases table.
+     - ``tb/top/full_grid.sh``: the two full-grid scenes with ``+lane_busy``, which records the update cycles the lanes were busy on each row and the cycles between row closes. ``tb/top/lane_busy_report.py`` prints the last 16 rows and fails if any row's busy time reaches its period. Dropped rows show in the model comparison. The two scenes run side by side, and each needed about 3.2 h in the release run, at about 85 us of device time a second.
+     - Passes in the release run on commit dcd6fbb (``runs/release-1.0.md``), the two scenes side by side in 11,768 s and 11,312 s, with the figures of the cases table. It first passed on the RTL of commit a75c795.
    * - ``make -C tb coverage``
      - the eight committed scenes with ``--coverage-line``, each configuration of a boot scene a run of its own, merged, annotated and reported per RTL file by ``tb/top/coverage_report.py``, which fails below 90% in total. A line counts as covered when the simulation reached it, and the report also gives how many covered lines have a branch point that never was hit and the share of lines with every point hit. A file without coverage data counts as its statements, all uncovered, and an annotation line that the report does not understand fails it.
-     - Passes at 95.0% (3,681 of 3,875 lines) on the RTL of commit b13b2fa, all eight scenes passing under coverage. 241 of the covered lines have a branch point that was never hit, and 88.8% of lines have every point hit. The eight files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``sdram_client_slices``, ``lane_multiplier``), which hold only instances and continuous assignments. The first run of the corrected report, on the tree that adds the boot scenes (parent commit a75c795), gave 95.2% (3,595 of 3,776 lines) in 23.6 min, with ``boot_control`` at 99.3% and ``register_bus`` at 92.0%. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
+     - Passes at 94.9% (3,661 of 3,859 lines) in the release run on commit dcd6fbb (``runs/release-1.0.md``), all eight scenes passing under coverage, 245 covered lines with a branch point never hit and 88.5% of lines with every point hit. Before that it passed at 95.0% (3,681 of 3,875 lines) on the RTL of commit b13b2fa, all eight scenes passing under coverage. 241 of the covered lines have a branch point that was never hit, and 88.8% of lines have every point hit. The eight files below 90% are the ones without coverage data (``clock_pll``, ``clock_reset``, ``eth_port``, ``eth_rgmii_tx``, ``link_core``, ``link_receiver``, ``sdram_client_slices``, ``lane_multiplier``), which hold only instances and continuous assignments. The first run of the corrected report, on the tree that adds the boot scenes (parent commit a75c795), gave 95.2% (3,595 of 3,776 lines) in 23.6 min, with ``boot_control`` at 99.3% and ``register_bus`` at 92.0%. Until this run the report left out every line hit a million times or more and every partly covered line, which is how it gave 85.7% for the five datapath scenes (1,973 of 2,301 lines at commit 834beee). Read the corrected way, coverage data of those five scenes on the RTL of commit a75c795 gives 91.3% (3,454 of 3,782 lines). Read the old way, this run gives 91.7% (1,988 of 2,169 lines).
    * - ``make -C tb netlist-smoke``
      - ``smoke`` on the netlist that Yosys writes after ``synth_ecp5`` at the testbench grid, with the fabric cell models and the project's primitive models. Internal probes are left out (``NETLIST``).
-     - Passes, 166 passed, 0 failed, on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``), and on a netlist of commit b13b2fa (715 s of simulation). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
+     - Passes, 166 passed, 0 failed, in the release run on commit dcd6fbb (175 s of simulation). Earlier it passed on netlists synthesized before and after the register slices of commit bc831a8 (545 s of simulation, about 22 min in all, ``runs/netlist-sim.md``), and on a netlist of commit b13b2fa (715 s of simulation). It first stopped at time 0 because the DP16KD model refused the 512 x 36 pseudo-dual-port mode that ``synth_ecp5`` uses for 14 RAMs. The model now has that mode, checked against a reference array and against an RTL memory and its own netlist.
    * - ``make -C tb four-state``
      - ``tb/top/four_state.sh``: the netlist under Icarus from power-up to 60 us, checking every 1 ns that all 30 output pins and all 67 tristate enables are 0 or 1 wherever driven, and that the run goes at least 5 us past the last reset release. Icarus 13 cannot parse the RTL (``inside``, named structure literals), so this run uses the netlist.
-     - Passes on both netlists of the time of commit bc831a8 and on a netlist of commit b13b2fa (every reset released at 12,759 ns). Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
+     - Passes in the release run on commit dcd6fbb (every reset released at 12,759 ns, checked to 60,000 ns), and before that on both netlists of the time of commit bc831a8 and on a netlist of commit b13b2fa. Seen failing (70,880 unknown samples) on a netlist copy with the reset and power-up value of two flops removed. The flop models start at their reset value, so this run finds undriven nets and unknowns from the primitive models, not a register without a reset in the RTL.
 
 Open items and weaknesses
 -------------------------

@@ -25,7 +25,7 @@ A stage runs again only when the content of its inputs changes.
 
 ## Release runs
 
-Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, packs the bitstream and builds the flash image. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models. `make release SPEED=7` does the same for the second release.
+Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, packs the bitstream and builds the flash image. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models, and only then fails if a seed did not route, the timing rule was missed or a scene failed. `make release SPEED=7` does the same for the second release.
 
 ## Integration guide
 
@@ -60,27 +60,28 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-Figures below come from the runs recorded in `runs/`, each naming the commit it was made on. The tests were run on the tree of this README's commit. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+Release 1.0 is commit dcd6fbb. Its figures come from `make release SPEED=8` run on that commit from a clean checkout with an empty `build/` (`runs/release-1.0.md`), unless a line names another run. The commits after it add run records and documents, and commit a578c45, which changes how the SDRAM crossings answer a client's command (run K of `runs/pnr-full-grade8.md`). CI and the scenes named below were run on that later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
-* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes): the `smoke` scene gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 passed, 0 failed (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 passed, 0 failed (duplicates on both ports, colliding writes), `disrupt` 820 passed, 0 failed (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 passed, 0 failed (each domain reset alone in mid-traffic, with an access in the first cycle after each).
-* Boot control works at the pins (findings R8, S3 and S5). The `boot`, `flash` and `pll_loss` scenes take the device through 17 configurations of the golden and the update image, with the flash carried from one to the next, and pass with 59, 118 and 43 checks and none failed. The golden image installs and checks an update and starts it only under the trial flag, the update sets the flag again after every boot, a silent update and one whose PLLs never lock time out to the golden image, a corrupt update falls back at once, and every flash access that the interface specification refuses is refused. The `flash` scene found three faults in the RTL, which are fixed (`doc/verification.rst`).
-* Line coverage of the RTL is 95.0% (3,681 of 3,875 lines) against the 90% target, over the eight committed scenes (`make -C tb coverage` on the RTL of commit b13b2fa), and 88.8% of lines have every branch point hit. The eight files below 90% hold only instances and wiring, have no coverage data and count as uncovered. The earlier figure of 85.7% came from a report that left out every line hit a million times or more and every partly covered line.
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm, one scan after north with the last 16 rows crossing it: the video of all 2,060 rows on both ports and the register replies matched the model (4,124 passed, 0 failed in each scene), and the lanes were busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 2,053 rows (`runs/full-grid.md`, RTL of commit a75c795). The 63 rpm scene passes again on the RTL of commit a8d0ed1, after the SDRAM and slice changes. The external rate of 33.55 M states/s is kept (finding R1).
-* Timing at full size on grade 8 is met on seeds 1 and 4 of commit b13b2fa, every clock at once: update 117.03 and 113.26 MHz against 110, SDRAM 106.26 and 104.98 MHz against 100, RGMII transmit 149.59 and 138.79 MHz against 125, link SCLK 144.82 and 138.81 MHz against 120 (run H of `runs/pnr-full-grade8.md`). The SDRAM clock passes on all four seeds, and the release rule of `scripts/timing_report.py` (the committed seed and one other of four) passes. Seeds 2 and 3 miss the update clock at 97.82 and 106.34 MHz, see Open. The image uses 34,560 LUT cells (41%), 25,404 FF, 148 DP16KD, 18 MULT18X18D and 158 I/O, every crossing between clocks routes within 2.9 ns against bounds of 8 ns or more, and seed 4 packs into a bitstream.
-* Out of context on grade 8 each unit meets its clock plus a third: lane array 167.6 MHz (152.5 MHz on grade 7), binner, normalizer and extractor 146 to 168 MHz, link receiver 166 to 183 MHz, SDRAM controller 169 MHz, row sequencer 156 MHz (`runs/ooc-*.md`). Bus B's crossing and controller on their own pins reach 128 to 136 MHz over four seeds against a target of 133.
-* The smoke scene passes on the synthesized netlist of commit b13b2fa (166 passed, 0 failed), and a four-state Icarus run of the same netlist shows no unknown output or driver enable after reset (`runs/netlist-sim.md`).
-* The streamer and register-command Murphi models pass (`make model`), each with planted variants that fail.
+* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release run's coverage pass, `smoke` gives 166 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 374 (tracks across north, the pair 87 step, a ship beside a small craft), `commands` 191 (duplicates on both ports, colliding writes), `disrupt` 820 (CRC errors, the link clock stopped and restarted with a phase step, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 430 (each domain reset alone in mid-traffic, with an access in the first cycle after each, and each SDRAM reset after a drain), none failed.
+* Boot control works at the pins (findings R8, S3 and S5). In the release run the `boot`, `flash` and `pll_loss` scenes take the device through 17 configurations of the golden and the update image, with the flash carried from one to the next, and pass with 59, 118 and 43 checks and none failed. The release run built both images and the 16 MiB flash image, golden at 0 and update at 0x800000, and `scripts/flash_layout.py` passed on it.
+* Backtracks and plots at the full grid: the preloaded scene `release/full_grid_preload` (2,048 x 1,024 x 16, 72 rows across north) gives 12 plots on each port that match the model, with tracks across north and a slot boundary, 160 passed, 0 failed (release run). The state is loaded by backdoor, as `doc/verification.rst` describes.
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the video of every row on both ports and the register replies match the model (4,124 passed, 0 failed in each scene), and the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun over 2,053 rows (release run, 11,768 s and 11,312 s side by side). The external rate of 33.55 M states/s is kept (finding R1).
+* Line coverage of the RTL is 94.9% (3,661 of 3,859 lines) against the 90% target over the eight committed scenes (release run), and 88.5% of lines have every branch point hit. The eight files below 90% hold only instances and wiring, have no coverage data and count as uncovered.
+* The smoke scene passes on the synthesized netlist (166 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release run).
+* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed seed 1 of the release run, and CI checks the packed image for it (`scripts/io_registers.py`). The SDRAM read capture takes the word on the rising edge behind a 78-tap input delay, with 1.75 ns of setup and hold over the assumed round trip of both buses, and the RGMII receive (PHY receive delay off) and transmit budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`).
+* Hold slack is at least 0.317 ns on every clock of every seed of the release run, and every crossing between clocks routes within 2.93 ns against bounds of 8 ns or more.
+* The rotation wrap no longer breaks tracks (`wrap` scene, 374 passed, 0 failed on the tree of this README), and an SDRAM domain reset drains its controller first, so no bank stays open past tRAS max through a sequenced reset (`doc/streamer.rst`).
+* The streamer and register-command Murphi models pass (`make model` in the release checkout), each with planted variants that fail. The model figures at full size are unchanged in the release checkout: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
-* Model figures at full size with THRESHOLD 4,500: Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), 1.15 plots per saturating ship (`runs/model-figures.md`).
-* CI passes: a clean clone of commit ae9282b run with an empty HOME gave 10 passed, 0 failed in 757 s (12 min 38 s with the checks of `.ci/run`) beside two full-grid simulations, and one of commit 86cc6c5 took 531 s beside full-size place and route runs. CI plants faults from a fixed table (`tests/faults/faults.csv`, two in the constraints) and fails unless each is caught, 11 of 11 in that run and in a run of `make faults-quick` on commit b13b2fa. An earlier clean-clone run, of commit 1def7f0, had missed four faults. One of them is now caught by a new counter-bank unit testbench and two by lint, which the check now also runs. The fourth (F004) was shown to change only an unspecified latency and is marked equivalent, as is F014 of the three rows drawn since, and each has a replacement.
+* CI passes: a clean clone of commit 9c4c200 run with an empty HOME gave 15 passed, 0 failed in 475 s, and one of commit d0a8bee 15 passed in 608 s, both beside the release run (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints and checks the I/O-cell registers, and plants faults from a fixed table that must each be caught.
 
 ### Open
 
-* Grade 8 timing depends on the seed. Seed 2 of commit b13b2fa misses the update clock at 97.82 MHz, on a path from the close level of the link FIFO through the sweep slice, whose output is gated by its clear in the same cycle, across the die into the binner and the counter bank. Seed 3 misses it at 106.34 MHz inside the binner, whose link watchdog and row decision are spread apart. Letting the clear act at the next edge, as the FIFO behind it does, is the next change, not made here because the passing seeds would then need new runs.
-* Grade 7 at full size is not met. On commit b13b2fa the update clock reaches 98.47 and 89.13 MHz against 110 (seeds 1 and 2), SDRAM 93.30 and 97.65 against 100 and RGMII transmit 124.63 and 119.90 against 125, and the other clocks pass (`runs/pnr-full-grade7.md`, from 68.04, 67.39 and 121.71 MHz on commit e1ec86e). The limits are now inside the lane array (score accounting into a lane FIFO) and across the write side of a bus B crossing FIFO. The second release's own restructuring has not started.
+* Grade 8 timing is not met. The update clock misses 110 MHz on every seed of the release run: 105.62, 95.92, 99.47 and 95.32 MHz on seeds 1 to 4. The SDRAM clock meets 100 MHz on all four (102.32 to 108.73 MHz), and so does every other clock. The worst update paths are the command handshake between the row sequencer and a crossing, which crossed the die twice (seeds 2, 3 and 4), and the binner's row decision, with the binner spread over 50 columns (seed 1). Commit a578c45 gives each client a command ready of its own and reached 108.98 MHz on seed 1 and 101.52 on seed 3 (run K), the best figure so far on this tree. The attempts so far: the slice clear at the next edge and the binner's row decision registered (commit 457dff0), per-client close copies kept from merging, FIFO writes from registers and the binner's last-sample compare in a flop (commit b476925), the command ready copies (a578c45), placement regions for bus B and the binner (`runs/floorplan.md`, none kept), and a binner row decision without the antenna compare (run L, not kept). Routing of some seeds took over two hours, with the router stuck at 10,000 to 40,000 overused arcs.
+* Grade 7 at full size is not met and was not run on this tree. On commit b13b2fa the update clock reached 98.47 and 89.13 MHz against 110, SDRAM 93.30 and 97.65 against 100 and RGMII transmit 124.63 and 119.90 against 125 (`runs/pnr-full-grade7.md`).
 * The land and blanking mask (third release) is not built.
-* The full-grid runs produce no plot (a track needs three scans, about 8 h of simulation), so backtracks have been run only at the reduced grid.
-* The I/O timing budgets of `doc/timing_budget.rst` are not met. The SDRAM controller takes read words on the falling edge at 35 ns, which misses setup by 0.9 ns with the assumed part and board figures, the SDRAM pin flops sit in the fabric with an untimed wire to their pads, and the RGMII receive capture is short as planned. All three rest on assumed board figures, and nextpnr does not time I/O paths.
-* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the backpointer slots follow the 16-bit rotation wrap only while fewer than 32,768 rotations pass between two closed rows, so an update domain held in reset for 9 hours can break tracks for two scans; the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated.
+* The video link budget is not met: the capture holds only while the edge clock's delay against the data stays below 0.243 ns on grade 8, and nothing bounds it. It needs a measurement on a board or a delay set at lock time (`doc/timing_budget.rst`).
+* Bus B's crossing and controller on their own pins reach 129.9 MHz on average over four seeds for the SDRAM clock against an out-of-context target of 133, after the drain (133.8 before), limited by the scheduler's paths into a write buffer count or the column address and by `ready` into a crossing's write FIFO. The update clock of that harness (131.9 to 139.8 MHz against 146.67) is limited by the write side of a crossing FIFO, whose free count, accept and pointer increment form one cycle (`runs/ooc-sdram.md`).
+* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the 64-entry backtrack queue uses 2 EBR more than the extractor's estimate; the tag table uses 7 EBR against 5; `eth_a_mdio` and `eth_b_mdio` are never driven. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated. The models of DELAYG and DELAYF delay with nonblocking assignments, which Verilator does not apply to pulses shorter than the delay.
