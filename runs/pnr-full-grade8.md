@@ -36,8 +36,12 @@ Synthesis counts 30,342 LUT4 with a CCU2C as two. The image is smaller than the 
 | I seed 2 | commit 5a7fe5b | 108.40 | 109.08 | 134.70 | 163.24 / 169.87 | 131.60 | 84.56 | 134 s / 758 s |
 | I seed 3 | commit 5a7fe5b | 102.89 | 90.49 | 128.55 | 172.59 / 172.09 | 135.80 | 86.96 | 154 s / 1,701 s |
 | I seed 4 | commit 5a7fe5b | not routed | | | | | | 4,076 s, stopped |
+| release seed 1 | commit dcd6fbb | 105.62 | 102.32 | 146.46 | 181.03 / 178.25 | 142.35 | 81.83 | 211 s / 1,009 s |
+| release seed 2 | commit dcd6fbb | 95.92 | 104.99 | 146.11 | 175.35 / 163.21 | 144.07 | 81.17 | 202 s / 2,277 s |
+| release seed 3 | commit dcd6fbb | 99.47 | 106.45 | 145.88 | 154.54 / 182.38 | 148.13 | 84.70 | 235 s / 8,291 s |
+| release seed 4 | commit dcd6fbb | 95.32 | 108.73 | 142.65 | 164.85 / 161.73 | 145.99 | 87.69 | 217 s / 7,573 s |
 
-Figures are MHz from `timing.txt`, and bold marks a clock that meets its target in a run where every clock does. Run E's other clocks were not kept. nextpnr lists no hold violation in any run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs), and within 2.9 ns in run H seed 4.
+Figures are MHz from `timing.txt`, the release rows are those of `runs/release-1.0.md`, and bold marks a clock that meets its target in a run where every clock does. Run E's other clocks were not kept. nextpnr lists no hold violation in any run, but version 0.11 prints hold paths only when their slack is negative, so no hold slack figure exists. Every crossing between two clocks is routed within 2.4 ns against bounds of 8 ns or more (run B, 23 pairs), and within 2.9 ns in run H seed 4.
 
 Before run A the packer stopped on the SDRAM I/O flops (`Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`): Yosys merges the 32 identical data-enable flops into one, an output flop with a reset or enable cannot share an I/O cell with the falling-edge capture flop, and the bank 4 flops of bus B would not pack at all. All SDRAM flops now stay in the fabric, which costs pin timing that `doc/timing_budget.rst` has to cover.
 
