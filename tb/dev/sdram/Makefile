@@ -48,31 +48,21 @@ undrained: %: $(BUILD)/%/run
 	$(BUILD)/$*/run > $(BUILD)/$*.log
 	grep -q "^FAIL" $(BUILD)/$*.log && grep -m3 "tRAS max" $(BUILD)/$*.log
 
-$(BUILD)/drain/run: $(RTL) $(CONTROL) dev_sdram_model.sv sdram_drain_tb.sv
-	mkdir -p $(BUILD)/drain
-	$(VERILATOR) --top-module sdram_drain_tb -Mdir $(BUILD)/drain $(RTL) $(CONTROL) \
-	  dev_sdram_model.sv sdram_drain_tb.sv -o run > $(BUILD)/drain.build.log 2>&1 \
-	  || { tail -20 $(BUILD)/drain.build.log; exit 1; }
+# Testbenches of their own top, each with the sources it needs
+BENCHES := drain crossing sequencer
+TOP_drain := sdram_drain_tb
+TOP_crossing := sdram_crossing_tb
+TOP_sequencer := row_sequencer_tb
+SOURCES_drain := $(RTL) $(CONTROL) dev_sdram_model.sv sdram_drain_tb.sv
+SOURCES_crossing := $(RTL) $(CROSSING) dev_sdram_model.sv sdram_crossing_tb.sv
+SOURCES_sequencer := $(ROOT)/rtl/update/pending_queue.sv $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
 
-drain: $(BUILD)/drain/run
-	$(BUILD)/drain/run | tee $(BUILD)/drain.log
-	grep -q "^PASS" $(BUILD)/drain.log
+.SECONDEXPANSION:
+$(BENCHES:%=$(BUILD)/%/run): $(BUILD)/%/run: $$(SOURCES_$$*)
+	mkdir -p $(BUILD)/$*
+	$(VERILATOR) --top-module $(TOP_$*) -Mdir $(BUILD)/$* $(SOURCES_$*) -o run > $(BUILD)/$*.build.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*.build.log; exit 1; }
 
-$(BUILD)/crossing/run: $(RTL) $(CROSSING) dev_sdram_model.sv sdram_crossing_tb.sv
-	mkdir -p $(BUILD)/crossing
-	$(VERILATOR) --top-module sdram_crossing_tb -Mdir $(BUILD)/crossing $(RTL) $(CROSSING) \
-	  dev_sdram_model.sv sdram_crossing_tb.sv -o run > $(BUILD)/crossing.build.log 2>&1 \
-	  || { tail -20 $(BUILD)/crossing.build.log; exit 1; }
-
-crossing: $(BUILD)/crossing/run
-	$(BUILD)/crossing/run | tee $(BUILD)/crossing.log
-	grep -q "^PASS" $(BUILD)/crossing.log
-
-$(BUILD)/sequencer/run: $(ROOT)/rtl/update/pending_queue.sv $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
-	mkdir -p $(BUILD)/sequencer
-	$(VERILATOR) --top-module row_sequencer_tb -Mdir $(BUILD)/sequencer $^ -o run > $(BUILD)/sequencer.build.log 2>&1 \
-	  || { tail -20 $(BUILD)/sequencer.build.log; exit 1; }
-
-sequencer: $(BUILD)/sequencer/run
-	$(BUILD)/sequencer/run | tee $(BUILD)/sequencer.log
-	grep -q "^PASS" $(BUILD)/sequencer.log
+$(BENCHES): %: $(BUILD)/%/run
+	$(BUILD)/$*/run | tee $(BUILD)/$*.log
+	grep -q "^PASS" $(BUILD)/$*.log
