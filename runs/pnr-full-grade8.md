@@ -138,7 +138,7 @@ Two changes were placed and routed on top of the release tree (commit dcd6fbb) w
 | K | 3 | 101.52 | 117.26 | 129.70 | 175.41 / 167.76 | 135.17 | 87.09 | 207 s / 1,314 s |
 | L | 3 | 105.39 | 111.50 | 132.63 | 174.52 / 146.84 | 124.30 | 82.71 | 184 s / 1,897 s |
 
-Run K takes the handshake out of the reports of both seeds and gains 3.4 MHz on seed 1, which is not enough to call it a gain over seed noise on two seeds. Its worst update paths are now the write side of crossing B's write FIFO against the lane array's pointer FIFO (seed 1, 6.48 ns of routing) and the binner (seed 3). Run L misses the link SCLK on seed 1 and moves the update clock by -7.5 and +3.9 MHz, so its binner change is not kept and is not in the repository. Seed 3 of run L still shows the binner's sweep end placed 35 to 47 columns from the binner's other cells:
+Run K takes the handshake out of the reports of both seeds and gains 3.4 MHz on seed 1, which is not enough to call it a gain over seed noise on two seeds. Its worst update paths are now the write side of crossing B's write FIFO against the lane array's pointer FIFO (seed 1, 6.48 ns of routing) and the binner (seed 3). Run L misses the link SCLK on seed 1 and moves the update clock by -7.5 and +3.9 MHz, so its binner change is not kept and is not in the repository. A first version of it also left the watchdog out of `row_qualified`, which then missed the link flag's clear by the watchdog, and the binner's own assertion stopped `make -C tb/dev/front sweep_binner`. A place and route of an earlier step, with only `close_lock` taken out, was stopped before routing when the full change was ready. Seed 3 of run L still shows the binner's sweep end placed 35 to 47 columns from the binner's other cells:
 
 ```
 K seed 1  Info: Max frequency for clock '$glbnet$clk_update': 108.98 MHz (FAIL at 110.01 MHz)
