@@ -75,7 +75,7 @@ Release 1.0 is commit dcd6fbb. Its figures come from `make release SPEED=8` run 
 * The rotation wrap no longer breaks tracks (`wrap` scene, 374 passed, 0 failed on the tree of this README), and an SDRAM domain reset drains its controller first, so no bank stays open past tRAS max through a sequenced reset (`doc/streamer.rst`).
 * The streamer and register-command Murphi models pass (`make model` in the release checkout), each with planted variants that fail. The model figures at full size are unchanged in the release checkout: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
-* CI passes: a clean clone of commit 9eb6024 run with an empty HOME gave 15 passed, 0 failed in 557 s, and clones of commits 9c4c200 and d0a8bee gave the same in 475 s and 608 s beside the release run (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints and checks the I/O-cell registers, and plants faults from a fixed table that must each be caught.
+* CI passes: a clean clone of commit 957621f run with an empty HOME gave 15 passed, 0 failed in 558 s, and clones of commits 9eb6024, 9c4c200 and d0a8bee gave the same in 557 s, 475 s and 608 s, the last two beside the release run (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints and checks the I/O-cell registers, and plants faults from a fixed table that must each be caught.
 
 ### Open
 

@@ -43,4 +43,4 @@ ci: faults-quick   PASS (exit 0, 318 s)
 15 passed, 0 failed
 ```
 
-The same command on clean clones of commit 9c4c200, which adds the command ready copies of the crossings, and of commit 9eb6024, with the release records, gave 15 passed, 0 failed in 475 s and 557 s, the first beside the release run's place and route.
+The same command on clean clones of commit 9c4c200, which adds the command ready copies of the crossings, and of commit 9eb6024, with the release records, gave 15 passed, 0 failed in 475 s and 557 s, the first beside the release run's place and route. A clone of commit 957621f, with the developer Makefile's shared rule and the last records, gave 15 passed, 0 failed in 558 s.
