@@ -37,8 +37,20 @@ tb: 0 errors
 
 The 63 rpm scene was run again on the RTL of commit a8d0ed1, which adds the SDRAM launch stage and write buffers, the slices between the crossings and their clients and the boot control fixes. It passes as before: `PASS full_grid_63rpm (10270 s)`, 4,124 passed, 0 failed, lanes busy 36,902 cycles on every one of 2,053 rows (0.723). The 60 rpm scene on that tree had reached 964 ms of its 1,006.5 ms when this record was written, so it has no result here. The later changes to commit b13b2fa (the late count of write command words in the crossing and the transmitter's index compare) have been run at the reduced grid only.
 
+## Verilator threads
+
+The full-grid testbench was built three times from commit 166d6c3 with Verilator 5.046, as `make -C tb top AZ_BITS=11 RANGE_BITS=10` builds it for these scenes, once as it is and once each with `VERILATOR_TOP_FLAGS="--threads 2"` and `"--threads 4"`. Verilator accepts `--threads` together with `--timing`, and the threaded models have 2 and 4 threads with their eval split into mtasks. Each build took 36 s. The 60 rpm scene was generated once by `tbd_model generate`, copied into three folders, and the three binaries ran side by side for 480 s of wall time each, as `timeout 480 tb_top +case=<folder> +lane_busy=<folder>/lane_busy.txt`. Progress is the simulated time of the last row in `lane_busy.txt`, which is flushed at every row, sampled every 30 s. The rate is taken from 180 s to 481 s, when all three runs were past their first rows.
+
+| Build | Simulated at 481 s | Rate, 180 s to 481 s | Against one thread |
+|---|---|---|---|
+| No `--threads` | 31.34 ms | 63.2 us/s | 1.00 |
+| `--threads 2` | 21.58 ms | 40.5 us/s | 0.64 |
+| `--threads 4` | 16.70 ms | 32.4 us/s | 0.51 |
+
+The load average was 10.4 to 12.3 until 420 s and rose to 19.7 by the end, on 15 cores, and seven of those threads were the three runs. The 34 rows that the slowest run reached are the same in all three `lane_busy.txt` files, 22 of them with lane work of 36,902 busy cycles each, so the threaded models behave alike and are only slower. We expect that each edge of the five clock domains and the board models evaluates too small a part of the design to pay for the synchronization between threads, but this was not profiled. An earlier 90 s trial of `--threads 4` on the same scene gave 66 us/s against 105 us/s for one thread, which agrees. The full-grid scenes therefore stay on the single-threaded build. The smoke scene was not run with a threaded build, and no scene ran to its end in this comparison.
+
 ## Notes
 
-The simulation ran at about 100 us of device time a second with two runs and other jobs on the machine. A Verilator build with `--threads 4` was tried for 90 s on the same scene and ran at 66 us/s against 105 us/s for the single-threaded build, so it was not used.
+The simulation ran at about 100 us of device time a second with two runs and other jobs on the machine.
 
 Not covered by these runs: plots and backtracks at the full grid (they need three scans, about 8 h of simulation each), the clutter map read back over a whole scan (bus B saw 3,652 read words in the run), link faults, resets and drifting clocks, which the reduced-grid scenes cover.
