@@ -136,14 +136,69 @@ WIDE_NET = 32
 # Library modules can sit in any instance
 LIBRARY = re.compile(r"rtl/common/\w+\.sv")
 
+# Names that Yosys builds from a neighbour's name and a cell type
+# (write_word_TRELLIS_FF_Q_8_DI_LUT4_Z_...), as against names from the RTL
+BUILT_NAME = re.compile(r"_(?:TRELLIS_[A-Z0-9]+|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|MULT18X18D|ALU54B)_")
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 
 class UnitError(ReportError):
     pass
 
 
-def source_files(cell):
+def source_positions(cell):
+    """File, line and column of each source of a cell outside the Yosys library."""
     text = cell.get("attributes", {}).get("src", "")
-    return {part.split(":")[0] for part in text.split("|") if part and "/share/yosys/" not in part}
+    positions = set()
+    for part in text.split("|"):
+        if not part or "/share/yosys/" in part:
+            continue
+        found = re.fullmatch(r"(.*?):(\d+)\.(\d+)(?:-\d+\.\d+)?", part)
+        positions.add((found.group(1), int(found.group(2)), int(found.group(3))) if found else (part, None, None))
+    return positions
+
+
+def source_files(cell):
+    return {path for path, _, _ in source_positions(cell)}
+
+
+generate_spans = {}
+
+
+def generate_copies(path, line, column, name, units):
+    """Copies of the named generate block (g_port[0], g_port[1]) around a
+    source line of the top-level module, or None outside every block. The
+    lines come from the checked-out RTL, so a flop's position must still
+    start a process there."""
+    blocks = {re.match(r"(g_\w+)\[", instance).group(1) for instance in units if instance.startswith("g_")}
+    if not blocks or line is None:
+        return None
+    if path not in generate_spans:
+        with open(os.path.join(ROOT, path)) as handle:
+            text = handle.read().splitlines()
+        spans, open_blocks, depth = [], [], 0
+        for number, source in enumerate(text, 1):
+            code = re.sub(r"/\*.*?\*/", "", source).split("//")[0]
+            for word in re.findall(r"\bbegin\b(?:\s*:\s*\w+)?|\bend\b", code):
+                if word.startswith("begin"):
+                    depth += 1
+                    label = word.partition(":")[2].strip()
+                    if label in blocks:
+                        open_blocks.append((label, number, depth))
+                    continue
+                if open_blocks and open_blocks[-1][2] == depth:
+                    spans.append(open_blocks.pop()[:2] + (number,))
+                depth -= 1
+        generate_spans[path] = (spans, text)
+    spans, text = generate_spans[path]
+    for label, first, last in spans:
+        if first <= line <= last:
+            if not text[line - 1][column - 1:].startswith("always"):
+                raise UnitError(f"cell {name}: {path} line {line} starts no process, "
+                                f"so the RTL is not that of the run")
+            return {instance for instance in units if instance.startswith(label + "[")}
+    return None
 
 
 def instance_name(name, units):
@@ -157,10 +212,12 @@ def instances_of(name, cell, design, module, netlist):
 
     Yosys names a cell after a net that it touches, and that net can belong to
     the next unit (a flop that drives a port takes the port's name). The source
-    attribute is therefore taken first. Where several instances share the
+    attribute is therefore taken first, with the line deciding between the
+    top level and its generate blocks. Where several instances share the
     module, the reset of a duplicated unit narrows them down, and then the cell
-    name and the names of its nets vote. When flattening and renaming have left no
-    name, the nearest cells around it are read."""
+    name and the names of its nets vote, the names from the RTL ahead of those
+    Yosys built. When flattening and renaming have left no name, the nearest
+    cells around it are read."""
     units, sole, shared = UNITS[design], SOLE_SOURCES[design], SHARED_SOURCES[design]
     aliases, cells_on = netlist
 
@@ -188,9 +245,14 @@ def instances_of(name, cell, design, module, netlist):
         found = neighbour_sources(name, allowed, sole, shared, module, cells_on)
         return found if found else {instance_name(name, units)} - {None}
 
+    # A process in a generate block of the top level belongs to the block's
+    # copies, which the reset or the vote tell apart
     found, allowed = set(), set(units)
-    for path in files:
-        if path in sole:
+    for path, line, column in source_positions(cell):
+        copies = generate_copies(path, line, column, name, units) if path in sole and sole[path] is None else None
+        if copies:
+            allowed &= copies
+        elif path in sole:
             found.add(sole[path])
         elif path in shared:
             allowed &= shared[path]
@@ -205,19 +267,25 @@ def instances_of(name, cell, design, module, netlist):
         return allowed
 
     # The cell name and each of its pins vote for an instance, and only a clear
-    # majority counts
-    tally = {}
-    named = instance_name(name, units)
-    if named in allowed:
-        tally[named] = 1
-    for pin, bits in cell["connections"].items():
-        if pin in CLOCK_PINS or pin == "LSR":
-            continue
-        pointed = {instance_name(alias, units) for bit in bits for alias in aliases.get(bit, ())} & allowed
-        for instance in pointed:
-            tally[instance] = tally.get(instance, 0) + 1
-    most = max(tally.values(), default=0)
-    votes = {instance for instance, count in tally.items() if count == most}
+    # majority counts. A built name can run from one unit into the next along
+    # a chain of cells (a port's config flop called u_eth_b.u_rx.write_word_*),
+    # so the names from the RTL vote first, and the built names join in only
+    # when those give no single leader.
+    for built in (False, True):
+        tally = {}
+        named = instance_name(name, units)
+        if named in allowed and (built or not BUILT_NAME.search(name)):
+            tally[named] = 1
+        for pin, bits in cell["connections"].items():
+            if pin in CLOCK_PINS or pin == "LSR":
+                continue
+            names = [alias for bit in bits for alias in aliases.get(bit, ()) if built or not BUILT_NAME.search(alias)]
+            for instance in {instance_name(alias, units) for alias in names} & allowed:
+                tally[instance] = tally.get(instance, 0) + 1
+        most = max(tally.values(), default=0)
+        votes = {instance for instance, count in tally.items() if count == most}
+        if len(votes) == 1:
+            break
 
     # Rings of neighbouring cells, leaving out clocks, resets and wide enables
     seen, ring = {name}, [name]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Worst-path listing on the out-of-context FIFO, then on broken copies of its files
+# Worst-path listing on the out-of-context FIFO, on broken copies of its files and on single cells
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -52,6 +52,17 @@ check disagreement 1 "against nextpnr" --log "$out/shifted.log"
 
 grep -v "Critical path report for clock" "$out/speed8_seed1.log" > "$out/no_critical.log"
 check no_critical_path 2 "no critical path report" --log "$out/no_critical.log"
+
+# Single cells of the image's port crossings, as the routed runs named them
+python3 tests/worst_paths/units.py > "$out/units.txt"
+status=$?
+cat "$out/units.txt"
+passed=$((passed + $(grep -c '^PASS' "$out/units.txt")))
+failed=$((failed + $(grep -c '^FAIL' "$out/units.txt")))
+if [[ $status -ne 0 ]] && ! grep -q '^FAIL' "$out/units.txt"; then
+  echo "FAIL units: exit $status"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
