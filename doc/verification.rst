@@ -459,8 +459,8 @@ Showing that the checks fail
      - copies of the seed 1 image run of commit 1a73c3c, one with the hold time of the update clock's worst endpoint raised from 0.231 to 0.900 ns in the SDF and one without the SDF, and the SDF of a routed link receiver with a line added that is not SDF
      - a hold slack of -0.310 ns and ``Timing: FAIL``, an error for the missing file, and the added line named as not understood
    * - worst-path listing (``scripts/worst_paths.py``)
-     - ``tests/worst_paths/run.sh`` (``make worst-paths-test``, a CI stage) on the out-of-context FIFO: the SDF cut at a line and inside a line, an ``IOPATH`` renamed ``PATHPULSE``, the checks taken out, the report missing, the log's critical path made 90 ns longer and taken out, and ``--cross-unit-fails`` on the FIFO's status compare into its wrapper
-     - every broken copy fails (exit 2, or 1 for the longer critical path and the cross-unit paths) and the unedited run passes, 9 passed, 0 failed
+     - ``tests/worst_paths/run.sh`` (``make worst-paths-test``, a CI stage) on the out-of-context FIFO: the SDF cut at a line and inside a line, an ``IOPATH`` renamed ``PATHPULSE``, the checks taken out, the report missing, the log's critical path made 90 ns longer and taken out, and ``--cross-unit-fails`` on the FIFO's status compare into its wrapper, then six single cells of the image's port crossings as the release 1.2 runs named them (``tests/worst_paths/units.py``, ``tests/cases/worst_paths/port_cells.json``), one with only built names and one whose source line is no process
+     - every broken copy fails (exit 2, or 1 for the longer critical path and the cross-unit paths) and the unedited run passes, the four port cells get their units and the last two stop with an error, 15 passed, 0 failed (the script of commit 701fd96 fails five of the six cells)
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

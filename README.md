@@ -84,7 +84,7 @@ Release 1.1 is commit 9265d94. Its figures come from `make release SPEED=8` run 
 ### Open
 
 * Release 1.1 misses the release rule: its committed seed 1 reaches 99.33 MHz on the SDRAM clock against 100, on a path inside controller B (2.02 ns of logic, 8.05 ns of routing), because the controller sits beside both its data pins on the top edge and its command pins on the bottom. The bus B work after the release (column decision in flops, crossing gates from registered counts) gives the harness 158.54 MHz on grade 8 over four seeds (`runs/ooc-sdram-bus-b.md`), and run R meets SDRAM on seeds 1 to 3 (102.03 to 126.52 MHz) and misses on seed 4 (95.03 MHz). Release 1.2 of that tree meets the release rule on grade 8. Attempts on the SDRAM clock so far: the drain and write buffers, the pin stages of bus B, and the column decision in flops.
-* The twenty-worst listing still has paths between units on three release seeds: a copy flop of `tbd_top` placed beside the binner and wired 7 to 8 ns to the sequencer (seed 1, and seed 1 of run R), `prefetch_word_taken` of `tbd_top` into the lane window's enables (seed 3), and the RX B port's command valid into its FIFO's ready flag (seed 4, fixed by commit 8d34134). On run R's seeds 2, 3 and 4 the listing stops with an error, because it cannot place a flop of an Ethernet port's receive path or of the RX configuration synchronizer between the port and its crossings, so those seeds are not listed.
+* The twenty-worst listing still has paths between units on three release seeds: a copy flop of `tbd_top` placed beside the binner and wired 7 to 8 ns to the sequencer (seed 1, and seed 1 of run R), `prefetch_word_taken` of `tbd_top` into the lane window's enables (seed 3), and the RX B port's command valid into its FIFO's ready flag (seed 4, fixed by commit 8d34134). On release 1.2's seeds 2, 3 and 4 the listing stopped with an error, because it could not place a flop of the RX configuration synchronizer between the port and its crossings. The script now places it, and these seeds list two more kinds of cross-unit path, the RX configuration word into the receiver's address compare (3.31 to 3.59 ns of slack) and the RX B reset synchronizer into port B's command FIFO (seed 3). Seed 1 and run R on grade 7 list as before, except that the RX B close copy on grade 7 seed 1 now counts with port B's crossings (`runs/worst-paths-release-1.2.md`).
 * Routing took 12 to 45 minutes in release 1.1 (3 to 10 minutes in run N, 5 to 13 in run R). The slow seeds had the lowest placer estimates, and router1 gives no tile locations, so their congested tiles are not named.
 * Grade 7 is not met. Run R (6751aa8) on grade 7 meets every clock on seed 1 except the link SCLK (115.10 MHz against 120), and on seed 2 misses the update clock (102.33) and the link SCLK (116.84). Each unit out of context now meets its grade 7 target except the binner (141.52 MHz against 146, limited by its antenna compare into the row decision) and the link receiver (159.06 MHz against 160, limited by the sweep buffer's block read without its output register). A sweep buffer on the output register stopped the static placer of the out-of-context link run. Release 2.0 has not been run.
 * The land and blanking mask (third release) is not built.
