@@ -29,13 +29,13 @@ module link_core #(
   end
 
   // Deskew and framing
-  logic        packet_start, packet_end, word_valid;
+  logic        packet_start, packet_end, word_valid, word_count_ok;
   logic [15:0] word;
 
-  link_deskew u_deskew (
+  link_deskew #(.MAX_SAMPLES(MAX_SAMPLES)) u_deskew (
     .clk, .reset,
     .lane_aligned, .lane_valid, .lane_word, .lane_idle, .lane_start, .lane_drop,
-    .packet_end, .packet_start, .word_valid, .word);
+    .packet_end, .packet_start, .word_valid, .word, .word_count_ok);
 
   localparam int INDEX_BITS = $clog2(MAX_SAMPLES);
 
@@ -47,7 +47,7 @@ module link_core #(
 
   link_framer #(.MAX_SAMPLES(MAX_SAMPLES)) u_framer (
     .clk, .reset,
-    .aligned(&lane_aligned), .packet_start, .word_valid, .word, .packet_end,
+    .aligned(&lane_aligned), .packet_start, .word_valid, .word, .word_count_ok, .packet_end,
     .buffer_full, .write_enable, .write_buffer, .write_index, .write_data, .commit, .commit_count,
     .locked, .crc_error_pulse);
 

@@ -2,7 +2,9 @@
 // idle words are dropped lane by lane, and a lane whose head is a start word
 // waits for the other, so the start pair lines the lanes up. In a packet the
 // queues are popped in pairs and passed on one word per cycle, lane 0 first.
-module link_deskew (
+module link_deskew #(
+  parameter int MAX_SAMPLES = 2048
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -16,8 +18,15 @@ module link_deskew (
   input  logic        packet_end,
   output logic        packet_start,
   output logic        word_valid,
-  output logic [15:0] word
+  output logic [15:0] word,
+  output logic        word_count_ok
 );
+
+  // A count word's range check is made here, as the word is loaded, because
+  // in the framer it sat between this register and the packet end decision
+  function automatic logic count_in_range(input logic [15:0] value);
+    return value != 16'd0 && value <= 16'(MAX_SAMPLES);
+  endfunction
 
   // Lane queues as shift registers with the head in place 0. The aligner
   // marks idle and start words, and the head and the full flag are flops, so
@@ -125,6 +134,7 @@ module link_deskew (
       packet_start <= 1'b0;
       word_valid <= 1'b0;
       word <= '0;
+      word_count_ok <= 1'b0;
       bad_run <= '0;
       lane_drop <= '0;
     end else begin
@@ -144,10 +154,12 @@ module link_deskew (
       end else if (second_pending) begin
         word_valid <= 1'b1;
         word <= second_word;
+        word_count_ok <= count_in_range(second_word);
         second_pending <= 1'b0;
       end else if (&pop) begin
         word_valid <= 1'b1;
         word <= head[0];
+        word_count_ok <= count_in_range(head[0]);
         second_word <= head[1];
         second_pending <= 1'b1;
       end

@@ -3,6 +3,8 @@
 // committed to the buffer only when its count and CRC are good. Lock is
 // declared at the first good sweep after both lanes are aligned, and four
 // bad sweeps in a row take it away again.
+// The CRC compare is registered, so a sweep is judged, committed and
+// counted one cycle after its last word.
 module link_framer #(
   parameter int MAX_SAMPLES = 2048
 ) (
@@ -13,6 +15,7 @@ module link_framer #(
   input  logic        packet_start,
   input  logic        word_valid,
   input  logic [15:0] word,
+  input  logic        word_count_ok,
   output logic        packet_end,
 
   input  logic [1:0]  buffer_full,
@@ -42,7 +45,9 @@ module link_framer #(
 
   state_t                state;
   logic [31:0]           crc;
-  logic [15:0]           crc_high;
+  logic                  high_match;
+  logic                  low_match;
+  logic                  crc_check;
   logic [INDEX_BITS:0]   count;
   logic [INDEX_BITS:0]   index;
   logic                  storing;
@@ -53,25 +58,41 @@ module link_framer #(
   logic                  sweep_good;
   logic                  sweep_bad;
 
-  assign count_ok = (word != 16'd0) && (word <= 16'(MAX_SAMPLES));
+  assign count_ok = word_count_ok;
   assign packet_end = word_valid && ((state == CRC_LOW) || (state == COUNT && !count_ok));
-  assign sweep_good = word_valid && state == CRC_LOW && {crc_high, word} == crc;
-  assign sweep_bad = (word_valid && state == CRC_LOW && {crc_high, word} != crc) ||
+
+  // Verdict a cycle after the CRC's low word. The CRC stays put from the high
+  // word on, and the next packet cannot reach its count word before the
+  // verdict has moved the buffer select.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      high_match <= 1'b0;
+      low_match <= 1'b0;
+      crc_check <= 1'b0;
+    end else begin
+      crc_check <= aligned && !packet_start && word_valid && state == CRC_LOW;
+      if (word_valid && state == CRC_HIGH) high_match <= word == crc[31:16];
+      if (word_valid && state == CRC_LOW) low_match <= word == crc[15:0];
+    end
+
+  assign sweep_good = crc_check && high_match && low_match;
+  assign sweep_bad = (crc_check && !(high_match && low_match)) ||
                      (word_valid && state == COUNT && !count_ok);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       state <= IDLE;
       crc <= '1;
-      crc_high <= '0;
       count <= '0;
       index <= '0;
       storing <= 1'b0;
       select <= 1'b0;
-    end else if (!aligned) begin
-      state <= IDLE;
     end else begin
-      if (packet_start) begin
+      if (sweep_good && storing) select <= !select;
+
+      if (!aligned) begin
+        state <= IDLE;
+      end else if (packet_start) begin
         state <= SEQUENCE;
         crc <= '1;
       end else if (word_valid) begin
@@ -97,20 +118,19 @@ module link_framer #(
             if (index == count - 1'b1) state <= CRC_HIGH;
           end
 
-          CRC_HIGH: begin
-            crc_high <= word;
-            state <= CRC_LOW;
-          end
-
-          CRC_LOW: begin
-            if (sweep_good && storing) select <= !select;
-            state <= IDLE;
-          end
-
+          CRC_HIGH: state <= CRC_LOW;
+          CRC_LOW: state <= IDLE;
           default: state <= IDLE;
         endcase
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!$isunknown({crc_check, word_valid, state}))
+      assert (!(crc_check && word_valid && state == COUNT))
+        else $error("link_framer: a count word arrived before the last sweep's verdict");
+`endif
 
   // Buffer writes
   assign write_enable = word_valid && state == SAMPLES && storing;

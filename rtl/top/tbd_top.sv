@@ -342,18 +342,26 @@ module tbd_top #(
     .x_valid(binned_valid), .x_ready(binned_ready), .x_data(binned_data), .x_last(binned_last),
     .sweeps_good_pulse, .sweeps_extra_pulse);
 
-  // Closed rows, copied for the sequencer
+  // Closed rows, copied twice on the way to the sequencer. With one copy the
+  // placer kept the flop by the binner and the sequencer's slot logic sat
+  // at the far end of the wire.
+  logic        row_closed_carry, row_good_carry;
+  logic [15:0] row_rotation_carry;
+  logic [10:0] row_azimuth_carry;
   logic        row_closed_sequencer, row_good_sequencer;
   logic [15:0] row_rotation_sequencer;
   logic [10:0] row_azimuth_sequencer;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) begin
-      row_closed_sequencer <= 1'b0;
+      {row_closed_carry, row_closed_sequencer} <= '0;
+      {row_good_carry, row_rotation_carry, row_azimuth_carry} <= '0;
       {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer} <= '0;
     end else begin
-      row_closed_sequencer <= row_closed;
-      {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer} <= {row_good, row_rotation, row_azimuth};
+      {row_closed_carry, row_closed_sequencer} <= {row_closed, row_closed_carry};
+      {row_good_carry, row_rotation_carry, row_azimuth_carry} <= {row_good, row_rotation, row_azimuth};
+      {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer}
+        <= {row_good_carry, row_rotation_carry, row_azimuth_carry};
     end
 
   // The binner sits by the link on the left and the normalizer by SDRAM B,

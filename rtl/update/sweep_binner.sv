@@ -159,8 +159,11 @@ module sweep_binner #(
       sweeps_extra_pulse <= sweep_complete && sweep_extra;
     end
 
-  // Accumulator banks. The add takes the block's output register, so each
-  // pair is written one cycle after its odd sample. Both banks that are not
+  // Accumulator banks. The add takes the block's output register, and its
+  // sum is registered once more before the write, because the three banks
+  // lie in block rows far apart. Each pair is therefore written two cycles
+  // after its odd sample, into the bank that was the trial bank when the
+  // sum was made. Both banks that are not
   // the output bank are read at every even sample, and the commit bank is
   // picked after the register, which keeps the swap at the end of a sweep
   // in step with the first read of the next.
@@ -173,6 +176,9 @@ module sweep_binner #(
   logic [16:0]           pair_sum;
   logic [RANGE_BITS-1:0] write_cell;
   logic [20:0]           accumulate_sum;
+  logic [20:0]           write_sum;
+  logic [RANGE_BITS-1:0] write_sum_cell;
+  logic [2:0]            sum_write;
   logic [RANGE_BITS-1:0] output_address;
   logic                  output_read;
 
@@ -192,13 +198,24 @@ module sweep_binner #(
       write_cell <= range_cell;
     end
 
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      sum_write <= '0;
+      write_sum <= '0;
+      write_sum_cell <= '0;
+    end else begin
+      sum_write <= bank_write;
+      write_sum <= accumulate_sum;
+      write_sum_cell <= write_cell;
+    end
+
   for (genvar b = 0; b < 3; b++) begin : g_bank
     assign bank_address[b] = (bank_output == 2'(b)) ? output_address : range_cell;
     assign bank_read[b] = (bank_output == 2'(b)) ? output_read : accumulate_read;
     assign bank_write[b] = accumulate_write && (bank_trial == 2'(b));
 
     tbd_block_ram #(.WIDTH(21), .DEPTH_LOG2(RANGE_BITS)) u_bank (
-      .write_clk(clk), .write_enable(bank_write[b]), .write_address(write_cell), .write_data(accumulate_sum),
+      .write_clk(clk), .write_enable(sum_write[b]), .write_address(write_sum_cell), .write_data(write_sum),
       .read_clk(clk), .read_enable(bank_read[b]), .read_address(bank_address[b]),
       .output_enable(1'b1), .read_data(bank_data[b]));
   end
