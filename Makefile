@@ -7,6 +7,9 @@ PRE_PLACE ?=
 RELEASE_SEEDS := 1 2 3 4
 # Place and route of a release seed is stopped after this many minutes
 RELEASE_PNR_MINUTES ?= 210
+# Clocks whose unit boundaries must be flop to flop (doc/boundaries.rst), so a
+# path between units among their twenty worst fails the release
+BOUNDARY_CLOCKS := clk_update clk_sdram
 # golden or update
 IMAGE ?= golden
 
@@ -127,7 +130,7 @@ release-implementation:
 	  --output build/flow/pnr/release-speed$(SPEED).txt
 	-for seed in $(RELEASE_SEEDS); do \
 	  run=build/flow/pnr/speed$(SPEED)-seed$$seed; rm -f $$run/worst_paths.txt; \
-	  python3 scripts/worst_paths.py $$run --cross-unit-fails --output $$run/worst_paths.txt > /dev/null; \
+	  python3 scripts/worst_paths.py $$run --cross-unit-fails $(BOUNDARY_CLOCKS) --output $$run/worst_paths.txt > /dev/null; \
 	done
 	@for run in build/flow/pnr/speed$(SPEED)-seed$(word 1,$(RELEASE_SEEDS)) \
 	            build/flow/pnr-update/speed$(SPEED)-seed$(word 1,$(RELEASE_SEEDS)); do \

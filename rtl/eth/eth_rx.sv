@@ -124,19 +124,29 @@ module eth_rx
     else if (state != FRAME) at <= 43'd1;
     else if (taking) at <= at << 1;
 
+  // Own addresses, taken from the configuration crossing into local flops
+  // so that the byte choice below starts inside the receiver
+  logic [47:0] mac_held;
+  logic [31:0] ip_held;
+
+  always_ff @(posedge clk) begin
+    mac_held <= mac;
+    ip_held <= ip;
+  end
+
   // Expected address bytes are looked up one byte ahead
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       mac_expected <= '0;
       ip_expected <= '0;
     end else if (state != FRAME) begin
-      mac_expected <= byte_of48(mac, 0);
+      mac_expected <= byte_of48(mac_held, 0);
       ip_expected <= '0;
     end else if (taking) begin
       mac_expected <= '0;
       ip_expected <= '0;
-      for (int k = 0; k < 6; k++) if (at[k] && k < 5) mac_expected <= byte_of48(mac, k + 1);
-      for (int k = 0; k < 4; k++) if (at[29 + k] || at[37 + k]) ip_expected <= byte_of32(ip, k);
+      for (int k = 0; k < 6; k++) if (at[k] && k < 5) mac_expected <= byte_of48(mac_held, k + 1);
+      for (int k = 0; k < 4; k++) if (at[29 + k] || at[37 + k]) ip_expected <= byte_of32(ip_held, k);
     end
 
   always_ff @(posedge clk or posedge reset)
