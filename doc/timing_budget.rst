@@ -49,7 +49,7 @@ nextpnr prints one critical path per clock. ``scripts/worst_paths.py`` lists the
 
 Each end of a path is given its top-level unit, as ``doc/boundaries.rst`` defines them. The table is in the script, and the two sides of the sweep and payload FIFOs are told apart by their clock. Finding the unit is not as easy as reading the cell name, because Yosys names a cell after a net it touches, and a flop that drives a port often takes the port's name from the next unit. The script therefore takes the cell's ``src`` attribute first (a module with one instance settles it), then the reset net of a duplicated unit (``reset_sdram_b`` rules out bus A), and only then lets the cell name and its nets vote, falling back to the nearest named neighbours for cells that lost every name. Names from the RTL vote ahead of the names Yosys builds from a neighbour's name and a cell type, because such a name can run along a chain of cells into the next unit. For example, a flop of port B's RX configuration synchronizer was called ``u_eth_b.u_rx.write_word_TRELLIS_FF_Q_8_DI_LUT4_Z_...``, while its input is ``g_port[1].u_rx_config_sync.held[167]``. The flops of the ``g_port`` generate block in ``tbd_top`` have only the top-level file as their source, so the script reads the block's lines from the checked-out RTL and gives a flop on those lines to ``g_port[0]`` or ``g_port[1]``. The listing must therefore run on the commit that built the routed run, and it stops when a flop's source line does not start a process. A cell with no clear answer stops the run with an error, so a guess never reaches the listing. A path whose ends lie in different units is marked ``CROSS``.
 
-The worst path of every clock must agree with nextpnr's critical path delay within 0.15 ns, or the script fails. On the four grade 8 seeds of run N (commit fda7f90, ``runs/worst-paths-grade8.md``) every clock agrees within 0.009 ns, and a run takes about 12 s. The script also fails on an SDF line it cannot parse, on an SDF that ends inside an open group, and on a missing file, fmax section or critical path. ``make timing-report`` writes the listing to ``worst_paths.txt`` beside ``timing.txt``. For the release, ``--cross-unit-fails`` turns every marked path into a failure (optionally only for the clocks named after it), and ``make release`` fails unless every seed's listing ends in ``Worst paths: PASS``. ``make worst-paths-test`` runs it on the out-of-context FIFO and on broken copies of its files.
+The worst path of every clock must agree with nextpnr's critical path delay within 0.15 ns, or the script fails. On the four grade 8 seeds of run N (commit fda7f90, ``runs/worst-paths-grade8.md``) every clock agrees within 0.009 ns, and a run takes about 12 s. The script also fails on an SDF line it cannot parse, on an SDF that ends inside an open group, and on a missing file, fmax section or critical path. ``make timing-report`` writes the listing to ``worst_paths.txt`` beside ``timing.txt``. ``--cross-unit-fails`` turns every marked path into a failure, or only those of the clocks named after it. The release names the update and SDRAM clocks (``BOUNDARY_CLOCKS`` in the Makefile), the two that the boundary rule covers, and ``make release`` fails unless every seed's listing ends in ``Worst paths: PASS``. On the RGMII receive clocks the listing still shows the paths from the receive reset synchronizers in the clock and reset unit to the reset pins of the port command FIFOs (3.40 ns of slack at worst on release 1.2 seed 3), which are not counted. ``make worst-paths-test`` runs it on the out-of-context FIFO and on broken copies of its files.
 
 Clock crossings
 ---------------

@@ -25,7 +25,7 @@ A stage runs again only when the content of its inputs changes.
 
 ## Release runs
 
-Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, checks the I/O-cell registers of the routed committed seed, packs the bitstream and builds the flash image. A seed still placing or routing after `RELEASE_PNR_MINUTES` (210) is stopped and reported as not routed. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models, and only then fails if a seed did not route, the timing rule was missed, a seed's twenty worst paths of any clock include one between two units or a scene failed. `make release SPEED=7` does the same for the second release.
+Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, checks the I/O-cell registers of the routed committed seed, packs the bitstream and builds the flash image. A seed still placing or routing after `RELEASE_PNR_MINUTES` (210) is stopped and reported as not routed. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models, and only then fails if a seed did not route, the timing rule was missed, a seed's twenty worst paths of the update or SDRAM clock include one between two units or a scene failed. Those are the clocks whose unit boundaries `doc/boundaries.rst` requires to be flop to flop, and paths between units on the other clocks are listed but do not fail the release. `make release SPEED=7` does the same for the second release.
 
 ## Integration guide
 
