@@ -105,29 +105,38 @@ module row_sequencer #(
     return visit[AZ_BITS +: 8];
   endfunction
 
-  // Remainders modulo 3 of 0 to 31, as a table, because Yosys builds the
-  // % operator as a divider chain that limited the update clock
-  function automatic logic [63:0] remainder_table();
-    logic [63:0] table_bits;
-    for (int i = 0; i < 32; i++) table_bits[2*i +: 2] = 2'(i % 3);
+  // Remainders modulo 3 as tables of four inputs, one LUT level each,
+  // because Yosys builds the % operator as a divider chain and even an
+  // adder tree left the slot eight levels deep
+  function automatic logic [31:0] nibble_table();
+    logic [31:0] table_bits;
+    for (int i = 0; i < 16; i++) table_bits[2*i +: 2] = 2'(i % 3);
     return table_bits;
   endfunction
 
-  localparam logic [63:0] REMAINDER_3 = remainder_table();
+  function automatic logic [31:0] sum_table();
+    logic [31:0] table_bits;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++) table_bits[2*(4*a + b) +: 2] = 2'((a + b) % 3);
+    return table_bits;
+  endfunction
+
+  localparam logic [31:0] NIBBLE_3 = nibble_table();
+  localparam logic [31:0] SUM_3 = sum_table();
+
+  function automatic logic [1:0] add_3(input logic [1:0] a, input logic [1:0] b);
+    return SUM_3[2*{a, b} +: 2];
+  endfunction
 
   // Backpointer slot (t / NAZ) mod 3, with the rotation counted past the
   // 16-bit wrap. Every wrap adds 65,536, which is 1 modulo 3, so the wrap
   // count is added to the rotation's own remainder, last, because it comes
-  // later than the rotation. Since 4 is 1 modulo 3, the rotation is reduced
-  // by adding its base-4 digits, which is far shallower than a divider.
+  // later than the rotation. Since 16 is 1 modulo 3, the rotation's
+  // remainder is that of the sum of its hex digits.
   function automatic logic [1:0] slot_of(input visit_t visit, input logic [1:0] wraps);
-    logic [3:0][3:0] quarter;
-    logic [4:0]      total;
-    for (int q = 0; q < 4; q++)
-      quarter[q] = 4'(visit[AZ_BITS + 4*q +: 2]) + 4'(visit[AZ_BITS + 4*q + 2 +: 2]);
-    total = (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
-    total = 5'(REMAINDER_3[2*total +: 2]) + 5'(wraps);
-    return REMAINDER_3[2*total +: 2];
+    logic [3:0][1:0] digit;
+    for (int q = 0; q < 4; q++) digit[q] = NIBBLE_3[2*visit[AZ_BITS + 4*q +: 4] +: 2];
+    return add_3(add_3(add_3(digit[0], digit[1]), add_3(digit[2], digit[3])), wraps);
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
