@@ -307,7 +307,7 @@ module sdram_crossing #(
     // A command taken by the controller is counted a cycle later from
     // registers, so the controller's ready does not reach the counters. As
     // on the update side, each count is kept with its value less one.
-    logic [OWED_BITS-1:0] taken_write, taken_write_less, taken_read;
+    logic [OWED_BITS-1:0] taken_write, taken_write_less, taken_read, taken_read_less;
     logic                 taken_done;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
@@ -315,25 +315,29 @@ module sdram_crossing #(
         taken_write <= '0;
         taken_write_less <= '1;
         taken_read <= '0;
+        taken_read_less <= '1;
         taken_done <= 1'b0;
       end else begin
         taken_write <= '0;
         taken_write_less <= '1;
         taken_read <= '0;
+        taken_read_less <= '1;
         taken_done <= 1'b0;
         if (sdram_command_take && sdram_command_write[c]) begin
           taken_write <= OWED_BITS'(sdram_command_words[c]);
           taken_write_less <= OWED_BITS'(sdram_command_words[c]) - 1'b1;
           taken_done <= (sdram_command_words[c] != 0);
         end
-        if (sdram_command_take && !sdram_command_write[c])
+        if (sdram_command_take && !sdram_command_write[c]) begin
           taken_read <= OWED_BITS'(sdram_command_words[c]);
+          taken_read_less <= OWED_BITS'(sdram_command_words[c]) - 1'b1;
+        end
       end
 
     // At a close the owed words move to the orphans a cycle later through
     // registers. A command taken in the first cycle of the close is counted
     // in the second and moves with it.
-    logic [OWED_BITS-1:0] sdram_owed_write_less, sdram_owed_read_sum;
+    logic [OWED_BITS-1:0] sdram_owed_write_less, sdram_owed_read_sum, sdram_owed_read_less;
     logic [OWED_BITS-1:0] moved_sdram_write, moved_sdram_write_less, moved_sdram_read, moved_sdram_read_less;
     logic                 moved_sdram_write_any;
     logic                 orphan_write_take, orphan_read_take;
@@ -341,6 +345,7 @@ module sdram_crossing #(
     assign sdram_owed_write_sum = sdram_owed_write + taken_write;
     assign sdram_owed_write_less = sdram_owed_write + taken_write_less;
     assign sdram_owed_read_sum = sdram_owed_read + taken_read;
+    assign sdram_owed_read_less = sdram_owed_read + taken_read_less;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) begin
@@ -354,7 +359,7 @@ module sdram_crossing #(
         moved_sdram_write_less <= sdram_owed_write_less;
         moved_sdram_write_any <= (sdram_owed_write_sum != 0);
         moved_sdram_read <= sdram_owed_read_sum;
-        moved_sdram_read_less <= sdram_owed_read_sum - 1'b1;
+        moved_sdram_read_less <= sdram_owed_read_less;
       end else begin
         moved_sdram_write <= '0;
         moved_sdram_write_less <= '1;
@@ -369,6 +374,8 @@ module sdram_crossing #(
     // word at a close is counted as an orphan, so the read orphans can fall
     // below zero for a cycle and their flag compares the whole sum.
     logic sdram_owed_write_one, sdram_orphan_write_one;
+    logic [OWED_BITS-1:0] orphan_read_kept, orphan_read_taken;
+    logic orphan_read_kept_any, orphan_read_taken_any;
 
     assign sdram_owed_write_one = (sdram_owed_write == OWED_BITS'(1));
     assign sdram_orphan_write_one = (sdram_orphan_write == OWED_BITS'(1));
@@ -376,8 +383,15 @@ module sdram_crossing #(
     assign orphan_read_take = sdram_read_valid[c] && (sdram_local_read || counter_sdram_close);
     assign sdram_orphan_write_sum = orphan_write_take ? sdram_orphan_write + moved_sdram_write_less
                                                       : sdram_orphan_write + moved_sdram_write;
-    assign sdram_orphan_read_sum = orphan_read_take ? sdram_orphan_read + moved_sdram_read_less
-                                                    : sdram_orphan_read + moved_sdram_read;
+
+    // The controller's read valid comes from across the die, so both read
+    // orphan sums and their zero flags are made from local flops and the
+    // valid only picks one at the end
+    assign orphan_read_kept = sdram_orphan_read + moved_sdram_read;
+    assign orphan_read_taken = sdram_orphan_read + moved_sdram_read_less;
+    assign orphan_read_kept_any = (orphan_read_kept != 0);
+    assign orphan_read_taken_any = (orphan_read_taken != 0);
+    assign sdram_orphan_read_sum = orphan_read_take ? orphan_read_taken : orphan_read_kept;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) begin
@@ -404,14 +418,14 @@ module sdram_crossing #(
         if (moved_sdram_write_any) sdram_local_write <= 1'b1;
         else if (orphan_write_take) sdram_local_write <= !sdram_orphan_write_one;
         sdram_orphan_read <= sdram_orphan_read_sum;
-        sdram_local_read <= (sdram_orphan_read_sum != 0);
+        sdram_local_read <= orphan_read_take ? orphan_read_taken_any : orphan_read_kept_any;
 
         if (counter_sdram_close) begin
           sdram_owed_read <= '0;
           sdram_orphan_done <= sdram_orphan_done + sdram_owed_done + 4'(taken_done) - 4'(sdram_done[c]);
           sdram_owed_done <= '0;
         end else begin
-          sdram_owed_read <= sdram_owed_read_sum - OWED_BITS'(sdram_read_valid[c] && !sdram_local_read);
+          sdram_owed_read <= (sdram_read_valid[c] && !sdram_local_read) ? sdram_owed_read_less : sdram_owed_read_sum;
           if (sdram_local_done)
             sdram_orphan_done <= sdram_orphan_done - 4'(sdram_done[c]);
           sdram_owed_done <= sdram_owed_done + 4'(taken_done) - 4'(sdram_done[c] && !sdram_local_done);
@@ -506,7 +520,8 @@ module sdram_crossing #(
         read_offer <= 1'b0;
       end else begin
         read_gate <= read_gate_next;
-        read_offer <= (sdram_orphan_read_sum != 0) || (!sdram_close && read_gate_next);
+        read_offer <= (orphan_read_take ? orphan_read_taken_any : orphan_read_kept_any)
+                      || (!sdram_close && read_gate_next);
       end
 
     assign sdram_read_ready[c] = read_offer;
