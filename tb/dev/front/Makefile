@@ -9,7 +9,7 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 SEEDS := 1 2 3 4 5
 UNITS := sweep_binner clutter_normalizer plot_extractor packet_tee
 
-.PHONY: all lint icarus sweep_binner clutter_normalizer plot_extractor scan_limit packet_tee mutants coverage
+.PHONY: all lint icarus sweep_binner sweep_binner_cap clutter_normalizer plot_extractor scan_limit packet_tee mutants coverage
 all: lint icarus sweep_binner clutter_normalizer plot_extractor scan_limit packet_tee mutants
 
 $(BUILD):
@@ -44,6 +44,15 @@ sweep_binner: TB = tb_sweep_binner
 sweep_binner: DIR = sweep_binner
 sweep_binner: RTL_FILES = $(RTL)/update/sweep_binner.sv
 sweep_binner: | $(BUILD)
+	$(run_bench)
+
+# Sweeps past the cap of eight at full rate, a known miss of today's binner
+sweep_binner_cap: TB = tb_sweep_binner
+sweep_binner_cap: DIR = sweep_binner_cap
+sweep_binner_cap: DEFINES = -DFULL_RATE_CAP_CASE
+sweep_binner_cap: RTL_FILES = $(RTL)/update/sweep_binner.sv
+sweep_binner_cap: SEEDS = 1 2
+sweep_binner_cap: | $(BUILD)
 	$(run_bench)
 
 clutter_normalizer: TB = tb_clutter_normalizer

@@ -8,7 +8,17 @@ module tb_sweep_binner;
   localparam int RANGE_BITS = 8;
   localparam int NR = 1 << RANGE_BITS;
   localparam int NAZ = 1 << AZ_BITS;
+`ifdef FULL_RATE_CAP_CASE
+  localparam int FULL_RATE_CAP_GAP = 0;
+`else
+  localparam int FULL_RATE_CAP_GAP = 1;
+`endif
   localparam int CLOSE_WAIT = 8 * NR;
+
+  // A sweep that starts within 5 us (556 cycles) of a row change, while the
+  // old row still waits for a sweep, has no defined row. Such a sweep is
+  // sent this long, which no row bins, so either row is right.
+  localparam int UNTAGGED_LENGTH = 2 * NR + 48;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -105,6 +115,16 @@ module tb_sweep_binner;
   int sweep_samples [2 * NR + 8];
   bit next_antenna_pending = 0;
 
+  // Random samples with the extremes often
+  function automatic void fill_samples(input int length);
+    for (int i = 0; i < length; i++)
+      case ($urandom_range(0, 5))
+        0: sweep_samples[i] = 65535;
+        1: sweep_samples[i] = 0;
+        default: sweep_samples[i] = $urandom_range(0, 65535);
+      endcase
+  endfunction
+
   task automatic send_sweep(input int length, input bit with_last, input int event_at,
                             input int event_rotation, input int event_azimuth, input bit event_locked,
                             input int stall_at, input int stall_cycles, input int gap_rate);
@@ -113,15 +133,7 @@ module tb_sweep_binner;
     int close_time;
     aborted = 0;
     close_time = -1;
-    for (int i = 0; i < length; i++) begin
-      int value;
-      case ($urandom_range(0, 5))
-        0: value = 65535;
-        1: value = 0;
-        default: value = $urandom_range(0, 65535);
-      endcase
-      sweep_samples[i] = value;
-    end
+    fill_samples(length);
     for (int i = 0; i < length; i++) begin
       if (i == event_at) begin
         antenna_update(event_rotation, event_azimuth, event_locked);
@@ -164,6 +176,108 @@ module tb_sweep_binner;
 
   task automatic good_sweep();
     send_sweep(2 * NR, 1, -1, 0, 0, 0, -1, 0, 6);
+  endtask
+
+  // Full-rate driver. sweep_valid stays high from the first sample of the
+  // first sweep to the last of the final one unless a gap is asked for, and
+  // an antenna update can go out on the cycle after a given sample. Model
+  // updates run in this one thread, so an update is seen before a first
+  // sample accepted at the same edge.
+  typedef struct {
+    int length;
+    bit with_last;
+    int gap;
+    int move_after;
+    bit locked;
+  } burst_sweep_t;
+
+  burst_sweep_t burst [$];
+  int burst_rotation = 0, burst_azimuth = 0;
+
+  function automatic void queue_sweep(input int length, input bit with_last = 1, input int gap = 0,
+                                      input int move_after = -1, input bit locked = 1);
+    burst_sweep_t sweep;
+    sweep.length = length;
+    sweep.with_last = with_last;
+    sweep.gap = gap;
+    sweep.move_after = move_after;
+    sweep.locked = locked;
+    burst.push_back(sweep);
+  endfunction
+
+  int move_rotation, move_azimuth;
+  bit move_locked;
+
+  function automatic void present_move(input bit valid);
+    antenna_valid = valid;
+    if (valid) begin
+      antenna.rotation = 16'(move_rotation);
+      antenna.azimuth = 11'(move_azimuth);
+      antenna.locked = move_locked;
+    end
+  endfunction
+
+  task automatic send_burst();
+    int owner, gap;
+    bit extra, binned, move_now, move_next;
+    move_next = 0;
+    while (burst.size() != 0) begin
+      burst_sweep_t sweep;
+      sweep = burst.pop_front();
+      fill_samples(sweep.length);
+      gap = sweep.gap;
+
+      for (int i = 0; i < sweep.length; i++) begin
+        bit accepted;
+        accepted = 0;
+        while (!accepted) begin
+          @(negedge clk);
+          move_now = move_next;
+          move_next = 0;
+          present_move(move_now);
+          sweep_valid = (gap == 0);
+          sweep_first = (gap == 0) && (i == 0);
+          sweep_last = (gap == 0) && sweep.with_last && (i == sweep.length - 1);
+          sweep_data = 16'(sweep_samples[i]);
+          @(posedge clk);
+          if (move_now) model_antenna(move_rotation, move_azimuth, move_locked);
+          if (gap > 0) gap--;
+          else if (sweep_ready) accepted = 1;
+        end
+
+        if (i == 0) begin
+          binned = (current >= 0) && rows[current].sweeps < 8;
+          extra = (current >= 0) && rows[current].sweeps == 8;
+          owner = current;
+        end
+        if (sweep_last && sweep.length == 2 * NR) begin
+          good_sweeps++;
+          if (extra) extra_sweeps++;
+          if (binned) begin
+            for (int r = 0; r < NR; r++) rows[owner].acc[r] += sweep_samples[2 * r] + sweep_samples[2 * r + 1];
+            rows[owner].sweeps++;
+          end
+        end
+        if (i == sweep.move_after) begin
+          burst_azimuth = (burst_azimuth + 1) % NAZ;
+          if (burst_azimuth == 0) burst_rotation++;
+          move_rotation = burst_rotation;
+          move_azimuth = burst_azimuth;
+          move_locked = sweep.locked;
+          move_next = 1;
+        end
+      end
+    end
+
+    @(negedge clk);
+    present_move(move_next);
+    sweep_valid = 1'b0;
+    sweep_first = 1'b0;
+    sweep_last = 1'b0;
+    @(posedge clk);
+    if (move_next) model_antenna(move_rotation, move_azimuth, move_locked);
+    @(negedge clk);
+    antenna_valid = 1'b0;
   endtask
 
   // Reference watchdog, compared every cycle
@@ -209,7 +323,15 @@ module tb_sweep_binner;
   int  ready_mode = 0;
   logic ready_chance;
   always @(negedge clk) ready_chance <= $urandom_range(0, 3) == 0;
-  assign x_ready = (ready_mode == 0) ? 1'b1 : (ready_mode == 1) ? ready_chance : 1'b0;
+  logic ready_stretch = 1'b1;
+  always begin
+    repeat ($urandom_range(1500, 5000)) @(negedge clk);
+    ready_stretch <= 1'b0;
+    repeat ($urandom_range(1500, 5000)) @(negedge clk);
+    ready_stretch <= 1'b1;
+  end
+  assign x_ready = (ready_mode == 0) ? 1'b1 : (ready_mode == 1) ? ready_chance :
+                   (ready_mode == 3) ? ready_stretch : 1'b0;
 
   // Monitors
   int  x_rows [$];
@@ -311,6 +433,14 @@ module tb_sweep_binner;
     for (int i = 0; i < count; i++) good_sweep();
   endtask
 
+  task automatic run_burst();
+    burst_rotation = rotation;
+    burst_azimuth = azimuth;
+    send_burst();
+    rotation = burst_rotation;
+    azimuth = burst_azimuth;
+  endtask
+
   initial begin
     int seed_value;
     if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
@@ -391,6 +521,82 @@ module tb_sweep_binner;
     end
     link_watchdog = 24'd1_000_000;
     repeat (2) @(negedge clk);
+
+    // Sweeps back to back at full rate up to the cap of eight. The sweeps
+    // past the cap follow a cycle apart unless FULL_RATE_CAP_CASE is set,
+    // since a ninth sweep at full rate is binned today.
+    step_azimuth(1);
+    for (int n = 0; n < 10; n++) queue_sweep(2 * NR, 1, (n < 8) ? 0 : FULL_RATE_CAP_GAP);
+    run_burst();
+    step_azimuth(1);
+    for (int n = 0; n < 3; n++) queue_sweep(2 * NR);
+    run_burst();
+
+    // Rows that close on the cycle after the last sample of a sweep. The
+    // next sweep starts either in that same cycle, untagged, or two cycles
+    // later as the first good sweep of the new row.
+    step_azimuth(1);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(UNTAGGED_LENGTH);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2, 2 * NR - 1);
+    queue_sweep(2 * NR + 1, 1, 0, 2 * NR);
+    queue_sweep(2 * NR, 1, 2);
+    queue_sweep(2 * NR, 1, 0, NR);
+    queue_sweep(UNTAGGED_LENGTH);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(UNTAGGED_LENGTH);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2, 2 * NR - 1);
+    queue_sweep(2 * NR, 1, 2);
+    run_burst();
+    step_azimuth(1);
+    repeat (2000) @(negedge clk);
+
+    // Short and long sweeps between good ones at full rate
+    step_azimuth(1);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR - 1);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR + 1);
+    queue_sweep(2 * NR);
+    queue_sweep(1);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR, 0);
+    queue_sweep(2 * NR);
+    queue_sweep(NR, 0);
+    queue_sweep(2 * NR + 2);
+    queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
+    queue_sweep(2 * NR - 1, 1, 2);
+    queue_sweep(2 * NR);
+    queue_sweep(2 * NR + 1, 1, 0, 2 * NR);
+    queue_sweep(2 * NR, 1, 2);
+    run_burst();
+    step_azimuth(1);
+    repeat (2000) @(negedge clk);
+
+    // Output held low for long stretches while full-rate rows keep closing
+    ready_mode = 3;
+    step_azimuth(1);
+    for (int n = 0; n < 24; n++) begin
+      int count;
+      count = $urandom_range(0, 3);
+      for (int k = 0; k < count; k++) queue_sweep(2 * NR, 1, (k == 0) ? 2 : 0);
+      queue_sweep(2 * NR, 1, (count == 0) ? 2 : 0, 2 * NR - 1);
+    end
+    queue_sweep(2 * NR, 1, 2);
+    run_burst();
+    ready_mode = 0;
+    step_azimuth(1);
+    repeat (2000) @(negedge clk);
 
     // Output held back, so the next row finds the output buffer busy
     ready_mode = 2;
