@@ -79,6 +79,8 @@ module tb_link;
   int          sequence_number = 0;
 
   logic [15:0] packet [$];
+  int          gap_pairs = 8;
+  logic [31:0] crc_flip = 32'h0000_0100;
 
   task automatic send_sweep(input int count, input bit keep, input bit corrupt_crc, input int count_word);
     logic [31:0] crc;
@@ -91,14 +93,14 @@ module tb_link;
     for (int i = 0; i < count; i++) packet.push_back(16'($urandom));
     crc = 32'hFFFF_FFFF;
     for (int i = 2; i < packet.size(); i++) crc = crc_word(crc, packet[i]);
-    if (corrupt_crc) crc = crc ^ 32'h0000_0100;
+    if (corrupt_crc) crc = crc ^ crc_flip;
     packet.push_back(crc[31:16]);
     packet.push_back(crc[15:0]);
     if (packet.size() % 2) packet.push_back(IDLE);
     for (int i = 0; i < packet.size(); i += 2) pairs.push_back({packet[i], packet[i + 1]});
     pairs_queued += packet.size() / 2;
     if (keep) crc_pair.push_back(pairs_queued);
-    send_idle(8);
+    send_idle(gap_pairs);
     if (keep) begin
       for (int i = 0; i < count; i++) expected_words.push_back(packet[4 + i]);
       expected_lengths.push_back(count);
@@ -230,6 +232,8 @@ module tb_link;
     if (!dut.u_core.g_align[0].u_align.aligned) false_candidates++;
 `endif
 
+  logic [31:0] high_low_flips [4] = '{32'h8000_0000, 32'h0001_0000, 32'h0000_8000, 32'h0000_0001};
+
   // Lock never rises before a good CRC
   int good_sent = 0;
   always @(posedge locked) check(good_sent > 0, "locked before any good sweep was sent");
@@ -308,10 +312,96 @@ module tb_link;
     check(locked, "lock lost on isolated bad sweeps");
     expect_counts("bad sweeps", 10, 3);
 
+    // Back to back at the link's minimum gap of 8 idle words. A run of 64
+    // idle words still starts in every 1,100 word times, as the format asks.
+    // Note that a sweep is kept only if the sweep two ahead of it has been
+    // read out when its count word comes, so no packet here is much shorter
+    // than the one before it, except the last.
+    gap_pairs = 4;
+    send_good(512);
+    send_good(511);
+    send_good(512);
+    send_idle(64);
+    send_good(400);
+    send_good(512);
+    send_idle(64);
+    send_good(2048);
+    send_good(30);
+    send_idle(64);
+    wait_sent();
+    drain();
+    check(locked, "lock lost on packets at the minimum gap");
+    expect_counts("minimum gap", 17, 3);
+
+    // Count words of 0 and MAX_SAMPLES + 1 end their packets as CRC errors
+    send_good(1);
+    send_sweep(4, 1'b0, 1'b0, 0);
+    send_good(512);
+    send_sweep(4, 1'b0, 1'b0, 2049);
+    send_good(2047);
+    send_idle(64);
+    send_good(2048);
+    send_idle(64);
+    wait_sent();
+    drain();
+    check(locked, "lock lost on count words of 0 and 2,049");
+    expect_counts("count words", 21, 5);
+
+    // A single bit wrong in the high and in the low word of the CRC
+    foreach (high_low_flips[i]) begin
+      crc_flip = high_low_flips[i];
+      send_sweep(256, 1'b0, 1'b1, -1);
+      send_good(30);
+    end
+    send_idle(64);
+    wait_sent();
+    drain();
+    check(locked, "lock lost on single CRC errors");
+    expect_counts("CRC halves", 25, 9);
+
+    // Three bad sweeps in a row, CRC and count errors mixed, keep the lock
+    crc_flip = 32'h0001_0000;
+    repeat (3) send_sweep(256, 1'b0, 1'b1, -1);
+    send_good(256);
+    send_sweep(4, 1'b0, 1'b0, 0);
+    send_sweep(256, 1'b0, 1'b1, -1);
+    send_sweep(4, 1'b0, 1'b0, 2049);
+    send_good(256);
+    send_idle(64);
+    wait_sent();
+    drain();
+    check(locked, "lock lost after three bad sweeps in a row");
+    expect_counts("three bad sweeps", 27, 15);
+    gap_pairs = 8;
+    crc_flip = 32'h0000_0100;
+
     // Four bad sweeps in a row drop the lock
     repeat (4) send_sweep(256, 1'b0, 1'b1, -1);
     wait_sent();
     check(!locked, "lock kept after four bad sweeps");
+
+    // Four bad sweeps of both kinds at the minimum gap drop it too
+    send_idle(40);
+    restart_link();
+    wait_trained();
+    send_idle(40);
+    wait_sent();
+    good_sent++;
+    send_good(512);
+    wait_sent();
+    drain();
+    check(locked, "no lock before the mixed bad sweeps");
+    gap_pairs = 4;
+    crc_flip = 32'h8000_0000;
+    send_sweep(256, 1'b0, 1'b1, -1);
+    send_sweep(4, 1'b0, 1'b0, 2049);
+    send_sweep(4, 1'b0, 1'b0, 0);
+    send_sweep(256, 1'b0, 1'b1, -1);
+    send_idle(64);
+    wait_sent();
+    check(!locked, "lock kept after four bad sweeps of both kinds");
+    gap_pairs = 8;
+    crc_flip = 32'h0000_0100;
     crc_errors = 0;
     received_sweeps = 0;
 
@@ -365,7 +455,31 @@ module tb_link;
     wait_sent();
     drain();
     expect_counts("full buffer", 3, 0);
+
+    // Both halves full at the minimum gap, a bad sweep among those dropped
+    gap_pairs = 4;
+    crc_flip = 32'h0000_0001;
+    hold_off = 1'b1;
+    send_good(256);
+    send_good(256);
+    send_sweep(256, 1'b0, 1'b0, -1);
+    send_sweep(256, 1'b0, 1'b1, -1);
+    send_sweep(256, 1'b0, 1'b0, -1);
+    send_idle(64);
+    wait_sent();
+    hold_off = 1'b0;
+    drain();
+    send_good(256);
+    send_good(256);
+    send_idle(64);
+    wait_sent();
+    drain();
+    check(locked, "lock lost with both halves full");
+    expect_counts("full buffer at the minimum gap", 7, 1);
+    gap_pairs = 8;
+    crc_flip = 32'h0000_0100;
     received_sweeps = 0;
+    crc_errors = 0;
 
     // Clock stopped in the middle of a sweep, then restarted with a phase step
     send_sweep(2048, 1'b0, 1'b0, -1);
