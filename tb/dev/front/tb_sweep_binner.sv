@@ -323,13 +323,18 @@ module tb_sweep_binner;
   int  ready_mode = 0;
   logic ready_chance;
   always @(negedge clk) ready_chance <= $urandom_range(0, 3) == 0;
+  // Long stalls, most of them with the last few cells of a row still to
+  // be taken, when every read of the row has already been issued
   logic ready_stretch = 1'b1;
-  always begin
-    repeat ($urandom_range(1500, 5000)) @(negedge clk);
-    ready_stretch <= 1'b0;
-    repeat ($urandom_range(1500, 5000)) @(negedge clk);
-    ready_stretch <= 1'b1;
-  end
+  int   stretch_at = NR - 4;
+  always @(negedge clk)
+    if (ready_mode == 3 && x_valid && x_count == stretch_at) begin
+      ready_stretch <= 1'b0;
+      repeat ($urandom_range(1500, 5000)) @(negedge clk);
+      ready_stretch <= 1'b1;
+      stretch_at = ($urandom_range(0, 3) == 0) ? $urandom_range(0, NR - 1) : $urandom_range(NR - 12, NR - 1);
+      repeat (2) @(negedge clk);
+    end
   assign x_ready = (ready_mode == 0) ? 1'b1 : (ready_mode == 1) ? ready_chance :
                    (ready_mode == 3) ? ready_stretch : 1'b0;
 
@@ -574,6 +579,9 @@ module tb_sweep_binner;
     queue_sweep(2 * NR);
     queue_sweep(NR, 0);
     queue_sweep(2 * NR + 2);
+    queue_sweep(2 * NR - 1, 0);
+    queue_sweep(1);
+    queue_sweep(2 * NR);
     queue_sweep(2 * NR, 1, 0, 2 * NR - 1);
     queue_sweep(2 * NR - 1, 1, 2);
     queue_sweep(2 * NR);
