@@ -234,6 +234,10 @@ module tb_link;
 
   logic [31:0] high_low_flips [4] = '{32'h8000_0000, 32'h0001_0000, 32'h0000_8000, 32'h0000_0001};
 
+  // A lock that drops and comes back with the next good sweep is still a drop
+  int lock_drops = 0;
+  always @(negedge locked) lock_drops++;
+
   // Lock never rises before a good CRC
   int good_sent = 0;
   always @(posedge locked) check(good_sent > 0, "locked before any good sweep was sent");
@@ -252,6 +256,8 @@ module tb_link;
            $realtime - start < 400_000_000) @(posedge sclk);
     repeat (20) @(posedge sclk);
   endtask
+
+  int drops_before;
 
   initial begin
     // "12345678" as four words, value from an independent CRC-32/MPEG-2 model
@@ -312,6 +318,8 @@ module tb_link;
     check(locked, "lock lost on isolated bad sweeps");
     expect_counts("bad sweeps", 10, 3);
 
+    drops_before = lock_drops;
+
     // Back to back at the link's minimum gap of 8 idle words. A run of 64
     // idle words still starts in every 1,100 word times, as the format asks.
     // Note that a sweep is kept only if the sweep two ahead of it has been
@@ -330,7 +338,7 @@ module tb_link;
     send_idle(64);
     wait_sent();
     drain();
-    check(locked, "lock lost on packets at the minimum gap");
+    check(locked && lock_drops == drops_before, "lock lost on packets at the minimum gap");
     expect_counts("minimum gap", 17, 3);
 
     // Count words of 0 and MAX_SAMPLES + 1 end their packets as CRC errors
@@ -344,7 +352,7 @@ module tb_link;
     send_idle(64);
     wait_sent();
     drain();
-    check(locked, "lock lost on count words of 0 and 2,049");
+    check(locked && lock_drops == drops_before, "lock lost on count words of 0 and 2,049");
     expect_counts("count words", 21, 5);
 
     // A single bit wrong in the high and in the low word of the CRC
@@ -356,7 +364,7 @@ module tb_link;
     send_idle(64);
     wait_sent();
     drain();
-    check(locked, "lock lost on single CRC errors");
+    check(locked && lock_drops == drops_before, "lock lost on single CRC errors");
     expect_counts("CRC halves", 25, 9);
 
     // Three bad sweeps in a row, CRC and count errors mixed, keep the lock
@@ -370,7 +378,7 @@ module tb_link;
     send_idle(64);
     wait_sent();
     drain();
-    check(locked, "lock lost after three bad sweeps in a row");
+    check(locked && lock_drops == drops_before, "lock lost after three bad sweeps in a row");
     expect_counts("three bad sweeps", 27, 15);
     gap_pairs = 8;
     crc_flip = 32'h0000_0100;
