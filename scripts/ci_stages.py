@@ -43,6 +43,9 @@ STAGES = [
     # Three cases of the link eye testbench side by side, the full sweep is
     # make -C tb/dev/infra link_eye_sweep
     ("link-eye", ["make", "-C", "tb/dev/infra", "link_eye"], [], True, 15, {0}),
+    # The binner's developer testbench with sweeps past the cap of eight at
+    # full rate
+    ("binner-cap", ["make", "-C", "tb/dev/front", "sweep_binner_cap"], [], False, 10, {0}),
     # After smoke, so that its testbench build can be reused
     ("faults-quick", ["make", "faults-quick"], ["~smoke"], True, 120, {0}),
 ]
