@@ -112,7 +112,7 @@ module tb_sweep_binner;
   // Sweep driver. The reference row is taken when the first sample is
   // accepted, and the sum is applied when the last one is.
   int good_sweeps = 0, extra_sweeps = 0;
-  int sweep_samples [2 * NR + 8];
+  int sweep_samples [UNTAGGED_LENGTH];
   bit next_antenna_pending = 0;
 
   // Random samples with the extremes often
@@ -188,32 +188,29 @@ module tb_sweep_binner;
     bit with_last;
     int gap;
     int move_after;
-    bit locked;
   } burst_sweep_t;
 
   burst_sweep_t burst [$];
   int burst_rotation = 0, burst_azimuth = 0;
 
   function automatic void queue_sweep(input int length, input bit with_last = 1, input int gap = 0,
-                                      input int move_after = -1, input bit locked = 1);
+                                      input int move_after = -1);
     burst_sweep_t sweep;
     sweep.length = length;
     sweep.with_last = with_last;
     sweep.gap = gap;
     sweep.move_after = move_after;
-    sweep.locked = locked;
     burst.push_back(sweep);
   endfunction
 
   int move_rotation, move_azimuth;
-  bit move_locked;
 
   function automatic void present_move(input bit valid);
     antenna_valid = valid;
     if (valid) begin
       antenna.rotation = 16'(move_rotation);
       antenna.azimuth = 11'(move_azimuth);
-      antenna.locked = move_locked;
+      antenna.locked = 1'b1;
     end
   endfunction
 
@@ -240,7 +237,7 @@ module tb_sweep_binner;
           sweep_last = (gap == 0) && sweep.with_last && (i == sweep.length - 1);
           sweep_data = 16'(sweep_samples[i]);
           @(posedge clk);
-          if (move_now) model_antenna(move_rotation, move_azimuth, move_locked);
+          if (move_now) model_antenna(move_rotation, move_azimuth, 1);
           if (gap > 0) gap--;
           else if (sweep_ready) accepted = 1;
         end
@@ -263,7 +260,6 @@ module tb_sweep_binner;
           if (burst_azimuth == 0) burst_rotation++;
           move_rotation = burst_rotation;
           move_azimuth = burst_azimuth;
-          move_locked = sweep.locked;
           move_next = 1;
         end
       end
@@ -275,7 +271,7 @@ module tb_sweep_binner;
     sweep_first = 1'b0;
     sweep_last = 1'b0;
     @(posedge clk);
-    if (move_next) model_antenna(move_rotation, move_azimuth, move_locked);
+    if (move_next) model_antenna(move_rotation, move_azimuth, 1);
     @(negedge clk);
     antenna_valid = 1'b0;
   endtask
