@@ -43,6 +43,14 @@ faults=(
   "plot_extractor|tb_plot_extractor||last_seq <= '1;|last_seq <= last_seq;"
   "clutter_normalizer|tb_clutter_normalizer||busy <= 1'b0;|busy <= busy;|1"
   "sweep_binner|tb_sweep_binner||started <= 1'b0;|started <= started;|1"
+  # Full-rate faults that only the back-to-back cases reach: the commit bank
+  # taken at the read instead of after the register, an antenna update lost
+  # in a commit cycle, a one-sample sweep completing a cut sweep, and the
+  # output freed at its last read instead of its last word
+  "sweep_binner|tb_sweep_binner||assign committed = bank_data[bank_commit];|logic [1:0] bank_commit_read; always_ff @(posedge clk) if (accumulate_read) bank_commit_read <= bank_commit; assign committed = bank_data[bank_commit_read];"
+  "sweep_binner|tb_sweep_binner||antenna_seen_valid <= antenna_valid;|antenna_seen_valid <= antenna_valid && !commit;"
+  "sweep_binner|tb_sweep_binner||assign sweep_complete = accept && sweep_last && in_sweep && !sweep_first && count_last;|assign sweep_complete = accept && sweep_last && in_sweep && count_last;"
+  "sweep_binner|tb_sweep_binner||else if (x_valid && x_ready && x_last) begin|else if (output_read && output_address == RANGE_BITS'(NR - 1)) begin"
 )
 
 failures=0
