@@ -16,6 +16,13 @@ mutants=(
   "no_close_eth#rtl/control/clock_reset.sv#s/17'b0_0000_1000_0000_1000/17'b0_0000_0000_0000_1000/#clock_reset"
   "crc_tap#rtl/link/link_framer.sv#s/32'h04C1_1DB7/32'h04C1_1DB6/#link"
   "keep_full#rtl/link/link_framer.sv#s/storing <= !buffer_full\[select\];/storing <= 1'b1;/#link"
+  "crc_top_bit#rtl/link/link_framer.sv#s/{crc_high, word} == crc/{crc_high[14:0], word} == crc[30:0]/;s/{crc_high, word} != crc/{crc_high[14:0], word} != crc[30:0]/#link"
+  "crc_bottom_bit#rtl/link/link_framer.sv#s/{crc_high, word} == crc/{crc_high, word[15:1]} == crc[31:1]/;s/{crc_high, word} != crc/{crc_high, word[15:1]} != crc[31:1]/#link"
+  "count_limit#rtl/link/link_framer.sv#s/(word <= 16'(MAX_SAMPLES))/(word <= 16'(MAX_SAMPLES + 1))/#link"
+  "lock_three#rtl/link/link_framer.sv#s/if (bad_run == 2'd3) good_seen/if (bad_run == 2'd2) good_seen/#link"
+  "lock_crc_only#rtl/link/link_framer.sv#s/end else if (sweep_bad) begin/end else if (sweep_bad \&\& state == CRC_LOW) begin/#link"
+  "full_bad_uncounted#rtl/link/link_framer.sv#s/crc_error_pulse <= sweep_bad;/crc_error_pulse <= sweep_bad \&\& (storing || state == COUNT);/#link"
+  "keep_both_empty#rtl/link/link_framer.sv#s/storing <= !buffer_full\[select\];/storing <= !buffer_full[select] \&\& !buffer_full[!select];/#link"
   "eye_edge#rtl/link/link_eye_trainer.sv#s/best_start + (best_length >> 1)/best_start/g#link"
   "eye_any_width#rtl/link/link_eye_trainer.sv#s/if (best_length < 8'(MIN_TAPS))/if (1'b0)/#link"
   "eye_run_in_dwell#rtl/link/link_eye_trainer.sv#s/position < POSITION_BITS'(TAP_CYCLES - 1)/position < POSITION_BITS'(TAP_CYCLES - RUN_CYCLES)/#link"
@@ -27,8 +34,10 @@ mutants=(
   "gap_unarmed#rtl/control/reset_sdram_monitor.sv#s/ || !armed) gap/) gap/;s/(armed \&\& !tick/(!tick/#clock_reset"
 )
 
+# MUTANTS can name a subset, for example MUTANTS="lock_three count_limit"
 for entry in "${mutants[@]}"; do
   IFS='#' read -r name file expression target <<< "$entry"
+  if [ -n "${MUTANTS:-}" ] && [[ " $MUTANTS " != *" $name "* ]]; then continue; fi
   copy=$work/$name
   rm -rf "$copy"
   mkdir -p "$copy"
