@@ -461,6 +461,12 @@ Showing that the checks fail
    * - worst-path listing (``scripts/worst_paths.py``)
      - ``tests/worst_paths/run.sh`` (``make worst-paths-test``, a CI stage) on the out-of-context FIFO: the SDF cut at a line and inside a line, an ``IOPATH`` renamed ``PATHPULSE``, the checks taken out, the report missing, the log's critical path made 90 ns longer and taken out, and ``--cross-unit-fails`` on the FIFO's status compare into its wrapper, then six single cells of the image's port crossings as the release 1.2 runs named them (``tests/worst_paths/units.py``, ``tests/cases/worst_paths/port_cells.json``), one with only built names and one whose source line is no process
      - every broken copy fails (exit 2, or 1 for the longer critical path and the cross-unit paths) and the unedited run passes, the four port cells get their units and the last two stop with an error, 15 passed, 0 failed (the script of commit 701fd96 fails five of the six cells)
+   * - full-rate cases of the binner developer testbench
+     - ``make -C tb/dev/front mutants``, faults 23 to 26: the commit bank taken when the read is issued, an antenna update lost in a commit cycle, a one-sample sweep completing a sweep cut one short, and the output freed at its last read rather than its last word
+     - each fails in its own case (back to back, row close after the last sample, short and long sweeps, output stalls), and the testbench of commit 166d6c3 passes all four
+   * - link developer testbench, framer cases
+     - ``make -C tb/dev/infra mutants``: the CRC compare without its top bit and without its bottom bit, a count limit of 2,049, lock dropped on the third bad sweep, count errors left out of the bad-sweep run, CRC errors not counted while both halves are full, and a sweep kept only when both halves are free
+     - each of the first six fails in its case (CRC halves, count words, three bad sweeps, four bad sweeps of both kinds, full buffer at the minimum gap), and the testbench of commit 166d6c3 passes all six. The last fails the minimum-gap case, and the older traffic case too, because no fault was found that only a gap of 8 idle words rather than 16 shows
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 
@@ -501,11 +507,12 @@ Open items and weaknesses
 * The developer testbench ``tb/dev/host/tb_boot_control`` failed at commit a75c795 because it loaded the trial flag into the flash model at time 0, before the model's own initial block cleared its sector table. The model no longer has that initial block. Its Makefile does not rebuild a testbench when only its sources change.
 * The X check runs only under a four-state simulator, and Icarus runs only on the netlist.
 * The MDIO slave and the PHY's link-down behaviour in mid-frame are checked only through the image's traffic.
-* The link transmitter of the scenes sends a clean eye, so every delay tap passes and training sets both lanes to tap 64. Narrowed eyes, training under traffic and an eye too narrow to lock are checked only by ``make -C tb/dev/infra link`` (Icarus, with unknown bits around every data edge and a dwell of 100 words), and the netlist run of that testbench covers the clean eye only. That testbench also checks that each of its eight trainings ends exactly the specification's number of SCLK cycles after the reset release.
+* The link transmitter of the scenes sends a clean eye, so every delay tap passes and training sets both lanes to tap 64. Narrowed eyes, training under traffic and an eye too narrow to lock are checked only by ``make -C tb/dev/infra link`` (Icarus, with unknown bits around every data edge and a dwell of 100 words), and the netlist run of that testbench covers the clean eye only. That testbench also checks that each of its nine trainings ends exactly the specification's number of SCLK cycles after the reset release.
 * ``register_bus`` checks its datapath defaults against ``tbd_pkg``, not against the register table itself.
 * ``eth_a_mdio`` and ``eth_b_mdio`` are driven by the MDIO masters, but the netlist smoke test and the four-state run have not been repeated since they were added, so the four-state run has not yet checked their driver enables. The netlist runs leave out the testbench's relock count and first-cycle probes.
 
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
 * The link eye testbench runs a dwell of 160 word times with 32-sample sweeps, not the product's 1,100 with 2,048. At full size a sweep packet takes 1,027 word times on each lane, so the last words of two idle runs of 64 are 1,091 words apart, more than the 1,037 that a dwell of 1,100 allows. A dwell that starts 10 to 63 words before a packet therefore sees no whole idle run, which happens at 54 of the 7,500 start positions of a sweep period, and such a tap inside the eye fails and can split the run of passing taps. A dwell of at least 1,154 word times holds a run wherever it starts.
 * The testbench drives the relock order itself, so the timeout of ``link_relock`` is not checked against the training time here. Drift during training, a ppm offset, lane skew beyond one case and a setup and hold window at the capture are not tried.
+* The binner bins a ninth sweep of a row when the sweeps come back to back at full rate, because it takes the first sample of a sweep in the cycle that commits the one before and compares the sweep count before that commit. The row is then scaled by the reciprocal of 9, which the table does not hold, so every cell is 0. ``make -C tb/dev/front sweep_binner_cap`` shows it, and CI runs it as the stage ``binner-cap``, a known miss. The binner's own testbench sends the sweeps past the cap a cycle apart.
 * The full-grid runs from power-up cover one scan after north and produce no plot. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.
