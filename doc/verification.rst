@@ -514,5 +514,4 @@ Open items and weaknesses
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
 * The link eye testbench runs a dwell of 160 word times with 32-sample sweeps, not the product's 1,100 with 2,048. At full size a sweep packet takes 1,027 word times on each lane, so the last words of two idle runs of 64 are 1,091 words apart, more than the 1,037 that a dwell of 1,100 allows. A dwell that starts 10 to 63 words before a packet therefore sees no whole idle run, which happens at 54 of the 7,500 start positions of a sweep period, and such a tap inside the eye fails and can split the run of passing taps. A dwell of at least 1,154 word times holds a run wherever it starts.
 * The testbench drives the relock order itself, so the timeout of ``link_relock`` is not checked against the training time here. Drift during training, a ppm offset, lane skew beyond one case and a setup and hold window at the capture are not tried.
-* The binner bins a ninth sweep of a row when the sweeps come back to back at full rate, because it takes the first sample of a sweep in the cycle that commits the one before and compares the sweep count before that commit. The row is then scaled by the reciprocal of 9, which the table does not hold, so every cell is 0. ``make -C tb/dev/front sweep_binner_cap`` shows it, and CI runs it as the stage ``binner-cap``, a known miss. The binner's own testbench sends the sweeps past the cap a cycle apart.
 * The full-grid runs from power-up cover one scan after north and produce no plot. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.

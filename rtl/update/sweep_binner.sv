@@ -105,6 +105,11 @@ module sweep_binner #(
   // through the watchdog into the row decision.
   logic count_last;
 
+  // A first sample can come in the cycle that commits the sweep before it,
+  // so the cap counts that commit too
+  logic [3:0] sweeps_counted;
+
+  assign sweeps_counted = row_sweeps + 4'(commit);
   assign sample_index = sweep_first ? '0 : sample_count;
   assign sweep_end = accept && sweep_last && (in_sweep || sweep_first);
   assign sweep_complete = accept && sweep_last && in_sweep && !sweep_first && count_last;
@@ -134,8 +139,8 @@ module sweep_binner #(
       end
       if (accept && sweep_first) begin
         in_sweep <= !sweep_last;
-        sweep_binning <= !sweep_last && row_open && (row_sweeps < 4'(SWEEPS_MAX));
-        sweep_extra <= row_open && (row_sweeps == 4'(SWEEPS_MAX));
+        sweep_binning <= !sweep_last && row_open && (sweeps_counted < 4'(SWEEPS_MAX));
+        sweep_extra <= row_open && (sweeps_counted == 4'(SWEEPS_MAX));
       end else if (sweep_end) begin
         in_sweep <= 1'b0;
         sweep_binning <= 1'b0;
