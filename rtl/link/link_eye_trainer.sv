@@ -63,12 +63,13 @@ module link_eye_trainer #(
   logic [7:0]               pass_start, pass_length;
   logic [7:0]               best_start, best_length;
   logic [6:0]               centre;
-  logic                     in_window, tap_passed, extends_best;
 
-  assign in_window = position >= POSITION_BITS'(STEP + SETTLE) && position < POSITION_BITS'(TAP_CYCLES - 1);
-  assign tap_passed = (run == RUN_BITS'(RUN_CYCLES));
-  assign extends_best = pass_length + 1'b1 > best_length;
-  assign centre = 7'(best_start + (best_length >> 1));
+  // Compares on position and index missed SCLK on grade 7 while they drove
+  // the enables. Each is now a flag set from the counters one cycle ahead,
+  // so every enable starts at a flop.
+  logic stepping, in_window, tap_end, slot_end, centre_end;
+  logic first_index, last_index, up_to_centre;
+  logic tap_passed, extends_best, pass_empty, too_narrow;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -80,6 +81,19 @@ module link_eye_trainer #(
       pass_length <= '0;
       best_start <= '0;
       best_length <= '0;
+      centre <= '0;
+      stepping <= 1'b1;
+      in_window <= 1'b0;
+      tap_end <= 1'b0;
+      slot_end <= 1'b0;
+      centre_end <= 1'b0;
+      first_index <= 1'b1;
+      last_index <= 1'b0;
+      up_to_centre <= 1'b1;
+      tap_passed <= 1'b0;
+      extends_best <= 1'b1;
+      pass_empty <= 1'b1;
+      too_narrow <= 1'b1;
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
       trained <= 1'b0;
@@ -87,31 +101,54 @@ module link_eye_trainer #(
       tap <= '0;
       width <= '0;
     end else begin
-      position <= position + 1'b1;
+      // Position flags
+      if (position == POSITION_BITS'(STEP - 1)) stepping <= 1'b0;
+      if (position == POSITION_BITS'(STEP + SETTLE - 1)) in_window <= 1'b1;
+      if (position == POSITION_BITS'(TAP_CYCLES - 2)) in_window <= 1'b0;
+      tap_end <= position == POSITION_BITS'(TAP_CYCLES - 2);
+      slot_end <= position == POSITION_BITS'(2 * STEP - 2) && !last_index;
+      centre_end <= position == POSITION_BITS'(2 * STEP + SETTLE - 2);
+
+      // The best run only changes at the end of a tap slot and is read a
+      // slot later, so these compares can take a register stage.
+      extends_best <= pass_length + 1'b1 > best_length;
+      pass_empty <= pass_length == 0;
+      centre <= 7'(best_start + (best_length >> 1));
+      too_narrow <= best_length < 8'(MIN_TAPS);
 
       case (state)
         // Tap 0 comes from LOADN, every later tap from one MOVE
         SCAN: begin
-          delay_loadn <= !(index == 0 && position < POSITION_BITS'(STEP));
-          delay_move <= index != 0 && position < POSITION_BITS'(STEP);
+          position <= position + 1'b1;
+          delay_loadn <= !(first_index && stepping);
+          delay_move <= !first_index && stepping;
 
-          if (!in_window) run <= '0;
-          else if (!tap_passed) run <= idle_now ? run + 1'b1 : '0;
+          if (!in_window) begin
+            run <= '0;
+            tap_passed <= 1'b0;
+          end else if (!tap_passed) begin
+            run <= idle_now ? run + 1'b1 : '0;
+            tap_passed <= idle_now && run == RUN_BITS'(RUN_CYCLES - 1);
+          end
 
-          if (position == POSITION_BITS'(TAP_CYCLES - 1)) begin
+          if (tap_end) begin
             position <= '0;
+            stepping <= 1'b1;
             index <= index + 1'b1;
+            first_index <= last_index;
+            last_index <= index == 7'(TAPS - 2);
+            up_to_centre <= 1'b1;
             if (tap_passed) begin
               pass_length <= pass_length + 1'b1;
-              if (pass_length == 0) pass_start <= 8'(index);
+              if (pass_empty) pass_start <= 8'(index);
               if (extends_best) begin
                 best_length <= pass_length + 1'b1;
-                best_start <= (pass_length == 0) ? 8'(index) : pass_start;
+                best_start <= pass_empty ? 8'(index) : pass_start;
               end
             end else begin
               pass_length <= '0;
             end
-            if (index == 7'(TAPS - 1)) state <= CENTRE;
+            if (last_index) state <= CENTRE;
           end
         end
 
@@ -119,25 +156,30 @@ module link_eye_trainer #(
         // slots here, wherever its centre lies, so the end of training
         // does not depend on the eye.
         CENTRE: begin
-          delay_loadn <= !(index == 0 && position < POSITION_BITS'(STEP));
-          delay_move <= index != 0 && index <= centre && position < POSITION_BITS'(STEP);
+          position <= position + 1'b1;
+          delay_loadn <= !(first_index && stepping);
+          delay_move <= !first_index && up_to_centre && stepping;
 
-          if (index != 7'(TAPS - 1) && position == POSITION_BITS'(2 * STEP - 1)) begin
+          if (slot_end) begin
             position <= '0;
+            stepping <= 1'b1;
             index <= index + 1'b1;
+            first_index <= 1'b0;
+            last_index <= index == 7'(TAPS - 2);
+            up_to_centre <= up_to_centre && index != centre;
           end
 
-          if (position == POSITION_BITS'(2 * STEP + SETTLE - 1)) begin
+          if (centre_end) begin
             width <= best_length;
             tap <= centre;
-            if (best_length < 8'(MIN_TAPS)) narrow <= 1'b1;
+            if (too_narrow) narrow <= 1'b1;
             else trained <= 1'b1;
             state <= DONE;
           end
         end
 
         // A narrow eye leaves the lane here until the next reset
-        default: position <= position;
+        default: ;
       endcase
     end
 
