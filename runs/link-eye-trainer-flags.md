@@ -63,9 +63,11 @@ receiver with `flow/ooc/link.sh`, both at a 160 MHz target.
 | `flow/ooc/link.sh` | 8 | 183.42 MHz | 182.42 MHz | IDDRX2F output through the idle check |
 
 Before the change the trainer alone was limited by the same extend compare
-feeding the `best_start` enable. On the receiver's pins neither grade is
-limited by the trainer before or after. At grade 7 the limit is in the sweep
-buffer (a carry chain before, the 5.05 ns block RAM clock-to-output after):
+feeding the `best_start` enable. On the receiver's pins no path into a
+trainer enable limits either grade. At grade 8 the limit is the trainer's
+idle check behind the IDDRX2F, which this change leaves alone. At grade 7 it
+is in the sweep buffer (a carry chain before, the 5.05 ns block RAM
+clock-to-output after):
 
 ```
 Info:   clk-to-q  5.05  5.05 Source u_core.u_buffer.memory.0.1.DOB2
