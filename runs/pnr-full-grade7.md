@@ -57,3 +57,33 @@ Seeds 1 and 2 of run R's tree (`make pnr SEED=n SPEED=7`), the first grade 7 run
 | 2 | **102.33** | 108.93 | 125.94 | **116.84** | 150.90, 165.51 | 515 s |
 
 Seed 1 meets every clock but the link SCLK, and the update clock meets 110 MHz with 0.4% to spare. The link SCLK misses on both seeds, as in run P, and is the limit that grade 7 work has to take next. Hold was not judged for these seeds, and their limiting paths were not read.
+
+## Runs S and T on grade 7, commits 2d24905 and 48f69e5
+
+Run R's grade 7 misses came from three paths: the link framer's CRC and count compares, eight LUT levels from the deskew's word register into the framer's enables; the binner's accumulate loop on seed 2, from a bank's output register through the sum into the write port of a bank 42 block rows away; and the sequencer's slot, a mod-3 adder tree behind the copy of the closed row. Commit 2d24905 registers the framer's verdict (the CRC halves compared as they arrive, the count range checked in the deskew as the word is loaded), writes the binner's sums through a register placed by the adder, and copies the closed row twice on its way to the sequencer. Run S placed it on grade 7 and 8 (`make pnr SEED=n SPEED=s`, seeds side by side).
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) |
+|---|---|---|---|---|---|---|
+| S, grade 7, 1 | 112.83 | **99.91** | 131.25 | **112.65** | 162.58, 149.84 | 75.84 |
+| S, grade 7, 2 | **106.60** | **94.11** | **124.39** | 122.44 | 156.52, 145.94 | 74.00 |
+| S, grade 8, 1 | 121.27 | 110.13 | 158.58 | 131.23 | 176.93, 166.44 | 85.15 |
+| S, grade 8, 2 | 123.18 | **97.44** | 139.94 | 141.46 | 175.59, 161.73 | 87.10 |
+
+The framer and binner paths left the lists. The two copies of the closed row did not help the sequencer, because the placer kept both next to the slot logic and its ten levels then limited grade 7 seed 1 on their own (0.23 ns of slack). The link moved to the eye trainer, from its position counter through the window and tap-end compares into its enables (-0.545 ns on seed 1). Out of context the receiver on its pins reached 183.42 MHz on grade 8 (166.22 before) and 157.60 on grade 7 (159.06 before), limited there by the sweep buffer's block read. The SDRAM misses ran from controller B's read valid across the die into crossing B's read orphan sum and through a zero detect built as a chain of five LUTs (8.50 ns of routing on grade 7 seed 2).
+
+```
+S grade 7 seed 2  u_sdram_b (57,29) -> u_crossing_b.g_client[0] read orphan sum (24,21) -> read_offer (30,60)
+S grade 7 seed 2  Info: 2.12 ns logic, 8.50 ns routing
+S grade 7 seed 1  row_rotation_sequencer -> u_sequencer.waiting_slot   Info: 2.70 ns logic, 6.16 ns routing
+```
+
+Commit 48f69e5 adds the slot from four-input remainder tables (four LUT levels, equal to the old function on every rotation and wrap count), both read orphan sums and their zero flags from local flops with the controller's valid picking one at the end, and the Ethernet receiver's own addresses in local flops. Run T placed it.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) |
+|---|---|---|---|---|---|---|
+| T, grade 7, 1 | **108.65** | 102.89 | 125.82 | **115.75** | 161.26, 160.82 | 72.37 |
+| T, grade 7, 2 | **94.76** | 105.67 | **124.04** | 123.43 | 155.93, 163.96 | 71.79 |
+| T, grade 8, 2 | 114.55 | 120.09 | 145.29 | 142.98 | 197.20, 180.86 | 84.47 |
+| T, grade 8, 3 | **105.57** | 119.77 | 147.19 | 137.85 | 186.92, 188.68 | 86.43 |
+
+The SDRAM clock now meets on all four (102.89 to 120.09 MHz) and the slot is gone from the lists. The update clock is where the seeds differ most. Its worst paths are local to a unit but long on the die: on grade 7 seed 2 the lane array's `shift_apply` into `row_error` (-1.46 ns) and the binner's sweep input through the sweep end into the row decision (-1.43 ns), on grade 8 seed 3 crossing B's update-side write orphan count (-0.38 ns), and on grade 7 seed 1 the binner's antenna compare into the row decision (-0.11 ns). The link on seed 1 is still the trainer path, which commit f44ac52 takes out after this run (`runs/link-eye-trainer-flags.md`). The transmit clock misses on grade 7 seed 2 by 0.04 ns, from the synchronized write pointer of payload FIFO B into its read enable. Hold was not judged for runs S and T.
