@@ -50,3 +50,5 @@ The run of commit f877e51, the unit-boundary change with run N's record, was sta
 Commit 0ebe54c, with the link eye centring, the worst-path listing, the boundary follow-up and the grade 7 unit work, was run with `HOME` set to an empty folder in a clean clone beside the release 1.1 run and four place-and-route seeds. `.ci/run` installed rumur and gave 19 passed, 0 failed and one known miss (`fifo-stream`, as before) in 885 s. The new stages `worst-paths` and `link-eye` passed, and `link-pins` passed again after the deskew change.
 
 Commit 701fd96, the tree of the release 1.2 record and its README, was run as `env -i PATH=$PATH HOME=<empty folder> TERM=dumb TMPDIR=/tmp bash -c '.ci/run'` in a clean clone on an otherwise idle machine. It gave 19 passed, 0 failed and one known miss (`fifo-stream`) in 789 s.
+
+Commit a907eba, the tree of release 2.0, was run as `env -i PATH=$PATH HOME=<empty folder> TERM=dumb TMPDIR=/tmp bash -c '.ci/run'` in a clean clone beside the first twenty minutes of the release run. It gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s. The new stage `binner-cap` (the binner's sweeps past the cap at full rate) passed, and so did `link-pins` with the registered framer verdict and the trainer flags.
