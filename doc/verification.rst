@@ -417,7 +417,8 @@ Showing that the checks fail
      - stand-in receivers written in the build folder to try the testbench, one taking the second passing tap and one accepting any eye width
      - 1.2 ns at 1.05 ns and 0.6 ns at 0.3 ns lose every sweep after the drift earlier, 0.25 ns at 0.5 ns locks, while the stand-in that takes the middle tap passed all 25 cases
    * - ``bus_sync``
-     - none needed, it fails against the RTL as it stands
+     - none, because it failed against the RTL of its first version (a source reset during an unanswered request)
+     - that first run failed, and the held word without a reset passes (4 passed, 0 failed)
    * - ``wrap`` scene
      - the RTL of commit 1a73c3c, whose slot is the 16-bit rotation modulo 3
      - 354 passed, 20 failed
