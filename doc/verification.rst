@@ -424,8 +424,7 @@ Showing that the checks fail
      - 354 passed, 20 failed
    * - row sequencer developer testbench
      - copies of ``row_sequencer`` without the wrap count, and with the wrap count reset by the update-domain reset
-     - both fail on the backpointer slot of the rows after the wrap
-     - 3 passed, 1 failed
+     - both fail on the backpointer slot of the rows after the wrap, 3 passed, 1 failed
    * - tRAS max in the developer SDRAM model
      - ``make -C tb/dev/sdram undrained``, the controller testbench with ``DRAIN`` 0, so that the reset in mid-write comes without a drain and is held for 30 us
      - ``bank 2 open longer than tRAS max`` reported and the testbench fails, which the target requires
