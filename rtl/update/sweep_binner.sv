@@ -103,7 +103,15 @@ module sweep_binner #(
   // sample never is. count_last holds sample_count == 2*NR-1 in a flop of
   // its own, because the compare sat in the path from the input handshake
   // through the watchdog into the row decision.
-  logic count_last;
+  logic count_last, count_penultimate;
+
+  // complete_armed is in_sweep && count_last && sweep_ready, set a cycle
+  // ahead, so the sweep slice's flops meet only one LUT before the
+  // watchdog, the commit and the row decision. The accept picks between the
+  // two next values, and a sample that keeps the sweep open is the only
+  // accepted one that can arm it.
+  logic complete_armed, armed_accepted, armed_held;
+  logic pending_next, execute_next;
 
   // A first sample can come in the cycle that commits the sweep before it,
   // so the cap counts that commit too
@@ -112,7 +120,7 @@ module sweep_binner #(
   assign sweeps_counted = row_sweeps + 4'(commit);
   assign sample_index = sweep_first ? '0 : sample_count;
   assign sweep_end = accept && sweep_last && (in_sweep || sweep_first);
-  assign sweep_complete = accept && sweep_last && in_sweep && !sweep_first && count_last;
+  assign sweep_complete = sweep_valid && sweep_last && !sweep_first && complete_armed;
   assign commit_request = sweep_complete && sweep_binning && !abort;
 
   // The last pair is written a cycle after the last sample, so the banks
@@ -128,12 +136,14 @@ module sweep_binner #(
       sweep_extra <= 1'b0;
       sample_count <= '0;
       count_last <= 1'b0;
+      count_penultimate <= 1'b0;
       even_sample <= '0;
     end else begin
       if (accept && (in_sweep || sweep_first)) begin
         if (sample_index != COUNT_BITS'(2 * NR)) begin
           sample_count <= sample_index + 1'b1;
           count_last <= (sample_index == COUNT_BITS'(2 * NR - 2));
+          count_penultimate <= (sample_index == COUNT_BITS'(2 * NR - 3));
         end
         if (!sample_index[0]) even_sample <= sweep_data;
       end
@@ -149,10 +159,27 @@ module sweep_binner #(
       end
     end
 
+  // Arming for the next cycle
+  assign armed_accepted = in_sweep && !sweep_first && !sweep_last && count_penultimate;
+  assign armed_held = in_sweep && count_last;
+
+  // Every sample that can arm leaves commit low and sweep_binning low only
+  // on an abort, so this is the next execute wherever it matters
+  assign execute_next = pending_next && (!sweep_binning || abort);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) complete_armed <= 1'b0;
+    else complete_armed <= (accept ? armed_accepted : armed_held) && !execute_next;
+
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     assert (count_last == (sample_count == COUNT_BITS'(2 * NR - 1)))
       else $error("sweep_binner: count_last differs from the sample count");
+    assert (count_penultimate == (sample_count == COUNT_BITS'(2 * NR - 2)))
+      else $error("sweep_binner: count_penultimate differs from the sample count");
+    assert (complete_armed == (in_sweep && count_last && sweep_ready))
+      else $error("sweep_binner: complete_armed differs from its terms");
+  end
 `endif
 
   always_ff @(posedge clk or posedge reset)
@@ -272,12 +299,37 @@ module sweep_binner #(
   logic                 row_lock, row_link, row_clean;
   logic                 switch_pending, next_open, next_lock, close_lock;
   logic                 target_open, moved, start, switch_event, lock_sample;
+  logic [AZ_BITS-1:0]   incoming_azimuth;
+  logic                 differs_seen, differs_next, differs_current;
   logic [COUNT_BITS+1:0] close_wait;
 
   assign new_azimuth = antenna_seen.azimuth[AZ_BITS-1:0];
   assign target_open = switch_pending ? next_open : row_open;
-  assign moved = switch_pending ? (antenna_seen.rotation != next_rotation || new_azimuth != next_azimuth)
-                                : (antenna_seen.rotation != current_rotation || new_azimuth != current_azimuth);
+
+  // moved is the antenna state against the identity of the row it would
+  // leave (the next row while a switch is pending), and it is kept in a flop
+  // because the 27-bit compare sat in front of the row decision. The input
+  // is compared with each identity that the row registers can hold after
+  // this edge, and the same terms that load them pick the result. Taking the
+  // antenna state a cycle later instead would move sweeps between rows.
+  assign incoming_azimuth = antenna.azimuth[AZ_BITS-1:0];
+  assign differs_seen = antenna.rotation != antenna_seen.rotation || incoming_azimuth != new_azimuth;
+  assign differs_next = antenna.rotation != next_rotation || incoming_azimuth != next_azimuth;
+  assign differs_current = antenna.rotation != current_rotation || incoming_azimuth != current_azimuth;
+  assign pending_next = switch_event || (switch_pending && !execute);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) moved <= 1'b0;
+    else if (pending_next) moved <= (switch_event && moved) ? differs_seen : differs_next;
+    else moved <= start ? differs_seen : execute ? differs_next : differs_current;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (moved == (switch_pending ? (antenna_seen.rotation != next_rotation || new_azimuth != next_azimuth)
+                                     : (antenna_seen.rotation != current_rotation || new_azimuth != current_azimuth)))
+      else $error("sweep_binner: moved differs from the row identity compare");
+`endif
+
   assign abort = switch_pending && sweep_binning && (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT));
   assign execute = switch_pending && !sweep_binning && !commit;
   assign start = antenna_seen_valid && !started;

@@ -11,7 +11,7 @@ mkdir -p "$out"
 # the run instead of passing silently. A row shown to be equivalent keeps its
 # place with status equivalent and is reported, not counted.
 faults=(
-  "sweep_binner|tb_sweep_binner||(row_sweeps < 4'(SWEEPS_MAX))|(row_sweeps <= 4'(SWEEPS_MAX))"
+  "sweep_binner|tb_sweep_binner||(sweeps_counted < 4'(SWEEPS_MAX))|(sweeps_counted <= 4'(SWEEPS_MAX))"
   "sweep_binner|tb_sweep_binner||assign good_now = row_qualified && !output_busy;|assign good_now = row_qualified;"
   "sweep_binner|tb_sweep_binner||4'd7: return 17'd9362;|4'd7: return 17'd9363;"
   "sweep_binner|tb_sweep_binner||assign execute = switch_pending && !sweep_binning && !commit;|assign execute = switch_pending && !commit;"
@@ -49,7 +49,7 @@ faults=(
   # output freed at its last read instead of its last word
   "sweep_binner|tb_sweep_binner||assign committed = bank_data[bank_commit];|logic [1:0] bank_commit_read; always_ff @(posedge clk) if (accumulate_read) bank_commit_read <= bank_commit; assign committed = bank_data[bank_commit_read];"
   "sweep_binner|tb_sweep_binner||antenna_seen_valid <= antenna_valid;|antenna_seen_valid <= antenna_valid && !commit;"
-  "sweep_binner|tb_sweep_binner||assign sweep_complete = accept && sweep_last && in_sweep && !sweep_first && count_last;|assign sweep_complete = accept && sweep_last && in_sweep && count_last;"
+  "sweep_binner|tb_sweep_binner||assign sweep_complete = sweep_valid && sweep_last && !sweep_first && complete_armed;|assign sweep_complete = sweep_valid && sweep_last && complete_armed;"
   "sweep_binner|tb_sweep_binner||else if (x_valid && x_ready && x_last) begin|else if (output_read && output_address == RANGE_BITS'(NR - 1)) begin"
 )
 

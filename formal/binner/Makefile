@@ -1,0 +1,44 @@
+# Bounded checks of the binner's assertions, then the same checks on planted faults
+#
+#   make            design, then every planted fault
+#   make design     design only (about half a minute)
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/formal/binner
+SOURCE := $(ROOT)/rtl/update/sweep_binner.sv
+
+# fault name, original text and planted text, separated by @
+FAULTS := \
+  "no_abort@assign execute_next = pending_next && (!sweep_binning || abort);@assign execute_next = pending_next && !sweep_binning;" \
+  "armed_through_execute@else complete_armed <= (accept ? armed_accepted : armed_held) && !execute_next;@else complete_armed <= (accept ? armed_accepted : armed_held);" \
+  "moved_on_unlock@moved <= (switch_event && moved) ? differs_seen : differs_next;@moved <= switch_event ? differs_seen : differs_next;"
+
+.PHONY: all design planted
+
+all: design planted
+
+$(BUILD):
+	mkdir -p $@
+
+design: | $(BUILD)
+	sed -e 's#^\.\./\.\./#$(ROOT)/#' -e 's#^binner_check.sv#$(CURDIR)/binner_check.sv#' binner.sby > $(BUILD)/design.sby
+	sby -f -d $(BUILD)/design $(BUILD)/design.sby > $(BUILD)/design.log 2>&1 \
+	  || { grep -E 'failed assertion|ERROR' $(BUILD)/design.log | head -4; echo "FAIL binner design"; exit 1; }
+	@echo "PASS binner design, depth 48"
+
+# Each planted fault must end in a failed assertion, not in an error
+planted: | $(BUILD)
+	@status=0; for fault in $(FAULTS); do \
+	  name=$${fault%%@*}; rest=$${fault#*@}; \
+	  mkdir -p $(BUILD)/$$name; \
+	  ORIGINAL="$${rest%%@*}" PLANTED="$${rest#*@}" python3 -c 'import os, sys; text = open(sys.argv[1]).read(); \
+	    original = os.environ["ORIGINAL"]; assert text.count(original) == 1, original; \
+	    open(sys.argv[2], "w").write(text.replace(original, os.environ["PLANTED"]))' \
+	    $(SOURCE) $(BUILD)/$$name/sweep_binner.sv || { echo "FAIL $$name: line not found"; status=1; continue; }; \
+	  sed -e 's#^\.\./\.\./rtl/update/sweep_binner.sv#$(BUILD)/'$$name'/sweep_binner.sv#' -e 's#^\.\./\.\./#$(ROOT)/#' \
+	    -e 's#^binner_check.sv#$(CURDIR)/binner_check.sv#' binner.sby > $(BUILD)/$$name/check.sby; \
+	  sby -f -d $(BUILD)/$$name/run $(BUILD)/$$name/check.sby > $(BUILD)/$$name/log 2>&1; \
+	  if grep -q 'DONE (FAIL' $(BUILD)/$$name/log && grep -q 'failed assertion' $(BUILD)/$$name/log; then \
+	    echo "PASS $$name caught: $$(grep -m1 -o 'sweep_binner.sv:[0-9]*' $(BUILD)/$$name/log)"; \
+	  else echo "FAIL $$name not caught, see $(BUILD)/$$name/log"; status=1; fi; \
+	done; exit $$status
