@@ -216,3 +216,33 @@ The tee and the binner were not run again. Hold was not checked, and the full im
 | plot_extractor | 171.6 | 155.7 | 146 |
 
 The binner misses on grade 7. Its limit is the antenna compare: `moved`, the 27-bit compare of the antenna state against the current or the next row's rotation and azimuth, feeds the switch event and the lock sample into `row_qualified` (seven LUTs, 1.92 ns of logic and 5.15 ns of routing). The compare cannot simply move a cycle earlier, because the row registers it reads change at the same edge as the antenna state, so this was left for the grade 7 work. The packet tee was not run.
+
+## Binner sweep input and antenna compare for grade 7
+
+In the grade 7 image runs of the release tree the binner had two groups of near-failing update paths. One started at the sweep slice's output flops in `tbd_top` and ran through the accept and the sweep completion into the watchdog (`watchdog_expired`, `idle_limit`) and the row decision (`row_qualified`). The other started at `antenna_seen` and ran through `moved`, the 27-bit compare of the antenna state against the current or the next row's rotation and azimuth, then `switch_event` and `lock_sample` into the same flops. Out of context the second one was the binner's limit on both grades.
+
+We now keep both slow terms in flops set a cycle ahead, and the binner's ports behave exactly as before.
+
+* `complete_armed` equals `in_sweep && count_last && sweep_ready`. The accept picks between its two next values, one for a sample taken (only a sample that keeps the sweep open, at count `2*NR-2`, can arm it, which a new flag `count_penultimate` gives) and one for no sample. `sweep_complete` is then `sweep_valid && sweep_last && !sweep_first && complete_armed`, one LUT of the slice's three flops and one local flop.
+* `moved` is a flop. The incoming antenna state is compared with each identity the row registers can hold after the edge (the state now in `antenna_seen`, the next row, the current row), and the terms that load those registers (start, execute, switch event) pick the result. The antenna state still reaches `antenna_seen` in the same cycle as before, because a later view of it moves sweeps near a row change into the wrong row.
+
+Simulation assertions check `complete_armed`, `count_penultimate` and `moved` against the expressions they replace in every cycle. The developer testbench does not reach three of the cases that the next values have to handle (an execute cleared by an abort, an execute in the cycle after an armed sample, and an unlocked switch event just after the start), so a bounded check runs every assertion of the binner for 48 cycles from reset at `RANGE_BITS` 2 (`make -C formal/binner`). It passes, and a planted fault in each of those three cases fails it. The mutant table's cap fault followed its line, which an earlier commit had rewritten as `sweeps_counted < 4'(SWEEPS_MAX)`.
+
+A monitor that wrote every output port at every clock was added to copies of the binner before and after the change, outside the tree. The traces are identical on seeds 1 to 8 of the developer testbench (301,346 to 309,371 cycles each) and on seeds 1 to 3 of the full-rate cap case.
+
+| `sweep_binner`, seed 1 | Grade 7 (MHz) | Grade 8 (MHz) | LUT | FF |
+|---|---|---|---|---|
+| before, commit 1de5cdb | 148.77 | 153.33 | 802 | 586 |
+| after, commit 1fdd116 | 154.23 | 175.96 | 810 | 589 |
+
+Figures are from `SPEED=<grade> SEED=1 UNITS=sweep_binner flow/ooc/front.sh`. Before the change both grades were limited by `antenna_seen` through `moved` into the enables of the next row's identity (1.71 ns logic and 5.01 ns routing at grade 7). After it, grade 7 is limited by the scaling product (`operand_high` through the multiplier into `result`, 3.96 ns logic, 2.53 ns routing) and grade 8 by a bank read enable.
+
+```
+before, grade 7  Info: Max frequency for clock 'clk': 148.77 MHz (PASS at 146.00 MHz)
+after,  grade 7  Info: Max frequency for clock 'clk': 154.23 MHz (PASS at 146.00 MHz)
+after,  grade 8  Info: Max frequency for clock 'clk': 175.96 MHz (PASS at 146.00 MHz)
+```
+
+Out of context the binner's inputs are not timed, so the script does not see the paths from the sweep slice. We therefore also placed the binner at grade 7, seed 1, behind a local wrapper (outside the tree) that registers the sweep stream and the antenna state, as the slice and the antenna crossing do in the image. Both runs are limited by the scaling product (149.86 MHz before, 154.87 MHz after). The least slack at 146 MHz from the wrapper's flops is 2.67 ns before (`sweep_first` into the bank addresses) and 1.66 ns after (`sweep_first` into the sample count enables, logic that the change leaves alone), and the new compare from the antenna flops into `moved` has 4.33 ns. On one seed this shows only that the new input paths are short, not that the image's paths are shorter.
+
+The full image has not been placed and routed with this change, so the grade 7 paths from the slice and from `antenna_seen` are not yet confirmed gone there. Note that the new compare takes `antenna` from the antenna crossing's output flops, which the image has not timed against the binner before. Only seed 1 was run out of context, and hold was not checked.
