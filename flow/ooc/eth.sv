@@ -71,7 +71,7 @@ module eth_ooc
 
   tbd_reset_sync u_update_reset (.clk(clk_update), .reset_in(reset_pin || !update_locked), .reset_out(reset_update));
 
-  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12)) u_payload_fifo (
+  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(1'b0),
     .write_valid(payload_valid), .write_ready(payload_ready), .write_data({payload_last, payload_data}),
     .write_free(),

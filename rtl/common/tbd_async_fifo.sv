@@ -12,7 +12,8 @@
 // cycles of the slower clock before either side reopens.
 module tbd_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit SPLIT_DECODE = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
@@ -48,6 +49,25 @@ module tbd_async_fifo #(
     return result;
   endfunction
 
+  // SPLIT_DECODE puts a register in the middle of the Gray decode of the
+  // other side's pointer, because the serial decode of a 13-bit pointer
+  // misses 125 MHz on grade 7. Each side then sees the other a cycle later.
+  localparam int LOWER_BITS = (DEPTH_LOG2 + 1) / 2;
+
+  function automatic logic [DEPTH_LOG2:0] decode_upper(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    result = from_gray(value);
+    result[LOWER_BITS-1:0] = value[LOWER_BITS-1:0];
+    return result;
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] decode_lower(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    result = value;
+    for (int i = LOWER_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
   logic [DEPTH_LOG2:0] write_gray;
   logic [DEPTH_LOG2:0] read_gray;
 
@@ -65,9 +85,27 @@ module tbd_async_fifo #(
 
   // The decoded pointer is registered to keep the Gray decode out of the
   // handshake path. It only makes the free count more pessimistic.
-  always_ff @(posedge write_clk or posedge write_reset)
-    if (write_reset) read_pointer_seen <= '0;
-    else read_pointer_seen <= from_gray(read_gray_seen);
+  if (SPLIT_DECODE) begin : g_write_split
+    logic [DEPTH_LOG2:0] read_half_seen;
+
+    // Both stages clear while the side is closed, so the extra stage adds
+    // nothing to the time that the close rule must cover
+    always_ff @(posedge write_clk or posedge write_reset)
+      if (write_reset) begin
+        read_half_seen <= '0;
+        read_pointer_seen <= '0;
+      end else if (write_close) begin
+        read_half_seen <= '0;
+        read_pointer_seen <= '0;
+      end else begin
+        read_half_seen <= decode_upper(read_gray_seen);
+        read_pointer_seen <= decode_lower(read_half_seen);
+      end
+  end else begin : g_write_decode
+    always_ff @(posedge write_clk or posedge write_reset)
+      if (write_reset) read_pointer_seen <= '0;
+      else read_pointer_seen <= from_gray(read_gray_seen);
+  end
 
   assign stored = write_pointer - read_pointer_seen;
   assign write_ready = ready_flag && !write_close;
@@ -132,9 +170,25 @@ module tbd_async_fifo #(
   tbd_bit_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
     .clk(read_clk), .reset(read_reset), .d(write_gray), .q(write_gray_seen));
 
-  always_ff @(posedge read_clk or posedge read_reset)
-    if (read_reset) write_pointer_seen <= '0;
-    else write_pointer_seen <= from_gray(write_gray_seen);
+  if (SPLIT_DECODE) begin : g_read_split
+    logic [DEPTH_LOG2:0] write_half_seen;
+
+    always_ff @(posedge read_clk or posedge read_reset)
+      if (read_reset) begin
+        write_half_seen <= '0;
+        write_pointer_seen <= '0;
+      end else if (read_close) begin
+        write_half_seen <= '0;
+        write_pointer_seen <= '0;
+      end else begin
+        write_half_seen <= decode_upper(write_gray_seen);
+        write_pointer_seen <= decode_lower(write_half_seen);
+      end
+  end else begin : g_read_decode
+    always_ff @(posedge read_clk or posedge read_reset)
+      if (read_reset) write_pointer_seen <= '0;
+      else write_pointer_seen <= from_gray(write_gray_seen);
+  end
 
   assign issue = !read_close && (write_pointer_seen != read_pointer) && (reserved != 3'(PLACES));
   assign pop = read_valid && read_ready;

@@ -603,7 +603,7 @@ module tbd_top #(
   logic [1:0]      payload_valid, payload_ready, payload_last;
   logic [1:0][7:0] payload_data;
 
-  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12)) u_payload_fifo_a (
+  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_a (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_a_tee),
     .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
     .write_free(copy_free[0]),
@@ -611,7 +611,7 @@ module tbd_top #(
     .read_valid(payload_valid[0]), .read_ready(payload_ready[0]),
     .read_data({payload_last[0], payload_data[0]}), .read_count());
 
-  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12)) u_payload_fifo_b (
+  tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_b (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_b_tee),
     .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
     .write_free(copy_free[1]),
