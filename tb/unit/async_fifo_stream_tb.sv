@@ -5,7 +5,8 @@ module async_fifo_check #(
   parameter int    DEPTH_LOG2 = 3,
   parameter real   WRITE_PERIOD = 9.0909,
   parameter real   READ_PERIOD = 10.0,
-  parameter string NAME = "fifo"
+  parameter string NAME = "fifo",
+  parameter bit    SPLIT_DECODE = 1'b0
 ) (
   output int passed,
   output int failed,
@@ -21,16 +22,18 @@ module async_fifo_check #(
   localparam real SETTLE_NS = 12.0 * SLOW_PERIOD;
 
   // From the accept to the read of a word written into an empty FIFO. The
-  // FIFO without block reads took at most one write cycle and five read
-  // cycles over every phase of the two clocks, and the staging register and
-  // the two block stages add three read cycles.
-  localparam real LATENCY_LIMIT_NS = WRITE_PERIOD + (5 + 3) * READ_PERIOD;
+  // Gray pointer moves two write edges after the accept and reaches the
+  // first synchronizer stage within a read cycle. Six read edges follow
+  // (second stage, decode, block read, block output register, buffer, pop),
+  // and a split decode adds one. The bound is reached when the write clock
+  // is the slower one, so it is not one write cycle plus eight read cycles.
+  localparam real LATENCY_LIMIT_NS = 2 * WRITE_PERIOD + (7 + SPLIT_DECODE) * READ_PERIOD;
 
   // From a read of a full FIFO to the next accept. The FIFO without block
   // reads took at most one read and four write cycles, and the block read
   // that refills the buffer adds a read cycle and the registered flag a
-  // write cycle.
-  localparam real REFILL_LIMIT_NS = 2 * READ_PERIOD + 5 * WRITE_PERIOD;
+  // write cycle. A split decode adds another write cycle.
+  localparam real REFILL_LIMIT_NS = 2 * READ_PERIOD + (5 + SPLIT_DECODE) * WRITE_PERIOD;
 
   // An 8-word FIFO holds fewer words than a round trip through both pointer
   // crossings and the block read takes, so it cannot stream at full rate,
@@ -61,7 +64,7 @@ module async_fifo_check #(
   logic [WIDTH-1:0]    write_data = '0, read_data;
   logic [DEPTH_LOG2:0] write_free, read_count;
 
-  tbd_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  tbd_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .SPLIT_DECODE(SPLIT_DECODE)) dut (.*);
 
   // Scoreboard, pushed at write edges and popped at read edges
   logic [WIDTH-1:0] expected [$];
@@ -485,9 +488,9 @@ module async_fifo_stream_tb;
   localparam real FAST = 1000.0 / 110.0;
   localparam real SLOW = 10.0;
 
-  int passed [8];
-  int failed [8];
-  bit done [8];
+  int passed [12];
+  int failed [12];
+  bit done [12];
 
   async_fifo_check #(.WIDTH(32), .DEPTH_LOG2(3), .WRITE_PERIOD(FAST), .READ_PERIOD(SLOW), .NAME("8 x 32, 110/100"))
     shallow_fast (.passed(passed[0]), .failed(failed[0]), .done(done[0]));
@@ -505,6 +508,20 @@ module async_fifo_stream_tb;
     deep_fast (.passed(passed[4]), .failed(failed[4]), .done(done[4]));
   async_fifo_check #(.WIDTH(9), .DEPTH_LOG2(12), .WRITE_PERIOD(SLOW), .READ_PERIOD(FAST), .NAME("4096 x 9, 100/110"))
     deep_slow (.passed(passed[5]), .failed(failed[5]), .done(done[5]));
+
+  // The payload FIFO shape with the decode split over a register
+  async_fifo_check #(.WIDTH(32), .DEPTH_LOG2(9), .WRITE_PERIOD(FAST), .READ_PERIOD(SLOW), .NAME("512 x 32, 110/100, split"),
+                     .SPLIT_DECODE(1'b1))
+    wide_fast_split (.passed(passed[8]), .failed(failed[8]), .done(done[8]));
+  async_fifo_check #(.WIDTH(32), .DEPTH_LOG2(9), .WRITE_PERIOD(SLOW), .READ_PERIOD(FAST), .NAME("512 x 32, 100/110, split"),
+                     .SPLIT_DECODE(1'b1))
+    wide_slow_split (.passed(passed[9]), .failed(failed[9]), .done(done[9]));
+  async_fifo_check #(.WIDTH(9), .DEPTH_LOG2(12), .WRITE_PERIOD(FAST), .READ_PERIOD(SLOW), .NAME("4096 x 9, 110/100, split"),
+                     .SPLIT_DECODE(1'b1))
+    deep_fast_split (.passed(passed[10]), .failed(failed[10]), .done(done[10]));
+  async_fifo_check #(.WIDTH(9), .DEPTH_LOG2(12), .WRITE_PERIOD(SLOW), .READ_PERIOD(FAST), .NAME("4096 x 9, 100/110, split"),
+                     .SPLIT_DECODE(1'b1))
+    deep_slow_split (.passed(passed[11]), .failed(failed[11]), .done(done[11]));
 
   initial begin
     wait (done.and());

@@ -2,25 +2,34 @@
 //
 // Words carry an epoch and a count. Every close or reset starts a new epoch
 // when the write side reopens, so a word lost, repeated or left over from
-// an earlier epoch shows as a mismatch. A distributed and a block RAM FIFO
-// run the same test side by side.
+// an earlier epoch shows as a mismatch. A distributed and a block RAM FIFO,
+// each with and without the split decode, run the same test side by side.
 `timescale 1ns/1ps
 module async_fifo_tb;
 
   async_fifo_case #(.DEPTH_LOG2(3)) distributed ();
   async_fifo_case #(.DEPTH_LOG2(9)) block ();
+  // With the split decode the pointer round trip at the rate phase's clocks
+  // is longer than 12 words, so the distributed FIFO with it has 16 words
+  async_fifo_case #(.DEPTH_LOG2(4), .SPLIT_DECODE(1'b1)) distributed_split ();
+  async_fifo_case #(.DEPTH_LOG2(9), .SPLIT_DECODE(1'b1)) block_split ();
+
+  int passed, failed;
 
   initial begin
-    wait (distributed.finished && block.finished);
-    $display("%0d passed, %0d failed", distributed.passed + block.passed, distributed.failed + block.failed);
-    if (distributed.failed + block.failed != 0) $fatal(1, "async FIFO test failed");
+    wait (distributed.finished && block.finished && distributed_split.finished && block_split.finished);
+    passed = distributed.passed + block.passed + distributed_split.passed + block_split.passed;
+    failed = distributed.failed + block.failed + distributed_split.failed + block_split.failed;
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "async FIFO test failed");
     $finish;
   end
 
 endmodule
 
 module async_fifo_case #(
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit SPLIT_DECODE = 1'b0
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -34,7 +43,7 @@ module async_fifo_case #(
     if (condition) passed++;
     else begin
       failed++;
-      $display("FAIL depth %0d: %s", DEPTH, name);
+      $display("FAIL depth %0d%s: %s", DEPTH, SPLIT_DECODE ? ", split" : "", name);
     end
   endfunction
 
@@ -51,7 +60,7 @@ module async_fifo_case #(
   logic [31:0]           write_data = '0, read_data;
   logic [DEPTH_LOG2:0]   write_free, read_count;
 
-  tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SPLIT_DECODE(SPLIT_DECODE)) dut (.*);
 
   // Scoreboard
   logic [31:0] expected [$];
@@ -231,7 +240,8 @@ module async_fifo_case #(
                                                              mismatches, expected.size()));
     check(undefined_reads == 0, $sformatf("no block read of a word being written (%0d)", undefined_reads));
 
-    $display("depth %0d: %0d words transferred over %0d close events", DEPTH, transferred, events);
+    $display("depth %0d%s: %0d words transferred over %0d close events", DEPTH, SPLIT_DECODE ? ", split" : "",
+             transferred, events);
     finished = 1'b1;
   end
 
