@@ -49,6 +49,15 @@ A first-word-fall-through FIFO must show its head, so it keeps a prefetch buffer
 
 This covers ``tbd_sync_fifo``, ``tbd_async_fifo`` and with it every crossing FIFO, the sweep FIFO and the payload FIFOs, the lane array's window and FIFOs, the row tag table and the extractor's queues and row stores. Where a unit reads a block at a fixed address ahead of its use (the lane window, the extractor's row stores), the unit issues the address one cycle earlier rather than taking a buffer. The tag table is read from requests granted in the same cycle, and already has a fabric register after the block, which moves into the block's output register, so its two-cycle read and the sequencer model stay as they are. The unit testbenches cover the added latency at full and empty, with a read in the first cycle after reset and after a close.
 
+Each side of ``tbd_async_fifo`` decodes the other side's synchronized Gray pointer into a register. For the 13-bit pointers of the 4,096-word payload FIFOs this decode is a serial XOR chain, and on grade 7 it missed the 125 MHz transmit clock: on a907eba, grade 7 seed 2, the path from ``u_payload_fifo_a.write_gray_sync.stage`` through 13 LUTs into the decoded-pointer register took 8.36 ns (2.75 ns logic, 5.61 ns routing, 119.65 MHz). The payload FIFOs therefore set ``SPLIT_DECODE``, which decodes the upper seven bits into one register and the lower six bits from it into the next. Every other FIFO keeps the single register.
+
+The extra register costs one cycle of each side's own clock, and we checked what that changes:
+
+* The read side sees a written word one transmit cycle (8 ns) later. ``eth_tx`` stores a packet whole and checks it before its frame starts, so a frame can start one cycle later, and no count or timer depends on when a word arrives.
+* The write side sees a read one update cycle (9.09 ns) later, in which up to two words can be read, so ``write_free`` can be up to two words lower than with a single register. The packet tee takes a port's copy of a packet only when the free count covers the packet's length, so near full it can drop a copy that would just have fitted. The count never exceeds the free places, so the FIFO still cannot overflow, and the read side still issues only words that the write pointer covers, so it cannot underflow.
+* Both split registers clear while their own side is closed, so the four cycles of the slower clock that the close rule holds still cover the pointer's return to zero.
+* The pointer round trip grows by one cycle on each side. An 8-word split FIFO no longer covers it with its 12 places and leaves gaps at full rate in the unit testbench, so the split is meant for FIFOs of 16 words or more. The payload FIFOs have 4,096.
+
 Bus B
 -----
 

@@ -162,3 +162,27 @@ seed 1  Info: Max frequency for clock '$glbnet$eth_a_rxc$TRELLIS_IO_IN': 143.78 
 ## What failed or was not checked on grade 7
 
 On f9205f1 every clock of both default runs passes on grades 7 and 8, seeds 1 to 3. Out of context, seed 4 and hold analysis were not run, and the whole image was run on grade 7 seeds 1 and 2 only. Grade 8 seeds 2 and 3 of a4654e7 were not rerun. The whole image still misses the update clock (96.85 and 92.40 MHz against 110) and the link SCLK (113.92 and 114.65 MHz against 120) on grade 7, outside the port. The payload run did not place on grade 7 seed 2 and grade 8 seeds 1 and 2, and the paths that limit it lie in `tbd_async_fifo`, which this work did not change.
+
+## Split pointer decode in the payload FIFOs
+
+On a907eba, grade 7 seed 2 of the whole image, the transmit clock missed at 119.65 MHz inside `u_payload_fifo_a`. The path ran from the synchronized write pointer through the 13-LUT serial Gray decode into the decoded-pointer register, placed in a corner of the die (tiles 97 to 99, rows 43 to 47).
+
+```
+Info: Max frequency for clock                  '$glbnet$clk_tx': 119.65 MHz (FAIL at 125.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_payload_fifo_a.write_gray_sync.stage_TRELLIS_FF_Q.Q
+Info: 2.75 ns logic, 5.61 ns routing
+```
+
+The decode was already registered, so registering it again could not help. On 0f87823 the payload FIFOs set `SPLIT_DECODE`, which decodes the upper seven bits into a register and the lower six from it in the next cycle, on both sides. `doc/boundaries.rst` gives what the extra cycle costs.
+
+The payload run of `flow/ooc/eth.sh` did not converge on grade 7 with the static placer on 0f87823. Its penalty rose by one per iteration, and we stopped seed 1 at iteration 6,635 and seed 3 at 2,750. We therefore placed the synthesized payload harness with `--placer heap`, seed 1, grade 7, once with the FIFO of 1de5cdb (single decode register) and once with that of 0f87823. Everything else was as in the script, and the figures are MHz after routing.
+
+| Payload harness, grade 7, seed 1, heap placer | TX (166.67) | RXC (166.69) | Update (146.67) | Control (66.67) | Limiting TX path |
+|---|---|---|---|---|---|
+| 1de5cdb, single decode | 157.23 | 207.00 | 196.31 | 217.01 | `read_pointer` through the empty compare into a DP16KD `CEB` (1.80 ns logic, 4.56 ns routing) |
+| 0f87823, split decode | 174.86 | 188.75 | 197.08 | 235.90 | `write_pointer_seen` through the same compare into a DP16KD `CEB` (1.80 ns logic, 3.92 ns routing) |
+
+Out of context the decode chain was not the worst path in either run, because the harness places the FIFO compactly. Both remaining paths are the empty compare into the block enable, with at least 1.6 ns to spare at 125 MHz. The default loop and pins runs of 0f87823 (grade 7, seed 1, static placer) do not contain a split FIFO and passed every clock: loop TX 199.80, RXC 181.00, control 227.89, pins TX 186.74, RXC 172.12, control 208.51 MHz.
+
+The whole image was not placed and routed again with the change, so the figure of the original path on grade 7 seed 2 is not yet known. Hold analysis and other seeds of the payload run were not run.
+
