@@ -673,12 +673,12 @@ module plot_extractor #(
   logic [15:0]           scan_rotation;
   logic                  scan_rotation_seen;
   logic [QUEUE_BITS:0]   queue_write, queue_read, queue_count;
-  logic                  queue_full, queue_empty, queue_push, queue_pop, head_valid;
+  logic                  queue_full, queue_empty, queue_occupied, queue_push, queue_pop, head_valid;
   logic [ENTRY_BITS-1:0] queue_head;
   logic                  row_full, scan_full;
 
   assign queue_full = queue_count[QUEUE_BITS];
-  assign queue_empty = queue_write == queue_read;
+  assign queue_empty = !queue_occupied;
   // The rotation of the scan count is set when each scan starts, so the
   // scan's full flag follows the count alone
   assign queue_push = detection && !row_full && !scan_full && !queue_full;
@@ -773,17 +773,28 @@ module plot_extractor #(
 
   assign head_valid = (head_settle == 2'd3) && !queue_empty;
 
+  // Occupancy is a flop, set from the count and this cycle's push and pop,
+  // because it gates the pop, the head and the result close
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
+      queue_occupied <= 1'b0;
     end else begin
       if (queue_push) queue_write <= queue_write + 1'b1;
       if (queue_pop) queue_read <= queue_read + 1'b1;
       if (queue_push && !queue_pop) queue_count <= queue_count + 1'b1;
       else if (queue_pop && !queue_push) queue_count <= queue_count - 1'b1;
+
+      if (queue_push && !queue_pop) queue_occupied <= 1'b1;
+      else if (queue_pop && !queue_push) queue_occupied <= queue_count != (QUEUE_BITS + 1)'(1);
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (queue_occupied === (queue_write != queue_read)) else $error("plot_extractor: queue occupancy flag differs");
+`endif
 
   // Backtrack
   typedef enum logic [2:0] {
@@ -810,11 +821,19 @@ module plot_extractor #(
   visit_t                head_visit;
   logic                  scan_owns_result;
 
+  // The centre and result visits are compared a cycle late. The stale value
+  // is never used, because center_visit changes only in SCAN_SELECT, which
+  // clears center_active, and result_visit changes only at a pop, after
+  // which the trace is not idle. center_active alone implies the scan states
+  // from SCAN_LOOKUP to SCAN_FINISH.
+  logic visit_match;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) visit_match <= 1'b1;
+    else visit_match <= center_visit == result_visit;
+
   assign head_visit = queue_head[ENTRY_BITS-1 -: VISIT_BITS];
-  assign scan_owns_result = center_active && (center_visit == result_visit)
-                            && (scan_state == SCAN_LOOKUP || scan_state == SCAN_WAIT_PORT
-                                || scan_state == SCAN_HEADER || scan_state == SCAN_RUN
-                                || scan_state == SCAN_FINISH);
+  assign scan_owns_result = center_active && visit_match;
   assign trace_timeout = trace_wait == '1;
 
   // Step arithmetic, offsets first and the moves a cycle later
@@ -1067,6 +1086,17 @@ module plot_extractor #(
                       && (trace_state == TRACE_IDLE || trace_state == TRACE_STORE) && result_open_next;
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (!center_active || (scan_state == SCAN_LOOKUP || scan_state == SCAN_WAIT_PORT
+                               || scan_state == SCAN_HEADER || scan_state == SCAN_RUN
+                               || scan_state == SCAN_FINISH))
+      else $error("plot_extractor: centre active outside a scan");
+
+  always @(posedge clk)
+    assert (result_close === (result_state == RESULT_FILLING && trace_state == TRACE_IDLE && !queue_pop
+                              && (head_valid || (queue_empty && !(center_active && center_visit == result_visit)))))
+      else $error("plot_extractor: late visit compare changes the result close");
+
   always @(posedge clk)
     assert (queue_pop === (trace_state == TRACE_IDLE && head_valid
                            && (result_state == RESULT_EMPTY || (result_state == RESULT_FILLING && head_same_row))))
