@@ -184,5 +184,21 @@ The payload run of `flow/ooc/eth.sh` did not converge on grade 7 with the static
 
 Out of context the decode chain was not the worst path in either run, because the harness places the FIFO compactly. Both remaining paths are the empty compare into the block enable, with at least 1.6 ns to spare at 125 MHz. The default loop and pins runs of 0f87823 (grade 7, seed 1, static placer) do not contain a split FIFO and passed every clock: loop TX 199.80, RXC 181.00, control 227.89, pins TX 186.74, RXC 172.12, control 208.51 MHz.
 
-The whole image was not placed and routed again with the change, so the figure of the original path on grade 7 seed 2 is not yet known. Hold analysis and other seeds of the payload run were not run.
+`make synth` and `make pnr SPEED=7 SEED=2` on b4974f3 (the RTL of 0f87823) routed the whole image with every clock met, and the log lists no hold violation. The synthesized netlist holds the 52 split registers of the two payload FIFOs.
+
+| Clock, grade 7 seed 2 | Target (MHz) | a907eba | b4974f3 |
+|---|---|---|---|
+| RGMII TX | 125 | 119.65 | 129.60 |
+| RGMII RX A / B | 125 | 165.40 / 153.80 | 154.51 / 148.21 |
+| update | 110 | 110.64 | 113.90 |
+| link SCLK | 120 | 131.53 | 129.65 |
+| SDRAM | 100 | 102.22 | 100.73 |
+| control | 50 | 78.30 | 72.30 |
+
+The transmit clock is now limited by the same single-register decode in the reply FIFO of port A (`g_port[0].u_reply_fifo`, 10-bit pointers, 11 LUTs, 2.33 ns logic, 5.38 ns routing), which passes with 0.28 ns to spare and keeps the single register. Other seeds of the whole image and of the payload run were not run.
+
+```
+b4974f3 seed 2  Info: Max frequency for clock                  '$glbnet$clk_tx': 129.60 MHz (PASS at 125.00 MHz)
+b4974f3 seed 2  Info: 2.33 ns logic, 5.38 ns routing
+```
 
