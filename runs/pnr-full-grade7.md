@@ -87,3 +87,24 @@ Commit 48f69e5 adds the slot from four-input remainder tables (four LUT levels, 
 | T, grade 8, 3 | **105.57** | 119.77 | 147.19 | 137.85 | 186.92, 188.68 | 86.43 |
 
 The SDRAM clock now meets on all four (102.89 to 120.09 MHz) and the slot is gone from the lists. The update clock is where the seeds differ most. Its worst paths are local to a unit but long on the die: on grade 7 seed 2 the lane array's `shift_apply` into `row_error` (-1.46 ns) and the binner's sweep input through the sweep end into the row decision (-1.43 ns), on grade 8 seed 3 crossing B's update-side write orphan count (-0.38 ns), and on grade 7 seed 1 the binner's antenna compare into the row decision (-0.11 ns). The link on seed 1 is still the trainer path, which commit f44ac52 takes out after this run (`runs/link-eye-trainer-flags.md`). The transmit clock misses on grade 7 seed 2 by 0.04 ns, from the synchronized write pointer of payload FIFO B into its read enable. Hold was not judged for runs S and T.
+
+## Run U on grade 7, the tree after release 2.0
+
+Release 2.0 (commit a907eba, `runs/release-2.0.md`) met every grade 7 clock on no seed. Its limits were the update clock on seeds 1, 3 and 4 (the lane array's error flag, the binner's sweep input and antenna compare, the extractor's result close), and the transmit clock on seeds 2 and 3 (payload FIFO A's Gray decode of the write pointer, thirteen LUTs in series). The commits after it time the binner's sweep completion and antenna compare from flops set a cycle ahead (16226d7), split the payload FIFOs' Gray decode over a register (b3dbf85) and take the extractor's result close from flops (5a6774c), each cycle for cycle equal to the old unit except the payload FIFOs, whose read side sees a word one transmit cycle later. Run U placed that tree, the RTL of commit 5a6774c (`make pnr SEED=n SPEED=s`, side by side with the release's simulations).
+
+| Run U, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| grade 7, 1 | 110.72 | 104.34 | 138.64 | 128.58 | 170.39, 153.80 | 72.57 | 0.228 | 374 s |
+| grade 7, 2 | **106.20** | 106.24 | 132.05 | 123.58 | 145.22, 164.93 | 74.61 | 0.295 | 634 s |
+| grade 7, 4 | 115.92 | 101.46 | **115.74** | 133.60 | 157.65, 152.98 | 72.79 | 0.228 | 850 s |
+| grade 8, 3 | 119.55 | 117.70 | 141.02 | 148.59 | 189.65, 191.17 | 86.42 | 0.359 | 1,413 s |
+| grade 8, 4 | 118.99 | 120.73 | 149.57 | 142.03 | 169.58, 159.16 | 90.06 | 0.329 | 1,346 s |
+
+Grade 7 seed 1 meets every clock, hold included (`Timing: PASS`), the first grade 7 seed to do so. The two grade 8 seeds that missed the transmit clock in release 2.0 (116.05 and 121.04 MHz) now meet every clock. The worst-path listing passes with the release's boundary clocks on every seed above. Seed 2 misses the update clock in the lane array, from `shift_apply` into `row_error` (-0.326 ns), the path that also limited release 2.0 seed 1. Seed 4 misses the transmit clock on payload FIFO A's empty compare into its block read enable (-0.640 ns), after the decode that the split took out.
+
+```
+U grade 7 seed 2  u_lanes.shift_apply -> u_lanes.row_error (CE)          slack -0.326 ns
+U grade 7 seed 4  u_payload_fifo_a.read_pointer -> u_memory u_block CEB  slack -0.640 ns
+```
+
+Run U is a side run. Its tree has not been through a release, and its full-grid scenes were not run.
