@@ -97,14 +97,17 @@ Release 2.0 (commit a907eba, `runs/release-2.0.md`) met every grade 7 clock on n
 | grade 7, 1 | 110.72 | 104.34 | 138.64 | 128.58 | 170.39, 153.80 | 72.57 | 0.228 | 374 s |
 | grade 7, 2 | **106.20** | 106.24 | 132.05 | 123.58 | 145.22, 164.93 | 74.61 | 0.295 | 634 s |
 | grade 7, 4 | 115.92 | 101.46 | **115.74** | 133.60 | 157.65, 152.98 | 72.79 | 0.228 | 850 s |
+| grade 7, 3 | **105.45** | 104.47 | 143.55 | **116.66** | 161.03, 150.94 | 76.10 | 0.394 | 1,915 s |
 | grade 8, 3 | 119.55 | 117.70 | 141.02 | 148.59 | 189.65, 191.17 | 86.42 | 0.359 | 1,413 s |
 | grade 8, 4 | 118.99 | 120.73 | 149.57 | 142.03 | 169.58, 159.16 | 90.06 | 0.329 | 1,346 s |
 
-Grade 7 seed 1 meets every clock, hold included (`Timing: PASS`), the first grade 7 seed to do so. The two grade 8 seeds that missed the transmit clock in release 2.0 (116.05 and 121.04 MHz) now meet every clock. The worst-path listing passes with the release's boundary clocks on every seed above. Seed 2 misses the update clock in the lane array, from `shift_apply` into `row_error` (-0.326 ns), the path that also limited release 2.0 seed 1. Seed 4 misses the transmit clock on payload FIFO A's empty compare into its block read enable (-0.640 ns), after the decode that the split took out.
+Grade 7 seed 1 meets every clock, hold included (`Timing: PASS`), the first grade 7 seed to do so. The two grade 8 seeds that missed the transmit clock in release 2.0 (116.05 and 121.04 MHz) now meet every clock. The worst-path listing passes with the release's boundary clocks on every seed above. Seed 2 misses the update clock in the lane array, from `shift_apply` into `row_error` (-0.326 ns), the path that also limited release 2.0 seed 1. Seed 4 misses the transmit clock on payload FIFO A's empty compare into its block read enable (-0.640 ns), after the decode that the split took out. Seed 3 misses the update clock in the sequencer, from `op` into `bypass_hit` (-0.393 ns, a path that sits near the limit on most seeds), and the link SCLK in a lane aligner, from its bit register into the enables of its slot search (-0.240 ns).
 
 ```
 U grade 7 seed 2  u_lanes.shift_apply -> u_lanes.row_error (CE)          slack -0.326 ns
 U grade 7 seed 4  u_payload_fifo_a.read_pointer -> u_memory u_block CEB  slack -0.640 ns
+U grade 7 seed 3  u_sequencer.op -> u_sequencer.bypass_hit                slack -0.393 ns
+U grade 7 seed 3  u_link g_align[0] bits -> slot search enable             slack -0.240 ns
 ```
 
 Run U is a side run. Its tree has not been through a release, and its full-grid scenes were not run.
