@@ -79,7 +79,7 @@ Release 1.1 is commit 9265d94. Its figures come from `make release SPEED=8` run 
 * The streamer and register-command Murphi models pass (`make model` in the release checkout), each with planted variants that fail. The model figures at full size are unchanged in the release checkout: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
 * The rotation wrap no longer breaks tracks (`wrap` scene, which passes on commit 71375b8), and an SDRAM domain reset drains its controller first, so no bank stays open past tRAS max through a sequenced reset (`doc/streamer.rst`).
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
-* CI passes: a clean clone of commit a907eba, the release 2.0 tree, run with an empty HOME gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s beside the release run, and one of 701fd96 19 passed in 789 s (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints, checks the I/O-cell registers, times the link receiver on its own pins, runs the worst-path listing on broken inputs and plants faults from a fixed table that must each be caught.
+* CI passes: a clean clone of commit a907eba, the release 2.0 tree, run with an empty HOME gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s beside the release run, and one of 5ed61b9, with the unit changes after it, the same in 1,046 s (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints, checks the I/O-cell registers, times the link receiver on its own pins, runs the worst-path listing on broken inputs and plants faults from a fixed table that must each be caught.
 
 ### Open
 
