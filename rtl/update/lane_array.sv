@@ -100,6 +100,7 @@ module lane_array #(
   // Window banks
   logic [5:0][2:0]              row_position;
   logic [5:0]                   row_loaded;
+  logic [5:0]                   position_loaded;
   logic [5:0]                   row_usable;
   logic [15:0][RANGE_BITS-1:0]  read_address;
   logic [15:0][2:0]             read_high;
@@ -108,20 +109,38 @@ module lane_array #(
   lane_window #(.RANGE_BITS(RANGE_BITS)) u_window (
     .clk, .reset,
     .load_valid, .load_ready, .load_data, .load_hold,
-    .shift(shift_apply), .row_position, .row_loaded,
+    .shift(shift_apply), .row_position, .row_loaded, .position_loaded,
     .read_address, .read_high, .read_data(window_data));
 
   always_comb
     for (int x = 0; x < 6; x++)
       row_usable[x] = (row_position[x] != 3'd5) && window_valid_row[row_position[x]] && row_loaded[x];
 
-  // A row flagged valid whose block did not finish loading is read as invalid
-  logic window_stale;
-  always_comb begin
-    window_stale = 1'b0;
-    for (int x = 0; x < 6; x++)
-      if (row_position[x] != 3'd5 && window_valid_row[row_position[x]] && !row_loaded[x]) window_stale = 1'b1;
-  end
+  // A row flagged valid whose block did not finish loading is read as
+  // invalid. The test by block went through the row_position mux and up to
+  // nine LUT levels into the row_error enable, so we keep it as a flop set
+  // from next-cycle values. Only a shift moves the position flags of the five
+  // window rows, and only a start reloads the valid flags.
+  logic       window_stale;
+  logic [4:0] valid_next, loaded_next;
+  assign valid_next = start_accept ? window_valid : window_valid_row;
+  assign loaded_next = shift_apply ? position_loaded[5:1] : position_loaded[4:0];
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) window_stale <= 1'b0;
+    else window_stale <= |(valid_next & ~loaded_next);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!$isunknown({window_stale, window_valid_row, row_loaded, row_position})) begin
+      logic stale_by_block;
+      stale_by_block = 1'b0;
+      for (int x = 0; x < 6; x++)
+        if (row_position[x] != 3'd5 && window_valid_row[row_position[x]] && !row_loaded[x]) stale_by_block = 1'b1;
+      assert (window_stale === stale_by_block)
+        else $error("window_stale %0b, by block %0b", window_stale, stale_by_block);
+    end
+`endif
 
   // Pair schedule. Slot s covers di = rate - 1 and dj = lateral - 1.
   logic [PAIR_BITS-1:0] pair;

@@ -18,6 +18,7 @@ module lane_window #(
   input  logic                              shift,
   output logic [5:0][2:0]                   row_position,
   output logic [5:0]                        row_loaded,
+  output logic [5:0]                        position_loaded,
 
   // Reads. Channel q of a plane carries block q or block q + 3.
   input  logic [15:0][RANGE_BITS-1:0]       read_address,
@@ -67,6 +68,23 @@ module lane_window #(
       load_count <= load_count + 1'b1;
       if (load_count == (LOAD_BITS + 1)'(LOAD_WORDS - 1)) row_loaded[target] <= 1'b1;
     end
+
+  // The loaded flags again, indexed by window position instead of block, so
+  // the row checks of the array need no mux on top. A shift moves every
+  // position down by one and empties position 5, which the load then fills.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) position_loaded <= '0;
+    else if (shift) position_loaded <= {1'b0, position_loaded[5:1]};
+    else if (load_accept && load_count == (LOAD_BITS + 1)'(LOAD_WORDS - 1)) position_loaded[5] <= 1'b1;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!$isunknown({position_loaded, row_loaded, top}))
+      for (int x = 0; x < 6; x++)
+        assert (position_loaded[row_position[x]] === row_loaded[x])
+          else $error("block %0d at position %0d: loaded %0b, position flag %0b",
+                      x, row_position[x], row_loaded[x], position_loaded[row_position[x]]);
+`endif
 
   // Each word holds both cells of one pair, so it is written in two cycles
   // through port B, low cell first.

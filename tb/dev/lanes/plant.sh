@@ -16,6 +16,8 @@ faults=(
   "drop-flag|update/lane_array.sv|stall|assign drop = word_valid|assign drop = 1'b0 \&\& word_valid"
   "best-tie|update/lane_array.sv|small|word_score[16*side +: 16] > top_score[side]|word_score[16*side +: 16] >= top_score[side]"
   "stale-row|update/lane_array.sv|stall|window_valid_row[row_position[x]] \&\& row_loaded[x];|window_valid_row[row_position[x]];"
+  "position-load|update/lane_window.sv|stall|LOAD_WORDS - 1)) position_loaded[5]|LOAD_WORDS - 1)) position_loaded[4]"
+  "stale-shift|update/lane_array.sv|stale|shift_apply ? position_loaded[5:1] : position_loaded[4:0]|position_loaded[4:0]"
   "azimuth-table|common/tbd_pkg.sv|small|if (pair >= pair_limit(hypothesis)) return 0;|if (pair >= pair_limit(hypothesis) \|\| pair == 3) return 0;"
 )
 

@@ -28,12 +28,14 @@ sources=(
 # case runs the ECP5 netlist from synth_ecp5 with the cell models of the
 # installed Yosys and the project's multiplier model. The model case runs
 # rows 29 to 36 of the lanes scene, written by tbd_model lanes, which cover
-# window validity 0, 16, 24, 28, 30 and 31 and the pair 87 step.
+# window validity 0, 16, 24, 28, 30 and 31 and the pair 87 step. The stale
+# case shifts a partly loaded row into a window whose valid bits differ.
 cases=(
   "small 5 8 1 70 -1 -1"
   "stall 5 6 2 90 2 3"
   "medium 6 5 3 50 -1 -1"
   "step87 8 2 4 80 -1 -1"
+  "stale 5 6 4 90 -1 3"
   "netlist 5 2 1 70 -1 -1"
 )
 cases+=("step261 10 2 5 80 -1 -1" "model 8 8 29 100 -1 -1")
