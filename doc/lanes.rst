@@ -104,6 +104,14 @@ load target and set when its last word has been taken. A window row counts as
 a candidate source only when its ``window_valid`` bit is set and its block is
 loaded.
 
+The array also keeps the loaded flags by window position (``position_loaded``,
+bit ``d + 2`` for row ``d`` and bit 5 for the load target). A shift moves them
+down by one bit and clears bit 5, and the last word of a load sets bit 5. The
+stale-row test for ``row_error`` uses these flags and is registered one cycle
+ahead from the next valid and position flags, so it reaches ``row_error``
+without the mux on ``top``. Simulation checks every cycle that both sets of
+flags agree and that the registered test equals the test by block.
+
 Schedule
 --------
 
@@ -507,9 +515,12 @@ pair 87, and the ``step261`` case at full size crosses pair 261. The
 lanes`` writes for the ``lanes`` scene (``RANGE_BITS`` 8, alpha 255, window
 validity 0, 16, 24, 28, 30 and 31) through a second testbench that loads the
 five window rows, the z row and the start exactly as the vector gives them.
-``tb/dev/lanes/plant.sh`` plants nine faults in copies of the RTL (tie order,
-row offset, crossbar address, block pick, saturation, drop flag, best
-hypothesis tie, stale row and a two-step azimuth table) and fails unless each
+The ``stale`` case shifts a partly loaded row into a window whose valid bits
+differ before and after the shift, which the ``stall`` case never does.
+``tb/dev/lanes/plant.sh`` plants eleven faults in copies of the RTL (tie
+order, row offset, crossbar address, block pick, saturation, drop flag, best
+hypothesis tie, stale row, the load bit of the position flags, the shift in the
+next-cycle position flags and a two-step azimuth table) and fails unless each
 one is caught.
 
 .. list-table:: Results (``tb/dev/lanes/run.sh full`` and ``tb/dev/lanes/plant.sh``)
@@ -539,6 +550,10 @@ one is caught.
      - 256 cells
      - 2
      - pass
+   * - ``stale``
+     - 32 cells
+     - 6
+     - pass, row 3 reads a partly loaded row as invalid
    * - ``netlist``
      - 32 cells
      - 2
@@ -554,7 +569,7 @@ one is caught.
    * - ``plant.sh``
      - 32 cells
      - 
-     - nine faults, each caught
+     - eleven faults, each caught
 
 Not covered: a reset in the middle of a row, the full-size case with output
 back-pressure, the rows of the other model scenes, and coverage measurement.

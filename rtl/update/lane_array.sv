@@ -117,8 +117,8 @@ module lane_array #(
       row_usable[x] = (row_position[x] != 3'd5) && window_valid_row[row_position[x]] && row_loaded[x];
 
   // A row flagged valid whose block did not finish loading is read as
-  // invalid. The test by block went through the row_position mux and up to
-  // nine LUT levels into the row_error enable, so we keep it as a flop set
+  // invalid. The test by block went through the row_position mux and about
+  // ten LUT levels into the row_error enable, so we keep it as a flop set
   // from next-cycle values. Only a shift moves the position flags of the five
   // window rows, and only a start reloads the valid flags.
   logic       window_stale;

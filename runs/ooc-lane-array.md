@@ -119,3 +119,30 @@ after  grade 7 seed 3  Info: Max frequency for clock 'clk': 151.45 MHz (PASS at 
 Figures are routed Fmax in MHz from `flow/ooc/lane_array.sh <grade> <seed>` on one netlist (RTL of commit 3d08f24, script of 485c5f4, which names the place-and-route files by grade and seed). At grade 8 the limits are the running maximum into `best_9` (seed 1), the score FIFO's issue into its place count (seed 2) and `slot_4` into `cell_index_5` (seed 3, and the grade 8 run before the change). The netlist has 7,464 LUT4, 6,461 flip-flops, 100 DP16KD and 16 MULT18X18D, against 7,451 and 6,457 before. Place and route took 109 to 129 s a run.
 
 Seeds 2 and 3 were not run before the change, so only seed 1 has a before figure. Hold was not checked, and the array has not been placed with the rest of the image on this tree.
+
+## Stale-row test by window position
+
+In routed grade 7 runs of the whole image before this change (seeds 1 and 2), the worst or second-worst update path ended at `row_error` (CE and DI) with negative slack. One path came from a flop named `shift_apply`, the other from a select stage flop through nine LUT levels into the enable. Yosys names most of those LUTs and several flops from the `drop_seen` flop (`drop_TRELLIS_FF_DI_Q_...`) and from `shift_apply`, but `drop_seen` is already a flop, and the flops named `shift_apply_TRELLIS_FF_CE_...` are the window's `top`, whose enable is `shift_apply`. The depth came from the stale-row term. `window_stale` looked up `window_valid_row[row_position[x]]` for each of the six blocks, with `row_position` worked out from `top`, and ANDed it with the block's loaded flag, so the term was a rotation mux, a 5:1 mux per block and a six-way OR in front of the AND with `row_begin`.
+
+The window now also keeps the loaded flags by position (`position_loaded`). A shift moves them down one bit and clears bit 5, and the last load word sets bit 5, so the flags need no mux on `top`. The array registers `window_stale` from the next-cycle valid flags (the start picks `window_valid`) and the next-cycle position flags (the shift picks bits 5:1). Nothing else moves bits 4:0 of the position flags. `row_error` therefore has the same value in every cycle, and two simulation assertions check this, the position flags against the block flags and the registered test against the old test by block. In the Yosys netlist of the whole image (`flow/synth.sh`) row_error's CE and DI are now at most three LUT levels from any flop, against ten before, where the deepest sources were `top` and `window_valid_row`. The new `window_stale` flop has five levels on its own D input. The array alone goes from six levels to three, with `row_start` one level and `window_shift` three levels from their ports. Levels were counted on the synthesized netlists of 5ed61b9 and 57b9bdc.
+
+| Whole image, Yosys | Before (5ed61b9) | After (57b9bdc) |
+|---|---|---|
+| LUT levels into `row_error` CE and DI | 10 | 3 |
+| LUT4 | 35,297 | 35,301 |
+| TRELLIS_FF | 30,336 | 30,343 |
+
+| Grade 7, seed 1 | Before (5ed61b9) | After (57b9bdc) |
+|---|---|---|
+| Maximum frequency | 156.05 MHz | 157.31 MHz |
+| LUT4 | 7,464 | 7,475 |
+| TRELLIS_FF | 6,461 | 6,468 |
+| LUT levels into `row_error` CE (array alone) | 6 | 3 |
+| Limiting path | lane 5 key into `pair_best_7` | lane 5 `row_offset` through `index` into a cell key |
+
+```
+before grade 7 seed 1  Info: Max frequency for clock 'clk': 156.05 MHz (PASS at 146.00 MHz)
+after  grade 7 seed 1  Info: Max frequency for clock 'clk': 157.31 MHz (PASS at 146.00 MHz)
+```
+
+Out of context `row_start` and `window_shift` are ports, so `row_error` was never near the limit here and the Fmax change is within the seed spread. The whole image was not placed and routed with the change, so its effect on those routed paths is not measured. The developer testbench has a `stale` case (seed 4, stale row 3, no stall) because the `stall` case never shifts a partly loaded row into a window whose valid bits tell the two flag sets apart, and `plant.sh` plants a wrong load bit and a missing shift in the next-cycle flags. `make lint`, `make -C tb unit-lane_array` (763 passed), the seven default cases of `tb/dev/lanes/run.sh`, `plant.sh` (eleven faults caught) and the `smoke` and `lanes` scenes (162 and 458 checks passed) pass on this change. Seeds 2 to 4 and grade 8 were not run out of context.
