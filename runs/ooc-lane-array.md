@@ -145,4 +145,4 @@ before grade 7 seed 1  Info: Max frequency for clock 'clk': 156.05 MHz (PASS at 
 after  grade 7 seed 1  Info: Max frequency for clock 'clk': 157.31 MHz (PASS at 146.00 MHz)
 ```
 
-Out of context `row_start` and `window_shift` are ports, so `row_error` was never near the limit here and the Fmax change is within the seed spread. The whole image was not placed and routed with the change, so its effect on those routed paths is not measured. The developer testbench has a `stale` case (seed 4, stale row 3, no stall) because the `stall` case never shifts a partly loaded row into a window whose valid bits tell the two flag sets apart, and `plant.sh` plants a wrong load bit and a missing shift in the next-cycle flags. `make lint`, `make -C tb unit-lane_array` (763 passed), the seven default cases of `tb/dev/lanes/run.sh`, `plant.sh` (eleven faults caught) and the `smoke` and `lanes` scenes (162 and 458 checks passed) pass on this change. Seeds 2 to 4 and grade 8 were not run out of context.
+Out of context `row_start` and `window_shift` are ports, so `row_error` was never near the limit here and the Fmax change is within the seed spread. The whole image was not placed and routed with the change, so its effect on those routed paths is not measured. The developer testbench has a `stale` case (seed 4, stale row 3, no stall) because the `stall` case never shifts a partly loaded row into a window whose valid bits tell the two flag sets apart, and `plant.sh` plants a wrong load bit and a missing shift in the next-cycle flags. `make lint`, `make -C tb unit-lane_array` (763 passed), the seven default cases of `tb/dev/lanes/run.sh` and its full-size `step261` case, `plant.sh` (eleven faults caught) and the `smoke` and `lanes` scenes (162 and 458 checks passed) pass on this change. The `model` case was not run, because its model build was missing from this build folder. Seeds 2 to 4 and grade 8 were not run out of context.
