@@ -122,7 +122,7 @@ Seeds 2 and 3 were not run before the change, so only seed 1 has a before figure
 
 ## Stale-row test by window position
 
-In routed grade 7 runs of the whole image before this change (seeds 1 and 2), the worst or second-worst update path ended at `row_error` (CE and DI) with negative slack. One path came from a flop named `shift_apply`, the other from a select stage flop through nine LUT levels into the enable. Yosys names most of those LUTs and several flops from the `drop_seen` flop (`drop_TRELLIS_FF_DI_Q_...`) and from `shift_apply`, but `drop_seen` is already a flop, and the flops named `shift_apply_TRELLIS_FF_CE_...` are the window's `top`, whose enable is `shift_apply`. The depth came from the stale-row term. `window_stale` looked up `window_valid_row[row_position[x]]` for each of the six blocks, with `row_position` worked out from `top`, and ANDed it with the block's loaded flag, so the term was a rotation mux, a 5:1 mux per block and a six-way OR in front of the AND with `row_begin`.
+In routed grade 7 runs of the whole image before this change, the worst or second-worst update path ended at `row_error` (CE and DI) with negative slack: release 2.0 seed 1 (commit a907eba, -0.549 ns, from a select stage flop through nine LUT levels into the enable), run U seed 2 (RTL of 5a6774c, -0.326 ns) and run T seed 2 (commit 48f69e5, -1.463 ns), the last two from a flop named `shift_apply` (`runs/pnr-full-grade7.md`). Yosys names most of those LUTs and several flops from the `drop_seen` flop (`drop_TRELLIS_FF_DI_Q_...`) and from `shift_apply`, but `drop_seen` is already a flop, and the flops named `shift_apply_TRELLIS_FF_CE_...` are the window's `top`, whose enable is `shift_apply`. The depth came from the stale-row term. `window_stale` looked up `window_valid_row[row_position[x]]` for each of the six blocks, with `row_position` worked out from `top`, and ANDed it with the block's loaded flag, so the term was a rotation mux, a 5:1 mux per block and a six-way OR in front of the AND with `row_begin`.
 
 The window now also keeps the loaded flags by position (`position_loaded`). A shift moves them down one bit and clears bit 5, and the last load word sets bit 5, so the flags need no mux on `top`. The array registers `window_stale` from the next-cycle valid flags (the start picks `window_valid`) and the next-cycle position flags (the shift picks bits 5:1). Nothing else moves bits 4:0 of the position flags. `row_error` therefore has the same value in every cycle, and two simulation assertions check this, the position flags against the block flags and the registered test against the old test by block. In the Yosys netlist of the whole image (`flow/synth.sh`) row_error's CE and DI are now at most three LUT levels from any flop, against ten before, where the deepest sources were `top` and `window_valid_row`. The new `window_stale` flop has five levels on its own D input. The array alone goes from six levels to three, with `row_start` one level and `window_shift` three levels from their ports. Levels were counted on the synthesized netlists of 5ed61b9 and 57b9bdc.
 
