@@ -111,3 +111,16 @@ U grade 7 seed 3  u_link g_align[0] bits -> slot search enable             slack
 ```
 
 Run U is a side run. Its tree has not been through a release, and its full-grid scenes were not run.
+
+## Run V on grade 7, commit 626eb27
+
+Run V adds the lane array's stale-row flag set a cycle ahead (b5c6074, `runs/ooc-lane-array.md`) to run U's tree and places the four grade 7 seeds from a clean clone.
+
+| Run V, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Route |
+|---|---|---|---|---|---|---|---|
+| 1 | **108.86** | 104.78 | **113.40** | 137.70 | 154.08, 155.64 | 73.45 | 556 s |
+| 2 | **108.28** | 105.23 | 130.68 | 127.06 | 150.11, 155.79 | 72.76 | 299 s |
+| 3 | 111.16 | 103.08 | **121.89** | 131.16 | 156.52, 155.11 | 77.02 | 592 s |
+| 4 | **106.83** | 102.71 | **114.14** | 134.97 | 145.43, 180.18 | 77.28 | 571 s |
+
+The lane array is gone from the update lists, and SDRAM and the link meet on every seed. What is left on the update clock is one path on every failing seed, inside the sequencer from `op` into `bypass_hit` (-0.096, -0.145 and -0.271 ns on seeds 1, 2 and 4), and on the transmit clock payload FIFO B's read side, from its read pointer into the block read enable (-0.818 ns on seed 1) or through its pop logic (-0.761 ns on seed 4), the compare that follows the split decode. Seed 1 of run U met every clock and seed 1 of run V does not, so seed to seed the update and transmit clocks still move by 3 to 5% around their targets on grade 7. The worst-path listing passes on seeds 1, 2 and 4. Hold was not judged for run V.
