@@ -54,3 +54,5 @@ Commit 701fd96, the tree of the release 1.2 record and its README, was run as `e
 Commit a907eba, the tree of release 2.0, was run as `env -i PATH=$PATH HOME=<empty folder> TERM=dumb TMPDIR=/tmp bash -c '.ci/run'` in a clean clone beside the first twenty minutes of the release run. It gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s. The new stage `binner-cap` (the binner's sweeps past the cap at full rate) passed, and so did `link-pins` with the registered framer verdict and the trainer flags.
 
 Commit 5ed61b9, which adds the binner's and extractor's flags set a cycle ahead and the split payload decode after release 2.0, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 1,046 s, the same command in a clean clone beside the release's simulations and four place-and-route seeds.
+
+Commit 626eb27, with the lane array's stale-row flag, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 839 s, in a clean clone beside the release's full-grid scenes and run V.
