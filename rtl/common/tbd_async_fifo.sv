@@ -68,6 +68,14 @@ module tbd_async_fifo #(
     return result;
   endfunction
 
+  // Inverse of decode_lower, so equality can be tested in the half form
+  function automatic logic [DEPTH_LOG2:0] encode_lower(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    result = value;
+    for (int i = 0; i < LOWER_BITS; i++) result[i] = value[i] ^ value[i+1];
+    return result;
+  endfunction
+
   logic [DEPTH_LOG2:0] write_gray;
   logic [DEPTH_LOG2:0] read_gray;
 
@@ -184,13 +192,58 @@ module tbd_async_fifo #(
         write_half_seen <= decode_upper(write_gray_seen);
         write_pointer_seen <= decode_lower(write_half_seen);
       end
+
+    // Issue flags
+    logic [DEPTH_LOG2:0] read_pointer_after;
+    logic                not_empty;
+    logic                places_full;
+
+    // The flags hold the compares for the next values of the registers, so
+    // the read enable starts at flops. The empty compare is made against
+    // write_half_seen in its own half-decoded form, because decoding it first
+    // would put the lower decode chain back in front of the compare.
+    always_ff @(posedge read_clk or posedge read_reset)
+      if (read_reset) begin
+        read_pointer_after <= (DEPTH_LOG2 + 1)'(1);
+        not_empty <= 1'b0;
+        places_full <= 1'b0;
+      end else if (read_close) begin
+        read_pointer_after <= (DEPTH_LOG2 + 1)'(1);
+        not_empty <= 1'b0;
+        places_full <= 1'b0;
+      end else begin
+        if (issue) read_pointer_after <= read_pointer_after + 1'b1;
+        not_empty <= write_half_seen != encode_lower(issue ? read_pointer_after : read_pointer);
+        places_full <= !pop && (places_full || (issue && reserved == 3'(PLACES - 1)));
+      end
+
+    assign issue = !read_close && not_empty && !places_full;
+
+`ifndef SYNTHESIS
+    // Checked from the first reset on, because a simulator that starts the
+    // registers at zero leaves read_pointer_after one short until then
+    logic reset_seen;
+
+    always @(posedge read_reset) reset_seen <= 1'b1;
+
+    always @(posedge read_clk)
+      if (reset_seen && !$isunknown({write_pointer_seen, read_pointer, reserved})) begin
+        assert (not_empty === (write_pointer_seen != read_pointer))
+          else $error("tbd_async_fifo: empty flag differs, seen %0d, read %0d", write_pointer_seen, read_pointer);
+        assert (places_full === (reserved == 3'(PLACES)))
+          else $error("tbd_async_fifo: full flag differs, %0d places reserved", reserved);
+        assert (read_pointer_after === read_pointer + 1'b1)
+          else $error("tbd_async_fifo: read_pointer_after differs from read_pointer");
+      end
+`endif
   end else begin : g_read_decode
     always_ff @(posedge read_clk or posedge read_reset)
       if (read_reset) write_pointer_seen <= '0;
       else write_pointer_seen <= from_gray(write_gray_seen);
+
+    assign issue = !read_close && (write_pointer_seen != read_pointer) && (reserved != 3'(PLACES));
   end
 
-  assign issue = !read_close && (write_pointer_seen != read_pointer) && (reserved != 3'(PLACES));
   assign pop = read_valid && read_ready;
 
   always_ff @(posedge read_clk or posedge read_reset)
