@@ -58,6 +58,28 @@ The extra register costs one cycle of each side's own clock, and we checked what
 * Both split registers clear while their own side is closed, so the four cycles of the slower clock that the close rule holds still cover the pointer's return to zero.
 * The pointer round trip grows by one cycle on each side. An 8-word split FIFO no longer covers it with its 12 places and leaves gaps at full rate in the unit testbench, so the split is meant for FIFOs of 16 words or more. The payload FIFOs have 4,096.
 
+With the split decode the transmit clock's worst path moved to the read side's issue decision, the compare of ``write_pointer_seen`` with ``read_pointer`` and of ``reserved`` with four, which drives the block's ``CEB`` and the pointer and prefetch logic (run V of 626eb27, grade 7 seed 1, -0.818 ns from ``read_pointer`` into ``CEB``). A split FIFO therefore keeps both compares in flops, each formed from the next values of the registers it replaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Equals
+     - Next value
+   * - ``not_empty``
+     - ``write_pointer_seen != read_pointer``
+     - ``write_half_seen`` compared with the next read pointer, ``read_pointer_after`` after an issue and ``read_pointer`` otherwise, both encoded into the half-decoded form
+   * - ``places_full``
+     - ``reserved == 4``
+     - ``!pop && (places_full || (issue && reserved == 3))``
+   * - ``read_pointer_after``
+     - ``read_pointer + 1``
+     - counts with ``read_pointer``
+
+The next ``write_pointer_seen`` is the lower decode of ``write_half_seen``. That decode is a bijection, so we compare ``write_half_seen`` with the read pointer encoded the other way (bit i of the lower six becomes ``p[i] ^ p[i+1]``), which is two XORs a bit and no chain. The flags clear on reset and close with the pointers. ``issue`` is then ``!read_close && not_empty && !places_full``, three flops, and the block sees it through one more LUT, the row select on the top pointer bit. A split FIFO still issues in the same cycles as before, and three simulation assertions compare each flag with the expression it replaces on every read clock edge after the first reset.
+
+One late term is left on the read side. ``pop`` is ``read_valid && read_ready``, and ``read_ready`` comes from ``eth_tx`` through one LUT of its own flops. It enables the prefetch places, moves ``reserved`` and feeds ``places_full``. When the FIFO's block RAMs are placed far from the port, the route there and back is the whole path (run V, grade 7 seed 4, 7.68 ns of routing from a place flop through the ``pop`` LUT by the port and back). The flags do not shorten it. That would need a registered ready from the port.
+
 Bus B
 -----
 

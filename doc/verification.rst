@@ -185,7 +185,7 @@ Unit testbenches
    * - ``async_fifo``
      - 40 close events of four kinds (both closed, one side reset and the other closed, both reset) under clock periods and stall rates changed at every event, held for at least four cycles of the slower clock. Words carry an epoch, so loss, duplication, reordering and stale words show. Handshakes while closed or in reset. An 8-word and a 512-word FIFO run with the single decode register, and a 16-word and a 512-word FIFO with ``SPLIT_DECODE``.
      - close rule, crossings
-     - 48 passed, 0 failed. It first failed because ``write_ready`` stayed high while the write side was in reset and not closed, which the module now prevents. With a lower-bit decode that ignored the bit above, the split cases failed 7 checks (order, capacity, undefined block reads).
+     - 48 passed, 0 failed. It first failed because ``write_ready`` stayed high while the write side was in reset and not closed, which the module now prevents. With a lower-bit decode that ignored the bit above, the split cases failed 7 checks (order, capacity, undefined block reads). In the split cases the module's assertions compare ``not_empty``, ``places_full`` and ``read_pointer_after`` with the compares they replace on every read edge. Each of three broken next-state forms (``places_full`` without ``!pop``, ``not_empty`` against ``read_pointer`` alone, the compare without the half-form encode) stopped the 16-word split case at its first mismatch.
    * - ``register_slice``
      - 400 phases of random stall rates, each ended by a clear of one to four cycles or an asynchronous reset in mid-traffic, then 200 cycles at full rate. A scoreboard checks order, loss and duplication, ``out_valid`` and ``in_ready`` against the words held in every cycle, ``out_valid`` unchanged when a clear rises between edges, a word taken in the cycle a clear rises, nothing offered from the second cycle of a clear or in reset, and one word a cycle at full rate.
      - close rule
