@@ -202,3 +202,37 @@ b4974f3 seed 2  Info: Max frequency for clock                  '$glbnet$clk_tx':
 b4974f3 seed 2  Info: 2.33 ns logic, 5.38 ns routing
 ```
 
+
+## Issue flags in the split FIFO
+
+With the split decode, run V of 626eb27 on grade 7 missed the transmit clock inside payload FIFO B's read side, at the issue decision that compares `write_pointer_seen` with `read_pointer` and `reserved` with four. Seed 1 ran from `read_pointer` into a DP16KD `CEB` (-0.818 ns), and seed 4 from a place flop through the `pop` LUT, which the placer put by the port at X 109, and back into the FIFO at X 44 (-0.761 ns, 1.08 ns logic, 7.68 ns routing).
+
+On f4f2551 a split FIFO registers both compares as `not_empty` and `places_full`, formed from the next values of the registers, so `issue` is three flops through one LUT (`doc/boundaries.rst`). The unsplit FIFO is unchanged, which `equiv_make`, `equiv_simple` and `equiv_induct` in Yosys prove against e0b471f at WIDTH 9, DEPTH_LOG2 12 (715 cells proven). The same script against the split FIFO reports 28 unproven cells. Alone, the split 4,096 x 9 FIFO grows from 274 to 308 LUT4, 35 to 42 CCU2C and 251 to 266 flops.
+
+| Payload harness, grade 7, seed 1, heap placer | TX (166.67) | RXC (166.69) | Update (146.67) | Control (66.67) | Limiting TX path |
+|---|---|---|---|---|---|
+| e0b471f | 174.86 | 188.75 | 197.08 | 235.90 | `write_pointer_seen` through the empty compare into a DP16KD `CEB` (1.80 ns logic, 3.92 ns routing) |
+| f4f2551 | 177.62 | 175.47 | 190.19 | 219.78 | the port's packet store, from its registered input through the store row write into a flop enable (1.29 ns logic, 4.34 ns routing) |
+
+The e0b471f row repeats the 0f87823 figures exactly, because its FIFO is the same. Both runs synthesize the harness as `flow/ooc/eth.sh` does with `MODES=payload` and place it with `--placer heap`, seed 1.
+
+`make synth` and `make pnr SPEED=7 SEED=n` on f4f2551 for the two seeds of run V that failed in the FIFO. The synthesized image grows by 52 LUT4, 11 CCU2C and 4 flops. Figures are MHz after routing, and bold ones miss.
+
+| Clock, grade 7 | Target | run V seed 1 | f4f2551 seed 1 | run V seed 4 | f4f2551 seed 4 |
+|---|---|---|---|---|---|
+| RGMII TX | 125 | **113.40** | 142.29 | **114.14** | **119.55** |
+| update | 110 | **108.86** | 117.32 | **106.83** | 116.12 |
+| SDRAM | 100 | 104.78 | 102.76 | 102.71 | 106.48 |
+| link SCLK | 120 | 137.70 | 122.91 | 134.97 | 127.73 |
+| RGMII RX A / B | 125 | 154.08 / 155.64 | 152.63 / 160.33 | 145.43 / 180.18 | 154.58 / 163.96 |
+| control | 50 | 73.45 | 74.34 | 77.28 | 78.62 |
+
+Seed 1 meets every clock. On both seeds the payload FIFOs' worst transmit paths now end at the row read register of the block RAM wrapper, with 0.56 to 1.09 ns of slack, and start either there or at `close_tx_a_update` or `close_tx_b_update` in the clock and reset unit. `read_close` is therefore the one term of `issue` that still comes from another unit, and it is a flop. On seed 4 the transmit clock misses in the reply FIFO of port B, which keeps the single decode register, from its synchronized write pointer into the decoded-pointer register.
+
+```
+f4f2551 seed 4  1  -0.365 clk_tx  port B crossings  g_port[1].u_reply_fifo.write_gray_sync.stage -> decode register
+f4f2551 seed 4  3   0.562 clk_tx  clock and reset   close_tx_a_update -> u_payload_fifo_a row read register
+f4f2551 seed 1  1   0.972 clk_tx  Ethernet A        u_payload_fifo_a row read register -> itself
+```
+
+The update clock passed on both seeds here and failed on both in run V, although no update-clock logic changed, so that gain is placement and says nothing about the sequencer. Seeds 2 and 3, grade 8 and hold analysis were not run. The `pop` term from the port's ready still feeds the prefetch places and `places_full`, and on seed 4 here it comes 20th, with 1.50 ns of slack from a port flop into a place of FIFO B, where seed 4 of run V had it worst.
