@@ -41,7 +41,7 @@ The lanes receive ``lanes_window_valid`` per window row. Bit ``d + 2`` is set wh
 Row tag table
 -------------
 
-The table holds, per azimuth row, two plane tags and three slot tags of 9 bits (valid and rotation bits 7:0), the plane select bit ``L`` and the clutter valid bit. It takes seven ``tbd_block_ram`` blocks, one per tag and one per flag bit, because each is written on its own. All of them share one address, and one op is served per cycle. The op is registered and the word comes from the block's output register, so its read data is seen two cycles later. A block is read in every cycle in which it is not written. A read in the cycle after a write of the same row would give an undefined word, so the written word is passed around the block and the read sees the table as if the write had landed first. A simulation shadow of the table checks every word read.
+The table holds, per azimuth row, two plane tags and three slot tags of 9 bits (valid and rotation bits 7:0), the plane select bit ``L`` and the clutter valid bit. It takes seven ``tbd_block_ram`` blocks, one per tag and one per flag bit, because each is written on its own. All of them share one address, and one op is served per cycle. The op is registered and the word comes from the block's output register, so its read data is seen two cycles later. A block is read in every cycle in which it is not written. A read in the cycle after a write of the same row would give an undefined word, so the written word is passed around the block and the read sees the table as if the write had landed first. The hit that selects the passed word is needed only when the read word leaves the output register, so we decide it a cycle after the read from copies of the last two port addresses and write enables. Comparing at the port instead would put the op decode and the address multiplexer in front of the compare, which limited the update clock on grade 7. A simulation assertion checks the hit against the compare at the port, and a simulation shadow of the table checks every word read.
 
 .. list-table:: Tag port ops, highest priority first
    :header-rows: 1

@@ -241,27 +241,46 @@ module row_sequencer #(
   // undefined word, so the written word is passed around the block instead.
   // That keeps the read as if the array were written first, as the
   // sequencer model assumes.
-  logic [6:0] bypass_write;
-  row_t       bypass_address;
+  logic [6:0] bypass_write, bypass_write_last;
+  row_t       bypass_address, bypass_address_last;
   logic [8:0] bypass_tag;
   logic [1:0] bypass_flags;
   logic [6:0] bypass_hit, bypass_hit_out;
   logic [8:0] bypass_tag_hit, bypass_tag_out;
   logic [1:0] bypass_flags_hit, bypass_flags_out;
 
+  // The hit is decided a cycle after the read, from copies of the last two
+  // port addresses and write enables, because compared at the port it hung
+  // on the op decode and the address multiplexer. The compare is kept in
+  // two-bit pieces, since ABC otherwise folds it into a chain of five LUTs.
+  localparam int PAIRS = (AZ_BITS + 1) / 2;
+
+  logic [2*PAIRS-1:0] address_now, address_last;
+  (* keep *) logic [PAIRS-1:0] pair_same;
+
+  assign address_now = (2*PAIRS)'(bypass_address);
+  assign address_last = (2*PAIRS)'(bypass_address_last);
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    assign pair_same[i] = address_last[2*i +: 2] == address_now[2*i +: 2];
+  end
+
+  assign bypass_hit = bypass_write_last & ~bypass_write & {7{&pair_same}};
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       bypass_write <= '0;
-      bypass_hit <= '0;
+      bypass_write_last <= '0;
       bypass_hit_out <= '0;
     end else begin
       bypass_write <= block_write;
-      bypass_hit <= bypass_write & ~block_write & {7{bypass_address == tag_address}};
+      bypass_write_last <= bypass_write;
       bypass_hit_out <= bypass_hit;
     end
 
   always_ff @(posedge clk) begin
     bypass_address <= tag_address;
+    bypass_address_last <= bypass_address;
     bypass_tag <= tag_data;
     bypass_flags <= {clutter_data, select_data};
     bypass_tag_hit <= bypass_tag;
@@ -278,6 +297,17 @@ module row_sequencer #(
   end
 
 `ifndef SYNTHESIS
+  // Hit as compared at the port
+  logic [6:0] port_hit;
+
+  always @(posedge clk or posedge reset)
+    if (reset) port_hit <= '0;
+    else port_hit <= bypass_write & ~block_write & {7{bypass_address == tag_address}};
+
+  always @(posedge clk)
+    assert (bypass_hit === port_hit)
+      else $error("row_sequencer: bypass hit %b differs from the port compare %b", bypass_hit, port_hit);
+
   // Shadow of the table, written as the blocks are, to check every word read
   // against the array as if each write had landed first
   logic [6:0][8:0] shadow [NAZ];
