@@ -44,6 +44,7 @@ The controller figures are from run 8 below, on the tree that adds the launch st
 | 8 | sequencer | window visit compare registered during the tag reads | 164.61 MHz | |
 | 9 | sequencer | `inside` and named struct patterns rewritten for Icarus, no change of logic | 153.40 MHz | |
 | 10 | sequencer | an azimuth unlock during the tag reads makes the row invalid | 155.71 MHz | |
+| 11 | sequencer | tag bypass hit decided a cycle after the read from copies of the port address and write enables | grade 7 only, see below | |
 
 Controller runs 4 to 8 were made on a tree after commit a75c795. Their changes were driven by the bus B runs below, where the limits show, and the controller alone only confirms that each step kept the unit's own paths short.
 
@@ -245,6 +246,31 @@ after seed 1  Info: Max frequency for clock  '$glbnet$clk_sdram': 133.89 MHz (PA
 A first version also went to HALTED from the refresh run and from every step of initialisation, and it gave 132.33, 124.81, 127.86 and 123.37 MHz on seeds 1 to 4, with seed 4 limited by a path through the state decode. Taking the drain out of those steps gave the figures above. The controller alone of the first version reached 167.45 and 163.80 MHz on seeds 1 and 2.
 
 Grade 7 and seeds beyond 4 were not run. The full image was not placed and routed with the change.
+
+## Sequencer bypass hit on grade 7
+
+In run V of the whole image on grade 7 (`runs/pnr-full-grade7.md`) the worst update path of every failing seed ran inside the sequencer from `op` into `bypass_hit`. The hit compared the address of the last tag port op with the address of the op in service, and that address is the port multiplexer over eight sources chosen by the decoded op. In the run V netlist the path was 10 LUT levels deep:
+
+```
+V grade 7 seed 4  u_sequencer.op[0] -> tag_address_LUT4_Z_4 -> port_address[3] -> ... -> bypass_hit_TRELLIS_FF_Q_4.DI
+                  Info: 2.54 ns logic, 6.82 ns routing   slack -0.271 ns
+```
+
+The hit only selects the passed word when the read leaves the block's output register, one cycle after it is registered today. The sequencer now keeps a copy of the port address and write enables one cycle older (`bypass_address_last`, `bypass_write_last`) and forms the hit from flops in the cycle before `bypass_hit_out` takes it. `bypass_hit` therefore has the same value in every cycle as the old register, and a simulation assertion checks it against the compare at the port. The compare is kept in two-bit pieces (`pair_same`), because ABC otherwise mapped the 11-bit equality as a chain and left the hit 5 levels deep. In the whole-image netlist of commit e8b62df the D of every `bypass_hit_out` flop is 4 LUT levels from flops, against 10 levels into `bypass_hit` before. The change costs 18 flops and removes 7, and the image synthesizes to 35,277 LUT4 and 30,354 flops against 35,301 and 30,343.
+
+Out of context, `flow/ooc/sdram_controller.sh 7 <seed>`, before on commit e0b471f with the script fix of commit 66bbb48 and after on commit e8b62df:
+
+| Seed | Before (MHz) | After (MHz) | Critical path after |
+|---|---|---|---|
+| 1 | 137.51 | 137.57 | a lane stage flop into the `normalize_azimuth` enables, 6 LUTs |
+| 2 | 142.07 | 150.33 | `op` into a tag block's read enable, 6 LUTs |
+| 3 | 141.88 | 142.01 | `current_visit` into the window flags |
+| 4 | 140.27 | 143.16 | a lane stage flop through the port multiplexer into a tag block's write address, 4 LUTs |
+| LUT4, FF | 914, 705 | 888, 716 | |
+
+Before, three of the four seeds ended at `bypass_hit` (7 LUTs on seeds 1 and 4, 6 on seed 3) and seed 2 at the `normalize_azimuth` enables. After, no seed ends at the hit, and the figures still miss the script's 146 MHz target on seeds 1, 3 and 4, so the script fails there. The sequencer's remaining paths run from its state and op through the port multiplexer into the tag blocks' address and enables, which were the same depth before. The sequencer part of the script had not built since the tag table moved onto `tbd_block_ram` (`unknown module 'tbd_block_ram'`), and commit 66bbb48 adds that file to its read.
+
+The sequencer's developer testbench (`make -C tb/dev/sdram sequencer`) passes and hits the bypass 56 times, on every one of the seven blocks. With one address pair left out of the compare, the new assertion fires at 27,411 ns (`bypass hit 1000000 differs from the port compare 0000000`). `make -C tb/dev/sdram crossing`, `make lint` and the scenes smoke (162 passed), wrap (370 passed) and north (370 passed) pass on commit e8b62df. Grade 8 was not run out of context.
 
 ## Not run
 

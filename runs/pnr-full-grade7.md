@@ -124,3 +124,25 @@ Run V adds the lane array's stale-row flag set a cycle ahead (b5c6074, `runs/ooc
 | 4 | **106.83** | 102.71 | **114.14** | 134.97 | 145.43, 180.18 | 77.28 | 571 s |
 
 The lane array is gone from the update lists, and SDRAM and the link meet on every seed. What is left on the update clock is one path on every failing seed, inside the sequencer from `op` into `bypass_hit` (-0.096, -0.145 and -0.271 ns on seeds 1, 2 and 4), and on the transmit clock payload FIFO B's read side, from its read pointer into the block read enable (-0.818 ns on seed 1) or through its pop logic (-0.761 ns on seed 4), the compare that follows the split decode. Seed 1 of run U met every clock and seed 1 of run V does not, so seed to seed the update and transmit clocks still move by 3 to 5% around their targets on grade 7. The worst-path listing passes on seeds 1, 2 and 4. Hold was not judged for run V.
+
+## Sequencer bypass hit on grade 7, commit e8b62df
+
+Commit e8b62df decides the sequencer's tag bypass hit a cycle after the read from copies of the port address and write enables (`runs/ooc-sdram.md`, Sequencer bypass hit on grade 7), which takes `op` and the port multiplexer out of the path that limited run V. Its netlist (`flow/synth.sh`, 35,277 LUT4 and 30,354 flops) was placed on grade 7 seeds 2 and 4 with `SPEED=7 SEED=<seed> flow/pnr.sh`, the two seeds on which that path was worst.
+
+| Seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Route |
+|---|---|---|---|---|---|---|---|
+| 2, run V | **108.28** | 105.23 | 130.68 | 127.06 | 150.11, 155.79 | 72.76 | 299 s |
+| 2, e8b62df | 119.66 | 102.74 | **100.76** | 121.80 | 162.10, 159.90 | 71.20 | 455 s |
+| 4, run V | **106.83** | 102.71 | **114.14** | 134.97 | 145.43, 180.18 | 77.28 | 571 s |
+| 4, e8b62df | 118.65 | 104.25 | 128.97 | **118.15** | 169.20, 148.65 | 76.23 | 321 s |
+
+The update clock now meets on both seeds with 0.73 and 0.66 ns to spare, and no sequencer path is among its 20 worst endpoints. The worst update paths are in the extractor (seed 2) and the lane window (seed 4). Neither seed meets every clock. Seed 2 misses the transmit clock on payload FIFO A's pop into its block read enable, and seed 4 misses the link SCLK from the link buffer's block RAM into its stage word. Neither unit changed, so these move with placement, as the transmit clock did between runs U and V.
+
+```
+e8b62df grade 7 seed 2  u_extractor.trace_steps -> u_extractor.offset_i                  slack  0.733 ns
+e8b62df grade 7 seed 2  u_payload_fifo_a.pop -> u_memory.read_enable                      slack -1.925 ns
+e8b62df grade 7 seed 4  u_lanes.u_window.load_count -> u_lanes.valid_next (CE)            slack  0.662 ns
+e8b62df grade 7 seed 4  u_link.u_core.u_buffer.memory (CLKB) -> stage_word                slack -0.132 ns
+```
+
+The worst-path listing passes on both seeds. Seeds 1 and 3, grade 8 and hold were not run or judged for this commit.
