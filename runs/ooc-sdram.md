@@ -270,7 +270,7 @@ Out of context, `flow/ooc/sdram_controller.sh 7 <seed>`, before on commit e0b471
 
 Before, three of the four seeds ended at `bypass_hit` (7 LUTs on seeds 1 and 4, 6 on seed 3) and seed 2 at the `normalize_azimuth` enables. After, no seed ends at the hit, and the figures still miss the script's 146 MHz target on seeds 1, 3 and 4, so the script fails there. The sequencer's remaining paths run from its state and op through the port multiplexer into the tag blocks' address and enables, which were the same depth before. The sequencer part of the script had not built since the tag table moved onto `tbd_block_ram` (`unknown module 'tbd_block_ram'`), and commit 66bbb48 adds that file to its read.
 
-The sequencer's developer testbench (`make -C tb/dev/sdram sequencer`) passes and hits the bypass 56 times, on every one of the seven blocks. With one address pair left out of the compare, the new assertion fires at 27,411 ns (`bypass hit 1000000 differs from the port compare 0000000`). `make -C tb/dev/sdram crossing`, `make lint` and the scenes smoke (162 passed), wrap (370 passed) and north (370 passed) pass on commit e8b62df. Grade 8 was not run out of context.
+The sequencer's developer testbench (`make -C tb/dev/sdram sequencer`) passes and hits the bypass 56 times, on every one of the seven blocks. With one address pair left out of the compare, the new assertion fires at 27,411 ns (`bypass hit 1000000 differs from the port compare 0000000`). `make -C tb/dev/sdram crossing`, `make lint` and the scenes smoke (162 passed), wrap (370 passed) and north (370 passed) pass on commit e8b62df. `make model` also passes there (streamer models bus A, bus B and the sequencer, and the register models with their expected counterexamples, 505 s), although its models read the sequencer's protocol and not its RTL. Grade 8 was not run out of context.
 
 ## Not run
 
