@@ -49,7 +49,7 @@ A first-word-fall-through FIFO must show its head, so it keeps a prefetch buffer
 
 This covers ``tbd_sync_fifo``, ``tbd_async_fifo`` and with it every crossing FIFO, the sweep FIFO and the payload FIFOs, the lane array's window and FIFOs, the row tag table and the extractor's queues and row stores. Where a unit reads a block at a fixed address ahead of its use (the lane window, the extractor's row stores), the unit issues the address one cycle earlier rather than taking a buffer. The tag table is read from requests granted in the same cycle, and already has a fabric register after the block, which moves into the block's output register, so its two-cycle read and the sequencer model stay as they are. The unit testbenches cover the added latency at full and empty, with a read in the first cycle after reset and after a close.
 
-Each side of ``tbd_async_fifo`` decodes the other side's synchronized Gray pointer into a register. For the 13-bit pointers of the 4,096-word payload FIFOs this decode is a serial XOR chain, and on grade 7 it missed the 125 MHz transmit clock: on a907eba, grade 7 seed 2, the path from ``u_payload_fifo_a.write_gray_sync.stage`` through 13 LUTs into the decoded-pointer register took 8.36 ns (2.75 ns logic, 5.61 ns routing, 119.65 MHz). The payload FIFOs therefore set ``SPLIT_DECODE``, which decodes the upper seven bits into one register and the lower six bits from it into the next. Every other FIFO keeps the single register.
+Each side of ``tbd_async_fifo`` decodes the other side's synchronized Gray pointer into a register. For the 13-bit pointers of the 4,096-word payload FIFOs this decode is a serial XOR chain, and on grade 7 it missed the 125 MHz transmit clock: on a907eba, grade 7 seed 2, the path from ``u_payload_fifo_a.write_gray_sync.stage`` through 13 LUTs into the decoded-pointer register took 8.36 ns (2.75 ns logic, 5.61 ns routing, 119.65 MHz). The payload FIFOs therefore set ``SPLIT_DECODE``, which decodes the upper seven bits into one register and the lower six bits from it into the next. The two reply FIFOs, whose read side is on the transmit clock too, set it as well, because their 10-bit decode of eleven LUTs came next on that clock (0.28 ns of slack on grade 7 seed 2, -0.365 ns on seed 4 once the payload FIFOs were split). Every other FIFO keeps the single register.
 
 The extra register costs one cycle of each side's own clock, and we checked what that changes:
 

@@ -792,7 +792,9 @@ module tbd_top #(
       .read_valid(command_valid[port]), .read_ready(command_ready[port]),
       .read_data({command_last[port], command_data[port]}), .read_count());
 
-    tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_reply_fifo (
+    // The reply FIFO's read side is on the transmit clock beside the
+    // payload FIFOs, and its single decode register came next in line there
+    tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9), .SPLIT_DECODE(1)) u_reply_fifo (
       .write_clk(clk_control), .write_reset(reset_control), .write_close(close_control_copy),
       .write_valid(reply_valid[port]), .write_ready(reply_ready[port]),
       .write_data({reply_last[port], reply_data[port]}), .write_free(),
