@@ -146,3 +146,22 @@ e8b62df grade 7 seed 4  u_link.u_core.u_buffer.memory (CLKB) -> stage_word      
 ```
 
 The worst-path listing passes on both seeds. Seeds 1 and 3, grade 8 and hold were not run or judged for this commit.
+
+## Run W on grades 7 and 8, commit f47b8da
+
+Run W places the tree with every change after release 2.0: run V's tree, the sequencer's bypass hit from flops (8f7ac06), the split FIFO's issue flags (acc300a) and the split decode on the reply FIFOs (f47b8da), from a clean clone.
+
+| Run W, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| grade 7, 1 | 124.46 | 101.64 | 144.38 | 132.71 | 161.47, 154.68 | 73.42 | 0.228 | 764 s |
+| grade 7, 2 | 121.30 | **95.94** | 133.92 | 137.34 | 158.81, 144.86 | 75.29 | 0.363 | 349 s |
+| grade 7, 3 | 123.47 | 103.91 | 147.32 | 125.90 | 160.10, 156.76 | 76.62 | 0.228 | 513 s |
+| grade 7, 4 | **108.84** | 106.63 | 126.53 | 139.30 | 162.63, 144.72 | 75.68 | 0.394 | 382 s |
+| grade 8, 3 | 134.48 | 108.53 | 171.17 | 143.02 | 179.15, 180.70 | 84.90 | 0.263 | 390 s |
+| grade 8, 4 | 137.78 | 117.10 | 143.25 | 153.54 | 184.71, 169.32 | 89.81 | 0.317 | 666 s |
+
+Grade 7 seeds 1 and 3 meet every clock, hold included (`Timing: PASS`), which is the release rule on grade 7 for this tree, and grade 8 seeds 3 and 4, which missed the transmit clock in release 2.0, meet every clock. The update clock gains 10 to 15 MHz on three grade 7 seeds. Seed 2 misses SDRAM on crossing B's read orphan sum into `read_offer` (-0.423 ns), which is now the only path the two orphan sums and their zero flags leave between a local flop and the controller's ready. Seed 4 misses the update clock from the sequencer's score command valid into crossing A's write orphan count (-0.098 ns).
+
+The worst-path listing passes on seeds 1, 2 and 4 and fails on seed 3, where the update clock has so much slack that fifteen paths from the lane window's `load_count` into the enables of crossing A's read slice (1.34 to 1.42 ns of slack) fill its list. That is a ready computed in the lane window from its count and taken through logic into another unit, against the boundary rule, and it is the next one to register.
+
+Run W is a side run: its full-grid scenes and the rest of the release were not run on f47b8da.
