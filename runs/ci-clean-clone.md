@@ -56,3 +56,5 @@ Commit a907eba, the tree of release 2.0, was run as `env -i PATH=$PATH HOME=<emp
 Commit 5ed61b9, which adds the binner's and extractor's flags set a cycle ahead and the split payload decode after release 2.0, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 1,046 s, the same command in a clean clone beside the release's simulations and four place-and-route seeds.
 
 Commit 626eb27, with the lane array's stale-row flag, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 839 s, in a clean clone beside the release's full-grid scenes and run V.
+
+Commit f47b8da, the tree of run W, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 739 s, in a clean clone with an empty HOME beside the release's last full-grid hour and run W.
