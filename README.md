@@ -44,7 +44,7 @@ The golden image goes to flash address 0 and the update to 0x800000. A board is 
 
 ### Tests and the release run
 
-`make test` (or `.ci/run` on a fresh machine) runs the CI stages and ends with `N passed, N failed`. `make release SPEED=8` is the release run. It must start from a clean checkout with an empty `build/`. Its length is set by the two full-grid scenes, about three hours each side by side, and it leaves the four timing tables, the bitstream, the flash image, the full-grid, plot-scene, coverage, netlist and four-state results and the model figures under `build/`. A release is recorded in `runs/` with its commit and wall time.
+`make test` (or `.ci/run` on a fresh machine) runs the CI stages and ends with `N passed, N failed`. `make release SPEED=8` is the release run. It must start from a clean checkout with an empty `build/`. Its length is set by the two full-grid scenes, about four hours each side by side (3.9 h in release 2.0), and it leaves the four timing tables, the bitstream, the flash image, the full-grid, plot-scene, coverage, netlist and four-state results and the model figures under `build/`. A release is recorded in `runs/` with its commit and wall time.
 
 ### What the host must do
 
@@ -61,32 +61,35 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-Release 1.1 is commit 9265d94. Its figures come from `make release SPEED=8` run on that commit from a clean checkout with an empty `build/` (`runs/release-1.1.md`), unless a line names another run. It misses the release rule by 0.67 MHz on the SDRAM clock of its committed seed, while its other three seeds meet every clock. The commits after it merge the grade 7 work on the normalizer, extractor, lane array, bus B and the Ethernet ports, and fix one of the three kinds of cross-unit path that the release listed (the RX B command valid). Their side run R (commit 6751aa8, `runs/pnr-full-grade8.md`) meets every clock on grade 8 seeds 1, 2 and 3, so the release rule holds on that tree, and release 1.2, run from a clean checkout of commit fa25be2 whose RTL is that of 6751aa8, repeats it exactly (`runs/release-1.2.md`): `Release: PASS` with seeds 1, 2 and 3 meeting every clock and hold (update 133.03, 118.27 and 127.91 MHz, SDRAM 102.03 to 126.52 MHz), seed 4 missing SDRAM at 95.03 MHz, the full-grid scenes, coverage (95.4%), the netlist smoke test, the four-state run and `make model` passing, and the worst-path listing failing on every seed (a cross-unit wire on seed 1, a unit it cannot place on seeds 2 to 4). The lines below give release 1.1's figures. CI and the scenes named below were run on the later tree, and the release runs were not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.0.md`), unless a line names another run. On grade 8 it meets the release rule. On grade 7 it misses it: each seed meets every clock but one or two, the update clock on seeds 1, 3 and 4 and the transmit clock on seeds 2 and 3. The commits after it take those paths out of the units, and in their side run W (commit f47b8da, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock, which is the release rule on grade 7 for that tree, though no release has been run on it yet. CI and the scenes named below were run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
-* The grade 8 release rule on the newest release. Release 1.2 (commit fa25be2, `runs/release-1.2.md`) meets every clock, hold included, on its committed seed 1 and on seeds 2 and 3, with the update clock at 133.03, 118.27 and 127.91 MHz, and its scenes, coverage, netlist runs and `make model` pass.
-* Grade 8 timing on three of the four release seeds. In release 1.1, seeds 2, 3 and 4 meet every clock, hold included, with the update clock at 117.58, 117.14 and 123.11 MHz, and seed 1 reaches 118.78 MHz. The update clock is above 115.5 MHz, 5% over its target, on all four seeds, against 105.62 MHz at best in release 1.0. The update image meets every clock on seed 1. Hold slack is at least 0.317 ns on every clock of every seed, and every crossing between clocks routes within 3.04 ns against bounds of 8 ns or more.
-* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those that `doc/streamer.rst` lists, and the FIFOs, windows, tag table, extractor queues and Ethernet stores read their blocks through the DP16KD output register. The link's sweep buffer still reads its inferred block without it. Its review is in `doc/design_review.rst` (rows B1 to B10), and so is the review of the follow-up that took a client's command, the normalizer's input, boot control's read data and the Ethernet closes into flops (rows F1 to F4, each with a regression test).
-* The video link centres each lane's input delay in its eye at every relock, on the idle words, with a training of fixed length that the interface specification gives and the model follows (`runs/link-eye.md`). The link eye testbench shows lock and correct data across the skews of the specification and a refused lock below the narrowest eye (3 passed, 0 failed in CI, 25 of 25 in the full sweep on commit 2780078), and the link budget closes against that narrowest eye with its assumed figures marked (`doc/timing_budget.rst`). The link receiver alone on its pins reaches 166.22 MHz on grade 8 against its 160 MHz out-of-context target.
+* The grade 8 release rule, kept on the grade 7 tree. Seeds 1 and 2 of commit a907eba meet every clock on grade 8, hold included, and seeds 3 and 4 miss only the transmit clock (116.05 and 121.04 MHz). The update clock reaches 120.03 to 130.01 MHz and SDRAM 117.73 to 122.71 MHz on all four seeds, against 95.03 MHz at worst in release 1.2. Hold slack is at least 0.263 ns on every clock of every seed, and every crossing between clocks routes within 3.19 ns against bounds of 8 ns or more. The worst-path listing passes on all four seeds.
+* On grade 7, the link SCLK meets on all four release seeds (123.50 to 133.69 MHz), SDRAM on three (102.22 to 112.11 MHz), the transmit clock on two (134.72 and 135.12 MHz), and the RGMII receive and control clocks on all four. Hold slack is at least 0.295 ns. In run W, after the release, grade 7 seeds 1 and 3 meet every clock, hold included (update 124.46 and 123.47, SDRAM 101.64 and 103.91, transmit 144.38 and 147.32, link 132.71 and 125.90 MHz), and so do grade 8 seeds 3 and 4.
+* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those that `doc/streamer.rst` lists and the two in the open list below, and the FIFOs, windows, tag table, extractor queues and Ethernet stores read their blocks through the DP16KD output register. The link's sweep buffer still reads its inferred block without it. Its review is in `doc/design_review.rst` (rows B1 to B10), and so is the review of the follow-up that took a client's command, the normalizer's input, boot control's read data and the Ethernet closes into flops (rows F1 to F4, each with a regression test).
+* The video link centres each lane's input delay in its eye at every relock, on the idle words, with a training of fixed length that the interface specification gives and the model follows (`runs/link-eye.md`). The link eye testbench shows lock and correct data across the skews of the specification and a refused lock below the narrowest eye (3 passed, 0 failed in CI, 25 of 25 in the full sweep on commit 2780078), and the link budget closes against that narrowest eye with its assumed figures marked (`doc/timing_budget.rst`). The link receiver alone on its pins reaches 182.42 MHz on grade 8 against its 160 MHz out-of-context target, and 158.05 MHz on grade 7, where the sweep buffer's block read limits it (`runs/link-eye-trainer-flags.md`).
 * A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model with a read and a write on each port, a command while busy and a control reset mid-frame (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up, and the pin plan gives the straps that the board must provide.
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release run's coverage pass, `smoke` gives 162 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 370, `commands` 193 (with the MDIO commands), `disrupt` 816 (CRC errors, the link clock stopped and restarted with a phase step and eye training, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 429 (each domain reset alone in mid-traffic, with an access in the first cycle after each), none failed. The `boot`, `flash` and `pll_loss` scenes pass over 17 configurations of the golden and the update image with 59, 118 and 43 checks.
-* Backtracks and plots at the full grid: the preloaded scene `release/full_grid_preload` (2,048 x 1,024 x 16, 72 rows across north) gives 9 plot packets on each port that match the model, 162 passed, 0 failed (release run).
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the video of every row on both ports and the register replies match the model (4,124 passed, 0 failed in each scene), and the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, with no overrun (release run, 13,239 s and 13,018 s side by side). The external rate of 33.55 M states/s is kept (finding R1), and the boundary change left the row budget where release 1.0 had it.
-* Line coverage of the RTL is 95.4% (4,132 of 4,333 lines) against the 90% target over the eight committed scenes (release run), and 89.1% of lines have every branch point hit. The eight files below 90% hold only instances and wiring, have no coverage data and count as uncovered.
+* Backtracks and plots at the full grid: the preloaded scene `release/full_grid_preload` (2,048 x 1,024 x 16, 72 rows across north) gives the model's 9 plot packets, 162 passed, 0 failed (release run).
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the video of every row on both ports and the register replies match the model (4,124 passed, 0 failed in each scene), and the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran (release run, 14,110 s and 13,587 s side by side). The external rate of 33.55 M states/s is kept (finding R1), and the row budget is where release 1.0 had it.
+* Line coverage of the RTL is 95.3% (4,345 of 4,559 lines) against the 90% target over the eight committed scenes (release run), and 89.6% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
 * The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release run).
-* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed seed 1 of the release run, and CI checks the packed image for it. The SDRAM read capture takes the word on the rising edge behind a 78-tap input delay, with 1.75 ns of setup and hold over the assumed round trip of both buses, and the RGMII receive (PHY receive delay off) and transmit budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). The release packs seed 1 into a bitstream and builds the 16 MiB flash image with the golden image at 0 and the update at 0x800000 (`flash layout: PASS`).
+* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of the release run, and CI checks the packed image for it. The SDRAM read capture takes the word on the rising edge behind a 78-tap input delay, with 1.75 ns of setup and hold over the assumed round trip of both buses, and the RGMII receive (PHY receive delay off) and transmit budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). The release packs seed 1 into a bitstream and builds the 16 MiB flash image with the golden image at 0 and the update at 0x800000 (`flash layout: PASS`).
 * The streamer and register-command Murphi models pass (`make model` in the release checkout), each with planted variants that fail. The model figures at full size are unchanged in the release checkout: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
 * The rotation wrap no longer breaks tracks (`wrap` scene, which passes on commit 71375b8), and an SDRAM domain reset drains its controller first, so no bank stays open past tRAS max through a sequenced reset (`doc/streamer.rst`).
 * Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
-* CI passes: a clean clone of commit a907eba, the release 2.0 tree, run with an empty HOME gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s beside the release run, and one of 5ed61b9, with the unit changes after it, the same in 1,046 s (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints, checks the I/O-cell registers, times the link receiver on its own pins, runs the worst-path listing on broken inputs and plants faults from a fixed table that must each be caught.
+* CI passes: a clean clone of commit a907eba, the release 2.0 tree, run with an empty HOME gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s beside the release run, and one of f47b8da, the tree of run W, the same in 739 s (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints, checks the I/O-cell registers, times the link receiver on its own pins, runs the worst-path listing on broken inputs and plants faults from a fixed table that must each be caught.
 
 ### Open
 
-* Release 1.1 misses the release rule: its committed seed 1 reaches 99.33 MHz on the SDRAM clock against 100, on a path inside controller B (2.02 ns of logic, 8.05 ns of routing), because the controller sits beside both its data pins on the top edge and its command pins on the bottom. The bus B work after the release (column decision in flops, crossing gates from registered counts) gives the harness 158.54 MHz on grade 8 over four seeds (`runs/ooc-sdram-bus-b.md`), and run R meets SDRAM on seeds 1 to 3 (102.03 to 126.52 MHz) and misses on seed 4 (95.03 MHz). Release 1.2 of that tree meets the release rule on grade 8. Attempts on the SDRAM clock so far: the drain and write buffers, the pin stages of bus B, and the column decision in flops.
-* The twenty-worst listing still has paths between units on three release seeds: a copy flop of `tbd_top` placed beside the binner and wired 7 to 8 ns to the sequencer (seed 1, and seed 1 of run R), `prefetch_word_taken` of `tbd_top` into the lane window's enables (seed 3), and the RX B port's command valid into its FIFO's ready flag (seed 4, fixed by commit 8d34134). On release 1.2's seeds 2, 3 and 4 the listing stopped with an error, because it could not place a flop of the RX configuration synchronizer between the port and its crossings. The script now places it, and these seeds list two more kinds of cross-unit path, the RX configuration word into the receiver's address compare (3.31 to 3.59 ns of slack) and the RX B reset synchronizer into port B's command FIFO (seed 3). Seed 1 and run R on grade 7 list as before, except that the RX B close copy on grade 7 seed 1 now counts with port B's crossings (`runs/worst-paths-release-1.2.md`).
-* Routing took 12 to 45 minutes in release 1.1 (3 to 10 minutes in run N, 5 to 13 in run R). The slow seeds had the lowest placer estimates, and router1 gives no tile locations, so their congested tiles are not named.
-* Grade 7 is not met. Run R (6751aa8) on grade 7 meets every clock on seed 1 except the link SCLK (115.10 MHz against 120), and on seed 2 misses the update clock (102.33) and the link SCLK (116.84). Each unit out of context now meets its grade 7 target except the binner (141.52 MHz against 146, limited by its antenna compare into the row decision) and the link receiver (159.06 MHz against 160, limited by the sweep buffer's block read without its output register). A sweep buffer on the output register stopped the static placer of the out-of-context link run. Release 2.0 has not been run.
+* Grade 7 misses the release rule on release 2.0: no seed meets every clock. The update clock misses on seeds 1, 3 and 4 (103.75, 106.77 and 107.24 MHz, with 110.64 on seed 2), the transmit clock on seeds 2 and 3 (119.65 and 123.43 MHz), and SDRAM on seed 3 (96.64 MHz). The update clock has had four attempts aimed at grade 7: the unit restructure of the normalizer, extractor, lane array and bus B (run R, 110.40 and 102.33 MHz), the binner's write register, the sequencer's slot tables and crossing B's read side (runs S and T and the release), the binner's, extractor's and lane array's flags set a cycle ahead (runs U and V), and the sequencer's bypass hit from flops (run W). In run W it meets on grade 7 seeds 1 to 3 (121.30 to 124.46 MHz) and misses on seed 4 (108.84 MHz, from the sequencer's score command valid into crossing A's write orphan count), and SDRAM misses on seed 2 (95.94 MHz, crossing B's read orphan sum into `read_offer`). The clock plan keeps the update clock at 110 MHz on grade 7, and no lower clock was derived. No release has been run on the tree of run W.
+* Grade 8 seeds 3 and 4 of release 2.0 miss the transmit clock on payload FIFO A's read pointer compare (116.05 and 121.04 MHz). In runs U and W, with the split payload decode, the same two seeds meet every clock.
+* The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 lists fifteen update paths from the lane window's `load_count` into the enables of crossing A's read slice (1.34 ns of slack at worst), a ready taken through logic into another unit. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
+* Two paths between units on the update clock pass through logic, against the boundary rule. The lane window's ready, made from its load count, reaches the enables of crossing A's read slice through logic (run W's listing, 1.34 ns of slack; whether the release tree has it too was not checked). Since commit 16226d7 the binner compares the antenna crossing's output flops with its row identity (27 bits) before its own flop, to keep the antenna path free of latency; out of context that path has 4.33 ns of slack, and no whole-image listing has shown it yet.
+* Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The slow seeds had the lowest placer estimates, and router1 gives no tile locations, so their congested tiles are not named.
+* The out-of-context link receiver misses its 160 MHz target on grade 7 (158.05 MHz), limited by the sweep buffer's inferred block read without its output register. CI times it on grade 8 only. A sweep buffer on `tbd_block_ram` stopped the static placer of that run.
 * The land and blanking mask (third release) is not built.
 * The SDRAM testbench traffic never puts a WRITE within five cycles of a READ at the pins, so the read-to-write turn-around is not exercised, and no testbench fills a crossing's read FIFO to its stop level (`READ_STOP` 28 rests on the count of words in flight).
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the extractor uses 15 EBR against its estimate of 10; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. A `tbd_async_fifo` whose one side closes while the other runs reports a wrapped count on the running side for one or two cycles (CI stage `fifo-stream`, a listed miss). Front mutant 19 (the extractor's `incoming` held through reset) is equivalent, shown by argument and by a lockstep simulation, not by a proof. The link eye's 25 ps step, the transmitter and channel skews and the drift between relocks are assumed, and the chosen taps are not readable through a register. The flash page regression reads signals inside boot control, so it runs on the RTL only.
+* The eye trainer's cycle-for-cycle equivalence with its earlier version was shown by a lockstep testbench that needs the old copy and is not in the repository (`runs/link-eye-trainer-flags.md`). The binner's bounded check (`make -C formal/binner`, 48 cycles from reset) is not part of CI or `make model`. The payload FIFOs' split decode shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full (`doc/boundaries.rst`).
