@@ -85,11 +85,11 @@ Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run 
 
 * Grade 7 misses the release rule on release 2.0: no seed meets every clock. The update clock misses on seeds 1, 3 and 4 (103.75, 106.77 and 107.24 MHz, with 110.64 on seed 2), the transmit clock on seeds 2 and 3 (119.65 and 123.43 MHz), and SDRAM on seed 3 (96.64 MHz). The update clock has had four attempts aimed at grade 7: the unit restructure of the normalizer, extractor, lane array and bus B (run R, 110.40 and 102.33 MHz), the binner's write register, the sequencer's slot tables and crossing B's read side (runs S and T and the release), the binner's, extractor's and lane array's flags set a cycle ahead (runs U and V), and the sequencer's bypass hit from flops (run W). In run W it meets on grade 7 seeds 1 to 3 (121.30 to 124.46 MHz) and misses on seed 4 (108.84 MHz, from the sequencer's score command valid into crossing A's write orphan count), and SDRAM misses on seed 2 (95.94 MHz, crossing B's read orphan sum into `read_offer`). The clock plan keeps the update clock at 110 MHz on grade 7, and no lower clock was derived. No release has been run on the tree of run W.
 * Grade 8 seeds 3 and 4 of release 2.0 miss the transmit clock on payload FIFO A's read pointer compare (116.05 and 121.04 MHz). In runs U and W, with the split payload decode, the same two seeds meet every clock.
-* The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 lists fifteen update paths from the lane window's `load_count` into the enables of crossing A's read slice (1.34 ns of slack at worst), a ready taken through logic into another unit. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
+* The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 fails on fifteen paths of the lane window's ready, the first of the two below. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
 * Two paths between units on the update clock pass through logic, against the boundary rule. The lane window's ready, made from its load count, reaches the enables of crossing A's read slice through logic (run W's listing, 1.34 ns of slack; whether the release tree has it too was not checked). Since commit 16226d7 the binner compares the antenna crossing's output flops with its row identity (27 bits) before its own flop, to keep the antenna path free of latency; out of context that path has 4.33 ns of slack, and no whole-image listing has shown it yet.
 * Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The slow seeds had the lowest placer estimates, and router1 gives no tile locations, so their congested tiles are not named.
 * The out-of-context link receiver misses its 160 MHz target on grade 7 (158.05 MHz), limited by the sweep buffer's inferred block read without its output register. CI times it on grade 8 only. A sweep buffer on `tbd_block_ram` stopped the static placer of that run.
 * The land and blanking mask (third release) is not built.
 * The SDRAM testbench traffic never puts a WRITE within five cycles of a READ at the pins, so the read-to-write turn-around is not exercised, and no testbench fills a crossing's read FIFO to its stop level (`READ_STOP` 28 rests on the count of words in flight).
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the extractor uses 15 EBR against its estimate of 10; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. A `tbd_async_fifo` whose one side closes while the other runs reports a wrapped count on the running side for one or two cycles (CI stage `fifo-stream`, a listed miss). Front mutant 19 (the extractor's `incoming` held through reset) is equivalent, shown by argument and by a lockstep simulation, not by a proof. The link eye's 25 ps step, the transmitter and channel skews and the drift between relocks are assumed, and the chosen taps are not readable through a register. The flash page regression reads signals inside boot control, so it runs on the RTL only.
-* The eye trainer's cycle-for-cycle equivalence with its earlier version was shown by a lockstep testbench that needs the old copy and is not in the repository (`runs/link-eye-trainer-flags.md`). The binner's bounded check (`make -C formal/binner`, 48 cycles from reset) is not part of CI or `make model`. The payload FIFOs' split decode shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full (`doc/boundaries.rst`).
+* The eye trainer's cycle-for-cycle equivalence with its earlier version was shown by a lockstep testbench that needs the old copy and is not in the repository (`runs/link-eye-trainer-flags.md`). The binner's bounded check (`make -C formal/binner`, 48 cycles from reset) is not part of CI or `make model`. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full (`doc/boundaries.rst`).
