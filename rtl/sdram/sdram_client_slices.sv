@@ -9,7 +9,10 @@ module sdram_client_slices #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  // Unused where no client has a read slice
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     close,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [CLIENTS-1:0]       write_valid,
   output logic [CLIENTS-1:0]       write_ready,

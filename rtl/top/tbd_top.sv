@@ -124,7 +124,8 @@ module tbd_top #(
   // close net crosses the die to several units. Each starts closed like its
   // level and is kept from merging with the others.
   logic close_link_binner;
-  logic close_sdram_a_crossing, close_sdram_a_slices, close_sdram_b_crossing, close_sdram_b_slices;
+  logic close_sdram_a_crossing, close_sdram_a_lanes, close_sdram_b_crossing, close_sdram_b_slices;
+  logic close_sdram_b_normalizer;
   logic close_eth_a_tee, close_eth_b_tee;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
@@ -136,8 +137,8 @@ module tbd_top #(
     else close_sdram_a_crossing <= close_update_sdram_a;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_a_slices <= 1'b1;
-    else close_sdram_a_slices <= close_update_sdram_a;
+    if (reset_update) close_sdram_a_lanes <= 1'b1;
+    else close_sdram_a_lanes <= close_update_sdram_a;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) close_sdram_b_crossing <= 1'b1;
@@ -146,6 +147,10 @@ module tbd_top #(
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) close_sdram_b_slices <= 1'b1;
     else close_sdram_b_slices <= close_update_sdram_b;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) close_sdram_b_normalizer <= 1'b1;
+    else close_sdram_b_normalizer <= close_update_sdram_b;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) close_eth_a_tee <= 1'b1;
@@ -306,16 +311,17 @@ module tbd_top #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Data slices between the crossings and their clients, which sit far
-  // apart on the die
-  sdram_client_slices #(.CLIENTS(CLIENTS_A), .READS(2'b01), .WRITES(2'b10)) u_slices_a (
-    .clk(clk_update), .reset(reset_update), .close(close_sdram_a_slices),
+  // apart on the die. The lane load and the clutter read have their slices
+  // inside their clients, whose ready is logic.
+  sdram_client_slices #(.CLIENTS(CLIENTS_A), .READS(2'b00), .WRITES(2'b10)) u_slices_a (
+    .clk(clk_update), .reset(reset_update), .close(1'b0),
     .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
     .read_valid(a_read_valid), .read_ready(a_read_ready), .read_data(a_read_data),
     .crossing_write_valid(ax_write_valid), .crossing_write_ready(ax_write_ready),
     .crossing_write_data(ax_write_data), .crossing_read_valid(ax_read_valid),
     .crossing_read_ready(ax_read_ready), .crossing_read_data(ax_read_data));
 
-  sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(4'b1010), .WRITES(4'b0101)) u_slices_b (
+  sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(4'b1000), .WRITES(4'b0101)) u_slices_b (
     .clk(clk_update), .reset(reset_update), .close(close_sdram_b_slices),
     .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
     .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
@@ -391,6 +397,7 @@ module tbd_top #(
   // Pulses into the sequencer leave their source from a flop here, and the
   // sequencer takes each into a flop of its own before any logic
   logic                  prefetch_word_taken, score_done_source, pointer_done_source, clutter_done_source;
+  logic                  lanes_load_taken;
   logic                  tag_query_source;
   logic [AZ_BITS-1:0]    tag_query_azimuth_source;
   logic [1:0]            tag_query_slot_source;
@@ -398,7 +405,7 @@ module tbd_top #(
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) prefetch_word_taken <= 1'b0;
-    else prefetch_word_taken <= a_read_valid[0] && a_read_ready[0];
+    else prefetch_word_taken <= lanes_load_taken;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_update)
     if (reset_update) score_done_source <= 1'b0;
@@ -513,6 +520,7 @@ module tbd_top #(
     .read_command_valid(b_command_valid[1]), .read_command_ready(b_command_ready[1]),
     .read_command_address(b_command_address[1]), .read_command_words(b_command_words[1]),
     .read_valid(b_read_valid[1]), .read_ready(b_read_ready[1]), .read_data(b_read_data[1]),
+    .read_close(close_sdram_b_normalizer),
     .write_command_valid(b_command_valid[2]), .write_command_ready(b_command_ready[2]),
     .write_command_address(b_command_address[2]), .write_command_words(b_command_words[2]),
     .write_valid(b_write_valid[2]), .write_ready(b_write_ready[2]), .write_data(b_write_data[2]),
@@ -550,6 +558,7 @@ module tbd_top #(
     .row_busy(lanes_busy), .row_done(lanes_done), .row_error(lanes_error),
     .z_valid, .z_data, .z_last,
     .load_valid(a_read_valid[0]), .load_ready(a_read_ready[0]), .load_data(a_read_data[0]),
+    .load_close(close_sdram_a_lanes), .load_taken(lanes_load_taken),
     .score_valid(a_write_valid[1]), .score_ready(a_write_ready[1]), .score_data(a_write_data[1]),
     .pointer_valid(b_write_valid[0]), .pointer_ready(b_write_ready[0]), .pointer_data(b_write_data[0]),
     .best_valid(lane_best_valid), .best_range(lane_best_range), .best_score(lane_best_score),

@@ -32,6 +32,7 @@ module clutter_normalizer #(
   input  logic                     read_valid,
   output logic                     read_ready,
   input  logic [31:0]              read_data,
+  input  logic                     read_close,
 
   output logic                     write_command_valid,
   input  logic                     write_command_ready,
@@ -81,6 +82,37 @@ module clutter_normalizer #(
   logic                progress_seen, waiting_seen;
   logic                finish;
 
+  // Every bus B read stream ends in a slice of its own here, so the ready
+  // logic below stays inside the unit and the crossing sees a registered
+  // ready. Stream 0 is the clutter row.
+  localparam int READ_STREAMS = 1;
+  localparam int CLUTTER_STREAM = 0;
+
+  logic [READ_STREAMS-1:0]       stream_in_valid, stream_in_ready;
+  logic [READ_STREAMS-1:0][31:0] stream_in_data;
+  logic [READ_STREAMS-1:0]       stream_valid, stream_ready;
+  logic [READ_STREAMS-1:0][31:0] stream_data;
+  logic                          clutter_valid, clutter_ready;
+  logic [31:0]                   clutter_data;
+
+  assign stream_in_valid[CLUTTER_STREAM] = read_valid;
+  assign stream_in_data[CLUTTER_STREAM] = read_data;
+  assign read_ready = stream_in_ready[CLUTTER_STREAM];
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar stream = 0; stream < READ_STREAMS; stream++) begin : g_read_slice
+    tbd_register_slice #(.WIDTH(32)) u_slice (
+      .clk, .reset, .clear(read_close),
+      .in_valid(stream_in_valid[stream]), .in_ready(stream_in_ready[stream]), .in_ready_copy(),
+      .in_data(stream_in_data[stream]),
+      .out_valid(stream_valid[stream]), .out_ready(stream_ready[stream]), .out_data(stream_data[stream]));
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign clutter_valid = stream_valid[CLUTTER_STREAM];
+  assign clutter_data = stream_data[CLUTTER_STREAM];
+  assign stream_ready[CLUTTER_STREAM] = clutter_ready;
+
   assign read_command_address = CLUTTER_BASE + (27'(row_azimuth) << (RANGE_BITS + 1));
   assign write_command_address = read_command_address;
   assign read_command_words = 15'(NP);
@@ -89,12 +121,12 @@ module clutter_normalizer #(
   assign read_command_valid = busy && !row_seed && !read_issued && !read_lost;
   assign write_command_valid = busy && row_update && !write_issued && !write_lost && !read_lost
                                && (words_packed == (PAIR_BITS + 1)'(NP));
-  assign read_ready = busy && !row_seed && read_issued && !read_lost && !clutter_received;
+  assign clutter_ready = busy && !row_seed && read_issued && !read_lost && !clutter_received;
 
   assign waiting_read = busy && !row_seed && !read_lost && !clutter_received;
   assign waiting_write = busy && row_update && !write_lost && !read_lost && (words_packed == (PAIR_BITS + 1)'(NP))
                          && (words_written != (PAIR_BITS + 1)'(NP));
-  assign progress = (read_command_valid && read_command_ready) || (read_valid && read_ready)
+  assign progress = (read_command_valid && read_command_ready) || (clutter_valid && clutter_ready)
                     || (write_command_valid && write_command_ready) || (write_valid && write_ready);
 
   // The stall count runs a cycle behind the handshakes, from registered
@@ -173,8 +205,8 @@ module clutter_normalizer #(
   assign pair_after = pair_fed + (PAIR_BITS + 1)'(cells_fed[0]);
 
   tbd_block_ram #(.WIDTH(32), .DEPTH_LOG2(PAIR_BITS)) u_clutter_row (
-    .write_clk(clk), .write_enable(read_valid && read_ready),
-    .write_address(words_received[PAIR_BITS-1:0]), .write_data(read_data),
+    .write_clk(clk), .write_enable(clutter_valid && clutter_ready),
+    .write_address(words_received[PAIR_BITS-1:0]), .write_data(clutter_data),
     .read_clk(clk), .read_enable(feed), .read_address(cells_fed[RANGE_BITS-1:1]),
     .output_enable(1'b1), .read_data(clutter_word));
 
@@ -188,7 +220,7 @@ module clutter_normalizer #(
       clutter_received <= 1'b0;
       clutter_readable <= 1'b0;
     end else begin
-      if (read_valid && read_ready) begin
+      if (clutter_valid && clutter_ready) begin
         words_received <= words_received + 1'b1;
         clutter_received <= words_received == (PAIR_BITS + 1)'(NP - 1);
       end

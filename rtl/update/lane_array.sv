@@ -24,10 +24,12 @@ module lane_array #(
   input  logic [15:0]           z_data,
   input  logic                  z_last,
 
-  // Window load
+  // Window load from crossing A
   input  logic                  load_valid,
   output logic                  load_ready,
   input  logic [31:0]           load_data,
+  input  logic                  load_close,
+  output logic                  load_taken,
 
   // Scores and backpointers
   output logic                  score_valid,
@@ -106,9 +108,26 @@ module lane_array #(
   logic [15:0][2:0]             read_high;
   logic [15:0][2:0][15:0]       window_data;
 
+  // The load stream's slice sits here rather than at the crossing, so the
+  // window's ready logic ends at its flops inside this unit. The taken pulse
+  // is registered for the sequencer's word count.
+  logic        window_load_valid, window_load_ready;
+  logic [31:0] window_load_data;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tbd_register_slice #(.WIDTH(32)) u_load_slice (
+    .clk, .reset, .clear(load_close),
+    .in_valid(load_valid), .in_ready(load_ready), .in_ready_copy(), .in_data(load_data),
+    .out_valid(window_load_valid), .out_ready(window_load_ready), .out_data(window_load_data));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) load_taken <= 1'b0;
+    else load_taken <= window_load_valid && window_load_ready;
+
   lane_window #(.RANGE_BITS(RANGE_BITS)) u_window (
     .clk, .reset,
-    .load_valid, .load_ready, .load_data, .load_hold,
+    .load_valid(window_load_valid), .load_ready(window_load_ready), .load_data(window_load_data), .load_hold,
     .shift(shift_apply), .row_position, .row_loaded, .position_loaded,
     .read_address, .read_high, .read_data(window_data));
 

@@ -37,6 +37,7 @@ module lane_array_tb #(
   logic [15:0]           z_data = '0;
   logic                  load_valid = 1'b0, load_ready;
   logic [31:0]           load_data = '0;
+  logic                  load_close = 1'b0, load_taken;
   logic                  score_valid, score_ready = 1'b0;
   logic [31:0]           score_data;
   logic                  pointer_valid, pointer_ready = 1'b0;
@@ -48,6 +49,10 @@ module lane_array_tb #(
   logic [7:0]            best_pointer;
 
   lane_array #(.RANGE_BITS(RANGE_BITS)) dut (.*);
+
+  // Words taken by the window, which follows the array's own load slice
+  int load_words_taken = 0;
+  always @(posedge clk) if (load_taken) load_words_taken++;
 
   // Vector file contents
   logic [31:0] window [5][NP * 16];
@@ -194,6 +199,7 @@ module lane_array_tb #(
   // Drivers change inputs on falling edges and read ready there, where it
   // is stable, so the transfer happens on the next rising edge
   task automatic load_row(input int d);
+    int taken_before = load_words_taken;
     for (int i = 0; i < NP * 16; i++) begin
       @(negedge clk);
       load_valid = 1'b1;
@@ -202,6 +208,7 @@ module lane_array_tb #(
     end
     @(negedge clk);
     load_valid = 1'b0;
+    while (load_words_taken - taken_before < NP * 16) @(negedge clk);
     window_shift = 1'b1;
     @(negedge clk);
     window_shift = 1'b0;

@@ -24,6 +24,7 @@ module tb_clutter_normalizer;
   logic [31:0]        read_data, write_data;
   logic               write_command_valid, write_command_ready, write_valid, write_ready;
   logic               z_valid, z_last;
+  logic               read_close = 1'b0;
   logic [15:0]        z_data;
 
   clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) dut (.*);

@@ -35,7 +35,7 @@ module lane_array_tb #(
   logic                  row_busy, row_done, row_error;
   logic                  z_valid = 1'b0, z_last = 1'b0;
   logic [15:0]           z_data = '0;
-  logic                  load_valid = 1'b0, load_ready;
+  logic                  load_valid = 1'b0, load_ready, load_taken;
   logic [31:0]           load_data = '0;
   logic                  score_valid, score_ready = 1'b1;
   logic [31:0]           score_data;
@@ -56,7 +56,7 @@ module lane_array_tb #(
     .clk, .reset, .alpha,
     .row_start, .window_shift, .window_valid, .row_busy, .row_done, .row_error,
     .z_valid, .z_data, .z_last,
-    .load_valid, .load_ready, .load_data,
+    .load_valid, .load_ready, .load_data, .load_close(1'b0), .load_taken,
     .score_valid, .score_ready, .score_data,
     .pointer_valid, .pointer_ready, .pointer_data,
     .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer);
@@ -209,9 +209,14 @@ module lane_array_tb #(
     end
   end
 
+  // Words taken by the window, which follows the array's own load slice
+  int load_words_taken = 0;
+  always @(posedge clk) if (load_taken) load_words_taken++;
+
   // Stimulus
   task automatic load_target(input bit partial);
     int words;
+    int taken_before = load_words_taken;
     for (int h = 0; h < 16; h++)
       for (int r = 0; r < NR; r++) window[5][h][r] = pick_score();
     words = partial ? 8 * NR / 2 : 8 * NR;
@@ -230,6 +235,7 @@ module lane_array_tb #(
     end
     @(negedge clk);
     load_valid = 1'b0;
+    while (load_words_taken - taken_before < words) @(negedge clk);
     loaded[5] = !partial;
   endtask
 

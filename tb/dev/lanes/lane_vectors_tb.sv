@@ -18,7 +18,7 @@ module lane_vectors_tb #(
   logic                  row_busy, row_done, row_error;
   logic                  z_valid = 1'b0, z_last = 1'b0;
   logic [15:0]           z_data = '0;
-  logic                  load_valid = 1'b0, load_ready;
+  logic                  load_valid = 1'b0, load_ready, load_taken;
   logic [31:0]           load_data = '0;
   logic                  score_valid;
   logic [31:0]           score_data;
@@ -34,7 +34,7 @@ module lane_vectors_tb #(
     .clk, .reset, .alpha,
     .row_start, .window_shift, .window_valid, .row_busy, .row_done, .row_error,
     .z_valid, .z_data, .z_last,
-    .load_valid, .load_ready, .load_data,
+    .load_valid, .load_ready, .load_data, .load_close(1'b0), .load_taken,
     .score_valid, .score_ready(1'b1), .score_data,
     .pointer_valid, .pointer_ready(1'b1), .pointer_data,
     .best_valid, .best_range, .best_score, .best_hypothesis, .best_pointer);
@@ -162,9 +162,14 @@ module lane_vectors_tb #(
     end
   end
 
+  // Words taken by the window, which follows the array's own load slice
+  int load_words_taken = 0;
+  always @(posedge clk) if (load_taken) load_words_taken++;
+
   task automatic run_vector();
     // Window rows d = -2 to +2, each loaded and then shifted in
     for (int d = 0; d < 5; d++) begin
+      int taken_before = load_words_taken;
       for (int w = 0; w < 16 * NP; w++) begin
         @(negedge clk);
         load_valid = 1'b1;
@@ -173,6 +178,7 @@ module lane_vectors_tb #(
       end
       @(negedge clk);
       load_valid = 1'b0;
+      while (load_words_taken - taken_before < 16 * NP) @(negedge clk);
       window_shift = 1'b1;
       @(negedge clk);
       window_shift = 1'b0;

@@ -15,6 +15,7 @@ done
 sources=(
   "$rtl/common/tbd_pkg.sv"
   "$rtl/common/tbd_block_ram.sv"
+  "$rtl/common/tbd_register_slice.sv"
   "$rtl/update/lane_fifo.sv"
   "$rtl/update/lane_window.sv"
   "$rtl/update/lane_multiplier.sv"
@@ -48,8 +49,8 @@ if [[ "$only" == "default" || "$only" == "full" || "$only" == "lint" ]]; then
   if ! command -v verilator > /dev/null; then
     echo "FAIL  lint  (verilator not found)"
     failed=1
-  elif verilator --lint-only -Wall --timescale 1ns/1ps "$root/tb/dev/lanes/lint.vlt" -v "${sources[7]}" \
-      "${sources[@]:0:7}" --top-module lane_array > "$build/lint.log" 2>&1; then
+  elif verilator --lint-only -Wall --timescale 1ns/1ps "$root/tb/dev/lanes/lint.vlt" -v "${sources[8]}" \
+      "${sources[@]:0:8}" --top-module lane_array > "$build/lint.log" 2>&1; then
     echo "pass  lint"
   else
     echo "FAIL  lint  (see $build/lint.log)"
@@ -80,13 +81,13 @@ for entry in "${cases[@]}"; do
            { held = "" }
            !skip { print }
            skip && /^endmodule/ { skip = 0 }' > "$build/cells_sim_ecp5.v"
-    if ! yosys -q -l "$build/netlist_synth.log" -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v -G RANGE_BITS=$bits ${sources[*]:0:7} --top lane_array; synth_ecp5 -nowidelut -top lane_array; write_verilog -noattr $build/lane_array_netlist.v" > /dev/null 2>&1; then
+    if ! yosys -q -l "$build/netlist_synth.log" -p "read_slang -D SYNTHESIS -v $(yosys-config --datdir)/ecp5/cells_bb.v -G RANGE_BITS=$bits ${sources[*]:0:8} --top lane_array; synth_ecp5 -nowidelut -top lane_array; write_verilog -noattr $build/lane_array_netlist.v" > /dev/null 2>&1; then
       echo "FAIL  $name  (synthesis failed, see $build/netlist_synth.log)"
       failed=1
       continue
     fi
-    design=("$build/lane_array_netlist.v" "$build/cells_sim_ecp5.v" "${sources[7]}" "$root/sim/primitives/DP16KD.v"
-            "${sources[8]}")
+    design=("$build/lane_array_netlist.v" "$build/cells_sim_ecp5.v" "${sources[8]}" "$root/sim/primitives/DP16KD.v"
+            "${sources[9]}")
     defines=(-DNETLIST "-I$cells")
   fi
   if [[ "$name" == "model" ]]; then
