@@ -6,7 +6,7 @@ The update clock must reach 110 MHz with margin on grade 8 and hold on grade 7, 
 The rule
 --------
 
-Every stream and control signal between two top-level units on the update and SDRAM clocks leaves a flop and enters a flop. No combinational path runs from a flop of one unit to a flop of another, so the placer may put two units apart by the width of the die and only a wire delay lands on the path. A unit here is an instance of ``tbd_top`` together with the slices and FIFOs that belong to it: the binner with the sweep FIFO read side and sweep slice, the row sequencer with its tag table, the normalizer, the lane array, the extractor, the packet tee with the payload FIFO write sides, each crossing, each controller with its I/O cells, the counter bank and the clock and reset controller.
+Every stream and control signal between two top-level units on the update and SDRAM clocks leaves a flop and enters a flop. No combinational path runs from a flop of one unit to a flop of another, so the placer may put two units apart by the width of the die and only a wire delay lands on the path. A unit here is an instance of ``tbd_top`` together with the slices and FIFOs that belong to it: the binner with the sweep FIFO read side and sweep slice, the row sequencer with its tag table, the normalizer and the lane array each with their read slices, the extractor, the packet tee with the payload FIFO write sides, each crossing, each controller with its I/O cells, the counter bank and the clock and reset controller.
 
 At 110 MHz a route across the die (about 120 columns) costs 3 to 4 ns on grade 8, so one wire and one flop set-up fit in the 9.09 ns cycle with room to spare, and a LUT level or two at each end still fit. The aim is 115.5 MHz on all four seeds, 5% over the target, because grade 7 takes that back.
 
@@ -38,7 +38,7 @@ The sweep end, the close levels, the clears, the row start and the lock flags ea
 Completion and status pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossings' ``done`` pulses, the row sequencer's handshakes with the normalizer, the lanes and the extractor (``normalize_start``, ``normalize_done``, ``lanes_start``, ``lanes_shift``, ``lanes_busy``, ``lanes_done``, ``lanes_error``, ``extract_row_start``, the tag query and answer) and the event pulses into the counter bank are registered at the source and taken into a flop at the destination before any logic. Each handshake therefore gains one cycle each way. The prefetch read count that the sequencer takes today as ``a_read_valid[0] && a_read_ready[0]`` from the lane array's read slice becomes a registered pulse of that slice.
+The crossings' ``done`` pulses, the row sequencer's handshakes with the normalizer, the lanes and the extractor (``normalize_start``, ``normalize_done``, ``lanes_start``, ``lanes_shift``, ``lanes_busy``, ``lanes_done``, ``lanes_error``, ``extract_row_start``, the tag query and answer) and the event pulses into the counter bank are registered at the source and taken into a flop at the destination before any logic. Each handshake therefore gains one cycle each way. The prefetch word count is the lane array's own ``load_taken`` flop, set for each word that the window takes from its load slice, and a kept copy in ``tbd_top`` carries it to the sequencer. The count used to be registered in ``tbd_top`` from the slice's valid and ready, which is also the function of the lane window's ``second_half`` flop. In the synthesized netlist of release 2.0 (a907eba) Yosys had merged the two into the kept flop in ``tbd_top``, which then drove the enables of 18 lane window flops through LUTs. In the netlist of e16ba20 the window's flop merges with ``load_taken`` inside the lane array, and the copy in ``tbd_top`` is a separate cell whose only load is the sequencer's ``seen_prefetch_word``.
 
 Block RAM reads
 ---------------

@@ -32,7 +32,7 @@ A closed row waits in a single slot. A valid row is normalized first, because th
      - slot ``(t / NAZ) mod 3``, row ``a``
      - slot tag
 
-The row leaves the lane stage when its commands have been taken, the lanes report ``lanes_done`` and the last prefetch word has arrived. Completions come later and are matched to the writes in order. The next row may start while the previous row's writes are still in flight.
+The row leaves the lane stage when its commands have been taken, the lanes report ``lanes_done`` and the last prefetch word has arrived. The sequencer counts prefetch words from the lane array's ``load_taken`` pulse, which reaches ``seen_prefetch_word`` three cycles after the window took the word (the lane flop, its copy in ``tbd_top`` and the sequencer's input flop). The lag only delays the row's exit. The count is cleared when the next row enters ``S_RUN``, at least nine cycles after this row left it, and that row's words cannot be taken before its own shift and command. Completions come later and are matched to the writes in order. The next row may start while the previous row's writes are still in flight.
 
 An invalid row (``row_good`` low) has no amplitudes, because the binner sends none for it, so it runs neither the normalizer nor the lanes. It still gives one window shift and one prefetch, so that the window banks stay in step with the visits, clears both plane tags and its slot tag, and tells the extractor that it is invalid. A row that closes while another waits is dropped and counted in ``ROWS_OVERRUN``. Its tags are cleared in the same way. If the dropped row was good, its amplitudes are still drained through the normalizer with the update bit low, because the binner holds them and marks every later row invalid until they are taken.
 
@@ -122,8 +122,8 @@ Every signal between two top-level units in the update clock leaves a flop and e
      - 1
    * - ``close_update_sdram_a``, ``close_update_sdram_b``
      - reset controller, ``u_close_update``
-     - crossing, ``close_sdram_a_crossing`` (then the crossing's own copy per client), and client slices, ``close_sdram_a_slices`` (the same for B)
-     - 2 each
+     - crossing, ``close_sdram_a_crossing`` (then the crossing's own copy per client), and the lane array's load slice, ``close_sdram_a_lanes``. For B the crossing, the client slices (``close_sdram_b_slices``) and the normalizer's read slice (``close_sdram_b_normalizer``).
+     - 2 for A, 3 for B
    * - ``close_update_eth_a``, ``close_update_eth_b``
      - reset controller, ``u_close_update``
      - packet tee with its payload FIFO write side, ``close_eth_a_tee``, ``close_eth_b_tee``
@@ -177,7 +177,7 @@ Every signal between two top-level units in the update clock leaves a flop and e
      - sequencer, ``seen_lanes_busy`` and the others
      - 1
    * - prefetch word count
-     - client slices A, ``prefetch_word_taken`` (read valid and ready of client 0)
+     - lane array, ``load_taken`` (a word taken from its load slice), then ``prefetch_word_taken`` in ``tbd_top``
      - sequencer, ``seen_prefetch_word``
      - 1
    * - ``score_done``, ``pointer_done``, ``clutter_done``
@@ -205,7 +205,7 @@ Every signal between two top-level units in the update clock leaves a flop and e
      - extractor
      - 1
 
-Some boundaries still pass logic on one side. The lane window's ``load_ready`` and the normalizer's clutter ``read_ready`` are formed from several flops of their units and drive the ``out_ready`` of their read slices in ``sdram_client_slices``. Those slices are the destination slices of the rule, and their ``in_ready`` towards the crossing is a flop, but they are instances of ``tbd_top`` and the placer has to pull them next to their clients. The crossings' ``read_valid`` is one AND of two crossing flops (the FIFO's head and the client's close copy). The normalizer's clutter write leaves through a slice of its own (``u_write_slice``), which a lost write or a new row clears, so its ``write_valid`` comes from a flop. The binner's stream enters the normalizer through a slice of the normalizer's own (``u_x_input``), so the normalizer's ``x_ready`` is a flop and its feed decision ends inside the unit. A sequencer client's command valid is still one LUT of the sequencer's state, but the crossing now takes it into a flop before any logic (below).
+The lane window's ``load_ready`` and the normalizer's clutter ``read_ready`` are formed from several flops of their units, so their read slices sit inside the clients (``u_lanes.u_load_slice`` and ``u_normalizer.g_read_slice[0]``). The ready logic then ends at flops of its own unit, and the crossing sees the slice's registered ``in_ready``. Each of these slices is cleared by a kept close copy of its own in ``tbd_top``. The normalizer builds its read slices in a generate loop over its bus B read streams, with the clutter row as stream 0, so a second stream (the mask row) gets its own slice by raising the stream count and connecting one more client. The extractor's backtrack ``read_ready`` is a flop, so its slice stays in ``u_slices_b``. The crossings' ``read_valid`` is one AND of two crossing flops (the FIFO's head and the client's close copy). The normalizer's clutter write leaves through a slice of its own (``u_write_slice``), which a lost write or a new row clears, so its ``write_valid`` comes from a flop. The binner's stream enters the normalizer through a slice of the normalizer's own (``u_x_input``), so the normalizer's ``x_ready`` is a flop and its feed decision ends inside the unit. A sequencer client's command valid is still one LUT of the sequencer's state, but the crossing now takes it into a flop before any logic (below).
 
 Crossings and resets
 --------------------
@@ -229,7 +229,7 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO, and its write words are counted from the same flops, a cycle after the client's accept, so a command accepted just before a close is added to the orphans together with the words that its client pushed ahead of it. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's read and write data, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO, and its write words are counted from the same flops, a cycle after the client's accept, so a command accepted just before a close is added to the orphans together with the words that its client pushed ahead of it. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
 
 A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
 
@@ -375,5 +375,4 @@ Known weaknesses
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The lane window's ``load_ready`` and the normalizer's clutter ``read_ready`` reach their read slices through logic of their units. The slices sit in ``tbd_top``, not inside the clients, so the rule holds only if the placer keeps each slice beside its client.
 * The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
