@@ -38,7 +38,7 @@ IO_GROUP ?= all
 .PHONY: all lint pin-check synth pnr pack flash-image timing-report release release-seeds release-update-seed \
         release-implementation release-simulation model test \
         unit model-test model-build smoke boot-cases faults faults-quick faults-timing FORCE \
-        packed io-registers io-registers-planted worst-paths-test
+        packed io-registers io-registers-planted worst-paths-test route-congestion route-congestion-test
 
 all: lint pin-check synth
 
@@ -80,6 +80,10 @@ io-registers-planted: $(PACKED_DIR)/tbd_top.json
 worst-paths-test:
 	tests/worst_paths/run.sh
 
+# The congestion report on a small routed case and on broken copies of it
+route-congestion-test:
+	python3 tests/route_congestion/run.py
+
 $(PNR_DIR)/inputs.sha: FORCE | $(NETLIST)
 	@scripts/stamp.sh $@ $(NETLIST) constraints/tbd.lpf $(PRE_PLACE) flow/pnr.sh seed=$(SEED) speed=$(SPEED) \
 	  pre_place=$(PRE_PLACE) "nextpnr=$$(nextpnr-ecp5 --version 2>&1)"
@@ -109,6 +113,10 @@ flash-image:
 timing-report: $(PNR_DIR)/routed
 	python3 scripts/timing_report.py $(PNR_DIR) --speed $(SPEED) --output $(PNR_DIR)/timing.txt
 	python3 scripts/worst_paths.py $(PNR_DIR) --output $(PNR_DIR)/worst_paths.txt
+
+route-congestion: $(PNR_DIR)/routed
+	python3 scripts/route_congestion.py $(PNR_DIR)/routed.json --log $(PNR_DIR)/nextpnr.log \
+	  --map $(PNR_DIR)/route_heat.png --tiles $(PNR_DIR)/route_tiles.txt > $(PNR_DIR)/route_congestion.txt
 
 # Release runs, outside CI. Place and route and the long simulations run
 # side by side, because the full-grid scenes take about three hours each.

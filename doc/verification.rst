@@ -461,6 +461,9 @@ Showing that the checks fail
    * - worst-path listing (``scripts/worst_paths.py``)
      - ``tests/worst_paths/run.sh`` (``make worst-paths-test``, a CI stage) on the out-of-context FIFO: the SDF cut at a line and inside a line, an ``IOPATH`` renamed ``PATHPULSE``, the checks taken out, the report missing, the log's critical path made 90 ns longer and taken out, and ``--cross-unit-fails`` on the FIFO's status compare into its wrapper, then six single cells of the image's port crossings as the release 1.2 runs named them (``tests/worst_paths/units.py``, ``tests/cases/worst_paths/port_cells.json``), one with only built names and one whose source line is no process
      - every broken copy fails (exit 2, or 1 for the longer critical path and the cross-unit paths) and the unedited run passes, the four port cells get their units and the last two stop with an error, 15 passed, 0 failed (the script of commit 701fd96 fails five of the six cells)
+   * - congestion report (``scripts/route_congestion.py``)
+     - ``tests/route_congestion/run.py`` (``make route-congestion-test``, a CI stage) on the hand-written routed case in ``tests/cases/route_congestion/``: the netlist cut in half and missing, a ``ROUTING`` string one field short, a pip without its tile, a pip without its arrow, a strength that is a word, every ``ROUTING`` taken out, every placement taken out, and the router's progress stopped inside its table, without its table, ending with arcs left, with a row cut short and missing
+     - every broken copy fails with exit 2 and the unedited case passes with its wire counts, busiest square, arc lengths and rip-up figures, 15 passed, 0 failed. With the field count and strength checks taken out of the script, the two matching cases fail
    * - full-rate cases of the binner developer testbench
      - ``make -C tb/dev/front mutants``, faults 23 to 26: the commit bank taken when the read is issued, an antenna update lost in a commit cycle, a one-sample sweep completing a sweep cut one short, and the output freed at its last read rather than its last word
      - each fails in its own case (back to back, row close after the last sample, short and long sweeps, output stalls), and the testbench of commit 166d6c3 passes all four

@@ -40,6 +40,7 @@ STAGES = [
     ("io-sdram", ["make", "io-registers", "IO_GROUP=sdram"], ["pack"], False, 5, {0}),
     ("io-planted", ["make", "io-registers-planted"], ["pack"], False, 10, {0}),
     ("worst-paths", ["make", "worst-paths-test"], [], False, 10, {0}),
+    ("route-congestion", ["make", "route-congestion-test"], [], False, 5, {0}),
     # Three cases of the link eye testbench side by side, the full sweep is
     # make -C tb/dev/infra link_eye_sweep
     ("link-eye", ["make", "-C", "tb/dev/infra", "link_eye"], [], True, 15, {0}),

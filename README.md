@@ -4,7 +4,7 @@ A scan-to-scan track-before-detect integrator for a fast-scan coastal surveillan
 
 ## Running the tests
 
-`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the MDIO testbench of the whole image and the testbench of its PHY model (`tb/dev/host`, `mdio` and `mdio_phy`), the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, the whole image through nextpnr's packer with the committed constraints (`flow/pack_only.sh`), the check that every SDRAM and RGMII pin register sits in the I/O cell of its pin (`scripts/io_registers.py`, one stage per interface, and its planted copies in `tests/io_registers/`), the worst-path listing on an out-of-context FIFO and on broken copies of its files (`tests/worst_paths/run.sh`), place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target), three cases of the link eye testbench (`make -C tb/dev/infra link_eye`, the link receiver behind a skewed, noisy transmitter), the binner's developer testbench with sweeps past the cap of eight at full rate (`make -C tb/dev/front sweep_binner_cap`) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. The full bitstream packs only in the release run, because place and route of the image takes about 18 minutes even without timing-driven placement, which with synthesis ahead of it is past the twenty-minute aim for CI on its own (`runs/ci-pack.md`). Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. A stage listed in `tests/known_misses.txt` with its reason is reported as a known miss when it fails, and fails CI when it passes. `.ci/run` installs what is missing and then calls `make test`.
+`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the MDIO testbench of the whole image and the testbench of its PHY model (`tb/dev/host`, `mdio` and `mdio_phy`), the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, the whole image through nextpnr's packer with the committed constraints (`flow/pack_only.sh`), the check that every SDRAM and RGMII pin register sits in the I/O cell of its pin (`scripts/io_registers.py`, one stage per interface, and its planted copies in `tests/io_registers/`), the worst-path listing on an out-of-context FIFO and on broken copies of its files (`tests/worst_paths/run.sh`), the congestion report on a small routed case and on broken copies of it (`tests/route_congestion/run.py`), place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target), three cases of the link eye testbench (`make -C tb/dev/infra link_eye`, the link receiver behind a skewed, noisy transmitter), the binner's developer testbench with sweeps past the cap of eight at full rate (`make -C tb/dev/front sweep_binner_cap`) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. The full bitstream packs only in the release run, because place and route of the image takes about 18 minutes even without timing-driven placement, which with synthesis ahead of it is past the twenty-minute aim for CI on its own (`runs/ci-pack.md`). Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. A stage listed in `tests/known_misses.txt` with its reason is reported as a known miss when it fails, and fails CI when it passes. `.ci/run` installs what is missing and then calls `make test`.
 
 Single stages are make targets of their own:
 
@@ -17,6 +17,7 @@ Single stages are make targets of their own:
 | `make packed` | the full image through the packer only, in `build/flow/packed/` |
 | `make io-registers IO_GROUP=rgmii` | I/O-cell register check of the packed image (`sdram`, `rgmii` or `all`, and `IO_NETLIST` for a routed run) |
 | `make timing-report` | clock and hold table of the routed run against the clock targets, and its twenty worst paths per clock with the unit at each end (`worst_paths.txt`) |
+| `make route-congestion` | routing wires per tile of the routed run, its busiest squares with their units, the nets by arc length and the router's rip-ups (`route_congestion.txt`, with a heat map) |
 | `make pack` | bitstream of the golden image |
 | `make faults` | plants every fault of `tests/faults/faults.csv` in a copy and runs its check |
 | `make boot-cases` | the boot scenes `boot`, `flash` and `pll_loss` at the pins, with the golden and the update image |
