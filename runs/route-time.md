@@ -49,19 +49,20 @@ Every run has two dense areas (`runs/route-heat-release-2.0-grade7-seed3.png` an
 | X 51-55, Y 45-49 | 82% | `u_lanes` 158, `u_normalizer` 96 | `reset_update` 101 |
 | X 45-49, Y 39-43 | 78% | `u_normalizer` 318, `u_lanes` 10 | `reset_update` 126 |
 
-Seed 3 has 47 tiles at 90% or more against 25 on seed 4. That alone does not explain the route time, though. Over the fourteen runs the count of full tiles follows the route time only loosely (rank correlation 0.36), and run W's grade 7 seed 1, with 52 full tiles, routed in 764 s. Neither the SDRAM B pins nor their stage flops appear in any busy square.
+Seed 3 has 47 tiles at 90% or more against 25 on seed 4. That alone does not explain the route time, though. Over the fourteen runs the count of full tiles follows the route time only loosely (rank correlation 0.36), and run W's grade 7 seed 2, with 48 full tiles, routed in 349 s. The SDRAM B controller and its pin stages appear in no busy square of any run.
 
 ## Cause
 
-The net that stands out is `reset_update`. It is one flop, the last stage of `u_clock_reset.u_update_reset` (Yosys names it `reset_update_TRELLIS_FF_Q`), and it drives the LSR pin of 12,390 flip-flops, the reset of 16 multipliers and one data input over the whole update domain. By unit these 12,407 sinks are `u_lanes` 6,151, `u_extractor` 1,724, `u_normalizer` 1,026, `u_sequencer` 663, `u_crossing_b` 642, `u_update_counters` 530, `u_binner` 463, `u_crossing_a` 280 and 928 others, 614 of them cells that Yosys names after a top-level net. nextpnr 0.11.1 promotes only clock nets to the global network, so this net is routed on general wires. It makes 20 to 31% of the arc length of the whole design in every run. On seed 3 the placer put its flop at (97,40), east of the normalizer and the extractor, so its arcs average 58.1 tiles against 43.2 on seed 4, and its tree used 11,625 wires against 6,178:
+The net that stands out is `reset_update`. It is one flop, the last stage of `u_clock_reset.u_update_reset` (Yosys names it `reset_update_TRELLIS_FF_Q`), and it drives the LSR pin of 12,390 flip-flops, the reset of 16 multipliers and one data input over the whole update domain. By unit these 12,407 sinks are `u_lanes` 6,151, `u_extractor` 1,724, `u_normalizer` 1,026, `u_sequencer` 663, `u_crossing_b` 642, `u_update_counters` 530, `u_binner` 463, `u_crossing_a` 280 and 928 others, 614 of them cells that Yosys names after a top-level net. nextpnr 0.11.1 promotes only clock nets to the global network, so this net is routed on general wires. It makes 20 to 31% of the arc length of the whole design in every run. On seed 3 the placer put its flop at (97,40), east of the normalizer and the extractor, so its arcs average 58.1 tiles against 43.2 on seed 4, and its tree used 11,625 wires against 6,178. The head of the seed 3 list:
 
 ```
-Net                              Driver                    Sinks   Length  Share   Mean  Tracks
-reset_update  (seed 3)           top (97,40)               12407   720698    31%   58.1   11625
-reset_update  (seed 4)           top (82,54)               12407   536586    26%   43.2    6178
+Net                              Driver                    Sinks   Length  Share   Mean  Tracks  Sinks by unit
+reset_update                     top (97,40)               12407   720698    31%   58.1   11625  u_lanes 6151, u_extractor 1724, u_normalizer 1026
+reset_sdram_a                    top (91,38)                1074    88240     4%   82.2    1699  u_crossing_a 609, u_sdram_a 434, top 25
+reset_control                    g_port[0] (97,43)          2814    87808     4%   31.2    1533  u_registers 1355, u_clock_reset 255, u_boot 167
 ```
 
-Router1 routes each arc on its own from the net's source, and when it takes a wire from another net it puts every arc that ran through that wire back in the queue. A wire near the root of `reset_update` carries hundreds or thousands of arcs, and each of them is a new search of 40 to 60 tiles through the busiest part of the die. Only the reset nets have enough sinks to put thousands of arcs back in one batch, and `reset_update` is the only one with more than 2,814. The two largest requeues of seed 3 (6,692 arcs at iteration 202,000 and 6,350 at 261,000) both fall inside its stall.
+Router1 routes each arc on its own from the net's source, and when it takes a wire from another net it puts every arc that ran through that wire back in the queue. A wire near the root of `reset_update` carries hundreds or thousands of arcs, and each of them is a new search, 58 tiles long on average on seed 3, through the busiest part of the die. Only the reset nets have enough sinks to put thousands of arcs back in one batch, and `reset_update` is the only one with more than 2,814. The two largest requeues of seed 3 (6,692 arcs at iteration 202,000 and 6,350 at 261,000) both fall inside its stall.
 
 | Run, grade, seed | Route (s) | Arcs requeued | Longest stall (s) | Tiles at 90% | `reset_update` driver | Mean arc (tiles) | Its wires |
 |---|---|---|---|---|---|---|---|
