@@ -9,7 +9,10 @@
 // handshake and clears its pointer synchronously, so a neighbour that is
 // about to be reset never sees ready fall in the middle of a cycle. The
 // reset plan holds both sides closed or in reset together for at least four
-// cycles of the slower clock before either side reopens.
+// cycles of the slower clock before either side reopens. Until the running
+// side is closed too, it sees the other pointer jump back to zero, so each
+// side sends an open flag beside its pointer and the running side holds its
+// count or free count at zero, and stops its own traffic, once that flag falls.
 module tbd_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4,
@@ -78,6 +81,18 @@ module tbd_async_fifo #(
 
   logic [DEPTH_LOG2:0] write_gray;
   logic [DEPTH_LOG2:0] read_gray;
+  logic                write_open;
+  logic                read_open;
+
+  // Open flags, low from the first edge of a close or reset, as the pointers
+  // clear, and high from the first edge after it
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) write_open <= 1'b0;
+    else write_open <= !write_close;
+
+  always_ff @(posedge read_clk or posedge read_reset)
+    if (read_reset) read_open <= 1'b0;
+    else read_open <= !read_close;
 
   // Write side
   logic [DEPTH_LOG2:0] write_pointer;
@@ -115,6 +130,30 @@ module tbd_async_fifo #(
       else read_pointer_seen <= from_gray(read_gray_seen);
   end
 
+  // Read side dropped while this side runs. The flag crosses with the same
+  // latency as the Gray pointer, give or take a cycle, and the registered
+  // flag and count lag the synchronized pointer by two edges, so clearing
+  // them from the fall on covers the zero pointer. A read side that was
+  // already closed when this side opened is not a drop, because both
+  // pointers are then at zero.
+  logic read_open_seen;
+  logic read_open_last;
+  logic read_dropped;
+  logic dropping;
+
+  tbd_bit_sync read_open_sync (.clk(write_clk), .reset(write_reset), .d(read_open), .q(read_open_seen));
+
+  assign dropping = !read_open_seen && (read_dropped || read_open_last);
+
+  always_ff @(posedge write_clk or posedge write_reset)
+    if (write_reset) begin
+      read_open_last <= 1'b0;
+      read_dropped <= 1'b0;
+    end else begin
+      read_open_last <= read_open_seen;
+      read_dropped <= dropping && !write_close;
+    end
+
   assign stored = write_pointer - read_pointer_seen;
   assign write_ready = ready_flag && !write_close;
   assign write_accept = write_valid && write_ready;
@@ -125,6 +164,9 @@ module tbd_async_fifo #(
   // most one cycle behind the next state and only makes the count smaller.
   always_ff @(posedge write_clk or posedge write_reset)
     if (write_reset) begin
+      ready_flag <= 1'b0;
+      free_count <= '0;
+    end else if (dropping) begin
       ready_flag <= 1'b0;
       free_count <= '0;
     end else begin
@@ -178,6 +220,13 @@ module tbd_async_fifo #(
   tbd_bit_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_gray_sync (
     .clk(read_clk), .reset(read_reset), .d(write_gray), .q(write_gray_seen));
 
+  // Write side closed or in reset. The synchronized flag is at least as early
+  // as the decoded pointer, so it is used as it comes out of the synchronizer,
+  // and it ends before the first word after the close can be seen.
+  logic write_open_seen;
+
+  tbd_bit_sync write_open_sync (.clk(read_clk), .reset(read_reset), .d(write_open), .q(write_open_seen));
+
   if (SPLIT_DECODE) begin : g_read_split
     logic [DEPTH_LOG2:0] write_half_seen;
 
@@ -217,7 +266,7 @@ module tbd_async_fifo #(
         places_full <= !pop && (places_full || (issue && reserved == 3'(PLACES - 1)));
       end
 
-    assign issue = !read_close && not_empty && !places_full;
+    assign issue = !read_close && write_open_seen && not_empty && !places_full;
 
 `ifndef SYNTHESIS
     // Checked from the first reset on, because a simulator that starts the
@@ -241,7 +290,7 @@ module tbd_async_fifo #(
       if (read_reset) write_pointer_seen <= '0;
       else write_pointer_seen <= from_gray(write_gray_seen);
 
-    assign issue = !read_close && (write_pointer_seen != read_pointer) && (reserved != 3'(PLACES));
+    assign issue = !read_close && write_open_seen && (write_pointer_seen != read_pointer) && (reserved != 3'(PLACES));
   end
 
   assign pop = read_valid && read_ready;
@@ -320,10 +369,10 @@ module tbd_async_fifo #(
   assign filled = COUNT_BITS'(write_pointer_seen - read_pointer) + COUNT_BITS'(reserved);
 
   if (COUNT_BITS > DEPTH_LOG2 + 1) begin : g_saturate
-    assign read_count = read_close ? '0
+    assign read_count = (read_close || !write_open_seen) ? '0
                       : (filled > COUNT_BITS'((1 << (DEPTH_LOG2 + 1)) - 1)) ? '1 : filled[DEPTH_LOG2:0];
   end else begin : g_count
-    assign read_count = read_close ? '0 : (DEPTH_LOG2 + 1)'(filled);
+    assign read_count = (read_close || !write_open_seen) ? '0 : (DEPTH_LOG2 + 1)'(filled);
   end
 
 endmodule
