@@ -76,7 +76,7 @@ With the split decode the transmit clock's worst path moved to the read side's i
      - ``read_pointer + 1``
      - counts with ``read_pointer``
 
-The next ``write_pointer_seen`` is the lower decode of ``write_half_seen``. That decode is a bijection, so we compare ``write_half_seen`` with the read pointer encoded the other way (bit i of the lower six becomes ``p[i] ^ p[i+1]``), which is two XORs a bit and no chain. The flags clear on reset and close with the pointers. ``issue`` is then ``!read_close && not_empty && !places_full``, three flops, and the block sees it through one more LUT, the row select on the top pointer bit. A split FIFO still issues in the same cycles as before, and three simulation assertions compare each flag with the expression it replaces on every read clock edge after the first reset.
+The next ``write_pointer_seen`` is the lower decode of ``write_half_seen``. That decode is a bijection, so we compare ``write_half_seen`` with the read pointer encoded the other way (bit i of the lower six becomes ``p[i] ^ p[i+1]``), which is two XORs a bit and no chain. The flags clear on reset and close with the pointers. ``issue`` is then ``!read_close && write_open_seen && not_empty && !places_full``, four flops in one LUT, and the block sees it through one more LUT, the row select on the top pointer bit (``write_open_seen`` is the write side's open flag, see the close handshake in the clock and reset plan). A split FIFO still issues in the same cycles as before, and three simulation assertions compare each flag with the expression it replaces on every read clock edge after the first reset.
 
 One late term is left on the read side. ``pop`` is ``read_valid && read_ready``, and ``read_ready`` comes from ``eth_tx`` through one LUT of its own flops. It enables the prefetch places, moves ``reserved`` and feeds ``places_full``. When the FIFO's block RAMs are placed far from the port, the route there and back is the whole path (run V, grade 7 seed 4, 7.68 ns of routing from a place flop through the ``pop`` LUT by the port and back). The flags do not shorten it. That would need a registered ready from the port.
 

@@ -168,6 +168,28 @@ The SDRAM crossings copy each of their two close levels into one flop per client
 
 Both sides must be closed or in reset together for at least four cycles of the slower clock. The slowest clock that can be on either side is a 2.5 MHz RXC, whose four cycles take 1.6 us. The hold of step 4 alone is 2.56 us, and D's reset lasts at least that long while every neighbour side is already closed.
 
+Between the close of one side of a ``tbd_async_fifo`` and the close or reset of the other, the running side sees the closed side's pointer fall back to zero. The difference of the two pointers means nothing then, and without a guard it wraps to counts far above the FIFO's size. Each side therefore sends an open flag beside its Gray pointer. The flag is a register that falls at the first edge of the side's close or reset, on the same edge as the pointer clears, and rises at the first edge after it. It crosses through a two-stage synchronizer of its own.
+
+.. list-table:: Running side of a FIFO whose other side has closed
+   :header-rows: 1
+
+   * - Running side
+     - Sees
+     - Does
+     - Until
+   * - read
+     - ``write_open_seen`` low
+     - issues no block read and reports ``read_count`` as 0. Words already in the prefetch buffer can still be taken.
+     - the write side's flag is seen high again
+   * - write
+     - ``read_open_seen`` fall
+     - holds ``write_ready`` low and ``write_free`` at 0, from the edge after the fall is seen
+     - its own close or reset, or the read side's flag is seen high again
+
+The flag and the pointer leave on the same edge, and either can resolve one cycle later than the other in its synchronizer. The read side uses the synchronizer's output directly, while the pointer reaches its compares only through the decode register, and the write side's ready flag and free count lag the decoded pointer by one more register, so the guard is always in place before the zero pointer arrives. A read side that is already closed when the write side leaves its own close or reset is not a fall, because both pointers are then at zero. A write in the first cycle after a write-domain reset is therefore accepted as before, while the read side is still closed. The closed side itself behaves as before, and the four-cycle rule is unchanged.
+
+The FIFO's stream testbench (``make -C tb unit-async_fifo_stream``) checks that neither count goes above the FIFO's capacity while the other side is closed, in the four close and reset orders of the sequencer. On 3bea430 it passed 411 checks with 0 failures under each of the Verilator seeds 1 to 10. The parent commit failed 4 to 7 of those checks under every one of the same seeds (with seed 1, ``read_count`` 858 in a 512-word FIFO and 8,037 in a 4,096-word one, a write side closed in both cases), and in three of the ten seeds a split FIFO failed as well. The same commit passes ``make lint``, ``make unit``, the ``smoke``, ``resets`` and ``disrupt`` scenes and the developer testbenches of ``tb/dev/infra``, the SDRAM crossing and the host ports (``register_bus``, ``eth_port``, ``host``, ``mdio``).
+
 At power-up every close request starts raised. Once every domain is out of reset or has a stopped clock, the sequencer waits 8 control cycles and opens them all.
 
 Stopped clocks
@@ -229,6 +251,7 @@ Clock crossings
 Every crossing below has its launch and capture registers named by hierarchical prefix in ``tbd_top``. The bound is the largest routed delay, from the launch register's clock pin to the capture register's data pin, that keeps the crossing correct, and a timing script must check each one against the routed design. The rules behind the bounds are these:
 
 * A Gray-coded pointer may change by one bit only if all its bits arrive within one period of the faster of its two clocks, so its bound is that period.
+* A FIFO's open flag must reach the running side no more than a cycle after the pointer that clears with it, so it takes the bound of that pointer.
 * FIFO data is written at least two read-clock cycles before the read side sees the pointer, and a bus synchronizer's data is held from its request to its acknowledge. Their bound is one capture-clock period.
 * A level or toggle synchronizer tolerates any delay, and its bound of one capture-clock period only keeps its latency known.
 * Asynchronous reset assertion and the primitive controls ``eclk_stop`` and ``divider_reset`` are not timed. Their release is synchronous, or sequenced in steps of 8 control cycles.
@@ -434,6 +457,13 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``*.read_data``
      - FIFO data
      - 9.09
+   * - open flags of every ``tbd_async_fifo`` above
+     - either side
+     - the other side
+     - ``*.write_open``, ``*.read_open``
+     - ``*.write_open_sync.stage``, ``*.read_open_sync.stage``
+     - level
+     - as the FIFO's Gray pointer
    * - SDRAM ready for ``STATUS``
      - SDRAM
      - control
