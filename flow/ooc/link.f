@@ -1,4 +1,5 @@
 rtl/common/tbd_pkg.sv
+rtl/common/tbd_block_ram.sv
 rtl/common/tbd_sync_fifo.sv
 rtl/link/link_lane_align.sv
 rtl/link/link_deskew.sv

@@ -12,7 +12,7 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources=$(grep -v -- '--top' flow/ooc/link.f | tr '\n' ' ')
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -v $cells $sources rtl/link/link_receiver.sv --top link_receiver
+  read_slang -D SYNTHESIS -v $cells $sources rtl/link/link_receiver.sv --top link_receiver
   synth_ecp5 -nowidelut -top link_receiver -json $out/link_receiver.json
   tee -q -o $out/utilization.txt stat
 "

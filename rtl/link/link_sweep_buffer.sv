@@ -25,16 +25,20 @@ module link_sweep_buffer #(
   localparam int INDEX_BITS = $clog2(MAX_SAMPLES);
 
   // Block RAM, one half per sweep
-  logic [15:0] memory [2 * MAX_SAMPLES];
-  logic [15:0] read_word;
-  logic        read_enable;
+  logic [15:0]         read_word;
+  logic                read_enable;
   logic [INDEX_BITS:0] read_address;
 
-  always_ff @(posedge clk)
-    if (write_enable) memory[{write_buffer, write_index}] <= write_data;
-
-  always_ff @(posedge clk)
-    if (read_enable) read_word <= memory[read_address];
+  // One block of 4,096 x 4 bits per nibble. Blocks tiled in depth share every
+  // net but their enables, and the static placer then left two of them on one
+  // site, so the word is split in width.
+  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
+    tbd_block_ram #(.WIDTH(4), .DEPTH_LOG2(INDEX_BITS + 1)) u_memory (
+      .write_clk(clk), .write_enable, .write_address({write_buffer, write_index}),
+      .write_data(write_data[nibble*4 +: 4]),
+      .read_clk(clk), .read_enable, .read_address, .output_enable(1'b1),
+      .read_data(read_word[nibble*4 +: 4]));
+  end
 
   // Sweep bookkeeping
   logic [1:0][INDEX_BITS:0] sweep_final;
@@ -67,15 +71,14 @@ module link_sweep_buffer #(
     end
 
   // Output queue with credit for the two words in the RAM pipeline. The
-  // extra register after the RAM takes its slow clock-to-output off the
-  // queue write path. The credit keeps the queue from filling, so its
-  // write_ready is not needed. A word takes six edges from the queue's
-  // accept to its output, so ten credits keep one word a cycle, and the queue
-  // holds its 8 words and 4 in the prefetch buffer.
+  // block's output register keeps its slow clock-to-output off the queue
+  // write path. The credit keeps the queue from filling, so its write_ready
+  // is not needed. A word takes six edges from the queue's accept to its
+  // output, so ten credits keep one word a cycle, and the queue holds its 8
+  // words and 4 in the prefetch buffer.
   logic [1:0]  in_flight;
   logic [1:0]  flight_first;
   logic [1:0]  flight_last;
-  logic [15:0] stage_word;
   logic [3:0]  queued;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        queue_ready;
@@ -89,18 +92,16 @@ module link_sweep_buffer #(
       in_flight <= '0;
       flight_first <= '0;
       flight_last <= '0;
-      stage_word <= '0;
     end else begin
       in_flight <= {in_flight[0], read_enable};
       flight_first <= {flight_first[0], read_first};
       flight_last <= {flight_last[0], read_final};
-      stage_word <= read_word;
     end
 
   tbd_sync_fifo #(.WIDTH(18), .DEPTH_LOG2(3)) u_output (
     .clk, .reset, .clear(1'b0),
     .write_valid(in_flight[1]), .write_ready(queue_ready),
-    .write_data({flight_first[1], flight_last[1], stage_word}),
+    .write_data({flight_first[1], flight_last[1], read_word}),
     .read_valid(sample_valid), .read_ready(sample_ready), .read_data({sample_first, sample_last, sample_data}),
     .count(queued));
 

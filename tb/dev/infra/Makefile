@@ -38,7 +38,7 @@ clock_reset: | $(BUILD)
 	vvp -n $(BUILD)/tb_clock_reset.vvp | tee $(BUILD)/tb_clock_reset.log
 	grep -q '^PASS tb_clock_reset' $(BUILD)/tb_clock_reset.log
 
-LINK_RTL := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_sync_fifo.sv $(ROOT)/rtl/common/tbd_reset_sync.sv \
+LINK_RTL := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_block_ram.sv $(ROOT)/rtl/common/tbd_sync_fifo.sv $(ROOT)/rtl/common/tbd_reset_sync.sv \
   $(wildcard $(ROOT)/rtl/link/*.sv)
 
 link: | $(BUILD)
@@ -108,7 +108,7 @@ mutants:
 YOSYS_DATA := $(shell yosys-config --datdir)
 
 link_netlist: | $(BUILD)
-	cd $(ROOT) && yosys -q -l $(BUILD)/link_netlist.log -p "read_slang -v $(YOSYS_DATA)/ecp5/cells_bb.v \
+	cd $(ROOT) && yosys -q -l $(BUILD)/link_netlist.log -p "read_slang -D SYNTHESIS -v $(YOSYS_DATA)/ecp5/cells_bb.v \
 	  $(filter-out %tbd_reset_sync.sv,$(LINK_RTL)) --top link_receiver; synth_ecp5 -top link_receiver; \
 	  write_verilog -noattr $(BUILD)/link_receiver_netlist.v"
 	$(IVERILOG) -DNETLIST -I$(YOSYS_DATA)/lattice -o $(BUILD)/tb_link_netlist.vvp $(ROOT)/rtl/common/tbd_pkg.sv tb_link.sv \
