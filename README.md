@@ -68,8 +68,8 @@ Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run 
 
 * The grade 8 release rule, kept on the grade 7 tree. Seeds 1 and 2 of commit a907eba meet every clock on grade 8, hold included, and seeds 3 and 4 miss only the transmit clock (116.05 and 121.04 MHz). The update clock reaches 120.03 to 130.01 MHz and SDRAM 117.73 to 122.71 MHz on all four seeds, against 95.03 MHz at worst in release 1.2. Hold slack is at least 0.263 ns on every clock of every seed, and every crossing between clocks routes within 3.19 ns against bounds of 8 ns or more. The worst-path listing passes on all four seeds.
 * On grade 7, the link SCLK meets on all four release seeds (123.50 to 133.69 MHz), SDRAM on three (102.22 to 112.11 MHz), the transmit clock on two (134.72 and 135.12 MHz), and the RGMII receive and control clocks on all four. Hold slack is at least 0.295 ns. In run W, after the release, grade 7 seeds 1 and 3 meet every clock, hold included (update 124.46 and 123.47, SDRAM 101.64 and 103.91, transmit 144.38 and 147.32, link 132.71 and 125.90 MHz), and so do grade 8 seeds 3 and 4.
-* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those that `doc/streamer.rst` lists and the two in the open list below, and the FIFOs, windows, tag table, extractor queues and Ethernet stores read their blocks through the DP16KD output register. The link's sweep buffer still reads its inferred block without it. Its review is in `doc/design_review.rst` (rows B1 to B10), and so is the review of the follow-up that took a client's command, the normalizer's input, boot control's read data and the Ethernet closes into flops (rows F1 to F4, each with a regression test).
-* The video link centres each lane's input delay in its eye at every relock, on the idle words, with a training of fixed length that the interface specification gives and the model follows (`runs/link-eye.md`). The link eye testbench shows lock and correct data across the skews of the specification and a refused lock below the narrowest eye (3 passed, 0 failed in CI, 25 of 25 in the full sweep on commit 2780078), and the link budget closes against that narrowest eye with its assumed figures marked (`doc/timing_budget.rst`). The link receiver alone on its pins reaches 182.42 MHz on grade 8 against its 160 MHz out-of-context target, and 158.05 MHz on grade 7, where the sweep buffer's block read limits it (`runs/link-eye-trainer-flags.md`).
+* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those that `doc/streamer.rst` lists and the two in the open list below, and the FIFOs, windows, tag table, extractor queues, Ethernet stores and the link's sweep buffer read their blocks through the DP16KD output register. Its review is in `doc/design_review.rst` (rows B1 to B10), and so is the review of the follow-up that took a client's command, the normalizer's input, boot control's read data and the Ethernet closes into flops (rows F1 to F4, each with a regression test).
+* The video link centres each lane's input delay in its eye at every relock, on the idle words, with a training of fixed length that the interface specification gives and the model follows (`runs/link-eye.md`). The link eye testbench shows lock and correct data across the skews of the specification and a refused lock below the narrowest eye (3 passed, 0 failed in CI, 25 of 25 in the full sweep on commit 2780078), and the link budget closes against that narrowest eye with its assumed figures marked (`doc/timing_budget.rst`). With its sweep buffer read through the block's output register, the link receiver alone on its pins reaches 185.63 and 182.98 MHz on grade 8 and 164.20 and 166.97 MHz on grade 7 (seeds 1 and 2) against its 160 MHz out-of-context target (`runs/ooc-link.md`).
 * A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model with a read and a write on each port, a command while busy and a control reset mid-frame (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up, and the pin plan gives the straps that the board must provide.
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release run's coverage pass, `smoke` gives 162 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 370, `commands` 193 (with the MDIO commands), `disrupt` 816 (CRC errors, the link clock stopped and restarted with a phase step and eye training, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 429 (each domain reset alone in mid-traffic, with an access in the first cycle after each), none failed. The `boot`, `flash` and `pll_loss` scenes pass over 17 configurations of the golden and the update image with 59, 118 and 43 checks.
 * Backtracks and plots at the full grid: the preloaded scene `release/full_grid_preload` (2,048 x 1,024 x 16, 72 rows across north) gives the model's 9 plot packets, 162 passed, 0 failed (release run).
@@ -89,7 +89,7 @@ Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run 
 * The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 fails on fifteen paths of the lane window's ready, the first of the two below. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
 * Two paths between units on the update clock pass through logic, against the boundary rule. The lane window's ready, made from its load count, reaches the enables of crossing A's read slice through logic (run W's listing, 1.34 ns of slack; whether the release tree has it too was not checked). Since commit 16226d7 the binner compares the antenna crossing's output flops with its row identity (27 bits) before its own flop, to keep the antenna path free of latency; out of context that path has 4.33 ns of slack, and no whole-image listing has shown it yet.
 * Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The update domain's reset is one flop driving 12,407 sinks on general wires, 20 to 31% of the design's arc length, and the route time follows its wire count over fourteen runs (rank correlation 0.86). On the slow seed its driver sat east of the normalizer, which itself was placed into the lane array (`runs/route-time.md`). A registered copy of the reset per unit and per lane is proposed and was not made or measured.
-* The out-of-context link receiver misses its 160 MHz target on grade 7 (158.05 MHz), limited by the sweep buffer's inferred block read without its output register. CI times it on grade 8 only. A sweep buffer on `tbd_block_ram` stopped the static placer of that run.
+* `link_core` placed alone with its clock in fabric (`flow/ooc/run_ooc.sh link 160`) misses 160 MHz on grade 7 seed 1 (158.60 MHz, on the sweep count subtract at commit) and meets it on seed 2. The receiver on its pins meets it on both seeds. CI times the receiver on grade 8 only.
 * The land and blanking mask (third release) is not built.
 * The SDRAM testbench traffic never puts a WRITE within five cycles of a READ at the pins, so the read-to-write turn-around is not exercised, and no testbench fills a crossing's read FIFO to its stop level (`READ_STOP` 28 rests on the count of words in flight).
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the extractor uses 15 EBR against its estimate of 10; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. A `tbd_async_fifo` whose one side closes while the other runs reports a wrapped count on the running side for one or two cycles (CI stage `fifo-stream`, a listed miss). Front mutant 19 (the extractor's `incoming` held through reset) is equivalent, shown by argument and by a lockstep simulation, not by a proof. The link eye's 25 ps step, the transmitter and channel skews and the drift between relocks are assumed, and the chosen taps are not readable through a register. The flash page regression reads signals inside boot control, so it runs on the RTL only.

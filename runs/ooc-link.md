@@ -76,3 +76,86 @@ path on it, and the capture window at the data pins has no timing check in
 this flow. Its budget needs the receiver board's skew figures, which we do
 not have, and `DATA_DELAY` stays at 0 taps until then. The grade 7 run missed
 160 MHz, and no run was made at grade 7 with the whole image.
+
+## Sweep buffer through the block RAM output register
+
+On grade 7 the receiver on its pins missed 160 MHz in the sweep buffer. Yosys
+had inferred the buffer's four blocks without the DP16KD output register, so
+the 5.05 ns clock-to-output of the block took most of the cycle before the
+fabric register `stage_word`. Run with `SPEED=7 flow/ooc/run_ooc.sh link 160`
+on 8394a01, seed 2:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_buffer.memory.0.1.DOB2
+Info:      setup  0.00  6.32 Source u_buffer.stage_word_TRELLIS_FF_Q_10.DI
+Info: 5.25 ns logic, 1.06 ns routing
+```
+
+The buffer now reads through `tbd_block_ram`, whose output register takes the
+place of `stage_word`. The read still takes two cycles to the output queue,
+so the credits and the latency stay as they were. `flow/ooc/link.sh` now
+defines `SYNTHESIS` like the other flows, so it builds the placed blocks of
+the wrapper and not its simulation model, and `flow/ooc/link.f` names the
+wrapper.
+
+The first version used one 16-bit wrapper of 4,096 words, which tiles four
+blocks of 1,024 x 18 in depth. The static placer never legalized it. With
+`SPEED=7 flow/ooc/run_ooc.sh link 160`, seeds 1 and 2, the RAM overlap fell
+to 25% (one block of four) by iteration 399 and stayed there, while the logic
+spread fully:
+
+```
+Info: overlap: COMB=0.0%, FF=0.0%, RAM=25.0%, MUL=0.0%
+Info: iter=8351 steplen=1.825157 a=4178.489746 penalty=[7997.59, 7997.59, 7997.59, 7997.59]
+```
+
+Both runs were stopped after about three and a half minutes, where the
+inferred buffer had finished placing at iteration 399. The four depth-tiled
+blocks share every address, data and output net and differ only in their
+enables, so the placer sees no force that pulls two of them apart once they
+sit together. The buffer is now four wrappers of 4,096 x 4 bits, one per
+nibble, each a single block on its own data nets, and every run since has
+placed. This layout also leaves no row select after the output register.
+
+## Before and after
+
+`flow/ooc/link.sh` places the whole receiver on its pins at 160 MHz. Before is
+8394a01 and after is 30876f7, the sweep buffer on `tbd_block_ram` by nibble.
+
+| Grade | Seed | Before (MHz) | After (MHz) |
+|---|---|---|---|
+| 7 | 1 | 158.05, fail | 164.20, pass |
+| 7 | 2 | 156.54, fail | 166.97, pass |
+| 8 | 1 | 182.42, pass | 185.63, pass |
+| 8 | 2 | 169.75, pass | 182.98, pass |
+
+The receiver went from 948 to 910 LUT4 and from 833 to 771 flip-flops, with
+4 DP16KD before and after. On grade 7 seed 1 the worst SCLK path after the
+change ends at a clock enable of a deskew queue entry (1.71 ns logic,
+4.38 ns routing), and no path through the sweep buffer
+limits either grade 7 run.
+
+`flow/ooc/run_ooc.sh link 160` places `link_core` alone with its clock in
+fabric:
+
+| Grade | Seed | Before (MHz) | After (MHz) | Limiting path after |
+|---|---|---|---|---|
+| 7 | 1 | 161.89, pass | 158.60, fail | framer count through `commit_count - 1` into `sweep_final` |
+| 7 | 2 | 158.28, fail | 164.26, pass | deskew enable into a queue word's clock enable |
+| 8 | 1 | 185.84, pass | 184.67, pass | aligner bits into a deskew enable |
+| 8 | 2 | 190.44, pass | 180.31, pass | deskew word into a deskew enable |
+
+The grade 7 seed 1 miss after the change is a routing spread (2.27 ns logic,
+4.04 ns routing) on the sweep count subtract at commit, which the product
+pins run does not show. It stays open.
+
+The link testbench (`make -C tb/dev/infra link`) passes before and after, and
+reports the same latency of 135.5 ns from the last CRC bit at the transmitter
+to the first sample. On 30876f7 the three CI cases of `link_eye`, `make lint`,
+`make unit` (10 passed) and the `smoke` and `disrupt` scenes pass, and the
+full-size synthesis of `tbd_top` gives 156 DP16KD.
+
+The link netlist testbench (`make -C tb/dev/infra link_netlist`), which now
+builds the wrapper's placed blocks, had not finished when this record was
+written. No whole-image place and route was run with this change, and the
+depth-tiled buffer was not tried on the receiver's pins.
