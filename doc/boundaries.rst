@@ -30,6 +30,8 @@ Commands to the crossings
 
 A client's command used to enter the crossing's slice through the slice's load enable, an AND of the client's valid and the slice's ready, so the client's flop still reached the crossing's counters through a LUT. The twenty-worst listing of the routed image showed that path among the worst update paths (``runs/worst-paths-grade8.md``). The crossing now takes the valid, the command and the ready it showed into flops every cycle, and accepts from them a cycle later. Its ready opens for one cycle at a time, only with the slice empty and nothing on its way, so the late accept always finds a place (``doc/streamer.rst``).
 
+The offered flops take their D from the client, so the placer may still put them beside the client. In run W (f47b8da, grade 7 seed 4) the update clock reached 108.84 MHz on the path from crossing A's ``offered_valid``, placed beside the sequencer, through the accept and the word count into the owed write adders. The word count of an accepted write is therefore registered once more inside the crossing before the adders, and the owed words move to the orphans from the second cycle of a close, when that count has landed (``doc/streamer.rst``).
+
 Pulses and levels that reach several units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

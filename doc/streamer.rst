@@ -229,7 +229,7 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO, and its write words are counted from the same flops, a cycle after the client's accept, so a command accepted just before a close is added to the orphans together with the words that its client pushed ahead of it. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO. Its word count, and the count less one, are registered once more (``accepted_words``, ``accepted_less``) before they reach the owed adders, so those adders start at flops of the crossing and not at the offered flops, which the placer tends to put beside the client. A write count therefore reaches ``owed_write`` two cycles after the client's accept. A word that the client pushed ahead of its command and that is taken in between makes the owed count one lower for a cycle, which the modular sum absorbs. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
 
 A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
 
@@ -245,7 +245,7 @@ A read slice or a command slice drops what it holds at the first edge of a close
    * - sweep samples
      - one more sample of the sweep in flight. Unless it is the last sample of a complete sweep, that sweep still ends short and is not binned.
 
-The far domain is not yet in reset in that cycle (Clocks and resets, Close handshake), so no port accepts a transfer while the logic behind it is in reset. A word offered to a slice while it is cleared is dropped at the next edge with the others. The crossing drops the client's ``command_ready`` while its side is closed, so a client never sees a command taken there, and the command slice needs no gate on its input. A command that the client took in the last cycle before the close reaches the slice in the first cycle of the close and is dropped there, and its write words go to the orphans in the same move as the words already owed.
+The far domain is not yet in reset in that cycle (Clocks and resets, Close handshake), so no port accepts a transfer while the logic behind it is in reset. A word offered to a slice while it is cleared is dropped at the next edge with the others. The crossing drops the client's ``command_ready`` while its side is closed, so a client never sees a command taken there, and the command slice needs no gate on its input. A command that the client took in the last cycle before the close reaches the slice in the first cycle of the close and is dropped there. Its count lands in the second cycle of the close, so the owed write words move to the orphans only from that cycle on, while the close copy and a second copy one cycle behind it (``write_close_held``) are both high. A close lasts far longer than two cycles, and no command is accepted after its first cycle. The count then moves in the same cycle as the words that the client pushed ahead of it. If the move started in the first cycle, a command whose words had all been taken would move as minus its words in one cycle and plus its count in the next, and ``local_write``, which a move sets and only an orphan take clears, would stay set on empty orphans and take the next command's words. The developer testbench covers this case (a write accepted at the close after its words), and a simulation assertion checks in every cycle that the registered count, the owed, moved and orphan words add up to the words accepted less the words taken.
 
 We chose not to deliver owed read words as zeros, because a prefetch that completes with zeros before the loss pulse arrives would become a valid window row. Every client that waits for read words gives up on the loss pulse or on a time-out.
 
@@ -254,7 +254,7 @@ SDRAM controller
 
 The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, with CAS latency 3 and burst length 1. Each client has a context with its word address and remaining count. The scheduler picks the next context round-robin among those that can move (a word in the client's write buffer, or read room), copies it into its own registers, opens the row and streams one READ or WRITE per cycle. A turn ends at the end of the command, when the data runs dry, or for a refresh, and the context keeps its place. ``done`` pulses two cycles after the last WRITE of a command is chosen, when that WRITE is on the pins.
 
-Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. The crossing drives ``read_ready`` from a flop of its own, loaded with the next state of the orphan flag, the close copy and the read gate. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage, copied unchanged through ``OUT_STAGES`` plain flops and then into the I/O registers of the pins. Read words pass ``IN_STAGES`` flops after the input registers. Both are 1, because bus B has its command pins at the bottom of the die and its data pins at the top, and each of those routes needs two wires of a whole cycle. A READ returns its word 8 cycles after it is chosen (Timing budget, SDRAM).
+Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. The crossing drives ``read_ready`` from a flop of its own, loaded with the next state of the orphan flag, the close copy and the read gate. The orphan flag's next state is a compare of two flops and not a sum, because a read orphan sum is zero exactly when the orphans equal the negated move. The crossing therefore keeps negated copies of the owed read count, of the registered read count and of the moved words (``moved_read_negated``, and ``moved_read_less_negated`` for a word taken in the same cycle), which are 0 and 1 when nothing moves. The adders only feed the orphan counter itself, and simulation assertions tie every negated copy to the count it stands for. Each compare is built from kept nets (pairs of bits, groups of three pairs, then the flag ORed with the gate or the close), and ``sdram_local_read`` or the close copy is kept as one more flop (``orphan_read_open``), so the controller's read valid only picks between two flags at the fourth LUT level. Without the kept nets, the synthesis of the bus B harness (``flow/ooc/sdram_bus_b.sh``) mapped the same cone to six levels, because the mapper relaxes every path that is not the clock's worst one. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage, copied unchanged through ``OUT_STAGES`` plain flops and then into the I/O registers of the pins. Read words pass ``IN_STAGES`` flops after the input registers. Both are 1, because bus B has its command pins at the bottom of the die and its data pins at the top, and each of those routes needs two wires of a whole cycle. A READ returns its word 8 cycles after it is chosen (Timing budget, SDRAM).
 
 The column decision (a READ or WRITE in this cycle) is one LUT of four flops: STREAM, no turn break with the bank's column timer run out, no READ within ``READ_TO_WRITE`` cycles of a WRITE, and data in hand for the selected client. Each flag is registered from its next state, and the data flag has both outcomes of the current cycle worked out ahead, with and without a word taken. The four flops are kept twice. One set drives the command, address and launch logic, and the write buffers take their words on the other set, which the placer can put beside them and the crossing, so no single-cycle loop runs from one end of the controller to the other. The decision is cycle for cycle the same as the decoded one it replaced, which simulation assertions check in every STREAM cycle.
 

@@ -195,34 +195,58 @@ module sdram_crossing #(
     assign slice_write_ready = local_write || (!client_update_close && fifo_write_ready);
     assign write_take = slice_write_valid && slice_write_ready;
 
-    // The client's command comes from across the die, so its words are
-    // counted a cycle after the client's accept, from the offered flops. A
-    // command accepted just before a close has its words added to the
-    // orphans with the rest. Each count is kept with its value less one, so
-    // a take only picks one of two sums.
+    // The client's command comes from across the die, so the accept is
+    // formed from the offered flops, and its word count is registered once
+    // more before it reaches the owed adders. The count therefore lands two
+    // cycles after the client's accept. A word taken ahead of it makes the
+    // owed count one lower for a cycle, which the modular sum absorbs. A
+    // command accepted in the first cycle of a close is counted in the
+    // second and moves to the orphans with the rest. Each count is kept
+    // with its value less one, so a take only picks one of two sums.
     logic [OWED_BITS-1:0] accepted_words, accepted_less;
     logic                 accepted_write;
 
     assign accepted_write = update_command_accept && offered_command[COMMAND_WIDTH-1];
-    assign accepted_words = accepted_write ? OWED_BITS'(offered_command[WORDS_BITS-1:0]) : '0;
-    assign accepted_less = accepted_write ? OWED_BITS'(offered_command[WORDS_BITS-1:0]) - 1'b1 : '1;
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) begin
+        accepted_words <= '0;
+        accepted_less <= '1;
+      end else if (accepted_write) begin
+        accepted_words <= OWED_BITS'(offered_command[WORDS_BITS-1:0]);
+        accepted_less <= OWED_BITS'(offered_command[WORDS_BITS-1:0]) - 1'b1;
+      end else begin
+        accepted_words <= '0;
+        accepted_less <= '1;
+      end
 
     assign owed_write_sum = owed_write + accepted_words;
     assign owed_write_less = owed_write + accepted_less;
 
     // At a close the owed words move to the orphans a cycle later, through
     // a register, so the close copy does not start a chain of three adders.
-    // The close lasts longer than that cycle, and no word is taken in it
-    // unless orphans of an earlier close are left.
+    // No word is taken in the close unless orphans of an earlier close are
+    // left. The move starts only in the close's second cycle, when the count
+    // of a command accepted in its first cycle has landed. Its words may
+    // have been taken ahead of it, and a move split over two cycles (minus
+    // the words, then plus the count) would leave local_write set on empty
+    // orphans.
+    logic                 write_close_held, owed_write_move;
     logic [OWED_BITS-1:0] moved_write, moved_write_less;
     logic                 moved_write_any;
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) write_close_held <= 1'b1;
+      else write_close_held <= client_update_close;
+
+    assign owed_write_move = client_update_close && write_close_held;
 
     always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) begin
         moved_write <= '0;
         moved_write_less <= '1;
         moved_write_any <= 1'b0;
-      end else if (client_update_close) begin
+      end else if (owed_write_move) begin
         moved_write <= owed_write_sum;
         moved_write_less <= owed_write_less;
         moved_write_any <= (owed_write_sum != 0);
@@ -248,7 +272,7 @@ module sdram_crossing #(
         orphan_write <= '0;
         local_write <= 1'b0;
       end else begin
-        if (client_update_close) owed_write <= '0;
+        if (owed_write_move) owed_write <= '0;
         else if (write_take && !local_write) owed_write <= owed_write_less;
         else owed_write <= owed_write_sum;
 
@@ -306,8 +330,10 @@ module sdram_crossing #(
 
     // A command taken by the controller is counted a cycle later from
     // registers, so the controller's ready does not reach the counters. As
-    // on the update side, each count is kept with its value less one.
+    // on the update side, each count is kept with its value less one. Read
+    // counts are also kept negated, for the read orphan flags below.
     logic [OWED_BITS-1:0] taken_write, taken_write_less, taken_read, taken_read_less;
+    logic [OWED_BITS-1:0] taken_read_negated, taken_read_less_negated;
     logic                 taken_done;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
@@ -316,12 +342,16 @@ module sdram_crossing #(
         taken_write_less <= '1;
         taken_read <= '0;
         taken_read_less <= '1;
+        taken_read_negated <= '0;
+        taken_read_less_negated <= OWED_BITS'(1);
         taken_done <= 1'b0;
       end else begin
         taken_write <= '0;
         taken_write_less <= '1;
         taken_read <= '0;
         taken_read_less <= '1;
+        taken_read_negated <= '0;
+        taken_read_less_negated <= OWED_BITS'(1);
         taken_done <= 1'b0;
         if (sdram_command_take && sdram_command_write[c]) begin
           taken_write <= OWED_BITS'(sdram_command_words[c]);
@@ -331,6 +361,8 @@ module sdram_crossing #(
         if (sdram_command_take && !sdram_command_write[c]) begin
           taken_read <= OWED_BITS'(sdram_command_words[c]);
           taken_read_less <= OWED_BITS'(sdram_command_words[c]) - 1'b1;
+          taken_read_negated <= -OWED_BITS'(sdram_command_words[c]);
+          taken_read_less_negated <= OWED_BITS'(1) - OWED_BITS'(sdram_command_words[c]);
         end
       end
 
@@ -339,6 +371,7 @@ module sdram_crossing #(
     // in the second and moves with it.
     logic [OWED_BITS-1:0] sdram_owed_write_less, sdram_owed_read_sum, sdram_owed_read_less;
     logic [OWED_BITS-1:0] moved_sdram_write, moved_sdram_write_less, moved_sdram_read, moved_sdram_read_less;
+    logic [OWED_BITS-1:0] sdram_owed_read_negated, moved_read_negated, moved_read_less_negated;
     logic                 moved_sdram_write_any;
     logic                 orphan_write_take, orphan_read_take;
 
@@ -354,18 +387,24 @@ module sdram_crossing #(
         moved_sdram_write_any <= 1'b0;
         moved_sdram_read <= '0;
         moved_sdram_read_less <= '1;
+        moved_read_negated <= '0;
+        moved_read_less_negated <= OWED_BITS'(1);
       end else if (counter_sdram_close) begin
         moved_sdram_write <= sdram_owed_write_sum;
         moved_sdram_write_less <= sdram_owed_write_less;
         moved_sdram_write_any <= (sdram_owed_write_sum != 0);
         moved_sdram_read <= sdram_owed_read_sum;
         moved_sdram_read_less <= sdram_owed_read_less;
+        moved_read_negated <= sdram_owed_read_negated + taken_read_negated;
+        moved_read_less_negated <= sdram_owed_read_negated + taken_read_less_negated;
       end else begin
         moved_sdram_write <= '0;
         moved_sdram_write_less <= '1;
         moved_sdram_write_any <= 1'b0;
         moved_sdram_read <= '0;
         moved_sdram_read_less <= '1;
+        moved_read_negated <= '0;
+        moved_read_less_negated <= OWED_BITS'(1);
       end
 
     // sdram_write_owed, sdram_local_write and sdram_local_read are their
@@ -375,27 +414,71 @@ module sdram_crossing #(
     // below zero for a cycle and their flag compares the whole sum.
     logic sdram_owed_write_one, sdram_orphan_write_one;
     logic [OWED_BITS-1:0] orphan_read_kept, orphan_read_taken;
-    logic orphan_read_kept_any, orphan_read_taken_any;
+    logic orphan_read_open;
 
     assign sdram_owed_write_one = (sdram_owed_write == OWED_BITS'(1));
     assign sdram_orphan_write_one = (sdram_orphan_write == OWED_BITS'(1));
     assign orphan_write_take = sdram_write_take && sdram_local_write;
-    assign orphan_read_take = sdram_read_valid[c] && (sdram_local_read || counter_sdram_close);
+    assign orphan_read_take = sdram_read_valid[c] && orphan_read_open;
     assign sdram_orphan_write_sum = orphan_write_take ? sdram_orphan_write + moved_sdram_write_less
                                                       : sdram_orphan_write + moved_sdram_write;
 
     // The controller's read valid comes from across the die, so both read
     // orphan sums and their zero flags are made from local flops and the
-    // valid only picks one at the end
+    // valid only picks one at the end. A sum is zero exactly when the
+    // orphans equal the negated move, so the flags compare two flops and
+    // keep the adders out of read_ready's path.
     assign orphan_read_kept = sdram_orphan_read + moved_sdram_read;
     assign orphan_read_taken = sdram_orphan_read + moved_sdram_read_less;
-    assign orphan_read_kept_any = (orphan_read_kept != 0);
-    assign orphan_read_taken_any = (orphan_read_taken != 0);
+
+    // Each compare is built from kept nets, pairs of bits, groups of three
+    // pairs and the flag, so the flag is at three LUT levels and the valid
+    // picks at the fourth. Left to itself the mapper chained this cone to
+    // six levels, because it only sees the slack of the clock's worst path.
+    localparam int PAIRS = (OWED_BITS + 1) / 2;
+    localparam int GROUPS = (PAIRS + 2) / 3;
+
+    logic [2*PAIRS-1:0]  orphan_read_wide, moved_read_wide, moved_read_less_wide;
+    (* keep *) logic [3*GROUPS-1:0] kept_pair_differs, taken_pair_differs;
+    (* keep *) logic [GROUPS-1:0]   kept_group_differs, taken_group_differs;
+
+    assign orphan_read_wide = (2*PAIRS)'(sdram_orphan_read);
+    assign moved_read_wide = (2*PAIRS)'(moved_read_negated);
+    assign moved_read_less_wide = (2*PAIRS)'(moved_read_less_negated);
+
+    for (genvar p = 0; p < 3 * GROUPS; p++) begin : g_pair
+      if (p < PAIRS) begin : g_bits
+        assign kept_pair_differs[p] = (orphan_read_wide[2*p +: 2] != moved_read_wide[2*p +: 2]);
+        assign taken_pair_differs[p] = (orphan_read_wide[2*p +: 2] != moved_read_less_wide[2*p +: 2]);
+      end else begin : g_empty
+        assign kept_pair_differs[p] = 1'b0;
+        assign taken_pair_differs[p] = 1'b0;
+      end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign kept_group_differs[g] = |kept_pair_differs[3*g +: 3];
+      assign taken_group_differs[g] = |taken_pair_differs[3*g +: 3];
+    end
+
+    (* keep *) logic orphan_read_kept_any, orphan_read_taken_any, open_if_kept, open_if_taken;
+
+    assign orphan_read_kept_any = |kept_group_differs;
+    assign orphan_read_taken_any = |taken_group_differs;
+    assign open_if_kept = |kept_group_differs || sdram_close;
+    assign open_if_taken = |taken_group_differs || sdram_close;
     assign sdram_orphan_read_sum = orphan_read_take ? orphan_read_taken : orphan_read_kept;
+
+    // sdram_local_read or the close copy, kept as one flop so that the
+    // controller's read valid meets a single flop before the final pick
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) orphan_read_open <= 1'b1;
+      else orphan_read_open <= orphan_read_take ? open_if_taken : open_if_kept;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) begin
         sdram_owed_read <= '0;
+        sdram_owed_read_negated <= '0;
         sdram_owed_write <= '0;
         sdram_owed_done <= '0;
         sdram_orphan_read <= '0;
@@ -422,10 +505,17 @@ module sdram_crossing #(
 
         if (counter_sdram_close) begin
           sdram_owed_read <= '0;
+          sdram_owed_read_negated <= '0;
           sdram_orphan_done <= sdram_orphan_done + sdram_owed_done + 4'(taken_done) - 4'(sdram_done[c]);
           sdram_owed_done <= '0;
         end else begin
-          sdram_owed_read <= (sdram_read_valid[c] && !sdram_local_read) ? sdram_owed_read_less : sdram_owed_read_sum;
+          if (sdram_read_valid[c] && !sdram_local_read) begin
+            sdram_owed_read <= sdram_owed_read_less;
+            sdram_owed_read_negated <= sdram_owed_read_negated + taken_read_less_negated;
+          end else begin
+            sdram_owed_read <= sdram_owed_read_sum;
+            sdram_owed_read_negated <= sdram_owed_read_negated + taken_read_negated;
+          end
           if (sdram_local_done)
             sdram_orphan_done <= sdram_orphan_done - 4'(sdram_done[c]);
           sdram_owed_done <= sdram_owed_done + 4'(taken_done) - 4'(sdram_done[c] && !sdram_local_done);
@@ -435,10 +525,53 @@ module sdram_crossing #(
 `ifndef SYNTHESIS
     always @(posedge update_clk)
       assert (local_write == (orphan_write != 0)) else $error("client %0d: local_write differs from its counter", c);
+
+    // Write words accepted less words taken, against the counters that
+    // hold them, including a count still on its way to the owed adders
+    logic [OWED_BITS-1:0] write_words_accepted, write_words_taken, write_words_held;
+    logic                 write_check_live;
+
+    initial write_check_live = 1'b0;
+
+    always @(posedge update_clk or posedge update_reset)
+      if (update_reset) begin
+        write_words_accepted <= '0;
+        write_words_taken <= '0;
+        write_check_live <= 1'b1;
+      end else begin
+        if (accepted_write) write_words_accepted <= write_words_accepted + OWED_BITS'(offered_command[WORDS_BITS-1:0]);
+        if (write_take) write_words_taken <= write_words_taken + 1'b1;
+      end
+
+    assign write_words_held = accepted_words + owed_write + moved_write + orphan_write;
+
+    always @(posedge update_clk)
+      if (write_check_live) begin
+        assert (write_words_held == write_words_accepted - write_words_taken)
+          else $error("client %0d: owed and orphan write words differ from words accepted less words taken", c);
+        assert (accepted_less == accepted_words - 1'b1 && moved_write_less == moved_write - 1'b1)
+          else $error("client %0d: a write count differs from its copy less one", c);
+      end
+
     always @(posedge sdram_clk)
       assert (sdram_write_owed == (sdram_owed_write != 0) && sdram_local_write == (sdram_orphan_write != 0)
               && sdram_local_read == (sdram_orphan_read != 0))
         else $error("client %0d: owed and orphan flags differ from their counters", c);
+
+    // Negated read counts, checked from the first reset on
+    logic read_check_live;
+
+    initial read_check_live = 1'b0;
+
+    always @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) read_check_live <= 1'b1;
+
+    always @(posedge sdram_clk)
+      if (read_check_live)
+        assert (taken_read_negated == -taken_read && taken_read_less_negated == -taken_read_less
+                && sdram_owed_read_negated == -sdram_owed_read && moved_read_negated == -moved_sdram_read
+                && moved_read_less_negated == -moved_sdram_read_less)
+          else $error("client %0d: a negated read count differs from its counter", c);
 `endif
 
     // Write data
@@ -512,7 +645,12 @@ module sdram_crossing #(
     // the next state of the read orphan flag, the close copy and the gate, so
     // it equals their OR (orphan words taken, or the gate open and no close)
     // in every cycle, and the controller's ready path starts at one flop.
-    logic read_offer;
+    logic read_offer, read_gate_open;
+    (* keep *) logic offer_if_kept, offer_if_taken;
+
+    assign read_gate_open = !sdram_close && read_gate_next;
+    assign offer_if_kept = |kept_group_differs || read_gate_open;
+    assign offer_if_taken = |taken_group_differs || read_gate_open;
 
     always_ff @(posedge sdram_clk or posedge sdram_reset)
       if (sdram_reset) begin
@@ -520,15 +658,15 @@ module sdram_crossing #(
         read_offer <= 1'b0;
       end else begin
         read_gate <= read_gate_next;
-        read_offer <= (orphan_read_take ? orphan_read_taken_any : orphan_read_kept_any)
-                      || (!sdram_close && read_gate_next);
+        read_offer <= orphan_read_take ? offer_if_taken : offer_if_kept;
       end
 
     assign sdram_read_ready[c] = read_offer;
 
 `ifndef SYNTHESIS
     always @(posedge sdram_clk)
-      assert (read_offer == (sdram_local_read || (!counter_sdram_close && read_gate)))
+      assert (read_offer == (sdram_local_read || (!counter_sdram_close && read_gate))
+              && orphan_read_open == (sdram_local_read || counter_sdram_close))
         else $error("client %0d: read_ready differs from the flags it stands for", c);
 `endif
 
