@@ -110,7 +110,7 @@ Both output groups get the same number of stages, so a WRITE and its word still 
 Binner
 ------
 
-The binner decides at the end of each sweep whether its row is complete, and today that decision reads the antenna state, the watchdog and the sweep counters through several LUT levels that the placer spreads over 35 to 50 columns. The row decision and the sweep end are computed in one cycle from flops that sit together in the binner's own pipeline stage: the sweep's last-sample flag, the registered antenna azimuth, the sweep count, and the row's clean, lock, close-lock and link flags, the watchdog expiry (registered a cycle ahead as today) and the output bank's busy flag. The row close, the row's azimuth and rotation and its good flag then go out through registered copies, one each to the counter bank, the normalizer's input slice and the sequencer. The cause of the spread is fixed by making the decision's inputs local, not by a placement region.
+The binner decides at the end of each sweep whether its row is complete, and today that decision reads the antenna state, the watchdog and the sweep counters through several LUT levels that the placer spreads over 35 to 50 columns. The row decision and the sweep end are computed in one cycle from flops that sit together in the binner's own pipeline stage: the sweep's last-sample flag, the registered antenna azimuth, the sweep count, and the row's clean, lock, close-lock and link flags, the watchdog expiry (registered a cycle ahead as today) and the output bank's busy flag. The antenna word enters the binner through a plain register stage, and the compare of that stage with the row's 27-bit identity, held in the ``moved`` flop, starts there, so no logic follows the crossing's target flops. The row close, the row's azimuth and rotation and its good flag then go out through registered copies, one each to the counter bank, the normalizer's input slice and the sequencer. The cause of the spread is fixed by making the decision's inputs local, not by a placement region.
 
 Reset, close and clear
 ----------------------

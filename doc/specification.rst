@@ -34,7 +34,7 @@ Video link and sweeps
 
 The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. The receiver takes the count word as the packet length. A count of 0 or above 2,048 ends the packet and counts as a CRC error, and the binner drops a sweep whose count is not ``2 * NR``. Four bad sweeps in a row drop link lock, and four unexpected words in a row between packets drop that lane's alignment. A sweep that arrives while both halves of the receiver's sweep buffer are full is checked but not kept, and it is not counted. After every link reset the receiver trains the eye of both lanes for a fixed time before it aligns them, so no sweep is good during training, and a lane with fewer than 16 passing delay taps keeps the link unlocked until the relock timeout (interface specification, Video link). For row validity, link lock is held while the link watchdog has not expired.
 
-The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment.
+The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment. Inside the update domain the binner registers the antenna word from the crossing twice, and its row decision is made two update cycles after the cycle in which the word leaves the crossing. A sweep whose first sample is accepted in that cycle or in either of the two after it is tagged with the old row. The rows switch in a later cycle, in which no sample is accepted, once the old row has no sweep in flight, and every first sample after that is tagged with the new row.
 
 A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). The relock sequence is in ``doc/clocks_resets.rst``.
 

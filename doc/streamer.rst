@@ -134,7 +134,7 @@ Every signal between two top-level units in the update clock leaves a flop and e
      - 1 each
    * - antenna state and valid
      - antenna crossing, ``u_antenna_sync`` target flops
-     - binner, ``antenna_seen``, ``antenna_seen_valid``
+     - binner, ``antenna_input``, ``antenna_input_valid``
      - 1
    * - ``azimuth_unlock``
      - antenna crossing target side, ``azimuth_unlock``

@@ -278,18 +278,29 @@ module sweep_binner #(
       idle_cycles <= idle_cycles + 1'b1;
     end
 
-  // Antenna state, taken into the binner's own flops so that every term of
-  // the row decision is local
-  logic                    antenna_seen_valid;
-  tbd_pkg::antenna_state_t antenna_seen;
+  // Antenna state, taken into the binner's own flops twice. The first stage
+  // only registers the crossing's word, so the compare for moved starts at
+  // binner flops, and the second is the state the row decision reads. The
+  // row decision is therefore two cycles after the antenna word.
+  logic                    antenna_input_valid, antenna_seen_valid;
+  tbd_pkg::antenna_state_t antenna_input, antenna_seen;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      antenna_input_valid <= 1'b0;
+      antenna_input <= '0;
+    end else begin
+      antenna_input_valid <= antenna_valid;
+      antenna_input <= antenna;
+    end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       antenna_seen_valid <= 1'b0;
       antenna_seen <= '0;
     end else begin
-      antenna_seen_valid <= antenna_valid;
-      antenna_seen <= antenna;
+      antenna_seen_valid <= antenna_input_valid;
+      antenna_seen <= antenna_input;
     end
 
   // Row identity and the pending switch to the next row
@@ -309,13 +320,12 @@ module sweep_binner #(
   // moved is the antenna state against the identity of the row it would
   // leave (the next row while a switch is pending), and it is kept in a flop
   // because the 27-bit compare sat in front of the row decision. The input
-  // is compared with each identity that the row registers can hold after
-  // this edge, and the same terms that load them pick the result. Taking the
-  // antenna state a cycle later instead would move sweeps between rows.
-  assign incoming_azimuth = antenna.azimuth[AZ_BITS-1:0];
-  assign differs_seen = antenna.rotation != antenna_seen.rotation || incoming_azimuth != new_azimuth;
-  assign differs_next = antenna.rotation != next_rotation || incoming_azimuth != next_azimuth;
-  assign differs_current = antenna.rotation != current_rotation || incoming_azimuth != current_azimuth;
+  // stage is compared with each identity that the row registers can hold
+  // after this edge, and the same terms that load them pick the result.
+  assign incoming_azimuth = antenna_input.azimuth[AZ_BITS-1:0];
+  assign differs_seen = antenna_input.rotation != antenna_seen.rotation || incoming_azimuth != new_azimuth;
+  assign differs_next = antenna_input.rotation != next_rotation || incoming_azimuth != next_azimuth;
+  assign differs_current = antenna_input.rotation != current_rotation || incoming_azimuth != current_azimuth;
   assign pending_next = switch_event || (switch_pending && !execute);
 
   always_ff @(posedge clk or posedge reset)

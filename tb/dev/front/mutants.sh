@@ -48,7 +48,7 @@ faults=(
   # in a commit cycle, a one-sample sweep completing a cut sweep, and the
   # output freed at its last read instead of its last word
   "sweep_binner|tb_sweep_binner||assign committed = bank_data[bank_commit];|logic [1:0] bank_commit_read; always_ff @(posedge clk) if (accumulate_read) bank_commit_read <= bank_commit; assign committed = bank_data[bank_commit_read];"
-  "sweep_binner|tb_sweep_binner||antenna_seen_valid <= antenna_valid;|antenna_seen_valid <= antenna_valid && !commit;"
+  "sweep_binner|tb_sweep_binner||antenna_seen_valid <= antenna_input_valid;|antenna_seen_valid <= antenna_input_valid && !commit;"
   "sweep_binner|tb_sweep_binner||assign sweep_complete = sweep_valid && sweep_last && !sweep_first && complete_armed;|assign sweep_complete = sweep_valid && sweep_last && complete_armed;"
   "sweep_binner|tb_sweep_binner||else if (x_valid && x_ready && x_last) begin|else if (output_read && output_address == RANGE_BITS'(NR - 1)) begin"
 )

@@ -104,9 +104,11 @@ module tb_sweep_binner;
     antenna.locked = locked;
     antenna_valid = 1'b1;
     @(posedge clk);
-    model_antenna(rotation, azimuth, locked);
     @(negedge clk);
     antenna_valid = 1'b0;
+    @(posedge clk);
+    model_antenna(rotation, azimuth, locked);
+    @(negedge clk);
   endtask
 
   // Sweep driver. The reference row is taken when the first sample is
@@ -180,9 +182,11 @@ module tb_sweep_binner;
 
   // Full-rate driver. sweep_valid stays high from the first sample of the
   // first sweep to the last of the final one unless a gap is asked for, and
-  // an antenna update can go out on the cycle after a given sample. Model
-  // updates run in this one thread, so an update is seen before a first
-  // sample accepted at the same edge.
+  // an antenna update can go out with a given sample. The binner takes the
+  // update through its input stage, so it acts on it as it would have on an
+  // update sent in the cycle after that sample without the stage. Model
+  // updates run in this one thread two edges after the update goes out, so
+  // an update is seen before a first sample accepted at the same edge.
   typedef struct {
     int length;
     bit with_last;
@@ -214,10 +218,20 @@ module tb_sweep_binner;
     end
   endfunction
 
+  int move_seen_rotation, move_seen_azimuth;
+  bit move_seen;
+
+  task automatic model_move(input bit move_now);
+    if (move_seen) model_antenna(move_seen_rotation, move_seen_azimuth, 1);
+    move_seen = move_now;
+    move_seen_rotation = move_rotation;
+    move_seen_azimuth = move_azimuth;
+  endtask
+
   task automatic send_burst();
     int owner, gap;
-    bit extra, binned, move_now, move_next;
-    move_next = 0;
+    bit extra, binned, move_now, move_sent;
+    move_seen = 0;
     while (burst.size() != 0) begin
       burst_sweep_t sweep;
       sweep = burst.pop_front();
@@ -227,17 +241,24 @@ module tb_sweep_binner;
       for (int i = 0; i < sweep.length; i++) begin
         bit accepted;
         accepted = 0;
+        move_sent = 0;
         while (!accepted) begin
           @(negedge clk);
-          move_now = move_next;
-          move_next = 0;
+          move_now = (i == sweep.move_after) && (gap == 0) && !move_sent;
+          if (move_now) begin
+            burst_azimuth = (burst_azimuth + 1) % NAZ;
+            if (burst_azimuth == 0) burst_rotation++;
+            move_rotation = burst_rotation;
+            move_azimuth = burst_azimuth;
+            move_sent = 1;
+          end
           present_move(move_now);
           sweep_valid = (gap == 0);
           sweep_first = (gap == 0) && (i == 0);
           sweep_last = (gap == 0) && sweep.with_last && (i == sweep.length - 1);
           sweep_data = 16'(sweep_samples[i]);
           @(posedge clk);
-          if (move_now) model_antenna(move_rotation, move_azimuth, 1);
+          model_move(move_now);
           if (gap > 0) gap--;
           else if (sweep_ready) accepted = 1;
         end
@@ -255,25 +276,17 @@ module tb_sweep_binner;
             rows[owner].sweeps++;
           end
         end
-        if (i == sweep.move_after) begin
-          burst_azimuth = (burst_azimuth + 1) % NAZ;
-          if (burst_azimuth == 0) burst_rotation++;
-          move_rotation = burst_rotation;
-          move_azimuth = burst_azimuth;
-          move_next = 1;
-        end
       end
     end
 
     @(negedge clk);
-    present_move(move_next);
+    present_move(0);
     sweep_valid = 1'b0;
     sweep_first = 1'b0;
     sweep_last = 1'b0;
     @(posedge clk);
-    if (move_next) model_antenna(move_rotation, move_azimuth, 1);
+    model_move(0);
     @(negedge clk);
-    antenna_valid = 1'b0;
   endtask
 
   // Reference watchdog, compared every cycle
