@@ -170,8 +170,10 @@ release:
 model:
 	@test -f formal/streamer/Makefile || { echo "model: formal/streamer/Makefile does not exist yet"; exit 1; }
 	@test -f formal/registers/Makefile || { echo "model: formal/registers/Makefile does not exist yet"; exit 1; }
+	@test -f formal/binner/Makefile || { echo "model: formal/binner/Makefile does not exist yet"; exit 1; }
 	$(MAKE) -C formal/streamer
 	$(MAKE) -C formal/registers
+	$(MAKE) -C formal/binner
 
 # Tests run by CI
 unit:

@@ -47,6 +47,8 @@ STAGES = [
     # The binner's developer testbench with sweeps past the cap of eight at
     # full rate
     ("binner-cap", ["make", "-C", "tb/dev/front", "sweep_binner_cap"], [], False, 10, {0}),
+    # The binner's bounded check over 48 cycles, and its planted faults
+    ("binner-bmc", ["make", "-C", "formal/binner"], [], False, 15, {0}),
     # After smoke, so that its testbench build can be reused
     ("faults-quick", ["make", "faults-quick"], ["~smoke"], True, 120, {0}),
 ]

@@ -6,28 +6,38 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/formal/binner
 SOURCE := $(ROOT)/rtl/update/sweep_binner.sv
+LIMIT ?= 600
 
 # fault name, original text and planted text, separated by @
 FAULTS := \
   "no_abort@assign execute_next = pending_next && (!sweep_binning || abort);@assign execute_next = pending_next && !sweep_binning;" \
   "armed_through_execute@else complete_armed <= (accept ? armed_accepted : armed_held) && !execute_next;@else complete_armed <= (accept ? armed_accepted : armed_held);" \
-  "moved_on_unlock@moved <= (switch_event && moved) ? differs_seen : differs_next;@moved <= switch_event ? differs_seen : differs_next;"
+  "moved_on_unlock@moved <= (switch_event && moved) ? differs_seen : differs_next;@moved <= switch_event ? differs_seen : differs_next;" \
+  "moved_from_crossing@assign incoming_azimuth = antenna_input.azimuth[AZ_BITS-1:0];@assign incoming_azimuth = antenna.azimuth[AZ_BITS-1:0];"
 
-.PHONY: all design planted
+.PHONY: all tools design planted
 
 all: design planted
 
 $(BUILD):
 	mkdir -p $@
 
-design: | $(BUILD)
+tools:
+	@for tool in sby yosys yosys-smtbmc yices-smt2; do \
+	  command -v $$tool > /dev/null || { echo "FAIL binner: $$tool is not installed"; exit 1; }; \
+	done
+
+# A pass needs the solver's own PASS verdict, so an error, a time-out or an
+# unknown result fails
+design: tools | $(BUILD)
 	sed -e 's#^\.\./\.\./#$(ROOT)/#' -e 's#^binner_check.sv#$(CURDIR)/binner_check.sv#' binner.sby > $(BUILD)/design.sby
-	sby -f -d $(BUILD)/design $(BUILD)/design.sby > $(BUILD)/design.log 2>&1 \
-	  || { grep -E 'failed assertion|ERROR' $(BUILD)/design.log | head -4; echo "FAIL binner design"; exit 1; }
+	timeout $(LIMIT) sby -f -d $(BUILD)/design $(BUILD)/design.sby > $(BUILD)/design.log 2>&1 \
+	  && grep -q 'DONE (PASS, rc=0)' $(BUILD)/design.log \
+	  || { grep -E 'failed assertion|ERROR|DONE' $(BUILD)/design.log | head -4; echo "FAIL binner design"; exit 1; }
 	@echo "PASS binner design, depth 48"
 
 # Each planted fault must end in a failed assertion, not in an error
-planted: | $(BUILD)
+planted: tools | $(BUILD)
 	@status=0; for fault in $(FAULTS); do \
 	  name=$${fault%%@*}; rest=$${fault#*@}; \
 	  mkdir -p $(BUILD)/$$name; \
@@ -37,7 +47,7 @@ planted: | $(BUILD)
 	    $(SOURCE) $(BUILD)/$$name/sweep_binner.sv || { echo "FAIL $$name: line not found"; status=1; continue; }; \
 	  sed -e 's#^\.\./\.\./rtl/update/sweep_binner.sv#$(BUILD)/'$$name'/sweep_binner.sv#' -e 's#^\.\./\.\./#$(ROOT)/#' \
 	    -e 's#^binner_check.sv#$(CURDIR)/binner_check.sv#' binner.sby > $(BUILD)/$$name/check.sby; \
-	  sby -f -d $(BUILD)/$$name/run $(BUILD)/$$name/check.sby > $(BUILD)/$$name/log 2>&1; \
+	  timeout $(LIMIT) sby -f -d $(BUILD)/$$name/run $(BUILD)/$$name/check.sby > $(BUILD)/$$name/log 2>&1; \
 	  if grep -q 'DONE (FAIL' $(BUILD)/$$name/log && grep -q 'failed assertion' $(BUILD)/$$name/log; then \
 	    echo "PASS $$name caught: $$(grep -m1 -o 'sweep_binner.sv:[0-9]*' $(BUILD)/$$name/log)"; \
 	  else echo "FAIL $$name not caught, see $(BUILD)/$$name/log"; status=1; fi; \
