@@ -67,6 +67,14 @@ Ports
      - in, out, in
      - 1, 1, 32
      - previous version of row ``a + 3``, ``8 NR`` words in (pair, hypothesis) order, word ``{S(2p+1,h), S(2p,h)}``
+   * - ``load_close``
+     - in
+     - 1
+     - crossing A's close, a copy of its own, which empties the load slice
+   * - ``load_taken``
+     - out
+     - 1
+     - flop, high for one cycle a cycle after the window takes a load word, counted by the sequencer
    * - ``score_valid``, ``score_ready``, ``score_data``
      - out, in, out
      - 1, 1, 32

@@ -56,8 +56,7 @@ unit:
 	test $$failed -eq 0
 
 # The planted-fault check stops at the first unit that fails. The stream
-# testbench of the async FIFO runs as a CI stage of its own, listed in
-# tests/known_misses.txt, until it passes.
+# testbench of the async FIFO runs as a CI stage of its own.
 unit-until-fail:
 	@for unit in $(UNITS); do \
 	  $(MAKE) --no-print-directory unit-$$unit || exit 1; \
