@@ -20,6 +20,8 @@ module sdram_bus #(
   parameter int    T_MRD_CYCLES = 2,
   parameter real   T_AC = 5.4,
   parameter real   T_OH = 2.7,
+  parameter real   T_LZ = 1.0,
+  parameter real   T_HZ = 5.4,
   parameter real   T_OUT = 3.9,
   parameter real   T_IN = 0.5,
   parameter real   T_INIT = 100000.0,
@@ -48,6 +50,13 @@ module sdram_bus #(
   int  writes = 0;
   int  refreshes = 0;
   bit  corrupt_on_retention = 1'b0;
+
+  // READ to WRITE turns and DQ hand-over, for the summary and for benches
+  int  turns = 0;
+  int  close_turns = 0;
+  int  fewest_turn_cycles = 0;
+  int  contentions = 0;
+  real closest_handover = -1.0;
 
   function automatic void fail(input string message);
     errors++;
@@ -197,6 +206,8 @@ module sdram_bus #(
   real         first_edge = -1.0;
   longint      cycle = 0;
   longint      mode_cycle = -100;
+  longint      last_read_cycle = -100;
+  longint      last_write_cycle = -100;
   int          refresh_counter = 0;
 
   bit          precharged_all = 1'b0;
@@ -221,6 +232,18 @@ module sdram_bus #(
     if ($realtime - since < minimum - 0.01)
       fail($sformatf("%s violated, %0.2f ns after the previous command, %0.2f ns needed", what,
                      $realtime - since, minimum));
+  endtask
+
+  // The last read word leaves DQ after edge READ + CAS latency, one cycle
+  // is left for the turn-around, and write data are driven for the cycle
+  // before their WRITE
+  task automatic read_to_write(input int spacing);
+    turns++;
+    if (spacing <= cas_latency + 2) close_turns++;
+    if (turns == 1 || spacing < fewest_turn_cycles) fewest_turn_cycles = spacing;
+    if (spacing < cas_latency + 2)
+      fail($sformatf("WRITE %0d cycles after a READ, %0d needed at CAS latency %0d", spacing, cas_latency + 2,
+                     cas_latency));
   endtask
 
   task automatic precharge(input int bank, input real at);
@@ -257,8 +280,10 @@ module sdram_bus #(
   logic [3:0]  dqm_last = 4'b1111;
   int          out_token = 0;
 
+  logic [3:0]  hold_on = 4'b0000;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign dq[8*lane +: 8] = out_enable[lane] ? out_data[8*lane +: 8] : 8'bz;
+    assign dq[8*lane +: 8] = out_enable[lane] ? out_data[8*lane +: 8] : hold_on[lane] ? 8'h00 : 8'bz;
   end
 
   initial
@@ -284,6 +309,79 @@ module sdram_bus #(
     join_none
   endtask
 
+  // The parts hold a lane from tLZ after the edge before a read word until
+  // tHZ after the word's own edge, and drive zeros outside the word's valid
+  // time from tAC to tOH. While they hold it, the lane must carry exactly
+  // what they drive. Two drivers show as an unknown value under Icarus but
+  // as their OR under Verilator, so a lane driven by the controller is seen
+  // wherever it drives a one.
+  int          held [4];
+  int          hold_edits = 0;
+  realtime     released_at [4];
+  bit [3:0]    read_before_drive = 4'b0000;
+  bit [3:0]    controller_on = 4'b0000;
+  bit          word_ending = 1'b0;
+  logic [3:0]  ending_lanes = 4'b0000;
+
+  initial
+    for (int lane = 0; lane < 4; lane++) begin
+      held[lane] = 0;
+      released_at[lane] = -1.0;
+    end
+
+  task automatic hold_later(input logic [3:0] lanes, input bit start);
+    fork
+      begin
+        #((start ? T_LZ : T_HZ) + T_IN);
+        for (int lane = 0; lane < 4; lane++)
+          if (lanes[lane]) begin
+            held[lane] += start ? 1 : -1;
+            hold_on[lane] = held[lane] != 0;
+            if (held[lane] == 0) begin
+              released_at[lane] = $realtime;
+              read_before_drive[lane] = 1'b1;
+            end
+          end
+        hold_edits++;
+      end
+    join_none
+  endtask
+
+  // Checked a picosecond after each change, once the net has settled. The
+  // closest hand-over is the time from the end of a hold to the first one
+  // on that lane, so write words that are zero in a lane leave it unmeasured.
+  task automatic check_lanes_later();
+    fork
+      begin
+        logic [7:0] line;
+        bit         driven;
+        #0.001;
+        for (int lane = 0; lane < 4; lane++) begin
+          line = dq[8*lane +: 8];
+          if (out_enable[lane] || hold_on[lane]) begin
+            if (line !== (out_enable[lane] ? out_data[8*lane +: 8] : 8'h00)) begin
+              contentions++;
+              fail($sformatf("DQ lane %0d driven by the controller while the parts hold it for read data", lane));
+            end
+          end else begin
+            driven = line !== 8'bz && line !== 8'h00;
+            if (driven && !controller_on[lane] && read_before_drive[lane]) begin
+              if (closest_handover < 0.0 || $realtime - released_at[lane] < closest_handover)
+                closest_handover = $realtime - released_at[lane];
+              read_before_drive[lane] = 1'b0;
+            end
+            controller_on[lane] = driven;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  initial forever begin
+    @(dq, hold_edits, out_enable);
+    check_lanes_later();
+  end
+
   // XOR reduction, because Icarus misreports $isunknown on some concatenations
   function automatic bit unknown(input logic [127:0] value);
     return (^value) === 1'bx;
@@ -302,6 +400,10 @@ module sdram_bus #(
     command = {part_cs_n, part_ras_n, part_cas_n, part_we_n};
 
     // Read data for the next edge, DQM latency 2
+    if (word_ending) hold_later(ending_lanes, 1'b0);
+    word_ending = read_pipe_valid[cas_latency - 2];
+    ending_lanes = ~dqm_last;
+    if (word_ending) hold_later(ending_lanes, 1'b1);
     if (read_pipe_valid[cas_latency - 2]) drive_later(read_pipe[cas_latency - 2], ~dqm_last);
     else if (out_enable != 4'b0000) release_later(out_token);
     for (int i = 7; i > 0; i--) begin
@@ -348,10 +450,13 @@ module sdram_bus #(
             base = page(bank, open_row[bank]);
             if (command[0]) begin
               reads++;
+              last_read_cycle = cycle;
               read_pipe[0] = pool[base + column];
               read_pipe_valid[0] = 1'b1;
             end else begin
               writes++;
+              if (last_read_cycle > last_write_cycle) read_to_write(int'(cycle - last_read_cycle));
+              last_write_cycle = cycle;
               holds_data[bank * ROWS + open_row[bank]] = 1'b1;
               stored = pool[base + column];
               for (int lane = 0; lane < 4; lane++)
@@ -424,5 +529,9 @@ module sdram_bus #(
         activated_at[b] = $realtime;
       end
   end
+
+  final
+    $display("sdram %s: %0d READ to WRITE turns, %0d within %0d cycles, the closest %0d cycles with write data %0.2f ns after the read data left DQ, %0d contentions",
+             NAME, turns, close_turns, cas_latency + 2, fewest_turn_cycles, closest_handover, contentions);
 
 endmodule
