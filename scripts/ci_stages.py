@@ -44,6 +44,9 @@ STAGES = [
     # Three cases of the link eye testbench side by side, the full sweep is
     # make -C tb/dev/infra link_eye_sweep
     ("link-eye", ["make", "-C", "tb/dev/infra", "link_eye"], [], True, 15, {0}),
+    # Both SDRAM buses at their pins: READ to WRITE turns checked by the part
+    # model, and reads held at the crossing's stop level
+    ("sdram-pins", ["make", "-C", "tb/dev/sdram", "pins"], [], False, 10, {0}),
     # The binner's developer testbench with sweeps past the cap of eight at
     # full rate
     ("binner-cap", ["make", "-C", "tb/dev/front", "sweep_binner_cap"], [], False, 10, {0}),

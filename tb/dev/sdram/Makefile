@@ -22,12 +22,13 @@ ROUND_TRIP_early := -GT_OUT=1.5 -GT_IN=0.3
 ROUND_TRIP_late := -GT_OUT=6.3 -GT_IN=0.9
 PASSING := shortest longest first last
 FAILING := early late
+PINS_CASES := turnaround read_stop
 CONTROL := $(addprefix $(ROOT)/rtl/common/,tbd_pkg.sv tbd_bit_sync.sv tbd_reset_sync.sv tbd_pulse_sync.sv) \
   $(addprefix $(ROOT)/rtl/control/,clock_reset.sv clock_pll.sv clock_activity.sv link_relock.sv reset_sequencer.sv \
   reset_sdram_monitor.sv) $(ROOT)/sim/primitives/EHXPLLL.v
 
-.PHONY: all $(PASSING) $(FAILING) undrained contention drain crossing sequencer
-all: $(PASSING) $(FAILING) undrained contention drain crossing sequencer
+.PHONY: all $(PASSING) $(FAILING) undrained contention drain crossing sequencer pins $(PINS_CASES) mutants
+all: $(PASSING) $(FAILING) undrained contention drain crossing sequencer pins
 
 $(BUILD)/%/run: $(RTL) $(TB)
 	mkdir -p $(BUILD)/$*
@@ -84,3 +85,22 @@ $(BENCHES:%=$(BUILD)/%/run): $(BUILD)/%/run: $$(SOURCES_$$*)
 $(BENCHES): %: $(BUILD)/%/run
 	$(BUILD)/$*/run | tee $(BUILD)/$*.log
 	grep -q "^PASS" $(BUILD)/$*.log
+
+# Both buses at their pins, with the part model of the top-level testbench
+PINS := $(RTL) $(CROSSING) $(ROOT)/tb/top/sdram_bus.sv sdram_pins_tb.sv
+
+$(BUILD)/pins/run: $(PINS)
+	mkdir -p $(BUILD)/pins
+	$(VERILATOR) --top-module sdram_pins_tb -Mdir $(BUILD)/pins $(PINS) -o run > $(BUILD)/pins.build.log 2>&1 \
+	  || { tail -20 $(BUILD)/pins.build.log; exit 1; }
+
+$(PINS_CASES): %: $(BUILD)/pins/run
+	$(BUILD)/pins/run +case=$* | tee $(BUILD)/$*.log
+	grep -q "^PASS" $(BUILD)/$*.log
+
+pins: $(PINS_CASES)
+
+# Planted faults for the pin cases, each on a copy of the tree (several
+# minutes, outside CI)
+mutants:
+	./mutants.sh
