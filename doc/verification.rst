@@ -44,7 +44,7 @@ Board models
      - Samples TXD 2 ns after each TXC edge (the PHY's transmit clock delay). Preamble and SFD, FCS, length 64 to 1,518, inter-frame gap of 12 bytes, TX_ER, unknown values, IPv4 version, header length, total length, fragmentation, TTL 64, protocol, header checksum, source MAC and IP, UDP length, UDP checksum zero. ARP replies field by field, exactly one reply per request for our address and none for the other, within 100 us. TX_CTL idle while the transmit domain is in reset. A frame cut by a transmit reset is counted, not failed.
    * - ``sdram_bus``
      - One 32-bit bus of two x16 512 Mbit parts, 4 banks by 8,192 rows by 1,024 columns, CAS 3, burst 1, DQM read latency 2, storage allocated per row on first write
-     - Initialisation order and the 100 us wait, mode register, bank state, tRCD, tRP, tRAS and its maximum, tRC, tRRD, tWR, tRFC, tMRD, unknown command, address and write data, contention, no command while the controller is in reset. Every row holding data must be refreshed within 64 ms, and with ``+sdram_corrupt`` a row that was not has its contents inverted instead of failing the run.
+     - Initialisation order and the 100 us wait, mode register, bank state, tRCD, tRP, tRAS and its maximum, tRC, tRRD, tWR, tRFC, tMRD, unknown command, address and write data, a second driver on DQ while the parts hold it for read data, a WRITE too soon after a READ, no command while the controller is in reset. Every row holding data must be refreshed within 64 ms, and with ``+sdram_corrupt`` a row that was not has its contents inverted instead of failing the run.
    * - ``spi_flash``
      - 16 MiB, SPI mode 0, read, page program, 64 KiB and 4 KiB erase, status, write enable, clock from the ``USRMCLK`` model's net. Program and erase times are shortened to 20 us and 200 us. The contents are read from and written to a file of the pages that are not erased, so they carry over from one configuration to the next.
      - Program or erase inside the golden image (0x000000 to 0x7FFFFF), program or erase without write enable, any command other than a status read while busy
@@ -52,7 +52,7 @@ Board models
      - Reads the scene files, plays the timeline, writes ``received.txt`` and ``tb_result.txt``. Can stop and restart the 25 MHz board oscillator, which holds both PLLs unlocked. Stands in for the device's configuration logic: PROGRAMN low ends the configuration, and the next one loads the update when the golden image pulled it and the update passes its check, and the golden image otherwise. The update bitstream is stood in for by one page at 0x800000 whose last four bytes are the video link's CRC-32 of the other 252, and a page that fails it makes the device fall back to the golden image.
      - Unknown value on any output or inout pin once every domain has left reset (four-state simulators only). Parameters in ``config.txt`` that it does not know, and an image or boot timeout other than its build's. Host frames still queued at the end. The image never leaving reset while the board oscillator ran.
 
-The SDRAM figures are those of a 100 MHz, CAS 3 grade of a 512 Mbit x16 part and are assumed: tRCD 15 ns, tRP 15 ns, tRAS 37 ns to 120 us, tRC 60 ns, tRRD 14 ns, tWR 15 ns, tRFC 66 ns, tMRD 2 cycles, tAC 5.4 ns, tOH 2.7 ns.
+The SDRAM figures are those of a 100 MHz, CAS 3 grade of a 512 Mbit x16 part and are assumed: tRCD 15 ns, tRP 15 ns, tRAS 37 ns to 120 us, tRC 60 ns, tRRD 14 ns, tWR 15 ns, tRFC 66 ns, tMRD 2 cycles, tAC 5.4 ns, tOH 2.7 ns, tLZ 1.0 ns, tHZ 5.4 ns.
 
 The testbench builds ``tbd_top`` with ``CONTROL_HZ`` at 50,000, so every time the control domain derives from it runs 1,000 times faster. The model's scenes send their first commands 20 us after power-up, which needs the 10 ms PHY reset to shrink to 10 us in the same way. The boot timeout scales too, and the testbench also sets ``BOOT_TIMEOUT_S`` to 2 in place of 120, so an update times out 2 ms after its configuration and a boot scene stays short. The default of 120 s is therefore not run at the pins.
 
@@ -298,6 +298,84 @@ Two assertions back these tests in every simulation of the image. The register b
 
 Not run: neither testbench has been run under Icarus or on the netlist, and ``tb_flash_page`` reads ``busy`` and the read position inside ``boot_control``, so it needs the RTL.
 
+SDRAM turn-around and read stop
+-------------------------------
+
+The parts drive a read word from tLZ after the edge before it until tHZ after its own edge. At CAS latency 3 the word of a READ at edge n therefore holds DQ until tHZ after edge n + 3. One cycle is left for the turn-around, and our write data are driven for the cycle before their WRITE, so a WRITE must come at least 5 cycles after a READ, counted on the parts' clock. That is the controller's ``READ_TO_WRITE``. The part model ``sdram_bus`` fails a WRITE that comes sooner. It also holds each lane from tLZ to tHZ around every read word, driving zeros outside the word's valid time (tAC to tOH), and fails the run when the lane carries anything other than what the parts drive. Icarus shows our driver on a held lane as an unknown value. Verilator resolves two drivers to their OR, so there our driver is seen wherever it drives a one, and a lane that we drive with zeros goes unseen. At the end of every run the model prints its READ to WRITE turns, the closest one, and the shortest time from the end of a hold to the first one that we then drive on that lane.
+
+As an example, with the model's board delays (``T_OUT`` 3.9 ns to the parts, ``T_IN`` 0.5 ns back) a WRITE 5 cycles after a READ starts driving DQ at our pins 50 - 5 - 3.9 - 30 - 5.4 - 0.5 = 5.2 ns after the read word has left them, because the parts' clock is ours inverted and delayed by ``T_OUT``. A WRITE one cycle earlier would overlap the read word by 4.8 ns.
+
+In the scenes only bus A comes that close. On bus B no WRITE came within 136 cycles of a READ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Scene
+     - Bus A
+     - Bus B
+   * - ``smoke``
+     - 411 turns, 7 at 5 cycles, write data 5.20 ns after the read data
+     - 30 turns, the closest 136 cycles
+   * - ``preload``
+     - 76 turns, 1 at 5 cycles, 5.20 ns
+     - 11 turns, the closest 136 cycles
+   * - ``resets``
+     - 1,164 turns, 13 at 5 cycles, 5.20 ns
+     - 110 turns, the closest 136 cycles
+   * - ``disrupt``
+     - 1,753 turns, 23 at 5 cycles, 5.20 ns
+     - 231 turns, the closest 136 cycles
+
+The four scenes pass with the checks (162, 28, 429 and 816 passed) on the tree of commit 9e54dd8, and so do ``boot``, ``flash`` and ``pll_loss``, which have no SDRAM traffic.
+
+``make -C tb/dev/sdram pins`` therefore builds ``tb/dev/sdram/sdram_pins_tb.sv``, which holds both buses, each with its crossing, controller and the part model of the top-level testbench, on a 110 MHz update clock and a 100 MHz SDRAM clock. The clients are those of the image: bus A reads on client 0 and writes on client 1, and bus B reads on clients 1 and 3 and writes on clients 0 and 2. Every word holds its own address and a one in every byte, so a lost, repeated or misplaced word fails the comparison and every lane that we drive is visible to the model. The run takes about 50 s, nearly all of it the Verilator build, and it is the CI stage ``sdram-pins``.
+
+``turnaround``
+   Each writer writes 48 blocks of 256 words with 20% gaps in its data, with no more than two blocks waiting for completion. Each reader reads every block once it has completed, with 10% gaps in ``read_ready``. Client 3 of bus B takes 16 reads of two words from random places in each block, as the backtrack does, so its turns are short. A writer's blocks alternate between two banks of its own and the rows stay open across turns. With the blocks spread over all four banks, bus B never came closer than 7 cycles, because every turn had to open a row. Each bus must show at least one WRITE within 5 cycles of a READ.
+
+``read_stop``
+   Each reader sends one read of 2,048 words that its writer has written, and holds ``read_ready`` low until the crossing's read FIFO has passed ``READ_STOP`` (its registered free count below 28) and 200 more SDRAM cycles. It then reads with 20% gaps, holds again after 700 words while its writer writes 2,048 more words elsewhere, and reads the rest. The crossing never looks at the FIFO's ``write_ready``, so the testbench fails any word offered to the FIFO while it is low, and it keeps the lowest free count. A missing or extra word, or one out of order, fails the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Case
+     - Tree
+     - Result
+   * - ``turnaround``
+     - commit 962e188
+     - Passes. Bus A has 71 turns, 14 of them at 5 cycles, and bus B 156 turns, 7 at 5 cycles. On both buses our write data start 5.20 ns after the read data have left DQ, and no lane is driven twice.
+   * - ``read_stop``
+     - commit 962e188
+     - Passes. All 2,048 words arrive in order on each of the three readers. The lowest free count is 16 of 512 on all three, so 12 words arrived after the gate had shut, as the crossing's stop level allows for, and 16 places were left.
+
+The planted faults are in ``tb/dev/sdram/mutants.sh`` (``make -C tb/dev/sdram mutants``, about 6 min, outside CI). Each runs on a copy of the tree in the build folder and must fail with its message, or pass where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Copy
+     - Result
+   * - ``READ_TO_WRITE`` 4 (``read_to_write_4``)
+     - Passes with the same turns as the design (71 and 14, 156 and 7). The fault is equivalent. A turn change takes five cycles (STREAM, PICK, LOAD, CHECK, OPEN) before the next column command, so the parameter never holds a WRITE back today.
+   * - PICK loads the next context itself, saving the LOAD cycle (``short_turn``)
+     - Passes, the closest turn still at 5 cycles. Here ``READ_TO_WRITE`` is what holds the WRITE back.
+   * - the same with ``READ_TO_WRITE`` 4 (``write_early``)
+     - Fails. ``WRITE 4 cycles after a READ, 5 needed at CAS latency 3`` and ``DQ lane 1 driven by the controller while the parts hold it for read data`` on both buses (50 reports on bus A, 17 on bus B). Every word still reads back correctly.
+   * - DQ release flop that never lets go (``release_stuck``)
+     - Fails, ``DQ lane 1 driven by the controller while the parts hold it for read data`` on the first read.
+   * - ``READ_STOP`` 0, so reads stop only past the FIFO's depth, that is never (``stop_none``)
+     - Fails, ``client 0: read word offered to its full FIFO``.
+   * - ``READ_STOP`` 11, one word short of the words in flight (``stop_short``)
+     - Fails, ``client 0: read word offered to its full FIFO``.
+   * - ``READ_STOP`` 600, beyond the FIFO's depth, so the gate never opens (``stop_past_depth``)
+     - Fails, ``client 0: 0 of 700 read words`` on all three readers.
+
+Not run: the testbench has not been run under Icarus or on the netlist, and it reads the crossing's FIFO ports and free count, so it needs the RTL. Of the scenes, ``smoke``, ``preload``, ``boot``, ``flash``, ``pll_loss``, ``resets`` and ``disrupt`` were run with the new model checks, the others and the full-grid runs were not, and the four-state run (Icarus, netlist) has not been repeated with the model.
+
 Link eye testbench
 ------------------
 
@@ -425,6 +503,9 @@ Showing that the checks fail
    * - row sequencer developer testbench
      - copies of ``row_sequencer`` without the wrap count, and with the wrap count reset by the update-domain reset
      - both fail on the backpointer slot of the rows after the wrap, 3 passed, 1 failed
+   * - READ to WRITE rule and DQ hold of ``sdram_bus``, and the read FIFO check of ``sdram_pins_tb``
+     - ``make -C tb/dev/sdram mutants``: a WRITE a cycle early, a DQ driver that stays on, and three stop levels (SDRAM turn-around and read stop)
+     - each fails with its own message, and ``READ_TO_WRITE`` 4 alone is equivalent
    * - tRAS max in the developer SDRAM model
      - ``make -C tb/dev/sdram undrained``, the controller testbench with ``DRAIN`` 0, so that the reset in mid-write comes without a drain and is held for 30 us
      - ``bank 2 open longer than tRAS max`` reported and the testbench fails, which the target requires
