@@ -18,12 +18,18 @@ BUS_B := -e 's/^  WITH_A: true;/  WITH_A: false;/' -e 's/^  NAZ: 4;/  NAZ: 3;/' 
          -e 's/^  VISITS: 24;/  VISITS: 18;/' -e 's/^  RESETS: 3; /  RESETS: 1; /' -e 's/^  WORDS: 2;/  WORDS: 1;/' \
          -e 's/^  INVALID_ROWS: true;/  INVALID_ROWS: false;/'
 
+# Run sizes of mask.m. Both with two load opens. The first with one loss or
+# update reset per trace and valid rows only, the second with invalid rows
+# and no faults.
+MASK := -e 's/^  LOADS: 3; /  LOADS: 2; /' -e 's/^  INVALID_ROWS: true; /  INVALID_ROWS: false; /'
+MASK_ROWS := -e 's/^  LOADS: 3; /  LOADS: 2; /' -e 's/^  FAULTS: 1; /  FAULTS: 0; /'
+
 .PHONY: all model planted clean
 .DELETE_ON_ERROR:
 
 all: model planted
 
-model: $(BUILD)/bus_a.pass $(BUILD)/bus_b.pass $(BUILD)/sequencer.pass
+model: $(BUILD)/bus_a.pass $(BUILD)/bus_b.pass $(BUILD)/sequencer.pass $(BUILD)/mask.pass $(BUILD)/mask_rows.pass
 
 $(BUILD):
 	mkdir -p $@
@@ -38,6 +44,14 @@ $(BUILD)/bus_b.m: streamer.m | $(BUILD)
 
 $(BUILD)/sequencer.m: sequencer.m | $(BUILD)
 	cp $< $@
+
+$(BUILD)/mask.m: mask.m | $(BUILD)
+	sed $(MASK) $< > $@
+	grep -q "^  LOADS: 2; " $@ && grep -q "^  INVALID_ROWS: false; " $@
+
+$(BUILD)/mask_rows.m: mask.m | $(BUILD)
+	sed $(MASK_ROWS) $< > $@
+	grep -q "^  LOADS: 2; " $@ && grep -q "^  FAULTS: 0; " $@
 
 $(BUILD)/%: $(BUILD)/%.m
 	rumur --threads $(THREADS) --output $@.c $<
@@ -62,10 +76,13 @@ $(BUILD)/%.pass: $(BUILD)/%
 PLANTED_A := INVALIDATE_AT_ISSUE STALL_SAME_ROW ENTRY_AT_ACCEPT LOST_WITH_CLOSE
 PLANTED_B := QUERY_AFTER_READ INVALIDATE_AT_ISSUE
 PLANTED_S := RESTART_ON_CLEAR EXCLUDE_IN_SERVICE HOLD_GRANT_AT_CLEAR STALL_SAME_ROW
+PLANTED_M := HOLD_OLD_PAGE ONE_SWITCH REPORT_SLOT_ONLY MARK_ON_LOSS DROP_LATE_WORDS SELECT_LOADED_ONLY \
+             OPEN_FREE_ONLY LOSS_EMPTIES OWED_UNTIL_CLOSE LOSS_BEFORE_REOPEN OPEN_AFTER_LOSS_SEEN
 
 planted: $(addprefix $(BUILD)/planted_a_,$(addsuffix .caught,$(PLANTED_A))) \
          $(addprefix $(BUILD)/planted_b_,$(addsuffix .caught,$(PLANTED_B))) \
-         $(addprefix $(BUILD)/planted_s_,$(addsuffix .caught,$(PLANTED_S)))
+         $(addprefix $(BUILD)/planted_s_,$(addsuffix .caught,$(PLANTED_S))) \
+         $(addprefix $(BUILD)/planted_m_,$(addsuffix .caught,$(PLANTED_M)))
 
 $(BUILD)/planted_a_%.m: $(BUILD)/bus_a.m
 	sed 's/^  $*: true;/  $*: false;/' $< > $@
@@ -76,6 +93,10 @@ $(BUILD)/planted_b_%.m: $(BUILD)/bus_b.m
 	grep -q "^  $*: false;" $@
 
 $(BUILD)/planted_s_%.m: $(BUILD)/sequencer.m
+	sed 's/^  $*: true;/  $*: false;/' $< > $@
+	grep -q "^  $*: false;" $@
+
+$(BUILD)/planted_m_%.m: $(BUILD)/mask.m
 	sed 's/^  $*: true;/  $*: false;/' $< > $@
 	grep -q "^  $*: false;" $@
 
