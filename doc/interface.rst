@@ -345,6 +345,11 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
      - 
      - 
      - see below
+   * - 0x060 to 0x064
+     - mask
+     - 
+     - 
+     - see below
 
 .. list-table:: Counters
    :header-rows: 1
@@ -576,6 +581,141 @@ The update image reboots to the golden image when no reply with status 0 or 1 ha
 
 PLL lock loss resets boot control with the rest of the control domain, and it starts again as at configuration. The golden image reads the flag and jumps if it is set, and the update sets the flag again after its next reply. The timeout and the confirmation run on the internal oscillator and carry on through the reset, so an update that had confirmed itself stays, and one that had not reboots at its first deadline.
 
+Land and blanking mask
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mask format, the pages and the rules of the switch are in the specification (Land and blanking mask). The host reaches the pages through a row buffer of 64 words in the control domain, as boot control stages flash pages, because a bus B access takes longer than the register bus allows for a reply. ``MASK_DATA`` is a data port like ``FLASH_DATA``: a command whose first address is 0x064 accesses it ``n`` times, so one command carries a quarter of a product row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x060
+     - ``MASK_SELECT``
+     - RW
+     - 0
+     - bits 1:0 page (0 none, 1 page 0, 2 page 1), bit 8 land enable, bit 9 blanking enable. A write asks for this setting from the next north. Reads the waiting setting, or the setting in use when none waits
+   * - 0x061
+     - ``MASK_STATUS``
+     - R
+     - 0x0004_0000
+     - see below
+   * - 0x062
+     - ``MASK_COMMAND``
+     - W
+     - 
+     - 1 open page 0, 2 open page 1, 3 close, 4 read row. Reads 0
+   * - 0x063
+     - ``MASK_ROW``
+     - RW
+     - 0
+     - bits 10:0 row, bit 12 page, for command 4. Row bits above ``AZ_BITS`` are ignored
+   * - 0x064
+     - ``MASK_DATA``
+     - RW
+     - 
+     - writes append a word to the row buffer, reads return the next word of the buffer
+
+.. list-table:: ``MASK_STATUS``
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 1:0
+     - page in use (0 none, 1 page 0, 2 page 1)
+   * - 3:2
+     - class enables in use (bit 2 land, bit 3 blanking)
+   * - 4
+     - a switch waits for north
+   * - 7:6
+     - page held after a switch until the update domain reports (0 none, 1 page 0, 2 page 1)
+   * - 9:8, 11:10
+     - state of page 0 and page 1 (0 empty, 1 loading, 2 loaded)
+   * - 12
+     - busy, a row is moving between the buffer and bus B
+   * - 13
+     - row writes of the open load not yet completed
+   * - 14
+     - a loss not yet reported by the update domain (opens are refused)
+   * - 16
+     - select refused, set by a refused ``MASK_SELECT`` write and cleared by an accepted one
+   * - 17
+     - write refused, set by a refused ``MASK_DATA`` write and cleared by an accepted open
+   * - 18
+     - loss, set by every loss and by the control-domain reset, cleared by an accepted open
+   * - 19
+     - command refused, set by a refused ``MASK_COMMAND`` write and cleared by an accepted one
+   * - 31:20
+     - rows written since the open, 0 to ``NAZ``
+
+A load is a sequence of ``MASK_DATA`` writes. The 64th word of a row (``NR / 16`` words on a reduced grid) sends the buffer to the next row of the open page, and busy stays set until its words and its command are in the crossing to bus B. Busy is cleared by a loss too.
+
+.. list-table:: Host access to the mask
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - ``MASK_SELECT`` with page none, or a loaded page
+     - accepted. It becomes the waiting setting, replacing one that waits. A setting equal to the one in use cancels a waiting switch instead
+   * - ``MASK_SELECT`` with an empty or loading page, or page field 3
+     - refused, nothing else changes
+   * - open of a page in use, waiting or held
+     - refused
+   * - open while busy, or while bit 14 is set
+     - refused
+   * - open accepted
+     - clears bits 17 and 18, sets the page to loading, rows written to 0 and the buffer empty. A load open on the other page is abandoned and that page becomes empty. An open of the page already loading starts its load again
+   * - ``MASK_DATA`` write with no load open, with every row written, or while busy
+     - refused, the word is dropped
+   * - close with no load open, fewer than ``NAZ`` rows written, bit 17 set, busy, or bit 13 set
+     - refused, the load stays open
+   * - close accepted
+     - the page becomes loaded
+   * - read row while busy, or with 1 to ``NR / 16 - 1`` words appended
+     - refused
+   * - read row accepted
+     - busy until the row of ``MASK_ROW`` is in the buffer. Reads then start at its first word, and so do appended words, which overwrite it
+   * - ``MASK_DATA`` read while busy
+     - returns zero and leaves the read position
+   * - ``MASK_DATA`` read after the last word of the row
+     - starts again at the first word
+   * - ``MASK_DATA`` in the reply to a write
+     - not defined, and the read position does not move
+   * - duplicate of a ``MASK_DATA`` read
+     - returns the next word in every position and takes none
+   * - ``MASK_COMMAND`` read, ``MASK_COMMAND`` with any other code
+     - zero, and refused
+
+Where requests meet, the outcomes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a load open on the page in use, waiting or held
+     - refused, so no load write ever reaches a page that a row can read
+   * - ``MASK_SELECT`` of a page that is not loaded
+     - refused, the setting in use and the waiting one are kept
+   * - ``MASK_SELECT`` while a switch waits
+     - the new setting replaces the waiting one if accepted. A refused select leaves the waiting one
+   * - ``MASK_SELECT`` of the held page
+     - accepted, since the page is still loaded. The switch waits until the page is released
+   * - a select and an open of the same page from the two ports in one control cycle
+     - executed in port order. Either the select makes the page wait and the open is refused, or the open makes it loading and the select is refused, so the page is never both
+   * - a read-back while the normalizer reads the same page
+     - both are reads from different bus B clients, served in either order, and neither changes the page
+   * - the same command on both ports
+     - executed once under the sequence rule and answered on both. A ``MASK_DATA`` write sent twice under one sequence number appends its words once. A host that sends it again under a new number appends them twice, and the row is shifted
+   * - north while the previous switch is not yet reported
+     - the switch waits for a later north and bit 4 stays set
+
+The host should poll busy before a read and check bits 13, 17 and 31:20 before a close, rather than rely on the refusals.
+
 Outcomes of resets at the ports
 -------------------------------
 
@@ -596,3 +736,24 @@ No port accepts a transfer while the logic behind it is in reset. A packet or sw
      - that port loses frames in flight and its counters restart from zero. The other port is not affected.
    * - Control
      - the whole image restarts, as at power-up, except that the SDRAM contents are not trusted and the boot timeout and confirmation carry on (see `Boot control`_)
+
+A reset in the middle of a mask load has these outcomes. The control domain is reset only by PLL lock loss, so those two rows are one case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during a load
+     - Mask
+     - Access in the first cycle after the reset ends
+   * - Control, PLL lock loss
+     - both pages empty, setting none, no load open, bit 18 set
+     - ``MASK_STATUS`` reads 0x0004_0000. A select of a page and a ``MASK_DATA`` write are refused. An open is accepted, and its row writes wait in the crossing until bus B has finished its initialisation
+   * - Update
+     - nothing changes in the load, which runs between the control domain and bus B. Rows in flight are abandoned, the setting is kept, and a held page is released
+     - handled normally
+   * - SDRAM B
+     - a loss: the load is cancelled and its page is empty, busy is cleared, row writes and a read-back in flight are dropped, and the row buffer is not defined
+     - a ``MASK_DATA`` write is refused (no load open), a select of a page is refused (both empty), and an open is refused until bit 14 clears, about a microsecond after the loss. Bus B's control-side crossing may still be closed for its 8-cycle reopen wait, and words that reach it then wait
+   * - SDRAM A, link, Ethernet
+     - nothing changes. An Ethernet reset can cut a command, which is then dropped unexecuted, and the host sends it again under the same sequence number
+     - handled normally

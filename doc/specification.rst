@@ -58,17 +58,141 @@ The clutter map holds one 16-bit value ``c(a, r)`` per cell in SDRAM B, with one
 
 .. code-block:: text
 
-   c0   = c(a, r)              if the clutter row tag is valid
+   c0   = c(a, r)              if the clutter row tag is valid and c(a, r) >= CMIN
         = max(x, CMIN)         otherwise (seeding)
    q    = min(65535, floor(x * 256 / max(c0, CMIN)))
-   z    = min(ZCLIP, max(0, q - ZBIAS))
-   c1   = min(65535, max(CMIN, c0 + ((x - c0) >>> CLUTTER_SHIFT)))     valid rows only
+   z    = 0                                                       masked cells
+        = min(ZCLIP, max(0, q - ZBIAS))                           other cells
+   c1   = 0                                                       masked cells, valid rows only
+        = min(65535, max(CMIN, c0 + ((x - c0) >>> CLUTTER_SHIFT)))     other cells, valid rows only
 
-``CMIN`` is 16. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = min(256, 16 x)`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
+``CMIN`` is 16. Which cells are masked is given in `Land and blanking mask`_. A stored value below ``CMIN`` can only be the 0 that a masked cell wrote, and it counts as missing, so a cell that is unmasked later is seeded from its own data. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = min(256, 16 x)`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
 
 ``ZBIAS``, ``ZCLIP`` and ``CLUTTER_SHIFT`` are taken when the row starts. If SDRAM B makes no progress for 2**17 update cycles, the normalizer finishes the row, seeds the cells whose clutter value is missing and skips the write-back. An invalid row writes no clutter values and leaves the clutter tag as it was. The clutter tag is valid once the first clutter row write completes, and it is cleared only at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
 
-The land and blanking mask of the third release will be read with the clutter row and force ``z = 0`` in masked cells. It is not built yet.
+Land and blanking mask
+----------------------
+
+The mask keeps the normalizer from producing ``z`` where no craft can be seen. Land returns strong fixed echoes, and in a blanking sector the transmitter is silent, so neither gives a clutter level worth learning. Each cell has two bits, one for land and one for blanking, and ``MASK_SELECT`` enables each class. A cell is masked in a row when its land bit is set and land is enabled, or its blanking bit is set and blanking is enabled, both as given by the row's mask setting (below). A masked cell gives ``z = 0`` and, in a valid row, writes 0 as its clutter value. Nothing changes in the lanes or the extractor, so a track that runs into a masked cell keeps ``ALPHA`` times its best predecessor each scan. A craft crossing a blanked sector coasts and decays, and land starts no track.
+
+Writing 0 matters when a cell is unmasked again. Had the cell kept the level it learned while the sector was silent, sea 20 dB above that noise floor would give ``z = ZCLIP`` in every cell of the sector for several scans, and the sector would fill the detection limit of its rows. With 0 stored, the cell is seeded in its first unmasked scan (``z = 0`` once) and learns the live level from then on.
+
+Pages
+~~~~~
+
+The mask is kept in two pages in SDRAM B, in the spare region above the clutter map (`Row tags and memory`_). A page holds ``NAZ`` rows of ``NR / 4`` bytes. Row ``a`` of page ``m`` starts at byte ``NAZ*NR*50 + m * NAZ*NR/4 + a * NR/4``, and cell ``r`` is bit ``2 (r mod 4)`` (land) and bit ``2 (r mod 4) + 1`` (blanking) of byte ``r / 4`` of its row. In a little-endian word that is word ``r / 16``, bits ``2 (r mod 16)`` and ``2 (r mod 16) + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Product (2,048 x 1,024)
+     - Testbench grid (32 x 256)
+   * - Row
+     - 256 bytes, 64 words
+     - 64 bytes, 16 words
+   * - Page
+     - 512 KiB
+     - 2 KiB
+   * - Page 0, byte address
+     - 0x0640_0000 (word 0x0190_0000)
+     - 0x0006_4000 (word 0x0001_9000)
+   * - Page 1, byte address
+     - 0x0648_0000 (word 0x0192_0000)
+     - 0x0006_4800 (word 0x0001_9200)
+   * - End of page 1
+     - 0x064F_FFFF, with 27 MiB of bus B left above it
+     - 0x0006_4FFF
+
+A mask row never crosses an SDRAM row, because 256 divides the 4 KiB column range of a bank row.
+
+Each page has a state in the control domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Left by
+   * - empty
+     - contents unknown, at power-up and after every loss
+     - an accepted open, to loading
+   * - loading
+     - a load is open on the page, and only the load writes it
+     - a close with every row written and completed, to loaded. A loss or an open of the other page, to empty
+   * - loaded
+     - every row was written since the open and no loss came between open and close
+     - an open, to loading. A loss, to empty
+
+The host loads a page by opening it, writing its rows in order from row 0 through a row buffer in the control domain, and closing it. It can read any row back through the same buffer. The registers are in the interface specification.
+
+Mask setting and switch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A mask setting is a page (none, 0 or 1) and the two class enables. The control domain keeps the setting in use and at most one waiting setting. A ``MASK_SELECT`` write with a loaded page, or with none, becomes the waiting setting and takes effect at north, the ACP edge that increments the rotation. The first row of the next rotation is therefore the first to use it. Selecting a page that is not loaded is refused.
+
+The setting travels with the row. The control domain hands the setting in use to the update domain with the antenna state, so the rotation, the azimuth and the setting of a row come from the same transfer. Every row keeps the setting of the state that opened it through the binner, the waiting slot and the normalizer. Row 2,047 of a rotation can still be waiting for its last sweep (up to ``8 * NR`` update cycles) or for bus B (up to 2**17 cycles) well after north, and it still reads the old page.
+
+Each setting carries a switch number, one bit that flips at every switch. The update domain reports the switch number of the last row that left the waiting slot. Rows leave the slot in visit order, and a row leaves only after its mask read has returned or been given up, so once the report equals the switch number in use, no row can read the old page again. Until then the old page is held: it stays loaded and cannot be opened. A row dropped as an overrun never enters the slot and never reports. An update-domain reset restarts the report at 0, which can release a held page early, but that reset has abandoned every row that could read it.
+
+A switch waits at north until the previous switch has been reported and its old page released, so only one switch is outstanding at a time. Otherwise two switches with no row leaving the slot between them would bring the switch number back to the value of the report, and the first switch's old page would be released under rows that still read it. In normal operation a switch is reported within a few rows and the next north finds it done.
+
+Rows and their mask read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row whose setting has a page and at least one class enabled reads its mask row (``NR / 16`` words) from bus B, issued at row start together with the clutter row read. The normalizer takes a cell only when both its clutter word and its mask word have arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Mask read
+     - Outcome
+   * - valid, setting none or no class enabled
+     - none
+     - no cell masked
+   * - valid, mask row returned, row not marked by a loss
+     - one row of its page
+     - the rules above. A seeding row (clutter tag invalid) seeds its unmasked cells and writes 0 in its masked cells
+   * - valid, mask read given up, or row marked by a loss
+     - given up or dropped
+     - ``z = 0`` in every cell, and the clutter row is not written
+   * - invalid
+     - none
+     - as before, no normalizer run
+   * - dropped good row, drained
+     - none
+     - as before, no ``z`` used and no clutter written
+
+The normalizer gives up the mask read when bus B makes no progress for 2**17 update cycles, the same time-out as the clutter row read. We cannot tell masked cells from the others in such a row. ``z = 0`` everywhere only lets the row's tracks coast for one scan, while ``z`` from land or a blanked sector could start false tracks, and leaving the clutter row unwritten keeps 0 in masked cells and the learned level elsewhere.
+
+Words of a given-up read can still arrive later. The normalizer counts the mask words it is owed, and drops words that belong to an earlier read before it takes those of the current row. The close of bus B's update side drops every word in flight, so it also clears that count.
+
+What loses the mask
+~~~~~~~~~~~~~~~~~~~
+
+Every event that clears the clutter tags can lose SDRAM B's contents, and so the mask. At such a loss the control domain at once sets both pages to empty and the setting in use to none, cancels a waiting switch and an open load, releases a held page, sets the loss bit of ``MASK_STATUS`` and counts the loss in a 2-bit loss count, which travels with the antenna state. These settings take effect at once, not at north. A new load, its close and a select are needed before any cell is masked again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Mask
+   * - Power-up, PLL lock loss (the control-domain reset)
+     - everything starts as at power-up: both pages empty, setting none, loss bit set
+   * - SDRAM B refresh paused over 30 ms, SDRAM B controller reset (including ``CONTROL`` bit 10)
+     - loss as above
+   * - Update-domain reset
+     - kept. Rows in flight are abandoned, a held page is released, and a load goes on
+   * - SDRAM A, link or Ethernet reset, azimuth unlock, invalid rows
+     - kept
+
+Rows that took the old setting before the loss reached them must not use their page. When the update domain receives an antenna state with a new loss count, it marks every row that has taken its setting and not finished its mask read, and a marked row is handled as a given-up read. Two rules close the gaps around this:
+
+* The new loss count must reach the update domain before bus B's update-side crossing reopens after an SDRAM B reset, or a row that opened just before could read the emptied page. The loss is counted when the reset is seen asserted, the reset sequence then holds and reopens for at least 168 control cycles (3.36 us), and the antenna transfer takes under 20 control cycles.
+* A load may open only once the update domain has reported the new loss count. After a refresh pause nothing closes, so without this rule a load could rewrite a page that a row which had not yet seen the loss was reading.
+
+The Murphi model of the handover (``doc/streamer.rst``) checks these rules: a row never uses mask words that are not those of the loaded page it was given, a load never writes a page in use, waiting or held, and after a loss the setting stays none until a load closes and a page is selected.
 
 Hypotheses
 ----------
@@ -216,12 +340,12 @@ Every stored row version has a tag in an on-chip table: the low 8 bits of the ro
      - B
      - ``3 * NAZ*NR*16 + a * NR*2 + r * 2``
      - one 16-bit value per cell
-   * - Land and blanking mask
+   * - Land and blanking mask page ``m`` (0, 1)
      - B
-     - ``3 * NAZ*NR*16 + NAZ*NR*2 + a * NR/8 + r/8``
-     - one bit per cell, third release
+     - ``NAZ*NR*50 + m * NAZ*NR/4 + a * NR/4 + r/4``
+     - two bits per cell, bit ``2 (r mod 4)`` land and ``2 (r mod 4) + 1`` blanking
 
-Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cells of one pair and hypothesis, and a 32-bit backpointer word holds both cells of hypotheses ``h`` and ``h + 1``. In the product, bus A holds two 64 MiB planes and is full, and bus B holds 96 MiB of backpointers, the 4 MiB clutter map and the mask.
+Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cells of one pair and hypothesis, and a 32-bit backpointer word holds both cells of hypotheses ``h`` and ``h + 1``. In the product, bus A holds two 64 MiB planes and is full, and bus B holds 96 MiB of backpointers, the 4 MiB clutter map and two mask pages of 512 KiB.
 
 A tag is invalidated when its version's write is issued, and written only when the SDRAM domain reports that every word of that write has reached the array. ``L[a]`` is set to the plane that was written when that write completes, and a row does not start while a write of the same row is still pending on either bus. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
 
