@@ -376,3 +376,148 @@ Known weaknesses
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
 * The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+
+Land and blanking mask on bus B
+-------------------------------
+
+The mask of the third release adds three clients to bus B and one stream to the normalizer. The rules are in the specification (Land and blanking mask) and the registers in the interface specification. Nothing of it is built yet. This section records how it fits the streamer, the budgets, and what the Murphi model of the page handover found.
+
+Clients
+~~~~~~~
+
+.. list-table:: Bus B clients with the mask
+   :header-rows: 1
+
+   * - Client
+     - Crossing
+     - Direction
+     - Words per command
+     - Source
+   * - 0 backpointers
+     - update
+     - write
+     - ``4 NR``
+     - sequencer
+   * - 1 clutter row
+     - update
+     - read
+     - ``NR / 2``
+     - normalizer
+   * - 2 clutter row
+     - update
+     - write
+     - ``NR / 2``
+     - normalizer
+   * - 3 backtrack
+     - update
+     - read
+     - 1
+     - extractor
+   * - 4 mask row
+     - update
+     - read
+     - ``NR / 16``
+     - normalizer
+   * - 5 mask load
+     - control
+     - write
+     - ``NR / 16``
+     - mask row buffer
+   * - 6 mask read-back
+     - control
+     - read
+     - ``NR / 16``
+     - mask row buffer
+
+The controller takes seven clients and serves them round-robin as today. Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing``, whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks, with the bounds of the update-side ones taken at 20 ns on the control side.
+
+The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. A row is refused only when the FIFO is full, which needs bus B stalled for eight rows.
+
+Two streams cross between the update and control domains for the handover. The antenna state gains seven bits (page, two class enables, switch number and a 2-bit loss count) in its existing bus handshake. A new ``tbd_bus_sync`` carries the report back to the control domain: the switch number of the last row that left the waiting slot and the loss count that the update domain has seen.
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer issues the mask row read with the clutter row read at row start and writes the words into a mask row buffer of its own (one ``tbd_block_ram``). The feed takes a cell only when its clutter word and its mask word are readable, with the same registered test as the clutter word. Both reads share the 2**17-cycle progress time-out. The mask read is issued only for a row whose setting has a page and an enabled class, and a seeding row issues it too. A row marked by a new loss count stops waiting for its mask words at once. The count of mask words owed is cleared by the close of bus B's update side, which the normalizer takes from its client slice.
+
+Bandwidth and row budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 63 rpm 2,150.4 rows a second pass, one every 465 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Per row
+     - At 63 rpm
+   * - backpointer write, clutter read and write
+     - 16 + 2 + 2 KiB
+     - 44.0 MB/s
+   * - backtrack reads, at most 32 detections of two words
+     - 256 bytes
+     - 0.55 MB/s
+   * - mask row read
+     - 256 bytes
+     - 0.55 MB/s
+   * - mask load, or read-back, at most
+     - 16.9 KB
+     - 36.4 MB/s
+   * - total, against 280 MB/s at 70% efficiency
+     - 
+     - 81.5 MB/s
+
+The load bound is the register bus taking 64 data bytes in an 88-byte command at one byte a control cycle (50 MB/s x 64 / 88). Load and read-back share that bus, so together they stay under it. With the 88-byte reply that the bus sends before it takes the next command, a load actually reaches at most 18.2 MB/s.
+
+In SDRAM cycles a row at 63 rpm has 46,500. Bus B spends about 4,100 on backpointers, 1,024 on the clutter row, 64 on the mask row, about 640 on 64 one-word backtrack reads with their row changes, about 830 on 119 refreshes, and at most about 4,230 on load words, some 10,900 in all, or 23%. The mask read adds at most one 64-word turn of the round-robin, and the load client one more, to the wait of a row's first clutter word, about 1.5 us. The normalizer of the next row runs while the lanes work on the row before, which takes 36,902 update cycles of the 51,150, so the added wait does not move the row budget.
+
+Block RAM
+~~~~~~~~~
+
+Synthesis of commit 8394a01 at full size (``make synth``) maps 156 DP16KD. Bus B's crossing takes one block per client and direction in use. The mask adds five blocks: the read FIFO of client 4, the write FIFO of client 5 and the read FIFO of client 6, the normalizer's mask row buffer and the row buffer of the control domain. That makes 161 of 208 (77%). The command and completion FIFOs of the new crossing have four entries and go into LUT RAM.
+
+Model of the page handover
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/streamer/mask.m`` models the host's loads and selects through the control domain, the antenna state with the setting, the binner's open row, the waiting slot, the normalizer's mask read and its time-out, the mask read client on the update crossing, the load client on the control crossing and the controller. Bus B can be reset, its refresh can pause, and the update domain can be reset, at any point. Memory words hold the number of the load that wrote them, which the design does not have, so a row that uses the wrong words is seen. It checks that a row uses only the words of the load that its page held when selected, read while that page was loaded and protected, and of its own row, that a load never writes a page in use, waiting or held, that those pages are always loaded, that after a loss the setting stays none until a load closes and a page is selected, and that a held page is released once faults stop (rumur liveness).
+
+.. list-table:: Results of ``make -C formal/streamer THREADS=2`` on commit efc3dbe
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - mask
+     - 2 rows, two load opens, one fault of any kind per trace, valid rows only
+     - 6,257,553
+     - 35 s
+   * - mask rows
+     - 2 rows, two load opens, invalid rows, no faults
+     - 4,649,210
+     - 31 s
+
+With the eleven planted variants the mask part of the target took 1 min 45 s. The bus A, bus B and sequencer runs were not repeated for this change, since their models did not change. A run with three load opens did not finish within five minutes (29.6 million states without faults, 100 million with one fault and still growing), so the runs use two.
+
+Each planted variant turns one rule off and must be caught: the old page held after a switch, one switch at a time, reports from rows that leave the slot only, marking of rows on a new loss count, dropping of words owed to a given-up read, select of loaded pages only, open of unprotected pages only, emptying of both pages at a loss, load completions forgotten only at a close of the crossing, the loss count ahead of the reopen, and opens only after the loss count is reported. All eleven are caught.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each trace below was found with its rule turned off. The model found the first while the rule was still missing, and the others are the planted variants. Each is a case for the top-level testbench (Verification, Mask).
+
+1. **Open right after a refresh pause.** Page 0 is loaded and in use, and the row of azimuth 0 has issued its mask read. SDRAM B's refresh pauses, the control domain empties both pages, and the host opens page 0 at once and writes row 0 of the new load before the new loss count reaches the update domain. The row is not yet marked and takes the new words. Fix: an open waits for the update domain to report the loss count. In the product the window is under a microsecond and an open and a row take at least four commands, but nothing else closed it.
+2. **Old page freed at north.** Page 0 is in use, the host selects none, and north switches. Row 1 of the old rotation closes after north, still with page 0, and reads it after the page was freed. Fix: the old page is held until the report.
+3. **Two switches with no row between them.** A switch from none to page 0 holds nothing. At the next north a switch to none takes place before any row of page 0 has left the slot, the switch number returns to the reported value, and page 0 is released under such a row. Fix: one switch at a time.
+4. **Report from a dropped row.** After the switch the first row of the new rotation closes while the late row of the old one is still in the slot and is dropped. Had it reported, the old page would have been released under the late row. Fix: only rows that leave the slot report.
+5. **Row not marked at a loss.** A row waits in the slot with page 0 when the refresh pauses. The pages are emptied and the contents decay, and row 1 reads them. Fix: a new loss count marks every row in flight.
+6. **Late words of a given-up read.** Row 0 gives up its mask read. Its command is still in the crossing, its word arrives while row 1 reads, and row 1 takes row 0's mask. Fix: owed words are counted and dropped.
+7. **Reopen before the loss count.** Bus B is reset while a row with page 1 waits, and reopens before the new loss count arrives. The row reads the emptied page. Fix: the timing rule of the specification, checked in the RTL by an assertion that the loss count has arrived when the update-side crossing reopens.
+8. **Completions forgotten at a refresh pause.** A load row write is still in the crossing when the refresh pauses. With the owed count cleared, the host reopens page 0, closes it after its own rows and selects it, and the old write then lands in the selected page. Fix: the owed count is cleared only by a close of the crossing, which drops the writes.
+
+Selecting a page that is not loaded, opening a protected page and keeping the pages at a loss break the state invariants at once.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row is one word and a page two rows, the row buffer and the read-back client are not modelled, and class enables are folded into the page (a setting with no class enabled behaves as none). The time-out is allowed at any point of a read, which covers the real 2**17 cycles. The report reaches the control domain at once, while in the RTL it lags by a synchronizer. Since the report changes only in visit order, a lagging value is an older one and only delays a release. The antenna handshake never drops a state, because ACP edges are at least 100 us apart. The two timing rules of the specification (loss count before the reopen, decay after it) are written into the model as guards, so the model shows that they are needed and the RTL must show that they hold. The control-domain reset restarts everything and is the initial state of the model. Three load opens and two faults in one trace did not fit in five minutes.
