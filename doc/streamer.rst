@@ -467,7 +467,7 @@ At 63 rpm 2,150.4 rows a second pass, one every 465 us.
      - 
      - 81.5 MB/s
 
-The load bound is the register bus taking 64 data bytes in an 88-byte command at one byte a control cycle (50 MB/s x 64 / 88). Load and read-back share that bus, so together they stay under it. With the 88-byte reply that the bus sends before it takes the next command, a load actually reaches at most 18.2 MB/s.
+The load bound is the register bus taking 64 data bytes in an 88-byte command at one byte a control cycle (50 MB/s x 64 / 88). Load and read-back share that bus, so together they stay under it. The 88 bytes are the port's 12-byte source header and the 76-byte command. The bus sends an 88-byte reply before it takes the next command, so a load actually reaches at most 18.2 MB/s (64 bytes in 176 control cycles).
 
 In SDRAM cycles a row at 63 rpm has 46,500. Bus B spends about 4,100 on backpointers, 1,024 on the clutter row, 64 on the mask row, about 640 on 64 one-word backtrack reads with their row changes, about 830 on 119 refreshes, and at most about 4,230 on load words, some 10,900 in all, or 23%. The mask read adds at most one 64-word turn of the round-robin, and the load client one more, to the wait of a row's first clutter word, about 1.5 us. The normalizer of the next row runs while the lanes work on the row before, which takes 36,902 update cycles of the 51,150, so the added wait does not move the row budget.
 
