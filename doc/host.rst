@@ -192,6 +192,42 @@ This writes 0x800000 into the golden bitstream as its next boot address, so PROG
 
 None of this has been run on a flash or a board. The boot addresses above are read from the bitstreams, and how the device acts on them must still be checked at the first bring-up. The multiple-boot mechanism is described in the Lattice technical note "Dual Boot and Multiple Boot Feature".
 
+Land and blanking mask
+----------------------
+
+The mask tells the normalizer which cells to leave out: land, and sectors in which the transmitter is blanked. The host builds it, loads it into one of two pages in SDRAM B through a row buffer, and selects the page. The format and the rules are in the specification (Land and blanking mask), and the registers in the interface specification. None of it is built yet, so this section is the procedure the host software follows once it is.
+
+Building a mask
+~~~~~~~~~~~~~~~
+
+The mask uses the grid of the rest of the image. Azimuth row ``a`` covers bearings from ``a * 360 / 2048`` to ``(a + 1) * 360 / 2048`` degrees after north, counted in the direction the antenna turns, and range cell ``r`` covers ``15 r`` to ``15 (r + 1)`` metres. For every row the host fills 256 bytes. Cell ``r`` is in byte ``r / 4``, with its land bit at ``2 (r mod 4)`` and its blanking bit at ``2 (r mod 4) + 1``.
+
+* For land, the host takes its coastline as a polygon in radar coordinates and sets the land bit of every cell that lies on land. A cell that the coastline cuts is best left as sea unless the shore is steep, because a land bit there also hides craft close inshore. For example, a headland 3 km due east of a radar whose antenna turns clockwise falls in row 512 (90 degrees) and cell 200.
+* For a blanking sector from bearing ``b1`` to ``b2``, the host sets the blanking bit of every cell in rows ``floor(b1 * 2048 / 360)`` to ``ceil(b2 * 2048 / 360) - 1``, over the range cells that the sector covers, usually all of them. A sector of 30 to 45 degrees is rows 170 to 255.
+
+The land bit and the blanking bit of a cell are independent, and ``MASK_SELECT`` enables each class on its own, so a host can drop the blanking sectors without a new load.
+
+A ``MASK_DATA`` word is the SDRAM word itself, bytes ``4k`` to ``4k + 3`` of the row in little-endian order. Cell ``r`` is therefore bits ``2 (r mod 16)`` and ``2 (r mod 16) + 1`` of word ``r / 16``. A row of 1,024 cells is 64 words, sent as four commands of 16 words.
+
+Loading and selecting
+~~~~~~~~~~~~~~~~~~~~~
+
+#. Read ``MASK_STATUS`` and ``MASK_SELECT`` and pick the page that is neither in use (bits 1:0), held (bits 7:6) nor waiting (bit 4 with the page of ``MASK_SELECT``). If bit 14 is set, wait until it clears.
+#. Write ``MASK_COMMAND`` with 1 (page 0) or 2 (page 1). Bit 19 of ``MASK_STATUS`` shows whether the open was refused.
+#. Send every row in order from row 0, as ``MASK_DATA`` writes of 16 words (first address 0x064). Send each command again under the same sequence number when its reply is lost, never under a new one, or its words are appended twice.
+#. To read a row back, write ``MASK_ROW`` with the page in bit 12 and the row, write 4 to ``MASK_COMMAND``, read ``MASK_STATUS`` until bit 12 clears, and read ``MASK_DATA`` 64 times. Read-back is allowed during the load and of a loaded page, even the page in use.
+#. Read ``MASK_STATUS`` until bit 13 clears. Bits 31:20 must show every row and bit 17 must be clear, or the load must be opened again. Then write 3 to ``MASK_COMMAND`` and check that the page reads loaded (bits 9:8 or 11:10 equal to 2).
+#. Write ``MASK_SELECT`` with the page and the class enables. The page is used from the first row after the next north, and bits 1:0 of ``MASK_STATUS`` show it once it is in use. The old page stays held for a few rows more.
+
+A load takes 8,192 commands of 16 words, and the register bus spends at least 176 control cycles on each (88 bytes in and 88 out), so a page takes about 29 ms of register-bus time. A host that waits for every reply before it sends the next command adds one round trip per command, which over 8,192 commands usually costs more than the bus time. These are estimates. The load time has not been measured, and the top-level testbench case that loads a page will give the first figure.
+
+A blanked sector should be unmasked only after the transmitter radiates in it again. Once a cell is unmasked, its first scan seeds the clutter level from its own data, so a sector unmasked while still silent learns the noise floor, and sea returning later would show in every cell until the level catches up. Leave the blanking bit set, or the class enabled, for at least one scan after transmission resumes.
+
+After a loss
+~~~~~~~~~~~~
+
+After a power-up, a PLL lock loss or any loss of SDRAM B, both pages are empty and the setting is none, and bit 18 of ``MASK_STATUS`` is set. The radar then runs without a mask until the host reloads. A host that restores its registers after a restart must load a page and close it before it writes ``MASK_SELECT``, because a select of an empty page is refused (bit 16). The host should read ``MASK_STATUS`` at least once a scan and reload when bit 18 is set or the page in use reads none against its intent.
+
 Register-command model
 ----------------------
 
