@@ -215,3 +215,38 @@ The worst-path listing of the routed image still showed paths that start in one 
      - ``boot``, ``commands`` and ``resets`` scenes
 
 The reader also worked these cases, which held: a valid held while ready is low, back-to-back commands, a command accepted just before a close and commands during a close, an update or SDRAM reset in mid-traffic with an access in the first cycle after it, words arriving before their command reaches the FIFO, the command rate of every client, a page read streamed over several words, status and counter reads during a flash operation, the four-cycle rule of the close handshake against the extra flop, an Ethernet reset with a command in its first cycle, and the normalizer's extra cycle in the row budget (at most one cycle a row).
+
+Mask design
+-----------
+
+These cases were found while the land and blanking mask was specified and its handover modelled, before any of its RTL. The first is in the present normalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The clutter row read times out after 2**17 cycles without a close of bus B. Its command is still in the crossing, and when bus B moves again its words arrive while the next row reads. That row takes them as its own clutter values and writes them back with a valid tag. Only a stall without a reset can do this, such as an SDRAM clock that stops with the PLL still locked.
+     - minor
+     - The normalizer counts the words owed to a read it gave up and drops them, and the close of bus B's update side clears the count. The mask read is specified this way, and the clutter read takes the same rule when the mask RTL goes in.
+     - Normalizer developer testbench with the read held past the time-out and released (Verification, Mask)
+   * - D2
+     - A refresh pause empties both pages in the control domain at once, but a row that has not yet received the new loss count can still read page 0. A load opened and written within that window changes the words under the row.
+     - minor, the window is under a microsecond against at least four commands
+     - A load opens only once the update domain has reported the new loss count (``MASK_STATUS`` bit 14).
+     - Murphi model variant ``OPEN_AFTER_LOSS_SEEN``, and the "open right after a loss" case
+   * - D3
+     - A row that opened just before an SDRAM B reset carries the old page. If the crossing reopened before the new loss count reached the update domain, the row would read the emptied page.
+     - minor
+     - The loss is counted when the reset is seen asserted, and the reopen comes at least 168 control cycles later, against a transfer of under 20. An RTL assertion checks the order.
+     - Murphi model variant ``LOSS_BEFORE_REOPEN``, and the reopen assertion in every scene with an SDRAM B reset
+   * - D4
+     - The switch number is one bit. Two switches with no row leaving the slot between them bring it back to the reported value, and the first switch's old page is released under a row that still reads it.
+     - minor
+     - A switch waits at north until the previous one has been reported.
+     - Murphi model variant ``ONE_SWITCH``, and the "two switches in a row" case

@@ -557,6 +557,63 @@ Showing that the checks fail
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 
+Mask
+----
+
+The land and blanking mask is not built yet, so none of the cases below has run. They are planned for the top-level testbench at the reduced grid, where a mask row is 16 words and a page 2 KiB. The first eight come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. Each must be seen failing once on a copy of the RTL with its rule removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - What it checks
+     - Status
+   * - open right after a loss
+     - a refresh pause of SDRAM B (stopped refresh over the ``CONTROL_HZ``-scaled 30 ms) while page 0 is in use and a row reads it, then an open of page 0 in the first cycle after the loss and a row written at once. The open must be refused while bit 14 is set, and the row must not use the new words
+     - planned, not run
+   * - switch with row 31 delayed
+     - a switch from page 0 to none while the last row of the rotation waits for its sweep and for bus B. The late row must use page 0, and an open of page 0 must be refused until the report releases it
+     - planned, not run
+   * - two switches in a row
+     - a switch from none to page 0, and a select of none before the first row of page 0 has left the slot. The second switch must wait a rotation and bit 4 stay set
+     - planned, not run
+   * - overrun at the switch
+     - the first row after north closes while the late row of the old rotation is still being normalized and is dropped. The old page must stay held
+     - planned, not run
+   * - loss while a row waits
+     - an SDRAM B reset (``CONTROL`` bit 10) and, separately, a refresh pause while a row with page 0 waits in the slot. The row must give ``z = 0`` in every cell and write no clutter row
+     - planned, not run
+   * - late words after a given-up read
+     - normalizer developer testbench, because no scene can hold bus B past the time-out without a close: the mask read client held for 2**17 cycles and then released. The next row must take its own mask words and drop the late ones, and the same for the clutter read
+     - planned, not run
+   * - reopen after an SDRAM B reset
+     - an assertion in the RTL that the update domain holds the new loss count when bus B's update-side crossing reopens, run in every scene with an SDRAM B reset
+     - planned, not run
+   * - load completions at a refresh pause
+     - a refresh pause with a load row write still in the crossing, then an open, a full load, a close and a select of the same page. The close must wait for the old write, and the page must read back as loaded
+     - planned, not run
+   * - load, read-back and select
+     - a whole page loaded and read back word for word, selected, with land and blanking bits in several rows, classes enabled one at a time. Video and plots compared with the model, the page load time measured
+     - planned, not run
+   * - unmasking a blanked sector
+     - a sector masked for three scans with sea present, then unmasked. The first unmasked scan gives ``z = 0`` in the sector and no plot comes from it, compared with the model
+     - planned, not run
+   * - refused requests
+     - select of an empty page after power-up, select of a loading page, open of the page in use, waiting and held, ``MASK_DATA`` with no load and while busy, close with a row missing, read while a row is half appended, each with its status bit
+     - planned, not run
+   * - requests on both ports
+     - one ``MASK_DATA`` command sent on both ports (appended once), and a select and an open of the same page in one control cycle (only one accepted)
+     - planned, not run
+   * - resets in mid-load
+     - each of the control (through PLL lock loss), update and SDRAM B resets in the middle of a load, with an access in the first cycle after each, with the outcomes of the interface specification
+     - planned, not run
+   * - read-back while in use
+     - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
+     - planned, not run
+
+``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe (Plane streamer and row sequencer, Model of the page handover). The bus A, bus B, sequencer and register-command runs were not repeated with it.
+
 Release runs
 ------------
 
