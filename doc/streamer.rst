@@ -497,7 +497,7 @@ Model of the page handover
      - 4,649,210
      - 31 s
 
-With the eleven planted variants the mask part of the target took 1 min 45 s. The bus A, bus B and sequencer runs were not repeated for this change, since their models did not change. A run with three load opens did not finish within five minutes (29.6 million states without faults, 100 million with one fault and still growing), so the runs use two.
+With the eleven planted variants the mask part of the target took 1 min 45 s. ``make model THREADS=2`` then passed as a whole on commit 9db0807 in 10 min 43 s, with the bus A, bus B, sequencer and register-command runs giving the state counts recorded above and in ``doc/host.rst``, and the mask results taken from the run before, since ``mask.m`` had not changed. A run with three load opens did not finish within five minutes (29.6 million states without faults, 100 million with one fault and still growing), so the runs use two.
 
 Each planted variant turns one rule off and must be caught: the old page held after a switch, one switch at a time, reports from rows that leave the slot only, marking of rows on a new loss count, dropping of words owed to a given-up read, select of loaded pages only, open of unprotected pages only, emptying of both pages at a loss, load completions forgotten only at a close of the crossing, the loss count ahead of the reopen, and opens only after the loss count is reported. All eleven are caught.
 

@@ -612,7 +612,7 @@ The land and blanking mask is not built yet, so none of the cases below has run.
      - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
      - planned, not run
 
-``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe (Plane streamer and row sequencer, Model of the page handover). The bus A, bus B, sequencer and register-command runs were not repeated with it.
+``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
 Release runs
 ------------

@@ -287,8 +287,8 @@ end;
 
 ------------------------------------------------------------------------------
 -- Antenna. An ACP edge waits for the state before it to reach the update
--- domain, since edges are at least 100 us apart and a transfer takes about
--- 1 us. While the update domain is in reset the edges go on.
+-- domain, since edges are at least 100 us apart and a transfer takes well
+-- under 1 us. While the update domain is in reset the edges go on.
 
 rule "ACP edge"
   update_reset | (!channel_full & !resend & have_state & same(sent, antenna_now()))
