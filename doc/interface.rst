@@ -652,7 +652,7 @@ The mask format, the pages and the rules of the switch are in the specification 
    * - 31:20
      - rows written since the open, 0 to ``NAZ``
 
-A load is a sequence of ``MASK_DATA`` writes. The 64th word of a row (``NR / 16`` words on a reduced grid) sends the buffer to the next row of the open page, and busy stays set until its words and its command are in the crossing to bus B. Busy is cleared by a loss too.
+A load is a sequence of ``MASK_DATA`` writes. The 64th word of a row (``NR / 16`` words on a reduced grid) sends the buffer to the next row of the open page, and busy stays set until its words and its command are in the crossing to bus B. The row goes in whole, once the crossing has room for its command and all its words, so busy stays set while bus B is stalled with four rows queued. A loss clears busy at once when the row has not started to go in, and otherwise as soon as it is in. Words of a command that go past the last word of a row arrive while busy and are refused, so a load uses commands that end on a row boundary, as the 16-word commands do.
 
 .. list-table:: Host access to the mask
    :header-rows: 1
@@ -709,6 +709,8 @@ Where requests meet, the outcomes are these:
      - executed in port order. Either the select makes the page wait and the open is refused, or the open makes it loading and the select is refused, so the page is never both
    * - a read-back while the normalizer reads the same page
      - both are reads from different bus B clients, served in either order, and neither changes the page
+   * - a read-back of a row whose load write has not completed (bit 13 set)
+     - the write and the read-back are different bus B clients, served in either order, so the buffer can hold the row as it was before the write, or part of each. A read-back that must show the load waits until bit 13 is clear
    * - the same command on both ports
      - executed once under the sequence rule and answered on both. A ``MASK_DATA`` write sent twice under one sequence number appends its words once. A host that sends it again under a new number appends them twice, and the row is shifted
    * - north while the previous switch is not yet reported
@@ -747,13 +749,13 @@ A reset in the middle of a mask load has these outcomes. The control domain is r
      - Access in the first cycle after the reset ends
    * - Control, PLL lock loss
      - both pages empty, setting none, no load open, bit 18 set
-     - ``MASK_STATUS`` reads 0x0004_0000. A select of a page and a ``MASK_DATA`` write are refused. An open is accepted, and its row writes wait in the crossing until bus B has finished its initialisation
+     - ``MASK_STATUS`` reads 0x0004_0000. A select of a page and a ``MASK_DATA`` write are refused. An open is accepted, and its first four rows wait in the crossing until bus B has finished its initialisation. Later rows wait in the buffer with busy set, so a host waits for ``STATUS`` bit 4 before it opens
    * - Update
-     - nothing changes in the load, which runs between the control domain and bus B. Rows in flight are abandoned, the setting is kept, and a held page is released
-     - handled normally
+     - nothing changes in the load, which runs between the control domain and bus B. Rows in flight are abandoned and the setting is kept. The report restarts at 0, which releases a held page at once when the switch number in use is 0, and otherwise when the first row after the reset leaves the slot
+     - handled normally, except that when the loss count is not 0, bit 14 is set and an open refused until the update domain has taken the antenna state again, under 20 control cycles after the update reset ends
    * - SDRAM B
      - a loss: the load is cancelled and its page is empty, busy is cleared, row writes and a read-back in flight are dropped, and the row buffer is not defined
-     - a ``MASK_DATA`` write is refused (no load open), a select of a page is refused (both empty), and an open is refused until bit 14 clears, about a microsecond after the loss. Bus B's control-side crossing may still be closed for its 8-cycle reopen wait, and words that reach it then wait
+     - a ``MASK_DATA`` write is refused (no load open), a select of a page is refused (both empty), and an open is refused until bit 14 clears, about a microsecond after the loss. Bus B's control-side crossing may still be closed for its 8-cycle reopen wait, and words that reach it then wait. As after a control reset, only four rows fit in the crossing before bus B has finished its initialisation
    * - SDRAM A, link, Ethernet
      - nothing changes. An Ethernet reset can cut a command, which is then dropped unexecuted, and the host sends it again under the same sequence number
      - handled normally

@@ -156,7 +156,7 @@ A row whose setting has a page and at least one class enabled reads its mask row
      - the rules above. A seeding row (clutter tag invalid) seeds its unmasked cells and writes 0 in its masked cells
    * - valid, mask read given up, or row marked by a loss
      - given up or dropped
-     - ``z = 0`` in every cell, and the clutter row is not written
+     - ``z = 0`` in every cell not yet fed, and the clutter row is not written
    * - invalid
      - none
      - as before, no normalizer run
@@ -164,7 +164,9 @@ A row whose setting has a page and at least one class enabled reads its mask row
      - none
      - as before, no ``z`` used and no clutter written
 
-The normalizer gives up the mask read when bus B makes no progress for 2**17 update cycles, the same time-out as the clutter row read. We cannot tell masked cells from the others in such a row. ``z = 0`` everywhere only lets the row's tracks coast for one scan, while ``z`` from land or a blanked sector could start false tracks, and leaving the clutter row unwritten keeps 0 in masked cells and the learned level elsewhere.
+The normalizer gives up the mask read when bus B makes no progress for 2**17 update cycles, the same time-out as the clutter row read. We cannot tell masked cells from the others in the rest of such a row. The feed takes a cell as soon as its clutter word and its mask word are in, so the cells fed before the time-out keep the ``z`` they were sent with, and every later cell gives ``z = 0``. That only lets their tracks coast for one scan, while ``z`` from land or a blanked sector could start false tracks. A row marked by a loss is cut off in the same way, and the cells it fed before the mark used words read before the loss reached the update domain, while the page was loaded and within its retention. For example, if bus B stops after 20 of a product row's 64 mask words, cells 0 to 319 keep their ``z`` and cells 320 to 1,023 give 0.
+
+The row's clutter tag was cleared when the normalizer started it, and only the completed write-back sets it again. A row whose clutter row is not written therefore leaves its tag invalid, and its next visit is a seeding row, which gives ``z = 0`` once more in its unmasked cells and writes 0 again in its masked ones.
 
 Words of a given-up read can still arrive later. The normalizer counts the mask words it is owed, and drops words that belong to an earlier read before it takes those of the current row. The close of bus B's update side drops every word in flight, so it also clears that count.
 
