@@ -212,12 +212,14 @@ A ``MASK_DATA`` word is the SDRAM word itself, bytes ``4k`` to ``4k + 3`` of the
 Loading and selecting
 ~~~~~~~~~~~~~~~~~~~~~
 
-#. Read ``MASK_STATUS`` and ``MASK_SELECT`` and pick the page that is neither in use (bits 1:0), held (bits 7:6) nor waiting (bit 4 with the page of ``MASK_SELECT``). If bit 14 is set, wait until it clears.
+#. Read ``MASK_STATUS`` and ``MASK_SELECT`` and pick the page that is neither in use (bits 1:0), held (bits 7:6) nor waiting (bit 4 with the page of ``MASK_SELECT``). If bit 14 is set, wait until it clears. After a restart or a reset of SDRAM B, also wait until ``STATUS`` bit 4 (SDRAM B ready) is set, because only four rows fit in the crossing while bus B initialises.
 #. Write ``MASK_COMMAND`` with 1 (page 0) or 2 (page 1). Bit 19 of ``MASK_STATUS`` shows whether the open was refused.
 #. Send every row in order from row 0, as ``MASK_DATA`` writes of 16 words (first address 0x064). Send each command again under the same sequence number when its reply is lost, never under a new one, or its words are appended twice.
-#. To read a row back, write ``MASK_ROW`` with the page in bit 12 and the row, write 4 to ``MASK_COMMAND``, read ``MASK_STATUS`` until bit 12 clears, and read ``MASK_DATA`` 64 times. Read-back is allowed during the load and of a loaded page, even the page in use.
+#. To read a row back, write ``MASK_ROW`` with the page in bit 12 and the row, write 4 to ``MASK_COMMAND``, read ``MASK_STATUS`` until bit 12 clears, and read ``MASK_DATA`` 64 times. Read-back is allowed during the load and of a loaded page, even the page in use. During the load, wait until bit 13 clears before asking for a row, because a read-back can overtake the write of the same row.
 #. Read ``MASK_STATUS`` until bit 13 clears. Bits 31:20 must show every row and bit 17 must be clear, or the load must be opened again. Then write 3 to ``MASK_COMMAND`` and check that the page reads loaded (bits 9:8 or 11:10 equal to 2).
 #. Write ``MASK_SELECT`` with the page and the class enables. The page is used from the first row after the next north, and bits 1:0 of ``MASK_STATUS`` show it once it is in use. The old page stays held for a few rows more.
+
+Only the reply with status 0 carries the words of a ``MASK_DATA`` read. A copy sent on the other port is a duplicate and returns the next word in every place, and a read sent again under the same sequence number does the same. When the status 0 reply is lost, ask for the row again with command 4 and read it from its first word.
 
 A load takes 8,192 commands of 16 words, and the register bus spends at least 176 control cycles on each (88 bytes in and 88 out), so a page takes about 29 ms of register-bus time. A host that waits for every reply before it sends the next command adds one round trip per command, which over 8,192 commands usually costs more than the bus time. These are estimates. The load time has not been measured, and the top-level testbench case that loads a page will give the first figure.
 

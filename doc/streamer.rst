@@ -431,9 +431,13 @@ Clients
 
 The controller takes seven clients and serves them round-robin as today. Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing``, whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks, with the bounds of the update-side ones taken at 20 ns on the control side.
 
-The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. A row is refused only when the FIFO is full, which needs bus B stalled for eight rows.
+The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. The buffer starts a row only when the crossing has room for its command and all its words, and then sends it whole. With bus B stalled, the four-entry command FIFO fills after four rows, the fifth waits in the buffer with busy set, and the host's next data write is refused.
+
+Sending whole matters at a loss that closes nothing, such as a refresh pause. Had the loss cleared busy with part of a row in the crossing, the words without a command, or the command without all its words, would take the first words of the next load, and every row after them would land shifted, or the last row would never complete. A loss therefore clears busy at once only for a row that has not started. A row that has started is finished first, which takes at most 65 control cycles because the room was there. A close of the control side drops the rest of the row with everything else in the crossing. The read-back side counts the words it is owed, like the normalizer's mask read, and drops the words of a read-back given up at a loss, so that a later read-back does not take them as its own. The close of the control side clears that count.
 
 Two streams cross between the update and control domains for the handover. The antenna state gains seven bits (page, two class enables, switch number and a 2-bit loss count) in its existing bus handshake. A new ``tbd_bus_sync`` carries the report back to the control domain: the switch number of the last row that left the waiting slot and the loss count that the update domain has seen.
+
+Both crossings send their word again whenever it differs from the last word sent, not on a change pulse. Today the antenna handshake is started by the one-cycle change pulse of the antenna state and misses a pulse that comes while a transfer is in flight, which two ACP edges, at least 100 us apart, never do. A loss can come at any time, and two rows can leave the slot within one transfer, for example a late row 2,047 and, right behind it, a row 0 that is invalid or has no page. A report missed that way is never sent again, because every later row reports the same switch number, so the old page would stay held and every later switch would wait. A missed loss count would reach the update domain only with the next ACP edge, after bus B has reopened.
 
 Normalizer
 ~~~~~~~~~~
