@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan found five more cases. The unit-boundary change of ``doc/boundaries.rst`` had a review of its own before its RTL was written, by a reader who had the requirements, the specification and that plan. Each row below gives the failing case as it stood in the plan, what the design does about it, and the test or run that covers it. The status of each test is kept in ``doc/verification.rst`` and the README's open list.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second reading of the plan found five more cases. The unit-boundary change of ``doc/boundaries.rst`` had a review of its own before its RTL was written, by a reader who had the requirements, the specification and that plan. The land and blanking mask had its section of the plan reviewed in the same way, and its design a review of its own before any of its RTL. Each row below gives the failing case as it stood in the plan, what the design does about it, and the test or run that covers it. The status of each test is kept in ``doc/verification.rst`` and the README's open list.
 
 Plan review
 -----------
@@ -216,6 +216,41 @@ The worst-path listing of the routed image still showed paths that start in one 
 
 The reader also worked these cases, which held: a valid held while ready is low, back-to-back commands, a command accepted just before a close and commands during a close, an update or SDRAM reset in mid-traffic with an access in the first cycle after it, words arriving before their command reaches the FIFO, the command rate of every client, a page read streamed over several words, status and counter reads during a flash operation, the four-cycle rule of the close handshake against the extra flop, an Ethernet reset with a command in its first cycle, and the normalizer's extra cycle in the row budget (at most one cycle a row).
 
+Mask plan review
+----------------
+
+The mask section of the plan was reviewed before design work by a reader who had only the requirements, the plan and the specification, interface and streamer documents as they then stood. Each row gives the failing case as it stood in the plan and the fix as the specification now gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A masked cell that keeps its clutter value keeps the level it learned before it was masked, which is the noise floor in a silent blanked sector. When the sector transmits again and is unmasked, sea 20 dB above that level gives ``z = ZCLIP`` in every cell, the window maximum passes ``THRESHOLD`` within a few scans, and the sector fills the detection limit of its rows, so real craft are dropped.
+     - serious
+     - A masked cell in a valid row writes 0 as its clutter value. A stored value below ``CMIN`` counts as missing, so an unmasked cell is seeded in its first scan (``z = 0`` once while ``ZBIAS >= 256``) and learns the live level from then on. Class enables change at north, like the page.
+     - "unmasking a blanked sector" scene against the model, planned, not run
+   * - M2
+     - After power-up, PLL lock loss or a loss of SDRAM B both pages hold arbitrary data. A host that restores its saved registers selects one, random bits mask three quarters of the cells with both classes enabled, and the reply says executed. A loss between read-back and select, or while a switch waits, ends the same way.
+     - serious
+     - Each page is empty, loading or loaded in the control domain. Both are empty at power-up and after every loss, which also sets the mask to none, cancels a waiting switch and an open load, and sets ``MASK_STATUS`` bit 18. A page is loaded only by a close with every row written and completed and no loss since its open. A select of a page that is not loaded is refused (bit 16), and the reply shows the setting left behind.
+     - "refused requests" and "resets in mid-load" cases, planned, not run. A loss between read-back and select and a loss while a switch waits are planned and not yet in the verification list. The handover model's invariant that the setting stays none after a loss until a load closes and a page is selected passed on efc3dbe
+   * - M3
+     - The control domain reaches north before the last row of the old rotation has read its mask, because row 2,047 can wait ``8 * NR`` update cycles for its last sweep and 2**17 for bus B. Taking the page at normalize start gives that row the new page, and freeing the old page at north lets a retried host write change it under the row's read.
+     - minor
+     - The setting travels with the row from the antenna transfer that opens it. The old page is held until the update domain reports that a row of the new switch number has left the waiting slot, and a switch waits at north until the one before has been reported. The handover is checked in ``formal/streamer/mask.m``.
+     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and the "switch with row 31 delayed", "overrun at the switch" and "two switches in a row" cases, planned, not run
+   * - M4
+     - The register bus fetches a reply value four control cycles after addressing it, while a bus B read takes microseconds, so the host cannot read a page back directly. Had the SDRAM B reset closed only the update side of bus B, a control-side client could push into a FIFO whose far side is in reset.
+     - minor
+     - Load and read-back go through a 64-word row buffer in the control domain with a busy bit, as flash pages do, and a ``MASK_DATA`` value in a write reply is not defined. Clients 5 and 6 use a second ``sdram_crossing`` whose control side is one more neighbour of SDRAM B in the close handshake, and a row that the crossing cannot take waits in the buffer with busy set.
+     - "load, read-back and select" and "resets in mid-load" cases, planned, not run
+
 Mask design
 -----------
 
@@ -250,3 +285,76 @@ These cases were found while the land and blanking mask was specified and its ha
      - minor
      - A switch waits at north until the previous one has been reported.
      - Murphi model variant ``ONE_SWITCH``, and the "two switches in a row" case
+
+Mask design review
+------------------
+
+The mask design was reviewed before any of its RTL by a reader who had no part in it, from the requirements, the plan, the mask sections of the specification, the interface, streamer and host documents and the handover model ``formal/streamer/mask.m`` of commit 2c113e1, with the clock and reset plan and the RTL that the mask will extend (``clutter_normalizer``, ``row_sequencer`` and the antenna handshake in ``tbd_top``). The cases were worked through by hand, cycle by cycle where it mattered. Nothing was simulated or model-checked for this review, so every test below is planned. Where the fix column says so, the mask sections of the documents were changed with the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - A load runs at full rate when SDRAM B's clock stops with the PLL still locked. The crossing's command FIFO takes four rows, and the fifth row's words go in while its command waits, so busy stays set. After 30 ms the refresh monitor declares a loss, which clears busy and cancels the load, and 64 words stay in the crossing without a command. When the clock returns the host loads again, the first command takes those words, row 0 holds a row of the old load, every other row lands one row late, and the close is accepted. With the command sent first, the short command takes the new load's first words instead, the last row never completes, and no close is ever accepted.
+     - medium, needs a refresh-pause loss while a row is partly in the crossing
+     - The buffer starts a row only when the crossing has room for its command and all its words, and sends it whole. A loss clears busy at once only for a row that has not started, and a close of the control side drops the rest of a row with everything else. The streamer document (Clients) and the interface specification (busy, and the resets in mid-load) were changed to say so, including that four rows fit while bus B is stalled, where the streamer document had said eight.
+     - Top-level case with the SDRAM clock held past the scaled 30 ms in the middle of a full-rate load, then a load, a close and a read-back of every row. Planned, not run
+   * - K2
+     - A read-back is under way when SDRAM B's clock stops. After 30 ms the loss clears busy. The host asks for another row before the clock returns, and when it does, the old read's words arrive first and fill the buffer. Every later read-back then returns the row asked for before it, until bus B is reset, so a host that checks its loads never passes one.
+     - minor
+     - The read-back side counts the words it is owed and drops those of a read-back given up at a loss, and the close of the control side clears the count, as for the normalizer's mask read. Streamer document changed.
+     - Same scene as K1 with a read-back in flight at the loss, then read-backs compared word for word. Planned, not run
+   * - K3
+     - Page 0 is in use and a switch to none takes place at north. Row 2,047 is late and leaves the waiting slot, and its report starts across. Row 0, already closed and with no page, enters the slot and leaves it within that transfer. The antenna handshake starts a transfer on a one-cycle change pulse and misses a pulse that comes during one, and a report sent the same way is never sent again, because every later row reports the same number. Page 0 stays held and every later switch waits. A loss that comes within about eight control cycles of an ACP edge's transfer is missed the same way, and its count reaches the rows only with the next edge, after bus B has reopened.
+     - medium, the send rule was not stated and the existing handshake breaks it
+     - The antenna state and the report are sent again whenever they differ from the last word sent, as the handover model assumes. Streamer document (Clients) changed.
+     - RTL assertion that the update domain's setting and loss count, and the control domain's copy of the report, equal their sources within 40 control cycles of the last change. Top-level case with the switch to none and row 31 delayed, and an SDRAM B reset requested two control cycles after an ACP edge. Planned, not run
+   * - K4
+     - Bus B stops after 20 of a row's 64 mask words. The normalizer has already fed cells 0 to 319, because it takes a cell as soon as both its words are in, and sent their ``z`` to the lanes. After 2**17 cycles it gives up, and the specification asked for ``z = 0`` in every cell of the row, which the stream cannot give. A row marked by a loss after some of its words is cut off the same way.
+     - minor
+     - Cells fed before the time-out or the mark keep their ``z``, and every later cell gives ``z = 0``. Specification (Rows and their mask read) changed.
+     - Normalizer developer testbench with the mask read held after part of its words, past the time-out. Planned, not run
+   * - K5
+     - A valid row gives up its mask read, so its clutter row is not written. The sequencer cleared the row's clutter tag at normalize start, and only the write-back's completion sets it, so the next visit seeds the whole row and gives ``z = 0`` in it a second time. The specification said that such a row kept the learned level in its unmasked cells. Its clutter section still lists only power-up and a possible loss of SDRAM B as the events that clear a clutter tag.
+     - minor
+     - Specification (Rows and their mask read) changed to say that the tag stays invalid and the next visit seeds the row. The list of clutter tag clears in the clutter section has not been changed yet and needs the same case, for the clutter read's own time-out too.
+     - Sequencer developer testbench with a row whose write-back is skipped, checking the seed flag of its next visit. Planned, not run
+   * - K6
+     - During a load the host writes row 5 and, once busy clears, asks for row 5 back. Busy clears when the row is in the crossing, and the read-back is another client of the round-robin, so the controller can serve it before the write, or between parts of the write when its words run dry. The buffer then holds the old contents or a mix, and a host that checks every row at once sees a mismatch on a good load. The interface gave no outcome for this meeting on one address.
+     - minor
+     - The order is free, and a read-back that must show the load waits until ``MASK_STATUS`` bit 13 is clear. Interface specification (where requests meet) and host guide changed.
+     - Top-level case with a read-back right after a row write and another after bit 13 clears, only the second compared. Planned, not run
+   * - K7
+     - The host reads 16 words of a row with one command sent on both ports. Port A's copy executes and takes words 0 to 15. Port B's copy is a duplicate and returns word 16 in all 16 places. A host that takes the first reply to arrive can take B's, and when A's reply is lost, words 0 to 15 are gone from the read position.
+     - minor
+     - Only the reply with status 0 carries the words. When it is lost, the host asks for the row again with command 4. Host guide changed.
+     - "requests on both ports" case with a ``MASK_DATA`` read on both ports, and one with port A's reply dropped. Planned, not run
+   * - K8
+     - After one refresh-pause loss the loss count is 1. An update reset in mid-load restarts the report at 0, so bit 14 is set until the update domain has taken the antenna state again, and an open in the first cycle after the reset is refused, where the interface said it was handled normally. The interface also said that the reset releases a held page, which happens at once only when the switch number in use is 0.
+     - minor
+     - Interface specification (resets in mid-load) changed to give both outcomes as the specification and the model have them.
+     - "resets in mid-load" case run with the loss count at 0 and at 1. Planned, not run
+   * - K9
+     - A host opens a load in the first cycle after an SDRAM B reset, or after a control reset, and streams it at full rate. Bus B waits 102.4 us (200 us after configuration) before it takes a command, the crossing holds four rows, and the sixth row's first command arrives about 74 us after the first data command, while busy is still set. It is refused, and the load must be opened again. The interface said that the rows wait in the crossing.
+     - low, only a host that streams without waiting for replies
+     - The host waits for ``STATUS`` bit 4 (SDRAM B ready) before it opens. Interface specification (resets in mid-load) and host guide changed.
+     - "resets in mid-load" case with a full-rate load from the first cycle after the reset. Planned, not run
+   * - K10
+     - A host sends a product row as commands of 12 words. The sixth command carries words 60 to 71, the 64th word sends the row, and words 64 to 71 arrive while busy, so they are refused and the load is lost.
+     - note
+     - The interface states that a load uses commands that end on a row boundary, which 16-word commands do at every grid size.
+     - "refused requests" case gains a command across a row boundary. Planned, not run
+
+These cases worked out as the documents give them. A load while rows are normalized can only open the page that no row can read, the two pages never share an address, and the row's mask read and the load's writes are each one more turn of bus B's round-robin. An invalid row in a masked sector runs no normalizer and reads no mask, so its clutter values and tag stay as they were. A seeding row reads its mask, seeds its unmasked cells and writes 0 in its masked ones. A command sent on both ports executes once, apart from the read replies of K7, and a select and an open of one page in the same control cycle leave the page waiting or loading, never both. A control reset in mid-load ends with ``MASK_STATUS`` at 0x0004_0000 and the refusals of the interface. An SDRAM B reset cancels the load, and bit 14 is clear again long before the reset ends, because the reset holds at least 160 control cycles after the loss is counted and the two transfers take under 40.
+
+The handover model takes the close of bus B's crossings and the loss as one step, while the reset sequence closes them in step 1 and counts the loss in step 3, up to about 5.5 us later. The owed load completions are cleared by the close, so a close of the load can be accepted in that window for a page whose last row was dropped. That still holds, because no mask read can complete while both crossings are closed, and the loss empties the page before the crossings reopen.
+
+We recomputed the budgets at 63 rpm, 2,150.4 rows a second. On bus B the backpointers and the clutter row take 44.0 MB/s, backtracks at most 0.55 MB/s, mask rows 0.55 MB/s and a load or read-back at most 36.4 MB/s, which is 81.5 of 280 MB/s. In SDRAM cycles that is about 10,900 of a row's 46,500, and a load reaches 18.2 MB/s in practice, 176 control cycles per 16-word command, so a page takes 28.8 ms of register-bus time. The mask read and one control-side turn add about 1.5 us to the wait for a row's first clutter word. The normalizer only has to finish within a row period, ahead of the lanes, so the lanes' 36,902 of 51,150 update cycles do not move. Block RAM comes to 161 of 208, the 156 that the streamer document records for synthesis of 8394a01 plus the mask's five.
+
+Two places outside the mask sections still disagree with them and were left as they are. The clock and reset plan describes the present RTL, in which the SDRAM B reset closes only the update side of bus B's crossing, and it gains the control side with the mask RTL. The clutter section of the specification lists the clutter tag clears without the skipped write-back of K5, which the present RTL already has after a clutter read time-out.
