@@ -6,7 +6,7 @@ The update clock must reach 110 MHz with margin on grade 8 and hold on grade 7, 
 The rule
 --------
 
-Every stream and control signal between two top-level units on the update and SDRAM clocks leaves a flop and enters a flop. No combinational path runs from a flop of one unit to a flop of another, so the placer may put two units apart by the width of the die and only a wire delay lands on the path. A unit here is an instance of ``tbd_top`` together with the slices and FIFOs that belong to it: the binner with the sweep FIFO read side and sweep slice, the row sequencer with its tag table, the normalizer and the lane array each with their read slices, the extractor, the packet tee with the payload FIFO write sides, each crossing, each controller with its I/O cells, the counter bank and the clock and reset controller.
+Every stream and control signal between two top-level units on the update and SDRAM clocks leaves a flop and enters a flop. No combinational path runs from a flop of one unit to a flop of another, so the placer may put two units apart by the width of the die and only a wire delay lands on the path. A unit here is an instance of ``tbd_top`` together with the slices and FIFOs that belong to it: the binner with the sweep FIFO read side and sweep slice, the row sequencer with its tag table, the normalizer and the lane array each with their read slices, the extractor, the packet tee with the payload FIFO write sides, each Ethernet port with its payload FIFO read side and payload slice, each crossing, each controller with its I/O cells, the counter bank and the clock and reset controller.
 
 At 110 MHz a route across the die (about 120 columns) costs 3 to 4 ns on grade 8, so one wire and one flop set-up fit in the 9.09 ns cycle with room to spare, and a LUT level or two at each end still fit. The aim is 115.5 MHz on all four seeds, 5% over the target, because grade 7 takes that back.
 
@@ -23,7 +23,7 @@ Where the destination is a FIFO write side, the FIFO takes the word into its sta
 Credits
 ~~~~~~~
 
-The crossing read gate is a credit counter in all but name: reads are issued only while the read FIFO has room for every word in flight. Today 8 words can be in flight uncounted (the 6-cycle read return and 2 cycles of count), which ``READ_STOP`` = 24 covers with a margin of 16. With the added bus stages the return is 8 cycles, and the words in flight are 8 + 2 + 1 for the registered free count, 11 in all. ``READ_STOP`` rises to 27 to keep the same margin of 16. For grade 7 the gate's two level compares were then registered a cycle ahead of the gate, which lets one more word in (12), and ``READ_STOP`` is 28. The write side keeps its owed-word counters. Each counter stays in one unit, counts only flops of that unit, and compares against constants, so it has no path to another unit.
+The crossing read gate is a credit counter in all but name: reads are issued only while the read FIFO has room for every word in flight. Today 8 words can be in flight uncounted (the 6-cycle read return and 2 cycles of count), which ``READ_STOP`` = 24 covers with a margin of 16. With the added bus stages the return is 8 cycles, and the words in flight are 8 + 2 + 1 for the registered free count, 11 in all. ``READ_STOP`` rises to 27 to keep the same margin of 16. For grade 7 the gate's two level compares were then registered a cycle ahead of the gate, which lets one more word in (12), and ``READ_STOP`` is 28. Each read word then passed a stage of its own ahead of the FIFO, so that the FIFO's accept and free count start at a flop beside it rather than at the orphan flag, which sits with the counters (95.81 MHz on the SDRAM clock, 2e0f60a, grade 7 seed 3). That is one more word in flight (13), and ``READ_STOP`` is 29. The write side keeps its owed-word counters. Each counter stays in one unit, counts only flops of that unit, and compares against constants, so it has no path to another unit.
 
 Commands to the crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,6 +81,8 @@ With the split decode the transmit clock's worst path moved to the read side's i
      - counts with ``read_pointer``
 
 The next ``write_pointer_seen`` is the lower decode of ``write_half_seen``. That decode is a bijection, so we compare ``write_half_seen`` with the read pointer encoded the other way (bit i of the lower six becomes ``p[i] ^ p[i+1]``), which is two XORs a bit and no chain. The flags clear on reset and close with the pointers. ``issue`` is then ``!read_close && write_open_seen && not_empty && !places_full``, four flops in one LUT, and the block sees it through one more LUT, the row select on the top pointer bit (``write_open_seen`` is the write side's open flag, see the close handshake in the clock and reset plan). A split FIFO still issues in the same cycles as before, and three simulation assertions compare each flag with the expression it replaces on every read clock edge after the first reset.
+
+On 2e0f60a the transmit clock's worst path moved out of the FIFO, to its pop. The transmitter forms ``payload_ready`` from its own state, and with the FIFO's blocks placed across the die from the port the pop made a round trip over it (98.41 MHz on grade 8 seed 2, 101.02 MHz on grade 7 seed 2, 8.6 to 9.2 ns of routing). Each port therefore reads its payload FIFO through a ``tbd_register_slice`` on the transmit clock, which the read close clears as it clears the FIFO's buffer. The transmitter's ready now ends at the slice, and the FIFO's pop starts at the slice's registered ``in_ready``. A frame starts one transmit cycle later, which nothing counts.
 
 One late term is left on the read side. ``pop`` is ``read_valid && read_ready``, and ``read_ready`` comes from ``eth_tx`` through one LUT of its own flops. It enables the prefetch places, moves ``reserved`` and feeds ``places_full``. When the FIFO's block RAMs are placed far from the port, the route there and back is the whole path (run V, grade 7 seed 4, 7.68 ns of routing from a place flop through the ``pop`` LUT by the port and back). The flags do not shorten it. That would need a registered ready from the port.
 

@@ -369,7 +369,7 @@ The planted faults are in ``tb/dev/sdram/mutants.sh`` (``make -C tb/dev/sdram mu
      - Fails, ``DQ lane 1 driven by the controller while the parts hold it for read data`` on the first read.
    * - ``READ_STOP`` 0, so reads stop only past the FIFO's depth, that is never (``stop_none``)
      - Fails, ``client 0: read word offered to its full FIFO``.
-   * - ``READ_STOP`` 11, one word short of the words in flight (``stop_short``)
+   * - ``READ_STOP`` one word short of the words in flight (``stop_short``, 11 against 12 on 962e188, 12 against 13 since the read word stage)
      - Fails, ``client 0: read word offered to its full FIFO``.
    * - ``READ_STOP`` 600, beyond the FIFO's depth, so the gate never opens (``stop_past_depth``)
      - Fails, ``client 0: 0 of 700 read words`` on all three readers.

@@ -58,10 +58,10 @@ module sdram_crossing #(
 
   // Reads are allowed while the read FIFO has room for every word that can be
   // in flight in the controller, with hysteresis for the same reason. Up to
-  // 12 words are in flight uncounted (8 cycles of read return, 2 of count, 1
-  // of registered free count and 1 of registered compare), and 28 keeps a
-  // margin of 16 over that.
-  localparam int READ_STOP = 28;
+  // 13 words are in flight uncounted (8 cycles of read return, 1 of the word
+  // stage ahead of the FIFO, 2 of count, 1 of registered free count and 1 of
+  // registered compare), and 29 keeps a margin of 16 over that.
+  localparam int READ_STOP = 29;
   localparam int READ_START = 128;
 
   // FIFO levels that no client needs are left open
@@ -614,11 +614,26 @@ module sdram_crossing #(
         else $error("client %0d: write gate opened below the live count", c);
 `endif
 
-    // Read data
+    // Read data. A word passes a stage of its own before the FIFO, so the
+    // FIFO's accept and free count start at a flop beside it. The orphan flag
+    // that drops a word is placed with the counters, and it reached the free
+    // count's carry chain over the die (95.81 MHz on grade 7 seed 3). A word
+    // that comes while the FIFO is closed is dropped here, as the FIFO would
+    // drop it, so that it cannot reach the FIFO after the close.
+    logic        read_word_valid;
+    logic [31:0] read_word_data;
+
+    always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) read_word_valid <= 1'b0;
+      else read_word_valid <= sdram_read_valid[c] && !sdram_local_read && !client_sdram_close;
+
+    always_ff @(posedge sdram_clk)
+      read_word_data <= sdram_read_data[c];
+
     tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_read_fifo (
       .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(client_sdram_close),
-      .write_valid(sdram_read_valid[c] && !sdram_local_read), .write_ready(read_fifo_ready),
-      .write_data(sdram_read_data[c]), .write_free(read_fifo_free),
+      .write_valid(read_word_valid), .write_ready(read_fifo_ready),
+      .write_data(read_word_data), .write_free(read_fifo_free),
       .read_clk(update_clk), .read_reset(update_reset), .read_close(client_update_close),
       .read_valid(fifo_read_valid), .read_ready(read_ready[c]),
       .read_data(fifo_read_data), .read_count());

@@ -611,22 +611,42 @@ module tbd_top #(
 
   logic [1:0]      payload_valid, payload_ready, payload_last;
   logic [1:0][7:0] payload_data;
+  logic [1:0]      fifo_payload_valid, fifo_payload_ready, fifo_payload_last;
+  logic [1:0][7:0] fifo_payload_data;
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_a (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_a_tee),
     .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
     .write_free(copy_free[0]),
     .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_update),
-    .read_valid(payload_valid[0]), .read_ready(payload_ready[0]),
-    .read_data({payload_last[0], payload_data[0]}), .read_count());
+    .read_valid(fifo_payload_valid[0]), .read_ready(fifo_payload_ready[0]),
+    .read_data({fifo_payload_last[0], fifo_payload_data[0]}), .read_count());
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_b (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_b_tee),
     .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
     .write_free(copy_free[1]),
     .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_update),
-    .read_valid(payload_valid[1]), .read_ready(payload_ready[1]),
-    .read_data({payload_last[1], payload_data[1]}), .read_count());
+    .read_valid(fifo_payload_valid[1]), .read_ready(fifo_payload_ready[1]),
+    .read_data({fifo_payload_last[1], fifo_payload_data[1]}), .read_count());
+
+  // Each port takes its payload through a slice. The payload FIFO sits at
+  // its block RAM, which the placer can put across the die from the port,
+  // and the transmitter's ready is logic of its own state, so without the
+  // slice the FIFO's pop was a round trip over the die (98.41 MHz on the
+  // transmit clock, grade 8 seed 2). The slice drops its word at the read
+  // close, as the FIFO's buffer does.
+  tbd_register_slice #(.WIDTH(9)) u_payload_slice_a (
+    .clk(clk_tx), .reset(reset_tx_a), .clear(close_tx_a_update),
+    .in_valid(fifo_payload_valid[0]), .in_ready(fifo_payload_ready[0]), .in_ready_copy(),
+    .in_data({fifo_payload_last[0], fifo_payload_data[0]}),
+    .out_valid(payload_valid[0]), .out_ready(payload_ready[0]), .out_data({payload_last[0], payload_data[0]}));
+
+  tbd_register_slice #(.WIDTH(9)) u_payload_slice_b (
+    .clk(clk_tx), .reset(reset_tx_b), .clear(close_tx_b_update),
+    .in_valid(fifo_payload_valid[1]), .in_ready(fifo_payload_ready[1]), .in_ready_copy(),
+    .in_data({fifo_payload_last[1], fifo_payload_data[1]}),
+    .out_valid(payload_valid[1]), .out_ready(payload_ready[1]), .out_data({payload_last[1], payload_data[1]}));
 
   // SDRAM crossings and controllers
   logic [CLIENTS_A-1:0]                   sa_command_valid, sa_command_ready, sa_command_write;

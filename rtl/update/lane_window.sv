@@ -86,11 +86,18 @@ module lane_window #(
                       x, row_position[x], row_loaded[x], position_loaded[row_position[x]]);
 `endif
 
+  // The second half flag equals the lane array's load_taken pulse, which
+  // also leaves for the sequencer. It is kept as a flop of its own, because
+  // Yosys would otherwise merge the two and the placer would pull the merged
+  // flop towards the sequencer, away from the load logic it drives here.
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) second_half <= 1'b0;
+    else second_half <= load_accept;
+
   // Each word holds both cells of one pair, so it is written in two cycles
   // through port B, low cell first.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      second_half <= 1'b0;
       high_half <= '0;
       write_enable <= 1'b0;
       write_plane <= '0;
@@ -98,7 +105,6 @@ module lane_window #(
       write_address <= '0;
       write_data <= '0;
     end else if (load_accept) begin
-      second_half <= 1'b1;
       high_half <= load_data[31:16];
       write_enable <= 1'b1;
       write_plane <= load_count[3:0];
@@ -106,7 +112,6 @@ module lane_window #(
       write_address <= {load_count[LOAD_BITS-1:4], 1'b0};
       write_data <= load_data[15:0];
     end else if (second_half) begin
-      second_half <= 1'b0;
       write_address[0] <= 1'b1;
       write_data <= high_half;
     end else begin

@@ -21,9 +21,9 @@ mutants=(
   "short_turn#rtl/sdram/sdram_controller.sv#$pick_loads#turnaround#pass"
   "write_early#rtl/sdram/sdram_controller.sv#$pick_loads;$read_to_write_4#turnaround#WRITE 4 cycles after a READ|driven by the controller while the parts hold it"
   "release_stuck#rtl/sdram/sdram_controller.sv#s/launch_release <= {4{!issue_write}};/launch_release <= 4'h0;/#turnaround#driven by the controller while the parts hold it"
-  "stop_none#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 28;/localparam int READ_STOP = 0;/#read_stop#offered to its full FIFO"
-  "stop_short#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 28;/localparam int READ_STOP = 11;/#read_stop#offered to its full FIFO"
-  "stop_past_depth#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 28;/localparam int READ_STOP = 600;/#read_stop#0 of 700 read words"
+  "stop_none#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 29;/localparam int READ_STOP = 0;/#read_stop#offered to its full FIFO"
+  "stop_short#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 29;/localparam int READ_STOP = 12;/#read_stop#offered to its full FIFO"
+  "stop_past_depth#rtl/sdram/sdram_crossing.sv#s/localparam int READ_STOP = 29;/localparam int READ_STOP = 600;/#read_stop#0 of 700 read words"
 )
 
 # MUTANTS can name a subset, for example MUTANTS="stop_none write_early"

@@ -264,6 +264,7 @@ module sdram_crossing_tb;
     pushed = 0;
     to_push = 0;
     @(negedge update_clk);
+    while (!command_ready[1]) @(negedge update_clk);
     command_valid[1] = 1'b1;
     command_write[1] = 1'b1;
     command_words[1] = 15'd64;
