@@ -97,6 +97,16 @@ module sdram_crossing #(
       if (sdram_reset) counter_sdram_close <= 1'b1;
       else counter_sdram_close <= sdram_close;
 
+    // The owed read and completion counters sit by the controller's read
+    // valid and done, and take a copy of their own. On the counters' shared
+    // copy the close crossed the die into their carry chains (93.73 MHz on
+    // grade 7 seed 1).
+    logic owed_sdram_close;
+
+    (* keep *) always_ff @(posedge sdram_clk or posedge sdram_reset)
+      if (sdram_reset) owed_sdram_close <= 1'b1;
+      else owed_sdram_close <= sdram_close;
+
     // The write offer takes a third, so that the close reaches the write
     // FIFO's pop through one LUT placed beside the FIFO
     logic offer_sdram_close;
@@ -503,7 +513,7 @@ module sdram_crossing #(
         sdram_orphan_read <= sdram_orphan_read_sum;
         sdram_local_read <= orphan_read_take ? orphan_read_taken_any : orphan_read_kept_any;
 
-        if (counter_sdram_close) begin
+        if (owed_sdram_close) begin
           sdram_owed_read <= '0;
           sdram_owed_read_negated <= '0;
           sdram_orphan_done <= sdram_orphan_done + sdram_owed_done + 4'(taken_done) - 4'(sdram_done[c]);
@@ -523,6 +533,8 @@ module sdram_crossing #(
       end
 
 `ifndef SYNTHESIS
+    always @(posedge sdram_clk)
+      assert (owed_sdram_close == counter_sdram_close) else $error("client %0d: close copies differ", c);
     always @(posedge update_clk)
       assert (local_write == (orphan_write != 0)) else $error("client %0d: local_write differs from its counter", c);
 

@@ -614,11 +614,33 @@ module tbd_top #(
   logic [1:0]      fifo_payload_valid, fifo_payload_ready, fifo_payload_last;
   logic [1:0][7:0] fifo_payload_data;
 
+  // Transmit-side closes, one copy for each payload FIFO and one for each
+  // payload slice. The FIFO sits at its blocks and the slice at its port, so
+  // a single close flop between them reached the FIFO's issue over the die
+  // (116.27 MHz on grade 7 seed 4).
+  logic close_tx_a_fifo, close_tx_a_slice, close_tx_b_fifo, close_tx_b_slice;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge reset_tx_a)
+    if (reset_tx_a) close_tx_a_fifo <= 1'b1;
+    else close_tx_a_fifo <= close_tx_a_update;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge reset_tx_a)
+    if (reset_tx_a) close_tx_a_slice <= 1'b1;
+    else close_tx_a_slice <= close_tx_a_update;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge reset_tx_b)
+    if (reset_tx_b) close_tx_b_fifo <= 1'b1;
+    else close_tx_b_fifo <= close_tx_b_update;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge reset_tx_b)
+    if (reset_tx_b) close_tx_b_slice <= 1'b1;
+    else close_tx_b_slice <= close_tx_b_update;
+
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_a (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_a_tee),
     .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
     .write_free(copy_free[0]),
-    .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_update),
+    .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_fifo),
     .read_valid(fifo_payload_valid[0]), .read_ready(fifo_payload_ready[0]),
     .read_data({fifo_payload_last[0], fifo_payload_data[0]}), .read_count());
 
@@ -626,7 +648,7 @@ module tbd_top #(
     .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_b_tee),
     .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
     .write_free(copy_free[1]),
-    .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_update),
+    .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_fifo),
     .read_valid(fifo_payload_valid[1]), .read_ready(fifo_payload_ready[1]),
     .read_data({fifo_payload_last[1], fifo_payload_data[1]}), .read_count());
 
@@ -635,15 +657,15 @@ module tbd_top #(
   // and the transmitter's ready is logic of its own state, so without the
   // slice the FIFO's pop was a round trip over the die (98.41 MHz on the
   // transmit clock, grade 8 seed 2). The slice drops its word at the read
-  // close, as the FIFO's buffer does.
+  // close, on a copy that closes in the same cycle as the FIFO's.
   tbd_register_slice #(.WIDTH(9)) u_payload_slice_a (
-    .clk(clk_tx), .reset(reset_tx_a), .clear(close_tx_a_update),
+    .clk(clk_tx), .reset(reset_tx_a), .clear(close_tx_a_slice),
     .in_valid(fifo_payload_valid[0]), .in_ready(fifo_payload_ready[0]), .in_ready_copy(),
     .in_data({fifo_payload_last[0], fifo_payload_data[0]}),
     .out_valid(payload_valid[0]), .out_ready(payload_ready[0]), .out_data({payload_last[0], payload_data[0]}));
 
   tbd_register_slice #(.WIDTH(9)) u_payload_slice_b (
-    .clk(clk_tx), .reset(reset_tx_b), .clear(close_tx_b_update),
+    .clk(clk_tx), .reset(reset_tx_b), .clear(close_tx_b_slice),
     .in_valid(fifo_payload_valid[1]), .in_ready(fifo_payload_ready[1]), .in_ready_copy(),
     .in_data({fifo_payload_last[1], fifo_payload_data[1]}),
     .out_valid(payload_valid[1]), .out_ready(payload_ready[1]), .out_data({payload_last[1], payload_data[1]}));

@@ -740,6 +740,16 @@ module row_sequencer #(
   visit_t load_source;
   assign load_source = current_visit + visit_t'(3) - visit_t'(NAZ);
 
+  // The load row's rotation is held in a flop while its tags are read, and
+  // both planes' tags are compared with it beside the plane select, because
+  // the serial select, tag multiplexer and compare after the tag block gave
+  // 9.27 ns (107.91 MHz on grade 7 seed 1)
+  logic [7:0] load_rotation;
+  logic [1:0] load_plane_match;
+
+  always_comb
+    for (int p = 0; p < 2; p++) load_plane_match[p] = tag_matches(plane_tag_read[p], load_rotation);
+
   assign score_entry = {row_of(current_visit), {1'b0, write_plane}, rotation_tag(current_visit), live_a};
   assign pointer_entry = {row_of(current_visit), write_slot, rotation_tag(current_visit), live_b};
 
@@ -768,6 +778,7 @@ module row_sequencer #(
       live_b <= 1'b0;
       load_plane <= 1'b0;
       load_match <= 1'b0;
+      load_rotation <= '0;
       write_plane <= 1'b0;
       write_slot <= '0;
       stage_restart <= 1'b0;
@@ -826,13 +837,15 @@ module row_sequencer #(
             stage_state <= S_WAIT_LOAD;
             stage_taken <= 1'b1;
           end
-        S_WAIT_LOAD:
+        S_WAIT_LOAD: begin
+          load_rotation <= rotation_tag(load_source);
           if (op_last == OP_STAGE) stage_state <= S_LATCH_LOAD;
+        end
         S_LATCH_LOAD: begin
           for (int k = 0; k < 5; k++)
             window_match[4 - k] <= (load_visit[k] == current_visit - visit_t'(k + 1));
           load_plane <= select_read;
-          load_match <= tag_matches(plane_tag_read[select_read], rotation_tag(load_source));
+          load_match <= load_plane_match[select_read];
           stage_state <= S_READ_ROW;
         end
 
