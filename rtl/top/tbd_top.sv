@@ -120,6 +120,51 @@ module tbd_top #(
     .close_rx_a_control, .close_rx_b_control, .close_tx_a_control, .close_tx_b_control,
     .sdram_a_lost, .sdram_b_lost, .link_relock_pulse);
 
+  // Each unit of the update domain takes its own registered copy of the
+  // reset, because one net to every flop of the domain is routed on general
+  // wires and its rip-ups set the route time. Every copy is set with
+  // reset_update and released on the next edge, so the units still leave
+  // reset together. The lane array takes reset_update and makes one copy for
+  // each lane itself. Yosys merges the copies unless they are kept.
+  logic reset_binner, reset_sequencer, reset_normalizer, reset_lanes, reset_extractor, reset_tee;
+  logic reset_crossing_a, reset_crossing_b, reset_counters;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_binner <= 1'b1;
+    else reset_binner <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_sequencer <= 1'b1;
+    else reset_sequencer <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_normalizer <= 1'b1;
+    else reset_normalizer <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_lanes <= 1'b1;
+    else reset_lanes <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_extractor <= 1'b1;
+    else reset_extractor <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_tee <= 1'b1;
+    else reset_tee <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_crossing_a <= 1'b1;
+    else reset_crossing_a <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_crossing_b <= 1'b1;
+    else reset_crossing_b <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
+    if (reset_update) reset_counters <= 1'b1;
+    else reset_counters <= 1'b0;
+
   // Close copies in the update clock, one per destination unit, so that no
   // close net crosses the die to several units. Each starts closed like its
   // level and is kept from merging with the others.
@@ -128,43 +173,43 @@ module tbd_top #(
   logic close_sdram_b_normalizer;
   logic close_eth_a_tee, close_eth_b_tee;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_link_binner <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_binner)
+    if (reset_binner) close_link_binner <= 1'b1;
     else close_link_binner <= close_update_link;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_a_crossing <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_a)
+    if (reset_crossing_a) close_sdram_a_crossing <= 1'b1;
     else close_sdram_a_crossing <= close_update_sdram_a;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_a_lanes <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_lanes)
+    if (reset_lanes) close_sdram_a_lanes <= 1'b1;
     else close_sdram_a_lanes <= close_update_sdram_a;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_b_crossing <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_b)
+    if (reset_crossing_b) close_sdram_b_crossing <= 1'b1;
     else close_sdram_b_crossing <= close_update_sdram_b;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_b_slices <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_b)
+    if (reset_crossing_b) close_sdram_b_slices <= 1'b1;
     else close_sdram_b_slices <= close_update_sdram_b;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_sdram_b_normalizer <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) close_sdram_b_normalizer <= 1'b1;
     else close_sdram_b_normalizer <= close_update_sdram_b;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_eth_a_tee <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_tee)
+    if (reset_tee) close_eth_a_tee <= 1'b1;
     else close_eth_a_tee <= close_update_eth_a;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) close_eth_b_tee <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_tee)
+    if (reset_tee) close_eth_b_tee <= 1'b1;
     else close_eth_b_tee <= close_update_eth_b;
 
   // Loss pulses of the SDRAM buses, copied for the sequencer
   logic sdram_a_lost_sequencer, sdram_b_lost_sequencer;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) {sdram_a_lost_sequencer, sdram_b_lost_sequencer} <= '0;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) {sdram_a_lost_sequencer, sdram_b_lost_sequencer} <= '0;
     else {sdram_a_lost_sequencer, sdram_b_lost_sequencer} <= {sdram_a_lost, sdram_b_lost};
 
   // Video link
@@ -190,7 +235,7 @@ module tbd_top #(
     .write_clk(link_sclk), .write_reset(reset_link), .write_close(close_link_update),
     .write_valid(link_sample_valid), .write_ready(link_sample_ready),
     .write_data({link_sample_first, link_sample_last, link_sample_data}), .write_free(),
-    .read_clk(clk_update), .read_reset(reset_update), .read_close(close_link_binner),
+    .read_clk(clk_update), .read_reset(reset_binner), .read_close(close_link_binner),
     .read_valid(sweep_fifo_valid), .read_ready(sweep_fifo_ready),
     .read_data(sweep_fifo_data), .read_count());
 
@@ -198,7 +243,7 @@ module tbd_top #(
   // binner, so its words are registered once more. Words held here are
   // dropped with the FIFO's own when the link side closes.
   tbd_register_slice #(.WIDTH(18)) u_sweep_slice (
-    .clk(clk_update), .reset(reset_update), .clear(close_link_binner),
+    .clk(clk_update), .reset(reset_binner), .clear(close_link_binner),
     .in_valid(sweep_fifo_valid), .in_ready(sweep_fifo_ready), .in_ready_copy(), .in_data(sweep_fifo_data),
     .out_valid(sweep_valid), .out_ready(sweep_ready), .out_data({sweep_first, sweep_last, sweep_data}));
 
@@ -225,12 +270,12 @@ module tbd_top #(
   // order with the row starts.
   logic azimuth_unlock, azimuth_unlock_sequencer;
 
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) azimuth_unlock <= 1'b0;
+  always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) azimuth_unlock <= 1'b0;
     else azimuth_unlock <= antenna_update_valid && !antenna_update.locked;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) azimuth_unlock_sequencer <= 1'b0;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) azimuth_unlock_sequencer <= 1'b0;
     else azimuth_unlock_sequencer <= azimuth_unlock;
 
   // Resend the antenna state after the update domain returns from reset
@@ -250,8 +295,8 @@ module tbd_top #(
     .target_valid(config_update_valid), .target_data(config_update));
 
   update_config_t config_row;
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) config_row <= '{integrate: 1'b1, alpha: DEFAULT_ALPHA, zbias: DEFAULT_ZBIAS,
+  always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) config_row <= '{integrate: 1'b1, alpha: DEFAULT_ALPHA, zbias: DEFAULT_ZBIAS,
                                       zclip: DEFAULT_ZCLIP, clutter_shift: DEFAULT_CLUTTER_SHIFT,
                                       threshold: DEFAULT_THRESHOLD, video_shift: DEFAULT_VIDEO_SHIFT,
                                       link_watchdog: DEFAULT_LINK_WATCHDOG};
@@ -266,26 +311,26 @@ module tbd_top #(
   logic [15:0] threshold_extractor;
   logic [3:0]  video_shift_extractor;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) integrate_sequencer <= 1'b1;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) integrate_sequencer <= 1'b1;
     else integrate_sequencer <= config_row.integrate;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) link_watchdog_binner <= DEFAULT_LINK_WATCHDOG;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_binner)
+    if (reset_binner) link_watchdog_binner <= DEFAULT_LINK_WATCHDOG;
     else link_watchdog_binner <= config_row.link_watchdog;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) {zbias_normalizer, zclip_normalizer, clutter_shift_normalizer}
+  (* keep *) always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) {zbias_normalizer, zclip_normalizer, clutter_shift_normalizer}
                         <= {DEFAULT_ZBIAS, DEFAULT_ZCLIP, DEFAULT_CLUTTER_SHIFT};
     else {zbias_normalizer, zclip_normalizer, clutter_shift_normalizer}
            <= {config_row.zbias, config_row.zclip, config_row.clutter_shift};
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) alpha_lanes <= DEFAULT_ALPHA;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_lanes)
+    if (reset_lanes) alpha_lanes <= DEFAULT_ALPHA;
     else alpha_lanes <= config_row.alpha;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) {threshold_extractor, video_shift_extractor} <= {DEFAULT_THRESHOLD, DEFAULT_VIDEO_SHIFT};
+  (* keep *) always_ff @(posedge clk_update or posedge reset_extractor)
+    if (reset_extractor) {threshold_extractor, video_shift_extractor} <= {DEFAULT_THRESHOLD, DEFAULT_VIDEO_SHIFT};
     else {threshold_extractor, video_shift_extractor} <= {config_row.threshold, config_row.video_shift};
 
   // SDRAM clients in the update domain. Each client uses only one
@@ -314,7 +359,7 @@ module tbd_top #(
   // apart on the die. The lane load and the clutter read have their slices
   // inside their clients, whose ready is logic.
   sdram_client_slices #(.CLIENTS(CLIENTS_A), .READS(2'b00), .WRITES(2'b10)) u_slices_a (
-    .clk(clk_update), .reset(reset_update), .close(1'b0),
+    .clk(clk_update), .reset(reset_crossing_a), .close(1'b0),
     .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
     .read_valid(a_read_valid), .read_ready(a_read_ready), .read_data(a_read_data),
     .crossing_write_valid(ax_write_valid), .crossing_write_ready(ax_write_ready),
@@ -322,7 +367,7 @@ module tbd_top #(
     .crossing_read_ready(ax_read_ready), .crossing_read_data(ax_read_data));
 
   sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(4'b1000), .WRITES(4'b0101)) u_slices_b (
-    .clk(clk_update), .reset(reset_update), .close(close_sdram_b_slices),
+    .clk(clk_update), .reset(reset_crossing_b), .close(close_sdram_b_slices),
     .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
     .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
     .crossing_write_valid(bx_write_valid), .crossing_write_ready(bx_write_ready),
@@ -340,7 +385,7 @@ module tbd_top #(
   logic        sweeps_good_pulse, sweeps_extra_pulse;
 
   sweep_binner #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_binner (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_binner),
     .sweep_valid, .sweep_ready, .sweep_data, .sweep_first, .sweep_last,
     .antenna_valid(antenna_update_valid), .antenna(antenna_update),
     .link_watchdog(link_watchdog_binner), .watchdog_expired,
@@ -358,8 +403,8 @@ module tbd_top #(
   logic [15:0] row_rotation_sequencer;
   logic [10:0] row_azimuth_sequencer;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) begin
       {row_closed_carry, row_closed_sequencer} <= '0;
       {row_good_carry, row_rotation_carry, row_azimuth_carry} <= '0;
       {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer} <= '0;
@@ -373,7 +418,7 @@ module tbd_top #(
   // The binner sits by the link on the left and the normalizer by SDRAM B,
   // so the streams between units are registered on the way
   tbd_register_slice #(.WIDTH(17)) u_x_slice (
-    .clk(clk_update), .reset(reset_update), .clear(1'b0),
+    .clk(clk_update), .reset(reset_binner), .clear(1'b0),
     .in_valid(binned_valid), .in_ready(binned_ready), .in_ready_copy(), .in_data({binned_last, binned_data}),
     .out_valid(x_valid), .out_ready(x_ready), .out_data({x_last, x_data}));
 
@@ -403,20 +448,20 @@ module tbd_top #(
   logic [1:0]            tag_query_slot_source;
   logic [7:0]            tag_query_rotation_source;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) prefetch_word_taken <= 1'b0;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_lanes)
+    if (reset_lanes) prefetch_word_taken <= 1'b0;
     else prefetch_word_taken <= lanes_load_taken;
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) score_done_source <= 1'b0;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_a)
+    if (reset_crossing_a) score_done_source <= 1'b0;
     else score_done_source <= a_done[1];
 
-  (* keep *) always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) {pointer_done_source, clutter_done_source} <= '0;
+  (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_b)
+    if (reset_crossing_b) {pointer_done_source, clutter_done_source} <= '0;
     else {pointer_done_source, clutter_done_source} <= {b_done[0], b_done[2]};
 
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  always_ff @(posedge clk_update or posedge reset_extractor)
+    if (reset_extractor) begin
       tag_query_source <= 1'b0;
       {tag_query_azimuth_source, tag_query_slot_source, tag_query_rotation_source} <= '0;
     end else begin
@@ -426,7 +471,7 @@ module tbd_top #(
     end
 
   row_sequencer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_sequencer (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_sequencer),
     .integrate(integrate_sequencer),
     .row_closed(row_closed_sequencer), .row_rotation(row_rotation_sequencer),
     .row_azimuth(row_azimuth_sequencer), .row_good(row_good_sequencer),
@@ -477,8 +522,8 @@ module tbd_top #(
   logic [4:0]            extract_row_window_copy;
   logic                  tag_answer_valid_copy, tag_answer_match_copy;
 
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) begin
       normalize_start_copy <= 1'b0;
       {normalize_azimuth_copy, normalize_seed_copy, normalize_update_copy} <= '0;
     end else begin
@@ -487,14 +532,14 @@ module tbd_top #(
         <= {normalize_azimuth, normalize_seed, normalize_update};
     end
 
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) {lanes_start_copy, lanes_shift_copy, lanes_window_valid_copy} <= '0;
+  always_ff @(posedge clk_update or posedge reset_lanes)
+    if (reset_lanes) {lanes_start_copy, lanes_shift_copy, lanes_window_valid_copy} <= '0;
     else {lanes_start_copy, lanes_shift_copy, lanes_window_valid_copy} <= {lanes_start, lanes_shift, lanes_window_valid};
 
   // The unlock and the row starts share one stage, so the extractor sees them
   // in the order the sequencer gave
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  always_ff @(posedge clk_update or posedge reset_extractor)
+    if (reset_extractor) begin
       {extract_row_start_copy, extract_unlock_copy, tag_answer_valid_copy} <= '0;
       {extract_row_valid_copy, extract_row_rotation_copy, extract_row_azimuth_copy,
        extract_row_pointer_slot_copy, extract_row_window_copy, tag_answer_match_copy} <= '0;
@@ -512,7 +557,7 @@ module tbd_top #(
   logic [15:0] z_data, normalized_data;
 
   clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_normalizer (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_normalizer),
     .start(normalize_start_copy), .azimuth(normalize_azimuth_copy), .seed(normalize_seed_copy),
     .update(normalize_update_copy), .done(normalized_done),
     .zbias(zbias_normalizer), .zclip(zclip_normalizer), .clutter_shift(clutter_shift_normalizer),
@@ -528,8 +573,8 @@ module tbd_top #(
 
   // Done is delayed with the z stream, so the lanes never start a row
   // before its last z value is in their buffer
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) begin
       z_valid <= 1'b0;
       z_last <= 1'b0;
       z_data <= '0;
@@ -564,8 +609,8 @@ module tbd_top #(
     .best_valid(lane_best_valid), .best_range(lane_best_range), .best_score(lane_best_score),
     .best_hypothesis(lane_best_hypothesis), .best_pointer(lane_best_pointer));
 
-  always_ff @(posedge clk_update or posedge reset_update)
-    if (reset_update) begin
+  always_ff @(posedge clk_update or posedge reset_extractor)
+    if (reset_extractor) begin
       best_valid <= 1'b0;
       {best_range, best_score, best_hypothesis, best_pointer} <= '0;
     end else begin
@@ -581,7 +626,7 @@ module tbd_top #(
   logic        detections_pulse, dropped_row_pulse, dropped_queue_pulse, dropped_scan_pulse;
 
   plot_extractor #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_extractor (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_extractor),
     .threshold(threshold_extractor), .video_shift(video_shift_extractor),
     .azimuth_unlock(extract_unlock_copy),
     .row_start(extract_row_start_copy), .row_valid(extract_row_valid_copy),
@@ -603,7 +648,7 @@ module tbd_top #(
   logic [1:0][12:0] copy_free;
 
   packet_tee u_tee (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_tee),
     .packet_valid, .packet_ready, .packet_data, .packet_last, .packet_length,
     .copy_open({!close_eth_b_tee, !close_eth_a_tee}),
     .copy_free, .copy_valid, .copy_ready, .copy_data, .copy_last,
@@ -637,7 +682,7 @@ module tbd_top #(
     else close_tx_b_slice <= close_tx_b_update;
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_a (
-    .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_a_tee),
+    .write_clk(clk_update), .write_reset(reset_tee), .write_close(close_eth_a_tee),
     .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
     .write_free(copy_free[0]),
     .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_fifo),
@@ -645,7 +690,7 @@ module tbd_top #(
     .read_data({fifo_payload_last[0], fifo_payload_data[0]}), .read_count());
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_b (
-    .write_clk(clk_update), .write_reset(reset_update), .write_close(close_eth_b_tee),
+    .write_clk(clk_update), .write_reset(reset_tee), .write_close(close_eth_b_tee),
     .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
     .write_free(copy_free[1]),
     .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_fifo),
@@ -679,7 +724,7 @@ module tbd_top #(
   logic                                   sdram_a_ready;
 
   sdram_crossing #(.CLIENTS(CLIENTS_A), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_a (
-    .update_clk(clk_update), .update_reset(reset_update), .update_close(close_sdram_a_crossing),
+    .update_clk(clk_update), .update_reset(reset_crossing_a), .update_close(close_sdram_a_crossing),
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_a), .sdram_close(close_sdram_a_update),
     .command_valid(a_command_valid), .command_ready(a_command_ready), .command_write(a_command_write),
     .command_address(a_command_address), .command_words(a_command_words),
@@ -712,7 +757,7 @@ module tbd_top #(
   logic                                   sdram_b_ready;
 
   sdram_crossing #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_b (
-    .update_clk(clk_update), .update_reset(reset_update), .update_close(close_sdram_b_crossing),
+    .update_clk(clk_update), .update_reset(reset_crossing_b), .update_close(close_sdram_b_crossing),
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_b), .sdram_close(close_sdram_b_update),
     .command_valid(b_command_valid), .command_ready(b_command_ready), .command_write(b_command_write),
     .command_address(b_command_address), .command_words(b_command_words),
@@ -878,7 +923,7 @@ module tbd_top #(
   logic [31:0]       sweeps_crc_error_count;
 
   tbd_counter_bank #(.COUNTERS(16)) u_update_counters (
-    .clk(clk_update), .reset(reset_update),
+    .clk(clk_update), .reset(reset_counters),
     .event_pulse({1'b0, 1'b0, 1'b0, 1'b0, copy_dropped_pulse, dropped_scan_pulse, dropped_queue_pulse,
                   dropped_row_pulse, detections_pulse, rows_overrun_pulse, rows_invalid_pulse,
                   rows_valid_pulse, sweeps_extra_pulse, tag_clears_pulse, sweeps_good_pulse}),

@@ -52,6 +52,20 @@ module lane_array #(
   localparam int PAIR_BITS = RANGE_BITS - 1;
   localparam int DEPTH = 14;
 
+  // Reset copies for the window banks, each lane and the rest, all released
+  // on the edge after reset. The array holds about half of the update
+  // domain's flops, so one reset net to all of them would spread over the
+  // whole array. Yosys merges the copies unless they are kept.
+  logic array_reset, window_reset;
+
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) array_reset <= 1'b1;
+    else array_reset <= 1'b0;
+
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) window_reset <= 1'b1;
+    else window_reset <= 1'b0;
+
   // Shift and start ordering
   logic [1:0] shift_pending;
   logic       shift_apply, shift_begin;
@@ -68,8 +82,8 @@ module lane_array #(
   assign start_accept = row_start && !row_busy;
   assign row_begin = start_waiting && (shift_pending == 2'd0) && !shift_apply;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       shift_pending <= '0;
       shift_apply <= 1'b0;
     end else begin
@@ -82,8 +96,8 @@ module lane_array #(
   logic [4:0] window_valid_row;
   logic       fill_buffer;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       alpha_row <= '0;
       window_valid_row <= '0;
       fill_buffer <= 1'b0;
@@ -116,17 +130,17 @@ module lane_array #(
 
   /* verilator lint_off PINCONNECTEMPTY */
   tbd_register_slice #(.WIDTH(32)) u_load_slice (
-    .clk, .reset, .clear(load_close),
+    .clk, .reset(array_reset), .clear(load_close),
     .in_valid(load_valid), .in_ready(load_ready), .in_ready_copy(), .in_data(load_data),
     .out_valid(window_load_valid), .out_ready(window_load_ready), .out_data(window_load_data));
   /* verilator lint_on PINCONNECTEMPTY */
 
-  (* keep *) always_ff @(posedge clk or posedge reset)
-    if (reset) load_taken <= 1'b0;
+  (* keep *) always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) load_taken <= 1'b0;
     else load_taken <= window_load_valid && window_load_ready;
 
   lane_window #(.RANGE_BITS(RANGE_BITS)) u_window (
-    .clk, .reset,
+    .clk, .reset(window_reset),
     .load_valid(window_load_valid), .load_ready(window_load_ready), .load_data(window_load_data), .load_hold,
     .shift(shift_apply), .row_position, .row_loaded, .position_loaded,
     .read_address, .read_high, .read_data(window_data));
@@ -145,8 +159,8 @@ module lane_array #(
   assign valid_next = start_accept ? window_valid : window_valid_row;
   assign loaded_next = shift_apply ? position_loaded[5:1] : position_loaded[4:0];
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) window_stale <= 1'b0;
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) window_stale <= 1'b0;
     else window_stale <= |(valid_next & ~loaded_next);
 
 `ifndef SYNTHESIS
@@ -168,8 +182,8 @@ module lane_array #(
   logic [1:0]           rate, lateral;
   logic [1:0]           column;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       running <= 1'b0;
       pair <= '0;
       phase <= 1'b0;
@@ -222,8 +236,8 @@ module lane_array #(
   assign stage_cross = {delayed_cross, lateral};
   assign stage_column = {delayed_column, column};
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       delayed_valid <= '0;
       delayed_pair <= '0;
       delayed_phase <= '0;
@@ -259,8 +273,8 @@ module lane_array #(
                       (reader_cross[0] == stage_phase[1]);
     end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       column_address <= '0;
       read_address <= '0;
     end else begin
@@ -286,8 +300,8 @@ module lane_array #(
     localparam int STEP = tbd_pkg::azimuth_step(j, 0);
     logic short_of_step;
 
-    always_ff @(posedge clk or posedge reset)
-      if (reset) short_of_step <= 1'b0;
+    always_ff @(posedge clk or posedge array_reset)
+      if (array_reset) short_of_step <= 1'b0;
       else short_of_step <= int'(stage_pair[2]) < LIMIT;
 
     assign near[j] = short_of_step;
@@ -303,8 +317,8 @@ module lane_array #(
     assign reader_cross = 2'(3'(p % 4) + 3'd1 - 3'(stage_cross[3]));
     assign lowest = 3'd1 - cross_step[reader_cross];
 
-    always_ff @(posedge clk or posedge reset)
-      if (reset) read_high[p] <= '0;
+    always_ff @(posedge clk or posedge array_reset)
+      if (array_reset) read_high[p] <= '0;
       else
         for (int q = 0; q < 3; q++)
           read_high[p][q] <= !((row_position[q] >= lowest) && (row_position[q] <= lowest + 3'd2));
@@ -316,8 +330,8 @@ module lane_array #(
   logic [31:0]           z_pair;
   logic [31:0]           z_read;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       z_count <= '0;
       z_low <= '0;
     end else if (z_valid) begin
@@ -333,8 +347,8 @@ module lane_array #(
     .read_clk(clk), .read_enable(1'b1), .read_address({!fill_buffer, stage_pair[6]}),
     .output_enable(1'b1), .read_data(z_read));
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) z_pair <= '0;
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) z_pair <= '0;
     else z_pair <= z_read;
 
   // Lanes
@@ -342,8 +356,14 @@ module lane_array #(
   logic [7:0][1:0][7:0]  pointer_even, pointer_odd;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic lane_reset;
+
+    (* keep *) always_ff @(posedge clk or posedge reset)
+      if (reset) lane_reset <= 1'b1;
+      else lane_reset <= 1'b0;
+
     lane_core #(.LANE(lane), .RANGE_BITS(RANGE_BITS)) u_lane (
-      .clk, .reset,
+      .clk, .reset(lane_reset),
       .select_valid(stage_valid[3]), .select_pair(stage_pair[3]), .select_phase(stage_phase[3]),
       .select_rate(stage_rate[3]), .select_cross(stage_cross[3]), .select_slot(stage_slot[3]),
       .select_column(stage_column[3]), .select_near(near[2 * (lane % 2) +: 2]),
@@ -363,8 +383,8 @@ module lane_array #(
   logic [31:0]          word_score, word_pointer;
   logic [1:0][7:0]      word_cell_pointer;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       emit_active <= 1'b0;
       emit_hypothesis <= '0;
       emit_pair <= '0;
@@ -379,8 +399,8 @@ module lane_array #(
 
   assign emit_lane = emit_hypothesis[3:1];
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       word_valid <= 1'b0;
       word_hypothesis <= '0;
       word_score <= '0;
@@ -418,13 +438,13 @@ module lane_array #(
   assign pointer_fill = !pointer_word && pointer_owing;
 
   lane_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) u_score_fifo (
-    .clk, .reset,
+    .clk, .reset(array_reset),
     .write_valid(word_valid || score_fill), .write_ready(score_space), .write_data(word_valid ? word_score : '0),
     .read_valid(score_valid), .read_ready(score_ready), .read_data(score_data),
     .empty(score_empty));
 
   lane_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) u_pointer_fifo (
-    .clk, .reset,
+    .clk, .reset(array_reset),
     .write_valid(pointer_word || pointer_fill), .write_ready(pointer_space),
     .write_data(pointer_word ? word_pointer : '0),
     .read_valid(pointer_valid), .read_ready(pointer_ready), .read_data(pointer_data),
@@ -437,8 +457,8 @@ module lane_array #(
   assign pointer_owed_next = pointer_owed + (RANGE_BITS + 3)'(pointer_word && !pointer_space)
                              - (RANGE_BITS + 3)'(pointer_fill && pointer_space);
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       score_owed <= '0;
       pointer_owed <= '0;
       score_owing <= 1'b0;
@@ -469,8 +489,8 @@ module lane_array #(
   // Cell 2p leaves first
   assign best_side = !best_pending[1];
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       top_score <= '0;
       top_hypothesis <= '0;
       top_pointer <= '0;
@@ -514,8 +534,8 @@ module lane_array #(
                    !score_owing && !pointer_owing;
 
   // A drop reaches row_error one cycle later, still before row_busy falls
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       drained_seen <= 1'b0;
       drop_seen <= 1'b0;
     end else begin
@@ -523,8 +543,8 @@ module lane_array #(
       drop_seen <= drop;
     end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge array_reset)
+    if (array_reset) begin
       row_busy <= 1'b0;
       row_done <= 1'b0;
       row_error <= 1'b0;
