@@ -131,6 +131,22 @@ COPY_RESETS = {
     "fifo_ooc": {},
 }
 
+# Copies of the update reset in tbd_top and the units that they reset. The
+# copy that serves the lanes resets only flops of the top level.
+RESET_COPIES = {
+    "tbd_top": {
+        "reset_binner": "u_binner",
+        "reset_sequencer": "u_sequencer",
+        "reset_normalizer": "u_normalizer",
+        "reset_extractor": "u_extractor",
+        "reset_tee": "u_tee",
+        "reset_crossing_a": "u_crossing_a",
+        "reset_crossing_b": "u_crossing_b",
+        "reset_counters": "u_update_counters",
+    },
+    "fifo_ooc": {},
+}
+
 # Neighbour search for a cell whose names were lost
 NEIGHBOUR_RINGS = 6
 WIDE_NET = 32
@@ -219,7 +235,8 @@ def instances_of(name, cell, design, module, netlist):
     module, the reset of a duplicated unit narrows them down, and then the cell
     name and the names of its nets vote, the names from the RTL ahead of those
     Yosys built. When flattening and renaming have left no name, the nearest
-    cells around it are read."""
+    cells around it are read. A copy of the update reset goes with the unit
+    that it resets."""
     units, sole, shared = UNITS[design], SOLE_SOURCES[design], SHARED_SOURCES[design]
     aliases, cells_on = netlist
 
@@ -230,6 +247,11 @@ def instances_of(name, cell, design, module, netlist):
         hdlname = buffer and buffer.get("attributes", {}).get("hdlname")
     if hdlname:
         return {hdlname.split()[0]}
+
+    copied = {RESET_COPIES[design].get(alias) for bit in cell["connections"].get("Q", ())
+              for alias in aliases.get(bit, ())} - {None}
+    if len(copied) == 1:
+        return copied
 
     # Inferred memories have no source, but keep the name of their array. A
     # flop without a source has usually taken the name of a net of another
