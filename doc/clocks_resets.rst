@@ -245,6 +245,44 @@ SDRAM contents
 
 ``CONTROL_HZ`` scales the 30 ms refresh limit, so a testbench can shorten it. The hold, reopen and activity times stay in control cycles, because they depend on the clock ratios and not on time.
 
+Copies of the update reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_update`` drives almost no logic of its own. Each unit of the update domain takes its reset from a copy, a flop on ``clk_update`` that ``reset_update`` sets asynchronously and that clears on the next edge. nextpnr gives the global network only to clocks, and the slice's reset input cannot reach the globals that the eight clocks leave free, so a single reset net to every flop of the domain was routed on general wires across the die. It made 20 to 31% of the routed arc length and set the route time (see the route time record). Each copy now serves one unit, and the placer puts it among its sinks. Yosys would merge the copies, so they are kept.
+
+.. list-table:: Copies of ``reset_update``
+   :header-rows: 1
+
+   * - Copy
+     - Logic it resets
+   * - ``reset_binner``
+     - binner, read side of the sweep FIFO, sweep and x slices, the binner's close and watchdog copies
+   * - ``reset_sequencer``
+     - row sequencer, the closed-row carries, the loss and unlock flops, the configuration row and the sequencer's copy of it
+   * - ``reset_normalizer``
+     - normalizer, its start, configuration and close copies, the z stage after it
+   * - ``reset_lanes``
+     - the start, shift, alpha, close and prefetch-count flops of ``tbd_top`` in front of the lane array
+   * - ``u_lanes.array_reset``, ``u_lanes.window_reset``, ``u_lanes.g_lane[0..7].lane_reset``
+     - inside the lane array: its schedule, load slice, output FIFOs and best-cell stage, the window banks, and each of the eight lane cores
+   * - ``reset_extractor``
+     - extractor, its row, tag-answer and configuration copies, the best-cell stage in front of it and the tag-query stage after it
+   * - ``reset_tee``
+     - packet tee, write sides of both payload FIFOs and their close copies
+   * - ``reset_crossing_a``, ``reset_crossing_b``
+     - update side of each SDRAM crossing, its client slices, close copies and completion flops
+   * - ``reset_counters``
+     - update side of ``u_update_counters``, including the source side of its copy handshake
+
+The lane array takes ``reset_update`` itself and makes its copies inside, so they are one flop from ``reset_update`` like the others. Assertion is as asynchronous as before. Every copy releases on the same edge, one ``clk_update`` cycle (9.09 ns at 110 MHz) after ``reset_update`` falls, so the units leave reset together, one cycle later than they did on ``reset_update`` itself. The copies are ordinary ``clk_update`` flops, and nextpnr times the path from each copy to the reset pins of its unit like any other.
+
+A few flops still take ``reset_update``: the update sides of the antenna and configuration handshakes (``u_antenna_sync``, ``u_config_sync``), and the update-side close synchronizer ``u_close_update`` and the update side of both SDRAM loss monitors in ``u_clock_reset``. They leave reset a cycle before the units. We went through every place where they, or the control clock, meet a unit. Counting the edges after ``reset_update`` falls, the copies clear on the first and the units run from the second:
+
+* The close levels into the update domain reset to closed and can open on the second edge. The close copies in ``tbd_top`` are reset with their unit and follow on the third, so after an update reset alone a unit sees its close copy raised for its first two cycles, and the client copies inside an SDRAM crossing for three (three and four before the change). Nothing needs that overlap, because the unit's own reset has already cleared its pointers, owed counts and orphans. The crossing's rule that owed words move only from the second cycle of a close concerns a close that starts while the unit runs, and such a close still lasts far longer.
+* An SDRAM loss pulse and the antenna and configuration words pass a two-stage synchronizer and one more flop after ``reset_update`` falls, so a unit can take the first of them on the fourth edge, when it has already run for two cycles. The control sides of both handshakes stay closed until step 7 of the sequence.
+* The sequencer watches ``reset_update`` itself. The copies assert with it and release 9.09 ns after it, inside the 32 control cycles (640 ns) of step 5, so the neighbour sides reopen as before and the four-cycle rule holds.
+* Every port of the update domain towards another domain is a FIFO or handshake side reset by the copy of the unit beside it (the sweep FIFO's read side, the payload FIFOs' write sides, the crossings' update sides, the counter handshake's source). No port accepts a transfer while the unit behind it is in reset, and the first access after an update reset simply comes a cycle later. The antenna and configuration targets only receive and have no ready.
+
 Clock crossings
 ---------------
 
@@ -619,3 +657,5 @@ What was checked
 ----------------
 
 ``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock, a stopped SDRAM clock and PLL lock loss. A stand-in controller on bus A drains 12 SDRAM cycles after the request, and its reset must not rise before that. With the SDRAM clock stopped, the reset must rise between 5.12 and 7 us after the request (5.22 us in the run), the sequencer must finish with bus A still in reset, and bus A must get exactly one lost pulse and bus B none. Lock loss must give one lost pulse per bus. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. Two of them remove the drain (reported as a reset before the drain) and its bound (reported as a reset that never came with the SDRAM clock stopped). ``make -C tb/dev/sdram drain`` runs the same sequence against the real controller and its part model (Plane streamer and row sequencer, SDRAM controller). At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.
+
+The copies of the update reset were checked on b2f0485 in simulation only. ``make lint``, ``make unit`` (10 passed), the lane array's developer testbenches (``tb/dev/lanes/run.sh``, lint and five cases) and the ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` (193) scenes pass, none failed, with the same counts as release 2.0. The ``resets`` scene resets the update domain alone in mid-traffic, and the model comparison covers the rows around it. On the synthesized netlist the smoke scene gives 162 passed, 0 failed, and the four-state run finds no unknown value on the 30 output pins and 69 driver enables from the release of every reset (12,759 ns) to 60 us. No place and route was run, so the paths from the copies to their units have not been timed.

@@ -88,7 +88,7 @@ Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run 
 * Grade 8 seeds 3 and 4 of release 2.0 miss the transmit clock on payload FIFO A's read pointer compare (116.05 and 121.04 MHz). In runs U and W, with the split payload decode, the same two seeds meet every clock.
 * The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 fails on fifteen paths of the lane window's ready, the first of the two below. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
 * Two paths between units on the update clock pass through logic, against the boundary rule. The lane window's ready, made from its load count, reaches the enables of crossing A's read slice through logic (run W's listing, 1.34 ns of slack; whether the release tree has it too was not checked). Since commit 16226d7 the binner compares the antenna crossing's output flops with its row identity (27 bits) before its own flop, to keep the antenna path free of latency; out of context that path has 4.33 ns of slack, and no whole-image listing has shown it yet.
-* Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The update domain's reset is one flop driving 12,407 sinks on general wires, 20 to 31% of the design's arc length, and the route time follows its wire count over fourteen runs (rank correlation 0.86). On the slow seed its driver sat east of the normalizer, which itself was placed into the lane array (`runs/route-time.md`). A registered copy of the reset per unit and per lane is proposed and was not made or measured.
+* Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The update domain's reset is one flop driving 12,407 sinks on general wires, 20 to 31% of the design's arc length, and the route time follows its wire count over fourteen runs (rank correlation 0.86). On the slow seed its driver sat east of the normalizer, which itself was placed into the lane array (`runs/route-time.md`). Since b2f0485 every update unit and each lane takes a registered copy of the reset, which leaves `reset_update` with 162 sinks in the synthesized netlist and its largest copy with 1,836. No place and route has been run on it, so its effect on route time is not measured.
 * `link_core` placed alone with its clock in fabric (`flow/ooc/run_ooc.sh link 160`) misses 160 MHz on grade 7 seed 1 (158.60 MHz, on the sweep count subtract at commit) and meets it on seed 2. The receiver on its pins meets it on both seeds. CI times the receiver on grade 8 only.
 * The land and blanking mask (third release) is not built.
 * The SDRAM testbench traffic never puts a WRITE within five cycles of a READ at the pins, so the read-to-write turn-around is not exercised, and no testbench fills a crossing's read FIFO to its stop level (`READ_STOP` 28 rests on the count of words in flight).

@@ -94,3 +94,21 @@ A further step would take the reset off data registers whose valid bit already c
 ## Not run
 
 No place and route was run for this record, so neither proposal is measured. Router2 and nextpnr's `--debug-router`, which would name the ripped nets, were not tried. The placement of the normalizer inside the lane array on seed 3 is a seed effect that the RTL change does not address.
+
+## Change
+
+The per-unit copies were made in b2f0485. Each update unit of `tbd_top`, with the flops of `tbd_top` in front of it, takes its reset from a flop of its own that `reset_update` sets and the next `clk_update` edge clears. The lane array takes `reset_update` and makes one such copy for each of its eight lanes, one for the window banks and one for the rest. All copies release on the same edge, so the units leave reset together, one cycle later than before. `doc/clocks_resets.rst` lists the copies and the places where that cycle meets logic that stays on `reset_update`. The worst-path listing puts each copy in the unit that it resets (5cda3e5). Reset is not taken off any data register.
+
+Only synthesis was run. The sinks below are counted on the netlist of `make synth`, where `reset_update` has 12,529 sinks against the 12,407 of the routed a907eba.
+
+| `make synth`, full size | 004be44 (before) | b2f0485 (after) |
+|---|---|---|
+| Sinks of `reset_update` | 12,529 | 162 |
+| Largest update reset net | `reset_update`, 12,529 | `reset_extractor`, 1,836 |
+| Next largest | | `u_lanes.window_reset` 1,379, `reset_normalizer` 1,156, `u_lanes.array_reset` 858, `reset_sequencer` 809, each lane 617 to 623 |
+| LUT4 (a CCU2C counted as two) | 36,178 (43.3%) | 36,634 (43.8%) |
+| TRELLIS_FF | 30,830 (36.9%) | 31,885 (38.1%) |
+
+The 162 sinks left on `reset_update` are the 19 copies, the update sides of the antenna and configuration handshakes (124) and 19 flops of `u_clock_reset`, which are the update close synchronizer, both loss monitors' update sides and the reset-seen input. Of the 1,055 added flip-flops, 1,024 are in the lane cores. Yosys had merged schedule flops that several lanes hold with the same input (`valid_4`, `slot_4`, `cell_index_5` and the like) into one set shared between lanes. Their separate resets now keep one set in each lane, which adds about 550 LUTs in the lane array.
+
+Lint, the unit testbenches (10 passed), the lane array's developer testbenches (lint and five cases) and the `smoke` (162), `resets` (429), `disrupt` (816) and `commands` (193) scenes pass on b2f0485, with none failed. On its synthesized netlist the smoke scene passes (162) and the four-state run finds no unknown output or driver enable after reset. Place and route was not run, so the route time, the arc length of the reset nets and the timing of the paths from the copies are not measured. The 275,981-tile estimate above assumed 16 copies on the seed 3 placement and is not a result.
