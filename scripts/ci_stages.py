@@ -32,6 +32,7 @@ STAGES = [
     # Full-size place and route is a release target. CI places the link
     # receiver on its own pins, which runs the same tools on the same device.
     ("link-pins", ["flow/ooc/link.sh"], [], False, 15, {0}),
+    ("link-pins-grade7", ["env", "SPEED=7", "flow/ooc/link.sh"], [], False, 15, {0}),
     # The whole image through the packer, and the registers of the SDRAM and
     # RGMII pins checked in their I/O cells, one stage per interface so that
     # a known miss on one cannot hide a new one on the other

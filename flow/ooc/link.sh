@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/flow/ooc/link_pins
+out=build/flow/ooc/link_pins-speed${SPEED:-8}
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 sources=$(grep -v -- '--top' flow/ooc/link.f | tr '\n' ' ')

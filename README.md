@@ -4,7 +4,7 @@ A scan-to-scan track-before-detect integrator for a fast-scan coastal surveillan
 
 ## Running the tests
 
-`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the MDIO testbench of the whole image and the testbench of its PHY model (`tb/dev/host`, `mdio` and `mdio_phy`), the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, the whole image through nextpnr's packer with the committed constraints (`flow/pack_only.sh`), the check that every SDRAM and RGMII pin register sits in the I/O cell of its pin (`scripts/io_registers.py`, one stage per interface, and its planted copies in `tests/io_registers/`), the worst-path listing on an out-of-context FIFO and on broken copies of its files (`tests/worst_paths/run.sh`), the congestion report on a small routed case and on broken copies of it (`tests/route_congestion/run.py`), place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target), three cases of the link eye testbench (`make -C tb/dev/infra link_eye`, the link receiver behind a skewed, noisy transmitter), the binner's developer testbench with sweeps past the cap of eight at full rate (`make -C tb/dev/front sweep_binner_cap`) and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. The full bitstream packs only in the release run, because place and route of the image takes about 18 minutes even without timing-driven placement, which with synthesis ahead of it is past the twenty-minute aim for CI on its own (`runs/ci-pack.md`). Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. A stage listed in `tests/known_misses.txt` with its reason is reported as a known miss when it fails, and fails CI when it passes. `.ci/run` installs what is missing and then calls `make test`.
+`make test` runs what CI runs: lint, the pin-plan check, the unit testbenches and the model's unit tests, the MDIO testbench of the whole image and the testbench of its PHY model (`tb/dev/host`, `mdio` and `mdio_phy`), the model build, the top-level smoke case at reduced grid, the three boot scenes, full-size synthesis, the whole image through nextpnr's packer with the committed constraints (`flow/pack_only.sh`), the check that every SDRAM and RGMII pin register sits in the I/O cell of its pin (`scripts/io_registers.py`, one stage per interface, and its planted copies in `tests/io_registers/`), the worst-path listing on an out-of-context FIFO and on broken copies of its files (`tests/worst_paths/run.sh`), the congestion report on a small routed case and on broken copies of it (`tests/route_congestion/run.py`), place and route of the link receiver alone on its own pins (`flow/ooc/link.sh`, which fails unless every clock meets its out-of-context target), three cases of the link eye testbench (`make -C tb/dev/infra link_eye`, the link receiver behind a skewed, noisy transmitter), the binner's developer testbench with sweeps past the cap of eight at full rate (`make -C tb/dev/front sweep_binner_cap`), the binner's bounded check (`make -C formal/binner`, which fails when `sby` or its solver is missing or the proof is undecided), the SDRAM pin cases of both buses with the part model's bus-contention and read-to-write checks (`make -C tb/dev/sdram pins`), the async FIFO stream testbench and the planted-fault check. Full-size place and route, the timing report and the bitstream are make targets outside CI. The full bitstream packs only in the release run, because place and route of the image takes about 18 minutes even without timing-driven placement, which with synthesis ahead of it is past the twenty-minute aim for CI on its own (`runs/ci-pack.md`). Independent stages run in parallel, each writes its log to `build/ci/`, and the last line reads `N passed, N failed`. A stage listed in `tests/known_misses.txt` with its reason is reported as a known miss when it fails, and fails CI when it passes. `.ci/run` installs what is missing and then calls `make test`.
 
 Single stages are make targets of their own:
 
@@ -26,7 +26,7 @@ A stage runs again only when the content of its inputs changes.
 
 ## Release runs
 
-Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, checks the I/O-cell registers of the routed committed seed, packs the bitstream and builds the flash image. A seed still placing or routing after `RELEASE_PNR_MINUTES` (210) is stopped and reported as not routed. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the two Murphi models, and only then fails if a seed did not route, the timing rule was missed, a seed's twenty worst paths of the update or SDRAM clock include one between two units or a scene failed. Those are the clocks whose unit boundaries `doc/boundaries.rst` requires to be flop to flop, and paths between units on the other clocks are listed but do not fail the release. `make release SPEED=7` does the same for the second release.
+Full-size runs are outside CI and must be made from a clean checkout with an empty `build/`. `make release SPEED=8` synthesizes the golden and the update image, places and routes four seeds of the golden image and the first seed of the update side by side and reports all four seeds, checks the I/O-cell registers of the routed committed seed, packs the bitstream and builds the flash image. A seed still placing or routing after `RELEASE_PNR_MINUTES` (210) is stopped and reported as not routed. Beside that it runs the release targets of the testbench (the full-grid scenes at 60 and 63 rpm side by side, the preloaded plot scene, coverage, the netlist smoke test and the four-state run) and writes the model figures. It ends with `make model`, which checks the Murphi models of the streamer, the register commands and the mask page handover and runs the binner's bounded check, and only then fails if a seed did not route, the timing rule was missed, a seed's twenty worst paths of the update or SDRAM clock include one between two units or a scene failed. Those are the clocks whose unit boundaries `doc/boundaries.rst` requires to be flop to flop, and paths between units on the other clocks are listed but do not fail the release. `make release SPEED=7` does the same for the second release.
 
 ## Integration guide
 

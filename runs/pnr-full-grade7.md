@@ -165,3 +165,36 @@ Grade 7 seeds 1 and 3 meet every clock, hold included (`Timing: PASS`), which is
 The worst-path listing passes on seeds 1, 2 and 4 and fails on seed 3, where the update clock has so much slack that fifteen paths from the lane window's `load_count` into the enables of crossing A's read slice (1.34 to 1.42 ns of slack) fill its list. That is a ready computed in the lane window from its count and taken through logic into another unit, against the boundary rule, and it is the next one to register.
 
 Run W is a side run: its full-grid scenes and the rest of the release were not run on f47b8da.
+
+## Runs X and Y after release 2.1
+
+Release 2.1 (commit 2e0f60a, `runs/release-2.1.md`) meets every clock only on grade 7 seed 1. Its three other seeds miss on paths that a placement can stretch over the die, and each was cut at a flop in commit bbe756d, placed as run X:
+
+* The lane window's `second_half` equals the lane array's new `load_taken` pulse, Yosys merged the two, and the placer pulled the merged flop towards the sequencer (update 102.83 and 105.43 MHz on seeds 4 and 3). `second_half` is now kept as a flop of its own.
+* The transmitter's `payload_ready` is logic of its own state, and the pop of payload FIFO B made a round trip over the die (TX 101.02 MHz on seed 2, 98.41 MHz on grade 8 seed 2). Each port now reads its payload FIFO through a transmit-clock slice.
+* Crossing B's orphan read flag, placed with the counters, reached the read FIFO's free count over the die (SDRAM 95.81 MHz on seed 3). Read words now pass a stage ahead of the FIFO, with `READ_STOP` 29 for the added word in flight.
+
+Run X moved the misses to three more shared flops, which commit be0b523 splits: one transmit close flop served both the payload FIFO's issue and the new slice (TX 116.27 and 120.03 MHz on seeds 4 and 1), the crossing counters' single close copy reached the owed read counters by the controller (SDRAM 93.73 MHz on seed 1), and the sequencer's load tag compare ran the plane select, the tag multiplexer and the compare in series after the tag block (update 107.91 MHz on seed 1). Run Y places be0b523 with the per-unit copies of the update reset (68fe6f9, `runs/route-time.md`), as commit c86505a, whose RTL is that of main after it.
+
+| Run, grade, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Route |
+|---|---|---|---|---|---|---|---|
+| X, 7, 1 | **107.91** | **93.73** | **120.03** | 143.29 | 149.50, 159.67 | 70.84 | 425 s |
+| X, 7, 2 | 111.04 | 102.26 | 164.15 | 124.89 | 157.98, 156.10 | 69.89 | 419 s |
+| X, 7, 3 | 116.41 | 106.03 | 133.33 | 129.87 | 137.78, 145.26 | 76.30 | 941 s |
+| X, 7, 4 | 116.65 | 101.46 | **116.27** | 123.55 | 164.58, 152.65 | 71.03 | 621 s |
+| X, 8, 2 | 140.41 | 119.95 | 177.97 | 149.72 | 176.52, 173.31 | 79.74 | 391 s |
+| X, 8, 3 | 134.70 | 117.80 | 145.77 | 135.46 | 164.66, 176.18 | 81.62 | 774 s |
+| Y, 7, 1 | 115.65 | 104.10 | 144.51 | 127.58 | 146.18, 141.70 | 75.24 | 722 s |
+| Y, 7, 2 | **86.81** | 115.13 | 140.75 | 123.15 | 153.49, 151.84 | 77.05 | 209 s |
+| Y, 7, 3 | 122.77 | 108.65 | 147.30 | 125.88 | 160.75, 148.77 | 72.80 | 445 s |
+| Y, 7, 4 | **91.38** | 105.73 | 140.98 | **103.63** | 146.91, 144.65 | 69.36 | 983 s |
+| Y, 8, 1 | 130.33 | 125.00 | 156.15 | 135.83 | 173.19, 167.17 | 84.08 | 597 s |
+| Y, 8, 2 | **107.05** | 126.01 | 169.43 | 146.99 | 164.55, 170.71 | 85.40 | 269 s |
+
+Run Y meets the release rule on grade 7: `scripts/timing_report.py --release --speed 7` gives `Release: PASS`, with seeds 1 and 3 meeting every clock and hold (0.228 ns at worst). Its worst-path listing passes on grade 7 seeds 1 and 3 and grade 8 seed 1. Grade 8 seeds 3 and 4 were not placed, so the grade 8 rule was not judged on c86505a.
+
+The two update misses of run Y are one path, and it is new. A LUT of the binner's sweep take sits beside the sweep FIFO at the left edge of the die, 55 to 60 columns from the binner, and the path from the binner's `commit_request` crosses to it and back (4.43 and 4.44 ns of routing on seed 2, 3.63 and 3.97 ns on seed 4, and the same on grade 8 seed 2). That looks like the binner's take, the AND of the sweep slice's valid and the binner's ready, shared with the slice's own, but the netlist was not checked. Seed 4 also misses the link SCLK from the sweep buffer's `in_flight` flop to the read enable of a nibble block placed 56 rows away, which the nibble split of the buffer allows. Both are open.
+
+Run X's listings failed on three kinds of path that do not fail timing but cross units: the command-ready close copy of crossing B's client 0 (`ready_close`) reaching the sequencer's tag flops (seed 3 and grade 8 seed 3, 1.1 ns of slack at worst, possibly a sequencer flop merged into the kept copy, not checked), the extractor's configuration copies in `tbd_top` reaching the extractor (seed 2), and a crossing B close copy reaching the controller (seed 1). Run Y does not show them on its passing seeds. The configuration copies change only between rows, which no assertion ties to these paths yet.
+
+Runs X and Y are side runs. Their full-grid scenes and the rest of the release were not run on bbe756d or c86505a. On c86505a, lint, the unit testbenches, the crossing, sequencer and pin cases of the SDRAM bench, the host benches, the lane cases and the scenes `smoke`, `commands`, `resets` and `disrupt` pass.
