@@ -58,3 +58,7 @@ Commit 5ed61b9, which adds the binner's and extractor's flags set a cycle ahead 
 Commit 626eb27, with the lane array's stale-row flag, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 839 s, in a clean clone beside the release's full-grid scenes and run V.
 
 Commit f47b8da, the tree of run W, gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 739 s, in a clean clone with an empty HOME beside the release's last full-grid hour and run W.
+
+Commit f531896, the RTL of run Y with the stages added after release 2.0 (`route-congestion`, `sdram-pins`, `binner-bmc`), gave 24 passed, 0 failed and no known miss in 915 s, the same command in a clean clone beside the release 2.1 scenes and run Y. `fifo-stream` now passes, so it has left the known misses.
+
+Commit fa7151e, which adds `link-pins-grade7` (the link receiver on its pins on grade 7, 21 s), gave 25 passed, 0 failed and no known miss in 1,114 s, beside the release 2.1 full-grid scenes and a coverage rerun. The longest stages were `link-eye` (471 s), `faults-quick` (359 s) and `boot-cases` (316 s).
