@@ -349,7 +349,7 @@ The four scenes pass with the checks (162, 28, 429 and 816 passed) on the tree o
      - Passes. Bus A has 71 turns, 14 of them at 5 cycles, and bus B 156 turns, 7 at 5 cycles. On both buses our write data start 5.20 ns after the read data have left DQ, and no lane is driven twice.
    * - ``read_stop``
      - commit 962e188
-     - Passes. All 2,048 words arrive in order on each of the three readers. The lowest free count is 16 of 512 on all three, so 12 words arrived after the gate had shut, as the crossing's stop level allows for, and 16 places were left.
+     - Passes. All 2,048 words arrive in order on each of the three readers. The lowest free count is 16 of 512 on all three, so 12 words arrived after the gate had shut, as the crossing's stop level allows for, and 16 places were left. With the read word stage of bbe756d and ``READ_STOP`` 29 the lowest free count is again 16 of 512 on all three (13 words after the gate shut), and all seven planted faults behave as before.
 
 The planted faults are in ``tb/dev/sdram/mutants.sh`` (``make -C tb/dev/sdram mutants``, about 6 min, outside CI). Each runs on a copy of the tree in the build folder and must fail with its message, or pass where the table says so.
 
