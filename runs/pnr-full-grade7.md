@@ -193,7 +193,7 @@ Run X moved the misses to three more shared flops, which commit be0b523 splits: 
 
 Run Y meets the release rule on grade 7: `scripts/timing_report.py --release --speed 7` gives `Release: PASS`, with seeds 1 and 3 meeting every clock and hold (0.228 ns at worst). Its worst-path listing passes on grade 7 seeds 1 and 3 and grade 8 seed 1. Grade 8 seeds 3 and 4 were not placed, so the grade 8 rule was not judged on c86505a.
 
-The two update misses of run Y are one path, and it is new. The binner's `close_wait` counter (the wait before a row switch aborts a sweep, `sweep_binner.sv` line 349) is placed at the left edge of the die, 55 to 60 columns from the rest of the binner, and the path from the binner's `commit_request` crosses to the counter's enable LUT and back through the abort compare (4.43 and 4.44 ns of routing on seed 2, 3.63 and 3.97 ns on seed 4, and the same on grade 8 seed 2). The netlist of seed 2 puts the counter's flops and LUTs at X3 to X5, Y71 to Y73, driven by binner flops at X55 and X60. Around it, at X0 to X8 and Y66 to Y76, 228 of 280 cells are the extractor's. The counter is a 15-bit carry chain tied to the binner only by its clear, enable and limit compare, so the placer's spreading could move it as one piece, and the limit compare then runs over that distance on every path through `abort`. Holding the compare in a flop a cycle ahead would leave one wire on these paths. That change was not made. Seed 4 also misses the link SCLK from the sweep buffer's `in_flight` flop to the read enable of a nibble block placed 56 rows away, which the nibble split of the buffer allows. Both are open.
+The two update misses of run Y are one path, and it is new. The binner's `close_wait` counter (the wait before a row switch aborts a sweep, `sweep_binner.sv` line 349) is placed at the left edge of the die, 55 to 60 columns from the rest of the binner, and the path from the binner's `commit_request` crosses to the counter's enable LUT and back through the abort compare (4.43 and 4.44 ns of routing on seed 2, 3.63 and 3.97 ns on seed 4, and the same on grade 8 seed 2). The netlist of seed 2 puts the counter's flops and LUTs at X3 to X5, Y71 to Y73, driven by binner flops at X55 and X60. Around it, at X0 to X8 and Y66 to Y76, 229 of 390 placed cells are the extractor's and 47 the binner's. The counter is a 15-bit carry chain tied to the binner only by its clear, enable and limit compare, so the placer's spreading could move it as one piece, and the limit compare then runs over that distance on every path through `abort`. Holding the compare in a flop a cycle ahead would leave one wire on these paths. That change was not made. Seed 4 also misses the link SCLK from the sweep buffer's `in_flight` flop to the read enable of a nibble block placed 56 rows away, which the nibble split of the buffer allows. Both are open.
 
 Run X's listings failed on three kinds of path that do not fail timing but cross units: the command-ready close copy of crossing B's client 0 (`ready_close`) reaching the sequencer's tag flops (seed 3 and grade 8 seed 3, 1.1 ns of slack at worst, possibly a sequencer flop merged into the kept copy, not checked), the extractor's configuration copies in `tbd_top` reaching the extractor (seed 2), and a crossing B close copy reaching the controller (seed 1). Run Y does not show them on its passing seeds. The configuration copies change only between rows, which no assertion ties to these paths yet.
 
