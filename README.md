@@ -62,35 +62,37 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-Release 2.0 is commit a907eba. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.0.md`), unless a line names another run. On grade 8 it meets the release rule. On grade 7 it misses it: each seed meets every clock but one or two, the update clock on seeds 1, 3 and 4 and the transmit clock on seeds 2 and 3. The commits after it take those paths out of the units, and in their side run W (commit f47b8da, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock, which is the release rule on grade 7 for that tree, though no release has been run on it yet. CI and the scenes named below were run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files and one coverage scene; both were made again in the same checkout, and the record says how. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The commits after it cut the missing paths at flops and give each update unit its own copy of the reset, and in their side run Y (commit c86505a, whose RTL is that of the current tree, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock and pass the worst-path listing, which is the release rule on grade 7 for that tree. No release has been run on it. CI was run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
-* The grade 8 release rule, kept on the grade 7 tree. Seeds 1 and 2 of commit a907eba meet every clock on grade 8, hold included, and seeds 3 and 4 miss only the transmit clock (116.05 and 121.04 MHz). The update clock reaches 120.03 to 130.01 MHz and SDRAM 117.73 to 122.71 MHz on all four seeds, against 95.03 MHz at worst in release 1.2. Hold slack is at least 0.263 ns on every clock of every seed, and every crossing between clocks routes within 3.19 ns against bounds of 8 ns or more. The worst-path listing passes on all four seeds.
-* On grade 7, the link SCLK meets on all four release seeds (123.50 to 133.69 MHz), SDRAM on three (102.22 to 112.11 MHz), the transmit clock on two (134.72 and 135.12 MHz), and the RGMII receive and control clocks on all four. Hold slack is at least 0.295 ns. In run W, after the release, grade 7 seeds 1 and 3 meet every clock, hold included (update 124.46 and 123.47, SDRAM 101.64 and 103.91, transmit 144.38 and 147.32, link 132.71 and 125.90 MHz), and so do grade 8 seeds 3 and 4.
-* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those that `doc/streamer.rst` lists and the two in the open list below, and the FIFOs, windows, tag table, extractor queues, Ethernet stores and the link's sweep buffer read their blocks through the DP16KD output register. Its review is in `doc/design_review.rst` (rows B1 to B10), and so is the review of the follow-up that took a client's command, the normalizer's input, boot control's read data and the Ethernet closes into flops (rows F1 to F4, each with a regression test).
-* The video link centres each lane's input delay in its eye at every relock, on the idle words, with a training of fixed length that the interface specification gives and the model follows (`runs/link-eye.md`). The link eye testbench shows lock and correct data across the skews of the specification and a refused lock below the narrowest eye (3 passed, 0 failed in CI, 25 of 25 in the full sweep on commit 2780078), and the link budget closes against that narrowest eye with its assumed figures marked (`doc/timing_budget.rst`). With its sweep buffer read through the block's output register, the link receiver alone on its pins reaches 185.63 and 182.98 MHz on grade 8 and 164.20 and 166.97 MHz on grade 7 (seeds 1 and 2) against its 160 MHz out-of-context target (`runs/ooc-link.md`).
-* A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model with a read and a write on each port, a command while busy and a control reset mid-frame (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up, and the pin plan gives the straps that the board must provide.
-* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release run's coverage pass, `smoke` gives 162 passed, 0 failed against the bit-exact model (video of every row, plots with their three-scan tracks, register replies on both ports), `north` 370, `commands` 193 (with the MDIO commands), `disrupt` 816 (CRC errors, the link clock stopped and restarted with a phase step and eye training, dropped and extra ACP pulses, a stopped antenna, drifting clocks) and `resets` 429 (each domain reset alone in mid-traffic, with an access in the first cycle after each), none failed. The `boot`, `flash` and `pll_loss` scenes pass over 17 configurations of the golden and the update image with 59, 118 and 43 checks.
-* Backtracks and plots at the full grid: the preloaded scene `release/full_grid_preload` (2,048 x 1,024 x 16, 72 rows across north) gives the model's 9 plot packets, 162 passed, 0 failed (release run).
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the video of every row on both ports and the register replies match the model (4,124 passed, 0 failed in each scene), and the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran (release run, 14,110 s and 13,587 s side by side). The external rate of 33.55 M states/s is kept (finding R1), and the row budget is where release 1.0 had it.
-* Line coverage of the RTL is 95.3% (4,345 of 4,559 lines) against the 90% target over the eight committed scenes (release run), and 89.6% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
+* The grade 8 release rule. Seeds 1, 3 and 4 of commit 2e0f60a meet every clock on grade 8, hold included, and seed 2 misses only the transmit clock (98.41 MHz). The update clock reaches 115.94 to 131.22 MHz and SDRAM 111.20 to 123.03 MHz on all four seeds. Hold slack is at least 0.263 ns, and every crossing between clocks routes within 3.32 ns against bounds of 8 ns or more. In run Y, grade 8 seed 1 meets every clock and seed 2 misses the update clock (107.05 MHz); seeds 3 and 4 were not placed there.
+* On grade 7, release 2.1 seed 1 meets every clock with hold (update 117.41, SDRAM 102.85, transmit 142.82, link 142.39 MHz), the first committed grade 7 seed to do so. The link SCLK, the RGMII receive and the control clocks meet on all four seeds, and hold slack is at least 0.295 ns. Run Y meets the grade 7 rule: seeds 1 and 3 meet every clock, hold included (update 115.65 and 122.77, SDRAM 104.10 and 108.65, transmit 144.51 and 147.30, link 127.58 and 125.88 MHz), and their worst-path listings pass.
+* The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those listed below and in `doc/streamer.rst`. Since release 2.0 the lane array and the normalizer hold their read slices (the normalizer's built to take a second read stream), the sequencer counts prefetch words from the lane array's own registered pulse (the release 2.0 netlist had merged the window's `second_half` into `tbd_top`'s copy, which is what the listing showed), the binner takes the antenna word into an input stage before its compare (the row decision comes two update cycles after the word, `doc/specification.rst`), and the crossings count accepted writes and decide their read orphan flags from local flops. Reviews are in `doc/design_review.rst`.
+* The video link centres each lane's input delay in its eye at every relock (`runs/link-eye.md`), and the link eye testbench passes in CI. With its sweep buffer read through the block's output register, the link receiver alone on its pins reaches 164.20 and 166.97 MHz on grade 7 and 185.63 and 182.98 MHz on grade 8 (seeds 1 and 2) against its 160 MHz out-of-context target (`runs/ooc-link.md`), and CI times it on both grades.
+* A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up.
+* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
+* Backtracks and plots at the full grid: `release/full_grid_preload` gives the model's 9 plot packets, 162 passed, 0 failed (release run).
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran, and the external rate of 33.55 M states/s is kept (release run, 14,973 s and 14,253 s side by side). The comparison with the model is in the open list.
+* Line coverage of the RTL is 95.4% (4,492 of 4,710 lines) against the 90% target over the eight committed scenes (release checkout, coverage run made again after the full disk), and 89.4% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
 * The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release run).
-* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of the release run, and CI checks the packed image for it. The SDRAM read capture takes the word on the rising edge behind a 78-tap input delay, with 1.75 ns of setup and hold over the assumed round trip of both buses, and the RGMII receive (PHY receive delay off) and transmit budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). The release packs seed 1 into a bitstream and builds the 16 MiB flash image with the golden image at 0 and the update at 0x800000 (`flash layout: PASS`).
-* The streamer and register-command Murphi models pass (`make model` in the release checkout), each with planted variants that fail. The model figures at full size are unchanged in the release checkout: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
-* The rotation wrap no longer breaks tracks (`wrap` scene, which passes on commit 71375b8), and an SDRAM domain reset drains its controller first, so no bank stays open past tRAS max through a sequenced reset (`doc/streamer.rst`).
-* Every top-level port has its pin and I/O standard, checked against the device database (`make pin-check`).
-* CI passes: a clean clone of commit a907eba, the release 2.0 tree, run with an empty HOME gave 20 passed, 0 failed and one known miss (`fifo-stream`) in 991 s beside the release run, and one of f47b8da, the tree of run W, the same in 739 s (`runs/ci-clean-clone.md`). CI synthesizes the image, packs it with the committed constraints, checks the I/O-cell registers, times the link receiver on its own pins, runs the worst-path listing on broken inputs and plants faults from a fixed table that must each be caught.
+* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of the release run, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). The release packs seed 1 into a bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
+* The Murphi models of the streamer and the register commands pass in the release commit (`make model` in its grade 8 checkout), and on the current tree `make model` also checks the mask page handover and runs the binner's bounded check, each with planted variants that fail. The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6), and 1.15 plots per saturating ship (`runs/model-figures.md`).
+* A `tbd_async_fifo` whose one side closes while the other runs no longer wraps the running side's count: each side sends an open flag beside its pointer, and the stream testbench passes on seeds 1 to 10 (CI stage `fifo-stream`, no longer a known miss).
+* The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
+* The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
+* The rotation wrap, the SDRAM drain before a sequenced reset, and every top-level pin with its I/O standard (`make pin-check`), as before.
+* CI passes: a clean clone of commit fa7151e run with an empty HOME gave 25 passed, 0 failed and no known miss in 1,114 s (`runs/ci-clean-clone.md`).
 
 ### Open
 
-* Grade 7 misses the release rule on release 2.0: no seed meets every clock. The update clock misses on seeds 1, 3 and 4 (103.75, 106.77 and 107.24 MHz, with 110.64 on seed 2), the transmit clock on seeds 2 and 3 (119.65 and 123.43 MHz), and SDRAM on seed 3 (96.64 MHz). The update clock has had four attempts aimed at grade 7: the unit restructure of the normalizer, extractor, lane array and bus B (run R, 110.40 and 102.33 MHz), the binner's write register, the sequencer's slot tables and crossing B's read side (runs S and T and the release), the binner's, extractor's and lane array's flags set a cycle ahead (runs U and V), and the sequencer's bypass hit from flops (run W). In run W it meets on grade 7 seeds 1 to 3 (121.30 to 124.46 MHz) and misses on seed 4 (108.84 MHz, from the sequencer's score command valid into crossing A's write orphan count), and SDRAM misses on seed 2 (95.94 MHz, crossing B's read orphan sum into `read_offer`). The clock plan keeps the update clock at 110 MHz on grade 7, and no lower clock was derived. No release has been run on the tree of run W.
-* Grade 8 seeds 3 and 4 of release 2.0 miss the transmit clock on payload FIFO A's read pointer compare (116.05 and 121.04 MHz). In runs U and W, with the split payload decode, the same two seeds meet every clock.
-* The worst-path listing fails on release 2.0 grade 7 seed 1, with six update paths from `prefetch_word_taken` of `tbd_top` into flops that it gives to the lane array. Yosys may have merged the copy flop with a lane flop of the same function, which the listing cannot tell apart; this was not checked in the netlist. Run W's grade 7 seed 3 fails on fifteen paths of the lane window's ready, the first of the two below. The release counts cross-unit paths only on the update and SDRAM clocks, which the boundary rule covers, and on the RGMII receive clocks it lists but does not count the paths from the receive reset synchronizers into the port command FIFOs (3.40 ns of slack at worst).
-* Two paths between units on the update clock pass through logic, against the boundary rule. The lane window's ready, made from its load count, reaches the enables of crossing A's read slice through logic (run W's listing, 1.34 ns of slack; whether the release tree has it too was not checked). Since commit 16226d7 the binner compares the antenna crossing's output flops with its row identity (27 bits) before its own flop, to keep the antenna path free of latency; out of context that path has 4.33 ns of slack, and no whole-image listing has shown it yet.
-* Routing took 5 to 108 minutes on release 2.0 (grade 7 seed 3 took 6,470 s), 5 to 32 minutes in runs U, V and W. The update domain's reset is one flop driving 12,407 sinks on general wires, 20 to 31% of the design's arc length, and the route time follows its wire count over fourteen runs (rank correlation 0.86). On the slow seed its driver sat east of the normalizer, which itself was placed into the lane array (`runs/route-time.md`). Since b2f0485 every update unit and each lane takes a registered copy of the reset, which leaves `reset_update` with 162 sinks in the synthesized netlist and its largest copy with 1,836. No place and route has been run on it, so its effect on route time is not measured.
-* `link_core` placed alone with its clock in fabric (`flow/ooc/run_ooc.sh link 160`) misses 160 MHz on grade 7 seed 1 (158.60 MHz, on the sweep count subtract at commit) and meets it on seed 2. The receiver on its pins meets it on both seeds. CI times the receiver on grade 8 only.
-* The land and blanking mask (third release) is not built.
-* The SDRAM testbench traffic never puts a WRITE within five cycles of a READ at the pins, so the read-to-write turn-around is not exercised, and no testbench fills a crossing's read FIFO to its stop level (`READ_STOP` 28 rests on the count of words in flight).
-* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain (PLL lock loss, a stopped SDRAM clock, reconfiguration) can still leave a bank open past tRAS max, with the bus then counted as lost (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read (safe because a slot row is rewritten about 2,000 rows later); the extractor uses 15 EBR against its estimate of 10; the tag table uses 7 EBR against 5. The boot scenes run the update timeout at 2 ms rather than a scaled 120 s and stand the update bitstream in with one page and a CRC, so the device's own multiple boot is not simulated. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. A `tbd_async_fifo` whose one side closes while the other runs reports a wrapped count on the running side for one or two cycles (CI stage `fifo-stream`, a listed miss). Front mutant 19 (the extractor's `incoming` held through reset) is equivalent, shown by argument and by a lockstep simulation, not by a proof. The link eye's 25 ps step, the transmitter and channel skews and the drift between relocks are assumed, and the chosen taps are not readable through a register. The flash page regression reads signals inside boot control, so it runs on the RTL only.
-* The eye trainer's cycle-for-cycle equivalence with its earlier version was shown by a lockstep testbench that needs the old copy and is not in the repository (`runs/link-eye-trainer-flags.md`). The binner's bounded check (`make -C formal/binner`, 48 cycles from reset) is not part of CI or `make model`. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full (`doc/boundaries.rst`).
+* The full-grid scenes of release 2.1 fail their model comparison on one packet record each, which a full disk cut from `received.txt` at 13:31 UTC (4,122 passed and 3 failed at 60 rpm, 4,121 and 4 at 63 rpm). The testbenches report no errors and count every packet, and every other row matches, but the scenes were not repeated, so the full-grid video match is shown by release 2.0 and not by this release.
+* Grade 7 misses the release rule on release 2.1: only seed 1 meets every clock. Seed 2 misses the transmit clock (101.02 MHz, the transmitter's ready into payload FIFO B's pop across the die), seed 3 the update clock (105.43 MHz, the merged `load_taken` flop) and SDRAM (95.81 MHz, crossing B's orphan read flag into the read FIFO's free count), and seed 4 the update clock (102.83 MHz, `load_taken`). The update clock has had six attempts aimed at grade 7 (runs R, S and T, U and V, W, X and Y, `runs/pnr-full-grade7.md`), and the clock plan keeps it at 110 MHz. Run Y fixes all four paths and meets the rule, but it is a side run.
+* In run Y, grade 7 seeds 2 and 4 and grade 8 seed 2 miss the update clock on one new path (86.81, 91.38 and 107.05 MHz): the binner's `close_wait` counter is placed at the left edge, 55 to 60 columns from the rest of the binner, and the path from `commit_request` crosses to it and back through the abort compare. Seed 4 also misses the link SCLK (103.63 MHz) on a nibble block of the sweep buffer placed 56 rows from its read logic. Neither has a fix yet.
+* The worst-path listing fails on release 2.1 grade 7 seeds 1, 3 and 4 and on all four grade 8 seeds, on SDRAM paths from the controller's `read_valid` flop into crossing B's read FIFO accept and free count. The read word stage of the later tree takes them out (run Y's listings pass on grade 7 seeds 1 and 3 and grade 8 seed 1). Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that, and crossing B's command-ready close copy reaching sequencer flops, possibly a merged flop, not checked. The release counts cross-unit paths only on the update and SDRAM clocks.
+* Route time on release 2.1 was 326 to 3,226 s (grade 8 seed 3), before the reset copies. Run Y placed six seeds with them, so the slow case is not shown gone. The copies cost 1,055 flops and about 550 LUTs, mostly lane schedule flops that Yosys no longer merges across lanes.
+* `link_core` placed alone with its clock in fabric misses 160 MHz on grade 7 seed 1 (158.60 MHz, on the sweep count subtract at commit). The receiver on its pins meets it.
+* The land and blanking mask (third release) is specified, reviewed and modelled, and not built. `doc/specification.rst`, `doc/interface.rst`, `doc/streamer.rst` and `doc/host.rst` give the design, the page handover passes its Murphi model (`formal/streamer/mask.m`, 6.26 M and 4.65 M states, eleven planted variants caught), and the review found ten faults in the first draft (K1 to K10) beside M1 to M4 (`doc/design_review.rst`). None of the fourteen planned mask cases has run. The review left two contradictions outside the mask sections (the clutter tag clears of the specification, and bus B's control-side crossing in the clock plan), and the model leaves out the row buffer and the read-back client.
+* The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
+* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); a clutter read that times out without a bus B close lets its late words reach the next row (finding D1, to be fixed with the mask read); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.
+* The duplicate finder flags shapes left as they are: the async FIFO's two split decode blocks, the binner's two antenna register stages and the crossing's reset blocks.
