@@ -62,7 +62,7 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files and one coverage scene; both were made again in the same checkout, and the record says how. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The commits after it cut the missing paths at flops and give each update unit its own copy of the reset, and in their side run Y (commit c86505a, whose RTL is that of the current tree, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock and pass the worst-path listing, which is the release rule on grade 7 for that tree. No release has been run on it. CI was run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files, one coverage scene and one packet record in each full-grid scene. The first two were made again in the same checkout and the full-grid scenes were not, as the record describes. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The commits after it cut the missing paths at flops and give each update unit its own copy of the reset, and in their side run Y (commit c86505a, whose RTL is that of the current tree, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock and pass the worst-path listing, which is the release rule on grade 7 for that tree. No release has been run on it. CI was run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
