@@ -91,6 +91,20 @@ package tbd_pkg;
   localparam int REG_PORT_A = 'h030;
   localparam int REG_PORT_B = 'h040;
   localparam int REG_BOOT = 'h050;
+  localparam int REG_MASK = 'h060;
+
+  // Mask registers, offset from REG_MASK
+  localparam int MASK_SELECT = 0;
+  localparam int MASK_STATUS = 1;
+  localparam int MASK_COMMAND = 2;
+  localparam int MASK_ROW = 3;
+  localparam int MASK_DATA = 4;
+
+  // MASK_COMMAND codes
+  localparam logic [31:0] MASK_OPEN_0 = 32'd1;
+  localparam logic [31:0] MASK_OPEN_1 = 32'd2;
+  localparam logic [31:0] MASK_CLOSE = 32'd3;
+  localparam logic [31:0] MASK_READ_ROW = 32'd4;
 
   // MDIO registers, offset from REG_PORT_A or REG_PORT_B
   localparam int PORT_MDIO_COMMAND = 11;
@@ -134,6 +148,21 @@ package tbd_pkg;
     logic [3:0]  video_shift;
     logic [23:0] link_watchdog;
   } update_config_t;
+
+  // Mask setting of a row. The page field is 0 for none, 1 for page 0 and
+  // 2 for page 1.
+  typedef struct packed {
+    logic [1:0] page;
+    logic       land;
+    logic       blanking;
+    logic       switch_number;
+  } mask_setting_t;
+
+  // Report of the update domain to the control domain
+  typedef struct packed {
+    logic       switch_number;
+    logic [1:0] loss_count;
+  } mask_report_t;
 
   // Antenna state as seen by the update domain
   typedef struct packed {
