@@ -135,6 +135,79 @@ SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at tha
 
 Commands placed in one row go out 35 us into the row and 4 us apart. The generator refuses a scene in which a sweep starts or ends within 5 us of an ACP edge. Datapath registers may only be written before azimuth lock, and the generator refuses a scene that writes them later, changes a port address or clears integrate enable.
 
+Land, blanking and the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scene can put a coast and blanking sectors into the synthetic video, give the contents of the two mask pages, and load, read back and select them through the mask registers. The names ``MASK_SELECT``, ``MASK_STATUS``, ``MASK_COMMAND``, ``MASK_ROW`` and ``MASK_DATA`` can also be used in any ``read`` or ``write`` line, for accesses that the keys below do not cover.
+
+.. list-table:: Keys of the video and the pages
+   :header-rows: 1
+
+   * - Key
+     - Arguments
+     - Meaning
+   * - ``land``
+     - ``first_row rows first_range cells level_db [fluctuation_db]``
+     - a block of land. Its return replaces the sea and has a steady mean ``level_db`` above ``clutter_mean``, multiplied by a log-normal factor of ``fluctuation_db`` (default 0) drawn per cell and scan. It is the same in every sweep of a row, and a target over land adds its amplitude to it
+   * - ``blank``
+     - ``first_row rows level_db [first_scan] [last_scan]``
+     - rows in which the transmitter is silent in those scans (default every scan). Their video is receiver noise only, Rayleigh with a mean ``level_db`` against ``clutter_mean``, with no sea, land or target
+   * - ``mask``
+     - ``page class first_row rows [first_range cells]``, or ``page class scene``
+     - sets the land or blanking bits (``class`` is ``land`` or ``blank``) of those cells of page 0 or 1, the whole row when no range is given. With ``scene`` the land bits cover every ``land`` cell and the blanking bits every cell of the ``blank`` rows. Lines add up, and a page starts with every bit clear
+   * - ``mask_preload``
+     - ``page classes``
+     - preloaded scenes only. The page holds its contents and is loaded and in use with those classes from power-up, so the model's scans before the start use it as well
+
+``classes`` is ``none``, ``land``, ``blank`` or ``both``, and a ``page`` in a select is ``none``, ``0`` or ``1``.
+
+.. list-table:: Host actions, each ``key = scan row port args``
+   :header-rows: 1
+
+   * - Key
+     - Arguments
+     - Commands
+   * - ``mask_open``
+     - page
+     - ``MASK_COMMAND`` 1 or 2
+   * - ``mask_load``
+     - page, first row, rows
+     - the page's contents for those rows in order, each row as ``MASK_DATA`` writes of 16 words (one command on the testbench grid, four on the product)
+   * - ``mask_close``
+     - 
+     - ``MASK_COMMAND`` 3
+   * - ``mask_readback``
+     - page, row
+     - ``MASK_ROW``, ``MASK_COMMAND`` 4, one free slot, then ``MASK_DATA`` reads of the whole row, 16 words a command. The model predicts every word from what the loads wrote into SDRAM B
+   * - ``mask_select``
+     - page, classes
+     - ``MASK_SELECT``
+
+Every command of these keys takes one 4 us slot of its row, so ``mask_load = 0 29 a 0 0 16`` sends 16 rows of page 0 from 35 to 95 us into row 29 of scan 0. The generator refuses a row whose commands would run past 5 us before its end, and the ``port`` is ``a`` or ``b``. A small coastal scene reads:
+
+.. code-block:: text
+
+   land = 4 6 180 40 25 3        # rows 4 to 9, cells 180 to 219, 25 dB above the sea
+   blank = 20 5 -20 0 2          # rows 20 to 24 silent in scans 0 to 2
+   mask = 0 land scene
+   mask = 0 blank scene
+   mask_open = -1 29 a 0
+   mask_load = -1 29 a 0 0 16
+   mask_load = -1 30 a 0 16 16
+   mask_close = -1 31 a
+   mask_readback = -1 31 a 0 5
+   mask_select = -1 31 a 0 both
+   read = 0 3 a MASK_STATUS
+
+The mask is predicted exactly only where its timing is certain, and the generator holds a scene to these rules:
+
+* A select takes effect at the first north after it executes, so the generator refuses any write to ``0x060`` to ``0x064`` that executes within 10 us of a north.
+* After a switch the old page is held until the first row of the new rotation has left the waiting slot. The model takes the page as released one row period after that row closes. Until then bits 7:6 of ``MASK_STATUS`` are not compared and an open of the held page is refused by the generator.
+* An SDRAM B reset (``reset = scan row sdram_b port``) is a loss when its ``CONTROL`` write executes. In the 10 us after an SDRAM B or update reset, bit 14 is not compared and the generator refuses an open. Rows of an SDRAM B reset window are exact rows, so a row cut off by the loss gives the same ``z`` (0) and leaves the same map for its next visit as one that used its mask, and the model treats every row open at the loss as cut off.
+* Bus B takes only four load rows until it has initialised, so the generator refuses ``MASK_DATA`` writes earlier than 450 us after power-up or 250 us after an SDRAM B reset.
+* A read-back of a row of the page being loaded comes 8 us or more after that row's last ``MASK_DATA`` write.
+* Bits 12 and 13 of ``MASK_STATUS`` are never compared, nor is ``MASK_DATA`` in the reply to a write or in a read-back that a loss may have cut.
+
 Boot scenes
 ~~~~~~~~~~~
 
@@ -252,6 +325,12 @@ The generator predicts rows to the exact row wherever the specification fixes th
      - under 400 us
    * - Loss of frames by an Ethernet reset
      - within 20 us of the command
+   * - Load row in the crossing, busy clear
+     - within 4 us of the arrival of the command with the row's last word
+   * - Read-back row in the buffer
+     - within 8 us of the arrival of the read row command
+   * - Held page released
+     - one row period after the first row of the new rotation closes
 
 Boot scenes rely on these figures, with the testbench's flash (20 us program, 200 us erase).
 
@@ -280,11 +359,11 @@ Run files
 
 ``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b``, ``end_ns``, ``image`` (``golden`` or ``update``) and ``boot_timeout_ns``. A boot folder has only the last nine.
 
-``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
+``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start``, ``mask_preload <page> <select>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
 
 A boot scene's folder holds ``boots.txt`` (``<n> <image> <folder>`` a line), ``flash.txt`` and one folder of run files per configuration. ``flash.txt`` and the testbench's ``flash_out.txt`` have one ``<address> <hex>`` line for each 256-byte page that is not erased. The testbench writes ``boot_result.txt`` with ``programn <time_ns>`` or ``programn none``, and ``next <image>``.
 
-A preloaded scene starts at the even ACP edge of its first row, moved by whole rows to between 400 us and one row after power-up, and later if the link is still training then (to one sweep period after the latest end of training), and its timeline opens with ``<time_ns> preload <rotation> <count> <period>``, the antenna state that the testbench sets (count in ACP edges, period in 20 ns control cycles). Before writing the run files the model runs the same scene from the first north to the row before the start and writes its stores for the rows from 8 before the start to 8 after the end. ``preload_tags.txt`` has ``next_visit`` and then one line per row, ``tag <row> <plane 0> <plane 1> <slot 0> <slot 1> <slot 2> <select> <clutter>``, each tag as three hex digits of valid bit and rotation bits 7:0. ``preload_a.hex`` and ``preload_b.hex`` hold ``<word address> <word>`` lines in 7 and 8 hex digits, the word address being the byte address of the specification's layout divided by 4. ``expected.txt`` then has a ``preload`` line, and the checker continues from these files. One full-grid start takes about 16 s.
+A preloaded scene starts at the even ACP edge of its first row, moved by whole rows to between 400 us and one row after power-up, and later if the link is still training then (to one sweep period after the latest end of training), and its timeline opens with ``<time_ns> preload <rotation> <count> <period>``, the antenna state that the testbench sets (count in ACP edges, period in 20 ns control cycles). Before writing the run files the model runs the same scene from the first north to the row before the start and writes its stores for the rows from 8 before the start to 8 after the end. ``preload_tags.txt`` has ``next_visit`` and then one line per row, ``tag <row> <plane 0> <plane 1> <slot 0> <slot 1> <slot 2> <select> <clutter>``, each tag as three hex digits of valid bit and rotation bits 7:0. ``preload_a.hex`` and ``preload_b.hex`` hold ``<word address> <word>`` lines in 7 and 8 hex digits, the word address being the byte address of the specification's layout divided by 4. ``expected.txt`` then has a ``preload`` line, and the checker continues from these files. A scene with ``mask_preload`` also has its page words in ``preload_b.hex`` at the page's word addresses and a ``<time_ns> mask_preload <page> <select>`` line right after the ``preload`` line, with the ``MASK_SELECT`` value. The testbench then sets the control domain as after a load and a select that took effect: that page loaded, the other empty, the setting in use, no switch waiting, switch number and loss count 0 and ``MASK_STATUS`` bit 18 clear. The update domain must hold that setting before the first row opens. One full-grid start takes about 16 s.
 
 ``received.txt`` is written by the testbench, one UDP frame a line: ``<time_ns> <a|b> <udp_dst_port> <hex payload>``. Frames to UDP port 7001 are plot and video packets, and any other frame must be a register reply (magic 0x5443). The time is only used to excuse frames lost while a port is reset.
 
@@ -403,3 +482,4 @@ Limits
 * Boot scenes stand the update bitstream in with one page and a CRC, and run the update timeout at 2 ms.
 * The framer drops lock after four bad sweeps in a row. Scenes send at most three.
 * Tracks of loose rows are not compared, because the order of a slot-tag clear against the row writes around it is not visible from the ports.
+* The generator does not yet accept the land, blanking and mask keys. It refuses a scene that uses them, because the register model and the normalizer rule of the mask are not in this build.

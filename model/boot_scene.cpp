@@ -33,6 +33,7 @@ int64_t boot_timeout_ns(const Scene &scene) { return int64_t(scene.boot_timeout_
 
 BootChain simulate_boots(const Scene &scene) {
   if (scene.boots < 1) throw std::runtime_error("not a boot scene");
+  refuse_mask(scene);
   BootChain chain;
   if (scene.flash_update != "none")
     chain.flash.program(UPDATE_START, standin_page(scene.seed, scene.flash_update == "good"));
@@ -65,7 +66,10 @@ BootChain simulate_boots(const Scene &scene) {
       };
       const std::string &kind = event.kind;
       std::vector<CommandSend> sends;
-      if (event_commands(event, sequence, sends)) {
+      if (int slots = mask_commands(scene, event, sequence, sends)) {
+        for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
+        per_time[event.row] += slots - 1;
+      } else if (event_commands(event, sequence, sends)) {
         for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
       } else if (kind == "write_page") {
         // The stand-in bitstream as four FLASH_DATA writes of 16 words

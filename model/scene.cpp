@@ -41,7 +41,8 @@ const std::vector<std::string> &event_kinds() {
   static const std::vector<std::string> kinds = {
       "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
       "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm",
-      "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end"};
+      "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end", "mask_open", "mask_load",
+      "mask_close", "mask_readback", "mask_select"};
   return kinds;
 }
 
@@ -63,8 +64,23 @@ static const std::map<std::string, uint32_t> &register_names() {
       {"ID", 0x000},        {"BUILD", 0x001},         {"STATUS", 0x002},    {"CONTROL", 0x003},
       {"ALPHA", 0x010},     {"ZBIAS", 0x011},         {"ZCLIP", 0x012},     {"CLUTTER_SHIFT", 0x013},
       {"THRESHOLD", 0x014}, {"VIDEO_SHIFT", 0x015},   {"LINK_WATCHDOG", 0x016}, {"BOOT_STATUS", 0x050},
-      {"FLASH_ADDRESS", 0x051}, {"FLASH_DATA", 0x052}, {"FLASH_COMMAND", 0x053}, {"REBOOT", 0x054}};
+      {"FLASH_ADDRESS", 0x051}, {"FLASH_DATA", 0x052}, {"FLASH_COMMAND", 0x053}, {"REBOOT", 0x054},
+      {"MASK_SELECT", 0x060}, {"MASK_STATUS", 0x061}, {"MASK_COMMAND", 0x062}, {"MASK_ROW", 0x063},
+      {"MASK_DATA", 0x064}};
   return names;
+}
+
+uint32_t mask_select_value(const std::string &page, const std::string &classes, int line) {
+  uint32_t value = 0;
+  if (page == "0") value = 1;
+  else if (page == "1") value = 2;
+  else if (page != "none") throw std::runtime_error("line " + std::to_string(line) + ": mask page is none, 0 or 1");
+  if (classes == "land") value |= 0x100;
+  else if (classes == "blank") value |= 0x200;
+  else if (classes == "both") value |= 0x300;
+  else if (classes != "none")
+    throw std::runtime_error("line " + std::to_string(line) + ": mask classes are none, land, blank or both");
+  return value;
 }
 
 uint32_t register_address(const std::string &text, int line) {
@@ -144,6 +160,52 @@ Scene Scene::load(const std::string &path) {
       if (value.size() > 6) target.first_scan = int(to_int(value[6], line));
       if (value.size() > 7) target.last_scan = int(to_int(value[7], line));
       scene.targets.push_back(target);
+    } else if (key == "land") {
+      need(5);
+      LandSpec land;
+      land.first_row = int(to_int(value[0], line));
+      land.rows = int(to_int(value[1], line));
+      land.first_range = int(to_int(value[2], line));
+      land.cells = int(to_int(value[3], line));
+      land.level_db = to_double(value[4], line);
+      if (value.size() > 5) land.fluctuation_db = to_double(value[5], line);
+      scene.land.push_back(land);
+    } else if (key == "blank") {
+      need(3);
+      BlankSpec blank;
+      blank.first_row = int(to_int(value[0], line));
+      blank.rows = int(to_int(value[1], line));
+      blank.level_db = to_double(value[2], line);
+      if (value.size() > 3) blank.first_scan = int(to_int(value[3], line));
+      if (value.size() > 4) blank.last_scan = int(to_int(value[4], line));
+      scene.blank.push_back(blank);
+    } else if (key == "mask") {
+      need(3);
+      MaskSpec mask;
+      mask.page = int(to_int(value[0], line));
+      if (value[1] == "land") mask.mask_class = MASK_LAND;
+      else if (value[1] == "blank") mask.mask_class = MASK_BLANK;
+      else throw std::runtime_error(path + " line " + std::to_string(line) + ": mask class is land or blank");
+      if (value[2] == "scene") {
+        mask.from_scene = true;
+      } else {
+        need(4);
+        mask.first_row = int(to_int(value[2], line));
+        mask.rows = int(to_int(value[3], line));
+        if (value.size() > 4) {
+          need(6);
+          mask.first_range = int(to_int(value[4], line));
+          mask.cells = int(to_int(value[5], line));
+        }
+      }
+      if (mask.page < 0 || mask.page > 1) throw std::runtime_error(path + " line " + std::to_string(line) + ": mask page is 0 or 1");
+      scene.mask.push_back(mask);
+    } else if (key == "mask_preload") {
+      need(2);
+      scene.mask_preload_select = mask_select_value(value[0], value[1], line);
+      scene.mask_preload_page = int(scene.mask_preload_select & 3) - 1;
+      if (scene.mask_preload_page < 0)
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": mask_preload needs page 0 or 1");
     } else if (std::find(event_kinds().begin(), event_kinds().end(), key) != event_kinds().end()) {
       need(2);
       SceneEvent event;
@@ -179,6 +241,22 @@ Scene Scene::load(const std::string &path) {
                                (scene.boots ? "a boot scene" : "a scene without boots"));
   }
   if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
+  if (scene.boots && (!scene.land.empty() || !scene.blank.empty()))
+    throw std::runtime_error(path + ": a boot scene has no land or blanking sectors");
+  if (scene.mask_preload_page >= 0 && scene.preload_scan < 0)
+    throw std::runtime_error(path + ": mask_preload is only for a preloaded scene");
+  for (const LandSpec &land : scene.land)
+    if (land.first_row < 0 || land.rows < 1 || land.first_row + land.rows > scene.grid.naz() || land.first_range < 0 ||
+        land.cells < 1 || land.first_range + land.cells > scene.grid.nr() || land.fluctuation_db < 0)
+      throw std::runtime_error(path + ": a land region lies outside the grid");
+  for (const BlankSpec &blank : scene.blank)
+    if (blank.first_row < 0 || blank.rows < 1 || blank.first_row + blank.rows > scene.grid.naz())
+      throw std::runtime_error(path + ": a blanking sector lies outside the grid");
+  for (const MaskSpec &mask : scene.mask)
+    if (!mask.from_scene && (mask.first_row < 0 || mask.rows < 1 || mask.first_row + mask.rows > scene.grid.naz() ||
+                             mask.first_range < 0 || mask.cells < 0 ||
+                             mask.first_range + mask.cells > scene.grid.nr()))
+      throw std::runtime_error(path + ": mask cells lie outside the grid");
   if (scene.preload_scan >= 0) {
     if (scene.boots || !scene.events.empty())
       throw std::runtime_error(path + ": a preloaded scene has no events and no boots");
@@ -187,6 +265,32 @@ Scene Scene::load(const std::string &path) {
       throw std::runtime_error(path + ": preload needs a scan of 2 or more, a row of the grid and 8 to NAZ - 16 rows");
   }
   return scene;
+}
+
+std::vector<uint32_t> mask_page_words(const Scene &scene, int page) {
+  const int naz = scene.grid.naz(), nr = scene.grid.nr();
+  const int row_words = nr / 16;
+  std::vector<uint32_t> words(size_t(naz) * row_words, 0);
+  auto set = [&](int row, int range, MaskClass mask_class) {
+    words[size_t(row) * row_words + range / 16] |= uint32_t(1) << (2 * (range % 16) + int(mask_class));
+  };
+  for (const MaskSpec &mask : scene.mask) {
+    if (mask.page != page) continue;
+    if (!mask.from_scene) {
+      int first = mask.cells ? mask.first_range : 0, cells = mask.cells ? mask.cells : nr;
+      for (int a = mask.first_row; a < mask.first_row + mask.rows; a++)
+        for (int r = first; r < first + cells; r++) set(a, r, mask.mask_class);
+    } else if (mask.mask_class == MASK_LAND) {
+      for (const LandSpec &land : scene.land)
+        for (int a = land.first_row; a < land.first_row + land.rows; a++)
+          for (int r = land.first_range; r < land.first_range + land.cells; r++) set(a, r, MASK_LAND);
+    } else {
+      for (const BlankSpec &blank : scene.blank)
+        for (int a = blank.first_row; a < blank.first_row + blank.rows; a++)
+          for (int r = 0; r < nr; r++) set(a, r, MASK_BLANK);
+    }
+  }
+  return words;
 }
 
 // Image timing
@@ -296,8 +400,63 @@ bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<Com
   return true;
 }
 
+void refuse_mask(const Scene &scene) {
+  bool uses = !scene.land.empty() || !scene.blank.empty() || !scene.mask.empty() || scene.mask_preload_page >= 0;
+  for (const SceneEvent &event : scene.events)
+    if (event.kind.compare(0, 5, "mask_") == 0) uses = true;
+  if (uses) throw std::runtime_error("this model build does not generate land, blanking or mask scenes");
+}
+
+int mask_commands(const Scene &scene, const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends) {
+  const std::string &kind = event.kind;
+  if (kind.compare(0, 5, "mask_") != 0) return 0;
+  auto arg = [&](size_t n) { return event_arg(event, n); };
+  auto fail = [&](const std::string &text) { throw std::runtime_error("line " + std::to_string(event.line) + ": " + text); };
+  const int port = event_port(event, arg(0));
+  const int row_words = scene.grid.nr() / 16;
+  int slot = 0;
+  auto send = [&](int opcode, uint32_t address, const std::vector<uint32_t> &data, int count = 0) {
+    sends.push_back(CommandSend{4000 * int64_t(slot++), port, make_command(++sequence, opcode, address, data, count)});
+  };
+  auto page_of = [&](const std::string &text) {
+    if (text != "0" && text != "1") fail("mask page is 0 or 1");
+    return text == "0" ? 0 : 1;
+  };
+
+  if (kind == "mask_open") {
+    send(2, 0x062, {uint32_t(page_of(arg(1)) + 1)});
+  } else if (kind == "mask_close") {
+    send(2, 0x062, {3});
+  } else if (kind == "mask_select") {
+    send(2, 0x060, {mask_select_value(arg(1), arg(2), event.line)});
+  } else if (kind == "mask_load") {
+    // Rows of the page's contents as MASK_DATA writes of at most 16 words
+    std::vector<uint32_t> words = mask_page_words(scene, page_of(arg(1)));
+    int first = int(to_int(arg(2), event.line)), rows = int(to_int(arg(3), event.line));
+    if (first < 0 || rows < 1 || first + rows > scene.grid.naz()) fail("mask_load rows outside the page");
+    for (int a = first; a < first + rows; a++)
+      for (int part = 0; part < row_words; part += 16) {
+        auto begin = words.begin() + size_t(a) * row_words + part;
+        send(2, 0x064, std::vector<uint32_t>(begin, begin + std::min(16, row_words - part)));
+      }
+  } else if (kind == "mask_readback") {
+    // MASK_ROW, the read row command, one slot for the row to arrive, then the reads
+    int page = page_of(arg(1));
+    int row = int(to_int(arg(2), event.line));
+    if (row < 0 || row >= scene.grid.naz()) fail("mask_readback row outside the page");
+    send(2, 0x063, {uint32_t(page) << 12 | uint32_t(row)});
+    send(2, 0x062, {4});
+    slot++;
+    for (int part = 0; part < row_words; part += 16) send(1, 0x064, {}, std::min(16, row_words - part));
+  } else {
+    fail("unknown mask event " + kind);
+  }
+  return slot;
+}
+
 Run simulate(const Scene &scene) {
   if (scene.boots) throw std::runtime_error("a boot scene has no datapath run");
+  refuse_mask(scene);
   Run run;
   run.grid = scene.grid;
   const int naz = scene.grid.naz();
@@ -457,7 +616,10 @@ Run simulate(const Scene &scene) {
     auto arg = [&](size_t n) { return event_arg(event, n); };
     auto port_of = [&](const std::string &text) { return event_port(event, text); };
     std::vector<CommandSend> sends;
-    if (event_commands(event, sequence, sends)) {
+    if (int slots = mask_commands(scene, event, sequence, sends)) {
+      for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
+      per_row[{event.scan, event.row}] += slots - 1;
+    } else if (event_commands(event, sequence, sends)) {
       for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
     } else if (kind == "link_ppm") {
       run.timeline.push_back(std::to_string(time) + " link_ppm " + arg(0));

@@ -18,6 +18,30 @@ struct TargetSpec {
   int first_scan = -1, last_scan = 1 << 30;
 };
 
+// Coast: cells of strong returns with a steady mean, varying from scan to scan
+struct LandSpec {
+  int first_row = 0, rows = 1, first_range = 0, cells = 1;
+  double level_db = 20;        // mean above clutter_mean
+  double fluctuation_db = 0;   // spread of the log-normal factor drawn per cell and scan
+};
+
+// Rows in which the transmitter is silent, leaving receiver noise only
+struct BlankSpec {
+  int first_row = 0, rows = 1;
+  double level_db = -20;       // noise mean against clutter_mean
+  int first_scan = -1, last_scan = 1 << 30;
+};
+
+enum MaskClass { MASK_LAND = 0, MASK_BLANK = 1 };
+
+// Cells whose land or blanking bit is set in a page's contents
+struct MaskSpec {
+  int page = 0;
+  MaskClass mask_class = MASK_LAND;
+  bool from_scene = false;     // the cells of every land region or blanking sector
+  int first_row = 0, rows = 1, first_range = 0, cells = 0;  // cells 0 for the whole row
+};
+
 struct SceneEvent {
   std::string kind;
   int scan = 0, row = 0;
@@ -49,6 +73,12 @@ struct Scene {
   std::string flash_update = "none";
   std::vector<std::pair<std::string, uint32_t>> registers;
   std::vector<TargetSpec> targets;
+  std::vector<LandSpec> land;
+  std::vector<BlankSpec> blank;
+  std::vector<MaskSpec> mask;
+  // Preloaded scenes: a loaded page in use from before the first north
+  int mask_preload_page = -1;
+  uint32_t mask_preload_select = 0;  // MASK_SELECT value
   std::vector<SceneEvent> events;
 
   static Scene load(const std::string &path);
@@ -162,6 +192,13 @@ struct CommandSend {
 // sequence. Other kinds give none and return false.
 bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends);
 
+// Refuses scenes with land, blanking sectors or a mask
+void refuse_mask(const Scene &scene);
+
+// Commands of a mask event, 4 us apart, numbered on from sequence. Returns
+// the number of 4 us command slots used, 0 for any other kind.
+int mask_commands(const Scene &scene, const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends);
+
 // Sweep samples and the row processing of a run, in stream order. Calls
 // back with every stream item, and with the output and packets of each row.
 using RowVisitor = std::function<void(const StreamItem &, const ClosedRow *, const RowOutput &,
@@ -175,6 +212,12 @@ void make_sweep(const Scene &scene, SweepRecord &sweep, int index);
 // Preloaded start: the model runs the scans before the start and writes
 // its stores in the image's layout into the run folder
 void write_preload(const Scene &scene, const std::string &folder, int threads);
+
+// Contents of a mask page, NR / 16 words per row, row after row
+std::vector<uint32_t> mask_page_words(const Scene &scene, int page);
+
+// MASK_SELECT value of a page (none, 0, 1) and class names (none, land, blank, both)
+uint32_t mask_select_value(const std::string &page, const std::string &classes, int line);
 
 int generate_main(int argc, char **argv);
 int lanes_main(int argc, char **argv);

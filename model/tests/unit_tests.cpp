@@ -699,6 +699,101 @@ static void boot_control() {
   expect(jump.programn().lo >= 28000 && jump.programn().hi <= 112500, "jump within the clear's window");
 }
 
+static Scene scene_of(const std::string &text) {
+  std::string path = "/tmp/tbd_unit_scene_" + std::to_string(getpid()) + ".scene";
+  {
+    std::ofstream file(path);
+    file << text;
+  }
+  try {
+    Scene scene = Scene::load(path);
+    unlink(path.c_str());
+    return scene;
+  } catch (...) {
+    unlink(path.c_str());
+    throw;
+  }
+}
+
+static bool refused(const std::string &text) {
+  try {
+    scene_of(text);
+  } catch (const std::exception &) {
+    return true;
+  }
+  return false;
+}
+
+static void mask_syntax() {
+  Scene scene = scene_of(
+      "land = 4 2 20 3 25 3\n"
+      "blank = 10 1 -20 0 2\n"
+      "mask = 0 land scene\n"
+      "mask = 0 blank scene\n"
+      "mask = 1 land 31 1 250 6\n"
+      "mask = 1 blank 0 1\n"
+      "mask_open = -1 29 a 1\n"
+      "mask_load = -1 29 a 1 0 2\n"
+      "mask_readback = -1 30 b 1 31\n"
+      "mask_select = -1 31 a 1 blank\n");
+  expect(scene.land.size() == 1 && scene.land[0].cells == 3 && scene.land[0].fluctuation_db == 3, "land region parsed");
+  expect(scene.blank.size() == 1 && scene.blank[0].level_db == -20 && scene.blank[0].last_scan == 2,
+         "blanking sector parsed");
+
+  // Cell r is bits 2 (r mod 16) and 2 (r mod 16) + 1 of word r / 16, 16 words a row
+  auto page0 = mask_page_words(scene, 0);
+  auto page1 = mask_page_words(scene, 1);
+  expect_equal(long(page0.size()), 32 * 16, "page of the testbench grid is 512 words");
+  expect_equal(page0[4 * 16 + 1], 0x15u << 8, "land cells 20 to 22 of row 4");
+  expect_equal(page0[6 * 16 + 1], 0, "row 6 has no land");
+  expect_equal(page0[10 * 16 + 15], 0xAAAAAAAAu, "blanking bits of a whole sector row");
+  expect_equal(page1[31 * 16 + 15], 0x55500000u, "land cells 250 to 255 of row 31 on page 1");
+  expect_equal(page1[0], 0xAAAAAAAAu, "blanking row 0 of page 1");
+
+  // One command a row on the testbench grid, the read-back with a free slot before its reads
+  uint16_t sequence = 0;
+  std::vector<CommandSend> sends;
+  expect_equal(mask_commands(scene, scene.events[1], sequence, sends), 2, "load of two rows takes two slots");
+  expect(sends.size() == 2 && sends[1].delay == 4000 && sends[1].payload[4] == 2 && sends[1].payload[5] == 16 &&
+             sends[1].payload[11] == 0x64,
+         "load row is one MASK_DATA write of 16 words");
+  sends.clear();
+  expect_equal(mask_commands(scene, scene.events[2], sequence, sends), 4, "read-back takes four slots");
+  expect(sends.size() == 3 && sends[0].port == 1 && sends[2].delay == 12000 && sends[2].payload[4] == 1 &&
+             sends[2].payload[5] == 16,
+         "read-back reads 16 words after the free slot");
+  expect(sends[0].payload[12] == 0 && sends[0].payload[13] == 0 && sends[0].payload[14] == 0x10 &&
+             sends[0].payload[15] == 31,
+         "MASK_ROW carries page 1 in bit 12");
+  sends.clear();
+  mask_commands(scene, scene.events[3], sequence, sends);
+  expect(sends.size() == 1 && sends[0].payload[14] == 2 && sends[0].payload[15] == 2, "select of page 1, blanking");
+  expect_equal(mask_select_value("none", "both", 0), 0x300, "select of none with both classes");
+
+  // Bad input
+  expect(refused("land = 30 4 0 1 20\n"), "land beyond the last row refused");
+  expect(refused("mask = 2 land 0 1\n"), "page 2 refused");
+  expect(refused("mask = 0 sea 0 1\n"), "unknown class refused");
+  expect(refused("mask_preload = 0 both\n"), "mask preload without a preloaded start refused");
+  expect(refused("mask_preload = none land\npreload = 3 0 12\n"), "mask preload of no page refused");
+  Scene bad = scene_of("mask_select = 0 1 a 2 land\nmask_load = 0 1 a 0 30 4\n");
+  sends.clear();
+  bool thrown = false;
+  try {
+    mask_commands(bad, bad.events[0], sequence, sends);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "select of page 2 refused");
+  thrown = false;
+  try {
+    mask_commands(bad, bad.events[1], sequence, sends);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "load past the last row refused");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -716,6 +811,11 @@ int main() {
     expect(false, std::string("preload files: ") + error.what());
   }
   rotation_wrap();
+  try {
+    mask_syntax();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask syntax: ") + error.what());
+  }
   local_maximum();
   sequence_rule();
   packets();
