@@ -35,7 +35,7 @@ Running
    * - ``tbd_model figures <outdir> [threads]``
      - full-size detection figures on synthetic clutter
 
-``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
+``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. In the ``coast`` scene a changed read-back word, changed refusal bits of ``MASK_STATUS`` and an ``expected.txt`` without its ``mask_row`` lines must fail. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
 
 Scene files
 -----------
@@ -285,6 +285,9 @@ The committed scenes run on the 32 by 256 grid.
    * - ``preload``
      - 3 before the start, then 12 rows
      - started from the stores after three scans, 12 rows across north, a fast craft, a saturating ship with a small craft beside it, a craft crossing north
+   * - ``coast``
+     - 6
+     - a coast and a blanked sector under the mask: page 0 loaded, read back and selected before lock, refused requests, the sector unmasked when its transmitter starts again, an SDRAM B reset that loses both pages, and page 1 loaded and selected after it
    * - ``boot``
      - none
      - seven configurations: an update written, checked and started, its confirmation after every boot, a power cycle, a reboot on request and a timeout
@@ -380,6 +383,8 @@ A preloaded scene starts at the even ACP edge of its first row, moved by whole r
      - times in which that port may lose frames
    * - ``row <n> <visit> <valid> <abandoned> <marks> <open_ns> <close_ns> <sweeps> <sweep>...``
      - a closed row in close order, with its window marks
+   * - ``mask_row <select> <cut> <hex>``
+     - after the ``row`` line of a row whose setting has a page and a class enabled: the setting in ``MASK_SELECT`` form, 1 when a loss cut the row off, and its mask row as 32-bit words in hex
    * - ``unlock``, ``abandon``, ``clear_planes``, ``clear_slots``, ``clear_clutter``
      - azimuth unlock, update reset, tag clears, at their place among the rows
    * - ``video <visit> <hex>``, ``plots <visit> <hex>``
@@ -470,6 +475,12 @@ The model decides these as follows, and the checker holds the image to the same 
 * A broken track reports row and range 0xFFFF for each missing position.
 * A malformed command of 8 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2, with the bytes that did not arrive as zero.
 * Rows waiting in the extractor when azimuth lock is lost still send their video.
+* A loss sets the whole mask setting to 0, so ``MASK_STATUS`` bits 3:2 read 0 after it, and it leaves bit 19 as it was.
+* ``MASK_STATUS`` bits 31:20 keep their count after a close. They are compared after a control reset and from an accepted open to the next loss.
+* ``MASK_ROW`` is compared in bit 12 and the row bits below ``AZ_BITS``.
+* ``MASK_DATA`` reads are compared from an accepted read row until a word is appended. A ``MASK_COMMAND`` read returns 0 and refuses nothing.
+* We cannot tell whether an invalid row passes through the waiting slot, so a held page is released one row period after the first valid row of the new setting closes, and bits 7:6 are hidden from the first close of a row of the new rotation until then.
+* A row cut off by a loss gives ``z = 0`` in every cell. The cells it fed before the cut may keep their ``z`` in the image, but every cut row is an exact row, whose ``z`` is 0 either way while ``ZBIAS`` is 256 or more. The generator refuses a scene that cuts rows off with a lower ``ZBIAS``.
 
 Limits
 ------
@@ -482,4 +493,3 @@ Limits
 * Boot scenes stand the update bitstream in with one page and a CRC, and run the update timeout at 2 ms.
 * The framer drops lock after four bad sweeps in a row. Scenes send at most three.
 * Tracks of loose rows are not compared, because the order of a slot-tag clear against the row writes around it is not visible from the ports.
-* The generator does not yet accept the land, blanking and mask keys. It refuses a scene that uses them, because the register model and the normalizer rule of the mask are not in this build.

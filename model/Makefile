@@ -5,9 +5,9 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -fvect-cost-model=dynamic -Wall -Wextra -pthread
 THREADS ?= 6
 
-SOURCES := core.cpp registers.cpp boot.cpp scene.cpp boot_scene.cpp generate.cpp check.cpp figures.cpp preload.cpp
+SOURCES := core.cpp registers.cpp boot.cpp mask.cpp scene.cpp boot_scene.cpp generate.cpp check.cpp figures.cpp preload.cpp
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
-HEADERS := tbd.h registers.h boot.h scene.h
+HEADERS := tbd.h registers.h boot.h mask.h scene.h
 CASES := $(wildcard ../tests/cases/*.scene)
 
 .PHONY: all test cases figures mutants clean

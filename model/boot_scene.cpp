@@ -33,7 +33,6 @@ int64_t boot_timeout_ns(const Scene &scene) { return int64_t(scene.boot_timeout_
 
 BootChain simulate_boots(const Scene &scene) {
   if (scene.boots < 1) throw std::runtime_error("not a boot scene");
-  refuse_mask(scene);
   BootChain chain;
   if (scene.flash_update != "none")
     chain.flash.program(UPDATE_START, standin_page(scene.seed, scene.flash_update == "good"));
@@ -115,7 +114,8 @@ BootChain simulate_boots(const Scene &scene) {
         throw std::runtime_error(text_of("commands of the two ports must arrive 2 us apart", events[n].line));
 
     // The image from its configuration on
-    RegisterFile registers(BootControl(golden, flash, boot_timeout_ns(scene)));
+    RegisterFile registers(BootControl(golden, flash, boot_timeout_ns(scene)),
+                           MaskControl(scene.grid.az_bits, scene.grid.range_bits));
     BootControl &control = registers.boot();
     // A clock stopped at configuration keeps the image in reset from the start
     bool running = true;

@@ -31,6 +31,9 @@ struct ExpectedRow {
   bool valid, abandoned;
   int marks;
   std::vector<int> sweeps;
+  uint32_t mask_select = 0;
+  bool mask_cut = false;
+  std::vector<uint32_t> mask;
 };
 
 struct Item {
@@ -133,6 +136,21 @@ int check_main(int argc, char **argv) {
           item.row.sweeps.push_back(sweep);
         }
         items.push_back(item);
+      } else if (word == "mask_row") {
+        // Mask setting and row of the row line before it
+        std::string select, hex;
+        int cut = 0;
+        std::vector<uint8_t> bytes;
+        ok = bool(in >> select >> cut >> hex) && from_hex(hex, bytes) && bytes.size() == size_t(grid.nr()) / 4 &&
+             !items.empty() && items.back().kind == STREAM_ROW;
+        if (ok) {
+          ExpectedRow &row = items.back().row;
+          row.mask_select = uint32_t(std::stoul(select, nullptr, 16));
+          row.mask_cut = cut != 0;
+          for (size_t n = 0; n < bytes.size(); n += 4)
+            row.mask.push_back(uint32_t(bytes[n]) << 24 | uint32_t(bytes[n + 1]) << 16 | uint32_t(bytes[n + 2]) << 8 |
+                               bytes[n + 3]);
+        }
       } else if (word == "unlock") {
         items.push_back(Item{STREAM_UNLOCK, {}});
       } else if (word == "abandon") {
@@ -347,6 +365,9 @@ int check_main(int argc, char **argv) {
           row_sweeps.push_back(&sweeps[sweep]);
         }
         input.x = bin_row(row_sweeps, nr);
+        input.mask = row.mask;
+        input.mask_classes = int(row.mask_select >> 8 & 3);
+        input.mask_cut = row.mask_cut;
 
         Frame *image = nullptr;
         for (int port = 0; port < 2; port++) {

@@ -55,6 +55,11 @@ uint16_t clutter_next(uint16_t x, uint16_t c0, const Settings &settings) {
   return uint16_t(std::min<int32_t>(65535, std::max<int32_t>(CLUTTER_MIN, c1)));
 }
 
+bool masked(const std::vector<uint32_t> &mask, int classes, int range) {
+  if (mask.empty()) return false;
+  return (mask[size_t(range) / 16] >> (2 * (range % 16)) & uint32_t(classes)) != 0;
+}
+
 // Worker pool
 
 WorkerPool::WorkerPool(int threads) {
@@ -250,12 +255,21 @@ RowOutput Integrator::process(const RowInput &row) {
 
   // Normalizer
   out.z.assign(nr_, 0);
-  if (compute) {
+  if (compute && row.mask_cut) {
+    // Every cell may have been fed after the cut, and the tag cleared at the
+    // start stays clear because the write-back never comes
+    clutter_tag_[azimuth] = 0;
+  } else if (compute) {
     bool seeded = !clutter_tag_[azimuth];
     uint16_t *clutter_row = &clutter_[size_t(azimuth) * nr_];
     for (int r = 0; r < nr_; r++) {
       uint16_t x = row.x[r];
-      uint16_t c0 = seeded ? std::max<uint16_t>(x, CLUTTER_MIN) : clutter_row[r];
+      uint16_t stored = clutter_row[r];
+      uint16_t c0 = seeded || stored < CLUTTER_MIN ? std::max<uint16_t>(x, CLUTTER_MIN) : stored;
+      if (masked(row.mask, row.mask_classes, r)) {
+        clutter_row[r] = 0;
+        continue;
+      }
       out.z[r] = normalize(x, c0, settings);
       clutter_row[r] = clutter_next(x, c0, settings);
     }

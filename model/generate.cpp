@@ -80,6 +80,26 @@ void make_sweep(const Scene &scene, SweepRecord &sweep, int index) {
       if (c >= 0 && c < nr) target[c] = std::max(target[c], std::pow(10.0, spec.snr_db / 20.0));
   }
 
+  // A silent transmitter leaves receiver noise, and land replaces the sea
+  bool silent = false;
+  double noise_mean = 0;
+  for (const BlankSpec &blank : scene.blank)
+    if (sweep.physical_row >= blank.first_row && sweep.physical_row < blank.first_row + blank.rows &&
+        scan >= blank.first_scan && scan <= blank.last_scan) {
+      silent = true;
+      noise_mean = scene.clutter_mean * std::pow(10.0, blank.level_db / 20.0);
+    }
+  std::vector<double> land(nr, -1.0);
+  for (const LandSpec &spec : scene.land) {
+    if (sweep.physical_row < spec.first_row || sweep.physical_row >= spec.first_row + spec.rows) continue;
+    for (int r = spec.first_range; r < spec.first_range + spec.cells; r++) {
+      Random scintillation(splitmix(scene.seed ^ 0x1A2D5EEDull) ^ (uint64_t(scan + 2) << 40) ^
+                           (uint64_t(sweep.physical_row) << 20) ^ uint64_t(r));
+      double db = spec.level_db + spec.fluctuation_db * scintillation.normal();
+      land[r] = scene.clutter_mean * std::pow(10.0, db / 20.0);
+    }
+  }
+
   for (int r = 0; r < nr; r++) {
     double mean = clutter_mean(scene, sweep.physical_row, r);
     double sigma = 2.0 * mean / std::sqrt(M_PI);
@@ -92,8 +112,16 @@ void make_sweep(const Scene &scene, SweepRecord &sweep, int index) {
     for (int s = 0; s < 2; s++) {
       double in = speckle.normal() * std::sqrt(texture / 2.0);
       double quadrature = speckle.normal() * std::sqrt(texture / 2.0);
-      in += target[r];
-      double amplitude = sigma * std::sqrt(in * in + quadrature * quadrature);
+      double amplitude;
+      if (silent) {
+        amplitude = 2.0 * noise_mean / std::sqrt(M_PI) * std::sqrt(in * in + quadrature * quadrature) /
+                    std::sqrt(texture);
+      } else if (land[r] >= 0) {
+        amplitude = land[r] + sigma * target[r];
+      } else {
+        in += target[r];
+        amplitude = sigma * std::sqrt(in * in + quadrature * quadrature);
+      }
       sweep.samples[2 * r + s] = uint16_t(std::min(65535.0, std::floor(amplitude + 0.5)));
     }
   }
@@ -158,6 +186,7 @@ void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep
         input.valid = row.valid;
         input.written_unknown = row.abandoned;
         input.x = bin_row(sweeps, nr);
+        apply_mask(row, input);
         RowOutput output = integrator.process(input);
         if (!row.abandoned) packets = integrator.extract(output);
         visit(item, &row, output, packets);
@@ -289,6 +318,14 @@ int generate_main(int argc, char **argv) {
                                                 std::to_string(row->sweeps.size());
                              for (int sweep : row->sweeps) text += " " + std::to_string(sweep);
                              lines.push_back(text);
+                             if (!row->mask.empty()) {
+                               std::vector<uint8_t> bytes;
+                               for (uint32_t word : row->mask) put32(bytes, word);
+                               char select[16];
+                               snprintf(select, sizeof select, "%03x", row->mask_select);
+                               lines.push_back(std::string("mask_row ") + select + (row->mask_cut ? " 1 " : " 0 ") +
+                                               to_hex(bytes));
+                             }
                            } else {
                              lines.push_back(stream_name(item.kind));
                            }

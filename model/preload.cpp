@@ -161,6 +161,8 @@ void Integrator::load_state(const std::string &folder) {
   });
   read_words("preload_b.hex", [&](uint32_t index, uint32_t value) {
     size_t slot_area = 3 * size_t(naz_) * slot_words;
+    // Mask pages are the control domain's, and rows carry their own mask words
+    if (index >= size_t(naz_) * nr_ * 50 / 4) return;
     if (index >= slot_area) {
       size_t within = index - slot_area;
       if (within >= size_t(naz_) * nr_ / 2) throw std::runtime_error("preload_b.hex address beyond the clutter map");
@@ -208,6 +210,7 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
       input.visit = row.visit;
       input.valid = row.valid;
       input.x = bin_row(sweeps, nr);
+      apply_mask(row, input);
       integrator.process(input);
       for (int index : row.sweeps) run.sweeps[index].samples = {};
       rows++;
@@ -225,6 +228,15 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
     }
   }
   integrator.save_state(folder, start, scene.preload_row - BAND_MARGIN, scene.preload_rows + 2 * BAND_MARGIN);
+
+  // The preloaded mask page goes to its place above the clutter map
+  if (scene.mask_preload_page >= 0) {
+    std::ofstream bus_b(folder + "/preload_b.hex", std::ios::app);
+    uint32_t base = uint32_t(size_t(naz) * nr * 50 / 4) + uint32_t(scene.mask_preload_page) * uint32_t(naz * nr / 16);
+    std::vector<uint32_t> words = mask_page_words(scene, scene.mask_preload_page);
+    for (size_t n = 0; n < words.size(); n++) put_word(bus_b, base + uint32_t(n), words[n]);
+    if (!bus_b) throw std::runtime_error("cannot append the mask page to preload_b.hex");
+  }
   std::cout << scene.name << ": " << rows << " rows before the start at rotation " << start / naz << " row "
             << start % naz << ", stores of rows " << ((scene.preload_row - BAND_MARGIN) % naz + naz) % naz << " to "
             << (scene.preload_row + scene.preload_rows + BAND_MARGIN - 1) % naz << " written\n";

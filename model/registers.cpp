@@ -50,6 +50,8 @@ std::map<uint32_t, Field> make_map() {
   }
   // Boot registers are read and written through BootControl
   for (uint32_t a = 0x050; a <= 0x054; a++) map[a] = {0, 0, 0xFFFFFFFF};
+  // and the mask registers through MaskControl
+  for (uint32_t a = 0x060; a <= 0x064; a++) map[a] = {0, 0, 0xFFFFFFFF};
   return map;
 }
 
@@ -59,12 +61,14 @@ const std::map<uint32_t, Field> &register_map() {
 }
 
 constexpr uint32_t BOOT_FIRST = 0x050, BOOT_LAST = 0x054, FLASH_DATA = 0x052;
+constexpr uint32_t MASK_FIRST = 0x060, MASK_LAST = 0x064, MASK_DATA = 0x064;
 
 // A command executes from shortly before its arrival time (the frame end plus
 // 0.5 us) until a command of the other port ahead of it has been answered
 constexpr int64_t EXECUTE_EARLY_NS = 500, EXECUTE_LATE_NS = 5000;
 
 bool is_boot(uint32_t address) { return address >= BOOT_FIRST && address <= BOOT_LAST; }
+bool is_mask(uint32_t address) { return address >= MASK_FIRST && address <= MASK_LAST; }
 
 // Port of an MDIO register, or -1
 int mdio_port(uint32_t address) {
@@ -75,7 +79,7 @@ int mdio_port(uint32_t address) {
 
 }  // namespace
 
-RegisterFile::RegisterFile(const BootControl &boot) : boot_(boot) {
+RegisterFile::RegisterFile(const BootControl &boot, const MaskControl &mask) : boot_(boot), mask_(mask) {
   for (const auto &entry : register_map()) values_[entry.first] = entry.second.reset;
   values_[0x001] = uint32_t(boot_.golden()) << 31 | 0x00000001;
 }
@@ -87,6 +91,7 @@ void RegisterFile::restart(Span release) {
   last_ = 0;
   mdio_[0] = mdio_[1] = Mdio();
   boot_.restart(release);
+  mask_.restart();
 }
 
 // A write is taken when the master is surely idle over the whole window and
@@ -167,8 +172,10 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
     answer(2);
     return reply;
   }
-  // FLASH_DATA as the first address is accessed count times
-  auto target_of = [&](int n) { return address == FLASH_DATA ? address : address + uint32_t(n); };
+  // FLASH_DATA and MASK_DATA as the first address are accessed count times
+  auto target_of = [&](int n) {
+    return address == FLASH_DATA || address == MASK_DATA ? address : address + uint32_t(n);
+  };
   for (int n = 0; n < count; n++)
     if (!in_map(target_of(n))) {
       answer(3);
@@ -193,6 +200,10 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
           if ((target & 15) == MDIO_COMMAND) mdio_write(mdio_port(target), data, when);
           continue;
         }
+        if (is_mask(target)) {
+          mask_.write(target - MASK_FIRST, data, arrival);
+          continue;
+        }
         if (target == 0x003)
           for (int bit = 8; bit <= 13; bit++)
             if (data >> bit & 1) resets.push_back(Domain(bit - 8));
@@ -215,6 +226,12 @@ Reply RegisterFile::execute(const std::vector<uint8_t> &command, std::vector<Dom
     if (mdio_port(target) >= 0) {
       uint32_t mask = 0;
       put32(reply.payload, mdio_read(mdio_port(target), target & 15, when, mask));
+      reply.mask.push_back(mask);
+      continue;
+    }
+    if (is_mask(target)) {
+      uint32_t mask = 0;
+      put32(reply.payload, mask_.read(target - MASK_FIRST, arrival, fresh && opcode == 1, opcode == 2, mask));
       reply.mask.push_back(mask);
       continue;
     }

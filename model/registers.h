@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "boot.h"
+#include "mask.h"
 
 namespace tbd {
 
@@ -19,7 +20,7 @@ struct Reply {
 
 class RegisterFile {
  public:
-  explicit RegisterFile(const BootControl &boot = BootControl());
+  explicit RegisterFile(const BootControl &boot = BootControl(), const MaskControl &mask = MaskControl());
 
   // Executes one command, returns its reply and the domains it resets. The
   // command arrives at the given time, which places its boot accesses.
@@ -30,8 +31,11 @@ class RegisterFile {
 
   uint32_t value(uint32_t address) const;
   BootControl &boot() { return boot_; }
+  MaskControl &mask() { return mask_; }
+  const MaskControl &mask() const { return mask_; }
   bool operator==(const RegisterFile &other) const {
     return values_ == other.values_ && has_last_ == other.has_last_ && last_ == other.last_ && boot_ == other.boot_ &&
+           mask_ == other.mask_ &&
            mdio_[0] == other.mdio_[0] && mdio_[1] == other.mdio_[1];
   }
 
@@ -59,6 +63,7 @@ class RegisterFile {
   std::map<uint32_t, uint32_t> values_;
   Mdio mdio_[2];
   BootControl boot_;
+  MaskControl mask_;
   bool has_last_ = false;
   uint16_t last_ = 0;
 };

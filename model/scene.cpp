@@ -400,11 +400,10 @@ bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<Com
   return true;
 }
 
-void refuse_mask(const Scene &scene) {
-  bool uses = !scene.land.empty() || !scene.blank.empty() || !scene.mask.empty() || scene.mask_preload_page >= 0;
-  for (const SceneEvent &event : scene.events)
-    if (event.kind.compare(0, 5, "mask_") == 0) uses = true;
-  if (uses) throw std::runtime_error("this model build does not generate land, blanking or mask scenes");
+void apply_mask(const ClosedRow &row, RowInput &input) {
+  input.mask = row.mask;
+  input.mask_classes = int(row.mask_select >> 8 & 3);
+  input.mask_cut = row.mask_cut;
 }
 
 int mask_commands(const Scene &scene, const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends) {
@@ -456,7 +455,6 @@ int mask_commands(const Scene &scene, const SceneEvent &event, uint16_t &sequenc
 
 Run simulate(const Scene &scene) {
   if (scene.boots) throw std::runtime_error("a boot scene has no datapath run");
-  refuse_mask(scene);
   Run run;
   run.grid = scene.grid;
   const int naz = scene.grid.naz();
@@ -510,6 +508,12 @@ Run simulate(const Scene &scene) {
     events.push_back(Event{time, EVENT_PRELOAD, 0, 0});
     run.timeline.push_back(std::to_string(time) + " preload " + std::to_string(scene.preload_scan + 1) + " " +
                            std::to_string(2 * scene.preload_row) + " " + std::to_string(acp / CONTROL_NS));
+    if (scene.mask_preload_page >= 0) {
+      char select[16];
+      snprintf(select, sizeof select, "0x%03x", scene.mask_preload_select);
+      run.timeline.push_back(std::to_string(time) + " mask_preload " + std::to_string(scene.mask_preload_page) + " " +
+                             select);
+    }
   }
   for (int64_t m = preload ? preload_edge + 1 : 0; m <= last_edge; m++) {
     if (std::find(dropped.begin(), dropped.end(), m) != dropped.end()) continue;
@@ -619,6 +623,8 @@ Run simulate(const Scene &scene) {
     if (int slots = mask_commands(scene, event, sequence, sends)) {
       for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
       per_row[{event.scan, event.row}] += slots - 1;
+      if (time + 4000 * (slots - 1) > row_time(event.scan, event.row) + row_ns - 5000)
+        throw std::runtime_error("line " + std::to_string(event.line) + ": the row's commands run past its end");
     } else if (event_commands(event, sequence, sends)) {
       for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
     } else if (kind == "link_ppm") {
@@ -683,8 +689,15 @@ Run simulate(const Scene &scene) {
   std::stable_sort(events.begin(), events.end(), [](const Event &a, const Event &b) { return a.time < b.time; });
 
   // Image state
-  RegisterFile registers;
+  RegisterFile registers(BootControl(), MaskControl(scene.grid.az_bits, scene.grid.range_bits));
+  if (scene.mask_preload_page >= 0)
+    registers.mask().preload(scene.mask_preload_page, scene.mask_preload_select,
+                             mask_page_words(scene, scene.mask_preload_page));
   std::vector<Window> windows;
+
+  // Mask switch: the first visit of its rotation, and when its report has surely arrived
+  int64_t switch_visit = 0, release_at = -1;
+  std::vector<int64_t> norths, mask_writes, mask_data_writes, bus_b_resets;
 
   int count = 0;
   int current_row = 0;
@@ -712,11 +725,20 @@ Run simulate(const Scene &scene) {
     row.valid = n >= 1 && az_ok && open_az && open_link && !expired && !row.abandoned;
     run.stream.push_back(StreamItem{STREAM_ROW, open});
     open = -1;
+    // A row of the new setting may leave the waiting slot from here on
+    if (registers.mask().switch_pending() && row.visit >= switch_visit) {
+      registers.mask().set_report_unknown(true);
+      if (row.valid && release_at < 0) release_at = time + row_ns;
+    }
   };
   auto open_row = [&](int64_t time) {
     ClosedRow row;
     row.visit = rotation * naz + current_row;
     row.open_time = time;
+    row.mask_select = registers.mask().in_use();
+    int page = int(row.mask_select & MASK_PAGE_FIELD);
+    if (page && (row.mask_select & (MASK_LAND_ENABLE | MASK_BLANK_ENABLE)))
+      row.mask = registers.mask().row_words(page - 1, current_row);
     run.rows.push_back(row);
     open = int(run.rows.size()) - 1;
     open_az = az_locked;
@@ -763,6 +785,10 @@ Run simulate(const Scene &scene) {
   };
 
   auto settle = [&](int64_t time) {
+    if (release_at >= 0 && time >= release_at) {
+      registers.mask().release();
+      release_at = -1;
+    }
     // Antenna timeout
     if (have_last && period > 0) {
       int64_t limit = last_cycle + ((3 * period) >> 1);
@@ -808,7 +834,19 @@ Run simulate(const Scene &scene) {
           lose_azimuth(event.time);
           restart = true;
         }
-        if (count == 0) rotation++;  // north, or a wrap without ARP
+        if (count == 0) {
+          // North, or a wrap without ARP. A waiting mask setting takes over
+          // unless the last switch has not been reported.
+          rotation++;
+          norths.push_back(event.time);
+          if (registers.mask().switch_pending() && registers.mask().report_unknown())
+            throw std::runtime_error("north at " + std::to_string(event.time) +
+                                     " ns while the report of the last mask switch is uncertain");
+          if (registers.mask().north()) {
+            switch_visit = rotation * naz;
+            release_at = -1;
+          }
+        }
         if (!az_locked && !restart && arp && run_length >= 8) {
           az_locked = true;
           if (!ever_locked) freeze(event.time);
@@ -921,6 +959,13 @@ Run simulate(const Scene &scene) {
           other.arrival = -1;  // taken with this one
         }
         run.replies.push_back(group);
+        for (const Command *sent : {&command, partner >= 0 ? &commands[partner] : nullptr}) {
+          if (!sent || sent->payload.size() < 12 || sent->payload[4] != 2) continue;
+          uint32_t address = uint32_t(sent->payload[10]) << 8 | sent->payload[11];
+          int64_t arrival = sent == &command ? command.arrival : sent->time + frame_ns(sent->payload.size()) + 500;
+          if (address >= 0x060 && address <= 0x064) mask_writes.push_back(arrival);
+          if (address == 0x064) mask_data_writes.push_back(arrival);
+        }
 
         // Register effects
         for (uint32_t address = 0x010; address <= 0x015; address++)
@@ -936,6 +981,12 @@ Run simulate(const Scene &scene) {
         for (Domain domain : resets) {
           switch (domain) {
             case DOMAIN_UPDATE: {
+              // The report restarts, so a held page is released by the first row after the reset
+              registers.mask().update_reset(reset_time);
+              if (registers.mask().switch_pending()) {
+                registers.mask().set_report_unknown(true);
+                release_at = -1;
+              }
               if (open >= 0) {
                 run.rows[open].abandoned = true;
                 close_row(reset_time, false);
@@ -954,12 +1005,26 @@ Run simulate(const Scene &scene) {
               run.stream.push_back(StreamItem{STREAM_CLEAR_PLANES, -1});
               windows.push_back(Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL, true});
               break;
-            case DOMAIN_SDRAM_B:
+            case DOMAIN_SDRAM_B: {
+              // A loss of the mask. Rows that took a page and may not have
+              // finished their mask read are cut off.
+              registers.mask().loss(reset_time);
+              release_at = -1;
+              bus_b_resets.push_back(reset_time);
+              for (size_t n = 0; n < run.rows.size(); n++) {
+                ClosedRow &row = run.rows[n];
+                bool taken = int(n) == open || row.close_time >= reset_time - 2 * row_ns;
+                if (row.mask.empty() || !taken) continue;
+                if (ever_locked && run.settings.zbias < 256)
+                  throw std::runtime_error("an SDRAM B reset cuts off masked rows while ZBIAS is below 256");
+                row.mask_cut = true;
+              }
               run.stream.push_back(StreamItem{STREAM_CLEAR_SLOTS, -1});
               run.stream.push_back(StreamItem{STREAM_CLEAR_CLUTTER, -1});
               windows.push_back(
                   Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL | MARK_LOOSE, true});
               break;
+            }
             case DOMAIN_LINK:
               restart_link(reset_time);
               relock(reset_time);
@@ -974,6 +1039,20 @@ Run simulate(const Scene &scene) {
   }
   settle(run.end_time);
   if (open >= 0) run.rows.pop_back();  // still open at the end
+
+  // Mask writes keep clear of north, and load rows wait for bus B to initialise
+  for (int64_t write : mask_writes)
+    for (int64_t north : norths)
+      if (std::llabs(write - north) < 10000)
+        throw std::runtime_error("mask register write at " + std::to_string(write) + " ns within 10 us of north");
+  for (int64_t write : mask_data_writes) {
+    bool early = write < 450000;
+    for (int64_t reset : bus_b_resets)
+      if (write >= reset && write < reset + 250000) early = true;
+    if (early)
+      throw std::runtime_error("MASK_DATA write at " + std::to_string(write) +
+                               " ns before bus B has surely initialised");
+  }
 
   // Start-up and open windows
   if (first_lock_time < 0) throw std::runtime_error("the scene never reaches azimuth lock");

@@ -109,7 +109,15 @@ struct ClosedRow {
   bool valid = false;
   bool abandoned = false;
   int marks = 0;
+  // Mask setting taken at the open (MASK_SELECT format), its mask row, and
+  // whether a loss cut the row off
+  uint32_t mask_select = 0;
+  std::vector<uint32_t> mask;
+  bool mask_cut = false;
 };
+
+// Mask fields of a row's input to the integrator
+void apply_mask(const ClosedRow &row, RowInput &input);
 
 enum StreamKind { STREAM_ROW, STREAM_CLEAR_PLANES, STREAM_CLEAR_SLOTS, STREAM_CLEAR_CLUTTER, STREAM_UNLOCK,
                   STREAM_ABANDON };
@@ -191,9 +199,6 @@ struct CommandSend {
 // Commands of a read, write, duplicate or malformed event, numbered on from
 // sequence. Other kinds give none and return false.
 bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends);
-
-// Refuses scenes with land, blanking sectors or a mask
-void refuse_mask(const Scene &scene);
 
 // Commands of a mask event, 4 us apart, numbered on from sequence. Returns
 // the number of 4 us command slots used, 0 for any other kind.

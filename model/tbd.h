@@ -54,6 +54,7 @@ Candidate decode_candidate(int k);
 std::vector<uint16_t> bin_row(const std::vector<const std::vector<uint16_t> *> &sweeps, int nr);
 uint16_t normalize(uint16_t x, uint16_t c0, const Settings &settings);
 uint16_t clutter_next(uint16_t x, uint16_t c0, const Settings &settings);
+bool masked(const std::vector<uint32_t> &mask, int classes, int range);
 
 // Fixed pool of worker threads for the recursion
 class WorkerPool {
@@ -95,6 +96,10 @@ struct RowInput {
   bool bits_given = false;       // predecessor validity taken from outside
   uint8_t bits = 0;
   bool written_unknown = false;  // row abandoned, its stores unknown
+  // Mask row of the row's setting, NR / 16 words, empty when the setting masks nothing
+  std::vector<uint32_t> mask;
+  int mask_classes = 0;          // bit 0 land, bit 1 blanking
+  bool mask_cut = false;         // read given up or marked by a loss, so z = 0 and no clutter write
 };
 
 struct RowOutput {

@@ -122,6 +122,26 @@ sed '1d' "$case_dir/predicted.txt" > "$case_dir/received.txt"
 expect_check fail "boot: another reply missing"
 restore
 
+# Mask: a read-back word, a MASK_STATUS bit, and an image that ignores the mask
+case_dir=$build/self/mask
+rm -rf "$case_dir"
+mkdir -p "$case_dir"
+"$model" generate "$(dirname "$0")/../../tests/cases/coast.scene" "$case_dir" > /dev/null || result bad "generate coast"
+"$model" predict "$case_dir" || result bad "predict coast"
+cp "$case_dir/predicted.txt" "$case_dir/received.txt"
+expect_check pass "mask: model frames"
+awk '$4 ~ /^5443....8110000000000064/ && !done { $4 = substr($4, 1, 120) (substr($4, 121, 1) == "5" ? "4" : "5") substr($4, 122); done = 1 } { print }' \
+  "$case_dir/predicted.txt" > "$case_dir/received.txt"
+expect_check fail "mask: read-back word changed"
+awk '$4 ~ /^5443....8101000000000061/ && !done { $4 = substr($4, 1, 27) (substr($4, 28, 1) == "d" ? "c" : "d") substr($4, 29); done = 1 } { print }' \
+  "$case_dir/predicted.txt" > "$case_dir/received.txt"
+expect_check fail "mask: MASK_STATUS refusal bits changed"
+cp "$case_dir/predicted.txt" "$case_dir/received.txt"
+cp "$case_dir/expected.txt" "$case_dir/expected.good"
+grep -v '^mask_row' "$case_dir/expected.good" > "$case_dir/expected.txt"
+expect_check fail "mask: video of a masked scene against an unmasked model"
+cp "$case_dir/expected.good" "$case_dir/expected.txt"
+
 # Every committed scene generates and passes against its own prediction, a
 # boot scene in each of its configurations
 for scene in "$(dirname "$0")"/../../tests/cases/*.scene; do

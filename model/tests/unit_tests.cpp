@@ -794,6 +794,215 @@ static void mask_syntax() {
   expect(thrown, "load past the last row refused");
 }
 
+static void mask_normalizer() {
+  Grid grid{3, 4};
+  Integrator integrator(grid, Settings{}, 1);
+  RowInput row;
+  row.visit = 8;
+  row.valid = true;
+  row.x.assign(16, 1000);
+  integrator.process(row);
+
+  // Cell 2 land, cell 3 blanking, cell 17 does not exist: word 0 only
+  row.visit = 16;
+  row.x.assign(16, 3000);
+  row.mask = {uint32_t(1) << 4 | uint32_t(2) << 6};
+  row.mask_classes = 1;
+  RowOutput out = integrator.process(row);
+  expect_equal(out.z[2], 0, "masked land cell gives z = 0");
+  expect_equal(integrator.clutter(0, 2), 0, "masked cell writes 0");
+  expect_equal(out.z[3], 384, "blanking bit ignored with only land enabled");
+  expect_equal(integrator.clutter(0, 3), 1250, "unmasked cell learns");
+  expect(integrator.clutter_valid(0), "masked row sets the tag");
+
+  row.visit = 24;
+  row.mask_classes = 3;
+  out = integrator.process(row);
+  expect_equal(out.z[3], 0, "blanking cell masked once enabled");
+  expect_equal(integrator.clutter(0, 3), 0, "blanking cell writes 0");
+  expect_equal(integrator.clutter(0, 2), 0, "land cell stays at 0");
+
+  // Unmasked again: a stored value below CMIN seeds the cell, the others run on
+  row.visit = 32;
+  row.mask.clear();
+  row.mask_classes = 0;
+  row.x.assign(16, 5000);
+  out = integrator.process(row);
+  expect_equal(out.z[2], 0, "unmasked cell seeded, z = 0 once");
+  expect_equal(integrator.clutter(0, 2), 5000, "unmasked cell seeded from its own data");
+  // 5000 * 256 / 1468 = 871, minus 384 (map 1250, then 1468)
+  expect_equal(out.z[5], 487, "cells never masked are not seeded");
+  row.visit = 40;
+  out = integrator.process(row);
+  expect_equal(out.z[2], 0, "learned level after the seed");
+
+  // Invalid rows write no zeros
+  row.visit = 48;
+  row.valid = false;
+  row.mask = {0xFFFFFFFF};
+  row.mask_classes = 3;
+  integrator.process(row);
+  expect_equal(integrator.clutter(0, 2), 5000, "invalid masked row writes nothing");
+
+  // A row cut off by a loss gives z = 0, writes nothing and leaves the tag clear
+  row.visit = 56;
+  row.valid = true;
+  row.mask = {0};
+  row.mask_cut = true;
+  row.x.assign(16, 40000);
+  out = integrator.process(row);
+  expect_equal(out.z[9], 0, "cut row gives z = 0");
+  expect_equal(integrator.clutter(0, 9), 2295, "cut row writes no clutter");
+  expect(!integrator.clutter_valid(0), "cut row leaves the tag clear");
+  row.visit = 64;
+  row.mask.clear();
+  row.mask_cut = false;
+  out = integrator.process(row);
+  expect_equal(out.z[9], 0, "next visit after a cut row seeds");
+  expect_equal(integrator.clutter(0, 9), 40000, "next visit after a cut row takes x");
+}
+
+// Register commands to the mask, one at a time on port A
+struct MaskHost {
+  RegisterFile registers{BootControl(), MaskControl(5, 8)};
+  uint16_t sequence = 0;
+  int64_t time = 1000000;
+  std::vector<Domain> resets;
+
+  Reply send(int opcode, uint32_t address, const std::vector<uint32_t> &data, int count = 0) {
+    time += 4000;
+    return registers.execute(make_command(++sequence, opcode, address, data, count), resets, time);
+  }
+  uint32_t word(const Reply &reply, size_t n) const {
+    size_t at = 12 + 4 * n;
+    return uint32_t(reply.payload[at]) << 24 | uint32_t(reply.payload[at + 1]) << 16 |
+           uint32_t(reply.payload[at + 2]) << 8 | reply.payload[at + 3];
+  }
+  uint32_t status() { return word(send(1, 0x061, {}), 0); }
+  void load(int page, uint32_t fill) {
+    send(2, 0x062, {uint32_t(page + 1)});
+    for (int a = 0; a < 32; a++) send(2, 0x064, std::vector<uint32_t>(16, fill + uint32_t(a)));
+    time += 8000;
+    send(2, 0x062, {3});
+  }
+};
+
+static void mask_registers() {
+  MaskHost host;
+  expect_equal(host.status(), 0x00040000, "MASK_STATUS after power-up");
+  host.send(2, 0x060, {0x101});
+  expect_equal(host.status(), 0x00050000, "select of an empty page refused");
+  host.send(2, 0x064, {7});
+  expect_equal(host.status() & 0x20000, 0x20000, "MASK_DATA with no load refused");
+  host.send(2, 0x062, {9});
+  expect_equal(host.status() & 0x80000, 0x80000, "unknown command refused");
+
+  // Open, every row, close
+  host.send(2, 0x062, {1});
+  expect_equal(host.status(), 0x00010100, "open clears bits 17 and 18, page loading");
+  for (int a = 0; a < 31; a++) host.send(2, 0x064, std::vector<uint32_t>(16, 0x100 + uint32_t(a)));
+  host.time += 8000;
+  host.send(2, 0x062, {3});
+  expect_equal(host.status(), 0x01F90100, "close with a row missing refused");
+  host.send(2, 0x064, std::vector<uint32_t>(8, 0x11F));
+  host.send(2, 0x063, {0x0004});
+  host.send(2, 0x062, {4});
+  expect_equal(host.status() & 0x80000, 0x80000, "read row with half a row appended refused");
+  host.send(2, 0x064, std::vector<uint32_t>(8, 0x11F));
+  host.time += 8000;
+  host.send(2, 0x062, {3});
+  expect_equal(host.status(), 0x02010200, "close accepted, page 0 loaded");
+  host.send(2, 0x064, {1});
+  expect_equal(host.status() & 0x20000, 0x20000, "MASK_DATA after the close refused");
+
+  // Read-back, with a duplicate read that takes nothing
+  host.send(2, 0x063, {0x0004});
+  host.send(2, 0x062, {4});
+  host.time += 4000;
+  Reply first = host.send(1, 0x064, {}, 2);
+  expect(host.word(first, 0) == 0x104 && host.word(first, 1) == 0x104 && first.mask[1] == 0xFFFFFFFF,
+         "read-back of row 4");
+  std::vector<uint8_t> again = make_command(host.sequence, 1, 0x064, {}, 3);
+  Reply duplicate = host.registers.execute(again, host.resets, host.time += 4000);
+  expect(duplicate.payload[7] == 1 && duplicate.mask[2] == 0xFFFFFFFF, "duplicate MASK_DATA read answered");
+  host.send(1, 0x064, {}, 14);
+  Reply wrapped = host.send(1, 0x064, {}, 1);
+  expect(wrapped.mask[0] == 0xFFFFFFFF && host.word(wrapped, 0) == 0x104, "reads start again after the last word");
+  Reply in_write = host.send(2, 0x064, {5});
+  expect_equal(in_write.mask[0], 0, "MASK_DATA in a write reply not compared");
+
+  // Select, north, held page
+  host.send(2, 0x060, {0x301});
+  expect_equal(host.status() & 0x1F, 0x10, "select waits for north");
+  expect_equal(host.word(host.send(1, 0x060, {}), 0), 0x301, "MASK_SELECT reads the waiting setting");
+  host.send(2, 0x062, {1});
+  expect_equal(host.status() & 0x80000, 0x80000, "open of the waiting page refused");
+  MaskControl &mask = host.registers.mask();
+  expect(mask.north(), "switch at north");
+  expect_equal(host.status() & 0xFF, 0x0D, "page 0 in use with both classes");
+  mask.release();
+  host.load(1, 0x200);
+  expect_equal(host.status() & 0xF00, 0xA00, "page 1 loaded beside the page in use");
+  host.send(2, 0x060, {0x102});
+  expect(mask.north(), "switch to page 1");
+  expect_equal(host.status() & 0xDF, 0x46, "page 0 held after the switch");
+  host.send(2, 0x062, {1});
+  expect_equal(host.status() & 0x80000, 0x80000, "open of the held page refused");
+  host.send(2, 0x060, {0x000});
+  expect(!mask.north(), "a second switch waits for the report");
+  expect_equal(host.status() & 0x10, 0x10, "bit 4 stays set");
+  mask.release();
+  expect(mask.north(), "switch once the report arrived");
+  expect_equal(host.status() & 0xDF, 0x80, "page 1 held, setting none");
+  mask.release();
+  host.send(2, 0x060, {0x102});
+  host.send(2, 0x060, {0x000});
+  expect_equal(host.status() & 0x10, 0, "a select equal to the setting in use cancels the waiting one");
+  host.send(2, 0x060, {0x003});
+  expect_equal(host.status() & 0x10000, 0x10000, "page field 3 refused");
+
+  // A second open of the loading page starts again, an open of the other abandons it
+  host.send(2, 0x062, {1});
+  host.send(2, 0x064, std::vector<uint32_t>(16, 1));
+  host.send(2, 0x062, {2});
+  expect_equal(host.status() & 0xFFF00F00, 0x00000400, "open of page 1 empties page 0's load");
+
+  // Words past the end of a row in one command are refused
+  MaskHost row_end;
+  row_end.send(2, 0x062, {1});
+  row_end.send(2, 0x064, std::vector<uint32_t>(15, 3));
+  row_end.send(2, 0x064, {3, 4, 5});
+  expect_equal(row_end.status() & 0xFFF20000, 0x00120000, "words past a row's end refused");
+
+  // Loss
+  MaskHost lost;
+  lost.load(0, 0x40);
+  lost.send(2, 0x060, {0x101});
+  lost.registers.mask().north();
+  lost.registers.mask().release();
+  lost.send(2, 0x060, {0x100});
+  lost.registers.mask().loss(lost.time);
+  Reply soon = lost.send(1, 0x061, {});
+  expect((lost.word(soon, 0) & soon.mask[0]) == 0x00040000 && soon.mask[0] == 0x000F8FFF,
+         "loss empties the pages, bit 14 hidden");
+  lost.time += 10000;
+  expect_equal(lost.status() & 0xFFFFF, 0x40000, "loss sets the mask to none and cancels the switch");
+  lost.send(2, 0x060, {0x101});
+  expect_equal(lost.status() & 0x10000, 0x10000, "select after a loss refused");
+
+  // Timing that the scenes must keep clear of
+  MaskHost early;
+  early.send(2, 0x062, {1});
+  early.send(2, 0x064, std::vector<uint32_t>(16, 1));
+  bool thrown = false;
+  try {
+    early.registers.execute(make_command(++early.sequence, 2, 0x064, {1}), early.resets, early.time + 2000);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "MASK_DATA while a row may still be moving refused by the generator");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -811,6 +1020,12 @@ int main() {
     expect(false, std::string("preload files: ") + error.what());
   }
   rotation_wrap();
+  mask_normalizer();
+  try {
+    mask_registers();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask registers: ") + error.what());
+  }
   try {
     mask_syntax();
   } catch (const std::exception &error) {
