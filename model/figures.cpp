@@ -9,6 +9,7 @@
 #include <iostream>
 #include <stdexcept>
 
+#include "mask.h"
 #include "scene.h"
 
 namespace tbd {
@@ -68,6 +69,14 @@ struct Craft {
   }
 };
 
+// Rows in which the transmitter is silent
+struct Silence {
+  int first_row, rows, first_scan, last_scan;
+  bool covers(int scan, int row) const {
+    return scan >= first_scan && scan <= last_scan && row >= first_row && row < first_row + rows;
+  }
+};
+
 struct Experiment {
   Experiment(const std::string &name_in, uint64_t seed_in, int scans_in)
       : name(name_in), seed(seed_in), scans(scans_in) {}
@@ -76,6 +85,32 @@ struct Experiment {
   int scans;
   double clutter_mean = 1000, shape = 2.0;
   std::vector<Craft> craft;
+
+  // Land from the coast out to the last cell, in a band of rows
+  int coast_first_row = 0, coast_rows = 0;
+  double land_db = 25, land_fluctuation_db = 6, terrain_db = 4;
+  std::vector<Silence> silent;
+  // Mask pages and the setting in use in each scan (MASK_SELECT form)
+  std::vector<std::vector<uint32_t>> pages;
+  std::vector<uint32_t> setting;
+
+  int coast(int row, int nr) const {
+    int a = row - coast_first_row;
+    if (a < 0 || a >= coast_rows) return nr;
+    double edge = 0.86 * nr + 0.05 * nr * std::sin(3.0 * M_PI * a / coast_rows) +
+                  0.02 * nr * std::sin(2.0 * M_PI * a / 57.0);
+    return std::min(nr, int(edge));
+  }
+  bool is_silent(int scan, int row) const {
+    for (const Silence &silence : silent)
+      if (silence.covers(scan, row)) return true;
+    return false;
+  }
+  bool in_sector(int row) const {
+    for (const Silence &silence : silent)
+      if (row >= silence.first_row && row < silence.first_row + silence.rows) return true;
+    return false;
+  }
 };
 
 struct Detection {
@@ -119,17 +154,38 @@ double run_experiment(const Experiment &experiment, const Grid &grid, const Sett
               target[cell + k] = std::max(target[cell + k], std::pow(10.0, c.snr_db / 20.0));
         }
       }
+      // Land and silent rows draw the same speckle as the sea, so the sea
+      // elsewhere is the same as in an experiment without them
       Draw speckle(experiment.seed * 7919 + uint64_t(s) * naz + uint64_t(a));
+      const bool silent = experiment.is_silent(s, a);
+      const int coast = experiment.coast(a, nr);
       for (int r = 0; r < nr; r++) {
         double db = 6.0 * (0.5 - double(r) / nr) + 3.0 * std::sin(2.0 * M_PI * a / naz);
         double mean = experiment.clutter_mean * std::pow(10.0, db / 20.0);
         double sigma = 2.0 * mean / std::sqrt(M_PI);
         double texture = speckle.gamma(experiment.shape) / experiment.shape;
+        double land = -1;
+        if (r >= coast) {
+          Draw terrain(mix(experiment.seed ^ 0x7E44A1Dull) ^ uint64_t(a) << 20 ^ uint64_t(r));
+          Draw scintillation(mix(experiment.seed ^ 0x5C1A7Eull) ^ uint64_t(s) << 40 ^ uint64_t(a) << 20 ^ uint64_t(r));
+          double land_db = experiment.land_db + experiment.terrain_db * terrain.normal() +
+                           experiment.land_fluctuation_db * scintillation.normal();
+          land = mean * std::pow(10.0, land_db / 20.0);
+        }
         uint64_t sum = 0;
         for (int n = 0; n < 4; n++) {
-          double in = speckle.normal() * std::sqrt(texture / 2.0) + target[r];
+          double in = speckle.normal() * std::sqrt(texture / 2.0);
           double quadrature = speckle.normal() * std::sqrt(texture / 2.0);
-          sum += uint64_t(std::min(65535.0, std::floor(sigma * std::sqrt(in * in + quadrature * quadrature) + 0.5)));
+          double amplitude;
+          if (silent) {
+            amplitude = 0.1 * sigma * std::sqrt((in * in + quadrature * quadrature) / texture);
+          } else if (land >= 0) {
+            amplitude = land + sigma * target[r];
+          } else {
+            in += target[r];
+            amplitude = sigma * std::sqrt(in * in + quadrature * quadrature);
+          }
+          sum += uint64_t(std::min(65535.0, std::floor(amplitude + 0.5)));
         }
         x[r] = uint16_t((sum * recip(2)) >> 17);  // two sweeps of two samples
       }
@@ -137,6 +193,12 @@ double run_experiment(const Experiment &experiment, const Grid &grid, const Sett
       row.visit = int64_t(s + 1) * naz + a;
       row.valid = true;
       row.x = x;
+      uint32_t setting = size_t(s) < experiment.setting.size() ? experiment.setting[s] : 0;
+      if ((setting & MASK_PAGE_FIELD) && (setting & (MASK_LAND_ENABLE | MASK_BLANK_ENABLE))) {
+        const std::vector<uint32_t> &page = experiment.pages[(setting & MASK_PAGE_FIELD) - 1];
+        row.mask.assign(page.begin() + size_t(a) * nr / 16, page.begin() + size_t(a + 1) * nr / 16);
+        row.mask_classes = int(setting >> 8 & 3);
+      }
       auto start = std::chrono::steady_clock::now();
       RowOutput out = integrator.process(row);
       recursion_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -217,6 +279,34 @@ Score score(const std::vector<Detection> &detections, const Experiment &experime
   return result;
 }
 
+bool masked_cell(const Experiment &experiment, int scan, int row, int cell, int nr) {
+  uint32_t setting = size_t(scan) < experiment.setting.size() ? experiment.setting[scan] : 0;
+  if (!(setting & MASK_PAGE_FIELD)) return false;
+  const std::vector<uint32_t> &page = experiment.pages[(setting & MASK_PAGE_FIELD) - 1];
+  return masked(std::vector<uint32_t>(page.begin() + size_t(row) * nr / 16, page.begin() + size_t(row + 1) * nr / 16),
+                int(setting >> 8 & 3), cell);
+}
+
+bool near_craft(const Detection &d, const Experiment &experiment, int naz) {
+  for (const Craft &c : experiment.craft)
+    for (const Meeting &m : c.meetings)
+      if (near(d, m, naz, 3 + c.rows, 6 + c.cells)) return true;
+  return false;
+}
+
+// Within cells and rows of land
+bool near_land(const Experiment &experiment, int row, int cell, int rows, int cells, int naz, int nr) {
+  for (int d = -rows; d <= rows; d++)
+    if (cell >= experiment.coast(((row + d) % naz + naz) % naz, nr) - cells) return true;
+  return false;
+}
+
+bool near_sector(const Experiment &experiment, int row, int rows, int naz) {
+  for (int d = -rows; d <= rows; d++)
+    if (experiment.in_sector(((row + d) % naz + naz) % naz)) return true;
+  return false;
+}
+
 }  // namespace
 
 int figures_main(int argc, char **argv) {
@@ -255,6 +345,7 @@ int figures_main(int argc, char **argv) {
   plan_tracks(craft.craft, craft.scans, naz);
   std::vector<std::vector<uint16_t>> smax;
   double seconds = run_experiment(craft, grid, settings, threads, smax);
+  const std::vector<std::vector<uint16_t>> smax_craft = smax;
   snprintf(line, sizeof line, "recursion: %.3f s per full scan (2048 x 1024 x 16, 81 candidates), %d threads\n",
            seconds, threads);
   both(line);
@@ -363,6 +454,172 @@ int figures_main(int argc, char **argv) {
     double near_ship = double(around) / meetings;
     snprintf(line, sizeof line, "%9d  %10.2f  %8.3f\n", threshold, near_ship, double(hits) / chances);
     both(line);
+  }
+
+  // D: the craft of A with a coast, two narrow blanking sectors that craft
+  // cross, and a wide sector that is silent for five scans and then
+  // transmits again, with the mask off and on
+  const int nr = grid.nr();
+  Experiment coast("coast", 1001, 12);
+  coast.craft = craft.craft;
+  for (Craft &c : coast.craft) c.meetings.clear();
+  coast.coast_first_row = 1024;
+  coast.coast_rows = 512;
+  coast.silent = {{300, 4, 0, 99}, {800, 4, 0, 99}, {1700, 256, 0, 4}};
+  const int crossing_first = int(coast.craft.size());
+  for (int sector = 0; sector < 2; sector++)
+    for (int n = 0; n < 24; n++) {
+      // 1.5 rows a scan, entering the sector in scan 5 or 6
+      Craft c;
+      int sense = n % 2 ? -1 : 1;
+      c.range_m = 3000 + 120 * n;
+      c.range_rate = 0.5;
+      c.cross = sense * 1.5 * 2.0 * M_PI * c.range_m / naz;
+      c.row = coast.silent[sector].first_row + (sense > 0 ? -8.25 : coast.silent[sector].rows - 1 + 8.25);
+      c.snr_db = 15;
+      coast.craft.push_back(c);
+    }
+  plan_tracks(coast.craft, coast.scans, naz);
+  {
+    // Page 0 masks the land and every sector, page 1 the land and the narrow sectors
+    coast.pages.assign(2, std::vector<uint32_t>(size_t(naz) * nr / 16, 0));
+    for (int page = 0; page < 2; page++)
+      for (int a = 0; a < naz; a++)
+        for (int r = 0; r < nr; r++) {
+          uint32_t bits = 0;
+          if (r >= coast.coast(a, nr)) bits |= 1;
+          for (size_t k = 0; k < coast.silent.size(); k++)
+            if ((page == 0 || k < 2) && a >= coast.silent[k].first_row && a < coast.silent[k].first_row + coast.silent[k].rows)
+              bits |= 2;
+          coast.pages[page][size_t(a) * nr / 16 + r / 16] |= bits << (2 * (r % 16));
+        }
+  }
+  const int threshold = settings.threshold;
+  std::vector<std::vector<Detection>> found(2);
+  for (int on = 0; on < 2; on++) {
+    coast.setting.assign(coast.scans, 0);
+    if (on)
+      for (int scan = 0; scan < coast.scans; scan++) coast.setting[scan] = (scan < 5 ? 1 : 2) | 0x300;
+    run_experiment(coast, grid, settings, threads, smax);
+    found[on] = detect_all(smax, grid, threshold);
+  }
+  coast.setting.assign(coast.scans, 0);
+  for (int scan = 0; scan < coast.scans; scan++) coast.setting[scan] = (scan < 5 ? 1 : 2) | 0x300;
+
+  snprintf(line, sizeof line,
+           "\nD. coast, seed 1001, the 128 craft of A and 48 craft crossing two 4-row blanking sectors, rows 1700 to 1955 "
+           "silent in scans 0 to 4, 12 scans, threshold %d\n", threshold);
+  both(line);
+  both("false plots per scan, scans 3 to 11\n");
+  both("mask  sea  within 6 cells and 3 rows of land  on land  narrow sectors  in masked cells\n");
+  for (int on = 0; on < 2; on++) {
+    double sea = 0, shore = 0, land = 0, sectors = 0, in_mask = 0;
+    for (const Detection &d : found[on]) {
+      if (d.scan < 3 || near_craft(d, coast, naz)) continue;
+      if (masked_cell(coast, d.scan, d.row, d.cell, nr)) in_mask++;
+      if (d.cell >= coast.coast(d.row, nr)) land++;
+      else if (near_land(coast, d.row, d.cell, 3, 6, naz, nr)) shore++;
+      else if (near_sector(coast, d.row, 3, naz) && !(d.row >= 1697 && d.row < 1959)) sectors++;
+      else if (!(d.row >= 1697 && d.row < 1959)) sea++;
+    }
+    double scans = coast.scans - 3;
+    snprintf(line, sizeof line, "%4s  %5.1f  %10.1f  %7.1f  %14.1f  %15.1f\n", on ? "on" : "off", sea / scans,
+             shore / scans, land / scans, sectors / scans, in_mask / scans);
+    both(line);
+  }
+
+  // Pd of the craft of A away from land and the sectors, against A itself
+  both("Pd of the craft of A more than 12 cells and 4 rows from land and sectors, scans 3 to 9\n");
+  both("run        6dB    9dB   12dB   15dB\n");
+  {
+    auto detections_a = detect_all(smax_craft, grid, threshold);
+    const std::vector<Detection> *lists[3] = {&detections_a, &found[0], &found[1]};
+    const char *names[3] = {"A", "mask off", "mask on"};
+    for (int k = 0; k < 3; k++) {
+      int hits[4] = {0, 0, 0, 0}, chances[4] = {0, 0, 0, 0};
+      for (int n = 0; n < crossing_first; n++) {
+        const Craft &c = coast.craft[n];
+        int level = int(std::lround((c.snr_db - 6) / 3));
+        for (const Meeting &m : c.meetings) {
+          int scan = int(m.visit / naz), row = int(m.visit % naz);
+          if (scan < 3 || scan > 9 || near_land(coast, row, m.cell, 4, 12, naz, nr) || near_sector(coast, row, 4, naz))
+            continue;
+          chances[level]++;
+          for (const Detection &d : *lists[k])
+            if (near(d, m, naz, 1, 2)) {
+              hits[level]++;
+              break;
+            }
+        }
+      }
+      snprintf(line, sizeof line, "%-8s  %5.3f  %5.3f  %5.3f  %5.3f   (%d meetings)\n", names[k],
+               double(hits[0]) / chances[0], double(hits[1]) / chances[1], double(hits[2]) / chances[2],
+               double(hits[3]) / chances[3], chances[0] + chances[1] + chances[2] + chances[3]);
+      both(line);
+    }
+  }
+
+  // Crossing craft: scans inside a sector, plots while inside, reacquisition after it
+  both("craft crossing a 4-row blanking sector at 1.5 rows a scan, 15 dB\n");
+  both("mask  craft  scans inside  Pd before  plots inside  reacquired after 1, 2, 3 scans  not by scan 11\n");
+  for (int on = 0; on < 2; on++) {
+    int count = 0, inside = 0, inside_plots = 0, before = 0, before_hits = 0, reacquired[3] = {0, 0, 0}, never = 0;
+    for (size_t n = crossing_first; n < coast.craft.size(); n++) {
+      const Craft &c = coast.craft[n];
+      auto hit = [&](const Meeting &m) {
+        for (const Detection &d : found[on])
+          if (near(d, m, naz, 1, 2)) return true;
+        return false;
+      };
+      int last_inside = -1;
+      for (size_t k = 0; k < c.meetings.size(); k++)
+        if (coast.in_sector(int(c.meetings[k].visit % naz))) last_inside = int(k);
+      if (last_inside < 0) continue;
+      count++;
+      for (size_t k = 0; k < c.meetings.size(); k++) {
+        const Meeting &m = c.meetings[k];
+        bool in = coast.in_sector(int(m.visit % naz));
+        if (in) {
+          inside++;
+          inside_plots += hit(m);
+        } else if (int(k) < last_inside && m.visit >= 3 * naz) {
+          before++;
+          before_hits += hit(m);
+        }
+      }
+      int after = 0;
+      for (size_t k = last_inside + 1; k < c.meetings.size(); k++) {
+        after++;
+        if (hit(c.meetings[k])) break;
+        if (k + 1 == c.meetings.size()) after = 0;
+      }
+      if (after >= 1 && after <= 3) reacquired[after - 1]++;
+      else if (after == 0) never++;
+    }
+    snprintf(line, sizeof line, "%4s  %5d  %12.2f  %9.3f  %12.3f  %10d %d %d  %14d\n", on ? "on" : "off", count,
+             double(inside) / count, double(before_hits) / before, double(inside_plots) / inside, reacquired[0],
+             reacquired[1], reacquired[2], never);
+    both(line);
+  }
+
+  // M1: rows 1700 to 1955 silent in scans 0 to 4, transmitting from scan 5
+  both("false plots per scan in rows 1700 to 1955, silent in scans 0 to 4 (masked there when the mask is on)\n");
+  both("scan   ");
+  for (int scan = 3; scan < coast.scans; scan++) {
+    snprintf(line, sizeof line, "%6d", scan);
+    both(line);
+  }
+  both("\n");
+  for (int on = 0; on < 2; on++) {
+    both(on ? "on     " : "off    ");
+    for (int scan = 3; scan < coast.scans; scan++) {
+      int plots = 0;
+      for (const Detection &d : found[on])
+        if (d.scan == scan && d.row >= 1700 && d.row < 1956 && !near_craft(d, coast, naz)) plots++;
+      snprintf(line, sizeof line, "%6d", plots);
+      both(line);
+    }
+    both("\n");
   }
   return 0;
 }
