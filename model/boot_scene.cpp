@@ -15,6 +15,7 @@ namespace {
 constexpr Span POWER_UP_RELEASE = {8000, 20000};
 constexpr int64_t RESTART_EARLY_NS = 500, RESTART_LATE_NS = 10000;
 constexpr int64_t LINK_WAIT_NS = 40000;
+constexpr int64_t BUS_B_WAIT_NS = 450000;
 constexpr int64_t END_MARGIN_NS = 5000;
 
 struct BootEvent {
@@ -122,6 +123,8 @@ BootChain simulate_boots(const Scene &scene) {
     if (events.empty() || events.front().kind != "clock_stop" || events.front().time != 0)
       registers.restart(POWER_UP_RELEASE);
     int64_t ready = LINK_WAIT_NS;
+    // Bus B takes only four rows of a mask load until it has initialised
+    int64_t bus_b_ready = BUS_B_WAIT_NS;
     int64_t end = -1;
     bool power_cycle = false;
 
@@ -134,6 +137,9 @@ BootChain simulate_boots(const Scene &scene) {
       if (event.kind == "command") {
         if (!running || event.time < ready)
           throw std::runtime_error(text_of("command while the board clock is stopped or the PHYs are down", event.line));
+        if (event.payload.size() > 12 && event.payload[4] == 2 && event.payload[10] == 0 && event.payload[11] == 0x64 &&
+            event.time < bus_b_ready)
+          throw std::runtime_error(text_of("MASK_DATA write before bus B has surely initialised", event.line));
         // Timeline times are frame starts
         int64_t start = event.time - frame_ns(event.payload.size()) - 500;
         run.timeline.push_back(std::to_string(start) + " command " + (event.port ? "b " : "a ") + to_hex(event.payload));
@@ -159,6 +165,7 @@ BootChain simulate_boots(const Scene &scene) {
         running = true;
         registers.restart(Span{event.time + RESTART_EARLY_NS, event.time + RESTART_LATE_NS});
         ready = event.time + LINK_WAIT_NS;
+        bus_b_ready = event.time + BUS_B_WAIT_NS;
         run.timeline.push_back(std::to_string(event.time) + " clock_start");
       } else {
         end = event.time;

@@ -1003,6 +1003,100 @@ static void mask_registers() {
   expect(thrown, "MASK_DATA while a row may still be moving refused by the generator");
 }
 
+static bool generator_refuses(const std::string &text) {
+  try {
+    simulate(scene_of(text));
+  } catch (const std::exception &) {
+    return true;
+  }
+  return false;
+}
+
+// MASK_STATUS values in reply order, with their compare masks
+static std::vector<std::pair<uint32_t, uint32_t>> mask_status_replies(const Run &run) {
+  std::vector<std::pair<uint32_t, uint32_t>> out;
+  for (const ReplyGroup &group : run.replies)
+    for (const ExpectedReply &reply : group.alternatives[0]) {
+      const std::vector<uint8_t> &p = reply.reply.payload;
+      if (p.size() == 16 && p[4] == 0x81 && p[11] == 0x61)
+        out.emplace_back(uint32_t(p[12]) << 24 | uint32_t(p[13]) << 16 | uint32_t(p[14]) << 8 | p[15],
+                         reply.reply.mask[0]);
+    }
+  return out;
+}
+
+static void mask_scenes() {
+  const std::string page0 =
+      "scans = 2\nmask = 0 land 3 2 100 8\nmask = 1 blank 7 1\n"
+      "mask_open = -1 29 a 0\nmask_load = -1 29 a 0 0 16\nmask_load = -1 30 a 0 16 16\nmask_close = -1 31 a\n"
+      "mask_select = -1 31 a 0 land\n";
+  Run run = simulate(scene_of(page0));
+  int masked_rows = 0, early = 0;
+  for (const ClosedRow &row : run.rows) {
+    if (row.mask.empty()) {
+      if (row.visit >= 32) early++;
+      continue;
+    }
+    masked_rows++;
+    if (row.visit % 32 == 3) expect_equal(row.mask[6], 0x555500, "row 3 carries land cells 100 to 107");
+  }
+  expect(masked_rows > 60 && early == 0, "every row from the first north takes the selected page");
+
+  // Page 1 loaded in scan 0, selected in scan 0, switched at the next north
+  std::string second = page0 +
+                       "mask_open = 0 2 a 1\nmask_load = 0 2 a 1 0 16\nmask_load = 0 3 a 1 16 16\n"
+                       "mask_close = 0 4 a\nmask_select = 0 20 a 1 both\nread = 0 20 b MASK_STATUS\n"
+                       "mask_open = 1 0 a 0\nread = 1 0 a MASK_STATUS\nmask_open = 1 3 b 0\nread = 1 3 b MASK_STATUS\n";
+  run = simulate(scene_of(second));
+  auto status = mask_status_replies(run);
+  expect(status.size() == 3, "three MASK_STATUS replies");
+  if (status.size() == 3) {
+    expect_equal(status[0].first & 0x1FDF, 0x0A15, "page 1 waits while page 0 is in use");
+    expect_equal(status[1].first & 0x800DF, 0x8004E, "open of the held page refused at north");
+    expect_equal(status[1].second & 0xC0, 0xC0, "held page compared before the first row closes");
+    expect_equal(status[2].first & 0x80FDF, 0x0090E, "open of page 0 accepted once released");
+  }
+  int blanking = 0;
+  for (const ClosedRow &row : run.rows)
+    if (row.visit == 64 + 7 && !row.mask.empty() && row.mask[0] == 0xAAAAAAAA && (row.mask_select >> 8) == 3)
+      blanking++;
+  expect_equal(blanking, 1, "row 7 of scan 1 takes page 1 with both classes");
+
+  // Timing the scenes must keep clear of
+  expect(generator_refuses(second + "mask_open = 1 1 a 0\n"), "open while the release is uncertain refused");
+  std::string crowded = page0;
+  for (int n = 0; n < 17; n++) crowded += "read = -1 31 a ID\n";
+  expect(generator_refuses(crowded + "mask_select = -1 31 b none land\n"), "select within 10 us of north refused");
+  expect(!generator_refuses(crowded), "the same row without the select generates");
+  expect(generator_refuses("mask_open = -1 26 a 0\nmask_load = -1 26 a 0 0 2\n"),
+         "MASK_DATA before bus B has initialised refused");
+  expect(generator_refuses(page0 + "register = ZBIAS 200\nreset = 1 10 sdram_b a\n"),
+         "SDRAM B reset cutting masked rows with ZBIAS below 256 refused");
+
+  // Loss by an SDRAM B reset: rows open at the loss are cut off, later rows have no mask
+  run = simulate(scene_of(page0 + "reset = 1 10 sdram_b a\nread = 1 12 a MASK_STATUS\n"));
+  int cut = 0, after = 0;
+  for (const ClosedRow &row : run.rows) {
+    if (row.mask_cut) {
+      cut++;
+      expect(row.marks & MARK_EXACT, "cut row is an exact row");
+    }
+    if (row.visit > 64 + 11 && !row.mask.empty()) after++;
+  }
+  expect(cut >= 1 && cut <= 3, "one to three rows cut off by the loss");
+  expect_equal(after, 0, "no row masked after the loss");
+  status = mask_status_replies(run);
+  expect(status.size() == 1 && (status[0].first & status[0].second) == 0x00040000, "MASK_STATUS after the loss");
+
+  // PLL lock loss in a boot scene restarts the mask
+  BootChain chain = simulate_boots(scene_of(
+      "boots = 1\nmask_open = 0 500 a 0\nmask_load = 0 500 a 0 0 2\nclock_stop = 0 600\nclock_start = 0 620\n"
+      "read = 0 700 a MASK_STATUS\nend = 0 800\n"));
+  status = mask_status_replies(chain.boots[0].run);
+  expect(status.size() == 1 && status[0].first == 0x00040000 && status[0].second == 0xFFFFCFFF,
+         "MASK_STATUS after PLL lock loss");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -1025,6 +1119,11 @@ int main() {
     mask_registers();
   } catch (const std::exception &error) {
     expect(false, std::string("mask registers: ") + error.what());
+  }
+  try {
+    mask_scenes();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask scenes: ") + error.what());
   }
   try {
     mask_syntax();

@@ -52,6 +52,51 @@ Inside 2.5 km the crossing craft moves more than two rows a scan, the window doe
 
 The local-maximum gate keeps the ship to about one plot a scan, so its halo does not flood the backtrack queue. The craft loses more than half its detections (0.161 against 0.388 for a lone 12 dB craft at 4,500), because the ship's halo reaches it and the gate suppresses any cell within four cells and two rows of a larger score.
 
+## D. Coast and blanking sectors under the mask (seed 1001)
+
+Run on commit 21e9cad with `make -C model figures THREADS=2`, which took 83 s of wall time. The same command on commit 0f54f97, before D was added, took 56 s, and this run reproduced its tables A to C line for line.
+
+D keeps the sea and the 128 craft of A and adds three things. Land fills rows 1,024 to 1,535 from a coast near cell 880 (it wanders by about 70 cells) out to the last cell. A land cell's mean is 25 dB above the local sea mean with a fixed log-normal terrain spread of 4 dB per cell, and it varies from scan to scan by a log-normal factor of 6 dB, the same in all four samples of the row. Rows 300 to 303 and 800 to 803 are silent in every scan, and rows 1,700 to 1,955 in scans 0 to 4. A silent row holds receiver noise only, Rayleigh with a mean 20 dB below the sea. 48 craft of 15 dB cross the two narrow sectors at 1.5 rows a scan, 24 per sector from 3.0 to 5.8 km, half in each sense, and enter the sector in scan 5 or 6. Land and silent rows use the same random draws as the sea, so the sea everywhere else is the sea of A.
+
+With the mask on, page 0 has land bits on every land cell and blanking bits on all three sectors, and page 1 the same without the wide sector. Page 0 is in use with both classes in scans 0 to 4 and page 1 from scan 5, when the wide sector transmits again. With the mask off no row has a mask. Registers are at their reset values (`THRESHOLD` 4,500), and the run is 12 scans long.
+
+False plots per scan over scans 3 to 11, counted as in A. The wide sector is left out here and has its own table below.
+
+| Mask | Open sea | Within 6 cells and 3 rows of land | On land | Within 3 rows of a narrow sector | In cells that the mask covers |
+|---|---|---|---|---|---|
+| off | 22.1 | 23.9 | 673.1 | 0.8 | 673.7 |
+| on | 21.9 | 0.0 | 0.0 | 0.4 | 0.2 |
+
+Unmasked land gives about 670 false plots a scan, and the tracks that it starts put about 24 more a scan into the sea along the coast. With the mask on both are gone. The 0.2 plots a scan in masked cells come from tracks that coast into them.
+
+Pd of the craft of A that stay more than 12 cells and 4 rows from land and from every sector, scans 3 to 9 (727 meetings):
+
+| Run | Pd 6 dB | Pd 9 dB | Pd 12 dB | Pd 15 dB |
+|---|---|---|---|---|
+| A | 0.000 | 0.026 | 0.354 | 0.724 |
+| D, mask off | 0.000 | 0.026 | 0.354 | 0.724 |
+| D, mask on | 0.000 | 0.026 | 0.354 | 0.724 |
+
+Away from the mask the three runs agree to the third decimal, so neither the land nor the mask costs detection elsewhere. These meetings are a subset of A's, so the 12 dB figure differs from A's 0.388 over all meetings.
+
+Craft crossing a 4-row blanking sector:
+
+| Mask | Craft | Scans inside | Pd before the sector, from scan 3 | Plots at the craft while inside | Detected at the first meeting after it | At the second | Not again by scan 11 |
+|---|---|---|---|---|---|---|---|
+| off | 48 | 2.50 | 0.517 | 0.050 | 47 | 1 | 0 |
+| on | 48 | 2.50 | 0.517 | 0.033 | 47 | 1 | 0 |
+
+A craft coasts for 2.5 scans on average, its score falling by `ALPHA` (224/256) each scan, which leaves about 70% of it. 47 of the 48 are detected again at the first meeting after the sector and the last at the second. A narrow silent sector without the mask learns the noise floor and normalizes noise much like sea, so the two runs hardly differ for such craft. The mask only removes the few plots inside.
+
+The M1 sequence, false plots per scan in rows 1,700 to 1,955, silent in scans 0 to 4 and transmitting from scan 5:
+
+| Scan | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
+|---|---|---|---|---|---|---|---|---|---|
+| Mask off | 0 | 0 | 6 | 1,748 | 5,746 | 5,334 | 4,934 | 4,747 | 4,687 |
+| Mask on | 0 | 0 | 0 | 0 | 7 | 6 | 9 | 9 | 8 |
+
+Without the mask the silent sector learns the noise floor. When the sea returns, `z` reaches `ZCLIP` in most of its cells, and from scan 7 the sector fills about two thirds of its row limit (256 rows of 32 detections). Six scans later it is still near 4,700 a scan, because the map closes only an eighth of the gap each scan. With the mask on, the masked cells wrote 0, the sector is seeded in scan 5 and gives no plot in scans 5 and 6. It then gives 6 to 9 false plots a scan, against about 2.7 for 256 rows of open sea. The map starts from a single scan's sample and is still noisy, which probably explains the excess. The run ends before it could show that excess fade.
+
 ## Not covered
 
-Swerling fluctuation, more than two sweeps a row, land and the antenna pattern are not modelled. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans.
+Swerling fluctuation, more than two sweeps a row and the antenna pattern are not modelled. The land of D is a log-normal model of our own and not a measured coast, and D has no mask read given up by a bus B time-out and no loss of the mask. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans.
