@@ -35,7 +35,7 @@ Running
    * - ``tbd_model figures <outdir> [threads]``
      - full-size detection figures on synthetic clutter
 
-``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. In the ``coast`` scene a changed read-back word, changed refusal bits of ``MASK_STATUS`` and an ``expected.txt`` without its ``mask_row`` lines must fail. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants ten faults in copies of the model, each of which the unit tests must catch.
+``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. In the ``coast`` scene a changed read-back word, changed refusal bits of ``MASK_STATUS`` and an ``expected.txt`` without its ``mask_row`` lines must fail. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run and ``make -C model mutants`` plants fifteen faults in copies of the model, each of which the unit tests must catch.
 
 Scene files
 -----------
@@ -157,7 +157,7 @@ A scene can put a coast and blanking sectors into the synthetic video, give the 
      - sets the land or blanking bits (``class`` is ``land`` or ``blank``) of those cells of page 0 or 1, the whole row when no range is given. With ``scene`` the land bits cover every ``land`` cell and the blanking bits every cell of the ``blank`` rows. Lines add up, and a page starts with every bit clear
    * - ``mask_preload``
      - ``page classes``
-     - preloaded scenes only. The page holds its contents and is loaded and in use with those classes from power-up, so the model's scans before the start use it as well
+     - preloaded scenes only. The page holds its contents and is loaded and in use with those classes from power-up, so the model's scans before the start use it as well. A scene that uses it says so in its opening comment
 
 ``classes`` is ``none``, ``land``, ``blank`` or ``both``, and a ``page`` in a select is ``none``, ``0`` or ``1``.
 
@@ -202,10 +202,10 @@ Every command of these keys takes one 4 us slot of its row, so ``mask_load = 0 2
 The mask is predicted exactly only where its timing is certain, and the generator holds a scene to these rules:
 
 * A select takes effect at the first north after it executes, so the generator refuses any write to ``0x060`` to ``0x064`` that executes within 10 us of a north.
-* After a switch the old page is held until the first row of the new rotation has left the waiting slot. The model takes the page as released one row period after that row closes. Until then bits 7:6 of ``MASK_STATUS`` are not compared and an open of the held page is refused by the generator.
-* An SDRAM B reset (``reset = scan row sdram_b port``) is a loss when its ``CONTROL`` write executes. In the 10 us after an SDRAM B or update reset, bit 14 is not compared and the generator refuses an open. Rows of an SDRAM B reset window are exact rows, so a row cut off by the loss gives the same ``z`` (0) and leaves the same map for its next visit as one that used its mask, and the model treats every row open at the loss as cut off.
-* Bus B takes only four load rows until it has initialised, so the generator refuses ``MASK_DATA`` writes earlier than 450 us after power-up or 250 us after an SDRAM B reset.
-* A read-back of a row of the page being loaded comes 8 us or more after that row's last ``MASK_DATA`` write.
+* After a switch the old page is held until the first row of the new rotation has left the waiting slot. The model takes the page as released one row period after the first valid row of the new rotation closes. From the first close of a row of the new rotation until then bits 7:6 of ``MASK_STATUS`` are not compared and an open of the held page is refused by the generator.
+* An SDRAM B reset (``reset = scan row sdram_b port``) is a loss when its ``CONTROL`` write executes. In the 10 us after an SDRAM B or update reset, bit 14 is not compared and the generator refuses an open. Rows of an SDRAM B reset window are exact rows, so a row cut off by the loss gives the same ``z`` (0) and leaves the same map for its next visit as one that used its mask, and the model treats as cut off every row with a page that is open at the loss or closed within two row periods before it.
+* Bus B takes only four load rows until it has initialised, so the generator refuses ``MASK_DATA`` writes earlier than 450 us after power-up or a restart of the board oscillator in a boot scene, or 250 us after an SDRAM B reset. A PLL lock loss in a boot scene restarts the mask as at power-up.
+* A mask command that could find a row still moving between the buffer and bus B is refused, that is within 4 us of the command that completed a load row and within 8 us of a read row command. A close, and a read-back of a row of the page being loaded, come 8 us or more after the last ``MASK_DATA`` write of that row.
 * Bits 12 and 13 of ``MASK_STATUS`` are never compared, nor is ``MASK_DATA`` in the reply to a write or in a read-back that a loss may have cut.
 
 Boot scenes

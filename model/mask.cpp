@@ -1,6 +1,7 @@
 // Mask registers, page states and the switch at north
 #include "mask.h"
 
+#include <algorithm>
 #include <stdexcept>
 #include <string>
 
@@ -250,15 +251,24 @@ void MaskControl::update_reset(int64_t time) {
 
 bool MaskControl::operator==(const MaskControl &other) const {
   for (int p = 0; p < 2; p++)
-    if (state_[p] != other.state_[p] || memory_[p] != other.memory_[p] || known_[p] != other.known_[p] ||
-        written_[p] != other.written_[p])
-      return false;
+    if (state_[p] != other.state_[p] || memory_[p] != other.memory_[p] || known_[p] != other.known_[p]) return false;
   return in_use_ == other.in_use_ && waiting_value_ == other.waiting_value_ && mask_row_ == other.mask_row_ &&
          waiting_ == other.waiting_ && pending_report_ == other.pending_report_ && held_ == other.held_ &&
          select_refused_ == other.select_refused_ && write_refused_ == other.write_refused_ &&
          loss_bit_ == other.loss_bit_ && command_refused_ == other.command_refused_ &&
          open_page_ == other.open_page_ && rows_written_ == other.rows_written_ && buffer_ == other.buffer_ &&
          readable_ == other.readable_ && appended_ == other.appended_ && position_ == other.position_;
+}
+
+void MaskControl::later_times(const MaskControl &other) {
+  for (int p = 0; p < 2; p++)
+    for (int a = 0; a < naz_; a++) written_[p][a] = std::max(written_[p][a], other.written_[p][a]);
+  if (other.busy_end_ > busy_end_) {
+    busy_end_ = other.busy_end_;
+    busy_arrival_ = other.busy_arrival_;
+  }
+  last_row_ = std::max(last_row_, other.last_row_);
+  unreported_until_ = std::max(unreported_until_, other.unreported_until_);
 }
 
 }  // namespace tbd

@@ -48,7 +48,10 @@ class MaskControl {
   bool switch_pending() const { return pending_report_; }
   // Words of a row of a page as the loads left them in SDRAM B
   std::vector<uint32_t> row_words(int page, int row) const;
+  // Equal in every register and page, timing left out
   bool operator==(const MaskControl &other) const;
+  // Of two orders of commands that meet, keep the later row times
+  void later_times(const MaskControl &other);
 
  private:
   uint32_t status(int64_t arrival, uint32_t &mask) const;

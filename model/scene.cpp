@@ -952,6 +952,7 @@ Run simulate(const Scene &scene) {
           Reply second_b = backward.execute(command.payload, ignore2, command.arrival);
           if (!(backward == forward))
             throw std::runtime_error("commands that meet leave the registers in an order-dependent state");
+          forward.mask().later_times(backward.mask());
           group.alternatives.push_back({ExpectedReply{other.port, other_sequence, first_b},
                                         ExpectedReply{command.port, sequence_number, second_b}});
           registers = forward;

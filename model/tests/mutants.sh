@@ -45,6 +45,15 @@ plant slot core.cpp "      int slot = slot_of(t);" "      int slot = (slot_of(t)
 plant clutter_shift core.cpp "(difference >> settings.clutter_shift)" "int32_t(uint32_t(difference) >> settings.clutter_shift)"
 plant window_plane core.cpp "int plane = loaded ? load.plane : select_[b];" "int plane = loaded ? 1 - load.plane : select_[b];"
 plant rotation_wrap core.cpp "return int(((rotation % 3) + 3) % 3);" "return int(((rotation & 0xFFFF) + 3) % 3);"
+plant mask_keeps_clutter core.cpp "        clutter_row[r] = 0;
+        continue;" "        continue;"
+plant cmin_seed core.cpp "seeded || stored < CLUTTER_MIN ?" "seeded ?"
+plant held_page mask.cpp "held_ = old_page != int(in_use_ & MASK_PAGE_FIELD) ? old_page : 0;" "held_ = 0;"
+plant one_switch mask.cpp "if (!waiting_ || pending_report_) return false;" "if (!waiting_) return false;"
+plant loss_keeps_setting mask.cpp "  in_use_ = 0;
+  waiting_ = false;
+  open_page_ = -1;" "  waiting_ = false;
+  open_page_ = -1;"
 plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
 
 echo "$caught passed, $missed failed"

@@ -1088,6 +1088,13 @@ static void mask_scenes() {
   status = mask_status_replies(run);
   expect(status.size() == 1 && (status[0].first & status[0].second) == 0x00040000, "MASK_STATUS after the loss");
 
+  // One MASK_DATA command on both ports appends its words once
+  run = simulate(scene_of("scans = 1\nmask_open = -1 29 a 0\n"
+                          "duplicate_write = -1 29 300 MASK_DATA 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16\n"
+                          "read = -1 30 a MASK_STATUS\n"));
+  status = mask_status_replies(run);
+  expect(status.size() == 1 && status[0].first == 0x00100100, "duplicated MASK_DATA appended once");
+
   // PLL lock loss in a boot scene restarts the mask
   BootChain chain = simulate_boots(scene_of(
       "boots = 1\nmask_open = 0 500 a 0\nmask_load = 0 500 a 0 0 2\nclock_stop = 0 600\nclock_start = 0 620\n"
