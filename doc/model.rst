@@ -493,3 +493,4 @@ Limits
 * Boot scenes stand the update bitstream in with one page and a CRC, and run the update timeout at 2 ms.
 * The framer drops lock after four bad sweeps in a row. Scenes send at most three.
 * Tracks of loose rows are not compared, because the order of a slot-tag clear against the row writes around it is not visible from the ports.
+* No scene holds bus B past the 2**17-cycle time-out, so a mask read given up that way is not predicted. The model's cut row, which a loss makes, gives the same ``z`` only when the time-out comes before the first mask word.
