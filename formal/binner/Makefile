@@ -13,7 +13,8 @@ FAULTS := \
   "no_abort@assign execute_next = pending_next && (!sweep_binning || abort);@assign execute_next = pending_next && !sweep_binning;" \
   "armed_through_execute@else complete_armed <= (accept ? armed_accepted : armed_held) && !execute_next;@else complete_armed <= (accept ? armed_accepted : armed_held);" \
   "moved_on_unlock@moved <= (switch_event && moved) ? differs_seen : differs_next;@moved <= switch_event ? differs_seen : differs_next;" \
-  "moved_from_crossing@assign incoming_azimuth = antenna_input.azimuth[AZ_BITS-1:0];@assign incoming_azimuth = antenna.azimuth[AZ_BITS-1:0];"
+  "moved_from_crossing@assign incoming_azimuth = antenna_input.azimuth[AZ_BITS-1:0];@assign incoming_azimuth = antenna.azimuth[AZ_BITS-1:0];" \
+  "close_expired_early@close_expired <= (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT - 1));@close_expired <= (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT - 2));"
 
 .PHONY: all tools design planted
 

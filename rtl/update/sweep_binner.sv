@@ -313,6 +313,7 @@ module sweep_binner #(
   logic [AZ_BITS-1:0]   incoming_azimuth;
   logic                 differs_seen, differs_next, differs_current;
   logic [COUNT_BITS+1:0] close_wait;
+  logic                  close_expired;
 
   assign new_azimuth = antenna_seen.azimuth[AZ_BITS-1:0];
   assign target_open = switch_pending ? next_open : row_open;
@@ -340,16 +341,35 @@ module sweep_binner #(
       else $error("sweep_binner: moved differs from the row identity compare");
 `endif
 
-  assign abort = switch_pending && sweep_binning && (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT));
+  assign abort = switch_pending && sweep_binning && close_expired;
   assign execute = switch_pending && !sweep_binning && !commit;
   assign start = antenna_seen_valid && !started;
   assign switch_event = antenna_seen_valid && started && (moved || (!antenna_seen.locked && target_open));
   assign lock_sample = switch_event && (!switch_pending || execute);
 
+  // Close wait. close_expired holds the limit compare of close_wait and is
+  // set on the edge that brings the count to the limit, so abort reads no
+  // counter logic. The placer can move the counter as one piece to the far
+  // side of the die, and the compare then ran twice over that distance on
+  // every path through abort. While the count runs, abort equals
+  // close_expired, which therefore also stops the count.
   always_ff @(posedge clk or posedge reset)
-    if (reset) close_wait <= '0;
-    else if (!switch_pending || !sweep_binning) close_wait <= '0;
-    else if (!abort) close_wait <= close_wait + 1'b1;
+    if (reset) begin
+      close_wait <= '0;
+      close_expired <= 1'b0;
+    end else if (!switch_pending || !sweep_binning) begin
+      close_wait <= '0;
+      close_expired <= 1'b0;
+    end else if (!close_expired) begin
+      close_wait <= close_wait + 1'b1;
+      close_expired <= (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT - 1));
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    assert (close_expired == (close_wait == (COUNT_BITS + 2)'(CLOSE_WAIT)))
+      else $error("sweep_binner: close_expired differs from the close wait count");
+`endif
 
   // Row close
   logic good_now;
