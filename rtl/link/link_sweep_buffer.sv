@@ -29,20 +29,10 @@ module link_sweep_buffer #(
   logic                read_enable;
   logic [INDEX_BITS:0] read_address;
 
-  // One block of 4,096 x 4 bits per nibble. Blocks tiled in depth share every
-  // net but their enables, and the static placer then left two of them on one
-  // site, so the word is split in width.
-  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
-    tbd_block_ram #(.WIDTH(4), .DEPTH_LOG2(INDEX_BITS + 1)) u_memory (
-      .write_clk(clk), .write_enable, .write_address({write_buffer, write_index}),
-      .write_data(write_data[nibble*4 +: 4]),
-      .read_clk(clk), .read_enable, .read_address, .output_enable(1'b1),
-      .read_data(read_word[nibble*4 +: 4]));
-  end
-
   // Sweep bookkeeping
   logic [1:0][INDEX_BITS:0] sweep_final;
-  logic                     read_select;
+  logic                     read_select, select_next;
+  logic [1:0]               full_next;
   logic [INDEX_BITS:0]      read_index;
   logic                     read_done;
   logic                     read_first;
@@ -51,6 +41,13 @@ module link_sweep_buffer #(
   assign read_final = (read_index == sweep_final[read_select]);
   assign read_done = read_enable && read_final;
   assign read_address = {read_select, read_index[INDEX_BITS-1:0]};
+  assign select_next = read_select ^ read_done;
+
+  always_comb begin
+    full_next = buffer_full;
+    if (commit) full_next[write_buffer] = 1'b1;
+    if (read_done) full_next[read_select] = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -59,16 +56,45 @@ module link_sweep_buffer #(
       read_select <= 1'b0;
       read_index <= '0;
     end else begin
-      if (commit) begin
-        buffer_full[write_buffer] <= 1'b1;
-        sweep_final[write_buffer] <= commit_count - 1'b1;
-      end
+      buffer_full <= full_next;
+      read_select <= select_next;
+      if (commit) sweep_final[write_buffer] <= commit_count - 1'b1;
       if (read_enable) read_index <= read_final ? '0 : read_index + 1'b1;
-      if (read_done) begin
-        buffer_full[read_select] <= 1'b0;
-        read_select <= !read_select;
-      end
     end
+
+  // One block of 4,096 x 4 bits per nibble. Blocks tiled in depth share every
+  // net but their enables, and the static placer then left two of them on one
+  // site, so the word is split in width.
+  //
+  // Each block takes its read enable from a kept flop of its own, because a
+  // block can be placed far from the credit compare. The flop holds
+  // buffer_full[read_select], so a block also reads while the credits stall.
+  // Such a read only samples the next word early and is never queued, since
+  // the output register has already taken the word of the last real read.
+  // A full half is never written, so these reads meet no write.
+  logic [3:0] block_read;
+
+  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
+    (* keep *) always_ff @(posedge clk or posedge reset)
+      if (reset) block_read[nibble] <= 1'b0;
+      else block_read[nibble] <= full_next[select_next];
+
+    tbd_block_ram #(.WIDTH(4), .DEPTH_LOG2(INDEX_BITS + 1)) u_memory (
+      .write_clk(clk), .write_enable, .write_address({write_buffer, write_index}),
+      .write_data(write_data[nibble*4 +: 4]),
+      .read_clk(clk), .read_enable(block_read[nibble]), .read_address, .output_enable(1'b1),
+      .read_data(read_word[nibble*4 +: 4]));
+  end
+
+`ifndef SYNTHESIS
+  // Icarus 13 gives $isunknown of a concatenation as 1, so the unknown test
+  // is a reduction
+  always @(posedge clk)
+    if ((^{block_read, buffer_full, read_select}) !== 1'bx) begin
+      assert (block_read == {4{buffer_full[read_select]}})
+        else $error("link_sweep_buffer: a block read enable differs from the full flag of the half being read");
+    end
+`endif
 
   // Output queue with credit for the two words in the RAM pipeline. The
   // block's output register keeps its slow clock-to-output off the queue
