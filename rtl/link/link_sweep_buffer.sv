@@ -29,19 +29,24 @@ module link_sweep_buffer #(
   logic                read_enable;
   logic [INDEX_BITS:0] read_address;
 
-  // Sweep bookkeeping
-  logic [1:0][INDEX_BITS:0] sweep_final;
+  // Sweep bookkeeping. read_final (read_index == sweep_final[read_select])
+  // is held in a flop, because the compare fed the blocks' enable flops
+  // through eight LUT levels. It is worked out from the index before the
+  // last. A half that is not being read has read_index at 0, so a commit to
+  // it only needs to know whether the sweep has a single sample.
+  logic [1:0][INDEX_BITS:0] sweep_penultimate;
   logic                     read_select, select_next;
   logic [1:0]               full_next;
   logic [INDEX_BITS:0]      read_index;
   logic                     read_done;
   logic                     read_first;
-  logic                     read_final;
+  logic                     read_final, final_next;
+  logic                     commit_single;
 
-  assign read_final = (read_index == sweep_final[read_select]);
   assign read_done = read_enable && read_final;
   assign read_address = {read_select, read_index[INDEX_BITS-1:0]};
   assign select_next = read_select ^ read_done;
+  assign commit_single = (commit_count == (INDEX_BITS + 1)'(1));
 
   always_comb begin
     full_next = buffer_full;
@@ -49,16 +54,24 @@ module link_sweep_buffer #(
     if (read_done) full_next[read_select] = 1'b0;
   end
 
+  always_comb
+    if (read_done) final_next = (commit && write_buffer != read_select) ? commit_single : (sweep_penultimate[!read_select] == '1);
+    else if (read_enable) final_next = (read_index == sweep_penultimate[read_select]);
+    else if (commit && write_buffer == read_select) final_next = commit_single;
+    else final_next = read_final;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       buffer_full <= '0;
-      sweep_final <= '0;
+      sweep_penultimate <= '1;
       read_select <= 1'b0;
       read_index <= '0;
+      read_final <= 1'b1;
     end else begin
       buffer_full <= full_next;
       read_select <= select_next;
-      if (commit) sweep_final[write_buffer] <= commit_count - 1'b1;
+      read_final <= final_next;
+      if (commit) sweep_penultimate[write_buffer] <= commit_count - (INDEX_BITS + 1)'(2);
       if (read_enable) read_index <= read_final ? '0 : read_index + 1'b1;
     end
 
@@ -90,9 +103,11 @@ module link_sweep_buffer #(
   // Icarus 13 gives $isunknown of a concatenation as 1, so the unknown test
   // is a reduction
   always @(posedge clk)
-    if ((^{block_read, buffer_full, read_select}) !== 1'bx) begin
+    if ((^{block_read, buffer_full, read_select, read_index, read_final, sweep_penultimate}) !== 1'bx) begin
       assert (block_read == {4{buffer_full[read_select]}})
         else $error("link_sweep_buffer: a block read enable differs from the full flag of the half being read");
+      assert (read_final == (read_index == (INDEX_BITS + 1)'(sweep_penultimate[read_select] + 1'b1)))
+        else $error("link_sweep_buffer: read_final differs from the last index of the sweep");
     end
 `endif
 

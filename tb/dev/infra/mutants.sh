@@ -24,6 +24,7 @@ mutants=(
   "full_bad_uncounted#rtl/link/link_framer.sv#s/crc_error_pulse <= sweep_bad;/crc_error_pulse <= sweep_bad \&\& (storing || state == COUNT);/#link"
   "keep_both_empty#rtl/link/link_framer.sv#s/storing <= !buffer_full\[select\];/storing <= !buffer_full[select] \&\& !buffer_full[!select];/#link"
   "block_read_late#rtl/link/link_sweep_buffer.sv#s/else block_read\[nibble\] <= full_next\[select_next\];/else block_read[nibble] <= buffer_full[read_select];/#link"
+  "final_single_missed#rtl/link/link_sweep_buffer.sv#s/else if (commit \&\& write_buffer == read_select) final_next = commit_single;/else if (commit \&\& write_buffer == read_select) final_next = 1'b0;/#link"
   "eye_edge#rtl/link/link_eye_trainer.sv#s/best_start + (best_length >> 1)/best_start/g#link"
   "eye_any_width#rtl/link/link_eye_trainer.sv#s/too_narrow <= best_length < 8'(MIN_TAPS);/too_narrow <= 1'b0;/#link"
   "eye_run_in_dwell#rtl/link/link_eye_trainer.sv#s/(TAP_CYCLES - 2)) in_window/(TAP_CYCLES - RUN_CYCLES - 1)) in_window/#link"
