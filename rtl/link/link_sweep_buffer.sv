@@ -29,46 +29,87 @@ module link_sweep_buffer #(
   logic                read_enable;
   logic [INDEX_BITS:0] read_address;
 
-  // One block of 4,096 x 4 bits per nibble. Blocks tiled in depth share every
-  // net but their enables, and the static placer then left two of them on one
-  // site, so the word is split in width.
-  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
-    tbd_block_ram #(.WIDTH(4), .DEPTH_LOG2(INDEX_BITS + 1)) u_memory (
-      .write_clk(clk), .write_enable, .write_address({write_buffer, write_index}),
-      .write_data(write_data[nibble*4 +: 4]),
-      .read_clk(clk), .read_enable, .read_address, .output_enable(1'b1),
-      .read_data(read_word[nibble*4 +: 4]));
-  end
-
-  // Sweep bookkeeping
-  logic [1:0][INDEX_BITS:0] sweep_final;
-  logic                     read_select;
+  // Sweep bookkeeping. read_final (read_index == sweep_final[read_select])
+  // is held in a flop, because the compare fed the blocks' enable flops
+  // through eight LUT levels. It is worked out from the index before the
+  // last. A half that is not being read has read_index at 0, so a commit to
+  // it only needs to know whether the sweep has a single sample.
+  logic [1:0][INDEX_BITS:0] sweep_penultimate;
+  logic                     read_select, select_next;
+  logic [1:0]               full_next;
   logic [INDEX_BITS:0]      read_index;
   logic                     read_done;
   logic                     read_first;
-  logic                     read_final;
+  logic                     read_final, final_next;
+  logic                     commit_single;
 
-  assign read_final = (read_index == sweep_final[read_select]);
   assign read_done = read_enable && read_final;
   assign read_address = {read_select, read_index[INDEX_BITS-1:0]};
+  assign select_next = read_select ^ read_done;
+  assign commit_single = (commit_count == (INDEX_BITS + 1)'(1));
+
+  always_comb begin
+    full_next = buffer_full;
+    if (commit) full_next[write_buffer] = 1'b1;
+    if (read_done) full_next[read_select] = 1'b0;
+  end
+
+  always_comb
+    if (read_done) final_next = (commit && write_buffer != read_select) ? commit_single : (sweep_penultimate[!read_select] == '1);
+    else if (read_enable) final_next = (read_index == sweep_penultimate[read_select]);
+    else if (commit && write_buffer == read_select) final_next = commit_single;
+    else final_next = read_final;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       buffer_full <= '0;
-      sweep_final <= '0;
+      sweep_penultimate <= '1;
       read_select <= 1'b0;
       read_index <= '0;
+      read_final <= 1'b1;
     end else begin
-      if (commit) begin
-        buffer_full[write_buffer] <= 1'b1;
-        sweep_final[write_buffer] <= commit_count - 1'b1;
-      end
+      buffer_full <= full_next;
+      read_select <= select_next;
+      read_final <= final_next;
+      if (commit) sweep_penultimate[write_buffer] <= commit_count - (INDEX_BITS + 1)'(2);
       if (read_enable) read_index <= read_final ? '0 : read_index + 1'b1;
-      if (read_done) begin
-        buffer_full[read_select] <= 1'b0;
-        read_select <= !read_select;
-      end
     end
+
+  // One block of 4,096 x 4 bits per nibble. Blocks tiled in depth share every
+  // net but their enables, and the static placer then left two of them on one
+  // site, so the word is split in width.
+  //
+  // Each block takes its read enable from a kept flop of its own, because a
+  // block can be placed far from the credit compare. The flop holds
+  // buffer_full[read_select], so a block also reads while the credits stall.
+  // Such a read only samples the next word early and is never queued, since
+  // the output register has already taken the word of the last real read.
+  // A full half is never written, so these reads meet no write.
+  logic [3:0] block_read;
+
+  for (genvar nibble = 0; nibble < 4; nibble++) begin : g_nibble
+    (* keep *) always_ff @(posedge clk or posedge reset)
+      if (reset) block_read[nibble] <= 1'b0;
+      else block_read[nibble] <= full_next[select_next];
+
+    tbd_block_ram #(.WIDTH(4), .DEPTH_LOG2(INDEX_BITS + 1)) u_memory (
+      .write_clk(clk), .write_enable, .write_address({write_buffer, write_index}),
+      .write_data(write_data[nibble*4 +: 4]),
+      .read_clk(clk), .read_enable(block_read[nibble]), .read_address, .output_enable(1'b1),
+      .read_data(read_word[nibble*4 +: 4]));
+  end
+
+`ifndef SYNTHESIS
+  // Icarus 13 gives $isunknown of a concatenation as 1, so the unknown test
+  // is a reduction
+  always @(posedge clk)
+    if ((^{block_read, buffer_full, read_select, read_index, read_final, sweep_penultimate}) !== 1'bx) begin
+      assert (block_read == {4{buffer_full[read_select]}})
+        else $error("link_sweep_buffer: a block read enable differs from the full flag of the half being read");
+      assert (read_final == (read_index == (INDEX_BITS + 1)'(sweep_penultimate[read_select] + 1'b1)))
+        else $error("link_sweep_buffer: read_final differs from the last index of the sweep");
+    end
+`endif
 
   // Output queue with credit for the two words in the RAM pipeline. The
   // block's output register keeps its slow clock-to-output off the queue
