@@ -11,5 +11,5 @@ done
 
 # No top is named, so a module that tbd_top does not instantiate yet is
 # linted as a top of its own rather than skipped.
-verilator --lint-only -Wall -Wno-MULTITOP --timescale 1ns/1ps "${primitives[@]}" "${sources[@]}"
+verilator --lint-only -Wall -Wno-MULTITOP --timescale 1ns/1ps flow/lint.vlt "${primitives[@]}" "${sources[@]}"
 echo "lint: PASS, ${#sources[@]} files"

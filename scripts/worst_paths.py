@@ -42,6 +42,7 @@ UNITS = {
         "u_sdram_a": "SDRAM A",
         "u_slices_b": "crossing B",
         "u_crossing_b": "crossing B",
+        "u_crossing_b_control": "mask crossing",
         "u_sdram_b": "SDRAM B",
         "u_eth_a": "Ethernet A",
         "u_eth_b": "Ethernet B",
@@ -58,6 +59,7 @@ UNITS = {
         "u_sdram_ready_sync": "SDRAM-ready crossing",
         "u_registers": "register bus",
         "u_boot": "boot control",
+        "u_mask": "mask control",
     },
     "fifo_ooc": {
         "u_fifo": "FIFO",
@@ -77,6 +79,7 @@ SOLE_SOURCES = {
         "rtl/control/antenna_sync.sv": "u_antenna",
         "rtl/control/register_bus.sv": "u_registers",
         "rtl/control/boot_control.sv": "u_boot",
+        "rtl/control/mask_control.sv": "u_mask",
         "rtl/link/link_receiver.sv": "u_link",
         "rtl/link/link_core.sv": "u_link",
         "rtl/link/link_deskew.sv": "u_link",
@@ -106,7 +109,7 @@ SHARED_SOURCES = {
     "tbd_top": {
         "rtl/sdram/sdram_controller.sv": {"u_sdram_a", "u_sdram_b"},
         "rtl/sdram/sdram_io_cells.sv": {"u_sdram_a", "u_sdram_b"},
-        "rtl/sdram/sdram_crossing.sv": {"u_crossing_a", "u_crossing_b"},
+        "rtl/sdram/sdram_crossing.sv": {"u_crossing_a", "u_crossing_b", "u_crossing_b_control"},
         "rtl/sdram/sdram_client_slices.sv": {"u_slices_a", "u_slices_b"},
         "rtl/eth/eth_port.sv": {"u_eth_a", "u_eth_b"},
         "rtl/eth/eth_management.sv": {"u_eth_a", "u_eth_b"},
@@ -122,7 +125,7 @@ SHARED_SOURCES = {
 COPY_RESETS = {
     "tbd_top": {
         "reset_sdram_a": {"u_clock_reset", "u_sdram_a", "u_crossing_a"},
-        "reset_sdram_b": {"u_clock_reset", "u_sdram_b", "u_crossing_b"},
+        "reset_sdram_b": {"u_clock_reset", "u_sdram_b", "u_crossing_b", "u_crossing_b_control"},
         "reset_tx_a": {"u_clock_reset", "u_eth_a", "g_port[0]", "u_payload_fifo_a", "u_payload_slice_a", "u_tx_a_counters"},
         "reset_rx_a": {"u_clock_reset", "u_eth_a", "g_port[0]", "u_rx_a_counters"},
         "reset_tx_b": {"u_clock_reset", "u_eth_b", "g_port[1]", "u_payload_fifo_b", "u_payload_slice_b", "u_tx_b_counters"},

@@ -10,8 +10,11 @@ module antenna_sync #(
   input  logic                    reset,
   input  logic                    acp,
   input  logic                    arp,
+  input  tbd_pkg::mask_setting_t  mask_setting,
+  input  logic [1:0]              mask_loss_count,
   output tbd_pkg::antenna_state_t state,
   output logic                    changed,
+  output logic                    north,
   output logic                    unlock_pulse
 );
 
@@ -101,24 +104,36 @@ module antenna_sync #(
       else if (edge_now && arp_seen && measured && next_run == 4'(RUN_FOR_LOCK)) locked <= 1'b1;
     end
 
-  // Output state and change flag
-  tbd_pkg::antenna_state_t next_state;
+  // North falls in the cycle before the state takes the new rotation
+  always_ff @(posedge clk or posedge reset)
+    if (reset) north <= 1'b0;
+    else north <= edge_now && (arp_seen || last_edge_of_turn);
 
-  always_comb begin
-    next_state.locked = locked;
-    next_state.rotation = rotation;
-    next_state.azimuth = 11'(count >> 1);
-  end
+  // Output state and change flag. The mask fields come straight from the
+  // flops of mask_control, which change on the edge that ends north, so
+  // they join the word on the same edge as the rotation. changed covers the
+  // antenna fields only.
+  typedef struct packed {
+    logic        locked;
+    logic [15:0] rotation;
+    logic [10:0] azimuth;
+  } position_t;
+
+  position_t next_position, position;
+
+  assign next_position = {locked, rotation, 11'(count >> 1)};
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      state <= '0;
+      position <= '0;
       changed <= 1'b0;
       unlock_pulse <= 1'b0;
     end else begin
-      state <= next_state;
-      changed <= (next_state != state);
-      unlock_pulse <= state.locked && !next_state.locked;
+      position <= next_position;
+      changed <= (next_position != position);
+      unlock_pulse <= position.locked && !next_position.locked;
     end
+
+  assign state = {mask_setting, mask_loss_count, position};
 
 endmodule

@@ -66,9 +66,11 @@ module clock_reset #(
   output logic close_rx_b_control,
   output logic close_tx_a_control,
   output logic close_tx_b_control,
+  output logic close_control_sdram_b,
 
   output logic sdram_a_lost,
   output logic sdram_b_lost,
+  output logic sdram_b_lost_control,
   output logic link_relock_pulse
 );
 
@@ -82,18 +84,19 @@ module clock_reset #(
   localparam int DOMAINS = 6;
 
   // Crossing sides, numbered in the order of the close ports
-  localparam int SIDES = 17;
-  localparam logic [SIDES-1:0] CLOSE_FOR_UPDATE = 17'b0_0000_0111_1110_0000;  // sides 5 to 10
-  localparam logic [SIDES-1:0] CLOSE_FOR_SDRAM_A = 17'b0_0000_0000_0000_0010;
-  localparam logic [SIDES-1:0] CLOSE_FOR_SDRAM_B = 17'b0_0000_0000_0000_0100;
-  localparam logic [SIDES-1:0] CLOSE_FOR_LINK = 17'b0_0000_0000_0000_0001;
-  localparam logic [SIDES-1:0] CLOSE_FOR_ETH_A = 17'b0_0000_1000_0000_1000;   // sides 3 and 11
-  localparam logic [SIDES-1:0] CLOSE_FOR_ETH_B = 17'b0_0001_0000_0001_0000;   // sides 4 and 12
+  localparam int SIDES = 18;
+  localparam logic [SIDES-1:0] CLOSE_FOR_UPDATE = 18'b00_0000_0111_1110_0000;  // sides 5 to 10
+  localparam logic [SIDES-1:0] CLOSE_FOR_SDRAM_A = 18'b00_0000_0000_0000_0010;
+  localparam logic [SIDES-1:0] CLOSE_FOR_SDRAM_B = 18'b10_0000_0000_0000_0100;  // sides 2 and 17
+  localparam logic [SIDES-1:0] CLOSE_FOR_LINK = 18'b00_0000_0000_0000_0001;
+  localparam logic [SIDES-1:0] CLOSE_FOR_ETH_A = 18'b00_0000_1000_0000_1000;   // sides 3 and 11
+  localparam logic [SIDES-1:0] CLOSE_FOR_ETH_B = 18'b00_0001_0000_0001_0000;   // sides 4 and 12
   localparam logic [DOMAINS*SIDES-1:0] CLOSE_MASK = {
     CLOSE_FOR_ETH_B, CLOSE_FOR_ETH_A, CLOSE_FOR_LINK, CLOSE_FOR_SDRAM_B, CLOSE_FOR_SDRAM_A, CLOSE_FOR_UPDATE};
 
   // Domain that owns each side, none for the control sides
   localparam logic [SIDES*DOMAINS-1:0] SIDE_OWNER = {
+    6'b000000,                                             // 17
     6'b100000, 6'b010000, 6'b100000, 6'b010000,            // 16 to 13
     6'b000000, 6'b000000, 6'b000000,                       // 12 to 10
     6'b100000, 6'b010000, 6'b000100, 6'b000010, 6'b001000, // 9 to 5
@@ -182,7 +185,7 @@ module clock_reset #(
                             !seen_sdram_b || sdram_stopped, !seen_sdram_a || sdram_stopped, !seen_update};
 
   logic [SIDES-1:0] close_request, side_closed, side_stopped;
-  assign side_stopped = {1'b0, 1'b0, rx_b_stopped, rx_a_stopped, 3'b000, 2'b00, {2{sdram_stopped}}, link_stopped, 5'b00000};
+  assign side_stopped = {1'b0, 1'b0, 1'b0, rx_b_stopped, rx_a_stopped, 3'b000, 2'b00, {2{sdram_stopped}}, link_stopped, 5'b00000};
 
   // Link relock
   logic watchdog_seen, link_locked_seen;
@@ -245,6 +248,7 @@ module clock_reset #(
   assign close_control_update = close_request[10];
   assign close_control_eth_a = close_request[11];
   assign close_control_eth_b = close_request[12];
+  assign close_control_sdram_b = close_request[17];
 
   // Closed state back into the control clock, where the control sides already are
   logic [13:0] close_seen;
@@ -257,17 +261,21 @@ module clock_reset #(
         close_update_sdram_a, close_update_link}),
     .q(close_seen));
 
-  assign side_closed = {close_seen[13:10], close_request[12:10], close_seen[9:0]};
+  assign side_closed = {close_request[17], close_seen[13:10], close_request[12:10], close_seen[9:0]};
 
   // Refresh pause and controller reset of each bus
+  // Only bus B's loss is needed in the control clock, for the mask pages
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sdram_monitor #(.GAP_CYCLES(int'(GAP_CYCLES))) u_sdram_a_monitor (
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_a), .refresh_tick(refresh_tick_a),
     .clk(clk_control), .reset(reset_control), .sdram_in_reset(seen_sdram_a),
-    .update_clk(clk_update), .update_reset(reset_update), .lost_pulse(sdram_a_lost));
+    .update_clk(clk_update), .update_reset(reset_update), .lost_pulse(sdram_a_lost), .loss_pulse());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   reset_sdram_monitor #(.GAP_CYCLES(int'(GAP_CYCLES))) u_sdram_b_monitor (
     .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_b), .refresh_tick(refresh_tick_b),
     .clk(clk_control), .reset(reset_control), .sdram_in_reset(seen_sdram_b),
-    .update_clk(clk_update), .update_reset(reset_update), .lost_pulse(sdram_b_lost));
+    .update_clk(clk_update), .update_reset(reset_update), .lost_pulse(sdram_b_lost),
+    .loss_pulse(sdram_b_lost_control));
 
 endmodule

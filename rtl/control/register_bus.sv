@@ -48,12 +48,19 @@ module register_bus
   output logic [31:0]             boot_write_data,
   input  logic [31:0]             boot_read_data,
 
+  output logic                    mask_write,
+  output logic                    mask_read,
+  output logic [2:0]              mask_address,
+  output logic [31:0]             mask_write_data,
+  input  logic [31:0]             mask_read_data,
+
   output logic                    host_answered
 );
 
   localparam int MAX_WORDS = 16;
   localparam int MAX_BYTES = 24 + 4 * MAX_WORDS;
   localparam logic [11:0] FLASH_DATA = 12'(REG_BOOT + 2);
+  localparam logic [11:0] MASK_DATA_ADDRESS = 12'(REG_MASK + MASK_DATA);
 
   typedef enum logic [2:0] {IDLE, RECEIVE, CHECK, EXECUTE, REPLY, REPLY_DROP} state_t;
 
@@ -128,18 +135,19 @@ module register_bus
       8'h02: return 1'b1;
       8'h03, 8'h04: return address[3:0] <= 4'(PORT_MDIO_STATUS);
       8'h05: return address[3:0] <= 4'h4;
+      8'h06: return address[3:0] <= 4'(MASK_DATA);
       default: return 1'b0;
     endcase
   endfunction
 
-  // FLASH_DATA as the first address is accessed n times, as a data port
+  // FLASH_DATA and MASK_DATA as the first address are accessed n times, as data ports
   function automatic logic [31:0] word_address(input logic [31:0] base, input logic [4:0] index);
-    if (base == 32'(FLASH_DATA)) return base;
+    if (base == 32'(FLASH_DATA) || base == 32'(MASK_DATA_ADDRESS)) return base;
     return base + 32'(index);
   endfunction
 
   function automatic logic [11:0] local_address(input logic [11:0] base, input logic [4:0] index);
-    if (base == FLASH_DATA) return base;
+    if (base == FLASH_DATA || base == MASK_DATA_ADDRESS) return base;
     return base + 12'(index);
   endfunction
 
@@ -182,6 +190,13 @@ module register_bus
     if (reset) boot_read_copy <= '0;
     else boot_read_copy <= boot_read_data;
 
+  // Mask control's read data is copied in the same way
+  logic [31:0] mask_read_copy;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) mask_read_copy <= '0;
+    else mask_read_copy <= mask_read_data;
+
   always_comb begin
     read_value = '0;
     case (read_address[11:4])
@@ -223,6 +238,7 @@ module register_bus
           default: ;
         endcase
       8'h05: read_value = boot_read_copy;
+      8'h06: read_value = mask_read_copy;
       default: ;
     endcase
   end
@@ -487,21 +503,28 @@ module register_bus
       end
     end
 
-  // Boot registers are decoded in boot_control. Only a new read command
-  // moves the flash read pointer on, so a duplicate returns the next word
-  // without consuming it.
-  // They leave from flops, so boot control's decode starts from registers
+  // Boot and mask registers are decoded in boot_control and mask_control.
+  // Only a new read command moves a data port's read position on, so a
+  // duplicate returns the next word without consuming it.
+  // They leave from flops, so each unit's decode starts from registers
+  logic       new_fetch;
+  logic [2:0] unit_address;
+
+  assign new_fetch = fetch_word && opcode == 8'd1 && reply_status == 2'd0;
+  assign unit_address = (state == EXECUTE) ? write_address[2:0] : read_address[2:0];
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      boot_write <= 1'b0;
-      boot_read <= 1'b0;
-      boot_address <= '0;
-      boot_write_data <= '0;
+      {boot_write, boot_read, mask_write, mask_read} <= '0;
+      {boot_address, mask_address} <= '0;
+      {boot_write_data, mask_write_data} <= '0;
     end else begin
       boot_write <= executing_write && write_address[11:4] == 8'h05;
-      boot_read <= fetch_word && read_address[11:4] == 8'h05 && opcode == 8'd1 && reply_status == 2'd0;
-      boot_address <= (state == EXECUTE) ? write_address[2:0] : read_address[2:0];
-      boot_write_data <= write_word;
+      boot_read <= new_fetch && read_address[11:4] == 8'h05;
+      mask_write <= executing_write && write_address[11:4] == 8'h06;
+      mask_read <= new_fetch && read_address[11:4] == 8'h06;
+      {boot_address, mask_address} <= {2{unit_address}};
+      {boot_write_data, mask_write_data} <= {2{write_word}};
     end
 
   assign {request_eth_b, request_eth_a, request_link, request_sdram_b, request_sdram_a, request_update} = request;

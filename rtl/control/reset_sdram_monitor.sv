@@ -17,7 +17,8 @@ module reset_sdram_monitor #(
 
   input  logic update_clk,
   input  logic update_reset,
-  output logic lost_pulse
+  output logic lost_pulse,
+  output logic loss_pulse
 );
 
   localparam int GAP_BITS = $clog2(GAP_CYCLES + 1);
@@ -52,6 +53,11 @@ module reset_sdram_monitor #(
 
   assign loss = (sdram_in_reset && !in_reset_last) ||
                 (armed && !tick && !sdram_in_reset && gap == GAP_BITS'(GAP_CYCLES - 1));
+
+  // The loss as seen in the control clock, for the mask pages
+  always_ff @(posedge clk or posedge reset)
+    if (reset) loss_pulse <= 1'b0;
+    else loss_pulse <= loss;
 
   // Request towards the update domain. Power-up counts as a loss.
   logic request;

@@ -9,7 +9,8 @@
 module sdram_crossing #(
   parameter int CLIENTS = 2,
   parameter int ADDRESS_BITS = 27,
-  parameter int WORDS_BITS = 15
+  parameter int WORDS_BITS = 15,
+  parameter int ROOM_WORDS = 64
 ) (
   input  logic                                 update_clk,
   input  logic                                 update_reset,
@@ -31,6 +32,7 @@ module sdram_crossing #(
   input  logic [CLIENTS-1:0]                   read_ready,
   output logic [CLIENTS-1:0][31:0]             read_data,
   output logic [CLIENTS-1:0]                   done,
+  output logic [CLIENTS-1:0]                   room,
 
   // SDRAM side
   output logic [CLIENTS-1:0]                   sdram_command_valid,
@@ -164,10 +166,12 @@ module sdram_crossing #(
         assert (slice_ready) else $error("sdram_crossing: client %0d command accepted without a place", c);
 `endif
 
+    logic [2:0] command_free;
+
     tbd_async_fifo #(.WIDTH(COMMAND_WIDTH), .DEPTH_LOG2(2)) u_command_fifo (
       .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
       .write_valid(queued_valid), .write_ready(queued_ready),
-      .write_data(queued_command), .write_free(),
+      .write_data(queued_command), .write_free(command_free),
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(sdram_command_valid[c]), .read_ready(sdram_command_ready[c]),
       .read_data(sdram_command), .read_count());
@@ -587,13 +591,28 @@ module sdram_crossing #(
 `endif
 
     // Write data
+    logic [DATA_DEPTH_LOG2:0] write_free;
+
     tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_write_fifo (
       .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
       .write_valid(slice_write_valid && !local_write), .write_ready(fifo_write_ready),
-      .write_data(slice_write_data), .write_free(),
+      .write_data(slice_write_data), .write_free(write_free),
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(write_fifo_valid), .read_ready(write_fifo_take),
       .read_data(write_fifo_data), .read_count(write_fifo_count));
+
+    // Room for one more command and ROOM_WORDS words behind it, for a client
+    // that sends a command only with all of its words. The words held in the
+    // slice count against it. It lags the client's own traffic by a few
+    // cycles, which such a client waits out after each command.
+    logic room_flag;
+
+    always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) room_flag <= 1'b0;
+      else room_flag <= !ready_close && !queued_valid && !offered_valid && command_free != 0
+                        && !local_write && write_free >= (DATA_DEPTH_LOG2 + 1)'(ROOM_WORDS + 1);
+
+    assign room[c] = room_flag;
 
     // The gate opens on the count of the cycle before, so the FIFO's pointer
     // arithmetic and the compare with the owed words are a cycle apart. A

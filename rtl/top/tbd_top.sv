@@ -81,6 +81,10 @@ module tbd_top #(
   localparam int WORDS_BITS = 15;
   localparam int CLIENTS_A = 2;
   localparam int CLIENTS_B = 4;
+  // Bus B's controller also serves the two mask clients of the control-side
+  // crossing, after the update-side ones, and takes a power of two
+  localparam int CLIENTS_B_CONTROL = 2;
+  localparam int CLIENTS_B_ALL = 1 << $clog2(CLIENTS_B + CLIENTS_B_CONTROL);
 
   // Clocks and resets
   logic clk_update, clk_sdram, clk_tx, clk_control, clk_rx_a, clk_rx_b, link_sclk;
@@ -96,12 +100,13 @@ module tbd_top #(
   logic close_tx_a_update, close_tx_b_update;
   logic close_control_update, close_control_eth_a, close_control_eth_b;
   logic close_rx_a_control, close_rx_b_control, close_tx_a_control, close_tx_b_control;
+  logic close_control_sdram_b;
 
   logic request_update, request_sdram_a, request_sdram_b, request_link, request_eth_a, request_eth_b;
   logic watchdog_expired, link_locked;
   logic refresh_tick_a, refresh_tick_b;
   logic drain_sdram_a, drain_sdram_b, drained_a, drained_b;
-  logic sdram_a_lost, sdram_b_lost;
+  logic sdram_a_lost, sdram_b_lost, sdram_b_lost_control;
   logic link_relock_pulse;
 
   clock_reset #(.CONTROL_HZ(CONTROL_HZ)) u_clock_reset (
@@ -118,7 +123,8 @@ module tbd_top #(
     .close_link_update, .close_sdram_a_update, .close_sdram_b_update, .close_tx_a_update, .close_tx_b_update,
     .close_control_update, .close_control_eth_a, .close_control_eth_b,
     .close_rx_a_control, .close_rx_b_control, .close_tx_a_control, .close_tx_b_control,
-    .sdram_a_lost, .sdram_b_lost, .link_relock_pulse);
+    .close_control_sdram_b,
+    .sdram_a_lost, .sdram_b_lost, .sdram_b_lost_control, .link_relock_pulse);
 
   // Each unit of the update domain takes its own registered copy of the
   // reset, because one net to every flop of the domain is routed on general
@@ -247,20 +253,47 @@ module tbd_top #(
     .in_valid(sweep_fifo_valid), .in_ready(sweep_fifo_ready), .in_ready_copy(), .in_data(sweep_fifo_data),
     .out_valid(sweep_valid), .out_ready(sweep_ready), .out_data({sweep_first, sweep_last, sweep_data}));
 
+  // Mask setting and report between the domains
+  mask_setting_t mask_setting_control;
+  logic [1:0]    mask_loss_count_control;
+  mask_report_t  mask_report_control;
+  logic          mask_north;
+
+  assign mask_report_control = '0;
+
   // Antenna
   antenna_state_t antenna_control, antenna_update;
-  logic           antenna_changed, antenna_update_valid, azimuth_unlock_pulse;
-  logic           antenna_send_ready;
-  logic           antenna_update_seen;
+  logic           antenna_update_valid, azimuth_unlock_pulse;
+  logic           antenna_send, antenna_send_ready;
+  antenna_state_t antenna_sent;
+  logic           antenna_sent_valid;
 
   antenna_sync #(.AZ_BITS(AZ_BITS)) u_antenna (
     .clk(clk_control), .reset(reset_control),
     .acp, .arp,
-    .state(antenna_control), .changed(antenna_changed), .unlock_pulse(azimuth_unlock_pulse));
+    .mask_setting(mask_setting_control), .mask_loss_count(mask_loss_count_control),
+    .state(antenna_control), .changed(), .north(mask_north), .unlock_pulse(azimuth_unlock_pulse));
+
+  // The state is sent whenever it differs from the last word sent, so a
+  // loss count or setting that changes while a transfer is in flight goes
+  // out after it. A close of the update side forgets the last word, so the
+  // state is sent again once the update domain returns from reset.
+  always_ff @(posedge clk_control or posedge reset_control)
+    if (reset_control) begin
+      antenna_sent_valid <= 1'b0;
+      antenna_sent <= '0;
+    end else if (close_control_update) begin
+      antenna_sent_valid <= 1'b0;
+    end else if (antenna_send && antenna_send_ready) begin
+      antenna_sent_valid <= 1'b1;
+      antenna_sent <= antenna_control;
+    end
+
+  assign antenna_send = !antenna_sent_valid || antenna_control != antenna_sent;
 
   tbd_bus_sync #(.WIDTH($bits(antenna_state_t))) u_antenna_sync (
     .source_clk(clk_control), .source_reset(reset_control || close_control_update),
-    .source_valid(antenna_changed || !antenna_update_seen), .source_ready(antenna_send_ready),
+    .source_valid(antenna_send), .source_ready(antenna_send_ready),
     .source_data(antenna_control),
     .target_clk(clk_update), .target_reset(reset_update),
     .target_valid(antenna_update_valid), .target_data(antenna_update));
@@ -277,12 +310,6 @@ module tbd_top #(
   (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
     if (reset_sequencer) azimuth_unlock_sequencer <= 1'b0;
     else azimuth_unlock_sequencer <= azimuth_unlock;
-
-  // Resend the antenna state after the update domain returns from reset
-  always_ff @(posedge clk_control or posedge reset_control)
-    if (reset_control) antenna_update_seen <= 1'b0;
-    else if (close_control_update) antenna_update_seen <= 1'b0;
-    else if (antenna_send_ready && !antenna_changed) antenna_update_seen <= 1'b1;
 
   // Configuration into the update domain
   update_config_t config_control, config_update;
@@ -730,7 +757,7 @@ module tbd_top #(
     .command_address(a_command_address), .command_words(a_command_words),
     .write_valid(ax_write_valid), .write_ready(ax_write_ready), .write_data(ax_write_data),
     .read_valid(ax_read_valid), .read_ready(ax_read_ready), .read_data(ax_read_data),
-    .done(a_done),
+.done(a_done), .room(),
     .sdram_command_valid(sa_command_valid), .sdram_command_ready(sa_command_ready),
     .sdram_command_write(sa_command_write), .sdram_command_address(sa_command_address),
     .sdram_command_words(sa_command_words),
@@ -749,12 +776,15 @@ module tbd_top #(
     .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
     .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq));
 
-  logic [CLIENTS_B-1:0]                   sb_command_valid, sb_command_ready, sb_command_write;
-  logic [CLIENTS_B-1:0][ADDRESS_BITS-1:0] sb_command_address;
-  logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   sb_command_words;
-  logic [CLIENTS_B-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
-  logic [CLIENTS_B-1:0][31:0]             sb_write_data, sb_read_data;
-  logic                                   sdram_b_ready;
+  // The idle controller places and each mask client's other direction are left unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CLIENTS_B_ALL-1:0]                   sb_command_valid, sb_command_ready, sb_command_write;
+  logic [CLIENTS_B_ALL-1:0][ADDRESS_BITS-1:0] sb_command_address;
+  logic [CLIENTS_B_ALL-1:0][WORDS_BITS-1:0]   sb_command_words;
+  logic [CLIENTS_B_ALL-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
+  logic [CLIENTS_B_ALL-1:0][31:0]             sb_write_data, sb_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                       sdram_b_ready;
 
   sdram_crossing #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_b (
     .update_clk(clk_update), .update_reset(reset_crossing_b), .update_close(close_sdram_b_crossing),
@@ -763,15 +793,96 @@ module tbd_top #(
     .command_address(b_command_address), .command_words(b_command_words),
     .write_valid(bx_write_valid), .write_ready(bx_write_ready), .write_data(bx_write_data),
     .read_valid(bx_read_valid), .read_ready(bx_read_ready), .read_data(bx_read_data),
-    .done(b_done),
-    .sdram_command_valid(sb_command_valid), .sdram_command_ready(sb_command_ready),
-    .sdram_command_write(sb_command_write), .sdram_command_address(sb_command_address),
-    .sdram_command_words(sb_command_words),
-    .sdram_write_valid(sb_write_valid), .sdram_write_ready(sb_write_ready), .sdram_write_data(sb_write_data),
-    .sdram_read_valid(sb_read_valid), .sdram_read_ready(sb_read_ready), .sdram_read_data(sb_read_data),
-    .sdram_done(sb_done));
+.done(b_done), .room(),
+    .sdram_command_valid(sb_command_valid[CLIENTS_B-1:0]), .sdram_command_ready(sb_command_ready[CLIENTS_B-1:0]),
+    .sdram_command_write(sb_command_write[CLIENTS_B-1:0]),
+    .sdram_command_address(sb_command_address[CLIENTS_B-1:0]),
+    .sdram_command_words(sb_command_words[CLIENTS_B-1:0]),
+    .sdram_write_valid(sb_write_valid[CLIENTS_B-1:0]), .sdram_write_ready(sb_write_ready[CLIENTS_B-1:0]),
+    .sdram_write_data(sb_write_data[CLIENTS_B-1:0]),
+    .sdram_read_valid(sb_read_valid[CLIENTS_B-1:0]), .sdram_read_ready(sb_read_ready[CLIENTS_B-1:0]),
+    .sdram_read_data(sb_read_data[CLIENTS_B-1:0]),
+    .sdram_done(sb_done[CLIENTS_B-1:0]));
 
-  sdram_controller #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
+  // Mask load and read-back cross from the control clock in a crossing of
+  // their own. Its SDRAM side never closes, because the control domain is
+  // reset only together with every other domain. Its control side is closed
+  // before an SDRAM B reset like the update side, through a copy beside it.
+  localparam int MASK_CLIENT = CLIENTS_B;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CLIENTS_B_CONTROL-1:0]                   mask_command_valid, mask_command_ready, mask_command_write;
+  logic [CLIENTS_B_CONTROL-1:0][ADDRESS_BITS-1:0] mask_command_address;
+  logic [CLIENTS_B_CONTROL-1:0][WORDS_BITS-1:0]   mask_command_words;
+  logic [CLIENTS_B_CONTROL-1:0]                   mask_write_valid, mask_write_ready, mask_read_valid, mask_read_ready;
+  logic [CLIENTS_B_CONTROL-1:0]                   mask_done, mask_room;
+  logic [CLIENTS_B_CONTROL-1:0][31:0]             mask_write_data, mask_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                           close_control_crossing;
+
+  (* keep *) always_ff @(posedge clk_control or posedge reset_control)
+    if (reset_control) close_control_crossing <= 1'b1;
+    else close_control_crossing <= close_control_sdram_b;
+
+  sdram_crossing #(.CLIENTS(CLIENTS_B_CONTROL), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS),
+                   .ROOM_WORDS((1 << RANGE_BITS) / 16)) u_crossing_b_control (
+    .update_clk(clk_control), .update_reset(reset_control), .update_close(close_control_crossing),
+    .sdram_clk(clk_sdram), .sdram_reset(reset_sdram_b), .sdram_close(1'b0),
+    .command_valid(mask_command_valid), .command_ready(mask_command_ready), .command_write(mask_command_write),
+    .command_address(mask_command_address), .command_words(mask_command_words),
+    .write_valid(mask_write_valid), .write_ready(mask_write_ready), .write_data(mask_write_data),
+    .read_valid(mask_read_valid), .read_ready(mask_read_ready), .read_data(mask_read_data),
+    .done(mask_done), .room(mask_room),
+    .sdram_command_valid(sb_command_valid[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_command_ready(sb_command_ready[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_command_write(sb_command_write[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_command_address(sb_command_address[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_command_words(sb_command_words[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_write_valid(sb_write_valid[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_write_ready(sb_write_ready[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_write_data(sb_write_data[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_read_valid(sb_read_valid[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_read_ready(sb_read_ready[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_read_data(sb_read_data[MASK_CLIENT +: CLIENTS_B_CONTROL]),
+    .sdram_done(sb_done[MASK_CLIENT +: CLIENTS_B_CONTROL]));
+
+`ifndef SYNTHESIS
+  // A row that opens just before bus B's update side reopens after an SDRAM
+  // B reset must already see the new loss count, or it could read a page
+  // that the control domain has emptied. The reset sequence holds far longer
+  // than the antenna transfer, and this checks that it does.
+  logic close_b_before, close_b_armed;
+
+  always @(posedge clk_update or posedge reset_update)
+    if (reset_update) begin
+      close_b_before <= 1'b1;
+      close_b_armed <= 1'b0;
+    end else begin
+      close_b_before <= close_update_sdram_b;
+      if (close_update_sdram_b && !close_b_before) close_b_armed <= 1'b1;
+      if (!close_update_sdram_b && close_b_before && close_b_armed) begin
+        close_b_armed <= 1'b0;
+        assert (antenna_update.loss_count == mask_loss_count_control)
+          else $error("tbd_top: bus B reopened with loss count %0d in the update domain, %0d in the control domain",
+                      antenna_update.loss_count, mask_loss_count_control);
+      end
+    end
+`endif
+
+  // Controller places beyond the clients stay idle
+  localparam int CLIENTS_B_USED = CLIENTS_B + CLIENTS_B_CONTROL;
+
+  if (CLIENTS_B_ALL > CLIENTS_B_USED) begin : g_idle_b
+    assign sb_command_valid[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_command_write[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_command_address[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_command_words[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_write_valid[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_write_data[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+    assign sb_read_ready[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
+  end
+
+  sdram_controller #(.CLIENTS(CLIENTS_B_ALL), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
     .clk(clk_sdram), .reset(reset_sdram_b), .drain(drain_sdram_b), .drained(drained_b),
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),
@@ -1009,6 +1120,10 @@ module tbd_top #(
     .clk(clk_control), .reset(reset_control), .d({sdram_b_ready, sdram_a_ready}),
     .q({sdram_b_ready_control, sdram_a_ready_control}));
 
+  logic        mask_register_write, mask_register_read;
+  logic [2:0]  mask_register_address;
+  logic [31:0] mask_register_write_data, mask_register_read_data;
+
   register_bus #(.GOLDEN(GOLDEN)) u_registers (
     .clk(clk_control), .reset(reset_control),
     .command_valid, .command_ready, .command_data, .command_last,
@@ -1018,6 +1133,8 @@ module tbd_top #(
     .mdio_write, .mdio_write_data, .mdio_command, .mdio_status,
     .request_update, .request_sdram_a, .request_sdram_b, .request_link, .request_eth_a, .request_eth_b,
     .boot_write, .boot_read, .boot_address, .boot_write_data, .boot_read_data,
+    .mask_write(mask_register_write), .mask_read(mask_register_read), .mask_address(mask_register_address),
+    .mask_write_data(mask_register_write_data), .mask_read_data(mask_register_read_data),
     .host_answered);
 
   boot_control #(.GOLDEN(GOLDEN), .CONTROL_HZ(CONTROL_HZ), .BOOT_TIMEOUT_S(BOOT_TIMEOUT_S)) u_boot (
@@ -1026,6 +1143,29 @@ module tbd_top #(
     .register_write_data(boot_write_data), .register_read_data(boot_read_data),
     .host_answered,
     .flash_cs_n, .flash_dq, .programn_out);
+
+  // Mask pages, client 0 of the control crossing loads and client 1 reads back
+  mask_control #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_mask (
+    .clk(clk_control), .reset(reset_control),
+    .register_write(mask_register_write), .register_read(mask_register_read),
+    .register_address(mask_register_address), .register_write_data(mask_register_write_data),
+    .register_read_data(mask_register_read_data),
+    .north(mask_north), .setting(mask_setting_control), .loss_count(mask_loss_count_control),
+    .report(mask_report_control), .loss(sdram_b_lost_control),
+    .load_command_valid(mask_command_valid[0]), .load_command_ready(mask_command_ready[0]),
+    .load_command_address(mask_command_address[0]), .load_command_words(mask_command_words[0]),
+    .load_write_valid(mask_write_valid[0]), .load_write_ready(mask_write_ready[0]),
+    .load_write_data(mask_write_data[0]), .load_done(mask_done[0]), .load_room(mask_room[0]),
+    .readback_command_valid(mask_command_valid[1]), .readback_command_ready(mask_command_ready[1]),
+    .readback_command_address(mask_command_address[1]), .readback_command_words(mask_command_words[1]),
+    .readback_read_valid(mask_read_valid[1]), .readback_read_ready(mask_read_ready[1]),
+    .readback_read_data(mask_read_data[1]),
+    .crossing_close(close_control_crossing));
+
+  assign mask_command_write = 2'b01;
+  assign mask_write_valid[1] = 1'b0;
+  assign mask_write_data[1] = '0;
+  assign mask_read_ready[0] = 1'b1;
 
   /* verilator lint_on PINCONNECTEMPTY */
 

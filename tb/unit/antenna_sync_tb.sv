@@ -29,7 +29,9 @@ module antenna_sync_tb #(
   logic acp = 1'b0;
   logic arp = 1'b0;
   tbd_pkg::antenna_state_t state;
-  logic changed, unlock_pulse;
+  logic changed, north, unlock_pulse;
+  tbd_pkg::mask_setting_t mask_setting = '0;
+  logic [1:0] mask_loss_count = '0;
 
   always #10 clk = ~clk;
 

@@ -42,6 +42,9 @@ module register_bus_tb;
   logic                  boot_write, boot_read;
   logic [2:0]            boot_address;
   logic [31:0]           boot_write_data, boot_read_data = 32'h0BAD_F00D;
+  logic                  mask_write, mask_read;
+  logic [2:0]            mask_address;
+  logic [31:0]           mask_write_data, mask_read_data = 32'h0BAD_F00D;
   logic                  host_answered;
 
   register_bus #(.GOLDEN(1'b1)) dut (.*);

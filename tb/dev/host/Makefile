@@ -1,7 +1,7 @@
 # Developer testbenches of the Ethernet ports, register bus and boot control
 #
 #   make            every testbench, each run even when an earlier one fails
-#   make <name>     one of: register_bus eth_port boot_control flash_page host mdio_phy mdio
+#   make <name>     one of: register_bus eth_port boot_control flash_page mask_page host mdio_phy mdio
 #   ./mutants.sh    plants faults in copies and requires each to be caught
 
 ROOT := $(abspath ../../..)
@@ -16,13 +16,14 @@ FLASH := $(ROOT)/tb/top/spi_flash.sv
 JOBS ?= 4
 VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
 
-TESTS := register_bus eth_port boot_control flash_page host mdio_phy mdio
+TESTS := register_bus eth_port boot_control flash_page mask_page host mdio_phy mdio
 
 register_bus_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv
 eth_port_SOURCES := $(COMMON) $(ETH) $(PRIMITIVES)
 boot_control_SOURCES := $(COMMON) $(ROOT)/rtl/control/boot_control.sv $(PRIMITIVES) $(FLASH)
 flash_page_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/control/boot_control.sv \
                       $(PRIMITIVES) $(FLASH)
+mask_page_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/control/mask_control.sv
 host_SOURCES := $(COMMON) $(ETH) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/control/boot_control.sv host_phy.sv \
                 $(PRIMITIVES) $(FLASH)
 mdio_phy_SOURCES := $(ROOT)/tb/top/mdio_phy.sv

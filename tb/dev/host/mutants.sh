@@ -18,6 +18,9 @@ faults=(
   "rtl/control/boot_control.sv|boot_control|assign golden_range = flash_address[23:0] < UPDATE_START;|assign golden_range = flash_address[23:0] < 24'h700000;"
   "rtl/control/boot_control.sv|boot_control|if (GOLDEN && word_in == TRIAL_WORD) begin|if (GOLDEN && word_in == TRIAL_WORD && 1'b0) begin"
   "rtl/control/boot_control.sv|flash_page|register_address == 3'd2 && !busy_sent[1])|register_address == 3'd2 && !busy)"
+  "rtl/control/register_bus.sv|register_bus|if (base == 32'(FLASH_DATA) || base == 32'(MASK_DATA_ADDRESS)) return base;|if (base == 32'(FLASH_DATA)) return base;"
+  "rtl/control/mask_control.sv|mask_page|if (north && waiting_valid && released) begin|if (north && waiting_valid) begin"
+  "rtl/control/mask_control.sv|mask_page|else writes_owed <= writes_owed + 8'(load_accept) - 8'(load_done);|else writes_owed <= '0;"
 )
 
 caught=0

@@ -25,6 +25,9 @@ module tb_register_bus;
   logic        boot_write, boot_read;
   logic [2:0]  boot_address;
   logic [31:0] boot_write_data, boot_read_data;
+  logic        mask_write, mask_read;
+  logic [2:0]  mask_address;
+  logic [31:0] mask_write_data, mask_read_data;
   logic        host_answered;
 
   register_bus #(.GOLDEN(1'b0)) dut (.*);
@@ -50,6 +53,19 @@ module tb_register_bus;
     if (boot_write) begin
       boot_writes++;
       last_boot_write = boot_write_data;
+    end
+  end
+
+  // Mask register stand-in, the same with MASK_DATA
+  logic [31:0] mask_word = 32'hB000_0000;
+  int          mask_writes = 0;
+  logic [31:0] last_mask_write;
+  assign mask_read_data = (mask_address == 3'd4) ? mask_word : {29'd0, mask_address} | 32'h0600;
+  always @(posedge clk) begin
+    if (mask_read && mask_address == 3'd4) mask_word <= mask_word + 1;
+    if (mask_write) begin
+      mask_writes++;
+      last_mask_write = mask_write_data;
     end
   end
 
@@ -304,6 +320,29 @@ module tb_register_bus;
     expect_reply(0, 16'd18, 8'd1, 0, values, "counters under back-pressure");
     expect_reply(1, 16'd19, 8'd1, 0, '{IMAGE_ID, {1'b0, 15'd0, IMAGE_VERSION}}, "ID under back-pressure");
     check(answered == 1, "host_answered pulsed again");
+
+    // MASK_DATA as the first address is a data port, and 0x060 to 0x064 are in the map
+    ready_percent = '{100, 100};
+    push_command(0, 16'd20, 8'd1, 8'd5, 32'h060, none);
+    wait_replies(0, 1);
+    expect_reply(0, 16'd20, 8'd1, 0, '{32'h0600, 32'h0601, 32'h0602, 32'h0603, 32'hB000_0000}, "mask registers");
+    push_command(0, 16'd21, 8'd1, 8'd3, 32'h064, none);
+    wait_replies(0, 1);
+    expect_reply(0, 16'd21, 8'd1, 0, '{32'hB000_0001, 32'hB000_0002, 32'hB000_0003}, "MASK_DATA read");
+    push_command(1, 16'd21, 8'd1, 8'd3, 32'h064, none);
+    wait_replies(1, 1);
+    expect_reply(1, 16'd21, 8'd1, 1, '{32'hB000_0004, 32'hB000_0004, 32'hB000_0004}, "duplicate MASK_DATA read");
+    push_command(0, 16'd22, 8'd2, 8'd2, 32'h064, '{32'h3333_3333, 32'h4444_4444});
+    wait_replies(0, 1);
+    check(mask_writes == 2 && last_mask_write == 32'h4444_4444, "MASK_DATA writes");
+    void'(replies[0].pop_front());
+    push_command(1, 16'd22, 8'd2, 8'd2, 32'h064, '{32'h3333_3333, 32'h4444_4444});
+    wait_replies(1, 1);
+    void'(replies[1].pop_front());
+    check(mask_writes == 2, "duplicate MASK_DATA write appended again");
+    push_command(0, 16'd23, 8'd1, 8'd6, 32'h060, none);
+    wait_replies(0, 1);
+    expect_reply(0, 16'd23, 8'd1, 3, none, "read past MASK_DATA");
 
     repeat (20) @(posedge clk);
     if (errors == 0) $display("tb_register_bus: PASS");

@@ -19,7 +19,9 @@ module tb_antenna;
   logic clk = 1'b0, reset = 1'b1;
   logic acp = 1'b0, arp = 1'b0;
   tbd_pkg::antenna_state_t state;
-  logic changed, unlock_pulse;
+  logic changed, north, unlock_pulse;
+  tbd_pkg::mask_setting_t mask_setting = '0;
+  logic [1:0] mask_loss_count = '0;
 
   always #10000 clk = ~clk;
 

@@ -48,7 +48,8 @@ module tb_clock_reset;
   logic close_link_update, close_sdram_a_update, close_sdram_b_update, close_tx_a_update, close_tx_b_update;
   logic close_control_update, close_control_eth_a, close_control_eth_b;
   logic close_rx_a_control, close_rx_b_control, close_tx_a_control, close_tx_b_control;
-  logic sdram_a_lost, sdram_b_lost, link_relock_pulse;
+  logic close_control_sdram_b;
+  logic sdram_a_lost, sdram_b_lost, sdram_b_lost_control, link_relock_pulse;
 
   // Controller stand-ins. Bus A drains 12 SDRAM cycles after the request,
   // bus B at once.
@@ -182,6 +183,13 @@ module tb_clock_reset;
     .close(close_tx_a_control), .side_reset(reset_tx_a), .domain_reset(reset_control), .exempt(lock_loss));
   close_checker #(.NAME("transmit B side of control"), .SLOW_PERIOD(20000.0), .SIDE_PERIOD(8000.0)) u_check_16 (
     .close(close_tx_b_control), .side_reset(reset_tx_b), .domain_reset(reset_control), .exempt(lock_loss));
+  close_checker #(.NAME("control side of SDRAM B"), .SLOW_PERIOD(20000.0), .SIDE_PERIOD(20000.0)) u_check_17 (
+    .close(close_control_sdram_b), .side_reset(reset_control), .domain_reset(reset_sdram_b),
+    .exempt(lock_loss || dut.sdram_stopped));
+
+  // Losses of bus B in the control clock
+  int loss_control_b = 0;
+  always @(posedge clk_control) if (sdram_b_lost_control) loss_control_b++;
 
   // Request pulses and settling
   task automatic pulse(input logic [5:0] which);
@@ -198,7 +206,7 @@ module tb_clock_reset;
                        close_update_eth_b || close_link_update || close_sdram_a_update || close_sdram_b_update ||
                        close_tx_a_update || close_tx_b_update || close_control_update || close_control_eth_a ||
                        close_control_eth_b || close_rx_a_control || close_rx_b_control || close_tx_a_control ||
-                       close_tx_b_control) &&
+                       close_tx_b_control || close_control_sdram_b) &&
                      dut.u_sequencer.state == dut.u_sequencer.IDLE && dut.u_sequencer.pending == '0;
 
   task automatic settle(input string what, input realtime limit);
@@ -236,8 +244,10 @@ module tb_clock_reset;
                        close_update_eth_a, close_update_eth_b, close_link_update, close_sdram_a_update,
                        close_sdram_b_update, close_tx_a_update, close_tx_b_update, close_control_update,
                        close_control_eth_a, close_control_eth_b, close_rx_a_control, close_rx_b_control,
-                       close_tx_a_control, close_tx_b_control}) === 1'bx), "unknown output after power-up");
+                       close_tx_a_control, close_tx_b_control, close_control_sdram_b,
+                       sdram_b_lost_control}) === 1'bx), "unknown output after power-up");
     check(lost_a == 1 && lost_b == 1, $sformatf("power-up gave %0d and %0d lost pulses", lost_a, lost_b));
+    check(loss_control_b == 0, "power-up gave a control-clock loss of bus B");
     check(relocks == 0, "power-up counted as a relock");
     check(stops == 0 || eclk_stop == 1'b0, "edge clock left stopped");
     expect_rises("power-up", 9'b000000000);
@@ -260,6 +270,8 @@ module tb_clock_reset;
     settle("SDRAM B reset", 100_000_000);
     expect_rises("SDRAM B reset", 9'b001000000);
     check(lost_b == 2, "SDRAM B reset did not give exactly one lost pulse");
+    check(loss_control_b == 1, $sformatf("SDRAM B reset gave %0d control-clock losses", loss_control_b));
+    check(u_check_17.resets == 1, "control side of SDRAM B not checked");
 
     pulse(6'b1 << ETH_A);
     settle("Ethernet A reset", 100_000_000);
@@ -434,7 +446,7 @@ module tb_clock_reset;
     errors += u_check_0.errors + u_check_1.errors + u_check_2.errors + u_check_3.errors + u_check_4.errors +
               u_check_5.errors + u_check_6.errors + u_check_7.errors + u_check_8.errors + u_check_9.errors +
               u_check_10.errors + u_check_11.errors + u_check_12.errors + u_check_13.errors +
-              u_check_14.errors + u_check_15.errors + u_check_16.errors +
+              u_check_14.errors + u_check_15.errors + u_check_16.errors + u_check_17.errors +
               u_check_3_slow.errors + u_check_11_slow.errors;
     check(u_check_5.resets >= 2 && u_check_1.resets >= 1 && u_check_0.resets >= 5,
           "close checkers saw too few domain resets to be meaningful");

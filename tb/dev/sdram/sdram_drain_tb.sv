@@ -38,7 +38,8 @@ module sdram_drain_tb;
   logic close_link_update, close_sdram_a_update, close_sdram_b_update, close_tx_a_update, close_tx_b_update;
   logic close_control_update, close_control_eth_a, close_control_eth_b;
   logic close_rx_a_control, close_rx_b_control, close_tx_a_control, close_tx_b_control;
-  logic sdram_a_lost, sdram_b_lost, link_relock_pulse;
+  logic close_control_sdram_b;
+  logic sdram_a_lost, sdram_b_lost, sdram_b_lost_control, link_relock_pulse;
 
   clock_reset #(.CONTROL_HZ(CONTROL_HZ)) dut (.*);
 
