@@ -107,8 +107,8 @@ The control domain is reset only by PLL lock loss, and its reset resets everythi
      - binner, row sequencer, normalizer, lanes, extractor, packet tee, update sides of every FIFO
      - link, SDRAM A, SDRAM B, transmit A and B sides towards update, control side of the antenna and configuration handshakes
    * - SDRAM A, SDRAM B
-     - that controller and the SDRAM side of its crossing
-     - update side of that crossing
+     - that controller and the SDRAM side of its crossings
+     - update side of that bus's crossing, and for SDRAM B the control side of the mask crossing
    * - link
      - link receiver fabric logic and the write side of the sweep FIFO
      - update side of the sweep FIFO
@@ -242,6 +242,8 @@ SDRAM contents
 ~~~~~~~~~~~~~~
 
 ``reset_sdram_monitor`` watches ``refresh_tick_a`` and ``refresh_tick_b``, which cross into the control clock through ``tbd_pulse_sync``. A gap of ``CONTROL_HZ * 3 / 100`` control cycles (30 ms) since the last tick, or a reset of that SDRAM domain, raises one ``sdram_a_lost`` or ``sdram_b_lost`` pulse in the update domain. Every SDRAM domain reset counts, drained or not. The gap is timed only from the first tick after a reset, which is one of the two refreshes of the controller's initialisation, because the reset has already counted as a loss. The pulse is carried by a level request and an acknowledge, so an update domain that is in reset when the loss happens still gets its pulse after it comes out. A control reset counts as a loss of both buses, because the monitor's request flop resets to raised. PLL lock loss resets every domain at once with no drain, so this is what clears the tags of both buses after it.
+
+The monitor of bus B also gives each loss as a one-cycle pulse in the control clock (``sdram_b_lost_control``), when the reset is seen asserted or the gap runs out, and ``mask_control`` empties the mask pages on it. The control reset gives no such pulse, because it is the mask's power-up state.
 
 ``CONTROL_HZ`` scales the 30 ms refresh limit, so a testbench can shorten it. The hold, reopen and activity times stay in control cycles, because they depend on the clock ratios and not on time.
 
@@ -495,6 +497,48 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``*.read_data``
      - FIFO data
      - 9.09
+   * - mask command and write FIFOs, write pointer
+     - control
+     - SDRAM
+     - ``u_crossing_b_control.g_client[?].u_command_fifo.write_gray``, and the same in ``u_write_fifo``
+     - ``*.write_gray_sync.stage``
+     - Gray pointer
+     - 10.0
+   * - mask command and write FIFOs, read pointer
+     - SDRAM
+     - control
+     - ``u_crossing_b_control.g_client[?].u_command_fifo.read_gray``, and the same in ``u_write_fifo``
+     - ``*.read_gray_sync.stage``
+     - Gray pointer
+     - 10.0
+   * - mask command and write FIFOs, data
+     - control
+     - SDRAM
+     - ``u_crossing_b_control.g_client[?].u_command_fifo.memory``, ``u_write_fifo.memory``
+     - ``*.read_data``
+     - FIFO data
+     - 10.0
+   * - mask read and completion FIFOs, write pointer
+     - SDRAM
+     - control
+     - ``u_crossing_b_control.g_client[?].u_read_fifo.write_gray``, and the same in ``u_done_fifo``
+     - ``*.write_gray_sync.stage``
+     - Gray pointer
+     - 10.0
+   * - mask read and completion FIFOs, read pointer
+     - control
+     - SDRAM
+     - ``u_crossing_b_control.g_client[?].u_read_fifo.read_gray``, and the same in ``u_done_fifo``
+     - ``*.read_gray_sync.stage``
+     - Gray pointer
+     - 10.0
+   * - mask read FIFO data
+     - SDRAM
+     - control
+     - ``u_crossing_b_control.g_client[?].u_read_fifo.memory``
+     - ``*.read_data``
+     - FIFO data
+     - 20.0
    * - open flags of every ``tbd_async_fifo`` above
      - either side
      - the other side

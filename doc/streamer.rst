@@ -380,7 +380,7 @@ Known weaknesses
 Land and blanking mask on bus B
 -------------------------------
 
-The mask of the third release adds three clients to bus B and one stream to the normalizer. The rules are in the specification (Land and blanking mask) and the registers in the interface specification. Nothing of it is built yet. This section records how it fits the streamer, the budgets, and what the Murphi model of the page handover found.
+The mask of the third release adds three clients to bus B and one stream to the normalizer. The rules are in the specification (Land and blanking mask) and the registers in the interface specification. The control side is built: the mask registers and the row buffer (``rtl/control/mask_control.sv``), clients 5 and 6 with their crossing, the setting and loss count in the antenna state, and the loss events. The normalizer's mask read (client 4) and the report from the update domain are not built yet. Until the report is, ``tbd_top`` ties it to zero, so a held page is released at the first switch back to switch number 0 and every open after the first loss of bus B is refused. This section records how the mask fits the streamer, the budgets, and what the Murphi model of the page handover found.
 
 Clients
 ~~~~~~~
@@ -429,15 +429,17 @@ Clients
      - ``NR / 16``
      - mask row buffer
 
-The controller takes seven clients and serves them round-robin as today. Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing``, whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks, with the bounds of the update-side ones taken at 20 ns on the control side.
+The controller serves the clients round-robin as before. Its client index wraps in its own width, so the number of places must be a power of two, and bus B's controller gets eight. The update-side clients take the first places and clients 5 and 6 the next two (places 4 and 5 while the update side has four clients). An idle place is never eligible and costs no cycle.
 
-The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. The buffer starts a row only when the crossing has room for its command and all its words, and then sends it whole. With bus B stalled, the four-entry command FIFO fills after four rows, the fifth waits in the buffer with busy set, and the host's next data write is refused.
+Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing`` (``u_crossing_b_control``), whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain, and its SDRAM side never closes, because the control domain is reset only together with every other domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks (Clocks and resets, Clock crossings).
+
+The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. The buffer starts a row only when the crossing has room for its command and all its words, and then sends the command and its words behind it. The crossing gives that room as a flop (``room`` of ``sdram_crossing``, set with ``ROOM_WORDS`` = ``NR / 16``). It is set when no command is held in the crossing's offer or slice, the command FIFO has a free place and the write FIFO has ``ROOM_WORDS + 1`` free words, the extra one for the word that its write slice can hold. The flag lags the buffer's own traffic by a few cycles, so after each row the buffer waits 7 control cycles before it trusts the flag again. With bus B stalled, the four-entry command FIFO fills after four rows, the fifth waits in the buffer with busy set, and the host's next data write is refused.
 
 Sending whole matters at a loss that closes nothing, such as a refresh pause. Had the loss cleared busy with part of a row in the crossing, the words without a command, or the command without all its words, would take the first words of the next load, and every row after them would land shifted, or the last row would never complete. A loss therefore clears busy at once only for a row that has not started. A row that has started is finished first, which takes at most 65 control cycles because the room was there. A close of the control side drops the rest of the row with everything else in the crossing. The read-back side counts the words it is owed, like the normalizer's mask read, and drops the words of a read-back given up at a loss, so that a later read-back does not take them as its own. The close of the control side clears that count.
 
-Two streams cross between the update and control domains for the handover. The antenna state gains seven bits (page, two class enables, switch number and a 2-bit loss count) in its existing bus handshake. A new ``tbd_bus_sync`` carries the report back to the control domain: the switch number of the last row that left the waiting slot and the loss count that the update domain has seen.
+Two streams cross between the update and control domains for the handover. The antenna state gains seven bits (page, two class enables, switch number and a 2-bit loss count) in its existing bus handshake. ``antenna_sync`` puts them into its word straight from the flops of ``mask_control``, which change on the edge that ends the ``north`` pulse. That is the edge on which the word takes the new rotation, so one transfer carries the rotation, azimuth and setting of a row. A new ``tbd_bus_sync`` carries the report back to the control domain: the switch number of the last row that left the waiting slot and the loss count that the update domain has seen.
 
-Both crossings send their word again whenever it differs from the last word sent, not on a change pulse. Today the antenna handshake is started by the one-cycle change pulse of the antenna state and misses a pulse that comes while a transfer is in flight, which two ACP edges, at least 100 us apart, never do. A loss can come at any time, and two rows can leave the slot within one transfer, for example a late row 2,047 and, right behind it, a row 0 that is invalid or has no page. A report missed that way is never sent again, because every later row reports the same switch number, so the old page would stay held and every later switch would wait. A missed loss count would reach the update domain only with the next ACP edge, after bus B has reopened.
+Both crossings send their word again whenever it differs from the last word sent, not on a change pulse. For the antenna state ``tbd_top`` keeps the last word sent and forgets it when the update side closes, so the state goes out again after an update reset. The change pulse that started the handshake before missed a pulse that came while a transfer was in flight, which two ACP edges, at least 100 us apart, never do. A loss can come at any time, and two rows can leave the slot within one transfer, for example a late row 2,047 and, right behind it, a row 0 that is invalid or has no page. A report missed that way is never sent again, because every later row reports the same switch number, so the old page would stay held and every later switch would wait. A missed loss count would reach the update domain only with the next ACP edge, after bus B has reopened.
 
 Normalizer
 ~~~~~~~~~~
@@ -464,21 +466,44 @@ At 63 rpm 2,150.4 rows a second pass, one every 465 us.
    * - mask row read
      - 256 bytes
      - 0.55 MB/s
-   * - mask load, or read-back, at most
-     - 16.9 KB
-     - 36.4 MB/s
+   * - mask read-back, or load, at most
+     - 11.8 KB
+     - 25.4 MB/s
    * - total, against 280 MB/s at 70% efficiency
      - 
-     - 81.5 MB/s
+     - 70.5 MB/s
 
-The load bound is the register bus taking 64 data bytes in an 88-byte command at one byte a control cycle (50 MB/s x 64 / 88). Load and read-back share that bus, so together they stay under it. The 88 bytes are the port's 12-byte source header and the 76-byte command. The bus sends an 88-byte reply before it takes the next command, so a load actually reaches at most 18.2 MB/s (64 bytes in 176 control cycles).
+The row buffer serves one of its two clients at a time, and the register bus feeds it at one byte a control cycle and sends each reply before it takes the next command. A loaded row takes four 16-word ``MASK_DATA`` writes of 88 bytes (the port's 12-byte source header and the 76-byte command), each answered with 88 bytes, so a load reaches at most 64 bytes in 176 control cycles, or 18.2 MB/s. A row read back takes a ``MASK_COMMAND`` write and its reply (28 bytes each) and four 16-word ``MASK_DATA`` reads of 24 bytes answered with 88, 504 control cycles for 256 bytes, or 25.4 MB/s. The read-back is therefore the larger, about 46 product rows in a row period.
 
-In SDRAM cycles a row at 63 rpm has 46,500. Bus B spends about 4,100 on backpointers, 1,024 on the clutter row, 64 on the mask row, about 640 on 64 one-word backtrack reads with their row changes, about 830 on 119 refreshes, and at most about 4,230 on load words, some 10,900 in all, or 23%. The mask read adds at most one 64-word turn of the round-robin, and the load client one more, to the wait of a row's first clutter word, about 1.5 us. The normalizer of the next row runs while the lanes work on the row before, which takes 36,902 update cycles of the 51,150, so the added wait does not move the row budget.
+In SDRAM cycles a row at 63 rpm has 46,500. Bus B spends about 4,100 on backpointers, 1,024 on the clutter row, 64 on the mask row, about 640 on 64 one-word backtrack reads with their row changes, about 830 on 119 refreshes, and at most about 3,230 on read-back words (2,950 words and a row change for each 64-word command), some 9,900 in all, or 21%. The mask read adds at most one 64-word turn of the round-robin, and clients 5 and 6 together one more, to the wait of a row's first clutter word, about 1.5 us. The normalizer of the next row runs while the lanes work on the row before, which takes 36,902 update cycles of the 51,150, so the added wait does not move the row budget.
 
 Block RAM
 ~~~~~~~~~
 
-Synthesis of commit 8394a01 at full size (``make synth``) maps 156 DP16KD. Bus B's crossing takes one block per client and direction in use. The mask adds five blocks: the read FIFO of client 4, the write FIFO of client 5 and the read FIFO of client 6, the normalizer's mask row buffer and the row buffer of the control domain. That makes 161 of 208 (77%). The command and completion FIFOs of the new crossing have four entries and go into LUT RAM.
+Synthesis at full size (``make synth``) maps 156 DP16KD on commit 8394a01 and on commit 0f54f97, and 159 on commit 4b738d1, which adds the control side of the mask. The control-side crossing takes three blocks: the write FIFO of client 5 and both FIFOs of client 6. A read client's write FIFO is never written, but it still drives the controller's write valid, so Yosys keeps it, as it does for clients 1 and 3 of the update-side crossing. The row buffer of the control domain is LUT RAM (64 DPR16X4, because the load and the register read each have a read port), and the command and completion FIFOs of the new crossing have four entries and go into LUT RAM too. The update side will add the read FIFO of client 4 with its unused write FIFO and the normalizer's mask row buffer, so the mask is expected to come to 162 of 208 (78%).
+
+The same two runs give these totals, a CCU2C counted as two LUTs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - 0f54f97
+     - 4b738d1
+   * - LUT4
+     - 36,731
+     - 40,443
+   * - TRELLIS_FF
+     - 32,025
+     - 34,746
+   * - DPR16X4
+     - 146
+     - 224
+   * - DP16KD
+     - 156
+     - 159
+
+Most of the 3,712 LUTs is the control-side crossing, whose per-client counters and close copies were built for the update clock. Synthesized alone with two clients and both directions in use it takes 2,819 LUT4, 428 CCU2C and 3,472 flops, and the image drops the unused directions. ``mask_control`` alone takes 578 LUT4, 37 CCU2C and 180 flops. No place and route has been run with the mask.
 
 Model of the page handover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
