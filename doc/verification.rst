@@ -560,7 +560,7 @@ The fault copies live in the build folder or in a copy of the tree outside it. T
 Mask
 ----
 
-The land and blanking mask is not built yet, so none of the cases below has run. They are planned for the top-level testbench at the reduced grid, where a mask row is 16 words and a page 2 KiB. The first eight come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. Each must be seen failing once on a copy of the RTL with its rule removed.
+The control side of the land and blanking mask is built, and the normalizer's mask read and the report from the update domain are not, so none of the cases below has run in the top-level testbench. They are planned for the top-level testbench at the reduced grid, where a mask row is 16 words and a page 2 KiB. The first eight come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. Each must be seen failing once on a copy of the RTL with its rule removed.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +611,49 @@ The land and blanking mask is not built yet, so none of the cases below has run.
    * - read-back while in use
      - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
      - planned, not run
+
+The control side has developer checks of its own. ``make -C tb/dev/host mask_page`` builds ``tb/dev/host/tb_mask_page.sv``, where ``register_bus`` and ``mask_control`` run at a grid of 8 rows by 256 cells (16-word rows) and the commands go straight into port A. Bus B is a behavioural model that takes load rows four deep and can hold their completions. The testbench checks, in this order:
+
+* ``MASK_STATUS`` 0x0004_0000 after reset, and the refusal bits of a select of an empty page and of a ``MASK_DATA`` write with no load open
+* a whole page loaded, a data write past the last row refused, a close refused while bit 17 is set, then the page loaded again and closed, with every word compared in bus B
+* row 5 read back word for word, a duplicate ``MASK_DATA`` read that returns the next word in every position and leaves the position
+* a select waiting for north and read back from ``MASK_SELECT``, the switch at north, a switch to none that holds page 0 and refuses its open, and a second switch that waits at north until the report releases the page
+* a loss with load writes still owed: both pages empty, the setting none, the loss count counted, an open refused until the report shows the new count, and the close of the next load refused until the old writes complete (counterexample 8, seen from the control side)
+
+``make -C tb/dev/host register_bus`` also reads 0x060 to 0x064 in one command, reads ``MASK_DATA`` three times as a data port and again as a duplicate, writes it twice under one sequence number (appended once), and reads one register past it (status 3). ``make -C tb/dev/infra clock_reset`` checks that the control side of the mask crossing is closed before every SDRAM B reset and that the reset gives one loss pulse in the control clock, where power-up gives none.
+
+The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side reopens after a close, the loss count of the last antenna state in the update domain must equal the control domain's. It runs in every scene, and ``resets`` resets SDRAM B in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - RTL
+     - Result
+   * - ``mask_page``
+     - commit 4b738d1
+     - Passes
+   * - ``mask_page``
+     - commit 4b738d1 with the switch at north taken without the report
+     - Fails, ``second switch taken before the first was reported``
+   * - ``mask_page``
+     - commit 4b738d1 with the owed load writes never counted
+     - Fails, 3 errors, among them the close accepted with the old writes owed
+   * - ``register_bus``
+     - commit 4b738d1
+     - Passes
+   * - ``register_bus``
+     - commit 4b738d1 with ``MASK_DATA`` stepped like an ordinary register
+     - Fails, status 3 for the ``MASK_DATA`` reads
+   * - ``resets`` scene
+     - commit 4b738d1
+     - Passes, 429 passed, 0 failed, the assertion silent
+   * - ``resets`` scene
+     - commit 4b738d1 with the antenna state resent only when its antenna fields differ
+     - Fails. The assertion stops the run at 9,700,167 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
+
+These three planted faults of ``mask_control`` and ``register_bus`` are in ``tb/dev/host/mutants.sh``. Not run: the whole ``mutants.sh``, any of these on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
