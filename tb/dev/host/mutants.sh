@@ -21,6 +21,7 @@ faults=(
   "rtl/control/register_bus.sv|register_bus|if (base == 32'(FLASH_DATA) || base == 32'(MASK_DATA_ADDRESS)) return base;|if (base == 32'(FLASH_DATA)) return base;"
   "rtl/control/mask_control.sv|mask_page|if (north && waiting_valid && released) begin|if (north && waiting_valid) begin"
   "rtl/control/mask_control.sv|mask_page|else writes_owed <= writes_owed + 8'(load_accept) - 8'(load_done);|else writes_owed <= '0;"
+  "rtl/control/mask_control.sv|mask_page|assign read_keep = read_word && read_stale == 0 && read_state == READ_WORDS;|assign read_keep = read_word && read_state == READ_WORDS;"
 )
 
 caught=0

@@ -76,23 +76,31 @@ module tb_mask_page;
     .crossing_close);
 
   // Bus B. Load commands queue up to four deep until their words are in,
-  // and complete some time later unless completions are held. Read-back words come a while after
-  // their command.
+  // and complete some time later unless completions are held. Read-back
+  // commands queue four deep too, and their words come a while later.
   logic [31:0] memory [int];
   int          queued = 0;
   int          load_address = 0, load_left = 0;
-  bit          hold_done = 1'b0;
+  bit          hold_done = 1'b0, hold_write = 1'b0, hold_read = 1'b0;
   int          done_owed = 0;
-  int          read_address = 0, read_left = 0, read_delay = 0;
+  int          read_queue [$];
+  int          read_delay = 0;
 
   assign load_room = queued < 4 && !crossing_close;
   assign load_command_ready = !crossing_close && ($urandom_range(0, 2) != 0);
-  assign load_write_ready = !crossing_close && ($urandom_range(0, 3) != 0);
-  assign readback_command_ready = !crossing_close && read_left == 0;
+  assign load_write_ready = !crossing_close && !hold_write && ($urandom_range(0, 3) != 0);
+  assign readback_command_ready = !crossing_close && read_queue.size() < 4 * ROW_WORDS;
 
+  // A close drops everything in the crossing
   always @(posedge clk) begin
     load_done <= 1'b0;
     readback_read_valid <= 1'b0;
+    if (crossing_close) begin
+      queued = 0;
+      load_left = 0;
+      done_owed = 0;
+      read_queue.delete();
+    end
     if (load_command_valid && load_command_ready) begin
       check(load_command_words == 15'(ROW_WORDS), "load command words");
       check(load_left == 0, "load command before the words of the last one");
@@ -115,16 +123,15 @@ module tb_mask_page;
       load_done <= 1'b1;
     end
     if (readback_command_valid && readback_command_ready) begin
-      read_address = int'(readback_command_address);
-      read_left = int'(readback_command_words);
-      read_delay = 20;
-    end else if (read_left > 0) begin
+      if (read_queue.size() == 0) read_delay = 20;
+      for (int w = 0; w < int'(readback_command_words); w++)
+        read_queue.push_back(int'(readback_command_address) + 4 * w);
+    end else if (read_queue.size() > 0) begin
       if (read_delay > 0) read_delay--;
-      else if (readback_read_ready && $urandom_range(0, 1) == 0) begin
+      else if (readback_read_ready && !hold_read && $urandom_range(0, 1) == 0) begin
         readback_read_valid <= 1'b1;
-        readback_read_data <= memory.exists(read_address) ? memory[read_address] : 32'hDEAD_0000;
-        read_address += 4;
-        read_left--;
+        readback_read_data <= memory.exists(read_queue[0]) ? memory[read_queue[0]] : 32'hDEAD_0000;
+        void'(read_queue.pop_front());
       end
     end
   end
@@ -256,6 +263,7 @@ module tb_mask_page;
 
   int address;
   bit same;
+  logic [31:0] data [$];
 
   initial begin
     repeat (5) @(posedge clk);
@@ -347,6 +355,46 @@ module tb_mask_page;
     wait_written();
     write(COMMAND, MASK_CLOSE);
     expect_status(32'h0008_0C00, 32'h0000_0800, "page 1 loaded after the owed writes");
+
+    // Read-back given up at a loss, and its late words dropped
+    hold_read = 1'b1;
+    write(ROW, 32'h0000_1002);
+    write(COMMAND, MASK_READ_ROW);
+    while (read_queue.size() == 0) @(posedge clk);
+    @(negedge clk);
+    loss = 1'b1;
+    @(negedge clk);
+    loss = 1'b0;
+    check(!u_mask.busy, "a loss left the read-back busy");
+    report.loss_count = 2'd2;
+    write(ROW, 32'h0000_1003);
+    write(COMMAND, MASK_READ_ROW);
+    while (read_queue.size() < 2 * ROW_WORDS) @(posedge clk);
+    hold_read = 1'b0;
+    wait_idle();
+    read(DATA, ROW_WORDS);
+    foreach (words[w]) check(words[w] == mask_word(4, 3, w), $sformatf("read-back after a loss, word %0d is %08h", w, words[w]));
+
+    // A close of the crossing in the middle of a load row
+    write(COMMAND, MASK_OPEN_0);
+    hold_write = 1'b1;
+    data.delete();
+    for (int w = 0; w < ROW_WORDS; w++) data.push_back(mask_word(5, 0, w));
+    send(8'd2, 8'(ROW_WORDS), DATA, data);
+    await_reply();
+    while (!u_mask.load_command_sent) @(posedge clk);
+    repeat (10) @(posedge clk);
+    check(u_mask.busy, "row not held by the stalled crossing");
+    @(negedge clk);
+    crossing_close = 1'b1;
+    repeat (8) @(negedge clk);
+    crossing_close = 1'b0;
+    hold_write = 1'b0;
+    expect_status(32'hFFF0_3300, 32'h0000_0100, "close of the crossing in a row");
+    load_page(0, 6);
+    wait_written();
+    write(COMMAND, MASK_CLOSE);
+    expect_status(32'h000C_0300, 32'h0000_0200, "page 0 loaded after the close of the crossing");
 
     if (errors == 0) $display("tb_mask_page: PASS");
     else $display("tb_mask_page: FAIL, %0d errors", errors);
