@@ -439,7 +439,7 @@ Sending whole matters at a loss that closes nothing, such as a refresh pause. Ha
 
 Two streams cross between the update and control domains for the handover. The antenna state gains seven bits (page, two class enables, switch number and a 2-bit loss count) in its existing bus handshake. ``antenna_sync`` puts them into its word straight from the flops of ``mask_control``, which change on the edge that ends the ``north`` pulse. That is the edge on which the word takes the new rotation, so one transfer carries the rotation, azimuth and setting of a row. A new ``tbd_bus_sync`` carries the report back to the control domain: the switch number of the last row that left the waiting slot and the loss count that the update domain has seen.
 
-Both crossings send their word again whenever it differs from the last word sent, not on a change pulse. For the antenna state ``tbd_top`` keeps the last word sent and forgets it when the update side closes, so the state goes out again after an update reset. The change pulse that started the handshake before missed a pulse that came while a transfer was in flight, which two ACP edges, at least 100 us apart, never do. A loss can come at any time, and two rows can leave the slot within one transfer, for example a late row 2,047 and, right behind it, a row 0 that is invalid or has no page. A report missed that way is never sent again, because every later row reports the same switch number, so the old page would stay held and every later switch would wait. A missed loss count would reach the update domain only with the next ACP edge, after bus B has reopened.
+Both crossings send their word again whenever it differs from the last word sent, not on a change pulse. For the antenna state ``tbd_top`` keeps the last word sent and forgets it when the update side closes, so the state goes out again after an update reset. A word can therefore arrive with the same rotation and azimuth as the one before, when only the loss count or the setting changed. The binner must not take it as an ACP edge. While azimuth is unlocked, where every antenna word closes the open row, such a word would close a row early and give an extra video packet. The change pulse that started the handshake before missed a pulse that came while a transfer was in flight, which two ACP edges, at least 100 us apart, never do. A loss can come at any time, and two rows can leave the slot within one transfer, for example a late row 2,047 and, right behind it, a row 0 that is invalid or has no page. A report missed that way is never sent again, because every later row reports the same switch number, so the old page would stay held and every later switch would wait. A missed loss count would reach the update domain only with the next ACP edge, after bus B has reopened.
 
 Normalizer
 ~~~~~~~~~~

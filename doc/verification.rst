@@ -612,13 +612,15 @@ The control side of the land and blanking mask is built, and the normalizer's ma
      - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
      - planned, not run
 
-The control side has developer checks of its own. ``make -C tb/dev/host mask_page`` builds ``tb/dev/host/tb_mask_page.sv``, where ``register_bus`` and ``mask_control`` run at a grid of 8 rows by 256 cells (16-word rows) and the commands go straight into port A. Bus B is a behavioural model that takes load rows four deep and can hold their completions. The testbench checks, in this order:
+The control side has developer checks of its own. ``make -C tb/dev/host mask_page`` builds ``tb/dev/host/tb_mask_page.sv``, where ``register_bus`` and ``mask_control`` run at a grid of 8 rows by 256 cells (16-word rows) and the commands go straight into port A. Bus B is a behavioural model that takes load rows and read-back commands four deep and can hold completions, load words and read words. The testbench checks, in this order:
 
 * ``MASK_STATUS`` 0x0004_0000 after reset, and the refusal bits of a select of an empty page and of a ``MASK_DATA`` write with no load open
 * a whole page loaded, a data write past the last row refused, a close refused while bit 17 is set, then the page loaded again and closed, with every word compared in bus B
 * row 5 read back word for word, a duplicate ``MASK_DATA`` read that returns the next word in every position and leaves the position
 * a select waiting for north and read back from ``MASK_SELECT``, the switch at north, a switch to none that holds page 0 and refuses its open, and a second switch that waits at north until the report releases the page
 * a loss with load writes still owed: both pages empty, the setting none, the loss count counted, an open refused until the report shows the new count, and the close of the next load refused until the old writes complete (counterexample 8, seen from the control side)
+* a read-back given up at a loss while its words are held, and a second read-back accepted behind it. The words of the first arrive while the second is waiting, and the buffer must hold only the second row (counterexample 6 for the read-back client)
+* a close of the crossing while a load row is stalled halfway: busy and bit 13 clear at once, no row is counted, and a whole load after it closes normally
 
 ``make -C tb/dev/host register_bus`` also reads 0x060 to 0x064 in one command, reads ``MASK_DATA`` three times as a data port and again as a duplicate, writes it twice under one sequence number (appended once), and reads one register past it (status 3). ``make -C tb/dev/infra clock_reset`` checks that the control side of the mask crossing is closed before every SDRAM B reset and that the reset gives one loss pulse in the control clock, where power-up gives none.
 
@@ -640,6 +642,12 @@ The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side re
    * - ``mask_page``
      - commit 4b738d1 with the owed load writes never counted
      - Fails, 3 errors, among them the close accepted with the old writes owed
+   * - ``mask_page``
+     - commit 4b738d1 with every read-back word taken, the owed count of a given-up read left out
+     - Fails, the second read-back returns the words of row 2
+   * - ``mask_page``
+     - commit 4b738d1 with the close of the crossing left out of the load row
+     - Fails, the model sees load words without a command after the reopen
    * - ``register_bus``
      - commit 4b738d1
      - Passes
@@ -653,7 +661,7 @@ The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side re
      - commit 4b738d1 with the antenna state resent only when its antenna fields differ
      - Fails. The assertion stops the run at 9,700,167 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
 
-These three planted faults of ``mask_control`` and ``register_bus`` are in ``tb/dev/host/mutants.sh``. Not run: the whole ``mutants.sh``, any of these on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
+The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on the tree after commit 657d216. Not run: any of these testbenches on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
