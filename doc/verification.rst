@@ -661,7 +661,7 @@ The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side re
      - commit 4b738d1 with the antenna state resent only when its antenna fields differ
      - Fails. The assertion stops the run at 9,700,167 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
 
-The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on the tree after commit 657d216. Not run: any of these testbenches on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
+The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on commit 8ed59c1. Not run: any of these testbenches on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
