@@ -7,7 +7,9 @@ module binner_check (
   output logic sweep_ready, watchdog_expired, row_closed, row_good, x_valid, x_last,
   output logic sweeps_good_pulse, sweeps_extra_pulse,
   output logic [15:0] row_rotation, x_data,
-  output logic [10:0] row_azimuth
+  output logic [10:0] row_azimuth,
+  output tbd_pkg::mask_setting_t row_mask,
+  output logic [1:0] row_loss_count
 );
 
   sweep_binner #(.AZ_BITS(4), .RANGE_BITS(2)) dut (.*);

@@ -166,6 +166,8 @@ package tbd_pkg;
 
   // Antenna state as seen by the update domain
   typedef struct packed {
+    mask_setting_t mask;
+    logic [1:0]  loss_count;
     logic        locked;
     logic [15:0] rotation;
     logic [10:0] azimuth;

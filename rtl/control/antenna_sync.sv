@@ -105,6 +105,8 @@ module antenna_sync #(
   tbd_pkg::antenna_state_t next_state;
 
   always_comb begin
+    next_state.mask = '0;
+    next_state.loss_count = '0;
     next_state.locked = locked;
     next_state.rotation = rotation;
     next_state.azimuth = 11'(count >> 1);

@@ -80,7 +80,11 @@ module tbd_top #(
   localparam int ADDRESS_BITS = 27;
   localparam int WORDS_BITS = 15;
   localparam int CLIENTS_A = 2;
-  localparam int CLIENTS_B = 4;
+  localparam int CLIENTS_B = 5;
+
+  // Bus B's controller takes a power of two clients, so the entries above
+  // the update-side crossing's are held idle
+  localparam int CONTROLLER_CLIENTS_B = 8;
 
   // Clocks and resets
   logic clk_update, clk_sdram, clk_tx, clk_control, clk_rx_a, clk_rx_b, link_sclk;
@@ -170,7 +174,7 @@ module tbd_top #(
   // level and is kept from merging with the others.
   logic close_link_binner;
   logic close_sdram_a_crossing, close_sdram_a_lanes, close_sdram_b_crossing, close_sdram_b_slices;
-  logic close_sdram_b_normalizer;
+  logic close_sdram_b_normalizer, close_sdram_b_mask;
   logic close_eth_a_tee, close_eth_b_tee;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_binner)
@@ -196,6 +200,10 @@ module tbd_top #(
   (* keep *) always_ff @(posedge clk_update or posedge reset_normalizer)
     if (reset_normalizer) close_sdram_b_normalizer <= 1'b1;
     else close_sdram_b_normalizer <= close_update_sdram_b;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) close_sdram_b_mask <= 1'b1;
+    else close_sdram_b_mask <= close_update_sdram_b;
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_tee)
     if (reset_tee) close_eth_a_tee <= 1'b1;
@@ -278,6 +286,18 @@ module tbd_top #(
     if (reset_sequencer) azimuth_unlock_sequencer <= 1'b0;
     else azimuth_unlock_sequencer <= azimuth_unlock;
 
+  // Loss count last received with the antenna state, one copy for each unit
+  // that compares it
+  logic [1:0] loss_count_sequencer, loss_count_normalizer;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) loss_count_sequencer <= '0;
+    else loss_count_sequencer <= antenna_update.loss_count;
+
+  (* keep *) always_ff @(posedge clk_update or posedge reset_normalizer)
+    if (reset_normalizer) loss_count_normalizer <= '0;
+    else loss_count_normalizer <= antenna_update.loss_count;
+
   // Resend the antenna state after the update domain returns from reset
   always_ff @(posedge clk_control or posedge reset_control)
     if (reset_control) antenna_update_seen <= 1'b0;
@@ -356,8 +376,8 @@ module tbd_top #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Data slices between the crossings and their clients, which sit far
-  // apart on the die. The lane load and the clutter read have their slices
-  // inside their clients, whose ready is logic.
+  // apart on the die. The lane load and the clutter and mask reads have
+  // their slices inside their clients, whose ready is logic.
   sdram_client_slices #(.CLIENTS(CLIENTS_A), .READS(2'b00), .WRITES(2'b10)) u_slices_a (
     .clk(clk_update), .reset(reset_crossing_a), .close(1'b0),
     .write_valid(a_write_valid), .write_ready(a_write_ready), .write_data(a_write_data),
@@ -366,7 +386,7 @@ module tbd_top #(
     .crossing_write_data(ax_write_data), .crossing_read_valid(ax_read_valid),
     .crossing_read_ready(ax_read_ready), .crossing_read_data(ax_read_data));
 
-  sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(4'b1000), .WRITES(4'b0101)) u_slices_b (
+  sdram_client_slices #(.CLIENTS(CLIENTS_B), .READS(5'b01000), .WRITES(5'b00101)) u_slices_b (
     .clk(clk_update), .reset(reset_crossing_b), .close(close_sdram_b_slices),
     .write_valid(b_write_valid), .write_ready(b_write_ready), .write_data(b_write_data),
     .read_valid(b_read_valid), .read_ready(b_read_ready), .read_data(b_read_data),
@@ -378,6 +398,8 @@ module tbd_top #(
   logic        row_closed, row_good;
   logic [15:0] row_rotation;
   logic [10:0] row_azimuth;
+  mask_setting_t row_mask;
+  logic [1:0]  row_loss_count;
   logic        x_valid, x_ready, x_last;
   logic [15:0] x_data;
   logic        binned_valid, binned_ready, binned_last;
@@ -389,7 +411,7 @@ module tbd_top #(
     .sweep_valid, .sweep_ready, .sweep_data, .sweep_first, .sweep_last,
     .antenna_valid(antenna_update_valid), .antenna(antenna_update),
     .link_watchdog(link_watchdog_binner), .watchdog_expired,
-    .row_closed, .row_rotation, .row_azimuth, .row_good,
+    .row_closed, .row_rotation, .row_azimuth, .row_good, .row_mask, .row_loss_count,
     .x_valid(binned_valid), .x_ready(binned_ready), .x_data(binned_data), .x_last(binned_last),
     .sweeps_good_pulse, .sweeps_extra_pulse);
 
@@ -399,6 +421,8 @@ module tbd_top #(
   logic        row_closed_carry, row_good_carry;
   logic [15:0] row_rotation_carry;
   logic [10:0] row_azimuth_carry;
+  mask_setting_t row_mask_carry, row_mask_sequencer;
+  logic [1:0]  row_loss_count_carry, row_loss_count_sequencer;
   logic        row_closed_sequencer, row_good_sequencer;
   logic [15:0] row_rotation_sequencer;
   logic [10:0] row_azimuth_sequencer;
@@ -408,11 +432,14 @@ module tbd_top #(
       {row_closed_carry, row_closed_sequencer} <= '0;
       {row_good_carry, row_rotation_carry, row_azimuth_carry} <= '0;
       {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer} <= '0;
+      {row_mask_carry, row_loss_count_carry, row_mask_sequencer, row_loss_count_sequencer} <= '0;
     end else begin
       {row_closed_carry, row_closed_sequencer} <= {row_closed, row_closed_carry};
       {row_good_carry, row_rotation_carry, row_azimuth_carry} <= {row_good, row_rotation, row_azimuth};
       {row_good_sequencer, row_rotation_sequencer, row_azimuth_sequencer}
         <= {row_good_carry, row_rotation_carry, row_azimuth_carry};
+      {row_mask_carry, row_loss_count_carry} <= {row_mask, row_loss_count};
+      {row_mask_sequencer, row_loss_count_sequencer} <= {row_mask_carry, row_loss_count_carry};
     end
 
   // The binner sits by the link on the left and the normalizer by SDRAM B,
@@ -425,6 +452,10 @@ module tbd_top #(
   // Row sequencer
   logic                  normalize_start, normalize_seed, normalize_update, normalize_done;
   logic [AZ_BITS-1:0]    normalize_azimuth;
+  mask_setting_t         normalize_mask;
+  logic [1:0]            normalize_loss_count;
+  logic                  mask_finished;
+  mask_report_t          mask_report_update;
   logic                  lanes_start, lanes_shift, lanes_busy, lanes_done, lanes_error;
   logic [4:0]            lanes_window_valid;
   logic                  extract_row_start, extract_row_valid, extract_unlock;
@@ -475,10 +506,13 @@ module tbd_top #(
     .integrate(integrate_sequencer),
     .row_closed(row_closed_sequencer), .row_rotation(row_rotation_sequencer),
     .row_azimuth(row_azimuth_sequencer), .row_good(row_good_sequencer),
+    .row_mask(row_mask_sequencer), .row_loss_count(row_loss_count_sequencer),
     .azimuth_unlock(azimuth_unlock_sequencer),
     .sdram_a_lost(sdram_a_lost_sequencer), .sdram_b_lost(sdram_b_lost_sequencer),
-    .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
-    .clutter_done(clutter_done_source),
+    .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update,
+    .normalize_mask, .normalize_loss_count, .normalize_done,
+    .clutter_done(clutter_done_source), .mask_finished,
+    .loss_count(loss_count_sequencer), .mask_report(mask_report_update),
     .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
     .prefetch_command_valid(a_command_valid[0]), .prefetch_command_ready(a_command_ready[0]),
     .prefetch_command_address(a_command_address[0]), .prefetch_command_words(a_command_words[0]),
@@ -506,6 +540,8 @@ module tbd_top #(
   assign b_write_data[1] = '0;
   assign b_write_valid[3] = 1'b0;
   assign b_write_data[3] = '0;
+  assign b_write_valid[4] = 1'b0;
+  assign b_write_data[4] = '0;
   assign a_read_ready[1] = 1'b1;
   assign b_read_ready[0] = 1'b1;
   assign b_read_ready[2] = 1'b1;
@@ -513,6 +549,8 @@ module tbd_top #(
   // Sequencer outputs, each taken into a flop at its destination
   logic                  normalize_start_copy, normalize_seed_copy, normalize_update_copy;
   logic [AZ_BITS-1:0]    normalize_azimuth_copy;
+  mask_setting_t         normalize_mask_copy;
+  logic [1:0]            normalize_loss_count_copy;
   logic                  lanes_start_copy, lanes_shift_copy;
   logic [4:0]            lanes_window_valid_copy;
   logic                  extract_row_start_copy, extract_row_valid_copy, extract_unlock_copy;
@@ -526,10 +564,12 @@ module tbd_top #(
     if (reset_normalizer) begin
       normalize_start_copy <= 1'b0;
       {normalize_azimuth_copy, normalize_seed_copy, normalize_update_copy} <= '0;
+      {normalize_mask_copy, normalize_loss_count_copy} <= '0;
     end else begin
       normalize_start_copy <= normalize_start;
       {normalize_azimuth_copy, normalize_seed_copy, normalize_update_copy}
         <= {normalize_azimuth, normalize_seed, normalize_update};
+      {normalize_mask_copy, normalize_loss_count_copy} <= {normalize_mask, normalize_loss_count};
     end
 
   always_ff @(posedge clk_update or posedge reset_lanes)
@@ -555,12 +595,15 @@ module tbd_top #(
   // Normalizer
   logic        z_valid, z_last, normalized_valid, normalized_last, normalized_done;
   logic [15:0] z_data, normalized_data;
+  logic        normalized_mask_finished;
 
   clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) u_normalizer (
     .clk(clk_update), .reset(reset_normalizer),
     .start(normalize_start_copy), .azimuth(normalize_azimuth_copy), .seed(normalize_seed_copy),
     .update(normalize_update_copy), .done(normalized_done),
     .zbias(zbias_normalizer), .zclip(zclip_normalizer), .clutter_shift(clutter_shift_normalizer),
+    .mask_setting(normalize_mask_copy), .mask_loss_count(normalize_loss_count_copy),
+    .loss_count(loss_count_normalizer), .mask_finished(normalized_mask_finished),
     .x_valid, .x_ready, .x_data, .x_last,
     .read_command_valid(b_command_valid[1]), .read_command_ready(b_command_ready[1]),
     .read_command_address(b_command_address[1]), .read_command_words(b_command_words[1]),
@@ -569,25 +612,59 @@ module tbd_top #(
     .write_command_valid(b_command_valid[2]), .write_command_ready(b_command_ready[2]),
     .write_command_address(b_command_address[2]), .write_command_words(b_command_words[2]),
     .write_valid(b_write_valid[2]), .write_ready(b_write_ready[2]), .write_data(b_write_data[2]),
+    .mask_command_valid(b_command_valid[4]), .mask_command_ready(b_command_ready[4]),
+    .mask_command_address(b_command_address[4]), .mask_command_words(b_command_words[4]),
+    .mask_read_valid(b_read_valid[4]), .mask_read_ready(b_read_ready[4]), .mask_read_data(b_read_data[4]),
+    .mask_read_close(close_sdram_b_mask),
     .z_valid(normalized_valid), .z_data(normalized_data), .z_last(normalized_last));
 
   // Done is delayed with the z stream, so the lanes never start a row
-  // before its last z value is in their buffer
+  // before its last z value is in their buffer. The end of the mask read
+  // takes the same stage, so the sequencer sees it no later than done.
   always_ff @(posedge clk_update or posedge reset_normalizer)
     if (reset_normalizer) begin
       z_valid <= 1'b0;
       z_last <= 1'b0;
       z_data <= '0;
       normalize_done <= 1'b0;
+      mask_finished <= 1'b0;
     end else begin
       z_valid <= normalized_valid;
       z_last <= normalized_last;
       z_data <= normalized_data;
       normalize_done <= normalized_done;
+      mask_finished <= normalized_mask_finished;
     end
 
   assign b_command_write[1] = 1'b0;
   assign b_command_write[2] = 1'b1;
+  assign b_command_write[4] = 1'b0;
+
+  // Mask report into the control domain. It is sent again whenever it
+  // differs from the last word sent, and once after every update reset so
+  // that the control domain sees the report restart at 0.
+  mask_report_t mask_report_sent;
+  logic         mask_report_fresh, mask_report_send, mask_report_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  mask_report_t mask_report_control;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign mask_report_send = mask_report_fresh || mask_report_update != mask_report_sent;
+
+  always_ff @(posedge clk_update or posedge reset_sequencer)
+    if (reset_sequencer) begin
+      mask_report_sent <= '0;
+      mask_report_fresh <= 1'b1;
+    end else if (mask_report_send && mask_report_ready) begin
+      mask_report_sent <= mask_report_update;
+      mask_report_fresh <= 1'b0;
+    end
+
+  tbd_bus_sync #(.WIDTH($bits(mask_report_t))) u_mask_report_sync (
+    .source_clk(clk_update), .source_reset(reset_sequencer),
+    .source_valid(mask_report_send), .source_ready(mask_report_ready), .source_data(mask_report_update),
+    .target_clk(clk_control), .target_reset(reset_control),
+    .target_valid(), .target_data(mask_report_control));
 
   // Lanes
   logic                  best_valid, lane_best_valid;
@@ -749,11 +826,23 @@ module tbd_top #(
     .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
     .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq));
 
-  logic [CLIENTS_B-1:0]                   sb_command_valid, sb_command_ready, sb_command_write;
-  logic [CLIENTS_B-1:0][ADDRESS_BITS-1:0] sb_command_address;
-  logic [CLIENTS_B-1:0][WORDS_BITS-1:0]   sb_command_words;
-  logic [CLIENTS_B-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
-  logic [CLIENTS_B-1:0][31:0]             sb_write_data, sb_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CONTROLLER_CLIENTS_B-1:0]                   sb_command_valid, sb_command_ready, sb_command_write;
+  logic [CONTROLLER_CLIENTS_B-1:0][ADDRESS_BITS-1:0] sb_command_address;
+  logic [CONTROLLER_CLIENTS_B-1:0][WORDS_BITS-1:0]   sb_command_words;
+  logic [CONTROLLER_CLIENTS_B-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready;
+  logic [CONTROLLER_CLIENTS_B-1:0]                   sb_done;
+  logic [CONTROLLER_CLIENTS_B-1:0][31:0]             sb_write_data, sb_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Idle controller clients
+  assign sb_command_valid[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_command_write[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_command_address[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_command_words[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_write_valid[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_write_data[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '0;
+  assign sb_read_ready[CONTROLLER_CLIENTS_B-1:CLIENTS_B] = '1;
   logic                                   sdram_b_ready;
 
   sdram_crossing #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_crossing_b (
@@ -764,14 +853,16 @@ module tbd_top #(
     .write_valid(bx_write_valid), .write_ready(bx_write_ready), .write_data(bx_write_data),
     .read_valid(bx_read_valid), .read_ready(bx_read_ready), .read_data(bx_read_data),
     .done(b_done),
-    .sdram_command_valid(sb_command_valid), .sdram_command_ready(sb_command_ready),
-    .sdram_command_write(sb_command_write), .sdram_command_address(sb_command_address),
-    .sdram_command_words(sb_command_words),
-    .sdram_write_valid(sb_write_valid), .sdram_write_ready(sb_write_ready), .sdram_write_data(sb_write_data),
-    .sdram_read_valid(sb_read_valid), .sdram_read_ready(sb_read_ready), .sdram_read_data(sb_read_data),
-    .sdram_done(sb_done));
+    .sdram_command_valid(sb_command_valid[CLIENTS_B-1:0]), .sdram_command_ready(sb_command_ready[CLIENTS_B-1:0]),
+    .sdram_command_write(sb_command_write[CLIENTS_B-1:0]), .sdram_command_address(sb_command_address[CLIENTS_B-1:0]),
+    .sdram_command_words(sb_command_words[CLIENTS_B-1:0]),
+    .sdram_write_valid(sb_write_valid[CLIENTS_B-1:0]), .sdram_write_ready(sb_write_ready[CLIENTS_B-1:0]),
+    .sdram_write_data(sb_write_data[CLIENTS_B-1:0]),
+    .sdram_read_valid(sb_read_valid[CLIENTS_B-1:0]), .sdram_read_ready(sb_read_ready[CLIENTS_B-1:0]),
+    .sdram_read_data(sb_read_data[CLIENTS_B-1:0]),
+    .sdram_done(sb_done[CLIENTS_B-1:0]));
 
-  sdram_controller #(.CLIENTS(CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
+  sdram_controller #(.CLIENTS(CONTROLLER_CLIENTS_B), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
     .clk(clk_sdram), .reset(reset_sdram_b), .drain(drain_sdram_b), .drained(drained_b),
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),

@@ -20,6 +20,8 @@ module row_sequencer #(
   input  logic [10:0]           row_azimuth,     // upper bits unused on a reduced grid
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  row_good,
+  input  tbd_pkg::mask_setting_t row_mask,
+  input  logic [1:0]            row_loss_count,
 
   // Tag clear events
   input  logic                  azimuth_unlock,
@@ -31,8 +33,16 @@ module row_sequencer #(
   output logic [AZ_BITS-1:0]    normalize_azimuth,
   output logic                  normalize_seed,
   output logic                  normalize_update,
+  output tbd_pkg::mask_setting_t normalize_mask,
+  output logic [1:0]            normalize_loss_count,
   input  logic                  normalize_done,
   input  logic                  clutter_done,
+  input  logic                  mask_finished,
+
+  // Mask report, the switch number of the last row that left the waiting
+  // slot and the loss count last received with the antenna state
+  input  logic [1:0]            loss_count,
+  output tbd_pkg::mask_report_t mask_report,
 
   // Lanes
   output logic                  lanes_start,
@@ -150,7 +160,7 @@ module row_sequencer #(
   endfunction
 
   // Input stage
-  logic             seen_normalize_done, seen_clutter_done;
+  logic             seen_normalize_done, seen_clutter_done, seen_mask_finished;
   logic             seen_lanes_busy, seen_lanes_done, seen_lanes_error;
   logic             seen_prefetch_word, seen_score_done, seen_pointer_done;
   logic             seen_a_lost, seen_b_lost;
@@ -165,6 +175,7 @@ module row_sequencer #(
       {seen_prefetch_word, seen_score_done, seen_pointer_done, seen_a_lost, seen_b_lost} <= '0;
       seen_query_valid <= 1'b0;
       {seen_query_azimuth, seen_query_slot, seen_query_rotation} <= '0;
+      seen_mask_finished <= 1'b0;
     end else begin
       {seen_normalize_done, seen_clutter_done, seen_lanes_busy, seen_lanes_done, seen_lanes_error}
         <= {normalize_done, clutter_done, lanes_busy, lanes_done, lanes_error};
@@ -173,12 +184,16 @@ module row_sequencer #(
       seen_query_valid <= tag_query_valid;
       {seen_query_azimuth, seen_query_slot, seen_query_rotation}
         <= {tag_query_azimuth, tag_query_slot, tag_query_rotation};
+      seen_mask_finished <= mask_finished;
     end
 
   // Waiting slot
   logic   waiting_valid, waiting_good, waiting_normalized, waiting_normalizing;
   visit_t waiting_visit;
   logic [1:0] waiting_slot;
+  tbd_pkg::mask_setting_t waiting_mask;
+  logic [1:0] waiting_loss_count;
+  logic   waiting_mask_open;
   logic   take_waiting;
 
   // Lane stage row
@@ -573,6 +588,8 @@ module row_sequencer #(
       waiting_good <= 1'b0;
       waiting_visit <= '0;
       waiting_slot <= '0;
+      waiting_mask <= '0;
+      waiting_loss_count <= '0;
       drop_pending <= 1'b0;
       drop_visit <= '0;
       drop_slot <= '0;
@@ -592,6 +609,8 @@ module row_sequencer #(
           waiting_good <= row_good;
           waiting_visit <= closed_visit;
           waiting_slot <= slot_of(closed_visit, closed_wraps);
+          waiting_mask <= row_mask;
+          waiting_loss_count <= row_loss_count;
         end else begin
           rows_overrun_pulse <= 1'b1;
           drop_pending <= 1'b1;
@@ -627,6 +646,9 @@ module row_sequencer #(
       normalize_azimuth <= '0;
       normalize_seed <= 1'b0;
       normalize_update <= 1'b0;
+      normalize_mask <= '0;
+      normalize_loss_count <= '0;
+      waiting_mask_open <= 1'b0;
       clutter_valid_seen <= 1'b0;
       normalize_restart <= 1'b0;
     end else begin
@@ -651,6 +673,7 @@ module row_sequencer #(
             normalize_azimuth <= row_of(drop_visit);
             normalize_seed <= 1'b1;
             normalize_update <= 1'b0;
+            normalize_mask <= '0;
           end
         N_READ:
           if (op == OP_NORMALIZE) normalize_state <= N_WAIT;
@@ -670,16 +693,30 @@ module row_sequencer #(
             normalize_azimuth <= row_of(waiting_visit);
             normalize_seed <= !clutter_valid_seen;
             normalize_update <= 1'b1;
+            normalize_mask <= waiting_mask;
+            normalize_loss_count <= waiting_loss_count;
+            waiting_mask_open <= 1'b1;
           end
-        N_RUN:
+        N_RUN: begin
+          if (seen_mask_finished) waiting_mask_open <= 1'b0;
           if (seen_normalize_done) begin
             normalize_state <= N_IDLE;
             if (waiting_normalizing && !take_waiting) waiting_normalized <= 1'b1;
           end
+        end
         N_DRAIN:
           if (seen_normalize_done) normalize_state <= N_IDLE;
         default: normalize_state <= N_IDLE;
       endcase
+    end
+
+  // Mask report. A row dropped as an overrun never reaches the slot, so it
+  // never reports.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) mask_report <= '0;
+    else begin
+      if (take_waiting) mask_report.switch_number <= waiting_mask.switch_number;
+      mask_report.loss_count <= loss_count;
     end
 
   // Window ring, one entry per prefetch, newest first
@@ -727,8 +764,11 @@ module row_sequencer #(
     if (reset) waiting_row_pending <= 1'b1;
     else waiting_row_pending <= row_pending(row_of(waiting_visit));
 
+  // A started row also waits for the end of its mask read, even when an
+  // unlock has made it invalid, because the row that leaves the slot is the
+  // one that reports
   assign ready_to_take = (stage_state == S_IDLE) && waiting_valid && !sweep_active
-                         && (!waiting_good || waiting_normalized) && !waiting_row_pending;
+                         && (!waiting_good || waiting_normalized) && !waiting_row_pending && !waiting_mask_open;
   assign take_waiting = (stage_state == S_READ_LOAD) && (op == OP_STAGE) && !stage_taken;
 
   assign stage_request = (stage_state == S_READ_LOAD) || (stage_state == S_READ_ROW) || (stage_state == S_CLEAR);

@@ -27,6 +27,8 @@ module sweep_binner #(
   output logic [15:0]            row_rotation,
   output logic [10:0]            row_azimuth,
   output logic                   row_good,
+  output tbd_pkg::mask_setting_t row_mask,
+  output logic [1:0]             row_loss_count,
 
   output logic                   x_valid,
   input  logic                   x_ready,
@@ -314,6 +316,11 @@ module sweep_binner #(
   logic                 differs_seen, differs_next, differs_current;
   logic [COUNT_BITS+1:0] close_wait;
 
+  // Mask setting and loss count of the state that opened each row. They
+  // are loaded with the row identity and never enter the row decision.
+  tbd_pkg::mask_setting_t current_mask, next_mask;
+  logic [1:0]            current_loss_count, next_loss_count;
+
   assign new_azimuth = antenna_seen.azimuth[AZ_BITS-1:0];
   assign target_open = switch_pending ? next_open : row_open;
 
@@ -442,6 +449,35 @@ module sweep_binner #(
             next_rotation <= antenna_seen.rotation;
             next_azimuth <= new_azimuth;
           end
+        end
+      end
+    end
+
+  // Row mask fields, on the enables of the row identity above
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      current_mask <= '0;
+      current_loss_count <= '0;
+      next_mask <= '0;
+      next_loss_count <= '0;
+      row_mask <= '0;
+      row_loss_count <= '0;
+    end else begin
+      if (execute) begin
+        if (row_open) begin
+          row_mask <= current_mask;
+          row_loss_count <= current_loss_count;
+        end
+        current_mask <= next_mask;
+        current_loss_count <= next_loss_count;
+      end
+      if (antenna_seen_valid) begin
+        if (start) begin
+          current_mask <= antenna_seen.mask;
+          current_loss_count <= antenna_seen.loss_count;
+        end else if (switch_event && moved) begin
+          next_mask <= antenna_seen.mask;
+          next_loss_count <= antenna_seen.loss_count;
         end
       end
     end

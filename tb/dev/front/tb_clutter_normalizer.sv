@@ -27,6 +27,15 @@ module tb_clutter_normalizer;
   logic               read_close = 1'b0;
   logic [15:0]        z_data;
 
+  // No mask here, so every row takes setting none
+  tbd_pkg::mask_setting_t mask_setting = '0;
+  logic [1:0]         mask_loss_count = '0, loss_count = '0;
+  logic               mask_finished, mask_command_valid, mask_read_ready;
+  logic               mask_command_ready = 1'b0, mask_read_valid = 1'b0, mask_read_close = 1'b0;
+  logic [26:0]        mask_command_address;
+  logic [14:0]        mask_command_words;
+  logic [31:0]        mask_read_data = '0;
+
   clutter_normalizer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) dut (.*);
 
   int errors = 0;
@@ -161,7 +170,7 @@ module tb_clutter_normalizer;
 
   task automatic run_row(input int row, input bit row_seed, input bit row_update, input int x_mode,
                          input int words_delivered = 1 << 30, input bit write_stops = 0,
-                         input bit at_once = 0);
+                         input bit at_once = 0, input bit late_words = 0);
     int x_values [NR];
     int reads_before, writes_before;
     int cycles;
@@ -178,7 +187,9 @@ module tb_clutter_normalizer;
     end
     for (int r = 0; r < NR; r++) begin
       int c0;
-      c0 = (row_seed || r / 2 >= words_delivered) ? clutter_min(x_values[r]) : int'(clutter[row][r]);
+      // A stored value below the minimum counts as missing
+      c0 = (row_seed || r / 2 >= words_delivered || clutter[row][r] < 16) ? clutter_min(x_values[r])
+                                                                          : int'(clutter[row][r]);
       z_expected[r] = z_of(x_values[r], c0, int'(zbias), int'(zclip));
       c_expected[r] = c1_of(x_values[r], c0, int'(clutter_shift));
     end
@@ -225,8 +236,14 @@ module tb_clutter_normalizer;
       $display("FAIL %0t row %0d never done", $time, row);
     end
 
-    // Whatever the lost transfer left behind is dropped, as a bus reset would
-    read_words_left = 0;
+    // Whatever the lost transfer left behind is dropped with a close, as a
+    // bus reset would, or else delivered late while the next row waits
+    if (read_words_left != 0 && !late_words) begin
+      read_words_left = 0;
+      read_close = 1'b1;
+      repeat (2) @(negedge clk);
+      read_close = 1'b0;
+    end
     read_words_delivered_limit = 1 << 30;
     if (write_stops) begin
       write_words_left = 0;
@@ -328,6 +345,12 @@ module tb_clutter_normalizer;
     run_row(5, 0, 1, 0, 100, 0);
     run_row(6, 0, 1, 0, 1 << 30, 1);
     run_row(6, 0, 1, 3);
+
+    // A read given up without a close, whose late words arrive while the
+    // next row reads. They must be dropped and not taken as its own.
+    run_row(7, 0, 1, 0, 100, 0, 0, 1);
+    run_row(8, 0, 1, 3);
+    run_row(7, 0, 1, 3);
 
     $display("tb_clutter_normalizer: %0d reads, %0d writes", read_commands, write_commands);
     if (errors == 0) $display("PASS tb_clutter_normalizer");

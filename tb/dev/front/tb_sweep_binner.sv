@@ -33,6 +33,8 @@ module tb_sweep_binner;
   logic           row_closed, row_good;
   logic [15:0]    row_rotation;
   logic [10:0]    row_azimuth;
+  mask_setting_t  row_mask;
+  logic [1:0]     row_loss_count;
   logic           x_valid, x_ready, x_last;
   logic [15:0]    x_data;
   logic           sweeps_good_pulse, sweeps_extra_pulse;
@@ -59,6 +61,13 @@ module tb_sweep_binner;
 
   row_t rows [$];
   int   closes [$];
+
+  // Mask fields of each antenna state, made from the rest of the state, so
+  // a closed row shows whether it kept those of the state that opened it
+  function automatic logic [6:0] mask_fields(input int rotation, input int azimuth, input bit locked);
+    return 7'((rotation * 37 + azimuth * 11 + (locked ? 5 : 0)) % 128);
+  endfunction
+
   int   current = -1;
   bit   started = 0;
   int   model_rotation = 0, model_azimuth = 0;
@@ -102,6 +111,7 @@ module tb_sweep_binner;
     antenna.rotation = 16'(rotation);
     antenna.azimuth = 11'(azimuth);
     antenna.locked = locked;
+    {antenna.mask, antenna.loss_count} = mask_fields(rotation, azimuth, locked);
     antenna_valid = 1'b1;
     @(posedge clk);
     @(negedge clk);
@@ -215,6 +225,7 @@ module tb_sweep_binner;
       antenna.rotation = 16'(move_rotation);
       antenna.azimuth = 11'(move_azimuth);
       antenna.locked = 1'b1;
+      {antenna.mask, antenna.loss_count} = mask_fields(move_rotation, move_azimuth, 1'b1);
     end
   endfunction
 
@@ -384,6 +395,11 @@ module tb_sweep_binner;
             $display("FAIL %0t row %0d/%0d good %b, expected %0d/%0d good %b (sweeps %0d)", $time,
                      row_rotation, row_azimuth, row_good, rows[index].rotation, rows[index].azimuth, good,
                      rows[index].sweeps);
+          end
+          if ({row_mask, row_loss_count} !== mask_fields(rows[index].rotation, rows[index].azimuth, rows[index].lock)) begin
+            errors++;
+            $display("FAIL %0t row %0d/%0d mask fields %h, expected %h", $time, row_rotation, row_azimuth,
+                     {row_mask, row_loss_count}, mask_fields(rows[index].rotation, rows[index].azimuth, rows[index].lock));
           end
           if (verbose) $display("%0t close %0d/%0d good %b sweeps %0d clean %b lock %b/%b link %b/%b busy %0d", $time,
                                 row_rotation, row_azimuth, row_good, rows[index].sweeps, rows[index].clean,

@@ -74,7 +74,7 @@ TOP_crossing := sdram_crossing_tb
 TOP_sequencer := row_sequencer_tb
 SOURCES_drain := $(RTL) $(CONTROL) dev_sdram_model.sv sdram_drain_tb.sv
 SOURCES_crossing := $(RTL) $(CROSSING) dev_sdram_model.sv sdram_crossing_tb.sv
-SOURCES_sequencer := $(ROOT)/rtl/common/tbd_block_ram.sv $(ROOT)/rtl/update/pending_queue.sv $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
+SOURCES_sequencer := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_block_ram.sv $(ROOT)/rtl/update/pending_queue.sv $(ROOT)/rtl/update/row_sequencer.sv row_sequencer_tb.sv
 
 .SECONDEXPANSION:
 $(BENCHES:%=$(BUILD)/%/run): $(BUILD)/%/run: $$(SOURCES_$$*)

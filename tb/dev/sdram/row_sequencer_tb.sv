@@ -20,6 +20,10 @@ module row_sequencer_tb;
   logic        normalize_start, normalize_seed, normalize_update, normalize_done = 1'b0;
   logic [AZ_BITS-1:0] normalize_azimuth;
   logic        clutter_done = 1'b0;
+  logic        mask_finished = 1'b0;
+  tbd_pkg::mask_setting_t row_mask = '0, normalize_mask;
+  logic [1:0]  row_loss_count = '0, normalize_loss_count, loss_count = '0;
+  tbd_pkg::mask_report_t mask_report;
   logic        lanes_start, lanes_shift, lanes_busy = 1'b0, lanes_done = 1'b0, lanes_error = 1'b0;
   logic [4:0]  lanes_window_valid;
   logic        prefetch_command_valid, score_command_valid, pointer_command_valid;
@@ -40,10 +44,10 @@ module row_sequencer_tb;
 
   row_sequencer #(.AZ_BITS(AZ_BITS), .RANGE_BITS(RANGE_BITS)) dut (
     .clk, .reset, .integrate(1'b1),
-    .row_closed, .row_rotation, .row_azimuth, .row_good,
+    .row_closed, .row_rotation, .row_azimuth, .row_good, .row_mask, .row_loss_count,
     .azimuth_unlock, .sdram_a_lost, .sdram_b_lost,
     .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
-    .clutter_done,
+    .normalize_mask, .normalize_loss_count, .clutter_done, .mask_finished, .loss_count, .mask_report,
     .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
     .prefetch_command_valid, .prefetch_command_ready(1'b1),
     .prefetch_command_address, .prefetch_command_words, .prefetch_read_count_valid,
@@ -72,6 +76,7 @@ module row_sequencer_tb;
 
   always @(negedge clk) begin
     normalize_done = 1'b0;
+    mask_finished = 1'b0;
     lanes_done = 1'b0;
     prefetch_read_count_valid = 1'b0;
     score_done = 1'b0;
@@ -82,6 +87,7 @@ module row_sequencer_tb;
       normalize_wait = 100;
       if (normalize_update) clutter_waits.push_back(300);
     end
+    if (normalize_wait == 50) mask_finished = 1'b1;
     if (normalize_wait == 0) normalize_done = 1'b1;
     if (normalize_wait >= 0) normalize_wait--;
 
