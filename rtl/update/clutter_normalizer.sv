@@ -124,7 +124,7 @@ module clutter_normalizer #(
   logic [READ_STREAMS-1:0]       stream_close, stream_handshake, stream_issued;
   logic [READ_STREAMS-1:0]       stream_wanted, stream_open, stream_taken, stream_dropped;
   logic [READ_STREAMS-1:0]       stream_owing;
-  logic [READ_STREAMS-1:0][OWED_BITS-1:0] stream_left;
+  logic [READ_STREAMS-1:0][OWED_BITS-1:0] stream_total, stream_received;
   logic                          clutter_valid, mask_valid;
   logic [31:0]                   clutter_data, mask_data;
 
@@ -142,8 +142,9 @@ module clutter_normalizer #(
   // of the row in progress.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar stream = 0; stream < READ_STREAMS; stream++) begin : g_read_slice
-    logic                 waited, voided, owing;
-    logic [OWED_BITS-1:0] owed, owed_next;
+    logic                 waited, voided, owing, abandon;
+    logic [OWED_BITS-1:0] owed;
+    logic [OWED_BITS-1:0] added, added_less, negated, negated_plus;
     logic                 waiting_now;
 
     tbd_register_slice #(.WIDTH(32)) u_slice (
@@ -159,10 +160,29 @@ module clutter_normalizer #(
     assign stream_taken[stream] = stream_valid[stream] && stream_open[stream];
     assign stream_dropped[stream] = stream_valid[stream] && stream_owing[stream];
 
-    always_comb begin
-      owed_next = owed - OWED_BITS'(stream_dropped[stream]);
-      if (waited && !waiting_now && !voided) owed_next = owed_next + stream_left[stream];
-    end
+    // The words of an abandoned read join the count a cycle later, with
+    // both outcomes of that cycle's drop worked out. The owing flag is the
+    // next count compared with the negated addend, so the drop and the
+    // ready do not wait for the adder.
+    assign abandon = waited && !waiting_now && !voided;
+
+    always_ff @(posedge clk or posedge reset)
+      if (reset) begin
+        added <= '0;
+        added_less <= '1;
+        negated <= '0;
+        negated_plus <= OWED_BITS'(1);
+      end else if (abandon) begin
+        added <= stream_total[stream] - stream_received[stream];
+        added_less <= stream_total[stream] - OWED_BITS'(1) - stream_received[stream];
+        negated <= stream_received[stream] - stream_total[stream];
+        negated_plus <= stream_received[stream] - stream_total[stream] + OWED_BITS'(1);
+      end else begin
+        added <= '0;
+        added_less <= '1;
+        negated <= '0;
+        negated_plus <= OWED_BITS'(1);
+      end
 
     always_ff @(posedge clk or posedge reset)
       if (reset) begin
@@ -178,10 +198,16 @@ module clutter_normalizer #(
           owed <= '0;
           owing <= 1'b0;
         end else begin
-          owed <= owed_next;
-          owing <= owed_next != '0;
+          owed <= owed + (stream_dropped[stream] ? added_less : added);
+          owing <= owed != (stream_dropped[stream] ? negated_plus : negated);
         end
       end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      assert (owing == (owed != '0))
+        else $error("clutter_normalizer: owing differs from the owed count of stream %0d", stream);
+`endif
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -194,8 +220,8 @@ module clutter_normalizer #(
   assign stream_issued = {mask_issued, read_issued};
   assign stream_wanted[CLUTTER_STREAM] = busy && !row_seed && !read_lost && !mask_lost && !clutter_received;
   assign stream_wanted[MASK_STREAM] = busy && row_mask && !mask_lost && !mask_received;
-  assign stream_left[CLUTTER_STREAM] = OWED_BITS'(NP) - OWED_BITS'(words_received);
-  assign stream_left[MASK_STREAM] = OWED_BITS'(MASK_WORDS) - OWED_BITS'(mask_words_received);
+  assign stream_total = {OWED_BITS'(MASK_WORDS), OWED_BITS'(NP)};
+  assign stream_received = {OWED_BITS'(mask_words_received), OWED_BITS'(words_received)};
 
   assign read_command_address = CLUTTER_BASE + (27'(row_azimuth) << (RANGE_BITS + 1));
   assign write_command_address = read_command_address;
@@ -484,9 +510,9 @@ module clutter_normalizer #(
   logic signed [16:0] difference, step;
   logic [15:0]        update_c0 [2];
   logic [2:0]         update_valid, update_odd;
-  logic [1:0]         update_masked;
+  logic [2:0]         update_masked;
   logic signed [17:0] updated;
-  logic [15:0]        clutter_new, clutter_even;
+  logic [15:0]        clutter_new, clutter_even, clutter_packed;
   logic               pack;
 
   assign updated = $signed({2'b00, update_c0[1]}) + 18'(step);
@@ -506,16 +532,19 @@ module clutter_normalizer #(
       update_c0[0] <= cell_c0;
       step <= difference >>> row_shift;
       update_c0[1] <= update_c0[0];
-      if (update_masked[1]) clutter_new <= '0;
-      else clutter_new <= (updated < 18'sd16) ? 16'd16 : (updated > 18'sd65535) ? 16'hFFFF : updated[15:0];
+      clutter_new <= (updated < 18'sd16) ? 16'd16 : (updated > 18'sd65535) ? 16'hFFFF : updated[15:0];
       update_valid <= {update_valid[1:0], cell_valid};
-      update_masked <= {update_masked[0], cell_masked};
+      update_masked <= {update_masked[1:0], cell_masked};
       update_odd <= {update_odd[1:0], cell_odd};
     end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) clutter_even <= '0;
-    else if (update_valid[2] && !update_odd[2]) clutter_even <= clutter_new;
+    else if (update_valid[2] && !update_odd[2]) clutter_even <= clutter_packed;
+
+  // A masked cell stores 0. It is applied after the clamp, which sets the
+  // clock limit of this stage at grade 7.
+  assign clutter_packed = update_masked[2] ? 16'd0 : clutter_new;
 
   assign pack = update_valid[2] && update_odd[2] && row_update;
 
@@ -540,7 +569,7 @@ module clutter_normalizer #(
 
   tbd_block_ram #(.WIDTH(32), .DEPTH_LOG2(PAIR_BITS)) u_write_row (
     .write_clk(clk), .write_enable(pack), .write_address(words_packed[PAIR_BITS-1:0]),
-    .write_data({clutter_new, clutter_even}),
+    .write_data({clutter_packed, clutter_even}),
     .read_clk(clk), .read_enable(drain_advance && !words_drained[PAIR_BITS]),
     .read_address(words_drained[PAIR_BITS-1:0]), .output_enable(drain_advance), .read_data(drain_data));
 
