@@ -71,11 +71,12 @@ module clutter_normalizer #(
   localparam logic [26:0] CLUTTER_BASE = 27'(3 * (1 << (AZ_BITS + RANGE_BITS + 4)));
   localparam int STAGES = 16;
 
-  // Mask pages, two bits a cell, so a row is NR / 16 words
+  // Mask pages, two bits a cell, so a row is NR / 16 words. Command
+  // addresses are in bytes, like the clutter map's.
   localparam int MASK_BITS = RANGE_BITS - 4;
   localparam int MASK_WORDS = NR / 16;
-  localparam logic [26:0] MASK_BASE = 27'(25 * (1 << (AZ_BITS + RANGE_BITS)) / 2);
-  localparam logic [26:0] MASK_PAGE_WORDS = 27'(1 << (AZ_BITS + MASK_BITS));
+  localparam logic [26:0] MASK_BASE = 27'(50 * (1 << (AZ_BITS + RANGE_BITS)));
+  localparam logic [26:0] MASK_PAGE_BYTES = 27'(1 << (AZ_BITS + RANGE_BITS - 2));
 
   // The divider entry tests the minimum as a run of zero bits, the
   // write-back drain needs a row of at least three pairs, and the mask row
@@ -227,8 +228,8 @@ module clutter_normalizer #(
   assign write_command_address = read_command_address;
   assign read_command_words = 15'(NP);
   assign write_command_words = 15'(NP);
-  assign mask_command_address = MASK_BASE + (row_mask_page ? MASK_PAGE_WORDS : 27'd0)
-                                + (27'(row_azimuth) << MASK_BITS);
+  assign mask_command_address = MASK_BASE + (row_mask_page ? MASK_PAGE_BYTES : 27'd0)
+                                + (27'(row_azimuth) << (RANGE_BITS - 2));
   assign mask_command_words = 15'(MASK_WORDS);
 
   assign read_command_valid = busy && !row_seed && !read_issued && !read_lost && !mask_lost;
