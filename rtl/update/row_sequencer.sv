@@ -657,6 +657,11 @@ module row_sequencer #(
         waiting_normalized <= 1'b0;
         waiting_normalizing <= 1'b0;
       end
+
+      // The normalizer ends a row's mask read before its done, and a drain
+      // starts only when no waiting row is being normalized, so an end seen
+      // outside a drain is the waiting row's
+      if (seen_mask_finished && normalize_state != N_DRAIN) waiting_mask_open <= 1'b0;
       if (clear_event && (normalize_state == N_READ || normalize_state == N_WAIT || normalize_state == N_LATCH
                           || normalize_state == N_CLEAR))
         normalize_restart <= 1'b1;
@@ -697,13 +702,11 @@ module row_sequencer #(
             normalize_loss_count <= waiting_loss_count;
             waiting_mask_open <= 1'b1;
           end
-        N_RUN: begin
-          if (seen_mask_finished) waiting_mask_open <= 1'b0;
+        N_RUN:
           if (seen_normalize_done) begin
             normalize_state <= N_IDLE;
             if (waiting_normalizing && !take_waiting) waiting_normalized <= 1'b1;
           end
-        end
         N_DRAIN:
           if (seen_normalize_done) normalize_state <= N_IDLE;
         default: normalize_state <= N_IDLE;

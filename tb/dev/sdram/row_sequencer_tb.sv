@@ -21,9 +21,13 @@ module row_sequencer_tb;
   logic [AZ_BITS-1:0] normalize_azimuth;
   logic        clutter_done = 1'b0;
   logic        mask_finished = 1'b0;
-  tbd_pkg::mask_setting_t row_mask = '0, normalize_mask;
+  tbd_pkg::mask_setting_t row_mask, normalize_mask;
   logic [1:0]  row_loss_count = '0, normalize_loss_count, loss_count = '0;
   tbd_pkg::mask_report_t mask_report;
+
+  // Switch numbers alternate from row to row, so the report shows which row
+  // it names
+  assign row_mask = '{page: 2'd0, land: 1'b0, blanking: 1'b0, switch_number: row_azimuth[0]};
   logic        lanes_start, lanes_shift, lanes_busy = 1'b0, lanes_done = 1'b0, lanes_error = 1'b0;
   logic [4:0]  lanes_window_valid;
   logic        prefetch_command_valid, score_command_valid, pointer_command_valid;
@@ -69,6 +73,35 @@ module row_sequencer_tb;
   endtask
 
   // Behavioural neighbours, all driven on the falling edge
+  // The mask read of a row ends 40 cycles after its done, later than the
+  // normalizer ever ends it, so a row that leaves the waiting slot before
+  // the end is seen as a lane start
+  int mask_wait = -1;
+  int finished_count = 0, lanes_count = 0;
+  logic started_switch = 1'b0, closed_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (mask_finished) finished_count++;
+    if (lanes_start) begin
+      lanes_count++;
+      if (lanes_count > finished_count)
+        fail($sformatf("lanes start %0d before mask read end %0d", lanes_count, finished_count));
+    end
+    if (extract_row_start) begin
+      if (mask_report.switch_number !== extract_row_azimuth[0])
+        fail($sformatf("report %0d at the start of row %0d", mask_report.switch_number, extract_row_azimuth));
+      started_switch = extract_row_azimuth[0];
+    end
+    closed_seen <= row_closed;
+    if (reset) started_switch = 1'b0;
+  end
+
+  // A row that has just closed has not left the waiting slot, so the report
+  // still names the last row that did
+  always @(negedge clk)
+    if (closed_seen && mask_report.switch_number !== started_switch)
+      fail($sformatf("report %0d moved at a row close", mask_report.switch_number));
+
   int normalize_wait = -1, lanes_wait = -1, prefetch_left = 0;
   int score_waits [$];
   int pointer_waits [$];
@@ -87,7 +120,9 @@ module row_sequencer_tb;
       normalize_wait = 100;
       if (normalize_update) clutter_waits.push_back(300);
     end
-    if (normalize_wait == 50) mask_finished = 1'b1;
+    if (mask_wait == 0) mask_finished = 1'b1;
+    if (mask_wait >= 0) mask_wait--;
+    if (normalize_wait == 0) mask_wait = 40;
     if (normalize_wait == 0) normalize_done = 1'b1;
     if (normalize_wait >= 0) normalize_wait--;
 
