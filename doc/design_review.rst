@@ -269,7 +269,7 @@ These cases were found while the land and blanking mask was specified and its ha
      - The clutter row read times out after 2**17 cycles without a close of bus B. Its command is still in the crossing, and when bus B moves again its words arrive while the next row reads. That row takes them as its own clutter values and writes them back with a valid tag. Only a stall without a reset can do this, such as an SDRAM clock that stops with the PLL still locked.
      - minor
      - The normalizer counts the words owed to a read it gave up and drops them, and the close of bus B's update side clears the count. The mask read is specified this way, and the clutter read takes the same rule when the mask RTL goes in.
-     - Normalizer developer testbench with the read held past the time-out and released (Verification, Mask)
+     - Normalizer developer testbench (``make -C tb/dev/front clutter_normalizer``): a clutter read stopped after 100 words, given up, and its late words delivered while the next row reads. It fails without the owed count
    * - D2
      - A refresh pause empties both pages in the control domain at once, but a row that has not yet received the new loss count can still read page 0. A load opened and written within that window changes the words under the row.
      - minor, the window is under a microsecond against at least four commands

@@ -380,7 +380,7 @@ Known weaknesses
 Land and blanking mask on bus B
 -------------------------------
 
-The mask of the third release adds three clients to bus B and one stream to the normalizer. The rules are in the specification (Land and blanking mask) and the registers in the interface specification. Nothing of it is built yet. This section records how it fits the streamer, the budgets, and what the Murphi model of the page handover found.
+The mask of the third release adds three clients to bus B and one stream to the normalizer. The rules are in the specification (Land and blanking mask) and the registers in the interface specification. The update side is built and the control side is not yet. This section records how it fits the streamer, the budgets, and what the Murphi model of the page handover found.
 
 Clients
 ~~~~~~~
@@ -443,6 +443,14 @@ Normalizer
 ~~~~~~~~~~
 
 The normalizer issues the mask row read with the clutter row read at row start and writes the words into a mask row buffer of its own (one ``tbd_block_ram``). The feed takes a cell only when its clutter word and its mask word are readable, with the same registered test as the clutter word. Both reads share the 2**17-cycle progress time-out. The mask read is issued only for a row whose setting has a page and an enabled class, and a seeding row issues it too. A row marked by a new loss count stops waiting for its mask words at once. The count of mask words owed is cleared by the close of bus B's update side, which the normalizer takes from its client slice.
+
+The mask row is stream 1 of the normalizer's read slices, cleared by a close copy of its own (``close_sdram_b_mask``). Each stream keeps a count of owed words. When a row stops waiting for a read whose command was accepted, the words that it has not taken are added to the count, and the stream drops that many before it serves a row again. A close drops every word in flight, so it clears the count and voids the read of the row in progress, and a read cut short by an SDRAM B reset owes nothing. The clutter read takes the same count, which fixes D1 of the design review. A row that gives up its mask read, or is marked, also stops waiting for its clutter words, because every cell still to come gives ``z = 0`` and its clutter row is not written anyway. A row whose setting has no page or no enabled class reads no mask, so a new loss count does not mark it.
+
+A masked cell enters the divider as ``x = 0``, which gives ``q = 0`` and so ``z = 0`` for any ``ZBIAS``, and it packs 0 as its clutter value. A stored value below ``CMIN`` is taken as missing and the cell is seeded from its own ``x``. Like every client of the bus, the mask read's command carries a byte address (``NAZ*NR*50 + m*NAZ*NR/4 + a*NR/4`` for row ``a`` of page ``m``), and the controller drops its two low bits.
+
+The normalizer pulses ``mask_finished`` once for every row it starts, as soon as the mask read has returned in full, has been given up, or was not needed, and always before ``done``. The pulse passes the same stage in ``tbd_top`` as ``done``. The sequencer keeps a row that it has started in the waiting slot until it has seen that pulse, even when an azimuth unlock has made the row invalid in the meantime. When a row leaves the slot the sequencer takes its switch number into the report, beside the loss count last received with the antenna state. ``tbd_top`` sends the report to the control domain through a ``tbd_bus_sync`` whenever it differs from the last word sent, and once after every update reset so that the control domain sees it restart at 0.
+
+The bus B controller takes a power of two clients. While only the update side of the mask is built, its instance has eight clients, the five of the update-side crossing and three held idle.
 
 Bandwidth and row budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -586,7 +586,7 @@ The land and blanking mask is not built yet, so none of the cases below has run.
      - planned, not run
    * - late words after a given-up read
      - normalizer developer testbench, because no scene can hold bus B past the time-out without a close: the mask read client held for 2**17 cycles and then released. The next row must take its own mask words and drop the late ones, and the same for the clutter read
-     - planned, not run
+     - clutter read passes in ``tb_clutter_normalizer`` on commit 94c63e8 (five seeds) and fails on a copy without the owed count. Mask read planned, not run
    * - reopen after an SDRAM B reset
      - an assertion in the RTL that the update domain holds the new loss count when bus B's update-side crossing reopens, run in every scene with an SDRAM B reset
      - planned, not run
@@ -611,6 +611,8 @@ The land and blanking mask is not built yet, so none of the cases below has run.
    * - read-back while in use
      - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
      - planned, not run
+
+Before the control side of the mask was built, the update side ran in the top-level testbench with the mask setting forced at the binner's antenna input (page 0, both classes) and page 0 loaded through the SDRAM B model's backdoor, from a copy of ``tb_top`` outside the tree. On the RTL of commit 128afe5 the smoke scene passes the model comparison with a page of zeros (162 passed, 4,869 bus B read words against 3,885 without the mask). With every land bit set and only land enabled, every video byte from rotation 2 on is 0, and the comparison fails, as it must when the model is given no mask. The report and its crossing were not checked in those runs.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 

@@ -246,3 +246,22 @@ after,  grade 8  Info: Max frequency for clock 'clk': 175.96 MHz (PASS at 146.00
 Out of context the binner's inputs are not timed, so the script does not see the paths from the sweep slice. We therefore also placed the binner at grade 7, seed 1, behind a local wrapper (outside the tree) that registers the sweep stream and the antenna state, as the slice and the antenna crossing do in the image. Both runs are limited by the scaling product (149.86 MHz before, 154.87 MHz after). The least slack at 146 MHz from the wrapper's flops is 2.67 ns before (`sweep_first` into the bank addresses) and 1.66 ns after (`sweep_first` into the sample count enables, logic that the change leaves alone), and the new compare from the antenna flops into `moved` has 4.33 ns. On one seed this shows only that the new input paths are short, not that the image's paths are shorter.
 
 The full image has not been placed and routed with this change, so the grade 7 paths from the slice and from `antenna_seen` are not yet confirmed gone there. Note that the new compare takes `antenna` from the antenna crossing's output flops, which the image has not timed against the binner before. Only seed 1 was run out of context, and hold was not checked.
+
+## Mask row in the normalizer
+
+For the land and blanking mask the normalizer gained a second bus B read stream (the mask row), a mask row buffer in one more block RAM, a masked flag through the cell pipeline, and a count per stream of the words owed to reads that a row gave up. The first run of the unit on commit 94c63e8, grade 7, seed 1, missed by a wide margin:
+
+```
+ERROR: Max frequency for clock 'clk': 121.88 MHz (FAIL at 146.00 MHz)
+```
+
+That path ran from the read slice's valid through the drop, the subtract of the dropped word, the add of a given-up read's words and a 16-bit zero test into the owing flag, two carry chains and three LUT levels in 8.20 ns. We now add a given-up read's words a cycle after it is given up, with the count and the count less one both in flops, so the drop only picks one of them. The owing flag compares the count with the negated addend, an equality of flops and not a sum, as the SDRAM crossing does for its orphan reads. A simulation assertion ties the flag to the count in every cycle. With only that change (working tree before d3268b5), seed 3 reached 147.0 MHz on the clutter update's add and clamp into `clutter_new`, where the masked cell's zero had been put as one more term. The zero is now applied after the clamp, as the word is packed.
+
+| `clutter_normalizer` | Grade 7 seed 1 | Grade 7 seed 2 | Grade 7 seed 3 | Grade 8 seed 1 | LUT | FF | EBR |
+|---|---|---|---|---|---|---|---|
+| before the mask, commit 346fc41 | 166.0 | not run | not run | 193.5 | | | |
+| first mask version, commit 94c63e8 | 121.88, fail | not run | not run | not run | | | |
+| owed count in flops, working tree | 158.2 | 157.8 | 147.0 | not run | 1,706 | 1,457 | 3 |
+| zero after the clamp, commit d3268b5 | 160.4 | 150.2 | 156.9 | 192.6 | 1,720 | 1,458 | 3 |
+
+Figures are routed Fmax in MHz from `SPEED=<grade> SEED=<seed> UNITS=clutter_normalizer flow/ooc/front.sh` at the product grid. Commit 128afe5, which changes only the constants of the mask address, gives the same four figures. The limits of d3268b5 are the existing ones: at grade 7 seed 2 `cells_fed` through the clutter word's readable compare (150.2 MHz), and elsewhere the clutter update. The unit now takes 1,720 LUTs and 3 EBR, within its estimate of 4,000 and 12. Grade 8 seeds 2 and 3 were not run, hold was not checked, and the full image has not been placed and routed with the mask.
