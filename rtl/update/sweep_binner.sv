@@ -284,16 +284,26 @@ module sweep_binner #(
   // only registers the crossing's word, so the compare for moved starts at
   // binner flops, and the second is the state the row decision reads. The
   // row decision is therefore two cycles after the antenna word.
-  logic                    antenna_input_valid, antenna_seen_valid;
+  // A word that repeats the last one's lock, rotation and azimuth carries
+  // only a new loss count and is not an antenna event. Taken as one, it
+  // would close an unlocked row early. A row opened before it keeps its old
+  // loss count, and the normalizer marks it by that.
+  logic                    antenna_input_valid, antenna_seen_valid, antenna_any;
   tbd_pkg::antenna_state_t antenna_input, antenna_seen;
+  logic                    position_repeated;
+
+  assign position_repeated = antenna_any && antenna.locked == antenna_input.locked
+                             && antenna.rotation == antenna_input.rotation && antenna.azimuth == antenna_input.azimuth;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       antenna_input_valid <= 1'b0;
       antenna_input <= '0;
+      antenna_any <= 1'b0;
     end else begin
-      antenna_input_valid <= antenna_valid;
+      antenna_input_valid <= antenna_valid && !position_repeated;
       antenna_input <= antenna;
+      if (antenna_valid) antenna_any <= 1'b1;
     end
 
   always_ff @(posedge clk or posedge reset)
