@@ -9,8 +9,9 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 SEEDS := 1 2 3 4 5
 UNITS := sweep_binner clutter_normalizer plot_extractor packet_tee
 
-.PHONY: all lint icarus sweep_binner sweep_binner_cap clutter_normalizer plot_extractor scan_limit packet_tee mutants coverage
-all: lint icarus sweep_binner clutter_normalizer plot_extractor scan_limit packet_tee mutants
+.PHONY: all lint icarus sweep_binner sweep_binner_cap clutter_normalizer normalizer_mask normalizer_mask_late_clutter \
+        plot_extractor scan_limit packet_tee mutants coverage
+all: lint icarus sweep_binner clutter_normalizer normalizer_mask plot_extractor scan_limit packet_tee mutants
 
 $(BUILD):
 	mkdir -p $@
@@ -59,6 +60,21 @@ clutter_normalizer: TB = tb_clutter_normalizer
 clutter_normalizer: DIR = clutter_normalizer
 clutter_normalizer: RTL_FILES = $(RTL)/update/clutter_normalizer.sv
 clutter_normalizer: | $(BUILD)
+	$(run_bench)
+
+normalizer_mask: TB = tb_normalizer_mask
+normalizer_mask: DIR = normalizer_mask
+normalizer_mask: RTL_FILES = $(RTL)/update/clutter_normalizer.sv
+normalizer_mask: | $(BUILD)
+	$(run_bench)
+
+# Late words of a clutter read given up by the time-out
+normalizer_mask_late_clutter: TB = tb_normalizer_mask
+normalizer_mask_late_clutter: DIR = normalizer_mask_late_clutter
+normalizer_mask_late_clutter: DEFINES = -DLATE_CLUTTER_CASE
+normalizer_mask_late_clutter: RTL_FILES = $(RTL)/update/clutter_normalizer.sv
+normalizer_mask_late_clutter: SEEDS = 1 2
+normalizer_mask_late_clutter: | $(BUILD)
 	$(run_bench)
 
 plot_extractor: TB = tb_plot_extractor
