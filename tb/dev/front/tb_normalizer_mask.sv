@@ -270,6 +270,10 @@ module tb_normalizer_mask;
       end
     end
 
+  // No mask command or finish while the normalizer is in reset
+  always @(posedge clk)
+    if (reset && (mask_command_valid || mask_finished)) fail("mask command or mask_finished in reset");
+
   // Row plan, set before run_row and put back to its defaults by it
   typedef enum int { MARK_NONE, MARK_AT_START, MARK_EARLY, MARK_AFTER_CELLS, MARK_AFTER_READ } mark_t;
   int    plan_mask_words = MANY;      // mask words offered before the read is held
