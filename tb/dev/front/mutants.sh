@@ -51,6 +51,22 @@ faults=(
   "sweep_binner|tb_sweep_binner||antenna_seen_valid <= antenna_input_valid;|antenna_seen_valid <= antenna_input_valid && !commit;"
   "sweep_binner|tb_sweep_binner||assign sweep_complete = sweep_valid && sweep_last && !sweep_first && complete_armed;|assign sweep_complete = sweep_valid && sweep_last && complete_armed;"
   "sweep_binner|tb_sweep_binner||else if (x_valid && x_ready && x_last) begin|else if (output_read && output_address == RANGE_BITS'(NR - 1)) begin"
+  # Land and blanking mask of the normalizer: class bits swapped, a new loss
+  # count ignored, late words not counted, a cell fed before its mask word,
+  # later cells of a given-up row left unmasked, the count kept through a
+  # close, a stored 0 used as a clutter value, the pages swapped, the finish
+  # reported at start, and the blanking enable taken from land. A row cannot
+  # hold a |, so a rule written with || is planted through another line.
+  "clutter_normalizer|tb_normalizer_mask||assign mask_pair = mask_word[2 * fetch_column +: 2];|assign mask_pair = {mask_word[2 * fetch_column], mask_word[2 * fetch_column + 1]};"
+  "clutter_normalizer|tb_normalizer_mask||assign mask_marked = waiting_mask && row_loss_count != loss_count;|assign mask_marked = 1'b0;"
+  "clutter_normalizer|tb_normalizer_mask||if (waited && !waiting_now && !voided) owed_next = owed_next + stream_left[stream];|if (1'b0) owed_next = owed_next + stream_left[stream];"
+  "clutter_normalizer|tb_normalizer_mask||mask_readable <= feed ? mask_words_received > mask_word_after : mask_words_received > mask_word_fed;|mask_readable <= 1'b1;"
+  "clutter_normalizer|tb_normalizer_mask||feed_zero <= row_mask && mask_lost;|feed_zero <= 1'b0;"
+  "clutter_normalizer|tb_normalizer_mask||owed <= '0;|owed <= owed;|2"
+  "clutter_normalizer|tb_normalizer_mask||assign stored_missing = (stored_value >> \$clog2(CLUTTER_MIN)) == 16'd0;|assign stored_missing = 1'b0;"
+  "clutter_normalizer|tb_normalizer_mask||row_mask_page <= mask_setting.page == 2'd2;|row_mask_page <= mask_setting.page == 2'd1;"
+  "clutter_normalizer|tb_normalizer_mask||if (mask_settled && !mask_reported) begin|if (!mask_reported) begin"
+  "clutter_normalizer|tb_normalizer_mask||row_blanking <= mask_setting.blanking;|row_blanking <= mask_setting.land;"
 )
 
 failures=0
