@@ -319,7 +319,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - Bus B stops after 20 of a row's 64 mask words. The normalizer has already fed cells 0 to 319, because it takes a cell as soon as both its words are in, and sent their ``z`` to the lanes. After 2**17 cycles it gives up, and the specification asked for ``z = 0`` in every cell of the row, which the stream cannot give. A row marked by a loss after some of its words is cut off the same way.
      - minor
      - Cells fed before the time-out or the mark keep their ``z``, and every later cell gives ``z = 0``. Specification (Rows and their mask read) changed.
-     - Normalizer developer testbench with the mask read held after part of its words, past the time-out. Planned, not run
+     - Normalizer developer testbench with the mask read held after part of its words, past the time-out (``make -C tb/dev/front normalizer_mask``), and a row marked after 9 words. Both pass on e1dae9f
    * - K5
      - A valid row gives up its mask read, so its clutter row is not written. The sequencer cleared the row's clutter tag at normalize start, and only the write-back's completion sets it, so the next visit seeds the whole row and gives ``z = 0`` in it a second time. The specification said that such a row kept the learned level in its unmasked cells. Its clutter section still lists only power-up and a possible loss of SDRAM B as the events that clear a clutter tag.
      - minor

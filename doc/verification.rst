@@ -586,7 +586,7 @@ The land and blanking mask is not built yet, so none of the cases below has run.
      - planned, not run
    * - late words after a given-up read
      - normalizer developer testbench, because no scene can hold bus B past the time-out without a close: the mask read client held for 2**17 cycles and then released. The next row must take its own mask words and drop the late ones, and the same for the clutter read
-     - planned, not run
+     - passes in ``make -C tb/dev/front normalizer_mask normalizer_mask_late_clutter`` (Normalizer mask testbench below)
    * - reopen after an SDRAM B reset
      - an assertion in the RTL that the update domain holds the new loss count when bus B's update-side crossing reopens, run in every scene with an SDRAM B reset
      - planned, not run
@@ -613,6 +613,63 @@ The land and blanking mask is not built yet, so none of the cases below has run.
      - planned, not run
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
+
+Normalizer mask testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/dev/front/tb_normalizer_mask.sv`` runs ``clutter_normalizer`` on its own at the testbench grid, against rules written into the testbench from the specification (Clutter map and normalizer, Land and blanking mask, Rows and their mask read). It holds SDRAM B's clutter rows and both mask pages, and serves the clutter and mask reads in command order with random gaps, as the crossing does, so the words of a read that was given up still arrive ahead of the next row's. Before each row starts, the testbench works out every ``z`` and every clutter value that the row must write. In the cycle after each start it scrambles the setting, loss count, azimuth and configuration inputs, so a value that is not taken with start shows up.
+
+Each row is also checked for its number of clutter reads, mask reads and writes, for the mask row address of its page and azimuth, and for exactly one ``mask_finished`` pulse. That pulse must not come before the last mask word of a read that completes, must come 2**17 cycles after the last bus B transfer when the read times out, and within 16 cycles of a new loss count when the row is marked. A marked row must finish without waiting for the time-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Rows
+   * - no mask read
+     - setting none, none with both classes enabled, and a page with no class enabled
+   * - classes and pages
+     - 36 rows over land only, blanking only and both, on pages 0 and 1, including rows 0 and 31, with random bias, clip and shift and gaps in the mask, clutter and write streams
+   * - seeding
+     - a seeding row with both classes, then its next visit with no mask, whose cells that stored 0 are seeded
+   * - below ``CMIN``
+     - stored values from 0 to 15 in a row with land enabled and in a row with no mask
+   * - invalid row
+     - no start for 600 cycles while the setting, azimuth and loss count change. No transfer, ``z`` or ``mask_finished``
+   * - drained row
+     - ``seed`` set and ``update`` clear, with setting none and with a page. The count of ``z`` is checked but not their values, and a read is allowed but not required with a page
+   * - time-out
+     - the mask read held after 5 words, then after none on a seeding row. The 80 cells fed keep their ``z`` and the rest give 0, and no clutter row is written. The held words arrive behind the next row's command, or while no row runs, and must be dropped
+   * - loss count
+     - a count that differs at start, one that changes before the first mask word, and one that changes after 9 words, once the ``z`` of cells 0 to 143 has come out. A count that changes after the mask read has returned, or in a row with no mask read, must leave the row alone
+   * - close
+     - ``mask_read_close`` after a timed-out and after a marked row, with words still owed. The next row must take its own words
+   * - slow mask words
+     - about one mask word every 60 cycles, so the feed waits for each
+   * - reset
+     - the update reset with the close of bus B in the middle of a row with mask words owed, then a start in the first cycle after it
+   * - late clutter words
+     - ``normalizer_mask_late_clutter``: the clutter read held after 40 of 128 words with the mask row in. The row seeds cells 80 to 255, writes nothing, and the next row drops the 88 late words
+
+Bus B takes byte addresses, as the clutter row read has always used. ``normalizer_mask_address`` checks every mask row read against the byte address of the specification's layout. The other two targets also accept a word address of the right page and row and count it, so the rest of the mask can be tested while the address is wrong.
+
+.. list-table:: Results on the tree of commit e1dae9f (RTL of 94c63e8)
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result
+   * - ``normalizer_mask``, seeds 1 to 5
+     - passes, 67 rows and 58 to 60 mask reads per seed, every mask read by word address. No cycle of back-pressure from the normalizer was seen on the mask stream
+   * - ``normalizer_mask_late_clutter``, seeds 1 and 2
+     - passes
+   * - ``normalizer_mask_address``, seeds 1 and 2
+     - fails at its first mask read: ``mask read at 00191f0``, which is page 0 row 31 as a word address, where bus B expects 0x00647C0. Listed in ``tests/known_misses.txt``
+   * - ``mutants`` (new rows only)
+     - each of the ten mask faults is caught. The ignored loss count is seen only by the timing of the marked row, because a held read then times out with the same ``z``
+
+The stage ``normalizer-mask`` runs the first two targets in CI and ``normalizer-mask-address`` the third. The testbench has not been run under Icarus or on the netlist, the normalizer's line coverage was not measured with it, and the top-level mask cases above are still not run. The normalizer's own back-pressure on the mask stream was never exercised, because its ready stays high whenever a word can arrive.
 
 Release runs
 ------------
