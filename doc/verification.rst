@@ -666,8 +666,8 @@ Bus B takes byte addresses, as the clutter row read has always used. ``normalize
      - passes
    * - ``normalizer_mask_address``, seeds 1 and 2
      - fails at its first mask read: ``mask read at 00191f0``, which is page 0 row 31 as a word address, where bus B expects 0x00647C0. Listed in ``tests/known_misses.txt``
-   * - ``mutants`` (new rows only)
-     - each of the ten mask faults is caught. The ignored loss count is seen only by the timing of the marked row, because a held read then times out with the same ``z``
+   * - ``mutants``
+     - 35 of 36 caught and one listed as equivalent, as before. Each of the ten mask faults (27 to 36) is caught. The ignored loss count is seen only by the timing of the marked row, because a held read then times out with the same ``z``
 
 The stage ``normalizer-mask`` runs the first two targets in CI and ``normalizer-mask-address`` the third. The testbench has not been run under Icarus or on the netlist, the normalizer's line coverage was not measured with it, and the top-level mask cases above are still not run. The normalizer's own back-pressure on the mask stream was never exercised, because its ready stays high whenever a word can arrive.
 
