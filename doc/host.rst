@@ -305,6 +305,8 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
      - five images: golden with and without the flag, refused golden-region program and erase, program with read-back, failed read-back, read, page crossing, erase, set flag, golden ``REBOOT``, update confirmation, watchdog, and the watchdog of an update held in reset
    * - ``make -C tb/dev/host host``
      - both ports, their crossing FIFOs, the register bus and boot control end to end: resync, one write on both ports executed once, a port reset requested through the same port and retransmitted on the other without a second reset, a late older write
+   * - ``make -C tb/dev/host mask_control mask_control_product``
+     - ``mask_control`` alone at the testbench grid and at the product grid, against a model of bus B's control-side crossing (four commands, 512 words, ``load_room``, completions, read words with gaps, a stall and a close) and of the update domain's report: every register and refusal of the host access table, every ``MASK_STATUS`` bit, the page addresses of both pages, loads with stalls and restarts, read-back with its words compared, the switch at north only and one at a time, a held page released by the report, losses with a load open, with a row held before the crossing, with a row going in, with a read-back or load writes owed, an SDRAM B reset, update resets at both switch numbers, and control resets with accesses in the first cycle
    * - ``tb/dev/host/mutants.sh``
      - plants eight faults (sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump) in copies and requires each to be caught
 

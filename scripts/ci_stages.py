@@ -24,6 +24,8 @@ STAGES = [
     # masters of the whole image through the register bus
     ("mdio-phy", ["make", "-C", "tb/dev/host", "mdio_phy"], [], False, 10, {0}),
     ("mdio", ["make", "-C", "tb/dev/host", "mdio"], [], True, 30, {0}),
+    # The mask unit at the testbench grid and at the product grid
+    ("mask-control", ["make", "-C", "tb/dev/host", "mask_control", "mask_control_product"], [], False, 15, {0}),
     ("smoke", ["make", "smoke"], [], True, 60, {0}),
     # After smoke, which builds the golden testbench that these reuse
     ("boot-cases", ["make", "boot-cases"], ["~smoke"], True, 30, {0}),

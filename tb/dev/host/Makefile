@@ -2,6 +2,7 @@
 #
 #   make            every testbench, each run even when an earlier one fails
 #   make <name>     one of: register_bus eth_port boot_control flash_page host mdio_phy mdio
+#                   mask_control mask_control_product
 #   ./mutants.sh    plants faults in copies and requires each to be caught
 
 ROOT := $(abspath ../../..)
@@ -16,7 +17,7 @@ FLASH := $(ROOT)/tb/top/spi_flash.sv
 JOBS ?= 4
 VERILATOR := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -CFLAGS -O2
 
-TESTS := register_bus eth_port boot_control flash_page host mdio_phy mdio
+TESTS := register_bus eth_port boot_control flash_page host mdio_phy mdio mask_control mask_control_product
 
 register_bus_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv
 eth_port_SOURCES := $(COMMON) $(ETH) $(PRIMITIVES)
@@ -26,6 +27,9 @@ flash_page_SOURCES := $(COMMON) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/
 host_SOURCES := $(COMMON) $(ETH) $(ROOT)/rtl/control/register_bus.sv $(ROOT)/rtl/control/boot_control.sv host_phy.sv \
                 $(PRIMITIVES) $(FLASH)
 mdio_phy_SOURCES := $(ROOT)/tb/top/mdio_phy.sv
+mask_control_SOURCES := $(COMMON) $(ROOT)/rtl/control/mask_control.sv
+mask_control_product_SOURCES := $(mask_control_SOURCES)
+mask_control_product_FLAGS := -GAZ_BITS=11 -GRANGE_BITS=10
 
 # The MDIO testbench drives the whole image at its pins
 IMAGE := $(addprefix $(ROOT)/,$(shell $(ROOT)/flow/sources.sh))
@@ -54,6 +58,14 @@ $(BUILD)/%/run: tb_%.sv
 	$(VERILATOR) $($*_FLAGS) --top-module tb_$* -Mdir $(BUILD)/$* $(call substitute,$($*_SOURCES),$(SUBSTITUTE)) $< -o run \
 	  > $(BUILD)/$*.build.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*.build.log; exit 1; }
+
+# The mask unit runs again at the product grid from the same testbench
+$(BUILD)/mask_control_product/run: tb_mask_control.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(mask_control_product_FLAGS) --top-module tb_mask_control -Mdir $(BUILD)/mask_control_product \
+	  $(call substitute,$(mask_control_product_SOURCES),$(SUBSTITUTE)) $< -o run \
+	  > $(BUILD)/mask_control_product.build.log 2>&1 \
+	  || { tail -20 $(BUILD)/mask_control_product.build.log; exit 1; }
 
 # A test passes only on its own PASS line
 $(TESTS): %: $(BUILD)/%/run
