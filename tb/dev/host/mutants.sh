@@ -21,6 +21,12 @@ faults=(
   "rtl/control/register_bus.sv|register_bus|if (base == 32'(FLASH_DATA) || base == 32'(MASK_DATA_ADDRESS)) return base;|if (base == 32'(FLASH_DATA)) return base;"
   "rtl/control/mask_control.sv|mask_page|if (north && waiting_valid && released) begin|if (north && waiting_valid) begin"
   "rtl/control/mask_control.sv|mask_page|else writes_owed <= writes_owed + 8'(load_accept) - 8'(load_done);|else writes_owed <= '0;"
+  "rtl/control/mask_control.sv|mask_control|if (load_state == LOAD_WAIT) load_state <= LOAD_IDLE;|if (load_state != LOAD_IDLE) load_state <= LOAD_IDLE;"
+  "rtl/control/mask_control.sv|mask_control|assign read_keep = read_word && read_stale == 0 && read_state == READ_WORDS;|assign read_keep = read_word && read_state == READ_WORDS;"
+  "rtl/control/mask_control.sv|mask_control|assign open_ok = !busy && !loss_unreported && setting.page != {open_page, !open_page}|assign open_ok = !busy && setting.page != {open_page, !open_page}"
+  "rtl/control/mask_control.sv|mask_control|localparam int PAGE_SHIFT = AZ_BITS + RANGE_BITS - 2;|localparam int PAGE_SHIFT = AZ_BITS + RANGE_BITS - 1;"
+  "rtl/control/mask_control.sv|mask_control|if (crossing_close) writes_owed <= '0;|if (1'b0) writes_owed <= '0;"
+  "rtl/control/mask_control.sv|mask_control|&& held != {open_page, !open_page};|;"
 )
 
 caught=0

@@ -17,16 +17,20 @@ module tb_mask_control #(
   localparam int LOADING = 1;
   localparam int LOADED = 2;
 
-  // Page starts as word addresses, typed from the page table for the two
-  // grids that the table gives
+  // Page starts as byte addresses, which the controller decodes, typed from
+  // the page table for the two grids that it gives
   function automatic logic [26:0] page_start(input int page);
-    if (PRODUCT) return page ? 27'h192_0000 : 27'h190_0000;
-    if (REDUCED) return page ? 27'h001_9200 : 27'h001_9000;
-    return 27'((longint'(NAZ) * NR * 50) / 4 + longint'(page) * NAZ * NR / 16);
+    if (PRODUCT) return page ? 27'h648_0000 : 27'h640_0000;
+    if (REDUCED) return page ? 27'h006_4800 : 27'h006_4000;
+    return 27'(longint'(NAZ) * NR * 50 + longint'(page) * NAZ * NR / 4);
   endfunction
 
   function automatic logic [26:0] row_start(input int page, input int row);
-    return page_start(page) + 27'(row * ROW_WORDS);
+    return page_start(page) + 27'(row * NR / 4);
+  endfunction
+
+  function automatic logic [26:0] word_address(input logic [26:0] start, input int index);
+    return start + 27'(4 * index);
   endfunction
 
   logic clk = 1'b0;
@@ -237,7 +241,7 @@ module tb_mask_control #(
         if (can_write && (!can_read || $urandom_range(0, 1) == 1)) begin
           logic [26:0] address;
           address = load_queue.pop_front();
-          for (int i = 0; i < ROW_WORDS; i++) memory[address + 27'(i)] = load_queue_words.pop_front();
+          for (int i = 0; i < ROW_WORDS; i++) memory[word_address(address, i)] = load_queue_words.pop_front();
           done_at.push_back(((done_at.size() > 0) ? done_at[$] : cycle) + 6 + ROW_WORDS);
           bus_wait = ROW_WORDS + 3;
         end else if (can_read) begin
@@ -247,7 +251,7 @@ module tb_mask_control #(
           number = readback_queue_number.pop_front();
           for (int i = 0; i < ROW_WORDS; i++) begin
             logic [31:0] word;
-            word = memory.exists(address + 27'(i)) ? memory[address + 27'(i)] : (32'hDEAD_0000 ^ 32'(address) ^ 32'(i));
+            word = memory.exists(word_address(address, i)) ? memory[word_address(address, i)] : (32'hDEAD_0000 ^ 32'(address) ^ 32'(i));
             snapshot[number * ROW_WORDS + i] = word;
             readback_returning.push_back(word);
           end
@@ -338,8 +342,10 @@ module tb_mask_control #(
     loss_recent = loss ? 2 : (loss_recent > 0 ? loss_recent - 1 : 0);
   end
 
-  // Register accesses, one every four cycles as the register bus makes them.
-  // Every task starts and ends at a falling edge.
+  // Register accesses as the register bus makes them, one every four cycles.
+  // A read takes the value that the unit shows two cycles before its strobe,
+  // and the strobe moves the MASK_DATA read position. Every task starts and
+  // ends at a falling edge.
   task automatic write_register(input int offset, input logic [31:0] value);
     register_write = 1'b1;
     register_address = 3'(offset);
@@ -350,12 +356,14 @@ module tb_mask_control #(
   endtask
 
   task automatic read_register(input int offset, output logic [31:0] value);
-    register_read = 1'b1;
     register_address = 3'(offset);
     @(negedge clk);
     value = register_read_data;
+    @(negedge clk);
+    @(negedge clk);
+    register_read = 1'b1;
+    @(negedge clk);
     register_read = 1'b0;
-    repeat (3) @(negedge clk);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -576,17 +584,21 @@ module tb_mask_control #(
       int word;
       word = i % ROW_WORDS;
 
-      // A duplicate read or a write reply addresses the port without a read strobe
+      // A duplicate read addresses the port without a strobe, sees the next
+      // word and takes none
       if (i == 1) begin
         register_address = 3'(MASK_DATA);
         wait_cycles(4);
+        if (snapshot.exists(number * ROW_WORDS + 1))
+          check(register_read_data == snapshot[number * ROW_WORDS + 1],
+                $sformatf("%s: duplicate read shows %08h", name, register_read_data));
       end
       read_register(MASK_DATA, value);
       if (snapshot.exists(number * ROW_WORDS + word))
         check(value == snapshot[number * ROW_WORDS + word],
               $sformatf("%s: MASK_DATA read %0d is %08h, expected %08h", name, i, value, snapshot[number * ROW_WORDS + word]));
       if (compare_load)
-        check(value == memory[row_start(page, row % NAZ) + 27'(word)], $sformatf("%s: word %0d differs from the load", name, word));
+        check(value == memory[word_address(row_start(page, row % NAZ), word)], $sformatf("%s: word %0d differs from the load", name, word));
     end
   endtask
 
@@ -594,7 +606,8 @@ module tb_mask_control #(
     int wrong = 0;
     for (int row = 0; row < NAZ; row++)
       for (int i = 0; i < ROW_WORDS; i++)
-        if (!memory.exists(row_start(page, row) + 27'(i)) || memory[row_start(page, row) + 27'(i)] !== loaded[row * ROW_WORDS + i])
+        if (!memory.exists(word_address(row_start(page, row), i))
+            || memory[word_address(row_start(page, row), i)] !== loaded[row * ROW_WORDS + i])
           wrong++;
     check(wrong == 0, $sformatf("%s: %0d words of page %0d differ from the load", name, wrong, page));
   endtask
@@ -948,9 +961,9 @@ module tb_mask_control #(
     wait_readback("read-back after a given-up read");
     for (int i = 0; i < ROW_WORDS; i++) begin
       read_register(MASK_DATA, value);
-      check(value == memory[row_start(0, 5) + 27'(i)],
+      check(value == memory[word_address(row_start(0, 5), i)],
             $sformatf("read-back after a given-up read: word %0d is %08h, expected %08h", i, value,
-                      memory[row_start(0, 5) + 27'(i)]));
+                      memory[word_address(row_start(0, 5), i)]));
     end
 
     // SDRAM B reset: the close drops the rows and the read-back in the
