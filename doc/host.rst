@@ -308,7 +308,7 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
    * - ``make -C tb/dev/host mask_control mask_control_product``
      - ``mask_control`` alone at the testbench grid and at the product grid, against a model of bus B's control-side crossing (four commands, 512 words, ``load_room``, completions, read words with gaps, a stall and a close) and of the update domain's report: every register and refusal of the host access table, every ``MASK_STATUS`` bit, the page addresses of both pages, loads with stalls and restarts, read-back with its words compared, the switch at north only and one at a time, a held page released by the report, losses with a load open, with a row held before the crossing, with a row going in, with a read-back or load writes owed, an SDRAM B reset, update resets at both switch numbers, and control resets with accesses in the first cycle
    * - ``tb/dev/host/mutants.sh``
-     - plants eight faults (sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump) in copies and requires each to be caught
+     - plants faults in copies and requires each to be caught: sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump, and for ``mask_control`` the six listed in the verification document (Mask)
 
 The planted FCS fault first passed, because the bad frame of ``tb_eth_port`` was corrupted in the IPv4 flags, which another check also rejects. The corruption was moved into the payload and the fault is now caught. All eight are caught.
 

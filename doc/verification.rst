@@ -614,6 +614,28 @@ The land and blanking mask is not built yet, so none of the cases below has run.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
+``make -C tb/dev/host mask_control mask_control_product`` tests ``mask_control`` on its own, at the testbench grid and at the product grid. A model of bus B's control-side crossing stands in for the bus, with four commands and 512 words of room, completions, read words with gaps, a stall and a close, and the update domain's report follows the setting and the loss count 12 cycles late unless the test holds it. The testbench fetches register values as the register bus does, two cycles before the read strobe, and checks the load and read-back addresses as the byte addresses that the SDRAM controller decodes (page 0 at 0x0006_4000 on the testbench grid). It covers the unit's share of the "refused requests" and "resets in mid-load" cases and of counterexamples 1, 2, 3 and 8, and the cases of design review rows K1, K2, K6, K8 and K10 that the unit decides. Bus B, the register bus and the update domain are not part of it.
+
+Both grids pass on commit 7089e1c, with 75,992 checks at the testbench grid and 14,950,790 at the product grid (7 s of simulation). The testbench first ran against the RTL with word addresses and with the read value taken in the cycle after the strobe, and failed on both, at the first load command (0x0064000 for an expected 0x0019000) and at the first word read back. Both expectations were wrong for this bus and register bus, and were changed. Six planted faults of ``mask_control`` in ``tb/dev/host/mutants.sh`` are each caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First error
+   * - a loss also cancels a row that has started into the crossing
+     - the row cut by the loss never goes in whole
+   * - words of a read-back given up at a loss are kept
+     - the next read-back returns the words of the row given up
+   * - an open is accepted while the loss count is not reported
+     - ``MASK_STATUS`` after the refused open
+   * - page 1 placed one page too high
+     - the address of the first load command of page 1
+   * - the close of the crossing leaves the owed completions
+     - bit 13 still set after an SDRAM B reset
+   * - an open of the held page is accepted
+     - ``MASK_STATUS`` after the refused open
+
 Release runs
 ------------
 
