@@ -19,7 +19,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 TABLE = os.environ.get("TBD_FAULT_TABLE", os.path.join(ROOT, "tests", "faults", "faults.csv"))
 WORK = os.path.join(ROOT, "build", "ci", "faults")
 FIELDS = ["id", "file", "line", "fingerprint", "text", "operator", "argument", "check", "status", "note"]
-TIMEOUT = {"lint": 600, "unit": 1800, "smoke": 3600, "pin-plan": 120, "timing": 7200}
+TIMEOUT = {"lint": 600, "unit": 1800, "smoke": 3600, "mask": 3600, "pin-plan": 120, "timing": 7200}
 
 # CI fails when any of its checks fails, so an RTL fault also counts as caught
 # when the cheaper lint and unit checks fail on it. They run first, in order.
@@ -191,6 +191,10 @@ OPERATORS = {
 }
 CHECK_OF_KIND = {"rtl": "smoke", "constraints": "pin-plan", "flow": "timing"}
 
+# The smoke scene has no mask, so faults drawn from the mask logic are given
+# the mask unit testbench and the coast scene instead
+SCENE_CHECKS = ("smoke", "mask")
+
 
 def apply(operator, kind, text, argument):
     return OPERATORS[kind][operator](text, argument)
@@ -337,7 +341,7 @@ def draw(args):
             continue
         row = {"id": f"F{next_id:03d}", "file": path, "line": str(index + 1), "fingerprint": fingerprint(text),
                "text": normalize(text), "operator": operator, "argument": argument,
-               "check": CHECK_OF_KIND[kind], "status": "active", "note": ""}
+               "check": args.check or CHECK_OF_KIND[kind], "status": "active", "note": ""}
         rows.append(row)
         taken.add((row["fingerprint"], operator))
         print(f"faults: drew {row['id']} {path}:{index + 1} {operator} {argument} -> {row['check']}")
@@ -373,6 +377,8 @@ def run_check(check, tree, netlist, log_path):
         commands = [["make", "-C", "tb", "unit-until-fail"]]
     elif check == "smoke":
         commands = [["tests/run_case.sh", "smoke"]]
+    elif check == "mask":
+        commands = [["make", "-C", "tb/dev/host", "mask_control"], ["tests/run_case.sh", "coast"]]
     elif check == "pin-plan":
         commands = [["python3", "scripts/pin_plan.py"]]
     elif check == "timing":
@@ -433,7 +439,7 @@ def check(args):
     for name in sorted(needed):
         tree = os.path.join(WORK, f"baseline-{name}")
         copy_tree(tree)
-        if name == "smoke":
+        if name in SCENE_CHECKS:
             # Start from the model and testbench builds of the working tree, if there are any
             for folder in glob.glob(os.path.join(ROOT, "build", "tb", "model")) + \
                     glob.glob(os.path.join(ROOT, "build", "tb", "top_verilator_*")):
@@ -459,7 +465,7 @@ def check(args):
         if path is None:
             return row, "lost", "line not found, mark the row removed if its logic was deleted"
         tree = os.path.join(WORK, row["id"])
-        copy_tree(tree, os.path.join(WORK, f"baseline-{row['check']}", "build") if row["check"] == "smoke" else None)
+        copy_tree(tree, os.path.join(WORK, f"baseline-{row['check']}", "build") if row["check"] in SCENE_CHECKS else None)
         lines = read_lines(tree, path)
         mutated = apply(row["operator"], kind, lines[index], row["argument"])
         if mutated is None or mutated == lines[index]:
@@ -511,6 +517,7 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--files", nargs="*", help="draw only from these files")
+    drawing.add_argument("--check", choices=["smoke", "mask"], help="check of RTL faults, default smoke")
     checking = commands.add_parser("check", help="plant every active fault in a copy and run its check")
     checking.add_argument("--checks", help="comma-separated checks to run, default all")
     checking.add_argument("--only", help="comma-separated fault ids")
