@@ -51,7 +51,7 @@ A first-word-fall-through FIFO must show its head, so it keeps a prefetch buffer
 
 This covers ``tbd_sync_fifo``, ``tbd_async_fifo`` and with it every crossing FIFO, the sweep FIFO and the payload FIFOs, the lane array's window and FIFOs, the row tag table, the extractor's queues and row stores, and the link's sweep buffer. Where a unit reads a block at a fixed address ahead of its use (the lane window, the extractor's row stores), the unit issues the address one cycle earlier rather than taking a buffer. The tag table is read from requests granted in the same cycle, and already has a fabric register after the block, which moves into the block's output register, so its two-cycle read and the sequencer model stay as they are. The unit testbenches cover the added latency at full and empty, with a read in the first cycle after reset and after a close.
 
-The link's sweep buffer on SCLK had a fabric register after its inferred block, and the block's output register now takes its place. A sample therefore still reaches the output queue two cycles after its read, the credit limit of 10 stays, and the receiver's latency is unchanged (135.5 ns from the last CRC bit at the transmitter to the first sample in the link testbench, before and after). The buffer is four blocks of 4,096 x 4 bits, one per nibble of the sample. Tiled in depth instead, the four blocks share every net except their enables, and the static placer kept two of them on one site until it was stopped (``runs/ooc-link.md``). The nibble split also leaves no row select between the output register and the queue.
+The link's sweep buffer on SCLK had a fabric register after its inferred block, and the block's output register now takes its place. A sample therefore still reaches the output queue two cycles after its read, the credit limit of 10 stays, and the receiver's latency is unchanged (135.5 ns from the last CRC bit at the transmitter to the first sample in the link testbench, before and after). The buffer is four blocks of 4,096 x 4 bits, one per nibble of the sample. Tiled in depth instead, the four blocks share every net except their enables, and the static placer kept two of them on one site until it was stopped (``runs/ooc-link.md``). The nibble split also leaves no row select between the output register and the queue. Each block takes its read enable from a flop of its own that holds ``buffer_full[read_select]`` for the next cycle, so no enable net runs from the credit compare to a block placed far away. A block therefore also reads while the credits hold the readout back. Such a read samples the next word early and never reaches the queue, because the output register has already taken the word of the last real read and a full half is never written.
 
 Each side of ``tbd_async_fifo`` decodes the other side's synchronized Gray pointer into a register. For the 13-bit pointers of the 4,096-word payload FIFOs this decode is a serial XOR chain, and on grade 7 it missed the 125 MHz transmit clock: on a907eba, grade 7 seed 2, the path from ``u_payload_fifo_a.write_gray_sync.stage`` through 13 LUTs into the decoded-pointer register took 8.36 ns (2.75 ns logic, 5.61 ns routing, 119.65 MHz). The payload FIFOs therefore set ``SPLIT_DECODE``, which decodes the upper seven bits into one register and the lower six bits from it into the next. The two reply FIFOs, whose read side is on the transmit clock too, set it as well, because their 10-bit decode of eleven LUTs came next on that clock (0.28 ns of slack on grade 7 seed 2, -0.365 ns on seed 4 once the payload FIFOs were split). Every other FIFO keeps the single register.
 

@@ -549,11 +549,14 @@ Showing that the checks fail
      - ``make -C tb/dev/front mutants``, faults 23 to 26: the commit bank taken when the read is issued, an antenna update lost in a commit cycle, a one-sample sweep completing a sweep cut one short, and the output freed at its last read rather than its last word
      - each fails in its own case (back to back, row close after the last sample, short and long sweeps, output stalls), and the testbench of commit 166d6c3 passes all four
    * - binner flags set a cycle ahead (``make -C formal/binner``, a bounded check of every assertion in ``sweep_binner`` over 48 cycles from reset, at ``RANGE_BITS`` 2 and ``AZ_BITS`` 4)
-     - four planted faults: the next execute worked out without the abort, ``complete_armed`` set while the next cycle executes, ``moved`` compared with the new antenna state on an unlocked switch event that keeps the row, and ``moved`` compared with the crossing's word instead of the binner's input stage
+     - five planted faults: the next execute worked out without the abort, ``complete_armed`` set while the next cycle executes, ``moved`` compared with the new antenna state on an unlocked switch event that keeps the row, ``moved`` compared with the crossing's word instead of the binner's input stage, and ``close_expired`` set one count before the close wait limit
      - each ends in a failed assertion and the design passes. The developer testbench reaches none of the first three. The check runs in ``make model`` and as CI stage ``binner-bmc``, and fails when ``sby`` or its solver is missing, on an error or an undecided result, and after 600 s
    * - link developer testbench, framer cases
      - ``make -C tb/dev/infra mutants``: the CRC compare without its top bit and without its bottom bit, a count limit of 2,049, lock dropped on the third bad sweep, count errors left out of the bad-sweep run, CRC errors not counted while both halves are full, and a sweep kept only when both halves are free
      - each of the first six fails in its case (CRC halves, count words, three bad sweeps, four bad sweeps of both kinds, full buffer at the minimum gap), and the testbench of commit 166d6c3 passes all six. The last fails the minimum-gap case, and the older traffic case too, because no fault was found that only a gap of 8 idle words rather than 16 shows
+   * - link sweep buffer, read enable flops of the nibble blocks and the ``read_final`` flop
+     - ``make -C tb/dev/infra mutants``, faults ``block_read_late`` (each block's enable taken from ``buffer_full[read_select]`` of the current cycle instead of the next) and ``final_single_missed`` (a single-sample sweep committed to the half in ``read_select`` not marked as ending at its first sample)
+     - the first fails with the first sample of a sweep unknown or stale, the second with ``sample_last`` missing on the one-sample sweep, and each fires its own assertion in the buffer
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

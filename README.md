@@ -88,10 +88,9 @@ Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run 
 
 * The full-grid scenes of release 2.1 fail their model comparison on one packet record each, which a full disk cut from `received.txt` at 13:31 UTC (4,122 passed and 3 failed at 60 rpm, 4,121 and 4 at 63 rpm). The testbenches report no errors and count every packet, and every other row matches, but the scenes were not repeated, so the full-grid video match is shown by release 2.0 and not by this release.
 * Grade 7 misses the release rule on release 2.1: only seed 1 meets every clock. Seed 2 misses the transmit clock (101.02 MHz, the transmitter's ready into payload FIFO B's pop across the die), seed 3 the update clock (105.43 MHz, the merged `load_taken` flop) and SDRAM (95.81 MHz, crossing B's orphan read flag into the read FIFO's free count), and seed 4 the update clock (102.83 MHz, `load_taken`). The update clock has had six attempts aimed at grade 7 (runs R, S and T, U and V, W, X and Y, `runs/pnr-full-grade7.md`), and the clock plan keeps it at 110 MHz. Run Y fixes all four paths and meets the rule, but it is a side run.
-* In run Y, grade 7 seeds 2 and 4 and grade 8 seed 2 miss the update clock on one new path (86.81, 91.38 and 107.05 MHz): the binner's `close_wait` counter is placed at the left edge, 55 to 60 columns from the rest of the binner, and the path from `commit_request` crosses to it and back through the abort compare. Seed 4 also misses the link SCLK (103.63 MHz) on a nibble block of the sweep buffer placed 56 rows from its read logic. Neither has a fix yet.
+* Run Z (`runs/pnr-full-grade7.md`) takes out the two new paths of run Y, the binner's `close_wait` compare on the update clock and the sweep buffer's block enables on the link SCLK. On 5d13437, grade 7 seeds 2 and 4 meet every clock and hold (update 119.26 and 120.82 MHz, SCLK 127.50 and 132.63 MHz). Seeds 1 and 3 and grade 8 were not placed on it. The receiver on its pins out of context now misses 160 MHz on grade 7 (155.76 MHz, the framer's CRC step), which CI lists as a known miss.
 * The worst-path listing fails on release 2.1 grade 7 seeds 1, 3 and 4 and on all four grade 8 seeds, on SDRAM paths from the controller's `read_valid` flop into crossing B's read FIFO accept and free count. The read word stage of the later tree takes them out (run Y's listings pass on grade 7 seeds 1 and 3 and grade 8 seed 1). Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that, and crossing B's command-ready close copy reaching sequencer flops, possibly a merged flop, not checked. The release counts cross-unit paths only on the update and SDRAM clocks.
 * Route time on release 2.1 was 326 to 3,226 s (grade 8 seed 3), before the reset copies. Run Y placed six seeds with them, so the slow case is not shown gone. The copies cost 1,055 flops and about 550 LUTs, mostly lane schedule flops that Yosys no longer merges across lanes.
-* `link_core` placed alone with its clock in fabric misses 160 MHz on grade 7 seed 1 (158.60 MHz, on the sweep count subtract at commit). The receiver on its pins meets it.
 * The land and blanking mask (third release) is specified, reviewed and modelled, and not built. `doc/specification.rst`, `doc/interface.rst`, `doc/streamer.rst` and `doc/host.rst` give the design, the page handover passes its Murphi model (`formal/streamer/mask.m`, 6.26 M and 4.65 M states, eleven planted variants caught), and the review found ten faults in the first draft (K1 to K10) beside M1 to M4 (`doc/design_review.rst`). None of the fourteen planned mask cases has run. The review left two contradictions outside the mask sections (the clutter tag clears of the specification, and bus B's control-side crossing in the clock plan), and the model leaves out the row buffer and the read-back client.
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); a clutter read that times out without a bus B close lets its late words reach the next row (finding D1, to be fixed with the mask read); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.

@@ -159,3 +159,23 @@ The link netlist testbench (`make -C tb/dev/infra link_netlist`), which now
 builds the wrapper's placed blocks, had not finished when this record was
 written. No whole-image place and route was run with this change, and the
 depth-tiled buffer was not tried on the receiver's pins.
+
+## Read enable flops of the sweep buffer
+
+In the whole image on grade 7 (run Y, seed 4) a nibble block was placed 56 rows from the credit compare, and its read enable missed the SCLK. Each block now takes its enable from a flop of its own, and `read_final` is held in a flop too (commits e6adcea and 5d13437, `runs/pnr-full-grade7.md`, run Z). The out-of-context runs on 5d13437, seed 1:
+
+| Run | Grade | 0f54f97 (MHz) | e6adcea (MHz) | 5d13437 (MHz) |
+|---|---|---|---|---|
+| `flow/ooc/link.sh` | 7 | 164.20, pass | 147.25, fail | 155.76, fail |
+| `flow/ooc/link.sh` | 8 | | 188.71, pass | 176.65, pass |
+| `flow/ooc/run_ooc.sh link 160` | 7 | 158.60 on 30876f7, fail | | 165.59, pass |
+
+The receiver grew from 910 to 935 LUT4 and from 771 to 776 flip-flops. Its grade 7 miss on the pins runs through the framer's CRC step, which did not change:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_deskew.word_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.42 Source u_core.u_buffer.commit_..._TRELLIS_FF_Q.DI   (link_framer.sv, crc)
+Info: 1.92 ns logic, 4.50 ns routing
+```
+
+The grade 8 run of 0f54f97 and the `link_core` runs of e6adcea were not made.

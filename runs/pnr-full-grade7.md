@@ -198,3 +198,32 @@ The two update misses of run Y are one path, and it is new. The binner's `close_
 Run X's listings failed on three kinds of path that do not fail timing but cross units: the command-ready close copy of crossing B's client 0 (`ready_close`) reaching the sequencer's tag flops (seed 3 and grade 8 seed 3, 1.1 ns of slack at worst, possibly a sequencer flop merged into the kept copy, not checked), the extractor's configuration copies in `tbd_top` reaching the extractor (seed 2), and a crossing B close copy reaching the controller (seed 1). Run Y does not show them on its passing seeds. The configuration copies change only between rows, which no assertion ties to these paths yet.
 
 Runs X and Y are side runs. Their full-grid scenes and the rest of the release were not run on bbe756d or c86505a. On c86505a, lint, the unit testbenches, the crossing, sequencer and pin cases of the SDRAM bench, the host benches, the lane cases and the scenes `smoke`, `commands`, `resets` and `disrupt` pass.
+
+## Run Z on grade 7, commits e6adcea and 5d13437
+
+Run Z takes out the two open misses of run Y. In the binner, `abort` now reads `close_expired`, a flop set on the edge that brings `close_wait` to its limit, so a path through `abort` no longer runs out to the counter and back (b41484b). The bounded check of `formal/binner` proves the flop equal to the old compare over 48 cycles, so the abort comes in the same cycle as before. In the link's sweep buffer, each nibble block takes its read enable from a kept flop of its own that holds `buffer_full[read_select]` for the next cycle (e6adcea). A block therefore also reads during a credit stall, which only samples the next word early and never reaches the output queue. The buffer's output and latency are unchanged (135.5 ns in the link testbench, before and after). Both changes were placed with `make pnr SEED=n SPEED=7` on seeds 2 and 4, side by side.
+
+On e6adcea the binner path was gone, and seed 2 met the update clock at 115.83 MHz. Seed 2 then missed the link SCLK by 0.013 ns on the new enable flops themselves. Their input ran from the read index through the `read_final` compare, `full_next` and `select_next` (eight LUT levels), so the flops placed by the far blocks took the whole compare:
+
+```
+e6adcea seed 2  u_buffer.read_final ... -> u_buffer.g_nibble[2].u_memory.read_enable_TRELLIS_FF_Q (M)  slack -0.013 ns
+e6adcea seed 2  Info: 2.12 ns logic, 6.22 ns routing
+e6adcea seed 4  u_lanes.shift_apply -> u_lanes.g_lane[3].u_lane.g_channel[1].cell_valid_5           slack -0.666 ns
+```
+
+Commit 5d13437 holds `read_final` in a flop as well, worked out a cycle ahead from the index before the last (a half that is not being read has its index at 0, so a commit to it only needs to know whether the sweep has one sample). The enable flops then take it through three LUT levels. Seed 4's update miss on e6adcea was the lane array's `shift_apply` path of runs T and U, which neither commit touches, and it did not come back on 5d13437.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| Y, 2 | **86.81** | 115.13 | 140.75 | 123.15 | 153.49, 151.84 | 77.05 | | 209 s |
+| Y, 4 | **91.38** | 105.73 | 140.98 | **103.63** | 146.91, 144.65 | 69.36 | | 983 s |
+| Z, e6adcea, 2 | 115.83 | 107.86 | 139.92 | **119.83** | 149.70, 152.49 | 74.28 | 0.394 | |
+| Z, e6adcea, 4 | **102.50** | 111.62 | 130.67 | 129.30 | 140.86, 156.10 | 76.18 | 0.363 | |
+| Z, 5d13437, 2 | 119.26 | 113.15 | 148.92 | 127.50 | 149.14, 140.19 | 70.28 | 0.363 | 1,092 s |
+| Z, 5d13437, 4 | 120.82 | 104.91 | 134.75 | 132.63 | 153.23, 143.27 | 75.09 | 0.295 | 655 s |
+
+On 5d13437 both seeds meet every clock, hold included (`Timing: PASS`), and the worst-path listing passes on both. No sweep buffer path and no close wait path is among the 20 worst of its clock. The worst update paths are the lane window's `load_accept` enable (seed 2, 0.705 ns of slack) and the sweep FIFO's block enable (seed 4, 0.813 ns), and the worst SCLK paths run from a lane aligner into the eye trainer (0.489 and 0.792 ns). The netlist of `make synth` on 5d13437 has 36,759 LUT4 and 32,031 flip-flops, against 36,692 and 32,030 on e6adcea.
+
+The receiver on its pins out of context (`flow/ooc/link.sh`, seed 1) lost margin on grade 7. It went from 164.20 MHz on 0f54f97 to 147.25 on e6adcea and 155.76 on 5d13437, against its 160 MHz target, on the framer's CRC step from the deskew word into `crc` (1.92 ns logic, 4.50 ns routing). Neither commit changed that logic, and the receiver grew from 910 to 935 LUT4 and from 771 to 776 flip-flops. On grade 8 it passes at 176.65 MHz, and `link_core` alone on grade 7 seed 1 passes at 165.59 MHz (158.60 in `runs/ooc-link.md`). CI stage `link-pins-grade7` is listed as a known miss until the CRC path is registered.
+
+Seeds 1 and 3 and grade 8 were not placed, so the release rule was not judged on 5d13437. The route times of e6adcea were not kept, because the runs of 5d13437 wrote over them. On 5d13437, lint, the link testbench, the binner's bounded check with its five planted faults, and the `smoke` (162) and `resets` (429) scenes pass. `make unit` (10 passed) and the binner's developer testbenches and mutants (25 of 26 caught, one listed as equivalent) passed on e6adcea, whose binner is that of 5d13437. Of `tb/dev/infra/mutants.sh` only the two new link faults were run. The link eye cases, the full-grid scenes and the four-state run were not run, and the link testbench on the netlist had not finished when this record was written.
