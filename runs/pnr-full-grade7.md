@@ -226,4 +226,4 @@ On 5d13437 both seeds meet every clock, hold included (`Timing: PASS`), and the 
 
 The receiver on its pins out of context (`flow/ooc/link.sh`, seed 1) lost margin on grade 7. It went from 164.20 MHz on 0f54f97 to 147.25 on e6adcea and 155.76 on 5d13437, against its 160 MHz target, on the framer's CRC step from the deskew word into `crc` (1.92 ns logic, 4.50 ns routing). Neither commit changed that logic, and the receiver grew from 910 to 935 LUT4 and from 771 to 776 flip-flops. On grade 8 it passes at 176.65 MHz, and `link_core` alone on grade 7 seed 1 passes at 165.59 MHz (158.60 in `runs/ooc-link.md`). CI stage `link-pins-grade7` is listed as a known miss until the CRC path is registered.
 
-Seeds 1 and 3 and grade 8 were not placed, so the release rule was not judged on 5d13437. The route times of e6adcea were not kept, because the runs of 5d13437 wrote over them. On 5d13437, lint, the link testbench, the binner's bounded check with its five planted faults, and the `smoke` (162) and `resets` (429) scenes pass. `make unit` (10 passed) and the binner's developer testbenches and mutants (25 of 26 caught, one listed as equivalent) passed on e6adcea, whose binner is that of 5d13437. Of `tb/dev/infra/mutants.sh` only the two new link faults were run. The link eye cases, the full-grid scenes and the four-state run were not run, and the link testbench on the netlist had not finished when this record was written.
+Seeds 1 and 3 and grade 8 were not placed, so the release rule was not judged on 5d13437. The route times of e6adcea were not kept, because the runs of 5d13437 wrote over them. On 5d13437, lint, the link testbench, the binner's bounded check with its five planted faults, and the `smoke` (162) and `resets` (429) scenes pass. `make unit` (10 passed) and the binner's developer testbenches and mutants (25 of 26 caught, one listed as equivalent) passed on e6adcea, whose binner is that of 5d13437. Of `tb/dev/infra/mutants.sh` only the two new link faults were run. The link eye cases, the full-grid scenes and the four-state run were not run, and the link testbench on the netlist (`make -C tb/dev/infra link_netlist`) was stopped after 30 minutes without a result.
