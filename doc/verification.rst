@@ -730,24 +730,24 @@ Each row is also checked for its number of clutter reads, mask reads and writes,
    * - late clutter words
      - ``normalizer_mask_late_clutter``: the clutter read held after 40 of 128 words with the mask row in. The row seeds cells 80 to 255, writes nothing, and the next row drops the 88 late words
 
-Bus B takes byte addresses, as the clutter row read has always used. ``normalizer_mask_address`` checks every mask row read against the byte address of the specification's layout. The other two targets also accept a word address of the right page and row and count it, so the rest of the mask can be tested while the address is wrong.
+Bus B takes byte addresses, as the clutter row read has always used, and every mask row read is checked against the byte address of the specification's layout.
 
-.. list-table:: Results on the tree of commit e1dae9f (RTL of 94c63e8)
+.. list-table:: Results
    :header-rows: 1
    :widths: 35 65
 
-   * - Target
+   * - Run
      - Result
-   * - ``normalizer_mask``, seeds 1 to 5
-     - passes, 67 rows and 58 to 60 mask reads per seed, every mask read by word address. No cycle of back-pressure from the normalizer was seen on the mask stream
-   * - ``normalizer_mask_late_clutter``, seeds 1 and 2
+   * - ``normalizer_mask``, seeds 1 to 5, RTL of 94c63e8
+     - the checks other than the address pass, 67 rows and 58 to 60 mask reads per seed. The address check fails at the first mask read: ``mask read at 00191f0``, which is page 0 row 31 as a word address, where bus B expects 0x00647C0
+   * - ``normalizer_mask``, seeds 1 to 5, RTL of commit e593c01 (byte addresses since 128afe5)
+     - passes, 67 rows and 58 to 60 mask reads per seed. No cycle of back-pressure from the normalizer was seen on the mask stream
+   * - ``normalizer_mask_late_clutter``, seeds 1 and 2, both RTL versions
      - passes
-   * - ``normalizer_mask_address``, seeds 1 and 2
-     - fails at its first mask read: ``mask read at 00191f0``, which is page 0 row 31 as a word address, where bus B expects 0x00647C0. Listed in ``tests/known_misses.txt``
-   * - ``mutants``
+   * - ``mutants``, RTL of 94c63e8
      - 35 of 36 caught and one listed as equivalent, as before. Each of the ten mask faults (27 to 36) is caught. The ignored loss count is seen only by the timing of the marked row, because a held read then times out with the same ``z``
 
-The stage ``normalizer-mask`` runs the first two targets in CI and ``normalizer-mask-address`` the third. The testbench has not been run under Icarus or on the netlist, the normalizer's line coverage was not measured with it, and the top-level mask cases above are still not run. The normalizer's own back-pressure on the mask stream was never exercised, because its ready stays high whenever a word can arrive.
+The stage ``normalizer-mask`` runs both targets in CI. The testbench has not been run under Icarus or on the netlist, the normalizer's line coverage was not measured with it, and the mutants were not run again on e593c01. The normalizer's own back-pressure on the mask stream was never exercised, because its ready stays high whenever a word can arrive.
 
 Release runs
 ------------

@@ -53,11 +53,9 @@ STAGES = [
     # The binner's developer testbench with sweeps past the cap of eight at
     # full rate
     ("binner-cap", ["make", "-C", "tb/dev/front", "sweep_binner_cap"], [], False, 10, {0}),
-    # The normalizer's mask against the specification's rules, and the bus B
-    # address of its mask row reads on their own
+    # The normalizer's mask against the specification's rules
     ("normalizer-mask", ["make", "-C", "tb/dev/front", "normalizer_mask", "normalizer_mask_late_clutter"],
      [], False, 10, {0}),
-    ("normalizer-mask-address", ["make", "-C", "tb/dev/front", "normalizer_mask_address"], [], False, 10, {0}),
     # The binner's bounded check over 48 cycles, and its planted faults
     ("binner-bmc", ["make", "-C", "formal/binner"], [], False, 15, {0}),
     # After smoke, so that its testbench build can be reused

@@ -9,7 +9,7 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 SEEDS := 1 2 3 4 5
 UNITS := sweep_binner clutter_normalizer plot_extractor packet_tee
 
-.PHONY: all lint icarus sweep_binner sweep_binner_cap clutter_normalizer normalizer_mask normalizer_mask_address \
+.PHONY: all lint icarus sweep_binner sweep_binner_cap clutter_normalizer normalizer_mask \
         normalizer_mask_late_clutter plot_extractor scan_limit packet_tee mutants coverage
 all: lint icarus sweep_binner clutter_normalizer normalizer_mask plot_extractor scan_limit packet_tee mutants
 
@@ -66,15 +66,6 @@ normalizer_mask: TB = tb_normalizer_mask
 normalizer_mask: DIR = normalizer_mask
 normalizer_mask: RTL_FILES = $(RTL)/update/clutter_normalizer.sv
 normalizer_mask: | $(BUILD)
-	$(run_bench)
-
-# Byte address of every mask row read on bus B
-normalizer_mask_address: TB = tb_normalizer_mask
-normalizer_mask_address: DIR = normalizer_mask_address
-normalizer_mask_address: DEFINES = -DCHECK_MASK_ADDRESS
-normalizer_mask_address: RTL_FILES = $(RTL)/update/clutter_normalizer.sv
-normalizer_mask_address: SEEDS = 1 2
-normalizer_mask_address: | $(BUILD)
 	$(run_bench)
 
 # Late words of a clutter read given up by the time-out

@@ -145,9 +145,7 @@ module tb_normalizer_mask;
   end
 
   // Mask read client, in the same way. The command names its row by byte
-  // address. Without CHECK_MASK_ADDRESS (target normalizer_mask_address) a
-  // word address of the right row is counted and served as well, so that
-  // the other checks run on an RTL that has only the unit wrong.
+  // address.
   logic [31:0] mask_queue [$];
   int          mask_queue_command [$];
   int          mask_commands = 0;
@@ -157,7 +155,6 @@ module tb_normalizer_mask;
   longint      mask_command_seen;
   int          mask_backpressure = 0;
   int          served_page = 0, served_row = 0;
-  int          mask_word_addressed = 0;
 
   always @(posedge clk) begin
     if (mask_command_valid && mask_command_ready) begin
@@ -166,20 +163,11 @@ module tb_normalizer_mask;
       mask_commands++;
       progress_cycle = cycle;
       mask_command_seen = longint'(mask_command_address);
-`ifndef CHECK_MASK_ADDRESS
-      if (mask_command_seen < MASK_BASE) mask_command_seen = 4 * mask_command_seen;
-`endif
       offset = longint'(mask_command_address) - MASK_BASE;
       page = served_page;
       row = served_row;
       if (mask_command_words != 15'(MASK_WORDS))
         fail($sformatf("mask read of %0d words", mask_command_words));
-`ifndef CHECK_MASK_ADDRESS
-      if (offset < 0 || offset >= 2 * PAGE_BYTES) begin
-        offset = 4 * longint'(mask_command_address) - MASK_BASE;
-        mask_word_addressed++;
-      end
-`endif
       if (offset < 0 || offset >= 2 * PAGE_BYTES || offset % ROW_BYTES != 0)
         fail($sformatf("mask read at %h", mask_command_address));
       else begin
@@ -779,8 +767,8 @@ module tb_normalizer_mask;
 
     repeat (20) @(negedge clk);
     check_finished();
-    $display("tb_normalizer_mask: %0d rows, %0d clutter reads, %0d mask reads (%0d by word address), %0d writes, %0d cycles of mask back-pressure",
-             rows_started, clutter_commands, mask_commands, mask_word_addressed, write_commands, mask_backpressure);
+    $display("tb_normalizer_mask: %0d rows, %0d clutter reads, %0d mask reads, %0d writes, %0d cycles of mask back-pressure",
+             rows_started, clutter_commands, mask_commands, write_commands, mask_backpressure);
     if (errors == 0) $display("PASS tb_normalizer_mask");
     else $display("FAIL tb_normalizer_mask %0d errors", errors);
     $finish;
