@@ -59,7 +59,7 @@ run_folder() {
 
   # Simulation, run from the folder so coverage data lands there. A stop
   # time cuts the run short for the four-state check.
-  arguments=("+case=$folder" "$@")
+  arguments=("+case=$folder" "${scene_options[@]}" "$@")
   [ -n "$STOP_NS" ] && arguments+=("+stop_ns=$STOP_NS")
   [ -n "${LANE_BUSY:-}" ] && arguments+=("+lane_busy=$folder/lane_busy.txt")
   if [ "$SIM" = icarus ]; then
@@ -108,6 +108,9 @@ for scene in "$@"; do
   case_dir=$BUILD_TB/cases/$name
   rm -rf "$case_dir"
   mkdir -p "$case_dir"
+
+  # Testbench options of the scene, from its "# testbench:" lines
+  read -r -a scene_options <<< "$(sed -n 's/^# testbench: *//p' "$scene_file" | tr '\n' ' ')"
 
   # Scene files from the model
   if ! "$MODEL" generate "$scene_file" "$case_dir" > "$case_dir/generate.log" 2>&1; then

@@ -413,7 +413,7 @@ module tb_top #(
   always @(posedge dut.link_locked) $display("%0d ns tb: link locked", $time);
 `endif
 
-  task automatic send_command(input string port, input string payload);
+  task automatic send_command(input string port, input string payload, input bit first = 1'b0);
     int d0, d1;
     if (payload.len() >= 20 && payload.substr(8, 9) == "02" && payload.substr(16, 23) == "00000003")
       commands_reset = 1'b1;
@@ -426,8 +426,8 @@ module tb_top #(
       if (port == "a") u_phy_a.stage_byte(8'(d0 * 16 + d1));
       else u_phy_b.stage_byte(8'(d0 * 16 + d1));
     end
-    if (port == "a") u_phy_a.send_udp(16'd7000, 16'd7000);
-    else u_phy_b.send_udp(16'd7000, 16'd7000);
+    if (port == "a") u_phy_a.send_udp(16'd7000, 16'd7000, first);
+    else u_phy_b.send_udp(16'd7000, 16'd7000, first);
   endtask
 
   task automatic play_event(input string line);
@@ -600,6 +600,229 @@ module tb_top #(
     end
 `endif
 
+  // Mask scenes turn these on in "# testbench:" lines. +first_cycle_commands
+  // moves the command that follows an update or SDRAM B reset to the first
+  // control cycle after the reset ends, and the one after a PLL lock loss to
+  // the first RXC edge after the control reset. +binner_hold takes
+  // <north>:<offset_ns>:<length_ns> items, separated by commas, and holds the
+  // sweep stream into the binner around that north (0 is the first), so that
+  // the last row of the rotation closes late.
+  bit first_cycle_commands = 1'b0;
+  bit first_cycle_moved [int];
+
+  initial first_cycle_commands = $test$plusargs("first_cycle_commands");
+
+  function automatic bit command_line(input string line, output string port, output string payload);
+    longint time_ns;
+    string  event_name;
+    return $sscanf(line, "%d %s %s %s", time_ns, event_name, port, payload) == 4 && event_name == "command";
+  endfunction
+
+  // Reset bits 13:8 of a CONTROL write, zero for any other command
+  function automatic logic [5:0] control_reset_bits(input string payload);
+    logic [31:0] value;
+    if (payload.len() < 32 || payload.substr(8, 9) != "02" || payload.substr(16, 23) != "00000003") return '0;
+    value = payload.substr(24, 31).atohex();
+    return value[13:8];
+  endfunction
+
+`ifdef NETLIST
+  task automatic move_first_cycle_command(input int index);
+  endtask
+
+  initial begin
+    if ($test$plusargs("first_cycle_commands")) fail("first-cycle commands need the RTL");
+    if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
+  end
+`else
+  // The command is sent right behind the reset request and waits in its
+  // port's command FIFO
+  task automatic hold_after_reset(input string port, input bit sdram_b);
+    longint released_ns;
+    int     side;
+    string  domain;
+    side = (port == "a") ? 0 : 1;
+    domain = sdram_b ? "SDRAM B" : "update";
+
+    // The request pulse comes while the register bus executes CONTROL, so
+    // no command of the port is cut
+    if (sdram_b) @(posedge dut.request_sdram_b);
+    else @(posedge dut.request_update);
+    if (side == 0) force dut.command_valid[0] = 1'b0;
+    else force dut.command_valid[1] = 1'b0;
+
+    if (sdram_b) begin
+      if (dut.reset_sdram_b !== 1'b1) @(posedge dut.reset_sdram_b);
+      @(negedge dut.reset_sdram_b);
+    end else begin
+      if (dut.reset_update !== 1'b1) @(posedge dut.reset_update);
+      @(negedge dut.reset_update);
+    end
+    // A released net keeps the forced value until its driver changes, so it
+    // is first forced to the FIFO's own valid
+    released_ns = $time;
+    if (side == 0) force dut.command_valid[0] = dut.g_port[0].u_command_fifo.place_valid[0];
+    else force dut.command_valid[1] = dut.g_port[1].u_command_fifo.place_valid[0];
+
+    // The register bus registers the arrival of a command before it takes it
+    @(posedge dut.clk_control);
+    #0.1;
+    if (side == 0) release dut.command_valid[0];
+    else release dut.command_valid[1];
+    if (dut.u_registers.arrived[side] !== 1'b1)
+      fail($sformatf("the command held on port %s did not arrive in the first control cycle after the %s reset",
+                     port, domain));
+    else
+      $display("%0d ns tb: port %s command arrived in the first control cycle after the %s reset ended at %0d ns",
+               $time, port, domain, released_ns);
+  endtask
+
+  // The control reset empties the command FIFOs, so the command waits at the PHY
+  task automatic send_after_control_reset(input string port, input string payload);
+    if (dut.reset_control !== 1'b1) @(posedge dut.reset_control);
+    @(negedge dut.reset_control);
+    // Queued after the reset probes, so it goes ahead of them
+    #0.001;
+    send_command(port, payload, 1'b1);
+    $display("%0d ns tb: port %s command sent at the first RXC edge after the control reset", $time, port);
+  endtask
+
+  task automatic move_first_cycle_command(input int index);
+    string      port, payload, next_port, next_payload, event_name;
+    longint     time_ns;
+    logic [5:0] bits;
+    void'($sscanf(timeline[index], "%d %s", time_ns, event_name));
+
+    if (event_name == "clock_start") begin
+      for (int j = index + 1; j < timeline.size(); j++)
+        if (command_line(timeline[j], next_port, next_payload)) begin
+          first_cycle_moved[j] = 1'b1;
+          fork
+            send_after_control_reset(next_port, next_payload);
+          join_none
+          return;
+        end
+      return;
+    end
+
+    if (!command_line(timeline[index], port, payload)) return;
+    bits = control_reset_bits(payload);
+    if (!bits[0] && !bits[2]) return;
+    fork
+      hold_after_reset(port, bits[2]);
+    join_none
+    for (int j = index + 1; j < timeline.size(); j++)
+      if (command_line(timeline[j], next_port, next_payload) && next_port == port) begin
+        first_cycle_moved[j] = 1'b1;
+        send_command(port, next_payload);
+        return;
+      end
+  endtask
+
+  // Binner hold. A hold must start after the first sample of the row's last
+  // sweep, which tags the sweep, and end within the binner's close wait of
+  // 8 NR update cycles after north, or the sweep is dropped.
+  longint row_closed_ns = -1;
+
+  always @(posedge dut.row_closed) row_closed_ns = $time;
+
+  task automatic binner_hold(input longint north, input longint start_ns, input longint length_ns);
+    wait_until_ns(start_ns);
+    if (dut.u_binner.sweep_binning !== 1'b1) fail("the binner hold began outside a sweep");
+    force dut.sweep_valid = 1'b0;
+    force dut.sweep_ready = 1'b0;
+    wait_until_ns(start_ns + length_ns);
+    release dut.sweep_valid;
+    release dut.sweep_ready;
+
+    // The held row must close after the hold, which ends after north, so the
+    // antenna state of the next rotation is in the update domain by then
+    if (start_ns + length_ns <= north) begin
+      fail("the binner hold ends before north");
+      return;
+    end
+    if (row_closed_ns >= start_ns) begin
+      fail("the row held in the binner closed during the hold");
+      return;
+    end
+    @(posedge dut.row_closed);
+    if (dut.row_azimuth != 11'((1 << AZ_BITS) - 1))
+      fail($sformatf("the row held in the binner closed at %0d ns as row %0d", $time, dut.row_azimuth));
+    else
+      $display("%0d ns tb: row %0d of rotation %0d closed %0d ns after north, held in the binner from %0d ns",
+               $time, dut.row_azimuth, dut.row_rotation, $time - north, start_ns);
+  endtask
+
+  initial begin
+    string  text, item;
+    longint north_ns [$];
+    longint time_ns, offset_ns, length_ns;
+    string  event_name;
+    int     arp, north, start;
+    if ($value$plusargs("binner_hold=%s", text)) begin
+      wait (end_time >= 0);
+      foreach (timeline[i])
+        if ($sscanf(timeline[i], "%d %s %d", time_ns, event_name, arp) == 3 && event_name == "acp" && arp != 0)
+          north_ns.push_back(time_ns);
+
+      // Holds are given in time order, separated by commas
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          start = i + 1;
+          if ($sscanf(item, "%d:%d:%d", north, offset_ns, length_ns) != 3 || north < 0 || north >= north_ns.size())
+            fail({"bad +binner_hold item: ", item});
+          else
+            binner_hold(north_ns[north], north_ns[north] + offset_ns, length_ns);
+        end
+    end
+  end
+
+  // Register bus time of each executed MASK_DATA write of 16 words, from
+  // its first cycle in the receive state to its last reply byte, for the
+  // page load time
+  longint mask_write_cycles [$];
+  longint bus_cycles = 0;
+  bit     bus_receiving = 1'b0;
+
+  always @(posedge dut.clk_control) begin
+    if (!bus_receiving && (dut.command_ready != 2'b00)) begin
+      bus_receiving = 1'b1;
+      bus_cycles = 0;
+    end
+    if (bus_receiving) bus_cycles++;
+    if (bus_receiving && (|(dut.reply_valid & dut.reply_ready & dut.reply_last))) begin
+      bus_receiving = 1'b0;
+      if (dut.u_registers.opcode == 8'd2 && dut.u_registers.first_address == 32'h064
+          && dut.u_registers.word_count == 8'd16 && dut.u_registers.reply_status == 2'd0)
+        mask_write_cycles.push_back(bus_cycles);
+    end
+  end
+
+  final
+    if (mask_write_cycles.size() > 0) begin
+      int     fd;
+      longint least, most, total;
+      least = mask_write_cycles[0];
+      most = least;
+      total = 0;
+      foreach (mask_write_cycles[i]) begin
+        if (mask_write_cycles[i] < least) least = mask_write_cycles[i];
+        if (mask_write_cycles[i] > most) most = mask_write_cycles[i];
+        total += mask_write_cycles[i];
+      end
+      fd = $fopen({case_dir, "/mask_load_time.txt"}, "w");
+      $fdisplay(fd, "mask_data_writes %0d", mask_write_cycles.size());
+      $fdisplay(fd, "control_cycles_least %0d", least);
+      $fdisplay(fd, "control_cycles_most %0d", most);
+      $fdisplay(fd, "control_cycles_mean %.1f", real'(total) / mask_write_cycles.size());
+      $fclose(fd);
+      $display("tb: %0d MASK_DATA writes of 16 words, %0d to %0d control cycles of the register bus each",
+               mask_write_cycles.size(), least, most);
+    end
+`endif
+
   // Reconfiguration. PROGRAMN low loads the image at the next boot address,
   // which the golden bitstream sets to the update, and the update's to the
   // golden image. The update is stood in for by one page whose last four
@@ -686,7 +909,10 @@ module tb_top #(
           void'($sscanf(timeline[i], "%d", time_ns));
           if (time_ns > end_time) break;
           wait_until_ns(time_ns);
-          play_event(timeline[i]);
+          if (!first_cycle_moved.exists(i)) begin
+            play_event(timeline[i]);
+            if (first_cycle_commands) move_first_cycle_command(i);
+          end
         end
         wait_until_ns(end_time);
       end
