@@ -41,7 +41,8 @@ const std::vector<std::string> &event_kinds() {
   static const std::vector<std::string> kinds = {
       "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
       "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm",
-      "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end"};
+      "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end", "mask_open", "mask_load",
+      "mask_close", "mask_readback", "mask_select"};
   return kinds;
 }
 
@@ -63,8 +64,23 @@ static const std::map<std::string, uint32_t> &register_names() {
       {"ID", 0x000},        {"BUILD", 0x001},         {"STATUS", 0x002},    {"CONTROL", 0x003},
       {"ALPHA", 0x010},     {"ZBIAS", 0x011},         {"ZCLIP", 0x012},     {"CLUTTER_SHIFT", 0x013},
       {"THRESHOLD", 0x014}, {"VIDEO_SHIFT", 0x015},   {"LINK_WATCHDOG", 0x016}, {"BOOT_STATUS", 0x050},
-      {"FLASH_ADDRESS", 0x051}, {"FLASH_DATA", 0x052}, {"FLASH_COMMAND", 0x053}, {"REBOOT", 0x054}};
+      {"FLASH_ADDRESS", 0x051}, {"FLASH_DATA", 0x052}, {"FLASH_COMMAND", 0x053}, {"REBOOT", 0x054},
+      {"MASK_SELECT", 0x060}, {"MASK_STATUS", 0x061}, {"MASK_COMMAND", 0x062}, {"MASK_ROW", 0x063},
+      {"MASK_DATA", 0x064}};
   return names;
+}
+
+uint32_t mask_select_value(const std::string &page, const std::string &classes, int line) {
+  uint32_t value = 0;
+  if (page == "0") value = 1;
+  else if (page == "1") value = 2;
+  else if (page != "none") throw std::runtime_error("line " + std::to_string(line) + ": mask page is none, 0 or 1");
+  if (classes == "land") value |= 0x100;
+  else if (classes == "blank") value |= 0x200;
+  else if (classes == "both") value |= 0x300;
+  else if (classes != "none")
+    throw std::runtime_error("line " + std::to_string(line) + ": mask classes are none, land, blank or both");
+  return value;
 }
 
 uint32_t register_address(const std::string &text, int line) {
@@ -144,6 +160,52 @@ Scene Scene::load(const std::string &path) {
       if (value.size() > 6) target.first_scan = int(to_int(value[6], line));
       if (value.size() > 7) target.last_scan = int(to_int(value[7], line));
       scene.targets.push_back(target);
+    } else if (key == "land") {
+      need(5);
+      LandSpec land;
+      land.first_row = int(to_int(value[0], line));
+      land.rows = int(to_int(value[1], line));
+      land.first_range = int(to_int(value[2], line));
+      land.cells = int(to_int(value[3], line));
+      land.level_db = to_double(value[4], line);
+      if (value.size() > 5) land.fluctuation_db = to_double(value[5], line);
+      scene.land.push_back(land);
+    } else if (key == "blank") {
+      need(3);
+      BlankSpec blank;
+      blank.first_row = int(to_int(value[0], line));
+      blank.rows = int(to_int(value[1], line));
+      blank.level_db = to_double(value[2], line);
+      if (value.size() > 3) blank.first_scan = int(to_int(value[3], line));
+      if (value.size() > 4) blank.last_scan = int(to_int(value[4], line));
+      scene.blank.push_back(blank);
+    } else if (key == "mask") {
+      need(3);
+      MaskSpec mask;
+      mask.page = int(to_int(value[0], line));
+      if (value[1] == "land") mask.mask_class = MASK_LAND;
+      else if (value[1] == "blank") mask.mask_class = MASK_BLANK;
+      else throw std::runtime_error(path + " line " + std::to_string(line) + ": mask class is land or blank");
+      if (value[2] == "scene") {
+        mask.from_scene = true;
+      } else {
+        need(4);
+        mask.first_row = int(to_int(value[2], line));
+        mask.rows = int(to_int(value[3], line));
+        if (value.size() > 4) {
+          need(6);
+          mask.first_range = int(to_int(value[4], line));
+          mask.cells = int(to_int(value[5], line));
+        }
+      }
+      if (mask.page < 0 || mask.page > 1) throw std::runtime_error(path + " line " + std::to_string(line) + ": mask page is 0 or 1");
+      scene.mask.push_back(mask);
+    } else if (key == "mask_preload") {
+      need(2);
+      scene.mask_preload_select = mask_select_value(value[0], value[1], line);
+      scene.mask_preload_page = int(scene.mask_preload_select & 3) - 1;
+      if (scene.mask_preload_page < 0)
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": mask_preload needs page 0 or 1");
     } else if (std::find(event_kinds().begin(), event_kinds().end(), key) != event_kinds().end()) {
       need(2);
       SceneEvent event;
@@ -179,6 +241,22 @@ Scene Scene::load(const std::string &path) {
                                (scene.boots ? "a boot scene" : "a scene without boots"));
   }
   if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
+  if (scene.boots && (!scene.land.empty() || !scene.blank.empty()))
+    throw std::runtime_error(path + ": a boot scene has no land or blanking sectors");
+  if (scene.mask_preload_page >= 0 && scene.preload_scan < 0)
+    throw std::runtime_error(path + ": mask_preload is only for a preloaded scene");
+  for (const LandSpec &land : scene.land)
+    if (land.first_row < 0 || land.rows < 1 || land.first_row + land.rows > scene.grid.naz() || land.first_range < 0 ||
+        land.cells < 1 || land.first_range + land.cells > scene.grid.nr() || land.fluctuation_db < 0)
+      throw std::runtime_error(path + ": a land region lies outside the grid");
+  for (const BlankSpec &blank : scene.blank)
+    if (blank.first_row < 0 || blank.rows < 1 || blank.first_row + blank.rows > scene.grid.naz())
+      throw std::runtime_error(path + ": a blanking sector lies outside the grid");
+  for (const MaskSpec &mask : scene.mask)
+    if (!mask.from_scene && (mask.first_row < 0 || mask.rows < 1 || mask.first_row + mask.rows > scene.grid.naz() ||
+                             mask.first_range < 0 || mask.cells < 0 ||
+                             mask.first_range + mask.cells > scene.grid.nr()))
+      throw std::runtime_error(path + ": mask cells lie outside the grid");
   if (scene.preload_scan >= 0) {
     if (scene.boots || !scene.events.empty())
       throw std::runtime_error(path + ": a preloaded scene has no events and no boots");
@@ -187,6 +265,32 @@ Scene Scene::load(const std::string &path) {
       throw std::runtime_error(path + ": preload needs a scan of 2 or more, a row of the grid and 8 to NAZ - 16 rows");
   }
   return scene;
+}
+
+std::vector<uint32_t> mask_page_words(const Scene &scene, int page) {
+  const int naz = scene.grid.naz(), nr = scene.grid.nr();
+  const int row_words = nr / 16;
+  std::vector<uint32_t> words(size_t(naz) * row_words, 0);
+  auto set = [&](int row, int range, MaskClass mask_class) {
+    words[size_t(row) * row_words + range / 16] |= uint32_t(1) << (2 * (range % 16) + int(mask_class));
+  };
+  for (const MaskSpec &mask : scene.mask) {
+    if (mask.page != page) continue;
+    if (!mask.from_scene) {
+      int first = mask.cells ? mask.first_range : 0, cells = mask.cells ? mask.cells : nr;
+      for (int a = mask.first_row; a < mask.first_row + mask.rows; a++)
+        for (int r = first; r < first + cells; r++) set(a, r, mask.mask_class);
+    } else if (mask.mask_class == MASK_LAND) {
+      for (const LandSpec &land : scene.land)
+        for (int a = land.first_row; a < land.first_row + land.rows; a++)
+          for (int r = land.first_range; r < land.first_range + land.cells; r++) set(a, r, MASK_LAND);
+    } else {
+      for (const BlankSpec &blank : scene.blank)
+        for (int a = blank.first_row; a < blank.first_row + blank.rows; a++)
+          for (int r = 0; r < nr; r++) set(a, r, MASK_BLANK);
+    }
+  }
+  return words;
 }
 
 // Image timing
@@ -296,6 +400,59 @@ bool event_commands(const SceneEvent &event, uint16_t &sequence, std::vector<Com
   return true;
 }
 
+void apply_mask(const ClosedRow &row, RowInput &input) {
+  input.mask = row.mask;
+  input.mask_classes = int(row.mask_select >> 8 & 3);
+  input.mask_cut = row.mask_cut;
+}
+
+int mask_commands(const Scene &scene, const SceneEvent &event, uint16_t &sequence, std::vector<CommandSend> &sends) {
+  const std::string &kind = event.kind;
+  if (kind.compare(0, 5, "mask_") != 0) return 0;
+  auto arg = [&](size_t n) { return event_arg(event, n); };
+  auto fail = [&](const std::string &text) { throw std::runtime_error("line " + std::to_string(event.line) + ": " + text); };
+  const int port = event_port(event, arg(0));
+  const int row_words = scene.grid.nr() / 16;
+  int slot = 0;
+  auto send = [&](int opcode, uint32_t address, const std::vector<uint32_t> &data, int count = 0) {
+    sends.push_back(CommandSend{4000 * int64_t(slot++), port, make_command(++sequence, opcode, address, data, count)});
+  };
+  auto page_of = [&](const std::string &text) {
+    if (text != "0" && text != "1") fail("mask page is 0 or 1");
+    return text == "0" ? 0 : 1;
+  };
+
+  if (kind == "mask_open") {
+    send(2, 0x062, {uint32_t(page_of(arg(1)) + 1)});
+  } else if (kind == "mask_close") {
+    send(2, 0x062, {3});
+  } else if (kind == "mask_select") {
+    send(2, 0x060, {mask_select_value(arg(1), arg(2), event.line)});
+  } else if (kind == "mask_load") {
+    // Rows of the page's contents as MASK_DATA writes of at most 16 words
+    std::vector<uint32_t> words = mask_page_words(scene, page_of(arg(1)));
+    int first = int(to_int(arg(2), event.line)), rows = int(to_int(arg(3), event.line));
+    if (first < 0 || rows < 1 || first + rows > scene.grid.naz()) fail("mask_load rows outside the page");
+    for (int a = first; a < first + rows; a++)
+      for (int part = 0; part < row_words; part += 16) {
+        auto begin = words.begin() + size_t(a) * row_words + part;
+        send(2, 0x064, std::vector<uint32_t>(begin, begin + std::min(16, row_words - part)));
+      }
+  } else if (kind == "mask_readback") {
+    // MASK_ROW, the read row command, one slot for the row to arrive, then the reads
+    int page = page_of(arg(1));
+    int row = int(to_int(arg(2), event.line));
+    if (row < 0 || row >= scene.grid.naz()) fail("mask_readback row outside the page");
+    send(2, 0x063, {uint32_t(page) << 12 | uint32_t(row)});
+    send(2, 0x062, {4});
+    slot++;
+    for (int part = 0; part < row_words; part += 16) send(1, 0x064, {}, std::min(16, row_words - part));
+  } else {
+    fail("unknown mask event " + kind);
+  }
+  return slot;
+}
+
 Run simulate(const Scene &scene) {
   if (scene.boots) throw std::runtime_error("a boot scene has no datapath run");
   Run run;
@@ -351,6 +508,12 @@ Run simulate(const Scene &scene) {
     events.push_back(Event{time, EVENT_PRELOAD, 0, 0});
     run.timeline.push_back(std::to_string(time) + " preload " + std::to_string(scene.preload_scan + 1) + " " +
                            std::to_string(2 * scene.preload_row) + " " + std::to_string(acp / CONTROL_NS));
+    if (scene.mask_preload_page >= 0) {
+      char select[16];
+      snprintf(select, sizeof select, "0x%03x", scene.mask_preload_select);
+      run.timeline.push_back(std::to_string(time) + " mask_preload " + std::to_string(scene.mask_preload_page) + " " +
+                             select);
+    }
   }
   for (int64_t m = preload ? preload_edge + 1 : 0; m <= last_edge; m++) {
     if (std::find(dropped.begin(), dropped.end(), m) != dropped.end()) continue;
@@ -457,7 +620,12 @@ Run simulate(const Scene &scene) {
     auto arg = [&](size_t n) { return event_arg(event, n); };
     auto port_of = [&](const std::string &text) { return event_port(event, text); };
     std::vector<CommandSend> sends;
-    if (event_commands(event, sequence, sends)) {
+    if (int slots = mask_commands(scene, event, sequence, sends)) {
+      for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
+      per_row[{event.scan, event.row}] += slots - 1;
+      if (time + 4000 * (slots - 1) > row_time(event.scan, event.row) + row_ns - 5000)
+        throw std::runtime_error("line " + std::to_string(event.line) + ": the row's commands run past its end");
+    } else if (event_commands(event, sequence, sends)) {
       for (const CommandSend &send : sends) add(time + send.delay, send.port, send.payload);
     } else if (kind == "link_ppm") {
       run.timeline.push_back(std::to_string(time) + " link_ppm " + arg(0));
@@ -521,8 +689,15 @@ Run simulate(const Scene &scene) {
   std::stable_sort(events.begin(), events.end(), [](const Event &a, const Event &b) { return a.time < b.time; });
 
   // Image state
-  RegisterFile registers;
+  RegisterFile registers(BootControl(), MaskControl(scene.grid.az_bits, scene.grid.range_bits));
+  if (scene.mask_preload_page >= 0)
+    registers.mask().preload(scene.mask_preload_page, scene.mask_preload_select,
+                             mask_page_words(scene, scene.mask_preload_page));
   std::vector<Window> windows;
+
+  // Mask switch: the first visit of its rotation, and when its report has surely arrived
+  int64_t switch_visit = 0, release_at = -1;
+  std::vector<int64_t> norths, mask_writes, mask_data_writes, bus_b_resets;
 
   int count = 0;
   int current_row = 0;
@@ -550,11 +725,20 @@ Run simulate(const Scene &scene) {
     row.valid = n >= 1 && az_ok && open_az && open_link && !expired && !row.abandoned;
     run.stream.push_back(StreamItem{STREAM_ROW, open});
     open = -1;
+    // A row of the new setting may leave the waiting slot from here on
+    if (registers.mask().switch_pending() && row.visit >= switch_visit) {
+      registers.mask().set_report_unknown(true);
+      if (row.valid && release_at < 0) release_at = time + row_ns;
+    }
   };
   auto open_row = [&](int64_t time) {
     ClosedRow row;
     row.visit = rotation * naz + current_row;
     row.open_time = time;
+    row.mask_select = registers.mask().in_use();
+    int page = int(row.mask_select & MASK_PAGE_FIELD);
+    if (page && (row.mask_select & (MASK_LAND_ENABLE | MASK_BLANK_ENABLE)))
+      row.mask = registers.mask().row_words(page - 1, current_row);
     run.rows.push_back(row);
     open = int(run.rows.size()) - 1;
     open_az = az_locked;
@@ -601,6 +785,10 @@ Run simulate(const Scene &scene) {
   };
 
   auto settle = [&](int64_t time) {
+    if (release_at >= 0 && time >= release_at) {
+      registers.mask().release();
+      release_at = -1;
+    }
     // Antenna timeout
     if (have_last && period > 0) {
       int64_t limit = last_cycle + ((3 * period) >> 1);
@@ -646,7 +834,19 @@ Run simulate(const Scene &scene) {
           lose_azimuth(event.time);
           restart = true;
         }
-        if (count == 0) rotation++;  // north, or a wrap without ARP
+        if (count == 0) {
+          // North, or a wrap without ARP. A waiting mask setting takes over
+          // unless the last switch has not been reported.
+          rotation++;
+          norths.push_back(event.time);
+          if (registers.mask().switch_pending() && registers.mask().report_unknown())
+            throw std::runtime_error("north at " + std::to_string(event.time) +
+                                     " ns while the report of the last mask switch is uncertain");
+          if (registers.mask().north()) {
+            switch_visit = rotation * naz;
+            release_at = -1;
+          }
+        }
         if (!az_locked && !restart && arp && run_length >= 8) {
           az_locked = true;
           if (!ever_locked) freeze(event.time);
@@ -752,6 +952,7 @@ Run simulate(const Scene &scene) {
           Reply second_b = backward.execute(command.payload, ignore2, command.arrival);
           if (!(backward == forward))
             throw std::runtime_error("commands that meet leave the registers in an order-dependent state");
+          forward.mask().later_times(backward.mask());
           group.alternatives.push_back({ExpectedReply{other.port, other_sequence, first_b},
                                         ExpectedReply{command.port, sequence_number, second_b}});
           registers = forward;
@@ -759,6 +960,13 @@ Run simulate(const Scene &scene) {
           other.arrival = -1;  // taken with this one
         }
         run.replies.push_back(group);
+        for (const Command *sent : {&command, partner >= 0 ? &commands[partner] : nullptr}) {
+          if (!sent || sent->payload.size() < 12 || sent->payload[4] != 2) continue;
+          uint32_t address = uint32_t(sent->payload[10]) << 8 | sent->payload[11];
+          int64_t arrival = sent == &command ? command.arrival : sent->time + frame_ns(sent->payload.size()) + 500;
+          if (address >= 0x060 && address <= 0x064) mask_writes.push_back(arrival);
+          if (address == 0x064) mask_data_writes.push_back(arrival);
+        }
 
         // Register effects
         for (uint32_t address = 0x010; address <= 0x015; address++)
@@ -774,6 +982,12 @@ Run simulate(const Scene &scene) {
         for (Domain domain : resets) {
           switch (domain) {
             case DOMAIN_UPDATE: {
+              // The report restarts, so a held page is released by the first row after the reset
+              registers.mask().update_reset(reset_time);
+              if (registers.mask().switch_pending()) {
+                registers.mask().set_report_unknown(true);
+                release_at = -1;
+              }
               if (open >= 0) {
                 run.rows[open].abandoned = true;
                 close_row(reset_time, false);
@@ -792,12 +1006,26 @@ Run simulate(const Scene &scene) {
               run.stream.push_back(StreamItem{STREAM_CLEAR_PLANES, -1});
               windows.push_back(Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL, true});
               break;
-            case DOMAIN_SDRAM_B:
+            case DOMAIN_SDRAM_B: {
+              // A loss of the mask. Rows that took a page and may not have
+              // finished their mask read are cut off.
+              registers.mask().loss(reset_time);
+              release_at = -1;
+              bus_b_resets.push_back(reset_time);
+              for (size_t n = 0; n < run.rows.size(); n++) {
+                ClosedRow &row = run.rows[n];
+                bool taken = int(n) == open || row.close_time >= reset_time - 2 * row_ns;
+                if (row.mask.empty() || !taken) continue;
+                if (ever_locked && run.settings.zbias < 256)
+                  throw std::runtime_error("an SDRAM B reset cuts off masked rows while ZBIAS is below 256");
+                row.mask_cut = true;
+              }
               run.stream.push_back(StreamItem{STREAM_CLEAR_SLOTS, -1});
               run.stream.push_back(StreamItem{STREAM_CLEAR_CLUTTER, -1});
               windows.push_back(
                   Window{reset_time - PIPELINE_NS - row_ns, reset_time + 4 * row_ns, MARK_FULL | MARK_LOOSE, true});
               break;
+            }
             case DOMAIN_LINK:
               restart_link(reset_time);
               relock(reset_time);
@@ -812,6 +1040,20 @@ Run simulate(const Scene &scene) {
   }
   settle(run.end_time);
   if (open >= 0) run.rows.pop_back();  // still open at the end
+
+  // Mask writes keep clear of north, and load rows wait for bus B to initialise
+  for (int64_t write : mask_writes)
+    for (int64_t north : norths)
+      if (std::llabs(write - north) < 10000)
+        throw std::runtime_error("mask register write at " + std::to_string(write) + " ns within 10 us of north");
+  for (int64_t write : mask_data_writes) {
+    bool early = write < 450000;
+    for (int64_t reset : bus_b_resets)
+      if (write >= reset && write < reset + 250000) early = true;
+    if (early)
+      throw std::runtime_error("MASK_DATA write at " + std::to_string(write) +
+                               " ns before bus B has surely initialised");
+  }
 
   // Start-up and open windows
   if (first_lock_time < 0) throw std::runtime_error("the scene never reaches azimuth lock");

@@ -699,6 +699,411 @@ static void boot_control() {
   expect(jump.programn().lo >= 28000 && jump.programn().hi <= 112500, "jump within the clear's window");
 }
 
+static Scene scene_of(const std::string &text) {
+  std::string path = "/tmp/tbd_unit_scene_" + std::to_string(getpid()) + ".scene";
+  {
+    std::ofstream file(path);
+    file << text;
+  }
+  try {
+    Scene scene = Scene::load(path);
+    unlink(path.c_str());
+    return scene;
+  } catch (...) {
+    unlink(path.c_str());
+    throw;
+  }
+}
+
+static bool refused(const std::string &text) {
+  try {
+    scene_of(text);
+  } catch (const std::exception &) {
+    return true;
+  }
+  return false;
+}
+
+static void mask_syntax() {
+  Scene scene = scene_of(
+      "land = 4 2 20 3 25 3\n"
+      "blank = 10 1 -20 0 2\n"
+      "mask = 0 land scene\n"
+      "mask = 0 blank scene\n"
+      "mask = 1 land 31 1 250 6\n"
+      "mask = 1 blank 0 1\n"
+      "mask_open = -1 29 a 1\n"
+      "mask_load = -1 29 a 1 0 2\n"
+      "mask_readback = -1 30 b 1 31\n"
+      "mask_select = -1 31 a 1 blank\n");
+  expect(scene.land.size() == 1 && scene.land[0].cells == 3 && scene.land[0].fluctuation_db == 3, "land region parsed");
+  expect(scene.blank.size() == 1 && scene.blank[0].level_db == -20 && scene.blank[0].last_scan == 2,
+         "blanking sector parsed");
+
+  // Cell r is bits 2 (r mod 16) and 2 (r mod 16) + 1 of word r / 16, 16 words a row
+  auto page0 = mask_page_words(scene, 0);
+  auto page1 = mask_page_words(scene, 1);
+  expect_equal(long(page0.size()), 32 * 16, "page of the testbench grid is 512 words");
+  expect_equal(page0[4 * 16 + 1], 0x15u << 8, "land cells 20 to 22 of row 4");
+  expect_equal(page0[6 * 16 + 1], 0, "row 6 has no land");
+  expect_equal(page0[10 * 16 + 15], 0xAAAAAAAAu, "blanking bits of a whole sector row");
+  expect_equal(page1[31 * 16 + 15], 0x55500000u, "land cells 250 to 255 of row 31 on page 1");
+  expect_equal(page1[0], 0xAAAAAAAAu, "blanking row 0 of page 1");
+
+  // One command a row on the testbench grid, the read-back with a free slot before its reads
+  uint16_t sequence = 0;
+  std::vector<CommandSend> sends;
+  expect_equal(mask_commands(scene, scene.events[1], sequence, sends), 2, "load of two rows takes two slots");
+  expect(sends.size() == 2 && sends[1].delay == 4000 && sends[1].payload[4] == 2 && sends[1].payload[5] == 16 &&
+             sends[1].payload[11] == 0x64,
+         "load row is one MASK_DATA write of 16 words");
+  sends.clear();
+  expect_equal(mask_commands(scene, scene.events[2], sequence, sends), 4, "read-back takes four slots");
+  expect(sends.size() == 3 && sends[0].port == 1 && sends[2].delay == 12000 && sends[2].payload[4] == 1 &&
+             sends[2].payload[5] == 16,
+         "read-back reads 16 words after the free slot");
+  expect(sends[0].payload[12] == 0 && sends[0].payload[13] == 0 && sends[0].payload[14] == 0x10 &&
+             sends[0].payload[15] == 31,
+         "MASK_ROW carries page 1 in bit 12");
+  sends.clear();
+  mask_commands(scene, scene.events[3], sequence, sends);
+  expect(sends.size() == 1 && sends[0].payload[14] == 2 && sends[0].payload[15] == 2, "select of page 1, blanking");
+  expect_equal(mask_select_value("none", "both", 0), 0x300, "select of none with both classes");
+
+  // Bad input
+  expect(refused("land = 30 4 0 1 20\n"), "land beyond the last row refused");
+  expect(refused("mask = 2 land 0 1\n"), "page 2 refused");
+  expect(refused("mask = 0 sea 0 1\n"), "unknown class refused");
+  expect(refused("mask_preload = 0 both\n"), "mask preload without a preloaded start refused");
+  expect(refused("mask_preload = none land\npreload = 3 0 12\n"), "mask preload of no page refused");
+  Scene bad = scene_of("mask_select = 0 1 a 2 land\nmask_load = 0 1 a 0 30 4\n");
+  sends.clear();
+  bool thrown = false;
+  try {
+    mask_commands(bad, bad.events[0], sequence, sends);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "select of page 2 refused");
+  thrown = false;
+  try {
+    mask_commands(bad, bad.events[1], sequence, sends);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "load past the last row refused");
+}
+
+static void mask_normalizer() {
+  Grid grid{3, 4};
+  Integrator integrator(grid, Settings{}, 1);
+  RowInput row;
+  row.visit = 8;
+  row.valid = true;
+  row.x.assign(16, 1000);
+  integrator.process(row);
+
+  // Cell 2 land, cell 3 blanking, cell 17 does not exist: word 0 only
+  row.visit = 16;
+  row.x.assign(16, 3000);
+  row.mask = {uint32_t(1) << 4 | uint32_t(2) << 6};
+  row.mask_classes = 1;
+  RowOutput out = integrator.process(row);
+  expect_equal(out.z[2], 0, "masked land cell gives z = 0");
+  expect_equal(integrator.clutter(0, 2), 0, "masked cell writes 0");
+  expect_equal(out.z[3], 384, "blanking bit ignored with only land enabled");
+  expect_equal(integrator.clutter(0, 3), 1250, "unmasked cell learns");
+  expect(integrator.clutter_valid(0), "masked row sets the tag");
+
+  row.visit = 24;
+  row.mask_classes = 3;
+  out = integrator.process(row);
+  expect_equal(out.z[3], 0, "blanking cell masked once enabled");
+  expect_equal(integrator.clutter(0, 3), 0, "blanking cell writes 0");
+  expect_equal(integrator.clutter(0, 2), 0, "land cell stays at 0");
+
+  // Unmasked again: a stored value below CMIN seeds the cell, the others run on
+  row.visit = 32;
+  row.mask.clear();
+  row.mask_classes = 0;
+  row.x.assign(16, 5000);
+  out = integrator.process(row);
+  expect_equal(out.z[2], 0, "unmasked cell seeded, z = 0 once");
+  expect_equal(integrator.clutter(0, 2), 5000, "unmasked cell seeded from its own data");
+  // 5000 * 256 / 1468 = 871, minus 384 (map 1250, then 1468)
+  expect_equal(out.z[5], 487, "cells never masked are not seeded");
+  row.visit = 40;
+  out = integrator.process(row);
+  expect_equal(out.z[2], 0, "learned level after the seed");
+
+  // Invalid rows write no zeros
+  row.visit = 48;
+  row.valid = false;
+  row.mask = {0xFFFFFFFF};
+  row.mask_classes = 3;
+  integrator.process(row);
+  expect_equal(integrator.clutter(0, 2), 5000, "invalid masked row writes nothing");
+
+  // A row cut off by a loss gives z = 0, writes nothing and leaves the tag clear
+  row.visit = 56;
+  row.valid = true;
+  row.mask = {0};
+  row.mask_cut = true;
+  row.x.assign(16, 40000);
+  out = integrator.process(row);
+  expect_equal(out.z[9], 0, "cut row gives z = 0");
+  expect_equal(integrator.clutter(0, 9), 2295, "cut row writes no clutter");
+  expect(!integrator.clutter_valid(0), "cut row leaves the tag clear");
+  row.visit = 64;
+  row.mask.clear();
+  row.mask_cut = false;
+  out = integrator.process(row);
+  expect_equal(out.z[9], 0, "next visit after a cut row seeds");
+  expect_equal(integrator.clutter(0, 9), 40000, "next visit after a cut row takes x");
+}
+
+// Register commands to the mask, one at a time on port A
+struct MaskHost {
+  RegisterFile registers{BootControl(), MaskControl(5, 8)};
+  uint16_t sequence = 0;
+  int64_t time = 1000000;
+  std::vector<Domain> resets;
+
+  Reply send(int opcode, uint32_t address, const std::vector<uint32_t> &data, int count = 0) {
+    time += 4000;
+    return registers.execute(make_command(++sequence, opcode, address, data, count), resets, time);
+  }
+  uint32_t word(const Reply &reply, size_t n) const {
+    size_t at = 12 + 4 * n;
+    return uint32_t(reply.payload[at]) << 24 | uint32_t(reply.payload[at + 1]) << 16 |
+           uint32_t(reply.payload[at + 2]) << 8 | reply.payload[at + 3];
+  }
+  uint32_t status() { return word(send(1, 0x061, {}), 0); }
+  void load(int page, uint32_t fill) {
+    send(2, 0x062, {uint32_t(page + 1)});
+    for (int a = 0; a < 32; a++) send(2, 0x064, std::vector<uint32_t>(16, fill + uint32_t(a)));
+    time += 8000;
+    send(2, 0x062, {3});
+  }
+};
+
+static void mask_registers() {
+  MaskHost host;
+  expect_equal(host.status(), 0x00040000, "MASK_STATUS after power-up");
+  host.send(2, 0x060, {0x101});
+  expect_equal(host.status(), 0x00050000, "select of an empty page refused");
+  host.send(2, 0x064, {7});
+  expect_equal(host.status() & 0x20000, 0x20000, "MASK_DATA with no load refused");
+  host.send(2, 0x062, {9});
+  expect_equal(host.status() & 0x80000, 0x80000, "unknown command refused");
+
+  // Open, every row, close
+  host.send(2, 0x062, {1});
+  expect_equal(host.status(), 0x00010100, "open clears bits 17 and 18, page loading");
+  for (int a = 0; a < 31; a++) host.send(2, 0x064, std::vector<uint32_t>(16, 0x100 + uint32_t(a)));
+  host.time += 8000;
+  host.send(2, 0x062, {3});
+  expect_equal(host.status(), 0x01F90100, "close with a row missing refused");
+  host.send(2, 0x064, std::vector<uint32_t>(8, 0x11F));
+  host.send(2, 0x063, {0x0004});
+  host.send(2, 0x062, {4});
+  expect_equal(host.status() & 0x80000, 0x80000, "read row with half a row appended refused");
+  host.send(2, 0x064, std::vector<uint32_t>(8, 0x11F));
+  host.time += 8000;
+  host.send(2, 0x062, {3});
+  expect_equal(host.status(), 0x02010200, "close accepted, page 0 loaded");
+  host.send(2, 0x064, {1});
+  expect_equal(host.status() & 0x20000, 0x20000, "MASK_DATA after the close refused");
+
+  // Read-back, with a duplicate read that takes nothing
+  host.send(2, 0x063, {0x0004});
+  host.send(2, 0x062, {4});
+  host.time += 4000;
+  Reply first = host.send(1, 0x064, {}, 2);
+  expect(host.word(first, 0) == 0x104 && host.word(first, 1) == 0x104 && first.mask[1] == 0xFFFFFFFF,
+         "read-back of row 4");
+  std::vector<uint8_t> again = make_command(host.sequence, 1, 0x064, {}, 3);
+  Reply duplicate = host.registers.execute(again, host.resets, host.time += 4000);
+  expect(duplicate.payload[7] == 1 && duplicate.mask[2] == 0xFFFFFFFF, "duplicate MASK_DATA read answered");
+  host.send(1, 0x064, {}, 14);
+  Reply wrapped = host.send(1, 0x064, {}, 1);
+  expect(wrapped.mask[0] == 0xFFFFFFFF && host.word(wrapped, 0) == 0x104, "reads start again after the last word");
+  Reply in_write = host.send(2, 0x064, {5});
+  expect_equal(in_write.mask[0], 0, "MASK_DATA in a write reply not compared");
+
+  // Select, north, held page
+  host.send(2, 0x060, {0x301});
+  expect_equal(host.status() & 0x1F, 0x10, "select waits for north");
+  expect_equal(host.word(host.send(1, 0x060, {}), 0), 0x301, "MASK_SELECT reads the waiting setting");
+  host.send(2, 0x062, {1});
+  expect_equal(host.status() & 0x80000, 0x80000, "open of the waiting page refused");
+  MaskControl &mask = host.registers.mask();
+  expect(mask.north(), "switch at north");
+  expect_equal(host.status() & 0xFF, 0x0D, "page 0 in use with both classes");
+  mask.release();
+  host.load(1, 0x200);
+  expect_equal(host.status() & 0xF00, 0xA00, "page 1 loaded beside the page in use");
+  host.send(2, 0x060, {0x102});
+  expect(mask.north(), "switch to page 1");
+  expect_equal(host.status() & 0xDF, 0x46, "page 0 held after the switch");
+  host.send(2, 0x062, {1});
+  expect_equal(host.status() & 0x80000, 0x80000, "open of the held page refused");
+  host.send(2, 0x060, {0x000});
+  expect(!mask.north(), "a second switch waits for the report");
+  expect_equal(host.status() & 0x10, 0x10, "bit 4 stays set");
+  mask.release();
+  expect(mask.north(), "switch once the report arrived");
+  expect_equal(host.status() & 0xDF, 0x80, "page 1 held, setting none");
+  mask.release();
+  host.send(2, 0x060, {0x102});
+  host.send(2, 0x060, {0x000});
+  expect_equal(host.status() & 0x10, 0, "a select equal to the setting in use cancels the waiting one");
+  host.send(2, 0x060, {0x003});
+  expect_equal(host.status() & 0x10000, 0x10000, "page field 3 refused");
+
+  // A second open of the loading page starts again, an open of the other abandons it
+  host.send(2, 0x062, {1});
+  host.send(2, 0x064, std::vector<uint32_t>(16, 1));
+  host.send(2, 0x062, {2});
+  expect_equal(host.status() & 0xFFF00F00, 0x00000400, "open of page 1 empties page 0's load");
+
+  // Words past the end of a row in one command are refused
+  MaskHost row_end;
+  row_end.send(2, 0x062, {1});
+  row_end.send(2, 0x064, std::vector<uint32_t>(15, 3));
+  row_end.send(2, 0x064, {3, 4, 5});
+  expect_equal(row_end.status() & 0xFFF20000, 0x00120000, "words past a row's end refused");
+
+  // Loss
+  MaskHost lost;
+  lost.load(0, 0x40);
+  lost.send(2, 0x060, {0x101});
+  lost.registers.mask().north();
+  lost.registers.mask().release();
+  lost.send(2, 0x060, {0x100});
+  lost.registers.mask().loss(lost.time);
+  Reply soon = lost.send(1, 0x061, {});
+  expect((lost.word(soon, 0) & soon.mask[0]) == 0x00040000 && soon.mask[0] == 0x000F8FFF,
+         "loss empties the pages, bit 14 hidden");
+  lost.time += 10000;
+  expect_equal(lost.status() & 0xFFFFF, 0x40000, "loss sets the mask to none and cancels the switch");
+  lost.send(2, 0x060, {0x101});
+  expect_equal(lost.status() & 0x10000, 0x10000, "select after a loss refused");
+
+  // Timing that the scenes must keep clear of
+  MaskHost early;
+  early.send(2, 0x062, {1});
+  early.send(2, 0x064, std::vector<uint32_t>(16, 1));
+  bool thrown = false;
+  try {
+    early.registers.execute(make_command(++early.sequence, 2, 0x064, {1}), early.resets, early.time + 2000);
+  } catch (const std::exception &) {
+    thrown = true;
+  }
+  expect(thrown, "MASK_DATA while a row may still be moving refused by the generator");
+}
+
+static bool generator_refuses(const std::string &text) {
+  try {
+    simulate(scene_of(text));
+  } catch (const std::exception &) {
+    return true;
+  }
+  return false;
+}
+
+// MASK_STATUS values in reply order, with their compare masks
+static std::vector<std::pair<uint32_t, uint32_t>> mask_status_replies(const Run &run) {
+  std::vector<std::pair<uint32_t, uint32_t>> out;
+  for (const ReplyGroup &group : run.replies)
+    for (const ExpectedReply &reply : group.alternatives[0]) {
+      const std::vector<uint8_t> &p = reply.reply.payload;
+      if (p.size() == 16 && p[4] == 0x81 && p[11] == 0x61)
+        out.emplace_back(uint32_t(p[12]) << 24 | uint32_t(p[13]) << 16 | uint32_t(p[14]) << 8 | p[15],
+                         reply.reply.mask[0]);
+    }
+  return out;
+}
+
+static void mask_scenes() {
+  const std::string page0 =
+      "scans = 2\nmask = 0 land 3 2 100 8\nmask = 1 blank 7 1\n"
+      "mask_open = -1 29 a 0\nmask_load = -1 29 a 0 0 16\nmask_load = -1 30 a 0 16 16\nmask_close = -1 31 a\n"
+      "mask_select = -1 31 a 0 land\n";
+  Run run = simulate(scene_of(page0));
+  int masked_rows = 0, early = 0;
+  for (const ClosedRow &row : run.rows) {
+    if (row.mask.empty()) {
+      if (row.visit >= 32) early++;
+      continue;
+    }
+    masked_rows++;
+    if (row.visit % 32 == 3) expect_equal(row.mask[6], 0x555500, "row 3 carries land cells 100 to 107");
+  }
+  expect(masked_rows > 60 && early == 0, "every row from the first north takes the selected page");
+
+  // Page 1 loaded in scan 0, selected in scan 0, switched at the next north
+  std::string second = page0 +
+                       "mask_open = 0 2 a 1\nmask_load = 0 2 a 1 0 16\nmask_load = 0 3 a 1 16 16\n"
+                       "mask_close = 0 4 a\nmask_select = 0 20 a 1 both\nread = 0 20 b MASK_STATUS\n"
+                       "mask_open = 1 0 a 0\nread = 1 0 a MASK_STATUS\nmask_open = 1 3 b 0\nread = 1 3 b MASK_STATUS\n";
+  run = simulate(scene_of(second));
+  auto status = mask_status_replies(run);
+  expect(status.size() == 3, "three MASK_STATUS replies");
+  if (status.size() == 3) {
+    expect_equal(status[0].first & 0x1FDF, 0x0A15, "page 1 waits while page 0 is in use");
+    expect_equal(status[1].first & 0x800DF, 0x8004E, "open of the held page refused at north");
+    expect_equal(status[1].second & 0xC0, 0xC0, "held page compared before the first row closes");
+    expect_equal(status[2].first & 0x80FDF, 0x0090E, "open of page 0 accepted once released");
+  }
+  int blanking = 0;
+  for (const ClosedRow &row : run.rows)
+    if (row.visit == 64 + 7 && !row.mask.empty() && row.mask[0] == 0xAAAAAAAA && (row.mask_select >> 8) == 3)
+      blanking++;
+  expect_equal(blanking, 1, "row 7 of scan 1 takes page 1 with both classes");
+
+  // Timing the scenes must keep clear of
+  expect(generator_refuses(second + "mask_open = 1 1 a 0\n"), "open while the release is uncertain refused");
+  std::string crowded = page0;
+  for (int n = 0; n < 17; n++) crowded += "read = -1 31 a ID\n";
+  expect(generator_refuses(crowded + "mask_select = -1 31 b none land\n"), "select within 10 us of north refused");
+  expect(!generator_refuses(crowded), "the same row without the select generates");
+  expect(generator_refuses("mask_open = -1 26 a 0\nmask_load = -1 26 a 0 0 2\n"),
+         "MASK_DATA before bus B has initialised refused");
+  expect(generator_refuses(page0 + "register = ZBIAS 200\nreset = 1 10 sdram_b a\n"),
+         "SDRAM B reset cutting masked rows with ZBIAS below 256 refused");
+
+  // Loss by an SDRAM B reset: rows open at the loss are cut off, later rows have no mask
+  run = simulate(scene_of(page0 + "reset = 1 10 sdram_b a\nread = 1 12 a MASK_STATUS\n"));
+  int cut = 0, after = 0;
+  for (const ClosedRow &row : run.rows) {
+    if (row.mask_cut) {
+      cut++;
+      expect(row.marks & MARK_EXACT, "cut row is an exact row");
+    }
+    if (row.visit > 64 + 11 && !row.mask.empty()) after++;
+  }
+  expect(cut >= 1 && cut <= 3, "one to three rows cut off by the loss");
+  expect_equal(after, 0, "no row masked after the loss");
+  status = mask_status_replies(run);
+  expect(status.size() == 1 && (status[0].first & status[0].second) == 0x00040000, "MASK_STATUS after the loss");
+
+  // One MASK_DATA command on both ports appends its words once
+  run = simulate(scene_of("scans = 1\nmask_open = -1 29 a 0\n"
+                          "duplicate_write = -1 29 300 MASK_DATA 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16\n"
+                          "read = -1 30 a MASK_STATUS\n"));
+  status = mask_status_replies(run);
+  expect(status.size() == 1 && status[0].first == 0x00100100, "duplicated MASK_DATA appended once");
+
+  // PLL lock loss in a boot scene restarts the mask
+  BootChain chain = simulate_boots(scene_of(
+      "boots = 1\nmask_open = 0 500 a 0\nmask_load = 0 500 a 0 0 2\nclock_stop = 0 600\nclock_start = 0 620\n"
+      "read = 0 700 a MASK_STATUS\nend = 0 800\n"));
+  status = mask_status_replies(chain.boots[0].run);
+  expect(status.size() == 1 && status[0].first == 0x00040000 && status[0].second == 0xFFFFCFFF,
+         "MASK_STATUS after PLL lock loss");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -716,6 +1121,22 @@ int main() {
     expect(false, std::string("preload files: ") + error.what());
   }
   rotation_wrap();
+  mask_normalizer();
+  try {
+    mask_registers();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask registers: ") + error.what());
+  }
+  try {
+    mask_scenes();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask scenes: ") + error.what());
+  }
+  try {
+    mask_syntax();
+  } catch (const std::exception &error) {
+    expect(false, std::string("mask syntax: ") + error.what());
+  }
   local_maximum();
   sequence_rule();
   packets();
