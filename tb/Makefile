@@ -132,7 +132,8 @@ endif
 
 # Scenes of the coverage run. The boot scenes also run in CI.
 BOOT_CASES := boot flash pll_loss
-CASES := smoke north commands disrupt resets $(BOOT_CASES)
+MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast
+CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
 
 boot-cases: $(MODEL)
 	$(ROOT)/tests/run_case.sh $(BOOT_CASES)
