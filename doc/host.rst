@@ -221,7 +221,7 @@ Loading and selecting
 
 Only the reply with status 0 carries the words of a ``MASK_DATA`` read. A copy sent on the other port is a duplicate and returns the next word in every place, and a read sent again under the same sequence number does the same. When the status 0 reply is lost, ask for the row again with command 4 and read it from its first word.
 
-A load takes 8,192 commands of 16 words, and the register bus spends at least 176 control cycles on each (88 bytes in and 88 out), so a page takes about 29 ms of register-bus time. A host that waits for every reply before it sends the next command adds one round trip per command, which over 8,192 commands usually costs more than the bus time. These are estimates. The load time has not been measured, and the top-level testbench case that loads a page will give the first figure.
+A load takes 8,192 commands of 16 words. The top-level testbench measures the register bus at 193 control cycles for each of them, from the first byte it receives to the last byte of its reply (88 bytes in, a cycle of checks, 16 write cycles and 88 bytes out), in every mask scene that loads a page on the RTL of commit 70ed94d. The bus then needs two cycles to see and start the next command, so a host that keeps it busy gets one command through every 195 cycles, 3.9 us at 50 MHz. A command carries 16 words at every grid size, so the figure measured on the testbench's 32-row pages holds for the product, and a page takes 8,192 x 3.9 us = 32 ms of register-bus time. The row buffer adds nothing while bus B keeps up, because a product row goes into the crossing in about 65 cycles, while the next command takes 88 cycles to arrive. A host that waits for every reply before it sends the next command adds one round trip per command, which over 8,192 commands usually costs more than the bus time. No page has been loaded over a real link.
 
 A blanked sector should be unmasked only after the transmitter radiates in it again. Once a cell is unmasked, its first scan seeds the clutter level from its own data, so a sector unmasked while still silent learns the noise floor, and sea returning later would show in every cell until the level catches up. Leave the blanking bit set, or the class enabled, for at least one scan after transmission resumes.
 

@@ -560,7 +560,7 @@ The fault copies live in the build folder or in a copy of the tree outside it. T
 Mask
 ----
 
-The control side of the land and blanking mask is built, and the normalizer's mask read and the report from the update domain are not, so none of the cases below has run in the top-level testbench. They are planned for the top-level testbench at the reduced grid, where a mask row is 16 words and a page 2 KiB. The first eight come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. Each must be seen failing once on a copy of the RTL with its rule removed.
+Both sides of the land and blanking mask are built, and the cases below are checked at the pins by five scenes of our own and the model's ``coast`` scene, at the reduced grid, where a mask row is 16 words and a page 2 KiB. Every scene loads its pages through the registers as a host would, and the model predicts every register reply, video and plot packet around the loads, switches and losses, within the timing rules of the model's documentation (Land, blanking and the mask). The first eight cases come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. None has yet been seen failing on a copy of the RTL with its rule removed, which the plan asks for.
 
 .. list-table::
    :header-rows: 1
@@ -571,46 +571,46 @@ The control side of the land and blanking mask is built, and the normalizer's ma
      - Status
    * - open right after a loss
      - a refresh pause of SDRAM B (stopped refresh over the ``CONTROL_HZ``-scaled 30 ms) while page 0 is in use and a row reads it, then an open of page 0 in the first cycle after the loss and a row written at once. The open must be refused while bit 14 is set, and the row must not use the new words
-     - planned, not run
+     - not run. No scene can pause the refresh of SDRAM B, and after an SDRAM B reset the generator refuses an open for 10 us, because the outcome depends on when bit 14 clears
    * - switch with row 31 delayed
      - a switch from page 0 to none while the last row of the rotation waits for its sweep and for bus B. The late row must use page 0, and an open of page 0 must be refused until the report releases it
-     - planned, not run
+     - ``mask_north``, passes. Row 31 closes 8.5 us after north with the old setting. The open of the held page is not in it, because the generator refuses one while the page may be held
    * - two switches in a row
      - a switch from none to page 0, and a select of none before the first row of page 0 has left the slot. The second switch must wait a rotation and bit 4 stay set
-     - planned, not run
+     - not run. Between two norths at least one row leaves the slot in every scene, so the second switch never has to wait
    * - overrun at the switch
      - the first row after north closes while the late row of the old rotation is still being normalized and is dropped. The old page must stay held
-     - planned, not run
+     - not run. A scene has no way to make the lanes overrun, and the model would not predict the drop
    * - loss while a row waits
      - an SDRAM B reset (``CONTROL`` bit 10) and, separately, a refresh pause while a row with page 0 waits in the slot. The row must give ``z = 0`` in every cell and write no clutter row
-     - planned, not run
+     - in part: ``mask_resets`` resets SDRAM B twice while rows of a page are in flight, passes. The rows around a reset are exact rows, so a cut-off row is not told apart from one that used its mask. The refresh pause is not run
    * - late words after a given-up read
      - normalizer developer testbench, because no scene can hold bus B past the time-out without a close: the mask read client held for 2**17 cycles and then released. The next row must take its own mask words and drop the late ones, and the same for the clutter read
      - clutter read passes in ``tb_clutter_normalizer`` on commit 94c63e8 (five seeds) and fails on a copy without the owed count. Mask read planned, not run
    * - reopen after an SDRAM B reset
      - an assertion in the RTL that the update domain holds the new loss count when bus B's update-side crossing reopens, run in every scene with an SDRAM B reset
-     - planned, not run
+     - the assertion is in ``tbd_top`` and stayed silent in ``mask_resets`` (two SDRAM B resets), ``resets`` and ``coast``
    * - load completions at a refresh pause
      - a refresh pause with a load row write still in the crossing, then an open, a full load, a close and a select of the same page. The close must wait for the old write, and the page must read back as loaded
-     - planned, not run
+     - not run, no scene can pause the refresh
    * - load, read-back and select
      - a whole page loaded and read back word for word, selected, with land and blanking bits in several rows, classes enabled one at a time. Video and plots compared with the model, the page load time measured
-     - planned, not run
+     - ``mask_load``, passes, with blanking, land and both enabled in scans 0, 1 and 2 and three rows read back. The load time is below
    * - unmasking a blanked sector
      - a sector masked for three scans with sea present, then unmasked. The first unmasked scan gives ``z = 0`` in the sector and no plot comes from it, compared with the model
-     - planned, not run
+     - the model's ``coast`` scene, with the sector silent for three scans and unmasked when it transmits again. The sector matches the model, and the scene fails later, at the row of its SDRAM B reset (below)
    * - refused requests
      - select of an empty page after power-up, select of a loading page, open of the page in use, waiting and held, ``MASK_DATA`` with no load and while busy, close with a row missing, read while a row is half appended, each with its status bit
-     - planned, not run
+     - ``mask_refused``, passes, every refusal followed by ``MASK_STATUS``, with a 12-word command that runs past a row and a read row with half a row appended. ``MASK_DATA`` while busy is not in it, because busy clears within microseconds
    * - requests on both ports
      - one ``MASK_DATA`` command sent on both ports (appended once), and a select and an open of the same page in one control cycle (only one accepted)
-     - planned, not run
+     - in part: ``mask_load`` sends a ``MASK_DATA`` write and a ``MASK_DATA`` read on both ports, passes. A select and an open from the two ports in one cycle is not run, because the generator refuses commands whose two orders leave different registers
    * - resets in mid-load
      - each of the control (through PLL lock loss), update and SDRAM B resets in the middle of a load, with an access in the first cycle after each, with the outcomes of the interface specification
-     - planned, not run
+     - ``mask_resets`` (update resets with loss count 0 and 2, SDRAM B resets between read-back and select and in mid-load) and ``mask_pll_loss`` (lock loss between read-back and select and in mid-load), both pass, each with a command in the first cycle after the reset
    * - read-back while in use
      - a read-back of the page in use while the normalizer reads it, with the model comparison unchanged
-     - planned, not run
+     - ``mask_load``, rows 23 and 13 of page 0 read back while it is in use, passes
 
 The control side has developer checks of its own. ``make -C tb/dev/host mask_page`` builds ``tb/dev/host/tb_mask_page.sv``, where ``register_bus`` and ``mask_control`` run at a grid of 8 rows by 256 cells (16-word rows) and the commands go straight into port A. Bus B is a behavioural model that takes load rows and read-back commands four deep and can hold completions, load words and read words. The testbench checks, in this order:
 
@@ -661,9 +661,71 @@ The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side re
      - commit 4b738d1 with the antenna state resent only when its antenna fields differ
      - Fails. The assertion stops the run at 9,700,167 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
 
-The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on commit 8ed59c1. Not run: any of these testbenches on the netlist or under Icarus, and the mask cases above, which need the normalizer's mask read.
+The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on commit 8ed59c1. Not run: any of these testbenches on the netlist or under Icarus.
 
 Before the control side of the mask was built, the update side ran in the top-level testbench with the mask setting forced at the binner's antenna input (page 0, both classes) and page 0 loaded through the SDRAM B model's backdoor, from a copy of ``tb_top`` outside the tree. On the RTL of commit 128afe5 the smoke scene passes the model comparison with a page of zeros (162 passed, 4,869 bus B read words against 3,885 without the mask). With every land bit set and only land enabled, every video byte from rotation 2 on is 0, and the comparison fails, as it must when the model is given no mask. The report and its crossing were not checked in those runs.
+
+Mask scenes
+~~~~~~~~~~~
+
+.. list-table:: Mask scenes on the RTL of commit 70ed94d
+   :header-rows: 1
+   :widths: 16 52 12 20
+
+   * - Scene
+     - Content
+     - Simulation
+     - Result
+   * - ``mask_load``
+     - page 0 with land and a silent sector loaded before lock, one row on both ports, three rows read back (one of them with a ``MASK_DATA`` read on both ports while the page is in use), blanking, land and both classes selected in turn, craft on land and at sea, 3 scans
+     - 257 s
+     - passes, 288 passed
+   * - ``mask_refused``
+     - every refusal of the interface specification that the generator allows, each followed by ``MASK_STATUS``, then the page in use and a waiting page refused an open, 2 scans
+     - 167 s
+     - passes, 263 passed
+   * - ``mask_resets``
+     - page 1 in use, an update reset in mid-load, an SDRAM B reset between read-back and select and another in mid-load, an update reset in mid-load with the loss count at 2, each followed by a command in the first control cycle after it, 3 scans
+     - 241 s
+     - passes, 390 passed
+   * - ``mask_north``
+     - land across north, none to page 0 and page 0 to page 1 at the norths of scans 2 and 3 with row 31 held in the binner, 3 scans
+     - 277 s
+     - passes, 303 passed
+   * - ``mask_pll_loss``
+     - boot scene: a select refused after power-up, a load, read-back and lock loss before the select, a lock loss in mid-load, each followed by a command at the first receive clock edge after the control reset, then a load and a select that waits for a north
+     - 42 s
+     - passes, 99 passed
+   * - ``coast``
+     - the model's scene: a coast and a silent sector under the mask, unmasked when it transmits again, an SDRAM B reset and a reload, 6 scans
+     - 474 s
+     - fails, 498 passed, 2 failed. First mismatch ``port a rotation 6 row 10: video differs from byte 165`` (24 against the model's 23, and two more bytes one apart), the next-scan visit of the row that was open at the SDRAM B reset of scan 4. Not resolved
+
+``mask_load`` and ``mask_pll_loss`` are CI stages of their own, which adds about 5 min of simulation in the heavy slots. The others run in the coverage run (``MASK_CASES`` of ``tb/Makefile``), because together they would take CI well past its 20 minutes. ``coast`` is therefore not a CI stage and cannot go into ``tests/known_misses.txt``, which lists stages, so its miss is kept here. On the same commit ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` pass, and the reopen assertion stayed silent in every scene above.
+
+A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Both options need the RTL, and a netlist run fails a scene that asks for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Effect
+   * - ``+first_cycle_commands``
+     - After a ``CONTROL`` write that resets the update domain or SDRAM B, the next command of the same port is sent right behind it and held in that port's command FIFO from the reset request until the reset ends. The register bus must register its arrival in the first control cycle after the reset, or the run fails. After a PLL lock loss the next command goes out at the first receive clock edge after the control reset, because that reset empties the FIFOs. The model's prediction does not depend on the move, because the generator leaves bit 14 out of the comparison and refuses opens for 10 us after these resets.
+   * - ``+binner_hold=<north>:<offset_ns>:<length_ns>``
+     - The sweep stream into the binner is held from ``offset_ns`` after that north (0 is the first, a negative offset is before it) for ``length_ns``, so the last sweep of row 31 is binned after north and the row closes late. The hold must start inside a sweep and end after north, and the row must close after the hold, or the run fails. ``mask_north`` holds from 39 us before north for 45 us, and row 31 then closes 8.5 us after north, inside the binner's close wait of 8 NR update cycles (18.6 us).
+
+Both were seen failing on bad input: a ``CONTROL`` reset write with no command behind it on its port (``did not arrive in the first control cycle``), and a hold of 30 us that ends before north. A short scene with an update and an SDRAM B reset before lock passes with the option (31 passed), the reads that the model sends after the resets arriving in the first control cycle.
+
+The first runs, on a trial merge of the two sides taken before commit 128afe5, failed from the first valid row of scan 1 on. In ``mask_load`` the first mismatch was ``port a rotation 2 row 9: video differs from byte 17``, and ``mask_refused`` failed the same way (203 passed, 60 failed). The normalizer read page 0 row 9 at 0x0019090, the page's word address, while bus B's commands carry byte addresses, so it took backpointer words as its mask, and a row that was never masked in the model gave ``z = 0`` in the RTL. Register replies and read-backs matched, because the load and the read-back both use byte addresses. With the normalizer's address changed to ``NAZ*NR*50 + page*NAZ*NR/4 + row*NR/4`` in a copy, ``mask_load``, ``mask_refused``, ``mask_resets`` and ``mask_north`` passed, and commit 128afe5 of the update side makes the same change.
+
+Page load time
+~~~~~~~~~~~~~~
+
+The testbench counts the control cycles that the register bus spends on each executed ``MASK_DATA`` write of 16 words, from its first cycle in the receive state to the last byte of its reply, and prints them at the end of the run. It was 193 cycles for every one of the 32, 64, 74 and 136 such writes in ``mask_load``, ``mask_refused``, ``mask_pll_loss`` and ``mask_resets``. That is the 88 bytes in, one cycle of checks, 16 write cycles and the 88 bytes out. The host guide derives the product's page load time from it.
+
+Not run for the mask: any scene on the netlist or under Icarus, the planted faults that the plan asks for (one rule removed from a copy of the RTL for each case), a whole CI run with the new stages, and the full grid.
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 

@@ -28,6 +28,10 @@ STAGES = [
     # After smoke, which builds the golden testbench that these reuse
     ("boot-cases", ["make", "boot-cases"], ["~smoke"], True, 30, {0}),
     ("preload", ["tests/run_case.sh", "preload"], ["~smoke"], True, 30, {0}),
+    # Two of the mask scenes, about 5 min of simulation together. The
+    # others run in the coverage run (tb/Makefile MASK_CASES).
+    ("mask-load", ["tests/run_case.sh", "mask_load"], ["~smoke"], True, 30, {0}),
+    ("mask-pll-loss", ["tests/run_case.sh", "mask_pll_loss"], ["~smoke"], True, 10, {0}),
     ("synth", ["make", "synth"], [], True, 60, {0}),
     # Full-size place and route is a release target. CI places the link
     # receiver on its own pins, which runs the same tools on the same device.
