@@ -195,7 +195,7 @@ None of this has been run on a flash or a board. The boot addresses above are re
 Land and blanking mask
 ----------------------
 
-The mask tells the normalizer which cells to leave out: land, and sectors in which the transmitter is blanked. The host builds it, loads it into one of two pages in SDRAM B through a row buffer, and selects the page. The format and the rules are in the specification (Land and blanking mask), and the registers in the interface specification. None of it is built yet, so this section is the procedure the host software follows once it is.
+The mask tells the normalizer which cells to leave out: land, and sectors in which the transmitter is blanked. The host builds it, loads it into one of two pages in SDRAM B through a row buffer, and selects the page. The format and the rules are in the specification (Land and blanking mask), and the registers in the interface specification. This section is the procedure the host software follows, and the mask scenes of the top-level testbench follow it too (Verification, Mask scenes).
 
 Building a mask
 ~~~~~~~~~~~~~~~
