@@ -89,8 +89,10 @@ The ports are fixed by ``tbd_top``. Their timing is not given elsewhere, so we r
      - one-cycle pulse with ``normalize_azimuth``, ``normalize_seed`` (clutter tag invalid) and ``normalize_update`` (write the clutter row back). It is given only after the lanes have taken the row before, because both share the lanes' fill buffer.
    * - ``normalize_done``
      - one-cycle pulse when the normalizer has sent every ``z`` of the row
+   * - ``clutter_issued``
+     - one-cycle pulse when bus B takes the normalizer's clutter row write command. The row enters the clutter completion queue here, because a row that gives up its mask read or times out on bus B writes nothing, and an entry made at its start would be set by the next row's completion.
    * - ``clutter_done``
-     - completion of the clutter row write, one per start with the update bit high
+     - completion of the clutter row write, one per ``clutter_issued``
    * - ``lanes_shift``
      - one pulse per row, valid or invalid, ahead of the row's prefetch
    * - ``lanes_start``

@@ -494,6 +494,7 @@ module tbd_top #(
   // Pulses into the sequencer leave their source from a flop here, and the
   // sequencer takes each into a flop of its own before any logic
   logic                  prefetch_word_taken, score_done_source, pointer_done_source, clutter_done_source;
+  logic                  clutter_issued_source;
   logic                  lanes_load_taken;
   logic                  tag_query_source;
   logic [AZ_BITS-1:0]    tag_query_azimuth_source;
@@ -509,8 +510,9 @@ module tbd_top #(
     else score_done_source <= a_done[1];
 
   (* keep *) always_ff @(posedge clk_update or posedge reset_crossing_b)
-    if (reset_crossing_b) {pointer_done_source, clutter_done_source} <= '0;
-    else {pointer_done_source, clutter_done_source} <= {b_done[0], b_done[2]};
+    if (reset_crossing_b) {pointer_done_source, clutter_done_source, clutter_issued_source} <= '0;
+    else {pointer_done_source, clutter_done_source, clutter_issued_source}
+           <= {b_done[0], b_done[2], b_command_valid[2] && b_command_ready[2]};
 
   always_ff @(posedge clk_update or posedge reset_extractor)
     if (reset_extractor) begin
@@ -532,7 +534,7 @@ module tbd_top #(
     .sdram_a_lost(sdram_a_lost_sequencer), .sdram_b_lost(sdram_b_lost_sequencer),
     .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update,
     .normalize_mask, .normalize_loss_count, .normalize_done,
-    .clutter_done(clutter_done_source), .mask_finished,
+    .clutter_issued(clutter_issued_source), .clutter_done(clutter_done_source), .mask_finished,
     .loss_count(loss_count_sequencer), .mask_report(mask_report_update),
     .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
     .prefetch_command_valid(a_command_valid[0]), .prefetch_command_ready(a_command_ready[0]),

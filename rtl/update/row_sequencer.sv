@@ -36,6 +36,7 @@ module row_sequencer #(
   output tbd_pkg::mask_setting_t normalize_mask,
   output logic [1:0]            normalize_loss_count,
   input  logic                  normalize_done,
+  input  logic                  clutter_issued,
   input  logic                  clutter_done,
   input  logic                  mask_finished,
 
@@ -161,6 +162,7 @@ module row_sequencer #(
 
   // Input stage
   logic             seen_normalize_done, seen_clutter_done, seen_mask_finished;
+  logic             seen_clutter_issued;
   logic             seen_lanes_busy, seen_lanes_done, seen_lanes_error;
   logic             seen_prefetch_word, seen_score_done, seen_pointer_done;
   logic             seen_a_lost, seen_b_lost;
@@ -176,11 +178,13 @@ module row_sequencer #(
       seen_query_valid <= 1'b0;
       {seen_query_azimuth, seen_query_slot, seen_query_rotation} <= '0;
       seen_mask_finished <= 1'b0;
+      seen_clutter_issued <= 1'b0;
     end else begin
       {seen_normalize_done, seen_clutter_done, seen_lanes_busy, seen_lanes_done, seen_lanes_error}
         <= {normalize_done, clutter_done, lanes_busy, lanes_done, lanes_error};
       {seen_prefetch_word, seen_score_done, seen_pointer_done, seen_a_lost, seen_b_lost}
         <= {prefetch_read_count_valid, score_done, pointer_done, sdram_a_lost, sdram_b_lost};
+      seen_clutter_issued <= clutter_issued;
       seen_query_valid <= tag_query_valid;
       {seen_query_azimuth, seen_query_slot, seen_query_rotation}
         <= {tag_query_azimuth, tag_query_slot, tag_query_rotation};
@@ -546,9 +550,11 @@ module row_sequencer #(
     .done_count(done_b_count));
 
   // Clutter rows have no live flag, and a completion only counts while one
-  // is pending
+  // is pending. A row enters when the normalizer issues its write-back, not
+  // when it starts, because a row cut off by a loss or a bus B time-out
+  // writes nothing and its entry would take the next row's completion.
   pending_queue #(.WIDTH($bits(row_t))) u_pending_c (
-    .clk, .reset, .clear(clear_b), .push(accept_clutter), .push_entry(row_of(waiting_visit)), .kill(1'b0),
+    .clk, .reset, .clear(clear_b), .push(accept_clutter), .push_entry(normalize_azimuth), .kill(1'b0),
     .done(seen_clutter_done && pending_c_count != 0), .serve(op == OP_DONE_C), .entries(pending_c),
     .count(pending_c_count), .done_count(done_c_count));
 
@@ -635,7 +641,7 @@ module row_sequencer #(
   assign drain_running = (normalize_state == N_DRAIN);
   assign normalize_request = (normalize_state == N_READ) || (normalize_state == N_CLEAR);
   assign normalize_write = (normalize_state == N_CLEAR);
-  assign accept_clutter = (normalize_state == N_CLEAR) && (op == OP_NORMALIZE);
+  assign accept_clutter = seen_clutter_issued;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

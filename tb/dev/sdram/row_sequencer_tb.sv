@@ -19,7 +19,7 @@ module row_sequencer_tb;
   logic        azimuth_unlock = 1'b0, sdram_a_lost = 1'b0, sdram_b_lost = 1'b0;
   logic        normalize_start, normalize_seed, normalize_update, normalize_done = 1'b0;
   logic [AZ_BITS-1:0] normalize_azimuth;
-  logic        clutter_done = 1'b0;
+  logic        clutter_issued = 1'b0, clutter_done = 1'b0;
   logic        mask_finished = 1'b0;
   tbd_pkg::mask_setting_t row_mask, normalize_mask;
   logic [1:0]  row_loss_count = '0, normalize_loss_count, loss_count = '0;
@@ -51,7 +51,7 @@ module row_sequencer_tb;
     .row_closed, .row_rotation, .row_azimuth, .row_good, .row_mask, .row_loss_count,
     .azimuth_unlock, .sdram_a_lost, .sdram_b_lost,
     .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
-    .normalize_mask, .normalize_loss_count, .clutter_done, .mask_finished, .loss_count, .mask_report,
+    .normalize_mask, .normalize_loss_count, .clutter_issued, .clutter_done, .mask_finished, .loss_count, .mask_report,
     .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
     .prefetch_command_valid, .prefetch_command_ready(1'b1),
     .prefetch_command_address, .prefetch_command_words, .prefetch_read_count_valid,
@@ -106,6 +106,30 @@ module row_sequencer_tb;
   int score_waits [$];
   int pointer_waits [$];
   int clutter_waits [$];
+  int clutter_rows [$];
+
+  // The normalizer issues its write-back 50 cycles after the start, unless
+  // the row is the one set to skip it, as a row cut off by a loss does
+  int skip_write_row = -1;
+  int issue_wait = -1;
+  int issue_row;
+
+  // Clutter tags as the rows leave them. A start clears the row's tag and
+  // a completed write sets it, so a start must seed exactly when the tag
+  // is clear. The tag table keeps its contents through a reset.
+  bit clutter_tag [NAZ];
+  int seeds_checked = 0;
+
+  always @(posedge clk) begin
+    if (normalize_start && normalize_update) begin
+      if (normalize_seed !== !clutter_tag[normalize_azimuth])
+        fail($sformatf("row %0d starts with seed %0d, its clutter tag is %0d",
+                       normalize_azimuth, normalize_seed, clutter_tag[normalize_azimuth]));
+      clutter_tag[normalize_azimuth] = 1'b0;
+      seeds_checked++;
+    end
+    if (clutter_done) clutter_tag[clutter_rows.pop_front()] = 1'b1;
+  end
 
   always @(negedge clk) begin
     normalize_done = 1'b0;
@@ -114,12 +138,22 @@ module row_sequencer_tb;
     prefetch_read_count_valid = 1'b0;
     score_done = 1'b0;
     pointer_done = 1'b0;
+    clutter_issued = 1'b0;
     clutter_done = 1'b0;
 
     if (normalize_start) begin
       normalize_wait = 100;
-      if (normalize_update) clutter_waits.push_back(300);
+      if (normalize_update && int'(normalize_azimuth) != skip_write_row) begin
+        issue_wait = 50;
+        issue_row = int'(normalize_azimuth);
+      end
     end
+    if (issue_wait == 0) begin
+      clutter_issued = 1'b1;
+      clutter_waits.push_back(250);
+      clutter_rows.push_back(issue_row);
+    end
+    if (issue_wait >= 0) issue_wait--;
     if (mask_wait == 0) mask_finished = 1'b1;
     if (mask_wait >= 0) mask_wait--;
     if (normalize_wait == 0) mask_wait = 40;
@@ -278,6 +312,15 @@ module row_sequencer_tb;
       fail($sformatf("window %05b one rotation after a loss of bus A", last_window));
     rows(2 * NAZ, 1'b1);
     if (last_window != 5'b11111) fail($sformatf("window %05b two rotations after a loss of bus A", last_window));
+
+    // A row that skips its clutter write-back leaves its tag clear, so its
+    // next visit seeds, while the row after it, whose write completes, is
+    // updated
+    skip_write_row = visit % NAZ;
+    rows(2, 1'b1);
+    skip_write_row = -1;
+    rows(NAZ, 1'b1);
+    $display("RESULT skipped write-back, %0d starts checked for seeding", seeds_checked);
 
     // Overrun: two rows close while the lanes are busy
     close_row(1'b1);
