@@ -324,7 +324,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - A valid row gives up its mask read, so its clutter row is not written. The sequencer cleared the row's clutter tag at normalize start, and only the write-back's completion sets it, so the next visit seeds the whole row and gives ``z = 0`` in it a second time. The specification said that such a row kept the learned level in its unmasked cells. Its clutter section still lists only power-up and a possible loss of SDRAM B as the events that clear a clutter tag.
      - minor
      - Specification (Rows and their mask read) changed to say that the tag stays invalid and the next visit seeds the row. The list of clutter tag clears in the clutter section has not been changed yet and needs the same case, for the clutter read's own time-out too.
-     - Sequencer developer testbench with a row whose write-back is skipped, checking the seed flag of its next visit. Planned, not run
+     - Sequencer developer testbench with a row whose write-back is skipped, checking the seed flag of every updating start (``make -C tb/dev/sdram sequencer``), and the ``coast`` scene, whose row in flight at the SDRAM B reset is cut off. Both pass on 28bd029. Before it the sequencer queued the row's completion at normalize start, so the next row's completion set the cut row's tag, and both checks failed
    * - K6
      - During a load the host writes row 5 and, once busy clears, asks for row 5 back. Busy clears when the row is in the crossing, and the read-back is another client of the round-robin, so the controller can serve it before the write, or between parts of the write when its words run dry. The buffer then holds the old contents or a mix, and a host that checks every row at once sees a mismatch on a good load. The interface gave no outcome for this meeting on one address.
      - minor
