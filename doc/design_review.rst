@@ -234,22 +234,22 @@ The mask section of the plan was reviewed before design work by a reader who had
      - A masked cell that keeps its clutter value keeps the level it learned before it was masked, which is the noise floor in a silent blanked sector. When the sector transmits again and is unmasked, sea 20 dB above that level gives ``z = ZCLIP`` in every cell, the window maximum passes ``THRESHOLD`` within a few scans, and the sector fills the detection limit of its rows, so real craft are dropped.
      - serious
      - A masked cell in a valid row writes 0 as its clutter value. A stored value below ``CMIN`` counts as missing, so an unmasked cell is seeded in its first scan (``z = 0`` once while ``ZBIAS >= 256``) and learns the live level from then on. Class enables change at north, like the page.
-     - "unmasking a blanked sector" scene against the model, planned, not run
+     - ``coast`` scene (a silent sector unmasked when it transmits again) passes against the model on 34d2a09, and the model figures give the sector's false plots after it transmits again (``runs/model-figures.md``, D)
    * - M2
      - After power-up, PLL lock loss or a loss of SDRAM B both pages hold arbitrary data. A host that restores its saved registers selects one, random bits mask three quarters of the cells with both classes enabled, and the reply says executed. A loss between read-back and select, or while a switch waits, ends the same way.
      - serious
      - Each page is empty, loading or loaded in the control domain. Both are empty at power-up and after every loss, which also sets the mask to none, cancels a waiting switch and an open load, and sets ``MASK_STATUS`` bit 18. A page is loaded only by a close with every row written and completed and no loss since its open. A select of a page that is not loaded is refused (bit 16), and the reply shows the setting left behind.
-     - "refused requests" and "resets in mid-load" cases, planned, not run. A loss between read-back and select and a loss while a switch waits are planned and not yet in the verification list. The handover model's invariant that the setting stays none after a loss until a load closes and a page is selected passed on efc3dbe
+     - ``mask_refused`` (a select after power-up with no load), ``mask_resets`` (an SDRAM B reset between read-back and select) and ``mask_pll_loss`` (a lock loss between read-back and select) pass, ``mask_refused`` and ``mask_resets`` on 34d2a09 and ``mask_pll_loss`` on 70ed94d. A loss while a switch waits is not run. The handover model's invariant that the setting stays none after a loss until a load closes and a page is selected passed on efc3dbe
    * - M3
      - The control domain reaches north before the last row of the old rotation has read its mask, because row 2,047 can wait ``8 * NR`` update cycles for its last sweep and 2**17 for bus B. Taking the page at normalize start gives that row the new page, and freeing the old page at north lets a retried host write change it under the row's read.
      - minor
      - The setting travels with the row from the antenna transfer that opens it. The old page is held until the update domain reports that a row of the new switch number has left the waiting slot, and a switch waits at north until the one before has been reported. The handover is checked in ``formal/streamer/mask.m``.
-     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and the "switch with row 31 delayed", "overrun at the switch" and "two switches in a row" cases, planned, not run
+     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and ``mask_north`` (switches at two norths with row 31 held in the binner past north, passes on 34d2a09). The "overrun at the switch" and "two switches in a row" cases are not run
    * - M4
      - The register bus fetches a reply value four control cycles after addressing it, while a bus B read takes microseconds, so the host cannot read a page back directly. Had the SDRAM B reset closed only the update side of bus B, a control-side client could push into a FIFO whose far side is in reset.
      - minor
      - Load and read-back go through a 64-word row buffer in the control domain with a busy bit, as flash pages do, and a ``MASK_DATA`` value in a write reply is not defined. Clients 5 and 6 use a second ``sdram_crossing`` whose control side is one more neighbour of SDRAM B in the close handshake, and a row that the crossing cannot take waits in the buffer with busy set.
-     - "load, read-back and select" and "resets in mid-load" cases, planned, not run
+     - ``mask_load`` (load, read-back and select, passes on 70ed94d) and ``mask_resets`` (update and SDRAM B resets in mid-load, passes on 34d2a09)
 
 Mask design
 -----------
@@ -304,17 +304,17 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - A load runs at full rate when SDRAM B's clock stops with the PLL still locked. The crossing's command FIFO takes four rows, and the fifth row's words go in while its command waits, so busy stays set. After 30 ms the refresh monitor declares a loss, which clears busy and cancels the load, and 64 words stay in the crossing without a command. When the clock returns the host loads again, the first command takes those words, row 0 holds a row of the old load, every other row lands one row late, and the close is accepted. With the command sent first, the short command takes the new load's first words instead, the last row never completes, and no close is ever accepted.
      - medium, needs a refresh-pause loss while a row is partly in the crossing
      - The buffer starts a row only when the crossing has room for its command and all its words, and sends it whole. A loss clears busy at once only for a row that has not started, and a close of the control side drops the rest of a row with everything else. The streamer document (Clients) and the interface specification (busy, and the resets in mid-load) were changed to say so, including that four rows fit while bus B is stalled, where the streamer document had said eight.
-     - Top-level case with the SDRAM clock held past the scaled 30 ms in the middle of a full-rate load, then a load, a close and a read-back of every row. Planned, not run
+     - ``mask_control`` unit testbench (a loss before a row starts into the crossing and while one goes in, ``make -C tb/dev/host mask_control``). The top-level case with the SDRAM clock held past the scaled 30 ms is not run, because the testbench cannot pause SDRAM B's refresh
    * - K2
      - A read-back is under way when SDRAM B's clock stops. After 30 ms the loss clears busy. The host asks for another row before the clock returns, and when it does, the old read's words arrive first and fill the buffer. Every later read-back then returns the row asked for before it, until bus B is reset, so a host that checks its loads never passes one.
      - minor
      - The read-back side counts the words it is owed and drops those of a read-back given up at a loss, and the close of the control side clears the count, as for the normalizer's mask read. Streamer document changed.
-     - Same scene as K1 with a read-back in flight at the loss, then read-backs compared word for word. Planned, not run
+     - ``mask_control`` unit testbench and ``mask_page`` developer testbench (a read-back given up at a loss, its late words behind a second read-back). The top-level case is not run, as for K1
    * - K3
      - Page 0 is in use and a switch to none takes place at north. Row 2,047 is late and leaves the waiting slot, and its report starts across. Row 0, already closed and with no page, enters the slot and leaves it within that transfer. The antenna handshake starts a transfer on a one-cycle change pulse and misses a pulse that comes during one, and a report sent the same way is never sent again, because every later row reports the same number. Page 0 stays held and every later switch waits. A loss that comes within about eight control cycles of an ACP edge's transfer is missed the same way, and its count reaches the rows only with the next edge, after bus B has reopened.
      - medium, the send rule was not stated and the existing handshake breaks it
      - The antenna state and the report are sent again whenever they differ from the last word sent, as the handover model assumes. Streamer document (Clients) changed.
-     - RTL assertion that the update domain's setting and loss count, and the control domain's copy of the report, equal their sources within 40 control cycles of the last change. Top-level case with the switch to none and row 31 delayed, and an SDRAM B reset requested two control cycles after an ACP edge. Planned, not run
+     - The reopen assertion of D3 fails the ``resets`` scene on a copy that sends the antenna state only when its antenna fields differ. ``mask_north`` switches at two norths with row 31 delayed (none to page 0, page 0 to page 1) and passes on 34d2a09. The 40-cycle assertion on both crossings, the switch to none with row 31 delayed and the SDRAM B reset two control cycles after an ACP edge are not written or run
    * - K4
      - Bus B stops after 20 of a row's 64 mask words. The normalizer has already fed cells 0 to 319, because it takes a cell as soon as both its words are in, and sent their ``z`` to the lanes. After 2**17 cycles it gives up, and the specification asked for ``z = 0`` in every cell of the row, which the stream cannot give. A row marked by a loss after some of its words is cut off the same way.
      - minor
@@ -329,27 +329,27 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - During a load the host writes row 5 and, once busy clears, asks for row 5 back. Busy clears when the row is in the crossing, and the read-back is another client of the round-robin, so the controller can serve it before the write, or between parts of the write when its words run dry. The buffer then holds the old contents or a mix, and a host that checks every row at once sees a mismatch on a good load. The interface gave no outcome for this meeting on one address.
      - minor
      - The order is free, and a read-back that must show the load waits until ``MASK_STATUS`` bit 13 is clear. Interface specification (where requests meet) and host guide changed.
-     - Top-level case with a read-back right after a row write and another after bit 13 clears, only the second compared. Planned, not run
+     - Top-level case with a read-back right after a row write and another after bit 13 clears, only the second compared. Not run
    * - K7
      - The host reads 16 words of a row with one command sent on both ports. Port A's copy executes and takes words 0 to 15. Port B's copy is a duplicate and returns word 16 in all 16 places. A host that takes the first reply to arrive can take B's, and when A's reply is lost, words 0 to 15 are gone from the read position.
      - minor
      - Only the reply with status 0 carries the words. When it is lost, the host asks for the row again with command 4. Host guide changed.
-     - "requests on both ports" case with a ``MASK_DATA`` read on both ports, and one with port A's reply dropped. Planned, not run
+     - ``mask_load`` reads back a row with a ``MASK_DATA`` read sent on both ports and passes on 70ed94d. The case with port A's reply dropped is not run
    * - K8
      - After one refresh-pause loss the loss count is 1. An update reset in mid-load restarts the report at 0, so bit 14 is set until the update domain has taken the antenna state again, and an open in the first cycle after the reset is refused, where the interface said it was handled normally. The interface also said that the reset releases a held page, which happens at once only when the switch number in use is 0.
      - minor
      - Interface specification (resets in mid-load) changed to give both outcomes as the specification and the model have them.
-     - "resets in mid-load" case run with the loss count at 0 and at 1. Planned, not run
+     - ``mask_resets`` has an update reset in mid-load with the loss count at 0 and another with it at 2, each with a command in the first control cycle after the reset, and passes on 34d2a09
    * - K9
      - A host opens a load in the first cycle after an SDRAM B reset, or after a control reset, and streams it at full rate. Bus B waits 102.4 us (200 us after configuration) before it takes a command, the crossing holds four rows, and the sixth row's first command arrives about 74 us after the first data command, while busy is still set. It is refused, and the load must be opened again. The interface said that the rows wait in the crossing.
      - low, only a host that streams without waiting for replies
      - The host waits for ``STATUS`` bit 4 (SDRAM B ready) before it opens. Interface specification (resets in mid-load) and host guide changed.
-     - "resets in mid-load" case with a full-rate load from the first cycle after the reset. Planned, not run
+     - ``mask_resets`` sends a command in the first control cycle after each reset and passes on 34d2a09. A full-rate load from that cycle is not run
    * - K10
      - A host sends a product row as commands of 12 words. The sixth command carries words 60 to 71, the 64th word sends the row, and words 64 to 71 arrive while busy, so they are refused and the load is lost.
      - note
      - The interface states that a load uses commands that end on a row boundary, which 16-word commands do at every grid size.
-     - "refused requests" case gains a command across a row boundary. Planned, not run
+     - ``mask_refused`` has a command that runs past the end of a row and passes on 34d2a09
 
 These cases worked out as the documents give them. A load while rows are normalized can only open the page that no row can read, the two pages never share an address, and the row's mask read and the load's writes are each one more turn of bus B's round-robin. An invalid row in a masked sector runs no normalizer and reads no mask, so its clutter values and tag stay as they were. A seeding row reads its mask, seeds its unmasked cells and writes 0 in its masked ones. A command sent on both ports executes once, apart from the read replies of K7, and a select and an open of one page in the same control cycle leave the page waiting or loading, never both. A control reset in mid-load ends with ``MASK_STATUS`` at 0x0004_0000 and the refusals of the interface. An SDRAM B reset cancels the load, and bit 14 is clear again long before the reset ends, because the reset holds at least 160 control cycles after the loss is counted and the two transfers take under 40.
 

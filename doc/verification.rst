@@ -702,7 +702,9 @@ Mask scenes
    * - ``coast``
      - the model's scene: a coast and a silent sector under the mask, unmasked when it transmits again, an SDRAM B reset and a reload, 6 scans
      - 474 s
-     - fails, 498 passed, 2 failed. First mismatch ``port a rotation 6 row 10: video differs from byte 165`` (24 against the model's 23, and two more bytes one apart), the next-scan visit of the row that was open at the SDRAM B reset of scan 4. Not resolved
+     - fails on 70ed94d, 498 passed, 2 failed. First mismatch ``port a rotation 6 row 10: video differs from byte 165`` (24 against the model's 23, and two more bytes one apart), the next-scan visit of the row that was open at the SDRAM B reset of scan 4. The sequencer queued a clutter completion for a row that never wrote its clutter row, so the next row's completion set its tag (``runs/coast-clutter-tag.md``). Passes on 34d2a09, 500 passed
+
+On commit 34d2a09, with that sequencer fix, the binner and sweep buffer changes and the mask merged with them, ``mask_refused``, ``mask_resets`` and ``mask_north`` were run again and pass with the same counts (263, 390 and 303 passed), and ``coast`` passes (500 passed). ``mask_load`` and ``mask_pll_loss`` run in CI.
 
 ``mask_load`` and ``mask_pll_loss`` are CI stages of their own, which adds about 5 min of simulation in the heavy slots. The others run in the coverage run (``MASK_CASES`` of ``tb/Makefile``), because together they would take CI well past its 20 minutes. ``coast`` is therefore not a CI stage and cannot go into ``tests/known_misses.txt``, which lists stages, so its miss is kept here. On the same commit ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` pass, and the reopen assertion stayed silent in every scene above.
 
