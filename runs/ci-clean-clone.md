@@ -62,3 +62,5 @@ Commit f47b8da, the tree of run W, gave 20 passed, 0 failed and one known miss (
 Commit f531896, the RTL of run Y with the stages added after release 2.0 (`route-congestion`, `sdram-pins`, `binner-bmc`), gave 24 passed, 0 failed and no known miss in 915 s, the same command in a clean clone beside the release 2.1 scenes and run Y. `fifo-stream` now passes, so it has left the known misses.
 
 Commit fa7151e, which adds `link-pins-grade7` (the link receiver on its pins on grade 7, 21 s), gave 25 passed, 0 failed and no known miss in 1,114 s, beside the release 2.1 full-grid scenes and a coverage rerun. The longest stages were `link-eye` (471 s), `faults-quick` (359 s) and `boot-cases` (316 s).
+
+Commit 34d2a09, the land and blanking mask merged with its testbenches and scenes, gave 28 passed, 0 failed and one known miss (`link-pins-grade7`, the receiver on its pins at 155.76 MHz against 160 on grade 7) in 1,896 s, the same command in a clean clone beside two place-and-route seeds. The new stages `mask-control`, `normalizer-mask`, `mask-load` and `mask-pll-loss` passed. The run is past the twenty-minute aim because `faults-quick` took 1,602 s: the two mask faults F016 and F017 each pass lint and the unit testbenches before the mask check catches them (614 and 631 s), and the mask check's baseline runs the coast scene once more. All 13 active faults were caught.
