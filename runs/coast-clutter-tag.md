@@ -1,6 +1,6 @@
 # Coast scene, clutter tag after a cut row
 
-The `coast` scene failed on the integrated mask tree (s10-int, 2ea1ea9) with
+The `coast` scene failed on the merged mask tree (commit 2ea1ea9) with
 one video packet off on both ports:
 
 ```
