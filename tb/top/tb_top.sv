@@ -621,8 +621,10 @@ module tb_top #(
   // Reset bits 13:8 of a CONTROL write, zero for any other command
   function automatic logic [5:0] control_reset_bits(input string payload);
     logic [31:0] value;
+    string       field;
     if (payload.len() < 32 || payload.substr(8, 9) != "02" || payload.substr(16, 23) != "00000003") return '0;
-    value = payload.substr(24, 31).atohex();
+    field = payload.substr(24, 31);
+    value = field.atohex();
     return value[13:8];
   endfunction
 

@@ -62,10 +62,14 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files, one coverage scene and one packet record in each full-grid scene. The first two were made again in the same checkout and the full-grid scenes were not, as the record describes. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The commits after it cut the missing paths at flops and give each update unit its own copy of the reset, and in their side run Y (commit c86505a, whose RTL is that of the current tree, `runs/pnr-full-grade7.md`) grade 7 seeds 1 and 3 meet every clock and pass the worst-path listing, which is the release rule on grade 7 for that tree. No release has been run on it. CI was run on the later tree, and the release run was not. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release, built in both clock domains and tested at the reduced grid (commit 34d2a09 and the records after it). Release 3.0 has not been run, and the image with the mask does not yet close on grade 7 (below). The last release is 2.1, commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files, one coverage scene and one packet record in each full-grid scene. The first two were made again in the same checkout and the full-grid scenes were not, as the record describes. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
+* The land and blanking mask is built: the `MASK_*` registers, page states, row buffer and switch at north in `rtl/control/mask_control.sv`, the load and read-back clients on a second bus B crossing from the control clock, the setting and loss count in the antenna state (sent again whenever it differs), the setting carried with each row through the binner and the waiting slot, the report back to the control domain, and the normalizer's mask read with the masked rule, the shared time-out, the loss mark and the owed-word count (which also fixes finding D1 for the clutter read). Its unit testbenches were written from the specification apart from the RTL: `make -C tb/dev/front normalizer_mask` (67 rows a seed, five seeds) and `make -C tb/dev/host mask_control mask_control_product` (both grids) pass, and their planted faults are caught (`doc/verification.rst`).
+* Six mask scenes at the pins pass against the bit-exact model on commit 34d2a09 or, for `mask_load` and `mask_pll_loss`, in its CI run: `mask_load` (load, read-back and select over Ethernet, classes in turn, requests on both ports), `mask_refused`, `mask_resets` (update and SDRAM B resets in mid-load with a command in the first control cycle after each), `mask_north` (switches with row 31 held past north), `mask_pll_loss` and `coast` (a coast and a silent sector, unmasked when it transmits, an SDRAM B reset and a reload). `coast` found a sequencer fault that set the wrong row's clutter tag after a row that wrote no clutter row, which also hit rows cut by a bus B time-out (`runs/coast-clutter-tag.md`, fixed). A 16-word `MASK_DATA` write takes 195 control cycles, so a product page loads in about 32 ms (`doc/host.rst`).
+* The model figures with a coast and blanking sectors (`runs/model-figures.md`, D, commit 21e9cad): land gives 673 false plots a scan with the mask off and none with it on, false plots near the coast fall from 23.9 to 0, Pd away from the mask is unchanged (0.354 at 12 dB, 0.724 at 15 dB over the same meetings), and a craft crossing a 4-row silent sector coasts 2.5 scans and 47 of 48 are detected again at the first meeting after it.
+* The fault table gains two faults drawn from `mask_control.sv` with a mask check (the unit testbench and the `coast` scene), and CI catches both (F016, F017).
 * The grade 8 release rule. Seeds 1, 3 and 4 of commit 2e0f60a meet every clock on grade 8, hold included, and seed 2 misses only the transmit clock (98.41 MHz). The update clock reaches 115.94 to 131.22 MHz and SDRAM 111.20 to 123.03 MHz on all four seeds. Hold slack is at least 0.263 ns, and every crossing between clocks routes within 3.32 ns against bounds of 8 ns or more. In run Y, grade 8 seed 1 meets every clock and seed 2 misses the update clock (107.05 MHz); seeds 3 and 4 were not placed there.
 * On grade 7, release 2.1 seed 1 meets every clock with hold (update 117.41, SDRAM 102.85, transmit 142.82, link 142.39 MHz), the first committed grade 7 seed to do so. The link SCLK, the RGMII receive and the control clocks meet on all four seeds, and hold slack is at least 0.295 ns. Run Y meets the grade 7 rule: seeds 1 and 3 meet every clock, hold included (update 115.65 and 122.77, SDRAM 104.10 and 108.65, transmit 144.51 and 147.30, link 127.58 and 125.88 MHz), and their worst-path listings pass.
 * The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those listed below and in `doc/streamer.rst`. Since release 2.0 the lane array and the normalizer hold their read slices (the normalizer's built to take a second read stream), the sequencer counts prefetch words from the lane array's own registered pulse (the release 2.0 netlist had merged the window's `second_half` into `tbd_top`'s copy, which is what the listing showed), the binner takes the antenna word into an input stage before its compare (the row decision comes two update cycles after the word, `doc/specification.rst`), and the crossings count accepted writes and decide their read orphan flags from local flops. Reviews are in `doc/design_review.rst`.
@@ -82,7 +86,7 @@ Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run 
 * The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
 * The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
 * The rotation wrap, the SDRAM drain before a sequenced reset, and every top-level pin with its I/O standard (`make pin-check`), as before.
-* CI passes: a clean clone of commit fa7151e run with an empty HOME gave 25 passed, 0 failed and no known miss in 1,114 s (`runs/ci-clean-clone.md`).
+* CI passes: a clean clone of commit 34d2a09 run with an empty HOME gave 28 passed, 0 failed and one known miss (`link-pins-grade7`) in 1,896 s (`runs/ci-clean-clone.md`).
 
 ### Open
 
@@ -91,7 +95,10 @@ Release 2.1 is commit 2e0f60a. Its figures come from `make release SPEED=7` run 
 * Run Z (`runs/pnr-full-grade7.md`) takes out the two new paths of run Y, the binner's `close_wait` compare on the update clock and the sweep buffer's block enables on the link SCLK. On 5d13437, grade 7 seeds 2 and 4 meet every clock and hold (update 119.26 and 120.82 MHz, SCLK 127.50 and 132.63 MHz). Seeds 1 and 3 and grade 8 were not placed on it. The receiver on its pins out of context now misses 160 MHz on grade 7 (155.76 MHz, the framer's CRC step), which CI lists as a known miss.
 * The worst-path listing fails on release 2.1 grade 7 seeds 1, 3 and 4 and on all four grade 8 seeds, on SDRAM paths from the controller's `read_valid` flop into crossing B's read FIFO accept and free count. The read word stage of the later tree takes them out (run Y's listings pass on grade 7 seeds 1 and 3 and grade 8 seed 1). Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that, and crossing B's command-ready close copy reaching sequencer flops, possibly a merged flop, not checked. The release counts cross-unit paths only on the update and SDRAM clocks.
 * Route time on release 2.1 was 326 to 3,226 s (grade 8 seed 3), before the reset copies. Run Y placed six seeds with them, so the slow case is not shown gone. The copies cost 1,055 flops and about 550 LUTs, mostly lane schedule flops that Yosys no longer merges across lanes.
-* The land and blanking mask (third release) is specified, reviewed and modelled, and not built. `doc/specification.rst`, `doc/interface.rst`, `doc/streamer.rst` and `doc/host.rst` give the design, the page handover passes its Murphi model (`formal/streamer/mask.m`, 6.26 M and 4.65 M states, eleven planted variants caught), and the review found ten faults in the first draft (K1 to K10) beside M1 to M4 (`doc/design_review.rst`). None of the fourteen planned mask cases has run. The review left two contradictions outside the mask sections (the clutter tag clears of the specification, and bus B's control-side crossing in the clock plan), and the model leaves out the row buffer and the read-back client.
+* Release 3.0 has not been run. The full-grid scenes have not run with a mask in use. The testbench's support for the model's `mask_preload` event, which those scenes need, is not in the tree yet.
+* Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8, because the testbench cannot pause the refresh), a loss while a switch waits, two switches in a row and an overrun at the switch (counterexamples 3 and 4), a read-back right after a row write (K6), port A's reply dropped on a read sent on both ports (K7), a full-rate load from the first cycle after a reset (K9), a select and an open of one page from both ports in one cycle (the model refuses to generate it), the 40-cycle assertion on the two mask crossings (K3), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The two contradictions left by the mask review stay: the specification's list of clutter tag clears lacks the skipped write-back, and the clock plan's text on bus B's control-side crossing (`doc/design_review.rst`).
+* In the model's M1 sequence a blanked sector that transmits again under the mask still gives about three times the open-sea false plot rate (7 to 9 a scan against about 2.7) at the end of the twelve-scan run. We expect the single-scan seeding of the clutter map to cause it, but that has not been shown, and the run ends before the excess could fade (`runs/model-figures.md`, D).
+* CI took 1,896 s on commit 34d2a09, past its twenty-minute aim, because `faults-quick` now runs the two mask faults through lint, the unit testbenches and the mask check (1,602 s).
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
-* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); a clutter read that times out without a bus B close lets its late words reach the next row (finding D1, to be fixed with the mask read); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.
+* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.
 * The duplicate finder flags shapes left as they are: the async FIFO's two split decode blocks, the binner's two antenna register stages and the crossing's reset blocks.
