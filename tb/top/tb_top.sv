@@ -394,6 +394,46 @@ module tb_top #(
   end
 `endif
 
+  // Preloaded mask page. Its words are already in bus B through
+  // preload_b.hex, so we set mask_control as after a load and a select that
+  // took effect, on the same control edge as the antenna state. The first
+  // row of the run then takes the setting with its rotation and azimuth, as
+  // the model has it from power-up. MASK_STATUS keeps 0 rows written, as in
+  // the model.
+  bit                     mask_preload_wanted = 1'b0;
+  tbd_pkg::mask_setting_t mask_preload_setting;
+  int                     mask_preload_rows = 0;
+
+`ifdef NETLIST
+  task automatic mask_preload_start();
+    fail("a preloaded mask needs the RTL");
+  endtask
+`else
+  task automatic mask_preload_start();
+    wait (dut.reset_control === 1'b0);
+    @(negedge dut.clk_control);
+    dut.u_mask.page_state <= (mask_preload_setting.page == 2'd1) ? {2'd0, 2'd2} : {2'd2, 2'd0};
+    dut.u_mask.setting <= mask_preload_setting;
+    dut.u_mask.waiting_valid <= 1'b0;
+    dut.u_mask.held <= 2'd0;
+    dut.u_mask.loss_count <= 2'd0;
+    dut.u_mask.loss_seen <= 1'b0;
+    $display("%0d ns tb: mask page %0d loaded and in use, land %0d blanking %0d", $time,
+             mask_preload_setting.page - 1, mask_preload_setting.land, mask_preload_setting.blanking);
+  endtask
+
+  // Every row of the run, in its first rotation or the next, must close
+  // with the preloaded setting
+  always @(negedge dut.clk_update)
+    if (mask_preload_wanted && dut.row_closed && 16'(dut.u_binner.row_rotation - 16'(preload_rotation)) <= 16'd1) begin
+      mask_preload_rows++;
+      if (dut.u_binner.row_mask != mask_preload_setting)
+        fail($sformatf("row %0d of rotation %0d closed with mask setting %b, %b preloaded",
+                       dut.u_binner.row_azimuth, dut.u_binner.row_rotation, dut.u_binner.row_mask,
+                       mask_preload_setting));
+    end
+`endif
+
   // Timeline playback
   task automatic wait_until_ns(input longint time_ns);
     if (real'(time_ns) > $realtime) #(real'(time_ns) - $realtime);
@@ -467,6 +507,17 @@ module tb_top #(
       if ($sscanf(line, "%d %s %d %d %d", time_ns, event_name, preload_rotation, preload_count, preload_period) != 5)
         fail({"bad preload event: ", line});
       else fork preload_start(); join_none
+    end else if (event_name == "mask_preload") begin
+      if ($sscanf(line, "%d %s %d %s", time_ns, event_name, number, text) != 4 || text.len() != 5
+          || text.substr(0, 1) != "0x" || number < 0 || number > 1)
+        fail({"bad mask_preload event: ", line});
+      else begin
+        flag = text.substr(2, 4).atohex();
+        mask_preload_setting = '{page: 2'(flag), land: flag[8], blanking: flag[9], switch_number: 1'b0};
+        if (mask_preload_setting.page != 2'(number + 1)) fail({"mask_preload page and select disagree: ", line});
+        mask_preload_wanted = 1'b1;
+        fork mask_preload_start(); join_none
+      end
     end else if (event_name == "clock_stop") begin
       board_clock = 1'b0;
       clock_stopped = 1'b1;
@@ -929,6 +980,10 @@ module tb_top #(
     if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
     if (!outputs_checked && !clock_stopped) fail("the image never left reset");
     if (!outputs_checked && clock_stopped) $display("tb: the board clock was stopped and the image never left reset");
+    if (mask_preload_wanted) begin
+      $display("tb: %0d rows of the run checked for the preloaded mask setting", mask_preload_rows);
+      if (mask_preload_rows == 0) fail("no row of the run closed after the mask preload");
+    end
     // Host commands can reset the link or the whole image, which relocks too.
     // Without sweeps the link never locks and keeps trying.
     if (sweep_start.size() > 0 && !link_disturbed && !commands_reset && relocks != 0)
