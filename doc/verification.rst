@@ -723,12 +723,42 @@ Both were seen failing on bad input: a ``CONTROL`` reset write with no command b
 
 The first runs, on a trial merge of the two sides taken before commit 128afe5, failed from the first valid row of scan 1 on. In ``mask_load`` the first mismatch was ``port a rotation 2 row 9: video differs from byte 17``, and ``mask_refused`` failed the same way (203 passed, 60 failed). The normalizer read page 0 row 9 at 0x0019090, the page's word address, while bus B's commands carry byte addresses, so it took backpointer words as its mask, and a row that was never masked in the model gave ``z = 0`` in the RTL. Register replies and read-backs matched, because the load and the read-back both use byte addresses. With the normalizer's address changed to ``NAZ*NR*50 + page*NAZ*NR/4 + row*NR/4`` in a copy, ``mask_load``, ``mask_refused``, ``mask_resets`` and ``mask_north`` passed, and commit 128afe5 of the update side makes the same change.
 
+Preloaded mask
+~~~~~~~~~~~~~~
+
+A preloaded scene can start with a mask page in use (``mask_preload`` in the model's documentation). The page words come with the other bus B stores in ``preload_b.hex``, at the page's word addresses. At the ``mask_preload`` event the testbench sets ``mask_control`` by hierarchical assignment, on the same control clock edge as the antenna state of the ``preload`` event: that page loaded and the other empty, the setting of the event with switch number 0, no switch waiting, no page held, loss count 0 and ``MASK_STATUS`` bit 18 clear. The rows written stay at 0, as in the model. The setting enters the antenna word at once, so the binner takes it with the rotation and azimuth of the run's first row. The testbench then checks that every row of the run, in the preloaded rotation or the next, closes with that setting in ``row_mask`` of the binner, and fails a run in which no row was checked. Like the other preloads, this needs the RTL.
+
+Note that the model comparison cannot see a missing preload. The model masks the page from power-up, so every masked cell holds 0 in the preloaded clutter map, and a preloaded run visits each row only once. An unmasked cell whose stored value is below ``CMIN`` is seeded from its data with ``z = 0``, which is exactly what the mask gives, and the two would part only at the next visit of the row. The row check of the testbench is therefore what fails a bad preload.
+
+.. list-table:: Preloaded mask, testbench of commit 7345d4b
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Run
+     - Content
+     - Result
+   * - ``tests/run_case.sh mask_preload``
+     - reduced grid from the stores after three scans, rows 28 to 31 and 0 to 7, page 0 in use with both classes, a coast across north with a craft on it, a silent sector in rows 2 to 4 and two craft at sea
+     - passes, 26 passed, 12 rows checked, 67 s of simulation
+   * - the same with ``dut.u_mask.setting`` left at none in a copy of ``tb_top``
+     - bad input
+     - fails with 12 errors, the first ``row 28 of rotation 4 closed with mask setting 00000, 01110 preloaded``, while the model comparison passes (26 passed)
+   * - the same with the ``mask_preload`` line taken out of ``timeline.txt``
+     - bad input, no setting in the RTL and no row check
+     - passes the model comparison (26 passed), which shows the blind spot above
+
+``smoke`` (162 passed) and ``preload`` (28 passed) pass with the same testbench. ``make lint`` passes. ``mask_preload`` is not yet a CI stage and is not in ``MASK_CASES``.
+
+The two full-grid scenes (``release/full_grid_60rpm`` and ``release/full_grid_63rpm``) now run with a mask in use, so that the busy fraction of the lanes is measured with the mask read in every row. Both have a coast in rows 200 to 599 over cells 900 to 1,023, 25 dB above the sea, and a silent sector in rows 1,000 to 1,005. Page 0 covers both and is preloaded with both classes enabled, and the targets near north at cells 300 and 700 stay clear of it. Because ``mask_preload`` is only for preloaded scenes, both scenes now start from the model's stores after two scans, at row 24 of scan 2, and run 2,032 rows, the most that a preload allows (``NAZ`` - 16). The last 16 rows still cross north, and every row now has a full scan of predecessors, where before only the last 16 had. Rows 0 to 23 of a scan are no longer run, and the antenna locks by backdoor instead of through its interval filter. The model writes each scene in about 20 s, with 0.57 GB of bus A stores and 0.45 GB of bus B stores, and now predicts plots (4 packets at 60 rpm and 2 at 63 rpm, where the last two at both rates come from the two craft near north). The figures in the table of cases and in the release records are those of the earlier scenes from power-up without a mask.
+
+The full-grid runs with the mask were only started. Both scenes were generated on commit 2990600, and the 60 rpm scene ran for about 13 min of wall time with ``LANE_BUSY=1`` before it was stopped, reaching 39.1 ms of device time at about 21 s per ms on a loaded machine. A run of ``release/full_grid_preload`` with ``STOP_NS`` beside it ran at about the same rate, so the slowdown against the release records comes from the load and not from the mask. A whole run would take about 6 h at that load. The first 68 rows, cut from ``expected.txt`` with the received frames as they stood, pass the model comparison (138 passed, 0 failed, video of both ports and the two register replies). ``lane_busy_report.py`` gives 36,902 busy cycles against 53,680 (0.687) on all 66 timed rows, as without the mask. Those rows lie before the coast and the sector, and the testbench's summary line with the count of checked rows was lost when the simulator was stopped. The 63 rpm scene was only generated, and neither scene has run to the end.
+
 Page load time
 ~~~~~~~~~~~~~~
 
 The testbench counts the control cycles that the register bus spends on each executed ``MASK_DATA`` write of 16 words, from its first cycle in the receive state to the last byte of its reply, and prints them at the end of the run. It was 193 cycles for every one of the 32, 64, 74 and 136 such writes in ``mask_load``, ``mask_refused``, ``mask_pll_loss`` and ``mask_resets``. That is the 88 bytes in, one cycle of checks, 16 write cycles and the 88 bytes out. The host guide derives the product's page load time from it.
 
-Not run for the mask: any scene on the netlist or under Icarus, the planted faults that the plan asks for (one rule removed from a copy of the RTL for each case), a whole CI run with the new stages, and the full grid.
+Not run for the mask: any scene on the netlist or under Icarus, the planted faults that the plan asks for (one rule removed from a copy of the RTL for each case), a whole CI run with the new stages, and the full grid to the end (Preloaded mask).
 
 ``make model`` runs the handover model with the streamer and register models. Its two mask runs and eleven planted variants passed on commit efc3dbe, and the whole target passed on commit 9db0807 (Plane streamer and row sequencer, Model of the page handover).
 
