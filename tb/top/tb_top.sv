@@ -512,8 +512,12 @@ module tb_top #(
           || text.substr(0, 1) != "0x" || number < 0 || number > 1)
         fail({"bad mask_preload event: ", line});
       else begin
-        flag = text.substr(2, 4).atohex();
-        mask_preload_setting = '{page: 2'(flag), land: flag[8], blanking: flag[9], switch_number: 1'b0};
+        text = text.substr(2, 4);
+        flag = text.atohex();
+        mask_preload_setting.page = 2'(flag);
+        mask_preload_setting.land = flag[8];
+        mask_preload_setting.blanking = flag[9];
+        mask_preload_setting.switch_number = 1'b0;
         if (mask_preload_setting.page != 2'(number + 1)) fail({"mask_preload page and select disagree: ", line});
         mask_preload_wanted = 1'b1;
         fork mask_preload_start(); join_none
