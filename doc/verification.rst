@@ -730,7 +730,7 @@ A preloaded scene can start with a mask page in use (``mask_preload`` in the mod
 
 Note that the model comparison cannot see a missing preload. The model masks the page from power-up, so every masked cell holds 0 in the preloaded clutter map, and a preloaded run visits each row only once. An unmasked cell whose stored value is below ``CMIN`` is seeded from its data with ``z = 0``, which is exactly what the mask gives, and the two would part only at the next visit of the row. The row check of the testbench is therefore what fails a bad preload.
 
-.. list-table:: Preloaded mask, testbench of commit 7345d4b
+.. list-table:: Preloaded mask, testbench of commit 2f26d02
    :header-rows: 1
    :widths: 24 46 30
 
@@ -747,7 +747,7 @@ Note that the model comparison cannot see a missing preload. The model masks the
      - bad input, no setting in the RTL and no row check
      - passes the model comparison (26 passed), which shows the blind spot above
 
-``smoke`` (162 passed) and ``preload`` (28 passed) pass with the same testbench. ``make lint`` passes. ``mask_preload`` is not yet a CI stage and is not in ``MASK_CASES``.
+``smoke`` (162 passed) and ``preload`` (28 passed) pass with the same testbench, and ``make lint`` passes. ``mask_preload`` is not yet a CI stage and is not in ``MASK_CASES``. The new lines parse under Icarus 13.0, but the testbench as a whole does not, because Icarus stops at the assignment pattern of ``config_row`` in ``tbd_top`` and at a chained ``substr().atohex()`` in ``tb_top``, so no Icarus run was made.
 
 The two full-grid scenes (``release/full_grid_60rpm`` and ``release/full_grid_63rpm``) now run with a mask in use, so that the busy fraction of the lanes is measured with the mask read in every row. Both have a coast in rows 200 to 599 over cells 900 to 1,023, 25 dB above the sea, and a silent sector in rows 1,000 to 1,005. Page 0 covers both and is preloaded with both classes enabled, and the targets near north at cells 300 and 700 stay clear of it. Because ``mask_preload`` is only for preloaded scenes, both scenes now start from the model's stores after two scans, at row 24 of scan 2, and run 2,032 rows, the most that a preload allows (``NAZ`` - 16). The last 16 rows still cross north, and every row now has a full scan of predecessors, where before only the last 16 had. Rows 0 to 23 of a scan are no longer run, and the antenna locks by backdoor instead of through its interval filter. The model writes each scene in about 20 s, with 0.57 GB of bus A stores and 0.45 GB of bus B stores, and now predicts plots (4 packets at 60 rpm and 2 at 63 rpm, where the last two at both rates come from the two craft near north). The figures in the table of cases and in the release records are those of the earlier scenes from power-up without a mask.
 
