@@ -148,7 +148,7 @@ Results are from ``tests/run_case.sh <scene>`` on the tree of the README's figur
      - S5, control reset
      - Passes, 43 passed, 0 failed, 8.3 ms in 61 s, 2 ms of it with the board oscillator stopped.
    * - ``release/full_grid_60rpm``, ``release/full_grid_63rpm``
-     - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row
+     - Full grid, one scan and the 8-row tail, so the last 16 rows cross north with a full scan of predecessors, lane busy time and row period of every row. Since commit 2990600 both start from the model's stores after two scans with a mask page preloaded (Mask scenes, Preloaded mask), and the results in this row are those of the earlier power-up scenes
      - R1
      - Passes in the release run on commit dcd6fbb, with the same figures, and first on the RTL of commit a75c795 (``runs/full-grid.md``): 4,124 passed, 0 failed in each scene, the video of all 2,060 rows on both ports and the register replies, with the last 16 rows running from azimuth 2,038 of scan 1 to azimuth 5 of scan 2. Lanes busy 36,902 update cycles on every one of 2,053 timed rows, against 53,680 (0.687) at 60 rpm and 51,040 (0.723) at 63 rpm, no overrun. 1,006.5 ms of device time in 10,221 s and 957.0 ms in 9,756 s.
 
@@ -887,4 +887,4 @@ Open items and weaknesses
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
 * The link eye testbench runs a dwell of 160 word times with 32-sample sweeps, not the product's 1,100 with 2,048. At full size a sweep packet takes 1,027 word times on each lane, so the last words of two idle runs of 64 are 1,091 words apart, more than the 1,037 that a dwell of 1,100 allows. A dwell that starts 10 to 63 words before a packet therefore sees no whole idle run, which happens at 54 of the 7,500 start positions of a sweep period, and such a tap inside the eye fails and can split the run of passing taps. A dwell of at least 1,154 word times holds a run wherever it starts.
 * The testbench drives the relock order itself, so the timeout of ``link_relock`` is not checked against the training time here. Drift during training, a ppm offset, lane skew beyond one case and a setup and hold window at the capture are not tried.
-* The full-grid runs from power-up cover one scan after north and produce no plot. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.
+* The full-grid runs of the releases up to 2.1 started from power-up, covered one scan after north and produced no plot. The scenes now start from preloaded stores with a mask, and have not yet run to their end. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.
