@@ -227,3 +227,20 @@ On 5d13437 both seeds meet every clock, hold included (`Timing: PASS`), and the 
 The receiver on its pins out of context (`flow/ooc/link.sh`, seed 1) lost margin on grade 7. It went from 164.20 MHz on 0f54f97 to 147.25 on e6adcea and 155.76 on 5d13437, against its 160 MHz target, on the framer's CRC step from the deskew word into `crc` (1.92 ns logic, 4.50 ns routing). Neither commit changed that logic, and the receiver grew from 910 to 935 LUT4 and from 771 to 776 flip-flops. On grade 8 it passes at 176.65 MHz, and `link_core` alone on grade 7 seed 1 passes at 165.59 MHz (158.60 in `runs/ooc-link.md`). CI stage `link-pins-grade7` is listed as a known miss until the CRC path is registered.
 
 Seeds 1 and 3 and grade 8 were not placed, so the release rule was not judged on 5d13437. The route times of e6adcea were not kept, because the runs of 5d13437 wrote over them. On 5d13437, lint, the link testbench, the binner's bounded check with its five planted faults, and the `smoke` (162) and `resets` (429) scenes pass. `make unit` (10 passed) and the binner's developer testbenches and mutants (25 of 26 caught, one listed as equivalent) passed on e6adcea, whose binner is that of 5d13437. Of `tb/dev/infra/mutants.sh` only the two new link faults were run. The link eye cases, the full-grid scenes and the four-state run were not run, and the link testbench on the netlist (`make -C tb/dev/infra link_netlist`) was stopped after 30 minutes without a result.
+
+## Run AA, the mask merged (commit 2ea1ea9)
+
+Commit 2ea1ea9 merges the land and blanking mask of both clock domains with the binner and sweep buffer changes of run Z. It was placed from a clean clone with `make synth`, then `make pnr` on grade 7 seeds 1 to 4 and grade 8 seeds 1 and 3 side by side, and `make timing-report` per seed. Synthesis maps 162 DP16KD of 208. The placement of grade 7 seed 3 is in `placement-mask-grade7-seed3.png`.
+
+| Run, grade, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) |
+|---|---|---|---|---|---|---|
+| AA, 7, 1 | 105.09 | 85.24 | 140.90 | 121.95 | 138.18, 160.90 | 71.88 |
+| AA, 7, 2 | 99.25 | 84.64 | 128.17 | 124.10 | 157.21, 135.17 | 76.41 |
+| AA, 7, 3 | 112.94 | 92.70 | 141.68 | 122.43 | 149.77, 164.85 | 73.39 |
+| AA, 7, 4 | 97.30 | 81.33 | 166.03 | 127.98 | 156.74, 157.31 | 71.15 |
+| AA, 8, 1 | 128.14 | 100.50 | 160.69 | 146.56 | 164.55, 181.92 | 85.95 |
+| AA, 8, 3 | 110.28 | 102.28 | 174.86 | 133.53 | 177.84, 179.50 | 84.62 |
+
+Hold slack is at least 0.228 ns on every clock of every seed. Grade 7 misses on every seed. The SDRAM paths run from crossing B's per-client `read_offer` flop into the controller's `staged_take` and on into `write_wait_next` and the command flops (11.7 to 12.3 ns on seeds 1 and 4), because bus B's controller now arbitrates eight client places (five update-side clients, the two mask clients and one idle place) against four before. The update misses are the normalizer's `mask_command_ready` into `mask_finished` (seed 1, -0.426 ns) and crossing B client 2's `orphan_write_next` carry chain (seed 4, -1.188 ns).
+
+A change outside the tree, commit a663c0d, registers each context's eligibility from its next state and the mask of places after the selected one. Its grade 7 seed 4 routed with SDRAM at 109.64 MHz, RGMII TX 144.20 MHz and update 97.43 MHz, from the end of its `nextpnr.log`. Its seed 1 was stopped before routing finished, and its tests, its timing report and its worst-path listing were not run, so it is not merged.
