@@ -663,9 +663,23 @@ module tb_top #(
   // sweep stream into the binner around that north (0 is the first), so that
   // the last row of the rotation closes late.
   bit first_cycle_commands = 1'b0;
-  bit first_cycle_moved [int];
 
   initial first_cycle_commands = $test$plusargs("first_cycle_commands");
+
+`ifdef NETLIST
+  task automatic move_first_cycle_command(input int index);
+  endtask
+
+  function automatic bit first_cycle_moved_at(input int index);
+    return 1'b0;
+  endfunction
+
+  initial begin
+    if ($test$plusargs("first_cycle_commands")) fail("first-cycle commands need the RTL");
+    if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
+  end
+`else
+  bit first_cycle_moved [int];
 
   function automatic bit command_line(input string line, output string port, output string payload);
     longint time_ns;
@@ -676,22 +690,15 @@ module tb_top #(
   // Reset bits 13:8 of a CONTROL write, zero for any other command
   function automatic logic [5:0] control_reset_bits(input string payload);
     logic [31:0] value;
-    string       field;
     if (payload.len() < 32 || payload.substr(8, 9) != "02" || payload.substr(16, 23) != "00000003") return '0;
-    field = payload.substr(24, 31);
-    value = field.atohex();
+    value = payload.substr(24, 31).atohex();
     return value[13:8];
   endfunction
 
-`ifdef NETLIST
-  task automatic move_first_cycle_command(input int index);
-  endtask
+  function automatic bit first_cycle_moved_at(input int index);
+    return first_cycle_moved.exists(index);
+  endfunction
 
-  initial begin
-    if ($test$plusargs("first_cycle_commands")) fail("first-cycle commands need the RTL");
-    if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
-  end
-`else
   // The command is sent right behind the reset request and waits in its
   // port's command FIFO
   task automatic hold_after_reset(input string port, input bit sdram_b);
@@ -966,7 +973,7 @@ module tb_top #(
           void'($sscanf(timeline[i], "%d", time_ns));
           if (time_ns > end_time) break;
           wait_until_ns(time_ns);
-          if (!first_cycle_moved.exists(i)) begin
+          if (!first_cycle_moved_at(i)) begin
             play_event(timeline[i]);
             if (first_cycle_commands) move_first_cycle_command(i);
           end
