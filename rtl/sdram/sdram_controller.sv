@@ -139,9 +139,14 @@ module sdram_controller #(
   logic [CLIENTS-1:0]       staged_valid;
   logic [CLIENTS-1:0][31:0] staged_data;
   logic [CLIENTS-1:0]       staged_take;
-  logic [CLIENTS-1:0]       read_room;
-  logic [CLIENTS-1:0][1:0]  buffer_count;
-  logic [CLIENTS-1:0]       buffer_accept;
+  logic [CLIENTS-1:0]       staged_next;
+
+  // Both outcomes of this cycle's column for the data flag, worked out
+  // beside each buffer. They are kept, so that the selection below takes
+  // one flag per client and not the count and accept of each. The merged
+  // cone ran through three buffers and twice across the die (81.33 MHz on
+  // grade 7 seed 4).
+  (* keep *) logic [CLIENTS-1:0] buffer_taken_ok, buffer_kept_ok;
 
   // Each buffer is a two-word ring. A take moves only the read slot, the
   // count and the two flags, so the end of the scheduler's decision reaches
@@ -155,8 +160,9 @@ module sdram_controller #(
     assign accept = write_valid[c] && write_ready[c];
     assign count_next = count + 2'(accept) - 2'(staged_take[c]);
     assign staged_data[c] = word[read_slot];
-    assign buffer_count[c] = count;
-    assign buffer_accept[c] = accept;
+    assign staged_next[c] = (count_next != 0);
+    assign buffer_taken_ok[c] = count == 2'd2 || (count == 2'd1 && accept);
+    assign buffer_kept_ok[c] = count != 2'd0 || accept;
 
     always_ff @(posedge clk)
       if (accept) word[write_slot] <= write_data[c];
@@ -172,16 +178,10 @@ module sdram_controller #(
         if (accept) write_slot <= !write_slot;
         if (staged_take[c]) read_slot <= !read_slot;
         count <= count_next;
-        staged_valid[c] <= (count_next != 0);
+        staged_valid[c] <= staged_next[c];
         write_ready[c] <= (count_next != 2'd2);
       end
   end
-
-  // One READ more than the room allows can follow a fall of read_ready,
-  // which the crossing's stop level leaves room for
-  always_ff @(posedge clk or posedge reset)
-    if (reset) read_room <= '0;
-    else read_room <= read_ready;
 
   assign column = address[9:0];
   assign bank = address[11:10];
@@ -192,25 +192,12 @@ module sdram_controller #(
   // ahead, so the column decision reaches it through one multiplexer. The
   // selected context and the direction change only on the way into CHECK,
   // at least two cycles before STREAM, so the flag is exact in STREAM.
-  logic [1:0] selected_count;
-  logic       selected_accept;
-  logic       selected_room;
-  logic       data_ok_taken, data_ok_kept;
+  logic selected_room;
+  (* keep *) logic data_ok_taken, data_ok_kept;
 
-  always_comb begin
-    selected_count = '0;
-    selected_accept = 1'b0;
-    selected_room = 1'b0;
-    for (int c = 0; c < CLIENTS; c++)
-      if (selected_one[c]) begin
-        selected_count = buffer_count[c];
-        selected_accept = buffer_accept[c];
-        selected_room = read_ready[c];
-      end
-  end
-
-  assign data_ok_taken = selected_count == 2'd2 || (selected_count == 2'd1 && selected_accept);
-  assign data_ok_kept = selected_count != 2'd0 || selected_accept;
+  assign selected_room = |(selected_one & read_ready);
+  assign data_ok_taken = |(selected_one & buffer_taken_ok);
+  assign data_ok_kept = |(selected_one & buffer_kept_ok);
 
   logic [9:0]                                selected_column;
   logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] command_word_address;
@@ -230,14 +217,11 @@ module sdram_controller #(
     assign command_word_address[c] = command_byte_address[c][ADDRESS_BITS-1:2];
   end
 
-  // Round-robin choice of the next context that can move
+  // Round-robin choice of the next context that can move. A context is
+  // eligible when it is active and has a word (write) or room (read).
   logic [CLIENTS-1:0]     eligible;
   logic                   any_eligible;
   logic [CLIENT_BITS-1:0] next_client;
-
-  always_comb
-    for (int c = 0; c < CLIENTS; c++)
-      eligible[c] = context_active[c] && (context_write[c] ? staged_valid[c] : read_room[c]);
 
   // The client index wraps in its own width, so CLIENTS must be a power of
   // two. A signed % here became a 32-bit divider on the SDRAM clock.
@@ -245,18 +229,24 @@ module sdram_controller #(
     $fatal(1, "CLIENTS must be a power of two");
   end
 
+  // The places after the selected one come first, then all from the bottom.
+  // Those after it are a mask registered with the choice.
+  logic [CLIENTS-1:0]     after_selected, eligible_after;
+  logic [CLIENT_BITS-1:0] first_after, first_any;
+
+  assign eligible_after = eligible & after_selected;
+  assign any_eligible = |eligible;
+
   always_comb begin
-    logic [CLIENT_BITS-1:0] candidate;
-    any_eligible = 1'b0;
-    next_client = selected;
-    for (int step = CLIENTS; step >= 1; step--) begin
-      candidate = selected + CLIENT_BITS'(step);
-      if (eligible[candidate]) begin
-        any_eligible = 1'b1;
-        next_client = candidate;
-      end
+    first_after = '0;
+    first_any = '0;
+    for (int c = CLIENTS - 1; c >= 0; c--) begin
+      if (eligible_after[c]) first_after = CLIENT_BITS'(c);
+      if (eligible[c]) first_any = CLIENT_BITS'(c);
     end
   end
+
+  assign next_client = (|eligible_after) ? first_after : (any_eligible ? first_any : selected);
 
   // Command of this cycle, one strobe per kind. The bank state and the
   // sequencing act on the strobes, so a column decision in STREAM does not
@@ -411,6 +401,7 @@ module sdram_controller #(
       ready <= 1'b0;
       selected <= '0;
       selected_one <= CLIENTS'(1);
+      after_selected <= ~CLIENTS'(1);
       address <= '0;
       left <= '0;
       writing <= 1'b0;
@@ -457,6 +448,7 @@ module sdram_controller #(
           else if (any_eligible) begin
             selected <= next_client;
             selected_one <= CLIENTS'(1) << next_client;
+            for (int c = 0; c < CLIENTS; c++) after_selected[c] <= (CLIENT_BITS'(c) > next_client);
             state <= LOAD;
           end
         LOAD: begin
@@ -584,6 +576,13 @@ module sdram_controller #(
     end
 
 `ifndef SYNTHESIS
+  // Read room as the scheduler took it before eligibility was registered
+  logic [CLIENTS-1:0] read_room;
+
+  always @(posedge clk or posedge reset)
+    if (reset) read_room <= '0;
+    else read_room <= read_ready;
+
   always @(posedge clk)
     for (int b = 0; b < 4; b++)
       assert (column_busy[b] == (column_wait[b] != 0) && read_busy == (read_gap != 0))
@@ -603,6 +602,40 @@ module sdram_controller #(
       assert (column_free == (!turn_break && !bank_busy) && write_wait == (writing && read_busy)
               && data_ok == |(selected_one & (writing ? staged_valid : read_room)))
         else $error("column_free, write_wait or data_ok differs from the flags it stands for");
+
+  // Eligibility, the mask of places after the selected one and the choice
+  // against the forms they replace, checked from the first reset on
+  logic                   choice_check_live;
+  logic [CLIENT_BITS-1:0] rotated_choice;
+  logic                   rotated_any;
+
+  initial choice_check_live = 1'b0;
+
+  always @(posedge clk or posedge reset)
+    if (reset) choice_check_live <= 1'b1;
+
+  always_comb begin
+    logic [CLIENT_BITS-1:0] candidate;
+    rotated_any = 1'b0;
+    rotated_choice = selected;
+    for (int step = CLIENTS; step >= 1; step--) begin
+      candidate = selected + CLIENT_BITS'(step);
+      if (eligible[candidate]) begin
+        rotated_any = 1'b1;
+        rotated_choice = candidate;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (choice_check_live) begin
+      for (int c = 0; c < CLIENTS; c++)
+        assert (eligible[c] == (context_active[c] && (context_write[c] ? staged_valid[c] : read_room[c]))
+                && after_selected[c] == (CLIENT_BITS'(c) > selected))
+          else $error("client %0d: eligible or the place mask differs from the flags it stands for", c);
+      assert (any_eligible == rotated_any && next_client == rotated_choice)
+        else $error("round-robin choice %0d differs from the rotated search (%0d)", next_client, rotated_choice);
+    end
 `endif
 
   // Contexts. The selected context is written back when its turn ends.
@@ -630,6 +663,32 @@ module sdram_controller #(
         if (issue_column && last_word) context_active[selected] <= 1'b0;
       end
     end
+
+  // Eligibility is a flop loaded from the next state of the context, its
+  // buffer and its read room, so the choice starts at flops inside the
+  // controller. With eight places the read room flops went to the crossing
+  // and the choice began 4 ns away from the scheduler (85.24 MHz on grade 7
+  // seed 1).
+  logic [CLIENTS-1:0] active_next, write_next;
+
+  always_comb begin
+    active_next = context_active;
+    write_next = context_write;
+    for (int c = 0; c < CLIENTS; c++)
+      if (command_valid[c] && command_ready[c]) begin
+        active_next[c] = (command_words[c] != 0);
+        write_next[c] = command_write[c];
+      end
+    if (decision_column[1] && last_word) active_next = active_next & ~selected_one;
+  end
+
+  // One READ more than the room allows can follow a fall of read_ready,
+  // which the crossing's stop level leaves room for
+  always_ff @(posedge clk or posedge reset)
+    if (reset) eligible <= '0;
+    else
+      for (int c = 0; c < CLIENTS; c++)
+        eligible[c] <= active_next[c] && (write_next[c] ? staged_next[c] : read_ready[c]);
 
   // command_ready leaves a flop. A context freed in this cycle takes its
   // next command a cycle later, but a command waiting when ready rises is

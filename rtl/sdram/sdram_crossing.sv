@@ -195,8 +195,14 @@ module sdram_crossing #(
     // flops and the FIFO's free count stays inside the crossing. The slice is
     // never cleared, because its words are already owed, and after a close
     // they leave through the orphan path.
-    logic        slice_write_valid, slice_write_ready, write_slice_ready, write_open;
+    logic        slice_write_valid, write_slice_ready, write_open;
     logic [31:0] slice_write_data;
+
+    // The slice's ready is kept as a net of its own. Left to itself, the
+    // mapper built the take from the write FIFO's accept, so the owed
+    // counters' enables went to the FIFO and back (97.30 MHz on grade 7
+    // seed 4).
+    (* keep *) logic slice_write_ready;
 
     assign write_open = local_write || !ready_close;
 

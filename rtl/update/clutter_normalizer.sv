@@ -146,7 +146,7 @@ module clutter_normalizer #(
     logic                 waited, voided, owing, abandon;
     logic [OWED_BITS-1:0] owed;
     logic [OWED_BITS-1:0] added, added_less, negated, negated_plus;
-    logic                 waiting_now;
+    logic                 waiting_now, waiting_issued;
 
     tbd_register_slice #(.WIDTH(32)) u_slice (
       .clk, .reset, .clear(stream_close[stream]),
@@ -165,7 +165,12 @@ module clutter_normalizer #(
     // both outcomes of that cycle's drop worked out. The owing flag is the
     // next count compared with the negated addend, so the drop and the
     // ready do not wait for the adder.
-    assign abandon = waited && !waiting_now && !voided;
+    // A stream that waited has issued its command, so no handshake can come
+    // in the same cycle, and the abandon is taken without it. That keeps the
+    // crossing's command ready, which arrives from across the die, out of
+    // the loads of the owed count (105.09 MHz on grade 7 seed 1).
+    assign waiting_issued = stream_issued[stream] && stream_wanted[stream] && !voided;
+    assign abandon = waited && !waiting_issued && !voided;
 
     always_ff @(posedge clk or posedge reset)
       if (reset) begin
@@ -208,6 +213,18 @@ module clutter_normalizer #(
     always @(posedge clk)
       assert (owing == (owed != '0))
         else $error("clutter_normalizer: owing differs from the owed count of stream %0d", stream);
+
+    logic abandon_check_live;
+
+    initial abandon_check_live = 1'b0;
+
+    always @(posedge clk or posedge reset)
+      if (reset) abandon_check_live <= 1'b1;
+
+    always @(posedge clk)
+      if (abandon_check_live)
+        assert (!(waited && stream_handshake[stream]) && abandon == (waited && !waiting_now && !voided))
+          else $error("clutter_normalizer: stream %0d took a command handshake after it waited", stream);
 `endif
   end
   /* verilator lint_on PINCONNECTEMPTY */
