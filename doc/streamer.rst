@@ -258,6 +258,12 @@ Everything the scheduler sees from outside comes from flops. Each client's write
 
 The column decision (a READ or WRITE in this cycle) is one LUT of four flops: STREAM, no turn break with the bank's column timer run out, no READ within ``READ_TO_WRITE`` cycles of a WRITE, and data in hand for the selected client. Each flag is registered from its next state, and the data flag has both outcomes of the current cycle worked out ahead, with and without a word taken. The four flops are kept twice. One set drives the command, address and launch logic, and the write buffers take their words on the other set, which the placer can put beside them and the crossing, so no single-cycle loop runs from one end of the controller to the other. The decision is cycle for cycle the same as the decoded one it replaced, which simulation assertions check in every STREAM cycle.
 
+The data flag takes, for each client, the two outcomes worked out beside its write buffer (``buffer_taken_ok`` and ``buffer_kept_ok``, kept nets), and the selected client only picks one flag of each. Left to itself, the mapper built the flag from the counts and accepts of several buffers in series, and on bus B, with eight places, that cone ran from the scheduler to the buffers by the crossing and back.
+
+The round-robin choice starts at flops of its own. ``eligible`` is registered from the next state of each context, its write buffer and the crossing's ``read_ready``, so it holds in every cycle exactly what it was decoded from before (active, and a word in hand for a write or read room for a read). The places after the selected one are a mask (``after_selected``) registered with the choice. The next place is the first eligible one in that mask, or else the first eligible one from place 0. That is the same order as the search that starts after the selected place and wraps, so a context still waits at most one turn of every other place, and the selected one itself comes last. Simulation assertions check ``eligible`` and the mask against the flags they stand for, and the choice against the wrapping search, in every cycle after the first reset. The developer testbench gives the same figures as before the change, so the bus B budget below is unchanged.
+
+Each context also keeps two end flags (``context_last`` for a count of one and ``context_row_end`` for the last column of a row), registered from its own registers. The context chosen in PICK is active, so it takes no command in that cycle, and no turn is running, so LOAD finds both flags exact and picks one bit of each instead of a 15-bit count and a column behind the eight-way multiplexer. An assertion checks both flags in every LOAD cycle.
+
 .. list-table:: Timing used by the controller (assumed part figures, at 10 ns)
    :header-rows: 1
 
@@ -446,7 +452,7 @@ Normalizer
 
 The normalizer issues the mask row read with the clutter row read at row start and writes the words into a mask row buffer of its own (one ``tbd_block_ram``). The feed takes a cell only when its clutter word and its mask word are readable, with the same registered test as the clutter word. Both reads share the 2**17-cycle progress time-out. The mask read is issued only for a row whose setting has a page and an enabled class, and a seeding row issues it too. A row marked by a new loss count stops waiting for its mask words at once. The count of mask words owed is cleared by the close of bus B's update side, which the normalizer takes from its client slice.
 
-The mask row is stream 1 of the normalizer's read slices, cleared by a close copy of its own (``close_sdram_b_mask``). Each stream keeps a count of owed words. When a row stops waiting for a read whose command was accepted, the words that it has not taken are added to the count, and the stream drops that many before it serves a row again. A close drops every word in flight, so it clears the count and voids the read of the row in progress, and a read cut short by an SDRAM B reset owes nothing. The clutter read takes the same count, which fixes D1 of the design review. A row that gives up its mask read, or is marked, also stops waiting for its clutter words, because every cell still to come gives ``z = 0`` and its clutter row is not written anyway. A row whose setting has no page or no enabled class reads no mask, so a new loss count does not mark it.
+The mask row is stream 1 of the normalizer's read slices, cleared by a close copy of its own (``close_sdram_b_mask``). Each stream keeps a count of owed words. When a row stops waiting for a read whose command was accepted, the words that it has not taken are added to the count, and the stream drops that many before it serves a row again. A close drops every word in flight, so it clears the count and voids the read of the row in progress, and a read cut short by an SDRAM B reset owes nothing. A stream that waited has already issued its command, so the abandon test leaves out the command handshake of the current cycle, and the crossing's command ready, which comes from across the die, does not reach the owed count. An assertion checks that no handshake comes after a wait and that the abandon is the same as with the handshake. The clutter read takes the same count, which fixes D1 of the design review. A row that gives up its mask read, or is marked, also stops waiting for its clutter words, because every cell still to come gives ``z = 0`` and its clutter row is not written anyway. A row whose setting has no page or no enabled class reads no mask, so a new loss count does not mark it.
 
 A masked cell enters the divider as ``x = 0``, which gives ``q = 0`` and so ``z = 0`` for any ``ZBIAS``, and it packs 0 as its clutter value. A stored value below ``CMIN`` is taken as missing and the cell is seeded from its own ``x``. Like every client of the bus, the mask read's command carries a byte address (``NAZ*NR*50 + m*NAZ*NR/4 + a*NR/4`` for row ``a`` of page ``m``), and the controller drops its two low bits.
 

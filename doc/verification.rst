@@ -557,6 +557,9 @@ Showing that the checks fail
    * - link sweep buffer, read enable flops of the nibble blocks and the ``read_final`` flop
      - ``make -C tb/dev/infra mutants``, faults ``block_read_late`` (each block's enable taken from ``buffer_full[read_select]`` of the current cycle instead of the next) and ``final_single_missed`` (a single-sample sweep committed to the half in ``read_select`` not marked as ending at its first sample)
      - the first fails with the first sample of a sweep unknown or stale, the second with ``sample_last`` missing on the one-sample sweep, and each fires its own assertion in the buffer
+   * - bus B controller's registered eligibility and place mask, and the normalizer's abandon without the command handshake
+     - four copies of the tree edited by hand (not a script): eligibility not cleared after a command's last word, the first eligible place searched from the top, the normalizer's mask command left valid after it was issued, and a context's last-word flag set at a count of two
+     - the first two and the last stop ``make -C tb/dev/sdram shortest`` on the controller's eligibility, choice and end flag assertions, the third stops ``make -C tb/dev/front normalizer_mask`` on the handshake assertion, and the unedited tree passes both
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

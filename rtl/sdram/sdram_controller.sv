@@ -85,6 +85,7 @@ module sdram_controller #(
   logic [CLIENTS-1:0]                        context_write;
   logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] context_address;
   logic [CLIENTS-1:0][WORDS_BITS-1:0]        context_left;
+  logic [CLIENTS-1:0]                        context_last, context_row_end;
 
   // Scheduler
   typedef enum logic [3:0] {
@@ -199,14 +200,12 @@ module sdram_controller #(
   assign data_ok_taken = |(selected_one & buffer_taken_ok);
   assign data_ok_kept = |(selected_one & buffer_kept_ok);
 
-  logic [9:0]                                selected_column;
   logic [CLIENTS-1:0][WORD_ADDRESS_BITS-1:0] command_word_address;
   logic [WORD_ADDRESS_BITS-1:0]              selected_address;
 
   // Picked out in two steps, because Icarus takes no part select after a
   // variable index
   assign selected_address = context_address[selected];
-  assign selected_column = selected_address[9:0];
 
   // Byte addresses of the commands, whose two low bits are always zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -455,8 +454,8 @@ module sdram_controller #(
           address <= selected_address;
           left <= context_left[selected];
           writing <= context_write[selected];
-          last_word <= (context_left[selected] == WORDS_BITS'(1));
-          row_end <= (selected_column == 10'h3FF);
+          last_word <= context_last[selected];
+          row_end <= context_row_end[selected];
           state <= CHECK;
         end
 
@@ -663,6 +662,30 @@ module sdram_controller #(
         if (issue_column && last_word) context_active[selected] <= 1'b0;
       end
     end
+
+  // End flags of each context, registered from its count and column. The
+  // context chosen in PICK never changes in that cycle (it is active, so it
+  // takes no command, and no turn is running), so LOAD finds its flags exact
+  // and picks one bit of each. The compares after the multiplexers limited
+  // bus B with eight places (98.37 MHz on grade 7 seed 4).
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      context_last <= '0;
+      context_row_end <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        context_last[c] <= (context_left[c] == WORDS_BITS'(1));
+        context_row_end[c] <= (context_address[c][9:0] == 10'h3FF);
+      end
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (state == LOAD)
+      assert (context_last[selected] == (context_left[selected] == WORDS_BITS'(1))
+              && context_row_end[selected] == (selected_address[9:0] == 10'h3FF))
+        else $error("end flags of context %0d differ from its count and column", selected);
+`endif
 
   // Eligibility is a flop loaded from the next state of the context, its
   // buffer and its read room, so the choice starts at flops inside the
