@@ -227,3 +227,36 @@ On 5d13437 both seeds meet every clock, hold included (`Timing: PASS`), and the 
 The receiver on its pins out of context (`flow/ooc/link.sh`, seed 1) lost margin on grade 7. It went from 164.20 MHz on 0f54f97 to 147.25 on e6adcea and 155.76 on 5d13437, against its 160 MHz target, on the framer's CRC step from the deskew word into `crc` (1.92 ns logic, 4.50 ns routing). Neither commit changed that logic, and the receiver grew from 910 to 935 LUT4 and from 771 to 776 flip-flops. On grade 8 it passes at 176.65 MHz, and `link_core` alone on grade 7 seed 1 passes at 165.59 MHz (158.60 in `runs/ooc-link.md`). CI stage `link-pins-grade7` is listed as a known miss until the CRC path is registered.
 
 Seeds 1 and 3 and grade 8 were not placed, so the release rule was not judged on 5d13437. The route times of e6adcea were not kept, because the runs of 5d13437 wrote over them. On 5d13437, lint, the link testbench, the binner's bounded check with its five planted faults, and the `smoke` (162) and `resets` (429) scenes pass. `make unit` (10 passed) and the binner's developer testbenches and mutants (25 of 26 caught, one listed as equivalent) passed on e6adcea, whose binner is that of 5d13437. Of `tb/dev/infra/mutants.sh` only the two new link faults were run. The link eye cases, the full-grid scenes and the four-state run were not run, and the link testbench on the netlist (`make -C tb/dev/infra link_netlist`) was stopped after 30 minutes without a result.
+
+## Run AB on grade 7, bus B with the mask clients
+
+Run AA is the full image of the mask release on grade 7 (the RTL of commit 2ea1ea9, all four seeds). It missed the SDRAM clock on every seed and the update clock on seeds 1, 2 and 4, and the causes were in bus B, which now has eight controller places (five update-side clients, the two control-side mask clients and one idle place) against four before. Every per-place selection of the controller is twice as wide, and the placer spreads it between the write buffers by the crossings at the top of the die and the command logic by bank 4 at the bottom.
+
+- Seed 1, SDRAM. The `read_room` flops of the controller were placed by crossing B, and the round-robin search over eight places (seven LUT levels) started 3.88 ns of wire away from the scheduler.
+- Seed 4, SDRAM. The data flag of the column decision was mapped from the counts and accepts of three write buffers in series, from the selected flop at the bottom to the buffers at the top and back (9.96 ns of routing).
+- Seed 1, update. The crossing's command ready reached the normalizer's owed-word registers through the abandon test, five LUT levels after a 4.08 ns wire.
+- Seed 4, update. Crossing B client 2's write take went from the owed counters to the write FIFO's accept LUT and back (4.22 and 4.55 ns of routing).
+
+Commit a663c0d registers the eligibility of each place from its next state and keeps a registered mask of the places after the selected one, so the choice starts at controller flops. The data flag picks one kept flag per client, worked out beside each buffer. In the normalizer the abandon test leaves out the command handshake, which cannot come after a wait. Crossing B's slice ready is kept as a net of its own. Commit e1c01c8 adds registered end flags for each context, taken in LOAD instead of the count and column compares behind the eight-way multiplexer, which limited a663c0d on seed 4 (98.37 MHz). Each change is cycle for cycle the same as the logic it replaces. Simulation assertions check that in every cycle, and each was seen failing on a planted copy (`doc/verification.rst`). `make -C tb/dev/sdram` gives the same RESULT lines as on 2ea1ea9.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) |
+|---|---|---|---|---|---|---|---|
+| AA, 1 | **105.09** | **85.24** | 140.90 | 121.95 | 138.18, 160.90 | 71.88 | 0.394 |
+| AA, 2 | **99.25** | **84.64** | 128.17 | 124.10 | 157.21, 135.17 | 76.41 | 0.394 |
+| AA, 3 | 112.94 | **92.70** | 141.68 | 122.43 | 149.77, 164.85 | 73.39 | 0.228 |
+| AA, 4 | **97.30** | **81.33** | 166.03 | 127.98 | 156.74, 157.31 | 71.15 | 0.394 |
+| AB, a663c0d, 4 | **106.41** | **98.37** | 158.86 | 124.38 | 130.29, 147.82 | 74.26 | |
+| AB, e1c01c8, 4 | **97.43** | 109.64 | 144.20 | 135.89 | 149.68, 143.72 | 76.59 | 0.394 |
+
+The figures of a663c0d seed 4 are nextpnr's own, and its timing report was not made, because the next `make timing-report` placed the newer netlist in the same folder. Seed 1 of a663c0d was still routing after 3 h 21 min, with about 126,000 arcs overused, when it ended on a termination signal (exit 143), so it has no figures. Seed 1 of e1c01c8 was not run.
+
+```
+a663c0d seed 4  u_sdram_b.selected -> context multiplexers -> last_word / row_end     2.33 ns logic, 7.83 ns routing
+a663c0d seed 4  u_lanes.u_window.load_count -> load_accept -> write_address (CE)      1.50 ns logic, 7.90 ns routing
+e1c01c8 seed 4  u_crossing_b.g_client[2] slice_write_ready (85,28) -> write_accept -> orphan counters (49,80)
+e1c01c8 seed 4  Info: 1.08 ns logic, 9.18 ns routing
+```
+
+On seed 4 the SDRAM clock went from 81.33 to 109.64 MHz and meets its target with 9.6% to spare. The update clock still misses on seed 4. On a663c0d it was limited by the lane window's `load_accept`, which none of these commits touch, and on e1c01c8 by crossing B client 2's write take again (97.43 MHz against 97.30 in run AA). The kept `slice_write_ready` did not help, because its LUT was placed by the write FIFO at the top of the die and the owed counters at the bottom, so the path still crosses twice. Holding the FIFO's write ready in a flop beside the counters would leave one wire, and that change was not made. The normalizer's path of seed 1 was not seen again, but seed 1 was not routed, so that fix is unconfirmed.
+
+On e1c01c8, `make lint`, `make -C tb/dev/sdram` (all targets, including `pins`), `tb/dev/sdram/mutants.sh` (7 of 7), `make unit` (10 passed) and `tests/run_case.sh smoke resets` (162 and 429 passed) pass. `make -C tb/dev/front normalizer_mask clutter_normalizer normalizer_mask_late_clutter normalizer_mask_address` passes on a663c0d, whose normalizer is that of e1c01c8. The out-of-context runs of bus B and of the normalizer were not made (the bus B harness, `flow/ooc/sdram_bus_b.sh`, still builds four places), so the margin of a third over each clock is not shown. Seeds 2 and 3 and grade 8 were not placed, and the release rule was not judged.
