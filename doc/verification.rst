@@ -560,6 +560,9 @@ Showing that the checks fail
    * - bus B controller's registered eligibility and place mask, and the normalizer's abandon without the command handshake
      - four copies of the tree edited by hand (not a script): eligibility not cleared after a command's last word, the first eligible place searched from the top, the normalizer's mask command left valid after it was issued, and a context's last-word flag set at a count of two
      - the first two and the last stop ``make -C tb/dev/sdram shortest`` on the controller's eligibility, choice and end flag assertions, the third stops ``make -C tb/dev/front normalizer_mask`` on the handshake assertion, and the unedited tree passes both
+   * - crossing's copies of ``local_write`` and of the write FIFO's ready flag
+     - two copies of the tree edited by hand (not a script): the FIFO's ready copy set instead of cleared when the read side drops, and ``local_write_copy`` cleared instead of set by a move to the orphans
+     - the first stops ``make -C tb unit-async_fifo`` on ``ready copy differs`` in the block FIFO case, which is built with ``READY_COPY``, the second stops ``make -C tb/dev/sdram crossing`` on ``a copy of local_write or of the write ready differs`` for client 1, and the unedited tree passes both
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

@@ -73,7 +73,7 @@ module eth_ooc
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo (
     .write_clk(clk_update), .write_reset(reset_update), .write_close(1'b0),
-    .write_valid(payload_valid), .write_ready(payload_ready), .write_data({payload_last, payload_data}),
+    .write_valid(payload_valid), .write_ready(payload_ready), .write_ready_copy(), .write_data({payload_last, payload_data}),
     .write_free(),
     .read_clk(clk_tx), .read_reset(reset_tx), .read_close(1'b0),
     .read_valid(port_payload_valid), .read_ready(port_payload_ready),
@@ -104,7 +104,7 @@ module eth_ooc
 `ifndef ETH_PORT_PINS
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_loop (
     .write_clk(clk_rx), .write_reset(reset_rx), .write_close(1'b0),
-    .write_valid(command_valid), .write_ready(command_ready), .write_data({command_last, command_data}),
+    .write_valid(command_valid), .write_ready(command_ready), .write_ready_copy(), .write_data({command_last, command_data}),
     .write_free(),
     .read_clk(clk_tx), .read_reset(reset_tx), .read_close(1'b0),
     .read_valid(reply_valid), .read_ready(reply_ready), .read_data({reply_last, reply_data}), .read_count());

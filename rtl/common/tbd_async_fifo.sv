@@ -3,7 +3,8 @@
 // through the memory's output register into a four-place buffer of flops,
 // with a read issued while the buffer's words and the reads in flight are
 // fewer than four. write_ready is a flag registered from the next-state free
-// count, and write_free is that count.
+// count, and write_free is that count. With READY_COPY the flag has a kept
+// copy, write_ready_copy, for logic placed away from the FIFO.
 //
 // Each side can be closed on its own clock: a closed or reset side drops its
 // handshake and clears its pointer synchronously, so a neighbour that is
@@ -16,13 +17,15 @@
 module tbd_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit SPLIT_DECODE = 1'b0
+  parameter bit SPLIT_DECODE = 1'b0,
+  parameter bit READY_COPY = 1'b0
 ) (
   input  logic                  write_clk,
   input  logic                  write_reset,
   input  logic                  write_close,
   input  logic                  write_valid,
   output logic                  write_ready,
+  output logic                  write_ready_copy,
   input  logic [WIDTH-1:0]      write_data,
   output logic [DEPTH_LOG2:0]   write_free,
 
@@ -173,6 +176,26 @@ module tbd_async_fifo #(
       ready_flag <= write_accept ? stored != (DEPTH_LOG2 + 1)'(DEPTH - 1) : stored != (DEPTH_LOG2 + 1)'(DEPTH);
       free_count <= (DEPTH_LOG2 + 1)'(DEPTH) - stored - (DEPTH_LOG2 + 1)'(write_accept);
     end
+
+  // The copy has the flag's own next state, so it equals the flag in every
+  // cycle. It is a flop of its own that the placer can put by its loads.
+  if (READY_COPY) begin : g_ready_copy
+    logic ready_copy;
+
+    (* keep *) always_ff @(posedge write_clk or posedge write_reset)
+      if (write_reset) ready_copy <= 1'b0;
+      else if (dropping) ready_copy <= 1'b0;
+      else ready_copy <= write_accept ? stored != (DEPTH_LOG2 + 1)'(DEPTH - 1) : stored != (DEPTH_LOG2 + 1)'(DEPTH);
+
+    assign write_ready_copy = ready_copy && !write_close;
+
+`ifndef SYNTHESIS
+    always @(posedge write_clk)
+      assert (ready_copy === ready_flag) else $error("tbd_async_fifo: ready copy differs");
+`endif
+  end else begin : g_no_ready_copy
+    assign write_ready_copy = write_ready;
+  end
 
   // Memory write a cycle after the accept, from registers, because the
   // blocks of a deep FIFO can be placed far from the logic that feeds it

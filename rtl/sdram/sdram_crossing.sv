@@ -170,7 +170,7 @@ module sdram_crossing #(
 
     tbd_async_fifo #(.WIDTH(COMMAND_WIDTH), .DEPTH_LOG2(2)) u_command_fifo (
       .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
-      .write_valid(queued_valid), .write_ready(queued_ready),
+      .write_valid(queued_valid), .write_ready(queued_ready), .write_ready_copy(),
       .write_data(queued_command), .write_free(command_free),
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(sdram_command_valid[c]), .read_ready(sdram_command_ready[c]),
@@ -201,8 +201,14 @@ module sdram_crossing #(
     // The slice's ready is kept as a net of its own. Left to itself, the
     // mapper built the take from the write FIFO's accept, so the owed
     // counters' enables went to the FIFO and back (97.30 MHz on grade 7
-    // seed 4).
+    // seed 4). Kept alone it still left its LUT by the FIFO, which sits by
+    // its block RAM, and the take crossed to the counters (97.43 MHz on
+    // grade 7 seed 4 of run AB). So each side forms the take from flops of
+    // its own: the FIFO side from a copy of local_write, the counter side
+    // from the FIFO's copy of its ready flag. Both copies equal their
+    // originals in every cycle, so both takes are the same.
     (* keep *) logic slice_write_ready;
+    logic            fifo_write_ready_copy, local_write_copy, counter_write_ready;
 
     assign write_open = local_write || !ready_close;
 
@@ -212,8 +218,9 @@ module sdram_crossing #(
       .out_valid(slice_write_valid), .out_ready(slice_write_ready), .out_data(slice_write_data));
 
     assign write_ready[c] = write_slice_ready && write_open;
-    assign slice_write_ready = local_write || (!client_update_close && fifo_write_ready);
-    assign write_take = slice_write_valid && slice_write_ready;
+    assign slice_write_ready = local_write_copy || (!client_update_close && fifo_write_ready);
+    assign counter_write_ready = local_write || (!client_update_close && fifo_write_ready_copy);
+    assign write_take = slice_write_valid && counter_write_ready;
 
     // The client's command comes from across the die, so the accept is
     // formed from the offered flops, and its word count is registered once
@@ -300,6 +307,11 @@ module sdram_crossing #(
         if (moved_write_any) local_write <= 1'b1;
         else if (write_take && local_write) local_write <= !orphan_write_one;
       end
+
+    (* keep *) always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) local_write_copy <= 1'b0;
+      else if (moved_write_any) local_write_copy <= 1'b1;
+      else if (write_take && local_write) local_write_copy <= !orphan_write_one;
 
     // SDRAM side: words and completions the controller still owes
     logic [OWED_BITS-1:0] sdram_owed_read, sdram_owed_write, sdram_owed_write_sum;
@@ -545,8 +557,11 @@ module sdram_crossing #(
 `ifndef SYNTHESIS
     always @(posedge sdram_clk)
       assert (owed_sdram_close == counter_sdram_close) else $error("client %0d: close copies differ", c);
-    always @(posedge update_clk)
+    always @(posedge update_clk) begin
       assert (local_write == (orphan_write != 0)) else $error("client %0d: local_write differs from its counter", c);
+      assert (local_write_copy == local_write && slice_write_ready == counter_write_ready)
+        else $error("client %0d: a copy of local_write or of the write ready differs", c);
+    end
 
     // Write words accepted less words taken, against the counters that
     // hold them, including a count still on its way to the owed adders
@@ -599,9 +614,10 @@ module sdram_crossing #(
     // Write data
     logic [DATA_DEPTH_LOG2:0] write_free;
 
-    tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_write_fifo (
+    tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2), .READY_COPY(1'b1)) u_write_fifo (
       .write_clk(update_clk), .write_reset(update_reset), .write_close(client_update_close),
-      .write_valid(slice_write_valid && !local_write), .write_ready(fifo_write_ready),
+      .write_valid(slice_write_valid && !local_write_copy), .write_ready(fifo_write_ready),
+      .write_ready_copy(fifo_write_ready_copy),
       .write_data(slice_write_data), .write_free(write_free),
       .read_clk(sdram_clk), .read_reset(sdram_reset), .read_close(client_sdram_close),
       .read_valid(write_fifo_valid), .read_ready(write_fifo_take),
@@ -669,7 +685,7 @@ module sdram_crossing #(
 
     tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) u_read_fifo (
       .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(client_sdram_close),
-      .write_valid(read_word_valid), .write_ready(read_fifo_ready),
+      .write_valid(read_word_valid), .write_ready(read_fifo_ready), .write_ready_copy(),
       .write_data(read_word_data), .write_free(read_fifo_free),
       .read_clk(update_clk), .read_reset(update_reset), .read_close(client_update_close),
       .read_valid(fifo_read_valid), .read_ready(read_ready[c]),
@@ -727,7 +743,7 @@ module sdram_crossing #(
 
     tbd_async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_done_fifo (
       .write_clk(sdram_clk), .write_reset(sdram_reset), .write_close(client_sdram_close),
-      .write_valid(sdram_done[c] && !sdram_local_done), .write_ready(done_fifo_ready),
+      .write_valid(sdram_done[c] && !sdram_local_done), .write_ready(done_fifo_ready), .write_ready_copy(),
       .write_data(1'b1), .write_free(),
       .read_clk(update_clk), .read_reset(update_reset), .read_close(client_update_close),
       .read_valid(done_fifo_valid), .read_ready(1'b1),

@@ -243,7 +243,7 @@ module tbd_top #(
 
   tbd_async_fifo #(.WIDTH(18), .DEPTH_LOG2(9)) u_sweep_fifo (
     .write_clk(link_sclk), .write_reset(reset_link), .write_close(close_link_update),
-    .write_valid(link_sample_valid), .write_ready(link_sample_ready),
+    .write_valid(link_sample_valid), .write_ready(link_sample_ready), .write_ready_copy(),
     .write_data({link_sample_first, link_sample_last, link_sample_data}), .write_free(),
     .read_clk(clk_update), .read_reset(reset_binner), .read_close(close_link_binner),
     .read_valid(sweep_fifo_valid), .read_ready(sweep_fifo_ready),
@@ -780,7 +780,7 @@ module tbd_top #(
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_a (
     .write_clk(clk_update), .write_reset(reset_tee), .write_close(close_eth_a_tee),
-    .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_data({copy_last[0], copy_data[0]}),
+    .write_valid(copy_valid[0]), .write_ready(copy_ready[0]), .write_ready_copy(), .write_data({copy_last[0], copy_data[0]}),
     .write_free(copy_free[0]),
     .read_clk(clk_tx), .read_reset(reset_tx_a), .read_close(close_tx_a_fifo),
     .read_valid(fifo_payload_valid[0]), .read_ready(fifo_payload_ready[0]),
@@ -788,7 +788,7 @@ module tbd_top #(
 
   tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(12), .SPLIT_DECODE(1)) u_payload_fifo_b (
     .write_clk(clk_update), .write_reset(reset_tee), .write_close(close_eth_b_tee),
-    .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_data({copy_last[1], copy_data[1]}),
+    .write_valid(copy_valid[1]), .write_ready(copy_ready[1]), .write_ready_copy(), .write_data({copy_last[1], copy_data[1]}),
     .write_free(copy_free[1]),
     .read_clk(clk_tx), .read_reset(reset_tx_b), .read_close(close_tx_b_fifo),
     .read_valid(fifo_payload_valid[1]), .read_ready(fifo_payload_ready[1]),
@@ -1063,7 +1063,7 @@ module tbd_top #(
 
     tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_command_fifo (
       .write_clk(rx_clock_each[port]), .write_reset(rx_reset_each[port]), .write_close(close_rx_copy),
-      .write_valid(command_slice_valid), .write_ready(command_slice_ready),
+      .write_valid(command_slice_valid), .write_ready(command_slice_ready), .write_ready_copy(),
       .write_data(command_slice_data), .write_free(),
       .read_clk(clk_control), .read_reset(reset_control), .read_close(close_control_copy),
       .read_valid(command_valid[port]), .read_ready(command_ready[port]),
@@ -1073,7 +1073,7 @@ module tbd_top #(
     // payload FIFOs, and its single decode register came next in line there
     tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9), .SPLIT_DECODE(1)) u_reply_fifo (
       .write_clk(clk_control), .write_reset(reset_control), .write_close(close_control_copy),
-      .write_valid(reply_valid[port]), .write_ready(reply_ready[port]),
+      .write_valid(reply_valid[port]), .write_ready(reply_ready[port]), .write_ready_copy(),
       .write_data({reply_last[port], reply_data[port]}), .write_free(),
       .read_clk(clk_tx), .read_reset(tx_reset_each[port]), .read_close(close_tx_copy),
       .read_valid(tx_reply_valid[port]), .read_ready(tx_reply_ready[port]),

@@ -60,7 +60,7 @@ module async_fifo_check #(
 
   logic                write_reset = 1'b1, write_close = 1'b0, write_valid = 1'b0;
   logic                read_reset = 1'b1, read_close = 1'b0, read_ready = 1'b0;
-  logic                write_ready, read_valid;
+  logic                write_ready, write_ready_copy, read_valid;
   logic [WIDTH-1:0]    write_data = '0, read_data;
   logic [DEPTH_LOG2:0] write_free, read_count;
 

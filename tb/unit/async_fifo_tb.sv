@@ -4,11 +4,13 @@
 // when the write side reopens, so a word lost, repeated or left over from
 // an earlier epoch shows as a mismatch. A distributed and a block RAM FIFO,
 // each with and without the split decode, run the same test side by side.
+// The block FIFO without the split decode keeps a copy of its ready flag,
+// whose assertion compares it with the flag in every cycle.
 `timescale 1ns/1ps
 module async_fifo_tb;
 
   async_fifo_case #(.DEPTH_LOG2(3)) distributed ();
-  async_fifo_case #(.DEPTH_LOG2(9)) block ();
+  async_fifo_case #(.DEPTH_LOG2(9), .READY_COPY(1'b1)) block ();
   // With the split decode the pointer round trip at the rate phase's clocks
   // is longer than 12 words, so the distributed FIFO with it has 16 words
   async_fifo_case #(.DEPTH_LOG2(4), .SPLIT_DECODE(1'b1)) distributed_split ();
@@ -29,7 +31,8 @@ endmodule
 
 module async_fifo_case #(
   parameter int DEPTH_LOG2 = 3,
-  parameter bit SPLIT_DECODE = 1'b0
+  parameter bit SPLIT_DECODE = 1'b0,
+  parameter bit READY_COPY = 1'b0
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -56,11 +59,11 @@ module async_fifo_case #(
 
   logic                  write_reset = 1'b1, write_close = 1'b0, write_valid = 1'b0;
   logic                  read_reset = 1'b1, read_close = 1'b0, read_ready = 1'b0;
-  logic                  write_ready, read_valid;
+  logic                  write_ready, write_ready_copy, read_valid;
   logic [31:0]           write_data = '0, read_data;
   logic [DEPTH_LOG2:0]   write_free, read_count;
 
-  tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SPLIT_DECODE(SPLIT_DECODE)) dut (.*);
+  tbd_async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .SPLIT_DECODE(SPLIT_DECODE), .READY_COPY(READY_COPY)) dut (.*);
 
   // Scoreboard
   logic [31:0] expected [$];

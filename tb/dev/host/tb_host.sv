@@ -91,7 +91,7 @@ module tb_host;
 
     tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_command_fifo (
       .write_clk(rx_clk[p]), .write_reset(rx_reset[p]), .write_close(close_rx[p]),
-      .write_valid(rx_command_valid), .write_ready(rx_command_ready), .write_data({rx_command_last, rx_command_data}),
+      .write_valid(rx_command_valid), .write_ready(rx_command_ready), .write_ready_copy(), .write_data({rx_command_last, rx_command_data}),
       .write_free(),
       .read_clk(control_clk), .read_reset(control_reset), .read_close(close_control[p]),
       .read_valid(command_valid[p]), .read_ready(command_ready[p]), .read_data({command_last[p], command_data[p]}),
@@ -99,7 +99,7 @@ module tb_host;
 
     tbd_async_fifo #(.WIDTH(9), .DEPTH_LOG2(9)) u_reply_fifo (
       .write_clk(control_clk), .write_reset(control_reset), .write_close(close_control[p]),
-      .write_valid(reply_valid[p]), .write_ready(reply_ready[p]), .write_data({reply_last[p], reply_data[p]}),
+      .write_valid(reply_valid[p]), .write_ready(reply_ready[p]), .write_ready_copy(), .write_data({reply_last[p], reply_data[p]}),
       .write_free(),
       .read_clk(tx_clk), .read_reset(tx_reset[p]), .read_close(close_tx[p]),
       .read_valid(tx_reply_valid), .read_ready(tx_reply_ready), .read_data({tx_reply_last, tx_reply_data}),
