@@ -231,7 +231,7 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO. Its word count, and the count less one, are registered once more (``accepted_words``, ``accepted_less``) before they reach the owed adders, so those adders start at flops of the crossing and not at the offered flops, which the placer tends to put beside the client. A write count therefore reaches ``owed_write`` two cycles after the client's accept. A word that the client pushed ahead of its command and that is taken in between makes the owed count one lower for a cycle, which the modular sum absorbs. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO. Its word count, and the count less one, are registered once more (``accepted_words``, ``accepted_less``) before they reach the owed adders, so those adders start at flops of the crossing and not at the offered flops, which the placer tends to put beside the client. A write count therefore reaches ``owed_write`` two cycles after the client's accept. A word that the client pushed ahead of its command and that is taken in between makes the owed count one lower for a cycle, which the modular sum absorbs. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream. Inside the crossing the write FIFO sits by its block RAM and the owed counters by the command logic, and on bus B they can be placed far apart. Each side therefore forms the take of a write word from flops of its own: the FIFO's side from a kept copy of ``local_write`` (``local_write_copy``), the counters' side from a kept copy of the FIFO's ready flag (``write_ready_copy`` of ``tbd_async_fifo`` with ``READY_COPY``). Each copy has the next state of its original, so the two takes are the same in every cycle, and simulation assertions in the crossing and the FIFO check that.
 
 A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
 
@@ -259,6 +259,12 @@ The controller runs the two x16 parts of a bus as one 32-bit device at 100 MHz, 
 Everything the scheduler sees from outside comes from flops. Each client's write words wait in a two-word ring, which takes a word from the crossing whenever a slot is free, and ``read_ready`` is registered, so one READ can follow its fall. The crossing drives ``read_ready`` from a flop of its own, loaded with the next state of the orphan flag, the close copy and the read gate. The orphan flag's next state is a compare of two flops and not a sum, because a read orphan sum is zero exactly when the orphans equal the negated move. The crossing therefore keeps negated copies of the owed read count, of the registered read count and of the moved words (``moved_read_negated``, and ``moved_read_less_negated`` for a word taken in the same cycle), which are 0 and 1 when nothing moves. The adders only feed the orphan counter itself, and simulation assertions tie every negated copy to the count it stands for. Each compare is built from kept nets (pairs of bits, groups of three pairs, then the flag ORed with the gate or the close), and ``sdram_local_read`` or the close copy is kept as one more flop (``orphan_read_open``), so the controller's read valid only picks between two flags at the fourth LUT level. Without the kept nets, the synthesis of the bus B harness (``flow/ooc/sdram_bus_b.sh``) mapped the same cone to six levels, because the mapper relaxes every path that is not the clock's worst one. Going out, the command, address, DQM, write data and DQ enable are loaded into a launch stage, copied unchanged through ``OUT_STAGES`` plain flops and then into the I/O registers of the pins. Read words pass ``IN_STAGES`` flops after the input registers. Both are 1, because bus B has its command pins at the bottom of the die and its data pins at the top, and each of those routes needs two wires of a whole cycle. A READ returns its word 8 cycles after it is chosen (Timing budget, SDRAM).
 
 The column decision (a READ or WRITE in this cycle) is one LUT of four flops: STREAM, no turn break with the bank's column timer run out, no READ within ``READ_TO_WRITE`` cycles of a WRITE, and data in hand for the selected client. Each flag is registered from its next state, and the data flag has both outcomes of the current cycle worked out ahead, with and without a word taken. The four flops are kept twice. One set drives the command, address and launch logic, and the write buffers take their words on the other set, which the placer can put beside them and the crossing, so no single-cycle loop runs from one end of the controller to the other. The decision is cycle for cycle the same as the decoded one it replaced, which simulation assertions check in every STREAM cycle.
+
+The data flag takes, for each client, the two outcomes worked out beside its write buffer (``buffer_taken_ok`` and ``buffer_kept_ok``, kept nets), and the selected client only picks one flag of each. Left to itself, the mapper built the flag from the counts and accepts of several buffers in series, and on bus B, with eight places, that cone ran from the scheduler to the buffers by the crossing and back.
+
+The round-robin choice starts at flops of its own. ``eligible`` is registered from the next state of each context, its write buffer and the crossing's ``read_ready``, so it holds in every cycle exactly what it was decoded from before (active, and a word in hand for a write or read room for a read). The places after the selected one are a mask (``after_selected``) registered with the choice. The next place is the first eligible one in that mask, or else the first eligible one from place 0. That is the same order as the search that starts after the selected place and wraps, so a context still waits at most one turn of every other place, and the selected one itself comes last. Simulation assertions check ``eligible`` and the mask against the flags they stand for, and the choice against the wrapping search, in every cycle after the first reset. The developer testbench gives the same figures as before the change, so the bus B budget below is unchanged.
+
+Each context also keeps two end flags (``context_last`` for a count of one and ``context_row_end`` for the last column of a row), registered from its own registers. The context chosen in PICK is active, so it takes no command in that cycle, and no turn is running, so LOAD finds both flags exact and picks one bit of each instead of a 15-bit count and a column behind the eight-way multiplexer. An assertion checks both flags in every LOAD cycle.
 
 .. list-table:: Timing used by the controller (assumed part figures, at 10 ns)
    :header-rows: 1
@@ -448,7 +454,7 @@ Normalizer
 
 The normalizer issues the mask row read with the clutter row read at row start and writes the words into a mask row buffer of its own (one ``tbd_block_ram``). The feed takes a cell only when its clutter word and its mask word are readable, with the same registered test as the clutter word. Both reads share the 2**17-cycle progress time-out. The mask read is issued only for a row whose setting has a page and an enabled class, and a seeding row issues it too. A row marked by a new loss count stops waiting for its mask words at once. The count of mask words owed is cleared by the close of bus B's update side, which the normalizer takes from its client slice.
 
-The mask row is stream 1 of the normalizer's read slices, cleared by a close copy of its own (``close_sdram_b_mask``). Each stream keeps a count of owed words. When a row stops waiting for a read whose command was accepted, the words that it has not taken are added to the count, and the stream drops that many before it serves a row again. A close drops every word in flight, so it clears the count and voids the read of the row in progress, and a read cut short by an SDRAM B reset owes nothing. The clutter read takes the same count, which fixes D1 of the design review. A row that gives up its mask read, or is marked, also stops waiting for its clutter words, because every cell still to come gives ``z = 0`` and its clutter row is not written anyway. A row whose setting has no page or no enabled class reads no mask, so a new loss count does not mark it.
+The mask row is stream 1 of the normalizer's read slices, cleared by a close copy of its own (``close_sdram_b_mask``). Each stream keeps a count of owed words. When a row stops waiting for a read whose command was accepted, the words that it has not taken are added to the count, and the stream drops that many before it serves a row again. A close drops every word in flight, so it clears the count and voids the read of the row in progress, and a read cut short by an SDRAM B reset owes nothing. A stream that waited has already issued its command, so the abandon test leaves out the command handshake of the current cycle, and the crossing's command ready, which comes from across the die, does not reach the owed count. An assertion checks that no handshake comes after a wait and that the abandon is the same as with the handshake. The clutter read takes the same count, which fixes D1 of the design review. A row that gives up its mask read, or is marked, also stops waiting for its clutter words, because every cell still to come gives ``z = 0`` and its clutter row is not written anyway. A row whose setting has no page or no enabled class reads no mask, so a new loss count does not mark it.
 
 A masked cell enters the divider as ``x = 0``, which gives ``q = 0`` and so ``z = 0`` for any ``ZBIAS``, and it packs 0 as its clutter value. A stored value below ``CMIN`` is taken as missing and the cell is seeded from its own ``x``. Like every client of the bus, the mask read's command carries a byte address (``NAZ*NR*50 + m*NAZ*NR/4 + a*NR/4`` for row ``a`` of page ``m``), and the controller drops its two low bits.
 
