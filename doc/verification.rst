@@ -563,6 +563,9 @@ Showing that the checks fail
    * - crossing's copies of ``local_write`` and of the write FIFO's ready flag
      - two copies of the tree edited by hand (not a script): the FIFO's ready copy set instead of cleared when the read side drops, and ``local_write_copy`` cleared instead of set by a move to the orphans
      - the first stops ``make -C tb unit-async_fifo`` on ``ready copy differs`` in the block FIFO case, which is built with ``READY_COPY``, the second stops ``make -C tb/dev/sdram crossing`` on ``a copy of local_write or of the write ready differs`` for client 1, and the unedited tree passes both
+   * - normalizer's counted ``pair_after`` and ``mask_word_after``
+     - two copies of the tree edited by hand (not a script): the pair after counted up on odd cells instead of even ones, and the mask word after counted up at column 15 instead of 14
+     - the first stops ``make -C tb/dev/front clutter_normalizer`` on ``pair_after 0 differs at cell 1``, the second stops ``make -C tb/dev/front normalizer_mask`` on ``mask_word_after 0 differs at cell 15``, and the unedited tree passes both
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

@@ -165,27 +165,30 @@ module tbd_async_fifo #(
   // Both registers reset low, so ready stays low through reset and the
   // first cycle after it. The pointer seen is this cycle's, which is at
   // most one cycle behind the next state and only makes the count smaller.
+  logic ready_next;
+
+  assign ready_next = write_accept ? stored != (DEPTH_LOG2 + 1)'(DEPTH - 1) : stored != (DEPTH_LOG2 + 1)'(DEPTH);
+
   always_ff @(posedge write_clk or posedge write_reset)
-    if (write_reset) begin
-      ready_flag <= 1'b0;
-      free_count <= '0;
-    end else if (dropping) begin
-      ready_flag <= 1'b0;
-      free_count <= '0;
-    end else begin
-      ready_flag <= write_accept ? stored != (DEPTH_LOG2 + 1)'(DEPTH - 1) : stored != (DEPTH_LOG2 + 1)'(DEPTH);
-      free_count <= (DEPTH_LOG2 + 1)'(DEPTH) - stored - (DEPTH_LOG2 + 1)'(write_accept);
-    end
+    if (write_reset) free_count <= '0;
+    else if (dropping) free_count <= '0;
+    else free_count <= (DEPTH_LOG2 + 1)'(DEPTH) - stored - (DEPTH_LOG2 + 1)'(write_accept);
 
   // The copy has the flag's own next state, so it equals the flag in every
-  // cycle. It is a flop of its own that the placer can put by its loads.
+  // cycle, and the placer can put it by its loads. Yosys merges two flops
+  // with the same inputs into the kept one, so both are kept.
   if (READY_COPY) begin : g_ready_copy
     logic ready_copy;
 
     (* keep *) always_ff @(posedge write_clk or posedge write_reset)
+      if (write_reset) ready_flag <= 1'b0;
+      else if (dropping) ready_flag <= 1'b0;
+      else ready_flag <= ready_next;
+
+    (* keep *) always_ff @(posedge write_clk or posedge write_reset)
       if (write_reset) ready_copy <= 1'b0;
       else if (dropping) ready_copy <= 1'b0;
-      else ready_copy <= write_accept ? stored != (DEPTH_LOG2 + 1)'(DEPTH - 1) : stored != (DEPTH_LOG2 + 1)'(DEPTH);
+      else ready_copy <= ready_next;
 
     assign write_ready_copy = ready_copy && !write_close;
 
@@ -194,6 +197,11 @@ module tbd_async_fifo #(
       assert (ready_copy === ready_flag) else $error("tbd_async_fifo: ready copy differs");
 `endif
   end else begin : g_no_ready_copy
+    always_ff @(posedge write_clk or posedge write_reset)
+      if (write_reset) ready_flag <= 1'b0;
+      else if (dropping) ready_flag <= 1'b0;
+      else ready_flag <= ready_next;
+
     assign write_ready_copy = write_ready;
   end
 

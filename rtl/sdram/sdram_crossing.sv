@@ -297,16 +297,19 @@ module sdram_crossing #(
       if (update_reset) begin
         owed_write <= '0;
         orphan_write <= '0;
-        local_write <= 1'b0;
       end else begin
         if (owed_write_move) owed_write <= '0;
         else if (write_take && !local_write) owed_write <= owed_write_less;
         else owed_write <= owed_write_sum;
 
         orphan_write <= orphan_write_next;
-        if (moved_write_any) local_write <= 1'b1;
-        else if (write_take && local_write) local_write <= !orphan_write_one;
       end
+
+    // Both flags are kept, or Yosys merges them into one
+    (* keep *) always_ff @(posedge update_clk or posedge update_reset)
+      if (update_reset) local_write <= 1'b0;
+      else if (moved_write_any) local_write <= 1'b1;
+      else if (write_take && local_write) local_write <= !orphan_write_one;
 
     (* keep *) always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) local_write_copy <= 1'b0;
@@ -346,18 +349,21 @@ module sdram_crossing #(
     // through a slice, so the controller sees valid from a flop and its
     // ready enters a flop. The slice is never cleared: its words count as
     // taken, and the controller writes them before the zeros of a close.
-    logic        offer_valid, offer_ready;
+    logic        offer_valid, offer_ready_copy;
     logic [31:0] offer_data;
 
     assign write_offer = !offer_sdram_close && write_gate && write_fifo_valid && sdram_write_owed;
     assign offer_valid = sdram_local_write || write_offer;
     assign offer_data = sdram_local_write ? 32'd0 : write_fifo_data;
-    assign sdram_write_take = offer_valid && offer_ready;
+    assign sdram_write_take = offer_valid && offer_ready_copy;
     assign write_fifo_take = !sdram_local_write && sdram_write_take;
 
-    tbd_register_slice #(.WIDTH(32)) u_offer_slice (
+    // The slice sits by the controller and the counters by the FIFO, so the
+    // take uses the slice's ready copy, which is placed on our side (bus B
+    // client 2 missed grade 7 at 91.02 MHz on the orphan write sum)
+    tbd_register_slice #(.WIDTH(32), .READY_COPY(1'b1)) u_offer_slice (
       .clk(sdram_clk), .reset(sdram_reset), .clear(1'b0),
-      .in_valid(offer_valid), .in_ready(offer_ready), .in_ready_copy(), .in_data(offer_data),
+      .in_valid(offer_valid), .in_ready(), .in_ready_copy(offer_ready_copy), .in_data(offer_data),
       .out_valid(sdram_write_valid[c]), .out_ready(sdram_write_ready[c]), .out_data(sdram_write_data[c]));
 
     // A command taken by the controller is counted a cycle later from

@@ -367,7 +367,6 @@ module clutter_normalizer #(
   logic               feed;
 
   assign pair_fed = cells_fed[RANGE_BITS:1];
-  assign pair_after = pair_fed + (PAIR_BITS + 1)'(cells_fed[0]);
 
   tbd_block_ram #(.WIDTH(32), .DEPTH_LOG2(PAIR_BITS)) u_clutter_row (
     .write_clk(clk), .write_enable(clutter_valid),
@@ -399,7 +398,6 @@ module clutter_normalizer #(
   logic               mask_readable;
 
   assign mask_word_fed = cells_fed[RANGE_BITS:4];
-  assign mask_word_after = mask_word_fed + (MASK_BITS + 1)'(cells_fed[3:0] == 4'hF);
 
   tbd_block_ram #(.WIDTH(32), .DEPTH_LOG2(MASK_BITS)) u_mask_row (
     .write_clk(clk), .write_enable(mask_valid),
@@ -446,6 +444,33 @@ module clutter_normalizer #(
     .in_valid(x_valid), .in_ready(x_ready), .in_ready_copy(), .in_data(x_data),
     .out_valid(cell_in_valid), .out_ready(cell_in_ready), .out_data(cell_in_data));
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The pair and the mask word after the cell in hand are counted beside
+  // cells_fed, so the readable tests start at flops and not at an adder
+  // (grade 7 seed 1 of commit 77aff57 missed the update clock by 0.03 ns
+  // from cells_fed through both adders). The pair after count n is n / 2
+  // rounded up, and the mask word after it moves on at column 14.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      pair_after <= '0;
+      mask_word_after <= '0;
+    end else if (start && !busy) begin
+      pair_after <= '0;
+      mask_word_after <= '0;
+    end else if (feed) begin
+      pair_after <= pair_after + (PAIR_BITS + 1)'(!cells_fed[0]);
+      mask_word_after <= mask_word_after + (MASK_BITS + 1)'(cells_fed[3:0] == 4'hE);
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!$isunknown({pair_after, mask_word_after, cells_fed})) begin
+      assert (pair_after == pair_fed + (PAIR_BITS + 1)'(cells_fed[0]))
+        else $error("clutter_normalizer: pair_after %0d differs at cell %0d", pair_after, cells_fed);
+      assert (mask_word_after == mask_word_fed + (MASK_BITS + 1)'(cells_fed[3:0] == 4'hF))
+        else $error("clutter_normalizer: mask_word_after %0d differs at cell %0d", mask_word_after, cells_fed);
+    end
+`endif
 
   assign cell_in_ready = busy && !cells_fed[RANGE_BITS]
                          && (row_seed || read_lost || mask_lost || clutter_readable)
