@@ -277,3 +277,32 @@ e1c01c8 seed 4  Info: 1.08 ns logic, 9.18 ns routing
 On seed 4 the SDRAM clock went from 81.33 to 109.64 MHz and meets its target with 9.6% to spare. The update clock still misses on seed 4. On a663c0d it was limited by the lane window's `load_accept`, which none of these commits touch, and on e1c01c8 by crossing B client 2's write take again (97.43 MHz against 97.30 in run AA). The kept `slice_write_ready` did not help, because its LUT was placed by the write FIFO at the top of the die and the owed counters at the bottom, so the path still crosses twice. Holding the FIFO's write ready in a flop beside the counters would leave one wire, and that change was not made. The normalizer's path of seed 1 was not seen again, but seed 1 was not routed, so that fix is unconfirmed.
 
 On e1c01c8, `make lint`, `make -C tb/dev/sdram` (all targets, including `pins`), `tb/dev/sdram/mutants.sh` (7 of 7), `make unit` (10 passed) and `tests/run_case.sh smoke resets` (162 and 429 passed) pass. `make -C tb/dev/front normalizer_mask clutter_normalizer normalizer_mask_late_clutter normalizer_mask_address` passes on a663c0d, whose normalizer is that of e1c01c8. The out-of-context runs of bus B and of the normalizer were not made (the bus B harness, `flow/ooc/sdram_bus_b.sh`, still builds four places), so the margin of a third over each clock is not shown. Seeds 2 and 3 and grade 8 were not placed, and the release rule was not judged.
+
+## Run AC, the crossing take copies merged (commit 77aff57)
+
+Commit 77aff57 merges run AB's controller changes with a change to crossing B's update-side write take: each side was to form the take from flops of its own, the write FIFO's side from a kept copy of `local_write` and the owed counters' side from a kept copy of the FIFO's ready flag. It was placed from a clean clone as the start of a release run (`make release SPEED=7`, grade 7 seeds 1 to 4 and the update image on seed 1) with grade 8 seeds 1 to 4 beside it. Grade 7 seeds 2 to 4 were stopped while still routing, once seed 1 and the grade 8 seeds had shown the causes below, and the release run was restarted on the next commit.
+
+| Run, grade, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) |
+|---|---|---|---|---|---|---|
+| AC, 77aff57, 7, 1 | **109.69** | **91.02** | 140.98 | 130.80 | 160.44, 163.08 | 71.68 |
+| AC, 77aff57, 7, 1, update image | **103.12** | **96.26** | 148.50 | **112.83** | 163.56, 140.69 | 69.32 |
+| AC, 77aff57, 8, 1 | 126.57 | 116.92 | 166.75 | 154.85 | 180.18, 181.29 | 84.30 |
+| AC, 77aff57, 8, 2 | 120.03 | 119.01 | 152.49 | 153.37 | 173.79, 163.61 | 88.40 |
+| AC, 77aff57, 8, 3 | 127.16 | 120.35 | 160.54 | 138.99 | 167.53, 164.23 | 83.63 |
+| AC, 77aff57, 8, 4 | **105.71** | 120.73 | 168.01 | 151.19 | 175.41, 179.28 | 85.13 |
+
+The figures are nextpnr's own, from the end of each `nextpnr.log`. The timing report and the worst-path listing were not made, because the run folders were removed when the release run was restarted.
+
+The SDRAM clock on bus B now meets grade 8 by 17% or more on all four seeds, where run AA reached 100.50 and 102.28 MHz. On grade 8 seed 4 the update clock missed on crossing B client 2's write take once more, and the netlist showed why: `counter_write_ready` and `slice_write_ready` were one net. Yosys had merged each original flop into its kept copy, because both had the same inputs, so the change had left the logic as it was:
+
+```
+77aff57 g8 s4  u_crossing_b.g_client[2] flop (55,88) -> slice_write_ready LUT (87,42) -> u_write_fifo.write_accept LUT -> orphan_write_next carry
+77aff57 g8 s4  Info: 0.94 ns logic, 8.52 ns routing
+77aff57 g7 s1  SDRAM: controller side flop -> u_crossing_b.g_client[2].sdram_orphan_write_sum carry chain   2.04 ns logic, 8.94 ns routing
+77aff57 g7 s1  update: u_normalizer.cells_fed[0] -> pair_after adder -> readable compare (11 LUT and carry levels)  2.75 ns logic, 6.37 ns routing
+77aff57 g7 s1, update image  link SCLK: framer count -> lane aligner word_idle -> u_deskew.word (CE)  2.33 ns logic, 6.53 ns routing
+```
+
+Commit f98801b keeps both flops of each pair, so they stay apart in the netlist (`counter_write_ready` no longer shares the net of `slice_write_ready`). On the SDRAM side, the crossing takes a word offer from the offer slice's ready copy (`READY_COPY` of `tbd_register_slice`), which the placer can put by the counters, where before the slice's own flop sat by the controller at the bottom of the die and fed the orphan write sum at the top. In the normalizer, the pair and the mask word after the cell in hand are counted in flops beside `cells_fed` (the pair after count n is n / 2 rounded up, and the mask word after it moves on at column 14), so the readable tests no longer start at an adder. Each new flop has an assertion that ties it to the logic it replaces, seen failing on a planted copy (`doc/verification.rst`). The link SCLK path of the update image is in the link core's framer and deskew, which none of these changes touch, and it was seen on this one run only.
+
+The netlist of f98801b has 34,014 LUT4 and 36,368 flip-flops, against 32,845 and 36,332 on 77aff57. The added flops are the copies. The LUT count rose by 1,169 although only a few LUTs were added or removed by the change. The count per unit follows the names that ABC gives, which move between units, so where the LUTs went was not found.
