@@ -199,7 +199,7 @@ faults:
 	python3 scripts/plant_faults.py check --netlist $(NETLIST)
 
 faults-quick:
-	python3 scripts/plant_faults.py check --checks lint,smoke,mask,pin-plan --jobs 2
+	python3 scripts/plant_faults.py check --checks lint,smoke,mask,pin-plan --jobs 4
 
 faults-timing:
 	python3 scripts/plant_faults.py check --checks timing --netlist $(NETLIST)

@@ -436,7 +436,7 @@ def check(args):
     needed = {r["check"] for r in active}
     if any(kind_of(r["file"]) == "rtl" for r in active):
         needed |= set(RTL_CHECKS_FIRST)
-    for name in sorted(needed):
+    def baseline(name):
         tree = os.path.join(WORK, f"baseline-{name}")
         copy_tree(tree)
         if name in SCENE_CHECKS:
@@ -451,6 +451,12 @@ def check(args):
         except (FileNotFoundError, ValueError) as error:
             status = None
             open(log_path, "a").write(f"{error}\n")
+        return name, status, log_path
+
+    # Baselines run side by side, each in a tree of its own
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(baseline, sorted(needed)))
+    for name, status, log_path in outcomes:
         good = status is not None and (status == 0 or (name == "timing" and status == 1))
         baselines[name] = status if good else None
         print(f"faults: baseline {name}: {'runs' if good else 'CANNOT RUN'} (status {status}, {log_path})")
