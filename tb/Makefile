@@ -132,7 +132,8 @@ endif
 
 # Scenes of the coverage run. The boot scenes also run in CI.
 BOOT_CASES := boot flash pll_loss
-MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload
+MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_loss_waiting \
+  mask_pll_waiting mask_two_switches mask_switch_none
 CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
 
 boot-cases: $(MODEL)

@@ -661,7 +661,8 @@ module tb_top #(
   // the first RXC edge after the control reset. +binner_hold takes
   // <north>:<offset_ns>:<length_ns> items, separated by commas, and holds the
   // sweep stream into the binner around that north (0 is the first), so that
-  // the last row of the rotation closes late.
+  // the last row of the rotation closes late. +sdram_b_reset_at_edge takes
+  // <offset_ns>:<cycles> and moves the scene's SDRAM B reset to a row edge.
   bit first_cycle_commands = 1'b0;
 
   initial first_cycle_commands = $test$plusargs("first_cycle_commands");
@@ -677,7 +678,11 @@ module tb_top #(
   initial begin
     if ($test$plusargs("first_cycle_commands")) fail("first-cycle commands need the RTL");
     if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
+    if ($test$plusargs("sdram_b_reset_at_edge")) fail("the SDRAM B reset at a row edge needs the RTL");
   end
+
+  task automatic hold_reset_for_edge(input int index);
+  endtask
 `else
   bit first_cycle_moved [int];
 
@@ -699,6 +704,22 @@ module tb_top #(
     return first_cycle_moved.exists(index);
   endfunction
 
+  task automatic hold_command(input int side);
+    if (side == 0) force dut.command_valid[0] = 1'b0;
+    else force dut.command_valid[1] = 1'b0;
+  endtask
+
+  // A released net keeps the forced value until its driver changes, so it is
+  // first forced to the FIFO's own valid and released a control cycle later
+  task automatic release_command(input int side);
+    if (side == 0) force dut.command_valid[0] = dut.g_port[0].u_command_fifo.place_valid[0];
+    else force dut.command_valid[1] = dut.g_port[1].u_command_fifo.place_valid[0];
+    @(posedge dut.clk_control);
+    #0.1;
+    if (side == 0) release dut.command_valid[0];
+    else release dut.command_valid[1];
+  endtask
+
   // The command is sent right behind the reset request and waits in its
   // port's command FIFO
   task automatic hold_after_reset(input string port, input bit sdram_b);
@@ -712,8 +733,7 @@ module tb_top #(
     // no command of the port is cut
     if (sdram_b) @(posedge dut.request_sdram_b);
     else @(posedge dut.request_update);
-    if (side == 0) force dut.command_valid[0] = 1'b0;
-    else force dut.command_valid[1] = 1'b0;
+    hold_command(side);
 
     if (sdram_b) begin
       if (dut.reset_sdram_b !== 1'b1) @(posedge dut.reset_sdram_b);
@@ -722,17 +742,10 @@ module tb_top #(
       if (dut.reset_update !== 1'b1) @(posedge dut.reset_update);
       @(negedge dut.reset_update);
     end
-    // A released net keeps the forced value until its driver changes, so it
-    // is first forced to the FIFO's own valid
     released_ns = $time;
-    if (side == 0) force dut.command_valid[0] = dut.g_port[0].u_command_fifo.place_valid[0];
-    else force dut.command_valid[1] = dut.g_port[1].u_command_fifo.place_valid[0];
+    release_command(side);
 
     // The register bus registers the arrival of a command before it takes it
-    @(posedge dut.clk_control);
-    #0.1;
-    if (side == 0) release dut.command_valid[0];
-    else release dut.command_valid[1];
     if (dut.u_registers.arrived[side] !== 1'b1)
       fail($sformatf("the command held on port %s did not arrive in the first control cycle after the %s reset",
                      port, domain));
@@ -842,6 +855,107 @@ module tb_top #(
         end
     end
   end
+
+  // SDRAM B reset at a row edge. The CONTROL write that resets SDRAM B is
+  // held in its port's command FIFO and let go offset_ns after the next ACP
+  // edge that starts a row. The control domain must then count the loss
+  // exactly the given number of control cycles after the antenna state of
+  // that edge changed, while that state is still crossing to the update
+  // domain, or the run fails. The offset absorbs the fixed time from the
+  // FIFO to the loss count, and a change of that time fails the run instead
+  // of moving the loss.
+  longint edge_reset_offset_ns = 0;
+  int     edge_reset_cycles = -1;
+  bit     edge_reset_wanted = 1'b0;
+  bit     edge_reset_done = 1'b0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("sdram_b_reset_at_edge=%s", text)) begin
+      if ($sscanf(text, "%d:%d", edge_reset_offset_ns, edge_reset_cycles) != 2 || edge_reset_cycles < 0)
+        fail({"bad +sdram_b_reset_at_edge: ", text});
+      else edge_reset_wanted = 1'b1;
+    end
+  end
+
+  // Time of the first ACP edge after time_ns that starts a row, from the
+  // count that the antenna sync keeps
+  function automatic longint next_row_edge_ns(input longint after_ns);
+    longint time_ns;
+    string  event_name;
+    int     arp, count;
+    count = 0;
+    foreach (timeline[i])
+      if ($sscanf(timeline[i], "%d %s %d", time_ns, event_name, arp) == 3 && event_name == "acp") begin
+        count = (arp != 0) ? 0 : count + 1;
+        if (time_ns > after_ns && count % 2 == 0) return time_ns;
+      end
+    return -1;
+  endfunction
+
+  task automatic hold_reset_for_edge(input int index);
+    string      port, payload;
+    logic [5:0] bits;
+    int         side;
+    longint     edge_ns, release_ns, edge_cycle, loss_cycle, cycle;
+    logic [10:0] azimuth;
+    logic [1:0]  loss_count;
+    bit          in_flight;
+    if (!edge_reset_wanted || !command_line(timeline[index], port, payload)) return;
+    bits = control_reset_bits(payload);
+    if (!bits[2]) return;
+    if (edge_reset_done) begin
+      fail("+sdram_b_reset_at_edge takes one SDRAM B reset, the scene has more");
+      return;
+    end
+    edge_reset_done = 1'b1;
+    edge_ns = next_row_edge_ns($time);
+    release_ns = edge_ns + edge_reset_offset_ns;
+    if (edge_ns < 0 || release_ns <= $time) begin
+      fail("no row edge to hold the SDRAM B reset for");
+      return;
+    end
+    side = (port == "a") ? 0 : 1;
+    hold_command(side);
+
+    fork
+      begin
+        wait_until_ns(release_ns);
+        release_command(side);
+      end
+      begin
+        // Control cycles from the edge's state change to the loss count
+        wait_until_ns((release_ns < edge_ns - 100) ? release_ns : edge_ns - 100);
+        azimuth = dut.antenna_control.azimuth;
+        loss_count = dut.antenna_control.loss_count;
+        edge_cycle = -1;
+        loss_cycle = -1;
+        in_flight = 1'b0;
+        cycle = 0;
+        while ((loss_cycle < 0 || edge_cycle < 0) && cycle < 100000) begin
+          @(posedge dut.clk_control);
+          #0.1;
+          cycle++;
+          if (edge_cycle < 0 && dut.antenna_control.azimuth != azimuth) edge_cycle = cycle;
+          if (loss_cycle < 0 && dut.antenna_control.loss_count != loss_count) begin
+            loss_cycle = cycle;
+            in_flight = dut.antenna_sent_valid && dut.antenna_sent.azimuth == dut.antenna_control.azimuth
+                        && dut.antenna_sent.loss_count != dut.antenna_control.loss_count && !dut.antenna_send_ready;
+          end
+        end
+        if (edge_cycle < 0 || loss_cycle < 0)
+          fail("the SDRAM B reset held for a row edge gave no loss count");
+        else if (loss_cycle - edge_cycle != edge_reset_cycles)
+          fail($sformatf("the loss was counted %0d control cycles after the row edge, %0d wanted",
+                         loss_cycle - edge_cycle, edge_reset_cycles));
+        else if (!in_flight)
+          fail("the loss was counted after the row edge's antenna state had crossed");
+        else
+          $display("%0d ns tb: loss counted %0d control cycles after the row edge at %0d ns, with its antenna state crossing",
+                   $time, edge_reset_cycles, edge_ns);
+      end
+    join_none
+  endtask
 
   // Register bus time of each executed MASK_DATA write of 16 words, from
   // its first cycle in the receive state to its last reply byte, for the
@@ -974,6 +1088,7 @@ module tb_top #(
           if (time_ns > end_time) break;
           wait_until_ns(time_ns);
           if (!first_cycle_moved_at(i)) begin
+            hold_reset_for_edge(i);
             play_event(timeline[i]);
             if (first_cycle_commands) move_first_cycle_command(i);
           end
