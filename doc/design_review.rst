@@ -239,12 +239,12 @@ The mask section of the plan was reviewed before design work by a reader who had
      - After power-up, PLL lock loss or a loss of SDRAM B both pages hold arbitrary data. A host that restores its saved registers selects one, random bits mask three quarters of the cells with both classes enabled, and the reply says executed. A loss between read-back and select, or while a switch waits, ends the same way.
      - serious
      - Each page is empty, loading or loaded in the control domain. Both are empty at power-up and after every loss, which also sets the mask to none, cancels a waiting switch and an open load, and sets ``MASK_STATUS`` bit 18. A page is loaded only by a close with every row written and completed and no loss since its open. A select of a page that is not loaded is refused (bit 16), and the reply shows the setting left behind.
-     - ``mask_refused`` (a select after power-up with no load), ``mask_resets`` (an SDRAM B reset between read-back and select) and ``mask_pll_loss`` (a lock loss between read-back and select) pass, ``mask_refused`` and ``mask_resets`` on 34d2a09 and ``mask_pll_loss`` on 70ed94d. A loss while a switch waits is not run. The handover model's invariant that the setting stays none after a loss until a load closes and a page is selected passed on efc3dbe
+     - ``mask_refused`` (a select after power-up with no load), ``mask_resets`` (an SDRAM B reset between read-back and select) and ``mask_pll_loss`` (a lock loss between read-back and select) pass, ``mask_refused`` and ``mask_resets`` on 34d2a09 and ``mask_pll_loss`` on 70ed94d. ``mask_loss_waiting`` (an SDRAM B reset while a switch from page 0 to page 1 waits, and another while a switch from none to page 0 waits) and ``mask_pll_waiting`` (a lock loss while each of two switches waits) pass on 258a55f. The handover model's invariant that the setting stays none after a loss until a load closes and a page is selected passed on efc3dbe
    * - M3
      - The control domain reaches north before the last row of the old rotation has read its mask, because row 2,047 can wait ``8 * NR`` update cycles for its last sweep and 2**17 for bus B. Taking the page at normalize start gives that row the new page, and freeing the old page at north lets a retried host write change it under the row's read.
      - minor
      - The setting travels with the row from the antenna transfer that opens it. The old page is held until the update domain reports that a row of the new switch number has left the waiting slot, and a switch waits at north until the one before has been reported. The handover is checked in ``formal/streamer/mask.m``.
-     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and ``mask_north`` (switches at two norths with row 31 held in the binner past north, passes on 34d2a09). The "overrun at the switch" and "two switches in a row" cases are not run
+     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and ``mask_north`` (switches at two norths with row 31 held in the binner past north, passes on 34d2a09). ``mask_two_switches`` (switches at three norths in a row, each selected before the one before was reported, the last back to the held page) passes on 258a55f. ``mask_overrun`` drops the first row after the switch as an overrun and the old page stays held, but the model comparison cannot see it, and the RTL sends no video packet for the dropped row, against the specification. It is a listed miss
    * - M4
      - The register bus fetches a reply value four control cycles after addressing it, while a bus B read takes microseconds, so the host cannot read a page back directly. Had the SDRAM B reset closed only the update side of bus B, a control-side client could push into a FIFO whose far side is in reset.
      - minor
@@ -284,7 +284,7 @@ These cases were found while the land and blanking mask was specified and its ha
      - The switch number is one bit. Two switches with no row leaving the slot between them bring it back to the reported value, and the first switch's old page is released under a row that still reads it.
      - minor
      - A switch waits at north until the previous one has been reported.
-     - Murphi model variant ``ONE_SWITCH``, and the "two switches in a row" case
+     - Murphi model variant ``ONE_SWITCH``, and ``mask_two_switches`` (passes on 258a55f), in which the previous switch is always reported before the next north, because a whole rotation of rows leaves the slot in between. A north that finds it unreported is not run
 
 Mask design review
 ------------------
@@ -314,7 +314,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - Page 0 is in use and a switch to none takes place at north. Row 2,047 is late and leaves the waiting slot, and its report starts across. Row 0, already closed and with no page, enters the slot and leaves it within that transfer. The antenna handshake starts a transfer on a one-cycle change pulse and misses a pulse that comes during one, and a report sent the same way is never sent again, because every later row reports the same number. Page 0 stays held and every later switch waits. A loss that comes within about eight control cycles of an ACP edge's transfer is missed the same way, and its count reaches the rows only with the next edge, after bus B has reopened.
      - medium, the send rule was not stated and the existing handshake breaks it
      - The antenna state and the report are sent again whenever they differ from the last word sent, as the handover model assumes. Streamer document (Clients) changed.
-     - The reopen assertion of D3 fails the ``resets`` scene on a copy that sends the antenna state only when its antenna fields differ. ``mask_north`` switches at two norths with row 31 delayed (none to page 0, page 0 to page 1) and passes on 34d2a09. The 40-cycle assertion on both crossings, the switch to none with row 31 delayed and the SDRAM B reset two control cycles after an ACP edge are not written or run
+     - The reopen assertion of D3 fails the ``resets`` scene on a copy that sends the antenna state only when its antenna fields differ. ``mask_north`` switches at two norths with row 31 delayed (none to page 0, page 0 to page 1) and passes on 34d2a09. ``mask_switch_none`` (passes on 258a55f) switches to none with row 31 delayed, though its row 0 leaves the slot about 110 us after row 31, not within one transfer, and counts an SDRAM B loss two control cycles after the antenna state of a row edge changed. A copy that sends the antenna state only when its antenna fields differ stops that scene at the reopen assertion. The 40-cycle assertion on both crossings is not written
    * - K4
      - Bus B stops after 20 of a row's 64 mask words. The normalizer has already fed cells 0 to 319, because it takes a cell as soon as both its words are in, and sent their ``z`` to the lanes. After 2**17 cycles it gives up, and the specification asked for ``z = 0`` in every cell of the row, which the stream cannot give. A row marked by a loss after some of its words is cut off the same way.
      - minor

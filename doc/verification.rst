@@ -569,7 +569,7 @@ The fault copies live in the build folder or in a copy of the tree outside it. T
 Mask
 ----
 
-Both sides of the land and blanking mask are built, and the cases below are checked at the pins by five scenes of our own and the model's ``coast`` scene, at the reduced grid, where a mask row is 16 words and a page 2 KiB. Every scene loads its pages through the registers as a host would, and the model predicts every register reply, video and plot packet around the loads, switches and losses, within the timing rules of the model's documentation (Land, blanking and the mask). The first eight cases come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. None has yet been seen failing on a copy of the RTL with its rule removed, which the plan asks for.
+Both sides of the land and blanking mask are built, and the cases below are checked at the pins by nine scenes of our own and the model's ``coast`` scene, at the reduced grid, where a mask row is 16 words and a page 2 KiB. Every scene loads its pages through the registers as a host would, and the model predicts every register reply, video and plot packet around the loads, switches and losses, within the timing rules of the model's documentation (Land, blanking and the mask). The first eight cases come from the counterexamples of the Murphi model of the page handover (Plane streamer and row sequencer, Land and blanking mask on bus B), the rest from the specification and the interface specification. The plan asks for each case to be seen failing on a copy of the RTL with its rule removed, and so far that has been done only for the resend of the antenna state (``resets`` and ``mask_switch_none``).
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +586,19 @@ Both sides of the land and blanking mask are built, and the cases below are chec
      - ``mask_north``, passes. Row 31 closes 8.5 us after north with the old setting. The open of the held page is not in it, because the generator refuses one while the page may be held
    * - two switches in a row
      - a switch from none to page 0, and a select of none before the first row of page 0 has left the slot. The second switch must wait a rotation and bit 4 stay set
-     - not run. Between two norths at least one row leaves the slot in every scene, so the second switch never has to wait
+     - in part: ``mask_two_switches`` passes. Switches take place at three norths in a row (none to page 0, page 0 to page 1, page 1 back to the held page 0), each selected 35 us after the north before, when row 31 has closed late and no row of the new setting has left the slot. Bit 4 and the held page are compared then and four rows later. A north that finds the previous switch still unreported is not run, because a whole rotation of rows leaves the slot between two norths and the generator refuses a north while the report may be outstanding
    * - overrun at the switch
      - the first row after north closes while the late row of the old rotation is still being normalized and is dropped. The old page must stay held
-     - not run. A scene has no way to make the lanes overrun, and the model would not predict the drop
+     - listed miss: ``mask_overrun`` (60 us rows, row 31 held past north, row 0 dropped) passes the model comparison, but the comparison is blind to the case and the scene shows the RTL sending no video packet for an overrun row (Overrun scene below). The page stays held as specified, which was read from the received replies by hand
+   * - loss while a switch waits
+     - page 1 selected while page 0 is in use, and a select of page 0 with the setting at none, each followed by an SDRAM B reset before north, then the same with PLL lock loss. The waiting switch must be cancelled, the setting none, ``MASK_STATUS`` bit 18 set, and video and plots must match the model across the loss
+     - ``mask_loss_waiting`` (both SDRAM B cases) and ``mask_pll_waiting`` (both lock-loss cases, a boot scene with no antenna, so no video), pass
+   * - switch to none with the late row
+     - page 0 in use and a select of none, with row 31 held in the binner past north. Row 31 must read page 0 and row 0 nothing, page 0 must be held until the report and then released, and a later open, load and select of page 0 must take effect
+     - ``mask_switch_none``, passes. Row 31 closes 8.5 us after north. Row 0 leaves the slot about 110 us after row 31 at this grid, so the two reports do not meet inside one antenna transfer as in the review case
+   * - loss at a row edge
+     - an SDRAM B reset whose loss is counted two control cycles after the antenna state of a row edge changed, while that state crosses. The new loss count must follow at once, and the reopen assertion must stay silent
+     - ``mask_switch_none`` with ``+sdram_b_reset_at_edge=-820:2``, passes. A copy of the tree that sends the antenna state only when its antenna fields differ stops at the reopen assertion
    * - loss while a row waits
      - an SDRAM B reset (``CONTROL`` bit 10) and, separately, a refresh pause while a row with page 0 waits in the slot. The row must give ``z = 0`` in every cell and write no clutter row
      - in part: ``mask_resets`` resets SDRAM B twice while rows of a page are in flight, passes. The rows around a reset are exact rows, so a cut-off row is not told apart from one that used its mask. The refresh pause is not run
@@ -714,7 +723,74 @@ On commit 34d2a09, with that sequencer fix, the binner and sweep buffer changes 
 
 ``mask_load`` and ``mask_pll_loss`` are CI stages of their own, which adds about 5 min of simulation in the heavy slots. The others run in the coverage run (``MASK_CASES`` of ``tb/Makefile``), because together they would take CI well past its 20 minutes. ``coast`` is therefore not a CI stage and cannot go into ``tests/known_misses.txt``, which lists stages, so its miss is kept here. On the same commit ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` pass, and the reopen assertion stayed silent in every scene above.
 
-A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Both options need the RTL, and a netlist run fails a scene that asks for them.
+Five more scenes cover the review cases that had not been run (``doc/design_review.rst``, M2, M3, D4 and K3). They were written from the specification and the interface specification, and the first four joined ``MASK_CASES``.
+
+.. list-table:: Later mask scenes on the RTL of commit 77aff57, testbench of commit 258a55f
+   :header-rows: 1
+   :widths: 16 52 12 20
+
+   * - Scene
+     - Content
+     - Simulation
+     - Result
+   * - ``mask_loss_waiting``
+     - page 0 in use, page 1 loaded and selected, an SDRAM B reset in row 9 before the switch. Page 0 loaded again in scan 2 and selected from none, and a second reset in row 24 before north. Land masked in scan 0 only, a craft over the land and one at sea, 3 scans
+     - 271 s
+     - passes, 346 passed
+   * - ``mask_pll_waiting``
+     - boot scene: page 0 loaded and selected, a lock loss while it waits and a select refused after it, then page 1 selected, cancelled by a select of none, selected again and cancelled by a second lock loss
+     - 32 s
+     - passes, 89 passed
+   * - ``mask_two_switches``
+     - none to page 0, page 0 to page 1 and page 1 to the held page 0 at the norths of scans 1, 2 and 3, each selected 35 us after the north before, with row 31 held in the binner past all three norths, 3 scans
+     - 256 s
+     - passes, 308 passed
+   * - ``mask_switch_none``
+     - an SDRAM B reset moved to two control cycles after the edge of row 13 while page 0 is in use, page 0 loaded again and selected, a switch to none at the north of scan 2 with row 31 held, then page 0 opened, loaded and selected again, 3 scans
+     - 256 s
+     - passes, 341 passed. The loss is counted at 2,340,100 ns, two control cycles after the edge at 2,340,000 ns
+   * - ``mask_overrun``
+     - 60 us rows, bad sweeps outside rows 28 to 31 of scan 1 and row 0 of scan 2, page 0 in use in scan 1 and a switch to none at the north of scan 2 with row 31 held, 2 scans
+     - 92 s
+     - listed miss, see below. The model comparison passes (194 passed)
+
+Each of the four passing scenes was seen to fail on a bad input. For each of them a copy of the run folder had two predicted replies changed in ``expected.txt`` to what a broken switch would give, and ``tbd_model check`` on the copy failed on exactly those two replies while the unchanged folder passed. ``mask_switch_none`` also failed on a planted copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Scene
+     - Bad input
+     - Result
+   * - ``mask_loss_waiting``
+     - after the first reset, ``MASK_STATUS`` with bit 4 still set and ``MASK_SELECT`` still 0x302, as if the waiting switch had survived the loss
+     - fails, 344 passed, 2 failed (``reply line 110 differs``, ``reply line 111 differs``)
+   * - ``mask_pll_waiting``
+     - after the first lock loss, ``MASK_STATUS`` with bit 4 set and ``MASK_SELECT`` 0x101
+     - fails, 87 passed, 2 failed
+   * - ``mask_two_switches``
+     - at row 0 of scan 2, page 0 no longer held (0x0A0E for 0x0A4E), and the select of the held page refused (``MASK_SELECT`` 0x302 for 0x101)
+     - fails, 306 passed, 2 failed
+   * - ``mask_switch_none``
+     - page 0 released at north (0x0200 for 0x0240 at row 0 of scan 2) and still held four rows later (0x0240 for 0x0200)
+     - fails, 339 passed, 2 failed
+   * - ``mask_switch_none``
+     - a copy of the tree outside the repository whose ``tbd_top`` sends the antenna state only when its lock, rotation or azimuth differ, run to 2.7 ms
+     - fails. The reopen assertion stops the run at 2,343,522 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
+
+``mask_overrun`` has no bad-input run of its own, because its comparison cannot see the case. The testbench of 258a55f moves the held command's force and release into two tasks shared with ``+first_cycle_commands``, and ``mask_resets`` passes on it as before (390 passed, four commands in the first control cycle after their resets).
+
+Overrun scene
+~~~~~~~~~~~~~
+
+The lanes take 84 us a row at the reduced grid, so ``mask_overrun`` shortens rows to 60 us and keeps most of them invalid with bad sweeps. Only rows 28 to 31 of scan 1 and row 0 of scan 2 are valid, and row 31 is held in the binner until 5.5 us after north. Row 0 closes while row 31 still waits for the lanes and is dropped, and ``ROWS_OVERRUN`` reads 2 in scan 2. We found two things in it.
+
+The RTL sends no video packet for a row dropped as an overrun. Neither port has one for rotation 3 row 0 (the dropped row) or for rotation 0 row 2 (an overrun at start-up, before the first north), and the rows around them are all there. The specification (Row flow) says that every closed row, an overrun row included, gives one video packet. The sequencer clears the dropped row's tags (``OP_DROP`` in ``row_sequencer``) but does not announce the row to the extractor. This is a departure of the RTL from the specification, and the RTL was left as it is.
+
+The model comparison passes and sees none of this. The model has no overrun, so it would predict row 0 as a valid row, but the link relocks twice during the runs of bad sweeps, as the model also predicts, and every row of the case lies in a relock window, where the checker takes the image's row flags and lets a missing packet go. ``MASK_STATUS`` bits 7:6 are left out of the comparison there too. Read from ``received.txt``, ``MASK_STATUS`` is 0x0200_0240 35 us into row 1 of scan 2, so page 0 is still held after row 0 was dropped, and 0x0200_0200 in row 4, which is what the specification asks for. The scene is kept as a listed miss and is not in ``MASK_CASES``.
+
+A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Every option needs the RTL, and a netlist run fails a scene that asks for one.
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +802,10 @@ A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_
      - After a ``CONTROL`` write that resets the update domain or SDRAM B, the next command of the same port is sent right behind it and held in that port's command FIFO from the reset request until the reset ends. The register bus must register its arrival in the first control cycle after the reset, or the run fails. After a PLL lock loss the next command goes out at the first receive clock edge after the control reset, because that reset empties the FIFOs. The model's prediction does not depend on the move, because the generator leaves bit 14 out of the comparison and refuses opens for 10 us after these resets.
    * - ``+binner_hold=<north>:<offset_ns>:<length_ns>``
      - The sweep stream into the binner is held from ``offset_ns`` after that north (0 is the first, a negative offset is before it) for ``length_ns``, so the last sweep of row 31 is binned after north and the row closes late. The hold must start inside a sweep and end after north, and the row must close after the hold, or the run fails. ``mask_north`` holds from 39 us before north for 45 us, and row 31 then closes 8.5 us after north, inside the binner's close wait of 8 NR update cycles (18.6 us).
+   * - ``+sdram_b_reset_at_edge=<offset_ns>:<cycles>``
+     - The scene's one SDRAM B reset is held in its port's command FIFO and let go ``offset_ns`` after the next ACP edge that starts a row. The control domain must count the loss exactly ``cycles`` control cycles after the antenna state of that edge changed, while that state is still crossing to the update domain, or the run fails. The offset stands for the fixed time from the FIFO to the loss count (about 1.2 us), so a change of that time fails the run rather than moving the loss. ``mask_switch_none`` lets go 820 ns before the edge and asks for 2 cycles.
 
-Both were seen failing on bad input: a ``CONTROL`` reset write with no command behind it on its port (``did not arrive in the first control cycle``), and a hold of 30 us that ends before north. A short scene with an update and an SDRAM B reset before lock passes with the option (31 passed), the reads that the model sends after the resets arriving in the first control cycle.
+The first two were seen failing on bad input: a ``CONTROL`` reset write with no command behind it on its port (``did not arrive in the first control cycle``), and a hold of 30 us that ends before north. A short scene with an update and an SDRAM B reset before lock passes with the first option (31 passed), the reads that the model sends after the resets arriving in the first control cycle. The third option failed ``mask_switch_none`` with an offset of -2,000 ns (``the loss was counted -57 control cycles after the row edge, 2 wanted``).
 
 The first runs, on a trial merge of the two sides taken before commit 128afe5, failed from the first valid row of scan 1 on. In ``mask_load`` the first mismatch was ``port a rotation 2 row 9: video differs from byte 17``, and ``mask_refused`` failed the same way (203 passed, 60 failed). The normalizer read page 0 row 9 at 0x0019090, the page's word address, while bus B's commands carry byte addresses, so it took backpointer words as its mask, and a row that was never masked in the model gave ``z = 0`` in the RTL. Register replies and read-backs matched, because the load and the read-back both use byte addresses. With the normalizer's address changed to ``NAZ*NR*50 + page*NAZ*NR/4 + row*NR/4`` in a copy, ``mask_load``, ``mask_refused``, ``mask_resets`` and ``mask_north`` passed, and commit 128afe5 of the update side makes the same change.
 

@@ -98,7 +98,8 @@ The tree carries the land and blanking mask of the third release, built in both 
 * The image with the mask misses grade 7 timing. Commit 2ea1ea9 (the mask merged, RTL as commit 34d2a09 except the later sequencer fix) placed on grade 7 seeds 1 to 4 gives SDRAM 85.24, 84.64, 92.70 and 81.33 MHz and update 105.09, 99.25, 112.94 and 97.30 MHz, all other clocks met, and on grade 8 seeds 1 and 3 meets every clock (SDRAM 100.50 and 102.28 MHz, update 128.14 and 110.28 MHz). The SDRAM misses run from crossing B's `read_offer` flops through the controller's `staged_take` into its command flops: bus B's controller now arbitrates eight client places instead of four. The update misses are the normalizer's `mask_command_ready` into `mask_finished` and crossing B client 2's orphan write count. A change that registers the controller's per-client eligibility (commit a663c0d, not in the tree) gave SDRAM 109.64 MHz and update 97.43 MHz on grade 7 seed 4; its seed 1 was stopped unrouted, and its tests were not run here. Both are recorded as run AA in `runs/pnr-full-grade7.md`.
 * The four-state run fails to build on the current tree: Icarus rejects a type name used as an expression at `tb/top/tb_top.sv` line 666 and the output arguments of `command_line`, both added with the mask scenes' testbench options. The netlist smoke test was not run.
 * Release 3.0 has not been run. The two full-grid scenes now start from the model's stores after two scans with a mask page preloaded (a coast and a silent sector), because the testbench can preset a loaded page only in a preloaded scene. The reduced-grid `mask_preload` scene passes and fails on a testbench copy that leaves the setting at none, but the model comparison alone cannot see a missing preload. The 60 rpm scene ran 13 minutes (68 rows, 138 passed, lanes busy 0.687 of the row) and was stopped, and neither scene has run to its end with the mask.
-* Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8, because the testbench cannot pause the refresh), a loss while a switch waits, two switches in a row and an overrun at the switch (counterexamples 3 and 4), a read-back right after a row write (K6), port A's reply dropped on a read sent on both ports (K7), a full-rate load from the first cycle after a reset (K9), a select and an open of one page from both ports in one cycle (the model refuses to generate it), the 40-cycle assertion on the two mask crossings (K3), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The two contradictions left by the mask review stay: the specification's list of clutter tag clears lacks the skipped write-back, and the clock plan's text on bus B's control-side crossing (`doc/design_review.rst`).
+* Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8, because the testbench cannot pause the refresh), a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a read-back right after a row write (K6), port A's reply dropped on a read sent on both ports (K7), a full-rate load from the first cycle after a reset (K9), a select and an open of one page from both ports in one cycle (the model refuses to generate it), the 40-cycle assertion on the two mask crossings (K3), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The two contradictions left by the mask review stay: the specification's list of clutter tag clears lacks the skipped write-back, and the clock plan's text on bus B's control-side crossing (`doc/design_review.rst`).
+* A row dropped as an overrun gives no video packet on either port, where the specification (Row flow) asks for one. `mask_overrun` shows it at a mask switch, and it passes the model comparison only because the model has no overrun and its rows lie in relock windows, so it is a listed miss outside `MASK_CASES` (`doc/verification.rst`, Overrun scene). The old page stays held across the dropped row, as specified.
 * In the model's M1 sequence a blanked sector that transmits again under the mask still gives about three times the open-sea false plot rate (7 to 9 a scan against about 2.7) at the end of the twelve-scan run. We expect the single-scan seeding of the clutter map to cause it, but that has not been shown, and the run ends before the excess could fade (`runs/model-figures.md`, D).
 * CI took 1,896 s on commit 34d2a09, past its twenty-minute aim, because `faults-quick` now runs the two mask faults through lint, the unit testbenches and the mask check (1,602 s).
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
