@@ -323,7 +323,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
    * - K5
      - A valid row gives up its mask read, so its clutter row is not written. The sequencer cleared the row's clutter tag at normalize start, and only the write-back's completion sets it, so the next visit seeds the whole row and gives ``z = 0`` in it a second time. The specification said that such a row kept the learned level in its unmasked cells. Its clutter section still lists only power-up and a possible loss of SDRAM B as the events that clear a clutter tag.
      - minor
-     - Specification (Rows and their mask read) changed to say that the tag stays invalid and the next visit seeds the row. The list of clutter tag clears in the clutter section has not been changed yet and needs the same case, for the clutter read's own time-out too.
+     - Specification (Rows and their mask read) changed to say that the tag stays invalid and the next visit seeds the row. The clutter section's text and its table of tag clears give the same case, for the clutter read's own time-out too.
      - Sequencer developer testbench with a row whose write-back is skipped, checking the seed flag of every updating start (``make -C tb/dev/sdram sequencer``), and the ``coast`` scene, whose row in flight at the SDRAM B reset is cut off. Both pass on 28bd029. Before it the sequencer queued the row's completion at normalize start, so the next row's completion set the cut row's tag, and both checks failed
    * - K6
      - During a load the host writes row 5 and, once busy clears, asks for row 5 back. Busy clears when the row is in the crossing, and the read-back is another client of the round-robin, so the controller can serve it before the write, or between parts of the write when its words run dry. The buffer then holds the old contents or a mix, and a host that checks every row at once sees a mismatch on a good load. The interface gave no outcome for this meeting on one address.
@@ -357,4 +357,4 @@ The handover model takes the close of bus B's crossings and the loss as one step
 
 We recomputed the budgets at 63 rpm, 2,150.4 rows a second. On bus B the backpointers and the clutter row take 44.0 MB/s, backtracks at most 0.55 MB/s, mask rows 0.55 MB/s and a load or read-back at most 36.4 MB/s, which is 81.5 of 280 MB/s. In SDRAM cycles that is about 10,900 of a row's 46,500, and a load reaches 18.2 MB/s in practice, 176 control cycles per 16-word command, so a page takes 28.8 ms of register-bus time. The mask read and one control-side turn add about 1.5 us to the wait for a row's first clutter word. The normalizer only has to finish within a row period, ahead of the lanes, so the lanes' 36,902 of 51,150 update cycles do not move. Block RAM comes to 161 of 208, the 156 that the streamer document records for synthesis of 8394a01 plus the mask's five.
 
-Two places outside the mask sections still disagree with them and were left as they are. The clock and reset plan describes the present RTL, in which the SDRAM B reset closes only the update side of bus B's crossing, and it gains the control side with the mask RTL. The clutter section of the specification lists the clutter tag clears without the skipped write-back of K5, which the present RTL already has after a clutter read time-out.
+Two places outside the mask sections disagreed with them when the review was made. The clock and reset plan described the RTL of that time, in which the SDRAM B reset closed only the update side of bus B's crossing, and it gained the control side of the mask crossing with the mask RTL. The clutter section of the specification listed the clutter tag clears without the skipped write-back of K5, and now gives it in its text and in the table of tag clears.

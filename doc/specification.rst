@@ -68,7 +68,7 @@ The clutter map holds one 16-bit value ``c(a, r)`` per cell in SDRAM B, with one
 
 ``CMIN`` is 16. Which cells are masked is given in `Land and blanking mask`_. A stored value below ``CMIN`` can only be the 0 that a masked cell wrote, and it counts as missing, so a cell that is unmasked later is seeded from its own data. ``>>>`` is an arithmetic shift of the signed 17-bit difference, which rounds toward minus infinity. ``ZBIAS`` (default 384, a ratio of 1.5), ``ZCLIP`` (default 2,048) and ``CLUTTER_SHIFT`` (default 3) are registers. A seeded row gives ``q = min(256, 16 x)`` and so ``z = 0`` whenever ``ZBIAS >= 256``. The clip on ``z`` keeps a ship's score within a small multiple of the threshold.
 
-``ZBIAS``, ``ZCLIP`` and ``CLUTTER_SHIFT`` are taken when the row starts. If SDRAM B makes no progress for 2**17 update cycles, the normalizer finishes the row, seeds the cells whose clutter value is missing and skips the write-back. An invalid row writes no clutter values and leaves the clutter tag as it was. The clutter tag is valid once the first clutter row write completes, and it is cleared only at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
+``ZBIAS``, ``ZCLIP`` and ``CLUTTER_SHIFT`` are taken when the row starts. If SDRAM B makes no progress for 2**17 update cycles, the normalizer finishes the row, seeds the cells whose clutter value is missing and skips the write-back. An invalid row writes no clutter values and leaves the clutter tag as it was. A row's clutter tag is cleared when its normalization starts and set when its clutter row write completes, so a row whose write-back is skipped (its clutter or mask read given up) stays invalid and is seeded at its next visit. Every clutter tag is cleared at power-up, after a pause of SDRAM B refresh longer than 30 ms, or when a reset of SDRAM B's controller or PLL lock loss may have lost the contents. A dropout of the link or of azimuth lock therefore keeps the learned map, and normalization is right from the first row after relock.
 
 Land and blanking mask
 ----------------------
@@ -382,6 +382,9 @@ Tags are cleared as follows:
    * - Invalid row
      - both plane tags of its row and the slot tag it would have written
      - kept
+   * - Valid row whose clutter write-back is skipped
+     - as for any valid row
+     - its own, until a later visit completes its write
    * - Update-domain reset
      - kept, rows in flight abandoned
      - kept
