@@ -264,11 +264,11 @@ module sdram_bus_b_traffic #(
   logic [WORDS_BITS-1:0] left;
   logic                  sending;
   logic [31:0]           folded;
-  logic                  source_valid, source_ready, sink_valid;
+  logic                  source_valid, source_ready, sink_valid, sink_ready;
   logic [31:0]           sink_data;
 
-  // Valid comes from a flop, so that the word count of the traffic itself
-  // does not set the update clock's figure
+  // Valid and ready come from flops of their own, so that the traffic logic
+  // itself does not set the clock's figure
   assign source_valid = sending;
 
   // The other direction is tied off as tbd_top ties it
@@ -286,13 +286,18 @@ module sdram_bus_b_traffic #(
     tbd_register_slice #(.WIDTH(32)) u_read_slice (
       .clk, .reset, .clear(read_close),
       .in_valid(read_valid), .in_ready(read_ready), .in_ready_copy(), .in_data(read_data),
-      .out_valid(sink_valid), .out_ready(random[5]), .out_data(sink_data));
+      .out_valid(sink_valid), .out_ready(sink_ready), .out_data(sink_data));
 
     assign write_valid = 1'b0;
     assign write_data = '0;
     assign source_ready = 1'b0;
   end
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Two taps, so that Yosys does not merge the flop with the shift register
+  always_ff @(posedge clk or posedge reset)
+    if (reset) sink_ready <= 1'b0;
+    else sink_ready <= random[5] ^ random[12];
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -323,7 +328,7 @@ module sdram_bus_b_traffic #(
         if (left == 1) sending <= 1'b0;
       end
 
-      if (sink_valid && random[5]) folded <= {folded[30:0], folded[31]} ^ sink_data;
+      if (sink_valid && sink_ready) folded <= {folded[30:0], folded[31]} ^ sink_data;
       if (done) folded <= folded + 1'b1;
     end
 
