@@ -96,6 +96,7 @@ The tree carries the land and blanking mask of the third release, built in both 
 * The worst-path listing fails on release 2.1 grade 7 seeds 1, 3 and 4 and on all four grade 8 seeds, on SDRAM paths from the controller's `read_valid` flop into crossing B's read FIFO accept and free count. The read word stage of the later tree takes them out (run Y's listings pass on grade 7 seeds 1 and 3 and grade 8 seed 1). Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that, and crossing B's command-ready close copy reaching sequencer flops, possibly a merged flop, not checked. The release counts cross-unit paths only on the update and SDRAM clocks.
 * Route time on release 2.1 was 326 to 3,226 s (grade 8 seed 3), before the reset copies. Run Y placed six seeds with them, so the slow case is not shown gone. The copies cost 1,055 flops and about 550 LUTs, mostly lane schedule flops that Yosys no longer merges across lanes.
 * The image with the mask misses grade 7 timing. Commit 2ea1ea9 (the mask merged, RTL as commit 34d2a09 except the later sequencer fix) placed on grade 7 seeds 1 to 4 gives SDRAM 85.24, 84.64, 92.70 and 81.33 MHz and update 105.09, 99.25, 112.94 and 97.30 MHz, all other clocks met, and on grade 8 seeds 1 and 3 meets every clock (SDRAM 100.50 and 102.28 MHz, update 128.14 and 110.28 MHz). The SDRAM misses run from crossing B's `read_offer` flops through the controller's `staged_take` into its command flops: bus B's controller now arbitrates eight client places instead of four. The update misses are the normalizer's `mask_command_ready` into `mask_finished` and crossing B client 2's orphan write count. A change that registers the controller's per-client eligibility (commit a663c0d, not in the tree) gave SDRAM 109.64 MHz and update 97.43 MHz on grade 7 seed 4; its seed 1 was stopped unrouted, and its tests were not run here. Both are recorded as run AA in `runs/pnr-full-grade7.md`.
+* Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`).
 * The four-state run fails to build on the current tree: Icarus rejects a type name used as an expression at `tb/top/tb_top.sv` line 666 and the output arguments of `command_line`, both added with the mask scenes' testbench options. The netlist smoke test was not run.
 * Release 3.0 has not been run. The two full-grid scenes now start from the model's stores after two scans with a mask page preloaded (a coast and a silent sector), because the testbench can preset a loaded page only in a preloaded scene. The reduced-grid `mask_preload` scene passes and fails on a testbench copy that leaves the setting at none, but the model comparison alone cannot see a missing preload. The 60 rpm scene ran 13 minutes (68 rows, 138 passed, lanes busy 0.687 of the row) and was stopped, and neither scene has run to its end with the mask.
 * Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8, because the testbench cannot pause the refresh), a loss while a switch waits, two switches in a row and an overrun at the switch (counterexamples 3 and 4), a read-back right after a row write (K6), port A's reply dropped on a read sent on both ports (K7), a full-rate load from the first cycle after a reset (K9), a select and an open of one page from both ports in one cycle (the model refuses to generate it), the 40-cycle assertion on the two mask crossings (K3), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The two contradictions left by the mask review stay: the specification's list of clutter tag clears lacks the skipped write-back, and the clock plan's text on bus B's control-side crossing (`doc/design_review.rst`).

@@ -109,3 +109,89 @@ The grade 7 work above was made on a tree without the crossing's command flops (
 | 7 | 143.49 | 149.63 |
 
 Both clocks meet their targets on both grades. Seeds 2 to 4 were not run on the merged tree.
+
+## Eight places and the control-side crossing
+
+Since the mask, `tbd_top` builds bus B from two crossings and one controller. `u_crossing_b` carries the five update-side clients behind `u_slices_b`, `u_crossing_b_control` carries the mask load and read-back (clients 5 and 6) from the 50 MHz control clock with `ROOM_WORDS` 64 and its SDRAM side never closed, and `u_sdram_b` has eight places, the last one idle. The harness still built the four-place controller of the first release, so none of this had been timed on its own. It now builds the three instances with the parameters, slices, close copies and tie-offs of `tbd_top` (commits 0174b31 and d8a892b). Each client is a pseudo-random source in its own clock that uses only its own direction (clients 0, 2 and 5 write, the others read), and the load waits for the crossing's `room` as the row buffer does. The control clock comes from the same PLL, so the harness runs it at 66.67 MHz, a third over 50 MHz, and its reset and close come from two more spare bank 6 pins. The script fails when a clock has no figure, and it did on a copy of a grade 8 log without the control clock's line (`sdram_bus_b: no figure for clk_control`, exit 1).
+
+The first drafts of the traffic sources set the update clock themselves on grade 7. A writer's valid came from the compare of its word count (146.84 and 144.93 MHz on seeds 1 and 2), and a reader's ready was a shift-register bit that the command logic also used (136.84 MHz in one trial). Both are now flops of their own, and the figures below come from that harness.
+
+### Results
+
+Runs of `OUT=build/ooc<grade> flow/ooc/sdram_bus_b.sh <grade> <seed>` on the RTL of commit 77aff57, targets a third over 100, 110 and 50 MHz. The four-place rows are the previous harness on the same RTL, the eight-place rows the harness of commit d8a892b.
+
+| Grade, seed | Places | SDRAM, MHz (133.33) | over 100 MHz | Update, MHz (146.67) | over 110 MHz | Control, MHz (66.67) |
+|---|---|---|---|---|---|---|
+| 8, 1 | four | 164.04 | 64.0 % | 192.86 | 75.3 % | |
+| 8, 1 | eight | 144.95 | 44.9 % | 168.29 | 53.0 % | 179.92 |
+| 8, 2 | eight | 140.45 | 40.4 % | 165.70 | 50.6 % | 174.43 |
+| 7, 1 | four | 137.42 | 37.4 % | 159.01 | 44.6 % | |
+| 7, 1 | eight | 124.24, missed | 24.2 % | 159.49 | 45.0 % | 157.93 |
+| 7, 2 | eight | 121.17, missed | 21.2 % | 150.78 | 37.1 % | 152.98 |
+
+The harness synthesizes to 10,114 LUT4, 1,272 CCU2C, 12,004 flops and 11 DP16KD, against 6,391, 810, 7,873 and 8 with four places. On grade 8 bus B keeps its third on both seeds, and the SDRAM clock lost 19.1 MHz to the eight places on seed 1. On grade 7 the SDRAM clock misses its target by 9.09 and 12.16 MHz, so bus B lacks its margin there and the script fails. It still clears 100 MHz by 21 %. The update and control clocks meet their targets on both grades.
+
+```
+7, 1  ERROR: Max frequency for clock   '$glbnet$clk_sdram': 124.24 MHz (FAIL at 133.33 MHz)
+7, 1  Info:   clk-to-q  0.46  0.46 Source u_sdram_b.g_write_buffer[1].accept_LUT4_Z_D_TRELLIS_FF_Q.Q
+7, 1  Info:    routing  1.65  2.11 Net u_sdram_b.g_write_buffer[1].accept_LUT4_Z_D[1] (81,57) -> (81,39)
+7, 1  Info:    routing  1.57  3.89 Net u_sdram_b.buffer_kept_ok_LUT4_Z_3_B[1] (81,39) -> (82,59)
+7, 1  Info: 1.71 ns logic, 6.34 ns routing
+7, 2  ERROR: Max frequency for clock   '$glbnet$clk_sdram': 121.17 MHz (FAIL at 133.33 MHz)
+7, 2  Info:    routing  1.76  6.04 Net u_sdram_b.ready_rise (100,78) -> (87,67)
+7, 2  Info: 1.71 ns logic, 6.55 ns routing
+8, 1  Info: Max frequency for clock   '$glbnet$clk_sdram': 144.95 MHz (PASS at 133.33 MHz)
+8, 1  Info: 1.48 ns logic, 5.20 ns routing   (selected -> column address -> row and address flops)
+```
+
+### Cause
+
+Every grade 7 SDRAM limit is six LUT levels with 6.3 to 6.6 ns of routing, and the wires run between the controller and the crossings' places. On seed 1 the path is the data flag loop (`buffer_kept_ok`, `data_ok_kept`) from the write buffer of place 1, 18 rows away, back into the controller. Place 1 is the clutter read and never writes. Its crossing write FIFO is never written either, but it drives the controller's `write_valid`, so Yosys keeps the place's write buffer and its terms in the data flag. The same holds for places 3, 4 and 6, and on the update side for the read FIFOs of the writing clients, whose read side set the update clock on all four runs of the second draft (`u_crossing_b.g_client[2].u_read_fifo`, read pointer through `issue` into the Gray pointer enable). On seed 2 the path runs from the controller's initialisation count through `ready_rise` to a flop by crossing B's client 3, and on grade 8 seed 1 from `selected` through the column address into the command flops, the controller's known path, now behind an eight-way context multiplexer.
+
+The likely fix is to tie off the direction that each place never uses between the crossings and the controller in `tbd_top`: `write_valid` of places 1, 3, 4 and 6 and `read_valid` of places 0, 2 and 5. The clients never use those directions, so nothing changes at the ports, and Yosys can then drop those write buffers, FIFOs and their logic. We tried it on a copy of the harness in the build folder (two masks on the controller's ports, nothing committed):
+
+| Grade 7 | SDRAM before | SDRAM tied off | Update before | Update tied off |
+|---|---|---|---|---|
+| seed 1 | 124.24 | 134.99 | 159.49 | 164.77 |
+| seed 2 | 121.17 | 134.54 | 150.78 | 151.49 |
+| LUT4, flops, DP16KD | 10,114, 12,004, 11 | 8,565, 10,398, 7 | | |
+
+Both seeds then meet all three targets on grade 7, by 1.66 and 1.21 MHz. On the two drafts of the harness the same trial gave 126.60 and 134.08 MHz, then 131.22 and 129.84 MHz, so over six runs it gained 0.5 to 15.3 MHz, and it cannot be called a fix until the image shows it. It also drops four block RAMs, the write FIFOs of clients 1, 3, 4 and 6, which the image holds too.
+
+### Merged chip select flop
+
+The control crossing's SDRAM side never closes, so each of its close copies is set by the reset and cleared on the first edge after it. The controller's `launch_cs_n` does exactly the same, and Yosys merges it into the kept `offer_sdram_close` of the load client. One flop then drives both the chip select stage by the bank 4 pins and the crossing's write offer. The full-image netlist of commit 77aff57 (`make synth`) has the same merge, there with client 1's copy:
+
+```
+u_sdram_b.launch_cs_n ['u_crossing_b_control.g_client[1].offer_sdram_close', 'u_sdram_b.launch_cs_n'] fanout 2
+```
+
+In the first draft of the harness this flop started the SDRAM limit on seed 1 of both grades, with a wire of 3.05 ns on grade 7 (112.40 MHz) and 2.46 ns on grade 8 (134.83 MHz), and in the second draft on grade 7 seed 2. In the final runs it is on no limiting path, and its wire to the stage flop is 1.96 to 3.19 ns. A copy with `launch_cs_n` in a kept process of its own gave 130.46 MHz on grade 7 seed 1 (124.24 without) and 149.21 MHz on grade 8 seed 1 (144.95), and on the second draft 130.70 and 147.93 MHz (124.86 and 149.75 without). Keeping `launch_cs_n`, or the launch stage, is a one-line change that removes the hazard, but it does not bring grade 7 to its target alone.
+
+### Pin wires
+
+The longest wire from the output stage into an SDRAM I/O cell is 3.82 and 2.98 ns on grade 7 seeds 1 and 2 (the chip select and DQ 31) and 2.66 and 2.48 ns on grade 8, against the 7.5 ns period of the run. The controller reset reaches the DQM and DQ I/O cells in up to 7.20 ns (grade 7 seed 2, `sdram_b_dqm[3]`), which no reported path contains.
+
+## Normalizer out of context
+
+The normalizer already has its harness in `flow/ooc/front.sh`, which builds `clutter_normalizer` alone at full size, now with the mask row read. Runs of `UNITS=clutter_normalizer SPEED=<grade> SEED=1 flow/ooc/front.sh` on commit 77aff57, at the script's 146 MHz (110 MHz plus a third is 146.67):
+
+| Grade | Fmax, MHz | over 110 MHz | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 8 | 189.39 | 72.2 % | 1,723 | 1,458 | 3 | 0 |
+| 7 | 161.00 | 46.4 % | 1,723 | 1,458 | 3 | 0 |
+
+```
+grade 8  Info: Max frequency for clock 'clk': 189.39 MHz (PASS at 146.00 MHz)
+grade 8  Info: 1.81 ns logic, 3.47 ns routing   (mask stream flop -> its owed-word adder -> owing)
+grade 7  Info: Max frequency for clock 'clk': 161.00 MHz (PASS at 146.00 MHz)
+grade 7  Info:   clk-to-q  0.84  0.84 Source u_clutter_row.g_row[0].g_column[0].u_block.DOB11
+grade 7  Info:    routing  1.97  4.98 Net feed_stored_TRELLIS_FF_DI_Q[2] (61,44) -> (68,29)
+grade 7  Info: 1.67 ns logic, 4.54 ns routing   (clutter word -> half select and CMIN test -> cell_c0)
+```
+
+The normalizer keeps its margin on both grades. On grade 7 the limit is the stored clutter word from the row buffer, through the choice of its half and the test against `CMIN`, into `cell_c0`, with one wire of 1.97 ns across 15 rows.
+
+## Not run
+
+Seeds 3 and 4 of bus B were not run, and the normalizer ran on seed 1 only. The full image was not placed and routed, because nothing in the RTL changed. Neither tie-off trial is committed or simulated. The harness is not simulated, and its traffic was checked only by Verilator lint and by its synthesized size. It contains neither the real clients nor the mask row buffer, so paths from the units into the crossings are timed only in the full image.
