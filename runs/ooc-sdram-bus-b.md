@@ -144,7 +144,7 @@ The harness synthesizes to 10,114 LUT4, 1,272 CCU2C, 12,004 flops and 11 DP16KD,
 8, 1  Info: 1.48 ns logic, 5.20 ns routing   (selected -> column address -> row and address flops)
 ```
 
-### Cause
+### Cause and likely fix
 
 Every grade 7 SDRAM limit is six LUT levels with 6.3 to 6.6 ns of routing, and the wires run between the controller and the crossings' places. On seed 1 the path is the data flag loop (`buffer_kept_ok`, `data_ok_kept`) from the write buffer of place 1, 18 rows away, back into the controller. Place 1 is the clutter read and never writes. Its crossing write FIFO is never written either, but it drives the controller's `write_valid`, so Yosys keeps the place's write buffer and its terms in the data flag. The same holds for places 3, 4 and 6, and on the update side for the read FIFOs of the writing clients, whose read side set the update clock on all four runs of the second draft (`u_crossing_b.g_client[2].u_read_fifo`, read pointer through `issue` into the Gray pointer enable). On seed 2 the path runs from the controller's initialisation count through `ready_rise` to a flop by crossing B's client 3, and on grade 8 seed 1 from `selected` through the column address into the command flops, the controller's known path, now behind an eight-way context multiplexer.
 
@@ -194,4 +194,4 @@ The normalizer keeps its margin on both grades. On grade 7 the limit is the stor
 
 ## Not run
 
-Seeds 3 and 4 of bus B were not run, and the normalizer ran on seed 1 only. The full image was not placed and routed, because nothing in the RTL changed. Neither tie-off trial is committed or simulated. The harness is not simulated, and its traffic was checked only by Verilator lint and by its synthesized size. It contains neither the real clients nor the mask row buffer, so paths from the units into the crossings are timed only in the full image.
+Seeds 3 and 4 of bus B were not run, the four-place harness ran on seed 1 only, and the normalizer on seed 1 only. The full image was not placed and routed, because nothing in the RTL changed. Neither tie-off trial is committed or simulated. The harness is not simulated, and its traffic was checked only by Verilator lint and by its synthesized size. It contains neither the real clients nor the mask row buffer, so paths from the units into the crossings are timed only in the full image.
