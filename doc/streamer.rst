@@ -437,7 +437,7 @@ Clients
      - ``NR / 16``
      - mask row buffer
 
-The controller serves the clients round-robin as before. Its client index wraps in its own width, so the number of places must be a power of two, and bus B's controller gets eight. The update-side clients take the first places and clients 5 and 6 the next two (places 4 and 5 while the update side has four clients). An idle place is never eligible and costs no cycle.
+The controller serves the clients round-robin as before. Its client index wraps in its own width, so the number of places must be a power of two, and bus B's controller gets eight. The update-side clients take the first places and clients 5 and 6 the next two (places 4 and 5 while the update side has four clients). An idle place is never eligible and costs no cycle. Each place moves words one way only (bus B's clients 0, 2 and 5 write, 1, 3, 4 and 6 read), and ``tbd_top`` ties off the other way between the crossings and the controller. Behind a crossing Yosys cannot see that a direction is idle, and it kept the controller's write buffers of the reading places and the crossing FIFOs of the unused directions, whose accept logic limited the SDRAM clock (grade 8 seed 4 of commit f98801b ran from write buffer 1, which the clutter read never fills). A simulation assertion in ``tbd_top`` checks in every SDRAM cycle that no word moves the way its place does not use.
 
 Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing`` (``u_crossing_b_control``), whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain, and its SDRAM side never closes, because the control domain is reset only together with every other domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks (Clocks and resets, Clock crossings).
 

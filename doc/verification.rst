@@ -563,6 +563,9 @@ Showing that the checks fail
    * - crossing's copies of ``local_write`` and of the write FIFO's ready flag
      - two copies of the tree edited by hand (not a script): the FIFO's ready copy set instead of cleared when the read side drops, and ``local_write_copy`` cleared instead of set by a move to the orphans
      - the first stops ``make -C tb unit-async_fifo`` on ``ready copy differs`` in the block FIFO case, which is built with ``READY_COPY``, the second stops ``make -C tb/dev/sdram crossing`` on ``a copy of local_write or of the write ready differs`` for client 1, and the unedited tree passes both
+   * - bus B's tied-off directions in ``tbd_top``
+     - a copy of the tree edited by hand (not a script) in which place 2, the clutter write, is left out of the writing places
+     - ``tests/run_case.sh smoke`` stops at 1,983 us on ``bus B moved a word the way its place does not use (write 00000100, read 00000000)``, and the unedited tree passes
    * - normalizer's counted ``pair_after`` and ``mask_word_after``
      - two copies of the tree edited by hand (not a script): the pair after counted up on odd cells instead of even ones, and the mask word after counted up at column 15 instead of 14
      - the first stops ``make -C tb/dev/front clutter_normalizer`` on ``pair_after 0 differs at cell 1``, the second stops ``make -C tb/dev/front normalizer_mask`` on ``mask_word_after 0 differs at cell 15``, and the unedited tree passes both

@@ -760,10 +760,16 @@ module sdram_controller #(
   logic [3:0]  launch_release;
   logic [31:0] launch_data;
 
+  // Chip select has the same reset and next state as the close copies of a
+  // crossing side that never closes, so Yosys merged it into one of them
+  // and that flop drove the pin stage and the crossing's offer. Kept apart.
+  (* keep *) always_ff @(posedge clk or posedge reset)
+    if (reset) launch_cs_n <= 1'b1;
+    else launch_cs_n <= 1'b0;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       launch_cke <= 1'b0;
-      launch_cs_n <= 1'b1;
       launch_command <= CMD_NOP;
       launch_bank <= '0;
       launch_address <= '0;
@@ -771,7 +777,6 @@ module sdram_controller #(
       launch_release <= 4'hF;
     end else begin
       launch_cke <= 1'b1;
-      launch_cs_n <= 1'b0;
       launch_command <= command;
       launch_bank <= command_bank;
       launch_address <= command_address_bits;

@@ -290,8 +290,14 @@ module sdram_crossing #(
 
     assign orphan_write_one = (orphan_write == OWED_BITS'(1));
 
-    assign orphan_write_next = (write_take && local_write) ? orphan_write + moved_write_less
-                                                           : orphan_write + moved_write;
+    // Both sums are kept nets, so the take only picks one of them at the end
+    // and does not enter the carry chain (the mapper put it into the adder's
+    // operand, behind a wire from across the die)
+    (* keep *) logic [OWED_BITS-1:0] orphan_write_kept, orphan_write_taken;
+
+    assign orphan_write_kept = orphan_write + moved_write;
+    assign orphan_write_taken = orphan_write + moved_write_less;
+    assign orphan_write_next = (write_take && local_write) ? orphan_write_taken : orphan_write_kept;
 
     always_ff @(posedge update_clk or posedge update_reset)
       if (update_reset) begin
@@ -458,8 +464,11 @@ module sdram_crossing #(
     assign sdram_orphan_write_one = (sdram_orphan_write == OWED_BITS'(1));
     assign orphan_write_take = sdram_write_take && sdram_local_write;
     assign orphan_read_take = sdram_read_valid[c] && orphan_read_open;
-    assign sdram_orphan_write_sum = orphan_write_take ? sdram_orphan_write + moved_sdram_write_less
-                                                      : sdram_orphan_write + moved_sdram_write;
+    (* keep *) logic [OWED_BITS-1:0] sdram_orphan_write_kept, sdram_orphan_write_taken;
+
+    assign sdram_orphan_write_kept = sdram_orphan_write + moved_sdram_write;
+    assign sdram_orphan_write_taken = sdram_orphan_write + moved_sdram_write_less;
+    assign sdram_orphan_write_sum = orphan_write_take ? sdram_orphan_write_taken : sdram_orphan_write_kept;
 
     // The controller's read valid comes from across the die, so both read
     // orphan sums and their zero flags are made from local flops and the

@@ -853,6 +853,7 @@ module tbd_top #(
   logic [CLIENTS_B_ALL-1:0][WORDS_BITS-1:0]   sb_command_words;
   logic [CLIENTS_B_ALL-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
   logic [CLIENTS_B_ALL-1:0][31:0]             sb_write_data, sb_read_data;
+  logic [CLIENTS_B_ALL-1:0]                   sb_write_ready_all, sb_read_valid_all;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                       sdram_b_ready;
 
@@ -952,12 +953,29 @@ module tbd_top #(
     assign sb_read_ready[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
   end
 
+  // Each place moves words one way only. The other way is tied off between
+  // the crossings and the controller, because Yosys cannot see that it is
+  // idle behind a crossing and keeps its write buffer or FIFOs, which set
+  // the SDRAM clock on grade 7 out of context
+  localparam logic [CLIENTS_B_ALL-1:0] WRITES_B = CLIENTS_B_ALL'(8'b0010_0101);
+  localparam logic [CLIENTS_B_ALL-1:0] READS_B = CLIENTS_B_ALL'(8'b0101_1010);
+
+  assign sb_write_ready = sb_write_ready_all & WRITES_B;
+  assign sb_read_valid = sb_read_valid_all & READS_B;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sdram)
+    assert (!(|(sb_write_valid & ~WRITES_B)) && !(|(sb_read_valid_all & ~READS_B)))
+      else $error("tbd_top: bus B moved a word the way its place does not use (write %b, read %b)",
+                  sb_write_valid, sb_read_valid_all);
+`endif
+
   sdram_controller #(.CLIENTS(CLIENTS_B_ALL), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
     .clk(clk_sdram), .reset(reset_sdram_b), .drain(drain_sdram_b), .drained(drained_b),
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),
-    .write_valid(sb_write_valid), .write_ready(sb_write_ready), .write_data(sb_write_data),
-    .read_valid(sb_read_valid), .read_ready(sb_read_ready), .read_data(sb_read_data),
+    .write_valid(sb_write_valid & WRITES_B), .write_ready(sb_write_ready_all), .write_data(sb_write_data),
+    .read_valid(sb_read_valid_all), .read_ready(sb_read_ready), .read_data(sb_read_data),
     .done(sb_done), .ready(sdram_b_ready), .refresh_tick(refresh_tick_b),
     .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
     .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
