@@ -10,7 +10,7 @@ OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := tbd.h registers.h boot.h mask.h scene.h
 CASES := $(wildcard ../tests/cases/*.scene)
 
-.PHONY: all test cases figures mutants clean
+.PHONY: all test cases figures figures-m1 mutants clean
 
 all: $(BUILD)/tbd_model
 
@@ -42,6 +42,12 @@ cases: $(BUILD)/tbd_model
 
 figures: $(BUILD)/tbd_model
 	$(BUILD)/tbd_model figures $(BUILD)/figures $(THREADS)
+
+M1_SCANS ?= 40
+M1_VARIANTS ?= m1 never-blanked never-masked silent-unmasked
+
+figures-m1: $(BUILD)/tbd_model
+	$(BUILD)/tbd_model figures-m1 $(BUILD)/figures-m1 $(THREADS) $(M1_SCANS) $(M1_VARIANTS)
 
 clean:
 	rm -rf $(BUILD)

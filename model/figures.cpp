@@ -6,6 +6,7 @@
 #include <cmath>
 #include <cstdio>
 #include <fstream>
+#include <functional>
 #include <iostream>
 #include <stdexcept>
 
@@ -113,6 +114,16 @@ struct Experiment {
   }
 };
 
+// Lines to the console and to the report file
+struct Report {
+  std::ofstream file;
+  explicit Report(const std::string &path) : file(path) {}
+  void operator()(const std::string &text) {
+    std::cout << text << std::flush;
+    file << text;
+  }
+};
+
 struct Detection {
   int scan, row, cell, score;
 };
@@ -135,7 +146,8 @@ void plan_tracks(std::vector<Craft> &craft, int scans, int naz) {
 
 // Runs the recursion over an experiment and keeps Smax of every row
 double run_experiment(const Experiment &experiment, const Grid &grid, const Settings &settings, int threads,
-                      std::vector<std::vector<uint16_t>> &smax) {
+                      std::vector<std::vector<uint16_t>> &smax,
+                      const std::function<void(int, const Integrator &)> &after_scan = nullptr) {
   const int naz = grid.naz(), nr = grid.nr();
   Integrator integrator(grid, settings, threads);
   smax.assign(size_t(experiment.scans) * naz, std::vector<uint16_t>());
@@ -204,6 +216,7 @@ double run_experiment(const Experiment &experiment, const Grid &grid, const Sett
       recursion_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
       smax[size_t(s) * naz + a] = out.lanes.smax;
     }
+    if (after_scan) after_scan(s, integrator);
   }
   return recursion_seconds / experiment.scans;
 }
@@ -307,6 +320,96 @@ bool near_sector(const Experiment &experiment, int row, int rows, int naz) {
   return false;
 }
 
+
+std::vector<Craft> small_craft(int naz) {
+  std::vector<Craft> craft;
+  Draw place(77);
+  const double snrs[4] = {6, 9, 12, 15};
+  for (int n = 0; n < 128; n++) {
+    Craft c;
+    c.range_m = 3000 + place.uniform() * 11000;
+    c.row = place.uniform() * naz;
+    c.range_rate = (place.uniform() * 2 - 1) * 45;
+    c.cross = (place.uniform() * 2 - 1) * 12;
+    c.snr_db = snrs[n % 4];
+    craft.push_back(c);
+  }
+  return craft;
+}
+
+// The coast scene of D with its pages, and no setting
+Experiment coast_experiment(const std::vector<Craft> &craft, int scans, int naz, int nr) {
+  Experiment coast("coast", 1001, scans);
+  coast.craft = craft;
+  for (Craft &c : coast.craft) c.meetings.clear();
+  coast.coast_first_row = 1024;
+  coast.coast_rows = 512;
+  coast.silent = {{300, 4, 0, 99}, {800, 4, 0, 99}, {1700, 256, 0, 4}};
+  for (int sector = 0; sector < 2; sector++)
+    for (int n = 0; n < 24; n++) {
+      // 1.5 rows a scan, entering the sector in scan 5 or 6
+      Craft c;
+      int sense = n % 2 ? -1 : 1;
+      c.range_m = 3000 + 120 * n;
+      c.range_rate = 0.5;
+      c.cross = sense * 1.5 * 2.0 * M_PI * c.range_m / naz;
+      c.row = coast.silent[sector].first_row + (sense > 0 ? -8.25 : coast.silent[sector].rows - 1 + 8.25);
+      c.snr_db = 15;
+      coast.craft.push_back(c);
+    }
+  plan_tracks(coast.craft, coast.scans, naz);
+
+  // Page 0 masks the land and every sector, page 1 the land and the narrow sectors
+  coast.pages.assign(2, std::vector<uint32_t>(size_t(naz) * nr / 16, 0));
+  for (int page = 0; page < 2; page++)
+    for (int a = 0; a < naz; a++)
+      for (int r = 0; r < nr; r++) {
+        uint32_t bits = 0;
+        if (r >= coast.coast(a, nr)) bits |= 1;
+        for (size_t k = 0; k < coast.silent.size(); k++)
+          if ((page == 0 || k < 2) && a >= coast.silent[k].first_row && a < coast.silent[k].first_row + coast.silent[k].rows)
+            bits |= 2;
+        coast.pages[page][size_t(a) * nr / 16 + r / 16] |= bits << (2 * (r % 16));
+      }
+  return coast;
+}
+
+constexpr int WIDE_FIRST = 1700, WIDE_ROWS = 256, UNMASK_SCAN = 5;
+
+// The wide sector of D under one variant, with the rest of D unchanged.
+// m1 is the sequence of D with the mask on. never-blanked has sea in every
+// scan and the same mask, never-masked has sea in every scan and no mask on
+// the sector, and silent-unmasked is silent in scans 0 to 4 with no mask on it.
+Experiment m1_experiment(const std::string &variant, int scans, int naz, int nr) {
+  bool silent = variant == "m1" || variant == "silent-unmasked";
+  bool masked = variant == "m1" || variant == "never-blanked";
+  if (!silent && !masked && variant != "never-masked") throw std::invalid_argument("unknown M1 variant " + variant);
+  if (scans <= UNMASK_SCAN + 1 || scans > 200) throw std::invalid_argument("M1 runs take 7 to 200 scans");
+
+  Experiment experiment = coast_experiment(small_craft(naz), scans, naz, nr);
+  if (!silent) experiment.silent[2].last_scan = -1;
+  experiment.setting.assign(scans, 0x302);
+  if (masked)
+    for (int scan = 0; scan < UNMASK_SCAN; scan++) experiment.setting[scan] = 0x301;
+  return experiment;
+}
+
+bool wide_row(int row) { return row >= WIDE_FIRST && row < WIDE_FIRST + WIDE_ROWS; }
+
+// Open sea as D counts it: off land, more than 3 rows and 6 cells from land
+// and 3 rows from a sector
+bool open_sea(const Experiment &experiment, int row, int cell, int naz, int nr) {
+  if (row >= WIDE_FIRST - 3 && row < WIDE_FIRST + WIDE_ROWS + 3) return false;
+  if (cell >= experiment.coast(row, nr) || near_land(experiment, row, cell, 3, 6, naz, nr)) return false;
+  return !near_sector(experiment, row, 3, naz);
+}
+
+// Mean of x in a sea cell, E[sqrt(texture)] = Gamma(2.5) / (Gamma(2) sqrt(2)) for shape 2
+double sea_level(const Experiment &experiment, int row, int cell, int naz, int nr) {
+  double db = 6.0 * (0.5 - double(cell) / nr) + 3.0 * std::sin(2.0 * M_PI * row / naz);
+  return 0.9400 * experiment.clutter_mean * std::pow(10.0, db / 20.0);
+}
+
 }  // namespace
 
 int figures_main(int argc, char **argv) {
@@ -319,29 +422,13 @@ int figures_main(int argc, char **argv) {
   mkdir(folder.c_str(), 0755);
   Grid grid{11, 10};
   Settings settings;
-  std::ofstream report(folder + "/figures.txt");
-  auto both = [&](const std::string &text) {
-    std::cout << text << std::flush;
-    report << text;
-  };
+  Report both(folder + "/figures.txt");
   char line[256];
   const int naz = grid.naz();
 
   // A: small fast craft in K clutter, several SNRs
   Experiment craft("craft", 1001, 10);
-  {
-    Draw place(77);
-    const double snrs[4] = {6, 9, 12, 15};
-    for (int n = 0; n < 128; n++) {
-      Craft c;
-      c.range_m = 3000 + place.uniform() * 11000;
-      c.row = place.uniform() * naz;
-      c.range_rate = (place.uniform() * 2 - 1) * 45;
-      c.cross = (place.uniform() * 2 - 1) * 12;
-      c.snr_db = snrs[n % 4];
-      craft.craft.push_back(c);
-    }
-  }
+  craft.craft = small_craft(naz);
   plan_tracks(craft.craft, craft.scans, naz);
   std::vector<std::vector<uint16_t>> smax;
   double seconds = run_experiment(craft, grid, settings, threads, smax);
@@ -460,40 +547,8 @@ int figures_main(int argc, char **argv) {
   // cross, and a wide sector that is silent for five scans and then
   // transmits again, with the mask off and on
   const int nr = grid.nr();
-  Experiment coast("coast", 1001, 12);
-  coast.craft = craft.craft;
-  for (Craft &c : coast.craft) c.meetings.clear();
-  coast.coast_first_row = 1024;
-  coast.coast_rows = 512;
-  coast.silent = {{300, 4, 0, 99}, {800, 4, 0, 99}, {1700, 256, 0, 4}};
-  const int crossing_first = int(coast.craft.size());
-  for (int sector = 0; sector < 2; sector++)
-    for (int n = 0; n < 24; n++) {
-      // 1.5 rows a scan, entering the sector in scan 5 or 6
-      Craft c;
-      int sense = n % 2 ? -1 : 1;
-      c.range_m = 3000 + 120 * n;
-      c.range_rate = 0.5;
-      c.cross = sense * 1.5 * 2.0 * M_PI * c.range_m / naz;
-      c.row = coast.silent[sector].first_row + (sense > 0 ? -8.25 : coast.silent[sector].rows - 1 + 8.25);
-      c.snr_db = 15;
-      coast.craft.push_back(c);
-    }
-  plan_tracks(coast.craft, coast.scans, naz);
-  {
-    // Page 0 masks the land and every sector, page 1 the land and the narrow sectors
-    coast.pages.assign(2, std::vector<uint32_t>(size_t(naz) * nr / 16, 0));
-    for (int page = 0; page < 2; page++)
-      for (int a = 0; a < naz; a++)
-        for (int r = 0; r < nr; r++) {
-          uint32_t bits = 0;
-          if (r >= coast.coast(a, nr)) bits |= 1;
-          for (size_t k = 0; k < coast.silent.size(); k++)
-            if ((page == 0 || k < 2) && a >= coast.silent[k].first_row && a < coast.silent[k].first_row + coast.silent[k].rows)
-              bits |= 2;
-          coast.pages[page][size_t(a) * nr / 16 + r / 16] |= bits << (2 * (r % 16));
-        }
-  }
+  Experiment coast = coast_experiment(craft.craft, 12, naz, nr);
+  const int crossing_first = int(craft.craft.size());
   const int threshold = settings.threshold;
   std::vector<std::vector<Detection>> found(2);
   for (int on = 0; on < 2; on++) {
@@ -620,6 +675,110 @@ int figures_main(int argc, char **argv) {
       both(line);
     }
     both("\n");
+  }
+  return 0;
+}
+
+// One letter a scan for the wide sector: S silent and masked, s silent,
+// M masked with sea, . sea, and x where its rows disagree or the mask or the
+// silence spills into the rows beside it
+std::string m1_schedule(const std::string &variant, int scans) {
+  Grid grid{11, 10};
+  const int naz = grid.naz(), nr = grid.nr();
+  Experiment experiment = m1_experiment(variant, scans, naz, nr);
+  auto state = [&](int scan, int row) {
+    bool silent = experiment.is_silent(scan, row), masked = true;
+    for (int r = 0; r < nr && masked; r++) masked = masked_cell(experiment, scan, row, r, nr);
+    return silent ? (masked ? 'S' : 's') : (masked ? 'M' : '.');
+  };
+
+  std::string schedule;
+  for (int scan = 0; scan < scans; scan++) {
+    char letter = state(scan, WIDE_FIRST);
+    for (int row = WIDE_FIRST; row < WIDE_FIRST + WIDE_ROWS; row++)
+      if (state(scan, row) != letter) letter = 'x';
+    for (int row : {WIDE_FIRST - 1, WIDE_FIRST + WIDE_ROWS})
+      if (experiment.is_silent(scan, row)) letter = 'x';
+    for (int row : {WIDE_FIRST - 1, WIDE_FIRST + WIDE_ROWS})
+      for (int r = 0; r < nr; r++)
+        if (masked_cell(experiment, scan, row, r, nr)) letter = 'x';
+    schedule += letter;
+  }
+  return schedule;
+}
+
+int figures_m1_main(int argc, char **argv) {
+  if (argc < 4) {
+    std::cerr << "usage: tbd_model figures-m1 <outdir> <threads> <scans> <variant>...\n"
+                 "variants: m1 never-blanked never-masked silent-unmasked\n";
+    return 2;
+  }
+  std::string folder = argv[0];
+  int threads = std::max(1, std::atoi(argv[1]));
+  int scans = std::atoi(argv[2]);
+  Grid grid{11, 10};
+  const int naz = grid.naz(), nr = grid.nr();
+
+  // Every variant is built before the first run, so a bad one stops at once
+  std::vector<std::string> variants(argv + 3, argv + argc);
+  for (const std::string &variant : variants) m1_experiment(variant, UNMASK_SCAN + 2, naz, nr);
+  mkdir(folder.c_str(), 0755);
+  Settings settings;
+  Report both(folder + "/figures-m1.txt");
+  char line[256];
+
+  // Open sea cells, scaled to the sector's 256 rows
+  const Experiment layout = m1_experiment("m1", UNMASK_SCAN + 2, naz, nr);
+  std::vector<char> sea_cell(size_t(naz) * nr);
+  double sea_cells = 0;
+  for (int a = 0; a < naz; a++)
+    for (int r = 0; r < nr; r++) sea_cells += sea_cell[size_t(a) * nr + r] = open_sea(layout, a, r, naz, nr);
+  const double sea_scale = double(WIDE_ROWS) * nr / sea_cells;
+
+  for (const std::string &variant : variants) {
+    Experiment experiment = m1_experiment(variant, scans, naz, nr);
+
+    // Clutter map against the sea level after each scan: cells below half of it, and RMS error
+    std::vector<double> low_sector(scans), low_sea(scans), error_sector(scans), error_sea(scans);
+    auto map_error = [&](int scan, const Integrator &integrator) {
+      double low[2] = {0, 0}, squares[2] = {0, 0}, cells[2] = {0, 0};
+      for (int a = 0; a < naz; a++) {
+        for (int r = 0; r < nr; r++) {
+          int group = wide_row(a) ? 0 : (sea_cell[size_t(a) * nr + r] ? 1 : -1);
+          if (group < 0) continue;
+          double ratio = integrator.clutter(a, r) / sea_level(experiment, a, r, naz, nr);
+          low[group] += ratio < 0.5;
+          squares[group] += (ratio - 1) * (ratio - 1);
+          cells[group]++;
+        }
+      }
+      low_sector[scan] = low[0] / cells[0];
+      low_sea[scan] = low[1] / cells[1];
+      error_sector[scan] = std::sqrt(squares[0] / cells[0]);
+      error_sea[scan] = std::sqrt(squares[1] / cells[1]);
+    };
+    std::vector<std::vector<uint16_t>> smax;
+    run_experiment(experiment, grid, settings, threads, smax, map_error);
+    std::vector<Detection> found = detect_all(smax, grid, settings.threshold);
+
+    snprintf(line, sizeof line, "\nM1 variant %s, rows %d to %d, sector %s, %d scans, threshold %d\n", variant.c_str(),
+             WIDE_FIRST, WIDE_FIRST + WIDE_ROWS - 1, m1_schedule(variant, UNMASK_SCAN + 2).c_str(), scans,
+             settings.threshold);
+    both(line);
+    both("scan  sector plots  within 16 rows of its edges  open sea plots per 256 rows  "
+         "map below half: sector  sea  map RMS error: sector  sea\n");
+    std::vector<int> sector(scans, 0), edges(scans, 0), sea(scans, 0);
+    for (const Detection &d : found) {
+      if (near_craft(d, experiment, naz)) continue;
+      if (wide_row(d.row) && (d.row < WIDE_FIRST + 16 || d.row >= WIDE_FIRST + WIDE_ROWS - 16)) edges[d.scan]++;
+      if (wide_row(d.row)) sector[d.scan]++;
+      else if (sea_cell[size_t(d.row) * nr + d.cell]) sea[d.scan]++;
+    }
+    for (int scan = 0; scan < scans; scan++) {
+      snprintf(line, sizeof line, "%4d  %12d  %26d  %27.1f  %22.4f  %6.4f  %21.3f  %5.3f\n", scan, sector[scan],
+               edges[scan], sea[scan] * sea_scale, low_sector[scan], low_sea[scan], error_sector[scan], error_sea[scan]);
+      both(line);
+    }
   }
   return 0;
 }

@@ -229,5 +229,9 @@ int lanes_main(int argc, char **argv);
 int check_main(int argc, char **argv);
 int predict_main(int argc, char **argv);
 int figures_main(int argc, char **argv);
+int figures_m1_main(int argc, char **argv);
+
+// Wide-sector state per scan of an M1 figure variant (figures.cpp)
+std::string m1_schedule(const std::string &variant, int scans);
 
 }  // namespace tbd

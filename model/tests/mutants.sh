@@ -55,6 +55,8 @@ plant loss_keeps_setting mask.cpp "  in_use_ = 0;
   open_page_ = -1;" "  waiting_ = false;
   open_page_ = -1;"
 plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
+plant m1_blanked_once figures.cpp "if (!silent) experiment.silent[2].last_scan = -1;" "if (!silent) experiment.silent[2].last_scan = 0;"
+plant m1_unmask_late figures.cpp "for (int scan = 0; scan < UNMASK_SCAN; scan++)" "for (int scan = 0; scan <= UNMASK_SCAN; scan++)"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

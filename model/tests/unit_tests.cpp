@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <fstream>
 #include <sstream>
+#include <stdexcept>
 #include <string>
 
 #include "boot.h"
@@ -1104,6 +1105,29 @@ static void mask_scenes() {
          "MASK_STATUS after PLL lock loss");
 }
 
+// Wide sector of the M1 figure variants, scan by scan
+static void m1_variants() {
+  expect(m1_schedule("m1", 8) == "SSSSS...", "m1: silent and masked in scans 0 to 4");
+  expect(m1_schedule("never-blanked", 8) == "MMMMM...", "never-blanked: sea, masked in scans 0 to 4");
+  expect(m1_schedule("never-masked", 8) == "........", "never-masked: sea, never masked");
+  expect(m1_schedule("silent-unmasked", 8) == "sssss...", "silent-unmasked: silent in scans 0 to 4, no mask");
+
+  bool refused = false;
+  try {
+    m1_schedule("m2", 8);
+  } catch (const std::invalid_argument &) {
+    refused = true;
+  }
+  expect(refused, "unknown M1 variant refused");
+  refused = false;
+  try {
+    m1_schedule("m1", 6);
+  } catch (const std::invalid_argument &) {
+    refused = true;
+  }
+  expect(refused, "M1 run that ends before a scan after the unmask refused");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -1150,6 +1174,11 @@ int main() {
     lock();
   } catch (const std::exception &error) {
     expect(false, std::string("lock rules: ") + error.what());
+  }
+  try {
+    m1_variants();
+  } catch (const std::exception &error) {
+    expect(false, std::string("M1 variants: ") + error.what());
   }
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
