@@ -721,7 +721,7 @@ int figures_m1_main(int argc, char **argv) {
 
   // Every variant is built before the first run, so a bad one stops at once
   std::vector<std::string> variants(argv + 3, argv + argc);
-  for (const std::string &variant : variants) m1_experiment(variant, UNMASK_SCAN + 2, naz, nr);
+  for (const std::string &variant : variants) m1_experiment(variant, scans, naz, nr);
   mkdir(folder.c_str(), 0755);
   Settings settings;
   Report both(folder + "/figures-m1.txt");
