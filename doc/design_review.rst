@@ -234,7 +234,7 @@ The mask section of the plan was reviewed before design work by a reader who had
      - A masked cell that keeps its clutter value keeps the level it learned before it was masked, which is the noise floor in a silent blanked sector. When the sector transmits again and is unmasked, sea 20 dB above that level gives ``z = ZCLIP`` in every cell, the window maximum passes ``THRESHOLD`` within a few scans, and the sector fills the detection limit of its rows, so real craft are dropped.
      - serious
      - A masked cell in a valid row writes 0 as its clutter value. A stored value below ``CMIN`` counts as missing, so an unmasked cell is seeded in its first scan (``z = 0`` once while ``ZBIAS >= 256``) and learns the live level from then on. Class enables change at north, like the page.
-     - ``coast`` scene (a silent sector unmasked when it transmits again) passes against the model on 34d2a09, and the model figures give the sector's false plots after it transmits again (``runs/model-figures.md``, D)
+     - ``coast`` scene (a silent sector unmasked when it transmits again) passes against the model on 34d2a09, and the model figures give the sector's false plots after it transmits again (``runs/model-figures.md``, D). Over 40 scans on 9a1c13d the sector exceeds the same rows never masked only in scans 7 to 12, almost all within 16 rows of its edges
    * - M2
      - After power-up, PLL lock loss or a loss of SDRAM B both pages hold arbitrary data. A host that restores its saved registers selects one, random bits mask three quarters of the cells with both classes enabled, and the reply says executed. A loss between read-back and select, or while a switch waits, ends the same way.
      - serious

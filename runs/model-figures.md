@@ -19,7 +19,7 @@ The recursion took 0.925 s per full scan on 6 threads in this run, with other jo
 | 6,000 | 0.000 | 0.000 | 0.040 | 0.509 | 1.1 | 5.5e-7 |
 | 12,000 | 0.000 | 0.000 | 0.000 | 0.000 | 0.0 | 0 |
 
-The first reset value of `THRESHOLD`, 12,000, detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. This run set the reset value to 4,500. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five.
+The first reset value of `THRESHOLD`, 12,000, detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. This run set the reset value to 4,500. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five. These are start-up figures, and the settled false plot rate is far higher (D, the M1 sector over 40 scans).
 
 ## B. 30 kn crossing craft against range (seed 2002, finding R3)
 
@@ -95,8 +95,48 @@ The M1 sequence, false plots per scan in rows 1,700 to 1,955, silent in scans 0 
 | Mask off | 0 | 0 | 6 | 1,748 | 5,746 | 5,334 | 4,934 | 4,747 | 4,687 |
 | Mask on | 0 | 0 | 0 | 0 | 7 | 6 | 9 | 9 | 8 |
 
-Without the mask the silent sector learns the noise floor. When the sea returns, `z` reaches `ZCLIP` in most of its cells, and from scan 7 the sector fills about two thirds of its row limit (256 rows of 32 detections). Six scans later it is still near 4,700 a scan, because the map closes only an eighth of the gap each scan. With the mask on, the masked cells wrote 0, the sector is seeded in scan 5 and gives no plot in scans 5 and 6. It then gives 6 to 9 false plots a scan, against about 2.7 for 256 rows of open sea. The map starts from a single scan's sample and is still noisy, which probably explains the excess. The run ends before it could show that excess fade.
+Without the mask the silent sector learns the noise floor. When the sea returns, `z` reaches `ZCLIP` in most of its cells, and from scan 7 the sector fills about two thirds of its row limit (256 rows of 32 detections). Six scans later it is still near 4,700 a scan, because the map closes only an eighth of the gap each scan. With the mask on, the masked cells wrote 0, the sector is seeded in scan 5 and gives no plot in scans 5 and 6. It then gives 6 to 9 false plots a scan, against about 2.7 for 256 rows of open sea over scans 3 to 11. The longer runs below show where that excess comes from and that it fades.
+
+### The M1 sector over 40 scans
+
+Run on commit 9a1c13d with `make -C model figures-m1 THREADS=4` (`tbd_model figures-m1 build/model/figures-m1 4 40 m1 never-blanked never-masked silent-unmasked`), which took 240 s of wall time. On the same commit `make -C model figures THREADS=4` reproduced tables A to D above line for line (78 s). Each variant is the scene of D with the mask on, run for 40 scans, and differs from the others only in the wide sector:
+
+| Variant | Scans 0 to 4 | From scan 5 |
+|---|---|---|
+| m1 | silent, masked | sea, unmasked |
+| never-blanked | sea, masked | sea, unmasked |
+| never-masked | sea, unmasked | sea, unmasked |
+| silent-unmasked | silent, unmasked | sea, unmasked |
+
+m1 gives the sector the same plots as the mask-on run of D in scans 3 to 11, and never-blanked gives exactly the plots of m1 in all 40 scans, because a masked cell's data is never used. False plots a scan in rows 1,700 to 1,955, averaged over groups of scans:
+
+| Scans | 5, 6 | 7 to 12 | 13 to 18 | 19 to 24 | 25 to 29 | 30 to 39 |
+|---|---|---|---|---|---|---|
+| m1 and never-blanked | 0.0 | 7.7 | 7.7 | 16.2 | 23.0 | 29.3 |
+| m1, within 16 rows of the sector's edges | 0.0 | 7.3 | 2.7 | 1.3 | 1.2 | 0.2 |
+| never-masked | 3.0 | 5.0 | 14.0 | 23.8 | 28.0 | 33.1 |
+| silent-unmasked | 877 | 5,010 | 4,370 | 825 | 75.2 | 56.5 |
+| Open sea per 256 rows, m1 run | 2.3 | 4.5 | 14.7 | 29.7 | 39.6 | 40.3 |
+
+The excess fades within eight scans of the unmask. Against the same rows never masked, the sector gives more plots only in scans 7 to 12 (46 against 30), and from scan 13 it gives fewer, until both settle near 30 a scan from about scan 30. The 2.7 of the twelve-scan run was not a settled rate. From power-up the open sea's false plots climb for about 25 scans, while the scores build up from zero at `ALPHA` = 224/256, and settle near 40 per 256 rows (33 in the sector's own rows). The sector restarts its scores at the unmask, so it trails that climb by about five scans.
+
+The excess lies at the sector's edges and needs the single-scan seed. 44 of the 46 plots of scans 7 to 12 fall within 16 rows of an edge. There the first scans after the seed meet scores that the window carries in from the sea beside the sector, which has been integrating all along. Inside, the scores start from zero as they do everywhere at power-up, and the same map gives 2 plots in those six scans. The seeded map is no worse than the open sea's after power-up. k scans after its seed, its RMS error against the sea level is that of the open sea k scans after power-up (0.46 in the seed scan, 0.36 two scans later, 0.12 settled), and 12% of its cells start below half the level.
+
+We checked both parts with two changes to a copy of the tree outside the repository, each run for 30 scans. Neither change is in the committed model, and both are experiments only.
+
+| Run on a copy of 9a1c13d | Sector, scans 7 to 12 | 13 to 18 | 25 to 29 | Same rows never masked, 7 to 12 |
+|---|---|---|---|---|
+| Committed model, m1 | 46 | 46 | 115 | 30 |
+| Masked cells keep learning the map (never-blanked) | 3 | 39 | 125 | not run |
+| Map seeded as a running mean over the first eight scans (m1) | 4 | 32 | 108 | 15 |
+
+The figures are total plots over each group of scans. With a map that has learned the sea while masked, the same edges give 2 plots in scans 7 to 12, so the scores carried in do not cause the excess on their own. Seeding over eight scans removes it as well. It also halves the plots of the rows never masked in scans 7 to 12, because it changes the seed at power-up too. With the committed rule the excess is small beside the flood that M1 prevents. Without the mask (silent-unmasked) the sector gives 3,700 to 5,700 plots a scan in scans 7 to 18, and in scans 30 to 39 still 56.5 a scan against 33.1 in the same rows never masked. We have not looked into that residue.
+
+Still open:
+
+* The settled false plot rate at the reset `THRESHOLD` of 4,500 is far above A's figure, which is a start-up figure from scans 3 to 9. Settled open sea gives about 40 plots per 256 rows a scan, a Pfa near 1.5e-4 per cell, against 9.2e-6 in A. A's Pd figures also come from the first scans. `THRESHOLD` has not been chosen again from settled runs.
+* The edge excess is left as it is. It does not depend on the sector's width, and no unmask of a narrow sector was run.
 
 ## Not covered
 
-Swerling fluctuation, more than two sweeps a row and the antenna pattern are not modelled. The land of D is a log-normal model of our own and not a measured coast, and D has no mask read given up by a bus B time-out and no loss of the mask. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans.
+Swerling fluctuation, more than two sweeps a row and the antenna pattern are not modelled. The land of D is a log-normal model of our own and not a measured coast, and D has no mask read given up by a bus B time-out and no loss of the mask. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans early after power-up, before the scores have settled (D, the M1 sector over 40 scans).
