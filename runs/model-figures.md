@@ -108,7 +108,7 @@ Run on commit 9a1c13d with `make -C model figures-m1 THREADS=4` (`tbd_model figu
 | never-masked | sea, unmasked | sea, unmasked |
 | silent-unmasked | silent, unmasked | sea, unmasked |
 
-m1 gives the sector the same plots as the mask-on run of D in scans 3 to 11, and never-blanked gives exactly the plots of m1 in all 40 scans, because a masked cell's data is never used. False plots a scan in rows 1,700 to 1,955, averaged over groups of scans:
+The unit tests check each variant's sector, silent or not and masked or not, in every scan. They failed on both faults that `make -C model mutants` plants in the variants (never-blanked silent in scan 0, and the unmask one scan late), two checks each, in a mutants run on commit 1606203 that caught all 17 faults, and a run with an unknown variant or fewer than 7 scans stops with an error. m1 gives the sector the same plots as the mask-on run of D in scans 3 to 11, and never-blanked gives exactly the plots of m1 in all 40 scans, because a masked cell's data is never used. False plots a scan in rows 1,700 to 1,955, averaged over groups of scans:
 
 | Scans | 5, 6 | 7 to 12 | 13 to 18 | 19 to 24 | 25 to 29 | 30 to 39 |
 |---|---|---|---|---|---|---|
@@ -122,7 +122,7 @@ The excess fades within eight scans of the unmask. Against the same rows never m
 
 The excess lies at the sector's edges and needs the single-scan seed. 44 of the 46 plots of scans 7 to 12 fall within 16 rows of an edge. There the first scans after the seed meet scores that the window carries in from the sea beside the sector, which has been integrating all along. Inside, the scores start from zero as they do everywhere at power-up, and the same map gives 2 plots in those six scans. The seeded map is no worse than the open sea's after power-up. k scans after its seed, its RMS error against the sea level is that of the open sea k scans after power-up (0.46 in the seed scan, 0.36 two scans later, 0.12 settled), and 12% of its cells start below half the level.
 
-We checked both parts with two changes to a copy of the tree outside the repository, each run for 30 scans. Neither change is in the committed model, and both are experiments only.
+We checked both parts with two changes to a copy of the tree outside the repository, each run for 30 scans. Neither change is in the committed model, and both are experiments only. With neither change switched on, the copy gave the committed figures of m1 and never-masked.
 
 | Run on a copy of 9a1c13d | Sector, scans 7 to 12 | 13 to 18 | 25 to 29 | Same rows never masked, 7 to 12 |
 |---|---|---|---|---|
@@ -135,7 +135,7 @@ The figures are total plots over each group of scans. With a map that has learne
 Still open:
 
 * The settled false plot rate at the reset `THRESHOLD` of 4,500 is far above A's figure, which is a start-up figure from scans 3 to 9. Settled open sea gives about 40 plots per 256 rows a scan, a Pfa near 1.5e-4 per cell, against 9.2e-6 in A. A's Pd figures also come from the first scans. `THRESHOLD` has not been chosen again from settled runs.
-* The edge excess is left as it is. It does not depend on the sector's width, and no unmask of a narrow sector was run.
+* The edge excess is left as it is. We expect it to scale with the two edges rather than with the sector's width, but only the 256-row sector was run.
 
 ## Not covered
 
