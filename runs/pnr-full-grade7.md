@@ -306,3 +306,28 @@ The SDRAM clock on bus B now meets grade 8 by 17% or more on all four seeds, whe
 Commit f98801b keeps both flops of each pair, so they stay apart in the netlist (`counter_write_ready` no longer shares the net of `slice_write_ready`). On the SDRAM side, the crossing takes a word offer from the offer slice's ready copy (`READY_COPY` of `tbd_register_slice`), which the placer can put by the counters, where before the slice's own flop sat by the controller at the bottom of the die and fed the orphan write sum at the top. In the normalizer, the pair and the mask word after the cell in hand are counted in flops beside `cells_fed` (the pair after count n is n / 2 rounded up, and the mask word after it moves on at column 14), so the readable tests no longer start at an adder. Each new flop has an assertion that ties it to the logic it replaces, seen failing on a planted copy (`doc/verification.rst`). The link SCLK path of the update image is in the link core's framer and deskew, which none of these changes touch, and it was seen on this one run only.
 
 The netlist of f98801b has 34,014 LUT4 and 36,368 flip-flops, against 32,845 and 36,332 on 77aff57. The added flops are the copies. The LUT count rose by 1,169 although only a few LUTs were added or removed by the change. The count per unit follows the names that ABC gives, which move between units, so where the LUTs went was not found.
+
+## Run AD, bus B's unused directions tied off (commit 18d2b7d)
+
+Release 3.0 (commit f98801b, `runs/release-3.0.md`) missed grade 7 on the SDRAM clock on seeds 1 and 4 and on the update clock on seeds 1 to 3, and grade 8 seed 4 met SDRAM by only 0.08 MHz. Its worst SDRAM paths started in write buffers of the controller that serve places which never write (place 1, the clutter read, on grade 8 seed 4), and in the orphan write sum of crossing B client 2, whose take from across the die entered the adder. The out-of-context harness of bus B with its eight places (`runs/ooc-sdram-bus-b.md`) had shown the same: Yosys cannot see that a direction is idle behind a crossing, so it keeps the controller's write buffers of the reading places and the crossing FIFOs of the unused directions.
+
+Commit 18d2b7d ties off each place's unused direction between the crossings and the controller in `tbd_top`, keeps the controller's chip select launch flop apart from the crossing close copies that Yosys had merged it with, and keeps both orphan write sums of each crossing side as nets, so that a take only selects one. An assertion checks the tied-off directions in every SDRAM cycle (seen failing on a planted copy, `doc/verification.rst`). The netlist has 31,331 LUT4, 34,757 flip-flops and 158 DP16KD, against 34,014, 36,368 and 162 on f98801b. Grade 7 seeds 1 to 4 were placed from a clean clone with `make synth` and `make release-seeds SPEED=7` beside the release's simulations.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| 3.0, f98801b, 1 | **103.64** | **95.43** | 141.64 | 124.42 | 152.44, 150.76 | 75.32 | 0.228 | |
+| 3.0, f98801b, 4 | 110.61 | **97.30** | 139.02 | 136.17 | 155.64, 148.24 | 75.05 | 0.363 | |
+| AD, 18d2b7d, 1 | **104.61** | **90.34** | 137.12 | 128.27 | 150.67, 149.16 | 77.10 | 0.394 | 479 s |
+| AD, 18d2b7d, 3 | **109.71** | **86.01** | **119.92** | 130.45 | 154.85, 159.77 | 73.91 | 0.394 | 564 s |
+| AD, 18d2b7d, 4 | 114.25 | 104.08 | 137.67 | 134.34 | 133.53, 135.57 | 76.34 | 0.394 | 922 s |
+
+Seed 4 meets every clock, hold included. Seeds 1 and 3 miss SDRAM by more than before, now on the mask crossing's write take:
+
+```
+18d2b7d s1  SDRAM  flop by the controller (52,81) -> u_crossing_b_control.g_client[0] take -> owed and FIFO pop logic (112,30)  2.04 ns logic, 9.03 ns routing
+18d2b7d s3  SDRAM  the same path, (38,85) -> (110,27)                                                                      2.04 ns logic, 9.59 ns routing
+18d2b7d s1  update u_lanes.u_window.load_count (48,63) -> load_accept (51,29) -> back to the lane array's load flags (48,63)   1.71 ns logic, 7.85 ns routing
+18d2b7d s3  TX     close_tx_a_update -> payload FIFO A's write_open synchronizer                                             1.92 ns logic, 6.42 ns routing
+```
+
+The ready copy of the offer slice, which f98801b added so that the take would start on the crossing's side, was placed by the controller on these seeds, because its next state takes the controller's ready. The take therefore still crossed the die into several levels of the crossing's logic. Commit 971039d gives the offer two slices in series, so the take starts at the ready flop of the slice by the FIFO and only the handshake between the two slices crosses the die, from flop to flop (run AE below). The update misses of release 3.0 and AD are in the lane array: its compare tree from `cell_valid_6` into `pair_best_7` (seeds 1 and 2 of f98801b) and the window's `load_accept` (seed 1 of AD), each spread between the window memories at the top of the die and the lanes below them.
