@@ -132,7 +132,7 @@ endif
 
 # Scenes of the coverage run. The boot scenes also run in CI.
 BOOT_CASES := boot flash pll_loss
-MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload
+MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_host
 CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
 
 boot-cases: $(MODEL)

@@ -937,6 +937,34 @@ module tbd_top #(
                       antenna_update.loss_count, mask_loss_count_control);
       end
     end
+
+  // Both mask crossings send their word again until the far side holds it,
+  // so while both sides run neither far side may lag its source for long.
+  // An open after a loss relies on the loss count going across and back
+  // within the 40 control cycles checked here.
+  localparam int CROSSING_BOUND = 40;
+  int   antenna_behind, report_behind, loss_behind;
+  logic antenna_paused, report_paused;
+
+  assign antenna_paused = reset_control || reset_update || close_control_update;
+  assign report_paused = reset_control || reset_update || reset_sequencer;
+
+  always @(posedge clk_control) begin
+    antenna_behind <= (antenna_paused || antenna_update == antenna_control) ? 0 : antenna_behind + 1;
+    report_behind <= (report_paused || mask_report_control == mask_report_update) ? 0 : report_behind + 1;
+    loss_behind <= (antenna_paused || report_paused || mask_report_control.loss_count == mask_loss_count_control)
+                   ? 0 : loss_behind + 1;
+
+    assert (antenna_behind != CROSSING_BOUND)
+      else $error("tbd_top: antenna state %h not in the update domain %0d control cycles after it was set",
+                  antenna_control, CROSSING_BOUND);
+    assert (report_behind != CROSSING_BOUND)
+      else $error("tbd_top: mask report %h not in the control domain %0d control cycles after it was set",
+                  mask_report_update, CROSSING_BOUND);
+    assert (loss_behind != CROSSING_BOUND)
+      else $error("tbd_top: loss count %0d not reported back %0d control cycles after it was counted",
+                  mask_loss_count_control, CROSSING_BOUND);
+  end
 `endif
 
   // Controller places beyond the clients stay idle

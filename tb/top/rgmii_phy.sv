@@ -360,6 +360,13 @@ module rgmii_phy #(
     return {field16(offset), field32(offset + 2)};
   endfunction
 
+  // The testbench's host takes every register reply while host_all is set,
+  // and the one to host_sequence while host_one is set
+  bit          host_all = 1'b0;
+  bit          host_one = 1'b0;
+  logic [15:0] host_sequence = 16'h0000;
+  string       host_replies [$];
+
   // Frame checks
   task automatic check_frame();
     logic [31:0] crc;
@@ -440,6 +447,15 @@ module rgmii_phy #(
       if (probes_outstanding == 0) fail("probe reply with no probe outstanding");
       else probes_outstanding--;
       if (field16(48) != 16'd2) fail($sformatf("probe reply status %0d", field16(48)));
+      return;
+    end
+
+    // Replies to the testbench's own host go to it, not to the received file
+    if (udp_length >= 16 && received[42] == 8'h54 && received[43] == 8'h43
+        && (host_all || (host_one && field16(44) == host_sequence))) begin
+      line = "";
+      for (int i = 0; i < udp_length - 8; i++) line = {line, $sformatf("%02x", received[42 + i])};
+      host_replies.push_back(line);
       return;
     end
 

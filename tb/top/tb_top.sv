@@ -453,10 +453,23 @@ module tb_top #(
   always @(posedge dut.link_locked) $display("%0d ns tb: link locked", $time);
 `endif
 
+  // Sequence number of the last scene command sent, which the testbench's
+  // host commands follow
+  logic [15:0] scene_sequence = 16'd0;
+  bit          host_sending = 1'b0;
+  bit          host_quiet = 1'b0;
+
   task automatic send_command(input string port, input string payload, input bit first = 1'b0);
-    int d0, d1;
+    int    d0, d1, number;
+    string field;
     if (payload.len() >= 20 && payload.substr(8, 9) == "02" && payload.substr(16, 23) == "00000003")
       commands_reset = 1'b1;
+    if (!host_sending && payload.len() >= 8) begin
+      if (host_quiet) fail("a scene command was sent while the host's own sequence number was in use");
+      field = payload.substr(4, 7);
+      number = field.atohex();
+      scene_sequence = number[15:0];
+    end
     if (payload.len() % 2 != 0) fail({"odd command length: ", payload});
     if (port == "a") u_phy_a.stage_clear(); else u_phy_b.stage_clear();
     for (int i = 0; i + 1 < payload.len(); i += 2) begin
@@ -661,8 +674,13 @@ module tb_top #(
   // the first RXC edge after the control reset. +binner_hold takes
   // <north>:<offset_ns>:<length_ns> items, separated by commas, and holds the
   // sweep stream into the binner around that north (0 is the first), so that
-  // the last row of the rotation closes late.
+  // the last row of the rotation closes late. +mask_host takes
+  // <case>:<reset> items, separated by commas, and runs the testbench host's
+  // stream, lost or race case after that SDRAM B reset of the scene (0 is the
+  // first), or stream_control after that restart of the board oscillator.
   bit first_cycle_commands = 1'b0;
+  int host_cases_run = 0;
+  int host_cases_wanted = 0;
 
   initial first_cycle_commands = $test$plusargs("first_cycle_commands");
 
@@ -674,9 +692,13 @@ module tb_top #(
     return 1'b0;
   endfunction
 
+  task automatic mask_host_event(input int index);
+  endtask
+
   initial begin
     if ($test$plusargs("first_cycle_commands")) fail("first-cycle commands need the RTL");
     if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
+    if ($test$plusargs("mask_host")) fail("the testbench's mask host needs the RTL");
   end
 `else
   bit first_cycle_moved [int];
@@ -701,7 +723,7 @@ module tb_top #(
 
   // The command is sent right behind the reset request and waits in its
   // port's command FIFO
-  task automatic hold_after_reset(input string port, input bit sdram_b);
+  task automatic hold_after_reset(input string port, input bit sdram_b, input string host_command = "");
     longint released_ns;
     int     side;
     string  domain;
@@ -714,6 +736,12 @@ module tb_top #(
     else @(posedge dut.request_update);
     if (side == 0) force dut.command_valid[0] = 1'b0;
     else force dut.command_valid[1] = 1'b0;
+    if (host_command.len() > 0) begin
+      #1;
+      host_sending = 1'b1;
+      send_command(port, host_command);
+      host_sending = 1'b0;
+    end
 
     if (sdram_b) begin
       if (dut.reset_sdram_b !== 1'b1) @(posedge dut.reset_sdram_b);
@@ -840,6 +868,422 @@ module tb_top #(
           else
             binner_hold(north_ns[north], north_ns[north] + offset_ns, length_ns);
         end
+    end
+  end
+
+  // Testbench host for mask cases that the scene format cannot give: a load
+  // streamed from the first control cycle after an SDRAM B reset, a reply
+  // lost on one port and a read-back whose words are free. The model knows
+  // none of these commands. Each carries the resync flag and a sequence
+  // number 1,000 behind the scene's, so it executes and the scene's next
+  // command is still new, and its reply stays out of received.txt. Only the
+  // duplicate read uses a number of its own, 16,384 ahead, and the scene
+  // must send nothing until the host has set the number back.
+  localparam longint HOST_REPLY_NS = 200_000;
+  localparam longint HOST_SLOT_NS = 4_000;
+  localparam int     STREAM_ROWS = 10;
+  localparam int     MASK_STATUS_ADDRESS = 'h061;
+  localparam int     MASK_COMMAND_ADDRESS = 'h062;
+  localparam int     MASK_ROW_ADDRESS = 'h063;
+  localparam int     MASK_DATA_ADDRESS = 'h064;
+  localparam int     ROW_WORDS = (1 << RANGE_BITS) / 16;
+  localparam int     PAGE_ROWS = 1 << AZ_BITS;
+
+  typedef logic [31:0] words_t [16];
+
+  string  mask_host_cases [int];
+  string  mask_host_control_cases [int];
+  string  host_pending [$];
+  int     sdram_b_resets = 0;
+  int     clock_starts = 0;
+
+  function automatic string host_payload(input logic [15:0] number, input bit resync, input int opcode,
+                                         input int count, input int address, input words_t data);
+    string payload;
+    payload = $sformatf("5443%04x%02x%02x%04x%08x", number, 8'(opcode), 8'(count), {15'd0, resync}, address);
+    if (opcode == 2)
+      for (int i = 0; i < count; i++) payload = {payload, $sformatf("%08x", data[i])};
+    return payload;
+  endfunction
+
+  function automatic logic [31:0] reply_word(input string reply, input int index);
+    string field;
+    field = reply.substr(24 + 8 * index, 31 + 8 * index);
+    return 32'(field.atohex());
+  endfunction
+
+  function automatic int reply_status(input string reply);
+    string field;
+    field = reply.substr(12, 15);
+    return field.atohex();
+  endfunction
+
+  task automatic host_send(input string port, input string payload);
+    host_sending = 1'b1;
+    send_command(port, payload);
+    host_sending = 1'b0;
+  endtask
+
+  task automatic host_reply(input string port, output string reply);
+    longint start;
+    start = $time;
+    reply = "";
+    if (port == "a") begin
+      while (u_phy_a.host_replies.size() == 0 && $time - start < HOST_REPLY_NS) #100;
+      if (u_phy_a.host_replies.size() > 0) reply = u_phy_a.host_replies.pop_front();
+    end else begin
+      while (u_phy_b.host_replies.size() == 0 && $time - start < HOST_REPLY_NS) #100;
+      if (u_phy_b.host_replies.size() > 0) reply = u_phy_b.host_replies.pop_front();
+    end
+    if (reply.len() < 24) fail($sformatf("host: no reply on port %s within %0d ns", port, HOST_REPLY_NS));
+  endtask
+
+  // One command sent and answered, the resync flag set
+  task automatic host_exchange(input int opcode, input int address, input int count, input words_t data,
+                               output words_t values);
+    string reply;
+    host_send("b", host_payload(scene_sequence - 16'd1000, 1'b1, opcode, count, address, data));
+    host_reply("b", reply);
+    values = '{default: 32'h0};
+    if (reply.len() < 24) return;
+    if (reply_status(reply) != 0) fail($sformatf("host: status %0d for opcode %0d at %03h", reply_status(reply), opcode,
+                                                 address));
+    else if (reply.len() >= 24 + 8 * count)
+      for (int i = 0; i < count; i++) values[i] = reply_word(reply, i);
+  endtask
+
+  task automatic host_write(input int address, input logic [31:0] value);
+    words_t data, values;
+    data = '{default: 32'h0};
+    data[0] = value;
+    host_exchange(2, address, 1, data, values);
+  endtask
+
+  task automatic host_read(input int address, output logic [31:0] value);
+    words_t data, values;
+    data = '{default: 32'h0};
+    host_exchange(1, address, 1, data, values);
+    value = values[0];
+  endtask
+
+  // Polls a register until the bits under mask read as wanted
+  task automatic host_wait(input int address, input logic [31:0] mask, input logic [31:0] wanted,
+                           input longint limit_ns, input string what, output logic [31:0] value);
+    longint start;
+    start = $time;
+    host_read(address, value);
+    while ((value & mask) != wanted && $time - start < limit_ns) begin
+      #1000;
+      host_read(address, value);
+    end
+    if ((value & mask) != wanted) fail($sformatf("host: %s not seen within %0d ns, register %03h reads %08h", what,
+                                                 limit_ns, address, value));
+  endtask
+
+  task automatic host_expect(input logic [31:0] value, input logic [31:0] mask, input logic [31:0] wanted,
+                             input string what);
+    if ((value & mask) != wanted)
+      fail($sformatf("host: %s, MASK_STATUS %08h where bits %08h should be %08h", what, value, mask, wanted));
+  endtask
+
+  // Open of page 0 on port A, picked out by its sequence number. After an
+  // SDRAM B reset it is held in the command FIFO through the reset, so that
+  // it executes in the first control cycle after it, and port A is used
+  // because the hold's force takes effect only on port A's valid in this
+  // simulator. A control reset empties the FIFOs, so the open goes out at
+  // the first RXC edge after it.
+  task automatic host_open_after_reset(input bit control);
+    string       payload, reply;
+    logic [15:0] number;
+    number = scene_sequence - 16'd1000;
+    payload = host_payload(number, 1'b1, 2, 1, MASK_COMMAND_ADDRESS, '{default: 32'h1});
+    u_phy_a.host_sequence = number;
+    u_phy_a.host_one = 1'b1;
+    if (!control) begin
+      hold_after_reset("a", 1'b1, payload);
+    end else begin
+      if (dut.reset_control !== 1'b1) @(posedge dut.reset_control);
+      @(negedge dut.reset_control);
+      #0.001;
+      host_sending = 1'b1;
+      send_command("a", payload, 1'b1);
+      host_sending = 1'b0;
+      $display("%0d ns tb: host open sent at the first RXC edge after the control reset", $time);
+    end
+    host_reply("a", reply);
+    u_phy_a.host_one = 1'b0;
+    if (reply.len() >= 24 && reply_status(reply) != 0) fail("host: open after the reset not executed");
+  endtask
+
+  // Page words that the host loads, and the changed words of the read-back race
+  function automatic words_t host_row(input int row, input bit changed);
+    words_t words;
+    words = '{default: 32'h0};
+    for (int i = 0; i < ROW_WORDS; i++) words[i] = {8'(row), 8'(i), ~8'(row), ~8'(i)} ^ (changed ? 32'hFFFF_0000 : 32'h0);
+    return words;
+  endfunction
+
+  // Sends a row's MASK_DATA write without waiting for the reply
+  task automatic host_send_row(input int row, input bit changed);
+    host_send("b", host_payload(scene_sequence - 16'd1000, 1'b1, 2, ROW_WORDS, MASK_DATA_ADDRESS,
+                                host_row(row, changed)));
+  endtask
+
+  // Reads a row back through the buffer: read row, busy clear, then the words
+  task automatic host_readback(input int row, output words_t words);
+    logic [31:0] status;
+    words_t      data;
+    host_write(MASK_ROW_ADDRESS, row);
+    host_write(MASK_COMMAND_ADDRESS, 4);
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_1000, 32'h0, 300_000, "busy clear after a read row", status);
+    host_expect(status, 32'h0008_0000, 32'h0, "read row refused");
+    data = '{default: 32'h0};
+    host_exchange(1, MASK_DATA_ADDRESS, ROW_WORDS, data, words);
+  endtask
+
+  function automatic int words_differ(input words_t got, input words_t wanted);
+    int count;
+    count = 0;
+    for (int i = 0; i < ROW_WORDS; i++) if (got[i] !== wanted[i]) count++;
+    return count;
+  endfunction
+
+  // Load opened in the first control cycle after an SDRAM B reset, or at the
+  // first RXC edge after a control reset, and streamed at the register bus's
+  // pace. Bus B takes no command until its initialisation ends, so four rows
+  // wait in the crossing, the fifth in the buffer with busy set, and the
+  // words of later rows are refused. After STATUS bit 4 the page is loaded
+  // again in the host's own order.
+  task automatic host_stream(input bit after_control);
+    string       replies [$];
+    string       reply;
+    logic [31:0] status, value;
+    words_t      none;
+    none = '{default: 32'h0};
+
+    host_open_after_reset(after_control);
+
+    // Ten rows, a MASK_STATUS read behind each, then STATUS
+    for (int row = 0; row < STREAM_ROWS; row++) begin
+      host_send_row(row, 1'b0);
+      #(HOST_SLOT_NS);
+      host_send("b", host_payload(scene_sequence - 16'd1000, 1'b1, 1, 1, MASK_STATUS_ADDRESS, none));
+      #(HOST_SLOT_NS);
+    end
+    host_send("b", host_payload(scene_sequence - 16'd1000, 1'b1, 1, 1, 'h002, none));
+    for (int i = 0; i < 2 * STREAM_ROWS + 1; i++) begin
+      host_reply("b", reply);
+      replies.push_back(reply);
+    end
+    if (replies.size() == 2 * STREAM_ROWS + 1 && replies[2 * STREAM_ROWS].len() >= 32) begin
+      for (int row = 0; row < STREAM_ROWS; row++) begin
+        status = reply_word(replies[1 + 2 * row], 0);
+        $display("%0d ns tb: host row %0d of the streamed load, MASK_STATUS %08h", $time, row, status);
+        if (row < 4) host_expect(status, 32'hFFF3_0F00, {12'(row + 1), 20'h0_0100}, "row in the crossing");
+        else if (row == 4) host_expect(status, 32'hFFF3_1F00, 32'h0050_1100, "fifth row waits with busy set");
+        else host_expect(status, 32'hFFF3_1F00, 32'h0052_1100, "later row refused");
+      end
+      value = reply_word(replies[2 * STREAM_ROWS], 0);
+      $display("%0d ns tb: host STATUS %08h after the streamed rows", $time, value);
+      if (value[4]) fail("host: SDRAM B was ready before the last streamed row, so the case did not arise");
+    end
+
+    // The close is refused, and the host waits for SDRAM B
+    host_write(MASK_COMMAND_ADDRESS, 3);
+    host_read(MASK_STATUS_ADDRESS, status);
+    host_expect(status, 32'h000A_0300, 32'h000A_0100, "close after the refused row");
+    host_wait('h002, 32'h10, 32'h10, 400_000, "STATUS bit 4", value);
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_1000, 32'h0, 100_000, "busy clear once SDRAM B is ready", status);
+
+    host_load_page();
+    $display("%0d ns tb: host load after the reset done", $time);
+  endtask
+
+
+  // The host's own order once STATUS bit 4 is set: open, every row at the
+  // register bus's pace, wait for the writes, close, and read a row back
+  task automatic host_load_page();
+    string       reply;
+    logic [31:0] status;
+    words_t      words;
+    int          wrong;
+    host_write(MASK_COMMAND_ADDRESS, 1);
+    host_read(MASK_STATUS_ADDRESS, status);
+    host_expect(status, 32'hFFFF_0F00, 32'h0000_0100, "open once SDRAM B is ready");
+    for (int row = 0; row < PAGE_ROWS; row++) begin
+      host_send_row(row, 1'b0);
+      #(HOST_SLOT_NS);
+    end
+    for (int row = 0; row < PAGE_ROWS; row++) begin
+      host_reply("b", reply);
+      if (reply.len() >= 24 && reply_status(reply) != 0) fail($sformatf("host: row %0d not executed", row));
+    end
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_3000, 32'h0, 100_000, "busy and bit 13 clear after the load", status);
+    host_expect(status, 32'hFFF2_0F00, {12'(PAGE_ROWS), 20'h0_0100}, "whole page written");
+    host_write(MASK_COMMAND_ADDRESS, 3);
+    host_read(MASK_STATUS_ADDRESS, status);
+    host_expect(status, 32'h000A_0F00, 32'h0000_0200, "close of the whole page");
+    host_readback(7, words);
+    wrong = words_differ(words, host_row(7, 1'b0));
+    if (wrong != 0) fail($sformatf("host: %0d words of row 7 differ after the load", wrong));
+  endtask
+
+  // A MASK_DATA read sent on both ports under one number after a load that
+  // waited for STATUS bit 4. Port A's reply is dropped, and the host asks for
+  // the row again with command 4.
+  task automatic host_lost();
+    string       reply;
+    logic [31:0] status, value;
+    words_t      words, none;
+    logic [15:0] duplicate_sequence;
+    int          wrong;
+    none = '{default: 32'h0};
+
+    @(posedge dut.request_sdram_b);
+    @(negedge dut.reset_sdram_b);
+    host_wait('h002, 32'h10, 32'h10, 400_000, "STATUS bit 4", value);
+    host_load_page();
+
+    // Read on both ports under one number, port A's reply dropped
+    host_write(MASK_ROW_ADDRESS, 20);
+    host_write(MASK_COMMAND_ADDRESS, 4);
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_1000, 32'h0, 300_000, "busy clear after a read row", status);
+    host_quiet = 1'b1;
+    duplicate_sequence = scene_sequence + 16'd16384;
+    u_phy_a.host_sequence = duplicate_sequence;
+    u_phy_a.host_one = 1'b1;
+    host_send("a", host_payload(duplicate_sequence, 1'b0, 1, ROW_WORDS, MASK_DATA_ADDRESS, none));
+    #1000;
+    host_send("b", host_payload(duplicate_sequence, 1'b0, 1, ROW_WORDS, MASK_DATA_ADDRESS, none));
+    host_reply("a", reply);
+    if (reply.len() >= 24 && reply_status(reply) != 0) fail("host: port A's copy of the read was not executed");
+    u_phy_a.host_one = 1'b0;
+    host_reply("b", reply);
+    if (reply.len() >= 24 + 8 * ROW_WORDS) begin
+      if (reply_status(reply) != 1) fail($sformatf("host: port B's copy has status %0d", reply_status(reply)));
+      words = host_row(20, 1'b0);
+      for (int i = 0; i < ROW_WORDS; i++)
+        if (reply_word(reply, i) != words[0])
+          fail($sformatf("host: word %0d of port B's duplicate is %08h, the next word is %08h", i,
+                         reply_word(reply, i), words[0]));
+    end
+    host_read('h002, value);
+    host_quiet = 1'b0;
+    host_write(MASK_COMMAND_ADDRESS, 4);
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_1000, 32'h0, 300_000, "busy clear after the second read row", status);
+    host_exchange(1, MASK_DATA_ADDRESS, ROW_WORDS, none, words);
+    wrong = words_differ(words, host_row(20, 1'b0));
+    if (wrong != 0) fail($sformatf("host: %0d words of row 20 differ when read again after the lost reply", wrong));
+    $display("%0d ns tb: host read row 20 again after port A's reply was dropped", $time);
+  endtask
+
+  // Read-back right after a row write, while bus B is still initialising
+  // after an SDRAM B reset, so the write and the read-back wait in the
+  // crossing together and bus B may serve them in either order. Those words
+  // are free and only counted. A second read-back once MASK_STATUS bit 13
+  // is clear must return the new row. Page 0 row 0 holds the words of the
+  // streamed load before.
+  task automatic host_race();
+    string       reply;
+    logic [31:0] status, value;
+    words_t      words, none, old_words, new_words;
+    int          changed_words, kept_words;
+    bit          pending;
+    none = '{default: 32'h0};
+    old_words = host_row(0, 1'b0);
+    new_words = host_row(0, 1'b1);
+
+    host_open_after_reset(1'b0);
+
+    host_send_row(0, 1'b1);
+    host_reply("b", reply);
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_1000, 32'h0, 100_000, "busy clear after row 0", status);
+    pending = status[13];
+    host_read('h002, value);
+    $display("%0d ns tb: host row 0 in the crossing, MASK_STATUS %08h, STATUS %08h", $time, status, value);
+
+    // First read-back, its words free
+    host_readback(0, words);
+    changed_words = 0;
+    kept_words = 0;
+    for (int i = 0; i < ROW_WORDS; i++) begin
+      if (words[i] == new_words[i]) changed_words++;
+      else if (words[i] == old_words[i]) kept_words++;
+    end
+    $display("%0d ns tb: host read-back with bit 13 at %0d: %0d new words, %0d old, %0d neither (not compared)",
+             $time, pending, changed_words, kept_words, ROW_WORDS - changed_words - kept_words);
+    if (!pending) fail("host: the row write completed before the first read-back, so the case did not arise");
+
+    // Second read-back once the write has completed
+    host_wait(MASK_STATUS_ADDRESS, 32'h0000_2000, 32'h0, 300_000, "bit 13 clear", status);
+    host_readback(0, words);
+    if (words_differ(words, new_words) != 0)
+      fail($sformatf("host: %0d words of row 0 differ in the read-back after bit 13 cleared",
+                     words_differ(words, new_words)));
+    $display("%0d ns tb: host read-back after bit 13 cleared matches row 0", $time);
+  endtask
+
+  task automatic mask_host_event(input int index);
+    string      port, payload, event_name;
+    longint     time_ns;
+    logic [5:0] bits;
+    void'($sscanf(timeline[index], "%d %s", time_ns, event_name));
+    if (event_name == "clock_start") begin
+      if (mask_host_control_cases.exists(clock_starts)) host_pending.push_back(mask_host_control_cases[clock_starts]);
+      clock_starts++;
+      return;
+    end
+    if (!command_line(timeline[index], port, payload)) return;
+    bits = control_reset_bits(payload);
+    if (!bits[2]) return;
+    if (mask_host_cases.exists(sdram_b_resets)) host_pending.push_back(mask_host_cases[sdram_b_resets]);
+    sdram_b_resets++;
+  endtask
+
+  // Cases run one at a time, each from the reset that starts it
+  initial
+    forever begin
+      string name;
+      wait (host_pending.size() > 0);
+      name = host_pending.pop_front();
+      if (name == "stream") host_stream(1'b0);
+      else if (name == "stream_control") host_stream(1'b1);
+      else if (name == "lost") host_lost();
+      else host_race();
+      host_cases_run++;
+    end
+
+  initial begin
+    string text, item, name;
+    int    start, reset;
+    if ($value$plusargs("mask_host=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          start = i + 1;
+          name = "";
+          for (int j = 0; j < item.len(); j++)
+            if (item[j] == ":") begin
+              name = item.substr(0, j - 1);
+              item = item.substr(j + 1, item.len() - 1);
+              break;
+            end
+          reset = item.atoi();
+          if (name == "stream_control" && item.len() > 0 && !mask_host_control_cases.exists(reset)) begin
+            mask_host_control_cases[reset] = name;
+            host_cases_wanted++;
+          end else if ((name != "stream" && name != "lost" && name != "race") || item.len() == 0
+                       || mask_host_cases.exists(reset)) begin
+            fail({"bad +mask_host item: ", text});
+          end else begin
+            mask_host_cases[reset] = name;
+            host_cases_wanted++;
+          end
+        end
+
+      // Port B belongs to the host, so the scene sends nothing on it
+      u_phy_b.host_all = 1'b1;
     end
   end
 
@@ -976,6 +1420,7 @@ module tb_top #(
           if (!first_cycle_moved_at(i)) begin
             play_event(timeline[i]);
             if (first_cycle_commands) move_first_cycle_command(i);
+            if (host_cases_wanted > 0) mask_host_event(i);
           end
         end
         wait_until_ns(end_time);
@@ -991,6 +1436,8 @@ module tb_top #(
     // Summary
     if (u_phy_a.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port a", u_phy_a.probes_outstanding));
     if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
+    if (host_cases_run != host_cases_wanted)
+      fail($sformatf("%0d of %0d testbench host cases finished", host_cases_run, host_cases_wanted));
     if (!outputs_checked && !clock_stopped) fail("the image never left reset");
     if (!outputs_checked && clock_stopped) $display("tb: the board clock was stopped and the image never left reset");
     if (mask_preload_wanted) begin
