@@ -304,7 +304,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - A load runs at full rate when SDRAM B's clock stops with the PLL still locked. The crossing's command FIFO takes four rows, and the fifth row's words go in while its command waits, so busy stays set. After 30 ms the refresh monitor declares a loss, which clears busy and cancels the load, and 64 words stay in the crossing without a command. When the clock returns the host loads again, the first command takes those words, row 0 holds a row of the old load, every other row lands one row late, and the close is accepted. With the command sent first, the short command takes the new load's first words instead, the last row never completes, and no close is ever accepted.
      - medium, needs a refresh-pause loss while a row is partly in the crossing
      - The buffer starts a row only when the crossing has room for its command and all its words, and sends it whole. A loss clears busy at once only for a row that has not started, and a close of the control side drops the rest of a row with everything else. The streamer document (Clients) and the interface specification (busy, and the resets in mid-load) were changed to say so, including that four rows fit while bus B is stalled, where the streamer document had said eight.
-     - ``mask_control`` unit testbench (a loss before a row starts into the crossing and while one goes in, ``make -C tb/dev/host mask_control``). The top-level case with the SDRAM clock held past the scaled 30 ms is not run, because the testbench cannot pause SDRAM B's refresh
+     - ``mask_control`` unit testbench (a loss before a row starts into the crossing and while one goes in, ``make -C tb/dev/host mask_control``). The top-level case with the SDRAM clock held past the scaled 30 ms is not run, because the testbench cannot pause SDRAM B's refresh and the model has no refresh-pause event to predict the loss from (verification document, Testbench host)
    * - K2
      - A read-back is under way when SDRAM B's clock stops. After 30 ms the loss clears busy. The host asks for another row before the clock returns, and when it does, the old read's words arrive first and fill the buffer. Every later read-back then returns the row asked for before it, until bus B is reset, so a host that checks its loads never passes one.
      - minor
@@ -314,7 +314,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - Page 0 is in use and a switch to none takes place at north. Row 2,047 is late and leaves the waiting slot, and its report starts across. Row 0, already closed and with no page, enters the slot and leaves it within that transfer. The antenna handshake starts a transfer on a one-cycle change pulse and misses a pulse that comes during one, and a report sent the same way is never sent again, because every later row reports the same number. Page 0 stays held and every later switch waits. A loss that comes within about eight control cycles of an ACP edge's transfer is missed the same way, and its count reaches the rows only with the next edge, after bus B has reopened.
      - medium, the send rule was not stated and the existing handshake breaks it
      - The antenna state and the report are sent again whenever they differ from the last word sent, as the handover model assumes. Streamer document (Clients) changed.
-     - The reopen assertion of D3 fails the ``resets`` scene on a copy that sends the antenna state only when its antenna fields differ. ``mask_north`` switches at two norths with row 31 delayed (none to page 0, page 0 to page 1) and passes on 34d2a09. The 40-cycle assertion on both crossings, the switch to none with row 31 delayed and the SDRAM B reset two control cycles after an ACP edge are not written or run
+     - The reopen assertion of D3 fails the ``resets`` scene on a copy that sends the antenna state only when its antenna fields differ. ``mask_north`` switches at two norths with row 31 delayed (none to page 0, page 0 to page 1) and passes on 34d2a09. The 40-cycle assertions on both crossings and on the loss count's round trip are in ``tbd_top`` since eea5cc2, stay silent in ``mask_host``, ``mask_host_stream``, ``mask_host_control``, ``mask_resets``, ``resets``, ``smoke`` and ``mask_load``, and stop the run on copies that leave the loss count out of the antenna state's send rule (``mask_host``), send the report only on a new switch number (``mask_host``) or only on a new loss count (``mask_load``). The switch to none with row 31 delayed and the SDRAM B reset two control cycles after an ACP edge are not written or run
    * - K4
      - Bus B stops after 20 of a row's 64 mask words. The normalizer has already fed cells 0 to 319, because it takes a cell as soon as both its words are in, and sent their ``z`` to the lanes. After 2**17 cycles it gives up, and the specification asked for ``z = 0`` in every cell of the row, which the stream cannot give. A row marked by a loss after some of its words is cut off the same way.
      - minor
@@ -329,12 +329,12 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - During a load the host writes row 5 and, once busy clears, asks for row 5 back. Busy clears when the row is in the crossing, and the read-back is another client of the round-robin, so the controller can serve it before the write, or between parts of the write when its words run dry. The buffer then holds the old contents or a mix, and a host that checks every row at once sees a mismatch on a good load. The interface gave no outcome for this meeting on one address.
      - minor
      - The order is free, and a read-back that must show the load waits until ``MASK_STATUS`` bit 13 is clear. Interface specification (where requests meet) and host guide changed.
-     - Top-level case with a read-back right after a row write and another after bit 13 clears, only the second compared. Not run
+     - ``mask_host`` (testbench host, case ``race``) writes row 0 in the first control cycle after an SDRAM B reset and reads it back at once, uncompared, then again after bit 13 clears, and passes on eea5cc2. The first read-back returned the old row, so bus B served it ahead of the write
    * - K7
      - The host reads 16 words of a row with one command sent on both ports. Port A's copy executes and takes words 0 to 15. Port B's copy is a duplicate and returns word 16 in all 16 places. A host that takes the first reply to arrive can take B's, and when A's reply is lost, words 0 to 15 are gone from the read position.
      - minor
      - Only the reply with status 0 carries the words. When it is lost, the host asks for the row again with command 4. Host guide changed.
-     - ``mask_load`` reads back a row with a ``MASK_DATA`` read sent on both ports and passes on 70ed94d. The case with port A's reply dropped is not run
+     - ``mask_load`` reads back a row with a ``MASK_DATA`` read sent on both ports and passes on 70ed94d. ``mask_host`` (case ``lost``) drops port A's reply, checks port B's status 1 reply with word 0 in every place, asks again with command 4 and gets the row, and passes on eea5cc2
    * - K8
      - After one refresh-pause loss the loss count is 1. An update reset in mid-load restarts the report at 0, so bit 14 is set until the update domain has taken the antenna state again, and an open in the first cycle after the reset is refused, where the interface said it was handled normally. The interface also said that the reset releases a held page, which happens at once only when the switch number in use is 0.
      - minor
@@ -344,7 +344,7 @@ The mask design was reviewed before any of its RTL by a reader who had no part i
      - A host opens a load in the first cycle after an SDRAM B reset, or after a control reset, and streams it at full rate. Bus B waits 102.4 us (200 us after configuration) before it takes a command, the crossing holds four rows, and the sixth row's first command arrives about 74 us after the first data command, while busy is still set. It is refused, and the load must be opened again. The interface said that the rows wait in the crossing.
      - low, only a host that streams without waiting for replies
      - The host waits for ``STATUS`` bit 4 (SDRAM B ready) before it opens. Interface specification (resets in mid-load) and host guide changed.
-     - ``mask_resets`` sends a command in the first control cycle after each reset and passes on 34d2a09. A full-rate load from that cycle is not run
+     - ``mask_resets`` sends a command in the first control cycle after each reset and passes on 34d2a09. ``mask_host_stream`` (after an SDRAM B reset) and ``mask_host_control`` (after a PLL lock loss) open in the first cycle and stream ten rows. Both fail on eea5cc2 and are listed misses, because the RTL takes eight rows before bus B has initialised where the interface gives four, so the ninth row waits with busy set and the tenth is refused. The close is refused as given, and the host's load after ``STATUS`` bit 4 passes in all three host scenes
    * - K10
      - A host sends a product row as commands of 12 words. The sixth command carries words 60 to 71, the 64th word sends the row, and words 64 to 71 arrive while busy, so they are refused and the load is lost.
      - note

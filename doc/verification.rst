@@ -635,6 +635,8 @@ The control side has developer checks of its own. ``make -C tb/dev/host mask_pag
 
 The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side reopens after a close, the loss count of the last antenna state in the update domain must equal the control domain's. It runs in every scene, and ``resets`` resets SDRAM B in mid-traffic.
 
+Three more assertions in ``tbd_top`` bound both mask crossings (design review K3). Counted in control cycles, the antenna state in the update domain may differ from the control domain's, the report in the control domain from the update domain's, and the loss count in that report from the control domain's count, for at most 40 cycles in a row. Cycles in which either side of the crossing is in reset or closed do not count. A crossing that sends its word only on a change, as before K3, misses a second change during a transfer and then stays behind, which trips the bound. The loss count's round trip is what lets an open after a loss through within the reset's 160 cycles.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 40 42
@@ -669,6 +671,18 @@ The assertion of counterexample 7 is in ``tbd_top``. When bus B's update side re
    * - ``resets`` scene
      - commit 4b738d1 with the antenna state resent only when its antenna fields differ
      - Fails. The assertion stops the run at 9,700,167 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
+   * - ``mask_host``, ``mask_resets``, ``resets``, ``smoke`` and ``mask_load`` scenes
+     - commit eea5cc2
+     - Pass (160, 390, 429, 162 and 288 passed), every assertion silent, and silent too in the two failing host scenes. ``mask_resets`` ran with a build of the testbench a few minutes older, which differs only in a message, an unused constant and a cast
+   * - ``mask_host`` scene
+     - commit eea5cc2 with the antenna state sent only when a field other than the loss count differs
+     - Fails. The assertion stops the run at 1,297,560 ns, 40 control cycles after the loss count of the first SDRAM B reset changed, with ``antenna state 018000804 not in the update domain 40 control cycles after it was set``
+   * - ``mask_host`` scene
+     - commit eea5cc2 with the report sent only when its switch number differs
+     - Fails. The round-trip assertion stops the run at 1,297,560 ns with ``loss count 1 not reported back 40 control cycles after it was counted``, ahead of the report crossing's own, which counts from the later change in the update domain
+   * - ``mask_load`` scene
+     - commit eea5cc2 with the report sent only when its loss count differs
+     - Fails. The report crossing's assertion stops the run at 901,000 ns, after the first switch at north, with ``mask report 4 not in the control domain 40 control cycles after it was set``
 
 The first four planted faults of ``mask_control`` and ``register_bus`` above are in ``tb/dev/host/mutants.sh``, which catches all 13 of its faults on commit 8ed59c1. Not run: any of these testbenches on the netlist or under Icarus.
 
@@ -714,7 +728,7 @@ On commit 34d2a09, with that sequencer fix, the binner and sweep buffer changes 
 
 ``mask_load`` and ``mask_pll_loss`` are CI stages of their own, which adds about 5 min of simulation in the heavy slots. The others run in the coverage run (``MASK_CASES`` of ``tb/Makefile``), because together they would take CI well past its 20 minutes. ``coast`` is therefore not a CI stage and cannot go into ``tests/known_misses.txt``, which lists stages, so its miss is kept here. On the same commit ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` pass, and the reopen assertion stayed silent in every scene above.
 
-A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Both options need the RTL, and a netlist run fails a scene that asks for them.
+A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Every option needs the RTL, and a netlist run fails a scene that asks for one.
 
 .. list-table::
    :header-rows: 1
@@ -727,7 +741,10 @@ A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_
    * - ``+binner_hold=<north>:<offset_ns>:<length_ns>``
      - The sweep stream into the binner is held from ``offset_ns`` after that north (0 is the first, a negative offset is before it) for ``length_ns``, so the last sweep of row 31 is binned after north and the row closes late. The hold must start inside a sweep and end after north, and the row must close after the hold, or the run fails. ``mask_north`` holds from 39 us before north for 45 us, and row 31 then closes 8.5 us after north, inside the binner's close wait of 8 NR update cycles (18.6 us).
 
-Both were seen failing on bad input: a ``CONTROL`` reset write with no command behind it on its port (``did not arrive in the first control cycle``), and a hold of 30 us that ends before north. A short scene with an update and an SDRAM B reset before lock passes with the option (31 passed), the reads that the model sends after the resets arriving in the first control cycle.
+   * - ``+mask_host=<case>:<n>``
+     - The testbench's own host runs a case after the ``n``-th SDRAM B reset of the scene (``stream``, ``lost``, ``race``) or after the ``n``-th restart of the board oscillator (``stream_control``), counted from 0 (Testbench host below).
+
+Both ``+first_cycle_commands`` and ``+binner_hold`` were seen failing on bad input: a ``CONTROL`` reset write with no command behind it on its port (``did not arrive in the first control cycle``), and a hold of 30 us that ends before north. A short scene with an update and an SDRAM B reset before lock passes with the option (31 passed), the reads that the model sends after the resets arriving in the first control cycle.
 
 The first runs, on a trial merge of the two sides taken before commit 128afe5, failed from the first valid row of scan 1 on. In ``mask_load`` the first mismatch was ``port a rotation 2 row 9: video differs from byte 17``, and ``mask_refused`` failed the same way (203 passed, 60 failed). The normalizer read page 0 row 9 at 0x0019090, the page's word address, while bus B's commands carry byte addresses, so it took backpointer words as its mask, and a row that was never masked in the model gave ``z = 0`` in the RTL. Register replies and read-backs matched, because the load and the read-back both use byte addresses. With the normalizer's address changed to ``NAZ*NR*50 + page*NAZ*NR/4 + row*NR/4`` in a copy, ``mask_load``, ``mask_refused``, ``mask_resets`` and ``mask_north`` passed, and commit 128afe5 of the update side makes the same change.
 
@@ -791,6 +808,69 @@ Both grids pass on commit 7089e1c, with 75,992 checks at the testbench grid and 
      - bit 13 still set after an SDRAM B reset
    * - an open of the held page is accepted
      - ``MASK_STATUS`` after the refused open
+
+Testbench host
+~~~~~~~~~~~~~~
+
+Some host behaviour that the interface specification gives an outcome for cannot be written as a scene, because the generator refuses anything whose outcome depends on bus B's timing. For these cases ``tb_top`` has a small host of its own, turned on with ``+mask_host``. It sends commands that the model never sees, checks their replies against the interface specification, and keeps those replies out of ``received.txt``. The model still predicts the radar traffic and the scene's own commands around them, so the video, the plots and every scene reply are compared as usual.
+
+The host must not disturb the sequence rule for the scene's commands. Each of its commands therefore carries the resync flag and the sequence number 1,000 below the last scene command sent, so it executes, and the next scene command is still new. The one exception is the ``MASK_DATA`` read that goes out on both ports, which needs a new number without the resync flag. It uses the number 16,384 above the scene's, and the host resets the register bus's number with a resync read before the scene sends again. The testbench fails the run if a scene command is sent in between. The scene must leave port B to the host, because every reply on port B goes to the host. The opens that must execute in the first cycle after a reset go on port A, like the scene's first-cycle commands, and are picked out by their sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Case
+     - What the host does
+     - Expected, from the interface specification
+   * - ``stream``
+     - opens page 0 in the first control cycle after an SDRAM B reset, held in port A's command FIFO through the reset, then sends rows 0 to 9 as one 16-word command each with a ``MASK_STATUS`` read after each, one command every 4 us, reads ``STATUS``, and sends a close. Once ``STATUS`` bit 4 is set and busy is clear it opens page 0 again, sends all 32 rows, one every 4 us, waits for bits 12 and 13 to clear, closes and reads row 7 back
+     - rows 0 to 3 go into the crossing, row 4 waits with busy set, the words of rows 5 to 9 are refused (bit 17, rows written stays 5), ``STATUS`` bit 4 still clear, the close refused. The second open is accepted, the page written and loaded, and row 7 reads back as written (design review K9)
+   * - ``stream_control``
+     - the same, with the open sent at the first RXC edge after the control reset of a PLL lock loss
+     - the same
+   * - ``lost``
+     - waits for ``STATUS`` bit 4 after an SDRAM B reset, loads page 0 as above, asks for row 20, and sends one ``MASK_DATA`` read of 16 words on port A and 1 us later on port B under one sequence number. Port A's reply is dropped. The host then asks for the row again with command 4 and reads it
+     - port B's copy answers with status 1 and word 0 of the row in all 16 places, and the second read-back returns row 20 as written (design review K7)
+   * - ``race``
+     - opens page 0 in the first control cycle after an SDRAM B reset, writes row 0 with new words, and reads it back as soon as busy clears, while bus B is still initialising, so the write and the read-back wait in the crossing together. Once ``MASK_STATUS`` bit 13 is clear it reads the row back again
+     - the first read-back's words are free and only counted as new, old or neither. The second returns the new row (design review K6). The run fails if bit 13 was already clear at the first read-back, because the case would not have arisen
+
+The scenes are ``mask_host`` (``lost`` after its first SDRAM B reset and ``race`` after its second, 2 scans), ``mask_host_stream`` (``stream``, 1 scan) and ``mask_host_control`` (a boot scene with ``stream_control`` after a lock loss).
+
+.. list-table:: Testbench host on the tree of commit eea5cc2
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Run
+     - Result
+     - Status
+   * - ``mask_host``
+     - 160 passed, 0 failed, 0 testbench errors, 189 s of simulation. In ``race`` the first read-back came with bit 13 set and returned the 16 old words, so bus B served the read-back ahead of the write. The second returned the new row
+     - passes, in ``MASK_CASES``
+   * - ``mask_host_stream``
+     - 94 passed in the model comparison, 6 testbench errors, 102 s. Rows 0 to 7 all went into the crossing with busy clear, row 8 waited with busy set and row 9 was refused, with ``STATUS`` reading 0x0000_006D (bit 4 clear) after the last row. The close was refused, and the load after bit 4 passed
+     - fails, listed miss. The RTL takes eight rows before bus B has initialised, where the interface specification says four
+   * - ``mask_host_control``
+     - 3 passed in the model comparison (the reply before the lock loss), 6 testbench errors, 25 s. The open went out at the first RXC edge after the control reset and was accepted, and the rows behaved as in ``mask_host_stream``, with ``STATUS`` reading 0x0000_0061 (bit 4 clear) after the last row. The close was refused, and the load after bit 4 passed
+     - fails, listed miss, for the same reason
+
+The eight rows are what the RTL does. Four of them fill the crossing's command FIFO, and we have not traced where the other four wait. The interface specification and the streamer document were changed from eight to four with design review K1, so either the RTL or that count is wrong, and the outcome that a later row is refused and the load must be opened again holds either way. We left both as they are and the scene as a listed miss.
+
+The host's checks were seen failing on bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted fault
+     - Result
+   * - copy of ``mask_control`` whose read-back command addresses the row after the one asked for, under ``mask_host``
+     - 19 testbench errors, while the model comparison still passes (160 passed): row 7 after the load, port B's duplicate (16 words, the word 0 of row 21 in place of row 20's), row 20 read again after the lost reply, and row 0 after bit 13 cleared each differ in all 16 words
+
+The row checks of ``stream`` fail on the present RTL, as above. The copy lives in the build folder, outside the tree. ``+mask_host`` has not been run under Icarus or on the netlist, which it refuses. The host's opens go on port A because a ``force`` on ``command_valid[1]`` in ``tbd_top`` did not hold in Verilator 5.046 (port B's open executed during the SDRAM B reset with the force in place), so ``+first_cycle_commands`` would not hold a command behind a reset written on port B either. No scene does that today.
+
+A refresh pause of SDRAM B at the pins (design review K1 and K2) is still not run, and we did not add a testbench means for it, for two reasons. The SDRAM clock is one net for both controllers and the SDRAM sides of every bus B crossing, and the controller has no clock enable, so pausing bus B alone with the PLL locked would need forces on the controller's internal state. More importantly, the model has no event for a refresh pause, so from the loss on it would predict the pages, the setting and the rows that read the mask wrongly, and the comparison would fail for the rest of the scene. A pause at the pins therefore needs a new scene event in the model, with the monitor's scaled 30 ms and the time-outs of the rows in flight, before the testbench can add one. The unit testbench of ``mask_control`` covers both cases below the pins.
 
 Normalizer mask testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,4 +973,7 @@ Open items and weaknesses
 * ``eth_a_mdio`` and ``eth_b_mdio`` are never driven, so synthesis makes them inputs and the four-state run has no driver to check there. The netlist runs leave out the testbench's relock count and first-cycle probes.
 * The link eye testbench runs a dwell of 160 word times with 32-sample sweeps, not the product's 1,100 with 2,048. At full size a sweep packet takes 1,027 word times on each lane, so the last words of two idle runs of 64 are 1,091 words apart, more than the 1,037 that a dwell of 1,100 allows. A dwell that starts 10 to 63 words before a packet therefore sees no whole idle run, which happens at 54 of the 7,500 start positions of a sweep period, and such a tap inside the eye fails and can split the run of passing taps. A dwell of at least 1,154 word times holds a run wherever it starts.
 * The testbench drives the relock order itself, so the timeout of ``link_relock`` is not checked against the training time here. Drift during training, a ppm offset, lane skew beyond one case and a setup and hold window at the capture are not tried.
+* ``mask_host_stream`` and ``mask_host_control`` fail, because the RTL lets eight rows of a load into bus B's control-side crossing before bus B has initialised, where the interface specification gives four. Neither is a CI stage, so both misses are kept here (Testbench host).
+* The testbench host's commands carry the resync flag under a number that the scene has used or will not reach, which the host rules of the interface specification do not allow a real host. The register bus treats them as any resync command, so the sequence rule for the scene's own commands is unchanged, but duplicates and late copies of scene commands near a host case would no longer be told apart, and no scene may combine them.
+* A ``force`` on ``command_valid[1]`` of ``tbd_top`` does not hold in Verilator 5.046, so a first-cycle command behind a reset written on port B would execute during the reset. Every scene writes its resets on port A.
 * The full-grid runs of the releases up to 2.1 started from power-up, covered one scan after north and produced no plot. The scenes now start from preloaded stores with a mask, and have not yet run to their end. Plots and backtracks at the full grid come only from the preloaded run, whose stores and tags were loaded by backdoor rather than written through the pins. Link faults, resets and drifting clocks at the full grid are left to the reduced-grid scenes.
