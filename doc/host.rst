@@ -212,7 +212,7 @@ A ``MASK_DATA`` word is the SDRAM word itself, bytes ``4k`` to ``4k + 3`` of the
 Loading and selecting
 ~~~~~~~~~~~~~~~~~~~~~
 
-#. Read ``MASK_STATUS`` and ``MASK_SELECT`` and pick the page that is neither in use (bits 1:0), held (bits 7:6) nor waiting (bit 4 with the page of ``MASK_SELECT``). If bit 14 is set, wait until it clears. After a restart or a reset of SDRAM B, also wait until ``STATUS`` bit 4 (SDRAM B ready) is set, because only four rows fit in the crossing while bus B initialises.
+#. Read ``MASK_STATUS`` and ``MASK_SELECT`` and pick the page that is neither in use (bits 1:0), held (bits 7:6) nor waiting (bit 4 with the page of ``MASK_SELECT``). If bit 14 is set, wait until it clears. After a restart or a reset of SDRAM B, also wait until ``STATUS`` bit 4 (SDRAM B ready) is set, because only eight rows fit in the crossing while bus B initialises.
 #. Write ``MASK_COMMAND`` with 1 (page 0) or 2 (page 1). Bit 19 of ``MASK_STATUS`` shows whether the open was refused.
 #. Send every row in order from row 0, as ``MASK_DATA`` writes of 16 words (first address 0x064). Send each command again under the same sequence number when its reply is lost, never under a new one, or its words are appended twice.
 #. To read a row back, write ``MASK_ROW`` with the page in bit 12 and the row, write 4 to ``MASK_COMMAND``, read ``MASK_STATUS`` until bit 12 clears, and read ``MASK_DATA`` 64 times. Read-back is allowed during the load and of a loaded page, even the page in use. During the load, wait until bit 13 clears before asking for a row, because a read-back can overtake the write of the same row.

@@ -441,7 +441,7 @@ The controller serves the clients round-robin as before. Its client index wraps 
 
 Clients 5 and 6 cross between the 50 MHz control clock and the 100 MHz SDRAM clock in a second ``sdram_crossing`` (``u_crossing_b_control``), whose near side runs on the control clock. Its control side is one more neighbour side of SDRAM B in the close handshake (Clocks and resets, Close handshake), so the SDRAM B reset closes it first like the update side, and a word offered while it is closed waits. It is reset with the control domain, and its SDRAM side never closes, because the control domain is reset only together with every other domain. The clock plan gains its pointers and data as six crossings between the control and SDRAM clocks (Clocks and resets, Clock crossings).
 
-The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. The buffer starts a row only when the crossing has room for its command and all its words, and then sends the command and its words behind it. The crossing gives that room as a flop (``room`` of ``sdram_crossing``, set with ``ROOM_WORDS`` = ``NR / 16``). It is set when no command is held in the crossing's offer or slice, the command FIFO has a free place and the write FIFO has ``ROOM_WORDS + 1`` free words, the extra one for the word that its write slice can hold. The flag lags the buffer's own traffic by a few cycles, so after each row the buffer waits 7 control cycles before it trusts the flag again. With bus B stalled, the four-entry command FIFO fills after four rows, the fifth waits in the buffer with busy set, and the host's next data write is refused.
+The row buffer sends a row when its last word is appended. Its words go into the crossing's 512-word write FIFO at one a control cycle, so busy lasts about 64 control cycles plus the command, and the next data command cannot execute sooner than 176 control cycles later. The buffer starts a row only when the crossing has room for its command and all its words, and then sends the command and its words behind it. The crossing gives that room as a flop (``room`` of ``sdram_crossing``, set with ``ROOM_WORDS`` = ``NR / 16``). It is set when no command is held in the crossing's offer or slice, the command FIFO has a free place and the write FIFO has ``ROOM_WORDS + 1`` free words, the extra one for the word that its write slice can hold. The flag lags the buffer's own traffic by a few cycles, so after each row the buffer waits 7 control cycles before it trusts the flag again. With bus B stalled, the command FIFO fills after eight rows, four commands in its memory and four in the places of its read side, which take words whether or not the controller does. At the full grid the write FIFO is full after eight rows too (512 words, and four in its places). The ninth row waits in the buffer with busy set, and the host's next data write is refused.
 
 Sending whole matters at a loss that closes nothing, such as a refresh pause. Had the loss cleared busy with part of a row in the crossing, the words without a command, or the command without all its words, would take the first words of the next load, and every row after them would land shifted, or the last row would never complete. A loss therefore clears busy at once only for a row that has not started. A row that has started is finished first, which takes at most 65 control cycles because the room was there. A close of the control side drops the rest of the row with everything else in the crossing. The read-back side counts the words it is owed, like the normalizer's mask read, and drops the words of a read-back given up at a loss, so that a later read-back does not take them as its own. The close of the control side clears that count.
 

@@ -133,7 +133,7 @@ endif
 # Scenes of the coverage run. The boot scenes also run in CI.
 BOOT_CASES := boot flash pll_loss
 MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_loss_waiting \
-  mask_pll_waiting mask_two_switches mask_switch_none
+  mask_pll_waiting mask_two_switches mask_switch_none mask_host mask_host_stream mask_host_control
 CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
 
 boot-cases: $(MODEL)
