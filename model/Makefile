@@ -10,7 +10,7 @@ OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := tbd.h registers.h boot.h mask.h scene.h
 CASES := $(wildcard ../tests/cases/*.scene)
 
-.PHONY: all test cases figures figures-m1 mutants clean
+.PHONY: all test cases figures figures-m1 figures-settled mutants clean
 
 all: $(BUILD)/tbd_model
 
@@ -48,6 +48,12 @@ M1_VARIANTS ?= m1 never-blanked never-masked silent-unmasked
 
 figures-m1: $(BUILD)/tbd_model
 	$(BUILD)/tbd_model figures-m1 $(BUILD)/figures-m1 $(THREADS) $(M1_SCANS) $(M1_VARIANTS)
+
+SETTLED_SCANS ?= 40
+SETTLED_FROM ?= 30
+
+figures-settled: $(BUILD)/tbd_model
+	$(BUILD)/tbd_model figures-settled $(BUILD)/figures-settled $(THREADS) $(SETTLED_SCANS) $(SETTLED_FROM)
 
 clean:
 	rm -rf $(BUILD)

@@ -783,4 +783,197 @@ int figures_m1_main(int argc, char **argv) {
   return 0;
 }
 
+
+bool followed(double range_m, double cross, int naz, int nr) {
+  long cell = std::lround(range_m / CELL_M);
+  return cell >= 0 && cell < nr && range_m > naz * std::fabs(cross) / (4.0 * M_PI);
+}
+
+int threshold_for(const std::vector<std::pair<int, double>> &sweep, double target) {
+  for (const auto &point : sweep)
+    if (point.second <= target) return point.first;
+  return -1;
+}
+
+namespace {
+
+struct Tally {
+  int hits[4] = {0, 0, 0, 0}, chances[4] = {0, 0, 0, 0};
+  int64_t false_plots = 0;
+  int scans = 0;
+  double cells = 0;
+  double pd(int level) const { return chances[level] ? double(hits[level]) / chances[level] : 0.0; }
+  double per_scan() const { return double(false_plots) / scans; }
+};
+
+// Scoring of A over scans first to last, with detections and meetings
+// looked up by visit. With only_followed a meeting counts only where the craft
+// is followed, and false plots are still judged against every meeting.
+class Scorer {
+ public:
+  Scorer(const Experiment &experiment, int naz) : experiment_(experiment), naz_(naz) {
+    meetings_.resize(size_t(experiment.scans) * naz);
+    for (size_t n = 0; n < experiment.craft.size(); n++)
+      for (const Meeting &m : experiment.craft[n].meetings) meetings_[m.visit].push_back({m.cell, int(n)});
+  }
+
+  Tally operator()(const std::vector<Detection> &detections, int first, int last, bool only_followed, int nr) const {
+    Tally tally;
+    const int64_t visits = int64_t(meetings_.size());
+    std::vector<std::vector<int>> found(visits);
+    for (const Detection &d : detections) found[int64_t(d.scan) * naz_ + d.row].push_back(d.cell);
+
+    for (const Craft &c : experiment_.craft) {
+      int level = int(std::lround((c.snr_db - 6) / 3));
+      for (const Meeting &m : c.meetings) {
+        int scan = int(m.visit / naz_);
+        if (scan < first || scan > last) continue;
+        if (only_followed && !followed(c.range_at(scan + double(m.visit % naz_) / naz_), c.cross, naz_, nr)) continue;
+        tally.chances[level]++;
+        bool hit = false;
+        for (int64_t t = std::max<int64_t>(0, m.visit - 1); t <= std::min(visits - 1, m.visit + 1) && !hit; t++)
+          for (int cell : found[t])
+            if (std::abs(cell - m.cell) <= 2) hit = true;
+        tally.hits[level] += hit;
+      }
+    }
+
+    for (const Detection &d : detections)
+      if (d.scan >= first && d.scan <= last) tally.false_plots += is_false(d);
+    tally.scans = last - first + 1;
+    tally.cells = double(tally.scans) * naz_ * nr;
+    return tally;
+  }
+
+  bool is_false(const Detection &d) const {
+    const int64_t visit = int64_t(d.scan) * naz_ + d.row, visits = int64_t(meetings_.size());
+    for (int64_t t = std::max<int64_t>(0, visit - 6); t <= std::min(visits - 1, visit + 6); t++)
+      for (const auto &[cell, n] : meetings_[t]) {
+        const Craft &c = experiment_.craft[n];
+        if (std::llabs(t - visit) <= 3 + c.rows && std::abs(d.cell - cell) <= 6 + c.cells) return false;
+      }
+    return true;
+  }
+
+ private:
+  const Experiment &experiment_;
+  int naz_;
+  std::vector<std::vector<std::pair<int, int>>> meetings_;
+};
+
+}  // namespace
+
+int figures_settled_main(int argc, char **argv) {
+  if (argc < 4) {
+    std::cerr << "usage: tbd_model figures-settled <outdir> <threads> <scans> <first settled scan>\n";
+    return 2;
+  }
+  std::string folder = argv[0];
+  int threads = std::max(1, std::atoi(argv[1]));
+  int scans = std::atoi(argv[2]);
+  int settled = std::atoi(argv[3]);
+  if (scans < 11 || scans > 200 || settled < 10 || settled >= scans)
+    throw std::invalid_argument("settled runs take 11 to 200 scans, settled from scan 10 to the last");
+  Grid grid{11, 10};
+  const int naz = grid.naz(), nr = grid.nr();
+  mkdir(folder.c_str(), 0755);
+  Settings settings;
+  Report both(folder + "/figures-settled.txt");
+  char line[256];
+
+  // The sea and craft of A, run for longer
+  Experiment craft("craft", 1001, scans);
+  craft.craft = small_craft(naz);
+  plan_tracks(craft.craft, craft.scans, naz);
+  std::vector<std::vector<uint16_t>> smax;
+  double seconds = run_experiment(craft, grid, settings, threads, smax);
+  Scorer scorer(craft, naz);
+  const int last = scans - 1;
+  snprintf(line, sizeof line,
+           "A settled. small craft, K clutter shape 2, seed 1001, 128 craft, %d scans, settled scans %d to %d, "
+           "%.3f s per scan on %d threads\n", scans, settled, last, seconds, threads);
+  both(line);
+
+  // Craft followed, and false plots over the grid, scan by scan
+  auto at_reset = detect_all(smax, grid, settings.threshold);
+  snprintf(line, sizeof line, "\nscan  craft followed  false plots at %d\n", settings.threshold);
+  both(line);
+  for (int scan = 3; scan < scans; scan++) {
+    int count = 0;
+    for (const Craft &c : craft.craft) count += followed(c.range_at(scan), c.cross, naz, nr);
+    snprintf(line, sizeof line, "%4d  %14d  %15lld\n", scan, count,
+             (long long)scorer(at_reset, scan, scan, true, nr).false_plots);
+    both(line);
+  }
+
+  // Settled false plots at the reset threshold by range quarter, and on the
+  // cells that D counts as open sea, scaled to 256 rows
+  const Experiment layout = coast_experiment(craft.craft, 1, naz, nr);
+  double quarters[4] = {0, 0, 0, 0}, sea = 0, sea_cells = 0;
+  for (int a = 0; a < naz; a++)
+    for (int r = 0; r < nr; r++) sea_cells += open_sea(layout, a, r, naz, nr);
+  for (const Detection &d : at_reset) {
+    if (d.scan < settled || !scorer.is_false(d)) continue;
+    quarters[d.cell * 4 / nr]++;
+    sea += open_sea(layout, d.row, d.cell, naz, nr);
+  }
+  const double settled_scans = scans - settled;
+  snprintf(line, sizeof line,
+           "settled false plots a scan at %d, range quarters from the radar: %.1f %.1f %.1f %.1f, "
+           "open sea of D per 256 rows: %.1f\n", settings.threshold, quarters[0] / settled_scans,
+           quarters[1] / settled_scans, quarters[2] / settled_scans, quarters[3] / settled_scans,
+           sea / settled_scans * WIDE_ROWS * nr / sea_cells);
+  both(line);
+
+  // A's thresholds on scans 3 to 9 and on the settled scans
+  both("\nthreshold  scans        rule        Pd 6dB  Pd 9dB  Pd 12dB  Pd 15dB  meetings  false plots/scan  Pfa per cell\n");
+  auto row = [&](int threshold, const char *scans_name, const char *rule, const Tally &tally) {
+    int meetings = tally.chances[0] + tally.chances[1] + tally.chances[2] + tally.chances[3];
+    snprintf(line, sizeof line, "%9d  %-11s  %-10s  %6.3f  %6.3f  %7.3f  %7.3f  %8d  %16.1f  %12.2e\n", threshold,
+             scans_name, rule, tally.pd(0), tally.pd(1), tally.pd(2), tally.pd(3), meetings,
+             tally.per_scan(), tally.false_plots / tally.cells);
+    both(line);
+  };
+  char settled_name[32];
+  snprintf(settled_name, sizeof settled_name, "%d to %d", settled, last);
+  for (int threshold : {2500, 3000, 3500, 4000, 4500, 5000, 6000, 8000, 12000}) {
+    auto detections = detect_all(smax, grid, threshold);
+
+    // The indexed scoring must agree with the scoring of A, SNR by SNR
+    Tally fast = scorer(detections, 3, last, false, nr);
+    bool same = true;
+    for (int level = 0; level < 4; level++) {
+      Score slow = score(detections, craft, grid, 3, 6 + 3 * level - 0.1, 6 + 3 * level + 0.1);
+      same = same && slow.hits == fast.hits[level] && slow.chances == fast.chances[level] &&
+             slow.false_alarms == fast.false_plots;
+    }
+    if (!same)
+      throw std::runtime_error("indexed scoring disagrees with the scoring of A at threshold " +
+                               std::to_string(threshold));
+
+    row(threshold, "3 to 9", "all", scorer(detections, 3, 9, false, nr));
+    row(threshold, "3 to 9", "followed", scorer(detections, 3, 9, true, nr));
+    row(threshold, settled_name, "followed", scorer(detections, settled, last, true, nr));
+  }
+
+  // Threshold whose settled false plots match those of 4,500 in scans 3 to 9
+  const double target = scorer(detect_all(smax, grid, 4500), 3, 9, true, nr).per_scan();
+  both("\nthreshold  settled false plots/scan  Pd 6dB  Pd 9dB  Pd 12dB  Pd 15dB  scans 3 to 9: false plots/scan  Pd 12dB  Pd 15dB\n");
+  std::vector<std::pair<int, double>> sweep;
+  for (int threshold = 4500; threshold <= 8000; threshold += 50) {
+    auto detections = detect_all(smax, grid, threshold);
+    Tally late = scorer(detections, settled, last, true, nr);
+    Tally early = scorer(detections, 3, 9, true, nr);
+    double rate = late.per_scan();
+    sweep.push_back({threshold, rate});
+    snprintf(line, sizeof line, "%9d  %24.1f  %6.3f  %6.3f  %7.3f  %7.3f  %30.1f  %7.3f  %7.3f\n", threshold, rate,
+             late.pd(0), late.pd(1), late.pd(2), late.pd(3), early.per_scan(), early.pd(2), early.pd(3));
+    both(line);
+  }
+  snprintf(line, sizeof line, "lowest threshold with settled false plots at most %.1f a scan (4500 on scans 3 to 9): %d\n",
+           target, threshold_for(sweep, target));
+  both(line);
+  return 0;
+}
+
 }  // namespace tbd

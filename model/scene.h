@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "registers.h"
@@ -233,5 +234,15 @@ int figures_m1_main(int argc, char **argv);
 
 // Wide-sector state per scan of an M1 figure variant (figures.cpp)
 std::string m1_schedule(const std::string &variant, int scans);
+
+int figures_settled_main(int argc, char **argv);
+
+// Whether the settled figures score a craft at this range and cross-range
+// speed: its cell is on the range axis and the window follows it
+bool followed(double range_m, double cross, int naz, int nr);
+
+// Lowest threshold of an ascending sweep of (threshold, false plots a scan)
+// whose false plots are at most the target, or -1
+int threshold_for(const std::vector<std::pair<int, double>> &sweep, double target);
 
 }  // namespace tbd

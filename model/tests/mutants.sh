@@ -57,6 +57,9 @@ plant loss_keeps_setting mask.cpp "  in_use_ = 0;
 plant q_saturation core.cpp "uint32_t q = std::min<uint32_t>(65535, (uint32_t(x) * 256) / divisor);" "uint32_t q = (uint32_t(x) * 256) / divisor;"
 plant m1_blanked_once figures.cpp "if (!silent) experiment.silent[2].last_scan = -1;" "if (!silent) experiment.silent[2].last_scan = 0;"
 plant m1_unmask_late figures.cpp "for (int scan = 0; scan < UNMASK_SCAN; scan++)" "for (int scan = 0; scan <= UNMASK_SCAN; scan++)"
+plant followed_sign figures.cpp "range_m > naz * std::fabs(cross) / (4.0 * M_PI)" "range_m > naz * cross / (4.0 * M_PI)"
+plant followed_axis figures.cpp "cell >= 0 && cell < nr &&" "cell >= 0 && cell <= nr &&"
+plant threshold_pick figures.cpp "if (point.second <= target) return point.first;" "if (point.second < target) return point.first;"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

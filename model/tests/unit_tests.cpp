@@ -1128,6 +1128,23 @@ static void m1_variants() {
   expect(refused, "M1 run that ends before a scan after the unmask refused");
 }
 
+// Craft scored by the settled figures, and the threshold picked from a sweep
+static void settled_scoring() {
+  expect(followed(3000, 12, 2048, 1024), "12 m/s craft at 3 km followed");
+  expect(followed(1965, -12, 2048, 1024), "-12 m/s craft just beyond its limit followed");
+  expect(!followed(1950, -12, 2048, 1024), "-12 m/s craft inside 1,956 m not followed");
+  expect(!followed(1950, 12, 2048, 1024), "12 m/s craft inside 1,956 m not followed");
+  expect(followed(700, 4, 2048, 1024), "4 m/s craft beyond 652 m followed");
+  expect(followed(15352, 0, 2048, 1024), "craft in cell 1,023 followed");
+  expect(!followed(15353, 0, 2048, 1024), "craft past the last cell not followed");
+  expect(!followed(-10, 0, 2048, 1024), "craft before cell 0 not followed");
+
+  std::vector<std::pair<int, double>> sweep = {{4500, 300}, {5000, 40}, {5500, 19.0}, {6000, 5}};
+  expect(threshold_for(sweep, 19.3) == 5500, "first threshold at or under 19.3 false plots");
+  expect(threshold_for(sweep, 19.0) == 5500, "a rate equal to the target is taken");
+  expect(threshold_for(sweep, 1) == -1, "no threshold in the sweep meets the target");
+}
+
 int main() {
   binning();
   reciprocal();
@@ -1180,6 +1197,7 @@ int main() {
   } catch (const std::exception &error) {
     expect(false, std::string("M1 variants: ") + error.what());
   }
+  settled_scoring();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
