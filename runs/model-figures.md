@@ -19,7 +19,7 @@ The recursion took 0.925 s per full scan on 6 threads in this run, with other jo
 | 6,000 | 0.000 | 0.000 | 0.040 | 0.509 | 1.1 | 5.5e-7 |
 | 12,000 | 0.000 | 0.000 | 0.000 | 0.000 | 0.0 | 0 |
 
-The first reset value of `THRESHOLD`, 12,000, detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. This run set the reset value to 4,500. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five. These are start-up figures, and the settled false plot rate is far higher (D, the M1 sector over 40 scans).
+The first reset value of `THRESHOLD`, 12,000, detects nothing. With `z` clipped at `ZCLIP` = 2,048 and `ALPHA` = 224 the highest score a cell can ever reach is 2,048 x 256 / 32 = 16,384, and 12,000 takes ten scans of clipped returns. This run set the reset value to 4,500. It gives about 19 false plots a scan over 2.1 M cells (Pfa 9.2e-6), which a plot tracker absorbs, and still needs three scans of clipped returns (2,048 x (1 + 7/8 + 49/64) = 5,408), so a single strong return is not enough. Each step of 500 below it multiplies the false plots by about five. These are start-up figures. After the scores settle the same sea gives 172 false plots a scan at 4,500, and E gives the settled figures with a threshold for the host.
 
 ## B. 30 kn crossing craft against range (seed 2002, finding R3)
 
@@ -134,9 +134,63 @@ The figures are total plots over each group of scans. With a map that has learne
 
 Still open:
 
-* The settled false plot rate at the reset `THRESHOLD` of 4,500 is far above A's figure, which is a start-up figure from scans 3 to 9. Settled open sea gives about 40 plots per 256 rows a scan, a Pfa near 1.5e-4 per cell, against 9.2e-6 in A. A's Pd figures also come from the first scans. `THRESHOLD` has not been chosen again from settled runs.
+* The open sea of this scene settles near 40 false plots per 256 rows a scan at 4,500, a Pfa near 1.5e-4 per cell. The same cells of A's sea without the coast settle at 20.5 (E), and we have not traced which part of the coast scene doubles the rate.
 * The edge excess is left as it is. We expect it to scale with the two edges rather than with the sector's width, but only the 256-row sector was run.
+
+## E. Small fast craft after the scores settle (seed 1001)
+
+Run on commit 8102dc7 with `make -C model figures-settled THREADS=2` (`tbd_model figures-settled build/model/figures-settled 2 40 30`), which took 78 s of wall time. It is the sea and the 128 craft of A run for 40 scans and scored by A's rules. The recursion only looks back, so the first ten scans are those of A, and scans 3 to 9 of this run gave A's table line for line at every threshold. The settled figures are taken over scans 30 to 39, where the false plots have stopped climbing:
+
+| Scans | 3 to 9 | 10 to 14 | 15 to 19 | 20 to 24 | 25 to 29 | 30 to 39 |
+|---|---|---|---|---|---|---|
+| False plots per scan at 4,500 | 19.3 | 53.4 | 100.0 | 140.2 | 161.8 | 172.0 |
+
+In 40 scans a craft of A moves up to 1.8 km. It could run off the end of the range axis, or come inside the short-range limit of its cross-range speed (163 m per m/s, so 1,956 m at 12 m/s), where the window no longer follows it. A meeting is therefore scored only while the craft's cell is on the range axis and the craft is beyond that limit. False plots are still judged against every meeting. All 128 craft met both rules at the start of every scan up to scan 39, so the rule made no difference in this run, and the settled scans hold 1,281 meetings against 896 in scans 3 to 9.
+
+| THRESHOLD | Scans | Pd 6 dB | Pd 9 dB | Pd 12 dB | Pd 15 dB | False plots per scan | Pfa per cell |
+|---|---|---|---|---|---|---|---|
+| 3,500 | 3 to 9 | 0.000 | 0.196 | 0.661 | 0.888 | 654.7 | 3.1e-4 |
+| 3,500 | 30 to 39 | 0.031 | 0.828 | 0.991 | 0.984 | 454.1 | 2.2e-4 |
+| 4,000 | 3 to 9 | 0.000 | 0.098 | 0.545 | 0.804 | 92.3 | 4.4e-5 |
+| 4,000 | 30 to 39 | 0.006 | 0.519 | 0.991 | 0.984 | 268.5 | 1.3e-4 |
+| 4,500 | 3 to 9 | 0.000 | 0.022 | 0.388 | 0.737 | 19.3 | 9.2e-6 |
+| 4,500 | 30 to 39 | 0.003 | 0.084 | 0.991 | 0.978 | 172.0 | 8.2e-5 |
+| 5,000 | 3 to 9 | 0.000 | 0.000 | 0.228 | 0.661 | 6.0 | 2.9e-6 |
+| 5,000 | 30 to 39 | 0.003 | 0.006 | 0.984 | 0.969 | 114.5 | 5.5e-5 |
+| 6,000 | 3 to 9 | 0.000 | 0.000 | 0.040 | 0.509 | 1.1 | 5.5e-7 |
+| 6,000 | 30 to 39 | 0.000 | 0.000 | 0.888 | 0.953 | 54.6 | 2.6e-5 |
+| 12,000 | 3 to 9 | 0.000 | 0.000 | 0.000 | 0.000 | 0.0 | 0 |
+| 12,000 | 30 to 39 | 0.000 | 0.000 | 0.000 | 0.028 | 0.0 | 0 |
+
+Settling raises both the detections and the false plots. With `ALPHA` = 224/256 a steady track converges on eight times its mean `z`, against 2.6 times after three scans, so a 12 dB craft that A detected at one meeting in three is detected at nearly every meeting. The sea's own scores build up the same way, and at 4,500 the false plots rise ninefold. On the cells that D counts as open sea, A's settled sea gives 20.5 false plots per 256 rows a scan against D's 40, so the settled Pfa at 4,500 is 8.2e-5 rather than the 1.5e-4 that D suggested. The settled false plots are not spread evenly in range. At 4,500, 103 of the 172 a scan lie in cells 256 to 511, against 18 to 26 in each other quarter of the axis.
+
+### Recommendation for the host
+
+`THRESHOLD` acts only in the extractor and never changes a score, so the host can change it at any time. A sweep from 4,500 to 8,000 in steps of 50 on the same scores gives the lowest value whose settled false plots are no more than those of 4,500 in scans 3 to 9 (19.3 a scan):
+
+| THRESHOLD | Settled false plots per scan | Settled Pd 12 dB | Settled Pd 15 dB | Scans 3 to 9, false plots per scan | Scans 3 to 9, Pd 12 dB | Scans 3 to 9, Pd 15 dB |
+|---|---|---|---|---|---|---|
+| 4,500 | 172.0 | 0.991 | 0.978 | 19.3 | 0.388 | 0.737 |
+| 5,500 | 76.4 | 0.938 | 0.963 | 2.9 | 0.098 | 0.594 |
+| 6,000 | 54.6 | 0.888 | 0.953 | 1.1 | 0.040 | 0.509 |
+| 6,500 | 41.0 | 0.776 | 0.909 | 0.7 | 0.000 | 0.388 |
+| 7,000 | 31.7 | 0.386 | 0.884 | 0.0 | 0.000 | 0.272 |
+| 7,500 | 21.7 | 0.078 | 0.878 | 0.0 | 0.000 | 0.179 |
+| 7,650 | 19.5 | 0.044 | 0.875 | 0.0 | 0.000 | 0.161 |
+| 7,700 | 18.9 | 0.040 | 0.875 | 0.0 | 0.000 | 0.147 |
+| 8,000 | 13.8 | 0.003 | 0.866 | 0.0 | 0.000 | 0.112 |
+
+At 7,700 the settled sea gives 18.9 false plots a scan (Pfa 9.0e-6), and settled Pd is 0.875 at 15 dB, 0.040 at 12 dB and 0 at 6 and 9 dB from 5,450 up. Half of the settled 12 dB meetings score below about 6,900, so Pd at 12 dB falls from 0.78 to 0.04 between 6,500 and 7,700. The reset value stays at 4,500, and the RTL and the specification are unchanged.
+
+We recommend that the host keep 4,500 for the first ten scans after power-up, raise `THRESHOLD` in steps over scans 10 to 30 as the false plots at 4,500 climb in the first table of E, and hold 7,700 from about scan 30 while the sea is like this one. A host whose tracker can take about 40 false plots a scan can hold 6,500 instead and keep 0.78 at 12 dB. The host should set the final value from its own plot rate, because the settled rate depends on the sea and the coast (D gave twice A's rate on the same cells).
+
+Still open:
+
+* No threshold schedule was run. The step from 4,500 to 7,700 between scans 10 and 30 is read from the two tables and not scored as a sequence.
+* Only one sea (K shape 2, seed 1001) was settled, and only scans 30 to 39 were scored. Each settled Pd rests on about 320 meetings, so its standard error is up to about 0.03, and each settled false plot figure on 10 scans.
+* Why the settled false plots gather in cells 256 to 511, and why D's coast scene doubles them on open sea, has not been looked into.
+* B and C were not run past 10 scans.
 
 ## Not covered
 
-Swerling fluctuation, more than two sweeps a row and the antenna pattern are not modelled. The land of D is a log-normal model of our own and not a measured coast, and D has no mask read given up by a bus B time-out and no loss of the mask. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. The false-plot figure of A rests on 7 scans early after power-up, before the scores have settled (D, the M1 sector over 40 scans).
+Swerling fluctuation, more than two sweeps a row and the antenna pattern are not modelled. The land of D is a log-normal model of our own and not a measured coast, and D has no mask read given up by a bus B time-out and no loss of the mask. Each Pd figure rests on about 224 (A) or 112 (B, C) meetings, so its standard error is about 0.03 to 0.05. A's first table, B and C come from scans early after power-up, before the scores have settled, and only A has settled figures (E).
