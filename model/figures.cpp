@@ -221,12 +221,15 @@ double run_experiment(const Experiment &experiment, const Grid &grid, const Sett
   return recursion_seconds / experiment.scans;
 }
 
-// Threshold and local-maximum rule of the extractor, with the row limit
-std::vector<Detection> detect_all(const std::vector<std::vector<uint16_t>> &smax, const Grid &grid, int threshold) {
+// Threshold and local-maximum rule of the extractor, with the row limit and
+// the threshold in force in each scan
+std::vector<Detection> detect_all(const std::vector<std::vector<uint16_t>> &smax, const Grid &grid,
+                                  const std::vector<int> &thresholds) {
   const int naz = grid.naz(), nr = grid.nr();
   const int64_t visits = int64_t(smax.size());
   std::vector<Detection> out;
   for (int64_t t = 0; t < visits; t++) {
+    const int threshold = thresholds.at(t / naz);
     int found = 0;
     for (int r = 0; r < nr && found < PLOTS_PER_ROW; r++) {
       int value = smax[t][r];
@@ -252,6 +255,10 @@ std::vector<Detection> detect_all(const std::vector<std::vector<uint16_t>> &smax
     }
   }
   return out;
+}
+
+std::vector<Detection> detect_all(const std::vector<std::vector<uint16_t>> &smax, const Grid &grid, int threshold) {
+  return detect_all(smax, grid, std::vector<int>(smax.size() / grid.naz(), threshold));
 }
 
 struct Score {
@@ -795,6 +802,12 @@ int threshold_for(const std::vector<std::pair<int, double>> &sweep, double targe
   return -1;
 }
 
+int ramp_threshold(int scan, int start, int end, int from, int to) {
+  if (scan <= from) return start;
+  if (scan >= to) return end;
+  return start + (end - start) * (scan - from) / (to - from);
+}
+
 namespace {
 
 struct Tally {
@@ -956,23 +969,53 @@ int figures_settled_main(int argc, char **argv) {
     row(threshold, settled_name, "followed", scorer(detections, settled, last, true, nr));
   }
 
-  // Threshold whose settled false plots match those of 4,500 in scans 3 to 9
+  // Groups of scans, from start-up to settled
+  std::vector<std::pair<int, int>> groups = {{3, 9}};
+  for (int first = 10; first < settled; first += 5) groups.push_back({first, std::min(first + 4, settled - 1)});
+  groups.push_back({settled, last});
+
+  // Threshold whose false plots match those of 4,500 in scans 3 to 9, settled and in each group
   const double target = scorer(detect_all(smax, grid, 4500), 3, 9, true, nr).per_scan();
   both("\nthreshold  settled false plots/scan  Pd 6dB  Pd 9dB  Pd 12dB  Pd 15dB  scans 3 to 9: false plots/scan  Pd 12dB  Pd 15dB\n");
-  std::vector<std::pair<int, double>> sweep;
+  std::vector<std::vector<std::pair<int, double>>> sweeps(groups.size());
   for (int threshold = 4500; threshold <= 8000; threshold += 50) {
     auto detections = detect_all(smax, grid, threshold);
+    for (size_t g = 0; g < groups.size(); g++)
+      sweeps[g].push_back({threshold, scorer(detections, groups[g].first, groups[g].second, true, nr).per_scan()});
     Tally late = scorer(detections, settled, last, true, nr);
     Tally early = scorer(detections, 3, 9, true, nr);
-    double rate = late.per_scan();
-    sweep.push_back({threshold, rate});
-    snprintf(line, sizeof line, "%9d  %24.1f  %6.3f  %6.3f  %7.3f  %7.3f  %30.1f  %7.3f  %7.3f\n", threshold, rate,
-             late.pd(0), late.pd(1), late.pd(2), late.pd(3), early.per_scan(), early.pd(2), early.pd(3));
+    snprintf(line, sizeof line, "%9d  %24.1f  %6.3f  %6.3f  %7.3f  %7.3f  %30.1f  %7.3f  %7.3f\n", threshold,
+             late.per_scan(), late.pd(0), late.pd(1), late.pd(2), late.pd(3), early.per_scan(), early.pd(2), early.pd(3));
     both(line);
   }
+  std::vector<int> matched(groups.size());
+  for (size_t g = 0; g < groups.size(); g++) {
+    matched[g] = threshold_for(sweeps[g], target);
+    if (matched[g] < 0) throw std::runtime_error("no threshold of the sweep matches scans " +
+                                                 std::to_string(groups[g].first) + " to " +
+                                                 std::to_string(groups[g].second));
+  }
   snprintf(line, sizeof line, "lowest threshold with settled false plots at most %.1f a scan (4500 on scans 3 to 9): %d\n",
-           target, threshold_for(sweep, target));
+           target, matched.back());
   both(line);
+
+  // Two host schedules scored as sequences: a straight ramp from 4,500 at
+  // scan 10 to the settled match, and each group at its own match
+  std::vector<int> ramp(scans), steps(scans, 4500);
+  for (int scan = 0; scan < scans; scan++) ramp[scan] = ramp_threshold(scan, 4500, matched.back(), 10, settled);
+  for (size_t g = 1; g < groups.size(); g++)
+    for (int scan = groups[g].first; scan <= groups[g].second; scan++) steps[scan] = matched[g];
+  for (const auto &[name, schedule] : {std::pair{"ramp", &ramp}, {"steps", &steps}}) {
+    auto scheduled = detect_all(smax, grid, *schedule);
+    snprintf(line, sizeof line, "\nschedule %s\nscans     threshold    false plots/scan  Pd 6dB  Pd 9dB  Pd 12dB  Pd 15dB\n", name);
+    both(line);
+    for (const auto &[first, end] : groups) {
+      Tally tally = scorer(scheduled, first, end, true, nr);
+      snprintf(line, sizeof line, "%2d to %2d  %4d to %4d  %16.1f  %6.3f  %6.3f  %7.3f  %7.3f\n", first, end,
+               (*schedule)[first], (*schedule)[end], tally.per_scan(), tally.pd(0), tally.pd(1), tally.pd(2), tally.pd(3));
+      both(line);
+    }
+  }
   return 0;
 }
 

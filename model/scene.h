@@ -245,4 +245,8 @@ bool followed(double range_m, double cross, int naz, int nr);
 // whose false plots are at most the target, or -1
 int threshold_for(const std::vector<std::pair<int, double>> &sweep, double target);
 
+// THRESHOLD in a scan: start up to scan from, then a straight ramp that
+// reaches end at scan to
+int ramp_threshold(int scan, int start, int end, int from, int to);
+
 }  // namespace tbd

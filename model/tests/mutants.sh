@@ -60,6 +60,7 @@ plant m1_unmask_late figures.cpp "for (int scan = 0; scan < UNMASK_SCAN; scan++)
 plant followed_sign figures.cpp "range_m > naz * std::fabs(cross) / (4.0 * M_PI)" "range_m > naz * cross / (4.0 * M_PI)"
 plant followed_axis figures.cpp "cell >= 0 && cell < nr &&" "cell >= 0 && cell <= nr &&"
 plant threshold_pick figures.cpp "if (point.second <= target) return point.first;" "if (point.second < target) return point.first;"
+plant ramp_step figures.cpp "(end - start) * (scan - from) / (to - from)" "(end - start) * (scan - from + 1) / (to - from)"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

@@ -1143,6 +1143,13 @@ static void settled_scoring() {
   expect(threshold_for(sweep, 19.3) == 5500, "first threshold at or under 19.3 false plots");
   expect(threshold_for(sweep, 19.0) == 5500, "a rate equal to the target is taken");
   expect(threshold_for(sweep, 1) == -1, "no threshold in the sweep meets the target");
+
+  expect(ramp_threshold(0, 4500, 7700, 10, 30) == 4500, "ramp starts at 4,500");
+  expect(ramp_threshold(10, 4500, 7700, 10, 30) == 4500, "ramp still at 4,500 in scan 10");
+  expect(ramp_threshold(11, 4500, 7700, 10, 30) == 4660, "ramp one step up in scan 11");
+  expect(ramp_threshold(20, 4500, 7700, 10, 30) == 6100, "ramp half way in scan 20");
+  expect(ramp_threshold(30, 4500, 7700, 10, 30) == 7700, "ramp at 7,700 in scan 30");
+  expect(ramp_threshold(39, 4500, 7700, 10, 30) == 7700, "ramp held after scan 30");
 }
 
 int main() {
