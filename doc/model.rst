@@ -37,9 +37,9 @@ Running
    * - ``tbd_model figures-m1 <outdir> <threads> <scans> <variant>...``
      - the wide blanking sector of the coast figures, scan by scan, in the variants ``m1``, ``never-blanked``, ``never-masked`` and ``silent-unmasked``
    * - ``tbd_model figures-settled <outdir> <threads> <scans> <first settled scan>``
-     - the small craft of the figures run for more scans, scored on scans 3 to 9 and on the settled scans, with a sweep of ``THRESHOLD``
+     - the small craft of the figures run for more scans, scored on scans 3 to 9 and on the settled scans, with a sweep of ``THRESHOLD`` and two schedules of it scored scan by scan
 
-``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. In the ``coast`` scene a changed read-back word, changed refusal bits of ``MASK_STATUS`` and an ``expected.txt`` without its ``mask_row`` lines must fail. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run, ``make -C model figures-m1`` runs the four sector variants for ``M1_SCANS`` (40) scans, ``make -C model figures-settled`` runs the small craft for ``SETTLED_SCANS`` (40) scans and scores the settled ones from ``SETTLED_FROM`` (30), and ``make -C model mutants`` plants twenty faults in copies of the model, each of which the unit tests must catch. The unit tests check the sector's state in every scan of each variant, because a variant that silences or masks the wrong scans would still run and print plausible figures. They also check which craft the settled figures score and the threshold that they pick from the sweep. The settled run scores with detections and meetings looked up by visit, and it stops with an error unless that agrees with the plain scoring of the figures run at every threshold of its table.
+``make -C model`` builds into ``build/model``. ``make -C model test`` runs the unit tests and the checker's own test, which feeds the checker the model's frames and then damaged copies (a changed video byte, a lost frame, a repeated frame, a changed plot record and reply, an unparsed line, an empty and a missing file) and fails unless it passes the first and fails every other. The same is done for a boot configuration, with PROGRAMN late or missing or where none is expected, the wrong next image, no result file, a changed, an extra and a missing flash page, another reply lost, and the update's ``REBOOT`` reply lost, which must pass. In the ``coast`` scene a changed read-back word, changed refusal bits of ``MASK_STATUS`` and an ``expected.txt`` without its ``mask_row`` lines must fail. It also generates every committed scene and checks it against its own prediction. ``make -C model cases`` generates the run files of every scene in ``tests/cases``. Outside CI, ``make -C model figures`` is the full-size run, ``make -C model figures-m1`` runs the four sector variants for ``M1_SCANS`` (40) scans, ``make -C model figures-settled`` runs the small craft for ``SETTLED_SCANS`` (40) scans and scores the settled ones from ``SETTLED_FROM`` (30), and ``make -C model mutants`` plants twenty-one faults in copies of the model, each of which the unit tests must catch. The unit tests check the sector's state in every scan of each variant, because a variant that silences or masks the wrong scans would still run and print plausible figures. They also check which craft the settled figures score, the threshold that they pick from the sweep and the ramp schedule. The settled run scores with detections and meetings looked up by visit, and it stops with an error unless that agrees with the plain scoring of the figures run at every threshold of its table.
 
 Scene files
 -----------

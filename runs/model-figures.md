@@ -139,7 +139,7 @@ Still open:
 
 ## E. Small fast craft after the scores settle (seed 1001)
 
-Run on commit 8102dc7 with `make -C model figures-settled THREADS=2` (`tbd_model figures-settled build/model/figures-settled 2 40 30`), which took 78 s of wall time. It is the sea and the 128 craft of A run for 40 scans and scored by A's rules. The recursion only looks back, so the first ten scans are those of A, and scans 3 to 9 of this run gave A's table line for line at every threshold. The settled figures are taken over scans 30 to 39, where the false plots have stopped climbing:
+Run on commit ae1c920 with `make -C model figures-settled THREADS=2` (`tbd_model figures-settled build/model/figures-settled 2 40 30`), which took 81 s of wall time. Commit 8102dc7, without the schedules, gave the same figures. It is the sea and the 128 craft of A run for 40 scans and scored by A's rules. The recursion only looks back, so the first ten scans are those of A, and scans 3 to 9 of this run gave A's table line for line at every threshold. The settled figures are taken over scans 30 to 39, where the false plots have stopped climbing:
 
 | Scans | 3 to 9 | 10 to 14 | 15 to 19 | 20 to 24 | 25 to 29 | 30 to 39 |
 |---|---|---|---|---|---|---|
@@ -180,13 +180,24 @@ Settling raises both the detections and the false plots. With `ALPHA` = 224/256 
 | 7,700 | 18.9 | 0.040 | 0.875 | 0.0 | 0.000 | 0.147 |
 | 8,000 | 13.8 | 0.003 | 0.866 | 0.0 | 0.000 | 0.112 |
 
-At 7,700 the settled sea gives 18.9 false plots a scan (Pfa 9.0e-6), and settled Pd is 0.875 at 15 dB, 0.040 at 12 dB and 0 at 6 and 9 dB from 5,450 up. Half of the settled 12 dB meetings score below about 6,900, so Pd at 12 dB falls from 0.78 to 0.04 between 6,500 and 7,700. The reset value stays at 4,500, and the RTL and the specification are unchanged.
+At 7,700 the settled sea gives 18.9 false plots a scan (Pfa 9.0e-6), and settled Pd is 0.875 at 15 dB, 0.040 at 12 dB and 0 at 6 and 9 dB from 5,450 up. Settled Pd at 12 dB crosses 0.5 near 6,900 (0.495 there), so it falls from 0.78 to 0.04 between 6,500 and 7,700. The reset value stays at 4,500, and the RTL and the specification are unchanged.
 
-We recommend that the host keep 4,500 for the first ten scans after power-up, raise `THRESHOLD` in steps over scans 10 to 30 as the false plots at 4,500 climb in the first table of E, and hold 7,700 from about scan 30 while the sea is like this one. A host whose tracker can take about 40 false plots a scan can hold 6,500 instead and keep 0.78 at 12 dB. The host should set the final value from its own plot rate, because the settled rate depends on the sea and the coast (D gave twice A's rate on the same cells).
+The scores climb for about 25 scans after power-up, so a single value is either too low later or too high early. We scored two schedules on the same run as sequences. The ramp goes in a straight line from 4,500 at scan 10 to 7,700 at scan 30. The steps give each group of five scans the lowest value of the sweep whose false plots in that group are no more than 19.3 a scan.
+
+| Scans | Ramp THRESHOLD | False plots per scan | Pd 12 dB | Pd 15 dB | Steps THRESHOLD | False plots per scan | Pd 12 dB | Pd 15 dB |
+|---|---|---|---|---|---|---|---|---|
+| 3 to 9 | 4,500 | 19.3 | 0.388 | 0.737 | 4,500 | 19.3 | 0.388 | 0.737 |
+| 10 to 14 | 4,500 to 5,140 | 37.8 | 0.938 | 0.950 | 5,600 | 18.6 | 0.562 | 0.906 |
+| 15 to 19 | 5,300 to 5,940 | 44.0 | 0.900 | 0.944 | 6,750 | 18.6 | 0.156 | 0.894 |
+| 20 to 24 | 6,100 to 6,740 | 33.4 | 0.627 | 0.900 | 7,350 | 19.2 | 0.037 | 0.875 |
+| 25 to 29 | 6,900 to 7,540 | 21.4 | 0.169 | 0.894 | 7,450 | 18.2 | 0.037 | 0.875 |
+| 30 to 39 | 7,700 | 18.9 | 0.040 | 0.875 | 7,700 | 18.9 | 0.040 | 0.875 |
+
+The ramp lags the climb and gives twice the budget in scans 10 to 19. The steps hold it in every group. Pd at 6 and 9 dB is 0 from scan 10 under the steps and from scan 15 under the ramp. We recommend that the host keep `THRESHOLD` at 4,500 for scans 0 to 9 after power-up, then set 5,600 at scan 10, 6,750 at scan 15, 7,350 at scan 20, 7,450 at scan 25 and 7,700 from scan 30, and hold it there while the sea is like this one. A host whose tracker can take about 40 false plots a scan can end at 6,500 instead and keep 0.78 at 12 dB. The host should set the final value from its own plot rate, because the settled rate depends on the sea and the coast (D gave twice A's rate on the same cells).
 
 Still open:
 
-* No threshold schedule was run. The step from 4,500 to 7,700 between scans 10 and 30 is read from the two tables and not scored as a sequence.
+* The steps were fitted to the run that scores them, so their false plots are at the budget by construction, and a new sea will scatter around it. They were not scored on another seed.
 * Only one sea (K shape 2, seed 1001) was settled, and only scans 30 to 39 were scored. Each settled Pd rests on about 320 meetings, so its standard error is up to about 0.03, and each settled false plot figure on 10 scans.
 * Why the settled false plots gather in cells 256 to 511, and why D's coast scene doubles them on open sea, has not been looked into.
 * B and C were not run past 10 scans.
