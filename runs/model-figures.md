@@ -139,7 +139,7 @@ Still open:
 
 ## E. Small fast craft after the scores settle (seed 1001)
 
-Run on commit ae1c920 with `make -C model figures-settled THREADS=2` (`tbd_model figures-settled build/model/figures-settled 2 40 30`), which took 81 s of wall time. Commit 8102dc7, without the schedules, gave the same figures. It is the sea and the 128 craft of A run for 40 scans and scored by A's rules. The recursion only looks back, so the first ten scans are those of A, and scans 3 to 9 of this run gave A's table line for line at every threshold. The settled figures are taken over scans 30 to 39, where the false plots have stopped climbing:
+Run on commit ae1c920 with `make -C model figures-settled THREADS=2` (`tbd_model figures-settled build/model/figures-settled 2 40 30`), which took 81 s of wall time. Commit 8102dc7, without the schedules, gave the same figures. The run scores with detections and meetings looked up by visit, and it stops unless that scoring agrees with A's plain one at every threshold of its table. Two copies of 8102dc7 with a planted scoring fault (a hit window of one cell instead of two, and a false-plot window one visit short) stopped at 2,500 in an 11-scan run. The unit tests check which craft are scored, the pick from the sweep and the ramp below, and `make -C model mutants` on ae1c920 caught all 21 planted faults, the four for this target included. It is the sea and the 128 craft of A run for 40 scans and scored by A's rules. The recursion only looks back, so the first ten scans are those of A, and scans 3 to 9 of this run gave A's table line for line at every threshold. The settled figures are taken over scans 30 to 39, where the false plots have stopped climbing:
 
 | Scans | 3 to 9 | 10 to 14 | 15 to 19 | 20 to 24 | 25 to 29 | 30 to 39 |
 |---|---|---|---|---|---|---|
