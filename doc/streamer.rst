@@ -231,7 +231,7 @@ A reset of one side is always preceded by a close of the other side (Clocks and 
      - in reset
      - the controller finishes the commands it holds. It writes the words already in its buffer and is fed zeros for the rest of a write, and its read words and completions are dropped, so none reaches the update side after it reopens.
 
-In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO. Its word count, and the count less one, are registered once more (``accepted_words``, ``accepted_less``) before they reach the owed adders, so those adders start at flops of the crossing and not at the offered flops, which the placer tends to put beside the client. A write count therefore reaches ``owed_write`` two cycles after the client's accept. A word that the client pushed ahead of its command and that is taken in between makes the owed count one lower for a cycle, which the modular sum absorbs. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream. Inside the crossing the write FIFO sits by its block RAM and the owed counters by the command logic, and on bus B they can be placed far apart. Each side therefore forms the take of a write word from flops of its own: the FIFO's side from a kept copy of ``local_write`` (``local_write_copy``), the counters' side from a kept copy of the FIFO's ready flag (``write_ready_copy`` of ``tbd_async_fifo`` with ``READY_COPY``). Each copy has the next state of its original, so the two takes are the same in every cycle, and simulation assertions in the crossing and the FIFO check that. Yosys merges two flops with the same inputs, so the originals are kept as well as the copies. On the SDRAM side the word offer leaves through a slice that sits by the controller, and the crossing's take uses the slice's ready copy (``READY_COPY`` of ``tbd_register_slice``), so the orphan and owed counters by the FIFO start at a flop of their own.
+In the update clock the clients sit far from the crossings, so every stream between them is registered on the way. Each crossing takes a client's ``command_valid``, its command and the ``command_ready`` that it showed into flops as they stand, every cycle, and forms the accept from those flops a cycle later. So the client's valid meets no logic of the crossing before a flop. The accepted command enters a ``tbd_register_slice`` before the command FIFO. Its word count, and the count less one, are registered once more (``accepted_words``, ``accepted_less``) before they reach the owed adders, so those adders start at flops of the crossing and not at the offered flops, which the placer tends to put beside the client. A write count therefore reaches ``owed_write`` two cycles after the client's accept. A word that the client pushed ahead of its command and that is taken in between makes the owed count one lower for a cycle, which the modular sum absorbs. ``command_ready`` is a flop (``command_open``) ANDed with the per-client close copy. It opens for one cycle at a time, and only while the slice is empty and no accept is on its way, so the one command that the client can take in that cycle always finds a place. A client therefore gets at most one command in every four cycles, about 12,800 in a row at 63 rpm, and the busiest client, the extractor's backtrack reads on bus B, needs at most 64 in a row. In ``tbd_top``, ``sdram_client_slices`` puts a slice on each client's write data and on the extractor's read data, the lane array and the normalizer hold the slices of their own reads, and the sweep FIFO of the link has one too. A write slice keeps its words, because the crossing has already counted them as owed and takes them as orphans. Each slice adds one update cycle to its stream. Inside the crossing the write FIFO sits by its block RAM and the owed counters by the command logic, and on bus B they can be placed far apart. Each side therefore forms the take of a write word from flops of its own: the FIFO's side from a kept copy of ``local_write`` (``local_write_copy``), the counters' side from a kept copy of the FIFO's ready flag (``write_ready_copy`` of ``tbd_async_fifo`` with ``READY_COPY``). Each copy has the next state of its original, so the two takes are the same in every cycle, and simulation assertions in the crossing and the FIFO check that. Yosys merges two flops with the same inputs, so the originals are kept as well as the copies. On the SDRAM side the word offer leaves through two slices in series, one that the placer puts by the FIFO and one by the controller. The crossing's take then starts at the first slice's ready flop, on its own side of the die, and only the second slice's handshake crosses the die, from flop to flop. A ready copy of a single slice (commit f98801b) did not do this, because the copy was placed by the controller. The second slice adds one SDRAM cycle before a word reaches the controller's write buffer, which the controller fills ahead of its WRITEs.
 
 A read slice or a command slice drops what it holds at the first edge of a close, as the read side of a ``tbd_async_fifo`` does. Its ``out_valid`` comes straight from a flop, because a close level that gated it would have to reach every consumer across the die in the same cycle. A consumer can therefore still take the word at the head of the slice in the cycle the close rises, and from the next cycle on the slice offers nothing. For each consumer this means:
 

@@ -352,24 +352,32 @@ module sdram_crossing #(
     // The controller buffers words ahead of its WRITEs, so a word is offered
     // only while a command that it has taken still owes one. A word of the
     // next command must not be taken before that command. Words leave
-    // through a slice, so the controller sees valid from a flop and its
-    // ready enters a flop. The slice is never cleared: its words count as
-    // taken, and the controller writes them before the zeros of a close.
-    logic        offer_valid, offer_ready_copy;
+    // through two slices in series, one by the FIFO and one by the
+    // controller, so the controller sees valid from a flop and its ready
+    // enters a flop, and our take starts at a flop on our side of the die
+    // (with one slice, its ready came from across the die into the FIFO's
+    // pop and the counters, 86.01 MHz on grade 7 seed 3 of 18d2b7d). The
+    // slices are never cleared: their words count as taken, and the
+    // controller writes them before the zeros of a close.
+    logic        offer_valid, offer_ready;
     logic [31:0] offer_data;
+    logic        relay_valid, relay_ready;
+    logic [31:0] relay_data;
 
     assign write_offer = !offer_sdram_close && write_gate && write_fifo_valid && sdram_write_owed;
     assign offer_valid = sdram_local_write || write_offer;
     assign offer_data = sdram_local_write ? 32'd0 : write_fifo_data;
-    assign sdram_write_take = offer_valid && offer_ready_copy;
+    assign sdram_write_take = offer_valid && offer_ready;
     assign write_fifo_take = !sdram_local_write && sdram_write_take;
 
-    // The slice sits by the controller and the counters by the FIFO, so the
-    // take uses the slice's ready copy, which is placed on our side (bus B
-    // client 2 missed grade 7 at 91.02 MHz on the orphan write sum)
-    tbd_register_slice #(.WIDTH(32), .READY_COPY(1'b1)) u_offer_slice (
+    tbd_register_slice #(.WIDTH(32)) u_offer_slice (
       .clk(sdram_clk), .reset(sdram_reset), .clear(1'b0),
-      .in_valid(offer_valid), .in_ready(), .in_ready_copy(offer_ready_copy), .in_data(offer_data),
+      .in_valid(offer_valid), .in_ready(offer_ready), .in_ready_copy(), .in_data(offer_data),
+      .out_valid(relay_valid), .out_ready(relay_ready), .out_data(relay_data));
+
+    tbd_register_slice #(.WIDTH(32)) u_relay_slice (
+      .clk(sdram_clk), .reset(sdram_reset), .clear(1'b0),
+      .in_valid(relay_valid), .in_ready(relay_ready), .in_ready_copy(), .in_data(relay_data),
       .out_valid(sdram_write_valid[c]), .out_ready(sdram_write_ready[c]), .out_data(sdram_write_data[c]));
 
     // A command taken by the controller is counted a cycle later from
