@@ -162,9 +162,7 @@ module lane_core #(
   // Crossbar output and candidate keys. Channel q carries the one needed
   // row whose block index is q modulo 3, because three consecutive window
   // rows sit in blocks whose indices differ modulo 3.
-  logic [2:0][15:0]     data_6;
-  logic [2:0][1:0]      cell_valid_6;
-  logic [2:0][1:0][6:0] cell_index_6;
+  logic [2:0][1:0][KEY_BITS-1:0] key_6;
 
   for (genvar q = 0; q < 3; q++) begin : g_channel
     logic       take_high;
@@ -225,16 +223,15 @@ module lane_core #(
       for (int p = 0; p < 16; p++) data_mux = data_mux | masked[p];
     end
 
+    // The keys are formed ahead of their flops, so the compare tree starts
+    // at flops (on grade 7 the gate of an invalid cell sat in front of the
+    // first compare, behind wires from the window's crossbar, and limited
+    // the update clock on three seeds of release 3.0)
     always_ff @(posedge clk or posedge reset)
-      if (reset) begin
-        data_6[q] <= '0;
-        cell_valid_6[q] <= '0;
-        cell_index_6[q] <= '0;
-      end else begin
-        data_6[q] <= data_mux;
-        cell_valid_6[q] <= cell_valid_5;
-        cell_index_6[q] <= cell_index_5;
-      end
+      if (reset) key_6[q] <= '0;
+      else
+        for (int side = 0; side < 2; side++)
+          key_6[q][side] <= cell_valid_5[side] ? {1'b1, data_mux, ~cell_index_5[side]} : '0;
   end
 
   logic valid_5, first_5, last_5, phase_5;
@@ -277,7 +274,7 @@ module lane_core #(
     logic [15:0]              score;
 
     for (genvar q = 0; q < 3; q++) begin : g_key
-      assign key[q] = cell_valid_6[q][side] ? {1'b1, data_6[q], ~cell_index_6[q][side]} : '0;
+      assign key[q] = key_6[q][side];
     end
 
     assign next = first_8 ? column_best_8 : larger(running, column_best_8);
