@@ -62,26 +62,26 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-The tree carries the land and blanking mask of the third release, built in both clock domains and tested at the reduced grid (commit 34d2a09 and the records after it). Release 3.0 has not been run, and the image with the mask does not yet close on grade 7 (below). The last release is 2.1, commit 2e0f60a. Its figures come from `make release SPEED=7` run on that commit from a clean checkout with an empty `build/`, and from the four grade 8 seeds of the same commit placed in a second clean checkout (`runs/release-2.1.md`), unless a line names another run. A full disk for a minute during the run cut short grade 7 seed 4's routed files, one coverage scene and one packet record in each full-grid scene. The first two were made again in the same checkout and the full-grid scenes were not, as the record describes. On grade 8 the release meets the release rule. On grade 7 it misses it: seed 1, the committed seed, meets every clock, and no other seed does. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release. Release 3.0 is commit f98801b: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and its four grade 8 seeds were placed in a second clean checkout (`runs/release-3.0.md`). Grade 8 meets the release rule and grade 7 misses it, as before. The figures below come from that release unless a line names another run or release, and the full-grid scenes, coverage, netlist and four-state results of release 3.0 are given only where they had finished when this README was written. The later commits 18d2b7d, 971039d and b40dc28 are timing changes on bus B and the lane array, placed on grade 7 as runs AD, AE and AF (`runs/pnr-full-grade7.md`), and commit 916f5e9 and its neighbours add mask scenes and records. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
 * The land and blanking mask is built: the `MASK_*` registers, page states, row buffer and switch at north in `rtl/control/mask_control.sv`, the load and read-back clients on a second bus B crossing from the control clock, the setting and loss count in the antenna state (sent again whenever it differs), the setting carried with each row through the binner and the waiting slot, the report back to the control domain, and the normalizer's mask read with the masked rule, the shared time-out, the loss mark and the owed-word count (which also fixes finding D1 for the clutter read). Its unit testbenches were written from the specification apart from the RTL: `make -C tb/dev/front normalizer_mask` (67 rows a seed, five seeds) and `make -C tb/dev/host mask_control mask_control_product` (both grids) pass, and their planted faults are caught (`doc/verification.rst`).
-* Six mask scenes at the pins pass against the bit-exact model on commit 34d2a09 or, for `mask_load` and `mask_pll_loss`, in its CI run: `mask_load` (load, read-back and select over Ethernet, classes in turn, requests on both ports), `mask_refused`, `mask_resets` (update and SDRAM B resets in mid-load with a command in the first control cycle after each), `mask_north` (switches with row 31 held past north), `mask_pll_loss` and `coast` (a coast and a silent sector, unmasked when it transmits, an SDRAM B reset and a reload). `coast` found a sequencer fault that set the wrong row's clutter tag after a row that wrote no clutter row, which also hit rows cut by a bus B time-out (`runs/coast-clutter-tag.md`, fixed). A 16-word `MASK_DATA` write takes 195 control cycles, so a product page loads in about 32 ms (`doc/host.rst`).
+* The mask scenes at the pins pass against the bit-exact model: `mask_load` (load, read-back and select over Ethernet, classes in turn, requests on both ports), `mask_refused`, `mask_resets` (update and SDRAM B resets in mid-load with a command in the first control cycle after each), `mask_north` (switches with row 31 held past north), `mask_pll_loss` and `coast` (a coast and a silent sector, unmasked when it transmits, an SDRAM B reset and a reload) on commit 34d2a09 or its CI run, `mask_loss_waiting` and `mask_pll_waiting` (a loss while a switch waits), `mask_two_switches` and `mask_switch_none` (a switch to none with row 31 late and an SDRAM B loss counted two control cycles after a row edge) on 258a55f, and `mask_host` (K6 and K7), `mask_host_stream` and `mask_host_control` (K9, a load streamed from the first cycle after an SDRAM B reset or a lock loss) on 916f5e9. `coast` found a sequencer fault that set the wrong row's clutter tag after a row that wrote no clutter row, which also hit rows cut by a bus B time-out (`runs/coast-clutter-tag.md`, fixed). A 16-word `MASK_DATA` write takes 195 control cycles, so a product page loads in about 32 ms (`doc/host.rst`). Simulation assertions check that neither mask crossing nor the loss count's round trip lags by 40 control cycles (K3).
 * The model figures with a coast and blanking sectors (`runs/model-figures.md`, D, commit 21e9cad): land gives 673 false plots a scan with the mask off and none with it on, false plots near the coast fall from 23.9 to 0, Pd away from the mask is unchanged (0.354 at 12 dB, 0.724 at 15 dB over the same meetings), and a craft crossing a 4-row silent sector coasts 2.5 scans and 47 of 48 are detected again at the first meeting after it.
 * The fault table gains two faults drawn from `mask_control.sv` with a mask check (the unit testbench and the `coast` scene), and CI catches both (F016, F017).
-* The grade 8 release rule. Seeds 1, 3 and 4 of commit 2e0f60a meet every clock on grade 8, hold included, and seed 2 misses only the transmit clock (98.41 MHz). The update clock reaches 115.94 to 131.22 MHz and SDRAM 111.20 to 123.03 MHz on all four seeds. Hold slack is at least 0.263 ns, and every crossing between clocks routes within 3.32 ns against bounds of 8 ns or more. In run Y, grade 8 seed 1 meets every clock and seed 2 misses the update clock (107.05 MHz); seeds 3 and 4 were not placed there.
-* On grade 7, release 2.1 seed 1 meets every clock with hold (update 117.41, SDRAM 102.85, transmit 142.82, link 142.39 MHz), the first committed grade 7 seed to do so. The link SCLK, the RGMII receive and the control clocks meet on all four seeds, and hold slack is at least 0.295 ns. Run Y meets the grade 7 rule: seeds 1 and 3 meet every clock, hold included (update 115.65 and 122.77, SDRAM 104.10 and 108.65, transmit 144.51 and 147.30, link 127.58 and 125.88 MHz), and their worst-path listings pass.
+* The grade 8 release rule on release 3.0: all four seeds meet every clock, hold included (0.359 ns at worst). The update clock reaches 115.09 to 126.15 MHz and SDRAM 100.08 to 118.36 MHz. Seed 4 meets SDRAM by 0.08 MHz, on a controller write buffer of a place that never writes, which commit 18d2b7d removes.
+* On grade 7 single seeds of the mask tree meet every clock with hold: seed 4 of 18d2b7d (run AD, update 114.25, SDRAM 104.08 MHz) and seed 3 of 971039d (run AE, update 117.47, SDRAM 102.25 MHz), but no commit has the committed seed and one other (below). The link SCLK, the RGMII receive and the control clocks meet on every seed of release 3.0. Release 2.1 (without the mask) met grade 7 on its seed 1 only.
 * The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those listed below and in `doc/streamer.rst`. Since release 2.0 the lane array and the normalizer hold their read slices (the normalizer's built to take a second read stream), the sequencer counts prefetch words from the lane array's own registered pulse (the release 2.0 netlist had merged the window's `second_half` into `tbd_top`'s copy, which is what the listing showed), the binner takes the antenna word into an input stage before its compare (the row decision comes two update cycles after the word, `doc/specification.rst`), and the crossings count accepted writes and decide their read orphan flags from local flops. Reviews are in `doc/design_review.rst`.
 * The video link centres each lane's input delay in its eye at every relock (`runs/link-eye.md`), and the link eye testbench passes in CI. With its sweep buffer read through the block's output register, the link receiver alone on its pins reaches 164.20 and 166.97 MHz on grade 7 and 185.63 and 182.98 MHz on grade 8 (seeds 1 and 2) against its 160 MHz out-of-context target (`runs/ooc-link.md`), and CI times it on both grades.
 * A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up.
-* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
-* Backtracks and plots at the full grid: `release/full_grid_preload` gives the model's 9 plot packets, 162 passed, 0 failed (release run).
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran, and the external rate of 33.55 M states/s is kept (release run, 14,973 s and 14,253 s side by side). The comparison with the model is in the open list.
-* Line coverage of the RTL is 95.4% (4,492 of 4,710 lines) against the 90% target over the eight committed scenes (release checkout, coverage run made again after the full disk), and 89.4% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
-* The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release run).
-* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of the release run, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). The release packs seed 1 into a bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
-* The Murphi models of the streamer and the register commands pass in the release commit (`make model` in its grade 8 checkout), and on the current tree `make model` also checks the mask page handover and runs the binner's bounded check, each with planted variants that fail. The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
+* The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release 2.1 checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
+* Backtracks and plots at the full grid: `release/full_grid_preload` gives the model's 9 plot packets, 162 passed, 0 failed (release 2.1).
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran, and the external rate of 33.55 M states/s is kept (release 2.1, 14,973 s and 14,253 s side by side). The comparison with the model is in the open list.
+* Line coverage of the RTL is 95.4% (4,492 of 4,710 lines) against the 90% target over the eight scenes committed then (release 2.1 checkout, coverage run made again after the full disk), and 89.4% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
+* The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release 2.1).
+* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of release 3.0, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). Release 3.0 packs seed 1 into a 2,303,241-byte bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
+* The Murphi models of the streamer and the register commands pass in the commit of release 2.1 (`make model` in its grade 8 checkout), and on the current tree `make model` also checks the mask page handover and runs the binner's bounded check, each with planted variants that fail. The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
 * A `tbd_async_fifo` whose one side closes while the other runs no longer wraps the running side's count: each side sends an open flag beside its pointer, and the stream testbench passes on seeds 1 to 10 (CI stage `fifo-stream`, no longer a known miss).
 * The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
 * The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
@@ -90,16 +90,13 @@ The tree carries the land and blanking mask of the third release, built in both 
 
 ### Open
 
-* The full-grid scenes of release 2.1 fail their model comparison on one packet record each, which a full disk cut from `received.txt` at 13:31 UTC (4,122 passed and 3 failed at 60 rpm, 4,121 and 4 at 63 rpm). The testbenches report no errors and count every packet, and every other row matches, but the scenes were not repeated, so the full-grid video match is shown by release 2.0 and not by this release.
-* Grade 7 misses the release rule on release 2.1: only seed 1 meets every clock. Seed 2 misses the transmit clock (101.02 MHz, the transmitter's ready into payload FIFO B's pop across the die), seed 3 the update clock (105.43 MHz, the merged `load_taken` flop) and SDRAM (95.81 MHz, crossing B's orphan read flag into the read FIFO's free count), and seed 4 the update clock (102.83 MHz, `load_taken`). The update clock has had six attempts aimed at grade 7 (runs R, S and T, U and V, W, X and Y, `runs/pnr-full-grade7.md`), and the clock plan keeps it at 110 MHz. Run Y fixes all four paths and meets the rule, but it is a side run.
-* Run Z (`runs/pnr-full-grade7.md`) takes out the two new paths of run Y, the binner's `close_wait` compare on the update clock and the sweep buffer's block enables on the link SCLK. On 5d13437, grade 7 seeds 2 and 4 meet every clock and hold (update 119.26 and 120.82 MHz, SCLK 127.50 and 132.63 MHz). Seeds 1 and 3 and grade 8 were not placed on it. The receiver on its pins out of context now misses 160 MHz on grade 7 (155.76 MHz, the framer's CRC step), which CI lists as a known miss.
-* The worst-path listing fails on release 2.1 grade 7 seeds 1, 3 and 4 and on all four grade 8 seeds, on SDRAM paths from the controller's `read_valid` flop into crossing B's read FIFO accept and free count. The read word stage of the later tree takes them out (run Y's listings pass on grade 7 seeds 1 and 3 and grade 8 seed 1). Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that, and crossing B's command-ready close copy reaching sequencer flops, possibly a merged flop, not checked. The release counts cross-unit paths only on the update and SDRAM clocks.
-* Route time on release 2.1 was 326 to 3,226 s (grade 8 seed 3), before the reset copies. Run Y placed six seeds with them, so the slow case is not shown gone. The copies cost 1,055 flops and about 550 LUTs, mostly lane schedule flops that Yosys no longer merges across lanes.
-* The image with the mask misses grade 7 timing. Commit 2ea1ea9 (the mask merged, RTL as commit 34d2a09 except the later sequencer fix) placed on grade 7 seeds 1 to 4 gives SDRAM 85.24, 84.64, 92.70 and 81.33 MHz and update 105.09, 99.25, 112.94 and 97.30 MHz, all other clocks met, and on grade 8 seeds 1 and 3 meets every clock (SDRAM 100.50 and 102.28 MHz, update 128.14 and 110.28 MHz). The SDRAM misses run from crossing B's `read_offer` flops through the controller's `staged_take` into its command flops: bus B's controller now arbitrates eight client places instead of four. The update misses are the normalizer's `mask_command_ready` into `mask_finished` and crossing B client 2's orphan write count. A change that registers the controller's per-client eligibility (commit a663c0d, not in the tree) gave SDRAM 109.64 MHz and update 97.43 MHz on grade 7 seed 4; its seed 1 was stopped unrouted, and its tests were not run here. Both are recorded as run AA in `runs/pnr-full-grade7.md`.
-* Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`).
-* The four-state run fails to build on the current tree: Icarus rejects a type name used as an expression at `tb/top/tb_top.sv` line 666 and the output arguments of `command_line`, both added with the mask scenes' testbench options. The netlist smoke test was not run.
-* Release 3.0 has not been run. The two full-grid scenes now start from the model's stores after two scans with a mask page preloaded (a coast and a silent sector), because the testbench can preset a loaded page only in a preloaded scene. The reduced-grid `mask_preload` scene passes and fails on a testbench copy that leaves the setting at none, but the model comparison alone cannot see a missing preload. The 60 rpm scene ran 13 minutes (68 rows, 138 passed, lanes busy 0.687 of the row) and was stopped, and neither scene has run to its end with the mask.
-* Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8, because the testbench cannot pause the refresh), a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a read-back right after a row write (K6), port A's reply dropped on a read sent on both ports (K7), a full-rate load from the first cycle after a reset (K9), a select and an open of one page from both ports in one cycle (the model refuses to generate it), the 40-cycle assertion on the two mask crossings (K3), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The two contradictions left by the mask review stay: the specification's list of clutter tag clears lacks the skipped write-back, and the clock plan's text on bus B's control-side crossing (`doc/design_review.rst`).
+* The full-grid scenes of release 3.0 (60 and 63 rpm, from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use), its coverage run, netlist smoke test, four-state run, model figures and `make model` had not finished when this README was written, so none of their results is claimed here (`runs/release-3.0.md`). The last full-grid video match is that of release 2.0, because the full-grid scenes of release 2.1 each lost one packet record to a full disk.
+* Grade 7 misses the release rule on release 3.0: no seed meets every clock. SDRAM reaches 95.43, 106.76, 104.25 and 97.30 MHz and update 103.64, 102.40, 100.47 and 110.61 MHz on seeds 1 to 4. The SDRAM misses are crossing B's SDRAM-side write take, from a flop by the controller into the orphan write sum of client 2 and of the mask crossing, and the update misses are the lane array's compare tree into `pair_best_7` on seeds 1 to 3. Three changes after the bus B and mask clients merged were aimed at these clocks from the paths of the run before (runs AB, AC and AD in `runs/pnr-full-grade7.md`), and two more after the release (AE, the write offer through two slices, and AF, the lane keys in flops). Each moves the limit to another path or seed rather than removing it: the best seeds meet every clock (AD seed 4, AE seed 3), while the next SDRAM limit of AE seeds 1 and 2 (94.09 and 95.89 MHz) is the registered count of commands the controller took, which reaches the owed-word adders of crossing B client 2 from across the die. The clock plan keeps 110 MHz and 100 MHz.
+* The worst-path listing passes on release 3.0 grade 7 seeds 2 and 3. On seeds 1 and 4 it stops on a cell named after a net of `tbd_top` (`close_sdram_b_update_TRELLIS_FF_DI_4: may be in no instance`), which it cannot give a unit, and the release counts that as a failure. It was not run on the grade 8 seeds. Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that. The receiver on its pins out of context misses 160 MHz on grade 7 (155.76 MHz on 5d13437, the framer's CRC step), which CI lists as a known miss.
+* Route time on release 3.0 was 289 to 2,004 s on grade 7 (seed 3) and 319 to 755 s on grade 8. A seed of a663c0d ran over three hours unrouted (run AB), so slow seeds still occur.
+* Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`). Commit 18d2b7d ties those directions off and keeps the chip select flop apart in the image, and the harness was not run on it.
+* The four-state run builds under Icarus again (the first-cycle command helpers of the testbench moved into its RTL branch, commit 576cc98), and it passed on the tree of that commit with the RTL of b22d21a (no unknown output or driver enable after reset, to 60,000 ns). The netlist smoke test was not run outside the release.
+* Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8), because the testbench cannot pause the refresh and the model has no refresh-pause event, a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a select and an open of one page from both ports in one cycle (the model refuses to generate it), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The K6, K7 and K9 cases are played by a testbench host whose commands the model never sees, and checked against the interface specification. K9 showed that eight rows of a load fit in the crossing while bus B initialises, not the four that the documents gave after review row K1, and the documents now say eight.
 * A row dropped as an overrun gives no video packet on either port, where the specification (Row flow) asks for one. `mask_overrun` shows it at a mask switch, and it passes the model comparison only because the model has no overrun and its rows lie in relock windows, so it is a listed miss outside `MASK_CASES` (`doc/verification.rst`, Overrun scene). The old page stays held across the dropped row, as specified.
 * In the model's M1 sequence a blanked sector that transmits again under the mask gives more false plots than the same rows never masked for six scans (46 against 30 in scans 7 to 12), and fewer from then on. 44 of the 46 lie within 16 rows of the sector's edges, where the single-scan seed of the clutter map meets scores carried in from the open sea beside it. The excess is left as it is (`runs/model-figures.md`, D, commit 9a1c13d).
 * The reset `THRESHOLD` of 4,500 was chosen from start-up scans. Settled, it gives nine times the false plots of scans 3 to 9 (172 a scan, Pfa 8.2e-5). The reset value stays, and the model figures recommend that the host raise `THRESHOLD` in five steps from scan 10 to 7,700 at scan 30, which holds about 19 false plots a scan throughout but costs the 12 dB craft most of their settled detections (`runs/model-figures.md`, E). The steps were fitted to the run that scores them, and the coast scene of D settles at twice the open-sea rate of A on the same cells for a reason not yet traced.
