@@ -331,3 +331,33 @@ Seed 4 meets every clock, hold included. Seeds 1 and 3 miss SDRAM by more than b
 ```
 
 The ready copy of the offer slice, which f98801b added so that the take would start on the crossing's side, was placed by the controller on these seeds, because its next state takes the controller's ready. The take therefore still crossed the die into several levels of the crossing's logic. Commit 971039d gives the offer two slices in series, so the take starts at the ready flop of the slice by the FIFO and only the handshake between the two slices crosses the die, from flop to flop (run AE below). The update misses of release 3.0 and AD are in the lane array: its compare tree from `cell_valid_6` into `pair_best_7` (seeds 1 and 2 of f98801b) and the window's `load_accept` (seed 1 of AD), each spread between the window memories at the top of the die and the lanes below them.
+
+## Runs AE and AF, the write offer through two slices and the lane keys in flops (commits 971039d and b40dc28)
+
+Commit 971039d (run AE) gives the SDRAM-side write offer of each crossing client two slices in series, one that the placer puts by the crossing's FIFO and one by the controller, so the take starts at a flop on the crossing's side. Commit b40dc28 (run AF) adds to it the lane compare keys formed ahead of their flops, so the compare tree into `pair_best_7`, which limited the update clock on seeds 1 to 3 of release 3.0, starts at flops. Each commit was placed on grade 7 seeds 1 to 4 from a clean clone with `make synth` and `make release-seeds SPEED=7`, beside the release's simulations. AE's netlist has 31,547 LUT4 and 35,086 flip-flops, AF's 32,381 and 35,472, both with 158 DP16KD.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| AE, 971039d, 1 | 111.68 | **94.09** | 166.94 | 126.69 | 144.68, 160.05 | 73.17 | 0.228 | 509 s |
+| AE, 971039d, 2 | 121.62 | **95.89** | 138.73 | 122.59 | 164.61, 144.03 | 74.32 | 0.228 | 415 s |
+| AE, 971039d, 3 | 117.47 | 102.25 | 150.38 | 131.72 | 166.31, 142.51 | 73.94 | 0.363 | 360 s |
+| AE, 971039d, 4 | **104.54** | **99.18** | 142.65 | 121.09 | 159.59, 167.67 | 73.95 | 0.394 | 1,774 s |
+| AF, b40dc28, 1 | **99.85** | 106.02 | 128.82 | 138.56 | 146.97, 149.43 | 79.02 | 0.394 | 720 s |
+| AF, b40dc28, 2 | **102.76** | 126.42 | 146.41 | 134.41 | 151.52, 131.61 | 70.33 | 0.394 | 1,191 s |
+| AF, b40dc28, 3 | 113.26 | **94.89** | 141.36 | 130.02 | 159.46, 143.70 | 73.63 | 0.394 | 462 s |
+| AF, b40dc28, 4 | **107.61** | 101.36 | 146.11 | 132.24 | 143.68, 153.89 | 74.61 | 0.295 | 381 s |
+
+AE seed 3 meets every clock, hold included, and AE meets the update clock on three seeds where release 3.0 met it on one. Neither commit meets the release rule. The limits are now spread over many units, each a path stretched between blocks that the placer puts far apart, and they change with the seed more than with the changes:
+
+```
+971039d s1, s2  SDRAM  controller-side flop -> crossing B client 2's owed-word adders (6.23 and 6.25 ns wire, then a carry chain)
+971039d s4      update u_sequencer.op -> block_write[0] (76,35) -> tag block CEB (105,69)              2.01 ns logic, 7.56 ns routing
+b40dc28 s1      update u_lanes.u_window.load_count -> load_accept -> write_address (CE), four hops     1.50 ns logic, 8.52 ns routing
+b40dc28 s2      update u_crossing_a.g_client[0] read FIFO row_read chain                               2.33 ns logic, 7.40 ns routing
+b40dc28 s3      SDRAM  mask crossing's take into its owed-word adders (5.71 ns wire)                   2.04 ns logic, 8.50 ns routing
+b40dc28 s4      update u_extractor.fetch_index -> byte_data                                            1.71 ns logic, 7.59 ns routing
+```
+
+The lane compare tree is on no limiting path of AF, so b40dc28 removed it, but the update clock then met on one seed against three for AE. The SDRAM limit of AE seeds 1 and 2 and AF seed 3 is the count of write words that the controller's command take adds to a crossing client's owed words. That count is registered once by the controller and then enters the adders at the crossing across the die. Registering it again on the crossing's side would move the owed count a cycle later, which the close and orphan rules of the crossing would have to allow, and that change was not made.
+
+Tests on these commits: `make -C tb/dev/sdram crossing pins shortest longest` and the scenes `smoke`, `mask_load` and `resets` on 971039d, `make -C tb unit-lane_array` (763 vectors from the model) and `smoke` on b40dc28. The worst-path listing and the timing report of each seed were not made, the figures above are nextpnr's own, and no grade 8 seed was placed on either commit.
