@@ -358,6 +358,6 @@ b40dc28 s3      SDRAM  mask crossing's take into its owed-word adders (5.71 ns w
 b40dc28 s4      update u_extractor.fetch_index -> byte_data                                            1.71 ns logic, 7.59 ns routing
 ```
 
-The lane compare tree is on no limiting path of AF, so b40dc28 removed it, but the update clock then met on one seed against three for AE. The SDRAM limit of AE seeds 1 and 2 and AF seed 3 is the count of write words that the controller's command take adds to a crossing client's owed words. That count is registered once by the controller and then enters the adders at the crossing across the die. Registering it again on the crossing's side would move the owed count a cycle later, which the close and orphan rules of the crossing would have to allow, and that change was not made.
+The lane compare tree limits no seed of AF, but the update clock met on one seed of AF against three of AE, so the change is not shown to gain anything on that clock. The SDRAM limit of AE seeds 1 and 2 and AF seed 3 is the count of write words that the controller's command take adds to a crossing client's owed words. That count is registered once by the controller and then enters the adders at the crossing across the die. Registering it again on the crossing's side would move the owed count a cycle later, which the close and orphan rules of the crossing would have to allow, and that change was not made.
 
-Tests on these commits: `make -C tb/dev/sdram crossing pins shortest longest` and the scenes `smoke`, `mask_load` and `resets` on 971039d, `make -C tb unit-lane_array` (763 vectors from the model) and `smoke` on b40dc28. The worst-path listing and the timing report of each seed were not made, the figures above are nextpnr's own, and no grade 8 seed was placed on either commit.
+Tests on these commits: `make -C tb/dev/sdram crossing pins shortest longest` and the scenes `smoke`, `mask_load` and `resets` on 971039d, `make -C tb unit-lane_array` (763 vectors from the model) and `smoke` and `north` on b40dc28. The worst-path listing and the timing report of each seed were not made, the figures above are nextpnr's own, and no grade 8 seed was placed on either commit.
