@@ -64,3 +64,15 @@ Commit f531896, the RTL of run Y with the stages added after release 2.0 (`route
 Commit fa7151e, which adds `link-pins-grade7` (the link receiver on its pins on grade 7, 21 s), gave 25 passed, 0 failed and no known miss in 1,114 s, beside the release 2.1 full-grid scenes and a coverage rerun. The longest stages were `link-eye` (471 s), `faults-quick` (359 s) and `boot-cases` (316 s).
 
 Commit 34d2a09, the land and blanking mask merged with its testbenches and scenes, gave 28 passed, 0 failed and one known miss (`link-pins-grade7`, the receiver on its pins at 155.76 MHz against 160 on grade 7) in 1,896 s, the same command in a clean clone beside two place-and-route seeds. The new stages `mask-control`, `normalizer-mask`, `mask-load` and `mask-pll-loss` passed. The run is past the twenty-minute aim because `faults-quick` took 1,602 s: the two mask faults F016 and F017 each pass lint and the unit testbenches before the mask check catches them (614 and 631 s), and the mask check's baseline runs the coast scene once more. All 13 active faults were caught.
+
+Commit 7b03d7b, the mask tree with the host cases, the settled figures and the timing changes of runs AD to AF, gave 28 passed, 0 failed and one known miss (`link-pins-grade7`, as before) in 2,783 s, the same command in a clean clone with an empty HOME beside the release 3.0 scenes and, for its first ten minutes, eight place-and-route runs. The planted-fault check now runs its baselines side by side and four faults at a time, and all 13 active faults were caught, but the stage still took 1,668 s, because it started only after the chain ahead of it (at 1,115 s of the run) and its two mask faults each wait for the `coast` scene, which took 782 s in the release's coverage run and over 900 s here. `smoke` took 657 s and `boot-cases` 776 s against 174 to 316 s on an idle machine in earlier runs, so most of the excess over the twenty-minute aim is the load. The run was not repeated on an idle machine.
+
+```
+ci: smoke          PASS (exit 0, 657 s)
+ci: boot-cases     PASS (exit 0, 776 s)
+ci: faults-quick   PASS (exit 0, 1668 s)
+faults: F016 invert-condition   mask      caught (by mask, rtl/control/mask_control.sv:333, 1023 s)
+faults: F017 swap-operands      mask      caught (by mask, rtl/control/mask_control.sv:286, 1013 s)
+ci: logs in build/ci, 2783 s in all
+28 passed, 0 failed
+```
