@@ -76,10 +76,10 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 * The video link centres each lane's input delay in its eye at every relock (`runs/link-eye.md`), and the link eye testbench passes in CI. With its sweep buffer read through the block's output register, the link receiver alone on its pins reaches 164.20 and 166.97 MHz on grade 7 and 185.63 and 182.98 MHz on grade 8 (seeds 1 and 2) against its 160 MHz out-of-context target (`runs/ooc-link.md`), and CI times it on both grades.
 * A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up.
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release 2.1 checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
-* Backtracks and plots at the full grid: `release/full_grid_preload` gives the model's 9 plot packets, 162 passed, 0 failed (release 2.1).
+* Backtracks and plots at the full grid: `release/full_grid_preload` gives 162 passed, 0 failed with the model's plot packets (release 3.0, as in release 2.1).
 * Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from power-up, one scan after north with the last 16 rows crossing it: the lanes are busy 36,902 cycles on every row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran, and the external rate of 33.55 M states/s is kept (release 2.1, 14,973 s and 14,253 s side by side). The comparison with the model is in the open list.
-* Line coverage of the RTL is 95.4% (4,492 of 4,710 lines) against the 90% target over the eight scenes committed then (release 2.1 checkout, coverage run made again after the full disk), and 89.4% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%).
-* The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release 2.1).
+* Line coverage of the RTL is 95.6% (4,977 of 5,206 lines) against the 90% target over the fifteen scenes of the release 3.0 coverage run, every one of which passed, and 89.7% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%). The scenes added after the release commit are not in that run.
+* The smoke scene passes on the synthesized netlist (162 passed, 0 failed), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset (release 3.0).
 * Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of release 3.0, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). Release 3.0 packs seed 1 into a 2,303,241-byte bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
 * The Murphi models of the streamer and the register commands pass in the commit of release 2.1 (`make model` in its grade 8 checkout), and on the current tree `make model` also checks the mask page handover and runs the binner's bounded check, each with planted variants that fail. The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
 * A `tbd_async_fifo` whose one side closes while the other runs no longer wraps the running side's count: each side sends an open flag beside its pointer, and the stream testbench passes on seeds 1 to 10 (CI stage `fifo-stream`, no longer a known miss).

@@ -60,7 +60,14 @@ The SDRAM and update clocks of the mask image have now had three changes aimed a
 
 ## Scenes
 
-The full-grid scenes at 60 and 63 rpm, the preloaded plot scene, the coverage run over the committed scenes, the netlist smoke test, the four-state run, the model figures and `make model` were running when this record was written, and their results are not given here.
+| Run | Result | Wall clock |
+|---|---|---|
+| `release/full_grid_preload` | 162 passed, 0 failed, with plots and backtracks at the full grid | 1,281 s |
+| coverage, fifteen scenes (`smoke`, `north`, `commands`, `disrupt`, `resets`, `boot`, `flash`, `pll_loss` and the seven mask scenes of the commit) | every scene passed. 95.6% of lines (4,977 of 5,206) against 90%, and 89.7% of lines with every branch point hit. The nine files below 90% are seven that hold only instances and wiring and have no coverage data, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%) | |
+| netlist smoke | 162 passed, 0 failed on the synthesized netlist | 806 s |
+| four-state run | no unknown output or driver enable after reset, checked to 60,000 ns | |
+
+The full-grid scenes at 60 and 63 rpm, the model figures and `make model` were still running when this part of the record was written.
 
 ## Picture
 
