@@ -1,6 +1,6 @@
 # Release 3.0, grade 7, with grade 8 of the same commit
 
-Release 3.0 is the image with the land and blanking mask. `make release SPEED=7` was run on commit f98801b from a fresh clone with an empty `build/`, started at 03:51 UTC. The four grade 8 seeds of the same commit were placed beside it in a second fresh clone (`make synth`, `make release-seeds SPEED=8` and the release's timing report). The full-grid scenes, both started from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use, are the longest part of the run. Where this record gives no result for a stage, that stage had not finished when the session ended, and the section says so.
+Release 3.0 is the image with the land and blanking mask. `make release SPEED=7` was run on commit f98801b from a fresh clone with an empty `build/`, started at 03:51 UTC. The four grade 8 seeds of the same commit were placed beside it in a second fresh clone (`make synth`, `make release-seeds SPEED=8` and the release's timing report). The full-grid scenes, both started from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use, are the longest part of the run. Where this record gives no result for a stage, that stage had not finished when the run was stopped, and the section says so.
 
 An earlier start of the release, on commit 77aff57, was stopped after its grade 7 seed 1 and its grade 8 seeds had shown that Yosys merged the flop copies of that commit (run AC in `runs/pnr-full-grade7.md`).
 
@@ -67,7 +67,7 @@ The SDRAM and update clocks of the mask image have now had three changes aimed a
 | netlist smoke | 162 passed, 0 failed on the synthesized netlist | 806 s |
 | four-state run | no unknown output or driver enable after reset, checked to 60,000 ns | |
 
-The full-grid scenes at 60 and 63 rpm run 997 ms of simulated time each, one scan and a half from the preloaded stores, and at the rate of this run (about 650 rows an hour each, beside the place-and-route runs) they need about six hours. When this record was written, 3 h 10 min after they started, they had reached 512 and 508 ms. Their model comparison is made at the end, so it has no result here, and the run ended with the session before they finished. Up to that point:
+The full-grid scenes at 60 and 63 rpm run 997 ms of simulated time each, one scan and a half from the preloaded stores, and at the rate of this run (about 650 rows an hour each, beside the place-and-route runs) they need about six hours. When this record was written, 3 h 10 min after they started, they had reached 512 and 508 ms. Their model comparison is made at the end, so it has no result here, and the run was stopped before they finished. Up to that point:
 
 | Scene | Rows timed | Lane busy per row | Row period | Busy fraction | Testbench errors | Packet records |
 |---|---|---|---|---|---|---|
