@@ -62,7 +62,7 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-The tree carries the land and blanking mask of the third release. Release 3.0 is commit f98801b: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and its four grade 8 seeds were placed in a second clean checkout (`runs/release-3.0.md`). Grade 8 meets the release rule and grade 7 misses it, as before. The figures below come from that release unless a line names another run or release, and its full-grid scenes, model figures and `make model` did not finish (below). The later commits 18d2b7d, 971039d and b40dc28 are timing changes on bus B and the lane array, placed on grade 7 as runs AD, AE and AF (`runs/pnr-full-grade7.md`), and commit 916f5e9 and its neighbours add mask scenes and records. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release. Release 3.0 is commit f98801b: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and its four grade 8 seeds were placed in a second clean checkout (`runs/release-3.0.md`). Grade 8 meets the release rule and grade 7 misses it, as before. The figures below come from that release unless a line names another run or release, and its full-grid scenes did not finish (below). The later commits 18d2b7d, 971039d and b40dc28 are timing changes on bus B and the lane array, placed on grade 7 as runs AD, AE and AF (`runs/pnr-full-grade7.md`), and commit 916f5e9 and its neighbours add mask scenes and records. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
@@ -90,7 +90,7 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 
 ### Open
 
-* The full-grid scenes of release 3.0 (60 and 63 rpm, from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use) did not finish: they need about six hours at this machine's load, and had reached 512 and 508 of their 997 ms when the run was stopped. Over the 1,039 and 1,084 rows timed by then the lanes were busy 36,902 cycles on every row, 0.687 and 0.723 of the row, with no testbench error, but their model comparison, the overrun count, the model figures and `make model` of the release have no result (`runs/release-3.0.md`). The last full-grid video match is that of release 2.0, because the full-grid scenes of release 2.1 each lost one packet record to a full disk. The scenes should be run again from a clean checkout of f98801b with `make -C tb full-grid` and nothing else beside them.
+* The full-grid scenes of release 3.0 (60 and 63 rpm, from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use) did not finish: they need about six hours at this machine's load, and had reached 512 and 508 of their 997 ms when the run was stopped. Over the 1,039 and 1,084 rows timed by then the lanes were busy 36,902 cycles on every row, 0.687 and 0.723 of the row, with no testbench error, but their model comparison and the overrun count have no result. The model figures and `make model` of the release commit pass in a clean clone of it (`runs/release-3.0.md`). The last full-grid video match is that of release 2.0, because the full-grid scenes of release 2.1 each lost one packet record to a full disk. The scenes should be run again from a clean checkout of f98801b with `make -C tb full-grid` and nothing else beside them.
 * Grade 7 misses the release rule on release 3.0: no seed meets every clock. SDRAM reaches 95.43, 106.76, 104.25 and 97.30 MHz and update 103.64, 102.40, 100.47 and 110.61 MHz on seeds 1 to 4. The SDRAM misses are crossing B's SDRAM-side write take, from a flop by the controller into the orphan write sum of client 2 and of the mask crossing, and the update misses are the lane array's compare tree into `pair_best_7` on seeds 1 to 3. Three changes after the bus B and mask clients merged were aimed at these clocks from the paths of the run before (runs AB, AC and AD in `runs/pnr-full-grade7.md`), and two more after the release (AE, the write offer through two slices, and AF, the lane keys in flops). Each moves the limit to another path or seed rather than removing it: the best seeds meet every clock (AD seed 4, AE seed 3), while the next SDRAM limit of AE seeds 1 and 2 (94.09 and 95.89 MHz) is the registered count of commands the controller took, which reaches the owed-word adders of crossing B client 2 from across the die. The clock plan keeps 110 MHz and 100 MHz.
 * The worst-path listing passes on release 3.0 grade 7 seeds 2 and 3. On seeds 1 and 4 it stops on a cell named after a net of `tbd_top` (`close_sdram_b_update_TRELLIS_FF_DI_4: may be in no instance`), which it cannot give a unit, and the release counts that as a failure. It was not run on the grade 8 seeds. Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that. The receiver on its pins out of context misses 160 MHz on grade 7 (155.76 MHz on 5d13437, the framer's CRC step), which CI lists as a known miss.
 * Route time on release 3.0 was 289 to 2,004 s on grade 7 (seed 3) and 319 to 755 s on grade 8. A seed of a663c0d ran over three hours unrouted (run AB), so slow seeds still occur.

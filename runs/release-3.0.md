@@ -74,7 +74,12 @@ The full-grid scenes at 60 and 63 rpm run 997 ms of simulated time each, one sca
 | `release/full_grid_60rpm` | 1,039 | 36,902 cycles on every row | 53,680 cycles | 0.687 | 0 | 2,086 |
 | `release/full_grid_63rpm` | 1,084 | 36,902 cycles on every row | 51,040 cycles | 0.723 | 0 | 2,172 |
 
-The lanes' busy time and the row periods are those of releases 2.0 and 2.1, so the row rate is kept with the mask in use over these rows, and no row ran past its period. Whether any row was counted as an overrun (`ROWS_OVERRUN`) and whether video and plots match the model over the whole scenes is not known from this run. The model figures and `make model` come after the scenes in the release run and were not reached.
+The lanes' busy time and the row periods are those of releases 2.0 and 2.1, so the row rate is kept with the mask in use over these rows, and no row ran past its period. Whether any row was counted as an overrun (`ROWS_OVERRUN`) and whether video and plots match the model over the whole scenes is not known from this run. The model figures and `make model` come after the scenes in the release run and were not reached there. They were run instead in a third fresh clone of f98801b, after the release's place and route had ended:
+
+| Run | Result | Wall clock |
+|---|---|---|
+| `make -C model figures` | tables A to D as in `runs/model-figures.md`: at THRESHOLD 4,500, Pd 0.388 at 12 dB and 0.737 at 15 dB with 19.3 false plots a scan (Pfa 9.2e-6), 1.15 plots per ship a scan, and under the mask no false plot from land and 7 to 9 a scan in the sector after it transmits again | 109 s |
+| `make model` | passes: the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer (7.89 M) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M), 26 planted variants each caught, and the binner's bounded check to depth 48 with its five planted faults | 702 s |
 
 ## Picture
 
