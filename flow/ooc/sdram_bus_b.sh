@@ -11,7 +11,7 @@ seed=${2:-1}
 out=${OUT:-build/stream/ooc}
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-sources=(rtl/common/tbd_bit_sync.sv rtl/common/tbd_reset_sync.sv rtl/common/tbd_reset_live.sv rtl/common/tbd_async_fifo.sv
+sources=(rtl/common/tbd_pkg.sv rtl/common/tbd_bit_sync.sv rtl/common/tbd_reset_sync.sv rtl/common/tbd_reset_live.sv rtl/common/tbd_async_fifo.sv
   rtl/common/tbd_block_ram.sv rtl/common/tbd_register_slice.sv rtl/control/clock_pll.sv rtl/sdram/sdram_crossing.sv
   rtl/sdram/sdram_client_slices.sv rtl/sdram/sdram_io_cells.sv rtl/sdram/sdram_controller.sv flow/ooc/sdram_bus_b.sv)
 

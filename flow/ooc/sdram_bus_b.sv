@@ -33,6 +33,8 @@ module sdram_bus_b_ooc #(
   localparam int CLIENTS_B_USED = CLIENTS_B + CLIENTS_B_CONTROL;
   localparam int MASK_CLIENT = CLIENTS_B;
   localparam int ROOM_WORDS = 64;
+  localparam logic [CLIENTS_B_ALL-1:0] WRITES_B = CLIENTS_B_ALL'(tbd_pkg::BUS_B_WRITES);
+  localparam logic [CLIENTS_B_ALL-1:0] READS_B = CLIENTS_B_ALL'(tbd_pkg::BUS_B_READS);
 
   // Clocks, resets, close and drain levels, synchronized as in clock_reset
   logic clk_update, clk_sdram, clk_control, update_locked, system_locked;
@@ -151,6 +153,7 @@ module sdram_bus_b_ooc #(
   logic [CLIENTS_B_ALL-1:0][WORDS_BITS-1:0]   sb_command_words;
   logic [CLIENTS_B_ALL-1:0]                   sb_write_valid, sb_write_ready, sb_read_valid, sb_read_ready, sb_done;
   logic [CLIENTS_B_ALL-1:0][31:0]             sb_write_data, sb_read_data;
+  logic [CLIENTS_B_ALL-1:0]                   sb_write_ready_all, sb_read_valid_all;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                       refresh_tick, sdram_ready;
 
@@ -205,12 +208,16 @@ module sdram_bus_b_ooc #(
   assign sb_write_data[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
   assign sb_read_ready[CLIENTS_B_ALL-1:CLIENTS_B_USED] = '0;
 
+  // Each place's unused way is tied off before the controller, as in tbd_top
+  assign sb_write_ready = sb_write_ready_all & WRITES_B;
+  assign sb_read_valid = sb_read_valid_all & READS_B;
+
   sdram_controller #(.CLIENTS(CLIENTS_B_ALL), .ADDRESS_BITS(ADDRESS_BITS), .WORDS_BITS(WORDS_BITS)) u_sdram_b (
     .clk(clk_sdram), .reset(reset_sdram), .drain, .drained,
     .command_valid(sb_command_valid), .command_ready(sb_command_ready), .command_write(sb_command_write),
     .command_address(sb_command_address), .command_words(sb_command_words),
-    .write_valid(sb_write_valid), .write_ready(sb_write_ready), .write_data(sb_write_data),
-    .read_valid(sb_read_valid), .read_ready(sb_read_ready), .read_data(sb_read_data),
+    .write_valid(sb_write_valid & WRITES_B), .write_ready(sb_write_ready_all), .write_data(sb_write_data),
+    .read_valid(sb_read_valid_all), .read_ready(sb_read_ready), .read_data(sb_read_data),
     .done(sb_done), .ready(sdram_ready), .refresh_tick,
     .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
     .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),

@@ -35,6 +35,12 @@ package tbd_pkg;
   localparam int SCORE_BITS = 16;
   localparam int CLUTTER_MIN = 16;
 
+  // Bus B's controller places that write (0 backpointers, 2 clutter, 5 mask
+  // load) and that read (1 clutter, 3 backtrack, 4 mask, 6 mask read-back).
+  // The other way of each place is tied off before the controller.
+  localparam logic [7:0] BUS_B_WRITES = 8'b0010_0101;
+  localparam logic [7:0] BUS_B_READS = 8'b0101_1010;
+
   // Ethernet
   localparam logic [15:0] COMMAND_MAGIC = 16'h5443;
   localparam logic [15:0] PACKET_MAGIC = 16'h5442;

@@ -985,8 +985,8 @@ module tbd_top #(
   // the crossings and the controller, because Yosys cannot see that it is
   // idle behind a crossing and keeps its write buffer or FIFOs, which set
   // the SDRAM clock on grade 7 out of context
-  localparam logic [CLIENTS_B_ALL-1:0] WRITES_B = CLIENTS_B_ALL'(8'b0010_0101);
-  localparam logic [CLIENTS_B_ALL-1:0] READS_B = CLIENTS_B_ALL'(8'b0101_1010);
+  localparam logic [CLIENTS_B_ALL-1:0] WRITES_B = CLIENTS_B_ALL'(BUS_B_WRITES);
+  localparam logic [CLIENTS_B_ALL-1:0] READS_B = CLIENTS_B_ALL'(BUS_B_READS);
 
   assign sb_write_ready = sb_write_ready_all & WRITES_B;
   assign sb_read_valid = sb_read_valid_all & READS_B;

@@ -195,3 +195,18 @@ The normalizer keeps its margin on both grades. On grade 7 the limit is the stor
 ## Not run
 
 Seeds 3 and 4 of bus B were not run, the four-place harness ran on seed 1 only, and the normalizer on seed 1 only. The full image was not placed and routed, because nothing in the RTL changed. Neither tie-off trial is committed or simulated. The harness is not simulated, and its traffic was checked only by Verilator lint and by its synthesized size. It contains neither the real clients nor the mask row buffer, so paths from the units into the crossings are timed only in the full image.
+
+## Harness with the image's tie-off (RTL of commit 7b03d7b)
+
+Commit 18d2b7d tied off each place's unused direction between the crossings and the controller in `tbd_top`, but the harness above kept its own wiring without it. The tie-off masks now live in `tbd_pkg` (`BUS_B_WRITES`, `BUS_B_READS`), and both `tbd_top` and the harness take them from there. `flow/ooc/sdram_bus_b.sh` on seed 1 of each grade, with the RTL of the tree after run AF (the two-slice write offer included):
+
+| Grade, seed | SDRAM (133.33) | Update (146.67) | Control (66.67) | LUT4, flops, DP16KD |
+|---|---|---|---|---|
+| 8, 1 | 151.13 | 174.52 | 173.64 | 8,706, 10,607, 7 |
+| 7, 1 | **131.34** | 150.83 | 151.17 | 8,706, 10,607, 7 |
+
+```
+grade 7 seed 1  u_crossing_b_control.g_client[0] read gate flop -> u_write_fifo row_read chain -> place_data   1.71 ns logic, 5.91 ns routing
+```
+
+Grade 7 now misses its third of margin on the SDRAM clock by 2.0 MHz (124.24 MHz before the tie-off), and the script fails on it as it should. The limit is inside the mask crossing's write FIFO on its SDRAM side. Seed 2 and the normalizer were not run again.
