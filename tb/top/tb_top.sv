@@ -759,9 +759,7 @@ module tb_top #(
     hold_command(side);
     if (host_command.len() > 0) begin
       #1;
-      host_sending = 1'b1;
-      send_command(port, host_command);
-      host_sending = 1'b0;
+      host_send(port, host_command);
     end
 
     if (sdram_b) begin
@@ -1033,9 +1031,9 @@ module tb_top #(
     return field.atohex();
   endfunction
 
-  task automatic host_send(input string port, input string payload);
+  task automatic host_send(input string port, input string payload, input bit first = 1'b0);
     host_sending = 1'b1;
-    send_command(port, payload);
+    send_command(port, payload, first);
     host_sending = 1'b0;
   endtask
 
@@ -1120,9 +1118,7 @@ module tb_top #(
       if (dut.reset_control !== 1'b1) @(posedge dut.reset_control);
       @(negedge dut.reset_control);
       #0.001;
-      host_sending = 1'b1;
-      send_command("a", payload, 1'b1);
-      host_sending = 1'b0;
+      host_send("a", payload, 1'b1);
       $display("%0d ns tb: host open sent at the first RXC edge after the control reset", $time);
     end
     host_reply("a", reply);
