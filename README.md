@@ -86,7 +86,7 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 * The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
 * The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
 * The rotation wrap, the SDRAM drain before a sequenced reset, and every top-level pin with its I/O standard (`make pin-check`), as before.
-* CI passes: a clean clone of commit 7b03d7b run with an empty HOME gave 28 passed, 0 failed and one known miss (`link-pins-grade7`) in 2,783 s on a loaded machine (`runs/ci-clean-clone.md`).
+* CI passes: a clean clone of commit 5e31b26 run with an empty HOME gave 28 passed, 0 failed and one known miss (`link-pins-grade7`) in 2,142 s beside the last hours of the release scenes (`runs/ci-clean-clone.md`).
 
 ### Open
 
@@ -99,7 +99,7 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 * A row dropped as an overrun gives no video packet on either port, where the specification (Row flow) asks for one. `mask_overrun` shows it at a mask switch, and it passes the model comparison only because the model has no overrun and its rows lie in relock windows, so it is a listed miss outside `MASK_CASES` (`doc/verification.rst`, Overrun scene). The old page stays held across the dropped row, as specified.
 * In the model's M1 sequence a blanked sector that transmits again under the mask gives more false plots than the same rows never masked for six scans (46 against 30 in scans 7 to 12), and fewer from then on. 44 of the 46 lie within 16 rows of the sector's edges, where the single-scan seed of the clutter map meets scores carried in from the open sea beside it. The excess is left as it is (`runs/model-figures.md`, D, commit 9a1c13d).
 * The reset `THRESHOLD` of 4,500 was chosen from start-up scans. Settled, it gives nine times the false plots of scans 3 to 9 (172 a scan, Pfa 8.2e-5). The reset value stays, and the model figures recommend that the host raise `THRESHOLD` in five steps from scan 10 to 7,700 at scan 30, which holds about 19 false plots a scan throughout but costs the 12 dB craft most of their settled detections (`runs/model-figures.md`, E). The steps were fitted to the run that scores them, and the coast scene of D settles at twice the open-sea rate of A on the same cells for a reason not yet traced.
-* CI is past its twenty-minute aim: 2,783 s on commit 7b03d7b beside the release scenes, 1,896 s on 34d2a09 beside two place-and-route runs. `faults-quick` is the longest stage (1,668 s), because its two mask faults each run the `coast` scene after lint and the unit testbenches. Its baselines now run side by side with four faults at a time, which has not been timed on an idle machine.
+* CI is past its twenty-minute aim: 2,142 s on commit 5e31b26 and 2,783 s on 7b03d7b beside the release scenes, 1,896 s on 34d2a09 beside two place-and-route runs. `faults-quick` is the longest stage (1,668 s), because its two mask faults each run the `coast` scene after lint and the unit testbenches. Its baselines now run side by side with four faults at a time, which has not been timed on an idle machine.
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.
 * The duplicate finder flags shapes left as they are: the async FIFO's two split decode blocks, the binner's two antenna register stages and the crossing's reset blocks.

@@ -76,3 +76,5 @@ faults: F017 swap-operands      mask      caught (by mask, rtl/control/mask_cont
 ci: logs in build/ci, 2783 s in all
 28 passed, 0 failed
 ```
+
+Commit 5e31b26, with bus B's direction masks shared through `tbd_pkg` and the last records, gave 28 passed, 0 failed and the same known miss in 2,142 s, the same command in a clean clone with an empty HOME beside the release's two full-grid scenes. `faults-quick` took 1334 s.
