@@ -695,7 +695,7 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - level
      - 413
 
-Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The completion FIFOs carry no data, only their pointers. The crossings inside the Ethernet ports (``u_arp_sync`` in ``eth_port`` and the level synchronizer of ``eth_management``) are not yet in this list.
+Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The completion FIFOs carry no data, only their pointers. The crossings inside the Ethernet ports (``u_arp_sync`` and ``u_arp_taken_sync`` in ``eth_port`` and the level synchronizer of ``eth_management``) are not yet in this list.
 
 What was checked
 ----------------

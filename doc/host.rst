@@ -6,7 +6,7 @@ The host reaches the image only through UDP on two redundant gigabit Ethernet po
 Ethernet port
 -------------
 
-A port works on three clocks and has three crossings of its own, listed below.
+A port works on three clocks and has four crossings of its own, listed below.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,9 @@ A port works on three clocks and has three crossings of its own, listed below.
    * - ``u_arp_sync``
      - receive to transmit
      - ``tbd_bus_sync`` carrying the requester's MAC and IPv4 address (80 bits)
+   * - ``u_arp_taken_sync``
+     - transmit to receive
+     - ``tbd_pulse_sync`` telling the receiver that the held ARP request has gone into a reply
 
 RXC comes straight from its pin to ``rx_clk_out``, and nextpnr promotes it to a global clock. ``tbd_top`` feeds it back in as ``rx_clk`` and clocks the command FIFO with it.
 
@@ -42,18 +45,18 @@ The PHY's receive clock delay is turned off, so RXC and the data change together
 
 ``eth_rx`` checks a frame while it arrives. A one-hot position register covers the first 43 bytes, so every field check is one flip-flop and one byte compare. A frame is a register command when all of the following hold:
 
-* the FCS is correct, the frame has at least 64 bytes and RX_ER was never asserted,
+* the FCS is correct, the frame has at least 64 bytes and RX_ER was never asserted, from the first preamble byte on,
 * the destination is our own MAC address,
 * it is IPv4 with a 20-byte header, no fragment bits, protocol 17, a correct header checksum and our own IPv4 address,
 * the UDP destination port is 7000, and the UDP payload is 8 to 256 bytes long and fits in the IPv4 length and in the frame.
 
-ARP requests are answered when their target is our own IPv4 address, whether they are broadcast or sent to our MAC address. UDP checksums are not checked. IPv4 headers with options and fragments are dropped, because the host has no reason to send either.
+ARP requests are answered when their target is our own IPv4 address, whether they are broadcast or sent to our MAC address. ``eth_tx`` holds one request until its reply starts, and the receiver takes on a new request only when the transmitter has released the last one through ``u_arp_taken_sync``. A request that arrives before then is dropped. A reply takes two byte times more than its request, because the transmitter leaves fourteen idle bytes between frames, so of 200 requests back to back at line rate ``tb_eth_port`` sees 195 answered and 5 dropped. UDP checksums are not checked. IPv4 headers with options and fragments are dropped, because the host has no reason to send either.
 
-A command's payload is written into a 2 KiB ring buffer (one DP16KD) behind a 12-byte source header, and the write pointer moves on only when the last check has passed, two cycles after the end of the frame. A frame that fails leaves nothing behind. The buffer is read into the command FIFO at most every other cycle, which is 62.5 MB/s against the 50 MB/s that the register bus takes. A frame is only started into the buffer when 268 bytes are free (header and the longest payload). For example, a read of ``ID`` from host 02:00:00:00:01:0A at 192.168.1.100, source port 7000, leaves the port as these 24 bytes, with ``command_last`` on the final one::
+A command's payload is written into a 2 KiB ring buffer (one DP16KD) behind a 12-byte source header, and the write pointer moves on only when the last check has passed, two cycles after the end of the frame. A frame that fails leaves nothing behind. The buffer is read into the command FIFO at most every other cycle, which is 62.5 MB/s against the 50 MB/s that the register bus takes. A frame is only started into the buffer when 268 bytes are free (header and the longest payload). That room is decided before the frame's first byte and kept until its commit, so a frame that began without room is never committed. The fill reaches the room flag two cycles after a commit decision, and a frame that starts before then gets no room, which the 12-byte gap and the preamble never allow. For example, a read of ``ID`` from host 02:00:00:00:01:0A at 192.168.1.100, source port 7000, leaves the port as these 24 bytes, with ``command_last`` on the final one::
 
    02 00 00 00 01 0A  C0 A8 01 64  1B 58  54 43 00 28 01 01 00 00 00 00 00 00
 
-``RX_PACKETS`` counts command frames committed and ARP requests answered. ``RX_DROPPED`` counts every other frame that started, including frames for other stations, bad frames and command frames that found the buffer full.
+``RX_PACKETS`` counts command frames committed and ARP requests answered. ``RX_DROPPED`` counts every other frame that started, including frames for other stations, bad frames, command frames that found the buffer full and ARP requests that found one still held.
 
 Transmit
 ~~~~~~~~
@@ -94,6 +97,12 @@ The MDIO master sits in ``eth_management`` beside the MDC divider and steps thro
      - ``u_arp_sync.acknowledge``
      - ``u_arp_sync.acknowledge_sync.stage``
      - bus handshake
+   * - ARP release
+     - transmit
+     - receive
+     - ``u_arp_taken_sync.source_toggle``
+     - ``u_arp_taken_sync.sync.stage``
+     - toggle
    * - RXC activity, good frame, in-band link
      - receive
      - control
@@ -300,7 +309,7 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
    * - ``make -C tb/dev/host register_bus``
      - every register group, statuses 0 to 3, the eight-byte limit, duplicates, a late copy, the half-range boundary, resync, ``CONTROL`` pulses, ``FLASH_DATA`` port and duplicate, the tie, a cut command, replies under back-pressure, ``host_answered`` once
    * - ``make -C tb/dev/host eth_port``
-     - a command in the first cycle after the receive reset, six kinds of dropped frame, a 76-byte and an 8-byte command back to back, counters, ARP for us and for another address, replies and packets with every header field and checksum checked, cut replies and a bad packet not sent, a reply between two packets, receive and transmit resets in mid-frame, PHY reset, MDC period, MDIO released, inter-frame gap
+     - a command in the first cycle after the receive reset, six kinds of dropped frame, a 76-byte and an 8-byte command back to back, counters, ARP for us and for another address, replies and packets with every header field and checksum checked, cut replies and a bad packet not sent, a reply between two packets, receive and transmit resets in mid-frame, PHY reset, MDC period, MDIO released, inter-frame gap, RX_ER in the first preamble byte, the preamble and the SFD, 200 reads into a ring that the command side drains slowly (each out once and in order, or dropped and counted), 200 ARP requests back to back (replies equal to the ``RX_PACKETS`` increase, the rest in ``RX_DROPPED``)
    * - ``make -C tb/dev/host boot_control``
      - five images: golden with and without the flag, refused golden-region program and erase, program with read-back, failed read-back, read, page crossing, erase, set flag, golden ``REBOOT``, update confirmation, watchdog, and the watchdog of an update held in reset
    * - ``make -C tb/dev/host host``
@@ -308,9 +317,9 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
    * - ``make -C tb/dev/host mask_control mask_control_product``
      - ``mask_control`` alone at the testbench grid and at the product grid, against a model of bus B's control-side crossing (four commands, 512 words, ``load_room``, completions, read words with gaps, a stall and a close) and of the update domain's report: every register and refusal of the host access table, every ``MASK_STATUS`` bit, the page addresses of both pages, loads with stalls and restarts, read-back with its words compared, the switch at north only and one at a time, a held page released by the report, losses with a load open, with a row held before the crossing, with a row going in, with a read-back or load writes owed, an SDRAM B reset, update resets at both switch numbers, and control resets with accesses in the first cycle
    * - ``tb/dev/host/mutants.sh``
-     - plants faults in copies and requires each to be caught: sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump, and for ``mask_control`` the six listed in the verification document (Mask)
+     - plants faults in copies and requires each to be caught: sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump, a frame committed without room, RX_ER cleared outside the frame, an ARP request taken without a release, and for ``mask_control`` the six listed in the verification document (Mask)
 
-The planted FCS fault first passed, because the bad frame of ``tb_eth_port`` was corrupted in the IPv4 flags, which another check also rejects. The corruption was moved into the payload and the fault is now caught. All eight are caught.
+The planted FCS fault first passed, because the bad frame of ``tb_eth_port`` was corrupted in the IPv4 flags, which another check also rejects. The corruption was moved into the payload and the fault is now caught. All eleven are caught.
 
 The RTL compiles in Icarus (``iverilog -g2012``), but the testbenches use queues of arrays that Icarus 13 does not support and run under Verilator only. Not yet run or checked: the top-level testbench with these units, a control reset in mid-traffic, the ports on a divided or stopped RXC, 10 and 100 Mb/s links (not supported), the real 120 s timeout, and anything on a board or flash. The MDIO master has no developer testbench here yet. Its two registers are checked by the register bus unit testbench with a stand-in master, and its frames only at the pins by the ``commands`` scene, where a read, a refused command and a write run against the PHY model and the read data is not compared, because the model has no PHY.
 

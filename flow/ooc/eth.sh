@@ -11,7 +11,7 @@ mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 eth=$(ls rtl/eth/*.sv | grep -v '_pkg.sv$' | tr '\n' ' ')
 common="rtl/common/tbd_pkg.sv rtl/eth/eth_pkg.sv rtl/common/tbd_bit_sync.sv rtl/common/tbd_reset_live.sv"
-common+=" rtl/common/tbd_bus_sync.sv rtl/common/tbd_block_ram.sv"
+common+=" rtl/common/tbd_bus_sync.sv rtl/common/tbd_pulse_sync.sv rtl/common/tbd_block_ram.sv"
 
 yosys -q -l "$out/eth_port.log" -p "
   read_slang -D SYNTHESIS -v $cells $common $eth --top eth_port

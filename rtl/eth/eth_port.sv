@@ -1,8 +1,8 @@
 // Gigabit Ethernet port: RGMII pins, receive and transmit MACs, ARP, IPv4
 // and UDP. Receive runs on the PHY's own RXC, transmit on the common 125 MHz
 // clock, and PHY management on the control clock. Inside the port only the
-// ARP request (receive to transmit), the link status (receive to control) and
-// the MDIO pin (into control) cross clocks.
+// ARP request (receive to transmit) and its release (back), the link status
+// (receive to control) and the MDIO pin (into control) cross clocks.
 module eth_port
   import tbd_pkg::*;
 #(
@@ -74,7 +74,7 @@ module eth_port
     .rx_clk, .reset(rx_reset), .rx_ctl, .rxd,
     .valid(rx_valid), .error(rx_error), .data(rx_data));
 
-  logic        arp_request_valid, arp_request_ready;
+  logic        arp_request_valid, arp_request_ready, arp_request_taken;
   logic [79:0] arp_request;
   logic        inband_link, frame_pulse;
 
@@ -84,6 +84,7 @@ module eth_port
     .mac(rx_config.mac), .ip(rx_config.ip),
     .command_valid, .command_ready, .command_data, .command_last,
     .arp_valid(arp_request_valid), .arp_ready(arp_request_ready), .arp_target(arp_request),
+    .arp_taken(arp_request_taken),
     .inband_link, .frame_pulse, .rx_packets_pulse, .rx_dropped_pulse);
 
   // ARP request into the transmit clock
@@ -99,13 +100,19 @@ module eth_port
   // Transmit
   logic       out_enable;
   logic [7:0] out_data;
+  logic       arp_reply_taken;
 
   eth_tx u_tx (
     .clk(tx_clk), .reset(tx_reset), .tx_config,
     .payload_valid, .payload_ready, .payload_data, .payload_last,
     .reply_valid, .reply_ready, .reply_data, .reply_last,
-    .arp_valid(arp_reply_valid), .arp_target(arp_reply),
+    .arp_valid(arp_reply_valid), .arp_target(arp_reply), .arp_taken(arp_reply_taken),
     .out_enable, .out_data, .tx_packets_pulse);
+
+  // ARP release back into the receive clock
+  tbd_pulse_sync u_arp_taken_sync (
+    .source_clk(tx_clk), .source_reset(tx_reset), .source_pulse(arp_reply_taken),
+    .target_clk(rx_clk), .target_reset(rx_reset), .target_pulse(arp_request_taken));
 
   eth_rgmii_tx u_rgmii_tx (
     .tx_clk, .reset(tx_reset), .enable(out_enable), .data(out_data), .txc, .tx_ctl, .txd);

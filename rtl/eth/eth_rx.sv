@@ -28,6 +28,7 @@ module eth_rx
   output logic         arp_valid,
   input  logic         arp_ready,
   output logic [79:0]  arp_target,
+  input  logic         arp_taken,
 
   output logic         inband_link,
   output logic         frame_pulse,
@@ -149,9 +150,14 @@ module eth_rx
       for (int k = 0; k < 4; k++) if (at[29 + k] || at[37 + k]) ip_expected <= byte_of32(ip_held, k);
     end
 
+  // RX_ER counts from the first preamble byte
+  always_ff @(posedge clk or posedge reset)
+    if (reset) bad <= 1'b0;
+    else if (!in_valid) bad <= 1'b0;
+    else if (in_error || (state == FRAME && index == 11'h7FF)) bad <= 1'b1;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      bad <= 1'b0;
       to_us <= 1'b0;
       to_broadcast <= 1'b0;
       ethertype <= '0;
@@ -170,7 +176,6 @@ module eth_rx
       sender_mac <= '0;
       sender_ip <= '0;
     end else if (state != FRAME) begin
-      bad <= 1'b0;
       to_us <= 1'b1;
       to_broadcast <= 1'b1;
       arp_fields_ok <= 1'b1;
@@ -183,8 +188,6 @@ module eth_rx
       is_arp <= 1'b0;
       long_frame <= 1'b0;
     end else if (taking) begin
-      if (in_error || index == 11'h7FF) bad <= 1'b1;
-
       // Ethernet header
       if (at[5:0] != 0) begin
         if (in_data != mac_expected) to_us <= 1'b0;
@@ -269,9 +272,12 @@ module eth_rx
   logic        ending, decided;
   logic        fcs_low, fcs_high, long_enough;
   logic        fcs_ok, command_ok, arp_ok;
+  logic        room, frame_room;
+  logic        arp_accept, arp_waiting;
 
   assign ip_sum_folded = ip_sum[15:0] + 16'(ip_sum[19:16]);
   assign fcs_ok = fcs_low && fcs_high && long_enough;
+  assign arp_accept = decided && fcs_ok && arp_ok && !arp_waiting;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -282,10 +288,12 @@ module eth_rx
       long_enough <= 1'b0;
       command_ok <= 1'b0;
       arp_ok <= 1'b0;
+      frame_room <= 1'b0;
     end else begin
       ending <= frame_end;
       decided <= ending;
       if (frame_end) begin
+        frame_room <= room;
         fcs_low <= crc[15:0] == FCS_RESIDUE[15:0];
         fcs_high <= crc[31:16] == FCS_RESIDUE[31:16];
         long_enough <= !bad && index >= 11'd64;
@@ -297,23 +305,28 @@ module eth_rx
 
   // Ring buffer of committed commands
   logic [DEPTH_LOG2:0]   used;
-  logic                  room;
   logic                  payload_byte;
   logic [DEPTH_LOG2-1:0] payload_pointer, header_pointer;
   logic                  write_enable;
   logic [DEPTH_LOG2-1:0] write_address;
   logic [8:0]            write_word;
 
-  // The fill is registered before its compare. That is two cycles late at
-  // most, and room is only taken between frames, more than ten cycles after
-  // the last commit.
+  // Room is held from the start of a frame, and the commit takes its copy
+  // from the end of the frame. The fill is registered before its compare,
+  // so a commit reaches room two cycles after the decision, and a frame that
+  // starts before then gets no room rather than a stale fill.
+  logic settling;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       used <= '0;
+      settling <= 1'b0;
       room <= 1'b0;
     end else begin
       used <= commit_pointer - read_pointer;
-      if (state != FRAME) room <= used <= (DEPTH_LOG2 + 1)'(DEPTH - RESERVE);
+      settling <= decided;
+      if (state != FRAME)
+        room <= (used <= (DEPTH_LOG2 + 1)'(DEPTH - RESERVE)) && !ending && !decided && !settling;
     end
 
   // Header bytes go to their place as they pass and payload bytes behind
@@ -376,10 +389,10 @@ module eth_rx
       frame_pulse <= 1'b0;
       if (decided) begin
         frame_pulse <= fcs_ok;
-        if (fcs_ok && command_ok && room) begin
+        if (fcs_ok && command_ok && frame_room) begin
           commit_pointer <= commit_next;
           rx_packets_pulse <= 1'b1;
-        end else if (fcs_ok && arp_ok) begin
+        end else if (arp_accept) begin
           rx_packets_pulse <= 1'b1;
         end else begin
           rx_dropped_pulse <= 1'b1;
@@ -389,16 +402,26 @@ module eth_rx
       end
     end
 
-  // ARP request held until the transmitter takes it
+  // ARP request held until the crossing takes it. The transmitter keeps one
+  // request, so a request is only taken on while no earlier one waits there
+  // (arp_waiting, cleared when its reply starts), and every request taken on
+  // is answered. The port's transmit and receive resets are requested
+  // together, so a request lost in a reset never leaves arp_waiting set.
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       arp_valid <= 1'b0;
       arp_target <= '0;
-    end else if (decided && fcs_ok && arp_ok) begin
-      arp_valid <= 1'b1;
-      arp_target <= {sender_mac, sender_ip};
-    end else if (arp_ready) begin
-      arp_valid <= 1'b0;
+      arp_waiting <= 1'b0;
+    end else begin
+      if (arp_accept) begin
+        arp_valid <= 1'b1;
+        arp_target <= {sender_mac, sender_ip};
+      end else if (arp_ready) begin
+        arp_valid <= 1'b0;
+      end
+
+      if (arp_accept) arp_waiting <= 1'b1;
+      else if (arp_taken) arp_waiting <= 1'b0;
     end
 
   // Command output. The ring is read through the DP16KD output register, so

@@ -25,6 +25,7 @@ module eth_tx
 
   input  logic         arp_valid,
   input  logic [79:0]  arp_target,
+  output logic         arp_taken,
 
   output logic         out_enable,
   output logic [7:0]   out_data,
@@ -251,6 +252,19 @@ module eth_tx
     end else if (arp_start) begin
       arp_pending <= 1'b0;
     end
+
+  // Tells the receiver that the held request has gone into a frame, so the
+  // next one can be sent
+  always_ff @(posedge clk or posedge reset)
+    if (reset) arp_taken <= 1'b0;
+    else arp_taken <= arp_start;
+
+`ifndef SYNTHESIS
+  // The receiver sends no request while one is held here
+  always @(posedge clk)
+    if (!$isunknown({arp_valid, arp_pending}))
+      assert (!(arp_valid && arp_pending)) else $error("eth_tx: ARP request arrived while another was held");
+`endif
 
   // Frame sequencer. Each byte passes three registers on its way out: the
   // token with its header byte and store address, the selected byte, and the

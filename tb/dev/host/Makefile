@@ -9,7 +9,8 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/host/tb
 PRIMITIVES := $(wildcard $(ROOT)/sim/primitives/*.v)
 COMMON := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_bit_sync.sv $(ROOT)/rtl/common/tbd_reset_live.sv \
-          $(ROOT)/rtl/common/tbd_bus_sync.sv $(ROOT)/rtl/common/tbd_block_ram.sv $(ROOT)/rtl/common/tbd_async_fifo.sv
+          $(ROOT)/rtl/common/tbd_bus_sync.sv $(ROOT)/rtl/common/tbd_pulse_sync.sv $(ROOT)/rtl/common/tbd_block_ram.sv \
+          $(ROOT)/rtl/common/tbd_async_fifo.sv
 ETH := $(ROOT)/rtl/eth/eth_pkg.sv $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/eth/*.sv))
 FLASH := $(ROOT)/tb/top/spi_flash.sv
 

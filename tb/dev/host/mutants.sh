@@ -28,6 +28,9 @@ faults=(
   "rtl/control/mask_control.sv|mask_control|localparam int PAGE_SHIFT = AZ_BITS + RANGE_BITS - 2;|localparam int PAGE_SHIFT = AZ_BITS + RANGE_BITS - 1;"
   "rtl/control/mask_control.sv|mask_control|if (crossing_close) writes_owed <= '0;|if (1'b0) writes_owed <= '0;"
   "rtl/control/mask_control.sv|mask_control|&& held != {open_page, !open_page};|;"
+  "rtl/eth/eth_rx.sv|eth_port|frame_room <= room;|frame_room <= 1'b1;"
+  "rtl/eth/eth_rx.sv|eth_port|else if (!in_valid) bad <= 1'b0;|else if (state != FRAME) bad <= 1'b0;"
+  "rtl/eth/eth_rx.sv|eth_port|assign arp_accept = decided && fcs_ok && arp_ok && !arp_waiting;|assign arp_accept = decided && fcs_ok && arp_ok;"
 )
 
 caught=0

@@ -93,42 +93,55 @@ module tb_eth_port;
     put(64'h0001_0800_0604_0001, 8); put(HOST_MAC, 6); put(HOST_IP, 4); put(48'h0, 6); put(target, 4);
   endfunction
 
-  // RGMII receive side: data changes, RXC follows 2 ns later
+  // RGMII receive side: data changes, RXC follows 2 ns later. Each wire
+  // byte is {RX_ER, RX_DV, data}, and RX_CTL carries DV xor ER in the
+  // falling half.
   bit         rx_enabled = 1'b1;
-  logic [8:0] wire_bytes [$];
+  logic [9:0] wire_bytes [$];
   real        half = 4.0 * (1.0 - 100.0e-6);
 
-  task automatic send_frame(input bit corrupt = 1'b0);
+  task automatic send_frame(input bit corrupt = 1'b0, input int error_byte = -1);
     logic [31:0] check_value;
+    int          first;
     while (frame.size() < 60) frame.push_back(8'h00);
     check_value = fcs(frame);
     for (int i = 0; i < 4; i++) frame.push_back(check_value[8*i +: 8]);
     if (corrupt) frame[45] = frame[45] ^ 8'h10;
-    for (int i = 0; i < 7; i++) wire_bytes.push_back({1'b1, 8'h55});
-    wire_bytes.push_back({1'b1, 8'hD5});
-    foreach (frame[i]) wire_bytes.push_back({1'b1, frame[i]});
-    for (int i = 0; i < 12; i++) wire_bytes.push_back({1'b0, 8'hDD});
+    first = wire_bytes.size();
+    for (int i = 0; i < 7; i++) wire_bytes.push_back({2'b01, 8'h55});
+    wire_bytes.push_back({2'b01, 8'hD5});
+    foreach (frame[i]) wire_bytes.push_back({2'b01, frame[i]});
+    if (error_byte >= 0) wire_bytes[first + error_byte][9] = 1'b1;
+    for (int i = 0; i < 12; i++) wire_bytes.push_back({2'b00, 8'hDD});
   endtask
 
   initial forever begin
-    logic [8:0] next;
-    next = (wire_bytes.size() > 0 && rx_enabled) ? wire_bytes.pop_front() : {1'b0, 8'hDD};
+    logic [9:0] next;
+    next = (wire_bytes.size() > 0 && rx_enabled) ? wire_bytes.pop_front() : {2'b00, 8'hDD};
     rx_ctl = next[8];
     rxd = next[3:0];
     #2 rxc = 1'b1;
     #(half - 2.0);
     rxd = next[7:4];
+    rx_ctl = next[8] ^ next[9];
     #2 rxc = 1'b0;
     #(half - 2.0);
   end
+
+  task automatic wait_sent_wire();
+    while (wire_bytes.size() > 0) #100;
+    #2000;
+  endtask
 
   // Commands out of the port, in the receive clock
   logic [7:0] commands [$][$];
   logic [7:0] command_bytes [$];
   int         rx_packets = 0, rx_dropped = 0;
 
+  int ready_percent = 75;
+
   always @(posedge rx_clk_out) begin
-    command_ready <= $urandom_range(0, 3) != 0;
+    command_ready <= $urandom_range(0, 99) < ready_percent;
     if (command_valid && command_ready) begin
       command_bytes.push_back(command_data);
       if (command_last) begin
@@ -268,6 +281,7 @@ module tb_eth_port;
   endfunction
 
   logic [7:0] payload [$];
+  int         payload_error_bytes [3] = '{0, 3, 7};
   logic [7:0] body [$];
   logic [7:0] bytes [$];
   logic [7:0] stripped [$];
@@ -423,6 +437,92 @@ module tb_eth_port;
       stripped = bytes[12:$];
       check_udp(body, HOST_MAC ^ 48'h01_01_01_01_01_01, HOST_IP ^ 32'h01_01_01_01, COMMAND_PORT, 16'h1B59, stripped,
                 "reply after transmit reset");
+    end
+
+    // RX_ER in the first preamble byte, inside the preamble and in the SFD
+    begin
+      int packets_before, dropped_before;
+      #2000;
+      packets_before = rx_packets;
+      dropped_before = rx_dropped;
+      payload = {8'h54, 8'h43, 8'h00, 8'h05, 8'h01, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      foreach (payload_error_bytes[i]) begin
+        udp_frame(IMAGE_MAC, IMAGE_IP, COMMAND_PORT, payload);
+        send_frame(1'b0, payload_error_bytes[i]);
+      end
+      wait_sent_wire();
+      check(commands.size() == 0, $sformatf("%0d frames with RX_ER before the data came out", commands.size()));
+      check(rx_packets == packets_before && rx_dropped == dropped_before + 3,
+            $sformatf("RX_ER before the data: RX_PACKETS +%0d, RX_DROPPED +%0d, expected +0 and +3",
+                      rx_packets - packets_before, rx_dropped - dropped_before));
+      commands.delete();
+    end
+
+    // 200 reads back to back while the command side takes a byte in about
+    // twelve cycles, so the ring fills and frames start without room. Every
+    // frame must come out once, in order, or be dropped and counted.
+    begin
+      int packets_before, dropped_before, previous, repeated;
+      packets_before = rx_packets;
+      dropped_before = rx_dropped;
+      ready_percent = 8;
+      for (int n = 1; n <= 200; n++) begin
+        payload = {8'h54, 8'h43, 8'(n >> 8), 8'(n), 8'h01, 8'h10, 8'h00, 8'h20, 8'h00, 8'h00, 8'h00, 8'h00};
+        udp_frame(IMAGE_MAC, IMAGE_IP, COMMAND_PORT, payload);
+        send_frame();
+      end
+      wait_sent_wire();
+      ready_percent = 75;
+      for (int waited = 0; waited < 100 && commands.size() < rx_packets - packets_before; waited++) #1000;
+      #2000;
+      check(rx_packets + rx_dropped == packets_before + dropped_before + 200,
+            $sformatf("full ring: %0d of 200 frames counted", rx_packets + rx_dropped - packets_before - dropped_before));
+      check(rx_dropped > dropped_before, "full ring: no frame dropped, the ring never filled");
+      check(commands.size() == rx_packets - packets_before,
+            $sformatf("full ring: %0d commands out, RX_PACKETS +%0d", commands.size(), rx_packets - packets_before));
+      previous = 0;
+      repeated = 0;
+      foreach (commands[i]) begin
+        logic [7:0] c [$];
+        int sequence_number;
+        c = commands[i];
+        sequence_number = (c.size() == 24) ? {c[14], c[15]} : -1;
+        if (c.size() != 24 || c[12] != 8'h54 || c[13] != 8'h43 || sequence_number <= previous) repeated++;
+        else previous = sequence_number;
+      end
+      check(repeated == 0, $sformatf("full ring: %0d commands repeated, out of order or malformed", repeated));
+      $display("full ring: %0d commands out, %0d dropped", commands.size(), rx_dropped - dropped_before);
+      commands.delete();
+    end
+
+    // 200 ARP requests back to back. A reply is a little longer than its
+    // request, so some cannot be answered, and each of those must be counted
+    // as dropped rather than received.
+    begin
+      int packets_before, dropped_before, replies;
+      #2000;
+      sent.delete();
+      packets_before = rx_packets;
+      dropped_before = rx_dropped;
+      for (int n = 0; n < 200; n++) begin
+        arp_frame(IMAGE_IP);
+        send_frame();
+      end
+      wait_sent_wire();
+      #2000;
+      replies = 0;
+      while (sent.size() > 0) begin
+        take_frame(body, "ARP flood reply");
+        if (body.size() == 60 && {body[12], body[13]} == 16'h0806 && {body[20], body[21]} == 16'd2
+            && {body[38], body[39], body[40], body[41]} == HOST_IP)
+          replies++;
+        else
+          check(0, "ARP flood: frame other than an ARP reply");
+      end
+      check(rx_packets - packets_before == replies && rx_dropped - dropped_before == 200 - replies,
+            $sformatf("ARP flood: %0d replies, RX_PACKETS +%0d, RX_DROPPED +%0d",
+                      replies, rx_packets - packets_before, rx_dropped - dropped_before));
+      $display("ARP flood: %0d replies, %0d dropped", replies, rx_dropped - dropped_before);
     end
 
     #200;

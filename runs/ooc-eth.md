@@ -236,3 +236,16 @@ f4f2551 seed 1  1   0.972 clk_tx  Ethernet A        u_payload_fifo_a row read re
 ```
 
 The update clock passed on both seeds here and failed on both in run V, although no update-clock logic changed, so that gain is placement and says nothing about the sequencer. Seeds 2 and 3, grade 8 and hold analysis were not run. The `pop` term from the port's ready still feeds the prefetch places and `places_full`, and on seed 4 here it comes 20th, with 1.50 ns of slack from a port flop into a place of FIFO B, where seed 4 of run V had it worst.
+
+## Receive room, RX_ER and the ARP release
+
+The receiver now keeps its ring room from the start of a frame to its commit, counts RX_ER from the first preamble byte, and takes on an ARP request only after the transmitter has released the last one through a pulse crossing (`u_arp_taken_sync`). We ran `SPEED=7 SEED=n flow/ooc/eth.sh` for seeds 1 and 2 on 88940ab (before) and on the commit that adds this section (after). Figures are MHz against 166.67 for TX and RXC and 66.67 for control.
+
+| Grade 7, seed | Version | Loop TX | Loop RXC | Pins TX | Pins RXC | Control (loop, pins) | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | before | 194.86 | 179.79 | 186.74 | 172.12 | 248.57, 208.51 | passes |
+| 2 | before | 196.39 | **161.94** | 185.94 | 177.30 | 207.68, 224.47 | loop RXC fails |
+| 1 | after | 173.91 | 183.39 | 188.15 | 184.20 | 212.13, 211.73 | passes |
+| 2 | after | 191.46 | 189.32 | 201.13 | 180.08 | 209.03, 243.84 | passes |
+
+The miss of seed 2 before the change is the receive byte into the field checks (`u_rgmii_rx.data` into `u_rx`, 1.29 ns logic, 3.52 ns routing), which the change does not touch, so both results are placement. After the change the lowest figure is loop TX on seed 1, from `payload_count` in the packet intake of `eth_tx` (2.33 ns logic, 3.42 ns routing). `eth_port` alone grows from 1,688 to 1,691 LUT4 and from 2,026 to 2,034 flops. Grade 8, seed 3 and the whole image were not run.
