@@ -448,6 +448,13 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``u_link_up_sync.stage``
      - level
      - 20.0
+   * - Ethernet link up for the packet tee
+     - control
+     - update
+     - ``u_eth_?.u_management.link_up``
+     - ``u_link_up_tee_sync.stage``
+     - level
+     - 9.09
    * - link lock for ``STATUS``
      - link
      - control

@@ -60,7 +60,7 @@ Transmit
 
 ``eth_tx`` keeps a 128-byte reply store in LUT RAM and a 2 KiB packet store (one DP16KD). Each is filled whole before its frame starts, because the IPv4 and UDP lengths go out ahead of the payload. When a store is full its ``ready`` stays low until the frame has been sent.
 
-Both streams arrive from an asynchronous FIFO, and a reset of either side can close that FIFO in the middle of a reply or packet. The rest then arrives later behind the next one and would go out under a garbage header. To avoid that, a reply is checked before it is sent: magic 0x5443, bit 7 of the opcode, a zero high status byte, and either status 2 or 3 and a length of 24 bytes, or a count of 1 to 16 and a length of exactly 24 bytes plus four per word. A malformed command's reply carries the count that arrived, which may be 0 or above 16. A plot or video packet must have magic 0x5442, type 1 or 2, a length that matches its count field (20 bytes per plot, one per video byte) and at most 1,472 bytes. Anything else is dropped without a count.
+Both streams arrive from an asynchronous FIFO, and a reset of either side can close that FIFO in the middle of a reply or packet. The rest then arrives later behind the next one and would go out under a garbage header. An update reset closes the packet FIFO's transmit side, and that close also makes ``eth_tx`` discard the head of a packet it has already taken, so the next packet starts at its first byte and goes out whole. To avoid the garbage header, a reply is checked before it is sent: magic 0x5443, bit 7 of the opcode, a zero high status byte, and either status 2 or 3 and a length of 24 bytes, or a count of 1 to 16 and a length of exactly 24 bytes plus four per word. A malformed command's reply carries the count that arrived, which may be 0 or above 16. A plot or video packet must have magic 0x5442, type 1 or 2, a length that matches its count field (20 bytes per plot, one per video byte) and at most 1,472 bytes. Anything else is dropped without a count.
 
 At a frame boundary a complete reply goes first, then a waiting ARP reply, then a complete packet. A reply goes to the MAC, IPv4 address and port of its 12-byte header from source port 7000. A packet goes to ``HOST_MAC``, ``HOST_IP`` and ``HOST_PORT`` of its port from source port 7001. Frames carry TTL 64, the don't-fragment flag, an identification that counts frames, a correct header checksum and a zero UDP checksum, and are padded to 60 bytes before the FCS. The header checksum is summed one word a cycle while the frame is prepared, and the frame bytes pass three registers on their way out so that the block RAM output and the CRC are never in one cycle. Preparing a frame takes fourteen cycles, so two frames are always at least fourteen idle bytes apart, two more than the minimum gap. TX_ER is never asserted.
 
@@ -71,7 +71,7 @@ Management and link
 
 ``phy_reset_n`` is held low for ``PHY_RESET_CYCLES`` control cycles after a control reset (500,000, that is 10 ms), and a testbench can shorten it. MDC runs at 2.5 MHz (control clock divided by 20).
 
-The MDIO master sits in ``eth_management`` beside the MDC divider and steps through a frame one bit per MDC period. The register bus hands it a one-cycle write strobe with the 27 bits of ``MDIO_COMMAND``, and the master keeps the command, busy, refused and the read data itself, so the register bus only reads them back. The master changes its output and enable flops on the control cycle after MDC falls. ``eth_port`` drives the pin from them and brings the pin back through ``u_mdio_sync`` (two flops), and the master shifts in the synchronizer output on the cycle that raises MDC. The frame's own direction is held in ``writing`` from its first bit, because a new command can be taken in the half period between the last sample of a read and the end of that frame. ``link_up`` leaves the port already in the control clock. It is high while RXC runs (bit 6 of a receive-clock counter has toggled within 4,096 control cycles) and either the in-band status shows the link up or a good frame arrived within the last 2\ :sup:`24` control cycles (0.34 s).
+The MDIO master sits in ``eth_management`` beside the MDC divider and steps through a frame one bit per MDC period. The register bus hands it a one-cycle write strobe with the 27 bits of ``MDIO_COMMAND``, and the master keeps the command, busy, refused and the read data itself, so the register bus only reads them back. The master changes its output and enable flops on the control cycle after MDC falls. ``eth_port`` drives the pin from them and brings the pin back through ``u_mdio_sync`` (two flops), and the master shifts in the synchronizer output on the cycle that raises MDC. The frame's own direction is held in ``writing`` from its first bit, because a new command can be taken in the half period between the last sample of a read and the end of that frame. ``link_up`` leaves the port already in the control clock. It is high while RXC runs (bit 6 of a receive-clock counter has toggled within 4,096 control cycles) and either the in-band status shows the link up or a good frame arrived within the last 2\ :sup:`24` control cycles (0.34 s). It drives ``STATUS`` bit 6 and, through ``u_link_up_tee_sync`` in the update clock, the packet tee. The tee drops a port's copy of every packet whose first byte arrives while that port's link is down and counts it in ``TX_DROPPED``, so a packet is sent or dropped whole however the link changes during it. Packets already in the port's payload FIFO or packet store when the link falls are still sent, which takes under 50 us (4 KiB and 1,472 bytes with their frame overhead).
 
 .. list-table:: Crossings inside the port
    :header-rows: 1
@@ -300,7 +300,7 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
    * - ``make -C tb/dev/host register_bus``
      - every register group, statuses 0 to 3, the eight-byte limit, duplicates, a late copy, the half-range boundary, resync, ``CONTROL`` pulses, ``FLASH_DATA`` port and duplicate, the tie, a cut command, replies under back-pressure, ``host_answered`` once
    * - ``make -C tb/dev/host eth_port``
-     - a command in the first cycle after the receive reset, six kinds of dropped frame, a 76-byte and an 8-byte command back to back, counters, ARP for us and for another address, replies and packets with every header field and checksum checked, cut replies and a bad packet not sent, a reply between two packets, receive and transmit resets in mid-frame, PHY reset, MDC period, MDIO released, inter-frame gap
+     - a command in the first cycle after the receive reset, six kinds of dropped frame, a 76-byte and an 8-byte command back to back, counters, ARP for us and for another address, replies and packets with every header field and checksum checked, cut replies and a bad packet not sent, a packet cut by a close of its FIFO's transmit side dropped and the next one sent, a packet whose last byte meets the close sent, a reply between two packets, receive and transmit resets in mid-frame, PHY reset, MDC period, MDIO released, inter-frame gap
    * - ``make -C tb/dev/host boot_control``
      - five images: golden with and without the flag, refused golden-region program and erase, program with read-back, failed read-back, read, page crossing, erase, set flag, golden ``REBOOT``, update confirmation, watchdog, and the watchdog of an update held in reset
    * - ``make -C tb/dev/host host``
@@ -308,9 +308,9 @@ The developer testbenches in ``tb/dev/host`` run under Verilator with the primit
    * - ``make -C tb/dev/host mask_control mask_control_product``
      - ``mask_control`` alone at the testbench grid and at the product grid, against a model of bus B's control-side crossing (four commands, 512 words, ``load_room``, completions, read words with gaps, a stall and a close) and of the update domain's report: every register and refusal of the host access table, every ``MASK_STATUS`` bit, the page addresses of both pages, loads with stalls and restarts, read-back with its words compared, the switch at north only and one at a time, a held page released by the report, losses with a load open, with a row held before the crossing, with a row going in, with a read-back or load writes owed, an SDRAM B reset, update resets at both switch numbers, and control resets with accesses in the first cycle
    * - ``tb/dev/host/mutants.sh``
-     - plants faults in copies and requires each to be caught: sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, golden range, golden jump, and for ``mask_control`` the six listed in the verification document (Mask)
+     - plants faults in copies and requires each to be caught: sequence rule, gap timeout, tie order, FCS check, reply check, header checksum, packet discard on a transmit-side close, golden range, golden jump, and for ``mask_control`` the six listed in the verification document (Mask)
 
-The planted FCS fault first passed, because the bad frame of ``tb_eth_port`` was corrupted in the IPv4 flags, which another check also rejects. The corruption was moved into the payload and the fault is now caught. All eight are caught.
+The planted FCS fault first passed, because the bad frame of ``tb_eth_port`` was corrupted in the IPv4 flags, which another check also rejects. The corruption was moved into the payload and the fault is now caught. All nine are caught, and the script's run on the commit that adds the packet discard fault caught 20 of 20.
 
 The RTL compiles in Icarus (``iverilog -g2012``), but the testbenches use queues of arrays that Icarus 13 does not support and run under Verilator only. Not yet run or checked: the top-level testbench with these units, a control reset in mid-traffic, the ports on a divided or stopped RXC, 10 and 100 Mb/s links (not supported), the real 120 s timeout, and anything on a board or flash. The MDIO master has no developer testbench here yet. Its two registers are checked by the register bus unit testbench with a stand-in master, and its frames only at the pins by the ``commands`` scene, where a read, a refused command and a write run against the PHY model and the read data is not compared, because the model has no PHY.
 

@@ -49,6 +49,7 @@ UNITS = {
         "g_port[0]": "port A crossings",
         "g_port[1]": "port B crossings",
         "u_link_up_sync": "link-up crossing",
+        "u_link_up_tee_sync": "tee",
         "u_update_counters": "update counters",
         "u_link_counters": "link counters",
         "u_tx_a_counters": "TX A counters",

@@ -39,7 +39,7 @@ database = json.load(open("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb
 banks = {(m["col"], m["row"], m["pio"]): m["bank"] for m in database["pio_metadata"]}
 package = database["packages"]["CABGA756"]
 spare = sorted(p for p, i in package.items() if banks.get((i["col"], i["row"], i["pio"])) == 6)
-ports = ["reset_pin", "config_tx_pin", "config_rx_pin", "payload_valid", "payload_ready", "payload_last",
+ports = ["reset_pin", "config_tx_pin", "config_rx_pin", "payload_close", "payload_valid", "payload_ready", "payload_last",
          "link_up"] + [f"payload_data[{i}]" for i in range(8)] + [f"pulses[{i}]" for i in range(3)]
 if sys.argv[2] == "pins":
     ports += ["command_valid", "command_ready", "command_last", "reply_valid", "reply_ready", "reply_last"]

@@ -42,6 +42,7 @@ module eth_port
   input  port_config_t rx_config,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  logic         payload_close,
   input  logic         payload_valid,
   output logic         payload_ready,
   input  logic [7:0]   payload_data,
@@ -102,7 +103,7 @@ module eth_port
 
   eth_tx u_tx (
     .clk(tx_clk), .reset(tx_reset), .tx_config,
-    .payload_valid, .payload_ready, .payload_data, .payload_last,
+    .payload_close, .payload_valid, .payload_ready, .payload_data, .payload_last,
     .reply_valid, .reply_ready, .reply_data, .reply_last,
     .arp_valid(arp_reply_valid), .arp_target(arp_reply),
     .out_enable, .out_data, .tx_packets_pulse);

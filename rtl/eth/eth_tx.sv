@@ -1,9 +1,10 @@
 // Transmit MAC of one port. A register reply and a plot or video packet are
 // each stored whole, because the IPv4 and UDP lengths go out before the
 // payload, and are checked against their own length fields. The check drops
-// the tail of a reply or packet whose FIFO was closed by a reset under it,
-// which would otherwise go out as a frame with a garbage header. At a frame
-// boundary a reply goes first, then an ARP reply, then a packet.
+// a reply or packet cut by a reset on the far side of its FIFO, which would
+// otherwise go out as a frame with a garbage header, and a close of the
+// packet FIFO's transmit side also discards the head already taken. At a
+// frame boundary a reply goes first, then an ARP reply, then a packet.
 module eth_tx
   import tbd_pkg::*;
   import eth_pkg::*;
@@ -13,6 +14,7 @@ module eth_tx
 
   input  port_config_t tx_config,
 
+  input  logic         payload_close,
   input  logic         payload_valid,
   output logic         payload_ready,
   input  logic [7:0]   payload_data,
@@ -44,7 +46,9 @@ module eth_tx
     return value[5'd31 - {index, 3'b000} -: 8];
   endfunction
 
-  // Reply store
+  // Reply store. The reply FIFO closes only in a reset of this port or of
+  // the whole image, which clears this intake too, so unlike the packet
+  // intake it takes no close.
   logic [7:0]  reply_memory [REPLY_BYTES];
   logic [7:0]  reply_count;
   logic        reply_pending;
@@ -210,6 +214,18 @@ module eth_tx
       endcase
     end
 
+  // An update reset closes the FIFO's transmit side under a packet, and the
+  // head already taken is discarded, so that the next packet starts at byte
+  // 0. A byte taken in the close's first cycle is counted before the count
+  // clears, and a packet whose last byte it was is still stored whole. The
+  // header fields need no clear, because the next packet rewrites them
+  // before its count reaches 12.
+  logic payload_discard;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) payload_discard <= 1'b0;
+    else payload_discard <= payload_close;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       payload_count <= '0;
@@ -220,10 +236,26 @@ module eth_tx
       if (payload_closing) begin
         payload_count <= '0;
         payload_length_sent <= payload_count[10:0] + 11'd1;
-      end else if (payload_take && !payload_in_last && payload_count != 12'hFFF) begin
-        payload_count <= payload_count + 12'd1;
+      end else if (payload_take) begin
+        if (!payload_in_last && payload_count != 12'hFFF) payload_count <= payload_count + 12'd1;
+      end else if (payload_discard) begin
+        payload_count <= '0;
       end
     end
+
+`ifndef SYNTHESIS
+  // The slice in front is cleared by the same close, so only its word in
+  // flight can arrive after the discard starts
+  logic payload_discard_last;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) payload_discard_last <= 1'b0;
+    else payload_discard_last <= payload_discard;
+
+  always @(posedge clk)
+    assert (!(payload_discard && payload_discard_last && payload_take))
+      else $error("eth_tx: packet byte taken while the packet FIFO is closed");
+`endif
 
   logic payload_complete;
 

@@ -743,11 +743,12 @@ module tbd_top #(
   logic [1:0]       copy_valid, copy_ready, copy_last, copy_dropped_pulse;
   logic [1:0][7:0]  copy_data;
   logic [1:0][12:0] copy_free;
+  logic [1:0]       link_up_tee;
 
   packet_tee u_tee (
     .clk(clk_update), .reset(reset_tee),
     .packet_valid, .packet_ready, .packet_data, .packet_last, .packet_length,
-    .copy_open({!close_eth_b_tee, !close_eth_a_tee}),
+    .copy_open({!close_eth_b_tee, !close_eth_a_tee}), .copy_link(link_up_tee),
     .copy_free, .copy_valid, .copy_ready, .copy_data, .copy_last,
     .copy_dropped_pulse);
 
@@ -757,9 +758,10 @@ module tbd_top #(
   logic [1:0][7:0] fifo_payload_data;
 
   // Transmit-side closes, one copy for each payload FIFO and one for each
-  // payload slice. The FIFO sits at its blocks and the slice at its port, so
-  // a single close flop between them reached the FIFO's issue over the die
-  // (116.27 MHz on grade 7 seed 4).
+  // payload slice, which also discards the packet head held in its port. The
+  // FIFO sits at its blocks and the slice at its port, so a single close flop
+  // between them reached the FIFO's issue over the die (116.27 MHz on grade 7
+  // seed 4).
   logic close_tx_a_fifo, close_tx_a_slice, close_tx_b_fifo, close_tx_b_slice;
 
   (* keep *) always_ff @(posedge clk_tx or posedge reset_tx_a)
@@ -1037,7 +1039,7 @@ module tbd_top #(
     .rx_clk_out(clk_rx_a),
     .mdio_write(mdio_write[0]), .mdio_write_data, .mdio_command(mdio_command[0]), .mdio_status(mdio_status[0]),
     .tx_config(port_config_tx[0]), .rx_config(port_config_rx[0]),
-    .payload_valid(payload_valid[0]), .payload_ready(payload_ready[0]),
+    .payload_close(close_tx_a_slice), .payload_valid(payload_valid[0]), .payload_ready(payload_ready[0]),
     .payload_data(payload_data[0]), .payload_last(payload_last[0]),
     .reply_valid(tx_reply_valid[0]), .reply_ready(tx_reply_ready[0]),
     .reply_data(tx_reply_data[0]), .reply_last(tx_reply_last[0]),
@@ -1056,7 +1058,7 @@ module tbd_top #(
     .rx_clk_out(clk_rx_b),
     .mdio_write(mdio_write[1]), .mdio_write_data, .mdio_command(mdio_command[1]), .mdio_status(mdio_status[1]),
     .tx_config(port_config_tx[1]), .rx_config(port_config_rx[1]),
-    .payload_valid(payload_valid[1]), .payload_ready(payload_ready[1]),
+    .payload_close(close_tx_b_slice), .payload_valid(payload_valid[1]), .payload_ready(payload_ready[1]),
     .payload_data(payload_data[1]), .payload_last(payload_last[1]),
     .reply_valid(tx_reply_valid[1]), .reply_ready(tx_reply_ready[1]),
     .reply_data(tx_reply_data[1]), .reply_last(tx_reply_last[1]),
@@ -1140,6 +1142,10 @@ module tbd_top #(
 
   tbd_bit_sync #(.WIDTH(2)) u_link_up_sync (
     .clk(clk_control), .reset(reset_control), .d(eth_link_up_rx), .q(eth_link_up));
+
+  // Link state for the packet tee, which skips a port whose link is down
+  tbd_bit_sync #(.WIDTH(2)) u_link_up_tee_sync (
+    .clk(clk_update), .reset(reset_tee), .d(eth_link_up_rx), .q(link_up_tee));
 
   // Counters
   /* verilator lint_off UNUSEDSIGNAL */

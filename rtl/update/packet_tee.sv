@@ -1,4 +1,6 @@
-// Copies each plot and video packet into both port FIFOs, or skips a port's copy whole
+// Copies each plot and video packet into both port FIFOs, or skips a port's
+// copy whole. A port whose FIFO is closed, whose link is down or whose FIFO
+// cannot take the whole packet is skipped at the packet's first byte.
 module packet_tee (
   input  logic             clk,
   input  logic             reset,
@@ -10,6 +12,7 @@ module packet_tee (
   input  logic [10:0]      packet_length,
 
   input  logic [1:0]       copy_open,
+  input  logic [1:0]       copy_link,
   input  logic [1:0][12:0] copy_free,
   output logic [1:0]       copy_valid,
   input  logic [1:0]       copy_ready,
@@ -37,7 +40,8 @@ module packet_tee (
 
   always_comb
     for (int port = 0; port < 2; port++)
-      if (!in_packet) take[port] = copy_open[port] && (copy_free[port] >= 13'(packet_length)) && !lost[port];
+      if (!in_packet) take[port] = copy_open[port] && copy_link[port] && (copy_free[port] >= 13'(packet_length))
+                                   && !lost[port];
       else take[port] = copying[port] && !lost[port];
 
   always_ff @(posedge clk or posedge reset)

@@ -30,6 +30,7 @@ faults=(
   "plot_extractor|tb_plot_extractor|-DSCAN_LIMIT_CASE|localparam int SCAN_LIMIT = 8192;|localparam int SCAN_LIMIT = 8193;"
   "packet_tee|tb_packet_tee||(copy_free[port] >= 13'(packet_length))|(copy_free[port] > 13'(packet_length))"
   "packet_tee|tb_packet_tee||assign lost = copy_valid & ~copy_ready;|assign lost = 2'b00;"
+  "packet_tee|tb_packet_tee||copy_open[port] && copy_link[port] &&|copy_open[port] &&"
   "clutter_normalizer|tb_clutter_normalizer||!write_issued && !write_lost && !read_lost|!write_issued && !write_lost"
   "clutter_normalizer|tb_clutter_normalizer||if (stalled && waiting_read) read_lost <= 1'b1;|if (1'b0) read_lost <= 1'b1;"
   # Reset values that only matter after a reset in mid-traffic, since the

@@ -10,6 +10,7 @@ module tb_packet_tee;
   logic             packet_last = 1'b0;
   logic [10:0]      packet_length = '0;
   logic [1:0]       copy_open = '0;
+  logic [1:0]       copy_link = '0;
   logic [1:0][12:0] copy_free = '0;
   logic [1:0]       copy_valid, copy_ready, copy_last, copy_dropped_pulse;
   logic [1:0][7:0]  copy_data;
@@ -32,12 +33,13 @@ module tb_packet_tee;
     @(negedge clk);
     for (int port = 0; port < 2; port++) begin
       copy_open[port] = ($urandom_range(0, 5) != 0);
+      copy_link[port] = ($urandom_range(0, 5) != 0);
       case ($urandom_range(0, 3))
         0: copy_free[port] = 13'(length);
         1: copy_free[port] = 13'(length - 1);
         default: copy_free[port] = 13'($urandom_range(0, 4096));
       endcase
-      take[port] = copy_open[port] && (int'(copy_free[port]) >= length);
+      take[port] = copy_open[port] && copy_link[port] && (int'(copy_free[port]) >= length);
       if (!take[port]) expected_drops[port]++;
     end
     for (int i = 0; i < length; i++) begin
@@ -60,8 +62,9 @@ module tb_packet_tee;
         expected_drops[close_port]++;
         take[close_port] = 1'b0;
       end
-      // Space and open levels may move during the packet without effect
+      // Space and link levels may move during the packet without effect
       copy_free = {13'($urandom), 13'($urandom)};
+      copy_link = 2'($urandom);
       packet_valid = 1'b0;
       if ($urandom_range(0, 3) == 0) @(negedge clk);
     end

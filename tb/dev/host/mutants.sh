@@ -15,6 +15,7 @@ faults=(
   "rtl/eth/eth_rx.sv|eth_port|assign fcs_ok = fcs_low && fcs_high && long_enough;|assign fcs_ok = long_enough;"
   "rtl/eth/eth_tx.sv|eth_port|if (reply_count >= 8'd23 && reply_header_ok && reply_count == reply_final) begin|if (reply_count >= 8'd23) begin"
   "rtl/eth/eth_tx.sv|eth_port|4'd4: sum_word = 16'h4011;|4'd4: sum_word = 16'h4010;"
+  "rtl/eth/eth_tx.sv|eth_port|else payload_discard <= payload_close;|else payload_discard <= 1'b0;"
   "rtl/control/boot_control.sv|boot_control|assign golden_range = flash_address[23:0] < UPDATE_START;|assign golden_range = flash_address[23:0] < 24'h700000;"
   "rtl/control/boot_control.sv|boot_control|if (GOLDEN && word_in == TRIAL_WORD) begin|if (GOLDEN && word_in == TRIAL_WORD && 1'b0) begin"
   "rtl/control/boot_control.sv|flash_page|register_address == 3'd2 && !busy_sent[1])|register_address == 3'd2 && !busy)"

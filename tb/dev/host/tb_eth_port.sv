@@ -20,7 +20,7 @@ module tb_eth_port;
   logic [3:0] txd, rxd = 4'hD;
   wire        mdio;
   port_config_t tx_config, rx_config;
-  logic       payload_valid = 1'b0, payload_ready, payload_last = 1'b0;
+  logic       payload_close = 1'b0, payload_valid = 1'b0, payload_ready, payload_last = 1'b0;
   logic [7:0] payload_data = '0;
   logic       reply_valid = 1'b0, reply_ready, reply_last = 1'b0;
   logic [7:0] reply_data = '0;
@@ -36,7 +36,7 @@ module tb_eth_port;
     .tx_clk, .tx_reset, .rx_clk(rx_clk_out), .rx_reset, .control_clk, .control_reset,
     .txc, .tx_ctl, .txd, .rxc, .rx_ctl, .rxd, .mdc, .mdio, .phy_reset_n, .phy_int_n(1'b1),
     .rx_clk_out, .mdio_write(1'b0), .mdio_write_data('0), .mdio_command(), .mdio_status(), .tx_config, .rx_config,
-    .payload_valid, .payload_ready, .payload_data, .payload_last,
+    .payload_close, .payload_valid, .payload_ready, .payload_data, .payload_last,
     .reply_valid, .reply_ready, .reply_data, .reply_last,
     .command_valid, .command_ready, .command_data, .command_last,
     .link_up, .tx_packets_pulse, .rx_packets_pulse, .rx_dropped_pulse);
@@ -235,7 +235,7 @@ module tb_eth_port;
   endtask
 
   // Reply and payload streams in the transmit clock
-  task automatic push_stream(input bit reply, input logic [7:0] bytes [$]);
+  task automatic push_stream(input bit reply, input logic [7:0] bytes [$], input bit cut = 1'b0);
     foreach (bytes[i]) begin
       @(negedge tx_clk);
       if (reply) begin
@@ -243,7 +243,7 @@ module tb_eth_port;
         @(posedge tx_clk);
         while (!reply_ready) @(posedge tx_clk);
       end else begin
-        payload_valid = 1'b1; payload_data = bytes[i]; payload_last = (i == bytes.size() - 1);
+        payload_valid = 1'b1; payload_data = bytes[i]; payload_last = !cut && (i == bytes.size() - 1);
         @(posedge tx_clk);
         while (!payload_ready) @(posedge tx_clk);
       end
@@ -371,6 +371,35 @@ module tb_eth_port;
     push_stream(1'b0, bytes);
     #3000;
     check(sent.size() == 0, "packet with a wrong count was sent");
+
+    // A packet cut by a close of the FIFO's transmit side is dropped, and the
+    // next one goes out whole
+    video_bytes(bytes, 600);
+    payload = bytes[0:299];
+    push_stream(1'b0, payload, 1'b1);
+    payload_close = 1'b1;
+    repeat (16) @(negedge tx_clk);
+    payload_close = 1'b0;
+    video_bytes(bytes, 40);
+    push_stream(1'b0, bytes);
+    take_frame(body, "packet after a cut one");
+    check_udp(body, HOST_MAC, HOST_IP, DATA_PORT, DATA_PORT, bytes, "packet after a cut one");
+    #3000;
+    check(sent.size() == 0, "cut packet was sent");
+
+    // A close that rises with the last byte of a packet leaves it whole
+    video_bytes(bytes, 40);
+    fork
+      push_stream(1'b0, bytes);
+      begin
+        wait (payload_valid && payload_last);
+        payload_close = 1'b1;
+      end
+    join
+    repeat (16) @(negedge tx_clk);
+    payload_close = 1'b0;
+    take_frame(body, "packet ending as the close rises");
+    check_udp(body, HOST_MAC, HOST_IP, DATA_PORT, DATA_PORT, bytes, "packet ending as the close rises");
 
     // A reply waiting at the end of a packet goes before the next packet
     video_bytes(bytes, 1024);

@@ -83,7 +83,7 @@ module tb_host;
       .mdc(mdc[p]), .mdio(mdio[p]), .phy_reset_n(phy_reset_n[p]), .phy_int_n(1'b1),
       .rx_clk_out(rx_clk[p]), .tx_config(port_config[p]), .rx_config(port_config[p]),
       .mdio_write(mdio_write[p]), .mdio_write_data, .mdio_command(mdio_command[p]), .mdio_status(mdio_status[p]),
-      .payload_valid(1'b0), .payload_ready, .payload_data(8'h00), .payload_last(1'b0),
+      .payload_close(1'b0), .payload_valid(1'b0), .payload_ready, .payload_data(8'h00), .payload_last(1'b0),
       .reply_valid(tx_reply_valid), .reply_ready(tx_reply_ready), .reply_data(tx_reply_data), .reply_last(tx_reply_last),
       .command_valid(rx_command_valid), .command_ready(rx_command_ready), .command_data(rx_command_data),
       .command_last(rx_command_last),

@@ -236,3 +236,18 @@ f4f2551 seed 1  1   0.972 clk_tx  Ethernet A        u_payload_fifo_a row read re
 ```
 
 The update clock passed on both seeds here and failed on both in run V, although no update-clock logic changed, so that gain is placement and says nothing about the sequencer. Seeds 2 and 3, grade 8 and hold analysis were not run. The `pop` term from the port's ready still feeds the prefetch places and `places_full`, and on seed 4 here it comes 20th, with 1.50 ns of slack from a port flop into a place of FIFO B, where seed 4 of run V had it worst.
+
+## Packet discard on a transmit-side close
+
+The port now takes the close of its payload FIFO's transmit side (`payload_close`, the slice copy of `close_tx_?_update` in `tbd_top`) into one flop, `payload_discard`, which clears `payload_count` when no byte is being taken. The harness drives it from a spare pin. `flow/ooc/eth.sh` with `SPEED=7`, seeds 1 and 2, was run on a clean export of 88940ab (before) and on the tree of the commit that adds this section (after). Figures are MHz after routing.
+
+| Seed | Run | Loop TX | Loop RXC | Pins TX | Pins RXC | Control (loop, pins) | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | before | 194.86 | 179.79 | 186.74 | 172.12 | 248.57, 208.51 | passes |
+| 2 | before | 196.39 | **161.94** | 185.94 | 177.30 | 207.68, 224.47 | fails |
+| 1 | after | 169.95 | 168.58 | 199.76 | 195.58 | 232.61, 222.52 | passes |
+| 2 | after | 193.16 | 188.39 | 194.17 | 193.20 | 237.81, 215.05 | passes |
+
+Before the change the worst transmit path of three runs started at `read_address`. After it, three of the four start at `payload_count` and run through a carry chain and three LUTs into `payload_complete`, whose logic the change does not touch (loop seed 1: 2.33 ns logic, 3.55 ns routing, 0.12 ns of slack at 166.67 MHz and 2.12 ns at 125 MHz). `eth_port` alone goes from 1,688 to 1,681 LUT4 and from 2,026 to 2,027 flops.
+
+The RXC miss of seed 2 before the change lies in the receive path, which this change leaves alone, and it passes after it, so it is placement. Grade 8, seeds 3 and 4 and the payload run were not run.
