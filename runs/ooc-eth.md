@@ -249,3 +249,18 @@ The receiver now keeps its ring room from the start of a frame to its commit, co
 | 2 | after | 191.46 | 189.32 | 201.13 | 180.08 | 209.03, 243.84 | passes |
 
 The miss of seed 2 before the change is the receive byte into the field checks (`u_rgmii_rx.data` into `u_rx`, 1.29 ns logic, 3.52 ns routing), which the change does not touch, so both results are placement. After the change the lowest figure is loop TX on seed 1, from `payload_count` in the packet intake of `eth_tx` (2.33 ns logic, 3.42 ns routing). `eth_port` alone grows from 1,688 to 1,691 LUT4 and from 2,026 to 2,034 flops. Grade 8, seed 3 and the whole image were not run.
+
+## Packet discard on a transmit-side close
+
+The port now takes the close of its payload FIFO's transmit side (`payload_close`, the slice copy of `close_tx_?_update` in `tbd_top`) into one flop, `payload_discard`, which clears `payload_count` when no byte is being taken. The harness drives it from a spare pin. `flow/ooc/eth.sh` with `SPEED=7`, seeds 1 and 2, was run on a clean export of 88940ab (before) and on the tree of the commit that adds this section (after). Figures are MHz after routing.
+
+| Seed | Run | Loop TX | Loop RXC | Pins TX | Pins RXC | Control (loop, pins) | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | before | 194.86 | 179.79 | 186.74 | 172.12 | 248.57, 208.51 | passes |
+| 2 | before | 196.39 | **161.94** | 185.94 | 177.30 | 207.68, 224.47 | fails |
+| 1 | after | 169.95 | 168.58 | 199.76 | 195.58 | 232.61, 222.52 | passes |
+| 2 | after | 193.16 | 188.39 | 194.17 | 193.20 | 237.81, 215.05 | passes |
+
+Before the change the worst transmit path of three runs started at `read_address`. After it, three of the four start at `payload_count` and run through a carry chain and three LUTs into `payload_complete`, whose logic the change does not touch (loop seed 1: 2.33 ns logic, 3.55 ns routing, 0.12 ns of slack at 166.67 MHz and 2.12 ns at 125 MHz). `eth_port` alone goes from 1,688 to 1,681 LUT4 and from 2,026 to 2,027 flops.
+
+The RXC miss of seed 2 before the change lies in the receive path, which this change leaves alone, and it passes after it, so it is placement. Grade 8, seeds 3 and 4 and the payload run were not run.
