@@ -91,6 +91,9 @@ A scene is a text file of ``key = value`` lines, with ``#`` comments. Positions 
    * - ``preload``
      - 
      - ``scan row rows``, start from the stores left by the scans before that row (scan 2 or later) and run ``rows`` rows, with no events
+   * - ``overrun``
+     - 
+     - ``scan row``, a row that closes while another still waits for the lanes. It is dropped as invalid, so it gives a video packet with flags 0 and one window shift and prefetch. The scene's timing must make the overrun certain, and the testbench fails when the sequencer drops any other row or a different number of rows
 
 SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at that cell. Returns clip at 65,535.
 
@@ -115,12 +118,18 @@ SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at tha
    * - ``antenna_stop``
      - ACP intervals
      - every later ACP edge is late by that many intervals
+   * - ``acp_intervals``
+     - intervals in us
+     - the ACP edges after the row's first edge come at these intervals, whole control cycles each, and then at ``acp_interval_us`` again
    * - ``reset``
      - domain, port
      - ``CONTROL`` write of bit 8 to 13 (``update``, ``sdram_a``, ``sdram_b``, ``link``, ``eth_a``, ``eth_b``), then a read of ``ID`` and the next three registers 8 us later on the reset port, or on the sending port for the other domains
    * - ``read``, ``write``
      - port, register, count or values
      - one command
+   * - ``write_at``, ``reset_at``
+     - time in us, then as for ``write`` or ``reset``
+     - that command at that time after the row's first edge, outside the row's 4 us slots
    * - ``duplicate_read``, ``duplicate_write``
      - delay in ns, register, count or values
      - one command sent on port A and, after the delay, on port B with the same sequence number
@@ -137,7 +146,9 @@ SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at tha
      - ppm, or port and ppm
      - clock drift for the testbench
 
-Commands placed in one row go out 35 us into the row and 4 us apart. The generator refuses a scene in which a sweep starts or ends within 5 us of an ACP edge. Datapath registers may only be written before azimuth lock, and the generator refuses a scene that writes them later, changes a port address or clears integrate enable.
+Commands placed in one row go out 35 us into the row and 4 us apart. The generator refuses a scene in which a sweep starts or ends within 5 us of an ACP edge. Datapath registers other than ``VIDEO_SHIFT`` may only be written before azimuth lock, and the generator refuses a scene that writes them later, changes a port address or clears integrate enable.
+
+A ``VIDEO_SHIFT`` write after lock takes effect at a row boundary whose place depends on RTL latency. The generator applies it from the first row that closes after the write executes. The checker lets every row that closes from 400 us before the write to 10 us after it use the old or the new shift, but one shift for the whole packet, so a packet that changes shift between cells fails.
 
 Land, blanking and the mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +375,7 @@ At the testbench grid a row is 120 us (ACP every 60 us). Sweeps start 10 and 70 
 Run files
 ---------
 
-``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b``, ``end_ns``, ``image`` (``golden`` or ``update``) and ``boot_timeout_ns``. A boot folder has only the last nine.
+``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b``, ``end_ns``, ``image`` (``golden`` or ``update``) and ``boot_timeout_ns``, and one ``overrun`` line with the visit of each declared overrun row. A boot folder has only the nine from ``command_port`` to ``boot_timeout_ns``.
 
 ``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start``, ``mask_preload <page> <select>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
 
@@ -383,6 +394,8 @@ A preloaded scene starts at the even ACP edge of its first row, moved by whole r
      - Content
    * - ``az_bits``, ``range_bits``, ``settings``, ``end_ns``
      - grid, datapath registers (``ALPHA ZBIAS ZCLIP CLUTTER_SHIFT THRESHOLD VIDEO_SHIFT``), end time
+   * - ``setting <time_ns> <address> <value>``
+     - a ``VIDEO_SHIFT`` write after lock and the time it executes
    * - ``port_down <a|b> <begin> <end>``
      - times in which that port may lose frames
    * - ``row <n> <visit> <valid> <abandoned> <marks> <open_ns> <close_ns> <sweeps> <sweep>...``
@@ -419,7 +432,7 @@ Rows near a disruption cannot be predicted to the row, so the generator marks th
      - Rule
    * - full (1)
      - start-up, from 2 rows before an azimuth loss to 1 row after relock, from 1 row before a watchdog expiry or link reset to 2 rows after the next good sweep, from 1 row before a link stop to 4.5 ms after its restart, and about 8 rows around each update and SDRAM reset
-     - the row-valid flag and predecessor bits come from the image's video packet and the rows are rerun with them. Video and plots are optional but compared when present. Invalid packets of rows the image numbered itself are accepted if their video is zero. No video at all means the row was abandoned, and its stores are taken as unknown.
+     - the row-valid flag and predecessor bits come from the image's video packet and the rows are rerun with them. Video and plots are optional but compared when present. Invalid packets of rows the image numbered itself are accepted if their video is zero. No video at all means the row was abandoned, and its stores are taken as unknown, unless it had no good sweep, because such a row is never normalized.
    * - bits (2)
      - the next-scan readers of a full row (visit + ``NAZ`` - 2 to + 2)
      - predecessor bits come from the image, everything else is compared
@@ -492,7 +505,8 @@ Limits
 * The backtrack queue is modelled as empty at the start of every row, so ``DROPPED_QUEUE`` is never predicted.
 * Counters and ``STATUS`` are not predicted. Boot control is predicted only in boot scenes, and the datapath scenes write no boot register.
 * ``CONTROL`` bit 0 at 0 is not modelled, and scenes keep it at 1.
-* Datapath register writes are only allowed before azimuth lock, because the row at which they take effect depends on RTL latency.
+* Datapath register writes other than ``VIDEO_SHIFT`` are only allowed before azimuth lock, because the row at which they take effect depends on RTL latency. ``THRESHOLD`` could be treated like ``VIDEO_SHIFT``, with old and new detections compared for the rows near a write, but the checker does not do that yet.
+* An overrun is not predicted from the lane timing. A scene declares its overrun rows.
 * A reset of the control domain (PLL lock loss) is only in boot scenes, which have no radar traffic.
 * Boot scenes stand the update bitstream in with one page and a CRC, and run the update timeout at 2 ms.
 * The framer drops lock after four bad sweeps in a row. Scenes send at most three.

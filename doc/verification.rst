@@ -825,6 +825,8 @@ A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_
    * - ``+sdram_b_reset_at_edge=<offset_ns>:<cycles>``
      - The scene's one SDRAM B reset is held in its port's command FIFO and let go ``offset_ns`` after the next ACP edge that starts a row. The control domain must count the loss exactly ``cycles`` control cycles after the antenna state of that edge changed, while that state is still crossing to the update domain, or the run fails. The offset stands for the fixed time from the FIFO to the loss count (about 1.2 us), so a change of that time fails the run rather than moving the loss. ``mask_switch_none`` lets go 820 ns before the edge and asks for 2 cycles.
 
+   * - ``+row_packets``
+     - Every row that the binner closes must close once, be counted once in ``ROWS_VALID`` or ``ROWS_INVALID`` (the count that comes with its announcement to the extractor) and give exactly one video packet on each port, read back from ``received.txt`` at the end. Rows closed from 400 us before an update reset to its end, and rows closed in the last two row periods and 400 us, may lack a packet. Declared overrun rows (the model's ``overrun`` key) are checked in every run: each row dropped by the sequencer must be declared, and ``ROWS_OVERRUN`` must count as many as the scene declares. See Update-side scenes.
    * - ``+mask_host=<case>:<n>``
      - The testbench's own host runs a case after the ``n``-th SDRAM B reset of the scene (``stream``, ``lost``, ``race``) or after the ``n``-th restart of the board oscillator (``stream_control``), counted from 0 (Testbench host below).
 
@@ -1014,6 +1016,39 @@ Bus B takes byte addresses, as the clutter row read has always used, and every m
 
 The stage ``normalizer-mask`` runs both targets in CI. The testbench has not been run under Icarus or on the netlist, the normalizer's line coverage was not measured with it, and the mutants were not run again on e593c01. The normalizer's own back-pressure on the mask stream was never exercised, because its ready stays high whenever a word can arrive.
 
+Update-side scenes
+------------------
+
+Four scenes check what the update side sends around update resets, overruns and ``VIDEO_SHIFT`` writes. Near an update reset or a loss of lock the checker takes the image's own rows and lets packets go, so the model comparison alone cannot see a lost or repeated packet there, and the scenes run with ``+row_packets``. They were written from the specification (Binning, Row flow) and the interface specification (Registers, Outcomes of resets at the ports). ``make -C tb update-cases`` runs them, and they are in the coverage run's ``CASES``. Every one of them fails on the present RTL and is a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Scene
+     - Case and rule
+     - Result on the RTL of commit 88940ab
+   * - ``update_cut``
+     - lock lost at a missing pulse of row 4 of scan 0, so the rows after it are invalid and leave the lanes at once. An update reset reaches the image 1.5 us after the edge that closes row 10, while that row's packet goes into the port buffers. Row 10's packet may be lost, row 11 (open at the reset and reopened) and every later row must give one packet on each port
+     - fails, 2 testbench errors: ``rotation 1 row 11 closed at 2280145 ns and sent no video packet`` on ports a and b. Model comparison 154 passed, 0 failed, 168 s
+   * - ``update_overrun``
+     - rows of 61, 61, 63 and 52 us after row 9 of scan 1, so row 13 closes while row 12 still waits and is dropped (``overrun = 1 13``). Row 13 must give a packet with flags 0, and rows 14 to 18 compute with the scan 0 rows of their window, all valid (flags bits 12:8 at 0x1F)
+     - fails, 2 testbench errors (``rotation 2 row 13 closed at 6057145 ns and sent no video packet`` on ports a and b), and model comparison 144 passed, 12 failed: row 13 missing and rows 14 to 18 differing from byte 10 on both ports, whose flags bits 12:8 read 0x00, 0x10, 0x18, 0x1C and 0x1E. The dropped row was the declared one (1 overrun seen). 172 s
+   * - ``update_video_shift``
+     - ``VIDEO_SHIFT`` written 32 times in scan 1, alternately 9 and 2, each 0.7 us later in its row than the one before, from 70 us after the close of row 0. Every video packet must be at one shift, old or new
+     - fails, model comparison 183 passed, 6 failed: rows 25, 26 and 27 of rotation 2 on both ports. Row 25 has cells 0 to 21 at shift 9 and 34 on at shift 2, row 26 cells 2 to 106 at 2 and 110 on at 9, row 27 cells 6 to 186 at 9 and 188 on at 2 (cells that read the same at both shifts in between). 160 s
+   * - ``update_reopen``
+     - four pulses missing after row 20 of scan 0, so lock is lost and row 20 closes invalid, then an update reset 150 us after that row's first edge with no pulse coming. The visit must close once, and the first row to open is row 21
+     - fails, 4 testbench errors: ``rotation 1 row 20 closed a second time``, counted a second time, and a second video packet of it on ports a and b. Model comparison 158 passed, 0 failed, because the second packet is invalid and zero inside the reset window. 185 s
+
+The overrun margins come from the lanes. On the present RTL the video packets of rows 9 to 12 leave 84.28 us apart, the lanes' time for one row, and a row leaves the waiting slot when the lanes finish the row before it, a few microseconds before that row's packet leaves. Row 12 closes 6.8 us after row 10's packet leaves, so row 11 has left the slot, and row 13 closes 25.4 us before row 11's packet leaves, so row 12 still waits. The ACP intervals stay inside the lock window, with the first 30.5 us interval 25 control cycles above half the filtered period of 60 us and every later one at least 2.3 us inside, and every edge keeps 5 us from every sweep, which the generator checks.
+
+A copy of ``smoke`` with ``+row_packets`` passes on that RTL (162 passed, 0 testbench errors, 79 closed rows checked), so the check holds on a clean scene. ``update_cut`` with its reset 60 us after the row edge, where no packet is cut, also passed (158 passed, 0 testbench errors).
+
+In ``update_video_shift`` 26 packets on port a were whole at one shift in rows where the two shifts give different bytes, and 16 of them used the shift that the generator did not pick and passed as the other alternative. The checker does not hold the image to a particular row boundary, only to one shift a packet.
+
+Not run: a ``THRESHOLD`` write during a row's scan, because the checker has no alternatives for plots yet (model documentation, Limits), any of the four under Icarus or on the netlist, and the coverage run with them. ``mask_overrun`` declares no overrun rows and stays outside ``MASK_CASES``, because on the present RTL it would fail like ``update_overrun``.
+
 Release runs
 ------------
 
@@ -1042,7 +1077,7 @@ These are make targets in ``tb/Makefile``, outside CI.
 Open items and weaknesses
 -------------------------
 
-* Of the 181 lines that the coverage run misses, 50 are in the files without coverage data. Most of the others cannot be reached from the pins or never run in simulation: the default arms of state machines, functions that are only evaluated at elaboration (the hypothesis table checks of ``lane_core``, the remainder table of ``row_sequencer``), the case arms of the register bus's address check, which Verilator does not count because the function is called from a continuous assignment, and the register bus paths listed below. The row overrun and drop path of ``row_sequencer`` and the restarts around it (about 20 lines) run only when a row closes before the lanes have finished the one before, which no scene does, and neither does a scene send a frame with a broken preamble or misalign the link lanes after lock.
+* Of the 181 lines that the coverage run misses, 50 are in the files without coverage data. Most of the others cannot be reached from the pins or never run in simulation: the default arms of state machines, functions that are only evaluated at elaboration (the hypothesis table checks of ``lane_core``, the remainder table of ``row_sequencer``), the case arms of the register bus's address check, which Verilator does not count because the function is called from a continuous assignment, and the register bus paths listed below. The row overrun and drop path of ``row_sequencer`` and the restarts around it (about 20 lines) run only when a row closes before the lanes have finished the one before, which no scene of that run does (``update_overrun`` does, and was not in it), and neither does a scene send a frame with a broken preamble or misalign the link lanes after lock.
 * The PHY model sends RXC and its data together, as the interface specification now asks, and drives RXC a fixed lag late to stand in for the clock network of the FPGA, which the zero-delay RTL does not have. The capture margin therefore comes from the timing budget and the capture testbench of ``tb/dev/eth``, not from the pin-level scenes.
 * The flash model covers single-bit SPI only.
 * The update-domain reset has no pin-level first-cycle access. The control-domain reset (PLL lock loss) is exercised only in boot scenes, which carry no radar traffic, so the datapath's restart after it is not compared with the model.

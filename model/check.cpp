@@ -28,6 +28,7 @@ struct Frame {
 struct ExpectedRow {
   int index;
   int64_t visit;
+  int64_t close = 0;
   bool valid, abandoned;
   int marks;
   std::vector<int> sweeps;
@@ -93,6 +94,7 @@ int check_main(int argc, char **argv) {
   std::vector<Item> items;
   std::vector<ReplyLine> replies;
   std::vector<PortDown> port_down;
+  std::vector<SettingChange> setting_changes;
   std::set<int> optional_groups;
   bool boot = false, boot_programn = false, boot_next_golden = true, boot_flash_end = false;
   int64_t programn_lo = 0, programn_hi = 0;
@@ -122,12 +124,16 @@ int check_main(int argc, char **argv) {
         ok = bool(in >> port >> down.begin >> down.end);
         down.port = port == "b";
         port_down.push_back(down);
+      } else if (word == "setting") {
+        SettingChange change{};
+        ok = bool(in >> change.time >> change.address >> change.value) && change.address == 0x015;
+        setting_changes.push_back(change);
       } else if (word == "row") {
         Item item{STREAM_ROW, {}};
         int valid = 0, abandoned = 0, count = 0;
-        int64_t open = 0, close = 0;
-        ok = bool(in >> item.row.index >> item.row.visit >> valid >> abandoned >> item.row.marks >> open >> close >>
-                  count);
+        int64_t open = 0;
+        ok = bool(in >> item.row.index >> item.row.visit >> valid >> abandoned >> item.row.marks >> open >>
+                  item.row.close >> count);
         item.row.valid = valid;
         item.row.abandoned = abandoned;
         for (int n = 0; ok && n < count; n++) {
@@ -335,7 +341,20 @@ int check_main(int argc, char **argv) {
       tally.fail(error.what());
     }
   }
-  std::map<int, std::vector<uint8_t>> video_of;  // by stream item, visits can repeat while unlocked
+  // Video by stream item, visits can repeat while unlocked. A row near a
+  // VIDEO_SHIFT write may use the old or the new shift, but one for the
+  // whole packet.
+  std::map<int, std::vector<std::vector<uint8_t>>> video_of;
+  auto shifts_of = [&](int64_t close) {
+    std::set<int> shifts;
+    int shift = settings.video_shift;
+    for (const SettingChange &change : setting_changes) {
+      if (change.time <= close - 10000) shift = int(change.value);
+      else if (change.time <= close + 400000) shifts.insert(int(change.value));
+    }
+    shifts.insert(shift);
+    return shifts;
+  };
   std::map<int64_t, std::vector<uint8_t>> plots_of;
   std::map<int64_t, int> marks_of;
   std::set<int64_t> dropped;
@@ -355,7 +374,7 @@ int check_main(int argc, char **argv) {
         RowInput input;
         input.visit = row.visit;
         input.valid = row.valid;
-        input.written_unknown = row.abandoned;
+        input.written_unknown = row.abandoned && !row.sweeps.empty();
         std::vector<const std::vector<uint16_t> *> row_sweeps;
         for (int sweep : row.sweeps) {
           if (sweep < 0 || size_t(sweep) >= sweeps.size()) {
@@ -390,7 +409,7 @@ int check_main(int argc, char **argv) {
             }
           } else {
             input.valid = false;
-            input.written_unknown = true;
+            input.written_unknown = !row.sweeps.empty();
             pushed = false;
           }
         } else if ((row.marks & MARK_BITS) && image) {
@@ -401,7 +420,10 @@ int check_main(int argc, char **argv) {
         RowOutput output = integrator.process(input);
         if (output.inconsistent)
           tally.fail(key_text(row.visit, naz) + ": image marks a predecessor valid that was never stored");
-        video_of[int(n)] = integrator.video_packet(output);
+        for (int shift : shifts_of(row.close)) {
+          integrator.settings.video_shift = shift;
+          video_of[int(n)].push_back(integrator.video_packet(output));
+        }
         if (pushed) {
           held.insert(row.visit);
           take(integrator.extract(output));
@@ -459,8 +481,9 @@ int check_main(int argc, char **argv) {
       }
       Frame *frame = it->second;
       frame->used = true;
-      const auto &want = video_of[row_items[k]];
-      if (frame->payload == want) {
+      const auto &choices = video_of[row_items[k]];
+      const auto &want = choices.front();
+      if (std::find(choices.begin(), choices.end(), frame->payload) != choices.end()) {
         tally.pass();
       } else {
         size_t at = 0;

@@ -155,12 +155,17 @@ void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep
   // Rows whose clutter write may be lost carry the map value, so both outcomes agree
   std::map<int, std::pair<int64_t, std::vector<uint16_t>>> exact;
   const RowOutput nothing;
+  size_t changes = 0;
   for (const StreamItem &item : run.stream) {
     std::vector<RowPackets> packets;
     switch (item.kind) {
       case STREAM_ROW: {
         const ClosedRow &row = run.rows[item.row];
         int azimuth = int(row.visit % naz);
+
+        // A VIDEO_SHIFT written after lock takes effect from the next row to close
+        for (; changes < run.setting_changes.size() && run.setting_changes[changes].time <= row.close_time; changes++)
+          integrator.settings.video_shift = int(run.setting_changes[changes].value);
         if (row.marks & MARK_EXACT) {
           auto it = exact.find(azimuth);
           if (it == exact.end() || row.visit - it->second.first > naz + 2) {
@@ -184,7 +189,8 @@ void synthesize_and_process(const Scene &scene, Run &run, int threads, bool keep
         RowInput input;
         input.visit = row.visit;
         input.valid = row.valid;
-        input.written_unknown = row.abandoned;
+        // A row with no good sweep is never normalized, so a reset leaves nothing of it
+        input.written_unknown = row.abandoned && !row.sweeps.empty();
         input.x = bin_row(sweeps, nr);
         apply_mask(row, input);
         RowOutput output = integrator.process(input);
@@ -372,6 +378,8 @@ int generate_main(int argc, char **argv) {
     if (preload) expected << "preload\n";
     for (const PortDown &down : run.port_down)
       expected << "port_down " << (down.port ? "b " : "a ") << down.begin << " " << down.end << "\n";
+    for (const SettingChange &change : run.setting_changes)
+      expected << "setting " << change.time << " " << change.address << " " << change.value << "\n";
     for (const auto &line : lines) expected << line << "\n";
     write_replies(expected, run);
     expected << "end\n";

@@ -42,7 +42,7 @@ const std::vector<std::string> &event_kinds() {
       "crc_error", "link_stop", "acp_drop", "acp_extra", "antenna_stop", "reset", "read", "write",
       "duplicate_read", "duplicate_write", "collide", "late_copy", "malformed", "link_ppm", "rx_ppm",
       "raw", "write_page", "clock_stop", "clock_start", "power_cycle", "end", "mask_open", "mask_load",
-      "mask_close", "mask_readback", "mask_select"};
+      "mask_close", "mask_readback", "mask_select", "acp_intervals", "write_at", "reset_at"};
   return kinds;
 }
 
@@ -206,6 +206,9 @@ Scene Scene::load(const std::string &path) {
       scene.mask_preload_page = int(scene.mask_preload_select & 3) - 1;
       if (scene.mask_preload_page < 0)
         throw std::runtime_error(path + " line " + std::to_string(line) + ": mask_preload needs page 0 or 1");
+    } else if (key == "overrun") {
+      need(2);
+      scene.overruns.emplace_back(int(to_int(value[0], line)), int(to_int(value[1], line)));
     } else if (std::find(event_kinds().begin(), event_kinds().end(), key) != event_kinds().end()) {
       need(2);
       SceneEvent event;
@@ -233,7 +236,8 @@ Scene Scene::load(const std::string &path) {
   static const std::vector<std::string> boot_only = {"raw", "write_page", "clock_stop", "clock_start",
                                                      "power_cycle", "end"};
   static const std::vector<std::string> datapath_only = {"crc_error", "link_stop", "acp_drop", "acp_extra",
-                                                         "antenna_stop", "reset", "collide", "link_ppm", "rx_ppm"};
+                                                         "antenna_stop", "reset", "collide", "link_ppm", "rx_ppm",
+                                                         "acp_intervals", "write_at", "reset_at"};
   for (const SceneEvent &event : scene.events) {
     const auto &refused = scene.boots ? datapath_only : boot_only;
     if (std::find(refused.begin(), refused.end(), event.kind) != refused.end())
@@ -241,6 +245,7 @@ Scene Scene::load(const std::string &path) {
                                (scene.boots ? "a boot scene" : "a scene without boots"));
   }
   if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
+  if (scene.boots && !scene.overruns.empty()) throw std::runtime_error(path + ": a boot scene has no overrun rows");
   if (scene.boots && (!scene.land.empty() || !scene.blank.empty()))
     throw std::runtime_error(path + ": a boot scene has no land or blanking sectors");
   if (scene.mask_preload_page >= 0 && scene.preload_scan < 0)
@@ -492,7 +497,28 @@ Run simulate(const Scene &scene) {
       if (event.args.empty()) throw std::runtime_error("antenna_stop needs a count of ACP intervals");
       stops[edge_index(event.scan, event.row)] += to_int(event.args[0], event.line) * acp;
     }
-  auto edge_time = [&](int64_t m) { return first_edge + m * acp + delay_before(m); };
+  // Edges after the even edge of a row can follow their own intervals
+  std::vector<std::pair<int64_t, std::vector<int64_t>>> interval_runs;
+  for (const SceneEvent &event : scene.events)
+    if (event.kind == "acp_intervals") {
+      if (event.args.empty() || preload) throw std::runtime_error("line " + std::to_string(event.line) +
+                                                                  ": acp_intervals needs intervals and no preload");
+      std::vector<int64_t> intervals;
+      for (const std::string &text : event.args) {
+        int64_t interval = int64_t(std::llround(to_double(text, event.line) * 1000));
+        if (interval <= 0 || interval % CONTROL_NS)
+          throw std::runtime_error("line " + std::to_string(event.line) + ": ACP intervals are whole control cycles");
+        intervals.push_back(interval);
+      }
+      interval_runs.emplace_back(edge_index(event.scan, event.row), intervals);
+    }
+  auto edge_time = [&](int64_t m) {
+    int64_t time = first_edge + m * acp + delay_before(m);
+    for (const auto &run_of : interval_runs)
+      for (size_t k = 0; k < run_of.second.size() && run_of.first + int64_t(k) < m; k++)
+        time += run_of.second[k] - acp;
+    return time;
+  };
   auto row_time = [&](int scan, int row) { return edge_time(edge_index(scan, row)); };
   for (const SceneEvent &event : scene.events) {
     if (event.kind == "acp_drop") dropped.push_back(edge_index(event.scan, event.row) + 1);
@@ -610,12 +636,23 @@ Run simulate(const Scene &scene) {
 
   std::map<std::pair<int, int>, int> per_row;  // commands already placed in a row
   std::vector<std::pair<int64_t, int>> eth_resets;
-  for (const SceneEvent &event : scene.events) {
-    const std::string &kind = event.kind;
-    if (kind == "crc_error" || kind == "link_stop" || kind == "acp_drop" || kind == "acp_extra" ||
-        kind == "antenna_stop")
+  for (const SceneEvent &given : scene.events) {
+    if (given.kind == "crc_error" || given.kind == "link_stop" || given.kind == "acp_drop" ||
+        given.kind == "acp_extra" || given.kind == "antenna_stop" || given.kind == "acp_intervals")
       continue;
-    int64_t time = row_time(event.scan, event.row) + 35000 + 4000 * per_row[{event.scan, event.row}]++;
+    // A write or reset at a given time in the row takes no slot of it
+    SceneEvent event = given;
+    int64_t time;
+    if (given.kind == "write_at" || given.kind == "reset_at") {
+      double offset_us = to_double(event_arg(given, 0), given.line);
+      if (offset_us < 0) throw std::runtime_error("line " + std::to_string(given.line) + ": negative time in the row");
+      time = row_time(given.scan, given.row) + int64_t(std::llround(offset_us * 1000));
+      event.kind = given.kind.substr(0, given.kind.size() - 3);
+      event.args.erase(event.args.begin());
+    } else {
+      time = row_time(given.scan, given.row) + 35000 + 4000 * per_row[{given.scan, given.row}]++;
+    }
+    const std::string &kind = event.kind;
     const auto &args = event.args;
     auto arg = [&](size_t n) { return event_arg(event, n); };
     auto port_of = [&](const std::string &text) { return event_port(event, text); };
@@ -969,9 +1006,12 @@ Run simulate(const Scene &scene) {
         }
 
         // Register effects
-        for (uint32_t address = 0x010; address <= 0x015; address++)
-          if (registers.value(address) != before.value(address) && ever_locked)
-            throw std::runtime_error("a datapath register is written after azimuth lock");
+        // VIDEO_SHIFT acts only on packets, so it may change after lock
+        for (uint32_t address = 0x010; address <= 0x015; address++) {
+          if (registers.value(address) == before.value(address) || !ever_locked) continue;
+          if (address != 0x015) throw std::runtime_error("a datapath register is written after azimuth lock");
+          run.setting_changes.push_back(SettingChange{command.arrival, address, registers.value(address)});
+        }
         if ((registers.value(0x003) & 1) == 0) throw std::runtime_error("scenes keep integrate enabled");
         for (uint32_t address = 0x030; address <= 0x046; address++)
           if (RegisterFile::in_map(address) && (address & 15) <= 6 && registers.value(address) != before.value(address))
@@ -1041,6 +1081,16 @@ Run simulate(const Scene &scene) {
   settle(run.end_time);
   if (open >= 0) run.rows.pop_back();  // still open at the end
 
+  // Overrun rows are dropped as invalid, which the scene's timing decides
+  for (const auto &overrun : scene.overruns) {
+    int64_t visit = (scene.rotation_start + overrun.first + 1) * naz + overrun.second;
+    auto it = std::find_if(run.rows.begin(), run.rows.end(), [&](const ClosedRow &row) { return row.visit == visit; });
+    if (overrun.second < 0 || overrun.second >= naz || it == run.rows.end() || it->overrun)
+      throw std::runtime_error("overrun names no closed row, or one twice");
+    it->valid = false;
+    it->overrun = true;
+  }
+
   // Mask writes keep clear of north, and load rows wait for bus B to initialise
   for (int64_t write : mask_writes)
     for (int64_t north : norths)
@@ -1103,6 +1153,8 @@ Run simulate(const Scene &scene) {
       "param boot_timeout_ns " + std::to_string(boot_timeout_ns(scene)),
   };
   if (scene.rotation_start) run.params.push_back("param rotation_start " + std::to_string(scene.rotation_start));
+  for (const auto &row : run.rows)
+    if (row.overrun) run.params.push_back("param overrun " + std::to_string(row.visit));
   return run;
 }
 

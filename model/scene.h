@@ -80,6 +80,8 @@ struct Scene {
   // Preloaded scenes: a loaded page in use from before the first north
   int mask_preload_page = -1;
   uint32_t mask_preload_select = 0;  // MASK_SELECT value
+  // Rows that close while another waits for the lanes, as (scan, row)
+  std::vector<std::pair<int, int>> overruns;
   std::vector<SceneEvent> events;
 
   static Scene load(const std::string &path);
@@ -115,6 +117,7 @@ struct ClosedRow {
   uint32_t mask_select = 0;
   std::vector<uint32_t> mask;
   bool mask_cut = false;
+  bool overrun = false;
 };
 
 // Mask fields of a row's input to the integrator
@@ -145,6 +148,13 @@ struct PortDown {
   int64_t begin, end;
 };
 
+// THRESHOLD or VIDEO_SHIFT written after lock, from its execution on
+struct SettingChange {
+  int64_t time;
+  uint32_t address;
+  uint32_t value;
+};
+
 struct Run {
   Grid grid;
   Settings settings;
@@ -154,6 +164,7 @@ struct Run {
   std::vector<StreamItem> stream;
   std::vector<ReplyGroup> replies;
   std::vector<PortDown> port_down;
+  std::vector<SettingChange> setting_changes;
   std::vector<std::string> timeline;
   std::vector<std::string> params;
 };

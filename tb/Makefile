@@ -33,7 +33,7 @@ ICARUS := iverilog -g2012
 
 UNITS := board_models block_ram async_fifo sync_fifo register_slice bus_sync counter_bank antenna_sync register_bus lane_array
 
-.PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid full-grid-preload coverage netlist \
+.PHONY: all unit unit-until-fail top model lanes boot-cases update-cases release full-grid full-grid-preload coverage netlist \
         netlist-smoke four-state \
         $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
@@ -134,10 +134,16 @@ endif
 BOOT_CASES := boot flash pll_loss
 MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_loss_waiting \
   mask_pll_waiting mask_two_switches mask_switch_none mask_host mask_host_stream mask_host_control
-CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
+# Packets around update resets, overruns and VIDEO_SHIFT writes, which fail
+# on the present RTL (doc/verification.rst, Update-side scenes)
+UPDATE_CASES := update_cut update_overrun update_video_shift update_reopen
+CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES) $(UPDATE_CASES)
 
 boot-cases: $(MODEL)
 	$(ROOT)/tests/run_case.sh $(BOOT_CASES)
+
+update-cases: $(MODEL)
+	$(ROOT)/tests/run_case.sh $(UPDATE_CASES)
 
 # Release runs, outside CI, meant for make -j
 

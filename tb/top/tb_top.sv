@@ -151,6 +151,8 @@ module tb_top #(
   // Scene files
   string       case_dir;
   int          rotation_start = 0;
+  longint      row_period_ns = 0;
+  longint      overrun_visits [$];
   string       timeline [$];
   logic [15:0] samples [];
   int          sweep_start [$];
@@ -220,12 +222,16 @@ module tb_top #(
           if (text.atoi() != longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ)
             fail($sformatf("config boot timeout %s ns, build %0d ns", text, longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ));
 `endif
+        end else if (name == "row_period_ns") begin
+          row_period_ns = text.atoi();
+        end else if (name == "overrun") begin
+          overrun_visits.push_back(text.atoi());
         end else if (name == "rotation_start") begin
           rotation_start = text.atoi();
 `ifdef NETLIST
           fail("a preset rotation count needs the RTL, the netlist has no path to load it");
 `endif
-        end else if (name != "acp_interval_ns" && name != "row_period_ns" && name != "sweep_period_ns"
+        end else if (name != "acp_interval_ns" && name != "sweep_period_ns"
                  && name != "sweep_words" && name != "link_watchdog" && name != "host_port" && name != "end_ns")
           fail({"unknown config parameter: ", line});
       end else begin
@@ -1483,6 +1489,130 @@ module tb_top #(
     if (programn_time >= 0) $display("tb: PROGRAMN pulled at %0d ns, the %s image loads next", programn_time, next);
   endtask
 
+  // Row packets. With +row_packets every row that the binner closes must give
+  // exactly one video packet on each port and be counted once, which the
+  // model comparison cannot see where it takes the image's own rows around
+  // an update reset or a loss of lock. Rows closed from 400 us before an
+  // update reset to its end may be lost, as may rows closed in the last two
+  // row periods and 400 us of the run. A scene's declared overrun rows must
+  // be exactly those that the sequencer drops.
+  bit row_packets_wanted = 1'b0;
+
+  initial row_packets_wanted = $test$plusargs("row_packets");
+
+`ifdef NETLIST
+  initial if (row_packets_wanted) fail("the row packet check needs the RTL");
+
+  task automatic check_row_packets();
+    if (overrun_visits.size() > 0) fail("declared overrun rows need the RTL");
+  endtask
+`else
+  longint closed_ns [longint];
+  longint reset_begin_ns [$];
+  longint reset_end_ns [$];
+  bit     counted [longint];
+  longint last_closed_visit = -1;
+  int     overruns_seen = 0;
+
+  function automatic bit declared_overrun(input longint visit);
+    foreach (overrun_visits[i]) if (overrun_visits[i] == visit) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint visit_of(input logic [15:0] rotation, input logic [10:0] azimuth);
+    return longint'(rotation) * (1 << AZ_BITS) + longint'(azimuth);
+  endfunction
+
+  always @(posedge dut.reset_update) reset_begin_ns.push_back($time);
+  always @(negedge dut.reset_update) reset_end_ns.push_back($time);
+
+  always @(negedge dut.clk_update) begin
+    longint visit;
+    if (dut.row_closed === 1'b1) begin
+      last_closed_visit = visit_of(dut.row_rotation, dut.row_azimuth);
+      if (row_packets_wanted && closed_ns.exists(last_closed_visit))
+        fail($sformatf("rotation %0d row %0d closed a second time", dut.row_rotation, dut.row_azimuth));
+      closed_ns[last_closed_visit] = $time;
+    end
+
+    // The counts of ROWS_VALID and ROWS_INVALID come with the row's announcement to the extractor
+    if (row_packets_wanted && (dut.rows_valid_pulse === 1'b1 || dut.rows_invalid_pulse === 1'b1)) begin
+      visit = visit_of(dut.u_sequencer.extract_row_rotation, 11'(dut.u_sequencer.extract_row_azimuth));
+      if (counted.exists(visit))
+        fail($sformatf("rotation %0d row %0d counted in ROWS_VALID or ROWS_INVALID a second time",
+                       dut.u_sequencer.extract_row_rotation, dut.u_sequencer.extract_row_azimuth));
+      counted[visit] = 1'b1;
+    end
+
+    if (dut.rows_overrun_pulse === 1'b1 && (row_packets_wanted || overrun_visits.size() > 0)) begin
+      overruns_seen++;
+      visit = last_closed_visit;
+      if (!declared_overrun(visit))
+        fail($sformatf("rotation %0d row %0d dropped as an overrun, which the scene does not declare",
+                       visit >> AZ_BITS, visit % (1 << AZ_BITS)));
+      else
+        $display("%0d ns tb: rotation %0d row %0d dropped as an overrun", $time, visit >> AZ_BITS,
+                 visit % (1 << AZ_BITS));
+    end
+  end
+
+  task automatic check_row_packets();
+    int     fd, udp;
+    int     packets_a [longint];
+    int     packets_b [longint];
+    int     count;
+    longint time_ns, visit, tail_ns;
+    string  line, port, payload;
+    bit     excused;
+    if (overruns_seen != overrun_visits.size())
+      fail($sformatf("ROWS_OVERRUN counted %0d rows, the scene declares %0d", overruns_seen, overrun_visits.size()));
+    if (!row_packets_wanted) return;
+
+    fd = $fopen({case_dir, "/received.txt"}, "r");
+    if (fd == 0) begin
+      fail("cannot read received.txt back");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%d %s %d %s", time_ns, port, udp, payload) != 4 || (port != "a" && port != "b")) begin
+        fail({"unparsed line in received.txt: ", line});
+        continue;
+      end
+      if (udp != 7001 || payload.len() < 24 || payload.substr(4, 5) != "02") continue;
+      visit = longint'(payload.substr(8, 11).atohex()) * (1 << AZ_BITS) + longint'(payload.substr(12, 15).atohex());
+      if (port == "a") begin
+        packets_a[visit] = packets_a.exists(visit) ? packets_a[visit] + 1 : 1;
+        count = packets_a[visit];
+      end else begin
+        packets_b[visit] = packets_b.exists(visit) ? packets_b[visit] + 1 : 1;
+        count = packets_b[visit];
+      end
+      if (count == 2)
+        fail($sformatf("port %s sent a second video packet of rotation %0d row %0d", port, visit >> AZ_BITS,
+                       visit % (1 << AZ_BITS)));
+    end
+    $fclose(fd);
+
+    if (row_period_ns <= 0) fail("config.txt gives no row period");
+    tail_ns = end_time - 2 * row_period_ns - 400000;
+    foreach (closed_ns[v]) begin
+      excused = closed_ns[v] > tail_ns;
+      foreach (reset_begin_ns[k])
+        if (closed_ns[v] >= reset_begin_ns[k] - 400000
+            && (k >= reset_end_ns.size() || closed_ns[v] <= reset_end_ns[k])) excused = 1'b1;
+      if (excused) continue;
+      if (!packets_a.exists(v))
+        fail($sformatf("rotation %0d row %0d closed at %0d ns and sent no video packet on port a",
+                       v >> AZ_BITS, v % (1 << AZ_BITS), closed_ns[v]));
+      if (!packets_b.exists(v))
+        fail($sformatf("rotation %0d row %0d closed at %0d ns and sent no video packet on port b",
+                       v >> AZ_BITS, v % (1 << AZ_BITS), closed_ns[v]));
+    end
+    $display("tb: row packets checked for %0d closed rows, %0d declared overruns seen", closed_ns.size(),
+             overruns_seen);
+  endtask
+`endif
+
   // Main sequence
   int     result_fd;
   int     total_errors;
@@ -1563,6 +1693,8 @@ module tb_top #(
       fail($sformatf("the link relocked %0d times with no link fault in the scene", relocks));
     if (u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
     if (u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
+    $fflush(received_fd);
+    check_row_packets();
     total_errors = errors + u_phy_a.errors + u_phy_b.errors + u_sdram_a.errors + u_sdram_b.errors + u_flash.errors;
     $display("tb: link sweeps %0d, acp %0d", u_link.sweeps_sent, u_antenna.pulses);
     $display("tb: port a sent %0d received %0d aborted %0d arp %0d probes %0d",
