@@ -91,6 +91,9 @@ A scene is a text file of ``key = value`` lines, with ``#`` comments. Positions 
    * - ``preload``
      - 
      - ``scan row rows``, start from the stores left by the scans before that row (scan 2 or later) and run ``rows`` rows, with no events
+   * - ``phy_down``
+     - 
+     - ``port status|clock begin_us [end_us]``, that port's PHY sends in-band status with the link bit at 0 (``status``) or stops RXC (``clock``) from ``begin_us`` after power-up until ``end_us``, or to the end of the run. Frames to that port wait, and the port may lose packets meanwhile
 
 SNR is the ratio of the target's amplitude to the clutter's RMS amplitude at that cell. Returns clip at 65,535.
 
@@ -366,7 +369,7 @@ Run files
 
 ``config.txt`` has ``az_bits N``, ``range_bits N`` and ``param NAME VALUE`` lines: ``acp_interval_ns``, ``acp_high_ns``, ``row_period_ns``, ``sweep_period_ns``, ``sweep_words``, ``link_watchdog``, ``command_port``, ``host_port``, ``ip_a``, ``ip_b``, ``mac_a``, ``mac_b``, ``end_ns``, ``image`` (``golden`` or ``update``) and ``boot_timeout_ns``. A boot folder has only the last nine.
 
-``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``clock_stop``, ``clock_start``, ``mask_preload <page> <select>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
+``timeline.txt`` is sorted by time, one ``<time_ns> <event> [args]`` a line: ``acp <arp>``, ``sweep <n> <crc_ok>``, ``link_stop``, ``link_start <phase_ps>``, ``command <a|b> <hex>``, ``link_ppm <ppm>``, ``rx_ppm <a|b> <ppm>``, ``phy_down <a|b> <status|clock>``, ``phy_up <a|b>``, ``clock_stop``, ``clock_start``, ``mask_preload <page> <select>`` and ``end``. ``sweeps.hex`` has one sweep a line, ``2 NR`` samples as 4-digit hex, and is empty in a boot folder.
 
 A boot scene's folder holds ``boots.txt`` (``<n> <image> <folder>`` a line), ``flash.txt`` and one folder of run files per configuration. ``flash.txt`` and the testbench's ``flash_out.txt`` have one ``<address> <hex>`` line for each 256-byte page that is not erased. The testbench writes ``boot_result.txt`` with ``programn <time_ns>`` or ``programn none``, and ``next <image>``.
 

@@ -19,7 +19,7 @@ A missing file, an unparsed line in any of the three input files, an unknown tim
 
 A boot scene describes several configurations of the device in a row, and the model writes a folder of run files for each (``boot0``, ``boot1`` and so on) with ``boots.txt`` listing them and the image each one loads, and ``flash.txt`` holding the flash at the first power-up. Each configuration is one simulator run of its own, because a reconfiguration starts every register from its bitstream value, just as a new process does. The runs use the build of that configuration's image (``IMAGE=golden`` or ``IMAGE=update``, so ``GOLDEN`` 1 or 0), and each starts from the flash that the one before it left (``+flash_in`` and ``+flash_out``). A run ends when PROGRAMN falls, at a power cycle or at the end of the scene. The testbench then writes ``boot_result.txt`` with the time PROGRAMN fell and the image that the device loads next, and the checker compares both and every page of the flash with the model. The scene fails if any configuration fails.
 
-The testbench plays the timeline as the model's documentation gives it. An ``acp`` event raises ACP for 1,000 ns and holds ARP at the given level from 500 ns before the edge to 500 ns after it. A ``sweep`` event queues one packet, which starts at the next word boundary of the link. A ``command`` event sends the payload in a UDP frame from the host's port 7000 to port 7000 of the image's address on that port. ``link_stop``, ``link_start``, ``link_ppm`` and ``rx_ppm`` act on the link transmitter and the PHY models.
+The testbench plays the timeline as the model's documentation gives it. An ``acp`` event raises ACP for 1,000 ns and holds ARP at the given level from 500 ns before the edge to 500 ns after it. A ``sweep`` event queues one packet, which starts at the next word boundary of the link. A ``command`` event sends the payload in a UDP frame from the host's port 7000 to port 7000 of the image's address on that port. ``link_stop``, ``link_start``, ``link_ppm``, ``rx_ppm``, ``phy_down`` and ``phy_up`` act on the link transmitter and the PHY models.
 
 Each frame from the image that passes the checks below becomes one line of ``received.txt``, ``<time_ns> <a|b> <udp_dst_port> <hex payload>``, where the time is the end of the frame.
 
@@ -956,6 +956,71 @@ The host's checks were seen failing on bad input:
 The row checks of ``stream`` fail on the present RTL, as above. The copy lives in the build folder, outside the tree. ``+mask_host`` has not been run under Icarus or on the netlist, which it refuses. The host's opens go on port A because a ``force`` on ``command_valid[1]`` in ``tbd_top`` did not hold in Verilator 5.046 (port B's open executed during the SDRAM B reset with the force in place), so ``+first_cycle_commands`` would not hold a command behind a reset written on port B either. No scene does that today.
 
 A refresh pause of SDRAM B at the pins (design review K1 and K2) is still not run, and we did not add a testbench means for it, for two reasons. The SDRAM clock is one net for both controllers and the SDRAM sides of every bus B crossing, and the controller has no clock enable, so pausing bus B alone with the PLL locked would need forces on the controller's internal state. More importantly, the model has no event for a refresh pause, so from the loss on it would predict the pages, the setting and the rows that read the mask wrongly, and the comparison would fail for the rest of the scene. A pause at the pins therefore needs a new scene event in the model, with the monitor's scaled 30 ms and the time-outs of the rows in flight, before the testbench can add one. The unit testbench of ``mask_control`` covers both cases below the pins.
+
+Ethernet host cases
+~~~~~~~~~~~~~~~~~~~
+
+The Ethernet port's receive ring, its counters, the register map and the link state are checked at the pins by a second testbench host, turned on with ``+eth_host=<case>,...``. It starts 500 us after power-up, once the scene's start-up writes are answered, and runs its cases one after the other. Port B belongs to it in every case but ``drops``, and the counters of port B are read on port A, so that the host's own reads do not move them. Its commands carry on from the scene's last sequence number without the resync flag, so every command is new under the sequence rule, and a command that is executed again comes back as a duplicate or out of order. The scene must send nothing after the host starts, and the testbench fails the run if it does. The PHY model checks every reply of every scene against the command's sender (the host's MAC, IPv4 address and port 7000).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Case
+     - What the host does
+     - Expected, from the interface specification and the host interface document
+   * - ``ring``
+     - sends 200 reads of the 16 counters (12-byte payload, first address 0x020) on port B, queued at once, so the PHY sends them back to back with the 12-byte minimum gap, and collects replies until none has come for 200 us
+     - every reply is the first to its number, from the burst, with status 0, opcode 0x81, count 16 and 16 values. ``RX_PACKETS`` rises by the number answered and ``RX_DROPPED`` by the rest. At least one frame must find the ring full, or the case did not arise
+   * - ``ring_mask``
+     - the same with 200 ``MASK_DATA`` writes of 16 words (88-byte entries in the ring, which do not divide 2 KiB), with no load open
+     - the same, with opcode 0x82 and first address 0x064. The words are refused by ``mask_control``, which the host does not look at
+   * - ``arp``
+     - sends 200 broadcast ARP requests for port B's address back to back
+     - ``RX_PACKETS`` rises by the number of ARP replies and ``RX_DROPPED`` by the rest
+   * - ``preamble``
+     - sends a read of ``ID`` with RX_ER asserted in one byte (``RX_CTL`` low at the falling edge of RXC), once for each of the seven preamble bytes and the SFD, 50 us apart, then a clean read of ``ID``
+     - only the clean read is answered (0x54424401). ``RX_PACKETS`` +1 and ``RX_DROPPED`` +8
+   * - ``ranges``
+     - waits for ``STATUS`` bits 6:0 to be set, reads every steady register alone, then for each start address from 0x000 to 0x06F sends the 16 reads of count 1 to 16 back to back, followed by reads of the counters, the port counters, ``STATUS`` and ``MASK_STATUS``
+     - status 0 when every address of the range is listed, or the first address is a data port (0x052, 0x064), and status 3 otherwise. Steady registers return what they read alone, and that is the table's reset value where the table gives one and the scene does not write it. Counters lie between the reads around their batch, and ``STATUS``, ``LANE_BUSY``, ``ROW_PERIOD`` and ``MASK_STATUS`` equal one of them. Values of the data ports are not compared
+   * - ``drops``
+     - reads ``STATUS`` on port A while port B's PHY link is down, and near the end of the scene, in a gap of 30 us with no packet on either port, reads ``TX_DROPPED`` of both ports on port A
+     - ``STATUS`` bit 6 clear. ``TX_DROPPED`` of port A is 0, and that of port B equals the packets that port A sent and port B did not, which must be at least one
+
+The scene event ``phy_down`` (model document, Scene files) takes a PHY's link down, either with the in-band link bit at 0 while RXC runs (``status``) or with RXC stopped (``clock``). Frames to that port wait in the PHY model. From 200 us after the event until ``phy_up`` the PHY model fails the run on any plot or video packet that the port sends, since the image sees a stopped RXC within 4,096 control cycles. A port that has had a good frame keeps its link for 2\ :sup:`24` control cycles after the in-band bit falls, so for ``status`` the window then opens that much later. The model lets that port lose packets from 20 us before the event to 100 us after its end.
+
+The scenes are ``host_ring`` (``ring`` then ``ring_mask``, 1 scan), ``host_arp`` and ``host_preamble`` (no scan after north), ``host_ranges`` (2 scans), ``host_link_down`` (port B's in-band link bit at 0 from power-up, with no frame sent to it, two scans with targets) and ``host_rxc_stop`` (port B's RXC stopped from 2.5 ms to 6.34 ms, one rotation, two scans with targets). They form ``HOST_CASES`` in ``tb/Makefile``, run by ``make -C tb host-cases``, and are part of the coverage run.
+
+.. list-table:: Ethernet host cases on the RTL of commit 88940ab
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Scene
+     - Result
+     - Status
+   * - ``host_ring``
+     - model comparison 91 passed. Counter burst: 135 commands answered, 13 further replies replayed or out of the burst (numbers 53 to 59 and later with status 1 or 2), ``RX_PACKETS`` +154 and ``RX_DROPPED`` +46. ``MASK_DATA`` burst: 38 answered, 52 replayed or out of the burst (one to number 38,223), ``RX_PACKETS`` +88 and ``RX_DROPPED`` +112. 13 replies on port B went to addresses made of old payload bytes, for example MAC 0e:0a:74:3c:0e:0b, IP 127.57.14.12, port 35378. 104 s
+     - fails, listed miss
+   * - ``host_arp``
+     - model comparison 27 passed. 196 of 200 requests answered, ``RX_PACKETS`` +200, ``RX_DROPPED`` +0. 29 s
+     - fails, listed miss
+   * - ``host_preamble``
+     - model comparison 27 passed. All eight reads with RX_ER in the preamble or SFD were answered, ``RX_PACKETS`` +9, ``RX_DROPPED`` +0. 31 s
+     - fails, listed miss
+   * - ``host_ranges``
+     - model comparison 155 passed. 117 of the 1,792 ranges with the wrong status, all status 3 for starts 0x021 to 0x02F whose range reaches 0x030 to 0x03C (0x02F count 2 among them), and no wrong value. 164 s
+     - fails, listed miss
+   * - ``host_link_down``
+     - model comparison 158 passed. ``STATUS`` read 0x0000_0039 at 503 us, bit 6 clear, yet port B sent all 72 packets that port A had sent by 8.63 ms, and 78 over the whole run, with ``TX_DROPPED`` 0 on both ports. 161 s
+     - fails, listed miss
+   * - ``host_rxc_stop``
+     - model comparison 158 passed. ``STATUS`` read 0x0000_003F at 2.80 ms, bit 6 clear, yet port B sent 30 packets while its RXC was stopped and all 72 of port A's by 8.63 ms, with ``TX_DROPPED`` 0 on both ports. 218 s
+     - fails, listed miss
+
+Every one of these fails on the RTL of that commit in the way the check expects, which is the bad input that shows each check failing. The value checks of ``ranges`` have not been seen failing there, because every range with status 0 returned the right values. The table check was seen failing on a copy of ``host_ranges`` that writes ``ALPHA`` 225 at start-up (``register 010 reads 000000e1, the table gives 000000e0``). A range value that differs from its register's own read has not been planted, so that comparison has not been seen failing.
+
+Not run: any of these cases under Icarus or on the netlist (``+eth_host`` needs the RTL), a PHY link that goes down with ``status`` after good frames, and a frame with RX_ER after the SFD at the pins.
 
 Normalizer mask testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -137,6 +137,21 @@ Scene Scene::load(const std::string &path) {
       scene.preload_rows = int(to_int(value[2], line));
     }
     else if (key == "rotation_start") scene.rotation_start = to_int(value[0], line);
+    else if (key == "phy_down") {
+      need(3);
+      PhyDownSpec down;
+      if (value[0] != "a" && value[0] != "b")
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": phy_down port is a or b");
+      if (value[1] != "status" && value[1] != "clock")
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": phy_down is status or clock");
+      down.port = value[0] == "b";
+      down.clock = value[1] == "clock";
+      down.begin_ns = int64_t(to_int(value[2], line)) * 1000;
+      if (value.size() > 3) down.end_ns = int64_t(to_int(value[3], line)) * 1000;
+      if (down.begin_ns < 0 || (down.end_ns != 0 && down.end_ns <= down.begin_ns))
+        throw std::runtime_error(path + " line " + std::to_string(line) + ": phy_down ends before it begins");
+      scene.phy_down.push_back(down);
+    }
     else if (key == "boots") scene.boots = int(to_int(value[0], line));
     else if (key == "boot_timeout_s") scene.boot_timeout_s = int(to_int(value[0], line));
     else if (key == "flash_trial") scene.flash_trial = to_int(value[0], line) != 0;
@@ -240,6 +255,7 @@ Scene Scene::load(const std::string &path) {
       throw std::runtime_error(path + " line " + std::to_string(event.line) + ": " + event.kind + " is not for " +
                                (scene.boots ? "a boot scene" : "a scene without boots"));
   }
+  if (scene.boots && !scene.phy_down.empty()) throw std::runtime_error(path + ": a boot scene has no phy_down");
   if (scene.boots && !scene.targets.empty()) throw std::runtime_error(path + ": a boot scene has no targets");
   if (scene.boots && (!scene.land.empty() || !scene.blank.empty()))
     throw std::runtime_error(path + ": a boot scene has no land or blanking sectors");
@@ -666,6 +682,14 @@ Run simulate(const Scene &scene) {
   }
   for (const auto &reset : eth_resets)
     run.port_down.push_back(PortDown{reset.second, reset.first, reset.first + 20000});
+  for (const PhyDownSpec &down : scene.phy_down) {
+    const std::string port = down.port ? "b" : "a";
+    int64_t end = down.end_ns ? down.end_ns : run.end_time;
+    if (end > run.end_time) throw std::runtime_error("phy_down ends after the run");
+    run.timeline.push_back(std::to_string(down.begin_ns) + " phy_down " + port + (down.clock ? " clock" : " status"));
+    if (down.end_ns) run.timeline.push_back(std::to_string(down.end_ns) + " phy_up " + port);
+    run.port_down.push_back(PortDown{down.port, down.begin_ns, end});
+  }
 
   // ACP lines
   for (const Event &event : events)

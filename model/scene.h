@@ -50,6 +50,14 @@ struct SceneEvent {
   int line = 0;
 };
 
+// A PHY that reports its link down (in-band status) or stops RXC, end 0 for
+// the end of the run
+struct PhyDownSpec {
+  int port = 0;
+  bool clock = false;
+  int64_t begin_ns = 0, end_ns = 0;
+};
+
 struct Scene {
   std::string name;
   Grid grid{5, 8};
@@ -80,6 +88,7 @@ struct Scene {
   // Preloaded scenes: a loaded page in use from before the first north
   int mask_preload_page = -1;
   uint32_t mask_preload_select = 0;  // MASK_SELECT value
+  std::vector<PhyDownSpec> phy_down;
   std::vector<SceneEvent> events;
 
   static Scene load(const std::string &path);

@@ -33,7 +33,7 @@ ICARUS := iverilog -g2012
 
 UNITS := board_models block_ram async_fifo sync_fifo register_slice bus_sync counter_bank antenna_sync register_bus lane_array
 
-.PHONY: all unit unit-until-fail top model lanes boot-cases release full-grid full-grid-preload coverage netlist \
+.PHONY: all unit unit-until-fail top model lanes boot-cases host-cases release full-grid full-grid-preload coverage netlist \
         netlist-smoke four-state \
         $(addprefix unit-,$(UNITS))
 .DELETE_ON_ERROR:
@@ -134,10 +134,14 @@ endif
 BOOT_CASES := boot flash pll_loss
 MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_loss_waiting \
   mask_pll_waiting mask_two_switches mask_switch_none mask_host mask_host_stream mask_host_control
-CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES)
+HOST_CASES := host_ring host_arp host_preamble host_ranges host_link_down host_rxc_stop
+CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES) $(HOST_CASES)
 
 boot-cases: $(MODEL)
 	$(ROOT)/tests/run_case.sh $(BOOT_CASES)
+
+host-cases: $(MODEL)
+	$(ROOT)/tests/run_case.sh $(HOST_CASES)
 
 # Release runs, outside CI, meant for make -j
 

@@ -182,6 +182,16 @@ module rgmii_phy #(
   bit         corrupt_next_byte = 1'b0;
   int         idle_bytes;
 
+  // Host link faults. With inband_down the idle cycles carry link bit 0 and
+  // queued frames wait, and with rxc_stopped RXC stays low between frames.
+  // preamble_error asserts RX_ER during that byte (0 to 7, the SFD being 7)
+  // of the next frame that starts.
+  bit inband_down = 1'b0;
+  bit rxc_stopped = 1'b0;
+  int preamble_error = -1;
+  int frame_byte = 0;
+  bit error_byte;
+
   task automatic wait_until(input real target);
     if (target > $realtime) #(target - $realtime);
   endtask
@@ -207,9 +217,20 @@ module rgmii_phy #(
         idle_bytes = 0;
       end
 
+      if (rxc_stopped && !rx_valid) begin
+        rxc = 1'b0;
+        rx_ctl = 1'b0;
+        rxd = 4'h0;
+        wait (!rxc_stopped || !link_up);
+        next_time = $realtime;
+        idle_bytes = 0;
+        continue;
+      end
+
       // A probe goes out at once, the first RXC edge after the reset it follows
-      if (send_bytes.size() > 0 && (rx_valid || idle_bytes >= 12 || probe_next)) begin
+      if (send_bytes.size() > 0 && (rx_valid || ((idle_bytes >= 12 || probe_next) && !inband_down))) begin
         probe_next = 1'b0;
+        if (!rx_valid) frame_byte = 0;
         next_byte = send_bytes.pop_front();
         rx_byte = next_byte[7:0];
         rx_valid = !next_byte[8];
@@ -217,6 +238,9 @@ module rgmii_phy #(
           rx_byte = rx_byte ^ 8'h01;
           corrupt_next_byte = 1'b0;
         end
+        error_byte = frame_byte == preamble_error;
+        if (error_byte) preamble_error = -1;
+        frame_byte++;
         if (next_byte[8]) frames_sent++;
         idle_bytes = 0;
         rxd = rx_byte[3:0];
@@ -226,6 +250,8 @@ module rgmii_phy #(
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
         wait_until(next_time);
         rxd = rx_byte[7:4];
+        // RX_DV xor RX_ER on the falling edge
+        if (error_byte) rx_ctl = 1'b0;
         wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b0;
         next_time = next_time + 4.0 / (1.0 + rx_ppm * 1.0e-6);
@@ -233,7 +259,7 @@ module rgmii_phy #(
       end else begin
         rx_valid = 1'b0;
         if (idle_bytes < 12) idle_bytes++;
-        rxd = 4'b1101;
+        rxd = inband_down ? 4'b1100 : 4'b1101;
         rx_ctl = 1'b0;
         wait_until(next_time + RX_CLOCK_LAG_NS);
         rxc = 1'b1;
@@ -255,7 +281,7 @@ module rgmii_phy #(
   initial forever begin
     @(posedge link_up);
     #(ARP_DELAY_NS);
-    if (link_up) begin
+    if (link_up && !inband_down && !rxc_stopped) begin
       send_arp_request(image_ip);
       send_arp_request(image_ip ^ 32'h0000_00FF);
       arp_outstanding++;
@@ -360,6 +386,11 @@ module rgmii_phy #(
     return {field16(offset), field32(offset + 2)};
   endfunction
 
+  // Start times of the plot and video frames, none of which may come while
+  // the testbench holds packets_refused
+  real packet_starts [$];
+  bit  packets_refused = 1'b0;
+
   // The testbench's host takes every register reply while host_all is set,
   // and the one to host_sequence while host_one is set
   bit          host_all = 1'b0;
@@ -440,6 +471,16 @@ module rgmii_phy #(
     udp_length = field16(38);
     if (udp_length != total - 20) fail($sformatf("UDP length %0d, IP total %0d", udp_length, total));
     if (field16(40) != 16'h0000) fail("UDP checksum not zero");
+
+    // Every command comes from the host's MAC, address and port 7000, so
+    // every reply must go back there
+    if (field16(34) == 16'd7000
+        && (field48(0) != HOST_MAC || field32(30) != HOST_IP || field16(36) != 16'd7000))
+      fail($sformatf("reply to MAC %012h, IP %08h, port %0d", field48(0), field32(30), field16(36)));
+    if (field16(34) == 16'd7001) begin
+      packet_starts.push_back(frame_start_time);
+      if (packets_refused) fail("plot or video packet sent while the link is down");
+    end
 
     // Probe replies stay out of the received file
     if (udp_length >= 16 && received[46] == 8'hFE && received[42] == 8'h54 && received[43] == 8'h43) begin

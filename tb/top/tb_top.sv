@@ -185,6 +185,8 @@ module tb_top #(
     return {8'(a), 8'(b), 8'(c), 8'(d)};
   endfunction
 
+  int config_link_watchdog = -1;
+
   task automatic read_config();
     int    fd;
     string line, key, name, text;
@@ -220,13 +222,15 @@ module tb_top #(
           if (text.atoi() != longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ)
             fail($sformatf("config boot timeout %s ns, build %0d ns", text, longint'(BOOT_TIMEOUT_S) * 20 * CONTROL_HZ));
 `endif
+        end else if (name == "link_watchdog") begin
+          config_link_watchdog = text.atoi();
         end else if (name == "rotation_start") begin
           rotation_start = text.atoi();
 `ifdef NETLIST
           fail("a preset rotation count needs the RTL, the netlist has no path to load it");
 `endif
         end else if (name != "acp_interval_ns" && name != "row_period_ns" && name != "sweep_period_ns"
-                 && name != "sweep_words" && name != "link_watchdog" && name != "host_port" && name != "end_ns")
+                 && name != "sweep_words" && name != "host_port" && name != "end_ns")
           fail({"unknown config parameter: ", line});
       end else begin
         fail({"unparsed config line: ", line});
@@ -535,6 +539,15 @@ module tb_top #(
         mask_preload_wanted = 1'b1;
         fork mask_preload_start(); join_none
       end
+    end else if (event_name == "phy_down") begin
+      if ($sscanf(line, "%d %s %s %s", time_ns, event_name, port, text) != 4 || (port != "a" && port != "b")
+          || (text != "status" && text != "clock"))
+        fail({"bad phy_down event: ", line});
+      else phy_events.push_back({port, text});
+    end else if (event_name == "phy_up") begin
+      if ($sscanf(line, "%d %s %s", time_ns, event_name, port) != 3 || (port != "a" && port != "b"))
+        fail({"bad phy_up event: ", line});
+      else phy_events.push_back({port, "up"});
     end else if (event_name == "clock_stop") begin
       board_clock = 1'b0;
       clock_stopped = 1'b1;
@@ -545,6 +558,71 @@ module tb_top #(
     end
   endtask
 
+
+  // PHY link faults. A port must send no packet from PHY_DOWN_GRACE_NS after
+  // its link goes down until it comes back. The image sees a stopped RXC
+  // within 4,096 control cycles, and in-band status 0 at once unless a good
+  // frame arrived in the last 2^24 control cycles, which keeps the link up.
+  localparam real PHY_DOWN_GRACE_NS = 200_000.0;
+  localparam real GOOD_FRAME_NS = 20.0 * (1 << 24);
+
+  real phy_down_from [2][$];
+  real phy_down_until [2][$];
+  bit  phy_is_down [2] = '{1'b0, 1'b0};
+
+  // Played from a process of their own, which keeps the main sequence small
+  // enough for Verilator's fork handling
+  string phy_events [$];
+
+  initial
+    forever begin
+      string item;
+      wait (phy_events.size() > 0);
+      item = phy_events.pop_front();
+      if (item.substr(1, item.len() - 1) == "up") phy_up(item[0] == "b");
+      else phy_down(item[0] == "b", item.substr(1, item.len() - 1) == "clock");
+    end
+
+  task automatic phy_down(input int port, input bit clock);
+    real from;
+    int  frames, window;
+    frames = port ? u_phy_b.frames_sent : u_phy_a.frames_sent;
+    from = $realtime + PHY_DOWN_GRACE_NS + ((!clock && frames > 0) ? GOOD_FRAME_NS : 0.0);
+    if (phy_is_down[port]) fail("phy_down on a port already down");
+    phy_is_down[port] = 1'b1;
+    phy_down_from[port].push_back(from);
+    phy_down_until[port].push_back(-1.0);
+    window = phy_down_from[port].size();
+    if (port == 0) begin
+      if (clock) u_phy_a.rxc_stopped = 1'b1; else u_phy_a.inband_down = 1'b1;
+    end else begin
+      if (clock) u_phy_b.rxc_stopped = 1'b1; else u_phy_b.inband_down = 1'b1;
+    end
+    fork
+      begin
+        #(from - $realtime);
+        if (phy_is_down[port] && phy_down_from[port].size() == window) begin
+          if (port == 0) u_phy_a.packets_refused = 1'b1;
+          else u_phy_b.packets_refused = 1'b1;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic phy_up(input int port);
+    if (!phy_is_down[port]) fail("phy_up on a port that is up");
+    phy_is_down[port] = 1'b0;
+    phy_down_until[port][phy_down_until[port].size() - 1] = $realtime;
+    if (port == 0) begin
+      u_phy_a.rxc_stopped = 1'b0;
+      u_phy_a.inband_down = 1'b0;
+      u_phy_a.packets_refused = 1'b0;
+    end else begin
+      u_phy_b.rxc_stopped = 1'b0;
+      u_phy_b.inband_down = 1'b0;
+      u_phy_b.packets_refused = 1'b0;
+    end
+  endtask
 
   // ARP is raised ARP_GUARD_NS ahead of its ACP edge, so ACP runs apart
   task automatic play_antenna();
@@ -683,6 +761,8 @@ module tb_top #(
   bit first_cycle_commands = 1'b0;
   int host_cases_run = 0;
   int host_cases_wanted = 0;
+  string eth_cases [$];
+  int eth_cases_run = 0;
 
   initial first_cycle_commands = $test$plusargs("first_cycle_commands");
 
@@ -702,6 +782,7 @@ module tb_top #(
     if ($test$plusargs("binner_hold")) fail("the binner hold needs the RTL");
     if ($test$plusargs("sdram_b_reset_at_edge")) fail("the SDRAM B reset at a row edge needs the RTL");
     if ($test$plusargs("mask_host")) fail("the testbench's mask host needs the RTL");
+    if ($test$plusargs("eth_host")) fail("the testbench's Ethernet host needs the RTL");
   end
 
   task automatic hold_reset_for_edge(input int index);
@@ -1441,6 +1522,482 @@ module tb_top #(
       $display("tb: %0d MASK_DATA writes of 16 words, %0d to %0d control cycles of the register bus each",
                mask_write_cycles.size(), least, most);
     end
+  // Ethernet host cases, named in +eth_host=<case>,... and run one after the
+  // other from ETH_START_NS: ring and ring_mask (a burst of 200 commands),
+  // arp (200 requests), preamble (RX_ER in each preamble byte) and ranges
+  // (every read range up to 0x06F) on port B, and drops (transmit counts at
+  // the end of a scene with a PHY link down). Counters of port B are read on
+  // port A, so that the host's own reads do not move them. Host numbers
+  // carry on from the scene's last command without the resync flag, so
+  // every command is new and a replayed one is a duplicate, and the scene
+  // must send nothing after ETH_START_NS.
+  localparam longint ETH_START_NS = 500_000;
+  localparam longint ETH_QUIET_NS = 200_000;
+  localparam int     BURST_COMMANDS = 200;
+
+  logic [15:0] eth_number;
+
+  typedef struct {
+    logic [15:0] number;
+    int          status;
+    int          count;
+    logic [31:0] values [16];
+  } eth_reply_t;
+
+  function automatic logic [15:0] eth_next();
+    eth_number = eth_number + 16'd1;
+    return eth_number;
+  endfunction
+
+  function automatic eth_reply_t eth_parse(input string reply);
+    eth_reply_t parsed;
+    string      field;
+    field = reply.substr(4, 7);
+    parsed.number = 16'(field.atohex());
+    parsed.status = reply_status(reply);
+    field = reply.substr(10, 11);
+    parsed.count = field.atohex();
+    parsed.values = '{default: 32'h0};
+    for (int i = 0; i < 16 && reply.len() >= 32 + 8 * i; i++) parsed.values[i] = reply_word(reply, i);
+    return parsed;
+  endfunction
+
+  // Reads on port A, its reply picked out by number
+  task automatic eth_read_a(input int address, input int count, output logic [31:0] values [16]);
+    string       reply;
+    logic [15:0] number;
+    eth_reply_t  parsed;
+    number = eth_next();
+    u_phy_a.host_sequence = number;
+    u_phy_a.host_one = 1'b1;
+    host_send("a", host_payload(number, 1'b0, 1, count, address, '{default: 32'h0}));
+    host_reply("a", reply);
+    u_phy_a.host_one = 1'b0;
+    values = '{default: 32'h0};
+    if (reply.len() < 24) return;
+    parsed = eth_parse(reply);
+    if (parsed.number != number || parsed.status != 0 || reply.len() != 24 + 8 * count)
+      fail($sformatf("host: read of %03h count %0d on port a answered with number %0d status %0d, %0d bytes", address,
+                     count, parsed.number, parsed.status, reply.len() / 2));
+    else values = parsed.values;
+  endtask
+
+  // Takes port B's replies until none has come for ETH_QUIET_NS
+  task automatic eth_collect_b(inout string replies [$]);
+    longint last;
+    wait (u_phy_b.send_bytes.size() == 0);
+    last = $time;
+    while ($time - last < ETH_QUIET_NS) begin
+      #100;
+      while (u_phy_b.host_replies.size() > 0) begin
+        replies.push_back(u_phy_b.host_replies.pop_front());
+        last = $time;
+      end
+    end
+  endtask
+
+  // Port B's RX_PACKETS and RX_DROPPED
+  task automatic eth_rx_counts_b(output longint packets, output longint dropped);
+    logic [31:0] values [16];
+    eth_read_a('h049, 2, values);
+    packets = values[0];
+    dropped = values[1];
+  endtask
+
+  task automatic eth_rx_account(input string what, input longint packets, input longint dropped, input int frames,
+                                input int answered);
+    $display("%0d ns tb: host %s, %0d frames, %0d answered, RX_PACKETS +%0d, RX_DROPPED +%0d", $time, what, frames,
+             answered, packets, dropped);
+    if (packets != answered || dropped != frames - answered)
+      fail($sformatf("host %s: RX_PACKETS +%0d and RX_DROPPED +%0d for %0d frames of which %0d were answered", what,
+                     packets, dropped, frames, answered));
+  endtask
+
+  // A burst of commands on port B at line rate with the 12-byte minimum
+  // gap: reads of the 16 counters, or MASK_DATA writes of 16 words, whose
+  // 88-byte entries do not divide the receive ring. Every reply must be the
+  // first to its number, with status 0, and the counts must account for
+  // every frame.
+  task automatic eth_ring(input bit mask);
+    string       replies [$];
+    string       what;
+    logic [15:0] first;
+    longint      packets [2], dropped [2];
+    int          answered, replayed, wrong;
+    bit          seen [int];
+    eth_reply_t  parsed;
+    words_t      data;
+    what = mask ? "MASK_DATA burst" : "counter burst";
+
+    eth_rx_counts_b(packets[0], dropped[0]);
+    first = eth_number + 16'd1;
+    for (int n = 0; n < BURST_COMMANDS; n++) begin
+      for (int i = 0; i < 16; i++) data[i] = {8'(n), 8'(i), 8'(n * 37 + i * 11), 8'(n ^ (i * 5))};
+      if (mask) host_send("b", host_payload(eth_next(), 1'b0, 2, 16, MASK_DATA_ADDRESS, data));
+      else host_send("b", host_payload(eth_next(), 1'b0, 1, 16, 'h020, data));
+    end
+    eth_collect_b(replies);
+
+    answered = 0;
+    replayed = 0;
+    wrong = 0;
+    foreach (replies[i]) begin
+      parsed = eth_parse(replies[i]);
+      if (16'(parsed.number - first) >= 16'(BURST_COMMANDS) || seen.exists(parsed.number)) begin
+        replayed++;
+        if (replayed <= 5)
+          fail($sformatf("host %s: reply to number %0d (command %0d) with status %0d, answered before or never sent",
+                         what, parsed.number, 16'(parsed.number - first) + 1, parsed.status));
+        continue;
+      end
+      seen[parsed.number] = 1'b1;
+      answered++;
+      if (parsed.status != 0 || parsed.count != 16 || replies[i].len() != 24 + 8 * 16
+          || replies[i].substr(8, 9) != (mask ? "82" : "81")
+          || replies[i].substr(16, 23) != (mask ? "00000064" : "00000020")) begin
+        wrong++;
+        if (wrong <= 5) fail($sformatf("host %s: reply to command %0d is %s", what, 16'(parsed.number - first) + 1,
+                                       replies[i].substr(0, 23)));
+      end
+    end
+    if (replayed > 0) fail($sformatf("host %s: %0d replies replayed or out of the burst", what, replayed));
+
+    eth_rx_counts_b(packets[1], dropped[1]);
+    eth_rx_account(what, packets[1] - packets[0], dropped[1] - dropped[0], BURST_COMMANDS, answered);
+    if (answered == BURST_COMMANDS) fail($sformatf("host %s: no frame found the ring full, so the case did not arise",
+                                                   what));
+  endtask
+
+  // ARP requests for port B's own address, back to back
+  task automatic eth_arp();
+    longint packets [2], dropped [2];
+    int     replies;
+    eth_rx_counts_b(packets[0], dropped[0]);
+    replies = u_phy_b.arp_replies;
+    u_phy_b.arp_outstanding += BURST_COMMANDS;
+    for (int n = 0; n < BURST_COMMANDS; n++) u_phy_b.send_arp_request(u_phy_b.image_ip);
+    wait (u_phy_b.send_bytes.size() == 0);
+    #(ETH_QUIET_NS);
+    replies = u_phy_b.arp_replies - replies;
+    u_phy_b.arp_outstanding = 0;
+    eth_rx_counts_b(packets[1], dropped[1]);
+    eth_rx_account("ARP burst", packets[1] - packets[0], dropped[1] - dropped[0], BURST_COMMANDS, replies);
+  endtask
+
+  // A read of ID with RX_ER in one byte of its preamble or in its SFD, for
+  // each of the eight, and then a clean one
+  task automatic eth_preamble();
+    string      replies [$];
+    longint     packets [2], dropped [2];
+    eth_reply_t parsed;
+    eth_rx_counts_b(packets[0], dropped[0]);
+    for (int position = 0; position < 8; position++) begin
+      u_phy_b.preamble_error = position;
+      host_send("b", host_payload(eth_next(), 1'b0, 1, 1, 'h000, '{default: 32'h0}));
+      wait (u_phy_b.send_bytes.size() == 0);
+      if (u_phy_b.preamble_error != -1) fail("host: the PHY did not assert RX_ER in the preamble");
+      #50_000;
+      if (u_phy_b.host_replies.size() > 0) begin
+        fail($sformatf("host: read of ID with RX_ER in preamble byte %0d was answered", position));
+        u_phy_b.host_replies.delete();
+      end
+    end
+    host_send("b", host_payload(eth_next(), 1'b0, 1, 1, 'h000, '{default: 32'h0}));
+    eth_collect_b(replies);
+    if (replies.size() != 1) fail($sformatf("host: %0d replies to the clean read of ID", replies.size()));
+    else begin
+      parsed = eth_parse(replies[0]);
+      if (parsed.number != eth_number || parsed.status != 0 || parsed.values[0] != 32'h5442_4401)
+        fail($sformatf("host: clean read of ID answered with %s", replies[0]));
+    end
+    eth_rx_counts_b(packets[1], dropped[1]);
+    eth_rx_account("RX_ER in the preamble", packets[1] - packets[0], dropped[1] - dropped[0], 9, 1);
+  endtask
+
+  // Addresses of the register map, and the data ports that a command whose
+  // first address they are accesses n times
+  function automatic bit listed(input int address);
+    return address <= 'h003 || (address >= 'h010 && address <= 'h016) || (address >= 'h020 && address <= 'h03C)
+        || (address >= 'h040 && address <= 'h04C) || (address >= 'h050 && address <= 'h054)
+        || (address >= 'h060 && address <= 'h064);
+  endfunction
+
+  function automatic bit data_port(input int address);
+    return address == 'h052 || address == MASK_DATA_ADDRESS;
+  endfunction
+
+  function automatic int range_status(input int start, input int count);
+    if (data_port(start)) return 0;
+    for (int a = start; a < start + count; a++) if (!listed(a)) return 3;
+    return 0;
+  endfunction
+
+  // Counters only go up, and these four registers may change between reads
+  function automatic bit counting(input int address);
+    return (address >= 'h020 && address <= 'h02F && address != 'h02C && address != 'h02D)
+        || (address >= 'h037 && address <= 'h03A) || (address >= 'h047 && address <= 'h04A);
+  endfunction
+
+  function automatic bit changing(input int address);
+    return address == 'h002 || address == 'h02C || address == 'h02D || address == 'h061;
+  endfunction
+
+  // Reset values of the register table that no scene command changes here
+  function automatic bit table_value(input int address, output logic [31:0] value);
+    int port;
+    value = 32'h0;
+    case (address)
+      'h000: value = 32'h5442_4401;
+      'h003: value = 32'h1;
+      'h010: value = 224;
+      'h011: value = 384;
+      'h012: value = 2048;
+      'h013: value = 3;
+      'h014: value = 4500;
+      'h015: value = 6;
+      'h016: value = config_link_watchdog;
+      'h060, 'h063: value = 0;
+      default: begin
+        if (address < 'h030 || address > 'h04C || (address & 'hF) > 'hB) return 1'b0;
+        port = (address - 'h030) / 16;
+        case (address & 'hF)
+          0: value = 32'h0200;
+          1: value = port ? 32'h0B : 32'h0A;
+          2: value = {8'd192, 8'd168, 8'(port + 1), 8'd10};
+          3: value = 32'hFFFF;
+          4, 5: value = 32'hFFFF_FFFF;
+          6: value = 7001;
+          11: value = 0;
+          default: return 1'b0;
+        endcase
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Sends commands on port B back to back and returns their replies by number
+  task automatic eth_batch_b(input int starts [$], input int counts [$], output eth_reply_t by_number [int]);
+    string      replies [$];
+    string      reply;
+    eth_reply_t parsed;
+    by_number.delete();
+    foreach (starts[i]) host_send("b", host_payload(eth_next(), 1'b0, 1, counts[i], starts[i], '{default: 32'h0}));
+    wait (u_phy_b.send_bytes.size() == 0);
+    while (replies.size() < starts.size()) begin
+      host_reply("b", reply);
+      if (reply.len() < 24) break;
+      replies.push_back(reply);
+    end
+    foreach (replies[i])
+      if (replies[i].len() >= 24) begin
+        parsed = eth_parse(replies[i]);
+        if (by_number.exists(parsed.number)) fail($sformatf("host: two replies to number %0d", parsed.number));
+        by_number[parsed.number] = parsed;
+      end
+  endtask
+
+  // Snapshot of the registers that change, each by address
+  task automatic eth_snapshot(output logic [31:0] values [int]);
+    int         starts [$] = '{'h020, 'h037, 'h047, 'h002, 'h061};
+    int         counts [$] = '{16, 4, 4, 1, 1};
+    eth_reply_t by_number [int];
+    logic [15:0] number;
+    eth_batch_b(starts, counts, by_number);
+    number = eth_number - 16'(starts.size());
+    values.delete();
+    foreach (starts[i]) begin
+      number++;
+      if (!by_number.exists(number) || by_number[number].status != 0) begin
+        fail($sformatf("host: snapshot read of %03h count %0d not answered with status 0", starts[i], counts[i]));
+        continue;
+      end
+      for (int k = 0; k < counts[i]; k++) values[starts[i] + k] = by_number[number].values[k];
+    end
+  endtask
+
+  // Every read range from 0x000 to 0x06F, with every count of 1 to 16. The
+  // status must follow the register map, a data port as first address is
+  // always listed, and each value must be that of its own register: the
+  // steady registers as first read alone and as the table gives them, the
+  // counters between the snapshots around each start address, and STATUS,
+  // LANE_BUSY, ROW_PERIOD and MASK_STATUS one of those two snapshots. Values
+  // of the two data ports are not compared.
+  task automatic eth_ranges();
+    logic [31:0] steady [int];
+    logic [31:0] earlier [int], later [int];
+    logic [31:0] value, wanted;
+    eth_reply_t  by_number [int];
+    eth_reply_t  parsed;
+    int          starts [$], counts [$];
+    int          wrong_status, wrong_values, ranges;
+    logic [15:0] number;
+
+    // All of STATUS bits 6:0 set first
+    do begin
+      eth_snapshot(earlier);
+      if (earlier['h002][6:0] != 7'h7F) #20_000;
+    end while (earlier['h002][6:0] != 7'h7F && $time < end_time - 7_000_000);
+    if (earlier['h002][6:0] != 7'h7F) fail($sformatf("host: STATUS %08h before the ranges", earlier['h002]));
+
+    // Steady registers, each read alone
+    for (int a = 0; a < 'h070; a++)
+      if (listed(a) && !counting(a) && !changing(a) && !data_port(a)) begin
+        starts.push_back(a);
+        counts.push_back(1);
+      end
+    eth_batch_b(starts, counts, by_number);
+    number = eth_number - 16'(starts.size());
+    foreach (starts[i]) begin
+      number++;
+      if (!by_number.exists(number) || by_number[number].status != 0)
+        fail($sformatf("host: read of %03h alone not answered with status 0", starts[i]));
+      else begin
+        steady[starts[i]] = by_number[number].values[0];
+        if (table_value(starts[i], wanted) && steady[starts[i]] != wanted)
+          fail($sformatf("host: register %03h reads %08h, the table gives %08h", starts[i], steady[starts[i]], wanted));
+      end
+    end
+
+    wrong_status = 0;
+    wrong_values = 0;
+    ranges = 0;
+    for (int start = 0; start < 'h070; start++) begin
+      starts.delete();
+      counts.delete();
+      for (int count = 1; count <= 16; count++) begin
+        starts.push_back(start);
+        counts.push_back(count);
+      end
+      eth_batch_b(starts, counts, by_number);
+      number = eth_number - 16'd16;
+      eth_snapshot(later);
+      for (int count = 1; count <= 16; count++) begin
+        number++;
+        ranges++;
+        if (!by_number.exists(number)) begin
+          fail($sformatf("host: no reply to the read of %03h count %0d", start, count));
+          continue;
+        end
+        parsed = by_number[number];
+        if (parsed.status != range_status(start, count) || parsed.count != count) begin
+          wrong_status++;
+          if (wrong_status <= 10 || (start == 'h02F && count == 2))
+            fail($sformatf("host: read of %03h count %0d gave status %0d count %0d, the map gives status %0d", start,
+                           count, parsed.status, parsed.count, range_status(start, count)));
+          continue;
+        end
+        if (parsed.status != 0 || data_port(start)) continue;
+        for (int k = 0; k < count; k++) begin
+          int address;
+          bit good;
+          address = start + k;
+          value = parsed.values[k];
+          if (data_port(address)) good = 1'b1;
+          else if (counting(address)) good = value >= earlier[address] && value <= later[address];
+          else if (changing(address)) good = value == earlier[address] || value == later[address];
+          else good = steady.exists(address) && value == steady[address];
+          if (!good) begin
+            wrong_values++;
+            if (wrong_values <= 10)
+              fail($sformatf("host: read of %03h count %0d gave %08h for %03h", start, count, value, address));
+          end
+        end
+      end
+      earlier = later;
+    end
+    $display("%0d ns tb: host read %0d ranges, %0d with the wrong status, %0d with a wrong value", $time, ranges,
+             wrong_status, wrong_values);
+    if (wrong_status > 0) fail($sformatf("host: %0d of %0d read ranges with the wrong status", wrong_status, ranges));
+    if (wrong_values > 0) fail($sformatf("host: %0d wrong values in the read ranges", wrong_values));
+  endtask
+
+  // Transmit counts of both ports against the packets seen at the pins,
+  // read in a gap between packets. Port B's dropped copies must be exactly
+  // the packets that port A sent and port B did not. STATUS bit 6 is read
+  // while each of port B's downs lasts.
+  localparam longint DROPS_GAP_NS = 30_000;
+
+  task automatic eth_drops();
+    logic [31:0] values [16];
+    logic [31:0] status;
+    int          sent [2], dropped [2], tried;
+    real         last;
+    bit          settled;
+
+    foreach (timeline[i]) begin
+      longint time_ns;
+      string  event_name, port;
+      if ($sscanf(timeline[i], "%d %s %s", time_ns, event_name, port) != 3 || event_name != "phy_down" || port != "b")
+        continue;
+      wait_until_ns(time_ns + longint'(PHY_DOWN_GRACE_NS) + 100_000);
+      if (phy_is_down[1]) begin
+        eth_read_a('h002, 1, values);
+        $display("%0d ns tb: host STATUS %08h with port b's PHY link down", $time, values[0]);
+        if (values[0][6]) fail("host: STATUS bit 6 set while port b's PHY link is down");
+      end
+    end
+
+    wait_until_ns(end_time - 800_000);
+    settled = 1'b0;
+    for (tried = 0; tried < 10 && !settled; tried++) begin
+      do begin
+        #1000;
+        last = 0.0;
+        if (u_phy_a.packet_starts.size() > 0) last = u_phy_a.packet_starts[$];
+        if (u_phy_b.packet_starts.size() > 0 && u_phy_b.packet_starts[$] > last) last = u_phy_b.packet_starts[$];
+      end while ($realtime - last < DROPS_GAP_NS || u_phy_a.in_frame || u_phy_b.in_frame);
+      sent[0] = u_phy_a.packet_starts.size();
+      sent[1] = u_phy_b.packet_starts.size();
+      eth_read_a('h037, 2, values);
+      dropped[0] = values[1];
+      eth_read_a('h047, 2, values);
+      dropped[1] = values[1];
+      settled = sent[0] == u_phy_a.packet_starts.size() && sent[1] == u_phy_b.packet_starts.size();
+    end
+    if (!settled) begin
+      fail("host: no gap between packets for the transmit counts");
+      return;
+    end
+    $display("%0d ns tb: host packets sent a %0d b %0d, TX_DROPPED a %0d b %0d", $time, sent[0], sent[1], dropped[0],
+             dropped[1]);
+    if (dropped[0] != 0) fail($sformatf("host: port a dropped %0d packets", dropped[0]));
+    if (sent[0] - sent[1] == 0) fail("host: port b sent every packet that port a sent while its link was down");
+    if (dropped[1] != sent[0] - sent[1])
+      fail($sformatf("host: port b's TX_DROPPED is %0d for %0d packets that port a sent and port b did not", dropped[1],
+                     sent[0] - sent[1]));
+  endtask
+
+  initial begin
+    string text, item;
+    int    start;
+    if ($value$plusargs("eth_host=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          item = text.substr(start, i - 1);
+          start = i + 1;
+          if (item != "ring" && item != "ring_mask" && item != "arp" && item != "preamble" && item != "ranges"
+              && item != "drops")
+            fail({"bad +eth_host item: ", item});
+          else eth_cases.push_back(item);
+        end
+      if (eth_cases.size() > 0 && eth_cases[0] != "drops") u_phy_b.host_all = 1'b1;
+      wait (end_time >= 0);
+      wait_until_ns(ETH_START_NS);
+      host_quiet = 1'b1;
+      eth_number = scene_sequence;
+      foreach (eth_cases[i]) begin
+        $display("%0d ns tb: Ethernet host case %s", $time, eth_cases[i]);
+        if (eth_cases[i] == "ring") eth_ring(1'b0);
+        else if (eth_cases[i] == "ring_mask") eth_ring(1'b1);
+        else if (eth_cases[i] == "arp") eth_arp();
+        else if (eth_cases[i] == "preamble") eth_preamble();
+        else if (eth_cases[i] == "ranges") eth_ranges();
+        else eth_drops();
+        eth_cases_run++;
+      end
+    end
+  end
 `endif
 
   // Reconfiguration. PROGRAMN low loads the image at the next boot address,
@@ -1551,6 +2108,8 @@ module tb_top #(
     if (u_phy_b.probes_outstanding != 0) fail($sformatf("%0d probes unanswered on port b", u_phy_b.probes_outstanding));
     if (host_cases_run != host_cases_wanted)
       fail($sformatf("%0d of %0d testbench host cases finished", host_cases_run, host_cases_wanted));
+    if (eth_cases_run != eth_cases.size())
+      fail($sformatf("%0d of %0d Ethernet host cases finished", eth_cases_run, eth_cases.size()));
     if (!outputs_checked && !clock_stopped) fail("the image never left reset");
     if (!outputs_checked && clock_stopped) $display("tb: the board clock was stopped and the image never left reset");
     if (mask_preload_wanted) begin
@@ -1561,8 +2120,8 @@ module tb_top #(
     // Without sweeps the link never locks and keeps trying.
     if (sweep_start.size() > 0 && !link_disturbed && !commands_reset && relocks != 0)
       fail($sformatf("the link relocked %0d times with no link fault in the scene", relocks));
-    if (u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
-    if (u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
+    if (!phy_is_down[0] && u_phy_a.send_bytes.size() != 0) fail("host frames never sent on port a, its PHY link stayed down");
+    if (!phy_is_down[1] && u_phy_b.send_bytes.size() != 0) fail("host frames never sent on port b, its PHY link stayed down");
     total_errors = errors + u_phy_a.errors + u_phy_b.errors + u_sdram_a.errors + u_sdram_b.errors + u_flash.errors;
     $display("tb: link sweeps %0d, acp %0d", u_link.sweeps_sent, u_antenna.pulses);
     $display("tb: port a sent %0d received %0d aborted %0d arp %0d probes %0d",
