@@ -34,9 +34,11 @@ A closed row waits in a single slot. A valid row is normalized first, because th
 
 The row leaves the lane stage when its commands have been taken, the lanes report ``lanes_done`` and the last prefetch word has arrived. The sequencer counts prefetch words from the lane array's ``load_taken`` pulse, which reaches ``seen_prefetch_word`` three cycles after the window took the word (the lane flop, its copy in ``tbd_top`` and the sequencer's input flop). The lag only delays the row's exit. The count is cleared when the next row enters ``S_RUN``, at least nine cycles after this row left it, and that row's words cannot be taken before its own shift and command. Completions come later and are matched to the writes in order. The next row may start while the previous row's writes are still in flight.
 
-An invalid row (``row_good`` low) has no amplitudes, because the binner sends none for it, so it runs neither the normalizer nor the lanes. It still gives one window shift and one prefetch, so that the window banks stay in step with the visits, clears both plane tags and its slot tag, and tells the extractor that it is invalid. A row that closes while another waits is dropped and counted in ``ROWS_OVERRUN``. Its tags are cleared in the same way. If the dropped row was good, its amplitudes are still drained through the normalizer with the update bit low, because the binner holds them and marks every later row invalid until they are taken.
+An invalid row (``row_good`` low) has no amplitudes, because the binner sends none for it, so it runs neither the normalizer nor the lanes. It still gives one window shift and one prefetch, so that the window banks stay in step with the visits, clears both plane tags and its slot tag, and tells the extractor that it is invalid. A row that closes while another waits is dropped and counted in ``ROWS_OVERRUN``, not in ``ROWS_INVALID``. Its visit and backpointer slot go into a queue of 16 dropped rows in distributed RAM, and it passes the lane stage as an invalid row in visit order, with its shift, its prefetch, its tag clears and its start to the extractor. Rows dropped before the waiting row closed pass ahead of it, and rows dropped while it waits follow it, which the sequencer tracks with a count of the queued rows ahead of the waiting row. A dropped row never leaves the waiting slot, so it never reports its mask setting. If the dropped row was good, its amplitudes are still drained through the normalizer with the update bit low, because the binner holds them and marks every later row invalid until they are taken.
 
-The lanes receive ``lanes_window_valid`` per window row. Bit ``d + 2`` is set when the block that holds row ``a + d`` was loaded at visit ``t - 3 + d`` from a version whose tag matched. The sequencer keeps the visit and tag result of its last five prefetches for this, so a dropped row costs only the rows it would have loaded. When ``integrate`` is low every bit is cleared, and the row is written from ``z`` alone.
+Dropped rows queue up only when rows come faster than the lanes, above 63 rpm in the product. A valid row holds the lane stage for about ``L`` cycles (its lane run) and a dropped row for about ``D`` (its load, at least ``16 NR``). With rows of ``P`` cycles the stage then passes ``k`` dropped rows between two valid rows, where ``k`` is the smallest number with ``L + k D <= (k + 1) P``, and about that many wait in the queue. At 146 rpm, the top of the lock range, ``P`` is 22,073 cycles. With ``L`` taken as 36,950 (the 36,902 cycles of the lanes in the full-grid scenes and a few dozen for the stage) and ``D`` as 16,500 (the load and an estimated hundred cycles of latency), ``k`` is 3. The queue of 16 would overflow only if ``D`` exceeded about 21,100 cycles. At the testbench grid the lanes take 9,216 cycles and a load at least 4,096, so rows of 60 us (6,600 cycles) give ``k = 2``. A row dropped while the queue is full is only counted and has its tags cleared by the drop op. It gives no window shift, no prefetch and no video packet, and the five rows after it lose the window rows that it would have loaded.
+
+The lanes receive ``lanes_window_valid`` per window row. Bit ``d + 2`` is set when the block that holds row ``a + d`` was loaded at visit ``t - 3 + d`` from a version whose tag matched. The sequencer keeps the visit and tag result of its last five prefetches for this, so a row lost past a full queue costs only the rows it would have loaded. When ``integrate`` is low every bit is cleared, and the row is written from ``z`` alone.
 
 Row tag table
 -------------
@@ -63,7 +65,7 @@ The table holds, per azimuth row, two plane tags and three slot tags of 9 bits (
      - normalize start
    * - drop
      - clear both plane tags and the slot tag
-     - overrun
+     - overrun with the queue of dropped rows full
    * - query
      - read a slot tag
      - ``tag_query_valid``
@@ -100,7 +102,7 @@ The ports are fixed by ``tbd_top``. Their timing is not given elsewhere, so we r
    * - ``lanes_done``, ``lanes_error``
      - end of the row's lane run, and its error flag sampled at that pulse. A row with an error writes no tags.
    * - ``extract_row_start``
-     - one pulse per row that passes the lane stage, with its visit, validity and window flags. Dropped rows give none.
+     - one pulse per row that passes the lane stage, with its visit, validity and window flags. A dropped row gives its pulse as an invalid row, and only a row dropped while the queue is full gives none.
    * - ``tag_query_valid``
      - one-cycle pulse. At the extractor's ports ``tag_answer_valid`` follows eight cycles later (a source flop and an input flop on the way in, five cycles in the sequencer, a copy on the way out), or later while higher ops or a plane sweep are served (at most about ``NAZ`` cycles more).
    * - ``sdram_a_lost``, ``sdram_b_lost``
@@ -383,7 +385,7 @@ Known weaknesses
 * A row whose lanes report an error also marks the previous row's pending writes dead.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
-* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
+* The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun with the start and the window of the rows after it, 17 rows dropped while the prefetch is held (16 start in order and one past the full queue never starts), a row that closes again right after itself and waits for its own pending write, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
 
 Land and blanking mask on bus B
 -------------------------------

@@ -35,8 +35,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --out-of-context --placer
   --log "$out/sdram_controller_speed${speed}_seed${seed}.log" > /dev/null 2>&1 || true
 
 yosys -q -l "$out/row_sequencer_synth.log" -p "
-  read_slang -D SYNTHESIS -v $cells rtl/common/tbd_block_ram.sv rtl/update/pending_queue.sv rtl/update/row_sequencer.sv \
-    --top row_sequencer
+  read_slang -D SYNTHESIS -v $cells rtl/common/tbd_pkg.sv rtl/common/tbd_block_ram.sv rtl/update/pending_queue.sv \
+    rtl/update/row_sequencer.sv --top row_sequencer
   synth_ecp5 -nowidelut -top row_sequencer -json $out/row_sequencer.json
   tee -q -o $out/row_sequencer_utilization.txt stat
 "

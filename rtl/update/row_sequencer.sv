@@ -1,7 +1,9 @@
 // Row sequencer. Closed rows wait in one slot, are normalized, and then pass
 // the lane stage in visit order: one window shift and one prefetch of row a+3
 // for every row, and for a valid row the lane run with its score and
-// backpointer writes. The row tag table lives here in block RAM behind a
+// backpointer writes. A row that closes while the slot is full is dropped,
+// and it still passes the lane stage as an invalid row from a short queue of
+// dropped rows. The row tag table lives here in block RAM behind a
 // single port that takes one read or write a cycle, and a tag is written only
 // on the completion pulse of the write that made its version. Every pulse
 // from another unit is taken into a flop here before any logic.
@@ -200,6 +202,19 @@ module row_sequencer #(
   logic   waiting_mask_open;
   logic   take_waiting;
 
+  // Dropped rows in distributed RAM, oldest at the head. The first
+  // records_ahead of them closed before the waiting row and pass the lane
+  // stage ahead of it.
+  localparam int RECORD_BITS = 4;
+  localparam int RECORDS = 1 << RECORD_BITS;
+
+  logic [VISIT_BITS+1:0]  record_memory [RECORDS];
+  logic [RECORD_BITS-1:0] record_head, record_tail;
+  logic [RECORD_BITS:0]   record_count, records_ahead;
+  visit_t                 record_visit;
+  logic [1:0]             record_slot;
+  logic                   record_first, record_push, record_pop;
+
   // Lane stage row
   typedef enum logic [3:0] {
     S_IDLE, S_READ_LOAD, S_WAIT_LOAD, S_LATCH_LOAD, S_READ_ROW, S_WAIT_ROW, S_LATCH_ROW, S_CLEAR,
@@ -208,6 +223,7 @@ module row_sequencer #(
 
   stage_state_t stage_state;
   logic   stage_taken;
+  logic   stage_dropped;
   row_t   load_row;
   logic   mark_dead;
   visit_t current_visit;
@@ -584,9 +600,12 @@ module row_sequencer #(
 
   // Waiting slot and overrun
   logic   drain_pending, drain_running;
+  row_t   drain_row;
   visit_t closed_visit;
+  logic [1:0] closed_slot;
 
   assign closed_visit = {row_rotation, row_azimuth[AZ_BITS-1:0]};
+  assign closed_slot = slot_of(closed_visit, closed_wraps);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -600,6 +619,7 @@ module row_sequencer #(
       drop_visit <= '0;
       drop_slot <= '0;
       drain_pending <= 1'b0;
+      drain_row <= '0;
       rows_overrun_pulse <= 1'b0;
     end else begin
       rows_overrun_pulse <= 1'b0;
@@ -609,23 +629,58 @@ module row_sequencer #(
 
       // A good row that is dropped still has its x row in the binner, which
       // must be drained through the normalizer or every later row is lost.
+      // A dropped row that finds the queue full never passes the lane stage,
+      // so only its tags are cleared.
       if (row_closed) begin
         if (!waiting_valid || take_waiting) begin
           waiting_valid <= 1'b1;
           waiting_good <= row_good;
           waiting_visit <= closed_visit;
-          waiting_slot <= slot_of(closed_visit, closed_wraps);
+          waiting_slot <= closed_slot;
           waiting_mask <= row_mask;
           waiting_loss_count <= row_loss_count;
         end else begin
           rows_overrun_pulse <= 1'b1;
-          drop_pending <= 1'b1;
-          drop_visit <= closed_visit;
-          drop_slot <= slot_of(closed_visit, closed_wraps);
-          if (row_good) drain_pending <= 1'b1;
+          if (!record_push) begin
+            drop_pending <= 1'b1;
+            drop_visit <= closed_visit;
+            drop_slot <= closed_slot;
+          end
+          if (row_good) begin
+            drain_pending <= 1'b1;
+            drain_row <= row_of(closed_visit);
+          end
         end
       end
       if (drain_running && seen_normalize_done) drain_pending <= 1'b0;
+    end
+
+  // Dropped row queue. The rows behind the waiting row come ahead once it
+  // leaves, and with no row waiting every queued row is ahead.
+  assign record_push = row_closed && waiting_valid && !take_waiting && !record_count[RECORD_BITS];
+  assign {record_slot, record_visit} = record_memory[record_head];
+
+  always_ff @(posedge clk)
+    if (record_push) record_memory[record_tail] <= {closed_slot, closed_visit};
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      record_head <= '0;
+      record_tail <= '0;
+      record_count <= '0;
+      records_ahead <= '0;
+      record_first <= 1'b0;
+    end else begin
+      if (record_push) record_tail <= record_tail + 1'b1;
+      if (record_pop) record_head <= record_head + 1'b1;
+      record_count <= record_count + (RECORD_BITS + 1)'(record_push) - (RECORD_BITS + 1)'(record_pop);
+      if (take_waiting) begin
+        records_ahead <= record_count;
+        record_first <= (record_count != 0);
+      end else if (record_pop) begin
+        records_ahead <= records_ahead - 1'b1;
+        record_first <= (records_ahead != 1);
+      end
     end
 
   // Normalize stage
@@ -681,7 +736,7 @@ module row_sequencer #(
           end else if (drain_pending && fill_free && !(waiting_valid && waiting_normalizing)) begin
             normalize_state <= N_DRAIN;
             normalize_start <= 1'b1;
-            normalize_azimuth <= row_of(drop_visit);
+            normalize_azimuth <= drain_row;
             normalize_seed <= 1'b1;
             normalize_update <= 1'b0;
             normalize_mask <= '0;
@@ -763,22 +818,48 @@ module row_sequencer #(
   endfunction
 
   // A row waits while an earlier write of the same row is pending, so two
-  // writes of one row are never in flight together. The check is registered,
-  // which only delays a start, because entries are added for the row in the
-  // lane stage and never for the waiting one.
-  logic ready_to_take;
-  logic waiting_row_pending;
+  // writes of one row are never in flight together. The check runs two
+  // cycles behind, from a registered copy of the next row, to keep the
+  // queue's read and the compare apart. It reads as pending for two cycles
+  // after any event that can change the next row, so a start never uses the
+  // check of another row. Entries are added for the row in the lane stage
+  // and never for the next one.
+  logic   ready_to_take;
+  visit_t next_visit;
+  row_t   next_row;
+  logic   next_changed, next_changed_last;
+  logic   next_row_pending;
+
+  assign next_visit = record_first ? record_visit : waiting_visit;
+  assign next_changed = row_closed || take_waiting || record_pop;
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) waiting_row_pending <= 1'b1;
-    else waiting_row_pending <= row_pending(row_of(waiting_visit));
+    if (reset) begin
+      next_row <= '0;
+      next_changed_last <= 1'b1;
+      next_row_pending <= 1'b1;
+    end else begin
+      next_row <= row_of(next_visit);
+      next_changed_last <= next_changed;
+      next_row_pending <= next_changed || next_changed_last || row_pending(next_row);
+    end
 
   // A started row also waits for the end of its mask read, even when an
   // unlock has made it invalid, because the row that leaves the slot is the
-  // one that reports
-  assign ready_to_take = (stage_state == S_IDLE) && waiting_valid && !sweep_active
-                         && (!waiting_good || waiting_normalized) && !waiting_row_pending && !waiting_mask_open;
+  // one that reports. A dropped row leaves the queue as it starts and never
+  // reports.
+  assign ready_to_take = (stage_state == S_IDLE) && !sweep_active && !next_row_pending
+                         && (record_first || (waiting_valid && (!waiting_good || waiting_normalized)
+                                              && !waiting_mask_open));
+  assign record_pop = ready_to_take && record_first;
   assign take_waiting = (stage_state == S_READ_LOAD) && (op == OP_STAGE) && !stage_taken;
+
+`ifndef SYNTHESIS
+  // Start against the pending writes of this cycle
+  always @(posedge clk)
+    assert (!ready_to_take || !row_pending(row_of(next_visit)))
+      else $error("row_sequencer: row %0d starts with a write of it pending", row_of(next_visit));
+`endif
 
   assign stage_request = (stage_state == S_READ_LOAD) || (stage_state == S_READ_ROW) || (stage_state == S_CLEAR);
   assign stage_write = (stage_state == S_CLEAR);
@@ -820,6 +901,7 @@ module row_sequencer #(
     if (reset) begin
       stage_state <= S_IDLE;
       stage_taken <= 1'b0;
+      stage_dropped <= 1'b0;
       current_visit <= '0;
       load_row <= '0;
       current_good <= 1'b0;
@@ -870,14 +952,17 @@ module row_sequencer #(
 
       case (stage_state)
         S_IDLE:
+          // A row from the queue counts as taken, so it never takes the
+          // waiting row out of the slot
           if (ready_to_take) begin
             stage_state <= S_READ_LOAD;
-            stage_taken <= 1'b0;
+            stage_taken <= record_first;
+            stage_dropped <= record_first;
             stage_restart <= 1'b0;
-            current_visit <= waiting_visit;
-            load_row <= row_of(waiting_visit) + row_t'(3);
-            current_good <= waiting_good;
-            write_slot <= waiting_slot;
+            current_visit <= next_visit;
+            load_row <= row_of(next_visit) + row_t'(3);
+            current_good <= waiting_good && !record_first;
+            write_slot <= record_first ? record_slot : waiting_slot;
           end
 
         // Tags of row a+3, whose latest version belongs to visit t - NAZ + 3
@@ -928,7 +1013,7 @@ module row_sequencer #(
           extract_row_pointer_slot <= write_slot;
           extract_row_window <= current_good ? (integrate ? window_now : 5'b00000) : 5'b00000;
           rows_valid_pulse <= current_good;
-          rows_invalid_pulse <= !current_good;
+          rows_invalid_pulse <= !current_good && !stage_dropped;
           live_a <= current_good && !stage_restart && !clear_a && !azimuth_unlock;
           live_b <= current_good && !stage_restart && !clear_b && !azimuth_unlock;
           need_prefetch <= 1'b1;

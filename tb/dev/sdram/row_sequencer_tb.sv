@@ -31,6 +31,7 @@ module row_sequencer_tb;
   logic        lanes_start, lanes_shift, lanes_busy = 1'b0, lanes_done = 1'b0, lanes_error = 1'b0;
   logic [4:0]  lanes_window_valid;
   logic        prefetch_command_valid, score_command_valid, pointer_command_valid;
+  logic        prefetch_ready = 1'b1;
   logic [26:0] prefetch_command_address, score_command_address, pointer_command_address;
   logic [14:0] prefetch_command_words, score_command_words, pointer_command_words;
   logic        prefetch_read_count_valid = 1'b0, score_done = 1'b0, pointer_done = 1'b0;
@@ -53,7 +54,7 @@ module row_sequencer_tb;
     .normalize_start, .normalize_azimuth, .normalize_seed, .normalize_update, .normalize_done,
     .normalize_mask, .normalize_loss_count, .clutter_issued, .clutter_done, .mask_finished, .loss_count, .mask_report,
     .lanes_start, .lanes_shift, .lanes_window_valid, .lanes_busy, .lanes_done, .lanes_error,
-    .prefetch_command_valid, .prefetch_command_ready(1'b1),
+    .prefetch_command_valid, .prefetch_command_ready(prefetch_ready),
     .prefetch_command_address, .prefetch_command_words, .prefetch_read_count_valid,
     .score_command_valid, .score_command_ready(1'b1),
     .score_command_address, .score_command_words, .score_done,
@@ -72,6 +73,41 @@ module row_sequencer_tb;
     if (errors <= 20) $display("%0t tb: ERROR %s", $time, message);
   endtask
 
+  // Every closed row must start in the extractor once and in visit order,
+  // except a row that the test expects to be lost. A row dropped as an
+  // overrun starts as invalid with no window and counts only as an overrun.
+  int  expected_starts [$];
+  bit  dropped [int];
+  int  last_closed = -1;
+  logic [4:0] window_of [int];
+  logic       valid_of [int];
+
+  function automatic int started_visit();
+    return int'({extract_row_rotation, extract_row_azimuth});
+  endfunction
+
+  always @(posedge clk) begin
+    if (rows_overrun_pulse) dropped[last_closed] = 1'b1;
+    if (extract_row_start) begin
+      if (expected_starts.size() == 0)
+        fail($sformatf("start of row %0d rotation %0d, which did not close", extract_row_azimuth, extract_row_rotation));
+      else if (expected_starts[0] != started_visit())
+        fail($sformatf("start of row %0d rotation %0d, expected row %0d rotation %0d", extract_row_azimuth,
+                       extract_row_rotation, expected_starts[0] % NAZ, expected_starts[0] / NAZ));
+      if (expected_starts.size() != 0) void'(expected_starts.pop_front());
+      window_of[started_visit()] = extract_row_window;
+      valid_of[started_visit()] = extract_row_valid;
+      if (dropped.exists(started_visit())) begin
+        if (extract_row_valid || extract_row_window != 0 || rows_valid_pulse || rows_invalid_pulse)
+          fail($sformatf("dropped row %0d starts valid %0d window %05b counts %0d%0d", extract_row_azimuth,
+                         extract_row_valid, extract_row_window, rows_valid_pulse, rows_invalid_pulse));
+      end else if (rows_valid_pulse + rows_invalid_pulse != 1) begin
+        fail($sformatf("row %0d counted %0d times", extract_row_azimuth, int'(rows_valid_pulse) + int'(rows_invalid_pulse)));
+      end
+    end
+    if (reset) expected_starts.delete();
+  end
+
   // Behavioural neighbours, all driven on the falling edge
   // The mask read of a row ends 40 cycles after its done, later than the
   // normalizer ever ends it, so a row that leaves the waiting slot before
@@ -87,11 +123,14 @@ module row_sequencer_tb;
       if (lanes_count > finished_count)
         fail($sformatf("lanes start %0d before mask read end %0d", lanes_count, finished_count));
     end
-    if (extract_row_start) begin
+    if (extract_row_start && !dropped.exists(started_visit())) begin
       if (mask_report.switch_number !== extract_row_azimuth[0])
         fail($sformatf("report %0d at the start of row %0d", mask_report.switch_number, extract_row_azimuth));
       started_switch = extract_row_azimuth[0];
     end
+    if (extract_row_start && dropped.exists(started_visit())
+        && mask_report.switch_number !== started_switch)
+      fail($sformatf("report %0d at the start of dropped row %0d", mask_report.switch_number, extract_row_azimuth));
     closed_seen <= row_closed;
     if (reset) started_switch = 1'b0;
   end
@@ -170,7 +209,7 @@ module row_sequencer_tb;
     end
     if (lanes_wait >= 0) lanes_wait--;
 
-    if (prefetch_command_valid) prefetch_left = 8 * NR;
+    if (prefetch_command_valid && prefetch_ready) prefetch_left = 8 * NR;
     else if (prefetch_left != 0 && $urandom_range(0, 3) == 0) begin
       prefetch_read_count_valid = 1'b1;
       prefetch_left--;
@@ -230,9 +269,14 @@ module row_sequencer_tb;
     return 2'((visit_count_of[visit_in_image] >> AZ_BITS) % 3);
   endfunction
 
+  bit lose_next = 1'b0;
+
   task automatic close_row(input bit good);
     visit_count_of[visit % (1 << (AZ_BITS + 16))] = visit;
     @(negedge clk);
+    last_closed = visit % (1 << (AZ_BITS + 16));
+    if (!lose_next) expected_starts.push_back(last_closed);
+    lose_next = 1'b0;
     row_closed = 1'b1;
     row_good = good;
     row_rotation = 16'(visit >> AZ_BITS);
@@ -280,6 +324,10 @@ module row_sequencer_tb;
   endtask
 
   bit match;
+  int overrun_visit;
+  int overruns = 0;
+
+  always @(posedge clk) if (rows_overrun_pulse) overruns++;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -322,9 +370,12 @@ module row_sequencer_tb;
     rows(NAZ, 1'b1);
     $display("RESULT skipped write-back, %0d starts checked for seeding", seeds_checked);
 
-    // Overrun: two rows close while the lanes are busy
+    // Overrun: two rows close while the lanes are busy. The dropped row
+    // still shifts the window, so the five rows after it keep every window
+    // row of the last rotation.
+    overruns = 0;
     close_row(1'b1);
-    repeat (50) @(posedge clk);
+    repeat (200) @(posedge clk);
     close_row(1'b1);
     repeat (50) @(posedge clk);
     fork
@@ -336,7 +387,46 @@ module row_sequencer_tb;
         $display("RESULT overrun counted");
       end
     join_any
+    overrun_visit = last_closed;
     repeat (5 * ROW_CYCLES) @(posedge clk);
+    if (overruns != 1) fail($sformatf("%0d overruns where one row was dropped", overruns));
+    rows(6, 1'b1);
+    if (!valid_of.exists(overrun_visit)) fail("dropped row never started");
+    for (int v = overrun_visit + 1; v <= overrun_visit + 5; v++)
+      if (!valid_of.exists(v) || !valid_of[v] || window_of[v] != 5'b11111)
+        fail($sformatf("window %05b in row %0d after a dropped row", window_of.exists(v) ? window_of[v] : 5'bx, v % NAZ));
+    $display("RESULT dropped row started, window of the next row %05b", window_of[overrun_visit + 1]);
+
+    // Bus A holds the prefetch, as while it initialises after power-up, and
+    // invalid rows keep closing. The sequencer keeps 16 dropped rows, which
+    // start in order once the bus moves. The 17th finds no place, is counted
+    // and cleared, and never starts.
+    @(negedge clk);
+    prefetch_ready = 1'b0;
+    rows(1, 1'b0);
+    overruns = 0;
+    for (int i = 0; i < 18; i++) begin
+      lose_next = (i == 17);
+      close_row(1'b0);
+      repeat (50) @(posedge clk);
+    end
+    if (overruns != 17) fail($sformatf("%0d overruns with the prefetch held", overruns));
+    @(negedge clk);
+    prefetch_ready = 1'b1;
+    repeat (4 * ROW_CYCLES) @(posedge clk);
+    if (expected_starts.size() != 0) fail($sformatf("%0d rows not started after the prefetch held", expected_starts.size()));
+    rows(NAZ, 1'b1);
+    $display("RESULT prefetch held, %0d overruns, last window %05b", overruns, last_window);
+
+    // The same row again straight after itself, as after an azimuth jump.
+    // Its start must wait until the score write of the visit before it has
+    // completed, which the sequencer's own assertion checks.
+    close_row(1'b1);
+    repeat (1000) @(posedge clk);
+    visit = visit + NAZ - 1;
+    close_row(1'b1);
+    repeat (2 * ROW_CYCLES) @(posedge clk);
+    $display("RESULT same row twice running");
 
     // Two rotations before the 16-bit wrap, then an update-domain reset in
     // rotation 0. Rotation 0 follows 65,535 in the next slot, and the wrap
@@ -360,6 +450,7 @@ module row_sequencer_tb;
 
     repeat (5 * ROW_CYCLES) @(posedge clk);
     if (dut.pending_a_count != 0 || dut.pending_b_count != 0) fail("writes still pending at the end");
+    if (expected_starts.size() != 0) fail($sformatf("%0d closed rows never started", expected_starts.size()));
 
     $display("RESULT %0d rows started", started);
     if (errors == 0) $display("PASS row_sequencer_tb");
