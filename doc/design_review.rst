@@ -244,7 +244,7 @@ The mask section of the plan was reviewed before design work by a reader who had
      - The control domain reaches north before the last row of the old rotation has read its mask, because row 2,047 can wait ``8 * NR`` update cycles for its last sweep and 2**17 for bus B. Taking the page at normalize start gives that row the new page, and freeing the old page at north lets a retried host write change it under the row's read.
      - minor
      - The setting travels with the row from the antenna transfer that opens it. The old page is held until the update domain reports that a row of the new switch number has left the waiting slot, and a switch waits at north until the one before has been reported. The handover is checked in ``formal/streamer/mask.m``.
-     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and ``mask_north`` (switches at two norths with row 31 held in the binner past north, passes on 34d2a09). ``mask_two_switches`` (switches at three norths in a row, each selected before the one before was reported, the last back to the held page) passes on 258a55f. ``mask_overrun`` drops the first row after the switch as an overrun and the old page stays held, but the model comparison cannot see it, and the RTL sends no video packet for the dropped row, against the specification. It is a listed miss
+     - ``make model`` (mask runs and eleven planted variants passed on efc3dbe), and ``mask_north`` (switches at two norths with row 31 held in the binner past north, passes on 34d2a09). ``mask_two_switches`` (switches at three norths in a row, each selected before the one before was reported, the last back to the held page) passes on 258a55f. ``mask_overrun`` drops the first row after the switch as an overrun and the old page stays held. Since 494e4a8 the dropped row gives its video packet with flags 0, and the model comparison fails on it because the model has no overrun. It is a listed miss
    * - M4
      - The register bus fetches a reply value four control cycles after addressing it, while a bus B read takes microseconds, so the host cannot read a page back directly. Had the SDRAM B reset closed only the update side of bus B, a control-side client could push into a FIFO whose far side is in reset.
      - minor

@@ -595,7 +595,7 @@ Both sides of the land and blanking mask are built, and the cases below are chec
      - in part: ``mask_two_switches`` passes. Switches take place at three norths in a row (none to page 0, page 0 to page 1, page 1 back to the held page 0), each selected 35 us after the north before, when row 31 has closed late and no row of the new setting has left the slot. Bit 4 and the held page are compared then and four rows later. A north that finds the previous switch still unreported is not run, because a whole rotation of rows leaves the slot between two norths and the generator refuses a north while the report may be outstanding
    * - overrun at the switch
      - the first row after north closes while the late row of the old rotation is still being normalized and is dropped. The old page must stay held
-     - listed miss: ``mask_overrun`` (60 us rows, row 31 held past north, row 0 dropped) passes the model comparison, but the comparison is blind to the case and the scene shows the RTL sending no video packet for an overrun row (Overrun scene below). The page stays held as specified, which was read from the received replies by hand
+     - listed miss: ``mask_overrun`` (60 us rows, row 31 held past north, row 0 dropped) sends the dropped row's video packet with flags 0, and the model comparison fails on that packet because the model has no overrun (Overrun scene below). The page stays held as specified, which was read from the received replies by hand
    * - loss while a switch waits
      - page 1 selected while page 0 is in use, and a select of page 0 with the setting at none, each followed by an SDRAM B reset before north, then the same with PLL lock loss. The waiting switch must be cancelled, the setting none, ``MASK_STATUS`` bit 18 set, and video and plots must match the model across the loss
      - ``mask_loss_waiting`` (both SDRAM B cases) and ``mask_pll_waiting`` (both lock-loss cases, a boot scene with no antenna, so no video), pass
@@ -771,8 +771,8 @@ Five more scenes cover the review cases that had not been run (``doc/design_revi
      - passes, 341 passed. The loss is counted at 2,340,100 ns, two control cycles after the edge at 2,340,000 ns
    * - ``mask_overrun``
      - 60 us rows, bad sweeps outside rows 28 to 31 of scan 1 and row 0 of scan 2, page 0 in use in scan 1 and a switch to none at the north of scan 2 with row 31 held, 2 scans
-     - 92 s
-     - listed miss, see below. The model comparison passes (194 passed)
+     - 98 s
+     - listed miss, see below. The model comparison fails on the dropped row's flags (196 passed, 2 failed on 494e4a8)
 
 Each of the four passing scenes was seen to fail on a bad input. For each of them a copy of the run folder had two predicted replies changed in ``expected.txt`` to what a broken switch would give, and ``tbd_model check`` on the copy failed on exactly those two replies while the unchanged folder passed. ``mask_switch_none`` also failed on a planted copy of the RTL.
 
@@ -799,16 +799,16 @@ Each of the four passing scenes was seen to fail on a bad input. For each of the
      - a copy of the tree outside the repository whose ``tbd_top`` sends the antenna state only when its lock, rotation or azimuth differ, run to 2.7 ms
      - fails. The reopen assertion stops the run at 2,343,522 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
 
-``mask_overrun`` has no bad-input run of its own, because its comparison cannot see the case. The testbench of 258a55f moves the held command's force and release into two tasks shared with ``+first_cycle_commands``, and ``mask_resets`` passes on it as before (390 passed, four commands in the first control cycle after their resets).
+``mask_overrun`` has no bad-input run of its own, because it fails its comparison (Overrun scene below). The testbench of 258a55f moves the held command's force and release into two tasks shared with ``+first_cycle_commands``, and ``mask_resets`` passes on it as before (390 passed, four commands in the first control cycle after their resets).
 
 Overrun scene
 ~~~~~~~~~~~~~
 
-The lanes take 84 us a row at the reduced grid, so ``mask_overrun`` shortens rows to 60 us and keeps most of them invalid with bad sweeps. Only rows 28 to 31 of scan 1 and row 0 of scan 2 are valid, and row 31 is held in the binner until 5.5 us after north. Row 0 closes while row 31 still waits for the lanes and is dropped, and ``ROWS_OVERRUN`` reads 2 in scan 2. We found two things in it.
+The lanes take 84 us a row at the reduced grid, so ``mask_overrun`` shortens rows to 60 us and keeps most of them invalid with bad sweeps. Only rows 28 to 31 of scan 1 and row 0 of scan 2 are valid, and row 31 is held in the binner until 5.5 us after north. Row 0 closes while row 31 still waits for the lanes and is dropped. On 494e4a8 ``ROWS_OVERRUN`` reads 3 in row 1 of scan 2 and 4 in row 4, because every dropped row now holds the lane stage for its prefetch and a few more invalid rows close while another waits.
 
-The RTL sends no video packet for a row dropped as an overrun. Neither port has one for rotation 3 row 0 (the dropped row) or for rotation 0 row 2 (an overrun at start-up, before the first north), and the rows around them are all there. The specification (Row flow) says that every closed row, an overrun row included, gives one video packet. The sequencer clears the dropped row's tags (``OP_DROP`` in ``row_sequencer``) but does not announce the row to the extractor. This is a departure of the RTL from the specification, and the RTL was left as it is.
+Every closed row gives one video packet on both ports (78 each), the dropped rows with flags 0. That includes rotation 3 row 0 (the dropped row) and rotation 0 row 2 (an overrun at start-up, before the first north), for which the RTL sent no packet before the sequencer queued its dropped rows.
 
-The model comparison passes and sees none of this. The model has no overrun, so it would predict row 0 as a valid row, but the link relocks twice during the runs of bad sweeps, as the model also predicts, and every row of the case lies in a relock window, where the checker takes the image's row flags and lets a missing packet go. ``MASK_STATUS`` bits 7:6 are left out of the comparison there too. Read from ``received.txt``, ``MASK_STATUS`` is 0x0200_0240 35 us into row 1 of scan 2, so page 0 is still held after row 0 was dropped, and 0x0200_0200 in row 4, which is what the specification asks for. The scene is kept as a listed miss and is not in ``MASK_CASES``.
+The model has no overrun, so it predicts row 0 as a valid row, and the comparison fails on exactly that packet on both ports (``video differs from byte 11``, the valid bit of the flags). The link relocks twice during the runs of bad sweeps, as the model also predicts, and in those relock windows the checker takes the image's row flags. ``MASK_STATUS`` bits 7:6 are left out of the comparison there too. Read from ``received.txt``, ``MASK_STATUS`` is 0x0200_0240 35 us into row 1 of scan 2, so page 0 is still held after row 0 was dropped, and 0x0200_0200 in row 4, which is what the specification asks for. The scene is kept as a listed miss and is not in ``MASK_CASES``.
 
 A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Every option needs the RTL, and a netlist run fails a scene that asks for one.
 

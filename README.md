@@ -96,7 +96,7 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 * Route time on release 3.0 was 289 to 2,004 s on grade 7 (seed 3) and 319 to 755 s on grade 8. A seed of a663c0d ran over three hours unrouted (run AB), so slow seeds still occur.
 * Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`). Commit 18d2b7d ties those directions off and keeps the chip select flop apart in the image. The harness takes the same tie-off from `tbd_pkg` since d114ed0, and on grade 7 seed 1 it reaches 131.34 MHz against 133.33 MHz, on the mask crossing's write FIFO (grade 8 seed 1: 151.13 MHz).
 * Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8), because the testbench cannot pause the refresh and the model has no refresh-pause event, a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a select and an open of one page from both ports in one cycle (the model refuses to generate it), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The K6, K7 and K9 cases are played by a testbench host whose commands the model never sees, and checked against the interface specification. K9 showed that eight rows of a load fit in the crossing while bus B initialises, not the four that the documents gave after review row K1, and the documents now say eight.
-* A row dropped as an overrun gives no video packet on either port, where the specification (Row flow) asks for one. `mask_overrun` shows it at a mask switch, and it passes the model comparison only because the model has no overrun and its rows lie in relock windows, so it is a listed miss outside `MASK_CASES` (`doc/verification.rst`, Overrun scene). The old page stays held across the dropped row, as specified.
+* A row dropped as an overrun passes the lane stage as an invalid row from a queue of 16 in the sequencer (commit 494e4a8), so it gives its video packet with flags 0 and the five rows after it keep their window. A row dropped while that queue is full still gives no packet, against the specification (Row flow). At 146 rpm that needs a dropped row to hold the lane stage for more than about 21,100 cycles (`doc/streamer.rst`, Row flow), and it can happen while bus A holds the prefetch for longer than 16 rows. `mask_overrun` shows the overrun at a mask switch and now fails its model comparison on the dropped row's flags, because the model has no overrun, so it stays a listed miss outside `MASK_CASES` (`doc/verification.rst`, Overrun scene). The old page stays held across the dropped row, as specified.
 * In the model's M1 sequence a blanked sector that transmits again under the mask gives more false plots than the same rows never masked for six scans (46 against 30 in scans 7 to 12), and fewer from then on. 44 of the 46 lie within 16 rows of the sector's edges, where the single-scan seed of the clutter map meets scores carried in from the open sea beside it. The excess is left as it is (`runs/model-figures.md`, D, commit 9a1c13d).
 * The reset `THRESHOLD` of 4,500 was chosen from start-up scans. Settled, it gives nine times the false plots of scans 3 to 9 (172 a scan, Pfa 8.2e-5). The reset value stays, and the model figures recommend that the host raise `THRESHOLD` in five steps from scan 10 to 7,700 at scan 30, which holds about 19 false plots a scan throughout but costs the 12 dB craft most of their settled detections (`runs/model-figures.md`, E). The steps were fitted to the run that scores them, and the coast scene of D settles at twice the open-sea rate of A on the same cells for a reason not yet traced.
 * CI is past its twenty-minute aim: 2,142 s on commit 5e31b26 and 2,783 s on 7b03d7b beside the release scenes, 1,896 s on 34d2a09 beside two place-and-route runs. `faults-quick` is the longest stage (1,668 s), because its two mask faults each run the `coast` scene after lint and the unit testbenches. Its baselines now run side by side with four faults at a time, which has not been timed on an idle machine.

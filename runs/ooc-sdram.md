@@ -272,6 +272,33 @@ Before, three of the four seeds ended at `bypass_hit` (7 LUTs on seeds 1 and 4, 
 
 The sequencer's developer testbench (`make -C tb/dev/sdram sequencer`) passes and hits the bypass 56 times, on every one of the seven blocks. With one address pair left out of the compare, the new assertion fires at 27,411 ns (`bypass hit 1000000 differs from the port compare 0000000`). `make -C tb/dev/sdram crossing`, `make lint` and the scenes smoke (162 passed), wrap (370 passed) and north (370 passed) pass on commit e8b62df. `make model` also passes there (streamer models bus A, bus B and the sequencer, and the register models with their expected counterexamples, 505 s), although its models read the sequencer's protocol and not its RTL. Grade 8 was not run out of context.
 
+## Dropped-row queue on grade 7
+
+Commit 494e4a8 keeps the rows dropped as an overrun in a queue of 16 in distributed RAM and passes each through the lane stage as an invalid row. The sequencer part of `flow/ooc/sdram_controller.sh` had not built since the mask was added (`unknown class or package 'tbd_pkg'`), and the commit adds `tbd_pkg.sv` to its read. Both columns below come from that script at grade 7 and 146 MHz, before on 88940ab with the fixed script and after on 494e4a8.
+
+A first version of the queue kept the next row's pending-write check one cycle behind the queue read. Its worst path on seeds 3 to 5 ran from the head pointer through the distributed RAM, the select of the next row and the compare into `next_row_pending`:
+
+```
+seed 5  record_head -> record_memory (DPR16X4) -> next_visit -> row_pending compare -> next_row_pending
+        Info: 1.71 ns logic, 5.73 ns routing      134.50 MHz
+```
+
+The check now runs from a registered copy of the next row and reads as pending for two cycles after any event that can change the next row (a row close, the waiting row leaving the slot, a queued row starting). A simulation assertion compares every start with the pending entries of that cycle, and it fires on a copy whose check is held low (`row 7 starts with a write of it pending` in the sequencer testbench).
+
+| Seed | Before (MHz) | After (MHz) | Critical path after |
+|---|---|---|---|
+| 1 | 148.30 | 143.43 | `op` into a tag block address |
+| 2 | 142.73 | 145.14 | `current_visit` into the window flags |
+| 3 | 140.79 | 140.88 | `op` into a tag block address |
+| 4 | 138.68 | 146.01 | `current_visit` into the window flags |
+| 5 | 136.97 | 141.10 | `current_visit` into the window flags |
+| 6 | 144.93 | 144.26 | `current_visit` into the window flags |
+| 7 | 144.20 | 147.04 | `current_visit` into the window flags |
+| 8 | 135.01 | 138.50 | `op` into a tag block address |
+| LUT4, FF, DPR16X4 | 907, 744, 0 | 956, 787, 8 | |
+
+The mean of the eight seeds moves from 141.45 to 143.30 MHz, and no worst path after the change ends in the queue. Six of the eight seeds miss the script's 146 MHz target after the change, and seven did before. Grade 8 and the whole image were not placed and routed with the change.
+
 ## Not run
 
 Grade 7 was run at the last two controller netlists before run 4, at run 8, and at the last three sequencer netlists only. The bus B harness was run on grade 8 only. Full-size place and route with the pin flops in the I/O cells has not been run, only packing. nextpnr does not give the delay from an I/O register to its pad or from a pad to the input register, so the FPGA figures of the SDRAM budget stay assumed.
