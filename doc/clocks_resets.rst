@@ -122,7 +122,7 @@ The control domain is reset only by PLL lock loss, and its reset resets everythi
 Close handshake
 ~~~~~~~~~~~~~~~
 
-Before a domain D is reset on its own, every neighbour side of each crossing with D is closed on the neighbour's own clock. A closed FIFO side drops its handshake and clears its pointer synchronously, so a neighbour never sees ready fall in the middle of a transfer, and both sides later restart from pointer zero. ``reset_sequencer`` runs the handshake in the control clock, one domain at a time, taking pending requests lowest domain first in the order update, SDRAM A, SDRAM B, link, Ethernet A, Ethernet B. A request that arrives while another domain is in hand waits for it.
+Before a domain D is reset on its own, every neighbour side of each crossing with D is closed on the neighbour's own clock. A closed FIFO side drops its handshake and clears its pointer synchronously, so a neighbour never sees ready fall in the middle of a transfer, and both sides later restart from pointer zero. ``reset_sequencer`` runs the handshake in the control clock, one domain at a time, taking pending requests lowest domain first in the order update, SDRAM A, SDRAM B, link, Ethernet A, Ethernet B. A request that arrives while another domain is in hand waits for it. A request for the domain in hand resets it once more afterwards. A host link reset during the relock sequence's restart steps merges with it.
 
 .. list-table:: Sequence for one domain reset
    :header-rows: 1
@@ -413,6 +413,20 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``*.target_data``
      - held data
      - 9.09
+   * - mask report, request and data
+     - update
+     - control
+     - ``u_mask_report_sync.request``, ``u_mask_report_sync.held``
+     - ``u_mask_report_sync.request_sync.stage``, ``u_mask_report_sync.target_data``
+     - bus handshake
+     - 20.0
+   * - mask report, acknowledge
+     - control
+     - update
+     - ``u_mask_report_sync.acknowledge``
+     - ``u_mask_report_sync.acknowledge_sync.stage``
+     - bus handshake
+     - 9.09
    * - port configuration, request and data
      - control
      - transmit, receive
@@ -687,6 +701,27 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - ``u_eth_a.u_mdio_sync.stage``, ``u_eth_b.u_mdio_sync.stage``
      - level, sampled 40 ns before MDC rises
      - not timed
+   * - ARP request, request and data, port A and B
+     - receive
+     - transmit
+     - ``u_eth_?.u_arp_sync.request``, ``u_eth_?.u_arp_sync.held``
+     - ``u_eth_?.u_arp_sync.request_sync.stage``, ``u_eth_?.u_arp_sync.target_data``
+     - bus handshake
+     - 8.00
+   * - ARP request, acknowledge, port A and B
+     - transmit
+     - receive
+     - ``u_eth_?.u_arp_sync.acknowledge``
+     - ``u_eth_?.u_arp_sync.acknowledge_sync.stage``
+     - bus handshake
+     - 8.00
+   * - RXC activity, good frame and in-band link (3 bits), port A and B
+     - receive
+     - control
+     - ``u_eth_?.u_management.rx_divider[6]``, ``u_eth_?.u_management.frame_toggle``, ``u_eth_?.u_rx.inband_link``
+     - ``u_eth_?.u_management.levels_sync.stage``
+     - level and toggle
+     - 20.0
    * - host answered, reboot jump
      - control
      - boot oscillator (2.42 MHz)
@@ -695,11 +730,11 @@ The receive clocks are bounded at their 125 MHz period, which also covers the sl
      - level
      - 413
 
-Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The completion FIFOs carry no data, only their pointers. The crossings inside the Ethernet ports (``u_arp_sync`` in ``eth_port`` and the level synchronizer of ``eth_management``) are not yet in this list.
+Boot control runs its boot timeout and the PROGRAMN drive on the internal oscillator (OSCG, DIV 128), with a power-on reset of its own, so they work when no PLL locks. The register bus has no crossing of its own. The completion FIFOs carry no data, only their pointers.
 
 What was checked
 ----------------
 
-``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock, a stopped SDRAM clock and PLL lock loss. A stand-in controller on bus A drains 12 SDRAM cycles after the request, and its reset must not rise before that. With the SDRAM clock stopped, the reset must rise between 5.12 and 7 us after the request (5.22 us in the run), the sequencer must finish with bus A still in reset, and bus A must get exactly one lost pulse and bus B none. Lock loss must give one lost pulse per bus. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. Two of them remove the drain (reported as a reset before the drain) and its bound (reported as a reset that never came with the SDRAM clock stopped). ``make -C tb/dev/sdram drain`` runs the same sequence against the real controller and its part model (Plane streamer and row sequencer, SDRAM controller). At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. The bounds above have not yet been checked against a routed design, because the whole image does not route yet.
+``make -C tb/dev/infra clock_reset`` runs ``tb_clock_reset`` with ``CONTROL_HZ`` at 50,000. It checks the order and overlap of every close level against the reset across its crossing, for each domain reset alone, two requests in one cycle, a 2.5 MHz receive clock, a stopped link clock, a stopped receive clock, a stopped SDRAM clock and PLL lock loss. A stand-in controller on bus A drains 12 SDRAM cycles after the request, and its reset must not rise before that. With the SDRAM clock stopped, the reset must rise between 5.12 and 7 us after the request (5.22 us in the run), the sequencer must finish with bus A still in reset, and bus A must get exactly one lost pulse and bus B none. Lock loss must give one lost pulse per bus. It also checks the relock sequence with its retries and the refresh pause limit from both sides. ``make -C tb/dev/infra mutants`` plants one fault in a copy of each unit and expects its testbench to fail. Two of them remove the drain (reported as a reset before the drain) and its bound (reported as a reset that never came with the SDRAM clock stopped). ``make -C tb/dev/sdram drain`` runs the same sequence against the real controller and its part model (Plane streamer and row sequencer, SDRAM controller). At the pins, the ``pll_loss`` scene stops the 25 MHz board oscillator, from configuration in one update and for 20 us in three other configurations, and checks that the boot timeout and the PROGRAMN drive work without a PLL and that the control domain restarts as at power-up. ``make timing-report`` and the release run check every routed run with ``scripts/timing_report.py``. It reads nextpnr's largest routed delay between each pair of clocks and fails the run when that delay exceeds the shorter of the two clock periods. Each bound above follows from the rules as the period of one of its crossing's two clocks, so none is below the shorter one, and the check holds every crossing to its bound. Where a row names several capture clocks, its figure is the shortest of their periods, and each pair of clocks is held to the shorter of its own two. Delays that nextpnr gives with ``<async>`` at either end are left out.
 
 The copies of the update reset were checked on b2f0485 in simulation only. ``make lint``, ``make unit`` (10 passed), the lane array's developer testbenches (``tb/dev/lanes/run.sh``, lint and five cases) and the ``smoke`` (162 passed), ``resets`` (429), ``disrupt`` (816) and ``commands`` (193) scenes pass, none failed, with the same counts as release 2.0. The ``resets`` scene resets the update domain alone in mid-traffic, and the model comparison covers the rows around it. On the synthesized netlist the smoke scene gives 162 passed, 0 failed, and the four-state run finds no unknown value on the 30 output pins and 69 driver enables from the release of every reset (12,759 ns) to 60 us. No place and route was run, so the paths from the copies to their units have not been timed.

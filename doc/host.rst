@@ -44,7 +44,7 @@ The PHY's receive clock delay is turned off, so RXC and the data change together
 
 * the FCS is correct, the frame has at least 64 bytes and RX_ER was never asserted,
 * the destination is our own MAC address,
-* it is IPv4 with a 20-byte header, no fragment bits, protocol 17, a correct header checksum and our own IPv4 address,
+* it is IPv4 with a 20-byte header, not a fragment (MF clear and offset 0, DF may be set), protocol 17, a correct header checksum and our own IPv4 address,
 * the UDP destination port is 7000, and the UDP payload is 8 to 256 bytes long and fits in the IPv4 length and in the frame.
 
 ARP requests are answered when their target is our own IPv4 address, whether they are broadcast or sent to our MAC address. UDP checksums are not checked. IPv4 headers with options and fragments are dropped, because the host has no reason to send either.

@@ -188,7 +188,7 @@ Register commands
      - write data (writes only)
      - register values after the command
 
-A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command is answered with its first 12 bytes, opcode bit 7 set and status 2, and the count it carried, even one outside 1 to 16. A command of 8 to 11 bytes is answered the same way, and a UDP payload shorter than 8 bytes is dropped by the port and counted in ``RX_DROPPED``. Commands that reach the two ports in the same control cycle execute in port order, which cannot be seen from the pins, so a host that needs an order between two writes must wait for the first reply.
+A command reads or writes ``n`` consecutive registers. Status 0 means executed, 1 a duplicate (not executed again, values read again), 2 a malformed command (bad magic, opcode, count or length, no values returned) and 3 an address outside the register map (nothing executed, no values returned). A malformed command is answered with magic 0x5443 and the rest of its first 12 bytes, opcode bit 7 set and status 2, and the count it carried, even one outside 1 to 16. A command of 8 to 11 bytes is answered the same way, and a UDP payload shorter than 8 bytes is dropped by the port and counted in ``RX_DROPPED``. Commands that reach the two ports in the same control cycle execute in port order, which cannot be seen from the pins, so a host that needs an order between two writes must wait for the first reply.
 
 Every command from either port goes into one queue in the control domain and is executed whole before the next one. When both ports deliver a command in the same control cycle, port A's goes first. A reply goes out on the port that brought the command.
 
@@ -265,7 +265,9 @@ A video packet follows with ``NR`` bytes of ``video(r)`` in range order. A plot 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Writes to read-only registers and to unused bits are ignored. Addresses not listed give status 3. Configuration registers cross into the update domain and take effect at the next row boundary. Counters are 32 bits and wrap. Each is kept in the clock domain of its events, restarts from zero when that domain is reset, and is copied to the register bus about once a microsecond.
+Registers are 32 bits wide at word addresses. Writes to read-only registers and to unused bits are ignored. Addresses not listed give status 3. Configuration registers cross into the update domain and take effect at the next row boundary. A write takes effect from a row whose processing starts after the write reaches the update domain, which can be the row whose closing edge came up to 2 us before the write. Each row and its packets use one value of every register.
+
+Counters are 32 bits and wrap. ``SWEEPS_CRC_ERROR`` is kept in the link domain, so it restarts at every relock. ``LINK_RELOCKS``, ``AZIMUTH_UNLOCKS`` and ``ROTATION`` are kept in the control domain, ``TX_PACKETS`` in its port's transmit domain, and ``RX_PACKETS`` and ``RX_DROPPED`` in its port's receive domain. All others, ``TX_DROPPED`` included, are kept in the update domain. A counter restarts from zero when its domain is reset, and those outside the control domain are copied to the register bus about once a microsecond.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +291,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
      - ``STATUS``
      - R
      - 
-     - bit 0 PLL locked, 1 link locked, 2 azimuth locked, 3 SDRAM A ready, 4 SDRAM B ready, 5 Ethernet A link, 6 Ethernet B link
+     - bit 0 PLL locked, 1 link locked, 2 azimuth locked, 3 SDRAM A ready, 4 SDRAM B ready, 5 Ethernet A link, 6 Ethernet B link. Bits 5 and 6 show a link at any speed, and the ports send and receive only at 1000 Mb/s
    * - 0x003
      - ``CONTROL``
      - RW
@@ -387,7 +389,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
    * - 0x02E
      - ``ROTATION``
    * - 0x02F
-     - ``TAG_CLEARS``
+     - ``TAG_CLEARS``, whole-table tag clears: one for each antenna state received while azimuth lock is lost, and one for each loss of SDRAM A or B
 
 .. list-table:: Port registers (offset from 0x030 + 16 x)
    :header-rows: 1
@@ -425,7 +427,7 @@ Registers are 32 bits wide at word addresses. Writes to read-only registers and 
      - RW
      - 7001
    * - 7
-     - ``TX_PACKETS``
+     - ``TX_PACKETS``, every frame sent: replies, ARP replies, plot and video packets
      - R
      - 0
    * - 8
@@ -531,7 +533,7 @@ The boot flash is 16 MiB. The golden image occupies 0x000000 to 0x7EFFFF, the up
    * - 0x052
      - ``FLASH_DATA``
      - RW
-     - writes append 4 bytes to the page buffer, reads return the next 4 bytes read
+     - writes append 4 bytes to the page buffer, reads return the next 4 bytes read. The most significant byte of a word goes to the lowest flash address
    * - 0x053
      - ``FLASH_COMMAND``
      - W
@@ -543,7 +545,7 @@ The boot flash is 16 MiB. The golden image occupies 0x000000 to 0x7EFFFF, the up
 
 Erase and program commands whose range touches 0x000000 to 0x7FFFFF are refused and set bit 3, and flash commands are refused while busy. Program writes the words appended since the last program or read, within one page. Clearing the trial flag programs zeros, and setting it erases the flag sector first. The update image confirms itself, by setting the trial flag, after its first reply with status 0 or 1. In the golden image, ``REBOOT`` with the trial flag set clears it and jumps to the update, and without the flag it is refused.
 
-The table below settles the cases that the rules above leave open. Every refusal sets bit 3. Bit 1 of ``BOOT_STATUS`` shows the flag as it was read at configuration and after each set or clear.
+The table below settles the cases that the rules above leave open. Every refusal sets bit 3. Bit 1 of ``BOOT_STATUS`` shows the flag as it was read at configuration. It changes only when a set or clear reads back right, and one that fails sets bit 4 and leaves bit 1 as it was.
 
 .. list-table:: Host access to boot control
    :header-rows: 1
@@ -577,7 +579,7 @@ The table below settles the cases that the rules above leave open. Every refusal
    * - duplicate of a ``FLASH_DATA`` read
      - returns the next word in every position and takes none
 
-The update image reboots to the golden image when no reply with status 0 or 1 has gone out within ``BOOT_TIMEOUT`` of its configuration. Its first such reply sets the trial flag as soon as any host flash command has finished, and host flash commands are refused while the flag is being set. ``REBOOT`` in the update pulls PROGRAMN about a microsecond after it executes, so its reply may be lost. The golden image has no timeout.
+The update image reboots to the golden image when no reply with status 0 or 1 has gone out within ``BOOT_TIMEOUT`` of its configuration. Its first such reply sets the trial flag as soon as any host flash command has finished, and host flash commands are refused while the flag is being set. If that set does not read back, bit 4 is set, bit 1 stays clear and the update does not try again. The host can set the flag with command 4. ``REBOOT`` in the update pulls PROGRAMN about a microsecond after it executes, so its reply may be lost. The golden image has no timeout.
 
 PLL lock loss resets boot control with the rest of the control domain, and it starts again as at configuration. The golden image reads the flag and jumps if it is set, and the update sets the flag again after its next reply. The timeout and the confirmation run on the internal oscillator and carry on through the reset, so an update that had confirmed itself stays, and one that had not reboots at its first deadline.
 
@@ -613,7 +615,7 @@ The mask format, the pages and the rules of the switch are in the specification 
      - ``MASK_ROW``
      - RW
      - 0
-     - bits 10:0 row, bit 12 page, for command 4. Row bits above ``AZ_BITS`` are ignored
+     - bits 10:0 row, bit 12 page, for command 4. Row bits from ``AZ_BITS`` to 10 read back as written and are ignored
    * - 0x064
      - ``MASK_DATA``
      - RW
@@ -687,8 +689,10 @@ A load is a sequence of ``MASK_DATA`` writes. The 64th word of a row (``NR / 16`
      - not defined, and the read position does not move
    * - duplicate of a ``MASK_DATA`` read
      - returns the next word in every position and takes none
-   * - ``MASK_COMMAND`` read, ``MASK_COMMAND`` with any other code
-     - zero, and refused
+   * - ``MASK_COMMAND`` read
+     - zero, nothing refused
+   * - ``MASK_COMMAND`` with any other code
+     - refused
 
 Where requests meet, the outcomes are these:
 
@@ -731,11 +735,11 @@ No port accepts a transfer while the logic behind it is in reset. A packet or sw
    * - Update domain
      - the current and waiting rows are invalid, and rows closed during the reset are invalid. Plots and video of those rows are not sent. Integration continues from the stored planes.
    * - SDRAM A or B
-     - rows in flight on that bus are invalid, and that bus's tags are cleared (clutter map relearned for B). Write words still owed for accepted commands are taken and dropped, and owed read words and completions never arrive, so the clients give up on the loss or a time-out. After an update reset the controller finishes the commands it holds with zero data and drops their read words and completions.
+     - that bus's tags are cleared (clutter map relearned for B). A row in flight on that bus keeps the validity of its video and its count in ``ROWS_VALID`` or ``ROWS_INVALID``. Only its version on that bus is never marked valid, and words written for it after the reset are undefined. Write words still owed for accepted commands are taken and dropped, and owed read words and completions never arrive, so the clients give up on the loss or a time-out. After an update reset the controller finishes the commands it holds with zero data and drops their read words and completions.
    * - Link
      - sweeps are lost until relock, which trains the eye of both lanes again. Rows without a good sweep are invalid.
    * - Ethernet port
-     - that port loses frames in flight and its counters restart from zero. The other port is not affected.
+     - that port loses frames in flight and its counters restart from zero. A frame being sent stops at once, so the PHY sends it cut short and its FCS fails. A ``CONTROL`` write that resets the port that carried it executes, and its reply is lost. A copy under the same number gets status 1 and resets nothing. The other port is not affected.
    * - Control
      - the whole image restarts, as at power-up, except that the SDRAM contents are not trusted and the boot timeout and confirmation carry on (see `Boot control`_)
 

@@ -472,18 +472,18 @@ Points the specification leaves open
 The model decides these as follows, and the checker holds the image to the same decisions.
 
 * The rotation count is 0 after a control reset (``rotation_start`` in a scene that sets it), so the first north gives rotation 1.
-* No row is open after a reset or a loss of lock. A row opens at the next edge that changes the azimuth row, so a north that follows a wrap (count 0 twice) opens no row.
+* No row is open at power-up, after an update-domain reset or after a loss of lock. A row opens at the next edge that changes the azimuth row, so a north that follows a wrap (count 0 twice) opens no row. This agrees with the specification (Binning) except after an update-domain reset with azimuth lock held, where the image opens the current row again, invalid, and the checker takes its video as an invalid row in the reset's window.
 * After a loss the edge that caused it starts the new interval history, and after a timeout the next edge does. The first interval sets ``P`` and counts as the first of the 8. The interval that ends at the north edge counts.
 * For row validity the link counts as locked while the watchdog has not expired. Every sweep with a good CRC and ``2 NR`` samples that arrives while the lanes are aligned is good, so the sweep that completes a relock is binned.
 * An invalid row's video has flags 0, and bit ``8 + d + 2`` of a valid row's flags is window row ``d``.
 * A broken track reports row and range 0xFFFF for each missing position.
-* A malformed command of 8 or more bytes is answered with its first 12 bytes, opcode bit 7 set and status 2, with the bytes that did not arrive as zero.
+* A malformed command of 8 or more bytes is answered with magic 0x5443 and the rest of its first 12 bytes, opcode bit 7 set and status 2, with the bytes that did not arrive as zero.
 * Rows waiting in the extractor when azimuth lock is lost still send their video.
 * A loss sets the whole mask setting to 0, so ``MASK_STATUS`` bits 3:2 read 0 after it, and it leaves bit 19 as it was.
 * ``MASK_STATUS`` bits 31:20 keep their count after a close. They are compared after a control reset and from an accepted open to the next loss.
 * ``MASK_ROW`` is compared in bit 12 and the row bits below ``AZ_BITS``.
 * ``MASK_DATA`` reads are compared from an accepted read row until a word is appended. A ``MASK_COMMAND`` read returns 0 and refuses nothing.
-* We cannot tell whether an invalid row passes through the waiting slot, so a held page is released one row period after the first valid row of the new setting closes, and bits 7:6 are hidden from the first close of a row of the new rotation until then.
+* Invalid rows pass the waiting slot and report like valid ones (specification, Mask setting and switch), but the model does not time the report. A held page is released one row period after the first valid row of the new setting closes, and bits 7:6 are hidden from the first close of a row of the new rotation until then.
 * A row cut off by a loss gives ``z = 0`` in every cell. The cells it fed before the cut may keep their ``z`` in the image, but every cut row is an exact row, whose ``z`` is 0 either way while ``ZBIAS`` is 256 or more. The generator refuses a scene that cuts rows off with a lower ``ZBIAS``.
 
 Limits

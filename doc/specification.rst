@@ -27,16 +27,16 @@ Lock rules:
 * Lock is lost at once when an interval ends below ``P/2``, when no edge has arrived ``3P/2`` after the last one (a stopped or missing pulse), when ARP is high at any edge other than the ``2 * NAZ``-th after the last north, or when that edge comes without ARP.
 * After a loss the interval history restarts, and lock needs the 8 intervals and a north again.
 
-Loss of azimuth lock closes the current row as invalid, makes every row invalid until relock, and clears every plane and backpointer-slot tag, because rows numbered during the fault may be misplaced. Clutter tags are kept (see `Clutter map and normalizer`_). ACP intervals from 100 us to 1 ms hold lock, that is 15 to 146 rpm in the product. The rates of this document are met from 15 to 63 rpm. Above 63 rpm rows can overrun the lanes (see `Row flow`_).
+Loss of azimuth lock closes the current row as invalid, makes every row invalid until relock, and clears every plane and backpointer-slot tag, because rows numbered during the fault may be misplaced. The edge that loses lock closes the current row and, when it changes the azimuth row, opens the next one, which is invalid. A loss by time-out opens no row. Clutter tags are kept (see `Clutter map and normalizer`_). ACP intervals from 100 us to 1 ms hold lock, that is 15 to 146 rpm in the product. The rates of this document are met from 15 to 63 rpm. Above 63 rpm rows can overrun the lanes (see `Row flow`_).
 
 Video link and sweeps
 ---------------------
 
-The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. The receiver takes the count word as the packet length. A count of 0 or above 2,048 ends the packet and counts as a CRC error, and the binner drops a sweep whose count is not ``2 * NR``. Four bad sweeps in a row drop link lock, and four unexpected words in a row between packets drop that lane's alignment. A sweep that arrives while both halves of the receiver's sweep buffer are full is checked but not kept, and it is not counted. After every link reset the receiver trains the eye of both lanes for a fixed time before it aligns them, so no sweep is good during training, and a lane with fewer than 16 passing delay taps keeps the link unlocked until the relock timeout (interface specification, Video link). For row validity, link lock is held while the link watchdog has not expired.
+The link format is in the interface specification. A sweep packet carries ``2 * NR`` 16-bit samples at 7.5 m spacing and a CRC. A sweep is good when its CRC and its sample count (``2 * NR``) are right while both lanes are aligned. The sweep that completes lock is good. Only good sweeps are binned. The receiver takes the count word as the packet length. A count of 0 or above 2,048 ends the packet and counts as a CRC error, and the binner drops a sweep whose count is not ``2 * NR``. Four bad sweeps in a row drop link lock, and four unexpected words in a row between packets drop that lane's alignment, and link lock with it, which starts the relock sequence and trains both lanes again. A sweep that arrives while both halves of the receiver's sweep buffer are full is checked but not kept, and it is not counted. After every link reset the receiver trains the eye of both lanes for a fixed time before it aligns them, so no sweep is good during training, and a lane with fewer than 16 passing delay taps keeps the link unlocked until the relock timeout (interface specification, Video link). For row validity, link lock is held while the link watchdog has not expired.
 
 The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment. Inside the update domain the binner registers the antenna word from the crossing twice, and its row decision is made two update cycles after the cycle in which the word leaves the crossing. A sweep whose first sample is accepted in that cycle or in either of the two after it is tagged with the old row. The rows switch in a later cycle, in which no sample is accepted, once the old row has no sweep in flight, and every first sample after that is tagged with the new row.
 
-A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). The relock sequence is in ``doc/clocks_resets.rst``.
+A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). An update-domain reset restarts the watchdog, not expired. The relock sequence is in ``doc/clocks_resets.rst``.
 
 Binning and range decimation
 ----------------------------
@@ -49,7 +49,7 @@ For row ``a`` let ``n`` be the number of good sweeps tagged with that row, count
    x(a, r) = min(65535, (acc(r) * RECIP[n]) >> 17)
    RECIP[n] = floor(65536 / n),  n = 1..8
 
-so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid. The first row after an update-domain reset is invalid, and after a loss of azimuth lock no row opens until the azimuth changes. A row's close waits for a sweep still arriving that is tagged to it, for at most ``8 * NR`` update cycles, after which that sweep is abandoned. One closed row is held for the normalizer. A row that closes while the previous one has not been read out closes as invalid. ``SWEEPS_GOOD`` counts every good sweep, binned or not.
+so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid. After an update-domain reset the binner opens the row of the current antenna state at once if azimuth lock is held, and that row is invalid because the edge that opened it was not seen. Without lock, and so at power-up and after a loss of lock, no row opens until an edge changes the azimuth row. A row's close waits for a sweep still arriving that is tagged to it, for at most ``8 * NR`` update cycles, after which that sweep is abandoned. One closed row is held for the normalizer. A row that closes while the previous one has not been read out closes as invalid. ``SWEEPS_GOOD`` counts every good sweep, binned or not.
 
 Clutter map and normalizer
 --------------------------
@@ -133,7 +133,7 @@ A mask setting is a page (none, 0 or 1) and the two class enables. The control d
 
 The setting travels with the row. The control domain hands the setting in use to the update domain with the antenna state, so the rotation, the azimuth and the setting of a row come from the same transfer. Every row keeps the setting of the state that opened it through the binner, the waiting slot and the normalizer. Row 2,047 of a rotation can still be waiting for its last sweep (up to ``8 * NR`` update cycles) or for bus B (up to 2**17 cycles) well after north, and it still reads the old page.
 
-Each setting carries a switch number, one bit that flips at every switch. The update domain reports the switch number of the last row that left the waiting slot. Rows leave the slot in visit order, and a row leaves only after its mask read has returned or been given up, so once the report equals the switch number in use, no row can read the old page again. Until then the old page is held: it stays loaded and cannot be opened. A row dropped as an overrun never enters the slot and never reports. An update-domain reset restarts the report at 0, which can release a held page early, but that reset has abandoned every row that could read it.
+Each setting carries a switch number, one bit that flips at every switch. The update domain reports the switch number of the last row that left the waiting slot. Rows leave the slot in visit order, and a row leaves only after its mask read has returned or been given up, so once the report equals the switch number in use, no row can read the old page again. Until then the old page is held: it stays loaded and cannot be opened. Invalid rows pass the waiting slot and report like valid ones. Only a row dropped as an overrun never enters it, and it never reports. An update-domain reset restarts the report at 0, which can release a held page early, but that reset has abandoned every row that could read it.
 
 A switch waits at north until the previous switch has been reported and its old page released, so only one switch is outstanding at a time. Otherwise two switches with no row leaving the slot between them would bring the switch number back to the value of the report, and the first switch's old page would be released under rows that still read it. In normal operation a switch is reported within a few rows and the next north finds it done.
 
@@ -191,7 +191,7 @@ Every event that clears the clutter tags can lose SDRAM B's contents, and so the
 
 Rows that took the old setting before the loss reached them must not use their page. When the update domain receives an antenna state with a new loss count, it marks every row that has taken its setting and not finished its mask read, and a marked row is handled as a given-up read. Two rules close the gaps around this:
 
-* The new loss count must reach the update domain before bus B's update-side crossing reopens after an SDRAM B reset, or a row that opened just before could read the emptied page. The loss is counted when the reset is seen asserted, the reset sequence then holds and reopens for at least 168 control cycles (3.36 us), and the antenna transfer takes under 20 control cycles.
+* The new loss count must reach the update domain before bus B's update-side crossing reopens after an SDRAM B reset, or a row that opened just before could use words of the emptied page. The loss is counted when the reset is seen asserted, the reset sequence then holds and reopens for at least 168 control cycles (3.36 us), and the antenna transfer takes under 20 control cycles. A marked row's read may still be served after bus B reopens, and its words are dropped.
 * A load may open only once the update domain has reported the new loss count. After a refresh pause nothing closes, so without this rule a load could rewrite a page that a row which had not yet seen the loss was reading.
 
 The Murphi model of the handover (``doc/streamer.rst``) checks these rules: a row never uses mask words that are not those of the loaded page it was given, a load never writes a page in use, waiting or held, and after a loss the setting stays none until a load closes and a page is selected.
@@ -316,7 +316,7 @@ Row flow
 
 A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
 
-For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. An update-domain reset clears every window flag, so the five rows after the reopened (invalid) row use only window rows loaded after the reset. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. An update-domain reset clears every window flag, and so does a loss of SDRAM A or of azimuth lock. The five rows after a reset therefore use only window rows loaded after it. A row dropped as an overrun clears no window flag. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
 
 Row tags and memory
 -------------------
@@ -349,7 +349,7 @@ Every stored row version has a tag in an on-chip table: the low 8 bits of the ro
 
 Multi-byte values are little-endian in SDRAM. A 32-bit score word holds both cells of one pair and hypothesis, and a 32-bit backpointer word holds both cells of hypotheses ``h`` and ``h + 1``. In the product, bus A holds two 64 MiB planes and is full, and bus B holds 96 MiB of backpointers, the 4 MiB clutter map and two mask pages of 512 KiB.
 
-A tag is invalidated when its version's write is issued, and written only when the SDRAM domain reports that every word of that write has reached the array. ``L[a]`` is set to the plane that was written when that write completes, and a row does not start while a write of the same row is still pending on either bus. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
+A tag is invalidated when its version's write is issued, and written only when the SDRAM domain reports that every word of that write has reached the array. ``L[a]`` is set to the plane that was written when that write completes. It is 0 at power-up and is kept through every reset. A row does not start while a write of the same row is still pending on either bus. A row cut short by a reset, a FIFO overflow or a stall is never marked valid. A version is read as valid only when its tag is valid and its rotation field equals the low 8 bits of the rotation expected for the visit in question. The window load for visit ``t`` reads the latest version of row ``a + 3``, which belongs to visit ``t - NAZ + 3``, from plane ``L[a + 3]``.
 
 Near north a backtrack can read the backpointer slot that is being written, for example row 2,046 of slot ``R mod 3`` from row 1 of rotation ``R``. That read is safe, because the current rotation rewrites row 2,046 about 2,000 rows later.
 
@@ -394,7 +394,7 @@ The SDRAM controllers refresh every SDRAM row within 32 ms (one auto refresh eve
 Threshold and local maximum
 ---------------------------
 
-The extractor runs two rows behind the lanes on ``Smax``. Cell ``(t, r)`` is a detection when its row is valid, ``Smax(t, r) >= THRESHOLD``, and it is the local maximum of the neighbourhood of visits ``t - 2`` to ``t + 2`` and cells ``r - 4`` to ``r + 4``: it must be strictly greater than every neighbour that comes before it in (visit, range) order and greater than or equal to every neighbour after it. Cells outside the range axis and invalid or missing rows count as 0. Ties thus give exactly one detection. When azimuth lock is lost, rows still waiting for their two successors are dropped without detections.
+The extractor runs two rows behind the lanes on ``Smax``. Cell ``(t, r)`` is a detection when its row is valid, ``Smax(t, r) >= THRESHOLD``, and it is the local maximum of the neighbourhood of visits ``t - 2`` to ``t + 2`` and cells ``r - 4`` to ``r + 4``: it must be strictly greater than every neighbour that comes before it in (visit, range) order and greater than or equal to every neighbour after it. Cells outside the range axis and invalid or missing rows count as 0. Ties thus give exactly one detection. When azimuth lock is lost, rows still waiting for their two successors are dropped without detections. Whether the row whose second successor is the row that the loss closes still counts as waiting is free, so its detections may go out or be dropped.
 
 Detections are taken in range order. At most 32 a row are queued. Further ones are dropped and counted (``DROPPED_ROW``), as are detections beyond 8,192 in one rotation (``DROPPED_SCAN``). The backtrack queue holds 64 entries besides the one being traced, and a detection that finds it full is dropped and counted (``DROPPED_QUEUE``). ``DETECTIONS`` counts every detection. The limits are checked in the order row, rotation (counting the queued detections of the detection's rotation), queue.
 

@@ -411,7 +411,9 @@ On a read the PHY may take up to 300 ns after the rising edge of MDC at its pin 
 Boot flash
 ~~~~~~~~~~
 
-The flash clock is driven through ``USRMCLK`` from the control domain. At a clock of 12.5 MHz (control clock divided by 4, assumed) each half period lasts 40 ns. The round trip through ``USRMCLK``, the board and the flash output (assumed below 20 ns in all) fits in the half period before the capture edge with 20 ns to spare, so the flash interface needs no further budget at that rate.
+The flash clock leaves a control-domain flop through ``USRMCLK`` at 25 MHz (half the control clock), so each half period lasts 20 ns. Boot control changes MOSI and takes MISO on the control edge that makes SCK fall. The flash drives each MISO bit after a falling edge of SCK at its pin, and boot control takes that bit at the next falling edge, one SCK period (40 ns) after the edge that launched it. The round trip is the SCK flop, ``USRMCLK`` and the board out to the flash, the flash's clock-to-output time, and the board, the input buffer and the capture flop's setup on the way back. It is below 20 ns in all (assumed), which leaves 20 ns of the 40 ns period. For hold, MISO changes only a round trip after the capture edge itself, because that edge also launches the falling edge that moves the flash on, so the margin is the shortest round trip less the capture flop's hold time, a few nanoseconds (assumed).
+
+MOSI changes as SCK falls and the flash takes it as SCK rises, a half period later. With the skew at the pins between MOSI and the clock out of ``USRMCLK`` below 5 ns and the flash's setup and hold below 5 ns (both assumed), MOSI keeps at least 10 ns of setup and of hold. The flash must also take its read command 0x03 at 25 MHz, which common parts allow (33 MHz or more, assumed).
 
 What was run
 ------------
