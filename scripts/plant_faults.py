@@ -19,11 +19,16 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 TABLE = os.environ.get("TBD_FAULT_TABLE", os.path.join(ROOT, "tests", "faults", "faults.csv"))
 WORK = os.path.join(ROOT, "build", "ci", "faults")
 FIELDS = ["id", "file", "line", "fingerprint", "text", "operator", "argument", "check", "status", "note"]
-TIMEOUT = {"lint": 600, "unit": 1800, "smoke": 3600, "mask": 3600, "pin-plan": 120, "timing": 7200}
+TIMEOUT = {"lint": 600, "unit": 1800, "smoke": 3600, "mask": 3600, "link-eye": 3600, "pin-plan": 120, "timing": 7200}
 
 # CI fails when any of its checks fails, so an RTL fault also counts as caught
 # when the cheaper lint and unit checks fail on it. They run first, in order.
 RTL_CHECKS_FIRST = ["lint", "unit"]
+
+# The smoke scene's link transmitter is clean, so its link also locks with
+# the input delay left at tap 0. Faults in the link receiver are therefore
+# also given to the link eye testbench, a CI stage, after their own check.
+LINK_FILES = "rtl/link/"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 # Options of the place-and-route command whose loss or change still builds
@@ -379,6 +384,8 @@ def run_check(check, tree, netlist, log_path):
         commands = [["tests/run_case.sh", "smoke"]]
     elif check == "mask":
         commands = [["make", "-C", "tb/dev/host", "mask_control"], ["tests/run_case.sh", "coast"]]
+    elif check == "link-eye":
+        commands = [["make", "-C", "tb/dev/infra", "link_eye"]]
     elif check == "pin-plan":
         commands = [["python3", "scripts/pin_plan.py"]]
     elif check == "timing":
@@ -436,6 +443,8 @@ def check(args):
     needed = {r["check"] for r in active}
     if any(kind_of(r["file"]) == "rtl" for r in active):
         needed |= set(RTL_CHECKS_FIRST)
+    if any(r["file"].startswith(LINK_FILES) for r in active):
+        needed.add("link-eye")
     def baseline(name):
         tree = os.path.join(WORK, f"baseline-{name}")
         copy_tree(tree)
@@ -483,6 +492,8 @@ def check(args):
             handle.write("\n".join(lines))
         start = time.time()
         sequence = [c for c in RTL_CHECKS_FIRST if c != row["check"]] + [row["check"]] if kind == "rtl" else [row["check"]]
+        if path.startswith(LINK_FILES):
+            sequence.append("link-eye")
         for name in sequence:
             log_path = os.path.join(WORK, f"{row['id']}-{name}.log")
             try:
