@@ -35,7 +35,7 @@ The offered flops take their D from the client, so the placer may still put them
 Pulses and levels that reach several units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sweep end, the close levels, the clears, the row start and the lock flags each come from one flop at their source. Each destination gets a copy of its own, registered at the source unit's edge and kept from merging with ``(* keep *)``, so no single net crosses the die to several units. A copy costs one cycle. Today ``azimuth_unlock`` is formed by an AND gate in ``tbd_top`` from the antenna crossing's valid and its lock bit and goes straight into the sequencer and the extractor. It becomes a flop on the antenna crossing's target side with a copy for the sequencer. The extractor no longer takes it directly. It gets the unlock from the sequencer, in order with the row starts, so the sequencer alone decides which rows come before the unlock, as they do today. Two copies a cycle apart could otherwise let a row issued just before the unlock reach the extractor in the same cycle as the unlock and be scanned with invalid successors. The configuration word ``config_row`` is a flop that changes only between rows, and each unit gets a copy of the fields it uses.
+The sweep end, the close levels, the clears, the row start and the lock flags each come from one flop at their source. Each destination gets a copy of its own, registered at the source unit's edge and kept from merging with ``(* keep *)``, so no single net crosses the die to several units. A copy costs one cycle. Today ``azimuth_unlock`` is formed by an AND gate in ``tbd_top`` from the antenna crossing's valid and its lock bit and goes straight into the sequencer and the extractor. It becomes a flop on the antenna crossing's target side with a copy for the sequencer. The extractor no longer takes it directly. It gets the unlock from the sequencer, in order with the row starts, so the sequencer alone decides which rows come before the unlock, as they do today. Two copies a cycle apart could otherwise let a row issued just before the unlock reach the extractor in the same cycle as the unlock and be scanned with invalid successors. The configuration word ``config_row`` follows the crossing, and each unit gets a copy of the fields it uses. A unit takes its copy into registers of its own at its row boundary: the binner when a row closes or while none is open, the normalizer and the lanes when they start a row, and the extractor while no scan runs. The sequencer reads ``integrate`` once, when it issues a row to the lanes. An assertion in each of the four units checks that those registers change only there, so no path from them has to be timed for a change inside a row.
 
 Completion and status pulses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

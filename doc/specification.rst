@@ -36,7 +36,7 @@ The link format is in the interface specification. A sweep packet carries ``2 * 
 
 The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment. Inside the update domain the binner registers the antenna word from the crossing twice, and its row decision is made two update cycles after the cycle in which the word leaves the crossing. A sweep whose first sample is accepted in that cycle or in either of the two after it is tagged with the old row. The rows switch in a later cycle, in which no sample is accepted, once the old row has no sweep in flight, and every first sample after that is tagged with the new row.
 
-A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). The relock sequence is in ``doc/clocks_resets.rst``.
+A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). A new ``LINK_WATCHDOG`` is taken when a row closes, or at once while no row is open. The relock sequence is in ``doc/clocks_resets.rst``.
 
 Binning and range decimation
 ----------------------------
@@ -49,7 +49,7 @@ For row ``a`` let ``n`` be the number of good sweeps tagged with that row, count
    x(a, r) = min(65535, (acc(r) * RECIP[n]) >> 17)
    RECIP[n] = floor(65536 / n),  n = 1..8
 
-so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid. The first row after an update-domain reset is invalid, and after a loss of azimuth lock no row opens until the azimuth changes. A row's close waits for a sweep still arriving that is tagged to it, for at most ``8 * NR`` update cycles, after which that sweep is abandoned. One closed row is held for the normalizer. A row that closes while the previous one has not been read out closes as invalid. ``SWEEPS_GOOD`` counts every good sweep, binned or not.
+so ``x`` is the mean of the two range samples and of the sweeps, rounded down, except that for ``n`` of 3, 5, 6 and 7 the truncated ``RECIP`` can make it one less (three sweeps of 1,000 give 999). A row is valid when ``n >= 1``, azimuth lock held from the edge that opened the row to the edge that closed it, link lock held for the same time, and no reset of the update or control domain fell inside it. Every other row is invalid. After a loss of azimuth lock no row opens until the azimuth changes. The first row after an update-domain reset is invalid. While azimuth lock is held it is the current row, opened again, and otherwise it is the row that the azimuth next moves to, because the unlocked visit may already have been closed by the loss. A row's close waits for a sweep still arriving that is tagged to it, for at most ``8 * NR`` update cycles, after which that sweep is abandoned. One closed row is held for the normalizer. A row that closes while the previous one has not been read out closes as invalid. ``SWEEPS_GOOD`` counts every good sweep, binned or not.
 
 Clutter map and normalizer
 --------------------------
@@ -280,7 +280,7 @@ It is a candidate only when ``0 <= i + di <= 3``, ``0 <= j + dj <= 3``, ``0 <= r
    S = min(65535, ((ALPHA * M) >> 8) + z(a, r))
    B = 0x80 | K   when there is a candidate,  0x00 otherwise
 
-Scores are unsigned 16 bits. ``ALPHA`` is an 8-bit register (default 224, that is 7/8), so scores stay bounded and an upset score decays within a few scans. ``B`` is the backpointer byte. A state with no candidate still gets ``S = z``.
+Scores are unsigned 16 bits. ``ALPHA`` is an 8-bit register (default 224, that is 7/8), so scores stay bounded and an upset score decays within a few scans. It is taken when the lanes start a row. ``B`` is the backpointer byte. A state with no candidate still gets ``S = z``.
 
 The update also gives, per cell, the best hypothesis for the extractor:
 
@@ -316,7 +316,7 @@ Row flow
 
 A closed row goes through the binner, the normalizer, the lanes and the extractor in order. At most one closed row waits for the lanes. A row that closes while another is still waiting is dropped as invalid and counted (``ROWS_OVERRUN``).
 
-For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. An update-domain reset clears every window flag, so the five rows after the reopened (invalid) row use only window rows loaded after the reset. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
+For visit ``t`` in row ``a`` the lanes read the previous versions of rows ``a - 2`` to ``a + 2`` from the window banks and load the previous version of row ``a + 3`` into the sixth bank row. Each window row carries one validity flag, set when its version's tag matched at the time it was loaded. An update-domain reset clears every window flag, so the five rows after the first (invalid) row after the reset use only window rows loaded after the reset. A window row is a source only when that flag is set and all ``8 * NR`` words of its load have arrived. The load writes one score a cycle, so a row load takes at least ``16 * NR`` cycles. A valid row writes its 16 score planes to SDRAM A and its backpointers to SDRAM B, and passes ``Smax``, ``H`` and ``Bmax`` to the extractor. An invalid row writes nothing, clears both plane tags of its row and the slot tag it would have written, and passes zeros with its invalid flag. Clearing the older plane version too matters, because with 8-bit rotation fields a version left unwritten for 256 rotations would otherwise match again. Its window loads were already taken on chip. An invalid row runs neither the normalizer nor the lanes, but it still gives one window shift and one prefetch. A dropped good row has its amplitudes drained through the normalizer without a clutter update. Every closed row, including an overrun row, is announced to the extractor in visit order and gives one video packet. When ``CONTROL`` bit 0 (integrate) is clear, every window row is treated as invalid, and rows are still written.
 
 Row tags and memory
 -------------------
@@ -420,7 +420,7 @@ A plot reports the detection's range cell, hypothesis, score and flags and the (
 
    video(r) = min(255, Smax(t, r) >> VIDEO_SHIFT)          (VIDEO_SHIFT default 6)
 
-which is all zeros for an invalid row. Both Ethernet ports send every plot and video packet. Each port drops its own copy when its link is down or its transmit buffer cannot take the whole packet, and never holds back the other port or the update domain.
+which is all zeros for an invalid row. The extractor takes ``THRESHOLD`` and ``VIDEO_SHIFT`` when it starts the scan that a completed row triggers, so the row's video packet and the detections of the older row tested in that scan each use one value. Both Ethernet ports send every plot and video packet. Each port drops its own copy when its link is down or its transmit buffer cannot take the whole packet, and never holds back the other port or the update domain.
 
 Boot and field update
 ---------------------

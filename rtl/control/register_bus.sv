@@ -151,12 +151,15 @@ module register_bus
     return base + 12'(index);
   endfunction
 
-  // Listed blocks are contiguous and never cross a 16-word boundary
+  // Every listed block starts at offset 0 of its 16 words, and a range spans
+  // at most two blocks. A range that crosses into the next block is therefore
+  // listed when its first block is listed up to offset 15 (the counters into
+  // port A).
   logic        range_listed;
   logic [31:0] last_address;
   assign last_address = word_address(first_address, 5'(word_count[4:0] - 5'd1));
   assign range_listed = listed(first_address) && listed(last_address)
-                        && first_address[31:4] == last_address[31:4];
+                        && (first_address[31:4] == last_address[31:4] || listed({first_address[31:4], 4'hF}));
 
   // Sequence rule
   logic [15:0] sequence_ahead;

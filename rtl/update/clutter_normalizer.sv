@@ -357,6 +357,22 @@ module clutter_normalizer #(
       end
     end
 
+`ifndef SYNTHESIS
+  // ZBIAS, ZCLIP and CLUTTER_SHIFT hold from a row's start to its finish
+  logic [34:0] settings_before;
+  logic        busy_before;
+
+  always @(posedge clk or posedge reset)
+    if (reset) busy_before <= 1'b0;
+    else busy_before <= busy;
+
+  always @(posedge clk) settings_before <= {row_zbias, row_zclip, row_shift};
+
+  always @(posedge clk)
+    assert (!busy_before || {row_zbias, row_zclip, row_shift} === settings_before)
+      else $error("clutter_normalizer: row settings changed inside a row");
+`endif
+
   // Clutter row buffer. A word can be read from the second cycle after its
   // write, so the feed waits until the count one cycle behind passes the
   // cell's pair. That test is a flop, worked out for both outcomes of this

@@ -113,6 +113,21 @@ module lane_array #(
       end
     end
 
+`ifndef SYNTHESIS
+  // Alpha holds from a row's start until the row has drained
+  logic [7:0] alpha_before;
+  logic       busy_before;
+
+  always @(posedge clk or posedge array_reset)
+    if (array_reset) busy_before <= 1'b0;
+    else busy_before <= row_busy;
+
+  always @(posedge clk) alpha_before <= alpha_row;
+
+  always @(posedge clk)
+    assert (!busy_before || alpha_row === alpha_before) else $error("lane_array: alpha changed inside a row");
+`endif
+
   // Window banks
   logic [5:0][2:0]              row_position;
   logic [5:0]                   row_loaded;

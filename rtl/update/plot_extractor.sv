@@ -409,6 +409,20 @@ module plot_extractor #(
       unlock_seen <= azimuth_unlock;
     end
 
+  // Threshold and video shift of the scan, taken only while no scan runs, so
+  // a row's video packet and its detections each see one value
+  logic [15:0] scan_threshold;
+  logic [3:0]  scan_video_shift;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      scan_threshold <= DEFAULT_THRESHOLD;
+      scan_video_shift <= DEFAULT_VIDEO_SHIFT;
+    end else if (scan_state == SCAN_IDLE) begin
+      scan_threshold <= threshold;
+      scan_video_shift <= video_shift;
+    end
+
   // Centre and job sequence numbers. The centre moves on after a skip or a
   // finished scan, and rows still waiting for their successors are dropped
   // on unlock. The distances that SCAN_SELECT tests are kept in flops. Each
@@ -537,6 +551,20 @@ module plot_extractor #(
   always @(posedge clk)
     assert (pipeline_busy === (read_valid_block || (|stage_valid)))
       else $error("plot_extractor: pipeline busy flag differs from the stages");
+
+  // The scan's threshold and video shift change only between scans
+  logic [19:0] scan_values_before;
+  logic        between_scans;
+
+  always @(posedge clk or posedge reset)
+    if (reset) between_scans <= 1'b1;
+    else between_scans <= scan_state == SCAN_IDLE && !pipeline_busy;
+
+  always @(posedge clk) scan_values_before <= {scan_threshold, scan_video_shift};
+
+  always @(posedge clk)
+    assert (between_scans || {scan_threshold, scan_video_shift} === scan_values_before)
+      else $error("plot_extractor: threshold or video shift changed during a scan");
 `endif
 
   always_ff @(posedge clk or posedge reset)
@@ -587,7 +615,7 @@ module plot_extractor #(
       earlier_column <= larger(window_column[0], window_column[1]);
       later_column <= larger(window_column[3], window_column[4]);
       centre_column <= window_column[2];
-      video_byte <= ((video_value >> video_shift) > 16'd255) ? 8'hFF : 8'(video_value >> video_shift);
+      video_byte <= ((video_value >> scan_video_shift) > 16'd255) ? 8'hFF : 8'(video_value >> scan_video_shift);
 
       // Stage 3 to 4, window shift
       if (stage_valid[3]) begin
@@ -630,7 +658,7 @@ module plot_extractor #(
         below_later[9 + i] <= !below(centre_window[4], centre_window[5 + i]);
       end
       centre_value <= centre_window[4];
-      centre_over_threshold <= !below(centre_window[4], threshold);
+      centre_over_threshold <= !below(centre_window[4], scan_threshold);
       centre_pointer <= stage_pointer[4];
       centre_range <= RANGE_BITS'(stage_column[4] - (RANGE_BITS + 3)'(LEAD + 4));
       centre_on_axis <= stage_valid[4] && center_active && (stage_column[4] >= (RANGE_BITS + 3)'(LEAD + 4));

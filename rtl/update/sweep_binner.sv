@@ -260,12 +260,34 @@ module sweep_binner #(
   // result, because the sweep end comes late from the input handshake.
   logic [23:0] idle_cycles, idle_running;
   logic        idle_limit;
+  logic [23:0] watchdog_limit;
 
   assign idle_running = idle_limit ? idle_cycles : idle_cycles + 1'b1;
 
+  // A new limit is taken when a row closes or while none is open, so every
+  // row is judged against one value
+  always_ff @(posedge clk or posedge reset)
+    if (reset) watchdog_limit <= tbd_pkg::DEFAULT_LINK_WATCHDOG;
+    else if (row_closed || !row_open) watchdog_limit <= link_watchdog;
+
+`ifndef SYNTHESIS
+  logic [23:0] limit_before;
+  logic        between_rows;
+
+  always @(posedge clk or posedge reset)
+    if (reset) between_rows <= 1'b1;
+    else between_rows <= row_closed || !row_open;
+
+  always @(posedge clk) limit_before <= watchdog_limit;
+
+  always @(posedge clk)
+    assert (between_rows || watchdog_limit == limit_before)
+      else $error("sweep_binner: watchdog limit changed inside a row");
+`endif
+
   always_ff @(posedge clk or posedge reset)
     if (reset) idle_limit <= 1'b0;
-    else idle_limit <= sweep_complete ? (link_watchdog == 24'd0) : (idle_running >= link_watchdog);
+    else idle_limit <= sweep_complete ? (watchdog_limit == 24'd0) : (idle_running >= watchdog_limit);
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -316,7 +338,7 @@ module sweep_binner #(
     end
 
   // Row identity and the pending switch to the next row
-  logic                 started;
+  logic                 started, opened;
   logic [15:0]          current_rotation, next_rotation;
   logic [AZ_BITS-1:0]   current_azimuth, next_azimuth, new_azimuth;
   logic                 row_lock, row_link, row_clean;
@@ -418,6 +440,7 @@ module sweep_binner #(
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       started <= 1'b0;
+      opened <= 1'b0;
       row_open <= 1'b0;
       current_rotation <= '0;
       current_azimuth <= '0;
@@ -449,21 +472,25 @@ module sweep_binner #(
           row_good <= good_now;
         end
         row_open <= next_open;
+        if (next_open) opened <= 1'b1;
         current_rotation <= next_rotation;
         current_azimuth <= next_azimuth;
         row_lock <= next_lock;
         row_link <= !watchdog_expired;
-        row_clean <= 1'b1;
+        row_clean <= opened;
         row_sweeps <= '0;
         switch_pending <= 1'b0;
       end
 
-      // The first state after reset opens a row that cannot be good, because
-      // the edge that opened it was not seen.
+      // The first state after reset opens a row only while azimuth lock is
+      // held. An unlocked state may name a visit that the loss closed before
+      // the reset, so the first row then opens when the azimuth moves. The
+      // first row after reset cannot be good either way.
       if (antenna_seen_valid) begin
         if (start) begin
           started <= 1'b1;
-          row_open <= 1'b1;
+          opened <= antenna_seen.locked;
+          row_open <= antenna_seen.locked;
           current_rotation <= antenna_seen.rotation;
           current_azimuth <= new_azimuth;
           row_lock <= antenna_seen.locked;

@@ -204,6 +204,36 @@ module register_bus_tb;
     return list;
   endfunction
 
+  // Listed addresses of the register map, from its tables in the interface
+  // specification
+  function automatic bit map_listed(input int address);
+    return (address >= 'h000 && address <= 'h003) || (address >= 'h010 && address <= 'h016)
+           || (address >= 'h020 && address <= 'h03C) || (address >= 'h040 && address <= 'h04C)
+           || (address >= 'h050 && address <= 'h054) || (address >= 'h060 && address <= 'h064);
+  endfunction
+
+  // A read range is listed when every address in it is, and a data port as
+  // its first address is read count times
+  function automatic int range_status(input int first, input int count);
+    if (first == 'h052 || first == 'h064) return map_listed(first) ? 0 : 3;
+    for (int address = first; address < first + count; address++)
+      if (!map_listed(address)) return 3;
+    return 0;
+  endfunction
+
+  // Status and length of one read reply
+  task automatic read_range(input int port, input logic [15:0] sequence_number, input int first, input int count,
+                            output bit ok);
+    bit present;
+    int want;
+    want = range_status(first, count);
+    build(port, 8'(command_tag), sequence_number, 8'd1, 8'(count), 16'd0, 32'(first), no_data);
+    command_tag++;
+    send(port);
+    take_reply(port, present);
+    ok = present && reply[19] == 8'(want) && reply.size() == 24 + ((want == 0) ? 4 * count : 0);
+  endtask
+
   // Sequence
   logic [31:0] words [];
   logic [31:0] values [];
@@ -354,6 +384,35 @@ module register_bus_tb;
     words[0] = 32'h0400_0000;
     exchange("duplicate MDIO_COMMAND write", 1, 16'd24, 8'd2, 8'd1, 16'd0, 32'h03B, words, 1, word_list1(32'h0));
     check(mdio_writes[0] == 0, "duplicate reached the MDIO master");
+
+    // Every read range from 0x000 to 0x06F with every count, including the
+    // ranges that run from the counters into port A
+    values = new[2];
+    values = '{counters[15], 32'h0200};
+    exchange("TAG_CLEARS into MAC_HIGH of port A", 0, 16'd26, 8'd1, 8'd2, 16'd0, 32'h02F, no_data, 0, values);
+    begin
+      int wrong;
+      int listed_ranges;
+      bit ok;
+      logic [15:0] sequence_number;
+      wrong = 0;
+      listed_ranges = 0;
+      sequence_number = 16'd27;
+      for (int first = 'h000; first <= 'h06F; first++)
+        for (int count = 1; count <= 16; count++) begin
+          read_range(first % 2, sequence_number, first, count, ok);
+          if (range_status(first, count) == 0) begin
+            listed_ranges++;
+            sequence_number++;
+          end
+          if (!ok) begin
+            if (wrong < 10) $display("   range 0x%03h count %0d: want status %0d, reply status %0d, %0d bytes",
+                                     first, count, range_status(first, count), reply[19], reply.size());
+            wrong++;
+          end
+        end
+      check(wrong == 0, $sformatf("status of all 1792 read ranges, %0d listed (%0d wrong)", listed_ranges, wrong));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "register bus test failed");

@@ -442,9 +442,13 @@ module tb_plot_extractor;
     azimuth_unlock = 1'b0;
   endtask
 
-  // Packet capture
+  // Packet capture. A write of THRESHOLD and VIDEO_SHIFT can be made a
+  // quarter of the way through the cells of the next video packet.
   byte packet_bytes [$];
   int  packet_declared = 0;
+  bit  write_in_packet = 0;
+  logic [15:0] written_threshold;
+  logic [3:0]  written_video_shift;
   int  videos = 0, plots = 0, plot_records = 0;
   int  seen_detections = 0, seen_dropped_row = 0, seen_dropped_queue = 0, seen_dropped_scan = 0;
   assign packet_ready = 1'b1;
@@ -476,6 +480,11 @@ module tb_plot_extractor;
       if (packet_valid && packet_ready) begin
         if (packet_bytes.size() == 0) packet_declared = int'(packet_length);
         packet_bytes.push_back(byte'(packet_data));
+        if (write_in_packet && packet_bytes.size() == 12 + NR / 4 && packet_bytes[2] == 8'd2) begin
+          threshold <= written_threshold;
+          video_shift <= written_video_shift;
+          write_in_packet = 0;
+        end
         if (packet_last) begin
           if (packet_declared != packet_bytes.size()) begin
             errors++;
@@ -577,6 +586,26 @@ module tb_plot_extractor;
     send_row(visit, 1, NR, SCENE_PEAKS, 0, -1, 1);
     visit++;
     next_rows(4, SCENE_PEAKS);
+
+    // THRESHOLD and VIDEO_SHIFT written while a video packet goes out. That
+    // packet and the detections of its scan keep the old values, and the
+    // rows after it take the new ones.
+    drain(3000);
+    written_threshold = 16'd30000;
+    written_video_shift = 4'd2;
+    write_in_packet = 1;
+    for (int n = 0; n < 3; n++) begin
+      send_row(visit, 1, NR, SCENE_PEAKS, 0);
+      visit++;
+    end
+    if (write_in_packet) begin
+      errors++;
+      $display("FAIL no video packet took the register write");
+    end
+    drain(3000);
+    threshold = 16'd12000;
+    video_shift = 4'd6;
+    next_rows(3, SCENE_PEAKS);
 
     // Flat plateau over the threshold, one detection per 5 by 9 block at most
     next_rows(4, SCENE_FLAT);

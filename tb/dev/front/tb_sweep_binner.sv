@@ -69,7 +69,7 @@ module tb_sweep_binner;
   endfunction
 
   int   current = -1;
-  bit   started = 0;
+  bit   started = 0, opened = 0;
   int   model_rotation = 0, model_azimuth = 0;
   bit   model_locked = 0;
 
@@ -88,9 +88,12 @@ module tb_sweep_binner;
 
   task automatic model_antenna(input int rotation, input int azimuth, input bit locked);
     bit moved;
+    // The first state after reset opens a row only when locked, and the
+    // first row to open after reset is never clean
     if (!started) begin
       started = 1;
-      current = open_row(rotation, azimuth, locked, 0);
+      current = locked ? open_row(rotation, azimuth, locked, 0) : -1;
+      opened = locked;
     end else begin
       moved = (rotation != model_rotation) || (azimuth != model_azimuth);
       if (moved || (!locked && current >= 0)) begin
@@ -98,7 +101,8 @@ module tb_sweep_binner;
           rows[current].close_lock = locked;
           closes.push_back(current);
         end
-        current = moved ? open_row(rotation, azimuth, locked, 1) : -1;
+        current = moved ? open_row(rotation, azimuth, locked, opened) : -1;
+        if (moved) opened = 1;
       end
     end
     model_rotation = rotation;
@@ -300,7 +304,9 @@ module tb_sweep_binner;
     @(negedge clk);
   endtask
 
-  // Reference watchdog, compared every cycle
+  // Reference watchdog, compared every cycle. Its limit is taken when a row
+  // closes or while none is open.
+  int  limit = 0;
   int  idle = 0;
   bit  expired = 0;
   bit  expired_in_row = 0;
@@ -309,6 +315,7 @@ module tb_sweep_binner;
   bit  bus_complete;
   always @(posedge clk)
     if (reset) begin
+      limit = int'(link_watchdog);
       idle = 0;
       expired = 0;
       bus_count = 0;
@@ -335,8 +342,9 @@ module tb_sweep_binner;
       if (bus_complete) begin
         idle = 0;
         expired = 0;
-      end else if (idle >= int'(link_watchdog)) expired = 1;
+      end else if (idle >= limit) expired = 1;
       else idle++;
+      if (row_closed || current < 0) limit = int'(link_watchdog);
     end
 
   // Output back-pressure control
@@ -461,6 +469,20 @@ module tb_sweep_binner;
 
   task automatic row_of_sweeps(input int count);
     for (int i = 0; i < count; i++) good_sweep();
+  endtask
+
+  // Reset, after which the reference forgets every row it held
+  task automatic reset_binner();
+    reset = 1'b1;
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    rows.delete();
+    closes.delete();
+    current = -1;
+    started = 0;
+    opened = 0;
+    good_sweeps = seen_good;
+    extra_sweeps = seen_extra;
   endtask
 
   task automatic run_burst();
@@ -653,18 +675,40 @@ module tb_sweep_binner;
     // Reset in mid-row, the first row after it is never good
     row_of_sweeps(1);
     @(negedge clk);
-    reset = 1'b1;
-    repeat (3) @(negedge clk);
-    reset = 1'b0;
-    rows.delete();
-    closes.delete();
-    current = -1;
-    started = 0;
-    good_sweeps = seen_good;
-    extra_sweeps = seen_extra;
+    reset_binner();
     antenna_update(rotation, azimuth, 1);
     row_of_sweeps(2);
     for (int n = 0; n < 6; n++) begin
+      step_azimuth(1);
+      row_of_sweeps($urandom_range(1, 3));
+    end
+    step_azimuth(1);
+    repeat (3000) @(negedge clk);
+
+    // A watchdog limit written inside a row is taken when the row closes
+    row_of_sweeps(1);
+    link_watchdog = 24'd3000;
+    repeat (4000) @(negedge clk);
+    row_of_sweeps(1);
+    step_azimuth(1);
+    row_of_sweeps(1);
+    repeat (4000) @(negedge clk);
+    row_of_sweeps(1);
+    link_watchdog = 24'd1_000_000;
+    step_azimuth(1);
+    row_of_sweeps(2);
+
+    // A reset after a loss of lock opens no row at the visit that the loss
+    // closed. The first row opens when the azimuth moves and is not good.
+    antenna_update(rotation, azimuth, 0);
+    row_of_sweeps(1);
+    repeat (2000) @(negedge clk);
+    reset_binner();
+    antenna_update(rotation, azimuth, 0);
+    row_of_sweeps(1);
+    step_azimuth(1);
+    row_of_sweeps(2);
+    for (int n = 0; n < 3; n++) begin
       step_azimuth(1);
       row_of_sweeps($urandom_range(1, 3));
     end

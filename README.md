@@ -92,7 +92,7 @@ The tree carries the land and blanking mask of the third release. Release 3.0 is
 
 * The full-grid scenes of release 3.0 (60 and 63 rpm, from the model's stores after two scans with a coast and a silent sector preloaded as the mask page in use) did not finish: they need about six hours at this machine's load, and had reached 512 and 508 of their 997 ms when the run was stopped. Over the 1,039 and 1,084 rows timed by then the lanes were busy 36,902 cycles on every row, 0.687 and 0.723 of the row, with no testbench error, but their model comparison and the overrun count have no result. The model figures and `make model` of the release commit pass in a clean clone of it (`runs/release-3.0.md`). The last full-grid video match is that of release 2.0, because the full-grid scenes of release 2.1 each lost one packet record to a full disk. The scenes should be run again from a clean checkout of f98801b with `make -C tb full-grid` and nothing else beside them.
 * Grade 7 misses the release rule on release 3.0: no seed meets every clock. SDRAM reaches 95.43, 106.76, 104.25 and 97.30 MHz and update 103.64, 102.40, 100.47 and 110.61 MHz on seeds 1 to 4. The SDRAM misses are crossing B's SDRAM-side write take, from a flop by the controller into the orphan write sum of client 2 and of the mask crossing, and the update misses are the lane array's compare tree into `pair_best_7` on seeds 1 to 3. Three changes after the bus B and mask clients merged were aimed at these clocks from the paths of the run before (runs AB, AC and AD in `runs/pnr-full-grade7.md`), and two more after the release (AE, the write offer through two slices, and AF, the lane keys in flops). Each moves the limit to another path or seed rather than removing it: the best seeds meet every clock (AD seed 4, AE seed 3), while the next SDRAM limit of AE seeds 1 and 2 (94.09 and 95.89 MHz) is the registered count of commands the controller took, which reaches the owed-word adders of crossing B client 2 from across the die. The clock plan keeps 110 MHz and 100 MHz.
-* The worst-path listing passes on release 3.0 grade 7 seeds 2 and 3. On seeds 1 and 4 it stops on a cell named after a net of `tbd_top` (`close_sdram_b_update_TRELLIS_FF_DI_4: may be in no instance`), which it cannot give a unit, and the release counts that as a failure. It was not run on the grade 8 seeds. Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor, which change only between rows but have no assertion tying them to that. The receiver on its pins out of context misses 160 MHz on grade 7 (155.76 MHz on 5d13437, the framer's CRC step), which CI lists as a known miss.
+* The worst-path listing passes on release 3.0 grade 7 seeds 2 and 3. On seeds 1 and 4 it stops on a cell named after a net of `tbd_top` (`close_sdram_b_update_TRELLIS_FF_DI_4: may be in no instance`), which it cannot give a unit, and the release counts that as a failure. It was not run on the grade 8 seeds. Run X's listings showed the extractor's configuration copies in `tbd_top` reaching the extractor's compare and video logic. They now end at registers of the extractor that change only between scans, under a simulation assertion, and the image has not been placed since. The receiver on its pins out of context misses 160 MHz on grade 7 (155.76 MHz on 5d13437, the framer's CRC step), which CI lists as a known miss.
 * Route time on release 3.0 was 289 to 2,004 s on grade 7 (seed 3) and 319 to 755 s on grade 8. A seed of a663c0d ran over three hours unrouted (run AB), so slow seeds still occur.
 * Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`). Commit 18d2b7d ties those directions off and keeps the chip select flop apart in the image. The harness takes the same tie-off from `tbd_pkg` since d114ed0, and on grade 7 seed 1 it reaches 131.34 MHz against 133.33 MHz, on the mask crossing's write FIFO (grade 8 seed 1: 151.13 MHz).
 * Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8), because the testbench cannot pause the refresh and the model has no refresh-pause event, a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a select and an open of one page from both ports in one cycle (the model refuses to generate it), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The K6, K7 and K9 cases are played by a testbench host whose commands the model never sees, and checked against the interface specification. K9 showed that eight rows of a load fit in the crossing while bus B initialises, not the four that the documents gave after review row K1, and the documents now say eight.
