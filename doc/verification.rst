@@ -203,9 +203,9 @@ Unit testbenches
      - R5, lock rules
      - 6 passed, 0 failed (1,435 edges compared)
    * - ``register_bus``
-     - A command in the first cycle after reset, every default of the map, counters, unused bits and read-only registers, duplicates across ports, late copies, the 32,767 and 32,768 boundaries, resync, wrap from 65,535 to 0, five malformed forms, out-of-map reads and writes, a command shorter than 8 bytes, both ports in one cycle, a duplicated reset request executed once, the sequence number forgotten after reset
-     - sequence rule, collision order
-     - 33 passed, 0 failed
+     - A command in the first cycle after reset, every default of the map, counters, unused bits and read-only registers, duplicates across ports, late copies, the 32,767 and 32,768 boundaries, resync, wrap from 65,535 to 0, five malformed forms, out-of-map reads and writes, a command shorter than 8 bytes, both ports in one cycle, a duplicated reset request executed once, the sequence number forgotten after reset, ``TAG_CLEARS`` read into port A's ``MAC_HIGH``, and the status and length of every read from 0x000 to 0x06F with counts 1 to 16 (1,792 ranges, 531 of them listed) against the register map
+     - sequence rule, collision order, listed addresses
+     - 41 passed, 0 failed on commit e90f200. Its parent 88940ab gives 39 passed, 2 failed, with 117 ranges refused that run from 0x021 to 0x02F into port A
    * - ``lane_array``
      - Every row of the model's lane vectors from the ``lanes`` scene (136 rows, with saturation, ties, invalid window rows and the pair 87 step): score words, backpointer words and best cells, ``row_error``, under random output stalls. The vectors themselves are checked against a recursion written here from the specification.
      - R1 cycle count, R2
@@ -569,6 +569,13 @@ Showing that the checks fail
    * - normalizer's counted ``pair_after`` and ``mask_word_after``
      - two copies of the tree edited by hand (not a script): the pair after counted up on odd cells instead of even ones, and the mask word after counted up at column 15 instead of 14
      - the first stops ``make -C tb/dev/front clutter_normalizer`` on ``pair_after 0 differs at cell 1``, the second stops ``make -C tb/dev/front normalizer_mask`` on ``mask_word_after 0 differs at cell 15``, and the unedited tree passes both
+
+   * - row registers of the configuration, commit e90f200
+     - copies edited by hand (not a script) in which the binner's watchdog limit, the extractor's scan threshold, the normalizer's ``row_zbias`` and the lanes' ``alpha_row`` follow their inputs in every cycle. The normalizer and lane runs use copies of ``tb_clutter_normalizer`` and of the lane array's ``small`` case that flip the low bit of ``ZBIAS`` or ``ALPHA`` every 777 cycles
+     - ``make -C tb/dev/front sweep_binner`` stops on ``watchdog limit changed inside a row``, ``plot_extractor`` on ``threshold or video shift changed during a scan``, and the two copied benches on ``row settings changed inside a row`` and ``alpha changed inside a row``. The unedited RTL passes all four, the copied benches included
+   * - configuration writes inside a row, reset after a loss of lock, ranges into port A (commit e90f200)
+     - the testbenches of e90f200 run on the RTL of its parent 88940ab, and the binner also with only its watchdog part of the change
+     - ``tb_sweep_binner`` fails on ``watchdog 1 expected 0`` at the ``LINK_WATCHDOG`` write inside a row, and with only the watchdog part on ``row closed with none expected`` and a first row after the reset reported good. ``tb_plot_extractor`` fails on the video packet from byte 78 on (shift 2 where 6 was taken) and on 547 detections against 549. ``register_bus_tb`` fails 2 of 41. All pass on e90f200
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 

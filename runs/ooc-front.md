@@ -265,3 +265,24 @@ That path ran from the read slice's valid through the drop, the subtract of the 
 | zero after the clamp, commit d3268b5 | 160.4 | 150.2 | 156.9 | 192.6 | 1,720 | 1,458 | 3 |
 
 Figures are routed Fmax in MHz from `SPEED=<grade> SEED=<seed> UNITS=clutter_normalizer flow/ooc/front.sh` at the product grid. Commit 128afe5, which changes only the constants of the mask address, gives the same four figures. The limits of d3268b5 are the existing ones: at grade 7 seed 2 `cells_fed` through the clutter word's readable compare (150.2 MHz), and elsewhere the clutter update. The unit now takes 1,720 LUTs and 3 EBR, within its estimate of 4,000 and 12. Grade 8 seeds 2 and 3 were not run, hold was not checked, and the full image has not been placed and routed with the mask.
+
+## Row registers of the configuration
+
+Commit e90f200 gives the extractor a scan register for `THRESHOLD` and `VIDEO_SHIFT`, loaded while no scan runs, and the binner a register for `LINK_WATCHDOG`, loaded when a row closes or while none is open. The normalizer and the lanes gained only simulation assertions, so their netlists are unchanged and were not run. The figures are grade 7 routed Fmax in MHz from `SPEED=7 SEED=<n> UNITS="sweep_binner plot_extractor" flow/ooc/front.sh`, on a copy of the parent commit 88940ab and on e90f200. Seed 4 was placed with the same nextpnr options and one thread, from the netlists of those runs, for the extractor only.
+
+| Grade 7 | Seed 1 | Seed 2 | Seed 4 | LUT | FF |
+|---|---|---|---|---|---|
+| `sweep_binner`, 88940ab | 156.6 | 144.59, fail | | 858 | 655 |
+| `sweep_binner`, e90f200 | 152.7 | 148.7 | | 862 | 680 |
+| `plot_extractor`, 88940ab | 153.2 | 153.6 | 152.18 | 3,173 | 1,835 |
+| `plot_extractor`, e90f200 | 154.7 | 136.05, fail | 151.24 | 3,168 | 1,855 |
+
+The binner on e90f200 is limited by `moved` through `sweep_ready` into a bank read enable on seed 1, and on seed 2 by the watchdog's idle count through its increment and the limit compare into `idle_limit` (6.73 ns). That compare took its limit from an untimed port before, and now from the new register, but the count, the increment and the carry chain on the path were all there before. On 88940ab the binner is limited by `antenna_seen` into `moved` (seed 1) and by a bank read enable (seed 2). The extractor's miss on seed 2 runs from a flop that Yosys names after `stage_column` through a carry chain and three LUTs into `earlier_column` (2.12 ns of logic, 5.23 ns of routing, with one net of 2.55 ns across the unit), logic that the change did not touch, and seeds 1 and 4 of the same netlist meet 146 MHz.
+
+```
+88940ab seed 2  Info: Max frequency for clock 'clk': 153.56 MHz (PASS at 146.00 MHz)
+e90f200 seed 2  ERROR: Max frequency for clock 'clk': 136.05 MHz (FAIL at 146.00 MHz)
+e90f200 seed 4  Info: Max frequency for clock 'clk': 151.24 MHz (PASS at 146.00 MHz)
+```
+
+Out of context the unit's ports are untimed, so the old paths from the copies in `tbd_top` into the extractor's compare and video shift never showed here, while the new registers and their paths inside the unit do. Seed 3 was started on 88940ab and stopped after 40 minutes with the extractor's placer still iterating, so it has no figure for either commit. Hold was not checked, and the full image has not been placed and routed with this change.
