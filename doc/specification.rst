@@ -36,7 +36,7 @@ The link format is in the interface specification. A sweep packet carries ``2 * 
 
 The update domain tags each good sweep with the azimuth row current when its first sample reaches the binner. The binner sees the azimuth through a handshake from the control domain, a few cycles late, so the test scenes keep every sweep start at least 5 us away from an ACP edge that changes the row. The model uses the same assignment. Inside the update domain the binner registers the antenna word from the crossing twice, and its row decision is made two update cycles after the cycle in which the word leaves the crossing. A sweep whose first sample is accepted in that cycle or in either of the two after it is tagged with the old row. The rows switch in a later cycle, in which no sample is accepted, once the old row has no sweep in flight, and every first sample after that is tagged with the new row.
 
-A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). An update-domain reset restarts the watchdog, not expired. The relock sequence is in ``doc/clocks_resets.rst``.
+A link watchdog in the update domain drops link lock when no good sweep has arrived for ``LINK_WATCHDOG`` update cycles (default 68,750, two and a half sweep periods at 4,000 sweeps/s, so one lost sweep never trips it). A new ``LINK_WATCHDOG`` is taken when a row closes, or at once while no row is open. An update-domain reset restarts the watchdog, not expired. The relock sequence is in ``doc/clocks_resets.rst``.
 
 Binning and range decimation
 ----------------------------
@@ -280,7 +280,7 @@ It is a candidate only when ``0 <= i + di <= 3``, ``0 <= j + dj <= 3``, ``0 <= r
    S = min(65535, ((ALPHA * M) >> 8) + z(a, r))
    B = 0x80 | K   when there is a candidate,  0x00 otherwise
 
-Scores are unsigned 16 bits. ``ALPHA`` is an 8-bit register (default 224, that is 7/8), so scores stay bounded and an upset score decays within a few scans. ``B`` is the backpointer byte. A state with no candidate still gets ``S = z``.
+Scores are unsigned 16 bits. ``ALPHA`` is an 8-bit register (default 224, that is 7/8), so scores stay bounded and an upset score decays within a few scans. It is taken when the lanes start a row. ``B`` is the backpointer byte. A state with no candidate still gets ``S = z``.
 
 The update also gives, per cell, the best hypothesis for the extractor:
 
@@ -420,7 +420,7 @@ A plot reports the detection's range cell, hypothesis, score and flags and the (
 
    video(r) = min(255, Smax(t, r) >> VIDEO_SHIFT)          (VIDEO_SHIFT default 6)
 
-which is all zeros for an invalid row. Both Ethernet ports send every plot and video packet. Each port drops its own copy when its link is down or its transmit buffer cannot take the whole packet, and never holds back the other port or the update domain.
+which is all zeros for an invalid row. The extractor takes ``THRESHOLD`` and ``VIDEO_SHIFT`` when it starts the scan that a completed row triggers, so the row's video packet and the detections of the older row tested in that scan each use one value. Both Ethernet ports send every plot and video packet. Each port drops its own copy when its link is down or its transmit buffer cannot take the whole packet, and never holds back the other port or the update domain.
 
 Boot and field update
 ---------------------
