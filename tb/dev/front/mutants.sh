@@ -60,7 +60,7 @@ faults=(
   # hold a |, so a rule written with || is planted through another line.
   "clutter_normalizer|tb_normalizer_mask||assign mask_pair = mask_word[2 * fetch_column +: 2];|assign mask_pair = {mask_word[2 * fetch_column], mask_word[2 * fetch_column + 1]};"
   "clutter_normalizer|tb_normalizer_mask||assign mask_marked = waiting_mask && row_loss_count != loss_count;|assign mask_marked = 1'b0;"
-  "clutter_normalizer|tb_normalizer_mask||if (waited && !waiting_now && !voided) owed_next = owed_next + stream_left[stream];|if (1'b0) owed_next = owed_next + stream_left[stream];"
+  "clutter_normalizer|tb_normalizer_mask||assign abandon = waited && !waiting_issued && !voided;|assign abandon = 1'b0;"
   "clutter_normalizer|tb_normalizer_mask||mask_readable <= feed ? mask_words_received > mask_word_after : mask_words_received > mask_word_fed;|mask_readable <= 1'b1;"
   "clutter_normalizer|tb_normalizer_mask||feed_zero <= row_mask && mask_lost;|feed_zero <= 1'b0;"
   "clutter_normalizer|tb_normalizer_mask||owed <= '0;|owed <= owed;|2"
