@@ -19,7 +19,7 @@ faults=(
   "rtl/control/boot_control.sv|boot_control|assign golden_range = flash_address[23:0] < UPDATE_START;|assign golden_range = flash_address[23:0] < 24'h700000;"
   "rtl/control/boot_control.sv|boot_control|if (GOLDEN && word_in == TRIAL_WORD) begin|if (GOLDEN && word_in == TRIAL_WORD && 1'b0) begin"
   "rtl/control/boot_control.sv|flash_page|register_address == 3'd2 && !busy_sent[1])|register_address == 3'd2 && !busy)"
-  "rtl/control/register_bus.sv|register_bus|if (base == 32'(FLASH_DATA) || base == 32'(MASK_DATA_ADDRESS)) return base;|if (base == 32'(FLASH_DATA)) return base;"
+  "rtl/control/register_bus.sv|register_bus|base == 32'(MASK_DATA_ADDRESS)) return base;|base == 32'(FLASH_DATA)) return base;"
   "rtl/control/mask_control.sv|mask_page|if (north && waiting_valid && released) begin|if (north && waiting_valid) begin"
   "rtl/control/mask_control.sv|mask_page|else writes_owed <= writes_owed + 8'(load_accept) - 8'(load_done);|else writes_owed <= '0;"
   "rtl/control/mask_control.sv|mask_page|assign read_keep = read_word && read_stale == 0 && read_state == READ_WORDS;|assign read_keep = read_word && read_state == READ_WORDS;"
@@ -38,7 +38,11 @@ caught=0
 index=0
 for fault in "${faults[@]}"; do
   index=$((index + 1))
-  IFS='|' read -r file bench original planted <<< "$fault"
+  IFS='|' read -r file bench original planted extra <<< "$fault"
+  if [ -n "$extra" ]; then
+    echo "FAIL fault $index: its texts hold a '|', which separates the fields"
+    exit 1
+  fi
   directory="$out/$index"
   rm -rf "$directory"
   mkdir -p "$directory/rtl"
@@ -56,7 +60,12 @@ open(sys.argv[2], "w").write(text.replace(os.environ["ORIGINAL"], os.environ["PL
   # The testbench build takes the planted copy in place of the original file
   make -s -C "$root/tb/dev/host" BUILD="$directory/build" SUBSTITUTE="$root/$file=$copy" "$bench" \
     > "$directory/run.log" 2>&1
-  if [ $? -ne 0 ]; then
+  status=$?
+
+  # A copy that does not build has caught nothing
+  if [ ! -x "$directory/build/$bench/run" ]; then
+    echo "FAIL fault $index: planted copy of $(basename "$file") does not build, see $directory/run.log"
+  elif [ $status -ne 0 ]; then
     caught=$((caught + 1))
     echo "caught fault $index in $(basename "$file") by tb_$bench"
   else

@@ -81,6 +81,15 @@ The lanes' busy time and the row periods are those of releases 2.0 and 2.1, so t
 | `make -C model figures` | tables A to D as in `runs/model-figures.md`: at THRESHOLD 4,500, Pd 0.388 at 12 dB and 0.737 at 15 dB with 19.3 false plots a scan (Pfa 9.2e-6), 1.15 plots per ship a scan, and under the mask no false plot from land and 7 to 9 a scan in the sector after it transmits again | 109 s |
 | `make model` | passes: the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer (7.89 M) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M), each of 21 planted model variants caught, and the binner's bounded check to depth 48 with each of its five planted faults caught | 702 s |
 
+The two scenes were run again alone in a fresh clone of f98801b with `make -C tb full-grid`. On this machine they advanced only 2.0 to 2.2 ms of device time a minute, so each would have needed about eight hours, longer than a working session, and they were stopped after 118 minutes. The checker then compared what had been received:
+
+| Scene | Reached | Rows timed | Busy fraction | Testbench errors | Model comparison |
+|---|---|---|---|---|---|
+| `release/full_grid_60rpm` | 254 ms | 506 | 0.687 on every row | 0 | 1,022 passed, 3,046 failed. The 40 failures printed are missing video from rotation 3 row 532 on, the first row the run did not reach |
+| `release/full_grid_63rpm` | 257 ms | 539 | 0.723 on every row | 0 | 1,084 passed, 2,980 failed. The 40 failures printed are missing video from rotation 3 row 565 on |
+
+So every packet received up to the stop matched the model, but the second half of each scene has no result on this commit, and no full-grid scene passed whole on release 3.0. The full-grid target now runs each scene in four parts side by side, each part from the model's stores at its first row (`tb/top/full_grid.sh`, commit 7d75623).
+
 ## Picture
 
 `runs/placement-release-3.0-grade7-seed1.png` is the placement of grade 7 seed 1 with its legend. The lane array fills the left half, bus A the top left, bus B the top right and the bottom edge, and the Ethernet ports the lower right.
