@@ -325,9 +325,11 @@ Two Murphi models are checked with rumur by ``make -C formal/streamer``, which a
 
 ``streamer.m`` models the messages: the sequencer with its lanes, the command, data and completion FIFOs of both buses, the controllers, an extractor that reads backpointers of visits two to three scans back, SDRAM resets with the close of the update side, update resets with the close of the SDRAM side, azimuth unlocks and dropped rows. Any message that a state does not expect is an error. It checks that a valid tag names the data in its location, that a window load never returns a version its visit does not expect, that score words never belong to another row's command, that completions arrive in order and match the pending write, and that once faults stop every row completes and every queue drains (rumur liveness).
 
-``sequencer.m`` models the lane stage and the tag port cycle by cycle, with the registered op, the read latency, the sweeps, the restart and the pending queue of the RTL, against an SDRAM that finishes writes in order. It checks the same tag property, the window load, that no op is lost under a sweep, and that every tag port request is served within 12 cycles.
+``sequencer.m`` models the lane stage and the tag port cycle by cycle, with the registered op, the read latency, the sweeps, the restart and the pending queue of the RTL, against an SDRAM that finishes writes in order. A row that closes while another waits goes into the queue of dropped rows, with the count of queued rows ahead of the waiting row and the two-cycle pending check of the next row, or is cleared by the drop op when the queue is full. One run adds the normalize stage, the drain of a dropped good row, the clutter bits and their completion queue. It checks the same tag property, the window load, that no op is lost under a sweep, and that every tag port request is served within 12 cycles. For dropped rows it checks that every closed row starts exactly once and in visit order unless it was lost past a full queue, that a row from the queue is one that was dropped into it, that no row starts with a write of its row pending (the RTL's own assertion), that after a dropped row's clear neither plane tag of its row is valid until that row starts again, and that no dropped row writes a clutter row or sets a clutter bit.
 
-.. list-table:: Results of ``make -C formal/streamer THREADS=4`` (8 min 17 s with the planted variants)
+The model's queue holds one or two rows where the RTL holds 16. The queue's control depends on its depth only through the full compare and the widths of its pointers and counts, so two entries already give every case it decides: an empty, a part-full and a full queue, one row ahead of the waiting row and one behind it at once, and a row lost past the full queue. The wrap of the 4-bit pointers is left to the developer testbench, which drops 17 rows.
+
+.. list-table:: Results of ``make -C formal/streamer THREADS=3``
    :header-rows: 1
 
    * - Run
@@ -337,22 +339,36 @@ Two Murphi models are checked with rumur by ``make -C formal/streamer``, which a
    * - bus A
      - 3 rows, window +-1, rotations modulo 2, two words per plane row, two faults per trace, valid rows only
      - 1,767,842
-     - 79 s
+     - 92 s
    * - bus B
      - 3 rows, window +-1, rotations modulo 6, one word per row, one fault per trace, valid rows only
      - 4,780,018
-     - 173 s
+     - 198 s
    * - sequencer
-     - 3 rows, rotations modulo 2, two faults per trace
-     - 7,894,693
-     - 116 s
+     - 3 rows, rotations modulo 2, two faults per trace, no dropped rows
+     - 12,556,763
+     - 226 s
+   * - sequencer, drop
+     - as above with one fault and one dropped row, queue of one
+     - 7,607,297
+     - 148 s
+   * - sequencer, queue
+     - as above with no faults and three dropped rows, queue of two
+     - 3,288,767
+     - 66 s
+   * - sequencer, clutter
+     - as above with the normalize stage and clutter bits, no faults, one dropped row, queue of one, every lane run and score write in one cycle
+     - 2,897,030
+     - 91 s
 
-Planted variants, each caught by the run named: tags not invalidated at issue (bus A and bus B, tag property), no stall on a pending write of the same row (bus A and sequencer), pending entry made at row start instead of at command acceptance (bus A, completion with no pending write), loss not seen by the sequencer (bus A, deadlock), no tag query after the backtrack read (bus B, backtrack property), no restart of the lane stage on a clear (sequencer, window load), the op in service granted again (sequencer, tag property) and a grant into the first cycle of a sweep (sequencer, lost op).
+The bus runs come from a first run of the target and the sequencer runs from a second, after the sequencer's planted variants were settled. The second took 11 min 24 s for the four sequencer runs and every planted variant, on a machine shared with other long runs, and the sequencer run is the longest at 226 s against the limit of 300 s.
+
+Planted variants, each caught by the run named: tags not invalidated at issue (bus A and bus B, tag property), no stall on a pending write of the same row (bus A, tag property, and sequencer, start with a write of its row pending), pending entry made at row start instead of at command acceptance (bus A, completion with no pending write), loss not seen by the sequencer (bus A, deadlock), no tag query after the backtrack read (bus B, backtrack property), the op in service granted again (sequencer, a completion served with no entry left), a grant into the first cycle of a sweep (sequencer, lost op), an invalid row that clears only the plane it would have written (sequencer drop, dropped row's tags), dropped rows cleared by the drop op instead of queued (sequencer queue, visit order), every queued row taken as ahead of the waiting row (sequencer queue, visit order), the pending check of the next row not held after the next row changes (sequencer queue, start with a write of its row pending) and a drain that writes its clutter row back (sequencer clutter, dropped row's clutter row). The restart of the lane stage on a clear has no variant any more. At 3 rows the window row ``a + 3`` is row ``a`` itself, so a window load can match only an aliased version. Before the queue, the sequencer run reached one through a row dropped by the drop op while an older write of its row was pending, whose completion set the tag again after the clear. A dropped row now passes the lane stage, which waits for that write, and the drop op is used only past a full queue, which no run combines with a fault. The variant ran through the sequencer run without an error.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs were cut down until each finished within five minutes, and this cost the following. The controller's write buffers and launch stage are not modelled. At this level they only lengthen the write FIFO by two words, which hold words of commands the controller already has, and delay completions, whose latency the models leave unbounded, so they did not need a new run. Invalid rows are not generated in the two message runs, though their clears are reached through drops and unlocks. Bus B allows one fault per trace. The clutter client, the normalizer and the drain of a dropped row are not modelled, and neither are refresh, the controller's row and bank state or the reset of the control domain. With rotations modulo 2 and 3 rows a stale tag two rotations old aliases, so bus A cannot show the alias that the clear of a dropped row's plane tags prevents, and no variant is planted for it. The tag query before the backtrack read is needed only when a read is issued for a version whose write has not completed, which at these sizes needs several drops in one trace, so it has no variant either. The extractor is assumed to get its read answered within one rotation of the model. In the product the round-robin controller answers a one-word read within one other command.
+The runs were cut down until each finished within five minutes, and this cost the following. The controller's write buffers and launch stage are not modelled. At this level they only lengthen the write FIFO by two words, which hold words of commands the controller already has, and delay completions, whose latency the models leave unbounded, so they did not need a new run. Invalid rows are not generated in the two message runs, though their clears are reached through drops and unlocks. Bus B allows one fault per trace. ``streamer.m`` still drops a row with the drop op alone, as the RTL did before the queue of dropped rows, and it models neither the clutter client, the normalizer nor the drain of a dropped row. ``sequencer.m`` has no slot tags, no mask read and no loss of bus B, it closes rows as good unless a dropped good row waits for its drain, it never has a fault and a full-queue drop in one trace, and its clutter run has no faults. Bus B is assumed to finish a clutter write before its row closes again and before two more clutter writes are taken, because the clutter completion queue has no stall of its own (Known weaknesses). None of the runs has refresh, the controller's row and bank state or the reset of the control domain. With rotations modulo 2 and 3 rows a stale tag two rotations old aliases, so bus A cannot show the alias that the clear of a dropped row's plane tags prevents, and no variant is planted for it. The tag query before the backtrack read is needed only when a read is issued for a version whose write has not completed, which at these sizes needs several drops in one trace, so it has no variant either. The extractor is assumed to get its read answered within one rotation of the model. In the product the round-robin controller answers a one-word read within one other command.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -383,6 +399,7 @@ Known weaknesses
 * The lane array once dropped a score word when its output FIFO was full, which left the write command short, so the command took the next rows' words and every later plane row was stored shifted (seen in the ``resets`` scene while bus A initialised again). The lanes now count dropped words and send zero words in their place before the row can finish, and the row still reports an error and writes no tag.
 * A reset of an SDRAM bus without a drain can leave a bank open past tRAS max: after PLL lock loss or a stopped SDRAM clock if the reset lasts longer than about 17 us, and after reconfiguration during the full 200 us wait. The bus then counts as lost, so no tag names its data, but the parts still see the violation.
 * A row whose lanes report an error also marks the previous row's pending writes dead.
+* The clutter completion queue holds two entries and nothing holds a row back while it is full or while a clutter write of the same row is pending. In ``sequencer.m`` without those assumptions, a third clutter write taken with two pending overflows the queue, and an old completion served after the next visit of its row cleared the clutter bit sets that bit while the new write is in flight. Both need bus B to hold a clutter write for two rows or for a whole rotation without being lost.
 * The write gate of the crossing opens as soon as a word waits while nothing is owed, so the first words of a command that arrived ahead of it are offered without the 64-word wait. This is a loss of efficiency only, and it was so before the write buffers too.
 * The tag table takes 7 block RAMs, not the 5 of the plan.
 * The developer testbenches (``make -C tb/dev/sdram``) cover the controller against its own part model at round trips of 1.9, 3.6, 5.4 and 7.1 ns (and show a failure at 1.8 and 7.2 ns), the crossing with a reset of each side in mid-traffic, a command in the first cycle after each words pushed ahead of their command across an update reset, a write command accepted in the last cycle before a close, a write command offered all through a close and taken once after it, a drain in mid-write and in the restart wait (and the tRAS max failure without it), ``clock_reset`` with the controller through a drained reset and one with the SDRAM clock stopped, and the sequencer on an 8-row grid with behavioural neighbours: window flags over three rotations, plane selection and prefetch plane, slot tags and queries, an invalid row, a loss of bus A, an overrun with the start and the window of the rows after it, 17 rows dropped while the prefetch is held (16 start in order and one past the full queue never starts), a row that closes again right after itself and waits for its own pending write, and the 16-bit rotation wrap with an update-domain reset after it. Azimuth unlock, a loss of bus B, the drain of a dropped good row and lane errors are not exercised by them.
