@@ -361,7 +361,7 @@ The model's queue holds one or two rows where the RTL holds 16. The queue's cont
      - 2,897,030
      - 91 s
 
-The bus runs come from a first run of the target and the sequencer runs from a second, after the sequencer's planted variants were settled. The second took 11 min 24 s for the four sequencer runs and every planted variant, on a machine shared with other long runs, and the sequencer run is the longest at 226 s against the limit of 300 s.
+The bus runs come from a first run of the target and the sequencer runs from a second, after the sequencer's planted variants were settled. The second took 11 min 24 s for the four sequencer runs and every planted variant, on a machine shared with other long runs, and the sequencer run is the longest at 226 s. The limit is 600 s, twice the longest run, so that a run on a loaded machine does not end in a time-out.
 
 Planted variants, each caught by the run named: tags not invalidated at issue (bus A and bus B, tag property), no stall on a pending write of the same row (bus A, tag property, and sequencer, start with a write of its row pending), pending entry made at row start instead of at command acceptance (bus A, completion with no pending write), loss not seen by the sequencer (bus A, deadlock), no tag query after the backtrack read (bus B, backtrack property), the op in service granted again (sequencer, a completion served with no entry left), a grant into the first cycle of a sweep (sequencer, lost op), an invalid row that clears only the plane it would have written (sequencer drop, dropped row's tags), dropped rows cleared by the drop op instead of queued (sequencer queue, visit order), every queued row taken as ahead of the waiting row (sequencer queue, visit order), the pending check of the next row not held after the next row changes (sequencer queue, start with a write of its row pending) and a drain that writes its clutter row back (sequencer clutter, dropped row's clutter row). The restart of the lane stage on a clear has no variant any more. At 3 rows the window row ``a + 3`` is row ``a`` itself, so a window load can match only an aliased version. Before the queue, the sequencer run reached one through a row dropped by the drop op while an older write of its row was pending, whose completion set the tag again after the clear. A dropped row now passes the lane stage, which waits for that write, and the drop op is used only past a full queue, which no run combines with a fault. The variant ran through the sequencer run without an error.
 

@@ -3,7 +3,7 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/stream/formal
 THREADS ?= 4
-LIMIT ?= 300
+LIMIT ?= 600
 
 CC := gcc -O2 -mcx16
 SOURCE := $(CURDIR)
