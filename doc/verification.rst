@@ -73,7 +73,7 @@ The update domain has no pins, so its first cycle is seen only through the model
 Starting from a preloaded state
 -------------------------------
 
-A plot is traced back three scans, and at the full grid one scan takes close to three hours of simulation, so a scene can instead start from the model's stores. For a scene with a ``preload`` line the model runs the scans from the first north up to the row before the start, then writes the two score planes, the three backpointer slots and the clutter map in the SDRAM layout of the specification (``preload_a.hex``, ``preload_b.hex``, one word address and word a line) and the row tag table with its plane select and clutter bits (``preload_tags.txt``). Only a band of rows is written, from 8 rows before the start to 8 rows after the end, which is more than any window, prefetch or three-step backtrack of the run can reach. Every tag outside the band is written invalid. The model's expectations and the checker both continue from exactly these files, not from the model's own memory.
+A plot is traced back three scans, and at the full grid one scan takes close to three hours of simulation, so a scene can instead start from the model's stores. For a scene with a ``preload`` line the model runs the scans from the first north up to the row before the run's first row, then writes the two score planes, the three backpointer slots and the clutter map in the SDRAM layout of the specification (``preload_a.hex``, ``preload_b.hex``, one word address and word a line) and the row tag table with its plane select and clutter bits (``preload_tags.txt``). Only a band of rows is written, from 8 rows before the run's first row to 8 rows after the end, which is more than any window, prefetch or three-step backtrack of the run can reach. Every tag outside the band is written invalid. The model's expectations and the checker both continue from exactly these files, not from the model's own memory.
 
 The testbench loads the state by backdoor:
 
@@ -89,12 +89,12 @@ The testbench loads the state by backdoor:
      - 1 ns after time 0
    * - antenna count, rotation, filtered period, run length of 8, locked, no interval history
      - the registers of ``antenna_sync``
-     - at the ``preload`` timeline event, the even ACP edge of the first row, at least 400 us in so that the register writes come first
+     - at the ``preload`` timeline event, the even ACP edge of the run's first row, at least 400 us in so that the register writes come first
    * - plane and slot tags, plane select and clutter valid bits
      - the seven tag memories of ``row_sequencer``
-     - once the row open since reset has passed the lane stage
+     - three update cycles after the locked antenna state crosses into the update domain, once the last whole-table clear has ended
 
-The tags cannot go in before reset ends, because the power-up loss of both buses and the unlocked antenna state each sweep the whole table, and the row that the binner opens at reset closes at the start, invalid, and clears the tags of its own row. The testbench therefore waits for that row, fails the run if any tag clear comes after the load or a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
+The tags cannot go in before the locked state arrives, because the power-up loss of both buses and every unlocked antenna state sweep the whole table. An unlocked word just ahead of the locked one reaches the sequencer's clear two cycles after the crossing, hence the wait of three. The binner opens no row while the antenna is unlocked, so the row that the ``preload`` event names is the first row after reset and closes invalid (specification, Binning). The run therefore opens one row ahead of the scene's first row, and the model marks that row invalid and takes its stores from before it, so every row that the scene names is checked as a good row. For example, ``preload = 3 28 12`` on the reduced grid opens at row 27 of rotation 4, which closes invalid, and checks rows 28 to 31 and 0 to 7. The testbench fails the run if the sequencer serves any tag-port op before the load, if any tag clear comes after it or if a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
 
 This leaves some things untested. The loaded rows never passed the SDRAM write path or the completion that sets their tags, and the antenna never locked through its interval filter, so those are covered only by the scenes that start from power-up. The window banks start empty, so the first five rows of a run have partial windows, as after any lock. Rows written during the run go through the RTL as usual, and backtracks read both kinds, for example row 2,047 of the run's first rotation and row 2,046 of the loaded one.
 

@@ -193,7 +193,8 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
   history.scans = scene.preload_scan + 1;
   Run run = simulate(history);
   const int naz = run.grid.naz(), nr = run.grid.nr();
-  const int64_t start = int64_t(scene.preload_scan + 1) * naz + scene.preload_row;
+  const int64_t start = scene.preload_open_visit();
+  const int first_row = int(start % naz) - BAND_MARGIN;
 
   Integrator integrator(run.grid, run.settings, threads);
   int rows = 0;
@@ -227,7 +228,7 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
       throw std::runtime_error("the scans before a preloaded start have an update reset");
     }
   }
-  integrator.save_state(folder, start, scene.preload_row - BAND_MARGIN, scene.preload_rows + 2 * BAND_MARGIN);
+  integrator.save_state(folder, start, first_row, scene.preload_rows + 1 + 2 * BAND_MARGIN);
 
   // The preloaded mask page goes to its place above the clutter map
   if (scene.mask_preload_page >= 0) {
@@ -238,7 +239,7 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
     if (!bus_b) throw std::runtime_error("cannot append the mask page to preload_b.hex");
   }
   std::cout << scene.name << ": " << rows << " rows before the start at rotation " << start / naz << " row "
-            << start % naz << ", stores of rows " << ((scene.preload_row - BAND_MARGIN) % naz + naz) % naz << " to "
+            << start % naz << ", stores of rows " << (first_row + naz) % naz << " to "
             << (scene.preload_row + scene.preload_rows + BAND_MARGIN - 1) % naz << " written\n";
 }
 

@@ -490,11 +490,13 @@ Run simulate(const Scene &scene) {
                                            : int(std::llround(2.5 * double(sweep_period) * UPDATE_MHZ / 1000.0));
   if (acp % CONTROL_NS) throw std::runtime_error("acp_interval_us must be a multiple of 20 ns");
 
-  // Physical antenna. A preloaded run starts at the even edge of its first
-  // row, moved by whole rows to just after the register writes, so the
-  // sweeps keep their place in the rows.
+  // Physical antenna. A preloaded run starts at the even edge of the row
+  // that it opens first, moved by whole rows to just after the register
+  // writes, so the sweeps keep their place in the rows.
   const bool preload = scene.preload_scan >= 0;
-  const int64_t preload_edge = int64_t(STARTUP_EDGES) + int64_t(scene.preload_scan) * 2 * naz + 2 * scene.preload_row;
+  const int64_t preload_visit = scene.preload_open_visit();
+  const int64_t preload_edge =
+      int64_t(STARTUP_EDGES) + int64_t(scene.preload_scan) * 2 * naz + 2 * scene.preload_row - 2;
   // It also waits for the link to lock after its eye training at power-up.
   const int64_t preload_ns = std::max(PRELOAD_NS, RELOCK_NS + training_ns(nr) + ALIGN_NS + sweep_period);
   int64_t first_edge = acp;
@@ -541,15 +543,15 @@ Run simulate(const Scene &scene) {
     if (event.kind == "acp_extra") extra.push_back(row_time(event.scan, event.row) + 25000);
   }
 
-  const int64_t last_edge = preload ? preload_edge + 2 * scene.preload_rows : edge_index(scene.scans, TAIL_ROWS);
+  const int64_t last_edge = preload ? preload_edge + 2 * (scene.preload_rows + 1) : edge_index(scene.scans, TAIL_ROWS);
   run.end_time = edge_time(last_edge) + 1000;
 
   std::vector<Event> events;
   if (preload) {
     int64_t time = edge_time(preload_edge);
     events.push_back(Event{time, EVENT_PRELOAD, 0, 0});
-    run.timeline.push_back(std::to_string(time) + " preload " + std::to_string(scene.preload_scan + 1) + " " +
-                           std::to_string(2 * scene.preload_row) + " " + std::to_string(acp / CONTROL_NS));
+    run.timeline.push_back(std::to_string(time) + " preload " + std::to_string(preload_visit / naz) + " " +
+                           std::to_string(2 * (preload_visit % naz)) + " " + std::to_string(acp / CONTROL_NS));
     if (scene.mask_preload_page >= 0) {
       char select[16];
       snprintf(select, sizeof select, "0x%03x", scene.mask_preload_select);
@@ -776,14 +778,14 @@ Run simulate(const Scene &scene) {
   int64_t watchdog_ns = int64_t(68750 * 1000.0 / UPDATE_MHZ);
 
   int open = -1;  // index into run.rows
-  bool open_az = false, open_link = false;
+  bool open_az = false, open_link = false, open_clean = false;
 
   auto close_row = [&](int64_t time, bool az_ok) {
     if (open < 0) return;
     ClosedRow &row = run.rows[open];
     row.close_time = time;
     int n = int(row.sweeps.size());
-    row.valid = n >= 1 && az_ok && open_az && open_link && !expired && !row.abandoned;
+    row.valid = n >= 1 && az_ok && open_az && open_link && open_clean && !expired && !row.abandoned;
     run.stream.push_back(StreamItem{STREAM_ROW, open});
     open = -1;
     // A row of the new setting may leave the waiting slot from here on
@@ -804,6 +806,7 @@ Run simulate(const Scene &scene) {
     open = int(run.rows.size()) - 1;
     open_az = az_locked;
     open_link = !expired;
+    open_clean = true;
   };
   auto lose_azimuth = [&](int64_t time) {
     if (az_locked) {
@@ -955,9 +958,9 @@ Run simulate(const Scene &scene) {
       case EVENT_PRELOAD: {
         // The testbench sets antenna sync to this edge, locked, with no
         // interval behind it yet
-        count = 2 * scene.preload_row;
-        current_row = scene.preload_row;
-        rotation = scene.preload_scan + 1;
+        current_row = int(preload_visit % naz);
+        count = 2 * current_row;
+        rotation = preload_visit / naz;
         have_last = false;
         period = acp / CONTROL_NS;
         run_length = 8;
@@ -965,6 +968,7 @@ Run simulate(const Scene &scene) {
         ever_locked = true;
         freeze(event.time);
         open_row(event.time);
+        open_clean = false;
         break;
       }
       case EVENT_LINK_STOP:

@@ -311,10 +311,12 @@ module tb_top #(
 
   // Preloaded start. The model writes its stores after some scans, and we
   // load them by backdoor: both SDRAM buses at time 0, antenna sync set to
-  // the first edge of the run, locked, and the row tag table once the row
-  // that the start closes has passed the lane stage, because the clears of
-  // power-up and of the unlocked antenna would wipe it before then. The
-  // loaded rows never went through the SDRAM write path or the tag writes.
+  // the first edge of the run, locked, and the row tag table once the locked
+  // state has reached the update domain and the last clear of the unlocked
+  // antenna has swept the table, because those clears would wipe it. No row
+  // is open before then, and the run's first row closes invalid as the
+  // first row after reset. The loaded rows never went through the SDRAM
+  // write path or the tag writes.
   bit         preload_wanted = 1'b0;
   int         preload_rotation, preload_count, preload_period;
   logic [8:0] preload_tags [5][1 << AZ_BITS];  // planes 0 and 1, slots 0 to 2
@@ -368,12 +370,14 @@ module tb_top #(
     dut.u_antenna.locked <= 1'b1;
     $display("%0d ns tb: antenna sync set to rotation %0d count %0d, locked", $time, preload_rotation, preload_count);
 
-    // The row open since reset closes now, invalid, and clears its own tags
+    // An unlocked word ahead of the locked one reaches the sequencer's clear
+    // two update cycles after the crossing, so we wait three before the sweep
     fork
       begin
         do @(negedge dut.clk_update);
-        while (!(dut.u_sequencer.extract_row_start && dut.u_sequencer.extract_row_rotation != 16'(preload_rotation)));
-        while (dut.u_sequencer.sweep_active) @(negedge dut.clk_update);
+        while (!(dut.antenna_update_valid && dut.antenna_update.locked));
+        repeat (3) @(negedge dut.clk_update);
+        while (dut.u_sequencer.sweep_active || dut.u_sequencer.clear_event) @(negedge dut.clk_update);
         for (int a = 0; a < (1 << AZ_BITS); a++) begin
           dut.u_sequencer.g_tag_block[0].u_block.memory[a] <= preload_tags[0][a];
           dut.u_sequencer.g_tag_block[1].u_block.memory[a] <= preload_tags[1][a];
@@ -390,15 +394,17 @@ module tb_top #(
       end
       begin
         #(PRELOAD_WAIT_NS);
-        if (!preload_tags_loaded) fail("the row open at the preloaded start never passed the lane stage");
+        if (!preload_tags_loaded) fail("the preloaded antenna state never reached the update domain");
       end
     join_any
   endtask
 
-  // The loaded tags must not be cleared, and the run's first row must not
-  // read the table before they are in
+  // The loaded tags must not be cleared, and no row may use the table or
+  // close before they are in
   always @(negedge dut.clk_update) begin
     if (preload_tags_loaded && dut.u_sequencer.clear_event) fail("a tag clear after the preload");
+    if (preload_wanted && !preload_tags_loaded && dut.reset_update === 1'b0 && dut.u_sequencer.op != 3'd0)
+      fail("the row tag table was used before the row tags were loaded");
     if (preload_wanted && !preload_tags_loaded && dut.row_closed && dut.u_binner.row_rotation == 16'(preload_rotation))
       fail("a row of the preloaded run closed before the row tags were loaded");
   end
