@@ -163,10 +163,13 @@ full-grid-preload: $(MODEL)
 COVERAGE_DIR := $(BUILD)/coverage
 
 # Coverage is merged over every case, and a failing case still counts here.
-# A boot scene leaves one file for each configuration.
+# A boot scene leaves one file for each configuration. The cases run
+# COVERAGE_JOBS at a time and share one locked build.
+COVERAGE_JOBS ?= 4
 coverage:
 	rm -rf $(COVERAGE_DIR)/cases $(COVERAGE_DIR)/annotated $(COVERAGE_DIR)/inputs.txt
-	-VERILATOR_TOP_FLAGS=--coverage-line BUILD_TB=$(COVERAGE_DIR) $(ROOT)/tests/run_case.sh $(CASES)
+	-printf '%s\n' $(CASES) | VERILATOR_TOP_FLAGS=--coverage-line BUILD_TB=$(COVERAGE_DIR) \
+	  xargs -P $(COVERAGE_JOBS) -n 1 $(ROOT)/tests/run_case.sh
 	@for case in $(CASES); do \
 	  dir=$(COVERAGE_DIR)/cases/$$case; \
 	  folders=$$dir; \
