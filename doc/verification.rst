@@ -557,6 +557,9 @@ Showing that the checks fail
    * - link sweep buffer, read enable flops of the nibble blocks and the ``read_final`` flop
      - ``make -C tb/dev/infra mutants``, faults ``block_read_late`` (each block's enable taken from ``buffer_full[read_select]`` of the current cycle instead of the next) and ``final_single_missed`` (a single-sample sweep committed to the half in ``read_select`` not marked as ending at its first sample)
      - the first fails with the first sample of a sweep unknown or stale, the second with ``sample_last`` missing on the one-sample sweep, and each fires its own assertion in the buffer
+   * - link deskew's word flops, which also load in the cycle that leaves a packet
+     - two copies of the tree edited with sed (not part of ``mutants.sh``): ``second_word`` taken from lane 0's head instead of lane 1's, and the same change in the assertion's reference form alone
+     - both fail ``make -C tb/dev/infra link``, the first on ``word 0000 differs from the held form 0200`` and on the testbench's lock check, the second on the assertion alone, whose ``ERROR`` line the target counts as a failure. A third copy that takes the head pair ahead of a pending second word passes, because both heads are never valid while a second word waits (each lane brings one word every four cycles)
    * - bus B controller's registered eligibility and place mask, and the normalizer's abandon without the command handshake
      - four copies of the tree edited by hand (not a script): eligibility not cleared after a command's last word, the first eligible place searched from the top, the normalizer's mask command left valid after it was issued, and a context's last-word flag set at a count of two
      - the first two and the last stop ``make -C tb/dev/sdram shortest`` on the controller's eligibility, choice and end flag assertions, the third stops ``make -C tb/dev/front normalizer_mask`` on the handshake assertion, and the unedited tree passes both

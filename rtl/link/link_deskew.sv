@@ -37,16 +37,16 @@ module link_deskew #(
   logic [1:0]       head_valid;
   logic [1:0]       queue_full;
   logic [1:0]       overflow;
+  logic [1:0]       push;
   logic [1:0]       pop;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_queue
     logic [3:0][17:0] entry;
     logic [3:0]       filled;
-    logic             push;
     logic             clear;
 
-    assign push = lane_valid[lane] && lane_aligned[lane];
-    assign overflow[lane] = push && !pop[lane] && queue_full[lane];
+    assign push[lane] = lane_valid[lane] && lane_aligned[lane];
+    assign overflow[lane] = push[lane] && !pop[lane] && queue_full[lane];
     assign clear = !lane_aligned[lane] || lane_drop[lane] || overflow[lane];
     assign {head_start[lane], head_idle[lane], head[lane]} = entry[0];
     assign head_valid[lane] = filled[0];
@@ -75,7 +75,7 @@ module link_deskew #(
       always_ff @(posedge clk)
         if (pop[lane] && above_filled)
           entry[place] <= above;
-        else if (push && (pop[lane] ? filled[place] : !filled[place] && below_filled))
+        else if (push[lane] && (pop[lane] ? filled[place] : !filled[place] && below_filled))
           entry[place] <= {lane_start[lane], lane_idle[lane], lane_word[lane]};
     end
 
@@ -83,8 +83,8 @@ module link_deskew #(
     always_ff @(posedge clk or posedge reset)
       if (reset) filled <= '0;
       else if (clear) filled <= '0;
-      else if (push && !pop[lane]) filled <= {filled[2:0], 1'b1};
-      else if (pop[lane] && !push) filled <= {1'b0, filled[3:1]};
+      else if (push[lane] && !pop[lane]) filled <= {filled[2:0], 1'b1};
+      else if (pop[lane] && !push[lane]) filled <= {1'b0, filled[3:1]};
   end
 
   // Hunt between packets, pairs inside them. Four unexpected words in a row
@@ -95,6 +95,14 @@ module link_deskew #(
   logic [1:0] waiting;
   logic [1:0] unexpected;
   logic [1:0][1:0] bad_run;
+  logic       pair_pop;
+  logic       packet_exit;
+
+  // Inside a packet both queues pop together, so the overflow that ends a
+  // packet is written for that case alone. Taken through the general pop it
+  // would bring the hunt terms into the word enables.
+  assign pair_pop = &head_valid && !second_pending;
+  assign packet_exit = packet_end || !(&lane_aligned) || (|(push & queue_full) && !pair_pop);
 
   always_comb begin
     pop = '0;
@@ -118,7 +126,7 @@ module link_deskew #(
             end
           end
       end
-    end else if (&head_valid && !second_pending) begin
+    end else if (pair_pop) begin
       // A pair popped in the cycle that ends the packet is dropped. It can
       // only hold idle words, and keeping packet_end out of this term keeps
       // the framer's count compare off the queue pointer paths.
@@ -130,11 +138,8 @@ module link_deskew #(
     if (reset) begin
       in_packet <= 1'b0;
       second_pending <= 1'b0;
-      second_word <= '0;
       packet_start <= 1'b0;
       word_valid <= 1'b0;
-      word <= '0;
-      word_count_ok <= 1'b0;
       bad_run <= '0;
       lane_drop <= '0;
     end else begin
@@ -148,19 +153,14 @@ module link_deskew #(
           in_packet <= 1'b1;
           packet_start <= 1'b1;
         end
-      end else if (packet_end || !(&lane_aligned) || (|overflow)) begin
+      end else if (packet_exit) begin
         in_packet <= 1'b0;
         second_pending <= 1'b0;
       end else if (second_pending) begin
         word_valid <= 1'b1;
-        word <= second_word;
-        word_count_ok <= count_in_range(second_word);
         second_pending <= 1'b0;
-      end else if (&pop) begin
+      end else if (pair_pop) begin
         word_valid <= 1'b1;
-        word <= head[0];
-        word_count_ok <= count_in_range(head[0]);
-        second_word <= head[1];
         second_pending <= 1'b1;
       end
 
@@ -174,5 +174,51 @@ module link_deskew #(
         if (overflow[lane]) lane_drop[lane] <= 1'b1;
       end
     end
+
+  // The word flops also load in the cycle that leaves the packet, where
+  // word_valid stays low and the framer does not read them, so their enables
+  // come from the packet and queue flags and carry no exit term
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      second_word <= '0;
+      word <= '0;
+      word_count_ok <= 1'b0;
+    end else if (in_packet) begin
+      if (second_pending) begin
+        word <= second_word;
+        word_count_ok <= count_in_range(second_word);
+      end else if (&head_valid) begin
+        word <= head[0];
+        word_count_ok <= count_in_range(head[0]);
+        second_word <= head[1];
+      end
+    end
+
+`ifndef SYNTHESIS
+  // Reference form of the word flops, which hold through the exit cycle
+  logic [15:0] held_word, held_second;
+  logic        held_count_ok;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      held_word <= '0;
+      held_second <= '0;
+      held_count_ok <= 1'b0;
+    end else if (in_packet && !packet_exit) begin
+      if (second_pending) begin
+        held_word <= held_second;
+        held_count_ok <= count_in_range(held_second);
+      end else if (pair_pop) begin
+        held_word <= head[0];
+        held_count_ok <= count_in_range(head[0]);
+        held_second <= head[1];
+      end
+    end
+
+  always @(posedge clk)
+    if (!$isunknown(word_valid) && word_valid)
+      assert (word == held_word && word_count_ok == held_count_ok)
+        else $error("link_deskew: word %h differs from the held form %h", word, held_word);
+`endif
 
 endmodule

@@ -41,10 +41,12 @@ clock_reset: | $(BUILD)
 LINK_RTL := $(ROOT)/rtl/common/tbd_pkg.sv $(ROOT)/rtl/common/tbd_block_ram.sv $(ROOT)/rtl/common/tbd_sync_fifo.sv $(ROOT)/rtl/common/tbd_reset_sync.sv \
   $(wildcard $(ROOT)/rtl/link/*.sv)
 
+# Icarus only prints a failed RTL assertion, so its ERROR line fails the run
 link: | $(BUILD)
 	$(IVERILOG) -o $(BUILD)/tb_link.vvp $(LINK_RTL) tb_link.sv $(PRIMITIVES)
 	vvp -n $(BUILD)/tb_link.vvp | tee $(BUILD)/tb_link.log
 	grep -q '^PASS tb_link' $(BUILD)/tb_link.log
+	! grep -q '^ERROR' $(BUILD)/tb_link.log
 
 # Eye centring of the link receiver. Icarus runs it, because the DELAYF
 # model delays with nonblocking assignments, which Verilator does not apply
