@@ -179,3 +179,30 @@ Info: 1.92 ns logic, 4.50 ns routing
 ```
 
 The grade 8 run of 0f54f97 and the `link_core` runs of e6adcea were not made.
+
+## Deskew word enables
+
+In the whole image of 7d75623 on grade 7 the link SCLK reached 111.94, 109.90 and 118.79 MHz on seeds 1 to 3 against its 120 MHz target. On every seed the worst SCLK path ends at a clock enable of `u_deskew.word`. Yosys had named its LUTs after the eye trainer's `state`, but the source lines of the cells in `routed.json` put the whole cone in `link_deskew` and `link_lane_align`. On seed 1 it starts at the queue fill flags, the idle and start bits of the queue heads, `in_packet`, `second_pending` and the aligners' `aligned` and `word_valid` flops, and the same net also feeds the D input of `word_valid` (rank 18 of the listing, -0.093 ns).
+
+```
+7d75623 g7 s1  Info:   clk-to-q  0.46  0.46 Source u_link.g_lane[1].u_trainer.state_..._TRELLIS_FF_CE_1.Q   (link_deskew.sv:83, queue fill)
+7d75623 g7 s1  Info:      setup  0.00  8.93 Source u_link.u_core.u_deskew.word_TRELLIS_FF_Q_9.CE
+7d75623 g7 s1  Info: 2.54 ns logic, 6.39 ns routing
+```
+
+The word enable was the packet's exit test (`packet_end`, both lanes aligned, no queue overflow) together with the pair pop. The overflow term went through the general `pop`, whose hunt branch reads the heads' idle and start flags, and ABC kept that branch although `in_packet` masks it. The exit test now has an overflow term of its own for the packet, where both queues pop together (`pair_pop`). The word flops (`word`, `word_count_ok` and `second_word`) load from `in_packet`, `second_pending` and the two head valid flags alone, so they also load in the cycle that leaves a packet. `word_valid` stays low in that cycle and the framer reads the word flops only with `word_valid`, so the framer sees the same words in the same cycles as before. A simulation-only copy of the flops in their held form checks `word` and `word_count_ok` in every cycle with `word_valid` (`doc/verification.rst`). Counted in the netlist that `flow/ooc/link.sh` synthesizes, the word enables went from 7 LUT levels to 1 and the D inputs of the deskew's control flops from 7 to 5.
+
+`flow/ooc/link.sh` at 160 MHz, before on b867812 and after on 57363e1:
+
+| Grade | Seed | Before (MHz) | After (MHz) | Limiting path after |
+|---|---|---|---|---|
+| 7 | 1 | 155.76, fail | 166.97, pass | queue fill to a queue entry's enable, 1.71 ns logic, 4.28 ns routing |
+| 7 | 2 | 149.52, fail | 160.85, pass | lane 1's bit history through the aligner's idle compares to an aligner enable, 1.71 ns logic, 4.51 ns routing |
+| 8 | 1 | 176.65, pass | 189.39, pass | queue fill to a queue entry's data input |
+| 8 | 2 | 172.83, pass | 193.54, pass | queue fill to a queue entry's enable |
+
+The receiver went from 935 to 941 LUT4 with 776 flip-flops before and after. To see whether the deskew enable path is still among the worst, each run was placed again with `--write` and `--sdf` added (same netlist, grade and seed, same figure) and listed with `scripts/worst_paths.py`. Before the change the word enables were 13 of the 20 worst endpoints on grade 7 seed 2 and 18 of 20 on grade 8 seed 1, while grade 7 seed 1 was limited by the framer's CRC step and the aligner enables. After it no word enable is among the 20 worst on grade 7 seed 1 or grade 8 seeds 1 and 2, whose lists are led by the queue entries' enables and data inputs (18, 19 and 16 of 20). The listing stopped on the IDDRX2F cell on grade 7 seed 2 after and grade 8 seed 2 before (`instance link_data is in no unit`), so for those two only nextpnr's critical path is known.
+
+On grade 7 seed 2 the margin is 0.85 MHz over the 160 MHz target, and CI times seed 1 only. The stage `link-pins-grade7` passes and has left `tests/known_misses.txt`. The whole image was not placed with this change, so its SCLK figure on grade 7 is still that of 7d75623.
+
+On 57363e1 `make lint`, `make -C tb/dev/infra link` (latency 135.5 ns, as before), `link_eye` (3 passed) and the `smoke` scene (162 passed) pass. `tb/dev/infra/mutants.sh` with `count_limit` (the deskew's only fault) and the four eye faults catches all five. The link netlist testbench, the eye sweep cases and the other mutants of `tb/dev/infra/mutants.sh` were not run.
