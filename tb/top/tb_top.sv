@@ -572,9 +572,8 @@ module tb_top #(
   localparam real PHY_DOWN_GRACE_NS = 200_000.0;
   localparam real GOOD_FRAME_NS = 20.0 * (1 << 24);
 
-  real phy_down_from [2][$];
-  real phy_down_until [2][$];
-  bit  phy_is_down [2] = '{1'b0, 1'b0};
+  int phy_down_count [2] = '{0, 0};
+  bit phy_is_down [2] = '{1'b0, 1'b0};
 
   // Played from a process of their own, which keeps the main sequence small
   // enough for Verilator's fork handling
@@ -596,9 +595,8 @@ module tb_top #(
     from = $realtime + PHY_DOWN_GRACE_NS + ((!clock && frames > 0) ? GOOD_FRAME_NS : 0.0);
     if (phy_is_down[port]) fail("phy_down on a port already down");
     phy_is_down[port] = 1'b1;
-    phy_down_from[port].push_back(from);
-    phy_down_until[port].push_back(-1.0);
-    window = phy_down_from[port].size();
+    phy_down_count[port]++;
+    window = phy_down_count[port];
     if (port == 0) begin
       if (clock) u_phy_a.rxc_stopped = 1'b1; else u_phy_a.inband_down = 1'b1;
     end else begin
@@ -607,7 +605,7 @@ module tb_top #(
     fork
       begin
         #(from - $realtime);
-        if (phy_is_down[port] && phy_down_from[port].size() == window) begin
+        if (phy_is_down[port] && phy_down_count[port] == window) begin
           if (port == 0) u_phy_a.packets_refused = 1'b1;
           else u_phy_b.packets_refused = 1'b1;
         end
@@ -618,7 +616,6 @@ module tb_top #(
   task automatic phy_up(input int port);
     if (!phy_is_down[port]) fail("phy_up on a port that is up");
     phy_is_down[port] = 1'b0;
-    phy_down_until[port][phy_down_until[port].size() - 1] = $realtime;
     if (port == 0) begin
       u_phy_a.rxc_stopped = 1'b0;
       u_phy_a.inband_down = 1'b0;
@@ -2176,20 +2173,15 @@ module tb_top #(
   longint stop_time;
   longint event_ns;
   string  text;
+  bit     scene_loaded = 1'b0;
+  bit     scene_played = 1'b0;
 
+  // The scene plays in a process of its own, because Verilator splits a
+  // long initial block with coverage on and can leave a fork's join in a
+  // different function from its declaration. Its disable fork still ends
+  // exactly the processes that the scene started.
   initial begin
-    if (!$value$plusargs("case=%s", case_dir)) begin
-      $display("tb: ERROR no +case=<directory>");
-      $fatal(1);
-    end
-    received_fd = $fopen({case_dir, "/received.txt"}, "w");
-    if (received_fd == 0) fail("cannot write received.txt");
-    read_config();
-    read_sweeps();
-    read_timeline();
-    $display("tb: %0d timeline events, %0d sweeps, end at %0d ns", timeline.size(), sweep_start.size(), end_time);
-    if ($test$plusargs("trial_flag")) u_flash.set_trial_flag(1'b1);
-
+    wait (scene_loaded);
     fork
       play_antenna();
     join_none
@@ -2231,6 +2223,23 @@ module tb_top #(
       end
     join_any
     disable fork;
+    scene_played = 1'b1;
+  end
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("tb: ERROR no +case=<directory>");
+      $fatal(1);
+    end
+    received_fd = $fopen({case_dir, "/received.txt"}, "w");
+    if (received_fd == 0) fail("cannot write received.txt");
+    read_config();
+    read_sweeps();
+    read_timeline();
+    $display("tb: %0d timeline events, %0d sweeps, end at %0d ns", timeline.size(), sweep_start.size(), end_time);
+    if ($test$plusargs("trial_flag")) u_flash.set_trial_flag(1'b1);
+    scene_loaded = 1'b1;
+    wait (scene_played);
     finish_configuration();
 
     // Summary
