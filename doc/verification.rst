@@ -605,7 +605,7 @@ Both sides of the land and blanking mask are built, and the cases below are chec
      - in part: ``mask_two_switches`` passes. Switches take place at three norths in a row (none to page 0, page 0 to page 1, page 1 back to the held page 0), each selected 35 us after the north before, when row 31 has closed late and no row of the new setting has left the slot. Bit 4 and the held page are compared then and four rows later. A north that finds the previous switch still unreported is not run, because a whole rotation of rows leaves the slot between two norths and the generator refuses a north while the report may be outstanding
    * - overrun at the switch
      - the first row after north closes while the late row of the old rotation is still being normalized and is dropped. The old page must stay held
-     - listed miss: ``mask_overrun`` (60 us rows, row 31 held past north, row 0 dropped) sends the dropped row's video packet with flags 0, and the model comparison fails on that packet because the model has no overrun (Overrun scene below). The page stays held as specified, which was read from the received replies by hand
+     - ``mask_overrun`` (60 us rows, row 31 held past north, row 0 dropped) passes, with the dropped rows declared to the model (Overrun scene below). The page stays held as specified, which was read from the received replies by hand
    * - loss while a switch waits
      - page 1 selected while page 0 is in use, and a select of page 0 with the setting at none, each followed by an SDRAM B reset before north, then the same with PLL lock loss. The waiting switch must be cancelled, the setting none, ``MASK_STATUS`` bit 18 set, and video and plots must match the model across the loss
      - ``mask_loss_waiting`` (both SDRAM B cases) and ``mask_pll_waiting`` (both lock-loss cases, a boot scene with no antenna, so no video), pass
@@ -807,18 +807,18 @@ Each of the four passing scenes was seen to fail on a bad input. For each of the
      - fails, 339 passed, 2 failed
    * - ``mask_switch_none``
      - a copy of the tree outside the repository whose ``tbd_top`` sends the antenna state only when its lock, rotation or azimuth differ, run to 2.7 ms
-     - fails. The reopen assertion stops the run at 2,343,522 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
+     - passes on 48ad7f3, 198 passed, 0 failed, with rows 0 and 2 of scan 2 declared as overruns and ``+row_packets``. On 258a55f the reopen assertion stopped the run at 2,343,522 ns with ``bus B reopened with loss count 0 in the update domain, 1 in the control domain``
 
-``mask_overrun`` has no bad-input run of its own, because it fails its comparison (Overrun scene below). The testbench of 258a55f moves the held command's force and release into two tasks shared with ``+first_cycle_commands``, and ``mask_resets`` passes on it as before (390 passed, four commands in the first control cycle after their resets).
+``mask_overrun`` was seen failing on its undeclared overruns: without the two ``overrun`` lines the testbench fails on ``rotation 3 row 0 dropped as an overrun, which the scene does not declare`` and the model comparison on that row's flags (196 passed, 2 failed). The testbench of 258a55f moves the held command's force and release into two tasks shared with ``+first_cycle_commands``, and ``mask_resets`` passes on it as before (390 passed, four commands in the first control cycle after their resets).
 
 Overrun scene
 ~~~~~~~~~~~~~
 
-The lanes take 84 us a row at the reduced grid, so ``mask_overrun`` shortens rows to 60 us and keeps most of them invalid with bad sweeps. Only rows 28 to 31 of scan 1 and row 0 of scan 2 are valid, and row 31 is held in the binner until 5.5 us after north. Row 0 closes while row 31 still waits for the lanes and is dropped. On 494e4a8 ``ROWS_OVERRUN`` reads 3 in row 1 of scan 2 and 4 in row 4, because every dropped row now holds the lane stage for its prefetch and a few more invalid rows close while another waits.
+The lanes take 84 us a row at the reduced grid, so ``mask_overrun`` shortens rows to 60 us and keeps most of them invalid with bad sweeps. Only rows 28 to 31 of scan 1 and row 0 of scan 2 are valid, and row 31 is held in the binner until 5.5 us after north. Row 0 closes while row 31 still waits for the lanes and is dropped. Row 0 then holds the lane stage for its prefetch, so row 2 closes while row 1 waits and is dropped too, and the scene declares both (``overrun = 2 0`` and ``overrun = 2 2``).
 
 Every closed row gives one video packet on both ports (78 each), the dropped rows with flags 0. That includes rotation 3 row 0 (the dropped row) and rotation 0 row 2 (an overrun at start-up, before the first north), for which the RTL sent no packet before the sequencer queued its dropped rows.
 
-The model has no overrun, so it predicts row 0 as a valid row, and the comparison fails on exactly that packet on both ports (``video differs from byte 11``, the valid bit of the flags). The link relocks twice during the runs of bad sweeps, as the model also predicts, and in those relock windows the checker takes the image's row flags. ``MASK_STATUS`` bits 7:6 are left out of the comparison there too. Read from ``received.txt``, ``MASK_STATUS`` is 0x0200_0240 35 us into row 1 of scan 2, so page 0 is still held after row 0 was dropped, and 0x0200_0200 in row 4, which is what the specification asks for. The scene is kept as a listed miss and is not in ``MASK_CASES``.
+The model takes the declared rows as dropped, invalid rows with flags 0, and the testbench fails the run if the sequencer drops any other row or a different number. The link relocks twice during the runs of bad sweeps, as the model also predicts, and in those relock windows the checker takes the image's row flags. ``MASK_STATUS`` bits 7:6 are left out of the comparison there too. Read from ``received.txt``, ``MASK_STATUS`` is 0x0200_0240 35 us into row 1 of scan 2, so page 0 is still held after row 0 was dropped, and 0x0200_0200 in row 4, which is what the specification asks for. The scene is in ``MASK_CASES``.
 
 A scene turns on testbench options in ``# testbench:`` lines, which ``tests/run_case.sh`` passes to the simulator. Every option needs the RTL, and a netlist run fails a scene that asks for one.
 

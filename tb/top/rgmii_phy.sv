@@ -10,7 +10,8 @@ module rgmii_phy #(
   parameter real         TX_SAMPLE_NS = 2.0,
   parameter real         LINK_UP_NS = 2000.0,
   parameter real         ARP_DELAY_NS = 10000.0,
-  parameter real         ARP_TIMEOUT_NS = 100000.0
+  parameter real         ARP_TIMEOUT_NS = 100000.0,
+  parameter bit          CHECK_REPLY_ADDRESS = 1'b1
 ) (
   output logic       rxc,
   output logic       rx_ctl,
@@ -474,7 +475,7 @@ module rgmii_phy #(
 
     // Every command comes from the host's MAC, address and port 7000, so
     // every reply must go back there
-    if (field16(34) == 16'd7000
+    if (CHECK_REPLY_ADDRESS && field16(34) == 16'd7000
         && (field48(0) != HOST_MAC || field32(30) != HOST_IP || field16(36) != 16'd7000))
       fail($sformatf("reply to MAC %012h, IP %08h, port %0d", field48(0), field32(30), field16(36)));
     if (field16(34) == 16'd7001) begin

@@ -106,10 +106,11 @@ module board_models_tb;
     .rxc(a_rxc), .rx_ctl(a_rx_ctl), .rxd(a_rxd), .txc(1'b0), .tx_ctl(1'b0), .txd(4'h0),
     .mdc, .mdio(a_mdio), .phy_reset_n, .phy_int_n(), .received_fd, .image_tx_reset(1'b0));
 
+  // Model b takes model a's host frames, which are not replies of the image
   rgmii_phy #(
     .NAME("b"), .HOST_MAC(48'h02_00_00_00_00_0A), .HOST_IP({8'd192, 8'd168, 8'd1, 8'd10}),
     .IMAGE_MAC(48'h02_00_00_00_01_0A), .IMAGE_IP({8'd192, 8'd168, 8'd1, 8'd100}),
-    .TX_SAMPLE_NS(0.0), .ARP_DELAY_NS(1.0e9)
+    .TX_SAMPLE_NS(0.0), .ARP_DELAY_NS(1.0e9), .CHECK_REPLY_ADDRESS(1'b0)
   ) u_phy_b (
     .rxc(b_rxc), .rx_ctl(b_rx_ctl), .rxd(b_rxd), .txc(a_rxc), .tx_ctl(a_rx_ctl), .txd(a_rxd),
     .mdc, .mdio(b_mdio), .phy_reset_n, .phy_int_n(), .received_fd, .image_tx_reset(1'b0));
