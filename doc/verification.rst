@@ -1004,33 +1004,33 @@ The scene event ``phy_down`` (model document, Scene files) takes a PHY's link do
 
 The scenes are ``host_ring`` (``ring`` then ``ring_mask``, 1 scan), ``host_arp`` and ``host_preamble`` (no scan after north), ``host_ranges`` (2 scans), ``host_link_down`` (port B's in-band link bit at 0 from power-up, with no frame sent to it, two scans with targets) and ``host_rxc_stop`` (port B's RXC stopped from 2.5 ms to 6.34 ms, one rotation, two scans with targets). They form ``HOST_CASES`` in ``tb/Makefile``, run by ``make -C tb host-cases``, and are part of the coverage run.
 
-.. list-table:: Ethernet host cases on the RTL of commit 88940ab
+.. list-table:: Ethernet host cases, on the RTL of commit 88940ab and after the mends
    :header-rows: 1
    :widths: 20 56 24
 
    * - Scene
-     - Result
+     - Result on 88940ab
      - Status
    * - ``host_ring``
      - model comparison 91 passed. Counter burst: 135 commands answered, 13 further replies replayed or out of the burst (numbers 53 to 59 and later with status 1 or 2), ``RX_PACKETS`` +154 and ``RX_DROPPED`` +46. ``MASK_DATA`` burst: 38 answered, 52 replayed or out of the burst (one to number 38,223), ``RX_PACKETS`` +88 and ``RX_DROPPED`` +112. 13 replies on port B went to addresses made of old payload bytes, for example MAC 0e:0a:74:3c:0e:0b, IP 127.57.14.12, port 35378. 104 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on 59f8178, 91 passed, 0 failed
    * - ``host_arp``
      - model comparison 27 passed. 196 of 200 requests answered, ``RX_PACKETS`` +200, ``RX_DROPPED`` +0. 29 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on 59f8178, 27 passed, 0 failed
    * - ``host_preamble``
      - model comparison 27 passed. All eight reads with RX_ER in the preamble or SFD were answered, ``RX_PACKETS`` +9, ``RX_DROPPED`` +0. 31 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on 59f8178, 27 passed, 0 failed
    * - ``host_ranges``
      - model comparison 155 passed. 117 of the 1,792 ranges with the wrong status, all status 3 for starts 0x021 to 0x02F whose range reaches 0x030 to 0x03C (0x02F count 2 among them), and no wrong value. 164 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on b74a7d1, 155 passed, 0 failed
    * - ``host_link_down``
      - model comparison 158 passed. ``STATUS`` read 0x0000_0039 at 503 us, bit 6 clear, yet port B sent all 72 packets that port A had sent by 8.63 ms, and 78 over the whole run, with ``TX_DROPPED`` 0 on both ports. 161 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on 59f8178, 137 passed, 0 failed
    * - ``host_rxc_stop``
      - model comparison 158 passed. ``STATUS`` read 0x0000_003F at 2.80 ms, bit 6 clear, yet port B sent 30 packets while its RXC was stopped and all 72 of port A's by 8.63 ms, with ``TX_DROPPED`` 0 on both ports. 218 s
-     - fails, listed miss
+     - fails on 88940ab. Passes on 59f8178, 158 passed, 0 failed
 
-Every one of these fails on the RTL of that commit in the way the check expects, which is the bad input that shows each check failing. The value checks of ``ranges`` have not been seen failing there, because every range with status 0 returned the right values. The table check was seen failing on a copy of ``host_ranges`` that writes ``ALPHA`` 225 at start-up (``register 010 reads 000000e1, the table gives 000000e0``). A range value that differs from its register's own read has not been planted, so that comparison has not been seen failing.
+Every one of these fails on the RTL of commit 88940ab in the way the check expects, which is the bad input that shows each check failing, and passes once the receive ring, RX_ER, ARP, register range and packet tee mends are in. The value checks of ``ranges`` have not been seen failing there, because every range with status 0 returned the right values. The table check was seen failing on a copy of ``host_ranges`` that writes ``ALPHA`` 225 at start-up (``register 010 reads 000000e1, the table gives 000000e0``). A range value that differs from its register's own read has not been planted, so that comparison has not been seen failing.
 
 Not run: any of these cases under Icarus or on the netlist (``+eth_host`` needs the RTL), a PHY link that goes down with ``status`` after good frames, and a frame with RX_ER after the SFD at the pins.
 
@@ -1094,7 +1094,7 @@ The stage ``normalizer-mask`` runs both targets in CI. The testbench has not bee
 Update-side scenes
 ------------------
 
-Four scenes check what the update side sends around update resets, overruns and ``VIDEO_SHIFT`` writes. Near an update reset or a loss of lock the checker takes the image's own rows and lets packets go, so the model comparison alone cannot see a lost or repeated packet there, and the scenes run with ``+row_packets``. They were written from the specification (Binning, Row flow) and the interface specification (Registers, Outcomes of resets at the ports). ``make -C tb update-cases`` runs them, and they are in the coverage run's ``CASES``. Every one of them fails on the present RTL and is a listed miss.
+Four scenes check what the update side sends around update resets, overruns and ``VIDEO_SHIFT`` writes. Near an update reset or a loss of lock the checker takes the image's own rows and lets packets go, so the model comparison alone cannot see a lost or repeated packet there, and the scenes run with ``+row_packets``. They were written from the specification (Binning, Row flow) and the interface specification (Registers, Outcomes of resets at the ports). ``make -C tb update-cases`` runs them, and they are in the coverage run's ``CASES``. Every one of them failed on the RTL of commit 88940ab, and every one passes on b74a7d1, which has the mends: ``update_cut`` 154 passed, ``update_overrun`` 156, ``update_video_shift`` 189 and ``update_reopen`` 158, none failed and no testbench error.
 
 .. list-table::
    :header-rows: 1
@@ -1116,13 +1116,13 @@ Four scenes check what the update side sends around update resets, overruns and 
      - four pulses missing after row 20 of scan 0, so lock is lost and row 20 closes invalid, then an update reset 150 us after that row's first edge with no pulse coming. The visit must close once, and the first row to open is row 21
      - fails, 4 testbench errors: ``rotation 1 row 20 closed a second time``, counted a second time, and a second video packet of it on ports a and b. Model comparison 158 passed, 0 failed, because the second packet is invalid and zero inside the reset window. 185 s
 
-The overrun margins come from the lanes. On the present RTL the video packets of rows 9 to 12 leave 84.28 us apart, the lanes' time for one row, and a row leaves the waiting slot when the lanes finish the row before it, a few microseconds before that row's packet leaves. Row 12 closes 6.8 us after row 10's packet leaves, so row 11 has left the slot, and row 13 closes 25.4 us before row 11's packet leaves, so row 12 still waits. The ACP intervals stay inside the lock window, with the first 30.5 us interval 25 control cycles above half the filtered period of 60 us and every later one at least 2.3 us inside, and every edge keeps 5 us from every sweep, which the generator checks.
+The overrun margins come from the lanes. On the RTL of 88940ab the video packets of rows 9 to 12 leave 84.28 us apart, the lanes' time for one row, and a row leaves the waiting slot when the lanes finish the row before it, a few microseconds before that row's packet leaves. Row 12 closes 6.8 us after row 10's packet leaves, so row 11 has left the slot, and row 13 closes 25.4 us before row 11's packet leaves, so row 12 still waits. The ACP intervals stay inside the lock window, with the first 30.5 us interval 25 control cycles above half the filtered period of 60 us and every later one at least 2.3 us inside, and every edge keeps 5 us from every sweep, which the generator checks.
 
 A copy of ``smoke`` with ``+row_packets`` passes on that RTL (162 passed, 0 testbench errors, 79 closed rows checked), so the check holds on a clean scene. ``update_cut`` with its reset 60 us after the row edge, where no packet is cut, also passed (158 passed, 0 testbench errors).
 
 In ``update_video_shift`` 26 packets on port a were whole at one shift in rows where the two shifts give different bytes, and 16 of them used the shift that the generator did not pick and passed as the other alternative. The checker does not hold the image to a particular row boundary, only to one shift a packet.
 
-Not run: a ``THRESHOLD`` write during a row's scan, because the checker has no alternatives for plots yet (model documentation, Limits), any of the four under Icarus or on the netlist, and the coverage run with them. ``mask_overrun`` declares no overrun rows and stays outside ``MASK_CASES``, because on the present RTL it would fail like ``update_overrun``.
+Not run: a ``THRESHOLD`` write during a row's scan at the pins, because the checker has no alternatives for plots yet (model documentation, Limits). The extractor's developer testbench covers it. None of the four runs under Icarus or on the netlist.
 
 Release runs
 ------------

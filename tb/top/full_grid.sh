@@ -7,7 +7,7 @@ mkdir -p build/tb/scenes
 # Each scene runs in PARTS pieces side by side, each from the model's stores
 # at its first row, because one piece of 2,032 rows takes about nine hours
 # at 1.8 ms of device time a minute.
-PARTS=${PARTS:-4}
+PARTS=${PARTS:-6}
 
 run() {
   local rpm=$1 part=$2 name=full_grid_${1}rpm status=0

@@ -361,3 +361,7 @@ b40dc28 s4      update u_extractor.fetch_index -> byte_data                     
 The lane compare tree limits no seed of AF, but the update clock met on one seed of AF against three of AE, so the change is not shown to gain anything on that clock. The SDRAM limit of AE seeds 1 and 2 and AF seed 3 is the count of write words that the controller's command take adds to a crossing client's owed words. That count is registered once by the controller and then enters the adders at the crossing across the die. Registering it again on the crossing's side would move the owed count a cycle later, which the close and orphan rules of the crossing would have to allow, and that change was not made.
 
 Tests on these commits: `make -C tb/dev/sdram crossing pins shortest longest` and the scenes `smoke`, `mask_load` and `resets` on 971039d, `make -C tb unit-lane_array` (763 vectors from the model) and `smoke` and `north` on b40dc28. The worst-path listing and the timing report of each seed were not made, the figures above are nextpnr's own, and no grade 8 seed was placed on either commit.
+
+## Run AG, the deskew word enable
+
+Release 3.1 (commit 7d75623) met the SDRAM clock on all four grade 7 seeds and the update clock on seeds 3 and 4, and every seed missed the link SCLK on the clock enable of `u_link.u_core.u_deskew.word` (`runs/release-3.1.md`). Commit 57363e1 takes that enable from `in_packet`, `second_pending` and the head valid flags alone, and the link receiver alone on its pins then meets 160 MHz on grade 7 (`runs/ooc-link.md`). Run AG places commit 572d44f, which has that change and the release's other RTL, on grade 7 seeds 1 and 3 with `make synth` and `make pnr SEED=n SPEED=7` in a fresh clone. Both were routing when this section was written, paused for part of the time to let the release scenes finish, and their figures are added here when they end.
