@@ -62,7 +62,7 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-The tree carries the land and blanking mask of the third release and the mends of nine defects seen at the pins. Release 3.1 is commit 7d75623: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and `make release-implementation SPEED=8` in a second clean checkout (`runs/release-3.1.md`). Its coverage and four-state runs did not build and its preloaded scenes failed, because of the testbench, so the testbench was mended (b5b42ec, 112df62) and those runs were made again on commit 572d44f, whose RTL differs from the release only by the link deskew change 57363e1. Grade 8 meets the timing part of the release rule, and its worst-path listing fails on two seeds. Grade 7 misses the rule on the link SCLK and on two seeds' update clock. The figures below come from that release unless a line names another run or release. Commit 57363e1 shortens the link deskew's word enable, the grade 7 SCLK limit of the release, and run AG places it on grade 7 (`runs/pnr-full-grade7.md`). The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release and the mends of nine defects seen at the pins. Release 3.1 is commit 7d75623: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and `make release-implementation SPEED=8` in a second clean checkout (`runs/release-3.1.md`). Its coverage and four-state runs did not build and its preloaded scenes failed, because of the testbench, so the testbench was mended (b5b42ec, 112df62) and those runs were made again on commit 572d44f, whose RTL differs from the release only by the link deskew change 57363e1. Grade 8 meets the timing part of the release rule, and its worst-path listing fails on two seeds. Grade 7 misses the rule on the link SCLK and on two seeds' update clock. The figures below come from that release unless a line names another run or release. Commit 57363e1 shortens the link deskew's word enable, the grade 7 SCLK limit of the release, and run AG, which places it on grade 7, meets the SCLK on both seeds and misses the update clock (`runs/pnr-full-grade7.md`). The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
@@ -93,7 +93,7 @@ The tree carries the land and blanking mask of the third release and the mends o
 
 * The full-grid scenes now run in parts from the model's stores, because one scene run whole needs about eight hours on this machine (2.0 to 2.2 ms of device time a minute). A row at the boundary of two parts is opened unchecked by the later part, and the RTL's own stores are not carried across a boundary, so a fault that shows only after hundreds of rows of its own history would be missed. The first two rows of each part are not timed.
 * The line coverage of release 3.1 has no figure yet. Its coverage build did not compile in the release run (testbench, `runs/release-3.1.md`), the run on 572d44f was stopped after three passing scenes because a scene took up to 1,665 s against the 1,800 s case time-out on the loaded machine, and a run on a807163 with the cases three at a time was under way at this commit.
-* Grade 7 misses the release rule on release 3.1. Every seed misses the link SCLK (111.94, 109.90, 118.79 and 119.26 MHz against 120), which met on every seed of release 3.0 with the same link RTL, on the deskew's word enable (eight LUT levels, 6.1 to 6.6 ns of routing), and seeds 1 and 2 miss the update clock (104.59 and 109.12 MHz). Seeds 3 and 4 meet every other clock. Run AG places commit 572d44f, which has the deskew change, on seeds 1 and 3 (`runs/pnr-full-grade7.md`).
+* Grade 7 misses the release rule on release 3.1. Every seed misses the link SCLK (111.94, 109.90, 118.79 and 119.26 MHz against 120), which met on every seed of release 3.0 with the same link RTL, on the deskew's word enable (eight LUT levels, 6.1 to 6.6 ns of routing), and seeds 1 and 2 miss the update clock (104.59 and 109.12 MHz). Seeds 3 and 4 meet every other clock. Run AG places commit 572d44f, which has the deskew change, on seeds 1 and 3: the SCLK meets on both (142.09 and 129.53 MHz) and SDRAM too, but the update clock misses on both (107.84 MHz in the extractor, 105.82 MHz in the normalizer) and seed 3 misses the RGMII transmit clock (122.93 MHz) on a path into a synchronizer's first stage (`runs/pnr-full-grade7.md`). Like runs AB to AF, it moves the grade 7 limit to other paths rather than removing it, and the clock plan keeps 110, 100 and 120 MHz.
 * The worst-path listing fails on release 3.1 grade 7 seeds 1 and 3 and grade 8 seeds 1 and 3, and passes on seeds 2 and 4 of each grade. On both grades the failing update paths run from the lane window's load (`u_lanes.loaded_next`, `load_count`) into a clock enable that the listing gives to crossing A, and on grade 8 seed 1 also from `extract_row_rotation_copy`, the extractor's copy in `tbd_top`, into the extractor's `slot_after` logic. Grade 8 therefore misses the unit-boundary part of the release rule. The grade 8 listing had not been made before this release.
 * Route time on release 3.1 was 1,132 to 3,043 s on grade 7 and 1,081 to 2,474 s on grade 8, with both grades and the release scenes on the machine at once. The grade 8 update image on seed 1 did not route: its overuse stayed near 147,500 wires for 53 minutes and it was stopped, so grade 8 has no flash image of its own.
 * Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`). Commit 18d2b7d ties those directions off and keeps the chip select flop apart in the image. The harness takes the same tie-off from `tbd_pkg` since d114ed0, and on grade 7 seed 1 it reaches 131.34 MHz against 133.33 MHz, on the mask crossing's write FIFO (grade 8 seed 1: 151.13 MHz).

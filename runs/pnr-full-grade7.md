@@ -364,4 +364,13 @@ Tests on these commits: `make -C tb/dev/sdram crossing pins shortest longest` an
 
 ## Run AG, the deskew word enable
 
-Release 3.1 (commit 7d75623) met the SDRAM clock on all four grade 7 seeds and the update clock on seeds 3 and 4, and every seed missed the link SCLK on the clock enable of `u_link.u_core.u_deskew.word` (`runs/release-3.1.md`). Commit 57363e1 takes that enable from `in_packet`, `second_pending` and the head valid flags alone, and the link receiver alone on its pins then meets 160 MHz on grade 7 (`runs/ooc-link.md`). Run AG places commit 572d44f, which has that change and the release's other RTL, on grade 7 seeds 1 and 3 with `make synth` and `make pnr SEED=n SPEED=7` in a fresh clone. Both were routing when this section was written, paused for part of the time to let the release scenes finish, and their figures are added here when they end.
+Release 3.1 (commit 7d75623) met the SDRAM clock on all four grade 7 seeds and the update clock on seeds 3 and 4, and every seed missed the link SCLK on the clock enable of `u_link.u_core.u_deskew.word` (`runs/release-3.1.md`). Commit 57363e1 takes that enable from `in_packet`, `second_pending` and the head valid flags alone, and the link receiver alone on its pins then meets 160 MHz on grade 7 (`runs/ooc-link.md`). Run AG places commit 572d44f, which has that change and the release's other RTL, on grade 7 seeds 1 and 3 with `make synth` and `make pnr SEED=n SPEED=7` in a fresh clone. Both ran beside the release scenes, CI and a coverage run, and were paused for 40 minutes while the full-grid parts finished.
+
+| Run, seed | update (110) | SDRAM (100) | RGMII TX (125) | link SCLK (120) | RX A, RX B (125) | control (50) | Hold (ns) | Route |
+|---|---|---|---|---|---|---|---|---|
+| 3.1, 7d75623, 1 | **104.59** | 101.38 | 154.08 | **111.94** | 170.44, 167.73 | 73.70 | 0.295 | 1,288 s |
+| 3.1, 7d75623, 3 | 111.51 | 105.45 | 141.80 | **118.79** | 156.18, 141.96 | 72.71 | 0.363 | 1,132 s |
+| AG, 572d44f, 1 | **107.84** | 105.21 | 138.85 | 142.09 | 167.17, 152.84 | 70.81 | 0.228 | 3,230 s |
+| AG, 572d44f, 3 | **105.82** | 103.62 | **122.93** | 129.53 | 149.57, 157.23 | 68.70 | 0.363 | 4,923 s |
+
+The change removes the SCLK limit in the whole image: both seeds meet it with 8% and 18% to spare, where the release missed it on every seed. SDRAM meets on both, as in the release. Neither seed meets every clock, so run AG does not meet the release rule either. The update limit of seed 1 is inside the extractor, from `result_count` to `byte_data` (1.71 ns of logic, 7.57 ns of routing), and that of seed 3 inside the normalizer, from `difference` through its carry chain to `clutter_packed` (2.70 ns of logic, 6.75 ns of routing), both placement of paths that met on the release seeds. Seed 3 misses the RGMII transmit clock on a path from `close_tx_a_update` into the first stage of the payload FIFO's open-flag synchronizer (1.92 ns of logic, 6.22 ns of routing), which is worth a look, because a synchronizer's first stage should see no logic on its own clock. Route times include the pause.
