@@ -78,3 +78,16 @@ ci: logs in build/ci, 2783 s in all
 ```
 
 Commit 5e31b26, with bus B's direction masks shared through `tbd_pkg` and the last records, gave 28 passed, 0 failed and the same known miss in 2,142 s, the same command in a clean clone with an empty HOME beside the release's two full-grid scenes. `faults-quick` took 1334 s.
+
+Commit a807163, with the defect mends of release 3.1, the deskew word enable, the mended testbench and the board models' reply check, gave 29 passed, 0 failed and no known miss in 3,392 s, the same command in a clean clone with an empty HOME. `link-pins-grade7` now passes (the receiver on its pins meets 160 MHz on grade 7), so it left `tests/known_misses.txt`. The run shared the machine with a coverage run and two place-and-route runs, and an earlier start of the same commit, beside the twelve full-grid parts as well, failed only `link-eye` on its 900 s time-out and was stopped. F011 is now caught by the link eye testbench, and it alone takes most of `faults-quick`:
+
+```
+ci: smoke          PASS (exit 0, 791 s)
+ci: link-eye       PASS (exit 0, 691 s)
+ci: boot-cases     PASS (exit 0, 921 s)
+ci: faults-quick   PASS (exit 0, 2179 s)
+faults: F011 flip-bit           smoke     caught (by link-eye, rtl/link/link_receiver.sv:52, 1493 s)
+faults: PASS, 14 of 14 caught
+ci: logs in build/ci, 3392 s in all
+29 passed, 0 failed
+```
