@@ -62,7 +62,7 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-The tree carries the land and blanking mask of the third release and the mends of nine defects seen at the pins. Release 3.1 is commit 7d75623: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and `make release-implementation SPEED=8` in a second clean checkout (`runs/release-3.1.md`). Its coverage and four-state runs did not build and its preloaded scenes failed, because of the testbench, so the testbench was mended (b5b42ec, 112df62) and those runs were made again on commit 572d44f, whose RTL differs from the release only by the link deskew change 57363e1. Grade 8 meets the timing part of the release rule, and its worst-path listing fails on two seeds. Grade 7 misses the rule on the link SCLK and on two seeds' update clock. The figures below come from that release unless a line names another run or release. Commit 57363e1 shortens the link deskew's word enable, the grade 7 SCLK limit of the release, and run AG, which places it on grade 7, meets the SCLK on both seeds and misses the update clock (`runs/pnr-full-grade7.md`). The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release and the mends of nine defects seen at the pins. Release 3.1 is commit 7d75623: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and `make release-implementation SPEED=8` in a second clean checkout (`runs/release-3.1.md`). Its coverage and four-state runs did not build and its preloaded scenes failed, because of the testbench, so the testbench was mended (b5b42ec, 112df62) and those runs were made again on commits b5b42ec, 572d44f and a807163. The first has the release's RTL, and the other two differ from it only by the link deskew change 57363e1. Grade 8 meets the timing part of the release rule, and its worst-path listing fails on two seeds. Grade 7 misses the rule on the link SCLK and on two seeds' update clock. The figures below come from that release unless a line names another run or release. Commit 57363e1 shortens the link deskew's word enable, the grade 7 SCLK limit of the release, and run AG, which places it on grade 7, meets the SCLK on both seeds and misses the update clock (`runs/pnr-full-grade7.md`). The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
@@ -79,7 +79,7 @@ The tree carries the land and blanking mask of the third release and the mends o
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release 2.1 checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
 * Backtracks and plots at the full grid: `release/full_grid_preload` gives 162 passed, 0 failed with the model's plot packets on commit b5b42ec, in a fresh clone (2,211 s beside the full-grid parts). That commit has the RTL of release 3.1 and the mended preloaded start.
 * Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from the model's stores after two scans, with a coast and a silent sector preloaded as the mask page in use: on the RTL of release 3.1 both scenes match the model over all 2,032 rows, 4,086 and 4,080 passed, 0 failed, and the lanes are busy 36,902 cycles on every timed row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran and the external rate of 33.55 M states/s is kept (commit b5b42ec, each scene in six parts side by side, about 6,800 s, `runs/release-3.1.md`). Release 3.0's scenes, run whole, matched the model up to where they were stopped at 254 and 257 ms (`runs/release-3.0.md`).
-* Line coverage of the RTL is 95.6% (4,977 of 5,206 lines) against the 90% target over the fifteen scenes of the release 3.0 coverage run, every one of which passed, and 89.7% of lines have every branch point hit. The nine files below 90% were seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `link_deskew` (89.0%). The coverage of release 3.1 is in the open list.
+* Line coverage of the RTL is 96.0% (5,087 of 5,301 lines) against the 90% target over the 33 scenes of `CASES` on commit a807163, every one of which passed, and 90.3% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `lane_core` (89.6%). The scenes ran in three batches with one build, because the first start, four at a time beside the full-grid parts, was too slow, and `disrupt` ran again alone after it ran past its 1,800 s case time-out under that load (816 passed, 1,383 s) (`runs/release-3.1.md`).
 * The smoke scene passes on the synthesized netlist (162 passed, 0 failed, release 3.1), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset, checked to 60,000 ns on 30 output pins and 69 driver enables (commit 572d44f, whose testbench Icarus elaborates again).
 * Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of release 3.1, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). Release 3.1 packs seed 1 into a 2,293,969-byte bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
 * `make model` passes on commit b867812: the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer with its queue of dropped rows in four runs (12.56 M, 7.61 M, 3.29 M and 2.90 M states) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M) and the binner's bounded check to depth 48, and every planted variant is caught (25 of the streamer models, four of the register model and five of the binner). The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`, and the release 3.1 run). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
@@ -92,7 +92,6 @@ The tree carries the land and blanking mask of the third release and the mends o
 ### Open
 
 * The full-grid scenes now run in parts from the model's stores, because one scene run whole needs about eight hours on this machine (2.0 to 2.2 ms of device time a minute). A row at the boundary of two parts is opened unchecked by the later part, and the RTL's own stores are not carried across a boundary, so a fault that shows only after hundreds of rows of its own history would be missed. The first two rows of each part are not timed.
-* The line coverage of release 3.1 has no figure yet. Its coverage build did not compile in the release run (testbench, `runs/release-3.1.md`), the run on 572d44f was stopped after three passing scenes because a scene took up to 1,665 s against the 1,800 s case time-out on the loaded machine, and a run on a807163 with the cases three at a time was under way at this commit.
 * Grade 7 misses the release rule on release 3.1. Every seed misses the link SCLK (111.94, 109.90, 118.79 and 119.26 MHz against 120), which met on every seed of release 3.0 with the same link RTL, on the deskew's word enable (eight LUT levels, 6.1 to 6.6 ns of routing), and seeds 1 and 2 miss the update clock (104.59 and 109.12 MHz). Seeds 3 and 4 meet every other clock. Run AG places commit 572d44f, which has the deskew change, on seeds 1 and 3: the SCLK meets on both (142.09 and 129.53 MHz) and SDRAM too, but the update clock misses on both (107.84 MHz in the extractor, 105.82 MHz in the normalizer) and seed 3 misses the RGMII transmit clock (122.93 MHz) on a path into a synchronizer's first stage (`runs/pnr-full-grade7.md`). Like runs AB to AF, it moves the grade 7 limit to other paths rather than removing it, and the clock plan keeps 110, 100 and 120 MHz.
 * The worst-path listing fails on release 3.1 grade 7 seeds 1 and 3 and grade 8 seeds 1 and 3, and passes on seeds 2 and 4 of each grade. On both grades the failing update paths run from the lane window's load (`u_lanes.loaded_next`, `load_count`) into a clock enable that the listing gives to crossing A, and on grade 8 seed 1 also from `extract_row_rotation_copy`, the extractor's copy in `tbd_top`, into the extractor's `slot_after` logic. Grade 8 therefore misses the unit-boundary part of the release rule. The grade 8 listing had not been made before this release.
 * Route time on release 3.1 was 1,132 to 3,043 s on grade 7 and 1,081 to 2,474 s on grade 8, with both grades and the release scenes on the machine at once. The grade 8 update image on seed 1 did not route: its overuse stayed near 147,500 wires for 53 minutes and it was stopped, so grade 8 has no flash image of its own.

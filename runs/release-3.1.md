@@ -57,7 +57,8 @@ In the release run the coverage build did not compile, the four-state run did no
 | `make model` (release run) | 7d75623 | passes, each planted variant caught | |
 | `make model` | b867812 | passes with the sequencer model of the overrun queue (four runs, 12.56 M states at most), 25 planted streamer variants, four register-model variants and five binner faults caught | |
 | `release/full_grid_preload` | b5b42ec | 162 passed, 0 failed, with plots and backtracks at the full grid | 2,211 s |
-| coverage | 572d44f | stopped after three scenes (`smoke`, `commands`, `north`, all passed), because with the full-grid parts, CI and a place-and-route run beside it a scene took up to 1,665 s against the 1,800 s case time-out. It was started again on a807163 after the full-grid parts had ended | |
+| coverage | 572d44f | stopped after three scenes (`smoke`, `commands`, `north`, all passed), because with the full-grid parts, CI and a place-and-route run beside it a scene took up to 1,665 s against the 1,800 s case time-out | |
+| coverage | a807163 | all 33 scenes of `CASES` pass. 96.0% of lines (5,087 of 5,301) against 90%, and 90.3% of lines with every branch point hit. The nine files below 90% are seven with no coverage data, `tbd_sync_fifo` (88.2%) and `lane_core` (89.6%). The target was started three at a time, stopped after seven scenes, and the other 26 were run eight at a time with the same build and the target's merge steps. `disrupt` ran past its 1,800 s case time-out in the first batch and ran again alone with 3,600 s (816 passed, 1,383 s) | |
 | four-state run | 572d44f | no unknown output or driver enable after reset, checked to 60,000 ns on 30 output pins and 69 driver enables | |
 
 The full-grid scenes ran with `PARTS=6 make -C tb full-grid` in a fresh clone of b5b42ec, each scene in six parts side by side, each part from the model's stores at its first row. Every part opens one row ahead of its first checked row, so the row where two parts meet is checked by the earlier part and opened unchecked by the later one.
