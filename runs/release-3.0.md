@@ -81,7 +81,7 @@ The lanes' busy time and the row periods are those of releases 2.0 and 2.1, so t
 | `make -C model figures` | tables A to D as in `runs/model-figures.md`: at THRESHOLD 4,500, Pd 0.388 at 12 dB and 0.737 at 15 dB with 19.3 false plots a scan (Pfa 9.2e-6), 1.15 plots per ship a scan, and under the mask no false plot from land and 7 to 9 a scan in the sector after it transmits again | 109 s |
 | `make model` | passes: the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer (7.89 M) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M), each of 21 planted model variants caught, and the binner's bounded check to depth 48 with each of its five planted faults caught | 702 s |
 
-The two scenes were run again alone in a fresh clone of f98801b with `make -C tb full-grid`. On this machine they advanced only 2.0 to 2.2 ms of device time a minute, so each would have needed about eight hours, longer than a working session, and they were stopped after 118 minutes. The checker then compared what had been received:
+The two scenes were run again alone in a fresh clone of f98801b with `make -C tb full-grid`. On this machine they advanced only 2.0 to 2.2 ms of device time a minute, so each would have needed about eight hours, and they were stopped after 118 minutes. The checker then compared what had been received:
 
 | Scene | Reached | Rows timed | Busy fraction | Testbench errors | Model comparison |
 |---|---|---|---|---|---|
