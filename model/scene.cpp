@@ -495,8 +495,7 @@ Run simulate(const Scene &scene) {
   // writes, so the sweeps keep their place in the rows.
   const bool preload = scene.preload_scan >= 0;
   const int64_t preload_visit = scene.preload_open_visit();
-  const int64_t preload_edge =
-      int64_t(STARTUP_EDGES) + int64_t(scene.preload_scan) * 2 * naz + 2 * scene.preload_row - 2;
+  const int64_t preload_edge = int64_t(STARTUP_EDGES) + 2 * (preload_visit - naz);
   // It also waits for the link to lock after its eye training at power-up.
   const int64_t preload_ns = std::max(PRELOAD_NS, RELOCK_NS + training_ns(nr) + ALIGN_NS + sweep_period);
   int64_t first_edge = acp;
