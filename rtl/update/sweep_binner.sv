@@ -338,7 +338,7 @@ module sweep_binner #(
     end
 
   // Row identity and the pending switch to the next row
-  logic                 started, opened;
+  logic                 started;
   logic [15:0]          current_rotation, next_rotation;
   logic [AZ_BITS-1:0]   current_azimuth, next_azimuth, new_azimuth;
   logic                 row_lock, row_link, row_clean;
@@ -440,7 +440,6 @@ module sweep_binner #(
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       started <= 1'b0;
-      opened <= 1'b0;
       row_open <= 1'b0;
       current_rotation <= '0;
       current_azimuth <= '0;
@@ -472,24 +471,23 @@ module sweep_binner #(
           row_good <= good_now;
         end
         row_open <= next_open;
-        if (next_open) opened <= 1'b1;
         current_rotation <= next_rotation;
         current_azimuth <= next_azimuth;
         row_lock <= next_lock;
         row_link <= !watchdog_expired;
-        row_clean <= opened;
+        row_clean <= 1'b1;
         row_sweeps <= '0;
         switch_pending <= 1'b0;
       end
 
       // The first state after reset opens a row only while azimuth lock is
-      // held. An unlocked state may name a visit that the loss closed before
-      // the reset, so the first row then opens when the azimuth moves. The
-      // first row after reset cannot be good either way.
+      // held, and that row cannot be good, because the edge that opened it
+      // was not seen. An unlocked state may name a visit that the loss closed
+      // before the reset, so the first row then opens when the azimuth moves,
+      // at an edge that the binner sees, and is judged like any other row.
       if (antenna_seen_valid) begin
         if (start) begin
           started <= 1'b1;
-          opened <= antenna_seen.locked;
           row_open <= antenna_seen.locked;
           current_rotation <= antenna_seen.rotation;
           current_azimuth <= new_azimuth;
