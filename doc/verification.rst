@@ -94,7 +94,7 @@ The testbench loads the state by backdoor:
      - the seven tag memories of ``row_sequencer``
      - three update cycles after the locked antenna state crosses into the update domain, once the last whole-table clear has ended
 
-The tags cannot go in before the locked state arrives, because the power-up loss of both buses and every unlocked antenna state sweep the whole table. An unlocked word just ahead of the locked one reaches the sequencer's clear two cycles after the crossing, hence the wait of three. The binner opens no row while the antenna is unlocked, so the row that the ``preload`` event names is the first row after reset and closes invalid (specification, Binning). The run therefore opens one row ahead of the scene's first row, and the model marks that row invalid and takes its stores from before it, so every row that the scene names is checked as a good row. For example, ``preload = 3 28 12`` on the reduced grid opens at row 27 of rotation 4, which closes invalid, and checks rows 28 to 31 and 0 to 7. The testbench fails the run if the sequencer serves any tag-port op before the load, if any tag clear comes after it or if a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
+The tags cannot go in before the locked state arrives, because the power-up loss of both buses and every unlocked antenna state sweep the whole table. An unlocked word just ahead of the locked one reaches the sequencer's clear two cycles after the crossing, hence the wait of three. The binner opens no row while the antenna is unlocked, so the row that the ``preload`` event names is the first to open. It opens at an edge that the binner sees, because the binner started on the unlocked state at power-up, and it can be good (specification, Binning). For example, ``preload = 3 28 12`` on the reduced grid opens at row 28 of rotation 4 and checks rows 28 to 31 and 0 to 7 as good rows. The testbench fails the run if the sequencer serves any tag-port op before the load, if any tag clear comes after it or if a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
 
 This leaves some things untested. The loaded rows never passed the SDRAM write path or the completion that sets their tags, and the antenna never locked through its interval filter, so those are covered only by the scenes that start from power-up. The window banks start empty, so the first five rows of a run have partial windows, as after any lock. Rows written during the run go through the RTL as usual, and backtracks read both kinds, for example row 2,047 of the run's first rotation and row 2,046 of the loaded one.
 

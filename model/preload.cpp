@@ -228,7 +228,7 @@ void write_preload(const Scene &scene, const std::string &folder, int threads) {
       throw std::runtime_error("the scans before a preloaded start have an update reset");
     }
   }
-  integrator.save_state(folder, start, first_row, scene.preload_rows + 1 + 2 * BAND_MARGIN);
+  integrator.save_state(folder, start, first_row, scene.preload_rows + 2 * BAND_MARGIN);
 
   // The preloaded mask page goes to its place above the clutter map
   if (scene.mask_preload_page >= 0) {

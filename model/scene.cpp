@@ -542,7 +542,7 @@ Run simulate(const Scene &scene) {
     if (event.kind == "acp_extra") extra.push_back(row_time(event.scan, event.row) + 25000);
   }
 
-  const int64_t last_edge = preload ? preload_edge + 2 * (scene.preload_rows + 1) : edge_index(scene.scans, TAIL_ROWS);
+  const int64_t last_edge = preload ? preload_edge + 2 * scene.preload_rows : edge_index(scene.scans, TAIL_ROWS);
   run.end_time = edge_time(last_edge) + 1000;
 
   std::vector<Event> events;
@@ -777,14 +777,14 @@ Run simulate(const Scene &scene) {
   int64_t watchdog_ns = int64_t(68750 * 1000.0 / UPDATE_MHZ);
 
   int open = -1;  // index into run.rows
-  bool open_az = false, open_link = false, open_clean = false;
+  bool open_az = false, open_link = false;
 
   auto close_row = [&](int64_t time, bool az_ok) {
     if (open < 0) return;
     ClosedRow &row = run.rows[open];
     row.close_time = time;
     int n = int(row.sweeps.size());
-    row.valid = n >= 1 && az_ok && open_az && open_link && open_clean && !expired && !row.abandoned;
+    row.valid = n >= 1 && az_ok && open_az && open_link && !expired && !row.abandoned;
     run.stream.push_back(StreamItem{STREAM_ROW, open});
     open = -1;
     // A row of the new setting may leave the waiting slot from here on
@@ -805,7 +805,6 @@ Run simulate(const Scene &scene) {
     open = int(run.rows.size()) - 1;
     open_az = az_locked;
     open_link = !expired;
-    open_clean = true;
   };
   auto lose_azimuth = [&](int64_t time) {
     if (az_locked) {
@@ -956,7 +955,8 @@ Run simulate(const Scene &scene) {
       }
       case EVENT_PRELOAD: {
         // The testbench sets antenna sync to this edge, locked, with no
-        // interval behind it yet
+        // interval behind it yet. The binner has started unlocked at
+        // power-up, so it takes the state as an edge and the row can be good.
         current_row = int(preload_visit % naz);
         count = 2 * current_row;
         rotation = preload_visit / naz;
@@ -967,7 +967,6 @@ Run simulate(const Scene &scene) {
         ever_locked = true;
         freeze(event.time);
         open_row(event.time);
-        open_clean = false;
         break;
       }
       case EVENT_LINK_STOP:

@@ -74,9 +74,7 @@ struct Scene {
   int link_watchdog = 0;  // update cycles, 0 for 2.5 sweep periods
   // Start from the model's state at this scan and row, and run this many rows
   int preload_scan = -1, preload_row = 0, preload_rows = 0;
-  // The run opens one row ahead of the scene's first row, because the
-  // binner's first row after a reset is never good
-  int64_t preload_open_visit() const { return int64_t(preload_scan + 1) * grid.naz() + preload_row - 1; }
+  int64_t preload_open_visit() const { return int64_t(preload_scan + 1) * grid.naz() + preload_row; }
   int64_t rotation_start = 0;  // rotation count after the control reset, loaded by the testbench
   // Boot scenes: configurations of the device, with the flash at power-up
   int boots = 0;

@@ -314,9 +314,10 @@ module tb_top #(
   // the first edge of the run, locked, and the row tag table once the locked
   // state has reached the update domain and the last clear of the unlocked
   // antenna has swept the table, because those clears would wipe it. No row
-  // is open before then, and the run's first row closes invalid as the
-  // first row after reset. The loaded rows never went through the SDRAM
-  // write path or the tag writes.
+  // is open before then. The binner started on an unlocked state at
+  // power-up, so the locked state is an edge to it and the run's first row
+  // can be good. The loaded rows never went through the SDRAM write path or
+  // the tag writes.
   bit         preload_wanted = 1'b0;
   int         preload_rotation, preload_count, preload_period;
   logic [8:0] preload_tags [5][1 << AZ_BITS];  // planes 0 and 1, slots 0 to 2
