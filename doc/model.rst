@@ -384,7 +384,7 @@ Run files
 
 A boot scene's folder holds ``boots.txt`` (``<n> <image> <folder>`` a line), ``flash.txt`` and one folder of run files per configuration. ``flash.txt`` and the testbench's ``flash_out.txt`` have one ``<address> <hex>`` line for each 256-byte page that is not erased. The testbench writes ``boot_result.txt`` with ``programn <time_ns>`` or ``programn none``, and ``next <image>``.
 
-A preloaded scene starts at the even ACP edge of the row ahead of its first row, moved by whole rows to between 400 us and one row after power-up, and later if the link is still training then (to one sweep period after the latest end of training), and its timeline opens with ``<time_ns> preload <rotation> <count> <period>``, the antenna state that the testbench sets (count in ACP edges, period in 20 ns control cycles). The binner opens no row before that state, so the row it names is the first row after reset, and the model closes it invalid. The run therefore has one row more than the scene's ``rows``, and every row that the scene names can be good. Before writing the run files the model runs the same scene from the first north to the row before the run's first row and writes its stores for the rows from 8 before the run's first row to 8 after the end. ``preload_tags.txt`` has ``next_visit`` and then one line per row, ``tag <row> <plane 0> <plane 1> <slot 0> <slot 1> <slot 2> <select> <clutter>``, each tag as three hex digits of valid bit and rotation bits 7:0. ``preload_a.hex`` and ``preload_b.hex`` hold ``<word address> <word>`` lines in 7 and 8 hex digits, the word address being the byte address of the specification's layout divided by 4. ``expected.txt`` then has a ``preload`` line, and the checker continues from these files. A scene with ``mask_preload`` also has its page words in ``preload_b.hex`` at the page's word addresses and a ``<time_ns> mask_preload <page> <select>`` line right after the ``preload`` line, with the ``MASK_SELECT`` value. The testbench then sets the control domain as after a load and a select that took effect: that page loaded, the other empty, the setting in use, no switch waiting, switch number and loss count 0 and ``MASK_STATUS`` bit 18 clear. The update domain must hold that setting before the first row opens. One full-grid start takes about 16 s.
+A preloaded scene starts at the even ACP edge of the row ahead of its first row, moved by whole rows to between 400 us and one row after power-up, and later if the link is still training then (to one sweep period after the latest end of training), and its timeline opens with ``<time_ns> preload <rotation> <count> <period>``, the antenna state that the testbench sets (count in ACP edges, period in 20 ns control cycles). The model closes the row that the state names invalid, although the binner, which has seen the unlocked states of power-up, judges it like any other row. In every committed preloaded scene that row closes inside a full window, so the checker takes its flags from the image. The run therefore has one row more than the scene's ``rows``, and every row that the scene names can be good. Before writing the run files the model runs the same scene from the first north to the row before the run's first row and writes its stores for the rows from 8 before the run's first row to 8 after the end. ``preload_tags.txt`` has ``next_visit`` and then one line per row, ``tag <row> <plane 0> <plane 1> <slot 0> <slot 1> <slot 2> <select> <clutter>``, each tag as three hex digits of valid bit and rotation bits 7:0. ``preload_a.hex`` and ``preload_b.hex`` hold ``<word address> <word>`` lines in 7 and 8 hex digits, the word address being the byte address of the specification's layout divided by 4. ``expected.txt`` then has a ``preload`` line, and the checker continues from these files. A scene with ``mask_preload`` also has its page words in ``preload_b.hex`` at the page's word addresses and a ``<time_ns> mask_preload <page> <select>`` line right after the ``preload`` line, with the ``MASK_SELECT`` value. The testbench then sets the control domain as after a load and a select that took effect: that page loaded, the other empty, the setting in use, no switch waiting, switch number and loss count 0 and ``MASK_STATUS`` bit 18 clear. The update domain must hold that setting before the first row opens. One full-grid start takes about 16 s.
 
 ``received.txt`` is written by the testbench, one UDP frame a line: ``<time_ns> <a|b> <udp_dst_port> <hex payload>``. Frames to UDP port 7001 are plot and video packets, and any other frame must be a register reply (magic 0x5443). The time is only used to excuse frames lost while a port is reset.
 

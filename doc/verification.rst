@@ -94,7 +94,7 @@ The testbench loads the state by backdoor:
      - the seven tag memories of ``row_sequencer``
      - three update cycles after the locked antenna state crosses into the update domain, once the last whole-table clear has ended
 
-The tags cannot go in before the locked state arrives, because the power-up loss of both buses and every unlocked antenna state sweep the whole table. An unlocked word just ahead of the locked one reaches the sequencer's clear two cycles after the crossing, hence the wait of three. The binner opens no row while the antenna is unlocked, so the row that the ``preload`` event names is the first row after reset and closes invalid (specification, Binning). The run therefore opens one row ahead of the scene's first row, and the model marks that row invalid and takes its stores from before it, so every row that the scene names is checked as a good row. For example, ``preload = 3 28 12`` on the reduced grid opens at row 27 of rotation 4, which closes invalid, and checks rows 28 to 31 and 0 to 7. The testbench fails the run if the sequencer serves any tag-port op before the load, if any tag clear comes after it or if a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
+The tags cannot go in before the locked state arrives, because the power-up loss of both buses and every unlocked antenna state sweep the whole table. An unlocked word just ahead of the locked one reaches the sequencer's clear two cycles after the crossing, hence the wait of three. The run opens one row ahead of the scene's first row, and the model marks that row invalid and takes its stores from before it, so every row that the scene names is checked as a good row. For example, ``preload = 3 28 12`` on the reduced grid opens at row 27 of rotation 4 and checks rows 28 to 31 and 0 to 7. Note that the binner sees the locked state as an edge that moves the azimuth after the unlocked states of power-up, so it judges that first row like any other (specification, Binning). Row 27 closes with flags 0x0001 on the RTL of commit d7318d0 and 0x0000 on edc4826, and ``preload`` passes on both (32 passed), because the row closes inside the full window that ends two rows after the link's first good sweep, so the checker takes its flags from the image. The testbench fails the run if the sequencer serves any tag-port op before the load, if any tag clear comes after it or if a row of the run closes before it, and fails a state file with a line that does not parse. The backdoor needs the RTL, so a netlist run refuses a preloaded scene.
 
 This leaves some things untested. The loaded rows never passed the SDRAM write path or the completion that sets their tags, and the antenna never locked through its interval filter, so those are covered only by the scenes that start from power-up. The window banks start empty, so the first five rows of a run have partial windows, as after any lock. Rows written during the run go through the RTL as usual, and backtracks read both kinds, for example row 2,047 of the run's first rotation and row 2,046 of the loaded one.
 
@@ -579,6 +579,9 @@ Showing that the checks fail
    * - configuration writes inside a row, reset after a loss of lock, ranges into port A (commit e90f200)
      - the testbenches of e90f200 run on the RTL of its parent 88940ab, and the binner also with only its watchdog part of the change
      - ``tb_sweep_binner`` fails on ``watchdog 1 expected 0`` at the ``LINK_WATCHDOG`` write inside a row, and with only the watchdog part on ``row closed with none expected`` and a first row after the reset reported good. ``tb_plot_extractor`` fails on the video packet from byte 78 on (shift 2 where 6 was taken) and on 547 detections against 549. ``register_bus_tb`` fails 2 of 41. All pass on e90f200
+   * - first row after an update reset without lock (commit d7318d0)
+     - ``tb_sweep_binner`` with a reference that judges a row opened by an edge after the reset like any other, on the RTL of edc4826. The case after a loss of lock now expects its first row good, and a new case resets after unlocked rows up to row 31 and lets the north edge bring lock
+     - seed 1 fails on ``row 4/14 good 0, expected 4/14 good 1`` and ``row 5/0 good 0, expected 5/0 good 1``. Seeds 1 to 5 pass on d7318d0 (134 rows closed, 78 to 80 good). With the old reference the testbench failed on d7318d0 (``row 4/14 good 1, expected 4/14 good 0``)
 
 The fault copies live in the build folder or in a copy of the tree outside it. The self-test faults are selected with ``+break=<name>`` on ``build/tb/unit/board_models/run``, and the lane fault on ``build/tb/unit/lane_array/run``.
 
@@ -1094,7 +1097,7 @@ The stage ``normalizer-mask`` runs both targets in CI. The testbench has not bee
 Update-side scenes
 ------------------
 
-Four scenes check what the update side sends around update resets, overruns and ``VIDEO_SHIFT`` writes. Near an update reset or a loss of lock the checker takes the image's own rows and lets packets go, so the model comparison alone cannot see a lost or repeated packet there, and the scenes run with ``+row_packets``. They were written from the specification (Binning, Row flow) and the interface specification (Registers, Outcomes of resets at the ports). ``make -C tb update-cases`` runs them, and they are in the coverage run's ``CASES``. Every one of them failed on the RTL of commit 88940ab, and every one passes on b74a7d1, which has the mends: ``update_cut`` 154 passed, ``update_overrun`` 156, ``update_video_shift`` 189 and ``update_reopen`` 158, none failed and no testbench error.
+Five scenes check what the update side sends around update resets, overruns and ``VIDEO_SHIFT`` writes. Near an update reset or a loss of lock the checker takes the image's own rows and lets packets go, so the model comparison alone cannot see a lost or repeated packet there, and the scenes run with ``+row_packets``. They were written from the specification (Binning, Row flow) and the interface specification (Registers, Outcomes of resets at the ports). ``make -C tb update-cases`` runs them, and they are in the coverage run's ``CASES``. The first four failed on the RTL of commit 88940ab and pass on b74a7d1, which has the mends: ``update_cut`` 154 passed, ``update_overrun`` 156, ``update_video_shift`` 189 and ``update_reopen`` 158, none failed and no testbench error. ``update_first_row`` fails on the RTL of commit edc4826 and passes on d7318d0, whose binner has the mend.
 
 .. list-table::
    :header-rows: 1
@@ -1102,7 +1105,7 @@ Four scenes check what the update side sends around update resets, overruns and 
 
    * - Scene
      - Case and rule
-     - Result on the RTL of commit 88940ab
+     - Result on the RTL before the mend
    * - ``update_cut``
      - lock lost at a missing pulse of row 4 of scan 0, so the rows after it are invalid and leave the lanes at once. An update reset reaches the image 1.5 us after the edge that closes row 10, while that row's packet goes into the port buffers. Row 10's packet may be lost, row 11 (open at the reset and reopened) and every later row must give one packet on each port
      - fails, 2 testbench errors: ``rotation 1 row 11 closed at 2280145 ns and sent no video packet`` on ports a and b. Model comparison 154 passed, 0 failed, 168 s
@@ -1115,6 +1118,9 @@ Four scenes check what the update side sends around update resets, overruns and 
    * - ``update_reopen``
      - four pulses missing after row 20 of scan 0, so lock is lost and row 20 closes invalid, then an update reset 150 us after that row's first edge with no pulse coming. The visit must close once, and the first row to open is row 21
      - fails, 4 testbench errors: ``rotation 1 row 20 closed a second time``, counted a second time, and a second video packet of it on ports a and b. Model comparison 158 passed, 0 failed, because the second packet is invalid and zero inside the reset window. 185 s
+   * - ``update_first_row``
+     - four pulses missing after row 16 of scan 1, so lock is lost by the time-out. An update reset reaches the image 7.2 us after the edge that opens row 31, 112.8 us before north, so no row opens. The north edge declares lock and opens row 0 of scan 2, which no reset touches and which must close valid with its two sweeps. Its two ACP intervals are 70 us, so it closes 20 us after the full window of the relock ends and 12.8 us after that of the reset (model documentation, Checking), and its flags are compared with the model's
+     - RTL of edc4826: fails, model comparison 154 passed, 2 failed (``rotation 3 row 0 line 143: video differs from byte 11`` on ports a and b, flags 0x0000 where 0x0001 is expected), no testbench error, 258 s. Bus A took 92,160 writes against 94,208 on d7318d0, one row of scores fewer. On d7318d0 it passes, 156 passed, 0 failed, no testbench error, 264 s
 
 The overrun margins come from the lanes. On the RTL of 88940ab the video packets of rows 9 to 12 leave 84.28 us apart, the lanes' time for one row, and a row leaves the waiting slot when the lanes finish the row before it, a few microseconds before that row's packet leaves. Row 12 closes 6.8 us after row 10's packet leaves, so row 11 has left the slot, and row 13 closes 25.4 us before row 11's packet leaves, so row 12 still waits. The ACP intervals stay inside the lock window, with the first 30.5 us interval 25 control cycles above half the filtered period of 60 us and every later one at least 2.3 us inside, and every edge keeps 5 us from every sweep, which the generator checks.
 
@@ -1122,7 +1128,7 @@ A copy of ``smoke`` with ``+row_packets`` passes on that RTL (162 passed, 0 test
 
 In ``update_video_shift`` 26 packets on port a were whole at one shift in rows where the two shifts give different bytes, and 16 of them used the shift that the generator did not pick and passed as the other alternative. The checker does not hold the image to a particular row boundary, only to one shift a packet.
 
-Not run: a ``THRESHOLD`` write during a row's scan at the pins, because the checker has no alternatives for plots yet (model documentation, Limits). The extractor's developer testbench covers it. None of the four runs under Icarus or on the netlist.
+Not run: a ``THRESHOLD`` write during a row's scan at the pins, because the checker has no alternatives for plots yet (model documentation, Limits). The extractor's developer testbench covers it. None of the five runs under Icarus or on the netlist.
 
 Release runs
 ------------

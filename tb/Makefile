@@ -135,7 +135,7 @@ BOOT_CASES := boot flash pll_loss
 MASK_CASES := mask_load mask_refused mask_resets mask_north mask_pll_loss coast mask_preload mask_loss_waiting \
   mask_pll_waiting mask_two_switches mask_switch_none mask_host mask_host_stream mask_host_control mask_overrun
 # Packets around update resets, overruns and VIDEO_SHIFT writes
-UPDATE_CASES := update_cut update_overrun update_video_shift update_reopen
+UPDATE_CASES := update_cut update_overrun update_video_shift update_reopen update_first_row
 # Receive ring, ARP, RX_ER, register ranges and a port whose link is down
 HOST_CASES := host_ring host_arp host_preamble host_ranges host_link_down host_rxc_stop
 CASES := smoke north commands disrupt resets $(BOOT_CASES) $(MASK_CASES) $(UPDATE_CASES) $(HOST_CASES)

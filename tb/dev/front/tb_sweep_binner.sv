@@ -69,7 +69,7 @@ module tb_sweep_binner;
   endfunction
 
   int   current = -1;
-  bit   started = 0, opened = 0;
+  bit   started = 0;
   int   model_rotation = 0, model_azimuth = 0;
   bit   model_locked = 0;
 
@@ -88,12 +88,12 @@ module tb_sweep_binner;
 
   task automatic model_antenna(input int rotation, input int azimuth, input bit locked);
     bit moved;
-    // The first state after reset opens a row only when locked, and the
-    // first row to open after reset is never clean
+    // The first state after reset opens a row only when locked, and that
+    // row is never clean because its opening edge was not seen. A row that
+    // a later edge opens is judged like any other.
     if (!started) begin
       started = 1;
       current = locked ? open_row(rotation, azimuth, locked, 0) : -1;
-      opened = locked;
     end else begin
       moved = (rotation != model_rotation) || (azimuth != model_azimuth);
       if (moved || (!locked && current >= 0)) begin
@@ -101,8 +101,7 @@ module tb_sweep_binner;
           rows[current].close_lock = locked;
           closes.push_back(current);
         end
-        current = moved ? open_row(rotation, azimuth, locked, opened) : -1;
-        if (moved) opened = 1;
+        current = moved ? open_row(rotation, azimuth, locked, 1) : -1;
       end
     end
     model_rotation = rotation;
@@ -480,7 +479,6 @@ module tb_sweep_binner;
     closes.delete();
     current = -1;
     started = 0;
-    opened = 0;
     good_sweeps = seen_good;
     extra_sweeps = seen_extra;
   endtask
@@ -699,7 +697,8 @@ module tb_sweep_binner;
     row_of_sweeps(2);
 
     // A reset after a loss of lock opens no row at the visit that the loss
-    // closed. The first row opens when the azimuth moves and is not good.
+    // closed. The first row opens when the azimuth moves, locked here, and
+    // is good.
     antenna_update(rotation, azimuth, 0);
     row_of_sweeps(1);
     repeat (2000) @(negedge clk);
@@ -712,6 +711,24 @@ module tb_sweep_binner;
       step_azimuth(1);
       row_of_sweeps($urandom_range(1, 3));
     end
+    step_azimuth(1);
+    repeat (3000) @(negedge clk);
+
+    // Lock lost, unlocked rows up to row 31 and a reset before north. The
+    // north edge brings lock and opens row 0, which must be good.
+    antenna_update(rotation, azimuth, 0);
+    row_of_sweeps(1);
+    while (azimuth != NAZ - 1) begin
+      step_azimuth(0);
+      row_of_sweeps(1);
+    end
+    reset_binner();
+    antenna_update(rotation, azimuth, 0);
+    row_of_sweeps(1);
+    step_azimuth(1);
+    row_of_sweeps(2);
+    step_azimuth(1);
+    row_of_sweeps(2);
     step_azimuth(1);
     repeat (3000) @(negedge clk);
 
