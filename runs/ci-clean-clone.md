@@ -91,3 +91,16 @@ faults: PASS, 14 of 14 caught
 ci: logs in build/ci, 3392 s in all
 29 passed, 0 failed
 ```
+
+Commit 3866b0a, with the binner's first row after an unlocked update reset, the preloaded start at the scene's first row and the `update_first_row` scene, gave 29 passed, 0 failed and no known miss in 5,184 s, the same command in a clean clone with an empty HOME. It ran beside the sixteen parts of the full-grid scenes, the release's coverage run and two place-and-route runs, with a load average of 21 to 24 on 15 cores, so every stage ran slower than on a807163:
+
+```
+ci: smoke          PASS (exit 0, 958 s)
+ci: link-eye       PASS (exit 0, 782 s)
+ci: boot-cases     PASS (exit 0, 1047 s)
+ci: faults-quick   PASS (exit 0, 3000 s)
+faults: F011 flip-bit           smoke     caught (by link-eye, rtl/link/link_receiver.sv:52, 1958 s)
+faults: PASS, 14 of 14 caught
+ci: logs in build/ci, 5184 s in all
+29 passed, 0 failed
+```
