@@ -452,6 +452,15 @@ def main():
     texts, passed, tables = [], [], []
     try:
         for directory in args.runs:
+            # A release seed that pnr.sh stopped or that failed has no routed
+            # marker, and it counts as a failed seed
+            if args.release and not os.path.isfile(os.path.join(directory, "routed")):
+                command = open(os.path.join(directory, "command.txt")).read().split()
+                seed = command[command.index("--seed") + 1] if "--seed" in command else "?"
+                texts.append(f"Run {directory} (seed {seed})\n\nTiming: FAIL\n  not routed")
+                passed.append(False)
+                tables.append((seed, None))
+                continue
             run = parse_run(directory, args.speed)
             rows, bounds, holds, failures = judge(run)
             texts.append(render(directory, run, rows, bounds, holds, failures))
@@ -466,14 +475,16 @@ def main():
     text = "\n\n".join(texts) + f"\n\nRuns: {summary}\n"
     if len(tables) > 1:
         # Achieved frequency of every clock, one column per run
-        keys = sorted({key for _, table in tables for key in table})
+        keys = sorted({key for _, table in tables if table for key in table})
         lines = ["", f"{'Clock':<12} {'Net':<28} {'Target':>8} " + " ".join(f"{'seed ' + seed:>14}" for seed, _ in tables)]
         for key in keys:
-            target = next(table[key][2] for _, table in tables if key in table)
+            target = next(table[key][2] for _, table in tables if table and key in table)
             cells = []
             for _, table in tables:
-                row = table.get(key)
-                if row is None:
+                row = table.get(key) if table else None
+                if table is None:
+                    cells.append(f"{'not routed':>14}")
+                elif row is None:
                     cells.append(f"{'missing':>14}")
                 else:
                     value = row[4] if row[4] is not None else row[3]
