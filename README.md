@@ -45,7 +45,7 @@ The golden image goes to flash address 0 and the update to 0x800000. A board is 
 
 ### Tests and the release run
 
-`make test` (or `.ci/run` on a fresh machine) runs the CI stages and ends with `N passed, N failed`. `make release SPEED=8` is the release run. It must start from a clean checkout with an empty `build/`. Its length is set by the two full-grid scenes, which `tb/top/full_grid.sh` runs in six parts each, twelve simulations side by side that took about 1.9 hours beside the rest of the release runs (release 3.1), and it leaves the four timing tables, the bitstream, the flash image, the full-grid, plot-scene, coverage, netlist and four-state results and the model figures under `build/`. A release is recorded in `runs/` with its commit and wall time.
+`make test` (or `.ci/run` on a fresh machine) runs the CI stages and ends with `N passed, N failed`. `make release SPEED=8` is the release run. It must start from a clean checkout with an empty `build/`. Its length is set by the two full-grid scenes, which `tb/top/full_grid.sh` runs in `PARTS` parts each (six unless set). Release 3.2 ran them in eight parts, sixteen simulations side by side that took about 2.1 hours beside the rest of the release runs, and it leaves the four timing tables, the bitstream, the flash image, the full-grid, plot-scene, coverage, netlist and four-state results and the model figures under `build/`. A release is recorded in `runs/` with its commit and wall time.
 
 ### What the host must do
 
@@ -62,7 +62,7 @@ A slip-ring dropout needs nothing from the host. The link watchdog drops link lo
 
 ## Status
 
-The tree carries the land and blanking mask of the third release and the mends of nine defects seen at the pins. Release 3.1 is commit 7d75623: `make release SPEED=7` was run on it from a clean checkout with an empty `build/`, and `make release-implementation SPEED=8` in a second clean checkout (`runs/release-3.1.md`). Its coverage and four-state runs did not build and its preloaded scenes failed, because of the testbench, so the testbench was mended (b5b42ec, 112df62) and those runs were made again on commits b5b42ec, 572d44f and a807163. The first has the release's RTL, and the other two differ from it only by the link deskew change 57363e1. Grade 8 meets the timing part of the release rule, and its worst-path listing fails on two seeds. Grade 7 misses the rule on the link SCLK and on two seeds' update clock. The figures below come from that release unless a line names another run or release. Commit 57363e1 shortens the link deskew's word enable, the grade 7 SCLK limit of the release, and run AG, which places it on grade 7, meets the SCLK on both seeds and misses the update clock (`runs/pnr-full-grade7.md`). The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
+The tree carries the land and blanking mask of the third release, the mends of nine defects seen at the pins (release 3.1), the link deskew's shorter word enable and the binner's mend for the first row after an update reset without lock. Release 3.2 has the RTL of commit d7318d0, which is the tree's RTL. `make release-implementation SPEED=8` and `SPEED=7` ran on that commit from clean checkouts with an empty `build/`, and the release's simulation targets, the model figures and `make model` ran on commits b5c4426 and 3866b0a, which differ from it only in the model, the testbench and the documents (`runs/release-3.2.md`). Grade 8 meets the timing part of the release rule on seeds 1 and 3 and has its own bitstream and flash image, and its worst-path listing fails on seed 1. Grade 7 misses the rule, because seed 1 did not route within the time limit, although seed 2 meets every clock. The figures below come from release 3.2 unless a line names another run or release. The documents are `doc/specification.rst` (datapath rules), `doc/interface.rst` (pins, packets, registers, reset outcomes), `doc/clocks_resets.rst`, `doc/pin_plan.rst`, `doc/floorplan.rst`, `doc/timing_budget.rst`, `doc/boundaries.rst`, `doc/design_review.rst`, `doc/verification.rst`, `doc/model.rst`, `doc/lanes.rst`, `doc/streamer.rst` and `doc/host.rst`.
 
 ### Met
 
@@ -71,37 +71,38 @@ The tree carries the land and blanking mask of the third release and the mends o
 * The model figures with a coast and blanking sectors (`runs/model-figures.md`, D, commit 21e9cad): land gives 673 false plots a scan with the mask off and none with it on, false plots near the coast fall from 23.9 to 0, Pd away from the mask is unchanged (0.354 at 12 dB, 0.724 at 15 dB over the same meetings), and a craft crossing a 4-row silent sector coasts 2.5 scans and 47 of 48 are detected again at the first meeting after it.
 * The fault table gains two faults drawn from `mask_control.sv` with a mask check (the unit testbench and the `coast` scene), and CI catches both (F016, F017).
 * Nine defects seen at the pins are mended in release 3.1, each with a top-level scene that failed on commit 88940ab and passes with the mend (`doc/verification.rst`, Ethernet host cases and Update-side scenes): the receive ring keeps its room decision from a frame's start to its commit, so a full ring no longer replays stale commands (`host_ring`, 91 passed); RX_ER is seen from the first preamble byte (`host_preamble`); an ARP request that the port cannot answer is dropped and counted (`host_arp`); a read range may run from the counters into port A's registers (`host_ranges`, all 1,792 ranges from 0x000 to 0x06F); a port whose link is down drops its copy of every packet and counts it in `TX_DROPPED` (`host_link_down`, `host_rxc_stop`); an update reset that cuts a packet no longer loses the next one (`update_cut`); an overrun row gives its video packet with flags 0 and the rows after it keep their window (`update_overrun`, `mask_overrun`); every unit takes the configuration registers once a row, so a packet uses one `VIDEO_SHIFT` (`update_video_shift`); and an update reset while no row is open no longer closes the last visit again (`update_reopen`). The developer testbenches of the receive path, the packet tee, the sequencer, the binner, the extractor and the register bus gained cases for the same defects, and the host mutants now count a planted copy that does not build as a failure (23 of 23 caught).
-* The timing part of the grade 8 release rule on release 3.1: all four seeds meet every clock, hold included (0.317 ns at worst). The update clock reaches 124.80 to 134.61 MHz, SDRAM 111.38 to 117.04 MHz and the link SCLK 122.73 to 136.26 MHz. Its unit-boundary part is in the open list.
-* On grade 7 the SDRAM clock meets on all four seeds of release 3.1 (101.38 to 105.45 MHz), for the first time on a release commit, and seeds 3 and 4 meet the update clock (111.51 and 115.23 MHz). Those two seeds miss only the link SCLK (below). Hold slack is 0.228 ns at worst.
+* After an update reset without azimuth lock, the first row that an edge opens is judged like any other row, so a row opened by the north edge that brings lock back closes valid (release 3.2). `update_first_row` plays that case at the pins and fails on the binner of commit edc4826 (154 passed, 2 failed, row 0's flags 0x0000) and passes on d7318d0 (156 passed), and the binner's developer testbench gains the same case. A preloaded run now checks its first row too, because that row is opened by an edge after the unlocked state of power-up.
+* The timing part of the grade 8 release rule: seeds 1 and 3 meet every clock, hold included (0.317 ns at worst), with the update clock at 127.89 and 124.27 MHz, SDRAM at 120.08 and 129.58 MHz and the link SCLK at 146.84 and 158.60 MHz. Seed 4 misses the update clock (below). The grade 8 update image meets every clock on seed 1, so grade 8 has a bitstream (2,293,969 bytes) and a flash image that passes `flash layout` for the first time. Its unit-boundary part is in the open list.
+* On grade 7 seed 2 meets every clock, hold included (0.295 ns at worst): update 110.47, SDRAM 108.59 and link SCLK 130.17 MHz. The link SCLK meets on all three routed seeds (128.50 to 136.54 MHz, against 109.90 to 119.26 MHz on release 3.1), which is the deskew change. The grade 7 update image meets every clock on seed 1. Seed 2 packs into a bitstream, and its flash image with that update image passes `flash layout`, made by hand because the release target stops when seed 1 has not routed.
 * The unit boundaries of `doc/boundaries.rst`: every stream and control signal between units on the update and SDRAM clocks leaves a flop and enters a flop, except those listed below and in `doc/streamer.rst`. Since release 2.0 the lane array and the normalizer hold their read slices (the normalizer's built to take a second read stream), the sequencer counts prefetch words from the lane array's own registered pulse (the release 2.0 netlist had merged the window's `second_half` into `tbd_top`'s copy, which is what the listing showed), the binner takes the antenna word into an input stage before its compare (the row decision comes two update cycles after the word, `doc/specification.rst`), and the crossings count accepted writes and decide their read orphan flags from local flops. Reviews are in `doc/design_review.rst`.
-* The video link centres each lane's input delay in its eye at every relock (`runs/link-eye.md`), and the link eye testbench passes in CI. With the deskew's word enable taken from `in_packet`, `second_pending` and the head valid flags alone (57363e1), the link receiver alone on its pins reaches 166.97 and 160.85 MHz on grade 7 and 189.39 and 193.54 MHz on grade 8 (seeds 1 and 2) against its 160 MHz out-of-context target, where grade 7 missed before (155.76 and 149.52 MHz, `runs/ooc-link.md`). CI times it on both grades, and `link-pins-grade7` is no longer a known miss.
+* The video link centres each lane's input delay in its eye at every relock (`runs/link-eye.md`), and the link eye testbench passes in CI. With the deskew's word enable taken from `in_packet`, `second_pending` and the head valid flags alone (57363e1), the link receiver alone on its pins reaches 166.97 and 160.85 MHz on grade 7 and 189.39 and 193.54 MHz on grade 8 (seeds 1 and 2) against its 160 MHz out-of-context target, where grade 7 missed before (155.76 and 149.52 MHz, `runs/ooc-link.md`). CI times it on both grades, and `link-pins-grade7` is no longer a known miss. In the whole image it meets on every routed seed of both grades of release 3.2.
 * A clause 22 MDIO master on each port, reached through `MDIO_COMMAND` and `MDIO_STATUS`, tested against a PHY model (`make -C tb/dev/host mdio`). `doc/host.rst` gives the host's receive-delay check at power-up.
 * The whole path runs end to end at full width under the pin-level testbench at the reduced grid (32 x 256 cells, 16 hypotheses, 8 lanes). In the release 2.1 checkout's coverage run, `smoke` gives 162 passed against the bit-exact model, `north` 370, `commands` 193, `disrupt` 816 and `resets` 429, none failed, and `boot`, `flash` and `pll_loss` pass over their configurations of the golden and the update image.
-* Backtracks and plots at the full grid: `release/full_grid_preload` gives 162 passed, 0 failed with the model's plot packets on commit b5b42ec, in a fresh clone (2,211 s beside the full-grid parts). That commit has the RTL of release 3.1 and the mended preloaded start.
-* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from the model's stores after two scans, with a coast and a silent sector preloaded as the mask page in use: on the RTL of release 3.1 both scenes match the model over all 2,032 rows, 4,086 and 4,080 passed, 0 failed, and the lanes are busy 36,902 cycles on every timed row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran and the external rate of 33.55 M states/s is kept (commit b5b42ec, each scene in six parts side by side, about 6,800 s, `runs/release-3.1.md`). Release 3.0's scenes, run whole, matched the model up to where they were stopped at 254 and 257 ms (`runs/release-3.0.md`).
-* Line coverage of the RTL is 96.0% (5,087 of 5,301 lines) against the 90% target over the 33 scenes of `CASES` on commit a807163, every one of which passed, and 90.3% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `lane_core` (89.6%). The scenes ran in three batches with one build, because the first start, four at a time beside the full-grid parts, was too slow, and `disrupt` ran again alone after it ran past its 1,800 s case time-out under that load (816 passed, 1,383 s) (`runs/release-3.1.md`).
-* The smoke scene passes on the synthesized netlist (162 passed, 0 failed, release 3.1), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset, checked to 60,000 ns on 30 output pins and 69 driver enables (commit 572d44f, whose testbench Icarus elaborates again).
-* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 7 seed 1 of release 3.1, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`). Release 3.1 packs seed 1 into a 2,293,969-byte bitstream and builds the 16 MiB flash image (`flash layout: PASS`).
-* `make model` passes on commit b867812: the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer with its queue of dropped rows in four runs (12.56 M, 7.61 M, 3.29 M and 2.90 M states) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M) and the binner's bounded check to depth 48, and every planted variant is caught (25 of the streamer models, four of the register model and five of the binner). The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`, and the release 3.1 run). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
+* Backtracks and plots at the full grid: `release/full_grid_preload` gives 162 passed, 0 failed with the model's plot packets on commit 3866b0a, in a fresh clone (1,199 s beside the full-grid parts), 72 rows (72 valid) from row 2,016 of rotation 4.
+* Full-grid Verilator runs (2,048 x 1,024 x 16) at 60 and 63 rpm from the model's stores after two scans, with a coast and a silent sector preloaded as the mask page in use: both scenes match the model over all 2,032 rows, 4,074 and 4,068 passed, 0 failed, and the lanes are busy 36,902 cycles on every timed row, 0.687 of the row at 60 rpm and 0.723 at 63 rpm, so no row overran and the external rate of 33.55 M states/s is kept (commit b5c4426, each scene in eight parts side by side, about 7,500 s a part, `runs/release-3.2.md`). Release 3.0's scenes, run whole, matched the model up to where they were stopped at 254 and 257 ms (`runs/release-3.0.md`).
+* Line coverage of the RTL is 96.0% (5,084 of 5,298 lines) against the 90% target over the 34 scenes of `CASES` on commit 3866b0a, every one of which passed, and 90.3% of lines have every branch point hit. The nine files below 90% are seven that hold only instances and wiring, have no coverage data and count as uncovered, `tbd_sync_fifo` (88.2%) and `lane_core` (89.6%). `disrupt` ran past its 1,800 s case time-out beside the full-grid parts and CI, so it was run again alone with 3,600 s (816 passed, 2,107 s) and the merge and report steps were run by hand (`runs/release-3.2.md`).
+* The smoke scene passes on the synthesized netlist (162 passed, 0 failed, commit 3866b0a), and a four-state Icarus run of the netlist shows no unknown output or driver enable after reset, checked to 60,000 ns on 30 output pins and 69 driver enables (same commit).
+* Every SDRAM and RGMII pin register sits in the I/O cell of its pin, 264 of 264 on the routed grade 8 seed 1 and grade 7 seed 2 of release 3.2, and CI checks the packed image for it. The I/O budgets close with margins from routed delays (`doc/timing_budget.rst`, `runs/io-delays.md`).
+* `make model` passes on commit 3866b0a (release 3.2, 1,365 s) with every planted variant caught. On commit b867812 it ran the streamer models of bus A (1.77 M states), bus B (4.78 M), the sequencer with its queue of dropped rows in four runs (12.56 M, 7.61 M, 3.29 M and 2.90 M states) and the mask page handover (6.26 M and 4.65 M), the register-command model (7.66 M) and the binner's bounded check to depth 48, and every planted variant is caught (25 of the streamer models, four of the register model and five of the binner). The model figures are unchanged: with THRESHOLD 4,500, Pd 0.39 at 12 dB and 0.74 at 15 dB for small fast craft with 19 false plots a scan (Pfa 9.2e-6) in scans 3 to 9 after power-up, and 1.15 plots per saturating ship (`runs/model-figures.md`, and the release 3.2 run). Run for 40 scans, the same sea and craft give Pd 0.99 at 12 dB and 0.98 at 15 dB with 172 false plots a scan (Pfa 8.2e-5) at 4,500 in scans 30 to 39, and THRESHOLD 7,700 brings the settled false plots back to 18.9 a scan with Pd 0.04 at 12 dB and 0.875 at 15 dB (`runs/model-figures.md`, E, commit ae1c920).
 * A `tbd_async_fifo` whose one side closes while the other runs no longer wraps the running side's count: each side sends an open flag beside its pointer, and the stream testbench passes on seeds 1 to 10 (CI stage `fifo-stream`, no longer a known miss).
 * The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
 * The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
 * The rotation wrap, the SDRAM drain before a sequenced reset, and every top-level pin with its I/O standard (`make pin-check`), as before.
-* CI passes: a clean clone of commit a807163 run with an empty HOME gave 29 passed, 0 failed and no known miss in 3,392 s, beside a coverage run and two place-and-route runs (`runs/ci-clean-clone.md`). `link-pins-grade7` passes since the deskew change and is no longer a known miss, and the planted fault F011 is caught by the link eye testbench.
+* CI passes: a clean clone of commit 3866b0a run with an empty HOME gave 29 passed, 0 failed and no known miss in 5,184 s, beside the release runs (`runs/ci-clean-clone.md`). The planted fault F011 is caught by the link eye testbench.
 
 ### Open
 
-* The full-grid scenes now run in parts from the model's stores, because one scene run whole needs about eight hours on this machine (2.0 to 2.2 ms of device time a minute). A row at the boundary of two parts is opened unchecked by the later part, and the RTL's own stores are not carried across a boundary, so a fault that shows only after hundreds of rows of its own history would be missed. The first two rows of each part are not timed.
-* Grade 7 misses the release rule on release 3.1. Every seed misses the link SCLK (111.94, 109.90, 118.79 and 119.26 MHz against 120), which met on every seed of release 3.0 with the same link RTL, on the deskew's word enable (eight LUT levels, 6.1 to 6.6 ns of routing), and seeds 1 and 2 miss the update clock (104.59 and 109.12 MHz). Seeds 3 and 4 meet every other clock. Run AG places commit 572d44f, which has the deskew change, on seeds 1 and 3: the SCLK meets on both (142.09 and 129.53 MHz) and SDRAM too, but the update clock misses on both (107.84 MHz in the extractor, 105.82 MHz in the normalizer) and seed 3 misses the RGMII transmit clock (122.93 MHz) on a path into a synchronizer's first stage (`runs/pnr-full-grade7.md`). Like runs AB to AF, it moves the grade 7 limit to other paths rather than removing it, and the clock plan keeps 110, 100 and 120 MHz.
-* The worst-path listing fails on release 3.1 grade 7 seeds 1 and 3 and grade 8 seeds 1 and 3, and passes on seeds 2 and 4 of each grade. On both grades the failing update paths run from the lane window's load (`u_lanes.loaded_next`, `load_count`) into a clock enable that the listing gives to crossing A, and on grade 8 seed 1 also from `extract_row_rotation_copy`, the extractor's copy in `tbd_top`, into the extractor's `slot_after` logic. Grade 8 therefore misses the unit-boundary part of the release rule. The grade 8 listing had not been made before this release.
-* Route time on release 3.1 was 1,132 to 3,043 s on grade 7 and 1,081 to 2,474 s on grade 8, with both grades and the release scenes on the machine at once. The grade 8 update image on seed 1 did not route: its overuse stayed near 147,500 wires for 53 minutes and it was stopped, so grade 8 has no flash image of its own.
+* The full-grid scenes run in parts from the model's stores, because one scene run whole needs about eight hours on this machine (2.0 to 2.2 ms of device time a minute). The RTL's own stores are not carried across a part boundary, so a fault that shows only after hundreds of rows of its own history would be missed. The first row of each part is not timed.
+* Grade 7 misses the release rule on release 3.2, because seed 1, the committed seed, did not route within the 210-minute limit (overuse stuck near 60,000 wires from iteration 350,000). Seed 2 meets every clock, seed 3 misses the update clock (108.48 MHz, in the normalizer from `difference` into `clutter_packed`) and seed 4 the SDRAM clock (96.84 MHz, a count in crossing B). Release 3.1 missed on the link SCLK of every seed, which the deskew change has mended, and runs AB to AG moved the update limit between units rather than removing it. The clock plan keeps 110, 100 and 120 MHz.
+* The worst-path listing fails on release 3.2 grade 8 seed 1 and grade 7 seed 3, passes on grade 8 seeds 3 and 4 and grade 7 seeds 2 and 4, and was not made on the unrouted seeds. On grade 8 seed 1 the close of crossing A (`close_sdram_a_crossing` in `tbd_top`) reaches `u_sequencer.op` through logic (rank 19), and on grade 7 seed 3 `close_update_eth_a` reaches the first stage of `u_link_up_tee_sync` through logic (rank 18). Grade 8 therefore misses the unit-boundary part of the release rule, as it did on release 3.1 with the lane window's load paths, which are not among the failing paths this time. Grade 8 seed 4 misses the update clock on the lane window's `load_count` into the enable of its `write_data` (105.13 MHz).
+* Route time on release 3.2 was 644 to 1,306 s on the routed seeds of both grades, with both grades, the full-grid parts, the coverage run and CI on the machine at once, but grade 7 seed 1 and grade 8 seed 2 did not route within 210 minutes, their overuse stuck near 60,000 and 114,000 wires. Why was not traced, because a stopped run leaves no routed netlist for `make route-congestion`.
 * Bus B with its eight controller places and the control-side crossing misses its out-of-context margin on grade 7. `flow/ooc/sdram_bus_b.sh` reaches 124.24 and 121.17 MHz on the SDRAM clock on seeds 1 and 2 against 133.33 MHz, and meets every target on grade 8 (144.95 and 140.45 MHz). The seed 1 limit runs through the write buffer of a place that never writes, and tying off every direction that no client uses, in a copy of the harness, met all targets on both grade 7 seeds. The chip select launch flop is merged with a close copy of the control-side crossing, in the image too (`runs/ooc-sdram-bus-b.md`). Commit 18d2b7d ties those directions off and keeps the chip select flop apart in the image. The harness takes the same tie-off from `tbd_pkg` since d114ed0, and on grade 7 seed 1 it reaches 131.34 MHz against 133.33 MHz, on the mask crossing's write FIFO (grade 8 seed 1: 151.13 MHz).
 * Mask cases not run: a refresh pause of SDRAM B (K1, K2, counterexamples 1 and 8), because the testbench cannot pause the refresh and the model has no refresh-pause event, a north that finds the previous switch unreported (counterexample 3, because a whole rotation of rows leaves the slot between two norths in a scene), a select and an open of one page from both ports in one cycle (the model refuses to generate it), and any mask scene on the netlist or under Icarus. The model does not predict a mask read given up by a bus B time-out, and compares `MASK_STATUS` bits 12 and 13 nowhere. The K6, K7 and K9 cases are played by a testbench host whose commands the model never sees, and checked against the interface specification. K9 showed that eight rows of a load fit in the crossing while bus B initialises, not the four that the documents gave after review row K1, and the documents now say eight.
 * A row dropped as an overrun passes the lane stage as an invalid row from a queue of 16 in the sequencer, so it gives its video packet with flags 0 and the five rows after it keep their window (`update_overrun`, `mask_overrun`). A row dropped while that queue is full still gives no packet, against the specification (Row flow). At 146 rpm, the top of the lock range, that needs a dropped row to hold the lane stage for more than about 21,100 cycles (`doc/streamer.rst`, Row flow), and it can also happen while bus A holds the prefetch for longer than 16 rows. The Murphi model runs the queue at depths 1 and 2, and its planted variant `RESTART_ON_CLEAR` is no longer caught, because no run combines a full-queue drop with a fault (`doc/streamer.rst`).
 * Limits of the mends, each written up where it belongs: a port answers one ARP request at a time, so of requests sent back to back at line rate about one in 40 is dropped and counted (a reply takes 86 byte times against 84 for a request, `doc/host.rst`); the ARP release assumes that a port's receive and transmit sides are reset together, as the image does; packets already in a port's buffer when its link drops are still sent, which takes under 50 us; a `THRESHOLD` write during a row's scan is checked only in the extractor's developer testbench, because the checker has no alternatives for plots; the model applies a `LINK_WATCHDOG` write at once, where the image takes it when a row closes; the testbench's preloaded start waits three update cycles for the unlock clear, from a reading of the RTL that nothing asserts.
 * In the model's M1 sequence a blanked sector that transmits again under the mask gives more false plots than the same rows never masked for six scans (46 against 30 in scans 7 to 12), and fewer from then on. 44 of the 46 lie within 16 rows of the sector's edges, where the single-scan seed of the clutter map meets scores carried in from the open sea beside it. The excess is left as it is (`runs/model-figures.md`, D, commit 9a1c13d).
 * The reset `THRESHOLD` of 4,500 was chosen from start-up scans. Settled, it gives nine times the false plots of scans 3 to 9 (172 a scan, Pfa 8.2e-5). The reset value stays, and the model figures recommend that the host raise `THRESHOLD` in five steps from scan 10 to 7,700 at scan 30, which holds about 19 false plots a scan throughout but costs the 12 dB craft most of their settled detections (`runs/model-figures.md`, E). The steps were fitted to the run that scores them, and the coast scene of D settles at twice the open-sea rate of A on the same cells for a reason not yet traced.
-* CI is past its twenty-minute aim: 3,392 s on commit a807163 beside other runs, 2,142 s on 5e31b26. `faults-quick` is the longest stage (2,179 s), because F011 runs the link eye testbench after lint, the unit testbenches and the smoke scene (1,493 s alone), and the two mask faults each run the `coast` scene. An earlier start of a807163 beside the twelve full-grid parts failed `link-eye` on its 900 s time-out, so the stage time-outs leave little room on a loaded machine.
+* CI is past its twenty-minute aim: 5,184 s on commit 3866b0a beside the release runs, 3,392 s on a807163, 2,142 s on 5e31b26. `faults-quick` is the longest stage (3,000 s on 3866b0a), because F011 runs the link eye testbench after lint, the unit testbenches and the smoke scene (1,958 s), and the two mask faults each run the `coast` scene. An earlier start of a807163 beside the twelve full-grid parts failed `link-eye` on its 900 s time-out, so the stage time-outs leave little room on a loaded machine.
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
-* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository.
+* Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository. ABC's `&mfs` step aborts on an assertion during full-size synthesis after the mapped design has been written, which Yosys then reads (`runs/release-3.2.md`).
 * The duplicate finder flags shapes left as they are: the async FIFO's two split decode blocks, the binner's two antenna register stages and the crossing's reset blocks.

@@ -48,3 +48,7 @@ tb: 0 errors
 ## Not run
 
 The full-grid scenes in parts (`make -C tb full-grid`), which also start from preloaded stores, were not run with this change, nor was CI as a whole. In those parts the row that a part opens ahead of its first is the last row of the part before, which checks it as a good row.
+
+## Later
+
+Commit d7318d0 makes the binner judge a row that an edge opens after an unlocked start like any other row, so the row that the preload state names is good. Commit b5c4426 therefore opens the run at the scene's first row again and checks it: `preload` gives 28 passed, 0 failed with 12 rows (12 valid) from row 28 of rotation 4, and `mask_preload` 26 passed, 0 failed (`runs/release-3.2.md`).
