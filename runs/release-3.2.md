@@ -12,7 +12,7 @@ Release 3.2 carries one mend of the binner and the link deskew's word enable of 
 |---|---|---|
 | `tests/run_case.sh update_first_row` | 154 passed, 2 failed (`rotation 3 row 0: video differs from byte 11` on ports a and b, flags 0x0000), 258 s | 156 passed, 0 failed, 264 s |
 | `make -C tb/dev/front sweep_binner`, with the reference following the rule and a reset before north that lock follows | seed 1 fails, `row 4/14 good 0, expected 4/14 good 1` and `row 5/0 good 0, expected 5/0 good 1` | seeds 1 to 5 pass, 134 rows closed, 78 to 80 good |
-| `make -C formal/binner` | | passes at depth 48, five planted faults caught |
+| `make -C formal/binner` | not run | passes at depth 48, five planted faults caught |
 
 The preloaded start is the same case. The binner starts on the unlocked state of power-up, so the locked state that the testbench sets is an edge to it and the row it names is now good. Commit b5c4426 opens a preloaded run at the scene's first row again and checks that row as a good one, where release 3.1 opened one row ahead and closed that row invalid (`runs/preload-first-row.md`). `preload` gives 28 passed and `mask_preload` 26 passed, 0 failed each, with 12 rows (12 valid), and `make -C model test` 274 and 77 passed.
 
