@@ -248,6 +248,10 @@ def hold_slack(sdf_path, routed_path):
     return worst
 
 
+def seed_of(command):
+    return command[command.index("--seed") + 1] if "--seed" in command else "?"
+
+
 def parse_run(directory, speed):
     log_path = os.path.join(directory, "nextpnr.log")
     report_path = os.path.join(directory, "report.json")
@@ -269,7 +273,7 @@ def parse_run(directory, speed):
             raise ReportError(f"run lacks {option}")
         if value is not None and command[command.index(option) + 1] != value:
             raise ReportError(f"run has {option} {command[command.index(option) + 1]}, expected {value}")
-    seed = command[command.index("--seed") + 1] if "--seed" in command else "?"
+    seed = seed_of(command)
 
     lines = open(log_path).read().splitlines()
     if not any(line.startswith("Info: Routing complete") for line in lines):
@@ -455,8 +459,7 @@ def main():
             # A release seed that pnr.sh stopped or that failed has no routed
             # marker, and it counts as a failed seed
             if args.release and not os.path.isfile(os.path.join(directory, "routed")):
-                command = open(os.path.join(directory, "command.txt")).read().split()
-                seed = command[command.index("--seed") + 1] if "--seed" in command else "?"
+                seed = seed_of(open(os.path.join(directory, "command.txt")).read().split())
                 texts.append(f"Run {directory} (seed {seed})\n\nTiming: FAIL\n  not routed")
                 passed.append(False)
                 tables.append((seed, None))
@@ -481,7 +484,7 @@ def main():
             target = next(table[key][2] for _, table in tables if table and key in table)
             cells = []
             for _, table in tables:
-                row = table.get(key) if table else None
+                row = table.get(key) if table is not None else None
                 if table is None:
                     cells.append(f"{'not routed':>14}")
                 elif row is None:
