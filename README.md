@@ -88,7 +88,7 @@ The tree carries the land and blanking mask of the third release, the mends of n
 * The SDRAM part model checks bus contention on DQ and the READ to WRITE rule at CAS latency 3, and two pin cases on both buses put WRITEs 5 cycles after READs and hold every reader at `READ_STOP` with no word lost or offered to a full FIFO (`make -C tb/dev/sdram pins`, in CI). Each check fails on its planted faults (`doc/verification.rst`).
 * The route time has a found cause: the update reset was one flop driving 12,407 sinks on general wires, and route time followed its wire count (`runs/route-time.md`, `make route-congestion`). With per-unit copies it drives 162, and run Y's six seeds routed in 209 to 983 s.
 * The rotation wrap, the SDRAM drain before a sequenced reset, and every top-level pin with its I/O standard (`make pin-check`), as before.
-* CI passes: a clean clone of commit 3866b0a run with an empty HOME gave 29 passed, 0 failed and no known miss in 5,184 s, beside the release runs (`runs/ci-clean-clone.md`). The planted fault F011 is caught by the link eye testbench.
+* CI passes: a clean clone of commit adefc69 run with an empty HOME gave 29 passed, 0 failed and no known miss in 3,502 s on an otherwise idle machine, and 3866b0a the same in 5,184 s beside the release runs (`runs/ci-clean-clone.md`). The planted fault F011 is caught by the link eye testbench.
 
 ### Open
 
@@ -102,7 +102,7 @@ The tree carries the land and blanking mask of the third release, the mends of n
 * Limits of the mends, each written up where it belongs: a port answers one ARP request at a time, so of requests sent back to back at line rate about one in 40 is dropped and counted (a reply takes 86 byte times against 84 for a request, `doc/host.rst`); the ARP release assumes that a port's receive and transmit sides are reset together, as the image does; packets already in a port's buffer when its link drops are still sent, which takes under 50 us; a `THRESHOLD` write during a row's scan is checked only in the extractor's developer testbench, because the checker has no alternatives for plots; the model applies a `LINK_WATCHDOG` write at once, where the image takes it when a row closes; the testbench's preloaded start waits three update cycles for the unlock clear, from a reading of the RTL that nothing asserts.
 * In the model's M1 sequence a blanked sector that transmits again under the mask gives more false plots than the same rows never masked for six scans (46 against 30 in scans 7 to 12), and fewer from then on. 44 of the 46 lie within 16 rows of the sector's edges, where the single-scan seed of the clutter map meets scores carried in from the open sea beside it. The excess is left as it is (`runs/model-figures.md`, D, commit 9a1c13d).
 * The reset `THRESHOLD` of 4,500 was chosen from start-up scans. Settled, it gives nine times the false plots of scans 3 to 9 (172 a scan, Pfa 8.2e-5). The reset value stays, and the model figures recommend that the host raise `THRESHOLD` in five steps from scan 10 to 7,700 at scan 30, which holds about 19 false plots a scan throughout but costs the 12 dB craft most of their settled detections (`runs/model-figures.md`, E). The steps were fitted to the run that scores them, and the coast scene of D settles at twice the open-sea rate of A on the same cells for a reason not yet traced.
-* CI is past its twenty-minute aim: 5,184 s on commit 3866b0a beside the release runs, 3,392 s on a807163, 2,142 s on 5e31b26. `faults-quick` is the longest stage (3,000 s on 3866b0a), because F011 runs the link eye testbench after lint, the unit testbenches and the smoke scene (1,958 s), and the two mask faults each run the `coast` scene. An earlier start of a807163 beside the twelve full-grid parts failed `link-eye` on its 900 s time-out, so the stage time-outs leave little room on a loaded machine.
+* CI is past its twenty-minute aim: 3,502 s on commit adefc69 alone on the machine, 5,184 s on 3866b0a beside the release runs, 3,392 s on a807163. `faults-quick` is the longest stage (2,504 s on adefc69), because F011 runs the link eye testbench after lint, the unit testbenches and the smoke scene (1,714 s), and the two mask faults each run the `coast` scene. An earlier start of a807163 beside the twelve full-grid parts failed `link-eye` on its 900 s time-out, so the stage time-outs leave little room on a loaded machine.
 * The SDRAM controller's `READ_TO_WRITE` protects nothing today, because a change of client already takes five cycles (its planted fault is equivalent). Bus B never comes within 136 cycles of a READ to WRITE turn in the scenes, so only the pin cases exercise it there. Under Verilator two drivers on DQ combine as an OR, so contention is seen only on bits where the controller drives a one. No test takes a read orphan word in crossing B, so two planted faults of the negated orphan compare are not caught.
 * Known weaknesses, each written up where it belongs: an SDRAM reset that comes without a drain can still leave a bank open past tRAS max (`doc/streamer.rst`); the extractor queries the slot tag only before its backtrack read; the extractor uses 15 EBR against its estimate of 10 and the tag table 7 against 5. The boot scenes run the update timeout at 2 ms and stand the update bitstream in with one page. The model of DELAYG delays with a nonblocking assignment, which Verilator does not apply to pulses shorter than the delay. Front mutant 19 is equivalent, shown by argument and a lockstep simulation, not by a proof. The link eye's step, skews and drift are assumed. The flash page regression runs on the RTL only. The split decode of the payload and reply FIFOs shows a word one transmit cycle later and can let the packet tee drop a port's copy that would just have fitted near full. The eye trainer's lockstep testbench is not in the repository. ABC's `&mfs` step aborts on an assertion during full-size synthesis after the mapped design has been written, which Yosys then reads (`runs/release-3.2.md`).
 * The duplicate finder flags shapes left as they are: the async FIFO's two split decode blocks, the binner's two antenna register stages and the crossing's reset blocks.

@@ -104,3 +104,16 @@ faults: PASS, 14 of 14 caught
 ci: logs in build/ci, 5184 s in all
 29 passed, 0 failed
 ```
+
+Commit adefc69, the release 3.2 head with the release timing table's not-routed seeds, gave 29 passed, 0 failed and no known miss in 3,502 s, the same command in a clean clone with an empty HOME and nothing else on the machine:
+
+```
+ci: smoke          PASS (exit 0, 930 s)
+ci: link-eye       PASS (exit 0, 757 s)
+ci: boot-cases     PASS (exit 0, 1063 s)
+ci: faults-quick   PASS (exit 0, 2504 s)
+faults: F011 flip-bit           smoke     caught (by link-eye, rtl/link/link_receiver.sv:52, 1714 s)
+faults: PASS, 14 of 14 caught
+ci: logs in build/ci, 3502 s in all
+29 passed, 0 failed
+```
